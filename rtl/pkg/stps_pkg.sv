@@ -1,0 +1,76 @@
+// Shared sizes and formats; values match model/stps/params.py
+package stps_pkg;
+
+  // variant select
+  localparam int VARIANT_A = 0;
+  localparam int VARIANT_B = 1;
+
+  function automatic int antennas_per_engine(int variant);
+    return variant == VARIANT_B ? 4 : 8;
+  endfunction
+
+  function automatic int beams(int variant);
+    return variant == VARIANT_B ? 8 : 16;
+  endfunction
+
+  function automatic int delays(int variant);
+    return variant == VARIANT_B ? 1024 : 512;
+  endfunction
+
+  function automatic int users(int variant);
+    return variant == VARIANT_B ? 64 : 32;
+  endfunction
+
+  function automatic int users_per_engine(int variant);
+    return variant == VARIANT_B ? 32 : 16;
+  endfunction
+
+  // time base
+  localparam int SAMPLES_PER_FRAME = 100000;
+  localparam int CHIPS_PER_FRAME = 50000;
+  localparam int CYCLES_PER_SAMPLE = 12;
+  localparam int SAMPLES_PER_SYMBOL = 512;
+  localparam int CHIPS_PER_SYMBOL = 256;
+  localparam int PILOT_SYMBOLS_PER_FRAME = 195;
+  localparam int PASSES_PER_SYMBOL = 22;
+  localparam int LANES_PER_SLOT = 24;
+  localparam int SLOTS = 8;
+  localparam int PASS_CYCLES_MAX = 272;
+
+  // front end and alignment
+  localparam logic [3:0] SYNC_PATTERN = 4'b1010;
+  localparam int ALIGN_DEPTH = 64;
+  localparam int LATENCY_DEFAULT = 16;
+  localparam int LATENCY_MIN = 4;
+  localparam int LATENCY_MAX = 40;
+  localparam int FILTER_DELAY = 2;
+
+  // datapath widths
+  localparam int SAMPLE_BITS = 12;
+  localparam int FILTER_TAPS = 24;
+  localparam int TAP_BITS = 10;
+  localparam int SEARCH_BITS = 6;
+  localparam int FINGER_BITS = 10;
+  localparam int FILTER_SHIFT_DEFAULT = 15;
+  localparam int DESPREAD_BITS = 16;
+  localparam int WEIGHT_BITS = 10;
+  localparam int BEAM_SHIFT = 8;
+  localparam int BEAM_BITS = 16;
+  localparam int POWER_SHIFT = 4;
+  localparam int GRID_BITS = 32;
+
+  // detector and allocator
+  localparam int ACCUM_COUNT_DEFAULT = 20;
+  localparam int THRESHOLD_DEFAULT = 40;
+  localparam int LMS_STEP_DEFAULT = 4;
+  localparam int MAX_PEAKS = 8;
+  localparam int FINGERS_PER_USER = 4;
+  localparam int PEAK_MIN_SEPARATION = 2;
+  localparam int EFFECT_DELAY = 2048;
+
+  // host link
+  localparam logic [15:0] ETHERTYPE = 16'h88B5;
+  localparam logic [47:0] DEV_MAC_DEFAULT = 48'h020000535053;
+  localparam logic [47:0] HOST_MAC_DEFAULT = 48'h020000000001;
+
+endpackage
