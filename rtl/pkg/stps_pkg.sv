@@ -73,4 +73,48 @@ package stps_pkg;
   localparam logic [47:0] DEV_MAC_DEFAULT = 48'h020000535053;
   localparam logic [47:0] HOST_MAC_DEFAULT = 48'h020000000001;
 
+  // pass handed from correlator to crossbar
+  typedef struct packed {
+    logic [5:0]  user;
+    logic        page;
+    logic [4:0]  pass_index;
+    logic        first_pass;
+    logic        last_pass;
+    logic        version_parity;
+    logic        marked;
+  } pass_desc_t;
+
+  // finished grid handed from engine to detector
+  typedef struct packed {
+    logic        engine;
+    logic [5:0]  user;
+    logic        page;
+    logic [15:0] version;
+    logic [7:0]  accum_count;
+    logic [7:0]  first_symbol;
+    logic [31:0] first_time;
+    logic [31:0] last_start;
+    logic        marked;
+    logic [7:0]  threshold;
+    logic        dump;
+  } grid_desc_t;
+
+  // allocator record for the finger bank
+  typedef enum logic [1:0] {
+    FINGER_NONE = 2'd0,
+    FINGER_KEPT = 2'd1,
+    FINGER_ASSIGNED = 2'd2,
+    FINGER_RELEASED = 2'd3
+  } finger_action_t;
+
+  typedef struct packed {
+    logic [5:0]     user;
+    logic [1:0]     slot;
+    finger_action_t action;
+    logic [9:0]     delay;
+    logic [3:0]     beam;
+    logic [8*20-1:0] weights;
+    logic [31:0]    effect_time;
+  } assign_record_t;
+
 endpackage
