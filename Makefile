@@ -1,0 +1,96 @@
+# Build, test and place-and-route entry points
+VARIANT ?= A
+VARIANT_NUM = $(if $(filter B,$(VARIANT)),1,0)
+BUILD ?= build
+PYTHON ?= python3
+JOBS ?= $(shell nproc)
+SEEDS ?= 1 2 3 4
+export TMPDIR = /tmp
+export PYTHONPATH = $(CURDIR)/model
+
+RTL_SOURCES = $(shell $(PYTHON) flow/filelist.py --relative)
+SIM_SOURCES = $(shell $(PYTHON) flow/filelist.py --relative --sim)
+RTL_INCLUDES = $(wildcard rtl/*/*.svh)
+LPF = constraints/stps.lpf
+
+.PHONY: help ci lint lint-A lint-B model-test pins synth pack tb mutants stats model ooc full clean
+
+help:
+	@echo "make ci                 what CI runs"
+	@echo "make lint | model-test | pins | tb | mutants"
+	@echo "make synth pack VARIANT=A|B"
+	@echo "make ooc UNIT=module [VARIANT=A]"
+	@echo "make full VARIANT=A|B   full-size place and route on four seeds and the release checks"
+	@echo "make stats | model      detection statistics, Murphi model"
+
+ci: lint model-test pins
+	$(MAKE) -j2 synth-pack-A synth-pack-B tb
+	$(MAKE) mutants
+
+# lint
+lint: lint-A lint-B
+lint-%:
+	verilator --lint-only -Wall -Wno-fatal --timing -Irtl/core -Irtl/pkg \
+	  --top-module stps_top -GVARIANT=$(if $(filter B,$*),1,0) $(SIM_SOURCES) \
+	  2> $(BUILD)/lint-$*.log || (cat $(BUILD)/lint-$*.log; exit 1)
+	@$(PYTHON) flow/lint_gate.py $(BUILD)/lint-$*.log
+
+# model
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+stats:
+	$(PYTHON) model/stats.py --variant A --grids 500 --out runs/stats-A.md
+	$(PYTHON) model/stats.py --variant B --grids 500 --out runs/stats-B.md
+
+model:
+	formal/run_model.sh
+
+# pins
+pins:
+	$(PYTHON) constraints/check_pins.py $(LPF)
+
+# synthesis and pack
+synth: $(BUILD)/synth/$(VARIANT)/.stamp
+synth-pack-%:
+	$(MAKE) synth pack VARIANT=$*
+
+$(BUILD)/synth/$(VARIANT)/.stamp: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) flow/cached.py --stamp $@ --inputs $(RTL_SOURCES) $(RTL_INCLUDES) flow/synth.tcl \
+	  --outputs $(@D)/stps.json -- \
+	  "TOP=stps_top VARIANT=$(VARIANT) OUT=$(@D)/stps yosys -q -l $(@D)/synth.log -c flow/synth.tcl"
+
+pack: synth
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/$(VARIANT)/stps.json \
+	  --lpf $(LPF) --pack-only --log $(BUILD)/synth/$(VARIANT)/pack.log
+	$(PYTHON) flow/check_pack.py $(BUILD)/synth/$(VARIANT)/pack.log
+
+# testbench
+tb:
+	tb/top/run_all.sh
+
+# planted bugs
+mutants:
+	$(PYTHON) flow/plant_bugs.py run --table tests/cases/planted_bugs.tsv
+
+# one unit alone
+UNIT ?= correlator
+ooc:
+	@mkdir -p $(BUILD)/ooc/$(UNIT)-$(VARIANT)
+	TOP=$(UNIT) VARIANT=$(VARIANT) OUT=$(BUILD)/ooc/$(UNIT)-$(VARIANT)/$(UNIT) \
+	  yosys -q -l $(BUILD)/ooc/$(UNIT)-$(VARIANT)/synth.log -c flow/synth.tcl
+	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} flow/pnr.sh \
+	  $(BUILD)/ooc/$(UNIT)-$(VARIANT)/$(UNIT).json $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed{} {}
+	$(PYTHON) flow/timing_report.py $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed*.report.json
+
+# full-size run
+full: synth
+	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c \
+	  'flow/pnr.sh $(BUILD)/synth/$(VARIANT)/stps.json $(BUILD)/full/$(VARIANT)/seed{} {} $(LPF) || true'
+	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(BUILD)/full/$(VARIANT)/seed*.report.json
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:

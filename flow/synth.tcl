@@ -1,0 +1,15 @@
+# Whole-design or single-unit synthesis for the ECP5; run with yosys -c
+yosys -import
+
+set top $::env(TOP)
+set variant [expr {$::env(VARIANT) eq "B" ? 1 : 0}]
+set out $::env(OUT)
+set sources [split [string trim [exec python3 [file dirname [info script]]/filelist.py]] "\n"]
+
+read_verilog -lib -specify +/ecp5/cells_bb.v
+read_slang --top $top -G VARIANT=$variant -I rtl/core -I rtl/pkg {*}$sources
+
+# the LVDS and Ethernet cells carry their own I/O buffers
+synth_ecp5 -top $top -json $out.json
+
+tee -o $out.stat.txt stat -hier

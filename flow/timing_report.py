@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Summarize nextpnr reports: Fmax per clock and seed, hold violations, utilization."""
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+HOLD = re.compile(r"(\d+) Hold/min time violations")
+FMAX = re.compile(r"Max frequency for clock '([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+UTIL = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"]
+
+
+def read_seed(report):
+    log = report.with_name(report.name.replace(".report.json", ".log"))
+    if not report.is_file() or not log.is_file():
+        return None, f"{report.name}: no report or log"
+    text = log.read_text(errors="replace")
+    if "Program finished normally" not in text:
+        return None, f"{report.name}: nextpnr did not finish"
+    data = json.loads(report.read_text())
+    hold = sum(int(m) for m in HOLD.findall(text))
+    # keep the last (post-route) line for each clock
+    fmax = {m[0]: (float(m[1]), m[2], float(m[3])) for m in FMAX.findall(text)}
+    util = {k: data["utilization"][k]["used"] for k in UTIL if k in data["utilization"]}
+    return dict(fmax=fmax, hold=hold, util=util, json=data["fmax"]), None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs="+")
+    parser.add_argument("--target", type=float, help="out-of-context goal in MHz for every clock")
+    parser.add_argument("--lpf", help="constrained run: every clock must pass its own FREQUENCY")
+    args = parser.parse_args()
+
+    failed = False
+    met_seeds = 0
+    for name in args.reports:
+        result, error = read_seed(pathlib.Path(name))
+        if error:
+            print(f"FAIL {error}")
+            failed = True
+            continue
+        seed_ok = result["hold"] == 0 and bool(result["fmax"])
+        print(f"{pathlib.Path(name).name.split('.')[0]}: hold violations {result['hold']}, "
+              + ", ".join(f"{k} {v}" for k, v in result["util"].items()))
+        for clock, (achieved, verdict, constraint) in sorted(result["fmax"].items()):
+            goal = args.target if args.target else constraint
+            ok = achieved >= goal and (bool(args.target) or verdict == "PASS")
+            seed_ok &= ok
+            print(f"  {clock:40s} {achieved:8.2f} MHz  goal {goal:7.2f}  {'met' if ok else 'MISSED'}")
+        met_seeds += seed_ok
+    print(f"{met_seeds} of {len(args.reports)} seeds meet every clock")
+    if failed:
+        return 2
+    return 0 if met_seeds else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
