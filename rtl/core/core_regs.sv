@@ -1,0 +1,241 @@
+// Core register block: direct registers, the shadow tables and the commit handshake.
+// Writes to shadowed registers only change the shadow. A COMMIT write is held open
+// until each engine has copied the shadow at its own user boundary, and then
+// completes with both boundary times.
+module core_regs
+  import stps_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_A,
+  localparam int USERS = users(VARIANT),
+  localparam int USER_BITS = $clog2(USERS)
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // register bus
+  input  logic        reg_valid,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_done,
+  output logic [1:0]  reg_status,
+  output logic [31:0] reg_rdata,
+  output logic [31:0] reg_aux,
+
+  // direct settings
+  input  logic [31:0] sample_time,
+  output logic [5:0]  latency,
+  output logic        retime,
+  output logic [4:0]  filter_shift,
+  output logic        dump_request,
+  output logic [5:0]  dump_user,
+  input  logic        dump_started,
+
+  // shadow tables
+  output logic [USERS-1:0]       user_active,
+  output logic [USERS-1:0][23:0] user_code,
+  output logic [USERS-1:0][16:0] user_offset,
+  output logic [7:0]             accum_count,
+  output logic [7:0]             threshold,
+  output logic [3:0]             lms_step,
+
+  // steering shadow write-through
+  output logic        steer_we,
+  output logic        steer_engine,
+  output logic [3:0]  steer_beam,
+  output logic [2:0]  steer_antenna,
+  output logic [19:0] steer_weight,
+
+  // commit handshake with the engines
+  output logic        commit_req,
+  input  logic [1:0]  commit_ack,
+  input  logic [1:0][31:0] commit_time,
+  input  logic [1:0][15:0] table_version
+);
+
+  localparam logic [15:0] ADDR_SAMPLE_TIME = 16'h0005;
+  localparam logic [15:0] ADDR_LATENCY = 16'h0006;
+  localparam logic [15:0] ADDR_RETIME = 16'h0007;
+  localparam logic [15:0] ADDR_FILTER_SHIFT = 16'h000C;
+  localparam logic [15:0] ADDR_COMMIT = 16'h0010;
+  localparam logic [15:0] ADDR_TABLE_VERSION = 16'h0011;
+  localparam logic [15:0] ADDR_DUMP_REQUEST = 16'h0012;
+  localparam logic [15:0] ADDR_ACCUM_COUNT = 16'h0020;
+  localparam logic [15:0] ADDR_THRESHOLD = 16'h0021;
+  localparam logic [15:0] ADDR_LMS_STEP = 16'h0022;
+
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_NO_REGISTER = 2'd3;
+
+  // steering mirror for read-back, engine x beam x antenna
+  logic [19:0] steer_mirror [256];
+  logic [19:0] steer_read;
+
+  // address decode
+  logic user_hit, steer_hit, user_field_ok;
+  logic [5:0] user_index;
+  logic [USER_BITS-1:0] user_slot;
+  logic [1:0] user_field;
+
+  assign user_hit = reg_addr[15:8] == 8'h01;
+  assign user_index = reg_addr[7:2];
+  assign user_slot = user_index[USER_BITS-1:0];
+  assign user_field = reg_addr[1:0];
+  assign user_field_ok = user_field != 2'd3 && 32'(user_index) < USERS;
+  assign steer_hit = reg_addr[15:8] == 8'h04;
+
+  // commit bookkeeping
+  logic [1:0] acked;
+  logic [1:0][31:0] boundary;
+
+  always_ff @(posedge clk) begin
+    steer_read <= steer_mirror[reg_addr[7:0]];
+    if (steer_we_reg)
+      steer_mirror[{steer_engine, steer_beam, steer_antenna}] <= steer_weight;
+  end
+
+  logic steer_we_reg;
+  logic read_pending;
+  logic read_steer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latency <= 6'(LATENCY_DEFAULT);
+      filter_shift <= 5'(FILTER_SHIFT_DEFAULT);
+      accum_count <= 8'(ACCUM_COUNT_DEFAULT);
+      threshold <= 8'(THRESHOLD_DEFAULT);
+      lms_step <= 4'(LMS_STEP_DEFAULT);
+      user_active <= '0;
+      user_code <= '0;
+      user_offset <= '0;
+      dump_request <= 1'b0;
+      dump_user <= '0;
+      retime <= 1'b0;
+      steer_we_reg <= 1'b0;
+      commit_req <= 1'b0;
+      acked <= '0;
+      boundary <= '0;
+      reg_done <= 1'b0;
+      reg_status <= STATUS_OK;
+      reg_rdata <= '0;
+      reg_aux <= '0;
+      read_pending <= 1'b0;
+      read_steer <= 1'b0;
+    end else begin
+      reg_done <= 1'b0;
+      retime <= 1'b0;
+      steer_we_reg <= 1'b0;
+      read_pending <= 1'b0;
+
+      if (dump_started)
+        dump_request <= 1'b0;
+
+      // steering reads return one cycle late from the mirror
+      if (read_pending) begin
+        reg_done <= 1'b1;
+        reg_status <= STATUS_OK;
+        reg_rdata <= read_steer ? {6'd0, steer_read[19:10], 6'd0, steer_read[9:0]} : reg_rdata;
+      end
+
+      // commit completes when both engines have switched
+      for (int e = 0; e < 2; e++)
+        if (commit_req && commit_ack[e]) begin
+          acked[e] <= 1'b1;
+          boundary[e] <= commit_time[e];
+        end
+      if (commit_req && &(acked | commit_ack)) begin
+        commit_req <= 1'b0;
+        acked <= '0;
+        reg_done <= 1'b1;
+        reg_status <= STATUS_OK;
+        reg_rdata <= commit_ack[0] ? commit_time[0] : boundary[0];
+        reg_aux <= commit_ack[1] ? commit_time[1] : boundary[1];
+      end
+
+      if (reg_valid) begin
+        reg_status <= STATUS_OK;
+        reg_rdata <= '0;
+        reg_aux <= '0;
+        reg_done <= 1'b1;
+        read_steer <= 1'b0;
+        if (steer_hit) begin
+          if (reg_write) begin
+            steer_we_reg <= 1'b1;
+          end else begin
+            reg_done <= 1'b0;
+            read_pending <= 1'b1;
+            read_steer <= 1'b1;
+          end
+        end else if (user_hit) begin
+          if (!user_field_ok) begin
+            reg_status <= STATUS_NO_REGISTER;
+          end else if (reg_write) begin
+            case (user_field)
+              2'd0: user_active[user_slot] <= reg_wdata[0];
+              2'd1: user_code[user_slot] <= reg_wdata[23:0];
+              default: user_offset[user_slot] <= reg_wdata[16:0];
+            endcase
+          end else begin
+            case (user_field)
+              2'd0: reg_rdata <= {31'd0, user_active[user_slot]};
+              2'd1: reg_rdata <= {8'd0, user_code[user_slot]};
+              default: reg_rdata <= {15'd0, user_offset[user_slot]};
+            endcase
+          end
+        end else begin
+          case (reg_addr)
+            ADDR_SAMPLE_TIME: reg_rdata <= sample_time;
+            ADDR_LATENCY: begin
+              if (reg_write) latency <= reg_wdata[5:0];
+              reg_rdata <= {26'd0, latency};
+            end
+            ADDR_RETIME: retime <= reg_write;
+            ADDR_FILTER_SHIFT: begin
+              if (reg_write) filter_shift <= reg_wdata[4:0];
+              reg_rdata <= {27'd0, filter_shift};
+            end
+            ADDR_COMMIT: begin
+              if (reg_write) begin
+                commit_req <= 1'b1;
+                reg_done <= 1'b0;
+              end
+            end
+            ADDR_TABLE_VERSION: reg_rdata <= {table_version[1], table_version[0]};
+            ADDR_DUMP_REQUEST: begin
+              if (reg_write) begin
+                dump_request <= reg_wdata[8];
+                dump_user <= reg_wdata[5:0];
+              end
+              reg_rdata <= {23'd0, dump_request, 2'd0, dump_user};
+            end
+            ADDR_ACCUM_COUNT: begin
+              if (reg_write) accum_count <= reg_wdata[7:0];
+              reg_rdata <= {24'd0, accum_count};
+            end
+            ADDR_THRESHOLD: begin
+              if (reg_write) threshold <= reg_wdata[7:0];
+              reg_rdata <= {24'd0, threshold};
+            end
+            ADDR_LMS_STEP: begin
+              if (reg_write) lms_step <= reg_wdata[3:0];
+              reg_rdata <= {28'd0, lms_step};
+            end
+            default: reg_status <= STATUS_NO_REGISTER;
+          endcase
+        end
+      end
+    end
+  end
+
+  // steering write-through
+  assign steer_we = steer_we_reg;
+
+  always_ff @(posedge clk)
+    if (reg_valid && steer_hit && reg_write) begin
+      steer_engine <= reg_addr[7];
+      steer_beam <= reg_addr[6:3];
+      steer_antenna <= reg_addr[2:0];
+      steer_weight <= {reg_wdata[25:16], reg_wdata[9:0]};
+    end
+
+endmodule
