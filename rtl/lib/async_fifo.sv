@@ -1,0 +1,122 @@
+// Dual-clock FIFO with gray-coded pointers and a reset handshake.
+// Only the committed write pointer crosses to the read side. With PACKET set,
+// words become visible at wr_commit and wr_discard drops everything written
+// since the last commit, so a reader never sees part of a frame. A reset on
+// either side empties the FIFO, and both ports stay not-ready until both
+// sides have been released.
+module async_fifo #(
+  parameter int WIDTH = 33,
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit PACKET = 1'b0
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_ready,
+  input  logic             wr_commit,
+  input  logic             wr_discard,
+  output logic             wr_link,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data,
+  input  logic             rd_ready,
+  output logic             rd_link
+);
+
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  function automatic logic [PW-1:0] to_gray(logic [PW-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  reset_handshake handshake (
+    .clk_a   (wr_clk),
+    .rst_a   (wr_rst),
+    .ready_a (wr_link),
+    .clk_b   (rd_clk),
+    .rst_b   (rd_rst),
+    .ready_b (rd_link)
+  );
+
+  logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+
+  // write side
+  logic [PW-1:0] write_pointer, commit_pointer, commit_gray;
+  (* async_reg = "true" *) logic [PW-1:0] read_gray_meta, read_gray_sync;
+  logic [PW-1:0] read_gray;
+  logic [PW-1:0] write_gray;
+  logic full;
+
+  assign write_gray = to_gray(write_pointer);
+  assign full = write_gray == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]};
+  assign wr_ready = wr_link && !full;
+
+  logic write_enable;
+  assign write_enable = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk)
+    if (write_enable)
+      memory[write_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+
+  logic [PW-1:0] write_pointer_next;
+  assign write_pointer_next = write_pointer + PW'(write_enable);
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_link) begin
+      write_pointer <= '0;
+      commit_pointer <= '0;
+      commit_gray <= '0;
+      read_gray_meta <= '0;
+      read_gray_sync <= '0;
+    end else begin
+      read_gray_meta <= read_gray;
+      read_gray_sync <= read_gray_meta;
+      if (PACKET && wr_discard) begin
+        write_pointer <= commit_pointer;
+      end else begin
+        write_pointer <= write_pointer_next;
+        if (!PACKET || wr_commit) begin
+          commit_pointer <= write_pointer_next;
+          commit_gray <= to_gray(write_pointer_next);
+        end
+      end
+    end
+  end
+
+  // read side
+  logic [PW-1:0] read_pointer;
+  (* async_reg = "true" *) logic [PW-1:0] write_gray_meta, write_gray_sync;
+  logic empty, fetch, holding;
+
+  assign empty = read_gray == write_gray_sync;
+  assign fetch = rd_link && !empty && (!holding || rd_ready);
+  assign rd_valid = holding && rd_link;
+
+  always_ff @(posedge rd_clk)
+    if (fetch)
+      rd_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_link) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      write_gray_meta <= '0;
+      write_gray_sync <= '0;
+      holding <= 1'b0;
+    end else begin
+      write_gray_meta <= commit_gray;
+      write_gray_sync <= write_gray_meta;
+      if (fetch) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_gray <= to_gray(read_pointer + 1'b1);
+        holding <= 1'b1;
+      end else if (rd_ready) begin
+        holding <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,57 @@
+// One side of a reset handshake
+module reset_handshake_side (
+  input  logic clk,
+  input  logic rst,
+  input  logic peer_request,
+  input  logic peer_acknowledge,
+  output logic request,
+  output logic acknowledge,
+  output logic ready
+);
+
+  logic peer_request_sync, peer_acknowledge_sync;
+
+  sync_bits #(.WIDTH(2)) sync_peer (
+    .clk (clk),
+    .d   ({peer_request, peer_acknowledge}),
+    .q   ({peer_request_sync, peer_acknowledge_sync})
+  );
+
+  // answer the peer, even in reset
+  logic acknowledge_q = 1'b0;
+
+  always_ff @(posedge clk)
+    acknowledge_q <= peer_request_sync;
+
+  // own release: request, then wait for the acknowledge to fall
+  typedef enum logic [1:0] {REQUEST, RELEASE, RUN} state_t;
+  state_t state = REQUEST;
+  logic request_q = 1'b1;
+  logic ready_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= REQUEST;
+      request_q <= 1'b1;
+      ready_q <= 1'b0;
+    end else begin
+      case (state)
+        REQUEST:
+          if (peer_acknowledge_sync) begin
+            state <= RELEASE;
+            request_q <= 1'b0;
+          end
+        RELEASE:
+          if (!peer_acknowledge_sync)
+            state <= RUN;
+        default: ;
+      endcase
+      ready_q <= state == RUN && !peer_request_sync;
+    end
+  end
+
+  assign request = request_q;
+  assign acknowledge = acknowledge_q;
+  assign ready = ready_q;
+
+endmodule
