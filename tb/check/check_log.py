@@ -1,0 +1,611 @@
+#!/usr/bin/env python3
+"""Compare a tb_top log with the bit-exact model."""
+
+import argparse
+import json
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from stps import chain, detect, eth, frontend, params, schedule  # noqa: E402
+
+STAMPS = frontend.STAMPS_PER_CYCLE
+BROADCAST = 0xFFFFFFFFFFFF
+PAUSE_ADDRESS = 0x0180C2000001
+
+# register map: address -> (domain, default), RO registers are handled apart
+CORE_RW = {0x0006: params.LATENCY_DEFAULT, 0x000C: params.FILTER_SHIFT_DEFAULT}
+SYS_RW = {0x0008: params.HOST_MAC_DEFAULT >> 32, 0x0009: params.HOST_MAC_DEFAULT & 0xFFFFFFFF,
+          0x000A: params.DEV_MAC_DEFAULT >> 32, 0x000B: params.DEV_MAC_DEFAULT & 0xFFFFFFFF}
+SHADOW_DEFAULTS = {0x0020: params.ACCUM_COUNT_DEFAULT, 0x0021: params.THRESHOLD_DEFAULT,
+                   0x0022: params.LMS_STEP_DEFAULT}
+SYS_ONLY = {0x0000, 0x0001, 0x0002, 0x0003, 0x0004} | set(SYS_RW)
+WRITE_ONLY = {0x0004, 0x0007, 0x0010}
+READ_ONLY = {0x0000, 0x0001, 0x0002, 0x0005, 0x0011}
+
+# Time after a reset, board reset or group loss in which the DUT may still
+# answer status 2 or drop a frame.
+SETTLE_PS = 20_000_000
+PAUSE_SLACK_PS = 12_000_000
+
+# A group may stay blanked for 1 ms after its clock returns, plus the 100 us
+# qualification, so grids up to this many samples later may be marked.
+REJOIN_SAMPLES = 11_000
+
+
+class Failure(Exception):
+    pass
+
+
+class Checker:
+    def __init__(self, variant, case, stimulus_paths):
+        self.variant = variant
+        self.case = case
+        self.errors = []
+        self.notes = []
+        self.shape = params.VARIANTS[variant]
+        self.load_stimulus(stimulus_paths)
+
+    def fail(self, text):
+        self.errors.append(text)
+
+    # stimulus: which row holds each stamp, and the samples
+    def load_stimulus(self, paths):
+        self.rows = []
+        self.stamp_row = []
+        self.data = []
+        self.stops = []
+        for path in paths:
+            stream = frontend.read_stimulus(path)
+            sync, frame, index = frontend.split_frame_word(stream.frame)
+            stamp = frontend.stamp_time(frame, index)
+            valid = stream.clock & (sync == params.SYNC_PATTERN)
+            lookup = np.full(STAMPS, -1, dtype=np.int64)
+            rows = np.flatnonzero(valid)
+            lookup[stamp[rows]] = rows
+            self.stamp_row.append(lookup)
+            i, q = frontend.split_data_word(stream.data)
+            self.data.append(np.stack([i, q], axis=-1))
+            self.rows.append(len(stream))
+            self.stops.append(frontend.stop_periods(stream.clock))
+
+    def aligned(self, first, count, antennas):
+        """x[t] for sample_time first .. first + count - 1, and whether any was missing."""
+        out = np.zeros((len(antennas), count, 2), dtype=np.int64)
+        missing = False
+        times = (np.arange(first, first + count, dtype=np.int64)) % STAMPS
+        for n, antenna in enumerate(antennas):
+            group = antenna // 4
+            rows = self.stamp_row[group][times]
+            present = rows >= 0
+            if not present.all():
+                missing = True
+            out[n, present] = self.data[group][antenna % 4, rows[present]]
+        return out, missing
+
+    # log
+    def parse_log(self, path):
+        self.frames_rx = []
+        self.frames_tx = []
+        self.events = []
+        self.done = {}
+        self.ended = None
+        with open(path) as log:
+            for number, line in enumerate(log, 1):
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                tag = fields[0]
+                try:
+                    time = int(fields[1])
+                except (IndexError, ValueError):
+                    self.fail(f"log line {number}: cannot parse: {line.strip()}")
+                    continue
+                if tag == "RX":
+                    self.frames_rx.append((time, bytes.fromhex(fields[2]), " ".join(fields[3:])))
+                elif tag == "TX":
+                    self.frames_tx.append((time, bytes.fromhex(fields[2]), fields[3]))
+                elif tag == "EV":
+                    self.events.append((time, fields[2:]))
+                elif tag == "OP":
+                    self.events.append((time, ["op"] + fields[2:]))
+                elif tag == "DONE":
+                    line_number = int(fields[2])
+                    self.done.setdefault(line_number, []).append(
+                        (int(fields[3]), int(fields[4], 16), int(fields[5], 16)))
+                elif tag == "HOST":
+                    self.notes.append(line.strip())
+                elif tag == "ERROR":
+                    self.fail(f"testbench: {' '.join(fields[2:])} at {time} ps")
+                elif tag == "END":
+                    self.ended = time
+                else:
+                    self.fail(f"log line {number}: unknown record {tag}")
+        if self.ended is None:
+            self.fail("log has no END record: simulation crashed or was killed")
+
+    # frames sent by the device
+    def check_tx_frames(self):
+        self.payloads = []
+        for time, frame, note in self.frames_tx:
+            if note not in ("ok", "dropped"):
+                self.fail(f"TX frame at {time} ps: {note}")
+                continue
+            try:
+                parsed = eth.parse_frame(frame)
+            except ValueError as error:
+                self.fail(f"TX frame at {time} ps: {error}")
+                continue
+            if not parsed.fcs_ok:
+                self.fail(f"TX frame at {time} ps: bad FCS")
+            if parsed.ethertype != params.ETHERTYPE:
+                self.fail(f"TX frame at {time} ps: EtherType {parsed.ethertype:04x}")
+            if parsed.dst != self.host_mac_at(time) or parsed.src != self.dev_mac_at(time):
+                self.fail(f"TX frame at {time} ps: addresses {parsed.dst:012x} {parsed.src:012x}")
+            self.payloads.append((time, parsed.payload))
+
+    def host_mac_at(self, time):
+        return params.HOST_MAC_DEFAULT
+
+    def dev_mac_at(self, time):
+        return params.DEV_MAC_DEFAULT
+
+    def board_resets(self):
+        return [time for time, fields in self.events if fields[0] == "board_reset_release"]
+
+    @staticmethod
+    def in_window(windows, time):
+        return any(a <= time <= a + SETTLE_PS for a in windows)
+
+    # register requests, responses and the table versions
+    def check_registers(self):
+        self.commits = []
+        self.dump_requests = []
+        self.core_resets = []
+        self.finger_resets = []
+        shadow = dict(SHADOW_DEFAULTS)
+        core = dict(CORE_RW)
+        system = dict(SYS_RW)
+        version = 0
+        epoch = 0
+        expected = 0
+        stored = None
+        busy_until = -1
+        settle = [0] + self.board_resets()
+
+        requests = []
+        for time, frame, note in self.frames_rx:
+            if note != "request":
+                continue
+            parsed = eth.parse_frame(frame)
+            accepted = (parsed.fcs_ok and parsed.ethertype == params.ETHERTYPE
+                        and parsed.dst in (self.dev_mac_at(time), BROADCAST)
+                        and parsed.payload[0] == eth.TYPE_REQUEST)
+            if not accepted:
+                self.fail(f"testbench sent a malformed request at {time} ps")
+            requests.append((time, eth.RegisterRequest.unpack(parsed.payload), accepted, note))
+
+        responses = [(t, p) for t, p in self.payloads if p[0] == eth.TYPE_RESPONSE]
+        position = 0
+
+        def next_response():
+            return responses[position] if position < len(responses) else None
+
+        for time, request, accepted, note in requests:
+            if not accepted:
+                continue
+            if request.epoch != epoch:
+                answer = eth.RegisterResponse(1, expected, epoch, request.address)
+                executes = False
+            elif request.sequence == expected:
+                executes = True
+                answer = None
+            elif request.sequence == (expected - 1) & 0xFFFF and stored is not None:
+                answer = stored
+                executes = False
+            else:
+                answer = eth.RegisterResponse(1, expected, epoch, request.address)
+                executes = False
+
+            got = next_response()
+            may_drop = time < busy_until or self.in_window(settle, time)
+            if got is None or got[0] < time:
+                if may_drop:
+                    continue
+                self.fail(f"no response to request seq {request.sequence} at {time} ps")
+                continue
+            reply = eth.RegisterResponse.unpack(got[1])
+
+            if executes:
+                status, data, mask = self.execute(request, core, system, shadow, version)
+                if reply.status == 2 and status == 0 and self.in_window(settle, time):
+                    status = 2
+                if reply.status != status:
+                    if may_drop and reply.sequence != request.sequence:
+                        continue
+                    self.fail(f"request seq {request.sequence} addr {request.address:04x} at {time} ps:"
+                              f" status {reply.status}, model {status}")
+                answer = eth.RegisterResponse(status, request.sequence, epoch, request.address,
+                                              reply.data, reply.aux)
+                if status == 0:
+                    if request.op == 0 and (reply.data ^ data) & mask:
+                        self.fail(f"read {request.address:04x} at {time} ps: {reply.data:08x},"
+                                  f" model {data:08x} under mask {mask:08x}")
+                    if request.op == 1:
+                        version = self.apply_write(request, reply, time, core, system, shadow,
+                                                   version)
+                        if request.address == 0x0004:
+                            settle.append(time)
+                        if request.address == 0x0004 and request.data & 0x20:
+                            epoch = (epoch + 1) & 0xFFFF
+                expected = (expected + 1) & 0xFFFF
+                stored = answer
+            if got[1][:16] != answer.pack():
+                if may_drop and reply.sequence != answer.sequence:
+                    continue
+                self.fail(f"response to seq {request.sequence} at {time} ps: {got[1][:16].hex()},"
+                          f" model {answer.pack().hex()}")
+            if any(got[1][16:]):
+                self.fail(f"response at {got[0]} ps: padding not zero")
+            busy_until = got[0]
+            position += 1
+
+        for time, payload in responses[position:]:
+            self.fail(f"unexpected response at {time} ps: {payload[:16].hex()}")
+
+    def execute(self, request, core, system, shadow, version):
+        """(status, read data, mask of the checked bits) for one executed request."""
+        address = request.address
+        users = self.shape["users"]
+        known = (address in SYS_ONLY or address in CORE_RW or address in SHADOW_DEFAULTS
+                 or address in (0x0005, 0x0007, 0x0010, 0x0011, 0x0012)
+                 or (0x0100 <= address < 0x0100 + 4 * users and address % 4 != 3)
+                 or 0x0400 <= address < 0x0500)
+        if not known or (request.op == 1 and address in READ_ONLY):
+            return 3, 0, 0
+        if request.op == 0 and address in WRITE_ONLY:
+            return 0, 0, 0
+        if address == 0x0000:
+            return 0, 0x53545053, 0xFFFFFFFF
+        if address == 0x0001:
+            return 0, 0 if self.variant == "A" else 1, 0xFF
+        for table in (system, core, shadow):
+            if address in table:
+                return 0, table[address], 0xFFFFFFFF
+        if 0x0100 <= address < 0x0500:
+            return 0, 0, 0xFFFFFFFF
+        if address == 0x0011:
+            return 0, (version << 16 | version) & 0xFFFFFFFF, 0xFFFFFFFF
+        return 0, 0, 0
+
+    def apply_write(self, request, reply, time, core, system, shadow, version):
+        address, value = request.address, request.data
+        if address in core:
+            core[address] = value
+        elif address in system:
+            system[address] = value
+        elif address in SHADOW_DEFAULTS or 0x0100 <= address < 0x0500:
+            shadow[address] = value
+        elif address == 0x0012 and value & 0x100:
+            self.dump_requests.append((time, value & 0x3F))
+        elif address == 0x0004:
+            if value & 0x04:
+                core.update(CORE_RW)
+                shadow.clear()
+                shadow.update(SHADOW_DEFAULTS)
+                self.core_resets.append(time)
+                version = 0
+            if value & 0x08:
+                self.finger_resets.append(time)
+            if value & 0x20:
+                system.update(SYS_RW)
+        elif address == 0x0010:
+            version = (version + 1) & 0xFFFF
+            self.commits.append((time, reply.data, reply.aux, dict(shadow), dict(core), version))
+        return version
+
+    # expected grids
+    def table_of(self, shadow, engine):
+        beams, antennas = self.shape["beams"], self.shape["antennas_per_engine"]
+        weights = np.zeros((beams, antennas, 2), dtype=np.int64)
+        for b in range(beams):
+            for a in range(antennas):
+                word = shadow.get(0x400 + 128 * engine + 8 * b + a, 0)
+                re, im = word & 0x3FF, (word >> 16) & 0x3FF
+                weights[b, a] = (re - 1024 if re & 0x200 else re, im - 1024 if im & 0x200 else im)
+        return weights
+
+    def user_table(self, shadow, engine):
+        per_engine = self.shape["users_per_engine"]
+        users = {}
+        for user in range(engine * per_engine, (engine + 1) * per_engine):
+            if shadow.get(0x100 + 4 * user, 0) & 1:
+                users[user] = (shadow.get(0x101 + 4 * user, 0) & 0xFFFFFF,
+                               shadow.get(0x102 + 4 * user, 0) % params.SAMPLES_PER_FRAME)
+        return users
+
+    def expected_grid(self, engine, code_number, jobs, weights, shift):
+        antennas = chain.engine_antennas(self.variant, engine)
+        delays = self.shape["delays"]
+        first = jobs[0][1] - params.FILTER_TAPS - 8
+        last = jobs[-1][1] + delays + 2 * params.CHIPS_PER_SYMBOL + 8
+        x, missing = self.aligned(first, last - first, antennas)
+        r = chain.search_samples(chain.chip_filter(x), shift)
+        return chain.search_grid(self.variant, r, first, code_number, jobs, weights), missing
+
+    def check_reports(self):
+        reports = []
+        dumps = {}
+        for time, payload in self.payloads:
+            if payload[0] == eth.TYPE_PEAKS:
+                reports.append((time, payload, eth.PeakReport.unpack(payload)))
+            elif payload[0] == eth.TYPE_DUMP:
+                dump = eth.GridDump.unpack(payload)
+                dumps.setdefault((dump.engine, dump.user, dump.grid_count), []).append(dump)
+            elif payload[0] != eth.TYPE_RESPONSE:
+                self.fail(f"frame type 0x{payload[0]:02x} at {time} ps")
+
+        table_events = sorted([(t, "commit", c) for t, *c in self.commits]
+                              + [(t, "reset", None) for t in self.core_resets],
+                              key=lambda item: item[0])
+        engines = pending = versions = None
+        allocator = detect.Allocator()
+        counts = {}
+        event_index = 0
+
+        def restart():
+            return ([schedule.EngineSchedule(self.variant, e, {}) for e in range(2)],
+                    [[] for _ in range(2)], {0: (dict(SHADOW_DEFAULTS), dict(CORE_RW))})
+
+        engines, pending, versions = restart()
+        for time, payload, report in reports:
+            engine = report.engine
+            if report.variant != (0 if self.variant == "A" else 1):
+                self.fail(f"report at {time} ps: variant {report.variant}")
+            while event_index < len(table_events) and table_events[event_index][0] < time:
+                event_time, kind, commit = table_events[event_index]
+                event_index += 1
+                if kind == "reset":
+                    engines, pending, versions = restart()
+                    allocator.reset()
+                    counts = {}
+                    continue
+                boundary0, boundary1, shadow, core, version = commit
+                versions[version] = (shadow, core)
+                for e, boundary in ((0, boundary0), (1, boundary1)):
+                    users = self.user_table(shadow, e)
+                    engines[e].latency = core[0x0006]
+                    try:
+                        if engines[e].offsets and boundary != engines[e].boundary:
+                            pending[e] += engines[e].grids_until(boundary + 1)
+                        engines[e].commit(boundary, {u: o for u, (_, o) in users.items()},
+                                          shadow.get(0x0020, params.ACCUM_COUNT_DEFAULT))
+                    except ValueError as error:
+                        self.fail(f"commit at {event_time} ps: {error}")
+
+            if report.version not in versions:
+                self.fail(f"report at {time} ps: unknown table version {report.version}")
+                continue
+            shadow, core = versions[report.version]
+            users = self.user_table(shadow, engine)
+            if report.user not in users:
+                self.fail(f"report at {time} ps: user {report.user} is not active in version"
+                          f" {report.version}")
+                continue
+            code_number, offset = users[report.user]
+
+            # schedule
+            if not pending[engine]:
+                grid = engines[engine].next_grid()
+                if grid is not None:
+                    pending[engine].append(grid)
+            if pending[engine]:
+                grid = pending[engine].pop(0)
+                if (grid.user, grid.first_time, grid.first_symbol, grid.accum_count) != (
+                        report.user, report.first_time, report.first_symbol, report.accum_count):
+                    self.fail(f"report at {time} ps: engine {engine} user {report.user} T"
+                              f" {report.first_time} k {report.first_symbol}, model user"
+                              f" {grid.user} T {grid.first_time} k {grid.first_symbol}")
+            else:
+                self.fail(f"report at {time} ps: engine {engine} has no scheduled grid")
+
+            # jobs from the report itself
+            unit = report.first_time - params.SAMPLES_PER_SYMBOL * report.first_symbol
+            frame = (unit - offset) // params.SAMPLES_PER_FRAME
+            symbol = report.first_symbol
+            jobs = []
+            for _ in range(report.accum_count):
+                jobs.append((symbol, schedule.symbol_time(offset, frame, symbol)))
+                frame, symbol = schedule.next_symbol(frame, symbol)
+            if jobs and jobs[0][1] != report.first_time:
+                self.fail(f"report at {time} ps: T {report.first_time} is not a pilot symbol of"
+                          f" user {report.user}")
+                continue
+
+            weights = self.table_of(shadow, engine)
+            grid_values, missing = self.expected_grid(engine, code_number, jobs, weights,
+                                                      core[0x000C])
+            last_start = schedule.job_start(self.variant, jobs[-1][1], core[0x0006])
+            count = counts.get(report.user, 0)
+            counts[report.user] = count + 1
+            if report.grid_count != count & 0xFFFF:
+                self.fail(f"report at {time} ps: grid count {report.grid_count}, model {count}")
+
+            if report.marked:
+                if not missing and not self.near_loss(engine, jobs):
+                    self.fail(f"report at {time} ps: user {report.user} marked, but no sample"
+                              f" of its window was lost")
+                allocator.slots[report.user] = [
+                    slot.delay if slot.action in (detect.KEPT, detect.ASSIGNED) else None
+                    for slot in report.slots]
+                continue
+            if missing:
+                self.fail(f"report at {time} ps: user {report.user} not marked, but its window"
+                          f" holds lost samples")
+
+            threshold = shadow.get(0x0021, params.THRESHOLD_DEFAULT) & 0xFF
+            found = detect.detect(grid_values, threshold)
+            slots = allocator.update(report.user, found.peaks,
+                                     last_start + params.EFFECT_DELAY, weights)
+            model = eth.peak_report(self.variant, _GridInfo(engine, report.user, jobs), found,
+                                    slots, count, report.version, False, report.dump_follows)
+            if payload[:124] != model.pack():
+                self.fail(f"report at {time} ps: engine {engine} user {report.user}:"
+                          f" {describe_difference(payload[:124], model.pack())}")
+            if any(payload[124:]):
+                self.fail(f"report at {time} ps: trailing bytes not zero")
+
+            if report.dump_follows:
+                parts = dumps.pop((engine, report.user, report.grid_count), [])
+                if len(parts) != eth.DUMP_FRAMES:
+                    self.fail(f"dump of user {report.user} grid {report.grid_count}: {len(parts)}"
+                              f" of {eth.DUMP_FRAMES} frames")
+                else:
+                    starts = [p.first_cell for p in parts]
+                    if starts != sorted(starts):
+                        self.fail(f"dump of user {report.user}: frames out of cell order")
+                    cells = eth.assemble_grid(parts, self.shape["beams"])
+                    bad = np.flatnonzero(cells.reshape(-1) != grid_values.reshape(-1))
+                    if len(bad):
+                        self.fail(f"dump of user {report.user} grid {report.grid_count}:"
+                                  f" {len(bad)} cells differ, first at {bad[0]}")
+
+        for key, parts in dumps.items():
+            self.fail(f"dump frames of engine {key[0]} user {key[1]} grid {key[2]} without report")
+        for time, user in self.dump_requests:
+            if not any(r.dump_follows and r.user == user and t > time for t, _, r in reports):
+                self.fail(f"dump request for user {user} at {time} ps was never served")
+        self.reports = reports
+        self.engines = engines
+        self.pending = pending
+
+    def near_loss(self, engine, jobs):
+        """True when the grid's window lies within a clock stop or the rejoin after it."""
+        if self.case.get("marks_allowed", False):
+            return True
+        first = jobs[0][1] - params.FILTER_TAPS
+        last = jobs[-1][1] + self.shape["delays"] + 2 * params.CHIPS_PER_SYMBOL
+        groups = [0, 1] if self.variant == "A" else [engine]
+        for group in groups:
+            rows = self.stamp_row[group][np.arange(first, last) % STAMPS]
+            rows = rows[rows >= 0]
+            if len(rows) == 0:
+                return True
+            for stop, length in self.stops[group]:
+                if rows.min() <= stop + length + REJOIN_SAMPLES and rows.max() >= stop:
+                    return True
+        return False
+
+    def check_missing_grids(self, end_time):
+        """Every grid that the model finishes well before the end must have been reported."""
+        if not self.reports and not self.commits:
+            return
+        end_stamp = None
+        for time, fields in self.events:
+            if fields[0] == "mark":
+                frame_word = int(fields[5], 16)
+                _, frame, index = frontend.split_frame_word(frame_word)
+                end_stamp = int(frontend.stamp_time(frame, index))
+        if end_stamp is None:
+            self.fail("log has no end mark")
+            return
+        for e in range(2):
+            schedule_e = self.engines[e]
+            if not schedule_e.offsets:
+                continue
+            base = schedule_e.boundary - schedule_e.boundary % STAMPS
+            limit = base + end_stamp
+            if limit < schedule_e.boundary:
+                limit += STAMPS
+            finished = self.pending[e] + schedule_e.grids_until(limit - 3 * params.SAMPLES_PER_SYMBOL)
+            for grid in finished:
+                self.fail(f"engine {e}: no report for user {grid.user} T {grid.first_time}")
+
+    def check_pause(self):
+        for time, frame, note in self.frames_rx:
+            if not note.startswith("pause"):
+                continue
+            quanta = int(note.split()[1])
+            start = time + 8000 * (len(frame) + 8) + PAUSE_SLACK_PS
+            stop = time + 8000 * (len(frame) + 8) + quanta * 512 * 1000
+            for t, _, _ in self.frames_tx:
+                if start <= t < stop:
+                    self.fail(f"TX frame at {t} ps inside the pause from {time} ps")
+
+    def check_expectations(self, script_path):
+        with open(script_path) as script:
+            for number, line in enumerate(script, 1):
+                fields = line.split()
+                if "expect" not in fields and "status" not in fields:
+                    continue
+                results = self.done.get(number)
+                if not results:
+                    self.fail(f"script line {number} has no result")
+                    continue
+                status, data, _ = results[-1]
+                if "status" in fields:
+                    want = int(fields[fields.index("status") + 1])
+                    if status != want:
+                        self.fail(f"script line {number}: status {status}, expected {want}")
+                if "expect" in fields:
+                    value = int(fields[fields.index("expect") + 1], 16)
+                    mask = int(fields[fields.index("mask") + 1], 16) if "mask" in fields else 0xFFFFFFFF
+                    if (data & mask) != (value & mask):
+                        self.fail(f"script line {number}: read {data:08x}, expected {value:08x}"
+                                  f" under mask {mask:08x}")
+
+
+class _GridInfo:
+    def __init__(self, engine, user, jobs):
+        self.engine = engine
+        self.user = user
+        self.accum_count = len(jobs)
+        self.first_symbol = jobs[0][0]
+        self.first_time = jobs[0][1]
+
+
+def describe_difference(got, want):
+    for n, (a, b) in enumerate(zip(got, want)):
+        if a != b:
+            return f"first difference at byte {n}: {got[n:n + 8].hex()} against {want[n:n + 8].hex()}"
+    return f"length {len(got)} against {len(want)}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--variant", required=True, choices=["A", "B"])
+    parser.add_argument("--case", required=True)
+    parser.add_argument("--script", required=True)
+    parser.add_argument("--stimulus", nargs=2, required=True)
+    args = parser.parse_args()
+
+    with open(args.case) as handle:
+        case = json.load(handle)
+    checker = Checker(args.variant, case, args.stimulus)
+    try:
+        checker.parse_log(args.log)
+        checker.check_tx_frames()
+        checker.check_registers()
+        checker.check_reports()
+        checker.check_missing_grids(checker.ended)
+        checker.check_pause()
+        checker.check_expectations(args.script)
+    except Exception as error:  # any crash of the checker is a failure too
+        checker.fail(f"checker stopped: {type(error).__name__}: {error}")
+    for line in checker.errors[:50]:
+        print(f"FAIL {line}")
+    if len(checker.errors) > 50:
+        print(f"FAIL ... {len(checker.errors) - 50} more")
+    reports = len(getattr(checker, "reports", []))
+    print(f"checked {len(checker.frames_tx) if hasattr(checker, 'frames_tx') else 0} frames,"
+          f" {reports} peak reports, {len(checker.errors)} errors")
+    return 1 if checker.errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,597 @@
+// Top-level testbench: front end, RGMII PHY and host around stps_top
+`timescale 1ps / 1ps
+
+module tb_top;
+
+  parameter int VARIANT = 0;
+
+  localparam logic [47:0] DEV_MAC = 48'h020000535053;
+  localparam logic [47:0] HOST_MAC = 48'h020000000001;
+  localparam logic [47:0] PAUSE_MAC = 48'h0180C2000001;
+  localparam logic [15:0] ETHERTYPE = 16'h88B5;
+
+  // pins
+  logic       ref_clk_10m;
+  logic       board_reset_n;
+  logic       lvds0_clk_p, lvds0_frame_p;
+  logic [3:0] lvds0_data_p;
+  logic       lvds1_clk_p, lvds1_frame_p;
+  logic [3:0] lvds1_data_p;
+  logic       rgmii_rxc;
+  logic       rgmii_rx_ctl;
+  logic [3:0] rgmii_rxd;
+  logic       rgmii_txc;
+  logic       rgmii_tx_ctl;
+  logic [3:0] rgmii_txd;
+  logic       mdc;
+  wire        mdio;
+  logic       phy_reset_n;
+  logic       sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0] sdram_ba;
+  logic [12:0] sdram_addr;
+  logic [3:0] sdram_dqm;
+  wire [31:0] sdram_dq;
+  logic [3:0] status_led;
+
+  pullup (mdio);
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    pulldown (sdram_dq[i]);
+  end
+
+  stps_top #(
+      .VARIANT(VARIANT)
+  ) dut (
+      .ref_clk_10m  (ref_clk_10m),
+      .board_reset_n(board_reset_n),
+      .lvds0_clk_p  (lvds0_clk_p),
+      .lvds0_frame_p(lvds0_frame_p),
+      .lvds0_data_p (lvds0_data_p),
+      .lvds1_clk_p  (lvds1_clk_p),
+      .lvds1_frame_p(lvds1_frame_p),
+      .lvds1_data_p (lvds1_data_p),
+      .rgmii_rxc    (rgmii_rxc),
+      .rgmii_rx_ctl (rgmii_rx_ctl),
+      .rgmii_rxd    (rgmii_rxd),
+      .rgmii_txc    (rgmii_txc),
+      .rgmii_tx_ctl (rgmii_tx_ctl),
+      .rgmii_txd    (rgmii_txd),
+      .mdc          (mdc),
+      .mdio         (mdio),
+      .phy_reset_n  (phy_reset_n),
+      .sdram_clk    (sdram_clk),
+      .sdram_cke    (sdram_cke),
+      .sdram_cs_n   (sdram_cs_n),
+      .sdram_ras_n  (sdram_ras_n),
+      .sdram_cas_n  (sdram_cas_n),
+      .sdram_we_n   (sdram_we_n),
+      .sdram_ba     (sdram_ba),
+      .sdram_addr   (sdram_addr),
+      .sdram_dqm    (sdram_dqm),
+      .sdram_dq     (sdram_dq),
+      .status_led   (status_led)
+  );
+
+  // log
+  int log_fd;
+  initial begin
+    string path;
+    if (!$value$plusargs("log=%s", path)) path = "tb_top.log";
+    log_fd = $fopen(path, "w");
+    if (log_fd == 0) $fatal(1, "cannot open log %s", path);
+    $fwrite(log_fd, "# tb_top log, variant %0d\n", VARIANT);
+  end
+
+  // station reference
+  initial begin
+    ref_clk_10m = 1'b0;
+    forever #50000 ref_clk_10m = ~ref_clk_10m;
+  end
+
+  // front end
+  logic        group_enable[2];
+  int          group_row[2];
+  logic [23:0] group_frame[2];
+  logic        group_exhausted[2];
+
+  initial begin
+    group_enable[0] = 1'b1;
+    group_enable[1] = 1'b1;
+  end
+
+  tb_lvds_group #(.GROUP(0)) group0 (
+      .enable    (group_enable[0]),
+      .lvds_clk  (lvds0_clk_p),
+      .lvds_frame(lvds0_frame_p),
+      .lvds_data (lvds0_data_p),
+      .row_now   (group_row[0]),
+      .frame_now (group_frame[0]),
+      .exhausted (group_exhausted[0])
+  );
+
+  tb_lvds_group #(.GROUP(1)) group1 (
+      .enable    (group_enable[1]),
+      .lvds_clk  (lvds1_clk_p),
+      .lvds_frame(lvds1_frame_p),
+      .lvds_data (lvds1_data_p),
+      .row_now   (group_row[1]),
+      .frame_now (group_frame[1]),
+      .exhausted (group_exhausted[1])
+  );
+
+  always @(posedge group_exhausted[0] or posedge group_exhausted[1])
+    $fwrite(log_fd, "ERROR %0d stimulus exhausted\n", $time);
+
+  // pin watch
+  always @(status_led) $fwrite(log_fd, "EV %0d status_led %h\n", $time, status_led);
+  always @(phy_reset_n) $fwrite(log_fd, "EV %0d phy_reset_n %b\n", $time, phy_reset_n);
+
+  // frame helpers
+  typedef byte unsigned bytes_t[$];
+
+  function automatic logic [31:0] crc32(bytes_t data);
+    logic [31:0] c;
+    c = 32'hFFFFFFFF;
+    foreach (data[i]) begin
+      c ^= {24'd0, data[i]};
+      for (int b = 0; b < 8; b++) c = c[0] ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
+    end
+    return ~c;
+  endfunction
+
+  function automatic bytes_t ethernet_frame(logic [47:0] destination, logic [15:0] ethertype,
+                                            bytes_t payload);
+    bytes_t f;
+    logic [31:0] fcs;
+    for (int i = 5; i >= 0; i--) f.push_back(destination[8*i+:8]);
+    for (int i = 5; i >= 0; i--) f.push_back(HOST_MAC[8*i+:8]);
+    f.push_back(ethertype[15:8]);
+    f.push_back(ethertype[7:0]);
+    foreach (payload[i]) f.push_back(payload[i]);
+    while (f.size() < 60) f.push_back(8'h00);
+    fcs = crc32(f);
+    for (int i = 0; i < 4; i++) f.push_back(fcs[8*i+:8]);
+    return f;
+  endfunction
+
+  function automatic void log_bytes(string tag, longint t, bytes_t data, string note);
+    $fwrite(log_fd, "%s %0d ", tag, t);
+    foreach (data[i]) $fwrite(log_fd, "%02x", data[i]);
+    $fwrite(log_fd, " %s\n", note);
+  endfunction
+
+  // PHY receive side, host to device
+  typedef struct {
+    bytes_t frame;
+    int     error_byte;
+    string  note;
+  } host_frame_t;
+
+  host_frame_t rx_queue[$];
+  logic        rx_base;
+
+  // The PHY adds its own receive clock delay, so RXC trails the data by a
+  // quarter period as a center-aligned source.
+  initial begin
+    rx_base = 1'b0;
+    forever #4000 rx_base = ~rx_base;
+  end
+
+  initial begin
+    rgmii_rxc = 1'b0;
+    #2000;
+    forever #4000 rgmii_rxc = ~rgmii_rxc;
+  end
+
+  initial begin
+    host_frame_t item;
+    bytes_t wire_bytes;
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd = 4'b1101;
+    forever begin
+      wait (rx_queue.size() > 0 && phy_reset_n === 1'b1);
+      @(posedge rx_base);
+      item = rx_queue.pop_front();
+      wire_bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+      foreach (item.frame[i]) wire_bytes.push_back(item.frame[i]);
+      log_bytes("RX", $time, item.frame, item.note);
+      foreach (wire_bytes[i]) begin
+        rgmii_rxd = wire_bytes[i][3:0];
+        rgmii_rx_ctl = 1'b1;
+        @(negedge rx_base);
+        rgmii_rxd = wire_bytes[i][7:4];
+        rgmii_rx_ctl = (item.error_byte >= 0 && i - 8 == item.error_byte) ? 1'b0 : 1'b1;
+        @(posedge rx_base);
+      end
+      rgmii_rx_ctl = 1'b0;
+      rgmii_rxd = 4'b1101;
+      repeat (12) @(posedge rx_base);
+    end
+  end
+
+  // PHY transmit side, device to host
+  bytes_t response_queue[$];
+  int     drop_responses = 0;
+
+  initial begin
+    bytes_t wire_bytes;
+    logic [3:0] low;
+    logic enable, error, in_frame, frame_error;
+    longint start_time, last_end;
+    int idle_bytes;
+    in_frame = 1'b0;
+    frame_error = 1'b0;
+    idle_bytes = 100;
+    last_end = 0;
+    forever begin
+      @(posedge rgmii_txc);
+      #1500;
+      low = rgmii_txd;
+      enable = rgmii_tx_ctl;
+      @(negedge rgmii_txc);
+      #1500;
+      error = rgmii_tx_ctl ^ enable;
+      if (phy_reset_n !== 1'b1) begin
+        in_frame = 1'b0;
+        continue;
+      end
+      if (enable === 1'b1) begin
+        if (!in_frame) begin
+          in_frame = 1'b1;
+          frame_error = 1'b0;
+          wire_bytes.delete();
+          start_time = $time;
+          if (idle_bytes < 12)
+            $fwrite(log_fd, "ERROR %0d inter-frame gap of %0d bytes\n", $time, idle_bytes);
+        end
+        if (error !== 1'b0 || $isunknown({rgmii_txd, low})) frame_error = 1'b1;
+        wire_bytes.push_back({rgmii_txd, low});
+      end else begin
+        if (in_frame) begin
+          in_frame = 1'b0;
+          idle_bytes = 0;
+          tx_frame_done(start_time, wire_bytes, frame_error);
+        end
+        if (enable !== 1'b0) $fwrite(log_fd, "ERROR %0d unknown TX_CTL\n", $time);
+        if (error === 1'b1) $fwrite(log_fd, "ERROR %0d TX_ER outside a frame\n", $time);
+        idle_bytes++;
+      end
+    end
+  end
+
+  function automatic bit preamble_ok(bytes_t wire_bytes);
+    if (wire_bytes.size() < 8 || wire_bytes[7] != 8'hD5) return 1'b0;
+    for (int i = 0; i < 7; i++) if (wire_bytes[i] != 8'h55) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic tx_frame_done(longint start_time, bytes_t wire_bytes, logic frame_error);
+    bytes_t frame;
+    logic [31:0] fcs;
+    string note;
+    note = "ok";
+    if (!preamble_ok(wire_bytes)) note = "bad_preamble";
+    else if (frame_error) note = "tx_error";
+    else begin
+      frame = wire_bytes[8:$];
+      if (frame.size() < 64) note = "runt";
+      else begin
+        fcs = crc32(frame[0:frame.size()-5]);
+        if (fcs != {frame[$], frame[$-1], frame[$-2], frame[$-3]}) note = "bad_fcs";
+      end
+    end
+    if (note != "ok") frame = wire_bytes;
+
+    if (note == "ok" && frame[12] == 8'h88 && frame[13] == 8'hB5 && frame[14] == 8'h81) begin
+      if (drop_responses > 0) begin
+        drop_responses--;
+        note = "dropped";
+      end else response_queue.push_back(frame[14:$]);
+    end
+    log_bytes("TX", start_time, frame, note);
+  endtask
+
+  // host
+  logic [15:0] host_sequence = 16'd0;
+  logic [15:0] host_epoch = 16'd0;
+  longint      response_timeout = 40_000_000;
+  longint      op_deadline = 4_000_000_000;
+
+  typedef struct {
+    int          status;
+    logic [15:0] sequence_number;
+    logic [15:0] epoch;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] aux;
+  } response_t;
+
+  function automatic bytes_t request_payload(logic write, logic [15:0] sequence_number,
+                                             logic [15:0] epoch, logic [15:0] address,
+                                             logic [31:0] data);
+    bytes_t p;
+    logic [95:0] fields;
+    fields = {8'h01, 7'd0, write, sequence_number, epoch, address, data};
+    for (int i = 11; i >= 0; i--) p.push_back(fields[8*i+:8]);
+    return p;
+  endfunction
+
+  task automatic send_request(logic write, logic [15:0] address, logic [31:0] data,
+                              logic [47:0] destination, string note);
+    host_frame_t item;
+    item.frame = ethernet_frame(destination, ETHERTYPE,
+                                request_payload(write, host_sequence, host_epoch, address, data));
+    item.error_byte = -1;
+    item.note = note;
+    rx_queue.push_back(item);
+  endtask
+
+  function automatic response_t parse_response(bytes_t p);
+    response_t r;
+    r.status = p[1];
+    r.sequence_number = {p[2], p[3]};
+    r.epoch = {p[4], p[5]};
+    r.address = {p[6], p[7]};
+    r.data = {p[8], p[9], p[10], p[11]};
+    r.aux = {p[12], p[13], p[14], p[15]};
+    return r;
+  endfunction
+
+  // Waits for the response to the current sequence number. Returns 0 on
+  // success, 1 on an epoch or sequence error (host state already adopted),
+  // 2 on timeout. Responses to older numbers are stale repeats and ignored.
+  task automatic await_response(longint timeout, output int outcome, output response_t r);
+    longint limit;
+    limit = $time + timeout;
+    outcome = 2;
+    while ($time < limit) begin
+      if (response_queue.size() > 0) begin
+        r = parse_response(response_queue.pop_front());
+        if (r.status == 1) begin
+          $fwrite(log_fd, "HOST %0d adopt epoch %0d sequence %0d\n", $time, r.epoch,
+                  r.sequence_number);
+          host_epoch = r.epoch;
+          host_sequence = r.sequence_number;
+          outcome = 1;
+          return;
+        end
+        if (r.sequence_number == host_sequence) begin
+          host_sequence++;
+          outcome = 0;
+          return;
+        end
+        $fwrite(log_fd, "HOST %0d stale response %0d\n", $time, r.sequence_number);
+      end else #8000;
+    end
+  endtask
+
+  // One register access with retries. A write to RESET with the endpoint bit
+  // counts as done once the epoch has stepped, because resending it would reset
+  // the endpoint again.
+  task automatic transaction(logic write, logic [15:0] address, logic [31:0] data,
+                             longint timeout, logic [47:0] destination, output response_t r,
+                             output bit ok);
+    int outcome;
+    longint limit;
+    logic [15:0] sent_epoch;
+    bit resets_endpoint;
+    resets_endpoint = write && address == 16'h0004 && data[5];
+    limit = $time + op_deadline;
+    ok = 1'b0;
+    while ($time < limit) begin
+      sent_epoch = host_epoch;
+      send_request(write, address, data, destination, "request");
+      await_response(timeout, outcome, r);
+      if (outcome == 0) begin
+        ok = 1'b1;
+        return;
+      end
+      if (outcome == 1 && resets_endpoint && host_epoch != sent_epoch) begin
+        $fwrite(log_fd, "HOST %0d endpoint reset confirmed by epoch\n", $time);
+        ok = 1'b1;
+        return;
+      end
+      if (outcome == 2) $fwrite(log_fd, "HOST %0d timeout, retry %0d\n", $time, host_sequence);
+    end
+  endtask
+
+  task automatic send_bad_frame(string kind, logic [15:0] address, logic [31:0] data);
+    host_frame_t item;
+    bytes_t payload;
+    payload = request_payload(1'b1, host_sequence, host_epoch, address, data);
+    item.error_byte = -1;
+    item.note = {"bad_", kind};
+    case (kind)
+      "fcs": begin
+        item.frame = ethernet_frame(DEV_MAC, ETHERTYPE, payload);
+        item.frame[$] ^= 8'h01;
+      end
+      "mac": item.frame = ethernet_frame(DEV_MAC ^ 48'h1, ETHERTYPE, payload);
+      "type": item.frame = ethernet_frame(DEV_MAC, 16'h88B6, payload);
+      "trunc": begin
+        item.frame = ethernet_frame(DEV_MAC, ETHERTYPE, payload);
+        item.frame = item.frame[0:23];
+      end
+      "er": begin
+        item.frame = ethernet_frame(DEV_MAC, ETHERTYPE, payload);
+        item.error_byte = 20;
+      end
+      default: $fatal(1, "unknown bad frame kind %s", kind);
+    endcase
+    rx_queue.push_back(item);
+  endtask
+
+  task automatic send_pause(int quanta);
+    host_frame_t item;
+    bytes_t payload;
+    payload = {8'h00, 8'h01, 8'(quanta >> 8), 8'(quanta)};
+    item.frame = ethernet_frame(PAUSE_MAC, 16'h8808, payload);
+    item.error_byte = -1;
+    item.note = $sformatf("pause %0d", quanta);
+    rx_queue.push_back(item);
+  endtask
+
+  task automatic log_group(string what, int group);
+    $fwrite(log_fd, "EV %0d %s %0d row %0d frame %h\n", $time, what, group, group_row[group],
+            group_frame[group]);
+  endtask
+
+  // script
+  initial begin
+    string path, line, op;
+    int fd, line_number, count;
+    longint a, b, c, d;
+    response_t r;
+    bit ok;
+    longint watchdog;
+
+    board_reset_n = 1'b0;
+    if (!$value$plusargs("script=%s", path)) $fatal(1, "no +script");
+    fd = $fopen(path, "r");
+    if (fd == 0) $fatal(1, "cannot open script %s", path);
+    if (!$value$plusargs("watchdog_ns=%d", watchdog)) watchdog = 20_000_000;
+    fork
+      begin
+        #(watchdog * 1000);
+        $fwrite(log_fd, "ERROR %0d watchdog\n", $time);
+        $fwrite(log_fd, "END %0d\n", $time);
+        $fclose(log_fd);
+        $finish;
+      end
+    join_none
+
+    #200_000;
+    board_reset_n = 1'b1;
+    $fwrite(log_fd, "EV %0d board_reset_release\n", $time);
+
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if ($sscanf(line, "%s", op) != 1 || op[0] == "#") continue;
+      $fwrite(log_fd, "OP %0d %0d %s", $time, line_number, line);
+      a = 0;
+      b = 0;
+      c = 0;
+      d = 0;
+      count = $sscanf(line, "%s %h %h %h %h", op, a, b, c, d);
+      case (op)
+        "wait": begin
+          count = $sscanf(line, "%s %d", op, a);
+          #(a * 1000);
+        end
+        "read", "write", "bread": begin
+          transaction(op == "write", a[15:0], b[31:0], response_timeout,
+                      op == "bread" ? 48'hFFFFFFFFFFFF : DEV_MAC, r, ok);
+          if (!ok) $fwrite(log_fd, "ERROR %0d no response for line %0d\n", $time, line_number);
+          else
+            $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data,
+                    r.aux);
+        end
+        "commit": begin
+          transaction(1'b1, 16'h0010, 32'd1, 10 * response_timeout, DEV_MAC, r, ok);
+          if (!ok) $fwrite(log_fd, "ERROR %0d no response for line %0d\n", $time, line_number);
+          else
+            $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data,
+                    r.aux);
+        end
+        "poll": begin
+          // poll address mask value timeout_ns
+          count = $sscanf(line, "%s %h %h %h %d", op, a, b, c, d);
+          ok = 1'b0;
+          d = $time + d * 1000;
+          while ($time < d) begin
+            transaction(1'b0, a[15:0], 32'd0, response_timeout, DEV_MAC, r, ok);
+            if (ok && r.status == 0 && (r.data & b[31:0]) == c[31:0]) break;
+            ok = 1'b0;
+            #2_000_000;
+          end
+          if (!ok) $fwrite(log_fd, "ERROR %0d poll timeout on line %0d\n", $time, line_number);
+          else $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data,
+                       r.aux);
+        end
+        "probe": begin
+          // probe reset_mask address gap_ns: reset write, then a pipelined read
+          count = $sscanf(line, "%s %h %h %d", op, a, b, c);
+          probe(a[31:0], b[15:0], c, line_number);
+        end
+        "bad": begin
+          string kind;
+          count = $sscanf(line, "%s %s %h %h", op, kind, a, b);
+          send_bad_frame(kind, a[15:0], b[31:0]);
+        end
+        "pause": begin
+          count = $sscanf(line, "%s %d", op, a);
+          send_pause(int'(a));
+        end
+        "drop": begin
+          count = $sscanf(line, "%s %d", op, a);
+          drop_responses = int'(a);
+        end
+        "timeout": begin
+          count = $sscanf(line, "%s %d", op, a);
+          response_timeout = a * 1000;
+        end
+        "stop": begin
+          count = $sscanf(line, "%s %d", op, a);
+          group_enable[a] = 1'b0;
+          log_group("clock_stop", int'(a));
+        end
+        "start": begin
+          count = $sscanf(line, "%s %d", op, a);
+          group_enable[a] = 1'b1;
+          log_group("clock_start", int'(a));
+        end
+        "board_reset": begin
+          count = $sscanf(line, "%s %d", op, a);
+          board_reset_n = 1'b0;
+          $fwrite(log_fd, "EV %0d board_reset\n", $time);
+          #(a * 1000);
+          board_reset_n = 1'b1;
+          $fwrite(log_fd, "EV %0d board_reset_release\n", $time);
+        end
+        "mark": begin
+          log_group("mark", 0);
+          log_group("mark", 1);
+        end
+        "end": begin
+          count = $sscanf(line, "%s %d", op, a);
+          #(a * 1000);
+          log_group("mark", 0);
+          log_group("mark", 1);
+          $fwrite(log_fd, "END %0d\n", $time);
+          $fclose(log_fd);
+          $finish;
+        end
+        default: $fwrite(log_fd, "ERROR %0d unknown script op %s\n", $time, op);
+      endcase
+    end
+    $fwrite(log_fd, "ERROR %0d script ended without end\n", $time);
+    $fwrite(log_fd, "END %0d\n", $time);
+    $fclose(log_fd);
+    $finish;
+  end
+
+  // Reset write followed by a read that is sent before the reset response
+  // arrives, so the read reaches the domain close to its release.
+  task automatic probe(logic [31:0] mask, logic [15:0] address, longint gap, int line_number);
+    int outcome;
+    response_t r;
+    bit ok;
+    logic [15:0] first;
+    first = host_sequence;
+    send_request(1'b1, 16'h0004, mask, DEV_MAC, "request");
+    #(gap * 1000);
+    host_sequence = first + 16'd1;
+    send_request(1'b0, address, 32'd0, DEV_MAC, "request");
+    host_sequence = first;
+    await_response(response_timeout, outcome, r);
+    if (outcome != 0) begin
+      $fwrite(log_fd, "HOST %0d probe fell back to retries\n", $time);
+      transaction(1'b1, 16'h0004, mask, response_timeout, DEV_MAC, r, ok);
+    end
+    $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data, r.aux);
+    await_response(response_timeout, outcome, r);
+    if (outcome != 0) transaction(1'b0, address, 32'd0, response_timeout, DEV_MAC, r, ok);
+    $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data, r.aux);
+  endtask
+
+endmodule
