@@ -27,6 +27,7 @@ SYMBOL_SLOTS = 16
 SYMBOL_HEADER_BYTES = 12
 SAMPLES_PER_SLOT = 32
 SAMPLE_RATE = 10e6
+SLOT_BITS = 27
 
 
 # CRC-32 of IEEE 802.3, reflected, sent least significant byte first
@@ -313,7 +314,7 @@ def symbol_blocks(soft, first_slot, variant, block_counts=None):
             count = counts.get(first_user, 0)
             counts[first_user] = count + 1
             blocks.append(SymbolBlock(variant_code(variant), first_user, count,
-                                      (first_slot + start) % (1 << 27),
+                                      (first_slot + start) % (1 << SLOT_BITS),
                                       part.transpose(1, 0, 2).astype(np.int16)))
     return blocks
 

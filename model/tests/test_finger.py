@@ -13,6 +13,7 @@ CODE = 12
 OFFSET = 40_017
 DELAY = 120
 H16 = np.repeat([1, -1], 8)
+LAG = 17
 GAINS = np.array([60 + 20j, 55 - 30j, 40 + 50j, -10 + 62j, -45 + 40j, -60 - 5j, -30 - 50j, 20 - 60j])
 STEER = [(int(g.real * 5), int(g.imag * 5)) for g in GAINS]
 
@@ -120,7 +121,7 @@ def test_first_pilot_and_join():
     assert trace.pilots[0][1].tolist() == expected
 
     joined = np.flatnonzero(trace.active)
-    assert slots[joined[0]] == first_pilot + finger.WEIGHT_LAG
+    assert slots[joined[0]] == first_pilot + LAG
     assert np.all(trace.active[joined[0]:])
     assert np.all(result.soft[0, :joined[0]] == 0)
     assert np.all(result.soft[0, joined[0]:] != 0)
@@ -131,12 +132,16 @@ def test_rotation_aligns_the_pilot_phase():
               for w in (GAINS * 5 * np.exp(1.2j))]
     result, _, _ = run(START, 6_000, [record(finger.ACTION_ASSIGNED, DELAY, START + 600,
                                              weights=turned)])
-    first, second = (p[1] for p in result.traces[0, 0].pilots[:2])
+    first, second, third = (p[1] for p in result.traces[0, 0].pilots[:3])
     assert first[1] < 0
     assert abs(np.angle(complex(*first)) - (np.pi / 4 - 1.2)) < 0.01
     reference = finger.REFERENCE
     assert abs(second[0] - second[1]) <= 0.01 * reference
     assert reference // 2 <= second[0] <= reference
+
+    # the second pilot is an LMS step of 1/32 to 1/16 of the error, not another rotation
+    error = reference - second[0]
+    assert error // 32 - 2 <= third[0] - second[0] <= error // 16 + 2
 
 
 def test_lms_converges_and_symbols_carry_the_data():
@@ -156,10 +161,10 @@ def test_lms_converges_and_symbols_carry_the_data():
 def test_weight_changes_reach_the_data_after_the_lag():
     result, slots, _ = run(START, 12_000, [record(finger.ACTION_ASSIGNED, DELAY, START + 600)])
     trace = result.traces[0, 0]
-    checked = [p for p in trace.pilots if p[0] + finger.WEIGHT_LAG <= slots[-1]]
+    checked = [p for p in trace.pilots if p[0] + LAG <= slots[-1]]
     assert len(checked) > 5
     for pilot_slot, _, weights in checked:
-        n = int(np.flatnonzero(slots == pilot_slot + finger.WEIGHT_LAG)[0])
+        n = int(np.flatnonzero(slots == pilot_slot + LAG)[0])
         assert np.array_equal(trace.weights[n], weights)
         assert not np.array_equal(trace.weights[n - 1], weights)
 
@@ -208,7 +213,7 @@ def test_release_and_reassignment():
 
     again = np.flatnonzero(times >= START + 12_000)[0]
     assert not trace.active[again]
-    rejoin = [p[0] for p in trace.pilots if p[0] >= slots[again] + 15][0] + finger.WEIGHT_LAG
+    rejoin = [p[0] for p in trace.pilots if p[0] >= slots[again] + 15][0] + LAG
     assert not trace.active[slots < rejoin][-1] and trace.active[slots == rejoin][0]
 
 
