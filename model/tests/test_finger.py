@@ -254,3 +254,15 @@ def test_scrambling_code_adapter():
     chips = finger.frame_chips(5)
     assert chips.shape == (params.CHIPS_PER_FRAME, 2)
     assert set(np.unique(chips)) == {-1, 1}
+
+
+def test_allocator_records_drive_the_bank():
+    from stps import detect
+
+    allocator = detect.Allocator()
+    steering = np.array([STEER] * 16)
+    peaks = [detect.Peak(DELAY, 0, 1000)]
+    records = [r for r in allocator.update(0, peaks, START + 600, steering) if r.sent]
+    assert len(records) == 1
+    result, _, _ = run(START, 6_000, records)
+    assert result.traces[0, 0].active.any()
