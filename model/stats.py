@@ -124,9 +124,13 @@ def git_commit():
 
 
 def record(variant, figures, sweep, settings, command, seconds):
+    low, high = settings.get("paths", [1, 4])
+    power_text = ("each at" if settings.get("path_power", "each") == "each"
+                  else "sharing equally a user signal at")
     lines = [f"# Detection statistics, variant {variant}", "",
              f"Made by `{command}` at commit {git_commit()} in {seconds:.0f} s.", "",
-             f"Each grid is one user of 1 to 4 equal-power paths at {settings['snr_db']} dB Ec/N0 per antenna, "
+             f"Each grid is one user of {low} to {high} paths, {power_text} {settings['snr_db']} dB Ec/N0 per antenna, "
+             f"with {settings.get('other_users', 0)} other users of the same sector, "
              f"accumulated over {settings['accum_count']} pilot symbols with the default shifts "
              f"and THRESHOLD {figures['threshold']}. A path is found when an accepted peak lies within "
              "one half-chip of its delay plus the chip filter's group delay.", "",
