@@ -1,0 +1,255 @@
+// Core-side reader of the two alignment buffers.
+// Every 12 cycles it reads both groups at sample_time - L, checks each entry's
+// stamp and the write pointer distance, and hands the samples to the core with
+// blanked groups forced to zero. sample_time is loaded from the newest entry
+// of the first group to lock, after a core reset or a RETIME. A group that
+// fails a check is blanked, flagged and sent back to lock, and it rejoins only
+// when its stamps agree with sample_time again.
+module align_read (
+  input  logic               clk_core,
+  input  logic               rst_core,
+  input  logic [5:0]         latency,
+  input  logic               retime,
+
+  input  logic [1:0]         group_locked,
+  input  logic [1:0][5:0]    write_pointer,
+  input  logic [1:0][35:0]   read_data,
+  output logic [1:0][7:0]    read_address,
+  output logic [1:0]         relock,
+  output logic [1:0]         slip,
+  output logic [1:0]         joined,
+
+  output logic               sample_strobe,
+  output logic [31:0]        aligned_time,
+  output logic [2:0]         aligned_frame,
+  output logic [16:0]        aligned_index,
+  output logic [8*24-1:0]    aligned_sample,
+  output logic [1:0]         aligned_blanked,
+  output logic               time_loaded,
+  output logic [31:0]        sample_time
+);
+
+  import stps_pkg::*;
+
+  localparam int DISTANCE_MIN = 2;
+  localparam int DISTANCE_MAX = 60;
+  localparam int JOIN_STROBES = 64;
+
+  function automatic logic [19:0] frame_start(logic [2:0] frame);
+    return 20'(SAMPLES_PER_FRAME) * 20'(frame);
+  endfunction
+
+  // sample phase
+  logic [3:0] phase;
+
+  always_ff @(posedge clk_core)
+    if (rst_core || phase == 4'(CYCLES_PER_SAMPLE - 1))
+      phase <= '0;
+    else
+      phase <= phase + 4'd1;
+
+  // current time and the time being read
+  logic [31:0] now_time, read_time;
+  logic [2:0]  now_frame, read_frame;
+  logic [16:0] now_index, read_index;
+  logic [17:0] index_difference;
+  logic        loading;
+  logic        load_group;
+  logic [19:0] load_stamp;
+
+  always_ff @(posedge clk_core) begin
+    case (phase)
+      4'd0: begin
+        index_difference <= {1'b0, now_index} - 18'(latency);
+        read_time <= now_time - 32'(latency);
+      end
+      4'd1:
+        if (index_difference[17]) begin
+          read_index <= 17'(index_difference + 18'(SAMPLES_PER_FRAME));
+          read_frame <= now_frame - 3'd1;
+        end else begin
+          read_index <= index_difference[16:0];
+          read_frame <= now_frame;
+        end
+      default: ;
+    endcase
+
+    if (rst_core) begin
+      now_time <= '0;
+      now_frame <= '0;
+      now_index <= '0;
+    end else if (loading && phase == 4'd4) begin
+      now_frame <= load_stamp[19:17];
+      now_index <= load_stamp[16:0];
+      now_time <= 32'(frame_start(load_stamp[19:17])) + 32'(load_stamp[16:0]);
+    end else if (phase == 4'd8) begin
+      now_time <= now_time + 32'd1;
+      if (now_index == 17'(SAMPLES_PER_FRAME - 1)) begin
+        now_index <= '0;
+        now_frame <= now_frame + 3'd1;
+      end else begin
+        now_index <= now_index + 17'd1;
+      end
+    end
+  end
+
+  // buffer reads, words 0 to 3 at phases 2 to 5, data one cycle later
+  logic [1:0][19:0] entry_stamp;
+  logic [1:0][95:0] entry_data;
+
+  always_comb
+    for (int group = 0; group < 2; group++) begin
+      read_address[group] = {read_time[5:0], 2'(phase - 4'd2)};
+      if (loading && load_group == 1'(group))
+        read_address[group] = {write_pointer[group] - 6'd1, 2'd0};
+    end
+
+  always_ff @(posedge clk_core)
+    for (int group = 0; group < 2; group++)
+      case (phase)
+        4'd3: entry_stamp[group] <= read_data[group][19:0];
+        4'd4: entry_data[group][31:0] <= read_data[group][31:0];
+        4'd5: entry_data[group][63:32] <= read_data[group][31:0];
+        4'd6: entry_data[group][95:64] <= read_data[group][31:0];
+        default: ;
+      endcase
+
+  // group qualification, a group must stay locked for two strobes
+  logic [1:0][1:0] locked_strobes;
+  logic [1:0]      qualified;
+
+  always_ff @(posedge clk_core)
+    for (int group = 0; group < 2; group++)
+      if (rst_core || !group_locked[group])
+        locked_strobes[group] <= '0;
+      else if (phase == 4'd7 && locked_strobes[group] != 2'd3)
+        locked_strobes[group] <= locked_strobes[group] + 2'd1;
+
+  always_comb
+    for (int group = 0; group < 2; group++)
+      qualified[group] = group_locked[group] && locked_strobes[group] >= 2'd2;
+
+  // checks on every read
+  logic [1:0] check_good;
+  logic [1:0][5:0] distance;
+
+  always_comb
+    for (int group = 0; group < 2; group++) begin
+      distance[group] = write_pointer[group] - read_time[5:0];
+      check_good[group] = qualified[group]
+                          && entry_stamp[group] == {read_frame, read_index}
+                          && distance[group] >= 6'(DISTANCE_MIN)
+                          && distance[group] <= 6'(DISTANCE_MAX);
+    end
+
+  // group states
+  typedef enum logic [1:0] {OFF, JOIN, RUN, WAIT_DROP} group_state_t;
+
+  group_state_t [1:0] group_state;
+  logic [1:0][5:0]    join_count;
+  logic               retime_pending;
+
+  always_ff @(posedge clk_core) begin
+    relock <= '0;
+    slip <= '0;
+
+    if (rst_core) begin
+      time_loaded <= 1'b0;
+      loading <= 1'b0;
+      retime_pending <= 1'b0;
+      group_state <= {OFF, OFF};
+    end else begin
+      if (retime)
+        retime_pending <= 1'b1;
+
+      // load from the first qualified group, group 0 on a tie
+      if (!time_loaded && !loading && phase == 4'd1)
+        for (int group = 1; group >= 0; group--)
+          if (qualified[group] && group_state[group] != WAIT_DROP) begin
+            loading <= 1'b1;
+            load_group <= 1'(group);
+          end
+
+      if (loading && phase == 4'd3)
+        load_stamp <= read_data[load_group][19:0];
+
+      if (loading && phase == 4'd8) begin
+        loading <= 1'b0;
+        time_loaded <= 1'b1;
+      end
+
+      if (phase == 4'd7) begin
+        for (int group = 0; group < 2; group++)
+          case (group_state[group])
+            OFF:
+              if (qualified[group] && time_loaded && !retime_pending) begin
+                group_state[group] <= JOIN;
+                join_count[group] <= '0;
+              end
+
+            JOIN:
+              if (!group_locked[group]) begin
+                group_state[group] <= OFF;
+              end else if (check_good[group]) begin
+                group_state[group] <= RUN;
+              end else if (join_count[group] == 6'(JOIN_STROBES - 1)) begin
+                slip[group] <= 1'b1;
+                relock[group] <= 1'b1;
+                group_state[group] <= WAIT_DROP;
+              end else begin
+                join_count[group] <= join_count[group] + 6'd1;
+              end
+
+            RUN:
+              if (!group_locked[group]) begin
+                group_state[group] <= OFF;
+              end else if (!check_good[group]) begin
+                slip[group] <= 1'b1;
+                relock[group] <= 1'b1;
+                group_state[group] <= WAIT_DROP;
+              end
+
+            default:
+              if (!group_locked[group])
+                group_state[group] <= OFF;
+          endcase
+
+        // RETIME drops both groups back to OFF and reloads sample_time
+        if (retime_pending) begin
+          retime_pending <= 1'b0;
+          time_loaded <= 1'b0;
+          for (int group = 0; group < 2; group++)
+            if (group_state[group] != WAIT_DROP)
+              group_state[group] <= OFF;
+        end
+      end
+    end
+  end
+
+  // outputs, valid while the strobe is high
+  logic [1:0] pass;
+
+  always_comb
+    for (int group = 0; group < 2; group++)
+      pass[group] = time_loaded && !retime_pending && check_good[group]
+                    && (group_state[group] == RUN || group_state[group] == JOIN);
+
+  always_ff @(posedge clk_core) begin
+    sample_strobe <= !rst_core && phase == 4'd7;
+    if (phase == 4'd7) begin
+      aligned_time <= read_time;
+      aligned_frame <= read_frame;
+      aligned_index <= read_index;
+      sample_time <= now_time;
+      for (int group = 0; group < 2; group++) begin
+        aligned_blanked[group] <= !pass[group];
+        aligned_sample[96*group +: 96] <= pass[group] ? entry_data[group] : '0;
+      end
+    end
+  end
+
+  always_comb
+    for (int group = 0; group < 2; group++)
+      joined[group] = group_state[group] == RUN;
+
+endmodule

@@ -1,0 +1,12 @@
+// Behavioral ECP5 bidirectional buffer for simulation only
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule

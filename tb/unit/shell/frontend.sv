@@ -1,0 +1,92 @@
+// Front-end group model: forwarded clock, frame lane and four data lanes
+`timescale 1ns / 1ps
+module frontend #(
+  parameter int GROUP = 0
+) (
+  output logic       clk_pin,
+  output logic       frame_pin,
+  output logic [3:0] data_pins
+);
+
+  // The word counter runs on an internal clock that never stops, so a gap
+  // in the forwarded clock looks like a front end that kept sampling in real
+  // time. Every lane launches on both clock edges, rising edge first, after
+  // launch_delay plus its own skew.
+
+  localparam real HALF_PERIOD = 4.16667;
+
+  real         ppm = 0.0;
+  real         launch_delay = 0.0;
+  real         lane_skew [5] = '{0.0, 0.0, 0.0, 0.0, 0.0};
+  bit          clock_stopped = 1'b0;
+  logic [19:0] stamp = '0;
+  int          jump = 0;
+  int          word_count = 0;
+  int          error_word = -1;
+
+  logic        internal_clock = 1'b0;
+  int          bit_index = 23;
+  logic [23:0] lane_word [5];
+
+  function automatic logic [19:0] step(logic [19:0] value, int samples);
+    int time_of;
+    time_of = (100000 * int'(value[19:17]) + int'(value[16:0]) + samples) % 800000;
+    if (time_of < 0)
+      time_of = time_of + 800000;
+    return {3'(time_of / 100000), 17'(time_of % 100000)};
+  endfunction
+
+  function automatic logic [23:0] sample_value(int antenna, logic [19:0] at);
+    logic [31:0] mixed;
+    mixed = 32'(at) * 32'h9E3779B1 + 32'(antenna) * 32'h85EBCA77;
+    return mixed[31:8];
+  endfunction
+
+  task automatic load_words();
+    lane_word[0] = {4'b1010, stamp};
+    if (word_count == error_word)
+      lane_word[0][3] = !lane_word[0][3];
+    for (int lane = 1; lane < 5; lane++)
+      lane_word[lane] = sample_value(4 * GROUP + lane - 1, stamp);
+  endtask
+
+  task automatic launch(int lane, logic value);
+    fork
+      begin : lane_delay
+        automatic real wait_time = launch_delay + lane_skew[lane];
+        #(wait_time);
+        if (lane == 0)
+          frame_pin = value;
+        else
+          data_pins[lane - 1] = value;
+      end
+    join_none
+  endtask
+
+  initial begin
+    clk_pin = 1'b0;
+    frame_pin = 1'b0;
+    data_pins = '0;
+    #1;
+    load_words();
+    forever begin
+      #(HALF_PERIOD * (1.0 + ppm * 1.0e-6));
+      internal_clock = !internal_clock;
+      if (!clock_stopped) begin
+        clk_pin = internal_clock;
+        for (int lane = 0; lane < 5; lane++)
+          launch(lane, lane_word[lane][bit_index]);
+      end
+      if (bit_index == 0) begin
+        bit_index = 23;
+        word_count = word_count + 1;
+        stamp = step(stamp, 1 + jump);
+        jump = 0;
+        load_words();
+      end else begin
+        bit_index = bit_index - 1;
+      end
+    end
+  end
+
+endmodule
