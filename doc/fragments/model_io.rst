@@ -204,7 +204,8 @@ needed.
    N = max(bitlength(E), 16) + LMS_STEP - 16
    w_a = sat18(w_a + (p_a * conj(e)) >>> N)
 
-This step moves ``G`` by between half and all of ``e * 2^-LMS_STEP``. The
+This step moves ``G`` by between half and all of ``e * 2^-LMS_STEP``.
+``LMS_STEP`` takes bits 3:0 of its register, 0 to 15, and defaults to 4. The
 floor of 16 on the bit length only matters for pilot sums that are nearly
 zero, for example from a blanked group, and keeps their step small.
 

@@ -25,6 +25,8 @@ SOFT_BITS = 16
 # ends, which leaves the RTL that whole period for the update.
 WEIGHT_LAG = DATA_PER_PILOT + 1
 
+LMS_STEP_MAX = 15
+
 ACTION_KEPT = 1
 ACTION_ASSIGNED = 2
 ACTION_RELEASED = 3
@@ -42,8 +44,8 @@ def frame_chips(code_number):
 
 def rnd(value, shift):
     """Arithmetic shift right with rounding half up."""
-    if shift <= 0:
-        return value << -shift
+    if shift == 0:
+        return value
     return (value + (1 << (shift - 1))) >> shift
 
 
@@ -123,7 +125,7 @@ class FingerTrace:
 
 
 def run_finger(samples, start_time, slots, phase, offset, chips, antennas, records, step):
-    """Trace of one finger over data-symbol slots, given its records in effect order."""
+    """Trace of one finger over consecutive data-symbol slots."""
     count = len(slots)
     times = (slots << 5) + phase
     frame_symbol = ((times - offset) % params.SAMPLES_PER_FRAME) // SAMPLES_PER_DATA_SYMBOL
@@ -143,7 +145,7 @@ def run_finger(samples, start_time, slots, phase, offset, chips, antennas, recor
             elif record.action == ACTION_ASSIGNED:
                 current = record.delay
                 starts[n] = record
-            elif current >= 0:
+            elif record.action == ACTION_KEPT and current >= 0:
                 current = record.delay
             event += 1
         delay[n] = current
@@ -237,6 +239,8 @@ def run_bank(samples, start_time, users, records, variant, step=params.LMS_STEP_
     assignment records with user, slot, action, delay, weights and
     effect_time attributes. chips(code number) gives the user's frame code.
     """
+    if not 0 <= step <= LMS_STEP_MAX:
+        raise ValueError(f"LMS_STEP {step} is outside 0 to {LMS_STEP_MAX}")
     samples = as_pairs(samples)
     first, end = slot_range(start_time, samples.shape[1], variant)
     slots = np.arange(first, end, dtype=np.int64)

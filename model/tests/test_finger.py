@@ -266,3 +266,15 @@ def test_allocator_records_drive_the_bank():
     assert len(records) == 1
     result, _, _ = run(START, 6_000, records)
     assert result.traces[0, 0].active.any()
+
+
+def test_unsent_slot_entries_change_nothing():
+    none = record(0, 0, START + 3_000)
+    plain, _, _ = run(START, 6_000, [record(finger.ACTION_ASSIGNED, DELAY, START + 600)])
+    mixed, _, _ = run(START, 6_000, [record(finger.ACTION_ASSIGNED, DELAY, START + 600), none])
+    assert np.array_equal(plain.soft, mixed.soft)
+
+
+def test_lms_step_outside_the_register_is_refused():
+    with pytest.raises(ValueError):
+        run(START, 6_000, [], step=16)
