@@ -112,23 +112,26 @@ def miss_line(result, j, detection):
             f"| {ratio:.2f} | {near_text} |")
 
 
-def git_commit():
+def git_commit(case):
+    """Short commit, marked when a file that shapes the figures differs from it."""
+    sources = ["model/stats.py"] + [f"model/stps/{name}.py" for name in
+                                    ("chain", "channel", "code", "detect", "schedule", "params", "chip_taps")]
     try:
         head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
                               text=True, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "status", "--porcelain", "--", "model", "tests/cases"], cwd=ROOT,
-                               capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--", *sources, str(case.resolve())],
+                                 cwd=ROOT, capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return "unknown"
-    return head + (" with local changes" if dirty else "")
+    return head + (" with local changes" if changed else "")
 
 
-def record(variant, figures, sweep, settings, command, seconds):
+def record(variant, figures, sweep, settings, command, seconds, case):
     low, high = settings.get("paths", [1, 4])
     power_text = ("each at" if settings.get("path_power", "each") == "each"
                   else "sharing equally a user signal at")
     lines = [f"# Detection statistics, variant {variant}", "",
-             f"Made by `{command}` at commit {git_commit()} in {seconds:.0f} s.", "",
+             f"Made by `{command}` at commit {git_commit(case)} in {seconds:.0f} s.", "",
              f"Each grid is one user of {low} to {high} paths, {power_text} {settings['snr_db']} dB Ec/N0 per antenna, "
              f"with {settings.get('other_users', 0)} other users of the same sector, "
              f"accumulated over {settings['accum_count']} pilot symbols with the default shifts "
@@ -182,7 +185,7 @@ def main():
         first, last = (int(v) for v in args.sweep.split(":"))
         sweep = [score(results, t) for t in range(first, last + 1)]
     command = "python3 model/stats.py " + " ".join(sys.argv[1:])
-    text = record(args.variant, figures, sweep, settings, command, seconds)
+    text = record(args.variant, figures, sweep, settings, command, seconds, args.case)
     if args.out:
         args.out.parent.mkdir(parents=True, exist_ok=True)
         args.out.write_text(text)
