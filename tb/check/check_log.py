@@ -167,6 +167,7 @@ class Checker:
         self.dump_requests = []
         self.core_resets = []
         self.finger_resets = []
+        self.retimes = []
         shadow = dict(SHADOW_DEFAULTS)
         core = dict(CORE_RW)
         system = dict(SYS_RW)
@@ -301,6 +302,8 @@ class Checker:
                 version = 0
             if value & 0x08:
                 self.finger_resets.append(time)
+        elif address == 0x0007:
+            self.retimes.append(time)
             if value & 0x20:
                 system.update(SYS_RW)
         elif address == 0x0010:
@@ -350,7 +353,9 @@ class Checker:
                 self.fail(f"frame type 0x{payload[0]:02x} at {time} ps")
 
         table_events = sorted([(t, "commit", c) for t, *c in self.commits]
-                              + [(t, "reset", None) for t in self.core_resets],
+                              + [(t, "reset", None) for t in self.core_resets]
+                              + [(t, "finger", None) for t in self.finger_resets]
+                              + [(t, "retime", None) for t in self.retimes],
                               key=lambda item: item[0])
         engines = pending = versions = None
         allocator = detect.Allocator()
@@ -362,6 +367,7 @@ class Checker:
                     [[] for _ in range(2)], {0: (dict(SHADOW_DEFAULTS), dict(CORE_RW))})
 
         engines, pending, versions = restart()
+        loose = False
         for time, payload, report in reports:
             engine = report.engine
             if report.variant != (0 if self.variant == "A" else 1):
@@ -373,7 +379,18 @@ class Checker:
                     engines, pending, versions = restart()
                     allocator.reset()
                     counts = {}
+                    loose = False
                     continue
+                if kind == "finger":
+                    allocator.reset()
+                    continue
+                if kind == "retime":
+                    # sample_time jumps, so the schedule is picked up again at the next commit
+                    engines = [schedule.EngineSchedule(self.variant, e, {}) for e in range(2)]
+                    pending = [[] for _ in range(2)]
+                    loose = True
+                    continue
+                loose = False
                 boundary0, boundary1, shadow, core, version = commit
                 versions[version] = (shadow, core)
                 for e, boundary in ((0, boundary0), (1, boundary1)):
@@ -397,6 +414,9 @@ class Checker:
                           f" {report.version}")
                 continue
             code_number, offset = users[report.user]
+            if loose:
+                counts[report.user] = report.grid_count + 1
+                continue
 
             # schedule
             if not pending[engine]:

@@ -181,6 +181,12 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'} {label} ({time.time() - started:.0f} s) {detail}")
         return 0 if ok else 1
 
+    needed = case.get("requires_module")
+    if needed and not args.build_only:
+        text = "".join(p.read_text() for p in rtl_sources(args.stub) if p.is_file())
+        if f"module {needed}" not in text:
+            return finish(False, f"module {needed} is not in the design, so the check cannot run")
+
     try:
         binary = build(args.variant, args.stub, args.jobs)
     except (RuntimeError, OSError) as error:

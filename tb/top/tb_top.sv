@@ -294,7 +294,7 @@ module tb_top;
   logic [15:0] host_sequence = 16'd0;
   logic [15:0] host_epoch = 16'd0;
   longint      response_timeout = 40_000_000;
-  longint      op_deadline = 4_000_000_000;
+  longint      op_deadline = 64'd4_000_000_000;
 
   typedef struct {
     int          status;
@@ -337,8 +337,10 @@ module tb_top;
   endfunction
 
   // Waits for the response to the current sequence number. Returns 0 on
-  // success, 1 on an epoch or sequence error (host state already adopted),
-  // 2 on timeout. Responses to older numbers are stale repeats and ignored.
+  // success, 1 on an epoch or sequence error, 2 on timeout. After an error the
+  // host keeps its own number and takes a newer epoch, so a request whose
+  // response was lost across an endpoint reset is answered from the stored
+  // response instead of running twice.
   task automatic await_response(longint timeout, output int outcome, output response_t r);
     longint limit;
     limit = $time + timeout;
@@ -347,10 +349,14 @@ module tb_top;
       if (response_queue.size() > 0) begin
         r = parse_response(response_queue.pop_front());
         if (r.status == 1) begin
-          $fwrite(log_fd, "HOST %0d adopt epoch %0d sequence %0d\n", $time, r.epoch,
-                  r.sequence_number);
-          host_epoch = r.epoch;
-          host_sequence = r.sequence_number;
+          if (r.epoch != host_epoch) begin
+            $fwrite(log_fd, "HOST %0d adopt epoch %0d\n", $time, r.epoch);
+            host_epoch = r.epoch;
+          end
+          if (r.sequence_number != host_sequence && r.sequence_number != host_sequence + 16'd1) begin
+            $fwrite(log_fd, "HOST %0d adopt sequence %0d\n", $time, r.sequence_number);
+            host_sequence = r.sequence_number;
+          end
           outcome = 1;
           return;
         end
@@ -364,29 +370,18 @@ module tb_top;
     end
   endtask
 
-  // One register access with retries. A write to RESET with the endpoint bit
-  // counts as done once the epoch has stepped, because resending it would reset
-  // the endpoint again.
+  // One register access, retried on timeout and on an epoch or sequence error
   task automatic transaction(logic write, logic [15:0] address, logic [31:0] data,
                              longint timeout, logic [47:0] destination, output response_t r,
                              output bit ok);
     int outcome;
     longint limit;
-    logic [15:0] sent_epoch;
-    bit resets_endpoint;
-    resets_endpoint = write && address == 16'h0004 && data[5];
     limit = $time + op_deadline;
     ok = 1'b0;
     while ($time < limit) begin
-      sent_epoch = host_epoch;
       send_request(write, address, data, destination, "request");
       await_response(timeout, outcome, r);
       if (outcome == 0) begin
-        ok = 1'b1;
-        return;
-      end
-      if (outcome == 1 && resets_endpoint && host_epoch != sent_epoch) begin
-        $fwrite(log_fd, "HOST %0d endpoint reset confirmed by epoch\n", $time);
         ok = 1'b1;
         return;
       end
@@ -477,6 +472,10 @@ module tb_top;
         "wait": begin
           count = $sscanf(line, "%s %d", op, a);
           #(a * 1000);
+        end
+        "at": begin
+          count = $sscanf(line, "%s %d", op, a);
+          if (a * 1000 > $time) #(a * 1000 - $time);
         end
         "read", "write", "bread": begin
           transaction(op == "write", a[15:0], b[31:0], response_timeout,

@@ -154,7 +154,7 @@ module stps_top #(
   logic [2:0]  request_seen;
   logic [2:0]  pause_seen;
   logic [15:0] epoch = 16'd0;
-  logic [15:0] expected;
+  logic [15:0] expected = 16'd0;
   logic [7:0]  stored[0:15];
   logic [7:0]  response[0:15];
   logic        response_pending;
@@ -162,6 +162,15 @@ module stps_top #(
   logic [31:0] sticky;
   logic [31:0] pause_left;
   logic        reset_after_response;
+
+  // core-side registers keep their values over an endpoint reset
+  initial begin
+    registers[6] = 32'd16;
+    registers[12] = 32'd15;
+    registers[0] = 32'd20;
+    registers[1] = 32'd40;
+    registers[2] = 32'd4;
+  end
 
   always_ff @(posedge clk_sys) begin
     request_seen <= {request_seen[1:0], request_toggle};
@@ -199,14 +208,8 @@ module stps_top #(
   always_ff @(posedge clk_sys) begin
     endpoint_reset <= 1'b0;
     if (rst_sys) begin
-      expected <= 16'd0;
       response_pending <= 1'b0;
       reset_after_response <= 1'b0;
-      registers[6] <= 32'd16;
-      registers[12] <= 32'd15;
-      registers[0] <= 32'd20;
-      registers[1] <= 32'd40;
-      registers[2] <= 32'd4;
       sticky <= '0;
     end else begin
       if (request_strobe && !response_pending) begin

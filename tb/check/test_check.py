@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+"""Checker self-test: a log built from the model passes, damaged copies fail."""
+
+import json
+import pathlib
+import subprocess
+import sys
+import tempfile
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tb/top"))
+sys.path.insert(0, str(ROOT / "tb/check"))
+
+import numpy as np  # noqa: E402
+import run_case  # noqa: E402
+from check_log import Checker  # noqa: E402
+from stps import detect, eth, params, schedule  # noqa: E402
+
+VARIANT = "A"
+BOUNDARY = 9000
+
+
+def frame_line(tag, time, payload, note):
+    if tag == "RX":
+        data = eth.build_frame(payload, dst=params.DEV_MAC_DEFAULT, src=params.HOST_MAC_DEFAULT)
+    else:
+        data = eth.build_frame(payload)
+    return f"{tag} {time} {data.hex()} {note}\n"
+
+
+def model_log(folder):
+    case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
+    case["name"] = "selftest"
+    users, stimulus = run_case.write_stimulus(case, VARIANT, folder)
+    script = folder / "script.txt"
+    run_case.compile_script(case, VARIANT, users, script)
+
+    lines = ["# tb_top log, variant 0\n"]
+    time = 1_000_000
+    sequence = 0
+    writes = [line.split() for line in script.read_text().splitlines()
+              if line.startswith("write") and not line.startswith("write 0012")]
+    for _, address, value in writes:
+        request = eth.RegisterRequest(1, sequence, 0, int(address, 16), int(value, 16))
+        lines.append(frame_line("RX", time, request.pack(), "request"))
+        lines.append(frame_line("TX", time + 600_000, eth.RegisterResponse(0, sequence, 0, request.address).pack(), "ok"))
+        sequence += 1
+        time += 1_200_000
+    commit = eth.RegisterRequest(1, sequence, 0, 0x0010, 1)
+    lines.append(frame_line("RX", time, commit.pack(), "request"))
+    lines.append(frame_line("TX", time + 600_000,
+                            eth.RegisterResponse(0, sequence, 0, 0x0010, BOUNDARY, BOUNDARY).pack(), "ok"))
+    time += 1_200_000
+
+    checker = Checker(VARIANT, case, stimulus)
+    shadow = {int(a, 16): int(v, 16) for _, a, v in writes}
+    allocator = detect.Allocator()
+    end_stamp = None
+    for engine in range(2):
+        table = checker.user_table(shadow, engine)
+        plan = schedule.EngineSchedule(VARIANT, engine, {u: o for u, (_, o) in table.items()},
+                                       accum_count=2, boundary=BOUNDARY)
+        weights = checker.table_of(shadow, engine)
+        for count in range(2):
+            grid = plan.next_grid()
+            code_number = table[grid.user][0]
+            jobs = [(j.symbol, j.delay0) for j in grid.jobs]
+            values, _ = checker.expected_grid(engine, code_number, jobs, weights,
+                                              params.FILTER_SHIFT_DEFAULT)
+            found = detect.detect(values, params.THRESHOLD_DEFAULT)
+            slots = allocator.update(grid.user, found.peaks, grid.effect_time, weights)
+            report = eth.peak_report(VARIANT, grid, found, slots, count, version=1)
+            lines.append(frame_line("TX", time, report.pack(), "ok"))
+            time += 2_000_000
+            end_stamp = max(end_stamp or 0, grid.last_start + 2400)
+    frame, index = divmod(end_stamp, params.SAMPLES_PER_FRAME)
+    word = 0xA << 20 | frame << 17 | index
+    lines.append(f"EV {time} mark 0 row 0 frame {word:06x}\n")
+    lines.append(f"END {time}\n")
+    (folder / "case.json").write_text(json.dumps(case))
+    return lines, stimulus, script
+
+
+def run(folder, lines, stimulus, script):
+    log = folder / "tb.log"
+    log.write_text("".join(lines))
+    result = subprocess.run([sys.executable, str(ROOT / "tb/check/check_log.py"), "--log", str(log),
+                             "--variant", VARIANT, "--case", str(folder / "case.json"),
+                             "--script", str(script), "--stimulus", *map(str, stimulus)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def damage_report(lines, offset):
+    out = list(lines)
+    for n, line in enumerate(out):
+        fields = line.split()
+        if fields[0] == "TX" and fields[2][28:30] == "10":
+            frame = bytearray(bytes.fromhex(fields[2]))
+            frame[14 + offset] ^= 0x01
+            body = bytes(frame[:-4])
+            frame = body + eth.crc32(body).to_bytes(4, "little")
+            out[n] = f"TX {fields[1]} {frame.hex()} ok\n"
+            return out
+    raise AssertionError("no report in the log")
+
+
+def test_checker():
+    with tempfile.TemporaryDirectory() as name:
+        folder = pathlib.Path(name)
+        lines, stimulus, script = model_log(folder)
+        code, text = run(folder, lines, stimulus, script)
+        assert code == 0, text
+
+        for offset, what in ((16, "floor"), (32, "peak power"), (94, "finger delay")):
+            code, text = run(folder, damage_report(lines, offset), stimulus, script)
+            assert code != 0 and "report at" in text, f"{what} damage passed: {text}"
+
+        reports = [n for n, line in enumerate(lines) if line.startswith("TX") and line.split()[2][28:30] == "10"]
+        code, text = run(folder, lines[:reports[1]] + lines[reports[1] + 1:], stimulus, script)
+        assert code != 0, "missing report passed"
+    print("checker self-test passed")
+
+
+if __name__ == "__main__":
+    test_checker()
