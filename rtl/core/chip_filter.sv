@@ -1,0 +1,171 @@
+// Chip filter of one antenna, with the search and finger requantizers.
+// The 24 symmetric taps are folded into 12 pre-added pairs, and one multiplier
+// each for I and Q works through the pairs over the 12 cycles of a sample.
+// Both outputs share one shifter (y >>> (S-5)) that takes I and then Q, and the
+// two roundings are applied to its result.
+module chip_filter
+  import stps_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [4:0]  filter_shift,
+
+  input  logic        in_valid,
+  input  logic [31:0] in_time,
+  input  logic [23:0] in_sample,
+
+  output logic        search_valid,
+  output logic [31:0] search_time,
+  output logic [11:0] search_sample,
+
+  output logic        finger_valid,
+  output logic [31:0] finger_time,
+  output logic [19:0] finger_sample
+);
+
+  `include "chip_taps.svh"
+
+  localparam int PAIRS = FILTER_TAPS / 2;
+  localparam int PRE_BITS = SAMPLE_BITS + 1;
+  localparam int PRODUCT_BITS = PRE_BITS + TAP_BITS;
+  localparam int SUM_BITS = PRODUCT_BITS + 4;
+
+  // sample history, newest first
+  logic [FILTER_TAPS-1:0][SAMPLE_BITS-1:0] history_i, history_q;
+
+  always_ff @(posedge clk)
+    if (in_valid) begin
+      history_i[0] <= in_sample[23:12];
+      history_q[0] <= in_sample[11:0];
+      for (int k = 1; k < FILTER_TAPS; k++) begin
+        history_i[k] <= history_i[k-1];
+        history_q[k] <= history_q[k-1];
+      end
+    end
+
+  // pair counter
+  logic [3:0]  pair;
+  logic        running;
+  logic [31:0] sample_time_q, sum_time;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      pair <= '0;
+      running <= 1'b0;
+    end else if (in_valid) begin
+      pair <= '0;
+      running <= 1'b1;
+    end else if (running) begin
+      pair <= pair + 4'd1;
+      if (pair == 4'(PAIRS - 1))
+        running <= 1'b0;
+    end
+
+  // the next strobe can overwrite sample_time_q before the sum is out
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      sample_time_q <= in_time;
+    if (running && pair == 4'(PAIRS - 1))
+      sum_time <= sample_time_q;
+  end
+
+  // pre-add and tap
+  logic signed [PRE_BITS-1:0] pre_i, pre_q;
+  logic signed [TAP_BITS-1:0] tap;
+  logic pre_valid, pre_first, pre_last;
+
+  always_ff @(posedge clk) begin
+    pre_i <= PRE_BITS'($signed(history_i[pair])) + PRE_BITS'($signed(history_i[5'(FILTER_TAPS - 1) - 5'(pair)]));
+    pre_q <= PRE_BITS'($signed(history_q[pair])) + PRE_BITS'($signed(history_q[5'(FILTER_TAPS - 1) - 5'(pair)]));
+    tap <= CHIP_TAPS[5'(pair)];
+    pre_valid <= running && !rst;
+    pre_first <= pair == 4'd0;
+    pre_last <= pair == 4'(PAIRS - 1);
+  end
+
+  // multiply
+  logic signed [PRODUCT_BITS-1:0] product_i, product_q;
+  logic product_valid, product_first, product_last;
+
+  always_ff @(posedge clk) begin
+    product_i <= pre_i * tap;
+    product_q <= pre_q * tap;
+    product_valid <= pre_valid;
+    product_first <= pre_first;
+    product_last <= pre_last;
+  end
+
+  // accumulate
+  logic signed [SUM_BITS-1:0] sum_i, sum_q;
+  logic sum_done;
+
+  always_ff @(posedge clk) begin
+    sum_done <= product_valid && product_last && !rst;
+    if (product_valid) begin
+      sum_i <= (product_first ? '0 : sum_i) + SUM_BITS'(product_i);
+      sum_q <= (product_first ? '0 : sum_q) + SUM_BITS'(product_q);
+    end
+  end
+
+  // shared shifter, I first then Q
+  logic signed [SUM_BITS-1:0] hold_i, hold_q;
+  logic signed [SUM_BITS-1:0] shift_in, shifted;
+  logic [4:0] shift_amount;
+  logic shift_first, shift_second;
+
+  assign shift_amount = filter_shift < 5'd5 ? 5'd0 : filter_shift - 5'd5;
+  assign shift_in = shift_first ? hold_i : hold_q;
+
+  always_ff @(posedge clk) begin
+    if (sum_done) begin
+      hold_i <= sum_i;
+      hold_q <= sum_q;
+    end
+    shift_first <= sum_done && !rst;
+    shift_second <= shift_first && !rst;
+    shifted <= shift_in >>> shift_amount;
+  end
+
+  // roundings and saturation
+  function automatic logic [5:0] search_round(logic signed [SUM_BITS-1:0] z);
+    logic signed [SUM_BITS:0] rounded;
+    rounded = (SUM_BITS+1)'(z) + (SUM_BITS+1)'(16);
+    rounded = rounded >>> 5;
+    if (rounded > 31)
+      return 6'sd31;
+    if (rounded < -32)
+      return -6'sd32;
+    return rounded[5:0];
+  endfunction
+
+  function automatic logic [9:0] finger_round(logic signed [SUM_BITS-1:0] z);
+    logic signed [SUM_BITS:0] rounded;
+    rounded = (SUM_BITS+1)'(z) + (SUM_BITS+1)'(1);
+    rounded = rounded >>> 1;
+    if (rounded > 511)
+      return 10'sd511;
+    if (rounded < -512)
+      return -10'sd512;
+    return rounded[9:0];
+  endfunction
+
+  logic shifted_first, shifted_second;
+
+  always_ff @(posedge clk) begin
+    shifted_first <= shift_first && !rst;
+    shifted_second <= shift_second && !rst;
+    search_valid <= shifted_second && !rst;
+    finger_valid <= shifted_second && !rst;
+    if (shifted_first) begin
+      search_sample[11:6] <= search_round(shifted);
+      finger_sample[19:10] <= finger_round(shifted);
+      search_time <= sum_time;
+      finger_time <= sum_time;
+    end
+    if (shifted_second) begin
+      search_sample[5:0] <= search_round(shifted);
+      finger_sample[9:0] <= finger_round(shifted);
+    end
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+# Unit tests of the engine front end: chip filter, sample buffer, code generator,
+# correlator and sequencer, each against the model in Verilator.
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/engine_front
+PYTHON ?= python3
+VERILATOR ?= verilator
+export PYTHONPATH := $(ROOT)/model
+
+PKG := $(ROOT)/rtl/pkg/stps_pkg.sv
+CORE := $(ROOT)/rtl/core
+VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$(CORE) -I$(ROOT)/rtl/pkg -j 4
+
+TESTS := filter-A code-A correlator-A correlator-B seq-A seq-B
+
+.PHONY: all $(TESTS)
+all: $(TESTS)
+
+# $(call sim,name,top,variant,sources)
+define sim
+	@mkdir -p $(BUILD)/obj-$(1)
+	$(VERILATOR) $(VFLAGS) -GVARIANT=$(3) --top-module $(2) --Mdir $(BUILD)/obj-$(1) -o sim \
+	  $(PKG) $(4) > $(BUILD)/obj-$(1)/build.log 2>&1 || (tail -30 $(BUILD)/obj-$(1)/build.log; exit 1)
+	$(BUILD)/obj-$(1)/sim +vectors=$(BUILD)/vec-$(1)
+endef
+
+filter-A:
+	$(PYTHON) vectors.py filter $(BUILD)/vec-$@ --seed 11 --shift 12
+	$(call sim,$@,tb_chip_filter,0,$(CORE)/chip_filter.sv tb_chip_filter.sv)
+
+code-A:
+	$(PYTHON) vectors.py code $(BUILD)/vec-$@ --seed 12
+	$(call sim,$@,tb_code_gen,0,$(CORE)/code_gen.sv tb_code_gen.sv)
+
+correlator-A correlator-B: correlator-%:
+	$(PYTHON) vectors.py correlator $(BUILD)/vec-$@ --variant $* --seed $(if $(filter B,$*),14,13)
+	$(call sim,$@,tb_correlator,$(if $(filter B,$*),1,0),$(CORE)/sample_buffer.sv $(CORE)/code_gen.sv $(CORE)/correlator.sv tb_correlator.sv)
+
+seq-A seq-B: seq-%:
+	$(PYTHON) vectors.py seq $(BUILD)/vec-$@ --variant $* --seed $(if $(filter B,$*),16,15)
+	$(call sim,$@,tb_engine_seq,$(if $(filter B,$*),1,0),$(CORE)/engine_seq.sv tb_engine_seq.sv)

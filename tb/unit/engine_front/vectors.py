@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Golden vectors for the engine front-end unit tests, computed with the model."""
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from stps import chain, code, params  # noqa: E402
+
+BUFFER = 2048
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as f:
+        for v in values:
+            f.write(f"{int(v) & ((1 << (4 * digits)) - 1):0{digits}x}\n")
+
+
+def pack_sample(i, q, bits):
+    mask = (1 << bits) - 1
+    return (int(i) & mask) << bits | (int(q) & mask)
+
+
+# chip filter
+
+def filter_vectors(out, rng, shift, count=400):
+    x = rng.integers(-2048, 2048, size=(count, 2))
+    # full-scale runs and silence exercise both saturations and the zero history
+    x[40:80] = [2047, -2048]
+    x[80:120] = [-2048, 2047]
+    x[200:230] = 0
+    y = chain.chip_filter(x[None])[0]
+    r = chain.search_samples(y, shift)
+    f = chain.finger_samples(y, shift)
+    write_hex(out / "filter_in.hex", [pack_sample(i, q, 12) for i, q in x], 6)
+    write_hex(out / "filter_search.hex", [pack_sample(i, q, 6) for i, q in r], 3)
+    write_hex(out / "filter_finger.hex", [pack_sample(i, q, 10) for i, q in f], 5)
+    write_hex(out / "filter_shift.hex", [shift], 2)
+
+
+# code generator
+
+def chip_bits(chips):
+    return [(int(re < 0) << 1) | int(im < 0) for re, im in chips]
+
+
+def code_vectors(out, rng, jobs=12):
+    rows, chips = [], []
+    symbols = [0, 1, 194, 97] + list(rng.integers(0, params.PILOT_SYMBOLS_PER_FRAME, size=jobs - 4))
+    for symbol in symbols:
+        number = int(rng.integers(0, 1 << 24))
+        rows.append(number << 8 | int(symbol))
+        chips += chip_bits(code.symbol_code(number, int(symbol)))
+    write_hex(out / "code_jobs.hex", rows, 8)
+    write_hex(out / "code_chips.hex", chips, 1)
+
+
+# correlator
+
+def correlator_vectors(out, rng, variant):
+    antennas, _, _ = chain.variant_shape(variant)
+    buffer = rng.integers(-32, 32, size=(antennas, BUFFER, 2))
+    # a few full-scale stretches reach the 16-bit limits of the accumulators
+    buffer[0, 100:700] = [-32, -32]
+    buffer[1, 300:1200] = [31, -32]
+    start = int(rng.integers(0, BUFFER))
+    number = int(rng.integers(0, 1 << 24))
+    symbol = int(rng.integers(0, params.PILOT_SYMBOLS_PER_FRAME))
+    chips = code.symbol_code(number, symbol)
+
+    # the window wraps round the circular buffer, as the RTL reads it
+    index = (start + np.arange(BUFFER)) % BUFFER
+    window = buffer[:, index, :]
+    beats = []
+    for pass_index in range(params.PASSES_PER_SYMBOL):
+        slots = chain.pass_slots(variant, pass_index)
+        values = []
+        for antenna, first in slots:
+            delays = first + np.arange(params.LANES_PER_SLOT)
+            values.append(chain.despread(window[antenna:antenna + 1], chips, 0, delays)[0])
+        for lane in range(params.LANES_PER_SLOT):
+            word = 0
+            for slot in range(params.SLOTS):
+                re, im = values[slot][lane]
+                word |= ((int(re) & 0xFFFF) << 16 | (int(im) & 0xFFFF)) << (32 * slot)
+            beats.append(word)
+
+    write_hex(out / "corr_buffer.hex",
+              [pack_sample(i, q, 6) for a in range(antennas) for i, q in buffer[a]], 3)
+    write_hex(out / "corr_job.hex", [start, number, symbol], 8)
+    write_hex(out / "corr_expect.hex", beats, 64)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("unit", choices=["filter", "code", "correlator"])
+    parser.add_argument("out", type=Path)
+    parser.add_argument("--variant", default="A", choices=["A", "B"])
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--shift", type=int, default=params.FILTER_SHIFT_DEFAULT)
+    args = parser.parse_args()
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    rng = np.random.default_rng(args.seed)
+    if args.unit == "filter":
+        filter_vectors(args.out, rng, args.shift)
+    elif args.unit == "code":
+        code_vectors(args.out, rng)
+    else:
+        correlator_vectors(args.out, rng, args.variant)
+
+
+if __name__ == "__main__":
+    main()
