@@ -12,7 +12,7 @@ mkdir -p build/tb
 # build each variant once before the runs share it
 for variant in A B; do
   python3 tb/top/run_case.py tests/cases/tb_basic.json --variant $variant $stub --jobs "$jobs" \
-    --build-only >> "$results" || true
+    --build-only > build/tb/build-$variant.txt || cat build/tb/build-$variant.txt
 done
 
 list=$(python3 - <<'PY'
