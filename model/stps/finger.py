@@ -31,9 +31,6 @@ ACTION_KEPT = 1
 ACTION_ASSIGNED = 2
 ACTION_RELEASED = 3
 
-H16 = np.array([1] * 8 + [-1] * 8, dtype=np.int64)
-
-
 def frame_chips(code_number):
     """Chips S(0 .. 49,999) of a user frame as (I, Q) pairs of +-1."""
     from .code import frame_code
@@ -74,38 +71,34 @@ def as_pairs(samples):
     return samples.astype(np.int64)
 
 
-# symbol-rate steps
+# symbol-rate steps, every intermediate below 2^41 and so exact in int64
 
 def pilot_output(weights, pilot):
-    total = conj_mul(weights, pilot).sum(axis=0)
-    return np.array([sat(rnd(int(v), PILOT_SHIFT), PILOT_BITS) for v in total], dtype=np.int64)
+    w, p = weights.astype(np.int64), pilot.astype(np.int64)
+    total = (int((w[:, 0] * p[:, 0] + w[:, 1] * p[:, 1]).sum()),
+             int((w[:, 0] * p[:, 1] - w[:, 1] * p[:, 0]).sum()))
+    return np.array([sat(rnd(v, PILOT_SHIFT), PILOT_BITS) for v in total], dtype=np.int64)
 
 
 def rotate(weights, measured):
     """Turn freshly loaded weights to the reference phase of the pilot."""
     gi, gq = int(measured[0]), int(measured[1])
-    factor = (gi + gq, gq - gi)
-    normalizer = max((gi * gi + gq * gq).bit_length(), ROTATE_FLOOR)
-    shift = normalizer - REFERENCE_BITS
-    out = np.empty_like(weights)
-    for a, (wi, wq) in enumerate(weights):
-        wi, wq = int(wi), int(wq)
-        out[a, 0] = sat(rnd(wi * factor[0] - wq * factor[1], shift), WEIGHT_BITS)
-        out[a, 1] = sat(rnd(wi * factor[1] + wq * factor[0], shift), WEIGHT_BITS)
-    return out
+    factor_re, factor_im = gi + gq, gq - gi
+    shift = max((gi * gi + gq * gq).bit_length(), ROTATE_FLOOR) - REFERENCE_BITS
+    w = weights.astype(np.int64)
+    turned = np.stack([w[:, 0] * factor_re - w[:, 1] * factor_im,
+                       w[:, 0] * factor_im + w[:, 1] * factor_re], axis=-1)
+    return sat(rnd(turned, shift), WEIGHT_BITS)
 
 
 def lms(weights, pilot, measured, step):
     """One normalized LMS step towards the reference (1 + j) * REFERENCE."""
     ei, eq = REFERENCE - int(measured[0]), REFERENCE - int(measured[1])
-    energy = sum(int(v) * int(v) for v in pilot.reshape(-1))
+    p = pilot.astype(np.int64)
+    energy = int((p * p).sum())
     shift = max(energy.bit_length(), PILOT_SHIFT) + step - PILOT_SHIFT
-    out = np.empty_like(weights)
-    for a, (pi, pq) in enumerate(pilot):
-        pi, pq = int(pi), int(pq)
-        out[a, 0] = sat(int(weights[a, 0]) + rnd(pi * ei + pq * eq, shift), WEIGHT_BITS)
-        out[a, 1] = sat(int(weights[a, 1]) + rnd(pq * ei - pi * eq, shift), WEIGHT_BITS)
-    return out
+    delta = np.stack([p[:, 0] * ei + p[:, 1] * eq, p[:, 1] * ei - p[:, 0] * eq], axis=-1)
+    return sat(weights + rnd(delta, shift), WEIGHT_BITS)
 
 
 def load_weights(steering, antennas):
@@ -124,86 +117,112 @@ class FingerTrace:
     pilots: list = field(default_factory=list)   # (last slot, measured, weights after)
 
 
+def record_timeline(records, times):
+    """Delay per slot (-1 where free) and the assignment that starts at each slot."""
+    count = len(times)
+    delay = np.full(count, -1, dtype=np.int64)
+    starts = {}
+    current, position = -1, 0
+    for record in sorted(records, key=lambda record: record.effect_time):
+        n = int(np.searchsorted(times, record.effect_time))
+        delay[position:n] = current
+        position = n
+        if record.action == ACTION_RELEASED:
+            current = -1
+            starts.pop(n, None)
+        elif record.action == ACTION_ASSIGNED:
+            current = record.delay
+            starts[n] = record
+        elif record.action == ACTION_KEPT and current >= 0:
+            current = record.delay
+    delay[position:] = current
+    return delay, {n: record for n, record in starts.items() if n < count}
+
+
 def run_finger(samples, start_time, slots, phase, offset, chips, antennas, records, step):
     """Trace of one finger over consecutive data-symbol slots."""
     count = len(slots)
     times = (slots << 5) + phase
     frame_symbol = ((times - offset) % params.SAMPLES_PER_FRAME) // SAMPLES_PER_DATA_SYMBOL
-
-    # record timeline
-    delay = np.full(count, -1, dtype=np.int64)
-    starts = {}
-    current = -1
-    events = sorted(records, key=lambda record: record.effect_time)
-    event = 0
-    for n in range(count):
-        while event < len(events) and events[event].effect_time <= times[n]:
-            record = events[event]
-            if record.action == ACTION_RELEASED:
-                current = -1
-                starts.pop(n, None)
-            elif record.action == ACTION_ASSIGNED:
-                current = record.delay
-                starts[n] = record
-            elif record.action == ACTION_KEPT and current >= 0:
-                current = record.delay
-            event += 1
-        delay[n] = current
+    delay, starts = record_timeline(records, times)
+    free = delay < 0
 
     # despreading
-    used = np.flatnonzero(delay >= 0)
+    used = np.flatnonzero(~free)
     data = np.zeros((count, len(antennas), 2), dtype=np.int64)
     pilot_part = np.zeros_like(data)
     if len(used):
         index = (times[used] + delay[used] - start_time)[:, None] + 2 * np.arange(DATA_SF)
         if index.min() < 0 or index.max() >= samples.shape[1]:
             raise ValueError("finger window runs outside the samples")
-        taken = samples[antennas][:, index]                         # (A, N, 16, 2)
+        taken = samples[np.asarray(antennas)[:, None, None], index[None]]   # (A, N, 16, 2)
         code = chips[(DATA_SF * frame_symbol[used])[:, None] + np.arange(DATA_SF)]
-        despread = conj_mul(code[None], taken)                      # (A, N, 16, 2)
-        pilot_part[used] = despread.sum(axis=2).transpose(1, 0, 2)
-        data[used] = (despread * H16[None, None, :, None]).sum(axis=2).transpose(1, 0, 2)
+        despread = conj_mul(code[None], taken)
+        half = DATA_SF // 2
+        early = despread[:, :, :half].sum(axis=2).transpose(1, 0, 2)
+        late = despread[:, :, half:].sum(axis=2).transpose(1, 0, 2)
+        pilot_part[used] = early + late
+        data[used] = early - late
 
-    # pilot sums and weight schedule
-    applied = np.zeros((count, len(antennas), 2), dtype=np.int64)
-    active = np.zeros(count, dtype=bool)
+    # complete pilot symbols of one assignment
+    first_of = np.full(count, -1, dtype=np.int64)
+    first_of[list(starts)] = list(starts)
+    first_of = np.maximum.accumulate(first_of)
+    free_count = np.concatenate([[0], np.cumsum(free)])
+    span = DATA_PER_PILOT
+    ends = np.arange(span - 1, count)
+    ends = ends[(frame_symbol[ends] % span == span - 1)
+                & (frame_symbol[ends] < PILOT_DATA_SYMBOLS)
+                & (free_count[ends + 1] == free_count[ends + 1 - span])
+                & (first_of[ends] >= 0) & (first_of[ends] <= ends - (span - 1))]
+    running = np.concatenate([np.zeros((1, len(antennas), 2), dtype=np.int64),
+                              np.cumsum(pilot_part, axis=0)])
+    pilot_sums = running[ends + 1] - running[ends + 1 - span]
+
+    # weight updates in slot order
+    releases = np.flatnonzero(free & np.concatenate([[True], ~free[:-1]]))
+    resets = sorted(set(starts) | set(releases.tolist()))
+    pilot_at = {int(n): k for k, n in enumerate(ends)}
+    points = sorted(set(resets) | set(pilot_at))
+    changes = []
     pilots = []
-    latest = current_weights = None
+    latest = None
     joined = False
     pending = []
-    total = None
-    for n in range(count):
-        if delay[n] < 0:
-            latest = current_weights = total = None
-            joined = False
-            pending = []
+    cursor = 0
+    while cursor < len(points) or pending:
+        n = min(points[cursor] if cursor < len(points) else count,
+                pending[0][0] if pending else count)
+        if n >= count:
+            break
+        if cursor < len(points) and points[cursor] == n:
+            cursor += 1
+        if free[n]:
+            latest, joined, pending = None, False, []
             continue
         if n in starts:
-            latest = current_weights = load_weights(starts[n].weights, antennas)
-            joined = False
-            pending = []
-            total = None
+            latest = load_weights(starts[n].weights, antennas)
+            joined, pending = False, []
+            changes.append((n, latest, False))
         while pending and pending[0][0] == n:
-            _, current_weights, joins = pending.pop(0)
+            _, weights, joins = pending.pop(0)
             joined = joined or joins
-        applied[n] = current_weights
-        active[n] = joined
-
-        m = frame_symbol[n]
-        if m >= PILOT_DATA_SYMBOLS:
-            total = None
-            continue
-        if m % DATA_PER_PILOT == 0:
-            total = pilot_part[n].copy()
-        elif total is not None:
-            total += pilot_part[n]
-        if m % DATA_PER_PILOT == DATA_PER_PILOT - 1 and total is not None:
+            changes.append((n, weights, joined))
+        if n in pilot_at:
+            total = pilot_sums[pilot_at[n]]
             measured = pilot_output(latest, total)
             first = not joined and not any(joins for _, _, joins in pending)
             latest = rotate(latest, measured) if first else lms(latest, total, measured, step)
             pending.append((n + WEIGHT_LAG, latest, first))
             pilots.append((int(slots[n]), measured, latest))
-            total = None
+
+    applied = np.zeros((count, len(antennas), 2), dtype=np.int64)
+    active = np.zeros(count, dtype=bool)
+    for (n, weights, joins), following in zip(changes, changes[1:] + [(count, None, None)]):
+        applied[n:following[0]] = weights
+        active[n:following[0]] = joins
+    applied[free] = 0
+    active[free] = False
 
     output = np.where(active[:, None], conj_mul(applied, data).sum(axis=1), 0)
     return FingerTrace(delay, active, applied, output, pilots)
