@@ -1,0 +1,44 @@
+# Detection statistics
+
+The search chain model meets the detection target in both variants with the
+default shifts (`FILTER_SHIFT` 15, `BEAM_SHIFT` 8, `POWER_SHIFT` 4) and
+`THRESHOLD` 40. Each grid holds one user with one to four paths at least one
+chip apart, every path at -20 dB Ec/N0 per antenna, accumulated over 20 pilot
+symbols. The per-variant records (`stats-A.md`, `stats-B.md`) carry the
+command, the commit, a threshold sweep and every miss.
+
+| case | variant | paths | found | false peaks | most in a grid | result |
+|---|---|---|---|---|---|---|
+| every path at -20 dB | A | 1,244 | 99.92% | 0 | 0 | pass |
+| every path at -20 dB | B | 1,242 | 99.76% | 0 | 0 | pass |
+| same, 3 other users per sector | A | 1,244 | 99.76% | 0 | 0 | pass |
+| same, 3 other users per sector | B | 1,242 | 99.84% | 0 | 0 | pass |
+| paths share -20 dB | A | 1,244 | 62.86% | 0 | 0 | fail |
+| paths share -20 dB | B | 1,242 | 21.90% | 0 | 0 | fail |
+
+The other-user rows come from `tests/cases/stats_others.json` and the shared
+rows from `tests/cases/stats_split.json` (records `stats-split-A.md` and
+`stats-split-B.md`).
+
+The four misses of the main runs have two causes. Two paths about one chip
+apart in neighbouring or equal beams can form a single plateau with one local
+maximum (A grid 175, B grid 420), so one of them has no peak of its own. The
+other two are wide-angle paths in B whose profile sits at 2.37 and 2.39 times
+the floor, just under the 2.5 of `THRESHOLD` 40.
+
+The threshold sweep shows that A stays within one false peak per grid from
+`THRESHOLD` 26 and B from 29, and that both find the same paths up to 37. We
+kept 40 because it is the top of that range and leaves the most room for
+interference from other users.
+
+When the paths of a user share -20 dB instead, a path of a four-path user is
+at -26 dB. In B the pilot then reaches only about 1 dB per symbol after
+despreading and combining four antennas, so the 20-symbol sum of such a path
+hardly rises above the level that noise alone reaches once per grid. The
+best `THRESHOLD` with at most one false peak per grid finds 97.11% in A (28)
+and 62.08% in B (29). The shifts cannot recover this, because they only set
+quantization, and the search samples already carry 4.7 LSB rms of noise.
+This reading of the requirement is therefore not met in B.
+
+Not covered by these runs: fading within a grid, clock drift, strong users
+that clip the 12-bit samples, and grids marked by group loss.
