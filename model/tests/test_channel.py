@@ -68,3 +68,11 @@ def test_random_users_keep_paths_apart():
         assert 1 <= len(peaks) <= 4
         assert all(b - a >= 2 for a, b in zip(peaks, peaks[1:]))
         assert 0 <= peaks[0] and peaks[-1] < 1024
+
+
+def test_case_file_builds_the_channel():
+    case = channel.load_case(ROOT / "tests" / "cases" / "channel_two_users.json")
+    link = channel.Channel.from_case(case)
+    assert link.variant == "B" and [u.user for u in link.users] == [3, 40]
+    assert link.users[0].paths[1].power == 0.5 and link.users[1].snr_db == -15.0
+    assert link.samples(100_000, 64).shape == (8, 64, 2)

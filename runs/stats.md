@@ -27,9 +27,12 @@ other two are wide-angle paths in B whose profile sits at 2.37 and 2.39 times
 the floor, just under the 2.5 of `THRESHOLD` 40.
 
 The threshold sweep shows that A stays within one false peak per grid from
-`THRESHOLD` 26 and B from 29, and that both find the same paths up to 37. We
-kept 40 because it is the top of that range and leaves the most room for
-interference from other users.
+`THRESHOLD` 26 and B from 29. A finds the same paths up to 40, and B loses
+two more paths above 37. We kept 40, which needs no change to the package,
+because its margin against false peaks is the largest and the loss is two
+paths in 1,242. We also checked the SNR calibration once by hand: a single
+path at -20 dB gave a despread pilot SNR of 1.09 dB per antenna and symbol,
+against 1.08 dB from 256 x 10^(-2.3).
 
 When the paths of a user share -20 dB instead, a path of a four-path user is
 at -26 dB. In B the pilot then reaches only about 1 dB per symbol after
