@@ -38,3 +38,4 @@ correlator-A correlator-B: correlator-%:
 seq-A seq-B: seq-%:
 	$(PYTHON) vectors.py seq $(BUILD)/vec-$@ --variant $* --seed $(if $(filter B,$*),16,15)
 	$(call sim,$@,tb_engine_seq,$(if $(filter B,$*),1,0),$(CORE)/engine_seq.sv tb_engine_seq.sv)
+	$(PYTHON) check_seq.py $(BUILD)/vec-$@ --variant $* --engine $(if $(filter B,$*),1,0)

@@ -96,9 +96,44 @@ def correlator_vectors(out, rng, variant):
     write_hex(out / "corr_expect.hex", beats, 64)
 
 
+# sequencer
+
+SEQ_HEADER = ["start", "latency", "accum1", "accum2", "commit2", "blank0", "blank0_length",
+              "blank1", "blank1_length", "strobes", "threshold1", "threshold2"]
+
+
+def seq_tables(rng, users):
+    """Two user tables of (active, offset, code), the second one changed."""
+    first = [(0, int(rng.integers(0, 100_000)), int(rng.integers(0, 1 << 24))) for _ in range(users)]
+    for u in rng.choice(users, size=3, replace=False):
+        first[u] = (1,) + first[u][1:]
+    second = list(first)
+    active = [u for u in range(users) if first[u][0]]
+    second[active[0]] = (0,) + first[active[0]][1:]
+    for u in rng.choice([u for u in range(users) if not first[u][0]], size=2, replace=False):
+        second[u] = (1, int(rng.integers(0, 100_000)), int(rng.integers(0, 1 << 24)))
+    # one offset near the frame end so that the 80-chip tail is crossed early
+    u = active[1]
+    second[u] = (1, 99_990, first[u][2])
+    return first, second
+
+
+def seq_vectors(out, rng, variant):
+    users = params.VARIANTS[variant]["users_per_engine"]
+    header = dict(start=int(rng.integers(1 << 20, 1 << 22)), latency=int(rng.integers(4, 41)),
+                  accum1=2, accum2=3, commit2=40_000, blank0=0, blank0_length=6,
+                  blank1=0, blank1_length=3, strobes=130_000, threshold1=40, threshold2=55)
+    header["blank0"] = header["start"] + 15_000
+    header["blank1"] = header["start"] + 60_000
+    first, second = seq_tables(rng, users)
+    rows = [header[name] for name in SEQ_HEADER]
+    rows += [a << 41 | o << 24 | c for a, o, c in first + second]
+    write_hex(out / "seq_config.hex", rows, 12)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("unit", choices=["filter", "code", "correlator"])
+    parser.add_argument("unit", choices=["filter", "code", "correlator", "seq"])
     parser.add_argument("out", type=Path)
     parser.add_argument("--variant", default="A", choices=["A", "B"])
     parser.add_argument("--seed", type=int, default=1)
@@ -111,8 +146,10 @@ def main():
         filter_vectors(args.out, rng, args.shift)
     elif args.unit == "code":
         code_vectors(args.out, rng)
-    else:
+    elif args.unit == "correlator":
         correlator_vectors(args.out, rng, args.variant)
+    else:
+        seq_vectors(args.out, rng, args.variant)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,127 @@
+// One search engine: sequencer, code generator, correlator and the crossbar and grid
+module engine
+  import stps_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_A,
+  parameter int ENGINE = 0,
+  localparam int NU = users_per_engine(VARIANT)
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // time base
+  input  logic        sample_strobe,
+  input  logic [31:0] sample_time,
+  input  logic [31:0] aligned_time,
+  input  logic [16:0] aligned_index,
+  input  logic [1:0]  aligned_blanked,
+
+  // sample buffer streams, one per slot
+  output logic [SLOTS-1:0][8:0]  rd_addr,
+  input  logic [SLOTS-1:0]       rd_valid,
+  input  logic [SLOTS-1:0][47:0] rd_data,
+
+  // shadow table of this engine's users and the commit
+  input  logic [NU-1:0]       shadow_active,
+  input  logic [NU-1:0][23:0] shadow_code,
+  input  logic [NU-1:0][16:0] shadow_offset,
+  input  logic [7:0]          shadow_accum_count,
+  input  logic [7:0]          shadow_threshold,
+  input  logic                commit_req,
+  output logic                commit_ack,
+  output logic [31:0]         commit_time,
+  output logic [15:0]         table_version,
+
+  // steering shadow write, for either engine
+  input  logic        steer_we,
+  input  logic        steer_engine,
+  input  logic [3:0]  steer_beam,
+  input  logic [2:0]  steer_antenna,
+  input  logic [19:0] steer_weight,
+
+  // detector
+  output logic             grid_ready,
+  output grid_desc_t       grid_desc,
+  input  logic             grid_release,
+  input  logic             dump_request,
+  input  logic [5:0]       dump_user,
+  input  logic             grid_rd_valid,
+  input  logic [8:0]       grid_rd_addr,
+  input  logic             grid_rd_clear,
+  output logic [15:0][31:0] grid_rd_data,
+  input  logic [3:0]       weight_rd_beam,
+  input  logic             weight_rd_parity,
+  output logic [159:0]     weight_rd_data,
+
+  // a job or steering copy that found its unit still busy
+  output logic             schedule_fault
+);
+
+  // sequencer
+  logic        job_start, job_first, job_last;
+  logic [31:0] job_time;
+  pass_desc_t  job_desc;
+  logic        code_load;
+  logic [23:0] code_number;
+  logic [7:0]  code_symbol;
+  logic        steer_copy, steer_copy_parity;
+  logic        grid_done, grid_done_page;
+
+  engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
+    .clk, .rst,
+    .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
+    .shadow_active, .shadow_code, .shadow_offset, .shadow_accum_count, .shadow_threshold,
+    .commit_req, .commit_ack, .commit_time, .version(table_version),
+    .steer_copy, .steer_copy_parity,
+    .job_start, .job_time, .job_first, .job_last, .job_desc,
+    .code_load, .code_number, .code_symbol,
+    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
+    .dump_request, .dump_user
+  );
+
+  // code generator
+  logic code_go, chip_valid, chip_first, chip_re_negative, chip_im_negative;
+  logic code_busy;
+
+  code_gen u_code (
+    .clk, .rst,
+    .load(code_load), .load_code(code_number), .load_symbol(code_symbol), .load_busy(code_busy),
+    .job_start,
+    .go(code_go), .chip_valid, .chip_first, .chip_re_negative, .chip_im_negative
+  );
+
+  // correlator
+  logic                correlator_busy;
+  logic                dv_valid;
+  logic [4:0]          dv_lane;
+  logic [SLOTS*32-1:0] dv_value;
+  pass_desc_t          dv_pass;
+
+  correlator #(.VARIANT(VARIANT)) u_correlator (
+    .clk, .rst,
+    .job_start, .job_time(job_time[10:0]), .job_first, .job_last, .job_desc,
+    .busy(correlator_busy),
+    .code_go, .chip_valid, .chip_first, .chip_re_negative, .chip_im_negative,
+    .rd_addr, .rd_valid, .rd_data,
+    .dv_valid, .dv_lane, .dv_value, .dv_pass
+  );
+
+  // crossbar, power and grid pages
+  logic steer_copy_busy;
+
+  crossbar_grid #(.VARIANT(VARIANT)) u_grid (
+    .clk, .rst,
+    .dv_valid, .dv_lane, .dv_value, .dv_pass,
+    .steer_we(steer_we && steer_engine == 1'(ENGINE)),
+    .steer_beam, .steer_antenna, .steer_weight,
+    .steer_copy, .steer_copy_parity, .steer_copy_busy,
+    .weight_rd_beam, .weight_rd_parity, .weight_rd_data,
+    .grid_done, .grid_done_page,
+    .grid_rd_valid, .grid_rd_page(grid_desc.page), .grid_rd_addr, .grid_rd_clear, .grid_rd_data
+  );
+
+  always_ff @(posedge clk)
+    schedule_fault <= !rst && (job_start && (correlator_busy || code_busy) ||
+                               steer_copy && steer_copy_busy);
+
+endmodule

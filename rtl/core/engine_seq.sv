@@ -1,0 +1,394 @@
+// User schedule of one engine: jobs, grids, pages and the commit of the user table.
+// A job starts on the strobe at which its whole window is in the sample buffer,
+// and at the start of every job the next one is worked out, so that the code
+// generator has the whole job to build its start state. After the last job of a
+// grid the next active user is searched and its first job is the earliest one
+// at or after the user boundary, 512 samples after the last job's start.
+module engine_seq
+  import stps_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_A,
+  parameter int ENGINE = 0,
+  localparam int NU = users_per_engine(VARIANT),
+  localparam int USER_BITS = $clog2(NU)
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // time base
+  input  logic        sample_strobe,
+  input  logic [31:0] sample_time,
+  input  logic [31:0] aligned_time,
+  input  logic [16:0] aligned_index,
+  input  logic [1:0]  aligned_blanked,
+
+  // shadow table of this engine's users
+  input  logic [NU-1:0]       shadow_active,
+  input  logic [NU-1:0][23:0] shadow_code,
+  input  logic [NU-1:0][16:0] shadow_offset,
+  input  logic [7:0]          shadow_accum_count,
+  input  logic [7:0]          shadow_threshold,
+
+  // commit
+  input  logic        commit_req,
+  output logic        commit_ack,
+  output logic [31:0] commit_time,
+  output logic [15:0] version,
+  output logic        steer_copy,
+  output logic        steer_copy_parity,
+
+  // jobs
+  output logic        job_start,
+  output logic [31:0] job_time,
+  output logic        job_first,
+  output logic        job_last,
+  output pass_desc_t  job_desc,
+
+  // code generator
+  output logic        code_load,
+  output logic [23:0] code_number,
+  output logic [7:0]  code_symbol,
+
+  // pages
+  input  logic        grid_done,
+  input  logic        grid_done_page,
+  output logic        grid_ready,
+  output grid_desc_t  grid_desc,
+  input  logic        grid_release,
+  input  logic        dump_request,
+  input  logic [5:0]  dump_user
+);
+
+  localparam int ND = delays(VARIANT);
+  localparam int WINDOW = CHIPS_PER_SYMBOL * 2 - 2 + ND;
+  localparam int START_DELAY = WINDOW + FILTER_DELAY;
+  localparam int FRAME = SAMPLES_PER_FRAME;
+  localparam int SYMBOL = SAMPLES_PER_SYMBOL;
+  localparam int LAST_SYMBOL = PILOT_SYMBOLS_PER_FRAME - 1;
+  localparam int TAIL = FRAME - PILOT_SYMBOLS_PER_FRAME * SYMBOL;
+  localparam logic [5:0] USER_BASE = 6'(ENGINE * NU);
+  localparam int IDLE_LEAD = 32;
+
+  // live table
+  logic [NU-1:0]       live_active;
+  logic [NU-1:0][23:0] live_code;
+  logic [NU-1:0][16:0] live_offset;
+  logic [7:0]          live_accum_count;
+  logic [7:0]          live_threshold;
+
+  // blanked samples, seen three strobes late so that the newest window sample
+  // is the last one counted at a job start
+  logic       blank_now;
+  logic [2:0] blank_delay;
+  logic [11:0] since_blank, since_blank_next;
+
+  assign blank_now = VARIANT == VARIANT_B ? aligned_blanked[ENGINE] : |aligned_blanked;
+  assign since_blank_next = blank_delay[2] ? 12'd0 : since_blank + 12'(since_blank != 12'hfff);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      blank_delay <= '0;
+      since_blank <= 12'hfff;
+    end else if (sample_strobe) begin
+      blank_delay <= {blank_delay[1:0], blank_now};
+      since_blank <= since_blank_next;
+    end
+
+  // next job
+  logic                 have_next;
+  logic [31:0]          next_start;
+  logic [7:0]           next_symbol;
+  logic [USER_BITS-1:0] next_user;
+  logic                 next_first;
+
+  // grid in progress
+  logic [23:0] user_code;
+  logic [7:0]  jobs_done;
+  grid_desc_t  grid;
+
+  // commit
+  logic        commit_armed, commit_taken;
+  logic [31:0] boundary;
+
+  // search for the next user and its first job
+  typedef enum logic [2:0] {
+    SEARCH_IDLE, SEARCH_SCAN, SEARCH_PHASE, SEARCH_WRAP, SEARCH_SYMBOL, SEARCH_DONE
+  } search_t;
+
+  search_t              search;
+  logic [USER_BITS-1:0] candidate;
+  logic [USER_BITS:0]   scanned;
+  logic [31:0]          search_boundary;
+  logic [16:0]          search_index;
+  logic signed [18:0]   phase;
+  logic [7:0]           first_symbol;
+  logic [16:0]          wait_samples;
+
+  // pages
+  logic [1:0] page_busy, page_ready;
+  grid_desc_t page_desc [2];
+  logic       free_page, ready_page;
+  logic       page_available;
+
+  assign page_available = page_busy != 2'b11;
+  assign free_page = page_busy[0];
+
+  // strobe decisions
+  logic launch, skip, start, end_grid, commit_now, idle_commit, job_mark, last_of_grid;
+  logic boundary_pending;
+  logic [7:0] accum_count;
+  logic [15:0] version_now;
+  grid_desc_t grid_next;
+
+  assign launch = sample_strobe && have_next && aligned_time == next_start;
+  assign skip = launch && next_first && !page_available;
+  assign start = launch && !skip;
+  assign last_of_grid = next_first ? accum_count == 8'd1 : jobs_done + 8'd1 == grid.accum_count;
+  assign end_grid = start && last_of_grid;
+  assign commit_now = sample_strobe && commit_armed && aligned_time == boundary;
+  assign idle_commit = sample_strobe && !have_next && !boundary_pending && search == SEARCH_IDLE &&
+                       commit_req && !commit_taken && !commit_armed;
+  assign job_mark = since_blank_next <= 12'(WINDOW + FILTER_TAPS - 2);
+  assign accum_count = live_accum_count == 8'd0 ? 8'd1 : live_accum_count;
+  assign version_now = version + 16'(commit_now);
+
+  always_comb begin
+    grid_next = grid;
+    if (next_first) begin
+      grid_next.engine = 1'(ENGINE);
+      grid_next.user = USER_BASE + 6'(next_user);
+      grid_next.page = free_page;
+      grid_next.version = version_now;
+      grid_next.accum_count = accum_count;
+      grid_next.first_symbol = next_symbol;
+      grid_next.first_time = next_start - 32'(START_DELAY);
+      grid_next.marked = job_mark;
+      grid_next.threshold = live_threshold;
+      grid_next.dump = 1'b0;
+    end else begin
+      grid_next.marked = grid.marked || job_mark;
+    end
+    grid_next.last_start = sample_time;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      live_active <= '0;
+      live_code <= '0;
+      live_offset <= '0;
+      live_accum_count <= 8'(ACCUM_COUNT_DEFAULT);
+      live_threshold <= 8'(THRESHOLD_DEFAULT);
+      version <= '0;
+      have_next <= 1'b0;
+      next_start <= '0;
+      next_symbol <= '0;
+      next_user <= USER_BITS'(NU - 1);
+      next_first <= 1'b0;
+      user_code <= '0;
+      jobs_done <= '0;
+      grid <= '0;
+      commit_armed <= 1'b0;
+      commit_taken <= 1'b0;
+      boundary_pending <= 1'b0;
+      boundary <= '0;
+      commit_ack <= 1'b0;
+      commit_time <= '0;
+      steer_copy <= 1'b0;
+      steer_copy_parity <= 1'b0;
+      job_start <= 1'b0;
+      job_time <= '0;
+      job_first <= 1'b0;
+      job_last <= 1'b0;
+      job_desc <= '0;
+      code_load <= 1'b0;
+      code_number <= '0;
+      code_symbol <= '0;
+      search <= SEARCH_IDLE;
+      candidate <= '0;
+      scanned <= '0;
+      search_boundary <= '0;
+      search_index <= '0;
+      phase <= '0;
+      first_symbol <= '0;
+      wait_samples <= '0;
+    end else begin
+      commit_ack <= 1'b0;
+      steer_copy <= 1'b0;
+      job_start <= 1'b0;
+      code_load <= 1'b0;
+
+      if (!commit_req)
+        commit_taken <= 1'b0;
+
+      // boundary of the last grid
+      if (sample_strobe && boundary_pending && aligned_time == boundary)
+        boundary_pending <= 1'b0;
+
+      if (commit_now) begin
+        commit_armed <= 1'b0;
+        commit_taken <= 1'b1;
+        commit_ack <= 1'b1;
+        commit_time <= sample_time;
+        version <= version + 16'd1;
+        steer_copy <= 1'b1;
+        steer_copy_parity <= !version[0];
+      end
+
+      // An idle engine has a boundary on every strobe. It takes a commit at a
+      // boundary IDLE_LEAD strobes ahead, so that the search and the code
+      // state of the first user are ready even if its first job starts there.
+      if (idle_commit) begin
+        commit_armed <= 1'b1;
+        boundary_pending <= 1'b1;
+        boundary <= aligned_time + 32'(IDLE_LEAD);
+        live_active <= shadow_active;
+        live_code <= shadow_code;
+        live_offset <= shadow_offset;
+        live_accum_count <= shadow_accum_count;
+        live_threshold <= shadow_threshold;
+        search <= SEARCH_SCAN;
+        candidate <= next_user + USER_BITS'(1);
+        scanned <= '0;
+        search_boundary <= aligned_time + 32'(IDLE_LEAD);
+        search_index <= aligned_index + 17'(IDLE_LEAD);
+      end
+
+      // job launch
+      if (start) begin
+        job_start <= 1'b1;
+        job_time <= next_start - 32'(START_DELAY);
+        job_first <= next_first;
+        job_last <= last_of_grid;
+        job_desc.user <= grid_next.user;
+        job_desc.page <= grid_next.page;
+        job_desc.pass_index <= '0;
+        job_desc.first_pass <= 1'b0;
+        job_desc.last_pass <= 1'b0;
+        job_desc.version_parity <= grid_next.version[0];
+        job_desc.marked <= grid_next.marked;
+        jobs_done <= next_first ? 8'd1 : jobs_done + 8'd1;
+        grid <= grid_next;
+        if (next_first) begin
+          user_code <= live_code[next_user];
+          page_busy[free_page] <= 1'b1;
+        end
+      end
+
+      // the user's next job, also after a skipped one
+      if (launch && !end_grid) begin
+        next_first <= skip;
+        next_start <= next_start + 32'(next_symbol == 8'(LAST_SYMBOL) ? SYMBOL + TAIL : SYMBOL);
+        next_symbol <= next_symbol == 8'(LAST_SYMBOL) ? 8'd0 : next_symbol + 8'd1;
+        code_load <= 1'b1;
+        code_number <= next_first ? live_code[next_user] : user_code;
+        code_symbol <= next_symbol == 8'(LAST_SYMBOL) ? 8'd0 : next_symbol + 8'd1;
+      end
+
+      // A commit is taken at the start of a grid's last job. The shadow cannot
+      // change while the commit is open, so the table is copied now and the
+      // version steps at the boundary.
+      if (end_grid) begin
+        have_next <= 1'b0;
+        boundary_pending <= 1'b1;
+        boundary <= aligned_time + 32'(SYMBOL);
+        if (commit_req && !commit_taken && !commit_armed) begin
+          commit_armed <= 1'b1;
+          live_active <= shadow_active;
+          live_code <= shadow_code;
+          live_offset <= shadow_offset;
+          live_accum_count <= shadow_accum_count;
+          live_threshold <= shadow_threshold;
+        end
+        search <= SEARCH_SCAN;
+        candidate <= next_user + USER_BITS'(1);
+        scanned <= '0;
+        search_boundary <= aligned_time + 32'(SYMBOL);
+        search_index <= aligned_index + 17'(SYMBOL);
+      end
+
+      // search, one user per cycle in ascending order, wrapping round
+      case (search)
+        SEARCH_SCAN:
+          if (live_active[candidate]) begin
+            next_user <= candidate;
+            search <= SEARCH_PHASE;
+          end else if (scanned == (USER_BITS+1)'(NU - 1)) begin
+            search <= SEARCH_IDLE;
+          end else begin
+            candidate <= candidate + USER_BITS'(1);
+            scanned <= scanned + (USER_BITS+1)'(1);
+          end
+        SEARCH_PHASE: begin
+          // phase of the window start at the boundary within the user frame
+          phase <= 19'(search_index) - 19'(START_DELAY) - 19'(live_offset[next_user]);
+          search <= SEARCH_WRAP;
+        end
+        SEARCH_WRAP:
+          if (phase < 0)
+            phase <= phase + 19'(FRAME);
+          else
+            search <= SEARCH_SYMBOL;
+        SEARCH_SYMBOL: begin
+          if (phase > 19'(LAST_SYMBOL * SYMBOL)) begin
+            first_symbol <= 8'd0;
+            wait_samples <= 17'(19'(FRAME) - phase);
+          end else begin
+            first_symbol <= 8'((phase + 19'(SYMBOL - 1)) >>> 9);
+            wait_samples <= 17'((-phase) & 19'(SYMBOL - 1));
+          end
+          search <= SEARCH_DONE;
+        end
+        SEARCH_DONE: begin
+          have_next <= 1'b1;
+          next_first <= 1'b1;
+          next_start <= search_boundary + 32'(wait_samples);
+          next_symbol <= first_symbol;
+          code_load <= 1'b1;
+          code_number <= live_code[next_user];
+          code_symbol <= first_symbol;
+          search <= SEARCH_IDLE;
+        end
+        default: ;
+      endcase
+
+      if (grid_release)
+        page_busy[ready_page] <= 1'b0;
+    end
+
+  // Finished grids are announced in completion order, each until the
+  // detector releases its page.
+  always_ff @(posedge clk)
+    if (rst) begin
+      page_ready <= '0;
+      ready_page <= 1'b0;
+    end else begin
+      if (grid_done) begin
+        page_ready[grid_done_page] <= 1'b1;
+        if (page_ready == 2'b00 || (grid_release && page_ready == (2'b01 << ready_page)))
+          ready_page <= grid_done_page;
+      end
+      if (grid_release) begin
+        page_ready[ready_page] <= 1'b0;
+        if (!grid_done)
+          ready_page <= !ready_page;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (end_grid)
+      page_desc[grid_next.page] <= grid_next;
+
+  // the descriptor is frozen while it is announced
+  always_ff @(posedge clk)
+    if (rst) begin
+      grid_ready <= 1'b0;
+      grid_desc <= '0;
+    end else begin
+      grid_ready <= |page_ready && !grid_release;
+      if (!grid_ready || grid_release) begin
+        grid_desc <= page_desc[ready_page];
+        grid_desc.dump <= dump_request && dump_user == page_desc[ready_page].user;
+      end
+    end
+
+endmodule

@@ -1,0 +1,178 @@
+// Sequencer schedule, commits, pages and marks, logged for check_seq.py
+module tb_engine_seq
+  import stps_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_A,
+  parameter int ENGINE = VARIANT == VARIANT_B ? 1 : 0
+);
+
+  localparam int NU = users_per_engine(VARIANT);
+  localparam int HEADER = 12;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #4 clk = !clk;
+
+  string dir;
+  logic [47:0] config_rows [HEADER + 2*NU];
+  int log_file;
+
+  // time base
+  logic        sample_strobe = 1'b0;
+  logic [31:0] sample_time, aligned_time;
+  logic [16:0] aligned_index;
+  logic [1:0]  aligned_blanked;
+
+  // table
+  logic [NU-1:0]       shadow_active;
+  logic [NU-1:0][23:0] shadow_code;
+  logic [NU-1:0][16:0] shadow_offset;
+  logic [7:0]          shadow_accum_count, shadow_threshold;
+  logic        commit_req = 1'b0;
+  logic        commit_ack, steer_copy, steer_copy_parity;
+  logic [31:0] commit_time;
+  logic [15:0] version;
+
+  logic        job_start, job_first, job_last;
+  logic [31:0] job_time;
+  pass_desc_t  job_desc;
+  logic        code_load;
+  logic [23:0] code_number;
+  logic [7:0]  code_symbol;
+  logic        grid_done = 1'b0, grid_done_page = 1'b0;
+  logic        grid_ready, grid_release = 1'b0;
+  grid_desc_t  grid_desc;
+  logic        dump_request = 1'b0;
+  logic [5:0]  dump_user = '0;
+
+  engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
+    .clk, .rst,
+    .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
+    .shadow_active, .shadow_code, .shadow_offset, .shadow_accum_count, .shadow_threshold,
+    .commit_req, .commit_ack, .commit_time, .version, .steer_copy, .steer_copy_parity,
+    .job_start, .job_time, .job_first, .job_last, .job_desc,
+    .code_load, .code_number, .code_symbol,
+    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
+    .dump_request, .dump_user
+  );
+
+  function automatic logic [31:0] cfg(int row);
+    return config_rows[row][31:0];
+  endfunction
+
+  task automatic load_table(int base);
+    for (int u = 0; u < NU; u++) begin
+      shadow_active[u] <= config_rows[base + u][41];
+      shadow_offset[u] <= config_rows[base + u][40:24];
+      shadow_code[u] <= config_rows[base + u][23:0];
+    end
+  endtask
+
+  // strobes and the aligned stream
+  longint cycle = 0;
+  int phase = 0;
+  int strobes = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    phase <= phase == CYCLES_PER_SAMPLE - 1 ? 0 : phase + 1;
+    sample_strobe <= phase == CYCLES_PER_SAMPLE - 1;
+    if (phase == CYCLES_PER_SAMPLE - 1) begin
+      longint t, aligned;
+      t = longint'(cfg(0)) + strobes;
+      aligned = t - longint'(cfg(1));
+      sample_time <= 32'(t);
+      aligned_time <= 32'(aligned);
+      aligned_index <= 17'(aligned % SAMPLES_PER_FRAME);
+      aligned_blanked[0] <= t >= cfg(5) && t < cfg(5) + cfg(6);
+      aligned_blanked[1] <= t >= cfg(7) && t < cfg(7) + cfg(8);
+      strobes <= strobes + 1;
+    end
+  end
+
+  // log
+  int jobs = 0;
+  int grids = 0;
+  longint done_at [2] = '{-1, -1};
+  int release_wait = 0;
+
+  always @(posedge clk) begin
+    if (job_start) begin
+      $fdisplay(log_file, "job %0d %0d %0d %0d %0d %0d %0d %0d", sample_time, job_time, job_first,
+                job_last, job_desc.user, job_desc.page, job_desc.version_parity, job_desc.marked);
+      jobs++;
+      // the back half would finish the grid about one symbol later
+      if (job_last)
+        done_at[job_desc.page] = cycle + 6100;
+    end
+    if (code_load)
+      $fdisplay(log_file, "code %0d %0d", code_number, code_symbol);
+    if (commit_ack)
+      $fdisplay(log_file, "ack %0d %0d", commit_time, version);
+    if (steer_copy)
+      $fdisplay(log_file, "copy %0d", steer_copy_parity);
+
+    grid_done <= 1'b0;
+    for (int p = 0; p < 2; p++)
+      if (cycle == done_at[p]) begin
+        grid_done <= 1'b1;
+        grid_done_page <= 1'(p);
+      end
+
+    // detector, slow on every fifth grid so that a new grid finds no free page
+    grid_release <= 1'b0;
+    if (grid_ready && !grid_release) begin
+      if (release_wait == 0)
+        release_wait = grids % 5 == 4 ? 40000 : 300;
+      else if (--release_wait == 0) begin
+        $fdisplay(log_file, "grid %0d %0d %0d %0d %0d %0d %0d %0d %0d", grid_desc.user, grid_desc.page,
+                  grid_desc.version, grid_desc.accum_count, grid_desc.first_symbol, grid_desc.first_time,
+                  grid_desc.last_start, grid_desc.marked, grid_desc.threshold);
+        grid_release <= 1'b1;
+        grids++;
+      end
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", dir))
+      $fatal(1, "no +vectors= directory");
+    $readmemh({dir, "/seq_config.hex"}, config_rows);
+    log_file = $fopen({dir, "/seq_log.txt"}, "w");
+    if (log_file == 0)
+      $fatal(1, "cannot write the log");
+
+    shadow_active = '0;
+    shadow_code = '0;
+    shadow_offset = '0;
+    shadow_accum_count = 8'(cfg(2));
+    shadow_threshold = 8'(cfg(10));
+    repeat (30) @(posedge clk);
+    rst <= 1'b0;
+
+    // first table, taken by the idle engine
+    repeat (1000) @(posedge clk);
+    load_table(HEADER);
+    commit_req <= 1'b1;
+    @(posedge clk);
+    while (!commit_ack) @(posedge clk);
+    commit_req <= 1'b0;
+
+    // second table, taken at a user boundary
+    while (strobes < int'(cfg(4))) @(posedge clk);
+    load_table(HEADER + NU);
+    shadow_accum_count <= 8'(cfg(3));
+    shadow_threshold <= 8'(cfg(11));
+    commit_req <= 1'b1;
+    @(posedge clk);
+    while (!commit_ack) @(posedge clk);
+    commit_req <= 1'b0;
+
+    while (strobes < int'(cfg(9))) @(posedge clk);
+    $fdisplay(log_file, "end %0d", sample_time);
+    $fclose(log_file);
+    $display("tb_engine_seq: %0d jobs and %0d grids logged", jobs, grids);
+    $finish;
+  end
+
+endmodule
