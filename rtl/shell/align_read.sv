@@ -36,7 +36,12 @@ module align_read (
   localparam int JOIN_STROBES = 64;
 
   function automatic logic [19:0] frame_start(logic [2:0] frame);
-    return 20'(SAMPLES_PER_FRAME) * 20'(frame);
+    logic [19:0] start;
+    start = '0;
+    for (int f = 1; f < 8; f++)
+      if (frame == 3'(f))
+        start = 20'(SAMPLES_PER_FRAME * f);
+    return start;
   endfunction
 
   // sample phase
@@ -53,7 +58,7 @@ module align_read (
   logic [2:0]  now_frame, read_frame;
   logic [16:0] now_index, read_index;
   logic [17:0] index_difference;
-  logic        loading;
+  logic        loading, loaded;
   logic        load_group;
   logic [19:0] load_stamp;
 
@@ -93,16 +98,22 @@ module align_read (
     end
   end
 
-  // buffer reads, words 0 to 3 at phases 2 to 5, data one cycle later
+  // buffer reads, words 0 to 3 addressed in phases 2 to 5, data a cycle later
   logic [1:0][19:0] entry_stamp;
   logic [1:0][95:0] entry_data;
 
-  always_comb
-    for (int group = 0; group < 2; group++) begin
-      read_address[group] = {read_time[5:0], 2'(phase - 4'd2)};
-      if (loading && load_group == 1'(group))
-        read_address[group] = {write_pointer[group] - 6'd1, 2'd0};
-    end
+  always_ff @(posedge clk_core)
+    for (int group = 0; group < 2; group++)
+      case (phase)
+        4'd1:
+          if (loading && load_group == 1'(group))
+            read_address[group] <= {write_pointer[group] - 6'd1, 2'd0};
+          else
+            read_address[group] <= {read_time[5:0], 2'd0};
+        4'd2, 4'd3, 4'd4:
+          read_address[group] <= {read_time[5:0], 2'(phase - 4'd1)};
+        default: ;
+      endcase
 
   always_ff @(posedge clk_core)
     for (int group = 0; group < 2; group++)
@@ -129,18 +140,24 @@ module align_read (
     for (int group = 0; group < 2; group++)
       qualified[group] = group_locked[group] && locked_strobes[group] >= 2'd2;
 
-  // checks on every read
-  logic [1:0] check_good;
+  // checks on every read, registered in phases 4 to 6
+  logic [1:0]      stamp_match, distance_good, check_good;
   logic [1:0][5:0] distance;
 
-  always_comb
-    for (int group = 0; group < 2; group++) begin
-      distance[group] = write_pointer[group] - read_time[5:0];
-      check_good[group] = qualified[group]
-                          && entry_stamp[group] == {read_frame, read_index}
-                          && distance[group] >= 6'(DISTANCE_MIN)
-                          && distance[group] <= 6'(DISTANCE_MAX);
-    end
+  always_ff @(posedge clk_core)
+    for (int group = 0; group < 2; group++)
+      case (phase)
+        4'd4: begin
+          stamp_match[group] <= entry_stamp[group] == {read_frame, read_index};
+          distance[group] <= write_pointer[group] - read_time[5:0];
+        end
+        4'd5:
+          distance_good[group] <= distance[group] >= 6'(DISTANCE_MIN)
+                                  && distance[group] <= 6'(DISTANCE_MAX);
+        4'd6:
+          check_good[group] <= qualified[group] && stamp_match[group] && distance_good[group];
+        default: ;
+      endcase
 
   // group states
   typedef enum logic [1:0] {OFF, JOIN, RUN, WAIT_DROP} group_state_t;
@@ -154,7 +171,7 @@ module align_read (
     slip <= '0;
 
     if (rst_core) begin
-      time_loaded <= 1'b0;
+      loaded <= 1'b0;
       loading <= 1'b0;
       retime_pending <= 1'b0;
       group_state <= {OFF, OFF};
@@ -163,7 +180,7 @@ module align_read (
         retime_pending <= 1'b1;
 
       // load from the first qualified group, group 0 on a tie
-      if (!time_loaded && !loading && phase == 4'd1)
+      if (!loaded && !loading && phase == 4'd0)
         for (int group = 1; group >= 0; group--)
           if (qualified[group] && group_state[group] != WAIT_DROP) begin
             loading <= 1'b1;
@@ -175,14 +192,14 @@ module align_read (
 
       if (loading && phase == 4'd8) begin
         loading <= 1'b0;
-        time_loaded <= 1'b1;
+        loaded <= 1'b1;
       end
 
       if (phase == 4'd7) begin
         for (int group = 0; group < 2; group++)
           case (group_state[group])
             OFF:
-              if (qualified[group] && time_loaded && !retime_pending) begin
+              if (qualified[group] && loaded && !retime_pending) begin
                 group_state[group] <= JOIN;
                 join_count[group] <= '0;
               end
@@ -217,7 +234,7 @@ module align_read (
         // RETIME drops both groups back to OFF and reloads sample_time
         if (retime_pending) begin
           retime_pending <= 1'b0;
-          time_loaded <= 1'b0;
+          loaded <= 1'b0;
           for (int group = 0; group < 2; group++)
             if (group_state[group] != WAIT_DROP)
               group_state[group] <= OFF;
@@ -229,18 +246,22 @@ module align_read (
   // outputs, valid while the strobe is high
   logic [1:0] pass;
 
-  always_comb
-    for (int group = 0; group < 2; group++)
-      pass[group] = time_loaded && !retime_pending && check_good[group]
-                    && (group_state[group] == RUN || group_state[group] == JOIN);
+  always_ff @(posedge clk_core)
+    if (phase == 4'd7)
+      for (int group = 0; group < 2; group++)
+        pass[group] <= loaded && !retime_pending && check_good[group]
+                       && (group_state[group] == RUN || group_state[group] == JOIN);
 
   always_ff @(posedge clk_core) begin
-    sample_strobe <= !rst_core && phase == 4'd7;
-    if (phase == 4'd7) begin
+    sample_strobe <= !rst_core && phase == 4'd8;
+    if (rst_core)
+      time_loaded <= 1'b0;
+    if (phase == 4'd8) begin
       aligned_time <= read_time;
       aligned_frame <= read_frame;
       aligned_index <= read_index;
       sample_time <= now_time;
+      time_loaded <= loaded;
       for (int group = 0; group < 2; group++) begin
         aligned_blanked[group] <= !pass[group];
         aligned_sample[96*group +: 96] <= pass[group] ? entry_data[group] : '0;

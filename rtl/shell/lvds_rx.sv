@@ -33,7 +33,7 @@ module lvds_rx (
   localparam int CHECK_WORDS = 32;
   localparam int LOCK_WORDS = 4;
   localparam int LOSS_WORDS = 4;
-  localparam int SETTLE_CYCLES = 16;
+  localparam int SETTLE_CYCLES = 24;
 
   function automatic logic [19:0] next_stamp(logic [19:0] stamp);
     if (stamp[16:0] == 17'(SAMPLES_PER_FRAME - 1))
@@ -106,8 +106,15 @@ module lvds_rx (
     end
   end
 
-  logic sync_good;
-  assign sync_good = frame_word[23:20] == SYNC_PATTERN && frame_word[16:0] < 17'(SAMPLES_PER_FRAME);
+  // word checks, one cycle after the capture
+  logic        word_ready, sync_good, stamp_match;
+  logic [19:0] expected_stamp;
+
+  always_ff @(posedge clk_rx) begin
+    word_ready <= word_valid;
+    sync_good <= frame_word[23:20] == SYNC_PATTERN && frame_word[16:0] < 17'(SAMPLES_PER_FRAME);
+    stamp_match <= frame_word[19:0] == expected_stamp;
+  end
 
   // relock request from the core side
   logic relock_toggle = 1'b0;
@@ -149,7 +156,6 @@ module lvds_rx (
   logic [4:0]      positions_tried;
   logic [2:0]      good_words;
   logic [5:0]      check_words;
-  logic [19:0]     expected_stamp;
   logic [3:0]      run_first, best_first, best_last;
   logic [4:0]      run_length, best_length;
   logic [19:0]     local_stamp;
@@ -210,9 +216,9 @@ module lvds_rx (
 
         // four words with good sync and a stamp stepping by one
         WORD_LOCK:
-          if (word_valid) begin
+          if (word_ready) begin
             expected_stamp <= next_stamp(frame_word[19:0]);
-            if (sync_good && (good_words == 0 || frame_word[19:0] == expected_stamp)) begin
+            if (sync_good && (good_words == 0 || stamp_match)) begin
               good_words <= good_words + 3'd1;
               if (good_words == 3'(LOCK_WORDS - 1)) begin
                 local_stamp <= frame_word[19:0];
@@ -237,7 +243,7 @@ module lvds_rx (
           end
 
         TAP_CHECK:
-          if (word_valid) begin
+          if (word_ready) begin
             check_words <= check_words + 6'd1;
             if (!sync_good) begin
               tap_good <= 1'b0;
@@ -292,10 +298,10 @@ module lvds_rx (
           end
 
         LOCKED:
-          if (word_valid) begin
+          if (word_ready) begin
             local_stamp <= expected_stamp;
             entry_start <= 1'b1;
-            if (frame_word[23:20] == SYNC_PATTERN && frame_word[19:0] == expected_stamp) begin
+            if (sync_good && stamp_match) begin
               bad_words <= '0;
             end else begin
               bad_words <= bad_words + 3'd1;
@@ -311,7 +317,7 @@ module lvds_rx (
           state <= SCAN_START;
       endcase
 
-      if (state == LOCKED && !word_valid)
+      if (state == LOCKED && !word_ready)
         expected_stamp <= next_stamp(local_stamp);
     end
   end
@@ -364,6 +370,7 @@ module lvds_rx (
   // status into clk_core
   logic [5:0] write_gray_sync;
   logic       frame_lost_sync, frame_lost_seen;
+  logic       locked_sync;
 
   sync_bits #(.WIDTH(6)) sync_pointer (.clk(clk_core), .d(write_gray), .q(write_gray_sync));
   sync_bits sync_locked (.clk(clk_core), .d(rx_locked), .q(locked_sync));
@@ -387,7 +394,6 @@ module lvds_rx (
   logic        divider_sync, divider_seen;
   logic [4:0]  silence;
   logic [13:0] qualify;
-  logic        locked_sync;
 
   always_ff @(posedge clk_rx)
     divider <= divider + 3'd1;
