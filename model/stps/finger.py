@@ -168,12 +168,10 @@ def run_finger(samples, start_time, slots, phase, offset, chips, antennas, recor
     first_of = np.full(count, -1, dtype=np.int64)
     first_of[list(starts)] = list(starts)
     first_of = np.maximum.accumulate(first_of)
-    free_count = np.concatenate([[0], np.cumsum(free)])
     span = DATA_PER_PILOT
     ends = np.arange(span - 1, count)
     ends = ends[(frame_symbol[ends] % span == span - 1)
                 & (frame_symbol[ends] < PILOT_DATA_SYMBOLS)
-                & (free_count[ends + 1] == free_count[ends + 1 - span])
                 & (first_of[ends] >= 0) & (first_of[ends] <= ends - (span - 1))]
     running = np.concatenate([np.zeros((1, len(antennas), 2), dtype=np.int64),
                               np.cumsum(pilot_part, axis=0)])

@@ -278,3 +278,17 @@ def test_unsent_slot_entries_change_nothing():
 def test_lms_step_outside_the_register_is_refused():
     with pytest.raises(ValueError):
         run(START, 6_000, [], step=16)
+
+
+def test_reassignment_waits_for_a_whole_pilot():
+    moved = START + 8_000
+    records = [record(finger.ACTION_ASSIGNED, DELAY, START + 600),
+               record(finger.ACTION_ASSIGNED, DELAY + 9, moved)]
+    result, slots, _ = run(START, 14_000, records)
+    trace = result.traces[0, 0]
+    times = 32 * slots + OFFSET % 32
+    again = slots[np.flatnonzero(times >= moved)[0]]
+    assert frame_symbol(again) % 16 != 0
+    first_after = [p[0] for p in trace.pilots if p[0] >= again][0]
+    assert first_after - 15 >= again
+    assert not trace.active[slots == again][0]
