@@ -11,7 +11,8 @@ module frontend #(
   // The word counter runs on an internal clock that never stops, so a gap
   // in the forwarded clock looks like a front end that kept sampling in real
   // time. Every lane launches on both clock edges, rising edge first, after
-  // launch_delay plus its own skew.
+  // launch_delay plus its own skew. A slip drops the first bits of one word,
+  // which moves the word boundary against the clock for good.
 
   localparam real HALF_PERIOD = 4.16667;
 
@@ -23,6 +24,7 @@ module frontend #(
   int          jump = 0;
   int          word_count = 0;
   int          error_word = -1;
+  int          slip_bits = 0;
 
   logic        internal_clock = 1'b0;
   int          bit_index = 23;
@@ -78,7 +80,8 @@ module frontend #(
           launch(lane, lane_word[lane][bit_index]);
       end
       if (bit_index == 0) begin
-        bit_index = 23;
+        bit_index = 23 - slip_bits;
+        slip_bits = 0;
         word_count = word_count + 1;
         stamp = step(stamp, 1 + jump);
         jump = 0;

@@ -235,14 +235,26 @@ module tb_shell;
         expect_count("blanked", blanked_strobes, 0, 0);
       end
 
-      // frame 5 and index below 65,536 put 1010 in bits 19:16
+      // Frame 5 and index below 65,536 put 1010 in bits 19:16. The front
+      // end slips its word boundary a few times, so that the receiver meets
+      // the false position before the true one on some of the relocks.
       "mimic": begin
         fe0.stamp = {3'd5, 17'd200};
         fe1.stamp = {3'd5, 17'd200};
+        check_latency = 1'b0;
         start_up();
-        run_us(100.0);
+        for (int slip = 1; slip <= 6; slip++) begin
+          fe0.slip_bits = 3 * slip;
+          fe1.slip_bits = 5 * slip % 24;
+          run_us(10.0);
+          joined_at = '{-1.0, -1.0};
+          wait_joined(0, 1000.0);
+          wait_joined(1, 1000.0);
+          run_us(20.0);
+        end
         expect_count("slip", slip_count, 0, 0);
-        expect_count("blanked", blanked_strobes, 0, 0);
+        if (frame_lost_count[0] != 6 || frame_lost_count[1] != 6)
+          fail($sformatf("%0d/%0d frame losses for 6 front-end slips", frame_lost_count[0], frame_lost_count[1]));
       end
 
       // one flipped index bit must not disturb anything
