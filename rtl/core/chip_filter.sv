@@ -30,19 +30,6 @@ module chip_filter
   localparam int PRODUCT_BITS = PRE_BITS + TAP_BITS;
   localparam int SUM_BITS = PRODUCT_BITS + 4;
 
-  // sample history, newest first
-  logic [FILTER_TAPS-1:0][SAMPLE_BITS-1:0] history_i, history_q;
-
-  always_ff @(posedge clk)
-    if (in_valid) begin
-      history_i[0] <= in_sample[23:12];
-      history_q[0] <= in_sample[11:0];
-      for (int k = 1; k < FILTER_TAPS; k++) begin
-        history_i[k] <= history_i[k-1];
-        history_q[k] <= history_q[k-1];
-      end
-    end
-
   // pair counter
   logic [3:0]  pair;
   logic        running;
@@ -69,18 +56,43 @@ module chip_filter
       sum_time <= sample_time_q;
   end
 
+  // Sample history in a 32-entry ring, which maps to distributed RAM and
+  // avoids two 12-way multiplexers on a shift register.
+  logic [23:0] history [32];
+  logic [4:0]  newest;
+  logic [23:0] recent, oldest;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      newest <= '0;
+    end else if (in_valid) begin
+      newest <= newest + 5'd1;
+      history[newest + 5'd1] <= in_sample;
+    end
+
+  // pair read
+  logic [3:0] read_pair;
+  logic read_valid;
+
+  always_ff @(posedge clk) begin
+    recent <= history[newest - 5'(pair)];
+    oldest <= history[newest - 5'(FILTER_TAPS - 1) + 5'(pair)];
+    read_pair <= pair;
+    read_valid <= running && !rst;
+  end
+
   // pre-add and tap
   logic signed [PRE_BITS-1:0] pre_i, pre_q;
   logic signed [TAP_BITS-1:0] tap;
   logic pre_valid, pre_first, pre_last;
 
   always_ff @(posedge clk) begin
-    pre_i <= PRE_BITS'($signed(history_i[pair])) + PRE_BITS'($signed(history_i[5'(FILTER_TAPS - 1) - 5'(pair)]));
-    pre_q <= PRE_BITS'($signed(history_q[pair])) + PRE_BITS'($signed(history_q[5'(FILTER_TAPS - 1) - 5'(pair)]));
-    tap <= CHIP_TAPS[5'(pair)];
-    pre_valid <= running && !rst;
-    pre_first <= pair == 4'd0;
-    pre_last <= pair == 4'(PAIRS - 1);
+    pre_i <= PRE_BITS'($signed(recent[23:12])) + PRE_BITS'($signed(oldest[23:12]));
+    pre_q <= PRE_BITS'($signed(recent[11:0])) + PRE_BITS'($signed(oldest[11:0]));
+    tap <= CHIP_TAPS[5'(read_pair)];
+    pre_valid <= read_valid && !rst;
+    pre_first <= read_pair == 4'd0;
+    pre_last <= read_pair == 4'(PAIRS - 1);
   end
 
   // multiply

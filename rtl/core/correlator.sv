@@ -60,34 +60,60 @@ module correlator
   logic        running;
   logic [8:0]  cycle;
   logic [4:0]  pass;
-  logic        in_pass;
   logic [10:0] base;
   logic [1:0]  phase_offset;
   logic [8:0]  read_addr;
   logic        first_q, last_q;
   pass_desc_t  desc_q;
 
-  assign in_pass = running && pass < 5'(PASSES);
   assign busy = running;
+
+  // next counter state, from which the pass events are decoded a cycle early
+  logic       running_next;
+  logic [8:0] cycle_next;
+  logic [4:0] pass_next;
+  logic       in_pass_next;
+
+  always_comb begin
+    running_next = running;
+    cycle_next = cycle;
+    pass_next = pass;
+    if (job_start && !running) begin
+      running_next = 1'b1;
+      cycle_next = '0;
+      pass_next = '0;
+    end else if (running) begin
+      if (cycle == 9'(PERIOD - 1)) begin
+        cycle_next = '0;
+        pass_next = pass + 5'd1;
+      end else begin
+        cycle_next = cycle + 9'd1;
+      end
+      if (pass == 5'(PASSES) && cycle == 9'(DRAIN_CYCLES))
+        running_next = 1'b0;
+    end
+    in_pass_next = running_next && pass_next < 5'(PASSES);
+  end
+
+  logic shift, emit_go, read_go;
 
   always_ff @(posedge clk)
     if (rst) begin
       running <= 1'b0;
       cycle <= '0;
       pass <= '0;
-    end else if (job_start && !running) begin
-      running <= 1'b1;
-      cycle <= '0;
-      pass <= '0;
-    end else if (running) begin
-      if (cycle == 9'(PERIOD - 1)) begin
-        cycle <= '0;
-        pass <= pass + 5'd1;
-      end else begin
-        cycle <= cycle + 9'd1;
-      end
-      if (pass == 5'(PASSES) && cycle == 9'(DRAIN_CYCLES))
-        running <= 1'b0;
+      shift <= 1'b0;
+      code_go <= 1'b0;
+      emit_go <= 1'b0;
+      read_go <= 1'b0;
+    end else begin
+      running <= running_next;
+      cycle <= cycle_next;
+      pass <= pass_next;
+      shift <= running_next && !cycle_next[0];
+      code_go <= in_pass_next && cycle_next == 9'(CODE_GO_CYCLE);
+      emit_go <= in_pass_next && cycle_next == 9'(EMIT_CYCLE - 1);
+      read_go <= in_pass_next && cycle_next == 9'(READOUT_CYCLE - 1);
     end
 
   always_ff @(posedge clk)
@@ -110,16 +136,11 @@ module correlator
     for (int s = 0; s < SLOTS; s++)
       rd_addr[s] = VARIANT == VARIANT_B && s >= SLOTS / 2 ? read_addr + 9'(GROUP_WORD_OFFSET) : read_addr;
 
-  assign code_go = in_pass && cycle == 9'(CODE_GO_CYCLE);
-
   // Words are taken into the window on every even cycle, whichever stream
   // phase delivered them, so the window position of pair t depends only on
   // the job's sample phase and the parity of t.
-  logic shift;
   logic [SLOTS-1:0][47:0] hold;
   logic [SLOTS-1:0][11:0][11:0] window;
-
-  assign shift = running && !cycle[0];
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++) begin
@@ -142,7 +163,7 @@ module correlator
     if (rst) begin
       emitting <= 1'b0;
       emit_count <= '0;
-    end else if (in_pass && cycle == 9'(EMIT_CYCLE - 1)) begin
+    end else if (emit_go) begin
       emitting <= 1'b1;
       emit_count <= '0;
     end else if (emitting) begin
@@ -256,10 +277,10 @@ module correlator
     if (rst)
       read_strobe <= '0;
     else
-      read_strobe <= {read_strobe[LANES-2:0], in_pass && cycle == 9'(READOUT_CYCLE - 1)};
+      read_strobe <= {read_strobe[LANES-2:0], read_go};
 
   always_ff @(posedge clk)
-    if (in_pass && cycle == 9'(READOUT_CYCLE - 1)) begin
+    if (read_go) begin
       read_lane <= '0;
       read_desc <= desc_q;
       read_desc.pass_index <= pass;

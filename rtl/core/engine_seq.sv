@@ -76,26 +76,54 @@ module engine_seq
   logic [7:0]          live_accum_count;
   logic [7:0]          live_threshold;
 
+  // Each strobe is acted on two cycles late. The first cycle registers the
+  // time base and the second the time comparisons, so that no 32-bit compare
+  // sits in front of the decisions.
+  logic        strobe_1, strobe_2;
+  logic [31:0] sample_time_1, sample_time_2;
+  logic [31:0] aligned_time_1, aligned_time_2;
+  logic [16:0] aligned_index_1, aligned_index_2;
+  logic        due_launch, due_boundary;
+
+  always_ff @(posedge clk) begin
+    strobe_1 <= sample_strobe && !rst;
+    strobe_2 <= strobe_1 && !rst;
+    sample_time_1 <= sample_time;
+    sample_time_2 <= sample_time_1;
+    aligned_time_1 <= aligned_time;
+    aligned_time_2 <= aligned_time_1;
+    aligned_index_1 <= aligned_index;
+    aligned_index_2 <= aligned_index_1;
+  end
+
   // blanked samples, seen three strobes late so that the newest window sample
   // is the last one counted at a job start
   logic       blank_now;
   logic [2:0] blank_delay;
-  logic [11:0] since_blank, since_blank_next;
+  logic [11:0] since_blank;
+  logic       job_mark;
 
   assign blank_now = VARIANT == VARIANT_B ? aligned_blanked[ENGINE] : |aligned_blanked;
-  assign since_blank_next = blank_delay[2] ? 12'd0 : since_blank + 12'(since_blank != 12'hfff);
 
   always_ff @(posedge clk)
     if (rst) begin
       blank_delay <= '0;
       since_blank <= 12'hfff;
+      job_mark <= 1'b0;
     end else if (sample_strobe) begin
       blank_delay <= {blank_delay[1:0], blank_now};
-      since_blank <= since_blank_next;
+      if (blank_delay[2])
+        since_blank <= 12'd0;
+      else if (since_blank != 12'hfff)
+        since_blank <= since_blank + 12'd1;
+    end else if (strobe_1) begin
+      job_mark <= since_blank <= 12'(WINDOW + FILTER_TAPS - 2);
     end
 
   // next job
   logic                 have_next;
+  logic [23:0]          next_code;
+  logic [16:0]          next_offset;
   logic [31:0]          next_start;
   logic [7:0]           next_symbol;
   logic [USER_BITS-1:0] next_user;
@@ -117,6 +145,9 @@ module engine_seq
 
   search_t              search;
   logic [USER_BITS-1:0] candidate;
+  logic [NU-1:0]        candidate_hot;
+  logic [23:0]          chosen_code;
+  logic [16:0]          chosen_offset;
   logic [USER_BITS:0]   scanned;
   logic [31:0]          search_boundary;
   logic [16:0]          search_index;
@@ -134,23 +165,65 @@ module engine_seq
   assign free_page = page_busy[0];
 
   // strobe decisions
-  logic launch, skip, start, end_grid, commit_now, idle_commit, job_mark, last_of_grid;
+  logic launch, skip, start, end_grid, commit_now, idle_commit, last_of_grid;
   logic boundary_pending;
   logic [7:0] accum_count;
   logic [15:0] version_now;
   grid_desc_t grid_next;
 
-  assign launch = sample_strobe && have_next && aligned_time == next_start;
+  // table entry of the candidate, as an AND-OR over a one-hot pointer, which
+  // maps to about half the LUTs of an indexed multiplexer
+  always_comb begin
+    chosen_code = '0;
+    chosen_offset = '0;
+    for (int u = 0; u < NU; u++) begin
+      chosen_code |= live_code[u] & {24{candidate_hot[u]}};
+      chosen_offset |= live_offset[u] & {17{candidate_hot[u]}};
+    end
+  end
+
+  // Times are compared by the sign of their difference, so that a jump of
+  // sample_time delays or hurries a job but never leaves the engine waiting
+  // for a strobe that will not come.
+  function automatic logic reached(logic [31:0] now, logic [31:0] target);
+    logic signed [31:0] difference;
+    difference = now - target;
+    return difference >= 0;
+  endfunction
+
+  assign launch = strobe_2 && have_next && due_launch;
   assign skip = launch && next_first && !page_available;
   assign start = launch && !skip;
   assign last_of_grid = next_first ? accum_count == 8'd1 : jobs_done + 8'd1 == grid.accum_count;
   assign end_grid = start && last_of_grid;
-  assign commit_now = sample_strobe && commit_armed && aligned_time == boundary;
-  assign idle_commit = sample_strobe && !have_next && !boundary_pending && search == SEARCH_IDLE &&
+  assign commit_now = strobe_2 && commit_armed && due_boundary;
+  assign idle_commit = strobe_2 && !have_next && !boundary_pending && search == SEARCH_IDLE &&
                        commit_req && !commit_taken && !commit_armed;
-  assign job_mark = since_blank_next <= 12'(WINDOW + FILTER_TAPS - 2);
   assign accum_count = live_accum_count == 8'd0 ? 8'd1 : live_accum_count;
   assign version_now = version + 16'(commit_now);
+
+  // The live table is loaded from the shadow in one cycle. Only the active
+  // flags and scalars are reset, so the wide part needs no LUT in front.
+  logic load_live;
+
+  assign load_live = idle_commit || end_grid && commit_req && !commit_taken && !commit_armed;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      live_active <= '0;
+      live_accum_count <= 8'(ACCUM_COUNT_DEFAULT);
+      live_threshold <= 8'(THRESHOLD_DEFAULT);
+    end else if (load_live) begin
+      live_active <= shadow_active;
+      live_accum_count <= shadow_accum_count;
+      live_threshold <= shadow_threshold;
+    end
+
+  always_ff @(posedge clk)
+    if (load_live) begin
+      live_code <= shadow_code;
+      live_offset <= shadow_offset;
+    end
 
   always_comb begin
     grid_next = grid;
@@ -168,18 +241,17 @@ module engine_seq
     end else begin
       grid_next.marked = grid.marked || job_mark;
     end
-    grid_next.last_start = sample_time;
+    grid_next.last_start = sample_time_2;
   end
 
   always_ff @(posedge clk)
     if (rst) begin
-      live_active <= '0;
-      live_code <= '0;
-      live_offset <= '0;
-      live_accum_count <= 8'(ACCUM_COUNT_DEFAULT);
-      live_threshold <= 8'(THRESHOLD_DEFAULT);
       version <= '0;
       have_next <= 1'b0;
+      next_code <= '0;
+      next_offset <= '0;
+      due_launch <= 1'b0;
+      due_boundary <= 1'b0;
       next_start <= '0;
       next_symbol <= '0;
       next_user <= USER_BITS'(NU - 1);
@@ -205,6 +277,7 @@ module engine_seq
       code_symbol <= '0;
       search <= SEARCH_IDLE;
       candidate <= '0;
+      candidate_hot <= '0;
       scanned <= '0;
       search_boundary <= '0;
       search_index <= '0;
@@ -220,15 +293,20 @@ module engine_seq
       if (!commit_req)
         commit_taken <= 1'b0;
 
+      if (strobe_1) begin
+        due_launch <= reached(aligned_time_1, next_start);
+        due_boundary <= reached(aligned_time_1, boundary);
+      end
+
       // boundary of the last grid
-      if (sample_strobe && boundary_pending && aligned_time == boundary)
+      if (strobe_2 && boundary_pending && due_boundary)
         boundary_pending <= 1'b0;
 
       if (commit_now) begin
         commit_armed <= 1'b0;
         commit_taken <= 1'b1;
         commit_ack <= 1'b1;
-        commit_time <= sample_time;
+        commit_time <= sample_time_2;
         version <= version + 16'd1;
         steer_copy <= 1'b1;
         steer_copy_parity <= !version[0];
@@ -240,17 +318,13 @@ module engine_seq
       if (idle_commit) begin
         commit_armed <= 1'b1;
         boundary_pending <= 1'b1;
-        boundary <= aligned_time + 32'(IDLE_LEAD);
-        live_active <= shadow_active;
-        live_code <= shadow_code;
-        live_offset <= shadow_offset;
-        live_accum_count <= shadow_accum_count;
-        live_threshold <= shadow_threshold;
+        boundary <= aligned_time_2 + 32'(IDLE_LEAD);
         search <= SEARCH_SCAN;
         candidate <= next_user + USER_BITS'(1);
+        candidate_hot <= NU'(1) << (next_user + USER_BITS'(1));
         scanned <= '0;
-        search_boundary <= aligned_time + 32'(IDLE_LEAD);
-        search_index <= aligned_index + 17'(IDLE_LEAD);
+        search_boundary <= aligned_time_2 + 32'(IDLE_LEAD);
+        search_index <= aligned_index_2 + 17'(IDLE_LEAD);
       end
 
       // job launch
@@ -269,7 +343,7 @@ module engine_seq
         jobs_done <= next_first ? 8'd1 : jobs_done + 8'd1;
         grid <= grid_next;
         if (next_first) begin
-          user_code <= live_code[next_user];
+          user_code <= next_code;
           page_busy[free_page] <= 1'b1;
         end
       end
@@ -280,7 +354,7 @@ module engine_seq
         next_start <= next_start + 32'(next_symbol == 8'(LAST_SYMBOL) ? SYMBOL + TAIL : SYMBOL);
         next_symbol <= next_symbol == 8'(LAST_SYMBOL) ? 8'd0 : next_symbol + 8'd1;
         code_load <= 1'b1;
-        code_number <= next_first ? live_code[next_user] : user_code;
+        code_number <= next_first ? next_code : user_code;
         code_symbol <= next_symbol == 8'(LAST_SYMBOL) ? 8'd0 : next_symbol + 8'd1;
       end
 
@@ -290,37 +364,36 @@ module engine_seq
       if (end_grid) begin
         have_next <= 1'b0;
         boundary_pending <= 1'b1;
-        boundary <= aligned_time + 32'(SYMBOL);
+        boundary <= aligned_time_2 + 32'(SYMBOL);
         if (commit_req && !commit_taken && !commit_armed) begin
           commit_armed <= 1'b1;
-          live_active <= shadow_active;
-          live_code <= shadow_code;
-          live_offset <= shadow_offset;
-          live_accum_count <= shadow_accum_count;
-          live_threshold <= shadow_threshold;
         end
         search <= SEARCH_SCAN;
         candidate <= next_user + USER_BITS'(1);
+        candidate_hot <= NU'(1) << (next_user + USER_BITS'(1));
         scanned <= '0;
-        search_boundary <= aligned_time + 32'(SYMBOL);
-        search_index <= aligned_index + 17'(SYMBOL);
+        search_boundary <= aligned_time_2 + 32'(SYMBOL);
+        search_index <= aligned_index_2 + 17'(SYMBOL);
       end
 
       // search, one user per cycle in ascending order, wrapping round
       case (search)
         SEARCH_SCAN:
-          if (live_active[candidate]) begin
+          if (|(live_active & candidate_hot)) begin
             next_user <= candidate;
+            next_code <= chosen_code;
+            next_offset <= chosen_offset;
             search <= SEARCH_PHASE;
           end else if (scanned == (USER_BITS+1)'(NU - 1)) begin
             search <= SEARCH_IDLE;
           end else begin
             candidate <= candidate + USER_BITS'(1);
+            candidate_hot <= {candidate_hot[NU-2:0], candidate_hot[NU-1]};
             scanned <= scanned + (USER_BITS+1)'(1);
           end
         SEARCH_PHASE: begin
           // phase of the window start at the boundary within the user frame
-          phase <= 19'(search_index) - 19'(START_DELAY) - 19'(live_offset[next_user]);
+          phase <= 19'(search_index) - 19'(START_DELAY) - 19'(next_offset);
           search <= SEARCH_WRAP;
         end
         SEARCH_WRAP:
@@ -344,8 +417,9 @@ module engine_seq
           next_start <= search_boundary + 32'(wait_samples);
           next_symbol <= first_symbol;
           code_load <= 1'b1;
-          code_number <= live_code[next_user];
+          code_number <= next_code;
           code_symbol <= first_symbol;
+          due_launch <= 1'b0;
           search <= SEARCH_IDLE;
         end
         default: ;
