@@ -37,60 +37,41 @@ module sdram_io (
     .Q    (sdram_clk)
   );
 
-  // command and address, idle while in reset
-  (* syn_useioff *) logic        cke_q, cs_n_q, ras_n_q, cas_n_q, we_n_q;
-  (* syn_useioff *) logic [1:0]  ba_q;
-  (* syn_useioff *) logic [12:0] addr_q;
-  (* syn_useioff *) logic [3:0]  dqm_q;
-  (* syn_useioff *) logic [31:0] dq_out_q, dq_in_q;
-  (* syn_useioff *) logic [31:0] dq_tristate_q;
+  // Command, address and mask leave through ODDRX1F with both halves equal,
+  // which is the one way to be sure nextpnr uses the I/O-cell register. Reset
+  // holds the idle command (CKE low, CS_n high, all masks set).
+  localparam int COMMAND_BITS = 24;
 
-  always_ff @(posedge clk_sdram) begin
-    if (rst_sdram) begin
-      cke_q <= 1'b0;
-      cs_n_q <= 1'b1;
-      ras_n_q <= 1'b1;
-      cas_n_q <= 1'b1;
-      we_n_q <= 1'b1;
-      dqm_q <= '1;
-      dq_tristate_q <= '1;
-    end else begin
-      cke_q <= cke;
-      cs_n_q <= cs_n;
-      ras_n_q <= ras_n;
-      cas_n_q <= cas_n;
-      we_n_q <= we_n;
-      dqm_q <= dqm;
-      dq_tristate_q <= {32{!dq_drive}};
-    end
-    ba_q <= ba;
-    addr_q <= addr;
-    dq_out_q <= dq_out;
-  end
+  logic [COMMAND_BITS-1:0] command, command_pins;
 
-  assign sdram_cke = cke_q;
-  assign sdram_cs_n = cs_n_q;
-  assign sdram_ras_n = ras_n_q;
-  assign sdram_cas_n = cas_n_q;
-  assign sdram_we_n = we_n_q;
-  assign sdram_ba = ba_q;
-  assign sdram_addr = addr_q;
-  assign sdram_dqm = dqm_q;
+  assign command = rst_sdram ? {5'b01111, 2'd0, 13'd0, 4'hF}
+                             : {cke, cs_n, ras_n, cas_n, we_n, ba, addr, dqm};
+  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_addr,
+          sdram_dqm} = command_pins;
 
-  // data
-  logic [31:0] dq_pad;
-
-  for (genvar i = 0; i < 32; i++) begin : g_dq
-    BB dq_buffer (
-      .I (dq_out_q[i]),
-      .T (dq_tristate_q[i]),
-      .O (dq_pad[i]),
-      .B (sdram_dq[i])
+  for (genvar i = 0; i < COMMAND_BITS; i++) begin : g_command
+    ODDRX1F command_out (
+      .SCLK (clk_sdram),
+      .RST  (1'b0),
+      .D0   (command[i]),
+      .D1   (command[i]),
+      .Q    (command_pins[i])
     );
   end
 
-  always_ff @(posedge clk_sdram)
-    dq_in_q <= dq_pad;
+  // data, released while in reset
+  logic [31:0] dq_out_q, dq_in_q;
+  logic        dq_drive_q;
+
+  always_ff @(posedge clk_sdram) begin
+    dq_drive_q <= dq_drive && !rst_sdram;
+    dq_out_q <= dq_out;
+    dq_in_q <= sdram_dq;
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    assign sdram_dq[i] = dq_drive_q ? dq_out_q[i] : 1'bz;
+  end
 
   assign dq_in = dq_in_q;
 

@@ -212,12 +212,8 @@ module stps_top #(
     .link_up         (link_up)
   );
 
-  BB mdio_buffer (
-    .I (mdio_out),
-    .T (!mdio_oe),
-    .O (mdio_in),
-    .B (mdio)
-  );
+  assign mdio = mdio_oe ? mdio_out : 1'bz;
+  assign mdio_in = mdio;
 
   // SDRAM held idle until the snapshot controller is added
   logic [31:0] sdram_dq_in;
