@@ -98,159 +98,178 @@ module align_read (
     end
   end
 
-  // buffer reads, words 0 to 3 addressed in phases 2 to 5, data a cycle later
-  logic [1:0][19:0] entry_stamp;
-  logic [1:0][95:0] entry_data;
-
-  always_ff @(posedge clk_core)
-    for (int group = 0; group < 2; group++)
-      case (phase)
-        4'd1:
-          if (loading && load_group == 1'(group))
-            read_address[group] <= {write_pointer[group] - 6'd1, 2'd0};
-          else
-            read_address[group] <= {read_time[5:0], 2'd0};
-        4'd2, 4'd3, 4'd4:
-          read_address[group] <= {read_time[5:0], 2'(phase - 4'd1)};
-        default: ;
-      endcase
-
-  always_ff @(posedge clk_core)
-    for (int group = 0; group < 2; group++)
-      case (phase)
-        4'd3: entry_stamp[group] <= read_data[group][19:0];
-        4'd4: entry_data[group][31:0] <= read_data[group][31:0];
-        4'd5: entry_data[group][63:32] <= read_data[group][31:0];
-        4'd6: entry_data[group][95:64] <= read_data[group][31:0];
-        default: ;
-      endcase
-
-  // group qualification, a group must stay locked for two strobes
-  logic [1:0][1:0] locked_strobes;
-  logic [1:0]      qualified;
-
-  always_ff @(posedge clk_core)
-    for (int group = 0; group < 2; group++)
-      if (rst_core || !group_locked[group])
-        locked_strobes[group] <= '0;
-      else if (phase == 4'd7 && locked_strobes[group] != 2'd3)
-        locked_strobes[group] <= locked_strobes[group] + 2'd1;
-
-  always_comb
-    for (int group = 0; group < 2; group++)
-      qualified[group] = group_locked[group] && locked_strobes[group] >= 2'd2;
-
-  // checks on every read, registered in phases 4 to 6
-  logic [1:0]      stamp_match, distance_good, check_good;
-  logic [1:0][5:0] distance;
-
-  always_ff @(posedge clk_core)
-    for (int group = 0; group < 2; group++)
-      case (phase)
-        4'd4: begin
-          stamp_match[group] <= entry_stamp[group] == {read_frame, read_index};
-          distance[group] <= write_pointer[group] - read_time[5:0];
-        end
-        4'd5:
-          distance_good[group] <= distance[group] >= 6'(DISTANCE_MIN)
-                                  && distance[group] <= 6'(DISTANCE_MAX);
-        4'd6:
-          check_good[group] <= qualified[group] && stamp_match[group] && distance_good[group];
-        default: ;
-      endcase
-
-  // group states
+  // shared load and RETIME control
   typedef enum logic [1:0] {OFF, JOIN, RUN, WAIT_DROP} group_state_t;
 
   group_state_t [1:0] group_state;
-  logic [1:0][5:0]    join_count;
+  logic [1:0]         qualified;
   logic               retime_pending;
 
   always_ff @(posedge clk_core) begin
-    relock <= '0;
-    slip <= '0;
-
     if (rst_core) begin
       loaded <= 1'b0;
       loading <= 1'b0;
       retime_pending <= 1'b0;
-      group_state <= {OFF, OFF};
     end else begin
       if (retime)
         retime_pending <= 1'b1;
 
       // load from the first qualified group, group 0 on a tie
-      if (!loaded && !loading && phase == 4'd0)
-        for (int group = 1; group >= 0; group--)
-          if (qualified[group] && group_state[group] != WAIT_DROP) begin
-            loading <= 1'b1;
-            load_group <= 1'(group);
-          end
+      if (!loaded && !loading && phase == 4'd0) begin
+        if (qualified[0] && group_state[0] != WAIT_DROP) begin
+          loading <= 1'b1;
+          load_group <= 1'b0;
+        end else if (qualified[1] && group_state[1] != WAIT_DROP) begin
+          loading <= 1'b1;
+          load_group <= 1'b1;
+        end
+      end
 
       if (loading && phase == 4'd3)
-        load_stamp <= read_data[load_group][19:0];
+        load_stamp <= load_group ? read_data[1][19:0] : read_data[0][19:0];
 
       if (loading && phase == 4'd8) begin
         loading <= 1'b0;
         loaded <= 1'b1;
       end
 
-      if (phase == 4'd7) begin
-        for (int group = 0; group < 2; group++)
-          case (group_state[group])
-            OFF:
-              if (qualified[group] && loaded && !retime_pending) begin
-                group_state[group] <= JOIN;
-                join_count[group] <= '0;
-              end
-
-            JOIN:
-              if (!group_locked[group]) begin
-                group_state[group] <= OFF;
-              end else if (check_good[group]) begin
-                group_state[group] <= RUN;
-              end else if (join_count[group] == 6'(JOIN_STROBES - 1)) begin
-                slip[group] <= 1'b1;
-                relock[group] <= 1'b1;
-                group_state[group] <= WAIT_DROP;
-              end else begin
-                join_count[group] <= join_count[group] + 6'd1;
-              end
-
-            RUN:
-              if (!group_locked[group]) begin
-                group_state[group] <= OFF;
-              end else if (!check_good[group]) begin
-                slip[group] <= 1'b1;
-                relock[group] <= 1'b1;
-                group_state[group] <= WAIT_DROP;
-              end
-
-            default:
-              if (!group_locked[group])
-                group_state[group] <= OFF;
-          endcase
-
-        // RETIME drops both groups back to OFF and reloads sample_time
-        if (retime_pending) begin
-          retime_pending <= 1'b0;
-          loaded <= 1'b0;
-          for (int group = 0; group < 2; group++)
-            if (group_state[group] != WAIT_DROP)
-              group_state[group] <= OFF;
-        end
+      // RETIME drops both groups back to OFF and reloads sample_time
+      if (retime_pending && phase == 4'd7) begin
+        retime_pending <= 1'b0;
+        loaded <= 1'b0;
       end
     end
   end
 
-  // outputs, valid while the strobe is high
+  // per group: reads, checks and the join state
   logic [1:0] pass;
 
-  always_ff @(posedge clk_core)
-    if (phase == 4'd7)
-      for (int group = 0; group < 2; group++)
-        pass[group] <= loaded && !retime_pending && check_good[group]
-                       && (group_state[group] == RUN || group_state[group] == JOIN);
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    logic [19:0] entry_stamp;
+    logic [95:0] entry_data;
+    logic [1:0]  locked_strobes;
+    logic        stamp_match, distance_good, check_good;
+    logic [5:0]  distance;
+    logic [5:0]  join_count;
+    logic [7:0]  address;
+    logic        relock_q, slip_q, pass_q, blanked_q;
+    logic [95:0] sample_q;
+    group_state_t state;
+
+    assign read_address[group] = address;
+    assign relock[group] = relock_q;
+    assign slip[group] = slip_q;
+    assign pass[group] = pass_q;
+    assign group_state[group] = state;
+    assign aligned_blanked[group] = blanked_q;
+    assign aligned_sample[96*group +: 96] = sample_q;
+
+    // words 0 to 3 are addressed in phases 2 to 5 and arrive a cycle later
+    always_ff @(posedge clk_core)
+      case (phase)
+        4'd1:
+          if (loading && load_group == 1'(group))
+            address <= {write_pointer[group] - 6'd1, 2'd0};
+          else
+            address <= {read_time[5:0], 2'd0};
+        4'd2, 4'd3, 4'd4:
+          address <= {read_time[5:0], 2'(phase - 4'd1)};
+        default: ;
+      endcase
+
+    always_ff @(posedge clk_core)
+      case (phase)
+        4'd3: entry_stamp <= read_data[group][19:0];
+        4'd4: entry_data[31:0] <= read_data[group][31:0];
+        4'd5: entry_data[63:32] <= read_data[group][31:0];
+        4'd6: entry_data[95:64] <= read_data[group][31:0];
+        default: ;
+      endcase
+
+    // a group must stay locked for two strobes
+    always_ff @(posedge clk_core)
+      if (rst_core || !group_locked[group])
+        locked_strobes <= '0;
+      else if (phase == 4'd7 && locked_strobes != 2'd3)
+        locked_strobes <= locked_strobes + 2'd1;
+
+    assign qualified[group] = group_locked[group] && locked_strobes >= 2'd2;
+
+    // checks, registered in phases 4 to 6
+    always_ff @(posedge clk_core)
+      case (phase)
+        4'd4: begin
+          stamp_match <= entry_stamp == {read_frame, read_index};
+          distance <= write_pointer[group] - read_time[5:0];
+        end
+        4'd5:
+          distance_good <= distance >= 6'(DISTANCE_MIN) && distance <= 6'(DISTANCE_MAX);
+        4'd6:
+          check_good <= qualified[group] && stamp_match && distance_good;
+        default: ;
+      endcase
+
+    // join state
+    always_ff @(posedge clk_core) begin
+      relock_q <= 1'b0;
+      slip_q <= 1'b0;
+
+      if (rst_core) begin
+        state <= OFF;
+      end else if (phase == 4'd7) begin
+        case (state)
+          OFF:
+            if (qualified[group] && loaded && !retime_pending) begin
+              state <= JOIN;
+              join_count <= '0;
+            end
+
+          JOIN:
+            if (!group_locked[group]) begin
+              state <= OFF;
+            end else if (check_good) begin
+              state <= RUN;
+            end else if (join_count == 6'(JOIN_STROBES - 1)) begin
+              slip_q <= 1'b1;
+              relock_q <= 1'b1;
+              state <= WAIT_DROP;
+            end else begin
+              join_count <= join_count + 6'd1;
+            end
+
+          RUN:
+            if (!group_locked[group]) begin
+              state <= OFF;
+            end else if (!check_good) begin
+              slip_q <= 1'b1;
+              relock_q <= 1'b1;
+              state <= WAIT_DROP;
+            end
+
+          default:
+            if (!group_locked[group])
+              state <= OFF;
+        endcase
+
+        if (retime_pending && state != WAIT_DROP)
+          state <= OFF;
+      end
+    end
+
+    // outputs, valid while the strobe is high
+    always_ff @(posedge clk_core) begin
+      if (phase == 4'd7)
+        pass_q <= loaded && !retime_pending && check_good
+                       && (state == RUN || state == JOIN);
+      if (rst_core) begin
+        blanked_q <= 1'b1;
+        sample_q <= '0;
+      end else if (phase == 4'd8) begin
+        blanked_q <= !pass_q;
+        sample_q <= pass_q ? entry_data : '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     sample_strobe <= !rst_core && phase == 4'd8;
@@ -262,10 +281,6 @@ module align_read (
       aligned_index <= read_index;
       sample_time <= now_time;
       time_loaded <= loaded;
-      for (int group = 0; group < 2; group++) begin
-        aligned_blanked[group] <= !pass[group];
-        aligned_sample[96*group +: 96] <= pass[group] ? entry_data[group] : '0;
-      end
     end
   end
 

@@ -96,7 +96,10 @@ module lvds_rx (
   logic [95:0] data_words;
 
   always_ff @(posedge clk_rx) begin
-    cycle <= cycle == 4'd11 ? 4'd0 : cycle + 4'd1;
+    if (rst_rx || cycle == 4'd11)
+      cycle <= '0;
+    else
+      cycle <= cycle + 4'd1;
     word_valid <= cycle == position[4:1];
     if (cycle == position[4:1]) begin
       frame_word <= position[0] ? history[0][WORD_BITS:1] : history[0][WORD_BITS-1:0];
@@ -237,7 +240,10 @@ module lvds_rx (
               positions_tried <= positions_tried + 5'd1;
               if (positions_tried == 5'd23) begin
                 tap_good <= 1'b0;
-                state <= final_pass ? SCAN_START : SCAN_NEXT;
+                if (final_pass)
+                  state <= SCAN_START;
+                else
+                  state <= SCAN_NEXT;
               end
             end
           end
@@ -359,6 +365,12 @@ module lvds_rx (
     if (!rst_rx && buffer_write && buffer_address[1:0] == 2'd3)
       write_gray <= to_gray(buffer_address[7:2] + 6'd1);
   end
+
+  // EBRs start at zero after configuration, and the stamp checks rely on
+  // defined contents before the first lock
+  initial
+    for (int i = 0; i < ALIGN_DEPTH * 4; i++)
+      buffer[i] = '0;
 
   always_ff @(posedge clk_rx)
     if (buffer_write)

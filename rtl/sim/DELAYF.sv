@@ -35,16 +35,24 @@ module DELAYF #(
 
   assign CFLAG = (!DIRECTION && tap == 127) || (DIRECTION && tap == 0);
 
-  // transport delay, so pulses shorter than the delay survive
+  // Transport delay, so that a new edge never cancels one still in flight.
+  // A delayed nonblocking assignment runs in line under Verilator and would stall
+  // the process, so there every edge forks its own process instead.
+`ifdef VERILATOR
+  task automatic pass_on(logic value, real wait_time);
+    #(wait_time);
+    Z = value;
+  endtask
+
   initial forever begin
     @(A);
     fork
-      begin : transport
-        automatic logic value = A;
-        automatic real wait_time = tap * TAP_DELAY;
-        #(wait_time) Z = value;
-      end
+      pass_on(A, tap * TAP_DELAY);
     join_none
   end
+`else
+  always @(A)
+    Z <= #(tap * TAP_DELAY) A;
+`endif
 
 endmodule

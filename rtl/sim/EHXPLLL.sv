@@ -130,27 +130,55 @@ module EHXPLLL #(
   end
 
   // output generators
-  task automatic run_output(input int divider, input int cphase, input int fphase,
-                            input string enable, ref logic clk_out);
+  function automatic real output_offset(int divider, int cphase, int fphase);
     real offset;
-    if (enable != "ENABLED")
-      return;
-    wait (input_period > 0.0);
     offset = ((cphase + fphase / 8.0) - (CLKOP_CPHASE + CLKOP_FPHASE / 8.0)) * vco_period();
     while (offset < 0.0)
       offset = offset + divider * vco_period();
-    #(offset);
-    forever begin
-      clk_out = RST ? 1'b0 : 1'b1;
-      #(divider * vco_period() / 2.0);
-      clk_out = 1'b0;
-      #(divider * vco_period() / 2.0);
-    end
-  endtask
+    return offset;
+  endfunction
 
-  initial run_output(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, CLKOP_ENABLE, CLKOP);
-  initial run_output(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, CLKOS_ENABLE, CLKOS);
-  initial run_output(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_ENABLE, CLKOS2);
-  initial run_output(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_ENABLE, CLKOS3);
+  initial if (CLKOP_ENABLE == "ENABLED") begin
+    wait (input_period > 0.0);
+    forever begin
+      CLKOP = !RST;
+      #(CLKOP_DIV * vco_period() / 2.0);
+      CLKOP = 1'b0;
+      #(CLKOP_DIV * vco_period() / 2.0);
+    end
+  end
+
+  initial if (CLKOS_ENABLE == "ENABLED") begin
+    wait (input_period > 0.0);
+    #(output_offset(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE));
+    forever begin
+      CLKOS = !RST;
+      #(CLKOS_DIV * vco_period() / 2.0);
+      CLKOS = 1'b0;
+      #(CLKOS_DIV * vco_period() / 2.0);
+    end
+  end
+
+  initial if (CLKOS2_ENABLE == "ENABLED") begin
+    wait (input_period > 0.0);
+    #(output_offset(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
+    forever begin
+      CLKOS2 = !RST;
+      #(CLKOS2_DIV * vco_period() / 2.0);
+      CLKOS2 = 1'b0;
+      #(CLKOS2_DIV * vco_period() / 2.0);
+    end
+  end
+
+  initial if (CLKOS3_ENABLE == "ENABLED") begin
+    wait (input_period > 0.0);
+    #(output_offset(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
+    forever begin
+      CLKOS3 = !RST;
+      #(CLKOS3_DIV * vco_period() / 2.0);
+      CLKOS3 = 1'b0;
+      #(CLKOS3_DIV * vco_period() / 2.0);
+    end
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-# Shell unit tests: make -C tb/unit/shell [pins] [timing]
+# Shell unit tests: make -C tb/unit/shell [pins] [four-state] [timing]
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/shell/unit
 TESTS ?= lock mimic index_error restart clock_stop wrap drift resets reference
@@ -10,7 +10,7 @@ SHELL_RTL = $(ROOT)/rtl/pkg/stps_pkg.sv $(ROOT)/rtl/lib/sync_bits.sv $(ROOT)/rtl
   $(ROOT)/rtl/shell/clocks_resets.sv
 SOURCES = $(SHELL_RTL) $(wildcard $(ROOT)/rtl/sim/*.sv) frontend.sv tb_shell.sv
 
-.PHONY: all build pins timing $(TESTS)
+.PHONY: all build pins timing four-state $(TESTS)
 
 all: $(TESTS) pins
 
@@ -35,6 +35,14 @@ pins:
 	@while read -r fault; do grep -qF "$$fault" $(BUILD)/pins_bad.log \
 	  || { echo "pin check missed: $$fault"; exit 1; }; done < $(ROOT)/tests/cases/pins_bad.expect
 	@echo "pin check reports all $$(wc -l < $(ROOT)/tests/cases/pins_bad.expect) planted faults"
+
+# lock scenario in Icarus, which sees unknown values that Verilator cannot
+four-state:
+	@mkdir -p $(BUILD)
+	iverilog -g2012 -I$(ROOT)/rtl/pkg -o $(BUILD)/tb_shell.vvp $(SOURCES)
+	vvp -n $(BUILD)/tb_shell.vvp +test=lock > $(BUILD)/four-state.log 2>&1 || (tail -30 $(BUILD)/four-state.log; exit 1)
+	@grep -q "^PASS lock" $(BUILD)/four-state.log || (tail -30 $(BUILD)/four-state.log; exit 1)
+	@grep "^PASS" $(BUILD)/four-state.log
 
 # receive path alone on its real pins, outside CI
 timing:

@@ -52,18 +52,29 @@ module frontend #(
       lane_word[lane] = sample_value(4 * GROUP + lane - 1, stamp);
   endtask
 
+  // one process per launched bit, as in DELAYF
+`ifdef VERILATOR
+  task automatic drive(int lane, logic value, real wait_time);
+    #(wait_time);
+    if (lane == 0)
+      frame_pin = value;
+    else
+      data_pins[lane - 1] = value;
+  endtask
+
   task automatic launch(int lane, logic value);
     fork
-      begin : lane_delay
-        automatic real wait_time = launch_delay + lane_skew[lane];
-        #(wait_time);
-        if (lane == 0)
-          frame_pin = value;
-        else
-          data_pins[lane - 1] = value;
-      end
+      drive(lane, value, launch_delay + lane_skew[lane]);
     join_none
   endtask
+`else
+  task automatic launch(int lane, logic value);
+    if (lane == 0)
+      frame_pin <= #(launch_delay + lane_skew[lane]) value;
+    else
+      data_pins[lane - 1] <= #(launch_delay + lane_skew[lane]) value;
+  endtask
+`endif
 
   initial begin
     clk_pin = 1'b0;

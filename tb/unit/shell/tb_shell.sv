@@ -100,6 +100,7 @@ module tb_shell;
   int  slip_count [2] = '{0, 0};
   int  baseline [2] = '{-1, -1};
   bit  check_latency = 1'b1;
+  bit  groups_agree = 1'b1;
   bit  have_previous = 1'b0;
   real joined_at [2] = '{-1.0, -1.0};
   logic [31:0] previous_time;
@@ -135,6 +136,12 @@ module tb_shell;
 
     if (!time_loaded || rst_core)
       have_previous = 1'b0;
+
+    // only a four-state simulator can trip this
+    if (rst_core === 1'b0 && ^{sample_strobe, time_loaded, aligned_blanked, group_locked,
+                               group_joined, clock_present, clock_lost, frame_lost, slip} === 1'bx)
+      fail($sformatf("unknown control output %b %b %b %b %b %b %b %b %b", sample_strobe, time_loaded,
+                     aligned_blanked, group_locked, group_joined, clock_present, clock_lost, frame_lost, slip));
 
     if (sample_strobe && time_loaded) begin
       logic [19:0] stamp;
@@ -186,9 +193,9 @@ module tb_shell;
       fail($sformatf("group %0d not joined within %0.0f us", group, limit_us));
   endtask
 
-  task automatic expect_count(string name, int count [2], int expected0, int expected1);
-    if (count[0] != expected0 || count[1] != expected1)
-      fail($sformatf("%s events %0d/%0d, expected %0d/%0d", name, count[0], count[1], expected0, expected1));
+  task automatic expect_count(input logic [8*16-1:0] name, int count0, int count1, int expected0, int expected1);
+    if (count0 != expected0 || count1 != expected1)
+      fail($sformatf("%0s events %0d/%0d, expected %0d/%0d", name, count0, count1, expected0, expected1));
   endtask
 
   task automatic clear_counts();
@@ -211,12 +218,13 @@ module tb_shell;
   endtask
 
   // scenarios
-  string test_name;
+  // a plain vector, because Icarus compares string variables badly
+  logic [8*16-1:0] test_name;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "lock";
-    $display("test %s", test_name);
+    $display("test %0s", test_name);
     trace = $test$plusargs("trace");
 
     case (test_name)
@@ -225,14 +233,15 @@ module tb_shell;
         fe0.lane_skew[3] = 0.9;
         fe1.launch_delay = 1.3;
         fe1.lane_skew[1] = -0.4;
+        groups_agree = 1'b0;
         fe0.stamp = 20'h0_1000;
         fe1.stamp = 20'h0_1000;
         start_up();
         run_us(100.0);
-        expect_count("clock loss", clock_lost_count, 0, 0);
-        expect_count("frame loss", frame_lost_count, 0, 0);
-        expect_count("slip", slip_count, 0, 0);
-        expect_count("blanked", blanked_strobes, 0, 0);
+        expect_count("clock loss", clock_lost_count[0], clock_lost_count[1], 0, 0);
+        expect_count("frame loss", frame_lost_count[0], frame_lost_count[1], 0, 0);
+        expect_count("slip", slip_count[0], slip_count[1], 0, 0);
+        expect_count("blanked", blanked_strobes[0], blanked_strobes[1], 0, 0);
       end
 
       // Frame 5 and index below 65,536 put 1010 in bits 19:16. The front
@@ -252,7 +261,7 @@ module tb_shell;
           wait_joined(1, 1000.0);
           run_us(20.0);
         end
-        expect_count("slip", slip_count, 0, 0);
+        expect_count("slip", slip_count[0], slip_count[1], 0, 0);
         if (frame_lost_count[0] != 6 || frame_lost_count[1] != 6)
           fail($sformatf("%0d/%0d frame losses for 6 front-end slips", frame_lost_count[0], frame_lost_count[1]));
       end
@@ -264,9 +273,9 @@ module tb_shell;
         start_up();
         fe0.error_word = fe0.word_count + 50;
         run_us(100.0);
-        expect_count("frame loss", frame_lost_count, 0, 0);
-        expect_count("slip", slip_count, 0, 0);
-        expect_count("blanked", blanked_strobes, 0, 0);
+        expect_count("frame loss", frame_lost_count[0], frame_lost_count[1], 0, 0);
+        expect_count("slip", slip_count[0], slip_count[1], 0, 0);
+        expect_count("blanked", blanked_strobes[0], blanked_strobes[1], 0, 0);
       end
 
       // the whole front end restarts its count, RETIME brings it back
@@ -277,7 +286,8 @@ module tb_shell;
         fe0.jump = 12345;
         fe1.jump = 12345;
         run_us(10.0);
-        passed = checked;
+        passed[0] = checked[0];
+        passed[1] = checked[1];
         run_us(600.0);
         if (frame_lost_count[0] < 1 || frame_lost_count[1] < 1)
           fail("count restart not seen as frame loss");
@@ -296,8 +306,8 @@ module tb_shell;
         wait_joined(1, 1000.0);
         clear_counts();
         run_us(100.0);
-        expect_count("slip", slip_count, 0, 0);
-        expect_count("blanked", blanked_strobes, 0, 0);
+        expect_count("slip", slip_count[0], slip_count[1], 0, 0);
+        expect_count("blanked", blanked_strobes[0], blanked_strobes[1], 0, 0);
       end
 
       // group 1 clock stops for 50 us, group 0 keeps running
@@ -314,8 +324,8 @@ module tb_shell;
         $display("%0t group 1 rejoined %0.1f us after the clock returned",
                  $time, (joined_at[1] - restart_time) / 1000.0);
         run_us(50.0);
-        expect_count("clock loss", clock_lost_count, 0, 1);
-        expect_count("slip", slip_count, 0, 0);
+        expect_count("clock loss", clock_lost_count[0], clock_lost_count[1], 0, 1);
+        expect_count("slip", slip_count[0], slip_count[1], 0, 0);
         if (blanked_strobes[0] != 0)
           fail("group 0 blanked while group 1 was lost");
         if (blanked_strobes[1] < 500)
@@ -329,8 +339,8 @@ module tb_shell;
         fe1.stamp = {3'd7, 17'(SAMPLES_PER_FRAME - 4000)};
         start_up();
         wait (time_loaded && aligned_frame == 3'd0 && aligned_index == 17'd200);
-        expect_count("slip", slip_count, 0, 0);
-        expect_count("blanked", blanked_strobes, 0, 0);
+        expect_count("slip", slip_count[0], slip_count[1], 0, 0);
+        expect_count("blanked", blanked_strobes[0], blanked_strobes[1], 0, 0);
       end
 
       // slow opposite drift stays aligned, a fast one slips group 1 alone
@@ -338,10 +348,11 @@ module tb_shell;
         fe0.ppm = 150.0;
         fe1.ppm = -150.0;
         check_latency = 1'b0;
+        groups_agree = 1'b0;
         start_up();
         run_us(500.0);
-        expect_count("slip", slip_count, 0, 0);
-        expect_count("blanked", blanked_strobes, 0, 0);
+        expect_count("slip", slip_count[0], slip_count[1], 0, 0);
+        expect_count("blanked", blanked_strobes[0], blanked_strobes[1], 0, 0);
         fe1.ppm = 20000.0;
         run_us(400.0);
         if (slip_count[1] < 1)
@@ -378,7 +389,7 @@ module tb_shell;
         wait_joined(0, 1000.0);
         wait_joined(1, 1000.0);
         run_us(20.0);
-        expect_count("slip", slip_count, 0, 0);
+        expect_count("slip", slip_count[0], slip_count[1], 0, 0);
       end
 
       // the reference stops, PLL A drops lock and the core reloads its time
@@ -399,25 +410,25 @@ module tb_shell;
       end
 
       default:
-        fail($sformatf("unknown test %s", test_name));
+        fail($sformatf("unknown test %0s", test_name));
     endcase
 
     if (strobes == 0)
       fail("no strobes checked");
-    if (baseline[0] != baseline[1] && test_name != "drift" && test_name != "lock")
+    if (baseline[0] != baseline[1] && groups_agree)
       fail($sformatf("groups end with latencies %0d and %0d", baseline[0], baseline[1]));
-    $display("%0t %s: %0d strobes, %0d/%0d group samples checked, %0d errors",
+    $display("%0t %0s: %0d strobes, %0d/%0d group samples checked, %0d errors",
              $time, test_name, strobes, checked[0], checked[1], errors);
     if (errors != 0)
-      $fatal(1, "FAIL %s", test_name);
-    $display("PASS %s", test_name);
+      $fatal(1, "FAIL %0s", test_name);
+    $display("PASS %0s", test_name);
     $finish;
   end
 
   // a scenario that hangs fails
   initial begin
     #5ms;
-    $fatal(1, "FAIL %s: time limit", test_name);
+    $fatal(1, "FAIL %0s: time limit", test_name);
   end
 
 endmodule
