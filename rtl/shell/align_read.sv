@@ -1,10 +1,9 @@
 // Core-side reader of the two alignment buffers.
 // Every 12 cycles it reads both groups at sample_time - L, checks each entry's
 // stamp and the write pointer distance, and hands the samples to the core with
-// blanked groups forced to zero. sample_time is loaded from the newest entry
-// of the first group to lock, after a core reset or a RETIME. A group that
-// fails a check is blanked, flagged and sent back to lock, and it rejoins only
-// when its stamps agree with sample_time again.
+// failed groups blanked to zero. sample_time is loaded from the newest entry of
+// the first group to lock, and a group that fails a check is sent back to lock
+// and rejoins only when its stamps agree with sample_time again.
 module align_read (
   input  logic               clk_core,
   input  logic               rst_core,
@@ -141,7 +140,7 @@ module align_read (
     end
   end
 
-  // per group: reads, checks and the join state
+  // reads, checks and join state per group
   logic [1:0] pass;
 
   for (genvar group = 0; group < 2; group++) begin : g_group

@@ -1,11 +1,9 @@
 // LVDS receiver for one four-antenna group.
-// The five lanes pass through DELAYF and IDDRX1F on the group clock. The
-// receiver scans the frame lane's delay in steps of 8 taps, tries word lock at
-// every tap, centres the delay in the longest run of good taps and locks
-// again there. Once locked, a local stamp counter addresses the alignment
-// buffer and the received frame word is only compared with it. A clock
-// monitor on clk_core holds the capture logic in reset while the group clock
-// is missing and for 100 us after it returns.
+// The receiver scans the frame lane's delay in steps of 8 taps, centers all
+// five lanes in the longest run of taps where word lock holds, and locks again
+// there. Once locked, a local stamp counter addresses the alignment buffer and
+// the received frame word is only compared with it. A clock monitor on
+// clk_core holds the capture logic in reset while the group clock is missing.
 module lvds_rx (
   input  logic        clk_rx,
   input  logic        rst_rx,
