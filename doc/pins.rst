@@ -24,8 +24,8 @@ bank  side    VCCIO  contents
 ====  ======  =====  ===========================================================
 
 Banks 0 and 1 have 60 pins in this package. The SDRAM and the reference take
-58 of them, which leaves B6 and B20 free. Banks 4, 5 and 8 hold no user pins
-of ours, and bank 8 carries the configuration flash.
+58 of them, which leaves B6 and B20 free. Banks 4 and 5 have no pins in this
+package, and bank 8 is left to the configuration interface.
 
 Clock inputs
 ------------
