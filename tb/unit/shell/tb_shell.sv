@@ -385,6 +385,13 @@ module tb_shell;
         reset_request[2] = 1'b0;
         joined_at = '{-1.0, -1.0};
         baseline = '{-1, -1};
+
+        // RETIME in the first cycle after the core reset ends
+        @(negedge rst_core);
+        retime = 1'b1;
+        @(posedge clk_core);
+        @(negedge clk_core);
+        retime = 1'b0;
         #1000;
         wait_joined(0, 1000.0);
         wait_joined(1, 1000.0);
