@@ -8,7 +8,6 @@ from . import params
 
 STAMPS_PER_CYCLE = params.SAMPLES_PER_FRAME * params.FRAMES_PER_CYCLE
 WORD_BITS = 24
-LANES = 5
 ANTENNAS_PER_GROUP = 4
 
 
@@ -49,12 +48,6 @@ def stamp_time(frame, index):
 def stamp_of(time):
     stamp = np.asarray(time, dtype=np.int64) % STAMPS_PER_CYCLE
     return stamp // params.SAMPLES_PER_FRAME, stamp % params.SAMPLES_PER_FRAME
-
-
-def next_stamp(frame, index):
-    if index + 1 < params.SAMPLES_PER_FRAME:
-        return frame, index + 1
-    return (frame + 1) % params.FRAMES_PER_CYCLE, 0
 
 
 def align_address(frame, index):
