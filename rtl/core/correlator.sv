@@ -95,14 +95,13 @@ module correlator
     in_pass_next = running_next && pass_next < 5'(PASSES);
   end
 
-  logic shift, emit_go, read_go;
+  logic emit_go, read_go, shift_next;
 
   always_ff @(posedge clk)
     if (rst) begin
       running <= 1'b0;
       cycle <= '0;
       pass <= '0;
-      shift <= 1'b0;
       code_go <= 1'b0;
       emit_go <= 1'b0;
       read_go <= 1'b0;
@@ -110,7 +109,6 @@ module correlator
       running <= running_next;
       cycle <= cycle_next;
       pass <= pass_next;
-      shift <= running_next && !cycle_next[0];
       code_go <= in_pass_next && cycle_next == 9'(CODE_GO_CYCLE);
       emit_go <= in_pass_next && cycle_next == 9'(EMIT_CYCLE - 1);
       read_go <= in_pass_next && cycle_next == 9'(READOUT_CYCLE - 1);
@@ -141,12 +139,15 @@ module correlator
   // the job's sample phase and the parity of t.
   logic [SLOTS-1:0][47:0] hold;
   logic [SLOTS-1:0][11:0][11:0] window;
+  logic [SLOTS-1:0] shift;
+
+  assign shift_next = !rst && running_next && !cycle_next[0];
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++) begin
       if (rd_valid[s])
         hold[s] <= rd_data[s];
-      if (shift) begin
+      if (shift[s]) begin
         for (int k = 0; k < 8; k++)
           window[s][k] <= window[s][k+4];
         for (int k = 0; k < 4; k++)
@@ -157,7 +158,7 @@ module correlator
   // pair emission
   logic       emitting;
   logic [8:0] emit_count;
-  logic [3:0] emit_position;
+  logic [SLOTS-1:0][3:0] emit_position;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -172,14 +173,19 @@ module correlator
         emitting <= 1'b0;
     end
 
-  assign emit_position = 4'(phase_offset) + 4'd4 + {2'd0, emit_count[0], 1'b0};
+  logic [3:0] even_position, odd_position;
+  logic       emit_odd_next;
+
+  assign even_position = 4'(phase_offset) + 4'd4;
+  assign odd_position = 4'(phase_offset) + 4'd6;
+  assign emit_odd_next = !emit_go && emitting && !emit_count[0];
 
   logic [SLOTS-1:0][1:0][11:0] pair_sample;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      pair_sample[s][0] <= window[s][emit_position];
-      pair_sample[s][1] <= window[s][emit_position + 4'd1];
+      pair_sample[s][0] <= window[s][emit_position[s]];
+      pair_sample[s][1] <= window[s][emit_position[s] + 4'd1];
     end
   end
 
@@ -205,7 +211,7 @@ module correlator
   } chip_t;
 
   chip_t chip_in;
-  chip_t [LANE_PAIRS-1:0] stage;
+  chip_t [SLOTS-1:0][LANE_PAIRS-1:0] stage;
 
   assign chip_in = '{
     valid: chip_valid,
@@ -215,10 +221,18 @@ module correlator
     negate_im: chip_re_negative
   };
 
-  always_ff @(posedge clk) begin
-    stage[0] <= rst ? '0 : chip_in;
-    for (int q = 1; q < LANE_PAIRS; q++)
-      stage[q] <= rst ? '0 : stage[q-1];
+  // Every slot keeps its own copies of the chip stages, the window shift and
+  // the emission position, because one register driving all 192 lanes does
+  // not reach 160 MHz. The keep attribute stops synthesis merging them.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_control
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage[s][0] <= rst ? '0 : chip_in;
+      for (int q = 1; q < LANE_PAIRS; q++)
+        stage[s][q] <= rst ? '0 : stage[s][q-1];
+      shift[s] <= shift_next;
+      emit_position[s] <= emit_odd_next ? odd_position : even_position;
+    end
   end
 
   // The one's complement stands in for negation, and the missing +1 of every
@@ -237,25 +251,26 @@ module correlator
 
   // accumulators
   logic [SLOTS-1:0][LANES-1:0][ACC_BITS-1:0] acc_re, acc_im;
-  logic [LANE_PAIRS-1:0] clear;
+  logic [SLOTS-1:0][LANE_PAIRS-1:0] clear;
 
-  always_comb begin
-    clear[0] = chip_in.first;
-    for (int q = 1; q < LANE_PAIRS; q++)
-      clear[q] = stage[q-1].first;
-  end
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      clear[s][0] = chip_in.first;
+      for (int q = 1; q < LANE_PAIRS; q++)
+        clear[s][q] = stage[s][q-1].first;
+    end
 
   always_ff @(posedge clk)
     for (int q = 0; q < LANE_PAIRS; q++)
       for (int s = 0; s < SLOTS; s++)
         for (int p = 0; p < 2; p++) begin
           logic [OP_BITS-1:0] op_re, op_im;
-          op_re = (stage[q].select ? diff_uv[s][p] : sum_uv[s][p]) ^ {OP_BITS{stage[q].negate_re}};
-          op_im = (stage[q].select ? sum_uv[s][p] : diff_uv[s][p]) ^ {OP_BITS{stage[q].negate_im}};
-          if (clear[q]) begin
+          op_re = (stage[s][q].select ? diff_uv[s][p] : sum_uv[s][p]) ^ {OP_BITS{stage[s][q].negate_re}};
+          op_im = (stage[s][q].select ? sum_uv[s][p] : diff_uv[s][p]) ^ {OP_BITS{stage[s][q].negate_im}};
+          if (clear[s][q]) begin
             acc_re[s][2*q+p] <= '0;
             acc_im[s][2*q+p] <= '0;
-          end else if (stage[q].valid) begin
+          end else if (stage[s][q].valid) begin
             acc_re[s][2*q+p] <= acc_re[s][2*q+p] + {{(ACC_BITS-OP_BITS){op_re[OP_BITS-1]}}, op_re};
             acc_im[s][2*q+p] <= acc_im[s][2*q+p] + {{(ACC_BITS-OP_BITS){op_im[OP_BITS-1]}}, op_im};
           end

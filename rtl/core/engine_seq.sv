@@ -128,6 +128,7 @@ module engine_seq
   logic [7:0]           next_symbol;
   logic [USER_BITS-1:0] next_user;
   logic                 next_first;
+  logic                 next_last;
 
   // grid in progress
   logic [23:0] user_code;
@@ -140,7 +141,7 @@ module engine_seq
 
   // search for the next user and its first job
   typedef enum logic [2:0] {
-    SEARCH_IDLE, SEARCH_SCAN, SEARCH_PHASE, SEARCH_WRAP, SEARCH_SYMBOL, SEARCH_DONE
+    SEARCH_IDLE, SEARCH_START, SEARCH_SCAN, SEARCH_PHASE, SEARCH_WRAP, SEARCH_SYMBOL, SEARCH_DONE
   } search_t;
 
   search_t              search;
@@ -194,7 +195,7 @@ module engine_seq
   assign launch = strobe_2 && have_next && due_launch;
   assign skip = launch && next_first && !page_available;
   assign start = launch && !skip;
-  assign last_of_grid = next_first ? accum_count == 8'd1 : jobs_done + 8'd1 == grid.accum_count;
+  assign last_of_grid = next_last;
   assign end_grid = start && last_of_grid;
   assign commit_now = strobe_2 && commit_armed && due_boundary;
   assign idle_commit = strobe_2 && !have_next && !boundary_pending && search == SEARCH_IDLE &&
@@ -206,7 +207,8 @@ module engine_seq
   // flags and scalars are reset, so the wide part needs no LUT in front.
   logic load_live;
 
-  assign load_live = idle_commit || end_grid && commit_req && !commit_taken && !commit_armed;
+  always_ff @(posedge clk)
+    load_live <= !rst && (idle_commit || end_grid && commit_req && !commit_taken && !commit_armed);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -256,6 +258,7 @@ module engine_seq
       next_symbol <= '0;
       next_user <= USER_BITS'(NU - 1);
       next_first <= 1'b0;
+      next_last <= 1'b0;
       user_code <= '0;
       jobs_done <= '0;
       grid <= '0;
@@ -319,7 +322,7 @@ module engine_seq
         commit_armed <= 1'b1;
         boundary_pending <= 1'b1;
         boundary <= aligned_time_2 + 32'(IDLE_LEAD);
-        search <= SEARCH_SCAN;
+        search <= SEARCH_START;
         candidate <= next_user + USER_BITS'(1);
         candidate_hot <= NU'(1) << (next_user + USER_BITS'(1));
         scanned <= '0;
@@ -341,6 +344,7 @@ module engine_seq
         job_desc.version_parity <= grid_next.version[0];
         job_desc.marked <= grid_next.marked;
         jobs_done <= next_first ? 8'd1 : jobs_done + 8'd1;
+        next_last <= (next_first ? 8'd2 : jobs_done + 8'd2) == grid_next.accum_count;
         grid <= grid_next;
         if (next_first) begin
           user_code <= next_code;
@@ -368,7 +372,7 @@ module engine_seq
         if (commit_req && !commit_taken && !commit_armed) begin
           commit_armed <= 1'b1;
         end
-        search <= SEARCH_SCAN;
+        search <= SEARCH_START;
         candidate <= next_user + USER_BITS'(1);
         candidate_hot <= NU'(1) << (next_user + USER_BITS'(1));
         scanned <= '0;
@@ -378,6 +382,8 @@ module engine_seq
 
       // search, one user per cycle in ascending order, wrapping round
       case (search)
+        SEARCH_START:
+          search <= SEARCH_SCAN;
         SEARCH_SCAN:
           if (|(live_active & candidate_hot)) begin
             next_user <= candidate;
@@ -415,6 +421,7 @@ module engine_seq
           have_next <= 1'b1;
           next_first <= 1'b1;
           next_start <= search_boundary + 32'(wait_samples);
+          next_last <= accum_count == 8'd1;
           next_symbol <= first_symbol;
           code_load <= 1'b1;
           code_number <= next_code;

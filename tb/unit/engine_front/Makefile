@@ -10,7 +10,9 @@ PKG := $(ROOT)/rtl/pkg/stps_pkg.sv
 CORE := $(ROOT)/rtl/core
 VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$(CORE) -I$(ROOT)/rtl/pkg -j 4
 
-TESTS := filter-A code-A correlator-A correlator-B seq-A seq-B
+TESTS := filter-A code-A correlator-A correlator-B seq-A seq-B engine-A engine-B
+BACK := $(addprefix $(CORE)/,xbar_mult.sv xbar_steer.sv xbar_beams.sv grid_accum.sv crossbar_grid.sv)
+FRONT := $(addprefix $(CORE)/,sample_buffer.sv code_gen.sv correlator.sv engine_seq.sv)
 
 .PHONY: all $(TESTS)
 all: $(TESTS)
@@ -39,3 +41,8 @@ seq-A seq-B: seq-%:
 	$(PYTHON) vectors.py seq $(BUILD)/vec-$@ --variant $* --seed $(if $(filter B,$*),16,15)
 	$(call sim,$@,tb_engine_seq,$(if $(filter B,$*),1,0),$(CORE)/engine_seq.sv tb_engine_seq.sv)
 	$(PYTHON) check_seq.py $(BUILD)/vec-$@ --variant $* --engine $(if $(filter B,$*),1,0)
+
+engine-A engine-B: engine-%:
+	$(PYTHON) vectors.py engine $(BUILD)/vec-$@ --variant $* --seed $(if $(filter B,$*),18,17)
+	$(call sim,$@,tb_engine,$(if $(filter B,$*),1,0),$(FRONT) $(BACK) $(CORE)/engine.sv tb_engine.sv)
+	$(PYTHON) check_engine.py $(BUILD)/vec-$@ --variant $* --engine $(if $(filter B,$*),1,0)

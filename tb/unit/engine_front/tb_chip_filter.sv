@@ -36,6 +36,7 @@ module tb_chip_filter
   int errors = 0;
   longint cycle = 0;
   longint strobe_cycle [COUNT];
+  longint latency = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -55,6 +56,8 @@ module tb_chip_filter
           errors++;
         end
         // r[t] must be writable to the buffer before the second strobe after x[t]
+        if (cycle - strobe_cycle[t] > latency)
+          latency = cycle - strobe_cycle[t];
         if (cycle - strobe_cycle[t] > 2 * CYCLES_PER_SAMPLE - 1) begin
           $display("sample %0d out after %0d cycles", t, cycle - strobe_cycle[t]);
           errors++;
@@ -94,7 +97,8 @@ module tb_chip_filter
     end
     if (errors != 0)
       $fatal(1, "tb_chip_filter: %0d errors", errors);
-    $display("tb_chip_filter: %0d samples match at FILTER_SHIFT %0d", COUNT, shift[0]);
+    $display("tb_chip_filter: %0d samples match at FILTER_SHIFT %0d, output %0d cycles after the strobe",
+             COUNT, shift[0], latency);
     $finish;
   end
 

@@ -86,7 +86,7 @@ module tb_correlator
   // pair 0 to the last chip of the last pass in lane pair 11
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (|{u_correlator.stage[0].valid, u_correlator.stage[LANES_PER_SLOT/2-1].valid}) begin
+    if (|{u_correlator.stage[0][0].valid, u_correlator.stage[0][LANES_PER_SLOT/2-1].valid}) begin
       if (first_chip_cycle < 0)
         first_chip_cycle = cycle;
       last_chip_cycle = cycle;

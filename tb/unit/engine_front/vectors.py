@@ -121,7 +121,7 @@ def seq_tables(rng, users):
 def seq_vectors(out, rng, variant):
     users = params.VARIANTS[variant]["users_per_engine"]
     header = dict(start=int(rng.integers(1 << 20, 1 << 22)), latency=int(rng.integers(4, 41)),
-                  accum1=2, accum2=3, commit2=40_000, blank0=0, blank0_length=6,
+                  accum1=2, accum2=3 if variant == "A" else 1, commit2=40_000, blank0=0, blank0_length=6,
                   blank1=0, blank1_length=3, strobes=130_000, threshold1=40, threshold2=55)
     header["blank0"] = header["start"] + 15_000
     header["blank1"] = header["start"] + 60_000
@@ -131,9 +131,32 @@ def seq_vectors(out, rng, variant):
     write_hex(out / "seq_config.hex", rows, 12)
 
 
+# engine
+
+ENGINE_SPAN = 8000
+
+
+def engine_vectors(out, rng, variant):
+    antennas, beams, _ = chain.variant_shape(variant)
+    users = params.VARIANTS[variant]["users_per_engine"]
+    r = rng.integers(-32, 32, size=(antennas, ENGINE_SPAN, 2))
+    weights = rng.integers(-512, 512, size=(beams, antennas, 2))
+    start = int(rng.integers(1 << 20, 1 << 22))
+    header = [start, params.LATENCY_DEFAULT, int(rng.integers(0, users)),
+              int(rng.integers(0, 1 << 24)), int(rng.integers(0, 100_000)), 2]
+    write_hex(out / "eng_header.hex", header, 8)
+    write_hex(out / "eng_samples.hex",
+              [pack_sample(i, q, 6) for a in range(antennas) for i, q in r[a]], 3)
+    write_hex(out / "eng_weights.hex",
+              [(int(im) & 0x3FF) << 10 | (int(re) & 0x3FF) for b in range(beams)
+               for re, im in weights[b]], 5)
+    np.save(out / "eng_samples.npy", r)
+    np.save(out / "eng_weights.npy", weights)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("unit", choices=["filter", "code", "correlator", "seq"])
+    parser.add_argument("unit", choices=["filter", "code", "correlator", "seq", "engine"])
     parser.add_argument("out", type=Path)
     parser.add_argument("--variant", default="A", choices=["A", "B"])
     parser.add_argument("--seed", type=int, default=1)
@@ -148,8 +171,10 @@ def main():
         code_vectors(args.out, rng)
     elif args.unit == "correlator":
         correlator_vectors(args.out, rng, args.variant)
-    else:
+    elif args.unit == "seq":
         seq_vectors(args.out, rng, args.variant)
+    else:
+        engine_vectors(args.out, rng, args.variant)
 
 
 if __name__ == "__main__":
