@@ -166,11 +166,16 @@ test                checks
 ==================  ============================================================
 ``filter-A``        400 samples of ``r`` and ``f`` at ``FILTER_SHIFT`` 12, with
                     both saturations, and the output time of every sample
+``filter-default``  the same at the default ``FILTER_SHIFT`` of 15
 ``code-A``          12 jobs of 256 chips, symbols 0, 1, 97 and 194 among them,
                     each replayed in three passes
 ``correlator-A/B``  all 528 beats of one job from buffers filled through the
                     write port, the pass length and the job budget
 ``seq-A/B``         130,000 strobes with two commits, frame tails, page waits
                     and blanked samples, checked job by job and grid by grid
-                    against the schedule model
+                    against the schedule model (``ACCUM_COUNT`` 2 and 3 in A,
+                    2 and 1 in B)
+``engine-A/B``      one engine with the crossbar and grid, from buffered samples
+                    to two finished grids, compared cell by cell with
+                    ``search_grid`` of the model
 ==================  ============================================================

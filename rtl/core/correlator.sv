@@ -2,8 +2,8 @@
 // Each slot receives two samples per cycle and broadcasts them to its lanes, and
 // the code chip walks along the lanes one lane pair per cycle, so lane pair q runs
 // q cycles behind lane pair 0. Every lane pair is idle for exactly 16 cycles
-// between passes, and the 24 hand-off beats are read from the accumulators in
-// that gap, so no second copy of the 192 values is kept.
+// between passes, and each lane's hand-off beat is taken in its own gap while the
+// next pass is already running in the lanes before it.
 module correlator
   import stps_pkg::*;
 #(
@@ -311,12 +311,29 @@ module correlator
       fix_im <= negated_im;
     end
 
+  // Each slot has its own inverted copy of the beat strobes, so that every
+  // copy register is cleared straight from a flip-flop.
+  logic [SLOTS-1:0][LANES-1:0] read_idle;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_read
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst)
+        read_idle[s] <= '1;
+      else
+        read_idle[s] <= {read_idle[s][LANES-2:0], !read_go};
+  end
+
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
-      for (int d = 0; d < LANES; d++) begin
-        copy_re[s][d] <= read_strobe[d] ? acc_re[s][d] : '0;
-        copy_im[s][d] <= read_strobe[d] ? acc_im[s][d] : '0;
-      end
+      for (int d = 0; d < LANES; d++)
+        if (read_idle[s][d]) begin
+          copy_re[s][d] <= '0;
+          copy_im[s][d] <= '0;
+        end else begin
+          copy_re[s][d] <= acc_re[s][d];
+          copy_im[s][d] <= acc_im[s][d];
+        end
 
   always_ff @(posedge clk) begin
     beat_valid <= rst ? 2'b00 : {beat_valid[0], |read_strobe};

@@ -10,7 +10,7 @@ PKG := $(ROOT)/rtl/pkg/stps_pkg.sv
 CORE := $(ROOT)/rtl/core
 VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$(CORE) -I$(ROOT)/rtl/pkg -j 4
 
-TESTS := filter-A code-A correlator-A correlator-B seq-A seq-B engine-A engine-B
+TESTS := filter-A filter-default code-A correlator-A correlator-B seq-A seq-B engine-A engine-B
 BACK := $(addprefix $(CORE)/,xbar_mult.sv xbar_steer.sv xbar_beams.sv grid_accum.sv crossbar_grid.sv)
 FRONT := $(addprefix $(CORE)/,sample_buffer.sv code_gen.sv correlator.sv engine_seq.sv)
 
@@ -27,6 +27,10 @@ endef
 
 filter-A:
 	$(PYTHON) vectors.py filter $(BUILD)/vec-$@ --seed 11 --shift 12
+	$(call sim,$@,tb_chip_filter,0,$(CORE)/chip_filter.sv tb_chip_filter.sv)
+
+filter-default:
+	$(PYTHON) vectors.py filter $(BUILD)/vec-$@ --seed 19
 	$(call sim,$@,tb_chip_filter,0,$(CORE)/chip_filter.sv tb_chip_filter.sv)
 
 code-A:
