@@ -14,6 +14,10 @@ module sample_buffer (
 
   // Each sample takes an 18-bit field, two EBR byte lanes, so that a single
   // sample can be written with the byte enables and no read-modify-write.
+  // During a job an engine reads at least 440 samples behind the newest write.
+  // A read that meets a write on one word returns data nobody uses, so
+  // synthesis need not add collision logic.
+  (* no_rw_check *)
   logic [71:0] memory [512];
   logic [71:0] read_word;
 
