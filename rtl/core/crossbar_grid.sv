@@ -1,0 +1,82 @@
+// Back half of a search engine: steering store, beam crossbar, power and grid pages
+module crossbar_grid
+  import stps_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_A
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // correlator hand-off
+  input  logic        dv_valid,
+  input  logic [4:0]  dv_lane,
+  input  logic [SLOTS*32-1:0] dv_value,
+  input  pass_desc_t  dv_pass,
+
+  // steering shadow write
+  input  logic        steer_we,
+  input  logic [3:0]  steer_beam,
+  input  logic [2:0]  steer_antenna,
+  input  logic [19:0] steer_weight,
+
+  // commit copy from the engine sequencer
+  input  logic        steer_copy,
+  input  logic        steer_copy_parity,
+  output logic        steer_copy_busy,
+
+  // detector weight read
+  input  logic [3:0]   weight_rd_beam,
+  input  logic         weight_rd_parity,
+  output logic [159:0] weight_rd_data,
+
+  // grid completion
+  output logic        grid_done,
+  output logic        grid_done_page,
+
+  // detector grid read
+  input  logic        grid_rd_valid,
+  input  logic        grid_rd_page,
+  input  logic [8:0]  grid_rd_addr,
+  input  logic        grid_rd_clear,
+  output logic [15:0][31:0] grid_rd_data
+);
+
+  localparam int NA = antennas_per_engine(VARIANT);
+  localparam int TRIPLET_BITS = 33;
+
+  logic ring_request, ring_request_parity;
+  logic ring_valid, ring_parity, ring_advance;
+  logic [2:0][NA*TRIPLET_BITS-1:0] ring_word;
+
+  logic        beam_valid;
+  logic [13:0] beam_cell;
+  logic [2:0][31:0] beam_q;
+  logic        beam_page, beam_first, beam_grid_end;
+
+  xbar_steer #(.VARIANT(VARIANT)) steer (
+    .clk, .rst,
+    .steer_we, .steer_beam, .steer_antenna, .steer_weight,
+    .copy_start(steer_copy),
+    .copy_parity(steer_copy_parity),
+    .copy_busy(steer_copy_busy),
+    .weight_rd_beam, .weight_rd_parity, .weight_rd_data,
+    .ring_request, .ring_request_parity,
+    .ring_valid, .ring_parity, .ring_advance, .ring_word
+  );
+
+  xbar_beams #(.VARIANT(VARIANT)) beams (
+    .clk, .rst,
+    .dv_valid, .dv_lane, .dv_value, .dv_pass,
+    .ring_request, .ring_request_parity,
+    .ring_valid, .ring_parity, .ring_advance, .ring_word,
+    .beam_valid, .beam_cell, .beam_q, .beam_page, .beam_first, .beam_grid_end
+  );
+
+  grid_accum #(.VARIANT(VARIANT)) grid (
+    .clk, .rst,
+    .beam_valid, .beam_cell, .beam_q, .beam_page, .beam_first, .beam_grid_end,
+    .grid_done, .grid_done_page,
+    .grid_rd_valid, .grid_rd_page, .grid_rd_addr, .grid_rd_clear, .grid_rd_data
+  );
+
+endmodule
