@@ -60,8 +60,9 @@ def detect_profile(profile, beam, threshold=params.THRESHOLD_DEFAULT, max_peaks=
 class SlotRecord:
     """One finger slot's entry after a grid.
 
-    ``action`` is NONE, KEPT, ASSIGNED or RELEASED. Only ASSIGNED and
-    RELEASED are sent to the finger bank. A NONE entry has every field zero.
+    ``action`` is NONE, KEPT, ASSIGNED or RELEASED. ASSIGNED, RELEASED and a
+    KEPT finger whose delay moved by one half-chip are sent to the finger
+    bank. A NONE entry has every field zero.
     """
     user: int
     slot: int
@@ -70,10 +71,11 @@ class SlotRecord:
     beam: int = 0
     weights: tuple = ()
     effect_time: int = 0
+    moved: bool = False
 
     @property
     def sent(self):
-        return self.action in (ASSIGNED, RELEASED)
+        return self.action in (ASSIGNED, RELEASED) or self.moved
 
 
 class Allocator:
@@ -103,9 +105,10 @@ class Allocator:
         delays = self.user_slots(user)
         records = [None] * params.FINGERS_PER_USER
 
-        def record(slot, action, peak):
+        def record(slot, action, peak, moved=False):
             beam_weights = tuple(tuple(int(c) for c in w) for w in weights[peak.beam])
-            return SlotRecord(user, slot, action, peak.delay, peak.beam, beam_weights, effect_time)
+            return SlotRecord(user, slot, action, peak.delay, peak.beam, beam_weights, effect_time,
+                              moved)
 
         # keep fingers near a target
         for slot, delay in enumerate(delays):
@@ -115,8 +118,7 @@ class Allocator:
             if near:
                 i = near[0]
                 claimed[i] = True
-                action = KEPT if targets[i].delay == delay else ASSIGNED
-                records[slot] = record(slot, action, targets[i])
+                records[slot] = record(slot, KEPT, targets[i], targets[i].delay != delay)
                 delays[slot] = targets[i].delay
 
         # release the rest

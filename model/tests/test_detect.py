@@ -87,8 +87,8 @@ def test_keep_move_release_and_replace():
     allocator = detect.Allocator()
     allocator.update(1, [Peak(40, 0, 9), Peak(10, 0, 8), Peak(70, 0, 7)], 100, WEIGHTS)
     records = allocator.update(1, [Peak(41, 2, 9), Peak(10, 1, 8), Peak(200, 0, 5)], 200, WEIGHTS)
-    assert actions(records) == [(ASSIGNED, 41), (KEPT, 10), (ASSIGNED, 200), (NONE, 0)]
-    assert records[1].beam == 1 and not records[1].sent and records[0].sent
+    assert actions(records) == [(KEPT, 41), (KEPT, 10), (ASSIGNED, 200), (NONE, 0)]
+    assert records[1].beam == 1 and not records[1].sent and records[0].sent and records[0].moved
 
     records = allocator.update(1, [Peak(10, 0, 9)], 300, WEIGHTS)
     assert actions(records) == [(RELEASED, 41), (KEPT, 10), (RELEASED, 200), (NONE, 0)]
@@ -99,7 +99,7 @@ def test_slot_claims_best_target_in_reach():
     allocator = detect.Allocator()
     allocator.update(2, [Peak(20, 0, 9)], 0, WEIGHTS)
     records = allocator.update(2, [Peak(21, 0, 9), Peak(19, 1, 8)], 0, WEIGHTS)
-    assert actions(records) == [(ASSIGNED, 21), (ASSIGNED, 19), (NONE, 0), (NONE, 0)]
+    assert actions(records) == [(KEPT, 21), (ASSIGNED, 19), (NONE, 0), (NONE, 0)]
 
 
 def test_reset_reissues_every_assignment():
