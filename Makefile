@@ -13,7 +13,7 @@ SIM_SOURCES = $(shell $(PYTHON) flow/filelist.py --relative --sim)
 RTL_INCLUDES = $(wildcard rtl/*/*.svh)
 LPF = constraints/stps.lpf
 
-.PHONY: help ci lint lint-A lint-B model-test pins synth pack tb mutants stats model ooc full clean
+.PHONY: help ci lint lint-A lint-B synth-pack-A synth-pack-B model-test pins synth pack tb mutants stats model ooc full clean
 
 help:
 	@echo "make ci                 what CI runs"
@@ -29,7 +29,7 @@ ci: lint model-test pins
 
 # lint
 lint: lint-A lint-B
-lint-%:
+lint-A lint-B: lint-%:
 	verilator --lint-only -Wall -Wno-fatal --timing -Irtl/core -Irtl/pkg \
 	  --top-module stps_top -GVARIANT=$(if $(filter B,$*),1,0) $(SIM_SOURCES) \
 	  2> $(BUILD)/lint-$*.log || (cat $(BUILD)/lint-$*.log; exit 1)
@@ -52,7 +52,7 @@ pins:
 
 # synthesis and pack
 synth: $(BUILD)/synth/$(VARIANT)/.stamp
-synth-pack-%:
+synth-pack-A synth-pack-B: synth-pack-%:
 	$(MAKE) synth pack VARIANT=$*
 
 $(BUILD)/synth/$(VARIANT)/.stamp: FORCE

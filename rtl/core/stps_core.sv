@@ -1,0 +1,261 @@
+// Search core: chip filters and sample buffers of the eight antennas, the two
+// engines, the path detector with the finger allocator, and the core registers.
+// In A both engines read every antenna, one read stream each. In B each engine
+// owns its sector's four antennas and takes both streams of each, the second
+// for the slots that sit 24 delays further on.
+module stps_core
+  import stps_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_A,
+  localparam int USERS = users(VARIANT),
+  localparam int NU = users_per_engine(VARIANT)
+) (
+  input  logic         clk_core,
+  input  logic         rst_core,
+  input  logic         clk_finger,
+  input  logic         rst_finger,
+
+  // aligned samples from the shell
+  input  logic         sample_strobe,
+  input  logic [31:0]  aligned_time,
+  input  logic [2:0]   aligned_frame,
+  input  logic [16:0]  aligned_index,
+  input  logic [191:0] aligned_sample,
+  input  logic [1:0]   aligned_blanked,
+  input  logic         time_loaded,
+  input  logic [31:0]  sample_time,
+  output logic [5:0]   latency,
+  output logic         retime,
+
+  // register bus
+  input  logic         reg_valid,
+  input  logic         reg_write,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_done,
+  output logic [1:0]   reg_status,
+  output logic [31:0]  reg_rdata,
+  output logic [31:0]  reg_aux,
+
+  // payload streams
+  output logic         report_valid,
+  input  logic         report_ready,
+  output logic [31:0]  report_data,
+  output logic         report_last,
+  output logic         dump_valid,
+  input  logic         dump_ready,
+  output logic [31:0]  dump_data,
+  output logic         dump_last,
+  output logic         dump_truncated
+);
+
+  // registers
+  logic [4:0]  filter_shift;
+  logic        dump_request, dump_started;
+  logic [5:0]  dump_user;
+  logic [USERS-1:0]       user_active;
+  logic [USERS-1:0][23:0] user_code;
+  logic [USERS-1:0][16:0] user_offset;
+  logic [7:0]  accum_count, threshold;
+  logic [3:0]  lms_step;
+  logic        steer_we, steer_engine;
+  logic [3:0]  steer_beam;
+  logic [2:0]  steer_antenna;
+  logic [19:0] steer_weight;
+  logic        commit_req;
+  logic [1:0]  commit_ack;
+  logic [1:0][31:0] commit_time;
+  logic [1:0][15:0] table_version;
+
+  core_regs #(
+    .VARIANT (VARIANT)
+  ) regs (
+    .clk           (clk_core),
+    .rst           (rst_core),
+    .reg_valid     (reg_valid),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_done      (reg_done),
+    .reg_status    (reg_status),
+    .reg_rdata     (reg_rdata),
+    .reg_aux       (reg_aux),
+    .sample_time   (sample_time),
+    .latency       (latency),
+    .retime        (retime),
+    .filter_shift  (filter_shift),
+    .dump_request  (dump_request),
+    .dump_user     (dump_user),
+    .dump_started  (dump_started),
+    .user_active   (user_active),
+    .user_code     (user_code),
+    .user_offset   (user_offset),
+    .accum_count   (accum_count),
+    .threshold     (threshold),
+    .lms_step      (lms_step),
+    .steer_we      (steer_we),
+    .steer_engine  (steer_engine),
+    .steer_beam    (steer_beam),
+    .steer_antenna (steer_antenna),
+    .steer_weight  (steer_weight),
+    .commit_req    (commit_req),
+    .commit_ack    (commit_ack),
+    .commit_time   (commit_time),
+    .table_version (table_version)
+  );
+
+  // chip filters and sample buffers
+  logic [7:0]        search_valid;
+  logic [7:0][31:0]  search_time;
+  logic [7:0][11:0]  search_sample;
+  logic [7:0][1:0][8:0] buffer_rd_addr;
+  logic [7:0][1:0]   buffer_rd_valid;
+  logic [7:0][47:0]  buffer_rd_data;
+
+  for (genvar a = 0; a < 8; a++) begin : antenna
+    chip_filter filter (
+      .clk           (clk_core),
+      .rst           (rst_core),
+      .filter_shift  (filter_shift),
+      .in_valid      (sample_strobe && time_loaded),
+      .in_time       (aligned_time),
+      .in_sample     (aligned_sample[24*a +: 24]),
+      .search_valid  (search_valid[a]),
+      .search_time   (search_time[a]),
+      .search_sample (search_sample[a]),
+      .finger_valid  (),
+      .finger_time   (),
+      .finger_sample ()
+    );
+
+    sample_buffer buffer (
+      .clk       (clk_core),
+      .rst       (rst_core),
+      .wr_valid  (search_valid[a]),
+      .wr_time   (search_time[a][10:0]),
+      .wr_sample (search_sample[a]),
+      .rd_addr   (buffer_rd_addr[a]),
+      .rd_valid  (buffer_rd_valid[a]),
+      .rd_data   (buffer_rd_data[a])
+    );
+  end
+
+  // engines
+  logic [1:0][SLOTS-1:0][8:0]  slot_rd_addr;
+  logic [1:0][SLOTS-1:0]       slot_rd_valid;
+  logic [1:0][SLOTS-1:0][47:0] slot_rd_data;
+  logic [1:0]                  grid_ready, grid_release, grid_rd_valid, grid_rd_clear;
+  grid_desc_t [1:0]            grid_desc;
+  logic [1:0][8:0]             grid_rd_addr;
+  logic [1:0][15:0][31:0]      grid_rd_data;
+  logic [1:0][3:0]             weight_rd_beam;
+  logic [1:0]                  weight_rd_parity;
+  logic [1:0][159:0]           weight_rd_data;
+  logic [1:0]                  schedule_fault;
+
+  // slot to buffer stream map
+  always_comb
+    for (int e = 0; e < 2; e++)
+      for (int s = 0; s < SLOTS; s++) begin
+        int antenna_index, stream;
+        antenna_index = VARIANT == VARIANT_B ? 4 * e + s % 4 : s;
+        stream = VARIANT == VARIANT_B ? s / 4 : e;
+        slot_rd_valid[e][s] = buffer_rd_valid[antenna_index][stream];
+        slot_rd_data[e][s] = buffer_rd_data[antenna_index];
+      end
+
+  always_comb
+    for (int a = 0; a < 8; a++)
+      for (int stream = 0; stream < 2; stream++)
+        if (VARIANT == VARIANT_B)
+          buffer_rd_addr[a][stream] = slot_rd_addr[a / 4][a % 4 + 4 * stream];
+        else
+          buffer_rd_addr[a][stream] = slot_rd_addr[stream][a];
+
+  for (genvar e = 0; e < 2; e++) begin : search
+    engine #(
+      .VARIANT (VARIANT),
+      .ENGINE  (e)
+    ) engine (
+      .clk                (clk_core),
+      .rst                (rst_core),
+      .sample_strobe      (sample_strobe && time_loaded),
+      .sample_time        (sample_time),
+      .aligned_time       (aligned_time),
+      .aligned_index      (aligned_index),
+      .aligned_blanked    (aligned_blanked),
+      .rd_addr            (slot_rd_addr[e]),
+      .rd_valid           (slot_rd_valid[e]),
+      .rd_data            (slot_rd_data[e]),
+      .shadow_active      (user_active[e * NU +: NU]),
+      .shadow_code        (user_code[e * NU +: NU]),
+      .shadow_offset      (user_offset[e * NU +: NU]),
+      .shadow_accum_count (accum_count),
+      .shadow_threshold   (threshold),
+      .commit_req         (commit_req),
+      .commit_ack         (commit_ack[e]),
+      .commit_time        (commit_time[e]),
+      .table_version      (table_version[e]),
+      .steer_we           (steer_we),
+      .steer_engine       (steer_engine),
+      .steer_beam         (steer_beam),
+      .steer_antenna      (steer_antenna),
+      .steer_weight       (steer_weight),
+      .grid_ready         (grid_ready[e]),
+      .grid_desc          (grid_desc[e]),
+      .grid_release       (grid_release[e]),
+      .dump_request       (dump_request),
+      .dump_user          (dump_user),
+      .grid_rd_valid      (grid_rd_valid[e]),
+      .grid_rd_addr       (grid_rd_addr[e]),
+      .grid_rd_clear      (grid_rd_clear[e]),
+      .grid_rd_data       (grid_rd_data[e]),
+      .weight_rd_beam     (weight_rd_beam[e]),
+      .weight_rd_parity   (weight_rd_parity[e]),
+      .weight_rd_data     (weight_rd_data[e]),
+      .schedule_fault     (schedule_fault[e])
+    );
+  end
+
+  // The allocator must forget its fingers whenever the finger domain was reset,
+  // or a finger on a steady path would never be assigned again.
+  logic finger_reset;
+
+  sync_bits #(.WIDTH(1)) sync_finger_reset (
+    .clk (clk_core),
+    .d   (rst_finger),
+    .q   (finger_reset)
+  );
+
+  path_detector #(
+    .VARIANT (VARIANT)
+  ) detector (
+    .clk              (clk_core),
+    .rst              (rst_core),
+    .grid_ready       (grid_ready),
+    .grid_desc        (grid_desc),
+    .grid_release     (grid_release),
+    .grid_rd_valid    (grid_rd_valid),
+    .grid_rd_addr     (grid_rd_addr),
+    .grid_rd_clear    (grid_rd_clear),
+    .grid_rd_data     (grid_rd_data),
+    .weight_rd_beam   (weight_rd_beam),
+    .weight_rd_parity (weight_rd_parity),
+    .weight_rd_data   (weight_rd_data),
+    .finger_reset     (finger_reset),
+    .assign_valid     (),
+    .assign_ready     (1'b1),
+    .assign_record    (),
+    .report_valid     (report_valid),
+    .report_ready     (report_ready),
+    .report_data      (report_data),
+    .report_last      (report_last),
+    .dump_valid       (dump_valid),
+    .dump_ready       (dump_ready),
+    .dump_data        (dump_data),
+    .dump_last        (dump_last),
+    .dump_started     (dump_started),
+    .dump_truncated   (dump_truncated)
+  );
+
+endmodule
