@@ -181,9 +181,9 @@ module xbar_beams
       fetch_upper[0] <= 1'b0;
     end else if (fetch) begin
       fetch_delay <= fetch_delay + 6'd1;
-      fetch_addr <= {5'(32'(fetch_delay + 6'd1) % LANES_PER_SLOT),
+      fetch_addr <= {fetch_addr[5:1] == 5'd23 ? 5'd0 : fetch_addr[5:1] + 5'd1,
                      start ? launch_half : current_half};
-      fetch_upper[0] <= fetch_delay + 6'd1 >= 6'(LANES_PER_SLOT);
+      fetch_upper[0] <= fetch_upper[0] || fetch_addr[5:1] == 5'd23;
     end
     fetch_upper[1] <= fetch_upper[0];
   end

@@ -228,7 +228,8 @@ def selftest(build):
         case.write(folder, end)
         run = subprocess.run([str(binary), f"+case={folder}"] + plusargs,
                              capture_output=True, text=True)
-        failures = compare(case, folder) if run.returncode == 0 else ["simulation stopped"]
+        stopped = [line for line in (run.stdout + run.stderr).splitlines() if "%Error" in line]
+        failures = compare(case, folder) if run.returncode == 0 else stopped[:1] or ["simulation stopped"]
         print(f"plant {name}: {'caught' if failures else 'MISSED'}  "
               f"{failures[0] if failures else ''}")
         if not failures:
