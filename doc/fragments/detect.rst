@@ -81,11 +81,14 @@ bit is clear reads as four free slots. It applies the slot rules of the
 specification to the first four accepted peaks, one slot or target every two
 cycles, and writes the user's slots back before the records go out.
 
-Records leave in slot order, only for assigned and released slots. An
-assignment reads its beam through the weight port with the parity of the
-grid's table version, and carries weight positions 0 to 7 in A and 0 to 3 in
-B, the rest zero. A release carries the old delay, beam 0 and zero weights.
-Every record carries ``S_last + 2048`` as its effect time.
+A kept finger keeps action kept in its slot entry even when its path moved by
+one half-chip, and the entry then carries the new delay. Records leave in slot
+order for assigned slots, released slots and kept slots whose delay moved, so
+that a moved finger keeps its adapted weights. An assigned or kept record
+reads its beam through the weight port with the parity of the grid's table
+version, and carries weight positions 0 to 7 in A and 0 to 3 in B, the rest
+zero. A release carries the old delay, beam 0 and zero weights. Every record
+carries ``S_last + 2048`` as its effect time.
 
 When ``finger_reset`` is asserted while a grid is in the allocator, that grid
 still reports the entries it decided, but its slots are not stored and its
@@ -161,8 +164,8 @@ The unit was synthesized alone with ``synth_ecp5`` and placed with
 variant    LUT4 + CCU2  flip-flops    EBR    multipliers  fmax
 =========  ===========  ============  =====  ===========  ==========
 estimate   2,500                      2      0
-A          6,516        2,774         0      0            171.6 MHz
-B          6,562        2,865         0      0            164.3 MHz
+A          6,303        2,778         0      0            171.3 MHz
+B          6,604        2,869         0      0            163.9 MHz
 =========  ===========  ============  =====  ===========  ==========
 
 The LUT figure is ``TRELLIS_COMB`` of nextpnr and counts each ``CCU2C`` as two.

@@ -1,7 +1,7 @@
 // Finger allocator with four slots per user, updated after every grid of the
 // user from its first four accepted peaks. Active slots keep the best free
 // target within one half-chip, the others are released, and free slots then take
-// the remaining targets best first. Assigned and released slots leave as records.
+// the remaining targets best first. Changed slots leave as records.
 module finger_alloc
   import stps_pkg::*;
 #(
@@ -55,7 +55,7 @@ module finger_alloc
   logic [3:0][10:0]     entry;
   logic                 store;
 
-  logic [3:0]           active, claimed;
+  logic [3:0]           active, claimed, moved;
   logic [3:0][9:0]      delay;
   logic [1:0]           step;
   logic                 aborted;
@@ -124,11 +124,14 @@ module finger_alloc
   assign store = state == STORE && !aborted && !finger_reset;
 
   // record of the slot under test, the weights straight from the engine
+  // a kept finger that moved by one half-chip is sent as a delay change
   finger_action_t record_action;
-  logic           record_assigned;
+  logic           record_sent, record_weighted;
 
   assign record_action = slot_action[step];
-  assign record_assigned = record_action == FINGER_ASSIGNED;
+  assign record_weighted = record_action == FINGER_ASSIGNED || record_action == FINGER_KEPT;
+  assign record_sent = record_action == FINGER_ASSIGNED || record_action == FINGER_RELEASED
+                       || (record_action == FINGER_KEPT && moved[step]);
   assign weight_rd_beam = slot_beam[step];
   assign weight_rd_parity = parity;
 
@@ -138,7 +141,7 @@ module finger_alloc
     record.action = record_action;
     record.delay = delay[step];
     record.beam = slot_beam[step];
-    record.weights = record_assigned ? weight_rd_data[engine] & WEIGHT_MASK : '0;
+    record.weights = record_weighted ? weight_rd_data[engine] & WEIGHT_MASK : '0;
     record.effect_time = effect_time;
   end
 
@@ -170,6 +173,7 @@ module finger_alloc
           slot_action <= '{default: FINGER_NONE};
           slot_beam <= '0;
           claimed <= '0;
+          moved <= '0;
           step <= 2'd0;
           state <= MATCH;
         end
@@ -187,7 +191,8 @@ module finger_alloc
               if (any_near_q) begin
                 claimed[near_first_q] <= 1'b1;
                 delay[step] <= target_delay[near_first_q];
-                slot_action[step] <= equal[step][near_first_q] ? FINGER_KEPT : FINGER_ASSIGNED;
+                slot_action[step] <= FINGER_KEPT;
+                moved[step] <= !equal[step][near_first_q];
                 slot_beam[step] <= target_beam[near_first_q];
               end else begin
                 active[step] <= 1'b0;
@@ -228,7 +233,7 @@ module finger_alloc
         NEXT:
           if (aborted || finger_reset) begin
             state <= IDLE;
-          end else if (record_action == FINGER_ASSIGNED || record_action == FINGER_RELEASED) begin
+          end else if (record_sent) begin
             record_valid <= 1'b1;
             state <= SEND;
           end else begin
