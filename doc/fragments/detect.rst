@@ -146,12 +146,14 @@ that a waiting word never changes. The case contains the following grids:
 
 Both variants take about 12 s together (``python3 tb/unit/detect/run.py``).
 Each of the following faults, planted one at a time in a copy of the RTL, made
-the test fail: beam ties resolved to the highest beam, the plateau rule, the
-threshold comparison, the threshold saturation, the clear in the second pass,
-equal peaks ordered by delay the wrong way, the one-half-chip keep rule, the
-free-slot order, the finger reset of the table, the record drop on a finger
-reset, the floor word of the report, the end of a cut payload, the dump header,
-the grid count after reset, the cut itself and the B read rate.
+the test fail in A: beam ties resolved to the highest beam, the plateau rule,
+the threshold comparison, the threshold saturation, the clear in the second
+pass, equal peaks ordered by delay the wrong way, the one-half-chip keep rule,
+the free-slot order, the finger reset of the table, the record drop on a
+finger reset, the floor word of the report, the end of a cut payload and the
+dump header. A grid count that ignores the core reset was not caught, because
+the testbench never resets the detector in mid-run. A core reset in mid-traffic,
+with a grid announced in the first cycle after it, is not tested yet.
 
 Resources and timing
 --------------------
