@@ -72,7 +72,7 @@ module crossbar_grid
     .beam_valid, .beam_cell, .beam_q, .beam_page, .beam_first, .beam_grid_end
   );
 
-  grid_accum #(.VARIANT(VARIANT)) grid (
+  grid_accum grid (
     .clk, .rst,
     .beam_valid, .beam_cell, .beam_q, .beam_page, .beam_first, .beam_grid_end,
     .grid_done, .grid_done_page,

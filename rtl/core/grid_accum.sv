@@ -6,9 +6,7 @@
 // cells at a time through the same EBR ports.
 module grid_accum
   import stps_pkg::*;
-#(
-  parameter int VARIANT = VARIANT_A
-) (
+(
   input  logic        clk,
   input  logic        rst,
 

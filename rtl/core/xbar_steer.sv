@@ -60,7 +60,7 @@ module xbar_steer
   logic [19:0] bank_wr_data;
 
   always_ff @(posedge clk) begin
-    if (steer_we)
+    if (steer_we && !rst)
       shadow[{steer_beam, steer_antenna}] <= steer_weight;
     shadow_q <= shadow[shadow_rd_addr];
     shadow_qq <= shadow_q;
