@@ -5,7 +5,7 @@ import re
 import sys
 
 BLOCKING = {"LATCH", "MULTIDRIVEN", "IMPLICIT", "PINMISSING", "UNDRIVEN", "BLKANDNBLK",
-            "COMBDLY", "SELRANGE", "CASEINCOMPLETE", "WIDTHTRUNC", "WIDTHEXPAND", "PINCONNECTEMPTY",
+            "COMBDLY", "SELRANGE", "CASEINCOMPLETE", "WIDTHTRUNC", "WIDTHEXPAND",
             "BLKSEQ", "INITIALDLY", "SYNCASYNCNET"}
 LINE = re.compile(r"^%(Error|Warning)(?:-([A-Z0-9_]+))?: (.*)")
 

@@ -70,6 +70,9 @@ module core_regs
   // steering mirror for read-back, engine x beam x antenna
   logic [19:0] steer_mirror [256];
   logic [19:0] steer_read;
+  logic        steer_we_reg;
+  logic        read_pending;
+  logic        read_steer;
 
   // address decode
   logic user_hit, steer_hit, user_field_ok;
@@ -94,9 +97,6 @@ module core_regs
       steer_mirror[{steer_engine, steer_beam, steer_antenna}] <= steer_weight;
   end
 
-  logic steer_we_reg;
-  logic read_pending;
-  logic read_steer;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -152,6 +152,13 @@ module stps_core
   logic [1:0]                  weight_rd_parity;
   logic [1:0][159:0]           weight_rd_data;
   logic [1:0]                  schedule_fault;
+  logic [1:0]                  page_wanted;
+  logic [3:0]                  detector_weight_beam;
+  logic                        detector_weight_parity;
+
+  assign weight_rd_beam = {2{detector_weight_beam}};
+  assign weight_rd_parity = {2{detector_weight_parity}};
+  assign page_wanted = '0;
 
   // slot to buffer stream map
   always_comb
@@ -235,17 +242,20 @@ module stps_core
     .grid_ready       (grid_ready),
     .grid_desc        (grid_desc),
     .grid_release     (grid_release),
+    .page_wanted      (page_wanted),
     .grid_rd_valid    (grid_rd_valid),
     .grid_rd_addr     (grid_rd_addr),
     .grid_rd_clear    (grid_rd_clear),
     .grid_rd_data     (grid_rd_data),
-    .weight_rd_beam   (weight_rd_beam),
-    .weight_rd_parity (weight_rd_parity),
+    .weight_rd_beam   (detector_weight_beam),
+    .weight_rd_parity (detector_weight_parity),
     .weight_rd_data   (weight_rd_data),
+    .dump_started     (dump_started),
+    .dump_truncated   (dump_truncated),
     .finger_reset     (finger_reset),
-    .assign_valid     (),
-    .assign_ready     (1'b1),
-    .assign_record    (),
+    .record_valid     (),
+    .record_ready     (1'b1),
+    .record           (),
     .report_valid     (report_valid),
     .report_ready     (report_ready),
     .report_data      (report_data),
@@ -253,9 +263,7 @@ module stps_core
     .dump_valid       (dump_valid),
     .dump_ready       (dump_ready),
     .dump_data        (dump_data),
-    .dump_last        (dump_last),
-    .dump_started     (dump_started),
-    .dump_truncated   (dump_truncated)
+    .dump_last        (dump_last)
   );
 
 endmodule

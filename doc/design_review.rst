@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was read against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Each row below is a
+fault that could be shown with a failing case, the fix taken into the
+specification, and the test or run that covers it. A row stays open until its
+test or run exists and passes. The status column gives the state at the
+commit named in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The radio frame holds 100,000 samples and 100,000 mod 64 is 32, so a
+       64-entry buffer addressed by index mod 64 skips half its entries at
+       every frame wrap and returns samples 3.2 us old. Stamps and windows
+       break the same way.
+     - serious
+     - One binary ``sample_time`` addresses every buffer, window and stamp.
+       The alignment buffer is written at (index + 32 x frame[0]) mod 64,
+       continuous because 200,000 is a multiple of 64.
+     - ``tb_r1_wrap`` (top level, L = 40, frame and frame-number wrap);
+       shell unit test ``wrap``
+     - see README
+   * - R2
+     - The clock monitor counted a divider clocked and reset by the lost
+       group clock, so after the clock returned the divider never toggled
+       and the group never rejoined.
+     - serious
+     - The divider has only a power-on reset. The monitor qualifies
+       returning edges for 100 us before releasing the group.
+     - ``tb_r2_clock_stop``; shell unit test ``clock_stop``
+     - see README
+   * - R3
+     - Frame number and index bit 16 are constant for up to 65,536 words, so
+       a slipped word boundary over them can match the sync pattern and lock
+       falsely. One index bit error blanked the group for good.
+     - serious
+     - Lock needs four words with good sync, one frame number and an index
+       stepping by one. After lock a local counter writes and the received
+       word is only checked. A mismatch relocks, and the host can re-time.
+     - ``tb_r3_mimic``, ``tb_r3_restart``; shell unit tests ``mimic``,
+       ``index_error``, ``restart``
+     - see README
+   * - R4
+     - A reset of one side of a crossing left the other side's pointer in
+       place, so stale words went out, and a toggle flipped during a reset
+       executed a failed write after release.
+     - serious
+     - Every crossing flushes both sides on either reset and stays not-ready
+       until both are released. Toggle synchronizers load their last-seen
+       flop on release. A request that met a domain in reset is never run.
+     - ``tb_r4_resets``; Ethernet unit tests of the FIFO and bridge; shell
+       unit test ``resets``
+     - see README
+   * - R5
+     - A write that reset the endpoint lost its response, and the epoch and
+       sequence state came back unchanged, so the retry was either ignored
+       or executed again.
+     - serious
+     - An epoch cleared only at power-on steps on every endpoint reset. An
+       old epoch or unexpected number gets an error with the current epoch
+       and next number. A resetting write answers before the reset.
+     - ``make model`` (Murphi); ``tb_r5_replay``; endpoint unit test
+     - see README
+   * - R6
+     - A steering update of 256 writes crosses a user boundary, so a shadow
+       swapped at the next boundary mixes old and new beams in one grid.
+     - serious
+     - Writes go to the shadow only. ``COMMIT`` applies it at each engine's
+       next boundary and returns the boundary times.
+     - ``tb_r6_steer``
+     - see README
+   * - R7
+     - The finger bank's chip-rate sums need about 1,000 bits each way per
+       cycle against 144 from four EBR ports.
+     - serious
+     - Chip-rate sums live in registers or distributed RAM, symbol-rate state
+       in EBR, one code ring per user.
+     - Out-of-context run of one finger unit with its soft-handover slots
+     - open, finger bank not built
+   * - R8
+     - B's crossbar delivered three beam outputs per cycle to a power stage
+       sized for 1.5, and in A a grid banked by beam took 1.5 updates per
+       cycle on one port.
+     - moderate
+     - B is throttled to six products per cycle. The grid is banked so that
+       no EBR takes two updates in one cycle.
+     - Assertion in the engine unit test at full pass rate, both variants;
+       ``tb_r8_banks``
+     - see README
+   * - R9
+     - The correlator and finger bank exceed the requirement's LUT estimate.
+     - moderate
+     - The estimate is neither padded nor cut to. Measured figures stand
+       beside it.
+     - Utilization table in the README from out-of-context and full runs
+     - see README
+   * - R10
+     - Waiting for a new user's first complete window put the worst refresh
+       at 18.1 ms in A and 37.9 ms in B.
+     - moderate
+     - The next user's code is loaded during the previous user's last job,
+       and the first job is the earliest one a symbol after the last start.
+     - Model schedule test; full-length Verilator run of both variants
+     - open, full-length run not yet made
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - A new finger joins the user's sum with the steering weights only,
+       which leave the path's own phase. An opposite-phase finger cancels a
+       converged one for about 170 data symbols after every reassignment.
+     - serious
+     - A new finger stays out of the sum until its first pilot sum is
+       measured, its weights are rotated by the conjugate of that phase, and
+       only then is it active.
+     - Finger model tests ``test_finger.py``; RTL case in the test plan
+     - rule in model, finger RTL not built
+   * - S2
+     - After lock, a slip of ``sample_time`` against the group clocks (PLL A
+       losing its reference, or drift) moves one group past the buffer while
+       its stamps still agree with its own counter, so alignment breaks with
+       no flag.
+     - serious
+     - Every read checks the entry's stamp against ``sample_time - L`` and the
+       write pointer's distance. A failing group is blanked, flagged and sent
+       back to lock. Loss of PLL A resets the core and reloads
+       ``sample_time``.
+     - Shell unit tests ``drift`` and ``reference_loss``
+     - see README
+   * - S3
+     - A reset of the finger domain alone clears the fingers while the
+       allocator still believes them assigned, so a finger on a steady path
+       is never assigned again.
+     - serious
+     - The allocator clears every user's slots when the finger domain or its
+       crossing is reset, so the next grid reissues every assignment.
+     - Detector unit test of the finger-reset rule; ``tb_r4_resets`` checks
+       the reissued assignments
+     - see README
+   * - S4
+     - One commit boundary cannot serve two engines with different user
+       timing and a detector still working on the previous grid.
+     - serious
+     - Each engine switches at its own boundary and the response carries
+       both times. Each grid carries its table version, and the detector
+       uses that version's threshold and weights.
+     - ``tb_r6_steer``; model schedule tests
+     - see README
+   * - S5
+     - A 50,000-chip frame holds 195.3125 pilot symbols, and nothing said
+       whether symbol 195 runs across the code restart.
+     - moderate
+     - Pilot symbols restart at chip 0 of each user frame, and the last 80
+       chips enter no pilot sum. Data despreading continues through them.
+     - Model schedule and finger tests; engine sequencer unit test;
+       ``tb_r1_wrap``
+     - see README
+   * - S6
+     - A shared pre-place script keeps units in regions but lets nextpnr pick
+       each shell cell's site from the whole netlist, so the shell lands on
+       different sites in A and B and moves again when fingers are added.
+     - serious
+     - Synthesize the shell as its own netlist, place it once, fix its cells
+       to those sites in every build, and compare shell sites between
+       variants at release.
+     - Release check comparing shell cells and sites
+     - open, not built
