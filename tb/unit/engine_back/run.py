@@ -23,7 +23,7 @@ RTL = ["rtl/pkg/stps_pkg.sv", "rtl/core/xbar_mult.sv", "rtl/core/xbar_steer.sv",
        "rtl/core/xbar_beams.sv", "rtl/core/grid_accum.sv", "rtl/core/crossbar_grid.sv"]
 TB = ["tb/unit/engine_back/engine_back_rules.sv", "tb/unit/engine_back/tb_engine_back.sv"]
 
-STEER, COPY, PASS, WEIGHT_DUMP, END = 1, 2, 3, 4, 9
+STEER, COPY, PASS, WEIGHT_DUMP, RESET, END = 1, 2, 3, 4, 5, 9
 LANES = params.LANES_PER_SLOT
 PASSES = params.PASSES_PER_SYMBOL
 CELLS = 8192
@@ -95,6 +95,13 @@ class Case:
         self.grids.append(expected.reshape(-1))
         return cycle
 
+    def reset(self, cycle, length=8):
+        """Reset in the middle of the last grid, which is then never finished."""
+        self.events = [e for e in self.events if not (e[1] == PASS and e[0] >= cycle - 30)]
+        self.grids.pop()
+        self.events.append((cycle, RESET, length, 0, 0, 0, 0, 0))
+        return cycle + length + 1
+
     def write(self, folder, end):
         self.events.append((end, END, 0, 0, 0, 0, 0, 0))
         self.events.sort(key=lambda e: e[0])
@@ -124,6 +131,17 @@ def build_case(name, variant, seed, period=256, beam_shift=params.BEAM_SHIFT):
         case.copy(start - 272, 1)
         start = case.grid(start, 3, 0, 1, 3, period, job)
         start = case.grid(start, 4, 1, 1, 1, period, job)
+    elif name == "reset":
+        # a core reset in mid-grid, then a hand-off and a steering write in the
+        # first cycle after it, and a new grid on the same page
+        period, job = 256, PASSES * 256 + 160
+        cycle = case.write_table(40, random_table(rng))
+        case.copy(cycle + 10, 0)
+        start = cycle + 400
+        case.grid(start, 1, 0, 0, 3, period, job)
+        free = case.reset(start + job + 9 * period + 100)
+        case.events.append((free, STEER, 15, 7, 0x12345, 0, 0, 0))
+        start = case.grid(free, 2, 0, 0, 2, period, job)
     elif name == "saturate":
         period, job = params.PASS_CYCLES_MAX, 6144
         table = np.where(random_table(rng) >= 0, 511, -512)
@@ -199,6 +217,8 @@ PLANTS = [
      "+ {6'd0, tag[7].slot, 1'b0} + {7'd0, tag[7].slot};", ";", [], 256),
     ("clear ignored", "rtl/core/grid_accum.sv",
      "|| (clear_valid && grid_rd_page == p[0]))", "|| 1'b0)", [], 256),
+    ("first symbol adds", "rtl/core/grid_accum.sv",
+     "(stage[l][3].first ? 33'd0 : 33'(old_value[l]))", "33'(old_value[l])", [], 256),
     ("hand-off overrun", None, None, None, [], 200),
     ("detector on the filling page", None, None, None, ["+detector_wrong_page"], 256),
     ("model beam shift", None, None, None, [], 256),
@@ -240,7 +260,7 @@ def selftest(build):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--variant", choices=["A", "B"], action="append")
-    parser.add_argument("--case", choices=["rate", "saturate"], action="append")
+    parser.add_argument("--case", choices=["rate", "saturate", "reset"], action="append")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "engine_back")
     parser.add_argument("--selftest", action="store_true",
@@ -256,7 +276,7 @@ def main():
         shutil.rmtree(out, ignore_errors=True)
         out.mkdir(parents=True)
         binary = verilate(variant, out)
-        for name in args.case or ["rate", "saturate"]:
+        for name in args.case or ["rate", "saturate", "reset"]:
             folder = out / name
             folder.mkdir()
             case, end = build_case(name, variant, args.seed)

@@ -74,8 +74,12 @@ module tb_engine_back;
   int pass_line;
   pass_desc_t pass_desc;
   int end_cycle;
+  int reset_left;
 
-  initial end_cycle = -1;
+  initial begin
+    end_cycle = -1;
+    reset_left = 0;
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -85,6 +89,13 @@ module tb_engine_back;
 
     if (cycle == 20)
       rst <= 1'b0;
+    if (reset_left > 0) begin
+      rst <= 1'b1;
+      reset_left <= reset_left - 1;
+      beat <= 24;
+    end else if (cycle > 20) begin
+      rst <= 1'b0;
+    end
     if (cycle > 4_000_000)
       $fatal(1, "no end event by cycle %0d", cycle);
 
@@ -114,6 +125,7 @@ module tb_engine_back;
           pass_desc.marked = 1'b0;
         end
         4: weight_dumps_requested++;
+        5: reset_left = item.a;
         9: end_cycle = cycle;
         default: $fatal(1, "unknown event kind %0d", item.kind);
       endcase
