@@ -1,0 +1,40 @@
+// RGMII receive pins to bytes on the PHY receive clock
+module rgmii_rx (
+  input  logic       clk_eth_rx,
+  input  logic [3:0] rgmii_rxd,
+  input  logic       rgmii_rx_ctl,
+  output logic       rx_valid,
+  output logic       rx_error,
+  output logic [7:0] rx_data
+);
+
+  logic [3:0] data_rise, data_fall;
+  logic ctl_rise, ctl_fall;
+
+  // the rising-edge bit is Q0
+  for (genvar i = 0; i < 4; i++) begin : g_data
+    IDDRX1F ddr_data (
+      .D    (rgmii_rxd[i]),
+      .SCLK (clk_eth_rx),
+      .RST  (1'b0),
+      .Q0   (data_rise[i]),
+      .Q1   (data_fall[i])
+    );
+  end
+
+  IDDRX1F ddr_ctl (
+    .D    (rgmii_rx_ctl),
+    .SCLK (clk_eth_rx),
+    .RST  (1'b0),
+    .Q0   (ctl_rise),
+    .Q1   (ctl_fall)
+  );
+
+  // RX_CTL carries DV on the rising edge and DV xor ER on the falling edge
+  always_ff @(posedge clk_eth_rx) begin
+    rx_valid <= ctl_rise;
+    rx_error <= ctl_rise ^ ctl_fall;
+    rx_data <= {data_fall, data_rise};
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Build and run the Ethernet unit tests; any failure makes the exit status non-zero
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+out=${BUILD:-build}/eth/unit
+mkdir -p "$out"
+
+sources="rtl/pkg/stps_pkg.sv rtl/lib/*.sv"
+# the unit is tested with a stand-in endpoint that executes every request
+eth_sources="$(ls rtl/eth/*.sv | grep -v reg_endpoint.sv) tb/unit/eth/stub_endpoint.sv"
+models="rtl/sim/IDDRX1F.sv rtl/sim/ODDRX1F.sv"
+
+failed=0
+for bench in ${BENCHES:-tb_crc tb_fifo tb_bridge tb_eth}; do
+  log=$out/$bench.log
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style -Irtl/pkg \
+       --top-module "$bench" --Mdir "$out/$bench" $sources $eth_sources $models \
+       "tb/unit/eth/$bench.sv" > "$log" 2>&1; then
+    echo "FAIL $bench: build, see $log"
+    failed=1
+    continue
+  fi
+  if "$out/$bench/V$bench" >> "$log" 2>&1 && grep -q "^PASS $bench" "$log"; then
+    echo "PASS $bench"
+  else
+    echo "FAIL $bench, see $log"
+    grep -m5 FAIL "$log"
+    failed=1
+  fi
+done
+exit $failed
