@@ -53,8 +53,10 @@ def run_case(steps):
     endpoint = RegisterEndpoint(target.execute)
     responses = []
     hold = False
-    for keyword, values in steps:
+    for index, (keyword, values) in enumerate(steps):
         if keyword in ("request", "raw"):
+            if index + 1 < len(steps) and steps[index + 1][0] == "reset-at-done":
+                hold = True
             if keyword == "request":
                 payload = eth.RegisterRequest(*values).pack()
                 payload += bytes(48 - len(payload))
@@ -65,7 +67,8 @@ def run_case(steps):
             if hold:
                 # abandoned by a reset after the target ran it
                 hold = False
-                target.execute(payload[1] == OP_WRITE, 0, 0)
+                request = eth.RegisterRequest.unpack(payload)
+                target.execute(request.op == OP_WRITE, request.address, request.data)
                 continue
             answer = endpoint.receive(payload)
             if answer is not None:
@@ -83,7 +86,7 @@ def run_case(steps):
             hold = True
         elif keyword == "delay":
             pass
-        elif keyword == "reset":
+        elif keyword in ("reset", "reset-at-done"):
             endpoint.reset()
         elif keyword == "accesses":
             assert target.accesses == values[0]

@@ -1,0 +1,194 @@
+// Register endpoint of the host link. It takes one request payload at a time,
+// executes it on the register bus only when its epoch is current and its
+// sequence number is the next expected one, answers a repeat of the last
+// number from the stored response, and answers anything else with status 1.
+// Epoch, expected number and stored response have power-on values and no
+// reset, and the epoch steps on every reset after the first release.
+module reg_endpoint (
+  input  logic        clk,
+  input  logic        rst,
+
+  // request payload, good frames of our EtherType only
+  input  logic        req_valid,
+  input  logic [31:0] req_data,
+  input  logic        req_last,
+  output logic        req_ready,
+
+  // response payload
+  output logic        resp_valid,
+  output logic [31:0] resp_data,
+  output logic        resp_last,
+  input  logic        resp_ready,
+
+  // register bus master
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_done,
+  input  logic [1:0]  reg_status,
+  input  logic [31:0] reg_rdata,
+  input  logic [31:0] reg_aux
+);
+
+  localparam logic [7:0] TYPE_REQUEST = 8'h01;
+  localparam logic [7:0] TYPE_RESPONSE = 8'h81;
+  localparam logic [1:0] STATUS_EXECUTED = 2'd0;
+  localparam logic [1:0] STATUS_WRONG = 2'd1;
+  localparam logic [15:0] RESET_ADDR = 16'h0004;
+  localparam int SYS_RESET_BIT = 5;
+
+  typedef enum logic [2:0] {RECEIVE, DECIDE, ACCESS, RESPOND, HOLD} state_t;
+  state_t state;
+
+  // Protocol state takes its value from the bitstream and has no reset, so
+  // that it survives every reset except power-on.
+  /* verilator lint_off PROCASSINIT */
+  logic        running = 1'b0;
+  logic [15:0] epoch = '0;
+  logic [15:0] next_seq = '0;
+  logic [1:0]  stored_status = STATUS_WRONG;
+  logic [15:0] stored_seq = '0;
+  logic [15:0] stored_epoch = '0;
+  logic [15:0] stored_addr = '0;
+  logic [31:0] stored_data = '0;
+  logic [31:0] stored_aux = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      if (running)
+        epoch <= epoch + 16'd1;
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  // request capture
+  logic [1:0]  word_count;
+  logic        complete;
+  logic [31:0] header, address_word, data_word;
+
+  wire [7:0]  request_type = header[31:24];
+  wire [7:0]  request_op = header[23:16];
+  wire [15:0] request_seq = header[15:0];
+  wire [15:0] request_epoch = address_word[31:16];
+  wire [15:0] request_addr = address_word[15:0];
+
+  assign req_ready = state == RECEIVE && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_count <= '0;
+    end else if (req_valid && req_ready) begin
+      case (word_count)
+        2'd0: header <= req_data;
+        2'd1: address_word <= req_data;
+        2'd2: data_word <= req_data;
+        default: ;
+      endcase
+      if (req_last) begin
+        complete <= word_count[1];
+        word_count <= '0;
+      end else if (word_count != 2'd3) begin
+        word_count <= word_count + 2'd1;
+      end
+    end
+  end
+
+  wire frame_ok = complete && request_type == TYPE_REQUEST && request_op[7:1] == '0;
+  wire current_epoch = request_epoch == epoch;
+  wire is_next = request_seq == next_seq;
+  wire is_repeat = request_seq == next_seq - 16'd1;
+  wire sys_reset_write = request_op[0] && request_addr == RESET_ADDR
+                         && data_word[SYS_RESET_BIT];
+
+  // response words
+  logic [31:0] answer [4];
+  logic [1:0]  answer_index;
+  logic        hold_after_answer;
+
+  assign resp_valid = state == RESPOND && !rst;
+  assign resp_data = answer[answer_index];
+  assign resp_last = answer_index == 2'd3;
+
+  // sequencing
+  always_ff @(posedge clk) begin
+    reg_valid <= 1'b0;
+
+    if (rst) begin
+      state <= RECEIVE;
+      answer_index <= '0;
+      hold_after_answer <= 1'b0;
+    end else begin
+      case (state)
+        RECEIVE:
+          if (req_valid && req_last)
+            state <= DECIDE;
+
+        DECIDE:
+          if (!frame_ok) begin
+            state <= RECEIVE;
+          end else if (current_epoch && is_next) begin
+            reg_valid <= 1'b1;
+            reg_write <= request_op[0];
+            reg_addr <= request_addr;
+            reg_wdata <= data_word;
+            state <= ACCESS;
+          end else if (current_epoch && is_repeat) begin
+            answer[0] <= {TYPE_RESPONSE, 6'd0, stored_status, stored_seq};
+            answer[1] <= {stored_epoch, stored_addr};
+            answer[2] <= stored_data;
+            answer[3] <= stored_aux;
+            state <= RESPOND;
+          end else begin
+            answer[0] <= {TYPE_RESPONSE, 6'd0, STATUS_WRONG, next_seq};
+            answer[1] <= {epoch, request_addr};
+            answer[2] <= '0;
+            answer[3] <= '0;
+            state <= RESPOND;
+          end
+
+        ACCESS:
+          if (reg_done) begin
+            answer[0] <= {TYPE_RESPONSE, 6'd0, reg_status, request_seq};
+            answer[1] <= {epoch, request_addr};
+            answer[2] <= reg_rdata;
+            answer[3] <= reg_aux;
+            hold_after_answer <= sys_reset_write && reg_status == STATUS_EXECUTED;
+            state <= RESPOND;
+          end
+
+        RESPOND:
+          if (resp_ready) begin
+            answer_index <= answer_index + 2'd1;
+            if (resp_last)
+              state <= hold_after_answer ? HOLD : RECEIVE;
+          end
+
+        // Nothing more is taken until the sys reset that this write asked
+        // for, so that reset never lands in the middle of a bus access.
+        HOLD: ;
+
+        default:
+          state <= RECEIVE;
+      endcase
+    end
+  end
+
+  // A done in the first cycle of a reset is dropped with its access, so the
+  // stored response and number only ever change outside reset.
+  always_ff @(posedge clk) begin
+    if (!rst && state == ACCESS && reg_done) begin
+      stored_status <= reg_status;
+      stored_seq <= request_seq;
+      stored_epoch <= epoch;
+      stored_addr <= request_addr;
+      stored_data <= reg_rdata;
+      stored_aux <= reg_aux;
+      next_seq <= next_seq + 16'd1;
+    end
+  end
+
+endmodule
