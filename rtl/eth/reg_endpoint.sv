@@ -104,14 +104,27 @@ module reg_endpoint (
   wire sys_reset_write = request_op[0] && request_addr == RESET_ADDR
                          && data_word[SYS_RESET_BIT];
 
-  // response words
-  logic [31:0] answer [4];
-  logic [1:0]  answer_index;
-  logic        hold_after_answer;
+  // response, from the store or a status 1 answer
+  logic [1:0] answer_index;
+  logic       reply_stored;
+  logic       hold_after_answer;
+
+  wire [1:0]  answer_status = reply_stored ? stored_status : STATUS_WRONG;
+  wire [15:0] answer_seq = reply_stored ? stored_seq : next_seq;
+  wire [15:0] answer_epoch = reply_stored ? stored_epoch : epoch;
+  wire [15:0] answer_addr = reply_stored ? stored_addr : request_addr;
 
   assign resp_valid = state == RESPOND && !rst;
-  assign resp_data = answer[answer_index];
   assign resp_last = answer_index == 2'd3;
+
+  always_comb begin
+    case (answer_index)
+      2'd0: resp_data = {TYPE_RESPONSE, 6'd0, answer_status, answer_seq};
+      2'd1: resp_data = {answer_epoch, answer_addr};
+      2'd2: resp_data = reply_stored ? stored_data : '0;
+      default: resp_data = reply_stored ? stored_aux : '0;
+    endcase
+  end
 
   // sequencing
   always_ff @(posedge clk) begin
@@ -136,26 +149,14 @@ module reg_endpoint (
             reg_addr <= request_addr;
             reg_wdata <= data_word;
             state <= ACCESS;
-          end else if (current_epoch && is_repeat) begin
-            answer[0] <= {TYPE_RESPONSE, 6'd0, stored_status, stored_seq};
-            answer[1] <= {stored_epoch, stored_addr};
-            answer[2] <= stored_data;
-            answer[3] <= stored_aux;
-            state <= RESPOND;
           end else begin
-            answer[0] <= {TYPE_RESPONSE, 6'd0, STATUS_WRONG, next_seq};
-            answer[1] <= {epoch, request_addr};
-            answer[2] <= '0;
-            answer[3] <= '0;
+            reply_stored <= current_epoch && is_repeat;
             state <= RESPOND;
           end
 
         ACCESS:
           if (reg_done) begin
-            answer[0] <= {TYPE_RESPONSE, 6'd0, reg_status, request_seq};
-            answer[1] <= {epoch, request_addr};
-            answer[2] <= reg_rdata;
-            answer[3] <= reg_aux;
+            reply_stored <= 1'b1;
             hold_after_answer <= sys_reset_write && reg_status == STATUS_EXECUTED;
             state <= RESPOND;
           end
