@@ -117,7 +117,7 @@ def random_table(rng):
 
 
 def build_case(name, variant, seed, period=256, beam_shift=params.BEAM_SHIFT):
-    """Schedules of the two cases: full pass rate, and saturation at the correlator's rate."""
+    """Schedules of the cases: full pass rate, a reset in mid-grid, and saturation."""
     case = Case(variant, seed, beam_shift)
     rng = case.rng
     if name == "rate":
@@ -210,25 +210,28 @@ def compare(case, folder):
     return failures
 
 
-# Faults that each check must catch: (name, file, original, replacement, plusargs, period)
+# Faults that each check must catch:
+# (name, file, original, replacement, plusargs, case, period)
 PLANTS = [
-    ("lane parity", "rtl/core/grid_accum.sv", "held.index[0] == l[0]", "held.index[0] != l[0]", [], 256),
+    ("lane parity", "rtl/core/grid_accum.sv", "held.index[0] == l[0]", "held.index[0] != l[0]",
+     [], "rate", 256),
     ("repeated cells", "rtl/core/xbar_beams.sv",
-     "+ {6'd0, tag[7].slot, 1'b0} + {7'd0, tag[7].slot};", ";", [], 256),
+     "+ {6'd0, tag[7].slot, 1'b0} + {7'd0, tag[7].slot};", ";", [], "rate", 256),
     ("clear ignored", "rtl/core/grid_accum.sv",
-     "|| (clear_valid && grid_rd_page == p[0]))", "|| 1'b0)", [], 256),
+     "|| (clear_valid && grid_rd_page == p[0]))", "|| 1'b0)", [], "rate", 256),
+    # the detector model clears every page it reads, so only the reset case shows this
     ("first symbol adds", "rtl/core/grid_accum.sv",
-     "(stage[l][3].first ? 33'd0 : 33'(old_value[l]))", "33'(old_value[l])", [], 256),
-    ("hand-off overrun", None, None, None, [], 200),
-    ("detector on the filling page", None, None, None, ["+detector_wrong_page"], 256),
-    ("model beam shift", None, None, None, [], 256),
+     "(stage[l][3].first ? 33'd0 : 33'(old_value[l]))", "33'(old_value[l])", [], "reset", 256),
+    ("hand-off overrun", None, None, None, [], "rate", 200),
+    ("detector on the filling page", None, None, None, ["+detector_wrong_page"], "rate", 256),
+    ("model beam shift", None, None, None, [], "rate", 256),
 ]
 
 
 def selftest(build):
     """Run every planted fault on variant A and require each to fail."""
     missed = []
-    for name, path, original, replacement, plusargs, period in PLANTS:
+    for name, path, original, replacement, plusargs, case_name, period in PLANTS:
         out = build / "plant" / name.replace(" ", "_")
         shutil.rmtree(out, ignore_errors=True)
         out.mkdir(parents=True)
@@ -241,10 +244,10 @@ def selftest(build):
             planted.write_text(text.replace(original, replacement))
             rtl[rtl.index(path)] = str(planted)
         binary = verilate("A", out, rtl)
-        folder = out / "rate"
+        folder = out / case_name
         folder.mkdir()
         shift = params.BEAM_SHIFT + (name == "model beam shift")
-        case, end = build_case("rate", "A", 1, period, shift)
+        case, end = build_case(case_name, "A", 1, period, shift)
         case.write(folder, end)
         run = subprocess.run([str(binary), f"+case={folder}"] + plusargs,
                              capture_output=True, text=True)
