@@ -51,9 +51,10 @@ saturated as the specification gives. For example, ``y = 0x0000_0180`` becomes
 ``q = 2`` (384 / 256 = 1.5, rounded up).
 
 Each unit keeps the despread vector of its current delay in its own register.
-One prefetch register is shared. It is refilled from the store as soon as unit
-0, which is always the last to enter a delay, has taken it. In B, delays 24
-to 47 of a pass come from slots 4 to 7 of the same lane word.
+A single prefetch register serves all three units. It is refilled from the
+store as soon as unit 0, which is always the last to enter a delay, has taken
+it. In B, delays 24 to 47 of a pass come from slots 4 to 7 of the same lane
+word.
 
 Steering tables
 ---------------
@@ -175,3 +176,54 @@ bank parity, a cell read while its previous update is in flight, a detector
 access to a page with updates in flight, and a clear on a page in the same
 cycle as an update to it. ``xbar_rules`` flags a hand-off beat into a half
 that is still full.
+
+Unit test
+---------
+
+``tb/unit/engine_back/run.py`` draws random despread vectors and steering
+tables, replays them through ``crossbar_grid`` in Verilator and compares every
+grid and every row of the detector copy with ``model/stps/chain.py``. Each
+variant runs three cases.
+
+==========  ====================================================================
+case        what it covers
+==========  ====================================================================
+rate        hand-offs every 256 cycles, four grids on alternating pages, a new
+            table committed between grids, ``first_pass`` on pass 0 only and on
+            the whole first symbol, a one-symbol grid
+reset       a core reset in mid-grid, a hand-off and a shadow write in the first
+            cycle after it, then a grid on the unfinished page
+saturate    34 full-scale symbols at the correlator's period of 272 cycles, so
+            that most cells reach ``2^32 - 1``
+==========  ====================================================================
+
+``run.py --selftest`` plants one fault for each check on variant A and fails
+unless every one is caught: an update in the wrong lane, repeated cells, an
+ignored clear, a first symbol that adds, a hand-off overrun, a detector read of
+the page being filled, and a model with the wrong beam shift.
+
+Resources and timing
+--------------------
+
+``tb/unit/engine_back/ooc_timing.sh`` synthesizes the crossbar with its
+steering store (``xbar_only``) and the grid stage (``grid_accum``) alone and
+places and routes each out of context at 160 MHz on four seeds side by side.
+The figures are per engine. LUTs include carry and distributed RAM.
+
+==============  =======  =====  ======  ====  =====  =================================
+unit            variant  LUTs   flops   EBR   mult   Fmax, seeds 1 to 4 (MHz)
+==============  =======  =====  ======  ====  =====  =================================
+crossbar        A        4,013  8,612   10    36     165.1, 180.5, 182.7, 170.7
+crossbar        B        2,738  4,175   10    18     186.5, 187.6, 185.6, 175.3
+power and grid  both     2,112  1,693   32    4      182.1, 180.0, 180.0, 183.2
+==============  =======  =====  ======  ====  =====  =================================
+
+For two engines in A this is 8,026 LUTs, 20 EBRs and 72 multipliers for the
+crossbar against an estimate of 5,000, 4 and 72, and 4,224 LUTs, 64 EBRs and 8
+multipliers for power and grid against 3,000, 64 and 8. The despread store
+takes eight EBRs per engine, because a hand-off beat of 256 bits needs eight
+36-bit write ports. Held in distributed RAM it would cost about 1,600 LUTs per
+engine instead. In the crossbar of A, the half selects in front of the
+multipliers account for about 1,000 of the logic LUTs (12 multipliers with 82
+operand bits each), the adder trees for the 1,736 carry LUTs, and the detector
+copy of the banks for 480 LUTs of distributed RAM.

@@ -3,8 +3,8 @@
 // cycles, and in slot k unit u forms output 3k + u of the pass (beams fastest
 // within a delay) from half of the antennas per cycle, so the three units give
 // 1.5 beam outputs per cycle in both variants. Each unit holds the despread vector
-// of its current delay in its own register, and one shared register prefetches
-// the next delay from the store.
+// of its current delay in its own register, and a single prefetch register reads
+// the next delay from the store for all three.
 module xbar_beams
   import stps_pkg::*;
 #(
