@@ -141,7 +141,8 @@ module correlator
   logic [SLOTS-1:0][11:0][11:0] window;
   logic [SLOTS-1:0] shift;
 
-  assign shift_next = !rst && running_next && !cycle_next[0];
+  // the pass length is even, so an odd cycle is always followed by an even one
+  assign shift_next = !rst && (running && cycle[0] || job_start && !running);
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++) begin
