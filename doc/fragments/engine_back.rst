@@ -14,7 +14,7 @@ The 24 hand-off beats of a pass are written into one half of a double buffer
 of 2 x 24 lanes of 256 bits, which sits in eight EBRs, one per slot. The beat
 with lane 23 closes the hand-off, marks the half full and stores its pass
 descriptor, and the next hand-off goes to the other half. Beats may come with
-gaps but must arrive in lane order. A hand-off must never start while both
+gaps, but lane 23 must come last. A hand-off must never start while both
 halves are full, so at most one pass may wait behind the one being processed.
 At the correlator's pass period of 272 cycles this always holds.
 
@@ -190,7 +190,8 @@ case        what it covers
 ==========  ====================================================================
 rate        hand-offs every 256 cycles, four grids on alternating pages, a new
             table committed between grids, ``first_pass`` on pass 0 only and on
-            the whole first symbol, a one-symbol grid
+            the whole first symbol, hand-off beats on every other cycle in
+            half the passes of one grid, a one-symbol grid
 reset       a core reset in mid-grid, a hand-off and a shadow write in the first
             cycle after it, then a grid on the unfinished page
 saturate    34 full-scale symbols at the correlator's period of 272 cycles, so

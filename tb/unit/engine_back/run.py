@@ -61,7 +61,7 @@ class Case:
         self.dumps.append(dict(self.banks))
 
     def grid(self, cycle, user, page, parity, symbols, period, job_period, loud=False,
-             first_on_all=False):
+             first_on_all=False, gaps=False):
         """Hand-offs of one grid, returns the cycle after its last job."""
         weights = self.banks[parity][:self.beams, :self.antennas]
         expected = np.zeros((self.delays, self.beams), dtype=np.int64)
@@ -79,8 +79,9 @@ class Case:
                 slots = chain.pass_slots(self.variant, pass_index)
                 first = symbol == 0 and (pass_index == 0 or first_on_all)
                 last = symbol == symbols - 1 and pass_index == PASSES - 1
+                flags = int(first) | int(last) << 1 | int(gaps and pass_index % 2 == 1) << 2
                 self.events.append((cycle + pass_index * period, PASS, len(self.lines) // LANES,
-                                    user, page, pass_index, int(first) | int(last) << 1, parity))
+                                    user, page, pass_index, flags, parity))
                 for lane in range(LANES):
                     word = 0
                     for slot, (antenna, first_delay) in enumerate(slots):
@@ -127,7 +128,7 @@ def build_case(name, variant, seed, period=256, beam_shift=params.BEAM_SHIFT):
         start = cycle + 400
         start = case.grid(start, 1, 0, 0, 2, period, job)
         case.write_table(start + 1000, random_table(rng))
-        start = case.grid(start, 2, 1, 0, 2, period, job, first_on_all=True)
+        start = case.grid(start, 2, 1, 0, 2, period, job, first_on_all=True, gaps=True)
         case.copy(start - 272, 1)
         start = case.grid(start, 3, 0, 1, 3, period, job)
         start = case.grid(start, 4, 1, 1, 1, period, job)

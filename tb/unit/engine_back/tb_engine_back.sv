@@ -72,6 +72,8 @@ module tb_engine_back;
   // event kinds: 1 steering write, 2 copy, 3 pass hand-off, 4 weight dump, 9 end
   int beat;
   int pass_line;
+  logic gappy = 1'b0;
+  logic gap = 1'b0;
   pass_desc_t pass_desc;
   int end_cycle;
   int reset_left;
@@ -123,6 +125,7 @@ module tb_engine_back;
           pass_desc.last_pass = item.e[1];
           pass_desc.version_parity = item.f[0];
           pass_desc.marked = 1'b0;
+          gappy = item.e[2];
         end
         4: weight_dumps_requested++;
         5: reset_left = item.a;
@@ -131,8 +134,9 @@ module tb_engine_back;
       endcase
     end
 
-    // 24 beats on consecutive cycles
-    if (beat < 24) begin
+    // 24 beats, on consecutive cycles or on every other cycle
+    gap <= gappy && !gap;
+    if (beat < 24 && !(gappy && gap)) begin
       dv_valid <= 1'b1;
       dv_lane <= 5'(beat);
       dv_value <= vectors[pass_line + beat];
