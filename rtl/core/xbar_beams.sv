@@ -212,7 +212,20 @@ module xbar_beams
       if (load[u])
         vector[u] <= next_vector;
 
-  // operand select, half of the antennas per cycle
+  // operand select, half of the antennas per cycle. Each antenna pair keeps its
+  // own copy of the phase, because one flop driving all 1,000 selects was the
+  // critical path. Every copy toggles from itself so that synthesis cannot
+  // merge the copies back into one.
+  logic [2:0][HALF-1:0] select_phase;
+
+  always_ff @(posedge clk)
+    for (int u = 0; u < 3; u++)
+      for (int m = 0; m < HALF; m++)
+        if (rst || start)
+          select_phase[u][m] <= 1'b0;
+        else if (running)
+          select_phase[u][m] <= !select_phase[u][m];
+
   logic [2:0][HALF-1:0][2:0][17:0] mult_a;
   logic [2:0][HALF-1:0][2:0][17:0] mult_b;
   logic [2:0][HALF-1:0][2:0][35:0] mult_p;
@@ -222,9 +235,10 @@ module xbar_beams
       for (int m = 0; m < HALF; m++) begin
         logic [V_BITS-1:0] v;
         logic [TRIPLET_BITS-1:0] w;
-        v = phase ? vector[u][V_BITS*(HALF + m) +: V_BITS] : vector[u][V_BITS*m +: V_BITS];
-        w = phase ? ring_word[u][TRIPLET_BITS*(HALF + m) +: TRIPLET_BITS]
-                  : ring_word[u][TRIPLET_BITS*m +: TRIPLET_BITS];
+        v = select_phase[u][m] ? vector[u][V_BITS*(HALF + m) +: V_BITS]
+                               : vector[u][V_BITS*m +: V_BITS];
+        w = select_phase[u][m] ? ring_word[u][TRIPLET_BITS*(HALF + m) +: TRIPLET_BITS]
+                               : ring_word[u][TRIPLET_BITS*m +: TRIPLET_BITS];
         // k1 = c (re + im), k2 = re (d - c), k3 = im (c + d)
         mult_a[u][m][0] = 18'(signed'(v[16:0]));
         mult_b[u][m][0] = 18'(signed'(w[32:23]));
