@@ -118,7 +118,16 @@ The verifier checks that no request runs twice, that every request the host
 concludes as executed ran exactly once and every refused one never, that read
 data accepted under the current epoch equals the value the host last wrote,
 and that the host can always still finish (no deadlock and no livelock). It
-explores 3,779,993 states in about 30 s on 15 cores.
+explores 3,779,993 states in about 30 s on 15 cores. We also ran it once with
+each bound raised by one, with no error found.
+
+==========================  ===========  ========
+bound raised                states       time
+==========================  ===========  ========
+two endpoint resets         14,237,282   148 s
+four requests               21,404,455   224 s
+two duplicates each way     9,103,136    100 s
+==========================  ===========  ========
 
 The model leaves out the following.
 
