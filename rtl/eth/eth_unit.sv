@@ -123,7 +123,7 @@ module eth_unit #(
   );
 
   // DEV_MAC to the receive clock, sent again after every reset of either side
-  logic        mac_send, mac_ready, mac_link, mac_current;
+  logic        mac_send, mac_ready, mac_link, mac_current, mac_changed;
   logic        mac_arrived, mac_link_rx;
   logic [47:0] mac_sent, mac_out;
 
@@ -134,10 +134,11 @@ module eth_unit #(
       mac_current <= 1'b0;
     else if (mac_send)
       mac_current <= 1'b1;
-    else if (dev_mac != mac_sent)
+    else if (mac_changed)
       mac_current <= 1'b0;
     if (mac_send)
       mac_sent <= dev_mac;
+    mac_changed <= dev_mac != mac_sent && !mac_send;
   end
 
   word_handshake #(.WIDTH(48)) mac_channel (
@@ -224,10 +225,10 @@ module eth_unit #(
   sys_regs #(.VARIANT(VARIANT), .REVISION(REVISION)) registers (
     .clk                (clk_sys),
     .rst                (rst_sys),
-    .reg_valid          (ep_reg_valid),
-    .reg_write          (ep_reg_write),
-    .reg_addr           (ep_reg_addr),
-    .reg_wdata          (ep_reg_wdata),
+    .bus_valid          (ep_reg_valid),
+    .bus_write          (ep_reg_write),
+    .bus_addr           (ep_reg_addr),
+    .bus_wdata          (ep_reg_wdata),
     .reg_done           (ep_reg_done),
     .reg_status         (ep_reg_status),
     .reg_rdata          (ep_reg_rdata),

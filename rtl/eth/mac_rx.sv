@@ -30,10 +30,11 @@ module mac_rx (
   localparam int MIN_FRAME = 64;
   localparam int MAX_FRAME = 1522;
 
-  typedef enum logic [2:0] {IDLE, PREAMBLE, FRAME, SKIP, FLUSH_HELD, FLUSH_PARTIAL, FINISH} state_t;
+  typedef enum logic [2:0] {IDLE, PREAMBLE, FRAME, SKIP, FLUSH_HELD, FLUSH_PARTIAL, SETTLE, FINISH} state_t;
   state_t state;
 
   logic [10:0] count;
+  logic        in_payload, long_enough, too_long;
   logic [31:0] crc, crc_next;
   logic        dev_match, broadcast_match, pause_match;
   logic [15:0] ether_type;
@@ -60,26 +61,31 @@ module mac_rx (
       end
   end
 
-  logic data_frame, pause_frame, length_ok, fcs_ok;
-  assign data_frame = (dev_match || broadcast_match) && ether_type == stps_pkg::ETHERTYPE;
-  assign pause_frame = (dev_match || pause_match) && ether_type == PAUSE_TYPE && opcode == 16'h0001;
-  assign length_ok = count >= 11'(MIN_FRAME) && count <= 11'(MAX_FRAME);
+  // address and type are known from byte 14 on
+  logic data_frame, pause_frame, pause_type, length_ok, fcs_ok;
+  assign pause_frame = pause_type && opcode == 16'h0001;
+  assign length_ok = long_enough && !too_long;
   assign fcs_ok = crc == CRC_RESIDUE;
 
   // one payload byte leaves the FCS delay line per byte from offset 18 on
   logic payload_byte;
-  assign payload_byte = state == FRAME && rx_valid && count >= 11'd18 && count < 11'(MAX_FRAME);
+  assign payload_byte = state == FRAME && rx_valid && in_payload && !too_long;
 
   logic write_held;
   assign write_held = (payload_byte && lane == 2'd3 && held_valid) || (state == FLUSH_HELD && held_valid);
-  assign fifo_valid = data_frame && !bad && (write_held || (state == FLUSH_PARTIAL && partial_any));
 
-  always_comb begin
-    fifo_data = {1'b0, held};
+  // FIFO writes leave through a register, so a refused word marks the frame
+  // bad one cycle later and SETTLE waits for that before the verdict
+  always_ff @(posedge clk) begin
+    fifo_valid <= data_frame && !bad && (write_held || (state == FLUSH_PARTIAL && partial_any));
     if (state == FLUSH_HELD)
-      fifo_data = {!partial_any, held};
+      fifo_data <= {!partial_any, held};
     else if (state == FLUSH_PARTIAL)
-      fifo_data = {1'b1, partial};
+      fifo_data <= {1'b1, partial};
+    else
+      fifo_data <= {1'b0, held};
+    if (rst)
+      fifo_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -114,6 +120,9 @@ module mac_rx (
           state <= FLUSH_PARTIAL;
 
         FLUSH_PARTIAL:
+          state <= SETTLE;
+
+        SETTLE:
           state <= FINISH;
 
         default: begin
@@ -141,13 +150,28 @@ module mac_rx (
       partial_any <= 1'b0;
       held_valid <= 1'b0;
       bad <= 1'b0;
+      in_payload <= 1'b0;
+      data_frame <= 1'b0;
+      pause_type <= 1'b0;
+      long_enough <= 1'b0;
+      too_long <= 1'b0;
     end
 
     // header and FCS
     if (state == FRAME && rx_valid) begin
       crc <= crc_next;
-      if (count != '1)
+      if (!too_long)
         count <= count + 1'b1;
+      if (count == 11'd17)
+        in_payload <= 1'b1;
+      if (count == 11'd14) begin
+        data_frame <= (dev_match || broadcast_match) && ether_type == stps_pkg::ETHERTYPE;
+        pause_type <= (dev_match || pause_match) && ether_type == PAUSE_TYPE;
+      end
+      if (count == 11'(MIN_FRAME - 1))
+        long_enough <= 1'b1;
+      if (count == 11'(MAX_FRAME))
+        too_long <= 1'b1;
       if (rx_error)
         bad <= 1'b1;
       if (count < 11'd6) begin

@@ -36,30 +36,15 @@ module mac_tx #(
   logic [21:0] pause_count;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       pause_count <= '0;
-    else if (pause_valid)
+      paused <= 1'b0;
+    end else if (pause_valid) begin
       pause_count <= {pause_quanta, 6'd0};
-    else if (pause_count != '0)
+      paused <= pause_quanta != '0;
+    end else if (pause_count != '0) begin
       pause_count <= pause_count - 1'b1;
-  end
-
-  assign paused = pause_count != '0;
-
-  // round-robin pick
-  logic [SOURCE_BITS-1:0] last_grant, pick;
-  logic                   pick_any;
-
-  always_comb begin
-    pick = last_grant;
-    pick_any = 1'b0;
-    for (int step = SOURCES; step >= 1; step--) begin
-      int candidate;
-      candidate = (int'(last_grant) + step) % SOURCES;
-      if (source_valid[candidate]) begin
-        pick = SOURCE_BITS'(candidate);
-        pick_any = 1'b1;
-      end
+      paused <= pause_count != 22'd1;
     end
   end
 
@@ -68,7 +53,8 @@ module mac_tx #(
   typedef enum logic [1:0] {KIND_NONE, KIND_START, KIND_DATA, KIND_FCS} kind_t;
 
   state_t                 state;
-  logic [SOURCE_BITS-1:0] grant;
+  logic [SOURCE_BITS-1:0] grant, last_grant, pick;
+  logic                   pick_any;
   logic [10:0]            count;
   logic [10:0]            payload_count;
   logic [111:0]           header;
@@ -79,6 +65,22 @@ module mac_tx #(
   logic [7:0]             byte_q;
   logic                   frame_done;
   logic                   abort;
+
+  // round-robin pick, registered and so one cycle behind the valids
+  always_ff @(posedge clk) begin
+    pick <= last_grant;
+    pick_any <= 1'b0;
+    for (int step = SOURCES; step >= 1; step--) begin
+      int candidate;
+      candidate = (int'(last_grant) + step) % SOURCES;
+      if (source_valid[candidate]) begin
+        pick <= SOURCE_BITS'(candidate);
+        pick_any <= 1'b1;
+      end
+    end
+    if (rst || state != IDLE)
+      pick_any <= 1'b0;
+  end
 
   always_comb begin
     source_ready = '0;

@@ -1,6 +1,7 @@
 // System registers on clk_sys and the decode in front of the core bridge.
-// Addresses 0x0000 to 0x0004 and 0x0008 to 0x000B are answered here on the
-// next cycle, and every other address is passed to the bridge. RESET bits
+// Requests are registered on entry. Addresses 0x0000 to 0x0004 and 0x0008
+// to 0x000B are then answered here on the next cycle, and every other
+// address is passed to the bridge. RESET bits
 // become reset requests held for a few cycles. The clk_sys request waits
 // until the response to the RESET write itself has been sent, which is the
 // response committed right after the write, so the host always hears back.
@@ -12,10 +13,10 @@ module sys_regs #(
   input  logic        clk,
   input  logic        rst,
 
-  input  logic        reg_valid,
-  input  logic        reg_write,
-  input  logic [15:0] reg_addr,
-  input  logic [31:0] reg_wdata,
+  input  logic        bus_valid,
+  input  logic        bus_write,
+  input  logic [15:0] bus_addr,
+  input  logic [31:0] bus_wdata,
   output logic        reg_done,
   output logic [1:0]  reg_status,
   output logic [31:0] reg_rdata,
@@ -47,6 +48,19 @@ module sys_regs #(
     ADDR_RESET = 4'h4, ADDR_HOST_HIGH = 4'h8, ADDR_HOST_LOW = 4'h9,
     ADDR_DEV_HIGH = 4'hA, ADDR_DEV_LOW = 4'hB
   } local_addr_t;
+
+  logic        reg_valid, reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+
+  always_ff @(posedge clk) begin
+    reg_valid <= bus_valid && !rst;
+    if (bus_valid) begin
+      reg_write <= bus_write;
+      reg_addr <= bus_addr;
+      reg_wdata <= bus_wdata;
+    end
+  end
 
   logic local_hit;
   assign local_hit = reg_addr[15:4] == '0 && (reg_addr[3:0] <= 4'h4 || reg_addr[3:2] == 2'b10);

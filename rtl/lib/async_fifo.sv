@@ -50,7 +50,6 @@ module async_fifo #(
   logic [PW-1:0] write_gray;
   logic full;
 
-  assign write_gray = to_gray(write_pointer);
   assign full = write_gray == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]};
   assign wr_ready = wr_link && !full;
 
@@ -61,12 +60,15 @@ module async_fifo #(
     if (write_enable)
       memory[write_pointer[DEPTH_LOG2-1:0]] <= wr_data;
 
-  logic [PW-1:0] write_pointer_next;
-  assign write_pointer_next = write_pointer + PW'(write_enable);
+  // the incremented pointer is kept ready, so a write is a select, not an add
+  logic [PW-1:0] write_next, write_next_gray;
 
   always_ff @(posedge wr_clk) begin
     if (!wr_link) begin
       write_pointer <= '0;
+      write_gray <= '0;
+      write_next <= PW'(1);
+      write_next_gray <= to_gray(PW'(1));
       commit_pointer <= '0;
       commit_gray <= '0;
       read_gray_meta <= '0;
@@ -76,28 +78,43 @@ module async_fifo #(
       read_gray_sync <= read_gray_meta;
       if (PACKET && wr_discard) begin
         write_pointer <= commit_pointer;
+        write_gray <= commit_gray;
+        write_next <= commit_pointer + 1'b1;
+        write_next_gray <= to_gray(commit_pointer + 1'b1);
       end else begin
-        write_pointer <= write_pointer_next;
+        if (write_enable) begin
+          write_pointer <= write_next;
+          write_gray <= write_next_gray;
+          write_next <= write_next + 1'b1;
+          write_next_gray <= to_gray(write_next + 1'b1);
+        end
         if (!PACKET || wr_commit) begin
-          commit_pointer <= write_pointer_next;
-          commit_gray <= to_gray(write_pointer_next);
+          commit_pointer <= write_enable ? write_next : write_pointer;
+          commit_gray <= write_enable ? write_next_gray : write_gray;
         end
       end
     end
   end
 
-  // read side
+  // read side, memory register then output register so that block RAM
+  // clock-to-output never meets fabric logic in the same cycle
   logic [PW-1:0] read_pointer;
   (* async_reg = "true" *) logic [PW-1:0] write_gray_meta, write_gray_sync;
-  logic empty, fetch, holding;
+  logic [WIDTH-1:0] memory_data;
+  logic memory_valid, output_valid, empty, fetch, move;
 
   assign empty = read_gray == write_gray_sync;
-  assign fetch = rd_link && !empty && (!holding || rd_ready);
-  assign rd_valid = holding && rd_link;
+  assign move = memory_valid && (!output_valid || rd_ready);
+  assign fetch = rd_link && !empty && (!memory_valid || move);
+  assign rd_valid = output_valid && rd_link;
 
   always_ff @(posedge rd_clk)
     if (fetch)
-      rd_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+      memory_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk)
+    if (move)
+      rd_data <= memory_data;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_link) begin
@@ -105,17 +122,23 @@ module async_fifo #(
       read_gray <= '0;
       write_gray_meta <= '0;
       write_gray_sync <= '0;
-      holding <= 1'b0;
+      memory_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else begin
       write_gray_meta <= commit_gray;
       write_gray_sync <= write_gray_meta;
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray <= to_gray(read_pointer + 1'b1);
-        holding <= 1'b1;
-      end else if (rd_ready) begin
-        holding <= 1'b0;
       end
+      if (fetch)
+        memory_valid <= 1'b1;
+      else if (move)
+        memory_valid <= 1'b0;
+      if (move)
+        output_valid <= 1'b1;
+      else if (rd_ready)
+        output_valid <= 1'b0;
     end
   end
 

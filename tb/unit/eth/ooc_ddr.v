@@ -1,0 +1,12 @@
+// Fabric stand-ins for the DDR I/O registers in out-of-context timing runs, where no I/O cell exists
+module ODDRX1F (input SCLK, input RST, input D0, input D1, output Q);
+  wire rise, fall;
+  TRELLIS_FF rise_ff (.CLK(SCLK), .LSR(1'b0), .CE(1'b1), .DI(D0), .Q(rise));
+  TRELLIS_FF fall_ff (.CLK(SCLK), .LSR(1'b0), .CE(1'b1), .DI(D1), .Q(fall));
+  LUT4 #(.INIT(16'h6666)) join_bits (.A(rise), .B(fall), .C(1'b0), .D(1'b0), .Z(Q));
+endmodule
+
+module IDDRX1F (input D, input SCLK, input RST, output Q0, output Q1);
+  TRELLIS_FF rise_ff (.CLK(SCLK), .LSR(1'b0), .CE(1'b1), .DI(D), .Q(Q0));
+  TRELLIS_FF fall_ff (.CLK(SCLK), .LSR(1'b0), .CE(1'b1), .DI(D), .Q(Q1));
+endmodule
