@@ -199,9 +199,10 @@ saturate    34 full-scale symbols at the correlator's period of 272 cycles, so
 ==========  ====================================================================
 
 ``run.py --selftest`` plants one fault for each check on variant A and fails
-unless every one is caught: an update in the wrong lane, repeated cells, an
-ignored clear, a first symbol that adds, a hand-off overrun, a detector read of
-the page being filled, and a model with the wrong beam shift.
+unless every one is caught: an update in the wrong lane, both lanes on one
+bank, repeated cells, an ignored clear, a first symbol that adds, a hand-off
+overrun, a detector read of the page being filled, and a model with the wrong
+beam shift.
 
 Resources and timing
 --------------------

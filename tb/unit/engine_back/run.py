@@ -216,6 +216,9 @@ def compare(case, folder):
 PLANTS = [
     ("lane parity", "rtl/core/grid_accum.sv", "held.index[0] == l[0]", "held.index[0] != l[0]",
      [], "rate", 256),
+    ("both lanes on one bank", "rtl/core/grid_accum.sv",
+     "end else if (unit_update[0].index[0] == l[0]) begin", "end else if (1'b1) begin",
+     [], "rate", 256),
     ("repeated cells", "rtl/core/xbar_beams.sv",
      "+ {6'd0, tag[7].slot, 1'b0} + {7'd0, tag[7].slot};", ";", [], "rate", 256),
     ("clear ignored", "rtl/core/grid_accum.sv",
