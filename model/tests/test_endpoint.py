@@ -10,7 +10,7 @@ from stps import eth  # noqa: E402
 from stps.endpoint import (OP_READ, OP_WRITE, STATUS_EXECUTED, STATUS_IN_RESET,  # noqa: E402
                            HostSession, RegisterEndpoint)
 
-CASES = Path(__file__).resolve().parents[2] / "tb/unit/reg_endpoint/replay_cases.txt"
+CASES = Path(__file__).resolve().parents[2] / "tests/cases/replay_cases.txt"
 
 
 # replay cases shared with the RTL testbench

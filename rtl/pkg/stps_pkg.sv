@@ -68,6 +68,18 @@ package stps_pkg;
   localparam int PEAK_MIN_SEPARATION = 2;
   localparam int EFFECT_DELAY = 2048;
 
+  // finger bank, fixed by the model for the finger RTL
+  localparam int DATA_SF = 16;
+  localparam int FINGER_WEIGHT_BITS = 18;
+  localparam int WEIGHT_LOAD_SHIFT = 6;
+  localparam int PILOT_SHIFT = 16;
+  localparam int PILOT_BITS = 18;
+  localparam int REFERENCE_BITS = 12;
+  localparam int ROTATE_FLOOR = 12;
+  localparam int SYMBOL_SHIFT = 13;
+  localparam int SOFT_BITS = 16;
+  localparam int LMS_STEP_MAX = 15;
+
   // host link
   localparam logic [15:0] ETHERTYPE = 16'h88B5;
   localparam logic [47:0] DEV_MAC_DEFAULT = 48'h020000535053;

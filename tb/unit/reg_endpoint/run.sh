@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=${BUILD:-build}/reg_endpoint/unit
-cases=${CASES:-tb/unit/reg_endpoint/replay_cases.txt}
+cases=${CASES:-tests/cases/replay_cases.txt}
 seeds=${SEEDS:-1 2 3}
 rtl=${RTL:-rtl/eth/reg_endpoint.sv}
 mkdir -p "$out"
