@@ -1,0 +1,319 @@
+Budgets
+=======
+
+The searcher's sizes all follow from the chip rate of 5 Mchip/s, two samples
+per chip and the 120 MHz core clock. This document works out each size and
+margin from those figures, so that a change to one of them shows what else
+has to move. Figures measured on the RTL or the model are named with the run
+or test that produced them.
+
+Cycles per chip, symbol and pass
+--------------------------------
+
+At 120 MHz a chip of 200 ns lasts 24 cycles, a half-chip sample 12 cycles,
+and a pilot symbol of 256 chips 6,144 cycles (51.2 us). An engine must finish
+one symbol job in that time to keep up with one user.
+
+The correlator holds 8 slots of 24 delay lanes. A pass feeds the 256 chips of
+the symbol through the lanes at one chip per cycle and then needs 16 cycles to
+hand the 192 values on, so a pass takes 272 cycles. The passes needed per
+symbol are the same in both variants:
+
+=======  ======  ==================  ================  ======================
+variant  delays  delays per pass     passes            lanes discarded
+=======  ======  ==================  ================  ======================
+A        512     24 (8 antennas)     512 / 24 -> 22    22 x 24 - 512 = 16
+B        1,024   48 (4 antennas x    1,024 / 48 -> 22  22 x 48 - 1,024 = 32
+                 two slot sets)
+=======  ======  ==================  ================  ======================
+
+A job therefore takes at most 22 x 272 = 5,984 cycles, which leaves 160 of
+the 6,144 cycles (2.6%) spare. The built correlator accumulates for 5,979
+cycles of a job, and its last hand-off beat leaves 6,003 cycles after the job
+start (``correlator-A/B`` unit tests). The crossbar works on the last pass
+while the next job's first pass runs, so that overlap costs no time.
+
+Crossbar and grid rates
+-----------------------
+
+The crossbar has the 256 chip cycles of the following pass for each pass's
+products.
+
+=======  ==============================  ===================  ===============
+variant  complex products per pass       products per cycle   multipliers
+=======  ==============================  ===================  ===============
+A        24 delays x 16 beams x 8 ant.   3,072 / 256 = 12     12 x 3 = 36
+         = 3,072
+B        48 delays x 8 beams x 4 ant.    1,536 / 256 = 6      6 x 3 = 18
+         = 1,536
+=======  ==============================  ===================  ===============
+
+The multiplier column counts one engine, using three real multipliers per
+complex product. Both variants produce 384 beam outputs per pass (24 x 16 or
+48 x 8), which is 1.5 outputs per cycle, so the power and grid stage has one
+shape. The crossbar of A is busy on every cycle of a pass and has no slack for
+a pipeline bubble. The grid stage takes at most two updates per cycle on two
+lanes of opposite bank parity and spends two multipliers per lane on the
+power.
+
+Power and grid words
+~~~~~~~~~~~~~~~~~~~~
+
+A despread value is the sum of 256 terms of at most 64 per component (a 6-bit
+search sample times a chip of +-1 +- j), so it lies within +-16,384 and fits
+16 bits. After the beam shift a beam component is saturated to 16 bits, so
+one power term is at most (2 x 32,768^2) >> 4 = 2^27. A 32-bit grid cell holds
+31 such terms exactly, and ``ACCUM_COUNT`` up to 31 never saturates. The
+default of 20 leaves a factor of 1.5.
+
+Sample windows and the search sample buffer
+-------------------------------------------
+
+The job for the symbol with delay-0 sample ``T`` reads sample ``T + d + 2c``
+for every delay ``d`` below ``ND`` and every chip ``c`` from 0 to 255. Its
+window therefore spans ``W = ND + 510`` samples, 1,022 in A and 1,534 in B.
+The job starts when the last sample of the window has been written, that is
+at ``sample_time = T + W + L + 2``.
+
+Each antenna's buffer holds 2,048 samples. The oldest sample a job needs is
+``T``, which pass 0 reads within its first cycles, while the writer stands at
+``T + W``. A job's reads therefore trail the writer by at most 1,022 samples
+in A and 1,534 in B. Later passes read later samples and trail less.
+
+======================================  ============  ============
+quantity                                A             B
+======================================  ============  ============
+window ``W``                            1,022         1,534
+largest trail of a read                 1,022         1,534
+spare before the writer overwrites      1,026         514
+smallest lead of the writer             483           467
+======================================  ============  ============
+
+The last row is how far the writer is ahead of the newest sample that a pass
+reads. Pass ``p`` starts 272 ``p`` cycles after the job and reads its newest
+word near cycle 267 of the pass, by which time the writer has moved on by
+``(272 p + 268) / 12`` samples. For pass 21 this gives
+1,022 + 498 - 1,037 = 483 samples in A and 1,534 + 498 - 1,565 = 467 in B. A
+read never meets the word being written, so the buffer needs no collision
+logic.
+
+Schedule and refresh
+--------------------
+
+An engine spends one job per pilot symbol on its current user. After the
+grid's last job it moves to the next user, whose first job is the earliest
+one that starts at least 512 samples after the previous job's start. One
+visit to a user is therefore bounded by:
+
+* ``N x 512`` samples for the ``N`` jobs, counted from the previous boundary
+* up to 511 samples of waiting for the new user's symbol timing
+* up to two frame tails of 160 samples, where no pilot symbol starts
+
+With ``N = 20`` that is 10,240 + 511 + 320 = 11,071 samples, or 1.107 ms. A
+user is refreshed once per round of its engine's users.
+
+=======  ================  ==========================  ========  =========
+variant  users per engine  bound                       limit     margin
+=======  ================  ==========================  ========  =========
+A        16                16 x 1.107 ms = 17.71 ms    20 ms     11%
+B        32                32 x 1.107 ms = 35.43 ms    40 ms     11%
+=======  ================  ==========================  ========  =========
+
+The model's schedule, run over 20 random sets of frame offsets with every
+user active, gave a worst refresh of 16.98 ms in A and 33.91 ms in B. The
+model test ``test_worst_refresh_with_every_user_active`` checks one such set
+against the bound in CI. The full-length Verilator run that must show the
+worst refresh of every user on the RTL has not been made yet.
+
+Jobs are skipped only when a grid's first job finds both of its engine's pages
+still busy, which happens when a dump holds a page for longer than a grid
+takes. A dump at full link rate keeps its page for about 2,740 samples
+(below), so this cannot happen at ``N`` of 6 or more.
+
+Commit and record latency
+-------------------------
+
+An engine takes a commit at the start of a grid's last job and applies it at
+that grid's boundary. A commit that arrives just after a last job started
+waits for the rest of that grid and all of the next one, so the response comes
+at most ``(N + 1) x 512 + 831`` samples after the request, 1.16 ms with
+``N = 20``. An idle engine switches 32 samples after it sees the request.
+
+An allocator record takes effect at ``S_last + 2,048``, where ``S_last`` is the
+start of the grid's last job. The record is ready well before that.
+
+===========================================  ====================
+step after ``S_last``                        samples, at most
+===========================================  ====================
+last hand-off of the job                     500
+crossbar and grid finish the last pass       23
+detector busy with the other engine's grid   175
+detector and allocator on this grid          175
+===========================================  ====================
+
+The record therefore leaves the core about 875 samples after ``S_last``,
+which leaves about 1,170 samples (117 us) for the crossing into ``clk_finger``
+and the finger bank's own pipeline. The detector figure is its measured grid
+time in B (about 2,100 cycles); A needs about 1,100.
+
+Alignment buffer and latency
+----------------------------
+
+Each group's alignment buffer is one EBR of 64 entries, an entry holding a
+20-bit stamp and the group's four samples. The reader takes every antenna at
+``sample_time - L`` and accepts an entry only while the group's write pointer
+lies 2 to 60 entries ahead of the read address. When ``sample_time`` is
+loaded, the first read lies ``L + 1`` or ``L + 2`` entries behind the write
+pointer. The distance then stays put as long as the group clock and the core
+count samples at the same rate, and it moves by one entry for every sample
+that the group clock gains or loses.
+
+========  ============================  ============================
+``L``     entries a slow group          entries a fast group
+          can lose before a slip        can gain before a slip
+========  ============================  ============================
+4         3                             54
+16        15                            42
+40        39                            18
+========  ============================  ============================
+
+``L`` below 4 would leave less than three entries between the reads and an
+entry whose pointer may still be in the two-flop synchronizer. ``L`` above 40
+would bring the reads within 18 entries of the distance limit, and 60 itself
+keeps four entries between the reads and the writer's next lap of the 64. The
+legal range is therefore 4 to 40, with 16 as the default. The front end is
+expected to run from the same station reference as the searcher, so the
+distance only wanders by the clocks' jitter. A sustained offset of 100 ppm
+uses up 15 entries in 15,000 samples (1.5 ms) at the default ``L``, and the
+group then slips, is flagged and locks again.
+
+A chip filter output ``r[t]`` leaves the filter 20 cycles after the strobe
+that brought ``x[t]`` and is written one cycle later, 3 cycles inside the
+two-sample allowance of ``FILTER_DELAY``.
+
+Rejoin after group loss
+-----------------------
+
+The requirement gives 1 ms for a group to rejoin after its clock returns.
+
+===========================================  ===============================
+step                                         time
+===========================================  ===============================
+clock loss declared (24 core cycles)         0.2 us after the last edge
+clock qualified after its return             100 us
+tap scan, 16 taps                            about 80 us, at most about
+                                             100 us
+final word lock at the chosen tap            at most 6 us
+join, at most 64 strobes                     at most 6.4 us
+===========================================  ===============================
+
+One tap of the scan costs up to 24 one-word trials of the bit positions and 36
+words of lock and check, which is at most 6 us, and 16 taps are at most about
+100 us. The total after the clock's return is therefore about 180 us and at
+most about 215 us, a fifth of the limit. The shell unit test ``clock_stop``
+shows a rejoin about 180 us after a 50 us stop.
+
+Ethernet link
+-------------
+
+Every frame costs 8 bytes of preamble and SFD, 14 of MAC header, 4 of FCS and
+12 of gap beyond its payload, and a payload shorter than 46 bytes is padded.
+
+=====================  ==========  =============  ==============================
+frame                  payload     wire bits      rate
+=====================  ==========  =============  ==============================
+register response      16 (46)     672            one per request
+peak report            124         1,296          one per grid
+grid dump frame        1,032       8,560          32 per dump, 274 us at 1 Gb/s
+soft-symbol block      1,036       8,592          2 (A) or 4 (B) per 51.2 us
+=====================  ==========  =============  ==============================
+
+A soft-symbol block carries 16 users for 16 data-symbol slots of 3.2 us, so it
+covers 51.2 us. Its payload is 1,024 bytes of symbols and 12 of header.
+
+=======  ===============  ================  ============  ===============
+variant  symbol payload   line rate         overhead      rest of 1 Gb/s
+=======  ===============  ================  ============  ===============
+A        320 Mb/s         335.6 Mb/s        4.9%          664 Mb/s
+B        640 Mb/s         671.25 Mb/s       4.9%          329 Mb/s
+=======  ===============  ================  ============  ===============
+
+The overhead is 50 bytes of framing per 1,024 bytes of symbols, inside the 5%
+limit. A block header of 14 bytes or more would break the limit, which is why
+new header fields must fit in its spare byte.
+
+Peak reports need 1,296 bits per grid. With ``N = 20`` each engine finishes a
+grid at most every 1.024 ms, which is 2.5 Mb/s for both engines, and even
+``N = 1`` needs only 51 Mb/s. A grid dump occupies the link for 274 us at full
+rate and for 833 us beside B's soft symbols. With every stream at its worst, B
+needs 671.25 + 2.5 + 273.9 = 948 Mb/s during a dump, inside the link.
+
+The report FIFO holds 16 reports. At ``N = 20`` that is 8 ms of reports from
+both engines, while one PAUSE frame can stop the transmitter for up to
+65,535 x 512 ns = 33.6 ms. A host that pauses for longer than about 8 ms
+therefore loses reports, and ``STICKY`` bit 7 tells it so.
+
+Multipliers
+-----------
+
+================================  ======  ======  =====================
+unit                              A       B       note
+================================  ======  ======  =====================
+chip filters, 8 x 2               16      16
+crossbar, 2 engines               72      36
+power, 2 engines x 2 lanes x 2    8       8
+finger bank, 4 units x 4          16      16      not built, planned
+total                             112     76      of 156 on the device
+================================  ======  ======  =====================
+
+A finger unit combines 32 fingers of 8 antennas (or 64 of 4) at 312.5 ksym/s,
+which is 80 M complex products per second, and adapts the weights with about
+10 M more. In the three-multiplier form that is 270 M real products per second
+against 4 x 80 MHz = 320 M, so its four multipliers are about 84% busy. The 44
+multipliers left on the device are the reserve if the finger RTL needs more.
+
+Resources
+---------
+
+The requirement estimates 47,700 LUTs, 148 EBRs and 112 multipliers, against
+83,640 LUTs, 208 EBRs and 156 multipliers on the device. The figures below
+come from each unit synthesized and placed alone, out of context, at 160 MHz
+(LUTs count carry cells twice and include distributed RAM).
+
+===================================  ===============  ===============  =================
+unit (count)                         estimate         A measured       B measured
+                                     LUT, EBR, mult   LUT, EBR, mult   LUT, EBR, mult
+===================================  ===============  ===============  =================
+LVDS receive and alignment (2)       1,200, 2, 0      not measured     not measured
+chip filter and sample buffer (8)    7,200, 16, 16    6,904, 16, 16    6,904, 16, 16
+correlator, code and sequencer (2)   14,000, 32, 0    33,914, 0, 0     35,090, 0, 0
+crossbar with steering (2)           5,000, 4, 72     8,026, 20, 72    5,476, 20, 36
+power and grid (2)                   3,000, 64, 8     4,224, 64, 8     4,224, 64, 8
+path detector and allocator (1)      2,500, 2, 0      6,303, 0, 0      6,604, 0, 0
+finger bank (4)                      10,000, 16, 16   not built        not built
+Ethernet and register bus (1)        3,000, 8, 0      2,417, 3, 0      2,417, 3, 0
+SDRAM snapshot controller (1)        1,800, 4, 0      not built        not built
+===================================  ===============  ===============  =================
+
+The units measured so far come to about 61,800 LUTs in A, 74% of the device,
+before the receivers, the finger bank and the SDRAM controller. With the
+finger bank at the expected 15,000 to 18,000 LUTs and the other two at their
+estimates, A would land at 95% to 99% of the device. That leaves no room for
+the later soft-handover fingers. The correlator is where a saving would have
+to come from, since more than half of its LUTs are the carry chains and
+operand selects of its 384 accumulators. The estimate is
+neither padded nor cut to. The figures of a full-size synthesis are not yet
+recorded.
+
+SDRAM snapshot
+--------------
+
+The snapshot stores the raw aligned samples of all eight antennas. That is
+8 x 10 Msps x 24 bits = 1.92 Gb/s, packed as 60 M words of 32 bits per
+second. A 32-bit SDR SDRAM at 100 MHz peaks at 3.2 Gb/s, and the
+requirement's usable figure is about 2.2 Gb/s, so the controller must keep
+the bus 60% busy with writes, with long bursts, bank interleaving and a
+refresh every 7.8 us. The 64 MB device holds 16 M words, 16,777,216 / 60 M =
+0.28 s of samples. The requirement calls this about a quarter second. The
+external figures (the device size and the sample rate) are kept, and the
+duration is 0.28 s. The controller is not built yet.
