@@ -1,14 +1,27 @@
 Array path searcher specification
 =================================
 
-The searcher takes 12-bit I/Q samples from two four-antenna groups of the
-array front end, searches a delay-by-beam power grid for every user, reports
-the grid peaks and seeds four fingers per user, and talks to the host over one
-gigabit Ethernet link. Both variants are built from one SystemVerilog source
-for the LFE5U-85F-8BG381 at speed grade 8. A top-level parameter ``VARIANT``
-selects A or B. This document fixes every number that the RTL, the bit-exact
-model in ``model/`` and the testbench share. Port, register and frame layouts
-are in ``interface.rst``.
+The searcher takes 12-bit I/Q samples of eight antennas from two four-antenna
+groups of the array front end. For every user it despreads each antenna at
+every half-chip delay, combines the antennas into beams with calibrated
+steering weights, and accumulates the beam powers over a number of pilot
+symbols into a delay-by-beam grid. A path detector finds the grid's peaks,
+reports them to the host over gigabit Ethernet, and seeds four fingers per
+user. Both variants are built for the LFE5U-85F-8BG381 from one SystemVerilog
+source, and a top-level parameter ``VARIANT`` selects A (0) or B (1).
+
+The design is split into a shell and a core. The shell holds the pins, the
+PLLs, the two LVDS receivers with their alignment buffers, the Ethernet unit
+with the register endpoint, and the SDRAM I/O. The core holds the chip
+filters and sample buffers, two search engines, the path detector with the
+finger allocator, and the core registers. The finger bank and the SDRAM
+snapshot controller are not built yet.
+
+This document gives every rule and number that the RTL, the bit-exact model in
+``model/stps`` and the testbench share. What is seen at the pins, registers
+and frames is in ``interface.rst``, the module boundaries in
+``rtl_structure.rst``, the derivation of sizes and margins in ``budgets.rst``,
+and the clocks, resets and crossings in ``clocks.rst``.
 
 Variants
 --------
@@ -16,7 +29,7 @@ Variants
 =============================  ===================  =====================
 quantity                       A                    B
 =============================  ===================  =====================
-antennas per engine            8 (both groups)      4 (one group)
+antennas per engine (``NA``)   8 (both groups)      4 (one group)
 beams per engine (``NB``)      16                   8
 half-chip delays (``ND``)      512                  1,024
 users                          32                   64
@@ -26,103 +39,123 @@ soft-symbol payload            320 Mb/s             640 Mb/s
 grid cells per user            8,192                8,192
 =============================  ===================  =====================
 
-Engine ``e`` (0 or 1) serves users ``e*NU`` to ``e*NU + NU - 1``. In B,
-engine 0 is sector 0 (antennas 0 to 3, group 0) and engine 1 is sector 1
-(antennas 4 to 7, group 1). In A both engines see all eight antennas.
+Engine ``e`` (0 or 1) serves users ``e*NU`` to ``e*NU + NU - 1``. In A both
+engines see all eight antennas. In B engine 0 is sector 0 (antennas 0 to 3 of
+group 0) and engine 1 is sector 1 (antennas 4 to 7 of group 1). The
+despreading work per symbol is the same in both variants (8 antennas by 512
+delays, or 4 by 1,024), so the engines, grid pages and detector have one shape
+and differ only in their address maps and sequencing.
 
 Time base
 ---------
 
 Core time is counted in cycles of ``clk_core`` (120 MHz). A chip is 24 cycles,
-a half-chip sample is 12 cycles and a pilot symbol of 256 chips is 512 samples
-or 6,144 cycles. The core keeps one 32-bit free-running count, ``sample_time``,
+a half-chip sample 12 cycles, and a pilot symbol of 256 chips is 512 samples or
+6,144 cycles. The core keeps one 32-bit free-running count, ``sample_time``,
 which steps by one on a sample strobe every 12 cycles. Every buffer address,
-window and time stamp in the core is derived from it, and it wraps modulo
-2^32 without any special case.
-
-Front-end word formats
-----------------------
-
-These formats are our assumption about the front end. Each data pair carries
-one antenna, each frame pair carries the frame word, and every 24-bit word
-occupies 12 cycles of the 120 MHz group clock, two bits per cycle, most
-significant bit first. Of the two bits of one clock period, the one launched
-with the rising edge comes first.
-
-==========  ==========================================================
-bits        data word
-==========  ==========================================================
-23:12       I, 12-bit two's complement
-11:0        Q, 12-bit two's complement
-==========  ==========================================================
-
-==========  ==========================================================
-bits        frame word
-==========  ==========================================================
-23:20       sync pattern ``4'b1010``
-19:17       radio frame number, 0 to 7, stepping at every index wrap
-16:0        sample index within the 10 ms radio frame, 0 to 99,999
-==========  ==========================================================
-
-Group 0 carries antennas 0 to 3 on data lanes 0 to 3, group 1 carries
-antennas 4 to 7. Both groups stamp the same sampling instant with the same
-frame number and index.
-
-Mapping stamps to sample_time
------------------------------
-
-A sample stamped with frame ``F`` and index ``I`` has the stamp time
-``s = 100000*F + I``, 0 to 799,999. After a core reset ``sample_time`` is
-loaded from the first group to lock so that the low bits agree with the stamp
-times, that is ``sample_time mod 800000`` equals the stamp time of the sample
-being read at that moment plus ``L``. From then on ``sample_time`` counts in
-binary and the core keeps its own frame counter beside it. Because 800,000 is
-a multiple of 64, ``s mod 64`` equals ``sample_time mod 64`` for the same
-sample, and the 64-entry alignment buffer is written at
-``(I + 32*F[0]) mod 64``, which is continuous across every frame wrap.
-
-The core reads every antenna at ``sample_time - L`` in the same numbering,
-where ``L`` is the ``LATENCY`` register (default 16, legal range 4 to 40).
-The aligned sample of antenna ``a`` at time ``t`` is written ``x_a[t]``. It is
-exactly the front-end sample whose stamp time is ``t mod 800000`` in the
-8-frame cycle that ``t`` belongs to, or zero where the antenna's group is
-blanked.
-
-Each entry of the alignment buffer holds the four samples of its group and
-the 20-bit stamp from the receiver's local counter. On every strobe the core
-checks, per group, that the entry it reads carries the stamp expected for
-``sample_time - L`` and that the group's synchronized write address lies 2 to
-60 entries ahead of the read address. A group failing either check is blanked
-for that sample, raises its slip flag, and is sent back to lock. A group whose
-stamps disagree with ``sample_time`` after relocking stays blanked and flagged
-until the host writes ``RETIME``, which reloads ``sample_time`` as after a core
-reset. Loss of lock on PLL A resets the core, and ``sample_time`` is then
-reloaded.
+window and time stamp in the core is taken from it, and it wraps modulo 2^32
+without any special case. The radio frame of 100,000 samples is not a power
+of two, so no buffer is ever addressed by the front end's sample index.
 
 Receiver lock
 -------------
 
-Each lane passes through a DELAYF and an IDDRX1F clocked by its group clock.
-The receiver scans the frame lane's delay from tap 0 to 127 in steps of 8. At
-each tap it tries word lock. A tap is good when lock succeeds and the next 32
-words keep a good sync pattern. The receiver applies the middle tap of the
-longest run of good taps to all five lanes and locks again at that tap.
+Each group sends one antenna per data lane and a frame word on its frame lane,
+as given in the interface document. Every lane passes through a DELAYF and an
+IDDRX1F clocked by the group's own forwarded clock, and all five lanes of a
+group share one delay setting.
 
-Word lock tries each of the 24 bit positions in turn. A position locks after
-four consecutive words with a good sync pattern, one frame number and an index
-stepping by one (modulo 100,000, the frame number stepping by one modulo 8 at
-the wrap). After lock the stamp comes from a local counter, and the received
-frame word is only compared with it. Four bad words in a row count as a frame
-loss and start the tap scan again.
+After its reset the receiver scans the delay of the frame lane. For each of
+the 16 taps 0, 8, ... 120 it loads tap 0, steps up to the tap, waits 24 group
+clock cycles and then tries word lock. A tap whose lock is followed by 32 more
+good words is good. The receiver then takes the longest run of good taps (the
+first one on a tie), moves every lane to the tap halfway between the run's
+first and last tap, and locks again there. That tap need not be a multiple of
+8. If no tap was good, or the final lock fails, the scan starts over. With a
+clean eye a group locks about 80 us after its reset is released.
+
+A frame word is good when its sync field is ``4'b1010`` and its index is below
+100,000. Word lock tries the 24 bit positions in turn, one word each, and
+leaves a position at its first bad word. A position locks after four
+consecutive good words with one frame number and an index stepping by one
+(modulo 100,000, the frame number stepping by one modulo 8 at the wrap). This
+index step is what rejects a false position. A receiver that is 4 bits late
+reads the frame number and index bit 16 as the sync pattern for the whole
+of frame 5, index 0 to 65,535, and one that is 2 bits late reads it for the
+whole of frames 4 and 5, but in neither case do the indices step.
+
+The first sample written after lock is the one after the fourth good word.
+From then on a local stamp counter steps by one per word and addresses the
+alignment buffer, and the received frame word is only compared with it. A word
+whose sync or stamp differs is counted, and four such words in a row are a
+frame loss, which clears the lock and starts the scan again. Fewer than four
+leave the lock alone, so a single bit error in a frame word changes nothing.
+
+Alignment
+---------
+
+A sample stamped with frame ``F`` and index ``I`` has the stamp time
+``s = 100000*F + I``, 0 to 799,999. Each group's alignment buffer holds 64
+entries, and the entry written for stamp ``(F, I)`` is ``(I + 32*F[0]) mod
+64``, which equals ``s mod 64`` and runs on without a break across every frame
+wrap because 800,000 is a multiple of 64. An entry holds the 20-bit stamp
+``{F, I}`` and the group's four 24-bit samples. The group's write pointer,
+which names the next entry to be written, moves only after a whole entry is
+in and crosses to ``clk_core`` in gray code.
+
+The reader in ``clk_core`` runs a 12-cycle schedule from the release of
+``rst_core``. It reads both groups' entries for ``sample_time - L``, where
+``L`` is the ``LATENCY`` register (default 16, legal range 4 to 40), checks
+them, and presents the result with ``sample_strobe`` in the tenth cycle. A
+group passes the check on a strobe when it is locked, the entry carries the
+stamp expected for ``sample_time - L``, and the write pointer lies 2 to 60
+entries ahead of the read address. The aligned sample of antenna ``a`` at time
+``t = sample_time - L`` is written ``x_a[t]``. It is the front-end sample
+whose stamp time is ``t mod 800000``, or zero where the antenna's group did
+not pass.
+
+``sample_time`` is loaded when it is not valid and a group has been locked for
+two strobes, group 0 first if both are. The reader takes the stamp of that
+group's newest entry as ``sample_time`` and steps it at the following strobe,
+so that ``sample_time mod 800000`` equals the stamp time of the sample being
+read plus ``L``. The first valid strobe then reads ``L + 1`` or ``L + 2``
+entries behind the write pointer. From then on ``sample_time`` counts in
+binary and the reader keeps its own frame counter beside it.
+
+A group that becomes locked while ``sample_time`` is valid waits two strobes
+and then joins. It stays blanked until the first strobe at which its stamp and
+distance both pass, and passes samples from that strobe on. If 64 strobes go
+by without a pass, the group raises its slip flag and is sent back to lock.
+This wait lets the buffer fill with entries from the new lock before any stamp
+is judged. Once joined, a failed check on any strobe blanks that sample,
+raises the slip flag and sends the group back to lock. A group whose lock
+drops, through clock loss, frame loss or its own reset, is blanked at once
+without a slip flag.
+
+Every sample is addressed by its stamp, so a group that loses and regains
+lock rejoins with exactly the latency it had, and every antenna reaches the
+chip filters with the same latency after every reset and relock. After a core
+reset or a ``RETIME`` the strobe starts at a new phase against the group
+clocks, so the time from a sample's arrival to its strobe can move by up to
+one sample period. The latency between the antennas stays identical.
 
 Chip filter
 -----------
 
 Every antenna has a 24-tap root-raised-cosine filter (roll-off 0.22, two
-samples per chip) on I and on Q. The taps ``h[0..23]`` are 10-bit signed and
-symmetric (``h[i] = h[23-i]``). They are generated by ``model/gen_taps.py``
-and written to both ``model`` and ``rtl`` from one table. With ``x`` the
-aligned samples, the full-precision output is
+samples per chip) on I and on Q. The taps are the pulse sampled at
+``(i - 11.5)/2`` chips, scaled so that the two centre taps are 511, and
+rounded. They are symmetric (``h[i] = h[23-i]``), so only ``h[0..11]`` are
+listed. ``model/gen_taps.py`` writes them to ``model/stps/chip_taps.py`` and
+``rtl/core/chip_taps.svh`` from one table.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+h[0]   h[1]   h[2]   h[3]   h[4]   h[5]   h[6]   h[7]   h[8]   h[9]   h[10]  h[11]
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+5      -3     -6     12     3      -28    8      55     -36    -109   134    511
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+With ``x`` the aligned samples the full-precision output is
 
 .. code-block:: text
 
@@ -132,40 +165,63 @@ and the two requantized outputs are
 
 .. code-block:: text
 
-   r[t] = sat6 ((y[t] + 2^(S-1)) >>> S)        search path, S = FILTER_SHIFT
+   r[t] = sat6 ((y[t] + 2^(S-1)) >>> S)        search path
    f[t] = sat10((y[t] + 2^(S-5)) >>> (S-4))    finger path
 
-where ``>>>`` is an arithmetic shift and ``satN`` clips to
-``[-2^(N-1), 2^(N-1)-1]``. ``FILTER_SHIFT`` is a register (default in
-``model/stps/params.py``), written only while no user is active. ``r[t]`` is
-in the search sample buffer by ``sample_time = t + L + 2``.
+where ``S`` is ``FILTER_SHIFT`` (default 15), ``>>>`` is an arithmetic shift,
+and ``satN`` clips to ``[-2^(N-1), 2^(N-1)-1]``. ``FILTER_SHIFT`` values below
+5 act as 5. ``FILTER_SHIFT`` is meant to be written only while no user is
+active. The search sample ``r[t]`` is in the search sample buffer by
+``sample_time = t + L + 2``.
+
+The filter delays a path by 11.5 samples, so a path arriving ``tau`` samples
+after the user's frame offset peaks at grid delay ``tau + 11.5``. The filter's
+sample history is not cleared by a reset, so its first 23 outputs after a core
+reset still contain samples from before it.
 
 Scrambling code
 ---------------
 
 User ``u`` has a 24-bit code number ``n``. Its complex long scrambling code is
-built as in 3GPP TS 25.213 section 4.3.2.2: the x sequence starts from
-``x(0..23) = n``, ``x(24) = 1`` and follows
-``x(i+25) = x(i+3) + x(i)``, the y sequence starts from all ones and follows
-``y(i+25) = y(i+3) + y(i+2) + y(i+1) + y(i)``, both modulo 2. With ``z = x + y``
-and the real-valued ``Z = 1 - 2z``, ``c1(i) = Z(i)`` and
-``c2(i) = Z-sequence shifted by 16,777,232 chips``, and the complex chip is
+built as in 3GPP TS 25.213 section 4.3.2.2. The x sequence starts from
+``x(0..23) = n`` and ``x(24) = 1`` and follows ``x(i+25) = x(i+3) + x(i)``, and
+the y sequence starts from all ones and follows
+``y(i+25) = y(i+3) + y(i+2) + y(i+1) + y(i)``, both modulo 2. With
+``z = x + y`` and ``Z = 1 - 2z``, ``c1(i) = Z(i)`` and ``c2(i) = Z(i +
+16,777,232)``, and the complex chip is
 
 .. code-block:: text
 
    S(i) = c1(i) * (1 + j * (-1)^i * c2(2*floor(i/2)))
 
 so every chip is one of ``+-1 +- j``. The code restarts at chip 0 at the
-start of every user frame of 50,000 chips. Engines jump to any chip with
-precomputed GF(2) matrix powers.
+start of every user frame of 50,000 chips.
+
+The generators hold a 25-bit LFSR state whose bit ``k`` is the sequence value
+``k`` chips ahead. The x state at chip 0 is ``{1'b1, n}`` and the y state is
+all ones. One step shifts right and puts the feedback into bit 24 (``x[0] ^
+x[3]`` for x, ``y[0] ^ y[1] ^ y[2] ^ y[3]`` for y). Chip ``i`` has ``c1 =
+x[0] ^ y[0]``, and with bit value ``b`` read as ``1 - 2b`` the chip is ``I =
+c1`` and ``Q = c1 * c2 * (-1)^i``, where odd chips reuse the ``c2`` of the
+even chip before them. The ``c2`` sequence is the sum of taps 4, 7 and 18 of
+x and taps 4, 6 and 17 of y.
+
+To start at pilot symbol ``k`` (chip ``256k``), the generator applies the jump
+matrix ``CODE_JUMP_X[i]`` to the x state and ``CODE_JUMP_Y[i]`` to the y state
+for every set bit ``i`` of ``k`` (0 to 7), where bit ``r`` of ``M * s`` is the
+parity of ``M[r] & s``. ``CODE_JUMP_*[0]`` is also the step from one pilot
+symbol to the next. The tables are in ``rtl/core/code_jump.svh``, written by
+``model/gen_code_matrices.py``. As an example, code number 0 starts with the
+chips ``(-1, 1), (-1, -1), (-1, 1), (-1, -1)``, and at chip 256 x 194 its
+states are ``x = 25'h04abad7`` and ``y = 25'h17dc38f``.
 
 Transmitted chips and pilot symbols
 -----------------------------------
 
 A user frame starts at ``sample_time`` ``U(f) = R(f) + o_u``, where ``R(f)``
-is the start of radio frame ``f`` and ``o_u`` the user's frame offset in
-samples (0 to 99,999). Chip ``c`` (0 to 49,999) of the user frame has delay-0
-sample ``U(f) + 2c``. The chip value is
+is the start of radio frame ``f`` and ``o_u`` is the user's frame offset in
+samples (0 to 99,999). Chip ``c`` (0 to 49,999) of the user frame has its
+delay-0 sample at ``U(f) + 2c``. The chip value is
 
 .. code-block:: text
 
@@ -173,7 +229,8 @@ sample ``U(f) + 2c``. The chip value is
 
 with pilot ``p = 1 + j`` and QPSK data ``d = +-1 +- j``, so pilot and data have
 equal power. ``h16`` is the SF 16 channelization code number 1 (eight +1 then
-eight -1). The pilot uses the all-ones SF 256 code.
+eight -1), and the pilot uses the all-ones SF 256 code, so a 256-chip pilot
+correlation cancels the data.
 
 Pilot symbol ``k`` (0 to 194) covers chips ``256k`` to ``256k + 255``. Pilot
 symbols restart at chip 0 of every user frame, and the last 80 chips of a
@@ -191,17 +248,17 @@ delay ``d`` is
 
    v_a[d] = sum_{c=0..255} conj(S(256k + c)) * r_a[T + d + 2c]
 
-computed exactly in 16-bit I and Q (the magnitude is at most 16,384 per
-component). A pass takes 256 cycles, one chip per cycle, and covers the 24
-delay lanes of each of 8 slots. Slot ``s`` of pass ``p`` holds:
+computed exactly in 16-bit I and Q. A pass takes 272 cycles, 256 of them with
+one chip per cycle, and covers the 24 delay lanes of each of 8 slots. Slot
+``s`` of pass ``p`` holds the following delays.
 
 * A: antenna ``s``, delays ``24p`` to ``24p + 23``
-* B: antenna ``s mod 4`` of the engine's sector, delays ``48p + 24*(s div 4)``
-  to ``48p + 24*(s div 4) + 23``
+* B: antenna ``s mod 4`` of the engine's sector, delays
+  ``48p + 24*(s div 4)`` to ``48p + 24*(s div 4) + 23``
 
-There are 22 passes per symbol. Lanes at delays of ``ND`` or more are
-computed and discarded. A pass switch costs at most 16 cycles, so a symbol
-job takes at most 22 x 272 = 5,984 of its 6,144 cycles.
+There are 22 passes per symbol, and lanes at delays of ``ND`` or more are
+computed and dropped. A symbol job therefore takes at most 22 x 272 = 5,984 of
+its 6,144 cycles.
 
 Crossbar, power and grid
 ------------------------
@@ -216,107 +273,596 @@ antenna. Each beam output is
    P_b[d] = (q_re^2 + q_im^2) >> PS                       unsigned
    G[d][b] = min(G[d][b] + P_b[d], 2^32 - 1)              accumulated
 
-with ``BS = BEAM_SHIFT`` and ``PS = POWER_SHIFT`` fixed in
-``model/stps/params.py`` and the RTL package, and sums over the engine's
-antennas (8 in A, 4 in B). Every addend is non-negative, so the saturating
-grid sum does not depend on order. The crossbar forms 12 complex products per
-cycle in A and 6 in B in the three-multiplier form from stored
-``(c, c + d, d - c)`` of the conjugated weight, and each variant hands 1.5 beam
-outputs per cycle to the power stage.
+with ``BS = BEAM_SHIFT`` (8) and ``PS = POWER_SHIFT`` (4), and sums over the
+engine's antennas. Every addend is non-negative, so the saturating grid sum
+does not depend on order. For example ``y = 0x0000_0180`` becomes ``q = 2``,
+because 384 / 256 = 1.5 rounds up. The crossbar forms 12 complex products per
+cycle in A and 6 in B, so that both variants hand 1.5 beam outputs per cycle
+to the power stage.
 
-A grid page holds 8,192 cells of 32 bits in 16 EBRs of 512 x 36. Cell
-``(d, b)`` sits in bank ``b`` at address ``d`` in A, and in bank
-``b + 8*d[0]`` at address ``d >> 1`` in B. The crossbar emits beams fastest
-within a delay, so no bank takes two updates in one cycle, and each cell is
-updated once per symbol. A testbench assertion checks both. Each engine has
-two pages. A grid is the sum over ``N`` symbols (``ACCUM_COUNT``, default 20,
-1 to 255) of one user. Its linear cell index is ``d*NB + b``.
+A grid page holds 8,192 cells of 32 bits in 16 EBRs of 512 x 36, and each
+engine has two pages. Cell ``(d, b)`` has the linear index ``d*NB + b``. The
+crossbar emits beams fastest within a delay, so the outputs of pass ``p`` are
+the consecutive cells ``384p`` onwards, and cells of 8,192 or more are
+dropped. Cell ``(d, b)`` sits in bank ``b`` at address ``d`` in A, and in
+bank ``b + 8*d[0]`` at address ``d >> 1`` in B. Consecutive cells therefore
+fall in banks of opposite parity, no bank takes two updates in one cycle, and
+each cell is updated once per symbol, so no cell is read again while its
+previous update is in the pipeline. A grid is the sum over ``N`` symbols of
+one user, where ``N`` is ``ACCUM_COUNT`` (default 20, 1 to 255, and 0 acts as
+1). The first symbol of a grid writes its power instead of adding it, so a
+page needs no clearing before reuse.
 
 User schedule
 -------------
 
-Each engine visits its active users in ascending order, wrapping round. A job
-is one pilot symbol of one user. The job for a symbol with delay-0 sample
-``T`` starts on the strobe at which
+A job is one pilot symbol of one user, and a grid is ``N`` consecutive jobs of
+one user, skipping the 80-chip tail at each frame wrap. Each engine visits its
+active users in ascending order, wrapping round. The job for the symbol with
+delay-0 sample ``T`` starts on the strobe at which
 
 .. code-block:: text
 
    sample_time = T + W + L + 2,     W = 510 + ND  (1,022 in A, 1,534 in B)
 
-that is, as soon as its whole window is in the sample buffer. The jobs of one
-grid are the ``N`` consecutive pilot symbols of the user (skipping the 80-chip
-tail at each frame wrap). The first job of the next user is the earliest of
-that user's jobs whose start time is at least ``S_last + 512``, where
-``S_last`` is the start of the previous job. That time ``S_last + 512`` is the
-user boundary. An idle engine has a boundary on every strobe. The code state
-for the next user is loaded during the previous user's last job.
+that is, as soon as its whole window is in the sample buffer. ``S_last`` is
+the start of a grid's last job, and ``S_last + 512`` is the engine's user
+boundary. The first job of the next grid is the earliest job of the next user
+that starts at or after the boundary. An idle engine has a boundary on every
+strobe. The code state of the next job is built during the current one, so a
+change of user costs no time.
 
-The worst time between grids of one user is bounded per user visit by
-``N*512`` strobes for the jobs, up to 511 for the wait, and up to two frame
-tails of 160, that is 11,071 strobes for ``N = 20``. With every user active:
+The next user is the lowest active user above the last user the engine
+served, wrapping round to the lowest active user. This holds after a commit
+and after an idle spell as well, and after a core reset the engine starts
+with its lowest active user. With ``N = 20`` a visit lasts at most 11,071
+samples, so the worst refresh is 17.7 ms in A and 35.4 ms in B (derived in
+``budgets.rst``).
 
-=======  ========  =======================  ========
-variant  users     worst refresh            limit
-=======  ========  =======================  ========
-A        16        16 x 1.107 ms = 17.7 ms  20 ms
-B        32        32 x 1.107 ms = 35.4 ms  40 ms
-=======  ========  =======================  ========
+A new grid takes a free page of its engine, and the page stays busy until the
+detector releases it. If both pages are busy at the first job of a grid, that
+job is skipped and the grid starts at the user's next symbol. This only
+happens when the detector holds a page for longer than a grid takes, which a
+grid dump can do at small ``N``. The report then shows the later first
+symbol.
 
-Shadow registers and commit
----------------------------
-
-Registers that change a grid or a finger (user table, steering weights,
-``ACCUM_COUNT``, ``THRESHOLD``, ``LMS_STEP``) are written to a shadow copy.
-A write to ``COMMIT`` makes each engine copy the shadow at its own next user
-boundary and step its table version. The commit's response is sent when both
-engines have switched, and carries both boundary times (engine 0 in the data
-field, engine 1 in the auxiliary field). The endpoint executes no other
-request meanwhile. Every grid carries the table version it was built with,
-and the path detector uses that version's threshold and steering weights even
-if the engine has switched since.
+A job is marked when a blanked sample of the engine's groups (both in A, its
+own in B) lies in ``T - 23`` to ``T + W - 1``, which covers the filter history
+of the window's first sample. A grid is marked when any of its jobs is.
 
 Path detector
 -------------
 
-One detector serves both engines and takes finished grids in completion
-order. For a grid with ``ND`` delays and ``NB`` beams:
+One detector serves both engines. It takes finished grids one at a time, in
+the order in which the engines announced them, engine 0 first when both come
+in the same cycle. For a grid with ``ND`` delays and ``NB`` beams it forms the
+following, using the threshold of the grid's table version.
 
-1. Profile ``P[d] = max_b G[d][b]`` and ``beam[d]`` the lowest ``b`` with
+1. Profile ``P[d] = max_b G[d][b]`` and ``beam[d]``, the lowest ``b`` with
    that maximum.
 2. Floor ``F = (sum_d P[d]) >> log2(ND)``.
-3. Threshold ``TH = min((F * THRESHOLD) >> 4, 2^32 - 1)``, ``THRESHOLD`` an
-   8-bit register in sixteenths.
+3. Threshold ``TH = min((F * THRESHOLD) >> 4, 2^32 - 1)``, with ``THRESHOLD``
+   an 8-bit register in sixteenths (default 40, that is 2.5).
 4. ``d`` is a candidate when ``P[d] > TH``, ``P[d] > P[d-1]`` and
    ``P[d] >= P[d+1]``, with ``P[-1] = P[ND] = 0``.
-5. Candidates are accepted in descending ``P`` (lower ``d`` first on ties),
-   and no two accepted peaks are closer than two half-chips. At most eight are
-   reported.
+5. Candidates are accepted in descending ``P``, the lower ``d`` first on ties,
+   and no two accepted peaks may be closer than two half-chips. At most eight
+   are accepted.
+
+Two candidates are never adjacent, because each is strictly above its left
+neighbour and at least its right one, so the separation rule of step 5 never
+rejects a candidate and the accepted peaks are the eight best candidates. The
+detector reads a page twice and clears every cell in the second read (or in
+the dump, when one follows), so every page is zero when it is released. A grid
+takes the detector about 1,100 cycles in A and 2,100 in B.
 
 Finger allocator
 ----------------
 
-The allocator keeps, per user, four finger slots with an active flag and a
-delay. After each grid of the user, the targets are the first four accepted
-peaks.
+The allocator keeps four finger slots per user, each with an active flag and a
+half-chip delay. After each grid of a user, the targets are the first four
+accepted peaks, and the slots are updated in three steps.
 
-1. Every active slot, in slot order, keeps the best unclaimed target within
-   one half-chip of its delay and claims it. A kept finger whose delay changed
-   by one gets a new assignment record, one whose delay is unchanged gets
-   none.
-2. Every active slot that claimed nothing is released with a release record.
-3. Every unclaimed target, best first, takes the lowest free slot with an
-   assignment record.
+1. Every active slot, in slot order, claims the best unclaimed target within
+   one half-chip of its delay and is kept. If the target's delay differs from
+   the slot's by one, the slot takes the new delay and sends a kept record
+   with the new delay and the beam's weights, which the finger bank treats as
+   a delay change. A slot whose delay is unchanged sends no record.
+2. Every active slot that claimed nothing is released and sends a release
+   record.
+3. Every unclaimed target, best first, takes the lowest free slot and sends an
+   assignment record. A slot released in step 2 of the same grid is free
+   here. It then sends only the assignment record, which replaces the old
+   finger, and no release record.
 
-Each record carries the user, slot, half-chip delay, beam, the beam's steering
-weights of the grid's table version, and the time it takes effect, which is
-``S_last + 2048`` where ``S_last`` is the start of the grid's last job. When the
-finger domain or its assignment crossing is reset, the allocator clears every
-user's slots, so the next grid of each user issues all of its assignments
-again.
+Every record carries the user, slot, action, half-chip delay, beam, the beam's
+steering weights of the grid's table version (weight positions 0 to 7 in A and
+0 to 3 in B, the rest zero), and the effect time ``S_last + 2048``. A release
+record carries the old delay, beam 0 and zero weights. Records leave in slot
+order. The peak report shows every slot's decision.
 
-Grids during group loss
------------------------
+===========  ======================  ========  =================  ===========
+action       delay in the report     beam      effect time        record
+===========  ======================  ========  =================  ===========
+none         0                       0         0                  none
+kept         new delay               target's  ``S_last + 2048``  if moved
+assigned     new delay               target's  ``S_last + 2048``  always
+released     old delay               0         ``S_last + 2048``  always
+===========  ======================  ========  =================  ===========
 
-A grid is marked when any sample that entered it was read from a blanked
-group. The mark is a flag in the peak report. Marked grids are still
-detected and reported.
+When the finger domain is reset, the allocator clears every user's slots, so
+the next grid of each user assigns its fingers afresh. A grid that is in the
+allocator when the finger reset comes still reports the entries it decided,
+but its slots are not stored and its remaining records are dropped, including
+one that is waiting to be taken. Until the finger bank exists, the records are
+seen only in the peak reports.
+
+Peak reports and grid dumps
+---------------------------
+
+One peak report is sent for every finished grid, marked or not. Each user's
+grid count starts at 0 after a core reset and steps by one per report. The
+report starts as soon as the allocator has decided the four slot entries.
+
+The host requests a dump of a user's next grid through ``DUMP_REQUEST``. The
+first grid of that user announced afterwards carries the request. If the dump
+unit is idle, the detector starts the dump, sets flag bit 1 of the report and
+clears ``DUMP_REQUEST``. If it is still busy with an earlier dump, the grid is
+reported without one and the request stays for the user's next grid. A dump is
+32 payloads of 256 cells in linear cell order, sent at the pace of the link,
+and it holds the page until its last cell has been read. The detector goes on
+with other grids meanwhile.
+
+A dump is cut when its engine needs the page back before every cell has been
+read. The payload in progress then ends after the blocks of 16 cells already
+read, with its last word on the final cell of the last such block, so it is
+``8 + 64k`` bytes long with ``k`` from 1 to 15. No further payload starts, the
+unread cells are cleared, the page is released, and ``STICKY`` bit 8 is set.
+A dump cut before its first payload sends nothing. A host recognizes a cut
+dump by fewer than 32 payloads, a short last payload, and ``STICKY`` bit 8.
+The engines of this build never ask for a page back, so a dump is never cut.
+A dump instead keeps its page until it is done, and the engine skips jobs as
+described under the user schedule if it needs the page earlier.
+
+Table changes
+-------------
+
+Registers that change how a grid or a finger is computed (the user table,
+the steering weights, ``ACCUM_COUNT``, ``THRESHOLD`` and ``LMS_STEP``) are
+written to a shadow copy, and reads return the shadow. A write to ``COMMIT``
+makes each engine take the shadow at its own next user boundary and step its
+table version, and the commit's response returns both boundary times (engine 0
+in the data field, engine 1 in the auxiliary field). A long table update
+therefore never mixes old and new values in one grid, and the model is given
+the same boundary times.
+
+An engine takes an open commit at the start of a grid's last job. It copies
+the user table and scalars at once, and at the boundary ``S_last + 512`` it
+steps its version, acknowledges and copies the steering shadow into the bank
+of the new version's parity. A commit that arrives after a last job has
+started waits for the next grid's boundary. An idle engine takes a commit at
+the strobe 32 samples after the one that saw it, which leaves time for the
+user search and the code load, so its first job may start at that boundary.
+In every case the acknowledged time is a strobe at which the engine is between
+grids.
+
+The endpoint handles one request at a time, so no register write can land
+while a commit is open. Every write answered before the ``COMMIT`` request is
+in the new table, and every write after its response waits for the next
+commit. Each grid carries the table version it was built with, and the
+detector and allocator use that version's threshold and steering weights even
+if the engine has switched since.
+
+A core reset returns the core registers and the shadow to their defaults, with
+the user table and the steering weights at zero, and sets both table versions
+to 0. The engines are then idle until the first commit. The steering shadow,
+its two banks and its read-back copy are block and distributed RAM, which this
+build does not clear on a core reset, so until it does the host must write
+every steering weight again before the first commit after a core reset.
+
+Register replay
+---------------
+
+Every register request carries a 16-bit sequence number and a 16-bit epoch.
+The host keeps one request outstanding and sends it again, unchanged, until it
+gets a final answer. The endpoint executes a request once and answers every
+later copy of it from a stored response, so a lost or duplicated frame in
+either direction never runs a write twice. The epoch tells the host that the
+endpoint has been reset since it last looked.
+
+The endpoint holds three things, none of which has a reset. They take their
+power-on values from the bitstream.
+
+=====================  ================================  ===========================
+state                  power-on value                    changed by
+=====================  ================================  ===========================
+epoch                  0                                 +1 on every endpoint reset
+next expected number   0                                 +1 on every execution
+stored response        status 1, number 0, epoch 0,      every execution
+                       address, data and aux 0
+=====================  ================================  ===========================
+
+An endpoint reset steps the epoch once, however long it lasts, and keeps the
+next expected number and the stored response. The power-on reset does not
+step the epoch. Both counters wrap modulo 2^16.
+
+The endpoint takes a payload whose type byte is 0x01, whose op byte is 0 or 1
+and which has at least 12 bytes, and drops any other payload without an
+answer. It then applies the first rule that matches.
+
+1. If the epoch differs from the current epoch, the answer is status 1 with
+   the next expected number and the current epoch. Nothing is executed.
+2. If the number is the next expected one, the request goes to the register
+   bus. Whatever status the bus returns (0, 2 or 3), the response is stored
+   and sent, and the next expected number steps by one.
+3. If the number is one below the next expected one, the stored response is
+   sent again exactly as it was stored.
+4. Anything else gets status 1 as in rule 1.
+
+A stored response keeps the epoch in which its request ran. In a response of
+status 0, 2 or 3 the epoch field is therefore the epoch of execution, and in a
+status 1 response it is the current epoch. Status 2 and 3 use up their number
+like status 0, so a late copy of a refused request is answered from the store
+and can never run after the host has been told that it did not. While a bus
+access is outstanding, and while a response is being sent, the endpoint takes
+no further request, and requests wait in the receive FIFO. The endpoint
+forwards every address to the register bus, and the system registers behind
+it answer 0x0000 to 0x0004 and 0x0008 to 0x000B themselves.
+
+A write to ``RESET`` with bit 5 set is executed and answered like any other
+write. The system registers raise the ``clk_sys`` reset only once that
+response has been sent on the wire, and the endpoint takes no further request
+meanwhile. A copy of the write that arrives later is answered from the store
+and does not reset the endpoint again. This is the only reset of ``clk_sys``
+alone, and it comes while the endpoint is idle. The endpoint must not be reset
+alone during a bus access, because the target may already have run the access
+and the retry would run it again. A board reset can cut an access short, but
+it resets every register target as well, so only the execution after it
+counts. A completion that arrives in the first cycle of a reset is dropped
+with its access.
+
+The host keeps its own epoch and next number and follows these rules.
+
+* It sends one request at a time and repeats it, with the same number, until
+  it accepts a final answer.
+* On status 1 with an epoch newer than its own (in 16-bit serial-number
+  order) it adopts that epoch, treats the ``clk_sys`` registers as back at
+  their defaults, and repeats the outstanding request under the adopted epoch
+  with the same number. It draws no other conclusion from status 1.
+* It accepts a status 0, 2 or 3 answer only if the number equals that of the
+  outstanding request, and ignores every other answer as stale.
+* If an accepted answer carries an epoch older than its own, the request ran
+  before a reset that the host already knows of. Its read data is from before
+  that reset, and a write to a ``clk_sys`` register has been undone.
+* Status 2 or 3 means the request did not run. To try again the host sends it
+  as a new request with the next number.
+
+A host that starts without any state sends a read of ``ID`` with any number
+and epoch, and the status 1 answer gives it the current epoch and the next
+number.
+
+A status 1 answer does not tell the host whether its request ran. For
+example, a write with number 7 is executed in epoch 3, its response is lost,
+and the endpoint is reset. The retry of (7, 3) gets status 1 with epoch 4 and
+next number 8. The host adopts epoch 4 and sends (7, 4), which matches rule 3,
+and gets the stored response of number 7 with epoch 3. The write ran once, and
+because epoch 3 is older than 4 the host knows that the reset came after it.
+Had the bus refused number 7 instead, the same exchange would return the
+stored status 2, although the next number would again be 8.
+
+Model check
+~~~~~~~~~~~
+
+``formal/replay.m`` is a Murphi model of one host, the endpoint and its
+register target (``make model``, run outside CI). Each channel holds two
+frames that can be lost or delivered in any order, and duplicated once. The
+endpoint can be reset once on its own while idle, as well as by a sys reset
+write, and the bus can refuse one access. The host makes three requests, each
+freely a read, a write or a sys reset write, and the target is a ``clk_sys``
+register that the endpoint reset clears.
+
+The verifier checks that no request runs twice, that every request the host
+concludes as executed ran exactly once and every refused one never, that read
+data accepted under the current epoch equals the value the host last wrote,
+and that the host can always still finish, with neither deadlock nor
+livelock. It explores 3,779,993 states in about 30 s on 15 cores. We also
+ran it once with each bound raised by one and found no error.
+
+==========================  ===========  ========
+bound raised                states       time
+==========================  ===========  ========
+two endpoint resets         14,237,282   148 s
+four requests               21,404,455   224 s
+two duplicates each way     9,103,136    100 s
+==========================  ===========  ========
+
+The model leaves out the following.
+
+* Sequence and epoch wrap. Numbers run 0 to 3 and epochs 0 to 4 without
+  wrapping, so the model assumes that no frame outlives 32,768 requests or
+  32,768 resets.
+* A board reset in the middle of a bus access. It resets the targets too and
+  is covered by a replay case only.
+* The clock crossings of the register bridge, whose reset rules are given in
+  ``clocks.rst``.
+* Status 3, which follows the same rules as status 2.
+* More than one host.
+
+Our first drafts of the rules failed in the verifier, and we then checked each
+final rule by removing or changing it. Each counterexample became a replay
+case (listed in ``test_plan.rst``). The rules above are the outcome. The
+next number and the stored response must survive an endpoint reset, an old
+epoch must never execute, a replay must keep the epoch of its execution, and a
+refusal must use up its number. We also found that answering a sys reset write
+only after the reset, or not at all, breaks no property, because the host
+recovers through the epoch as after any lost response. Answering before the
+reset saves the host one round trip.
+
+Detection target
+----------------
+
+The bit-exact model must find at least 95% of generated paths, with at most
+one false peak in any grid, and list the misses. Each generated user has one
+to four paths at least one chip apart, with fractional delays, random arrival
+angles and random phases, and the grid accumulates ``N = 20`` pilot symbols.
+Every path has a per-antenna chip SNR of -20 dB for the whole user signal,
+pilot and data at equal power. That is ``Ec/N0 = Ps / sigma^2`` at one
+antenna, where ``Ps`` is the path's mean power per sample and the complex
+white noise has variance ``2 sigma^2`` per sample at 10 Msps.
+
+A path is found when an accepted peak lies within one half-chip of its grid
+delay, which is the path's delay plus the chip filter's group delay of 11.5
+samples. Each peak matches at most one path, and peaks and paths are paired by
+a maximum matching, so that a peak between two paths cannot take away the only
+peak of another path. Every accepted peak left unpaired is a false peak.
+
+In the model each path is an RRC-shaped copy of the user's chips at its
+fractional delay, and antenna ``a`` of the sector sees it with the phase
+``pi a sin(theta)`` of its arrival angle ``theta``. In B a user reaches only
+the four antennas of its sector. The default steering table points beam ``b``
+at ``sin(theta) = -1 + (2b + 1)/NB`` with ``w[b][a] = 511 exp(j pi a
+sin(theta))``, rounded per component, and both engines of A get the same
+table. The noise is 200 LSB rms per component at the 12-bit samples, which
+leaves about 4.7 LSB rms on the search samples at ``FILTER_SHIFT`` 15.
+
+Fingers
+-------
+
+This section is the reference for the finger bank RTL, which is not built
+yet. The model (``model/stps/finger.py``) computes the soft symbols that the
+finger bank must send bit for bit.
+
+A finger follows one path of one user. It despreads the data and the pilot of
+its user at its own half-chip delay on each antenna of the user's sector,
+combines the antennas with complex weights, and adds its result to the user's
+soft symbol. All of it is exact integer arithmetic, and ``>>>`` rounds as in
+the chip filter, by adding half an LSB before the arithmetic shift. A shift by
+zero leaves the value as it is.
+
+Data-symbol slots
+~~~~~~~~~~~~~~~~~
+
+Radio frames start at multiples of 100,000 in ``t``, and 100,000 and 2^32 are
+both multiples of 32, so every user has exactly one data symbol (16 chips, 32
+samples) in every 32-sample slot. Slot ``s`` holds the data symbol of user
+``u`` whose delay-0 sample is
+
+.. code-block:: text
+
+   T = 32*s + (o_u mod 32)
+   m = ((T - o_u) mod 100000) / 32      data symbol 0 to 3,124 of the user frame
+
+and the slot number is the low 27 bits of ``T >> 5``. For example, a user with
+``o_u = 40017`` has its data symbols at ``T = 32s + 17``, and slot 7,500 holds
+symbol ``m = (240017 - 40017) mod 100000 / 32 = 0`` of a new user frame.
+
+Despreading
+~~~~~~~~~~~
+
+With ``S`` the user's scrambling code, ``h16`` the SF 16 code and ``f_a`` the
+10-bit finger samples, a finger at half-chip delay ``d`` forms on antenna ``a``
+in slot ``s``
+
+.. code-block:: text
+
+   z_a[s]  = sum_{j=0..15} h16(j) * conj(S(16m+j)) * f_a[T + d + 2j]
+   pi_a[s] = sum_{j=0..15}          conj(S(16m+j)) * f_a[T + d + 2j]
+
+Both are exact and fit 16 bits per component. The antennas are all eight in A
+and ``4e`` to ``4e + 3`` in B, with ``e = u div 32``. Pilot symbol ``k`` of
+the user frame is the sum of ``pi`` over data symbols ``16k`` to ``16k + 15``,
+exact in 20 bits. Pilot symbols restart at ``m = 0`` of every user frame, and
+data symbols 3,120 to 3,124 enter no pilot sum while their data is despread as
+usual.
+
+Weights
+~~~~~~~
+
+Each finger holds one weight ``w_a`` per antenna, 18-bit signed I and Q. An
+assignment loads ``w_a = 64 * c_a`` from the record's 10-bit steering weights
+``c_a``. The pilot output of a pilot sum ``p`` is
+
+.. code-block:: text
+
+   G = sat18((sum_a conj(w_a) * p_a) >>> 16)            per component
+
+A new finger first turns its weights to the pilot phase, with the first pilot
+symbol that starts at or after the assignment. With ``c = (1 - j) * G`` and
+``N = max(bitlength(G_re^2 + G_im^2), 12)``
+
+.. code-block:: text
+
+   w_a = sat18((w_a * c) >>> (N - 12))
+
+which leaves the next pilot output at 45 degrees (the phase of the pilot
+``1 + j``) and within a factor of two of the reference below. The finger joins
+the user's sum only when these rotated weights reach the data. Without this
+step a new finger with the opposite phase would cancel a converged one for
+many symbols after every reassignment.
+
+Every later pilot symbol takes one normalized LMS step towards the reference
+``R = 4096 * (1 + j)``. The normalization is a power of two, so no divider is
+needed.
+
+.. code-block:: text
+
+   e = R - G
+   E = sum_a (p_a_re^2 + p_a_im^2)
+   N = max(bitlength(E), 16) + LMS_STEP - 16
+   w_a = sat18(w_a + (p_a * conj(e)) >>> N)
+
+This step moves ``G`` by between half and all of ``e * 2^-LMS_STEP``.
+``LMS_STEP`` is 4 bits, 0 to 15, default 4. The floor of 16 on the bit length
+only matters for pilot sums that are nearly zero, for example from a blanked
+group, and keeps their step small.
+
+Weights computed from the pilot symbol that ends in slot ``s`` apply to the
+data from slot ``s + 17`` on, and the next pilot step always starts from the
+newest weights even if they are not yet applied. The RTL therefore has one
+whole pilot period for the update. A new finger is in the user's sum from the
+slot at which its rotated weights apply.
+
+For example, a finger weight of ``(1000, 0)`` on a single antenna with a pilot
+output ``G = (0, 4096)`` gives ``c = (4096, 4096)``, ``N = 25`` and new
+weights ``(500, 500)``. An LMS step with ``p = (3000, 4000)``,
+``G = (4000, 4096)`` and ``LMS_STEP = 4`` gives ``E = 25,000,000``, ``N = 13``
+and moves ``(1000, 0)`` to ``(1035, 47)``.
+
+Combining and soft symbols
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A finger's output in slot ``s`` is ``y[s] = sum_a conj(w_a) * z_a[s]`` with
+the weights that apply in that slot, exact in 37 bits. The soft symbol of the
+user is
+
+.. code-block:: text
+
+   q[s] = sat16((sum over active fingers of y[s]) >>> 13)     per component
+
+At convergence each finger gives about 2,048 per component and data bit, so
+four fingers leave room for noise within 16 bits. A user without an active
+finger has zero soft symbols. The soft symbols leave in type 0x20 blocks as
+given in the interface document.
+
+Records at the finger bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record applies from the first slot whose ``T`` is at or after its effect
+time. Records of one finger with the same effect time apply in the order they
+were issued.
+
+============  ================================================================
+action        effect on the finger
+============  ================================================================
+assigned      takes the record's delay and weights, leaves the user's sum and
+              follows the new-finger rule
+kept          takes the record's delay and keeps its weights, sum membership
+              and the pilot sum in progress
+released      leaves the sum and drops its weights and pilot sum
+============  ================================================================
+
+Finger constants
+~~~~~~~~~~~~~~~~
+
+These are in ``model/stps/params.py`` and ``rtl/pkg/stps_pkg.sv``, and a model
+test checks that the two agree.
+
+==========================  =====  =============================================
+name                        value  use
+==========================  =====  =============================================
+``FINGER_WEIGHT_BITS``      18     weights
+``WEIGHT_LOAD_SHIFT``       6      steering weight to finger weight
+``PILOT_SHIFT``             16     pilot output ``G``
+``PILOT_BITS``              18     pilot output ``G``
+``REFERENCE_BITS``          12     LMS reference 4,096 per component
+``ROTATE_FLOOR``            12     least bit length in the rotation
+``SYMBOL_SHIFT``            13     soft symbol
+``SOFT_BITS``               16     soft symbol
+``LMS_STEP_MAX``            15     largest ``LMS_STEP``
+==========================  =====  =============================================
+
+The weights of a pilot symbol reach the data 17 slots after it ends, which is
+one pilot symbol of 16 slots plus one.
+
+Resets of one domain
+--------------------
+
+Every clock domain has its own reset, and each can be reset alone from the
+``RESET`` register. No port accepts a transfer while the logic behind it is in
+reset, and every clock crossing flushes both sides when either side is reset
+and stays not ready until both are released. A request that reached a domain
+in reset is never executed later. The table gives what each reset alone does
+as seen at the ports and registers. The sources of each reset and the
+crossings are in ``clocks.rst``.
+
+==============  =============================================================================
+reset           effect
+==============  =============================================================================
+``rst_rx0``     Group 0 scans and locks again, which takes about 80 us. The core blanks the
+                group's antennas within one strobe, without a slip flag, and takes the
+                group back with its old latency once its stamps agree with
+                ``sample_time``. Grids that used blanked samples are marked. Group 1, the
+                core and the Ethernet link run on.
+``rst_rx1``     The same for group 1.
+``rst_core``    The core registers and the shadow return to their defaults, both table
+                versions to 0, every grid count to 0, and every user's finger slots are
+                freed. Grids in progress are lost and the engines are idle until the next
+                commit. The report and dump FIFOs empty, and a frame being sent from them
+                is cut with a bad FCS. Register requests to the core, an open ``COMMIT``
+                included, are answered with status 2. ``sample_time`` is loaded again from
+                the first group locked for two strobes, and both groups rejoin with their
+                old latency. The receivers and the Ethernet link run on.
+``rst_finger``  The allocator frees every user's finger slots, as described above. Nothing
+                else is seen until the finger bank is built.
+``rst_sdram``   The SDRAM pins go idle (CKE low, CS_n high, DQ released).
+``rst_sys``     The endpoint steps its epoch and keeps its next number and stored response.
+                ``STICKY``, ``HOST_MAC`` and ``DEV_MAC`` return to their defaults. The
+                transmitter, the bridge and every FIFO on ``clk_sys`` restart, a frame on
+                the wire is cut with a bad FCS, and a report or dump cut in the middle has
+                its tail discarded. A late answer from the core is dropped. The PHY reset
+                pin is not touched, so the link stays up. The receivers and the core run on.
+``rst_eth_rx``  Frames being received are lost and the request FIFO empties. The receive
+                filter uses the default ``DEV_MAC`` until the current one arrives from
+                ``clk_sys`` a few cycles later.
+==============  =============================================================================
+
+Each ``RESET`` bit written as one holds its reset for 16 ``clk_sys`` cycles,
+and the reset is released on the third edge of its own clock after its last
+source goes away. Bit 5 waits until the response to its own write has been
+sent, and the other bits act at once. A loss of PLL A lock resets the core and
+finger domains and sets ``STICKY`` bit 6. A lost reference stops both PLLs, so
+it also resets ``clk_sys``, which clears ``STICKY`` again. The receivers keep
+capturing on their own clocks, and the core loads ``sample_time`` again when
+PLL A locks.
+
+Group loss and rejoin
+---------------------
+
+A group is lost when its clock stops or its frame words go bad. The other
+group, the Ethernet link and the registers keep running throughout.
+
+Each group clock is divided by 8 in its own domain by a counter that only the
+power-on state initializes, so the clock monitor on ``clk_core`` still sees
+the clock while the group is held in reset. The monitor declares the clock
+lost after 24 core cycles (200 ns) without a toggle of that divider. The
+group's capture and lock logic is then held in reset, its antennas read as
+zero from the next strobe, and ``STICKY`` bit 0 or 1 is set. When edges
+return, the monitor declares the clock present after 100 us of toggles with no
+gap and releases the group's reset. The tap scan, word lock and join follow,
+and the group passes samples again about 180 us after its clock returned,
+within the 1 ms that the requirement allows. A frame loss with a running clock
+(four bad frame words in a row) sets ``STICKY`` bit 2 or 3 and goes straight
+to the tap scan.
+
+A group that rejoins has exactly its old latency. If its stamps no longer
+agree with ``sample_time`` (for example after the front end restarted its
+count), it never passes the check, raises its slip flag every 64 strobes and
+locks again, staying blanked. The host then writes ``RETIME``, which blanks
+both groups and loads ``sample_time`` again from the first locked group, as
+after a core reset. ``RETIME`` moves ``sample_time``, so the host commits
+again afterwards, and the schedule is known from that commit's boundary times.
+
+A grid that read any blanked sample is marked in its report (flag bit 0). In
+A a lost group marks the grids of both engines, and in B only the grids of
+its own sector's engine. Marked grids are detected, reported and allocated
+like any other.
