@@ -2,71 +2,159 @@ Searcher interface
 ==================
 
 The searcher is seen through its pins, its register map and the Ethernet
-frames it sends and accepts. Pins and banks are listed in ``pins.rst`` and in
-``constraints/stps.lpf``, which a script checks against the device database.
+frames it sends and accepts. This document gives all three as the host, the
+board and the testbench see them, and states the outcome wherever two
+requests can meet on one address or resource. The rules behind the outcomes
+are in ``specification.rst``.
 
-Top-level ports
----------------
+Pins
+----
 
-=====================  ===  =====  ==========================================
-port                   dir  width  function
-=====================  ===  =====  ==========================================
-``ref_clk_10m``        in   1      10 MHz station reference
-``board_reset_n``      in   1      board reset, active low
-``lvds0_clk_p``        in   1      group 0 forwarded clock, 120 MHz
-``lvds0_frame_p``      in   1      group 0 frame lane
-``lvds0_data_p``       in   4      group 0 data lanes, antennas 0 to 3
-``lvds1_clk_p``        in   1      group 1 forwarded clock
-``lvds1_frame_p``      in   1      group 1 frame lane
-``lvds1_data_p``       in   4      group 1 data lanes, antennas 4 to 7
-``rgmii_rxc``          in   1      PHY receive clock, 125 MHz
-``rgmii_rx_ctl``       in   1      receive control
-``rgmii_rxd``          in   4      receive data
-``rgmii_txc``          out  1      transmit clock, 125 MHz, edge aligned
-``rgmii_tx_ctl``       out  1      transmit control
-``rgmii_txd``          out  4      transmit data
-``mdc``                out  1      management clock, 2.5 MHz
-``mdio``               io   1      management data
-``phy_reset_n``        out  1      PHY reset, active low
-``sdram_clk``          out  1      SDRAM clock, 100 MHz
-``sdram_cke``          out  1
-``sdram_cs_n``         out  1
-``sdram_ras_n``        out  1
-``sdram_cas_n``        out  1
-``sdram_we_n``         out  1
-``sdram_ba``           out  2
-``sdram_addr``         out  13
-``sdram_dqm``          out  4
-``sdram_dq``           io   32
-``status_led``         out  4      group 0 lock, group 1 lock, link, fault
-=====================  ===  =====  ==========================================
+Pins, banks and I/O standards are fixed in ``constraints/stps.lpf``, which
+``constraints/check_pins.py`` checks against the device database and the
+ports of ``stps_top`` (``make pins``). The bank plan is explained in
+``pins.rst``. LVDS inputs are true differential pairs with the on-chip 100 ohm
+termination (``DIFFRESISTOR=100``), and each port names the true pin of its
+pair. Banks 0 and 1 run at 3.3 V, and banks 2, 3, 6 and 7 at 2.5 V.
 
-LVDS inputs are differential (the ``_n`` side is implied by the I/O
-standard). The SDRAM takes 57 pins and RGMII with MDIO 14.
+=====================  ===  =====  ====================  ====  ========  ===========================================
+port                   dir  width  pins                  bank  standard  function
+=====================  ===  =====  ====================  ====  ========  ===========================================
+``ref_clk_10m``        in   1      A6                    0     LVCMOS33  10 MHz station reference, PLL input
+``board_reset_n``      in   1      N18                   3     LVCMOS25  board reset, active low
+``lvds0_clk_p``        in   1      G3                    7     LVDS      group 0 forwarded clock, 120 MHz
+``lvds0_frame_p``      in   1      H4                    7     LVDS      group 0 frame lane
+``lvds0_data_p``       in   4      C1 A2 F4 E4           7     LVDS      group 0 data lanes, antennas 0 to 3
+``lvds1_clk_p``        in   1      J19                   2     LVDS      group 1 forwarded clock, 120 MHz
+``lvds1_frame_p``      in   1      G19                   2     LVDS      group 1 frame lane
+``lvds1_data_p``       in   4      E20 C20 K16 H18       2     LVDS      group 1 data lanes, antennas 4 to 7
+``rgmii_rxc``          in   1      G2                    6     LVCMOS25  PHY receive clock, 125 MHz
+``rgmii_rx_ctl``       in   1      H2                    6     LVCMOS25  receive control
+``rgmii_rxd``          in   4      G1 J4 J5 J3           6     LVCMOS25  receive data
+``rgmii_txc``          out  1      K3                    6     LVCMOS25  transmit clock, 125 MHz
+``rgmii_tx_ctl``       out  1      K2                    6     LVCMOS25  transmit control
+``rgmii_txd``          out  4      J1 H1 K1 K4           6     LVCMOS25  transmit data
+``mdc``                out  1      L4                    6     LVCMOS25  management clock, held low
+``mdio``               io   1      L5                    6     LVCMOS25  management data, released
+``phy_reset_n``        out  1      M4                    6     LVCMOS25  PHY reset, active low
+``sdram_clk``          out  1      C17                   1     LVCMOS33  SDRAM clock, 100 MHz
+``sdram_cke``          out  1      A17                   1     LVCMOS33  clock enable
+``sdram_cs_n``         out  1      B18                   1     LVCMOS33  chip select
+``sdram_ras_n``        out  1      A18                   1     LVCMOS33  row strobe
+``sdram_cas_n``        out  1      B19                   1     LVCMOS33  column strobe
+``sdram_we_n``         out  1      A19                   1     LVCMOS33  write enable
+``sdram_ba``           out  2      E15 A16               1     LVCMOS33  bank address
+``sdram_addr``         out  13     A13 to D15            1     LVCMOS33  address
+``sdram_dqm``          out  4      B16 C16 D16 B17       1     LVCMOS33  byte masks
+``sdram_dq``           io   32     E6 to A12             0, 1  LVCMOS33  data, bits 0 to 24 in bank 0
+``status_led``         out  4      P17 N17 R16 R17       3     LVCMOS25  status LEDs, below
+=====================  ===  =====  ====================  ====  ========  ===========================================
+
+Bus pins are listed lowest bit first, and the pins of ``sdram_addr`` and
+``sdram_dq`` are given bit by bit in ``pins.rst``. The forwarded clocks and
+``rgmii_rxc`` sit on PCLK pins of their banks. The SDRAM takes 57 pins, and
+RGMII with MDIO takes 14.
+
+The PHY is strapped for RGMII with its own clock delays, so ``rgmii_rxc``
+arrives centred on the data and ``rgmii_txc`` leaves in phase with it. The
+PHY needs no management, so ``mdc`` stays low and ``mdio`` is released.
+``phy_reset_n`` is held low for 10 ms after power-on only, and no later reset
+drops the link. The SDRAM pins are held idle (CKE low, CS_n high, DQ
+released) until the snapshot controller is built, while ``sdram_clk`` runs.
+
+Status LEDs
+~~~~~~~~~~~
+
+===  =============================================================================
+LED  lit when
+===  =============================================================================
+0    group 0 joined, its samples passing the alignment check
+1    group 1 joined
+2    the endpoint took a register request in the last 0.27 s (link activity)
+3    fault, meaning a PLL unlocked or a group not joined
+===  =============================================================================
+
+Antenna group lanes
+-------------------
+
+These formats are our assumption about the front end. Each group forwards a
+120 MHz clock and sends one antenna per data lane and a frame word on its
+frame lane, all DDR at 240 Mb/s. Every 24-bit word takes 12 periods of the
+group clock, two bits per period, most significant bit first, and of the two
+bits of one period the one launched with the rising edge comes first. The
+receiver finds the delay tap and the word boundary itself, so no lane skew or
+launch phase is assumed beyond an eye that some tap can centre.
+
+==========  ==========================================================
+bits        data word
+==========  ==========================================================
+23:12       I, 12-bit two's complement
+11:0        Q, 12-bit two's complement
+==========  ==========================================================
+
+==========  ==========================================================
+bits        frame word
+==========  ==========================================================
+23:20       sync pattern ``4'b1010``
+19:17       radio frame number, 0 to 7, stepping at every index wrap
+16:0        sample index within the 10 ms radio frame, 0 to 99,999
+==========  ==========================================================
+
+Data lane ``k`` of group 0 carries antenna ``k``, and data lane ``k`` of group
+1 carries antenna ``4 + k``. Both groups stamp the same sampling instant with
+the same frame number and index. For example the frame word of frame 5,
+index 99,999 is ``0xAB869F``.
 
 Ethernet frames
 ---------------
 
-Every frame is Ethernet II with EtherType 0x88B5 and a 32-bit FCS. The device
-accepts frames addressed to its own MAC (``DEV_MAC``, default
-02:00:00:53:50:53) or to the broadcast address, with a good FCS and the right
-EtherType, and drops every other frame. It sends to ``HOST_MAC`` (default
-02:00:00:00:00:01). Payload fields are big-endian. Payloads shorter than 46
-bytes are padded with zeros. The first payload byte is the frame type.
+Every frame is Ethernet II with EtherType 0x88B5 and a 32-bit FCS, the CRC-32
+of IEEE 802.3 sent least significant byte first. Payload fields are
+big-endian, and the first payload byte is the frame type.
 
-=====  =====================================  ===========
+The device accepts a frame when all of these hold, and drops it whole
+otherwise:
+
+* its destination is ``DEV_MAC`` or the broadcast address
+* its EtherType is 0x88B5
+* its FCS is good and RX_ER was never asserted during it
+* it is 64 to 1,522 bytes long, FCS included
+* the request FIFO had room for all of it (512 words, 42 requests)
+
+The device sends every frame to ``HOST_MAC`` from ``DEV_MAC``, with seven
+0x55 bytes and the SFD before it, zero padding up to 46 payload bytes, and a
+gap of at least 12 bytes after it. Both addresses are taken when the frame
+starts. A frame whose source FIFO is flushed by a reset while it is being sent
+is cut short with a wrong FCS, so the host drops it.
+
+=====  =====================================  ===========================
 type   frame                                  direction
-=====  =====================================  ===========
+=====  =====================================  ===========================
 0x01   register request                       host to device
 0x81   register response                      device to host
 0x10   peak report                            device to host
 0x11   grid dump                              device to host
-0x20   soft-symbol block (not built yet)      device to host
-0x30   snapshot data (not built yet)          device to host
-=====  =====================================  ===========
+0x20   soft-symbol block                      device to host, not built
+0x30   snapshot data                          device to host, not built
+=====  =====================================  ===========================
+
+PAUSE
+~~~~~
+
+The device honours IEEE 802.3 PAUSE frames (destination 01:80:C2:00:00:01 or
+``DEV_MAC``, EtherType 0x8808, opcode 1, good FCS). It finishes the frame it
+is sending and then starts no frame until quanta x 512 ns have passed since
+the PAUSE frame was checked, a few cycles after its last byte. A new PAUSE
+frame restarts the count with its own quanta, and quanta 0 ends a pause at
+once. Measured from the end of the PAUSE frame, a frame may still start
+within 12 us, the longest device frame plus the crossing, and none starts
+after that until the quanta have run out.
 
 Register request and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request payload has 12 bytes and is padded to 46, and the response payload
+has 16 bytes and is padded to 46.
 
 ==========  =====  ======================================================
 offset      bytes  request field
@@ -86,10 +174,10 @@ offset      bytes  response field
 1           1      status (below)
 2           2      sequence number of the request, or the next expected
                    number for status 1
-4           2      current epoch
+4           2      epoch of execution, or the current epoch for status 1
 6           2      register address
-8           4      read data, or engine 0 boundary time for ``COMMIT``
-12          4      auxiliary, engine 1 boundary time for ``COMMIT``
+8           4      read data, or engine 0's boundary time for ``COMMIT``
+12          4      auxiliary data, engine 1's boundary time for ``COMMIT``
 ==========  =====  ======================================================
 
 ======  ===========================================================
@@ -101,13 +189,14 @@ status  meaning
 3       no register at that address, not executed
 ======  ===========================================================
 
-The replay rules are model-checked in ``formal/`` and stated in the
-specification.
+The data and auxiliary fields of a write's response carry nothing defined,
+except for ``COMMIT``. The replay rules (when a request runs, is answered from
+the stored response, or gets status 1) are in the specification.
 
 Peak report
 ~~~~~~~~~~~
 
-One report is sent for every finished grid.
+One report of 124 bytes is sent for every finished grid.
 
 ======  =====  ==========================================================
 offset  bytes  field
@@ -121,23 +210,25 @@ offset  bytes  field
 8       2      table version of the grid
 10      1      accumulated symbols ``N``
 11      1      pilot symbol index ``k`` of the first job
-12      4      delay-0 sample ``T`` of the first job (``sample_time``)
+12      4      delay-0 sample ``T`` of the first job, in ``sample_time``
 16      4      floor ``F``
 20      4      threshold ``TH``
 24      1      number of accepted peaks
 25      3      zero
-28      64     eight peaks of 8 bytes: delay (2), beam (1), zero (1),
-               power (4), in acceptance order, unused entries zero
-92      32     four finger slots of 8 bytes: action (1: 0 none, 1 kept,
-               2 assigned, 3 released), beam (1), delay (2), effect
-               time (4)
+28      64     eight peaks of 8 bytes in acceptance order: delay (2),
+               beam (1), zero (1), power (4), unused entries zero
+92      32     four finger slots of 8 bytes: action (1), beam (1), delay
+               (2), effect time (4)
 ======  =====  ==========================================================
+
+The slot action is 0 none, 1 kept, 2 assigned or 3 released, and the entries
+are filled as the specification's allocator table gives.
 
 Grid dump
 ~~~~~~~~~
 
-A dump requested through ``DUMP_REQUEST`` sends the user's next grid as 32
-frames of 256 cells.
+A dump sends one grid as 32 payloads of 256 cells, each 1,032 bytes. A cut
+dump ends early as the specification describes.
 
 ======  =====  ==========================================================
 offset  bytes  field
@@ -146,61 +237,244 @@ offset  bytes  field
 1       1      variant
 2       1      engine
 3       1      user
-4       2      grid count
+4       2      grid count, the same as in the grid's report
 6       2      first cell index (0, 256, ... 7,936)
 8       1024   256 cells of 32 bits in linear order ``d*NB + b``
 ======  =====  ==========================================================
 
+Soft-symbol block
+~~~~~~~~~~~~~~~~~
+
+This frame is the format for the finger bank, which is not built yet. Soft
+symbols leave in blocks of 16 consecutive data-symbol slots for 16
+consecutive users. Users 0 to 15 form one block group, 16 to 31 the next, and
+so on, so A sends two blocks per 16 slots and B four. Every block is sent, and
+a user without an active finger contributes zeros.
+
+======  =====  ===========================================================
+offset  bytes  field
+======  =====  ===========================================================
+0       1      type 0x20
+1       1      variant: 0 A, 1 B
+2       1      first user of the block (0, 16, 32 or 48)
+3       1      users in the block, 16
+4       1      slots in the block, 16
+5       1      zero
+6       2      block count of this user group, from 0 after each reset of
+               the finger domain
+8       4      first slot ``s0``, a multiple of 16
+12      1024   symbols slot by slot, and within a slot user by user, each
+               as I (2 bytes) then Q (2 bytes), two's complement
+======  =====  ===========================================================
+
+The symbol of user ``u0 + i`` in slot ``s0 + k`` is at offset
+``12 + 64k + 4i``. Slots are numbered as in the specification's finger
+section.
+
+Snapshot data
+~~~~~~~~~~~~~
+
+The type is reserved for the SDRAM snapshot readout, whose format will be
+fixed with its controller.
+
 Register map
 ------------
 
-Addresses are 32-bit word addresses. Shadowed registers read back the shadow.
+Addresses are 32-bit word addresses. The endpoint forwards every address to
+the register bus. The system registers on ``clk_sys`` answer 0x0000 to 0x0004
+and 0x0008 to 0x000B, and every other address goes to the core registers on
+``clk_core``. An address that neither decodes is answered with status 3, and a
+core register is answered with status 2 while the core is in reset.
 
-=============  ====================  ====  ===========================================
-address        name                  mode  function
-=============  ====================  ====  ===========================================
-0x0000         ``ID``                RO    0x53545053
-0x0001         ``VARIANT``           RO    bits 7:0 variant (0 A, 1 B), 15:8 revision
-0x0002         ``STATUS``            RO    bit 0/1 group 0/1 locked, bit 2/3 group
-                                           clock present, bit 4/5 PLL A/B locked,
-                                           bit 6 ``sample_time`` loaded
-0x0003         ``STICKY``            W1C   bit 0/1 clock loss, bit 2/3 frame loss,
-                                           bit 4/5 slip, bit 6 PLL A unlock, bit 7
-                                           report overflow, bit 8 dump truncated
-0x0004         ``RESET``             WO    one bit per domain, self-clearing:
-                                           0 rx0, 1 rx1, 2 core, 3 finger,
-                                           4 sdram, 5 sys, 6 eth_rx
-0x0005         ``SAMPLE_TIME``       RO    ``sample_time`` when the read executed
-0x0006         ``LATENCY``           RW    ``L``, default 16
-0x0007         ``RETIME``            WO    reload ``sample_time`` from a locked group
-0x0008-0x000B  ``HOST_MAC``,         RW    high 16 and low 32 bits of each MAC
-               ``DEV_MAC``
-0x000C         ``FILTER_SHIFT``      RW    chip filter shift ``S``
-0x0010         ``COMMIT``            WO    apply the shadow at each engine's next
-                                           user boundary
-0x0011         ``TABLE_VERSION``     RO    bits 15:0 engine 0, 31:16 engine 1
-0x0012         ``DUMP_REQUEST``      RW    bit 8 request, bits 5:0 user; clears
-                                           when the dump starts
-0x0020         ``ACCUM_COUNT``       SH    ``N``, default 20
-0x0021         ``THRESHOLD``         SH    detector threshold in sixteenths of the
-                                           floor
-0x0022         ``LMS_STEP``          SH    finger LMS step exponent
-0x0100-0x01FF  ``USER[u]``           SH    ``0x100 + 4u``: bit 0 active;
-                                           ``+1``: code number (24 bits);
-                                           ``+2``: frame offset ``o_u`` in samples
-0x0400-0x04FF  ``STEER[e][b][a]``    SH    ``0x400 + 128e + 8b + a``, complex
-                                           weight, layout below
-=============  ====================  ====  ===========================================
+The mode column uses RO (read only), RW, WO (write only), W1C (write one to
+clear) and SH (shadowed, read back from the shadow and applied by
+``COMMIT``). A write to an RO register changes nothing and is answered with
+status 0, and a read of a WO register returns 0. Each register returns to its
+default when its domain (sys or core) is reset, with the exception for the
+steering table that the specification gives.
 
-``STEER`` holds the weight's real part in bits 9:0 and its imaginary part in
-bits 25:16, each 10-bit two's complement. B uses beams 0 to 7 and antennas 0
-to 3 of each engine's table, antenna ``a`` of engine ``e`` being array antenna
-``4e + a``.
+=============  ===================  ====  ======  ===========  ==============================================
+address        name                 mode  domain  default      function
+=============  ===================  ====  ======  ===========  ==============================================
+0x0000         ``ID``               RO    sys     0x53545053
+0x0001         ``VARIANT``          RO    sys                  bits 7:0 variant (0 A, 1 B), bits 15:8
+                                                               revision (1)
+0x0002         ``STATUS``           RO    sys                  bits below
+0x0003         ``STICKY``           W1C   sys     0            bits below
+0x0004         ``RESET``            WO    sys                  one bit per reset domain, below
+0x0005         ``SAMPLE_TIME``      RO    core                 ``sample_time`` when the read ran
+0x0006         ``LATENCY``          RW    core    16           ``L`` in bits 5:0, legal range 4 to 40
+0x0007         ``RETIME``           WO    core                 any write loads ``sample_time`` again
+0x0008         ``HOST_MAC`` high    RW    sys     0x0002       bits 47:32 of ``HOST_MAC`` in bits 15:0
+0x0009         ``HOST_MAC`` low     RW    sys     0x00000001   bits 31:0 of ``HOST_MAC``
+0x000A         ``DEV_MAC`` high     RW    sys     0x0200       bits 47:32 of ``DEV_MAC`` in bits 15:0
+0x000B         ``DEV_MAC`` low      RW    sys     0x00535053   bits 31:0 of ``DEV_MAC``
+0x000C         ``FILTER_SHIFT``     RW    core    15           chip filter shift ``S`` in bits 4:0
+0x0010         ``COMMIT``           WO    core                 apply the shadow at each engine's next user
+                                                               boundary
+0x0011         ``TABLE_VERSION``    RO    core    0            bits 15:0 engine 0, bits 31:16 engine 1
+0x0012         ``DUMP_REQUEST``     RW    core    0            bit 8 request, bits 5:0 user, bit 8 clears
+                                                               when the dump starts
+0x0020         ``ACCUM_COUNT``      SH    core    20           ``N`` in bits 7:0, 0 acts as 1
+0x0021         ``THRESHOLD``        SH    core    40           bits 7:0, in sixteenths of the floor
+0x0022         ``LMS_STEP``         SH    core    4            bits 3:0, finger LMS step
+0x0100-0x01FF  ``USER[u]``          SH    core    0            three words per user, below
+0x0400-0x04FF  ``STEER[e][b][a]``   SH    core    0            steering weight, below
+=============  ===================  ====  ======  ===========  ==============================================
 
-Ordering where requests meet
-----------------------------
+``DEV_MAC`` is 02:00:00:53:50:53 and ``HOST_MAC`` 02:00:00:00:00:01 by
+default. The response to a ``DEV_MAC`` write already carries the new address
+as its source. The receive filter takes the new address a few cycles after the
+write, so a frame arriving in that time may still be judged by the old one.
 
-Frames of different types leave in an order that depends on timing, and the
-order between streams is free. Within one stream the order is fixed: peak
-reports of one engine in grid order, dump frames of one grid in cell order,
-register responses in request order.
+``USER[u]`` sits at ``0x100 + 4u``. Word 0 holds the active flag in bit 0,
+word 1 the 24-bit code number, and word 2 the frame offset ``o_u`` in samples
+(17 bits, below 100,000). Word 3, and every user at or above the variant's
+user count, is answered with status 3.
+
+``STEER[e][b][a]`` sits at ``0x400 + 128e + 8b + a``. It holds the weight's
+real part in bits 9:0 and its imaginary part in bits 25:16, each 10-bit two's
+complement, and reads back with zeros in the other bits. B uses beams 0 to 7
+and antennas 0 to 3 of each engine's table, antenna ``a`` of engine ``e``
+being array antenna ``4e + a``. In A the two engines' tables are written
+separately, even when they hold the same weights.
+
+``LATENCY`` and ``FILTER_SHIFT`` act from the next sample strobe. Both move or
+rescale the samples under a running grid, so they are meant to be written only
+while no user is active.
+
+==================  ==========================================================
+``STATUS`` bit      meaning
+==================  ==========================================================
+0, 1                group 0, 1 locked (word lock held and clock present)
+2, 3                group 0, 1 clock present
+4, 5                PLL A, PLL B locked
+6                   ``sample_time`` valid
+==================  ==========================================================
+
+==================  ==========================================================
+``STICKY`` bit      set by
+==================  ==========================================================
+0, 1                clock loss of group 0, 1
+2, 3                frame loss of group 0, 1 (four bad frame words in a row)
+4, 5                slip of group 0, 1 (a failed check while joined, or no
+                    pass within 64 strobes of joining)
+6                   PLL A losing lock
+7                   a peak report dropped because its FIFO was full
+8                   a grid dump cut short
+==================  ==========================================================
+
+``STATUS`` bits pass through a two-flop synchronizer, so a read shows them a
+few cycles late. A ``STICKY`` bit that is set in the same cycle as a write
+clears it stays set.
+
+==================  ===============  ==================================================
+``RESET`` bit       domain           note
+==================  ===============  ==================================================
+0, 1                ``rst_rx0/1``    group 0, 1 receiver
+2                   ``rst_core``     core, core registers and shadow
+3                   ``rst_finger``   finger domain
+4                   ``rst_sdram``    SDRAM controller
+5                   ``rst_sys``      endpoint, system registers and transmitter,
+                                     applied after the write's own response is sent
+6                   ``rst_eth_rx``   Ethernet receive path
+==================  ===============  ==================================================
+
+Where requests meet
+-------------------
+
+This section gives, for every place where two requests or streams can meet on
+one address or resource, what is seen at the ports and registers.
+
+Frames on the link
+~~~~~~~~~~~~~~~~~~
+
+Register responses, peak reports and grid dumps leave through one transmitter
+that picks among the frames ready in its three FIFOs round robin, one frame at
+a time. The order between the three streams is therefore free. Within one
+stream it is fixed: responses in request order, the reports of one engine in
+grid order, and the payloads of one dump in cell order. The reports of the two
+engines leave in the order their grids finished, engine 0 first when both
+finished in the same cycle. A report that finds its FIFO full is dropped whole
+and sets ``STICKY`` bit 7. The reports after it keep their order, and the
+dropped grid shows as a gap in the user's grid count. A dump is never dropped,
+and it holds the detector's dump unit until its last frame is in its FIFO.
+
+Soft-symbol blocks of one user group will leave in slot order, and the order
+between user groups is free.
+
+Two engines on one sample buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each antenna's sample buffer has one write port and one read port whose cycles
+alternate between two read streams. In A stream 0 belongs to engine 0 and
+stream 1 to engine 1, and in B both streams belong to the antenna's sector
+engine. The streams are fixed by the cycle, so the engines never wait for each
+other and neither sees the other's reads. A read never meets the word being
+written, because every job's reads stay at least 460 samples behind the
+writer (``budgets.rst``). Nothing of this is visible at the ports beyond the
+grids being exact.
+
+Engines and the detector on a grid page
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine fills one of its two pages while the detector reads the other, and a
+page is either being filled or waiting for the detector, never both. The
+detector takes announced grids one at a time, in announcement order, engine 0
+first on a tie. A page is released only after the detector's second read and
+any dump have finished with it. If an engine needs a page while both are still
+held, it skips the grid's first job, and the report shows the later first
+symbol index and ``T``. In this build the engine never takes a page back from
+a dump, so no dump is cut.
+
+Dump requests
+~~~~~~~~~~~~~
+
+``DUMP_REQUEST`` applies to the first grid of its user that is announced after
+the write has executed. A second write before that replaces the user. If the
+dump unit is still busy with an earlier dump when the grid is announced, the
+grid is reported without a dump (flag bit 1 clear) and the request waits for
+the user's next grid. Bit 8 reads as one until the dump starts.
+
+Register writes against commits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The endpoint handles one request at a time and holds a ``COMMIT`` open until
+both engines have switched, so no register request of any kind runs while a
+commit is open. Every shadow write answered before the ``COMMIT`` request is in
+the new table of both engines, and every shadow write after the ``COMMIT``
+response waits for the next commit. ``TABLE_VERSION`` read after the response
+shows both engines stepped.
+
+An engine copies its steering shadow into the new bank during the 131 core
+cycles after its switch. A steering write that reached the shadow within that
+time, which only a request already queued behind the ``COMMIT`` can do, may or
+may not be in that engine's new table. A host that waits for the ``COMMIT``
+response before its next request cannot hit this window, because the response
+and the next request take at least 1.3 us on the wire.
+
+A core reset while a ``COMMIT`` is open answers it with status 2, and the core
+comes back with both table versions at 0 and no active user.
+
+Register requests against resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request to a core register while the core is in reset, or before the
+crossing has linked again after it, waits up to 32 ``clk_sys`` cycles and is
+otherwise answered with status 2 and not executed. A request in the first
+cycle after the core's release waits for the link and is executed. A core
+reset while a request is outstanding answers it with status 2 at once, and
+the reset undoes any effect the request had. A ``clk_sys`` reset keeps the
+endpoint's next number and stored response and steps its epoch, as the
+specification's replay rules give. The host may see requests unanswered, or
+answered with status 2, only within 20 us of a board reset or a ``RESET``
+write, or while the previous request is still in hand.
+
+Snapshot capture against readout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The snapshot controller is not built. Its rule will be that capture and
+readout never overlap. A readout requested during a capture starts when the
+capture has ended, and a capture requested during a readout starts when the
+readout's last frame has been handed to the transmitter, so every readout
+frame comes from one finished capture.
