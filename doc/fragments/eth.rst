@@ -225,17 +225,18 @@ synthesis. The goal is a third above each clock, 167 MHz for ``clk_sys`` and
 ====  ==============  ===========  ============
 seed  ``clk_eth_rx``  ``clk_sys``  ``clk_core``
 ====  ==============  ===========  ============
-1     171.6 MHz       166.6 MHz    169.7 MHz
-2     161.9 MHz       155.8 MHz    163.0 MHz
-3     187.0 MHz       163.3 MHz    181.7 MHz
-4     174.6 MHz       164.8 MHz    170.3 MHz
+1     176.2 MHz       171.4 MHz    176.5 MHz
+2     196.0 MHz       167.6 MHz    177.2 MHz
+3     194.2 MHz       155.8 MHz    178.0 MHz
+4     206.0 MHz       161.4 MHz    166.8 MHz
 ====  ==============  ===========  ============
 
-``clk_core`` meets its goal on every seed and ``clk_eth_rx`` on three of
-four. ``clk_sys`` misses 167 MHz on every seed, by up to 7%, though it keeps
-at least 25% over 125 MHz. Its worst paths are the block RAM clock-to-output
-(4.26 ns) into the FIFO output register and the endpoint's decision logic. The unit uses 2,417 LUTs, 2,473 flip-flops and 3 block RAMs
-with the endpoint included.
+``clk_eth_rx`` and ``clk_core`` meet their goals on every seed, and
+``clk_sys`` on two of four, with 155.8 MHz at worst. The worst ``clk_sys``
+paths run from the full flag of the response FIFO through the endpoint's
+ready logic, from the endpoint's epoch and sequence checks, and from the block
+RAM clock-to-output (4.26 ns) into the FIFO output register. The unit uses
+2,499 LUTs, 2,542 flip-flops and 3 block RAMs with the endpoint included.
 
 Unit tests
 ----------

@@ -73,7 +73,9 @@ module reg_bridge #(
   // system side
   typedef enum logic [1:0] {SYS_IDLE, SYS_LINK, SYS_ANSWER} sys_state_t;
   sys_state_t sys_state;
-  logic [$clog2(WAIT_CYCLES+1)-1:0] wait_count;
+  // counts down through zero, so the top bit alone marks the timeout
+  localparam int WAIT_BITS = $clog2(WAIT_CYCLES + 1) + 1;
+  logic [WAIT_BITS-1:0] wait_count;
 
   assign request_send = sys_state == SYS_LINK && request_ready && answer_link;
 
@@ -86,19 +88,19 @@ module reg_bridge #(
         SYS_IDLE:
           if (sys_valid) begin
             request_word <= {sys_write, sys_addr, sys_wdata};
-            wait_count <= '0;
+            wait_count <= WAIT_BITS'(WAIT_CYCLES - 1);
             sys_state <= SYS_LINK;
           end
 
         SYS_LINK:
           if (request_send) begin
             sys_state <= SYS_ANSWER;
-          end else if (wait_count == $bits(wait_count)'(WAIT_CYCLES)) begin
+          end else if (wait_count[WAIT_BITS-1]) begin
             sys_done <= 1'b1;
             {sys_status, sys_rdata, sys_aux} <= {STATUS_IN_RESET, 64'd0};
             sys_state <= SYS_IDLE;
           end else begin
-            wait_count <= wait_count + 1'b1;
+            wait_count <= wait_count - 1'b1;
           end
 
         default:

@@ -49,7 +49,7 @@ module sys_regs #(
     ADDR_DEV_HIGH = 4'hA, ADDR_DEV_LOW = 4'hB
   } local_addr_t;
 
-  logic        reg_valid, reg_write;
+  logic        reg_valid, reg_write, local_hit;
   logic [15:0] reg_addr;
   logic [31:0] reg_wdata;
 
@@ -59,11 +59,9 @@ module sys_regs #(
       reg_write <= bus_write;
       reg_addr <= bus_addr;
       reg_wdata <= bus_wdata;
+      local_hit <= bus_addr[15:4] == '0 && (bus_addr[3:0] <= 4'h4 || bus_addr[3:2] == 2'b10);
     end
   end
-
-  logic local_hit;
-  assign local_hit = reg_addr[15:4] == '0 && (reg_addr[3:0] <= 4'h4 || reg_addr[3:2] == 2'b10);
 
   // forward everything else
   assign forward_valid = reg_valid && !local_hit;
@@ -122,10 +120,13 @@ module sys_regs #(
     local_result <= reg_write ? 32'd0 : local_rdata;
   end
 
-  assign reg_done = local_done || forward_done;
-  assign reg_status = local_done ? 2'd0 : forward_status;
-  assign reg_rdata = local_done ? local_result : forward_rdata;
-  assign reg_aux = local_done ? 32'd0 : forward_aux;
+  // answers leave from flops, away from the endpoint's decision logic
+  always_ff @(posedge clk) begin
+    reg_done <= (local_done || forward_done) && !rst;
+    reg_status <= local_done ? 2'd0 : forward_status;
+    reg_rdata <= local_done ? local_result : forward_rdata;
+    reg_aux <= local_done ? 32'd0 : forward_aux;
+  end
 
   // reset requests
   logic [6:0] request_bits;
