@@ -5,11 +5,11 @@ The top level ``stps_top`` (``rtl/shell/stps_top.sv``) holds the shell: pins,
 PLLs, reset control, the two LVDS receivers with their alignment buffers, the
 Ethernet unit with the register endpoint and bridges, and the SDRAM I/O cells.
 The core ``stps_core`` (``rtl/core/stps_core.sv``) holds the chip filters and
-sample buffers, the two search engines, the path detector and allocator, and
-the core registers. Every module takes ``parameter int VARIANT`` (0 for A, 1
-for B) where its shape depends on it. Shared constants and types are in
-``rtl/pkg/stps_pkg.sv``. Simulation models of the ECP5 primitives are in
-``rtl/sim/`` and are never read by synthesis.
+sample buffers, the two search engines, the path detector with the allocator,
+and the core registers. Every module whose shape depends on the variant takes
+``parameter int VARIANT`` (0 for A, 1 for B). Shared constants and types are
+in ``rtl/pkg/stps_pkg.sv``, and a model test checks them against
+``model/stps/params.py``. ``flow/filelist.py`` gives the compile order.
 
 Directories
 -----------
@@ -18,15 +18,39 @@ Directories
 directory           contents
 ==================  ==============================================================
 ``rtl/pkg``         package
-``rtl/lib``         synchronizers, reset synchronizer, async FIFO, toggle handshake
-``rtl/shell``       top level, clocks and resets, LVDS receiver, alignment, I/O cells
-``rtl/eth``         RGMII, MAC, register endpoint, bridges, system registers
-``rtl/core``        core top, chip filter, sample buffer, code generator,
-                    correlator, sequencer, crossbar, power, grid, detector,
-                    allocator, core registers
-``rtl/sim``         behavioral ECP5 primitives (EHXPLLL, DELAYF, IDDRX1F,
-                    ODDRX1F, DP16KD, MULT18X18D if instantiated)
+``rtl/lib``         ``sync_bits``, ``reset_sync``, ``reset_handshake`` with
+                    ``reset_handshake_side``, ``word_handshake``, ``async_fifo``
+``rtl/shell``       ``stps_top``, ``clocks_resets``, ``rx_align`` with
+                    ``lvds_rx`` and ``align_read``, ``sdram_io``, and
+                    ``ecp5_primitives`` (synthesis view of the primitives whose
+                    parameters we set)
+``rtl/eth``         ``eth_unit``, ``rgmii_rx``, ``rgmii_tx``, ``mac_rx``,
+                    ``mac_tx``, ``eth_crc32``, ``frame_writer``,
+                    ``reg_endpoint``, ``sys_regs``, ``reg_bridge``,
+                    ``phy_control``
+``rtl/core``        ``stps_core``, ``core_regs``, ``chip_filter``,
+                    ``sample_buffer``, ``engine`` with ``engine_seq``,
+                    ``code_gen``, ``correlator`` and ``crossbar_grid``
+                    (``xbar_beams``, ``xbar_mult``, ``xbar_steer``,
+                    ``grid_accum``), ``path_detector`` with ``finger_alloc``,
+                    ``report_tx`` and ``dump_tx``, and the generated tables
+                    ``chip_taps.svh`` and ``code_jump.svh``
+``rtl/sim``         behavioral ECP5 primitives for simulation only
+                    (``EHXPLLL``, ``DELAYF``, ``IDDRX1F``, ``ODDRX1F``)
 ==================  ==============================================================
+
+Block RAMs and multipliers are inferred, so they need no simulation model.
+
+Conventions
+-----------
+
+Every reset is synchronous and active high inside its domain. Every stream
+uses ``valid``, ``ready``, ``data`` and, where it carries frames, ``last``, and
+a word holds still until it is taken. Streams that become Ethernet frames
+carry only the payload, as 32-bit words with payload byte 0 in bits 31:24,
+and the transmitter adds the MAC header, padding, preamble and FCS. Ports on
+the 10 Msps sample stream inside ``clk_core`` carry the sample strobe and are
+valid on its cycle.
 
 Shell to core, in ``clk_core``
 ------------------------------
@@ -34,7 +58,7 @@ Shell to core, in ``clk_core``
 =====================  ====  ===========================================================
 signal                 dir   meaning
 =====================  ====  ===========================================================
-``rst_core``           in    synchronous active-high reset of the core domain
+``rst_core``           in    synchronous reset of the core domain
 ``sample_strobe``      in    one cycle in every 12
 ``aligned_time``       in    32-bit ``t = sample_time - L`` of the samples below
 ``aligned_frame``      in    3-bit radio frame of ``t``
@@ -44,9 +68,16 @@ signal                 dir   meaning
 ``aligned_blanked``    in    2 bits, group blanked for this sample
 ``time_loaded``        in    ``sample_time`` valid
 ``sample_time``        in    32-bit current ``sample_time``
+``latency``            out   6-bit ``LATENCY`` register, a level
+``retime``             out   one-cycle pulse for a ``RETIME`` write
 =====================  ====  ===========================================================
 
-All of these are valid on the cycle of ``sample_strobe``.
+The inputs are valid on the cycle of ``sample_strobe`` and hold their values
+until the next one. The reader samples ``latency`` at the start of each
+12-cycle schedule, so a new value shapes the next strobe's samples. It takes
+``retime`` at the check of the schedule in progress, and ``time_loaded`` is
+low from that schedule's strobe until ``sample_time`` has been loaded again.
+The core's filters and engines only take strobes with ``time_loaded`` high.
 
 Register bus, in the target's clock
 -----------------------------------
@@ -66,45 +97,241 @@ signal             dir   meaning
 ``reg_aux``        out   32-bit auxiliary data
 =================  ====  =================================================
 
-The endpoint in ``clk_sys`` answers addresses 0x0000 to 0x0004 and 0x0008 to
-0x000B itself and forwards every other address to the core bridge. A target
-in reset answers status 2.
+``reg_endpoint`` drives this bus on ``clk_sys``. ``sys_regs`` registers each
+request, answers its own addresses one cycle later and passes every other
+address to ``reg_bridge``, which carries it to ``core_regs`` on ``clk_core``
+in a word handshake and the answer back in a second one. ``core_regs`` holds a
+``COMMIT`` open until both engines acknowledge.
 
-Frame payload streams
----------------------
+Ethernet unit
+-------------
 
-Every stream that becomes an Ethernet frame carries only the payload, as
-32-bit words with payload byte 0 in bits 31:24, and ``last`` on the final
-word. The transmitter adds the MAC header, padding, preamble and FCS.
+Receive runs on ``clk_eth_rx``. ``rgmii_rx`` captures in IDDRX1F cells, with
+the rising-edge nibble as the low nibble of a byte and RX_CTL carrying DV on
+the rising edge and DV xor ER on the falling edge. ``mac_rx`` checks a frame
+byte by byte and writes the payload into the request FIFO, which commits only
+whole good frames. The last four bytes are held back, so the FCS never
+reaches the FIFO. PAUSE frames become a quanta word for the transmitter.
 
-==============  ================  ==========================================
-stream          clock             source
-==============  ================  ==========================================
-``report``      ``clk_core``      path detector, peak reports
-``dump``        ``clk_core``      path detector, grid dumps
-``response``    ``clk_sys``       register endpoint
-==============  ================  ==========================================
+Everything else in the unit runs on ``clk_sys``, except the write sides of
+the report and dump FIFOs and the core end of the bridge, which run on
+``clk_core``. ``frame_writer`` puts each source's frames into its packet FIFO
+and commits a frame at its ``last`` word, so ``mac_tx`` only starts a frame
+whose payload is complete. ``mac_tx`` picks a source round robin, registers
+its pick a cycle behind the valids, and adds the FCS one stage after the byte
+stream. The pause timer counts 64 ``clk_sys`` cycles per quantum and only
+stops new frames from starting.
 
-Each stream uses ``valid``, ``ready``, ``data[31:0]`` and ``last``. The two
-core streams cross to ``clk_sys`` through async FIFOs in the Ethernet unit.
+===========  ==========  ====================  ==============================
+FIFO         depth       write side            when full
+===========  ==========  ====================  ==============================
+request      512 x 33    ``clk_eth_rx``        the frame is dropped
+response     16 x 33     ``clk_sys``           the endpoint is held back
+report       512 x 33    ``clk_core``          the report is dropped whole
+dump         512 x 33    ``clk_core``          ``dump_ready`` is held low
+===========  ==========  ====================  ==============================
 
-Sample buffer to engine
------------------------
+A report is 31 words, so its FIFO holds 16. A report that does not fit is
+still taken from the detector, then discarded, and ``report_overflow`` pulses
+once at its last word. A dump payload is 258 words, and no frame may exceed
+the 512 words of its FIFO. ``DEV_MAC`` reaches the receive filter through a
+word handshake and is sent again after a reset of either side.
+``phy_control`` holds ``phy_reset_n`` low for ``PHY_RESET_CYCLES``
+(1,250,000 cycles, 10 ms) after power-on only.
 
-The sample buffer of antenna ``a`` holds ``r_a[t]`` for the last 2,048 values
-of ``t``, four samples per word at word address ``t[10:2]``, sample ``t[1:0]``
-in bits ``12*t[1:0]+11 : 12*t[1:0]`` (I upper six bits, Q lower six). Each
-buffer has two read streams, granted on alternate cycles. Stream 0 is engine
-0 and stream 1 engine 1 in A. In B both streams belong to the antenna's
-sector engine, stream 0 for slot ``a mod 4`` and stream 1 for slot
-``a mod 4 + 4``. A read returns its word two cycles after the address.
+Register endpoint
+~~~~~~~~~~~~~~~~~
+
+``reg_endpoint`` (``rtl/eth/reg_endpoint.sv``) runs on ``clk_sys`` and
+implements the replay rules of the specification.
+
+================  ===  =====  =====================================================
+port              dir  width  meaning
+================  ===  =====  =====================================================
+``clk``           in   1      ``clk_sys``
+``rst``           in   1      synchronous reset of ``clk_sys``
+``req_valid``     in   1      request word valid
+``req_data``      in   32     request word
+``req_last``      in   1      last word of the payload
+``req_ready``     out  1      word taken, low in reset and while a request is handled
+``resp_valid``    out  1      response word valid, low in reset
+``resp_data``     out  32     response word, four per response
+``resp_last``     out  1      on the fourth word
+``resp_ready``    in   1      response word taken
+``reg_*``         out         register bus master as above
+================  ===  =====  =====================================================
+
+The request stream holds good frames of EtherType 0x88B5 only, and padding
+after the third word is read and ignored. After the last request word the
+endpoint needs one cycle to decide, then the bus time, then four cycles for
+the response if ``resp_ready`` stays high. Its protocol state steps the epoch
+only if ``rst`` is seen on at least one ``clk`` edge, and it relies on ``rst``
+being asserted from power-on until the first release.
+
+``sys_regs`` holds a ``RESET`` bit 5 request back until the response that the
+endpoint commits after the write has been sent on the wire. Every other
+``RESET`` bit drives its reset request for 16 ``clk_sys`` cycles at once.
+
+Clock crossings of the unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing uses ``reset_handshake``. A side that is reset asks its peer to
+flush and, once released, waits until the peer has acknowledged and dropped
+the acknowledgement before it runs. Word handshakes load the destination's
+last-seen toggle while not ready, so a word sent into a reset is never
+delivered later.
+
+=====================  ================  ================  ====================
+crossing               from              to                mechanism
+=====================  ================  ================  ====================
+request payloads       ``clk_eth_rx``    ``clk_sys``       packet FIFO
+PAUSE quanta           ``clk_eth_rx``    ``clk_sys``       word handshake
+``DEV_MAC``            ``clk_sys``       ``clk_eth_rx``    word handshake
+register requests      ``clk_sys``       ``clk_core``      word handshake
+register answers       ``clk_core``      ``clk_sys``       word handshake
+sticky events          ``clk_core``      ``clk_sys``       word handshake
+peak reports           ``clk_core``      ``clk_sys``       packet FIFO
+grid dumps             ``clk_core``      ``clk_sys``       packet FIFO
+``status_bits``        any               ``clk_sys``       two flops per bit
+=====================  ================  ================  ====================
+
+The data of a word handshake and the FIFO memory read are multi-bit paths
+between clocks. They are safe while their routed delay stays below one period
+of the destination clock, which the clock plan must bound. A PAUSE quanta word
+that arrives while the previous one is still crossing is dropped.
+
+Chip filter and sample buffer
+-----------------------------
+
+``chip_filter`` keeps the last 32 samples of its antenna in a ring of
+distributed RAM. On each strobe it works through the 12 symmetric tap pairs,
+one per cycle, with one multiplier for I and one for Q, and requantizes the
+sum through one shared shifter. The shifter forms ``z = y >>> (S - 5)``, and
+the outputs follow as
+
+.. code-block:: text
+
+   r = sat6 ((z + 16) >>> 5)
+   f = sat10((z + 1) >>> 1)
+
+which equals the specification's rounding because an integer floor can be
+taken in two steps. The search sample leaves the filter 20 cycles after its
+strobe and is written to the buffer one cycle later. The finger output is not
+connected until the finger bank is built.
+
+``sample_buffer`` holds ``r_a[t]`` for the last 2,048 values of ``t`` in 512
+words of two EBRs, four samples per word at word address ``t[10:2]``. Each
+sample takes an 18-bit field, so a single sample is written with the EBR byte
+enables and never needs a read-modify-write. The read port serves stream 0 on
+even cycles and stream 1 on odd ones. An address is taken on its stream's
+cycle and the word, sample ``t[1:0]`` in bits ``12*t[1:0]+11 : 12*t[1:0]``
+with I in the upper six bits, appears with ``rd_valid`` two cycles later. A
+reader that holds each address for two cycles needs no knowledge of the
+phase. In A stream 0 is engine 0 and stream 1 engine 1. In B both streams
+belong to the antenna's sector engine, stream 0 for slot ``a mod 4`` and
+stream 1 for slot ``a mod 4 + 4``.
+
+Engine
+------
+
+``engine`` holds the sequencer, the code generator, the correlator and the
+back half ``crossbar_grid``.
+
+=====================  ====  ===============================================
+engine port            dir   meaning
+=====================  ====  ===============================================
+``rd_addr[s]``         out   9-bit word address of slot ``s``, held 2 cycles
+``rd_valid[s]``        in    word of slot ``s`` valid
+``rd_data[s]``         in    48-bit word of slot ``s``
+``shadow_*``           in    the engine's part of the shadow user table and
+                             the ``ACCUM_COUNT`` and ``THRESHOLD`` shadows
+``commit_req``         in    commit open, held until both engines acknowledge
+``commit_ack``         out   one-cycle acknowledgement at the boundary
+``commit_time``        out   ``sample_time`` of the boundary
+``table_version``      out   version in use, stepped at the boundary
+``steer_*``            in    steering shadow write, for the engine named by
+                             ``steer_engine``
+``grid_ready``         out   finished grid announced, held until release
+``grid_desc``          out   ``grid_desc_t``, frozen while announced
+``grid_release``       in    one-cycle release of the announced page
+``dump_request``,      in    ``DUMP_REQUEST``, copied into the descriptor when
+``dump_user``                the grid is announced
+``grid_rd_*``          in    detector grid read of the announced page
+``weight_rd_*``        in    detector weight read
+``schedule_fault``     out   a job or steering copy found its unit busy
+=====================  ====  ===============================================
+
+``grid_desc_t`` carries engine, user, page, version, accumulated symbols,
+first pilot symbol index, first delay-0 sample ``T``, start of the last job
+``S_last``, mark, threshold and the dump request. ``schedule_fault`` is not
+connected in the core yet.
+
+Sequencer
+~~~~~~~~~
+
+``engine_seq`` acts on every strobe two cycles late, after registering the
+time base and its comparisons. A job starts when ``aligned_time`` reaches
+``T + W + 2``, which is the specification's ``sample_time = T + W + L + 2``.
+At every job start the next job is known. It is the user's next pilot symbol
+(672 samples on after symbol 194, because of the frame tail), and its code
+state is loaded at once. After the last job of a grid the sequencer scans the
+active users in ascending order from the one after the current user, one per
+cycle. For the user found it computes the phase of ``B - W - 2`` in the user
+frame, where ``B`` is the boundary, and rounds up to the next pilot symbol or
+to symbol 0 of the next frame. The correlator sets ``first_pass`` on pass 0
+of a grid's first job.
+
+Code generator
+~~~~~~~~~~~~~~
+
+``code_gen`` keeps two pairs of 25-bit states, the start of the current job
+and the start of the next one. On a load the next state is set to ``x = {1,
+n}`` and ``y = CODE_Y_INIT`` and advanced by ``CODE_JUMP_*[0]`` once per
+symbol index, which takes at most 194 cycles. The next state becomes the
+current one on ``job_start``. Each pass starts from the current state and
+steps once per chip, with chip ``c`` two cycles after ``go``. The c2 sequence
+comes from tap masks rather than a second pair of registers, so no shifted
+state has to be jumped.
+
+Correlator
+~~~~~~~~~~
+
+``correlator`` has 8 slots of 24 lanes. Each slot fetches its window as words
+and broadcasts two samples per cycle, sample ``T + 2t`` and ``T + 2t + 1`` of
+the pass, to all of its lanes. The code chip moves along the lanes instead,
+so lane pair ``q`` (lanes ``2q`` and ``2q + 1``) uses chip ``t - q`` at pair
+``t`` and runs ``q`` cycles behind lane pair 0. The samples never have to be
+shifted across the lanes.
+
+For a chip ``S``, ``conj(S) * r`` has the real part ``+-u`` or ``+-v`` and the
+imaginary part ``+-v`` or ``+-u``, with ``u = I + Q`` and ``v = Q - I``. The
+slot computes ``u`` and ``v`` once and adds the one's complement for a negative
+sign. The missing +1 of every negated chip is the same for every lane of every
+slot, so it is counted once per pass and added at the hand-off. Each
+accumulator is then one LUT per operand bit in front of a 16-bit carry chain.
+
+=============================  ==================================
+event, in cycles of a pass     cycle
+=============================  ==================================
+word ``k`` address held        ``2k`` and ``2k + 1``
+``go`` to the code generator   6
+pair ``t`` taken from window   ``7 + t``
+lane pair ``q`` adds chip c    ``9 + c + q``
+beat of lane ``d`` on the bus  ``268 + d``
+=============================  ==================================
+
+Pass ``p`` starts 272 ``p`` cycles after the cycle following ``job_start``.
+Every lane pair accumulates for 256 cycles of a pass and is idle for exactly
+16, and the hand-off beats are taken in that gap. On its beat a lane is copied
+into a register of its own while every other copy is held at zero, so an OR
+over the lanes forms the beat. All 24 lanes are sent in every pass.
 
 Correlator to crossbar
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 At the end of each pass the correlator sends its 192 despread values as 24
-beats, one lane per cycle. The crossbar stores them in the idle half of its
-double buffer and processes them during the next pass.
+beats, one lane per beat. Beats may come with gaps, but lane 23 must come last
+and closes the hand-off.
 
 ===================  =====================================================
 signal               meaning
@@ -113,33 +340,175 @@ signal               meaning
 ``dv_lane``          lane 0 to 23
 ``dv_value``         8 slots x (16-bit I, 16-bit Q), slot ``s`` at bits
                      ``32s+31:32s``, I in the upper half
-``dv_pass``          pass descriptor (``pass_desc_t``), valid on every beat
+``dv_pass``          pass descriptor (``pass_desc_t``), taken from the
+                     lane 23 beat
 ===================  =====================================================
 
 ``pass_desc_t`` carries user, page, pass number, first-pass-of-grid,
 last-pass-of-grid, table version parity and the mark.
+
+Crossbar and steering
+~~~~~~~~~~~~~~~~~~~~~
+
+The beats of a pass go into one half of a double buffer of 2 x 24 lanes of
+256 bits in eight EBRs, one per slot, and the next hand-off goes to the other
+half. A hand-off must never start while both halves are full, which the
+correlator's 272-cycle pass always ensures. A pass is launched once its half
+is full and the steering ring holds its table version. It runs 128 slots of
+two cycles without a break, and when the next pass is already waiting at
+cycle 251, it follows with no gap.
+
+In slot ``k`` of a pass, unit ``u`` (0 to 2) of ``xbar_beams`` forms output
+``o = 3k + u``, which is beam ``o mod NB`` of delay ``o div NB`` within the
+pass. Each unit handles half the engine's antennas per cycle (4 in A, 2 in
+B), so an output takes two cycles and three units give 1.5 outputs per cycle.
+Every product uses the three-multiplier form with ``v = a + jb`` and the
+conjugated weight ``c + jd`` (``c = re(w)``, ``d = -im(w)``).
+
+.. code-block:: text
+
+   k1 = c (a + b)     k2 = a (d - c)     k3 = b (c + d)
+   re = k1 - k3       im = k1 + k2
+
+The multipliers use the input and output registers of the MULT18X18D. Each
+unit keeps the despread vector of its current delay in its own register, and
+one prefetch register, refilled as soon as unit 0 has taken it, serves all
+three.
+
+``xbar_steer`` holds the steering weights of one engine in four stores.
+
+===============  ==========================  ===============================
+store            contents                    used by
+===============  ==========================  ===============================
+shadow (EBR)     128 x 20 bits, beam x       register writes
+                 antenna
+banks (EBR)      two tables of 128 x 20      copy target, ring reload
+detector copy    32 rows of 160 bits,        detector weight read
+(LUT RAM)        (parity, beam)
+ring (flops)     ``NB`` beams of ``NA``      crossbar units
+                 triplets of 33 bits
+===============  ==========================  ===============================
+
+A weight word holds the real part in bits 9:0 and the imaginary part in bits
+19:10. ``steer_copy`` copies the shadow into the bank of
+``steer_copy_parity`` and its detector copy, one weight per cycle, and
+``steer_copy_busy`` is high for 131 cycles. The ring holds one bank as
+triplets ``(c, c + d, d - c)`` of 10, 11 and 12 bits and turns by three beams
+per slot, so units 0 to 2 always find their beams at positions 0 to 2. A pass
+whose parity differs from the ring's reloads it from the bank in
+``NA x NB + 4`` cycles (132 in A, 36 in B), and a copy into the ring's own
+parity, or one that arrives during a reload, invalidates the ring so that it
+never mixes two tables. After a commit the copy and the reload take at most
+263 cycles together, less than the 272 cycles before the new user's first
+hand-off.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+``grid_accum`` takes the outputs of units 0 and 1 together and that of unit 2
+one cycle later, so each cycle carries at most two updates. Consecutive cells
+have opposite bank parity, so lane 0 takes the even banks and lane 1 the odd
+banks. Each lane computes ``P = (q_re^2 + q_im^2) >> 4`` on two multipliers
+and updates its cell by read-modify-write.
+
+=========  =========================================================
+stage      lane work
+=========  =========================================================
+L0         cell read, address on the EBR read port of its page
+L2         power summed, lane's bank selected from the read data
+L3         ``G + P`` in 33 bits, or ``P`` alone in the first symbol
+L4         saturation to ``2^32 - 1``, write data routed to the page
+L5         cell written at the end of the cycle
+=========  =========================================================
+
+A pass belongs to the first symbol from a pass with ``first_pass`` set up to
+the next pass with ``pass_index`` 0 and ``first_pass`` clear. ``grid_done``
+pulses after the last write of a pass with ``last_pass`` set.
 
 Engine to detector
 ------------------
 
 An engine announces a finished grid with ``grid_ready`` and a ``grid_desc_t``
 and keeps its page until ``grid_release``. The detector reads with
-``grid_rd_addr`` (9 bits) and gets 16 cells ``grid_rd_data[16][32]`` two cycles
-later. Reading address ``a`` returns cells ``16a`` to ``16a + 15`` in linear
-order in both variants. ``grid_rd_clear`` writes zero to the cells just read.
-The detector reads the steering weights of a grid's version through
-``weight_rd_beam`` and ``weight_rd_parity`` and gets all the engine's antenna
-weights of that beam one cycle later.
+``grid_rd_addr`` (9 bits) and gets 16 cells ``grid_rd_data[16][32]`` two
+cycles later. Reading address ``a`` returns cells ``16a`` to ``16a + 15`` in
+linear order in both variants. With ``grid_rd_clear`` the cells read are
+written to zero one cycle after the read, so the same address must not be read
+in the next cycle. ``weight_rd_data`` returns the row of
+(``weight_rd_parity``, ``weight_rd_beam``) one cycle after the address, with
+antenna ``a`` in bits ``20a+19:20a``.
 
-``grid_desc_t`` fields: engine, user, page, version, accumulated symbols,
-first pilot symbol index, first delay-0 sample ``T``, start of the last job
-``S_last``, mark, threshold, dump request.
+Path detector
+-------------
+
+``path_detector`` serves both engines in ``clk_core``. It reads a page twice
+through the engine's grid port. The first pass forms the profile and sums it
+for the floor, and the threshold is then formed by shift and add, so the unit
+needs no multiplier. The second pass forms the profile again, finds the
+candidates, keeps the eight best in a sorted list and clears the cells. In A
+one read returns one delay and a pass reads every cycle. In B one read
+returns two delays and a pass reads every other cycle, so the profile always
+arrives at one delay per cycle.
+
+=======================  ===  ====================  ==========================================
+port                     dir  width                 meaning
+=======================  ===  ====================  ==========================================
+``grid_ready``           in   2                     per engine, a finished grid is announced
+``grid_desc``            in   2 x ``grid_desc_t``   its descriptor, held while announced
+``grid_release``         out  2                     one-cycle pulse, the page goes back
+``page_wanted``          in   2                     the engine needs the page back from a dump
+``grid_rd_valid``        out  2                     read of that engine's announced page
+``grid_rd_addr``         out  2 x 9                 address, the same on both engines
+``grid_rd_clear``        out  2                     clear the cells read
+``grid_rd_data``         in   2 x 16 x 32           cells, two cycles after the address
+``weight_rd_beam``       out  4                     beam, the same on both engines
+``weight_rd_parity``     out  1                     table version parity of the grid
+``weight_rd_data``       in   2 x 160               weights, one cycle after the address
+``dump_started``         out  1                     one-cycle pulse that clears ``DUMP_REQUEST``
+``dump_truncated``       out  1                     one-cycle pulse for ``STICKY`` bit 8
+``finger_reset``         in   1                     finger domain or its crossing in reset
+``record_*``             out                        assignment record stream
+``report_*``             out                        peak report stream, 31 words
+``dump_*``               out                        grid dump stream, payloads of 258 words
+=======================  ===  ====================  ==========================================
+
+The only word that does not hold still until taken is a record waiting while
+``finger_reset`` is asserted, which is dropped. The core ties ``page_wanted``
+low, because the engines do not yet ask for a page back.
+
+``finger_alloc`` keeps four slots (active flag and delay) for every user in
+distributed RAM, with one valid bit per user in flip-flops. ``finger_reset``
+clears every valid bit at once, and a user whose bit is clear reads as four
+free slots. It applies the slot rules to the first four accepted peaks, one
+slot or target every two cycles, and writes the user's slots back before the
+records go out. An assigned or kept record reads its beam's weights through
+the weight port with the parity of the grid's table version.
+
+``report_tx`` sends the report once the allocator has decided the slot
+entries, and keeps the grid count of each user, cleared by ``rst`` only.
+``dump_tx`` holds the page after the detector's second pass and sends 32
+payloads of a two-word header and 256 cells. It reads a block of 16 cells only
+when the previous block has left, so the page is read at the pace of
+``dump_ready``, and it uses the grid port in cycles where the detector does
+not read.
 
 Allocator to finger bank
 ------------------------
 
 Assignment records (``assign_record_t``: user, slot, action, delay, beam,
-eight weights, effect time) leave the allocator as a valid and ready stream
-in ``clk_core``. Until the finger bank exists, the core ties ``ready`` high
-and the records are seen only in the peak reports. ``finger_reset`` tells the
-allocator that the finger domain or its crossing was reset.
+eight weights of 20 bits, effect time) leave the allocator as a valid and
+ready stream in ``clk_core``. Until the finger bank exists, the core ties
+``ready`` high and the records are seen only in the peak reports.
+``finger_reset`` is ``rst_finger`` through a two-flop synchronizer into
+``clk_core``, and it will also cover the record crossing once that exists.
+
+Testbench checkers
+------------------
+
+``tb/unit/engine_back/engine_back_rules.sv`` holds two checkers that any
+testbench can bind with the two ``bind`` lines at its end. ``grid_rules``
+flags two updates on one EBR in one cycle, an update in the lane of the other
+bank parity, a cell read while its previous update is in flight, a detector
+access to a page with updates in flight, and a clear on a page in the same
+cycle as an update to it. ``xbar_rules`` flags a hand-off beat into a half
+that is still full.
