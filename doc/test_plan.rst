@@ -1,0 +1,486 @@
+Test plan
+=========
+
+The design is checked against the bit-exact model at three levels. The model
+itself has unit tests and the detection statistics. Each RTL unit has its own
+testbench that compares it with the model, and the top-level testbench drives
+``stps_top`` at its pins and compares every Ethernet frame that comes out. The
+replay protocol is also model-checked in Murphi.
+
+=========================================  ==========================  ==============
+check                                      command                     where it runs
+=========================================  ==========================  ==============
+lint of both variants                      ``make lint``               CI
+model unit tests                           ``make model-test``         CI
+pin plan against the device database      ``make pins``               CI
+synthesis and pack of both variants        ``make synth-pack-A/B``     CI
+top-level cases in both variants           ``make tb``                 CI
+planted faults                             ``make mutants``            CI
+unit testbenches                           per unit, below             by hand
+Murphi model of the replay rules           ``make model``              by hand
+detection statistics                       ``make stats``              by hand
+full-size place and route, four seeds      ``make full VARIANT=A|B``   release
+=========================================  ==========================  ==============
+
+``make ci`` runs the first six, which is what ``.ci/run`` calls. The unit
+testbenches are not part of ``make ci`` yet.
+
+Top-level testbench
+-------------------
+
+``tb/top/tb_top.sv`` runs ``stps_top`` in Verilator with the behavioral
+primitives of ``rtl/sim``. It drives every input pin, watches every output,
+logs every Ethernet frame in both directions with its time, and leaves the
+judgement to ``tb/check/check_log.py``, which recomputes each output with the
+model. A case is a JSON file ``tests/cases/tb_*.json`` and runs end to end
+with
+
+.. code-block:: text
+
+   tb/top/run_case.py tests/cases/tb_basic.json --variant A
+
+which writes the stimulus with the model, builds the testbench once per
+variant and source state under ``build/tb/``, simulates, checks, and prints
+one line starting with PASS or FAIL. ``tb/top/run_all.sh`` runs every case in
+both variants in parallel and ends with a count of passed and failed runs.
+``STUB=1`` runs the same cases against the stand-in in ``tb/top/stub``, which
+has the real pins and register endpoint but no search core.
+
+Stimulus
+~~~~~~~~
+
+Each antenna group is driven from its stimulus file, one 24-bit word per lane
+every 12 periods of its own 120 MHz clock, as the interface document gives. By
+default the data change a quarter clock period after each clock edge, so the
+receiver sees a centred eye at tap 0. The settings below are per group and come
+from the case.
+
+=============  =============================================================
+setting        effect
+=============  =============================================================
+``ppm``        clock period offset from 120 MHz
+``jitter``     peak jitter in ps, uniform, the same on clock and lanes
+``skew``       extra delay in ps of the frame lane and data lanes 0 to 3
+``launch``     delay in ps from clock edge to data change (default 2,083)
+``stops``      sample rows during which the clock is held low
+=============  =============================================================
+
+A stopped clock keeps its place in time, so the lanes resume with the row that
+the front end would send at that moment, and the rows in between are lost.
+
+``model/stps/frontend.py`` writes one stimulus file per group. Lines starting
+with ``#`` are comments, and the second line is the header, for example::
+
+   # stps-stimulus group=1 start_time=599950 samples=4096 stops=2000:500
+
+``stops`` lists ``first:count`` row ranges with the clock stopped, or
+``none``. The testbench must deassert the group's clock for those rows,
+because the file only holds zeros there. Every other line is one row with
+five words in hex, the frame word and then the data words of the group's
+antennas 0 to 3. Row ``j`` is sent in clock periods ``12j`` to ``12j + 11`` of
+its group and carries the stamp ``(start_time + j) mod 800000``, so rows with
+equal numbers in the two files carry the same stamp.
+
+The generator can also make front ends misbehave.
+
+=================  ============================================================
+option             effect
+=================  ============================================================
+``restart``        ``(j, s)``: from row ``j`` the front end stamps ``s``,
+                   ``s + 1`` and so on, as after a front-end count restart
+``bit_errors``     list of ``(j, b)``: bit ``b`` of the frame word of row ``j``
+                   is inverted (``b`` below 17 gives a single-bit index error)
+``stops``          list of ``(j, n)``: the group clock stops for rows ``j`` to
+                   ``j + n - 1``, and the words of those rows are lost
+=================  ============================================================
+
+A front end whose frame number and index imitate the sync pattern needs no
+option, only a start time. ``mimic_start(p)`` returns the longest run of
+stamps at which a receiver that is ``p`` bits late sees ``4'b1010`` in every
+word, and ``lock_word`` applies the word-lock rule to a stream of words so that
+a test can confirm the false position fails.
+
+Users and channel
+~~~~~~~~~~~~~~~~~
+
+A case lists its users, each with an engine, index, code number, frame offset
+in samples and its paths. A path gives ``delay`` in samples, ``angle`` in
+degrees, ``phase`` in radians and an optional ``power`` (default 1), and its
+Ec/N0 is the case's ``snr_db`` plus ``10 log10(power)``. Data symbols and noise
+are drawn from seeds by user frame and by 4,096-sample block, so the samples
+of any stretch of ``sample_time`` can be generated alone.
+
+PHY and host
+~~~~~~~~~~~~
+
+The PHY model takes TXD and TX_CTL 1.5 ns after each TXC edge, as a PHY with
+its own clock delay would. It checks the preamble, SFD, length, FCS, TX_ER
+and a gap of at least 12 bytes, and logs every frame. It sends the host's
+frames on RXD with RXC a quarter period late. The host runs the case's script
+in order.
+
+===========================  ===================================================
+script line                  action
+===========================  ===================================================
+``read A``, ``write A D``    register access with the replay protocol
+``bread A``                  read sent to the broadcast address
+``poll A M V T``             read A every 2 us until ``(data & M) == V``, at
+                             most T ns
+``commit``                   write ``COMMIT`` with a longer response timeout
+``probe M A G``              write M to ``RESET``, and G ns later a read of A
+                             sent before the reset response arrives
+``bad K A D``                a write that the device must drop (K is ``fcs``,
+                             ``mac``, ``type``, ``trunc`` or ``er``)
+``pause Q``                  PAUSE frame of Q quanta
+``drop N``                   the PHY withholds the next N register responses
+``stop G``, ``start G``      stop or restart a group clock
+``board_reset T``            board reset held for T ns
+``wait T``, ``at T``         wait T ns, or until T ns
+``end T``                    drain for T ns and finish
+===========================  ===================================================
+
+A line may end with ``expect V [mask M]`` or ``status S`` for the checker.
+``run_case.py`` expands ``setup`` (wait for lock, then ``ACCUM_COUNT``, the
+default steering table of each used engine and the user table), ``dump U``,
+``user_off U`` and ``steer_rotate E`` (engine E's beams in reverse order).
+The host keeps its own sequence number and retries after 40 us without an
+answer. On status 1 it takes a newer epoch and retries the same number. A
+watchdog ends every run.
+
+Checker
+~~~~~~~
+
+The checker fails on any mismatch, on a missing expected frame, on an
+unparsed log line, on an error logged by the testbench, and on a log without
+its end record, which is how a crash or a wall-clock timeout shows.
+
+* Every device frame must carry a good FCS, ``HOST_MAC``, ``DEV_MAC`` and
+  EtherType 0x88B5, with zero padding.
+* Register responses are compared byte for byte with a replay model. The
+  epoch steps on every endpoint or board reset, and the next expected number
+  and the stored response survive both. Reads of ``ID``, the variant byte,
+  ``TABLE_VERSION`` and every RW or shadowed register are compared with a
+  register model. A request may go unanswered, or be answered with status 2,
+  only within 20 us of a board reset or a ``RESET`` write, or while the
+  endpoint is still busy with the previous request.
+* Each engine's schedule is driven from the boundary times that the
+  ``COMMIT`` responses return. Every peak report must be the next grid of its
+  engine in that schedule, and its grid is recomputed from the stimulus rows
+  that the report's times select, with the table version the report names.
+  The whole 124-byte report is compared. A report that asks for a dump must be
+  followed by 32 dump frames in cell order, equal to the model's grid cell for
+  cell.
+* A marked grid is checked for its flag only, and it must lie within 11,000
+  samples after a lost stretch of its engine's groups. An unmarked grid whose
+  window holds a lost sample fails.
+* Every grid whose last job starts 1,536 samples or more before the end of the
+  run must have been reported.
+* No frame may start between 12 us after a PAUSE frame and the end of its
+  quanta.
+
+Cases
+~~~~~
+
+Every case uses ``ACCUM_COUNT`` 2, one or two users per engine and up to 6 ms
+of stimulus, and runs in both variants. The last column names the design
+review finding that the case covers.
+
+==================  ===========================================================  ========
+case                what it shows                                                finding
+==================  ===========================================================  ========
+tb_link             register reads and writes, broadcast, unknown address,       R5
+                    five kinds of bad frame dropped, PAUSE, a dropped response
+tb_basic            grids, peaks, finger slots and one grid dump against the
+                    model, table version after a commit
+tb_stall_errors     PAUSE stalls while reports and a dump are queued, bad        R4
+                    frames between requests, no report overflow
+tb_r1_wrap          radio-frame and frame-number wrap (7 to 0) in mid-search     R1
+                    with ``LATENCY`` 40, grids bit for bit
+tb_r2_clock_stop    group 1 stopped for 50 us: clock-loss flag, group 0 still    R2
+                    locked, rejoin within 1 ms, later grids bit for bit
+tb_r3_mimic         frame words that show the sync pattern at a four-bit slip    R3
+                    for the whole run, one index bit error after lock, no
+                    frame-loss or slip flag
+tb_r3_restart       front-end count restart: frame-loss flags, ``RETIME``, a     R3
+                    new commit that matches the model
+tb_r4_resets        every reset domain alone in mid-traffic with a pipelined     R4
+                    access right behind the reset write, then a new commit
+tb_r5_replay        lost read response replayed, lost endpoint-reset response    R5
+                    retried across the reset without a second reset
+tb_r6_steer         engine 0's steering table rewritten across several user      R6
+                    boundaries, then one commit, matched bit for bit
+tb_drift            group clocks at +100 and -100 ppm, 30 ps jitter, lane skew   R2, R3
+tb_r8_banks         two users per engine with the grid-bank assertion bound      R8
+==================  ===========================================================  ========
+
+Unit testbenches
+----------------
+
+Each unit testbench runs in Verilator and compares its unit with the model,
+and each was seen to fail on faults planted one at a time in a copy of its
+RTL.
+
+Shell receive path
+~~~~~~~~~~~~~~~~~~
+
+``make -C tb/unit/shell`` runs the receivers, alignment reader and clock and
+reset logic against behavioral front ends, one scenario per run.
+
+===============  ===============================================================
+test             checks
+===============  ===============================================================
+``lock``         lock with one data lane skewed by 0.9 ns and group 1 launched
+                 1.3 ns late
+``mimic``        frame 5 with indices below 65,536, where bits 19:16 show the
+                 sync pattern, and a front end that slips its word boundary
+``index_error``  one flipped index bit disturbs nothing
+``restart``      a front-end count restart, brought back by ``RETIME``
+``clock_stop``   group 1 stopped for 50 us while group 0 runs on
+``wrap``         a radio-frame wrap and the frame-number wrap at ``L`` = 40
+``drift``        a slow opposite drift stays aligned, and a fast one slips
+                 group 1 alone
+``resets``       each receive domain reset alone, then the core, with
+                 ``RETIME`` in the first cycle after the core reset
+``reference``    the reference stops, PLL A drops lock and the core reloads
+                 ``sample_time``
+===============  ===============================================================
+
+``make -C tb/unit/shell four-state`` runs ``lock`` in Icarus, which sees
+unknown values that Verilator cannot, and ``make -C tb/unit/shell pins``
+checks that the pin check reports every fault planted in
+``tests/cases/pins_bad.lpf`` and listed in ``tests/cases/pins_bad.expect``.
+
+Ethernet unit
+~~~~~~~~~~~~~
+
+``tb/unit/eth/run.sh`` builds four testbenches. The unit is tested with a
+stand-in endpoint that executes every request, so the replay rules are covered
+by the endpoint's own test.
+
+===============  ==============================================================
+testbench        checks
+===============  ==============================================================
+``tb_crc``       CRC-32 of "123456789" is 0xCBF43926, and the FCS residue is
+                 0xDEBB20E3
+``tb_fifo``      40 resets alternating between the sides in mid-traffic: order
+                 kept, no word lost without a reset, no word from before a
+                 reset after it, and only whole committed frames
+``tb_bridge``    status 2 for a target in reset within 33 cycles, resets landing
+                 at 40 offsets around a request, no request answered 2 runs
+                 later, the first access after each release executed once (23
+                 cycles)
+``tb_eth``       requests and responses through the RGMII pins with a PHY clock
+                 200 ppm fast, bad FCS, other address, other EtherType,
+                 broadcast, ``DEV_MAC`` change, PAUSE timing, report overflow
+                 and ``STICKY`` bit 7, dumps and reports interleaved, core in
+                 reset, and resets from ``RESET`` including ``clk_sys``
+===============  ==============================================================
+
+The planted faults were a wrong check value, a wrong FCS residue in the
+receiver, and a reset handshake that does not wait for its peer.
+
+Register endpoint
+~~~~~~~~~~~~~~~~~
+
+``tb/unit/reg_endpoint/run.sh`` lints the endpoint and runs every case of
+``tests/cases/replay_cases.txt`` on three seeds. The Python model of the
+endpoint (``model/stps/endpoint.py``) runs the same cases in the model tests.
+Each case starts from power-on and is a list of steps, one per line, with
+numbers in hexadecimal.
+
+==================================  ==========================================================
+step                                meaning
+==================================  ==========================================================
+``request op seq epoch addr data``  send a request padded to 12 words
+``raw n w0 ... wn-1``               send n payload words as given
+``expect st seq epoch addr d aux``  the next response, all six fields
+``silent``                          no response within 300 cycles
+``refuse st``                       the next bus access answers status st and does not run
+``hold``                            the next bus access runs but never completes
+``delay n``                         the next bus access completes after n cycles
+``reset``                           reset the endpoint and flush the request queue
+``reset-at-done``                   as ``reset``, starting in the cycle of ``reg_done``
+``accesses n``                      the target has run n accesses so far
+==================================  ==========================================================
+
+The testbench target holds 16 words addressed by ``addr[3:0]``. A read returns
+the word in the data field and the running access count in aux. A write stores
+the word and returns the access count in data and the inverted write data in
+aux, so any second execution shows in the response.
+
+Every counterexample that the Murphi verifier found while the rules were
+drafted is a case, and each fails when its rule is removed.
+
+=================================  ==========================================================
+case                               counterexample without the rule
+=================================  ==========================================================
+``next-kept-across-reset``         The reset cleared the next number. A write ran, its
+                                   response was lost, and the retry under the new epoch ran
+                                   it again.
+``old-epoch-not-executed``         Without the epoch check, a request sent before the host
+                                   knew of a reset ran against reset registers.
+``replay-keeps-execution-epoch``   A replay carried the current epoch. The host took read
+                                   data from before the reset as current.
+``refusal-consumes-number``        A refusal left the number unused, and a late copy of the
+                                   refused write ran after the host was told it had not.
+``refusal-across-reset``           The host read "next number is n + 1" as "n ran" although
+                                   n had been refused.
+``sys-reset-write``                The reset cleared the stored response, and the retry of
+                                   the sys reset write under the new epoch found nothing.
+``board-reset-mid-access``         A reset during a bus access let the access run twice.
+=================================  ==========================================================
+
+The case ``done-in-first-reset-cycle`` comes from the RTL rather than the
+model. An endpoint that stored a completion arriving in the first reset cycle
+passed every other case. The other cases cover plain operation, duplicates,
+status 3, the power-on store, malformed frames, and a duplicate that arrives
+during a long access.
+
+Engine front end
+~~~~~~~~~~~~~~~~
+
+``make -C tb/unit/engine_front`` runs the tests below. The golden values come
+from ``model/stps/chain.py``, ``code.py`` and ``schedule.py`` and are
+generated into ``build/`` when the tests run.
+
+==================  ============================================================
+test                checks
+==================  ============================================================
+``filter-A``        400 samples of ``r`` and ``f`` at ``FILTER_SHIFT`` 12, with
+                    both saturations, and the output time of every sample
+``filter-default``  the same at the default ``FILTER_SHIFT`` of 15
+``code-A``          12 jobs of 256 chips, symbols 0, 1, 97 and 194 among them,
+                    each replayed in three passes
+``correlator-A/B``  all 528 beats of one job from buffers filled through the
+                    write port, the pass length and the job budget
+``seq-A/B``         130,000 strobes with two commits, frame tails, page waits
+                    and blanked samples, checked job by job and grid by grid
+                    against the schedule model (``ACCUM_COUNT`` 2 and 3 in A,
+                    2 and 1 in B)
+``engine-A/B``      one engine with the crossbar and grid, from buffered samples
+                    to two finished grids, compared cell by cell with the model
+==================  ============================================================
+
+Engine back half
+~~~~~~~~~~~~~~~~
+
+``tb/unit/engine_back/run.py`` draws random despread vectors and steering
+tables, replays them through ``crossbar_grid`` and compares every grid and
+every row of the detector copy with the model, with the checkers of
+``engine_back_rules.sv`` bound. Each variant runs three cases.
+
+==========  ====================================================================
+case        covers
+==========  ====================================================================
+rate        hand-offs every 256 cycles, four grids on alternating pages, a new
+            table committed between grids, ``first_pass`` on pass 0 only and on
+            the whole first symbol, hand-off beats on every other cycle in
+            half the passes of one grid, a one-symbol grid
+reset       a core reset in mid-grid, a hand-off and a shadow write in the first
+            cycle after it, then a grid on the unfinished page
+saturate    34 full-scale symbols at the correlator's period of 272 cycles, so
+            that most cells reach ``2^32 - 1``
+==========  ====================================================================
+
+``run.py --selftest`` plants one fault for each check on variant A and fails
+unless every one is caught: an update in the wrong lane, both lanes on one
+bank, repeated cells, an ignored clear, a first symbol that adds, a hand-off
+overrun, a detector read of the page being filled, and a model with the wrong
+beam shift.
+
+Path detector and allocator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/detect/run.py`` builds ``tb_detect.sv`` for each variant (about 12 s
+for both) and compares every report, dump payload and record with
+``model/stps/detect.py`` and ``model/stps/eth.py``. Two behavioral engines put
+noise on the read bus in idle cycles and check every page for zero cells at
+its release, and the three streams get random readiness. The testbench also
+checks that a waiting word never changes. The grids cover:
+
+* allocator sequences on two users of each engine, with peaks kept, moved by
+  one, moved by two, dropped and added
+* peaks at both edges, equal peaks, equal beams, a two-delay plateau, twelve
+  candidates, an all-zero grid, an all-saturated grid, cells near 2^30 with
+  and without a saturated threshold, and peaks at exactly ``TH`` and ``TH + 1``
+* a finger reset between grids and one while a record waits
+* a full dump on a slow stream with a second request refused meanwhile, a dump
+  cut after a few payloads, a dump cut before it starts, and a full-rate dump
+  while the other engine goes on
+
+The planted faults were beam ties resolved to the highest beam, the plateau
+rule, the threshold comparison, the threshold saturation, the clear in the
+second pass, equal peaks ordered by delay the wrong way, the one-half-chip keep
+rule, the free-slot order, the finger reset of the table, the record drop on a
+finger reset, the floor word of the report, the end of a cut payload and the
+dump header.
+
+Model
+-----
+
+``make model-test`` runs the model's unit tests (``model/tests``). Among them,
+``test_package.py`` fails when any shared number differs between
+``model/stps/params.py`` and ``rtl/pkg/stps_pkg.sv``, ``test_schedule.py``
+checks the refresh bound, ``test_endpoint.py`` runs the replay cases, and
+``test_finger.py`` covers the finger arithmetic and the new-finger rule.
+
+Detection statistics
+~~~~~~~~~~~~~~~~~~~~
+
+The statistics run the bit-exact search chain on generated grids with the
+conditions of ``tests/cases/stats.json`` (one to four paths per user, at least
+one chip apart, within 20 chips, arrival angles within 60 degrees of
+broadside, ``N`` = 20) and the target and matching rule of the specification.
+
+.. code-block:: text
+
+   python3 model/stats.py --variant A --grids 500 --out runs/stats-A.md
+   python3 model/stats.py --variant B --grids 500 --out runs/stats-B.md
+
+Each command exits with status 1 when its target is missed. The records in
+``runs/`` carry the command, the commit, a threshold sweep and every miss.
+
+=======================================  =======  =====  ======  ======  ===========
+case                                     variant  grids  paths   found   false peaks
+=======================================  =======  =====  ======  ======  ===========
+every path at -20 dB                     A        500    1,244   99.92%  0
+every path at -20 dB                     B        500    1,242   99.76%  0
+same, 3 other users per sector           A        500    1,244   99.76%  0
+same, 3 other users per sector           B        500    1,242   99.84%  0
+=======================================  =======  =====  ======  ======  ===========
+
+The four misses of the main runs come from two paths about one chip apart that
+form a single plateau, and from two wide-angle paths in B whose profile sits
+just under the threshold of 2.5 times the floor. Not covered by these runs are
+fading within a grid, clock drift, strong users that clip the 12-bit samples,
+and marked grids.
+
+Murphi model
+~~~~~~~~~~~~
+
+``make model`` runs ``formal/replay.m`` with rumur outside CI, in about 30 s.
+Its scope, results and what it leaves out are in the specification.
+
+Open items
+----------
+
+* ``tb_r8_banks`` fails until the design provides the module
+  ``grid_bank_check``, because the bank assertion cannot run without it. The
+  checkers exist as ``grid_rules`` and ``xbar_rules`` in
+  ``tb/unit/engine_back/engine_back_rules.sv`` but are not yet bound in the
+  top-level testbench.
+* The pipelined access of ``tb_r4_resets`` lands within about one frame time
+  of the reset write, which is close to the release but not provably in its
+  first cycle. The unit testbenches of the shell, the bridge and the engine
+  back half do make an access in the first cycle after a reset.
+* ``tb_r4_resets`` and ``tb_r3_restart`` accept a mark on any grid, because
+  the checker does not know when a reset receiver relocks.
+* The detector's grid count was not seen to fail on a planted fault, because
+  no detector test resets the detector in mid-run, and a core reset in
+  mid-traffic with a grid announced in its first cycle is not tested yet.
+* The SDRAM pins are only held by pull-downs and MDIO by a pull-up in the
+  top-level testbench, and the finger bank and snapshot controller have no
+  tests because they are not built.
+* The full-length Verilator runs that show the stated rates and the worst
+  refresh of every user, the coverage measurement, the netlist smoke test and
+  the Icarus four-state run of the whole design have not been made yet.
