@@ -154,7 +154,7 @@ detector and allocator on this grid          175
 The record therefore leaves the core about 875 samples after ``S_last``,
 which leaves about 1,170 samples (117 us) for the crossing into ``clk_finger``
 and the finger bank's own pipeline. The detector figure is its measured grid
-time in B (about 2,100 cycles); A needs about 1,100.
+time in B (about 2,100 cycles), and A needs about 1,100.
 
 Alignment buffer and latency
 ----------------------------
@@ -287,15 +287,15 @@ unit (count)                         estimate         A measured       B measure
 LVDS receive and alignment (2)       1,200, 2, 0      not measured     not measured
 chip filter and sample buffer (8)    7,200, 16, 16    6,904, 16, 16    6,904, 16, 16
 correlator, code and sequencer (2)   14,000, 32, 0    33,914, 0, 0     35,090, 0, 0
-crossbar with steering (2)           5,000, 4, 72     8,026, 20, 72    5,476, 20, 36
+crossbar with steering (2)           5,000, 4, 72     8,054, 20, 72    5,462, 20, 36
 power and grid (2)                   3,000, 64, 8     4,224, 64, 8     4,224, 64, 8
 path detector and allocator (1)      2,500, 2, 0      6,303, 0, 0      6,604, 0, 0
 finger bank (4)                      10,000, 16, 16   not built        not built
-Ethernet and register bus (1)        3,000, 8, 0      2,417, 3, 0      2,417, 3, 0
+Ethernet and register bus (1)        3,000, 8, 0      2,499, 3, 0      2,499, 3, 0
 SDRAM snapshot controller (1)        1,800, 4, 0      not built        not built
 ===================================  ===============  ===============  =================
 
-The units measured so far come to about 61,800 LUTs in A, 74% of the device,
+The units measured so far come to about 61,900 LUTs in A, 74% of the device,
 before the receivers, the finger bank and the SDRAM controller. With the
 finger bank at the expected 15,000 to 18,000 LUTs and the other two at their
 estimates, A would land at 95% to 99% of the device. That leaves no room for
@@ -304,6 +304,38 @@ to come from, since more than half of its LUTs are the carry chains and
 operand selects of its 384 accumulators. The estimate is
 neither padded nor cut to. The figures of a full-size synthesis are not yet
 recorded.
+
+Timing margins
+--------------
+
+Each unit is first timed alone, out of context, and left about a third faster
+than its clock, so that the full design has room for its longer routes. The
+goal is 160 MHz for ``clk_core`` units and 167 MHz for ``clk_sys`` and
+``clk_eth_rx``. The figures are the worst of the seeds that each unit's run
+reports.
+
+===========================  ==========  ===========  ===============================
+unit                         clock       goal         worst Fmax (seeds)
+===========================  ==========  ===========  ===============================
+chip filter                  core        160 MHz      170.9 MHz (1)
+sample buffer                core        160 MHz      198.5 MHz (1)
+code generator               core        160 MHz      342.6 MHz (1)
+correlator A / B             core        160 MHz      195.1 / 165.4 MHz (1)
+sequencer A / B              core        160 MHz      198.4 / 177.4 MHz (1)
+crossbar A / B               core        160 MHz      172.2 / 173.2 MHz (4)
+power and grid               core        160 MHz      180.0 MHz (4)
+path detector A / B          core        160 MHz      171.3 / 163.9 MHz (1)
+Ethernet unit                core        160 MHz      166.8 MHz (4)
+Ethernet unit                eth_rx      167 MHz      176.2 MHz (4)
+Ethernet unit                sys         167 MHz      155.8 MHz (4)
+===========================  ==========  ===========  ===============================
+
+Every ``clk_core`` unit meets its goal. The Ethernet unit's ``clk_sys`` misses
+it on two of four seeds, by up to 7%, but keeps 25% over 125 MHz. Its worst
+paths run from the full flag of the response FIFO through the endpoint's ready
+logic, from the endpoint's epoch and sequence checks, and from the block RAM
+clock-to-output into the FIFO output register. The full-size design has not
+yet been routed with every clock, hold included, on four seeds.
 
 SDRAM snapshot
 --------------
