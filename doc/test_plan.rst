@@ -12,7 +12,7 @@ check                                      command                     where it 
 =========================================  ==========================  ==============
 lint of both variants                      ``make lint``               CI
 model unit tests                           ``make model-test``         CI
-pin plan against the device database      ``make pins``               CI
+pin plan against the device data          ``make pins``               CI
 synthesis and pack of both variants        ``make synth-pack-A/B``     CI
 top-level cases in both variants           ``make tb``                 CI
 planted faults                             ``make mutants``            CI
@@ -491,8 +491,9 @@ key                       meaning
 ``accum_count``           ``N``
 ``other_users``           further users of the same sector in every grid
 ========================  ================================================
- The records in
-``runs/`` carry the command, the commit, a threshold sweep and every miss.
+
+The records in ``runs/`` carry the command, the commit, a threshold sweep and
+every miss.
 
 =======================================  =======  =====  ======  ======  ===========
 case                                     variant  grids  paths   found   false peaks
