@@ -216,7 +216,7 @@ shows a rejoin about 180 us after a 50 us stop.
 Ethernet link
 -------------
 
-Every frame costs 8 bytes of preamble and SFD, 14 of MAC header, 4 of FCS and
+Each frame costs 8 bytes of preamble and SFD, 14 of MAC header, 4 of FCS and
 12 of gap beyond its payload, and a payload shorter than 46 bytes is padded.
 
 =====================  ==========  =============  ==============================
@@ -330,7 +330,7 @@ Ethernet unit                eth_rx      167 MHz      176.2 MHz (4)
 Ethernet unit                sys         167 MHz      155.8 MHz (4)
 ===========================  ==========  ===========  ===============================
 
-Every ``clk_core`` unit meets its goal. The Ethernet unit's ``clk_sys`` misses
+All ``clk_core`` units meet their goal. The Ethernet unit's ``clk_sys`` misses
 it on two of four seeds, by up to 7%, but keeps 25% over 125 MHz. Its worst
 paths run from the full flag of the response FIFO through the endpoint's ready
 logic, from the endpoint's epoch and sequence checks, and from the block RAM

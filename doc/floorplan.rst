@@ -4,7 +4,7 @@ Floorplan
 The die is laid out around its pins. Group 0 arrives in bank 7 on the left
 edge and group 1 in bank 2 on the right edge, so each group's receiver and
 alignment buffer is placed next to its own pins. The eight chip filters and
-sample buffers sit in the middle, where both engines can reach every antenna.
+sample buffers sit in the middle, where both engines can reach all antennas.
 Engine 0 with its two grid pages takes the left half and engine 1 the right
 half, each reaching into the middle for its samples. The path detector reads
 both engines' pages and is placed in the middle with the filters. The
@@ -21,7 +21,7 @@ and 1), and their logic is left to the placer.
    rx_right                                           |===================|
             banks 7 and 6 (left edge)                      banks 2 and 3 (right edge)
 
-Every region spans the full height of the 126 x 95 tile grid (rows 1 to 94),
+Each region spans the full height of the 126 x 95 tile grid (rows 1 to 94),
 and neighbouring regions overlap so that the placer keeps room to spread.
 Each engine region reaches 37 columns into the middle, and the two engine
 regions share columns 54 to 72, which is where an engine's sample reads and
@@ -31,7 +31,7 @@ Regions
 -------
 
 ``flow/floorplan.py`` is a nextpnr pre-place script, and ``flow/pnr.sh``
-passes it to every full-size run with the LPF. It creates one rectangular
+passes it to each full-size run with the LPF. It creates one rectangular
 region per unit and constrains every cell whose name starts with the unit's
 prefix, except I/O cells, I/O logic, delay cells, PLLs and clock buffers,
 which must stay free for the pins and the global network.
@@ -61,7 +61,7 @@ I/O cells. The Ethernet unit is small and talks mostly to its pins and to
 What is built
 -------------
 
-The region script is built and used by every full-size run. No full-size
+The region script is built and used by the full-size runs. No full-size
 placement and routing with it has been recorded in ``runs/`` yet, so the
 regions are still set from the plan rather than from measured unit sizes.
 

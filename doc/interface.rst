@@ -79,7 +79,7 @@ Antenna group lanes
 
 These formats are our assumption about the front end. Each group forwards a
 120 MHz clock and sends one antenna per data lane and a frame word on its
-frame lane, all DDR at 240 Mb/s. Every 24-bit word takes 12 periods of the
+frame lane, all DDR at 240 Mb/s. A 24-bit word takes 12 periods of the
 group clock, two bits per period, most significant bit first, and of the two
 bits of one period the one launched with the rising edge comes first. The
 receiver finds the delay tap and the word boundary itself, so no lane skew or
@@ -108,7 +108,7 @@ index 99,999 is ``0xAB869F``.
 Ethernet frames
 ---------------
 
-Every frame is Ethernet II with EtherType 0x88B5 and a 32-bit FCS, the CRC-32
+Each frame is Ethernet II with EtherType 0x88B5 and a 32-bit FCS, the CRC-32
 of IEEE 802.3 sent least significant byte first. Payload fields are
 big-endian, and the first payload byte is the frame type.
 
@@ -121,7 +121,7 @@ otherwise:
 * it is 64 to 1,522 bytes long, FCS included
 * the request FIFO had room for all of it (512 words, 42 requests)
 
-The device sends every frame to ``HOST_MAC`` from ``DEV_MAC``, with seven
+The device sends its frames to ``HOST_MAC`` from ``DEV_MAC``, with seven
 0x55 bytes and the SFD before it, zero padding up to 46 payload bytes, and a
 gap of at least 12 bytes after it. Both addresses are taken when the frame
 starts. A frame whose source FIFO is flushed by a reset while it is being sent
@@ -196,7 +196,7 @@ the stored response, or gets status 1) are in the specification.
 Peak report
 ~~~~~~~~~~~
 
-One report of 124 bytes is sent for every finished grid.
+One report of 124 bytes is sent for each finished grid.
 
 ======  =====  ==========================================================
 offset  bytes  field
@@ -248,7 +248,7 @@ Soft-symbol block
 This frame is the format for the finger bank, which is not built yet. Soft
 symbols leave in blocks of 16 consecutive data-symbol slots for 16
 consecutive users. Users 0 to 15 form one block group, 16 to 31 the next, and
-so on, so A sends two blocks per 16 slots and B four. Every block is sent, and
+so on, so A sends two blocks per 16 slots and B four. All blocks are sent, and
 a user without an active finger contributes zeros.
 
 ======  =====  ===========================================================
@@ -280,9 +280,9 @@ fixed with its controller.
 Register map
 ------------
 
-Addresses are 32-bit word addresses. The endpoint forwards every address to
+Addresses are 32-bit word addresses. The endpoint forwards all addresses to
 the register bus. The system registers on ``clk_sys`` answer 0x0000 to 0x0004
-and 0x0008 to 0x000B, and every other address goes to the core registers on
+and 0x0008 to 0x000B, and all other addresses go to the core registers on
 ``clk_core``. An address that neither decodes is answered with status 3, and a
 core register is answered with status 2 while the core is in reset.
 
@@ -329,7 +329,7 @@ write, so a frame arriving in that time may still be judged by the old one.
 
 ``USER[u]`` sits at ``0x100 + 4u``. Word 0 holds the active flag in bit 0,
 word 1 the 24-bit code number, and word 2 the frame offset ``o_u`` in samples
-(17 bits, below 100,000). Word 3, and every user at or above the variant's
+(17 bits, below 100,000). Word 3, and any user at or above the variant's
 user count, is answered with status 3.
 
 ``STEER[e][b][a]`` sits at ``0x400 + 128e + 8b + a``. It holds the weight's
@@ -383,7 +383,7 @@ clears it stays set.
 Where requests meet
 -------------------
 
-This section gives, for every place where two requests or streams can meet on
+This section gives, for each place where two requests or streams can meet on
 one address or resource, what is seen at the ports and registers.
 
 Frames on the link
@@ -411,7 +411,7 @@ alternate between two read streams. In A stream 0 belongs to engine 0 and
 stream 1 to engine 1, and in B both streams belong to the antenna's sector
 engine. The streams are fixed by the cycle, so the engines never wait for each
 other and neither sees the other's reads. A read never meets the word being
-written, because every job's reads stay at least 460 samples behind the
+written, because a job's reads stay at least 460 samples behind the
 writer (``budgets.rst``). Nothing of this is visible at the ports beyond the
 grids being exact.
 
@@ -441,8 +441,8 @@ Register writes against commits
 
 The endpoint handles one request at a time and holds a ``COMMIT`` open until
 both engines have switched, so no register request of any kind runs while a
-commit is open. Every shadow write answered before the ``COMMIT`` request is in
-the new table of both engines, and every shadow write after the ``COMMIT``
+commit is open. A shadow write answered before the ``COMMIT`` request is in
+the new table of both engines, and a shadow write after the ``COMMIT``
 response waits for the next commit. ``TABLE_VERSION`` read after the response
 shows both engines stepped.
 
@@ -476,5 +476,5 @@ Snapshot capture against readout
 The snapshot controller is not built. Its rule will be that capture and
 readout never overlap. A readout requested during a capture starts when the
 capture has ended, and a capture requested during a readout starts when the
-readout's last frame has been handed to the transmitter, so every readout
+readout's last frame has been handed to the transmitter, so each readout
 frame comes from one finished capture.

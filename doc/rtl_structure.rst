@@ -6,7 +6,7 @@ PLLs, reset control, the two LVDS receivers with their alignment buffers, the
 Ethernet unit with the register endpoint and bridges, and the SDRAM I/O cells.
 The core ``stps_core`` (``rtl/core/stps_core.sv``) holds the chip filters and
 sample buffers, the two search engines, the path detector with the allocator,
-and the core registers. Every module whose shape depends on the variant takes
+and the core registers. A module whose shape depends on the variant takes
 ``parameter int VARIANT`` (0 for A, 1 for B). Shared constants and types are
 in ``rtl/pkg/stps_pkg.sv``, and a model test checks them against
 ``model/stps/params.py``. ``flow/filelist.py`` gives the compile order.
@@ -44,7 +44,7 @@ Block RAMs and multipliers are inferred, so they need no simulation model.
 Conventions
 -----------
 
-Every reset is synchronous and active high inside its domain. Every stream
+Resets are synchronous and active high inside their domains. A stream
 uses ``valid``, ``ready``, ``data`` and, where it carries frames, ``last``, and
 a word holds still until it is taken. Streams that become Ethernet frames
 carry only the payload, as 32-bit words with payload byte 0 in bits 31:24,
@@ -98,8 +98,8 @@ signal             dir   meaning
 =================  ====  =================================================
 
 ``reg_endpoint`` drives this bus on ``clk_sys``. ``sys_regs`` registers each
-request, answers its own addresses one cycle later and passes every other
-address to ``reg_bridge``, which carries it to ``core_regs`` on ``clk_core``
+request, answers its own addresses one cycle later and passes all other
+addresses to ``reg_bridge``, which carries it to ``core_regs`` on ``clk_core``
 in a word handshake and the answer back in a second one. ``core_regs`` holds a
 ``COMMIT`` open until both engines acknowledge.
 
@@ -169,13 +169,13 @@ only if ``rst`` is seen on at least one ``clk`` edge, and it relies on ``rst``
 being asserted from power-on until the first release.
 
 ``sys_regs`` holds a ``RESET`` bit 5 request back until the response that the
-endpoint commits after the write has been sent on the wire. Every other
+endpoint commits after the write has been sent on the wire. Each other
 ``RESET`` bit drives its reset request for 16 ``clk_sys`` cycles at once.
 
 Clock crossings of the unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every crossing uses ``reset_handshake``. A side that is reset asks its peer to
+Each crossing uses ``reset_handshake``. A side that is reset asks its peer to
 flush and, once released, waits until the peer has acknowledged and dropped
 the acknowledgement before it runs. Word handshakes load the destination's
 last-seen toggle while not ready, so a word sent into a reset is never
@@ -272,7 +272,7 @@ Sequencer
 ``engine_seq`` acts on every strobe two cycles late, after registering the
 time base and its comparisons. A job starts when ``aligned_time`` reaches
 ``T + W + 2``, which is the specification's ``sample_time = T + W + L + 2``.
-At every job start the next job is known. It is the user's next pilot symbol
+At each job start the next job is known. It is the user's next pilot symbol
 (672 samples on after symbol 194, because of the frame tail), and its code
 state is loaded at once. After the last job of a grid the sequencer scans the
 active users in ascending order from the one after the current user, one per
@@ -306,8 +306,8 @@ shifted across the lanes.
 For a chip ``S``, ``conj(S) * r`` has the real part ``+-u`` or ``+-v`` and the
 imaginary part ``+-v`` or ``+-u``, with ``u = I + Q`` and ``v = Q - I``. The
 slot computes ``u`` and ``v`` once and adds the one's complement for a negative
-sign. The missing +1 of every negated chip is the same for every lane of every
-slot, so it is counted once per pass and added at the hand-off. Each
+sign. The missing +1 of a negated chip is the same for all lanes of all
+slots, so it is counted once per pass and added at the hand-off. Each
 accumulator is then one LUT per operand bit in front of a 16-bit carry chain.
 
 =============================  ==================================
@@ -321,7 +321,7 @@ beat of lane ``d`` on the bus  ``268 + d``
 =============================  ==================================
 
 Pass ``p`` starts 272 ``p`` cycles after the cycle following ``job_start``.
-Every lane pair accumulates for 256 cycles of a pass and is idle for exactly
+Each lane pair accumulates for 256 cycles of a pass and is idle for exactly
 16, and the hand-off beats are taken in that gap. On its beat a lane is copied
 into a register of its own while every other copy is held at zero, so an OR
 over the lanes forms the beat. All 24 lanes are sent in every pass.
@@ -362,7 +362,7 @@ In slot ``k`` of a pass, unit ``u`` (0 to 2) of ``xbar_beams`` forms output
 ``o = 3k + u``, which is beam ``o mod NB`` of delay ``o div NB`` within the
 pass. Each unit handles half the engine's antennas per cycle (4 in A, 2 in
 B), so an output takes two cycles and three units give 1.5 outputs per cycle.
-Every product uses the three-multiplier form with ``v = a + jb`` and the
+Each product uses the three-multiplier form with ``v = a + jb`` and the
 conjugated weight ``c + jd`` (``c = re(w)``, ``d = -im(w)``).
 
 .. code-block:: text
@@ -476,7 +476,7 @@ The only word that does not hold still until taken is a record waiting while
 ``finger_reset`` is asserted, which is dropped. The core ties ``page_wanted``
 low, because the engines do not yet ask for a page back.
 
-``finger_alloc`` keeps four slots (active flag and delay) for every user in
+``finger_alloc`` keeps four slots (active flag and delay) for each user in
 distributed RAM, with one valid bit per user in flip-flops. ``finger_reset``
 clears every valid bit at once, and a user whose bit is clear reads as four
 free slots. It applies the slot rules to the first four accepted peaks, one

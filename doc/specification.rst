@@ -2,8 +2,8 @@ Array path searcher specification
 =================================
 
 The searcher takes 12-bit I/Q samples of eight antennas from two four-antenna
-groups of the array front end. For every user it despreads each antenna at
-every half-chip delay, combines the antennas into beams with calibrated
+groups of the array front end. For each user it despreads each antenna at
+all half-chip delays, combines the antennas into beams with calibrated
 steering weights, and accumulates the beam powers over a number of pilot
 symbols into a delay-by-beam grid. A path detector finds the grid's peaks,
 reports them to the host over gigabit Ethernet, and seeds four fingers per
@@ -17,7 +17,7 @@ filters and sample buffers, two search engines, the path detector with the
 finger allocator, and the core registers. The finger bank and the SDRAM
 snapshot controller are not built yet.
 
-This document gives every rule and number that the RTL, the bit-exact model in
+This document gives the rules and numbers that the RTL, the bit-exact model in
 ``model/stps`` and the testbench share. What is seen at the pins, registers
 and frames is in ``interface.rst``, the module boundaries in
 ``rtl_structure.rst``, the derivation of sizes and margins in ``budgets.rst``,
@@ -52,7 +52,7 @@ Time base
 Core time is counted in cycles of ``clk_core`` (120 MHz). A chip is 24 cycles,
 a half-chip sample 12 cycles, and a pilot symbol of 256 chips is 512 samples or
 6,144 cycles. The core keeps one 32-bit free-running count, ``sample_time``,
-which steps by one on a sample strobe every 12 cycles. Every buffer address,
+which steps by one on a sample strobe every 12 cycles. Each buffer address,
 window and time stamp in the core is taken from it, and it wraps modulo 2^32
 without any special case. The radio frame of 100,000 samples is not a power
 of two, so no buffer is ever addressed by the front end's sample index.
@@ -61,7 +61,7 @@ Receiver lock
 -------------
 
 Each group sends one antenna per data lane and a frame word on its frame lane,
-as given in the interface document. Every lane passes through a DELAYF and an
+as given in the interface document. Each lane passes through a DELAYF and an
 IDDRX1F clocked by the group's own forwarded clock, and all five lanes of a
 group share one delay setting.
 
@@ -69,7 +69,7 @@ After its reset the receiver scans the delay of the frame lane. For each of
 the 16 taps 0, 8, ... 120 it loads tap 0, steps up to the tap, waits 24 group
 clock cycles and then tries word lock. A tap whose lock is followed by 32 more
 good words is good. The receiver then takes the longest run of good taps (the
-first one on a tie), moves every lane to the tap halfway between the run's
+first one on a tie), moves all five lanes to the tap halfway between the run's
 first and last tap, and locks again there. That tap need not be a multiple of
 8. If no tap was good, or the final lock fails, the scan starts over. With a
 clean eye a group locks about 80 us after its reset is released.
@@ -97,7 +97,7 @@ Alignment
 A sample stamped with frame ``F`` and index ``I`` has the stamp time
 ``s = 100000*F + I``, 0 to 799,999. Each group's alignment buffer holds 64
 entries, and the entry written for stamp ``(F, I)`` is ``(I + 32*F[0]) mod
-64``, which equals ``s mod 64`` and runs on without a break across every frame
+64``, which equals ``s mod 64`` and runs on without a break across each frame
 wrap because 800,000 is a multiple of 64. An entry holds the 20-bit stamp
 ``{F, I}`` and the group's four 24-bit samples. The group's write pointer,
 which names the next entry to be written, moves only after a whole entry is
@@ -132,9 +132,9 @@ raises the slip flag and sends the group back to lock. A group whose lock
 drops, through clock loss, frame loss or its own reset, is blanked at once
 without a slip flag.
 
-Every sample is addressed by its stamp, so a group that loses and regains
-lock rejoins with exactly the latency it had, and every antenna reaches the
-chip filters with the same latency after every reset and relock. After a core
+Each sample is addressed by its stamp, so a group that loses and regains
+lock rejoins with the latency it had, and all antennas reach the chip
+filters with the same latency after each reset and relock. After a core
 reset or a ``RETIME`` the strobe starts at a new phase against the group
 clocks, so the time from a sample's arrival to its strobe can move by up to
 one sample period. The latency between the antennas stays identical.
@@ -142,7 +142,7 @@ one sample period. The latency between the antennas stays identical.
 Chip filter
 -----------
 
-Every antenna has a 24-tap root-raised-cosine filter (roll-off 0.22, two
+Each antenna has a 24-tap root-raised-cosine filter (roll-off 0.22, two
 samples per chip) on I and on Q. The taps are the pulse sampled at
 ``(i - 11.5)/2`` chips, scaled so that the two centre taps are 511, and
 rounded. They are symmetric (``h[i] = h[23-i]``), so only ``h[0..11]`` are
@@ -194,8 +194,8 @@ the y sequence starts from all ones and follows
 
    S(i) = c1(i) * (1 + j * (-1)^i * c2(2*floor(i/2)))
 
-so every chip is one of ``+-1 +- j``. The code restarts at chip 0 at the
-start of every user frame of 50,000 chips.
+so each chip is one of ``+-1 +- j``. The code restarts at chip 0 at the
+start of each user frame of 50,000 chips.
 
 The generators hold a 25-bit LFSR state whose bit ``k`` is the sequence value
 ``k`` chips ahead. The x state at chip 0 is ``{1'b1, n}`` and the y state is
@@ -208,7 +208,7 @@ x and taps 4, 6 and 17 of y.
 
 To start at pilot symbol ``k`` (chip ``256k``), the generator applies the jump
 matrix ``CODE_JUMP_X[i]`` to the x state and ``CODE_JUMP_Y[i]`` to the y state
-for every set bit ``i`` of ``k`` (0 to 7), where bit ``r`` of ``M * s`` is the
+for each set bit ``i`` of ``k`` (0 to 7), where bit ``r`` of ``M * s`` is the
 parity of ``M[r] & s``. ``CODE_JUMP_*[0]`` is also the step from one pilot
 symbol to the next. The tables are in ``rtl/core/code_jump.svh``, written by
 ``model/gen_code_matrices.py``. As an example, code number 0 starts with the
@@ -233,7 +233,7 @@ eight -1), and the pilot uses the all-ones SF 256 code, so a 256-chip pilot
 correlation cancels the data.
 
 Pilot symbol ``k`` (0 to 194) covers chips ``256k`` to ``256k + 255``. Pilot
-symbols restart at chip 0 of every user frame, and the last 80 chips of a
+symbols restart at chip 0 of each user frame, and the last 80 chips of a
 frame (49,920 to 49,999) enter no pilot sum. Data despreading continues
 through them.
 
@@ -274,7 +274,7 @@ antenna. Each beam output is
    G[d][b] = min(G[d][b] + P_b[d], 2^32 - 1)              accumulated
 
 with ``BS = BEAM_SHIFT`` (8) and ``PS = POWER_SHIFT`` (4), and sums over the
-engine's antennas. Every addend is non-negative, so the saturating grid sum
+engine's antennas. All addends are non-negative, so the saturating grid sum
 does not depend on order. For example ``y = 0x0000_0180`` becomes ``q = 2``,
 because 384 / 256 = 1.5 rounds up. The crossbar forms 12 complex products per
 cycle in A and 6 in B, so that both variants hand 1.5 beam outputs per cycle
@@ -352,8 +352,8 @@ following, using the threshold of the grid's table version.
 Two candidates are never adjacent, because each is strictly above its left
 neighbour and at least its right one, so the separation rule of step 5 never
 rejects a candidate and the accepted peaks are the eight best candidates. The
-detector reads a page twice and clears every cell in the second read (or in
-the dump, when one follows), so every page is zero when it is released. A grid
+detector reads a page twice and clears the cells in the second read (or in
+the dump, when one follows), so a page is all zero when it is released. A grid
 takes the detector about 1,100 cycles in A and 2,100 in B.
 
 Finger allocator
@@ -363,23 +363,23 @@ The allocator keeps four finger slots per user, each with an active flag and a
 half-chip delay. After each grid of a user, the targets are the first four
 accepted peaks, and the slots are updated in three steps.
 
-1. Every active slot, in slot order, claims the best unclaimed target within
+1. Each active slot, in slot order, claims the best unclaimed target within
    one half-chip of its delay and is kept. If the target's delay differs from
    the slot's by one, the slot takes the new delay and sends a kept record
    with the new delay and the beam's weights, which the finger bank treats as
    a delay change. A slot whose delay is unchanged sends no record.
-2. Every active slot that claimed nothing is released and sends a release
+2. Each active slot that claimed nothing is released and sends a release
    record.
-3. Every unclaimed target, best first, takes the lowest free slot and sends an
+3. Each unclaimed target, best first, takes the lowest free slot and sends an
    assignment record. A slot released in step 2 of the same grid is free
    here. It then sends only the assignment record, which replaces the old
    finger, and no release record.
 
-Every record carries the user, slot, action, half-chip delay, beam, the beam's
+A record carries the user, slot, action, half-chip delay, beam, the beam's
 steering weights of the grid's table version (weight positions 0 to 7 in A and
 0 to 3 in B, the rest zero), and the effect time ``S_last + 2048``. A release
 record carries the old delay, beam 0 and zero weights. Records leave in slot
-order. The peak report shows every slot's decision.
+order. The peak report shows the decision for all four slots.
 
 ===========  ======================  ========  =================  ===========
 action       delay in the report     beam      effect time        record
@@ -400,7 +400,7 @@ seen only in the peak reports.
 Peak reports and grid dumps
 ---------------------------
 
-One peak report is sent for every finished grid, marked or not. Each user's
+One peak report is sent for each finished grid, marked or not. Each user's
 grid count starts at 0 after a core reset and steps by one per report. The
 report starts as soon as the allocator has decided the four slot entries.
 
@@ -443,12 +443,12 @@ of the new version's parity. A commit that arrives after a last job has
 started waits for the next grid's boundary. An idle engine takes a commit at
 the strobe 32 samples after the one that saw it, which leaves time for the
 user search and the code load, so its first job may start at that boundary.
-In every case the acknowledged time is a strobe at which the engine is between
+In all cases the acknowledged time is a strobe at which the engine is between
 grids.
 
 The endpoint handles one request at a time, so no register write can land
-while a commit is open. Every write answered before the ``COMMIT`` request is
-in the new table, and every write after its response waits for the next
+while a commit is open. A write answered before the ``COMMIT`` request is
+in the new table, and a write after its response waits for the next
 commit. Each grid carries the table version it was built with, and the
 detector and allocator use that version's threshold and steering weights even
 if the engine has switched since.
@@ -463,7 +463,7 @@ every steering weight again before the first commit after a core reset.
 Register replay
 ---------------
 
-Every register request carries a 16-bit sequence number and a 16-bit epoch.
+A register request carries a 16-bit sequence number and a 16-bit epoch.
 The host keeps one request outstanding and sends it again, unchanged, until it
 gets a final answer. The endpoint executes a request once and answers every
 later copy of it from a stored response, so a lost or duplicated frame in
@@ -517,7 +517,7 @@ and does not reset the endpoint again. This is the only reset of ``clk_sys``
 alone, and it comes while the endpoint is idle. The endpoint must not be reset
 alone during a bus access, because the target may already have run the access
 and the retry would run it again. A board reset can cut an access short, but
-it resets every register target as well, so only the execution after it
+it resets the register targets as well, so only the execution after it
 counts. A completion that arrives in the first cycle of a reset is dropped
 with its access.
 
@@ -605,7 +605,7 @@ The bit-exact model must find at least 95% of generated paths, with at most
 one false peak in any grid, and list the misses. Each generated user has one
 to four paths at least one chip apart, with fractional delays, random arrival
 angles and random phases, and the grid accumulates ``N = 20`` pilot symbols.
-Every path has a per-antenna chip SNR of -20 dB for the whole user signal,
+Each path has a per-antenna chip SNR of -20 dB for the whole user signal,
 pilot and data at equal power. That is ``Ec/N0 = Ps / sigma^2`` at one
 antenna, where ``Ps`` is the path's mean power per sample and the complex
 white noise has variance ``2 sigma^2`` per sample at 10 Msps.
@@ -614,7 +614,7 @@ A path is found when an accepted peak lies within one half-chip of its grid
 delay, which is the path's delay plus the chip filter's group delay of 11.5
 samples. Each peak matches at most one path, and peaks and paths are paired by
 a maximum matching, so that a peak between two paths cannot take away the only
-peak of another path. Every accepted peak left unpaired is a false peak.
+peak of another path. An accepted peak left unpaired is a false peak.
 
 In the model each path is an RRC-shaped copy of the user's chips at its
 fractional delay, and antenna ``a`` of the sector sees it with the phase
@@ -671,7 +671,7 @@ in slot ``s``
 Both are exact and fit 16 bits per component. The antennas are all eight in A
 and ``4e`` to ``4e + 3`` in B, with ``e = u div 32``. Pilot symbol ``k`` of
 the user frame is the sum of ``pi`` over data symbols ``16k`` to ``16k + 15``,
-exact in 20 bits. Pilot symbols restart at ``m = 0`` of every user frame, and
+exact in 20 bits. Pilot symbols restart at ``m = 0`` of each user frame, and
 data symbols 3,120 to 3,124 enter no pilot sum while their data is despread as
 usual.
 
@@ -700,7 +700,7 @@ the user's sum only when these rotated weights reach the data. Without this
 step a new finger with the opposite phase would cancel a converged one for
 many symbols after every reassignment.
 
-Every later pilot symbol takes one normalized LMS step towards the reference
+Each later pilot symbol takes one normalized LMS step towards the reference
 ``R = 4096 * (1 + j)``. The normalization is a power of two, so no divider is
 needed.
 
@@ -787,9 +787,9 @@ one pilot symbol of 16 slots plus one.
 Resets of one domain
 --------------------
 
-Every clock domain has its own reset, and each can be reset alone from the
+Each clock domain has a reset of its own, which can be asserted alone from the
 ``RESET`` register. No port accepts a transfer while the logic behind it is in
-reset, and every clock crossing flushes both sides when either side is reset
+reset, and a clock crossing flushes both sides when either side is reset
 and stays not ready until both are released. A request that reached a domain
 in reset is never executed later. The table gives what each reset alone does
 as seen at the ports and registers. The sources of each reset and the
@@ -805,19 +805,19 @@ reset           effect
                 core and the Ethernet link run on.
 ``rst_rx1``     The same for group 1.
 ``rst_core``    The core registers and the shadow return to their defaults, both table
-                versions to 0, every grid count to 0, and every user's finger slots are
+                versions to 0, the grid counts to 0, and all users' finger slots are
                 freed. Grids in progress are lost and the engines are idle until the next
                 commit. The report and dump FIFOs empty, and a frame being sent from them
                 is cut with a bad FCS. Register requests to the core, an open ``COMMIT``
                 included, are answered with status 2. ``sample_time`` is loaded again from
                 the first group locked for two strobes, and both groups rejoin with their
                 old latency. The receivers and the Ethernet link run on.
-``rst_finger``  The allocator frees every user's finger slots, as described above. Nothing
+``rst_finger``  The allocator frees all users' finger slots, as described above. Nothing
                 else is seen until the finger bank is built.
 ``rst_sdram``   The SDRAM pins go idle (CKE low, CS_n high, DQ released).
 ``rst_sys``     The endpoint steps its epoch and keeps its next number and stored response.
                 ``STICKY``, ``HOST_MAC`` and ``DEV_MAC`` return to their defaults. The
-                transmitter, the bridge and every FIFO on ``clk_sys`` restart, a frame on
+                transmitter, the bridge and the FIFOs on ``clk_sys`` restart, a frame on
                 the wire is cut with a bad FCS, and a report or dump cut in the middle has
                 its tail discarded. A late answer from the core is dropped. The PHY reset
                 pin is not touched, so the link stays up. The receivers and the core run on.

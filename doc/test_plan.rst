@@ -12,7 +12,7 @@ check                                      command                     where it 
 =========================================  ==========================  ==============
 lint of both variants                      ``make lint``               CI
 model unit tests                           ``make model-test``         CI
-pin plan against the device data          ``make pins``               CI
+pin plan against the device data           ``make pins``               CI
 synthesis and pack of both variants        ``make synth-pack-A/B``     CI
 top-level cases in both variants           ``make tb``                 CI
 planted faults                             ``make mutants``            CI
@@ -29,8 +29,8 @@ Top-level testbench
 -------------------
 
 ``tb/top/tb_top.sv`` runs ``stps_top`` in Verilator with the behavioral
-primitives of ``rtl/sim``. It drives every input pin, watches every output,
-logs every Ethernet frame in both directions with its time, and leaves the
+primitives of ``rtl/sim``. It drives all input pins, watches all outputs,
+logs each Ethernet frame in both directions with its time, and leaves the
 judgement to ``tb/check/check_log.py``, which recomputes each output with the
 model. A case is a JSON file ``tests/cases/tb_*.json`` and runs end to end
 with
@@ -75,7 +75,7 @@ with ``#`` are comments, and the second line is the header, for example::
 
 ``stops`` lists ``first:count`` row ranges with the clock stopped, or
 ``none``. The testbench must deassert the group's clock for those rows,
-because the file only holds zeros there. Every other line is one row with
+because the file only holds zeros there. Each other line is one row with
 five words in hex, the frame word and then the data words of the group's
 antennas 0 to 3. Row ``j`` is sent in clock periods ``12j`` to ``12j + 11`` of
 its group and carries the stamp ``(start_time + j) mod 800000``, so rows with
@@ -115,7 +115,7 @@ PHY and host
 
 The PHY model takes TXD and TX_CTL 1.5 ns after each TXC edge, as a PHY with
 its own clock delay would. It checks the preamble, SFD, length, FCS, TX_ER
-and a gap of at least 12 bytes, and logs every frame. It sends the host's
+and a gap of at least 12 bytes, and logs each frame. It sends the host's
 frames on RXD with RXC a quarter period late. The host runs the case's script
 in order.
 
@@ -145,7 +145,7 @@ default steering table of each used engine and the user table), ``dump U``,
 ``user_off U`` and ``steer_rotate E`` (engine E's beams in reverse order).
 The host keeps its own sequence number and retries after 40 us without an
 answer. On status 1 it takes a newer epoch and retries the same number. A
-watchdog ends every run.
+watchdog ends each run.
 
 Checker
 ~~~~~~~
@@ -154,7 +154,7 @@ The checker fails on any mismatch, on a missing expected frame, on an
 unparsed log line, on an error logged by the testbench, and on a log without
 its end record, which is how a crash or a wall-clock timeout shows.
 
-* Every device frame must carry a good FCS, ``HOST_MAC``, ``DEV_MAC`` and
+* Each device frame must carry a good FCS, ``HOST_MAC``, ``DEV_MAC`` and
   EtherType 0x88B5, with zero padding.
 * Register responses are compared byte for byte with a replay model. The
   epoch steps on every endpoint or board reset, and the next expected number
@@ -173,7 +173,7 @@ its end record, which is how a crash or a wall-clock timeout shows.
 * A marked grid is checked for its flag only, and it must lie within 11,000
   samples after a lost stretch of its engine's groups. An unmarked grid whose
   window holds a lost sample fails.
-* Every grid whose last job starts 1,536 samples or more before the end of the
+* Each grid whose last job starts 1,536 samples or more before the end of the
   run must have been reported.
 * No frame may start between 12 us after a PAUSE frame and the end of its
   quanta.
@@ -181,7 +181,7 @@ its end record, which is how a crash or a wall-clock timeout shows.
 Cases
 ~~~~~
 
-Every case uses ``ACCUM_COUNT`` 2, one or two users per engine and up to 6 ms
+All cases use ``ACCUM_COUNT`` 2, one or two users per engine and up to 6 ms
 of stimulus, and runs in both variants. The last column names the design
 review finding that the case covers.
 
