@@ -56,7 +56,7 @@ one colour per unit for a quick look.
 Cells left to the placer are the alignment reader (``receive.reader``), the
 clock and reset logic, the core registers, the Ethernet unit and the SDRAM
 I/O cells. The Ethernet unit is small and talks mostly to its pins and to
-``clk_sys`` logic, so the placer keeps it near bank 6 on its own.
+``clk_sys`` logic, so the placer keeps it near bank 6 unaided.
 
 What is built
 -------------

@@ -145,7 +145,7 @@ The device honours IEEE 802.3 PAUSE frames (destination 01:80:C2:00:00:01 or
 ``DEV_MAC``, EtherType 0x8808, opcode 1, good FCS). It finishes the frame it
 is sending and then starts no frame until quanta x 512 ns have passed since
 the PAUSE frame was checked, a few cycles after its last byte. A new PAUSE
-frame restarts the count with its own quanta, and quanta 0 ends a pause at
+frame restarts the count with its quanta, and quanta 0 ends a pause at
 once. Measured from the end of the PAUSE frame, a frame may still start
 within 12 us, the longest device frame plus the crossing, and none starts
 after that until the quanta have run out.
@@ -376,7 +376,7 @@ clears it stays set.
 3                   ``rst_finger``   finger domain
 4                   ``rst_sdram``    SDRAM controller
 5                   ``rst_sys``      endpoint, system registers and transmitter,
-                                     applied after the write's own response is sent
+                                     applied after the write's response is sent
 6                   ``rst_eth_rx``   Ethernet receive path
 ==================  ===============  ==================================================
 

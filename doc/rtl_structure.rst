@@ -371,7 +371,7 @@ conjugated weight ``c + jd`` (``c = re(w)``, ``d = -im(w)``).
    re = k1 - k3       im = k1 + k2
 
 The multipliers use the input and output registers of the MULT18X18D. Each
-unit keeps the despread vector of its current delay in its own register, and
+unit keeps the despread vector of its current delay in a register, and
 one prefetch register, refilled as soon as unit 0 has taken it, serves all
 three.
 

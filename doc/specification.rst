@@ -62,7 +62,7 @@ Receiver lock
 
 Each group sends one antenna per data lane and a frame word on its frame lane,
 as given in the interface document. Each lane passes through a DELAYF and an
-IDDRX1F clocked by the group's own forwarded clock, and all five lanes of a
+IDDRX1F clocked by the group's forwarded clock, and all five lanes of a
 group share one delay setting.
 
 After its reset the receiver scans the delay of the frame lane. For each of
@@ -120,7 +120,7 @@ group's newest entry as ``sample_time`` and steps it at the following strobe,
 so that ``sample_time mod 800000`` equals the stamp time of the sample being
 read plus ``L``. The first valid strobe then reads ``L + 1`` or ``L + 2``
 entries behind the write pointer. From then on ``sample_time`` counts in
-binary and the reader keeps its own frame counter beside it.
+binary and the reader keeps a frame counter beside it.
 
 A group that becomes locked while ``sample_time`` is valid waits two strobes
 and then joins. It stays blanked until the first strobe at which its stamp and
@@ -129,7 +129,7 @@ by without a pass, the group raises its slip flag and is sent back to lock.
 This wait lets the buffer fill with entries from the new lock before any stamp
 is judged. Once joined, a failed check on any strobe blanks that sample,
 raises the slip flag and sends the group back to lock. A group whose lock
-drops, through clock loss, frame loss or its own reset, is blanked at once
+drops, through clock loss, frame loss or a reset of the group, is blanked at once
 without a slip flag.
 
 Each sample is addressed by its stamp, so a group that loses and regains
@@ -430,7 +430,7 @@ Table changes
 Registers that change how a grid or a finger is computed (the user table,
 the steering weights, ``ACCUM_COUNT``, ``THRESHOLD`` and ``LMS_STEP``) are
 written to a shadow copy, and reads return the shadow. A write to ``COMMIT``
-makes each engine take the shadow at its own next user boundary and step its
+makes each engine take the shadow at its next user boundary and step its
 table version, and the commit's response returns both boundary times (engine 0
 in the data field, engine 1 in the auxiliary field). A long table update
 therefore never mixes old and new values in one grid, and the model is given
@@ -521,7 +521,7 @@ it resets the register targets as well, so only the execution after it
 counts. A completion that arrives in the first cycle of a reset is dropped
 with its access.
 
-The host keeps its own epoch and next number and follows these rules.
+The host keeps an epoch and next number of its own and follows these rules.
 
 * It sends one request at a time and repeats it, with the same number, until
   it accepts a final answer.
@@ -556,7 +556,7 @@ Model check
 ``formal/replay.m`` is a Murphi model of one host, the endpoint and its
 register target (``make model``, run outside CI). Each channel holds two
 frames that can be lost or delivered in any order, and duplicated once. The
-endpoint can be reset once on its own while idle, as well as by a sys reset
+endpoint can be reset once alone while idle, as well as by a sys reset
 write, and the bus can refuse one access. The host makes three requests, each
 freely a read, a write or a sys reset write, and the target is a ``clk_sys``
 register that the endpoint reset clears.
@@ -633,7 +633,7 @@ yet. The model (``model/stps/finger.py``) computes the soft symbols that the
 finger bank must send bit for bit.
 
 A finger follows one path of one user. It despreads the data and the pilot of
-its user at its own half-chip delay on each antenna of the user's sector,
+its user at one half-chip delay on each antenna of the user's sector,
 combines the antennas with complex weights, and adds its result to the user's
 soft symbol. All of it is exact integer arithmetic, and ``>>>`` rounds as in
 the chip filter, by adding half an LSB before the arithmetic shift. A shift by
@@ -827,12 +827,12 @@ reset           effect
 ==============  =============================================================================
 
 Each ``RESET`` bit written as one holds its reset for 16 ``clk_sys`` cycles,
-and the reset is released on the third edge of its own clock after its last
-source goes away. Bit 5 waits until the response to its own write has been
+and the reset is released on the third edge of its clock after its last
+source goes away. Bit 5 waits until the response to the write itself has been
 sent, and the other bits act at once. A loss of PLL A lock resets the core and
 finger domains and sets ``STICKY`` bit 6. A lost reference stops both PLLs, so
 it also resets ``clk_sys``, which clears ``STICKY`` again. The receivers keep
-capturing on their own clocks, and the core loads ``sample_time`` again when
+capturing on the group clocks, and the core loads ``sample_time`` again when
 PLL A locks.
 
 Group loss and rejoin
@@ -841,7 +841,7 @@ Group loss and rejoin
 A group is lost when its clock stops or its frame words go bad. The other
 group, the Ethernet link and the registers keep running throughout.
 
-Each group clock is divided by 8 in its own domain by a counter that only the
+Each group clock is divided by 8 in its domain by a counter that only the
 power-on state initializes, so the clock monitor on ``clk_core`` still sees
 the clock while the group is held in reset. The monitor declares the clock
 lost after 24 core cycles (200 ns) without a toggle of that divider. The
@@ -864,5 +864,5 @@ again afterwards, and the schedule is known from that commit's boundary times.
 
 A grid that read any blanked sample is marked in its report (flag bit 0). In
 A a lost group marks the grids of both engines, and in B only the grids of
-its own sector's engine. Marked grids are detected, reported and allocated
+the engine of its sector. Marked grids are detected, reported and allocated
 like any other.

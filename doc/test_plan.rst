@@ -2,7 +2,7 @@ Test plan
 =========
 
 The design is checked against the bit-exact model at three levels. The model
-itself has unit tests and the detection statistics. Each RTL unit has its own
+itself has unit tests and the detection statistics. Each RTL unit has a
 testbench that compares it with the model, and the top-level testbench drives
 ``stps_top`` at its pins and compares every Ethernet frame that comes out. The
 replay protocol is also model-checked in Murphi.
@@ -50,7 +50,7 @@ Stimulus
 ~~~~~~~~
 
 Each antenna group is driven from its stimulus file, one 24-bit word per lane
-every 12 periods of its own 120 MHz clock, as the interface document gives. By
+every 12 periods of its group's 120 MHz clock, as the interface document gives. By
 default the data change a quarter clock period after each clock edge, so the
 receiver sees a centred eye at tap 0. The settings below are per group and come
 from the case.
@@ -143,7 +143,7 @@ A line may end with ``expect V [mask M]`` or ``status S`` for the checker.
 ``run_case.py`` expands ``setup`` (wait for lock, then ``ACCUM_COUNT``, the
 default steering table of each used engine and the user table), ``dump U``,
 ``user_off U`` and ``steer_rotate E`` (engine E's beams in reverse order).
-The host keeps its own sequence number and retries after 40 us without an
+The host keeps a sequence number and retries after 40 us without an
 answer. On status 1 it takes a newer epoch and retries the same number. A
 watchdog ends each run.
 
