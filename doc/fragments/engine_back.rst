@@ -212,20 +212,20 @@ steering store (``xbar_only``) and the grid stage (``grid_accum``) alone and
 places and routes each out of context at 160 MHz on four seeds side by side.
 The figures are per engine. LUTs include carry and distributed RAM.
 
-==============  =======  =====  ======  ====  =====  =================================
+==============  =======  =====  ======  ====  =====  ================================
 unit            variant  LUTs   flops   EBR   mult   Fmax, seeds 1 to 4 (MHz)
-==============  =======  =====  ======  ====  =====  =================================
-crossbar        A        4,013  8,612   10    36     165.1, 180.5, 182.7, 170.7
-crossbar        B        2,738  4,175   10    18     186.5, 187.6, 185.6, 175.3
+==============  =======  =====  ======  ====  =====  ================================
+crossbar        A        4,027  8,624   10    36     178.2, 185.8, 172.2, 177.8
+crossbar        B        2,731  4,181   10    18     183.1, 186.4, 173.2, 182.1
 power and grid  both     2,112  1,693   32    4      182.1, 180.0, 180.0, 183.2
-==============  =======  =====  ======  ====  =====  =================================
+==============  =======  =====  ======  ====  =====  ================================
 
-For two engines in A this is 8,026 LUTs, 20 EBRs and 72 multipliers for the
+For two engines in A this is 8,054 LUTs, 20 EBRs and 72 multipliers for the
 crossbar against an estimate of 5,000, 4 and 72, and 4,224 LUTs, 64 EBRs and 8
 multipliers for power and grid against 3,000, 64 and 8. The despread store
 takes eight EBRs per engine, because a hand-off beat of 256 bits needs eight
 36-bit write ports. Held in distributed RAM it would cost about 1,600 LUTs per
 engine instead. In the crossbar of A, the half selects in front of the
-multipliers account for about 1,000 of the logic LUTs (12 multipliers with 82
-operand bits each), the adder trees for the 1,736 carry LUTs, and the detector
-copy of the banks for 480 LUTs of distributed RAM.
+multipliers account for about 1,000 of the 1,811 logic LUTs (12 multipliers
+with 82 operand bits each), the adder trees for the 1,736 carry LUTs, and the
+detector copy of the banks for 480 LUTs of distributed RAM.

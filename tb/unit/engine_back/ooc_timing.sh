@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Out-of-context synthesis and place and route of the crossbar and the grid stage
 # usage: ooc_timing.sh A|B [seeds]   results in build/engine_back/ooc_<variant>
+# Fails when a run does not finish or misses FREQ (default 160 MHz) on any seed.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
 
 variant=${1:-A}
 seeds=${2:-"1 2 3 4"}
+freq=${FREQ:-160}
 value=$([ "$variant" = B ] && echo 1 || echo 0)
 out=build/engine_back/ooc_$variant
 mkdir -p "$out"
@@ -24,7 +26,7 @@ done
 # nextpnr runs on one core, so every seed of both units goes side by side
 for top in xbar_only grid_accum; do
   for seed in $seeds; do
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 \
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq "$freq" \
       --placer static --json "$out/$top.json" --seed "$seed" \
       --report "$out/$top.$seed.report.json" --log "$out/$top.$seed.log" > /dev/null 2>&1 &
   done
@@ -38,7 +40,9 @@ for top in xbar_only grid_accum; do
     if ! grep -q "Program finished normally" "$log"; then
       echo "$top seed $seed: nextpnr failed"; status=1; continue
     fi
-    grep "Max frequency for clock" "$log" | tail -1 | sed "s/^Info: */$top seed $seed: /"
+    result=$(grep "Max frequency for clock" "$log" | tail -1)
+    echo "$result" | sed "s/^[A-Za-z]*: */$top seed $seed: /"
+    case "$result" in *PASS*) ;; *) status=1 ;; esac
   done
 done
 exit $status
