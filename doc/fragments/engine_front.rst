@@ -159,8 +159,8 @@ Resources
 
 Each unit was synthesized alone with ``synth_ecp5`` and placed and routed
 out of context by ``nextpnr-ecp5`` for speed grade 8 with a 160 MHz target,
-a third above ``clk_core``. LUTs are the placed logic cells, carry cells
-counted twice.
+a third above ``clk_core``, on seed 1. LUTs are the placed logic cells, carry
+cells counted twice. The correlator in B also reached 196.7 MHz on seed 2.
 
 =================  =======  ======  ======  ======  ====  ==========
 unit               variant  LUTs    FFs     LUTRAM  EBRs  Fmax (MHz)
@@ -168,8 +168,8 @@ unit               variant  LUTs    FFs     LUTRAM  EBRs  Fmax (MHz)
 ``chip_filter``    both     847     419     24      0     170.9
 ``sample_buffer``  both     16      51      0       2     198.5
 ``code_gen``       both     223     173     0       0     342.6
-``correlator``     A        15,163  15,629  0       0     195.1
-``correlator``     B        15,153  15,629  0       0     165.4
+``correlator``     A        15,166  15,629  0       0     177.1
+``correlator``     B        15,245  15,629  0       0     190.7
 ``engine_seq``     A        1,571   1,431   29      0     198.4
 ``engine_seq``     B        2,169   2,122   29      0     177.4
 =================  =======  ======  ======  ======  ====  ==========
@@ -178,10 +178,10 @@ The filter uses two multipliers, the other units none. Eight filters and
 buffers come to 6,904 LUTs, 16 EBRs and 16 multipliers, inside their estimate
 of 7,200 LUTs. One correlator with its code generator and sequencer comes to
 about 17,000 LUTs, so the two banks need about 34,000 against the estimate of
-14,000. Of one
-correlator's LUTs, 6,144 are the carry chains of the 384 accumulators, 2,688
-select their operands, 2,048 form the hand-off OR, about 1,800 are
-feed-through cells of the placer and the rest are windows and control.
+14,000. Of one correlator's LUTs, 6,144 are the carry chains of the 384
+accumulators, 2,688 select their operands, 2,048 form the hand-off OR, about
+1,800 are feed-through cells of the placer and the rest are windows and
+control.
 
 Unit tests
 ----------
