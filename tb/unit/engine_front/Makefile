@@ -1,5 +1,4 @@
-# Unit tests of the engine front end: chip filter, sample buffer, code generator,
-# correlator and sequencer, each against the model in Verilator.
+# Engine front-end unit tests in Verilator, checked against the model
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/engine_front
 PYTHON ?= python3
