@@ -166,16 +166,17 @@ port                    dir   meaning
 ``grid_rd_data``        out   16 cells of 32 bits, two cycles after the address
 ======================  ====  =====================================================
 
-Rules checked in the testbench
-------------------------------
+Rules checked in simulation
+---------------------------
 
-``tb/unit/engine_back/engine_back_rules.sv`` holds two checkers that any
-testbench can bind with the two ``bind`` lines at its end. ``grid_rules``
-flags two updates on one EBR in one cycle, an update in the lane of the other
-bank parity, a cell read while its previous update is in flight, a detector
-access to a page with updates in flight, and a clear on a page in the same
-cycle as an update to it. ``xbar_rules`` flags a hand-off beat into a half
-that is still full.
+``rtl/core/grid_bank_check.sv`` holds the checker ``grid_bank_check``, which
+binds itself into every ``grid_accum`` in simulation and is left out of
+synthesis. It flags two updates on one EBR in one cycle, an update in the lane
+of the other bank parity, a cell read while its previous update is in flight,
+a detector access to a page with updates in flight, and a clear on a page in
+the same cycle as an update to it. ``tb/unit/engine_back/engine_back_rules.sv``
+holds ``xbar_rules``, which binds itself into every ``xbar_beams`` and flags a
+hand-off beat into a half that is still full.
 
 Unit test
 ---------

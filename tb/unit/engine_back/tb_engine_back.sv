@@ -232,12 +232,12 @@ module tb_engine_back;
     end
 
     if (end_cycle >= 0 && cycle > end_cycle) begin
-      $fwrite(grids_file, "end %0d\n", errors + int'(dut.grid.grid_rules.violations)
+      $fwrite(grids_file, "end %0d\n", errors + int'(dut.grid.bank_check.violations)
                                        + int'(dut.beams.xbar_rules.violations));
       $fclose(grids_file);
       $fclose(weights_file);
       $display("tb: %0d grids, %0d errors, %0d grid rule and %0d hand-off rule violations",
-               grid_number, errors, dut.grid.grid_rules.violations,
+               grid_number, errors, dut.grid.bank_check.violations,
                dut.beams.xbar_rules.violations);
       $finish;
     end
