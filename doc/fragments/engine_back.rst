@@ -86,10 +86,12 @@ engine must take a commit only after its writes have completed.
 The ring holds the bank of one parity as triplets ``(c, c + d, d - c)`` of 10,
 11 and 12 bits. It turns by three beams per slot, so that units 0 to 2 always
 find their beams at positions 0 to 2. When a pass waits whose parity differs
-from the ring's, and the crossbar and the copy are idle, the ring is reloaded
-from the bank, one weight per cycle, in ``NA x NB + 4`` cycles (132 in A, 36 in
-B). A copy into the ring's own parity, or a copy that arrives during a reload,
-invalidates the ring, so it never mixes two tables. After a commit at a user
+from the ring's and the crossbar is idle, the ring is reloaded from the bank,
+one weight per cycle, in ``NA x NB + 4`` cycles (132 in A, 36 in B). A copy
+into the other bank runs beside a reload. A reload waits for a copy into its
+own bank, a copy that meets a reload of its bank restarts it, and a copy into
+the loaded bank invalidates the ring, so the ring never mixes two tables.
+After a commit at a user
 boundary the copy and the reload take at most 263 cycles together, which is
 less than the 272 cycles before the new user's first hand-off. A later reload
 only delays that first pass.
@@ -194,7 +196,8 @@ rate        hand-offs every 256 cycles, four grids on alternating pages, a new
             the whole first symbol, hand-off beats on every other cycle in
             half the passes of one grid, a one-symbol grid
 reset       a core reset in mid-grid, a hand-off and a shadow write in the first
-            cycle after it, then a grid on the unfinished page
+            cycle after it, a copy into the other bank during the ring reload,
+            then a grid on the unfinished page
 saturate    34 full-scale symbols at the correlator's period of 272 cycles, so
             that most cells reach ``2^32 - 1``
 ==========  ====================================================================

@@ -149,8 +149,18 @@ module xbar_steer
   logic [NA*20-1:0] reload_stage;
   logic [NA*TRIPLET_BITS-1:0] insert_word, insert_q;
 
-  // A copy aborts a reload and flushes it, and a copy into the loaded bank
-  // invalidates the ring, so the ring never holds a mix of two tables.
+  // A copy and a reload use different EBR ports and run side by side unless
+  // they meet on one bank. A copy into the bank being reloaded flushes the
+  // reload, and a copy into the loaded bank invalidates the ring, so the ring
+  // never holds a mix of two tables.
+  logic reload_busy, copy_hits_reload, copy_hits_ring, reload_blocked;
+
+  assign reload_busy = reloading || reload_valid != 2'b00 || insert || reload_done;
+  assign copy_hits_reload = copy_start && reload_busy && reload_parity == copy_parity;
+  assign copy_hits_ring = copy_start && !reload_busy && ring_parity == copy_parity;
+  assign reload_blocked = (copy_busy && copy_bank == ring_request_parity)
+                          || (copy_start && copy_parity == ring_request_parity);
+
   always_ff @(posedge clk)
     if (rst) begin
       reloading <= 1'b0;
@@ -160,18 +170,15 @@ module xbar_steer
       reload_done <= 1'b0;
       ring_valid <= 1'b0;
       ring_parity <= 1'b0;
-    end else if (copy_start) begin
+    end else if (copy_hits_reload) begin
       reloading <= 1'b0;
       reload_valid <= '0;
       reload_last <= '0;
       insert <= 1'b0;
       reload_done <= 1'b0;
-      if (reloading || reload_valid != 2'b00 || insert || reload_done
-          || ring_parity == copy_parity)
-        ring_valid <= 1'b0;
+      ring_valid <= 1'b0;
     end else begin
-      if (!reloading && reload_valid == 2'b00 && !insert && !reload_done
-          && ring_request && !copy_busy
+      if (!reload_busy && ring_request && !reload_blocked
           && !(ring_valid && ring_parity == ring_request_parity)) begin
         reloading <= 1'b1;
         ring_valid <= 1'b0;
@@ -195,6 +202,8 @@ module xbar_steer
         ring_valid <= 1'b1;
         ring_parity <= reload_parity;
       end
+      if (copy_hits_ring)
+        ring_valid <= 1'b0;
     end
 
   // beams are read in the order 3j mod NB so that each lands at its home position

@@ -143,6 +143,9 @@ def build_case(name, variant, seed, period=256, beam_shift=params.BEAM_SHIFT):
         case.grid(start, 1, 0, 0, 3, period, job)
         free = case.reset(start + job + 9 * period + 100)
         case.events.append((free, STEER, 15, 7, 0x12345, 0, 0, 0))
+        case.shadow[15, 7] = (0x345 - 0x400, 0x48)
+        # a copy into the other bank lands in the ring reload of the first pass
+        case.copy(free + 60, 1)
         start = case.grid(free, 2, 0, 0, 2, period, job)
     elif name == "saturate":
         period, job = params.PASS_CYCLES_MAX, 6144
