@@ -91,10 +91,9 @@ one weight per cycle, in ``NA x NB + 4`` cycles (132 in A, 36 in B). A copy
 into the other bank runs beside a reload. A reload waits for a copy into its
 own bank, a copy that meets a reload of its bank restarts it, and a copy into
 the loaded bank invalidates the ring, so the ring never mixes two tables.
-After a commit at a user
-boundary the copy and the reload take at most 263 cycles together, which is
-less than the 272 cycles before the new user's first hand-off. A later reload
-only delays that first pass.
+After a commit at a user boundary the copy and the reload take at most 263
+cycles together, which is less than the 272 cycles before the new user's first
+hand-off. A later reload only delays that first pass.
 
 Power and grid
 --------------
