@@ -286,7 +286,7 @@ unit (count)                         estimate         A measured       B measure
 ===================================  ===============  ===============  =================
 LVDS receive and alignment (2)       1,200, 2, 0      not measured     not measured
 chip filter and sample buffer (8)    7,200, 16, 16    6,904, 16, 16    6,904, 16, 16
-correlator, code and sequencer (2)   14,000, 32, 0    33,914, 0, 0     35,090, 0, 0
+correlator, code and sequencer (2)   14,000, 32, 0    33,920, 0, 0     35,274, 0, 0
 crossbar with steering (2)           5,000, 4, 72     8,054, 20, 72    5,462, 20, 36
 power and grid (2)                   3,000, 64, 8     4,224, 64, 8     4,224, 64, 8
 path detector and allocator (1)      2,500, 2, 0      6,303, 0, 0      6,604, 0, 0
@@ -320,7 +320,7 @@ unit                         clock       goal         worst Fmax (seeds)
 chip filter                  core        160 MHz      170.9 MHz (1)
 sample buffer                core        160 MHz      198.5 MHz (1)
 code generator               core        160 MHz      342.6 MHz (1)
-correlator A / B             core        160 MHz      195.1 / 165.4 MHz (1)
+correlator A / B             core        160 MHz      177.1 / 190.7 MHz (1)
 sequencer A / B              core        160 MHz      198.4 / 177.4 MHz (1)
 crossbar A / B               core        160 MHz      172.2 / 173.2 MHz (4)
 power and grid               core        160 MHz      180.0 MHz (4)

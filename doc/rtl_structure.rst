@@ -33,7 +33,8 @@ directory           contents
                     ``code_gen``, ``correlator`` and ``crossbar_grid``
                     (``xbar_beams``, ``xbar_mult``, ``xbar_steer``,
                     ``grid_accum``), ``path_detector`` with ``finger_alloc``,
-                    ``report_tx`` and ``dump_tx``, and the generated tables
+                    ``report_tx`` and ``dump_tx``, the simulation checker
+                    ``grid_bank_check``, and the generated tables
                     ``chip_taps.svh`` and ``code_jump.svh``
 ``rtl/sim``         behavioral ECP5 primitives for simulation only
                     (``EHXPLLL``, ``DELAYF``, ``IDDRX1F``, ``ODDRX1F``)
@@ -394,10 +395,12 @@ A weight word holds the real part in bits 9:0 and the imaginary part in bits
 ``steer_copy_parity`` and its detector copy, one weight per cycle, and
 ``steer_copy_busy`` is high for 131 cycles. The ring holds one bank as
 triplets ``(c, c + d, d - c)`` of 10, 11 and 12 bits and turns by three beams
-per slot, so units 0 to 2 always find their beams at positions 0 to 2. A pass
-whose parity differs from the ring's reloads it from the bank in
-``NA x NB + 4`` cycles (132 in A, 36 in B), and a copy into the ring's own
-parity, or one that arrives during a reload, invalidates the ring so that it
+per slot, so units 0 to 2 always find their beams at positions 0 to 2. When a
+pass waits whose parity differs from the ring's and the crossbar is idle, the
+ring is reloaded from the bank in ``NA x NB + 4`` cycles (132 in A, 36 in B).
+A copy into the other bank runs beside a reload on its own EBR port. A reload
+waits for a copy into its bank, a copy that meets a reload of its bank
+restarts it, and a copy into the loaded bank invalidates the ring, so the ring
 never mixes two tables. After a commit the copy and the reload take at most
 263 cycles together, less than the 272 cycles before the new user's first
 hand-off.
@@ -502,13 +505,14 @@ ready stream in ``clk_core``. Until the finger bank exists, the core ties
 ``finger_reset`` is ``rst_finger`` through a two-flop synchronizer into
 ``clk_core``, and it will also cover the record crossing once that exists.
 
-Testbench checkers
-------------------
+Checkers in simulation
+----------------------
 
-``tb/unit/engine_back/engine_back_rules.sv`` holds two checkers that any
-testbench can bind with the two ``bind`` lines at its end. ``grid_rules``
-flags two updates on one EBR in one cycle, an update in the lane of the other
-bank parity, a cell read while its previous update is in flight, a detector
-access to a page with updates in flight, and a clear on a page in the same
-cycle as an update to it. ``xbar_rules`` flags a hand-off beat into a half
-that is still full.
+``rtl/core/grid_bank_check.sv`` holds ``grid_bank_check``, which binds itself
+into every ``grid_accum`` in simulation and is left out of synthesis. It flags
+two updates on one EBR in one cycle, an update in the lane of the other bank
+parity, a cell read while its previous update is in flight, a detector access
+to a page with updates in flight, and a clear on a page in the same cycle as
+an update to it. ``tb/unit/engine_back/engine_back_rules.sv`` holds
+``xbar_rules``, which binds itself into every ``xbar_beams`` and flags a
+hand-off beat into a half that is still full.

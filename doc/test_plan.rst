@@ -366,8 +366,8 @@ Engine back half
 
 ``tb/unit/engine_back/run.py`` draws random despread vectors and steering
 tables, replays them through ``crossbar_grid`` and compares every grid and
-every row of the detector copy with the model, with the checkers of
-``engine_back_rules.sv`` bound. Each variant runs three cases.
+every row of the detector copy with the model, with ``grid_bank_check`` and
+``xbar_rules`` bound. Each variant runs three cases.
 
 ==========  ====================================================================
 case        covers
@@ -377,7 +377,8 @@ rate        hand-offs every 256 cycles, four grids on alternating pages, a new
             the whole first symbol, hand-off beats on every other cycle in
             half the passes of one grid, a one-symbol grid
 reset       a core reset in mid-grid, a hand-off and a shadow write in the first
-            cycle after it, then a grid on the unfinished page
+            cycle after it, a copy into the other bank during the ring reload,
+            then a grid on the unfinished page
 saturate    34 full-scale symbols at the correlator's period of 272 cycles, so
             that most cells reach ``2^32 - 1``
 ==========  ====================================================================
@@ -522,11 +523,9 @@ Its scope, results and what it leaves out are in the specification.
 Open items
 ----------
 
-* ``tb_r8_banks`` fails until the design provides the module
-  ``grid_bank_check``, because the bank assertion cannot run without it. The
-  checkers exist as ``grid_rules`` and ``xbar_rules`` in
-  ``tb/unit/engine_back/engine_back_rules.sv`` but are not yet bound in the
-  top-level testbench.
+* ``tb_r8_banks`` fails when the design lacks the module ``grid_bank_check``,
+  because the bank assertion cannot run without it. The module is in the
+  design now, but no top-level run with it bound has been recorded yet.
 * The pipelined access of ``tb_r4_resets`` lands within about one frame time
   of the reset write, which is close to the release but not provably in its
   first cycle. The unit testbenches of the shell, the bridge and the engine
