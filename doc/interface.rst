@@ -70,7 +70,7 @@ LED  lit when
 ===  =============================================================================
 0    group 0 joined, its samples passing the alignment check
 1    group 1 joined
-2    the endpoint took a register request in the last 0.27 s (link activity)
+2    a good frame for the device arrived in the last 0.27 s (link activity)
 3    fault, meaning a PLL unlocked or a group not joined
 ===  =============================================================================
 
