@@ -161,8 +161,7 @@ its end record, which is how a crash or a wall-clock timeout shows.
   and the stored response survive both. Reads of ``ID``, the variant byte,
   ``TABLE_VERSION`` and every RW or shadowed register are compared with a
   register model. A request may go unanswered, or be answered with status 2,
-  only within 20 us of a board reset or a ``RESET`` write, or while the
-  endpoint is still busy with the previous request.
+  only where the interface document allows it around resets.
 * Each engine's schedule is driven from the boundary times that the
   ``COMMIT`` responses return. Every peak report must be the next grid of its
   engine in that schedule, and its grid is recomputed from the stimulus rows
@@ -175,8 +174,8 @@ its end record, which is how a crash or a wall-clock timeout shows.
   window holds a lost sample fails.
 * Each grid whose last job starts 1,536 samples or more before the end of the
   run must have been reported.
-* No frame may start between 12 us after a PAUSE frame and the end of its
-  quanta.
+* No frame may start in the part of a pause that the interface document
+  keeps free.
 
 Cases
 ~~~~~
