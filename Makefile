@@ -5,6 +5,7 @@ BUILD ?= build
 PYTHON ?= python3
 JOBS ?= $(shell nproc)
 SEEDS ?= 1 2 3 4
+UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint
 export TMPDIR = /tmp
 export PYTHONPATH = $(CURDIR)/model
 
@@ -13,18 +14,18 @@ SIM_SOURCES = $(shell $(PYTHON) flow/filelist.py --relative --sim)
 RTL_INCLUDES = $(wildcard rtl/*/*.svh)
 LPF = constraints/stps.lpf
 
-.PHONY: help ci lint lint-A lint-B synth-pack-A synth-pack-B model-test pins synth pack tb mutants stats model ooc full clean
+.PHONY: help ci lint lint-A lint-B synth-pack-A synth-pack-B unit $(addprefix unit-,$(UNIT_RUNS)) model-test pins synth pack tb mutants stats model ooc full clean
 
 help:
 	@echo "make ci                 what CI runs"
-	@echo "make lint | model-test | pins | tb | mutants"
+	@echo "make lint | model-test | pins | tb | unit | mutants"
 	@echo "make synth pack VARIANT=A|B"
 	@echo "make ooc UNIT=module [VARIANT=A]"
 	@echo "make full VARIANT=A|B   full-size place and route on four seeds and the release checks"
 	@echo "make stats | model      detection statistics, Murphi model"
 
 ci: lint model-test pins
-	$(MAKE) -j2 synth-pack-A synth-pack-B tb
+	$(MAKE) -j4 synth-pack-A synth-pack-B tb unit
 	$(MAKE) mutants
 
 # lint
@@ -69,6 +70,21 @@ pack: synth
 # testbench
 tb:
 	tb/top/run_all.sh
+
+# unit testbenches, side by side
+unit: $(addprefix unit-,$(UNIT_RUNS))
+unit-shell:
+	$(MAKE) -C tb/unit/shell
+unit-engine_front:
+	$(MAKE) -C tb/unit/engine_front -j6
+unit-engine_back:
+	$(PYTHON) tb/unit/engine_back/run.py
+unit-detect:
+	$(PYTHON) tb/unit/detect/run.py
+unit-eth:
+	tb/unit/eth/run.sh
+unit-reg_endpoint:
+	tb/unit/reg_endpoint/run.sh
 
 # planted bugs
 mutants:

@@ -1,6 +1,8 @@
 // Searcher device top level: pins, clocks, receivers, Ethernet, SDRAM and core
 module stps_top #(
-  parameter int VARIANT = 0
+  parameter int VARIANT = 0,
+  // 10 ms at 125 MHz; testbenches shorten it
+  parameter int PHY_RESET_CYCLES = 1250000
 ) (
   input  logic        ref_clk_10m,
   input  logic        board_reset_n,
@@ -170,7 +172,8 @@ module stps_top #(
   logic mdio_out, mdio_oe, mdio_in;
 
   eth_unit #(
-    .VARIANT (VARIANT)
+    .VARIANT          (VARIANT),
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
   ) ethernet (
     .clk_sys         (clk_sys),
     .rst_sys         (rst_sys),

@@ -38,8 +38,11 @@ module tb_top;
     pulldown (sdram_dq[i]);
   end
 
+  // The PHY's power-on reset is cut from 10 ms to 10 us so that short cases
+  // can talk to the device; nothing else in the design is shortened.
   stps_top #(
-      .VARIANT(VARIANT)
+      .VARIANT(VARIANT),
+      .PHY_RESET_CYCLES(1250)
   ) dut (
       .ref_clk_10m  (ref_clk_10m),
       .board_reset_n(board_reset_n),
