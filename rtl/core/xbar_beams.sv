@@ -97,8 +97,12 @@ module xbar_beams
   assign start = launched && pre == 2'd0;
   assign release_pass = running && tick == 8'd255;
 
-  assign ring_request = pending && !running && !launched && !ring_ready;
-  assign ring_request_parity = pending_parity;
+  // The reload request is registered because it crosses to the steering store,
+  // and a reload takes far longer than the cycle this costs.
+  always_ff @(posedge clk) begin
+    ring_request <= !rst && pending && !running && !launched && !ring_ready;
+    ring_request_parity <= pending_parity;
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
