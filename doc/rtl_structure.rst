@@ -138,7 +138,8 @@ once at its last word. A dump payload is 258 words, and no frame may exceed
 the 512 words of its FIFO. ``DEV_MAC`` reaches the receive filter through a
 word handshake and is sent again after a reset of either side.
 ``phy_control`` holds ``phy_reset_n`` low for ``PHY_RESET_CYCLES``
-(1,250,000 cycles, 10 ms) after power-on only.
+(1,250,000 cycles, 10 ms) after power-on only. ``stps_top`` passes this
+parameter on, so that a testbench can shorten it.
 
 Register endpoint
 ~~~~~~~~~~~~~~~~~

@@ -16,20 +16,23 @@ pin plan against the device data           ``make pins``               CI
 synthesis and pack of both variants        ``make synth-pack-A/B``     CI
 top-level cases in both variants           ``make tb``                 CI
 planted faults                             ``make mutants``            CI
-unit testbenches                           per unit, below             by hand
+unit testbenches                           ``make unit``               CI
 Murphi model of the replay rules           ``make model``              by hand
 detection statistics                       ``make stats``              by hand
 full-size place and route, four seeds      ``make full VARIANT=A|B``   release
 =========================================  ==========================  ==============
 
-``make ci`` runs the first six, which is what ``.ci/run`` calls. The unit
-testbenches are not part of ``make ci`` yet.
+``make ci`` runs the first seven, which is what ``.ci/run`` calls, and
+``make unit-<name>`` runs one unit's testbench (``shell``, ``engine_front``,
+``engine_back``, ``detect``, ``eth`` or ``reg_endpoint``).
 
 Top-level testbench
 -------------------
 
 ``tb/top/tb_top.sv`` runs ``stps_top`` in Verilator with the behavioral
-primitives of ``rtl/sim``. It drives all input pins, watches all outputs,
+primitives of ``rtl/sim``. It shortens the PHY's power-on reset from 10 ms to
+10 us through the ``PHY_RESET_CYCLES`` parameter of ``stps_top``, so that
+short cases can reach the registers, and shortens nothing else. It drives all input pins, watches all outputs,
 logs each Ethernet frame in both directions with its time, and leaves the
 judgement to ``tb/check/check_log.py``, which recomputes each output with the
 model. A case is a JSON file ``tests/cases/tb_*.json`` and runs end to end
