@@ -243,7 +243,8 @@ class GridDump:
     @classmethod
     def unpack(cls, payload):
         _, variant, engine, user, grid_count, first_cell = struct.unpack_from(">BBBBHH", payload)
-        cells = np.frombuffer(payload, dtype=">u4", count=CELLS_PER_DUMP, offset=8)
+        count = min(CELLS_PER_DUMP, (len(payload) - 8) // 4)
+        cells = np.frombuffer(payload, dtype=">u4", count=count, offset=8)
         return cls(variant, engine, user, grid_count, first_cell, cells.astype(np.uint32))
 
 

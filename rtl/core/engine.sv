@@ -53,6 +53,8 @@ module engine
   input  logic             weight_rd_parity,
   output logic [159:0]     weight_rd_data,
 
+  output logic             page_wanted,
+
   // a job or steering copy that found its unit still busy
   output logic             schedule_fault
 );
@@ -76,7 +78,7 @@ module engine
     .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
     .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
-    .dump_request, .dump_user
+    .dump_request, .dump_user, .page_wanted
   );
 
   // code generator

@@ -56,7 +56,8 @@ module engine_seq
   output grid_desc_t  grid_desc,
   input  logic        grid_release,
   input  logic        dump_request,
-  input  logic [5:0]  dump_user
+  input  logic [5:0]  dump_user,
+  output logic        page_wanted
 );
 
   localparam int ND = delays(VARIANT);
@@ -202,6 +203,21 @@ module engine_seq
                        commit_req && !commit_taken && !commit_armed;
   assign accum_count = live_accum_count == 8'd0 ? 8'd1 : live_accum_count;
   assign version_now = version + 16'(commit_now);
+
+  // From the start of a grid's last job the detector is told that its page is
+  // needed back, which leaves it a symbol period to cut a dump and release the
+  // page before the next grid's first job, so no job is skipped for a dump.
+  logic in_last_job;
+
+  always_ff @(posedge clk)
+    if (rst)
+      in_last_job <= 1'b0;
+    else if (end_grid)
+      in_last_job <= 1'b1;
+    else if (start && next_first)
+      in_last_job <= 1'b0;
+
+  assign page_wanted = in_last_job && page_busy == 2'b11;
 
   // The live table is loaded from the shadow in one cycle. Only the active
   // flags and scalars are reset, so the wide part needs no LUT in front.

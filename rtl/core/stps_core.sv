@@ -158,7 +158,6 @@ module stps_core
 
   assign weight_rd_beam = {2{detector_weight_beam}};
   assign weight_rd_parity = {2{detector_weight_parity}};
-  assign page_wanted = '0;
 
   // slot to buffer stream map
   always_comb
@@ -220,6 +219,7 @@ module stps_core
       .weight_rd_beam     (weight_rd_beam[e]),
       .weight_rd_parity   (weight_rd_parity[e]),
       .weight_rd_data     (weight_rd_data[e]),
+      .page_wanted        (page_wanted[e]),
       .schedule_fault     (schedule_fault[e])
     );
   end

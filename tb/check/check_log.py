@@ -36,6 +36,14 @@ PAUSE_SLACK_PS = 12_000_000
 # qualification, so grids up to this many samples later may be marked.
 REJOIN_SAMPLES = 11_000
 
+# Before the host's first status poll succeeds a group may not have joined, so
+# a grid whose window reaches back before it, plus this margin, may be marked.
+JOIN_MARGIN_SAMPLES = 2_000
+
+# Accumulation count from which a grid dump must arrive whole.
+DUMP_MIN_ACCUM = 6
+SAMPLE_PS = 100_000
+
 
 class Failure(Exception):
     pass
@@ -481,18 +489,22 @@ class Checker:
 
             if report.dump_follows:
                 parts = dumps.pop((engine, report.user, report.grid_count), [])
-                if len(parts) != eth.DUMP_FRAMES:
-                    self.fail(f"dump of user {report.user} grid {report.grid_count}: {len(parts)}"
-                              f" of {eth.DUMP_FRAMES} frames")
-                else:
-                    starts = [p.first_cell for p in parts]
-                    if starts != sorted(starts):
-                        self.fail(f"dump of user {report.user}: frames out of cell order")
-                    cells = eth.assemble_grid(parts, self.shape["beams"])
-                    bad = np.flatnonzero(cells.reshape(-1) != grid_values.reshape(-1))
-                    if len(bad):
-                        self.fail(f"dump of user {report.user} grid {report.grid_count}:"
-                                  f" {len(bad)} cells differ, first at {bad[0]}")
+                starts = [p.first_cell for p in parts]
+                if starts != sorted(starts):
+                    self.fail(f"dump of user {report.user}: frames out of cell order")
+                sent = np.concatenate([p.cells for p in parts]) if parts else np.zeros(0)
+                whole = len(sent) == eth.CELLS_PER_DUMP * eth.DUMP_FRAMES
+                # A dump needs about six symbols of line time; below that the
+                # engine takes its page back and the dump is cut short.
+                if not whole and report.accum_count >= DUMP_MIN_ACCUM:
+                    self.fail(f"dump of user {report.user} grid {report.grid_count}: {len(sent)}"
+                              f" of {eth.CELLS_PER_DUMP * eth.DUMP_FRAMES} cells")
+                if starts and starts != list(range(0, len(sent), eth.CELLS_PER_DUMP))[:len(starts)]:
+                    self.fail(f"dump of user {report.user}: frames do not start at cell 0 and follow on")
+                bad = np.flatnonzero(sent != grid_values.reshape(-1)[:len(sent)])
+                if len(bad):
+                    self.fail(f"dump of user {report.user} grid {report.grid_count}:"
+                              f" {len(bad)} cells differ, first at {bad[0]}")
 
         for key, parts in dumps.items():
             self.fail(f"dump frames of engine {key[0]} user {key[1]} grid {key[2]} without report")
@@ -502,6 +514,11 @@ class Checker:
         self.reports = reports
         self.engines = engines
         self.pending = pending
+
+    def join_row(self):
+        """Stimulus row sent when the host's first poll had seen both groups locked."""
+        ops = [time for time, fields in self.events if fields[0] == "op"]
+        return ops[1] // SAMPLE_PS if len(ops) > 1 else 0
 
     def near_loss(self, engine, jobs):
         """True when the grid's window lies within a clock stop or the rejoin after it."""
@@ -514,6 +531,8 @@ class Checker:
             rows = self.stamp_row[group][np.arange(first, last) % STAMPS]
             rows = rows[rows >= 0]
             if len(rows) == 0:
+                return True
+            if rows.min() < self.join_row() + JOIN_MARGIN_SAMPLES:
                 return True
             for stop, length in self.stops[group]:
                 if rows.min() <= stop + length + REJOIN_SAMPLES and rows.max() >= stop:
