@@ -125,10 +125,16 @@ model test ``test_worst_refresh_with_every_user_active`` checks one such set
 against the bound in CI. The full-length Verilator run that must show the
 worst refresh of every user on the RTL has not been made yet.
 
-Jobs are skipped only when a grid's first job finds both of its engine's pages
-still busy, which happens when a dump holds a page for longer than a grid
-takes. A dump at full link rate keeps its page for about 2,740 samples
-(below), so this cannot happen at ``N`` of 6 or more.
+A grid dump takes about 2,740 samples of line time at full link rate (below).
+The engine asks for the dumped page back from the start of the following
+grid's last job, at least ``N x 512`` samples after the dumped grid's last job
+started. The dump begins once the detector has read the grid, about 615
+samples after that start in A and up to 875 in B when the detector serves the
+other engine first (table above). The dump FIFO runs about one payload ahead
+of the wire, so the page is read within about 2,650 samples. A dump therefore
+arrives whole when ``N x 512`` exceeds about 3,270 samples in A and 3,530 in
+B, which is from ``N = 7`` upward in both, and below that it can be cut when
+the engine's next grid follows at once. No job is skipped for a dump.
 
 Commit and record latency
 -------------------------

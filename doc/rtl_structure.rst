@@ -260,6 +260,8 @@ engine port            dir   meaning
 ``dump_user``                the grid is announced
 ``grid_rd_*``          in    detector grid read of the announced page
 ``weight_rd_*``        in    detector weight read
+``page_wanted``        out   the other page is needed back, from the start of
+                             a grid's last job while both pages are busy
 ``schedule_fault``     out   a job or steering copy found its unit busy
 =====================  ====  ===============================================
 
@@ -477,8 +479,8 @@ port                     dir  width                 meaning
 =======================  ===  ====================  ==========================================
 
 The only word that does not hold still until taken is a record waiting while
-``finger_reset`` is asserted, which is dropped. The core ties ``page_wanted``
-low, because the engines do not yet ask for a page back.
+``finger_reset`` is asserted, which is dropped. ``page_wanted`` comes from each
+engine, and a dump on that engine's page is cut as soon as it is raised.
 
 ``finger_alloc`` keeps four slots (active flag and delay) for each user in
 distributed RAM, with one valid bit per user in flip-flops. ``finger_reset``

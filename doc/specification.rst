@@ -320,11 +320,13 @@ samples, so the worst refresh is 17.7 ms in A and 35.4 ms in B (derived in
 ``budgets.rst``).
 
 A new grid takes a free page of its engine, and the page stays busy until the
-detector releases it. If both pages are busy at the first job of a grid, that
-job is skipped and the grid starts at the user's next symbol. This only
-happens when the detector holds a page for longer than a grid takes, which a
-grid dump can do at small ``N``. The report then shows the later first
-symbol.
+detector releases it. From the start of a grid's last job, while both of its
+pages are busy, the engine asks the detector for the other page back. The
+detector then cuts a dump that holds it, which leaves a symbol period before
+the next grid's first job. If both pages are still busy at the first job of a
+grid, that job is skipped, the grid starts at the user's next symbol, and the
+report shows the later first symbol. This does not happen in normal
+operation.
 
 A job is marked when a blanked sample of the engine's groups (both in A, its
 own in B) lies in ``T - 23`` to ``T + W - 1``, which covers the filter history
@@ -413,16 +415,16 @@ reported without one and the request stays for the user's next grid. A dump is
 and it holds the page until its last cell has been read. The detector goes on
 with other grids meanwhile.
 
-A dump is cut when its engine needs the page back before every cell has been
-read. The payload in progress then ends after the blocks of 16 cells already
+A dump is cut when its engine asks for the page back before every cell has
+been read. The payload in progress then ends after the blocks of 16 cells already
 read, with its last word on the final cell of the last such block, so it is
 ``8 + 64k`` bytes long with ``k`` from 1 to 15. No further payload starts, the
 unread cells are cleared, the page is released, and ``STICKY`` bit 8 is set.
 A dump cut before its first payload sends nothing. A host recognizes a cut
 dump by fewer than 32 payloads, a short last payload, and ``STICKY`` bit 8.
-The engines of this build never ask for a page back, so a dump is never cut.
-A dump instead keeps its page until it is done, and the engine skips jobs as
-described under the user schedule if it needs the page earlier.
+Whether a dump arrives whole depends on the link and the schedule. At full
+link rate it arrives whole from ``ACCUM_COUNT`` 7 upward, and below that it can
+be cut when the engine's next grid follows at once (``budgets.rst``).
 
 Table changes
 -------------

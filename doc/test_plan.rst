@@ -170,11 +170,12 @@ its end record, which is how a crash or a wall-clock timeout shows.
   engine in that schedule, and its grid is recomputed from the stimulus rows
   that the report's times select, with the table version the report names.
   The whole 124-byte report is compared. A report that asks for a dump must be
-  followed by 32 dump frames in cell order, equal to the model's grid cell for
-  cell.
+  followed by its dump frames in cell order, equal to the model's grid in every
+  cell sent, and whole from ``ACCUM_COUNT`` 6 upward.
 * A marked grid is checked for its flag only, and it must lie within 11,000
-  samples after a lost stretch of its engine's groups. An unmarked grid whose
-  window holds a lost sample fails.
+  samples after a lost stretch of its engine's groups, or reach back to within
+  2,000 samples before both groups first joined. An unmarked grid whose window
+  holds a lost sample fails.
 * Each grid whose last job starts 1,536 samples or more before the end of the
   run must have been reported.
 * No frame may start in the part of a pause that the interface document
