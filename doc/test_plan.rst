@@ -216,6 +216,31 @@ tb_drift            group clocks at +100 and -100 ppm, 30 ps jitter, lane skew  
 tb_r8_banks         two users per engine with the grid-bank assertion bound      R8
 ==================  ===========================================================  ========
 
+Planted faults
+~~~~~~~~~~~~~~
+
+``make mutants`` runs ``flow/plant_bugs.py`` over the table
+``tests/cases/planted_bugs.tsv``. Each row names a file, the exact text of one
+line, an operator from the script's fixed list, and the check that must catch
+the fault. The script copies the tree once per row, plants the fault, runs the
+check in the copy, and fails unless every check fails. A row finds its line by
+its text, so the fault follows the line when it moves, and a row whose line is
+gone fails the run until the table is mended. Later draws only add rows.
+
+=====  =============================  ==============  ====================================
+row    file                           operator        check
+=====  =============================  ==============  ====================================
+P01    ``rtl/core/correlator.sv``     bit-flip        ``correlator-A`` unit test
+P02    ``rtl/core/path_detector.sv``  eq-to-ne        detector unit test
+P03    ``constraints/stps.lpf``       lpf-site        pin check
+P04    ``rtl/shell/align_read.sv``    and-to-or       top-level ``tb_r1_wrap`` in A
+=====  =============================  ==============  ====================================
+
+A top-level case that fails on the design as it stands can be listed in
+``tests/cases/tb_known_misses.txt`` with its variant and reason. ``run_all.sh``
+still runs and reports it but counts it apart, so that CI passes while the
+README lists it, and it reports a listed case that passes again.
+
 Unit testbenches
 ----------------
 
