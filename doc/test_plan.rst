@@ -217,7 +217,7 @@ tb_r8_banks         two users per engine with the grid-bank assertion bound     
 ==================  ===========================================================  ========
 
 Planted faults
-~~~~~~~~~~~~~~
+--------------
 
 ``make mutants`` runs ``flow/plant_bugs.py`` over the table
 ``tests/cases/planted_bugs.tsv``. Each row names a file, the exact text of one
