@@ -141,6 +141,37 @@ word handshake and is sent again after a reset of either side.
 (1,250,000 cycles, 10 ms) after power-on only. ``stps_top`` passes this
 parameter on, so that a testbench can shorten it.
 
+Ports of ``eth_unit``
+~~~~~~~~~~~~~~~~~~~~~
+
+The parameters are ``VARIANT``, ``REVISION`` (1) and ``PHY_RESET_CYCLES``.
+Each reset input is synchronous to its clock.
+
+=====================  ===  =====  ==============  =========================================
+port                   dir  width  clock           function
+=====================  ===  =====  ==============  =========================================
+``clk_sys``            in   1                      125 MHz system clock
+``rst_sys``            in   1      ``clk_sys``     reset
+``clk_eth_rx``         in   1                      ``rgmii_rxc``
+``rst_eth_rx``         in   1      ``clk_eth_rx``  reset
+``clk_core``           in   1                      120 MHz core clock
+``rst_core``           in   1      ``clk_core``    reset
+``rgmii_*``            in   5      ``clk_eth_rx``  receive pins, into IDDRX1F
+``rgmii_*``            out  6      ``clk_sys``     transmit pins, from ODDRX1F
+``mdc``, ``mdio_*``    io                          held idle
+``phy_reset_n``        out  1      ``clk_sys``     pin
+``core_reg_*``         io          ``clk_core``    register bus master into ``core_regs``
+``report_*``           io          ``clk_core``    peak report stream, ``ready`` low only
+                                                   while the crossing is in reset
+``report_overflow``    out  1      ``clk_core``    one pulse per dropped report
+``dump_*``             io          ``clk_core``    grid dump stream with back-pressure
+``status_bits``        in   7      any             ``STATUS`` bits 6:0
+``sticky_set_core``    in   9      ``clk_core``    one-cycle pulses that set ``STICKY`` bits
+``sticky_set_sys``     in   9      ``clk_sys``     one-cycle pulses that set ``STICKY`` bits
+``reset_request``      out  7      ``clk_sys``     ``RESET`` bits, each high for 16 cycles
+``link_up``            out  1      ``clk_sys``     high for 0.27 s after each good frame
+=====================  ===  =====  ==============  =========================================
+
 Register endpoint
 ~~~~~~~~~~~~~~~~~
 
