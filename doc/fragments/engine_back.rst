@@ -218,17 +218,23 @@ The figures are per engine. LUTs include carry and distributed RAM.
 ==============  =======  =====  ======  ====  =====  ================================
 unit            variant  LUTs   flops   EBR   mult   Fmax, seeds 1 to 4 (MHz)
 ==============  =======  =====  ======  ====  =====  ================================
-crossbar        A        4,027  8,624   10    36     178.2, 185.8, 172.2, 177.8
-crossbar        B        2,731  4,181   10    18     183.1, 186.4, 173.2, 182.1
+crossbar        A        4,036  8,626   10    36     174.5, 178.1, 177.9, 155.2
+crossbar        B        2,741  4,183   10    18     189.8, 190.5, 186.5, 186.6
 power and grid  both     2,112  1,693   32    4      182.1, 180.0, 180.0, 183.2
 ==============  =======  =====  ======  ====  =====  ================================
 
-For two engines in A this is 8,054 LUTs, 20 EBRs and 72 multipliers for the
+Seed 4 of the crossbar in A misses 160 MHz on the read of the despread store,
+4.26 ns from the EBR clock to its data output and 2.18 ns of routing to the
+first flop. Yosys does not map that flop into the EBR output register, so the
+fix is to instantiate the store's EBRs with ``REGMODE = "OUTREG"``. The grid
+pages have the same path with shorter routing.
+
+For two engines in A this is 8,072 LUTs, 20 EBRs and 72 multipliers for the
 crossbar against an estimate of 5,000, 4 and 72, and 4,224 LUTs, 64 EBRs and 8
 multipliers for power and grid against 3,000, 64 and 8. The despread store
 takes eight EBRs per engine, because a hand-off beat of 256 bits needs eight
 36-bit write ports. Held in distributed RAM it would cost about 1,600 LUTs per
 engine instead. In the crossbar of A, the half selects in front of the
-multipliers account for about 1,000 of the 1,811 logic LUTs (12 multipliers
+multipliers account for about 1,000 of the 1,820 logic LUTs (12 multipliers
 with 82 operand bits each), the adder trees for the 1,736 carry LUTs, and the
 detector copy of the banks for 480 LUTs of distributed RAM.
