@@ -293,7 +293,7 @@ unit (count)                         estimate         A measured       B measure
 LVDS receive and alignment (2)       1,200, 2, 0      not measured     not measured
 chip filter and sample buffer (8)    7,200, 16, 16    6,904, 16, 16    6,904, 16, 16
 correlator, code and sequencer (2)   14,000, 32, 0    33,920, 0, 0     35,274, 0, 0
-crossbar with steering (2)           5,000, 4, 72     8,054, 20, 72    5,462, 20, 36
+crossbar with steering (2)           5,000, 4, 72     8,072, 20, 72    5,482, 20, 36
 power and grid (2)                   3,000, 64, 8     4,224, 64, 8     4,224, 64, 8
 path detector and allocator (1)      2,500, 2, 0      6,303, 0, 0      6,604, 0, 0
 finger bank (4)                      10,000, 16, 16   not built        not built
@@ -328,7 +328,7 @@ sample buffer                core        160 MHz      198.5 MHz (1)
 code generator               core        160 MHz      342.6 MHz (1)
 correlator A / B             core        160 MHz      177.1 / 190.7 MHz (1)
 sequencer A / B              core        160 MHz      198.4 / 177.4 MHz (1)
-crossbar A / B               core        160 MHz      172.2 / 173.2 MHz (4)
+crossbar A / B               core        160 MHz      155.2 / 186.5 MHz (4)
 power and grid               core        160 MHz      180.0 MHz (4)
 path detector A / B          core        160 MHz      171.3 / 163.9 MHz (1)
 Ethernet unit                core        160 MHz      166.8 MHz (4)
@@ -336,8 +336,13 @@ Ethernet unit                eth_rx      167 MHz      176.2 MHz (4)
 Ethernet unit                sys         167 MHz      155.8 MHz (4)
 ===========================  ==========  ===========  ===============================
 
-All ``clk_core`` units meet their goal. The Ethernet unit's ``clk_sys`` misses
-it on two of four seeds, by up to 7%, but keeps 25% over 125 MHz. Its worst
+All ``clk_core`` units meet their goal except the crossbar of A on one seed of
+four. That seed misses on the read of the despread store, 4.26 ns from the EBR
+clock to its data output and 2.18 ns of routing to the first flop, because
+Yosys does not map that flop into the EBR output register. The fix is to
+instantiate the store's EBRs with ``REGMODE = "OUTREG"``, and the grid pages
+have the same path with shorter routing. The Ethernet unit's ``clk_sys`` misses
+its goal on two of four seeds, by up to 7%, but keeps 25% over 125 MHz. Its worst
 paths run from the full flag of the response FIFO through the endpoint's ready
 logic, from the endpoint's epoch and sequence checks, and from the block RAM
 clock-to-output into the FIFO output register. The full-size design has not
