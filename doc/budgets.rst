@@ -86,7 +86,7 @@ quantity                                A             B
 window ``W``                            1,022         1,534
 largest trail of a read                 1,022         1,534
 spare before the writer overwrites      1,026         514
-smallest lead of the writer             483           467
+least distance, newest read to writer   483           467
 ======================================  ============  ============
 
 The last row is how far the writer is ahead of the newest sample that a pass

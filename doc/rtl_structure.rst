@@ -7,7 +7,7 @@ Ethernet unit with the register endpoint and bridges, and the SDRAM I/O cells.
 The core ``stps_core`` (``rtl/core/stps_core.sv``) holds the chip filters and
 sample buffers, the two search engines, the path detector with the allocator,
 and the core registers. A module whose shape depends on the variant takes
-``parameter int VARIANT`` (0 for A, 1 for B). Shared constants and types are
+``parameter int VARIANT`` (0 for A, 1 for B). Common constants and types are
 in ``rtl/pkg/stps_pkg.sv``, and a model test checks them against
 ``model/stps/params.py``. ``flow/filelist.py`` gives the compile order.
 
@@ -239,7 +239,7 @@ Chip filter and sample buffer
 ``chip_filter`` keeps the last 32 samples of its antenna in a ring of
 distributed RAM. On each strobe it works through the 12 symmetric tap pairs,
 one per cycle, with one multiplier for I and one for Q, and requantizes the
-sum through one shared shifter. The shifter forms ``z = y >>> (S - 5)``, and
+sum through one common shifter. The shifter forms ``z = y >>> (S - 5)``, and
 the outputs follow as
 
 .. code-block:: text

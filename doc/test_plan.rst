@@ -482,7 +482,7 @@ bad preamble, a bad FCS, a length below 64 bytes, another EtherType or a
 source address other than ``DEV_MAC`` or ``HOST_MAC``, and names the line.
 
 ``make model-test`` runs the model's unit tests (``model/tests``). Among them,
-``test_package.py`` fails when any shared number differs between
+``test_package.py`` fails when any common number differs between
 ``model/stps/params.py`` and ``rtl/pkg/stps_pkg.sv``, ``test_schedule.py``
 checks the refresh bound, ``test_endpoint.py`` runs the replay cases, and
 ``test_finger.py`` covers the finger arithmetic and the new-finger rule.
