@@ -12,4 +12,4 @@ read_slang --top $top -G VARIANT=$variant -I rtl/core -I rtl/pkg {*}$sources
 # the LVDS and Ethernet cells carry their own I/O buffers
 synth_ecp5 -top $top -json $out.json
 
-tee -o $out.stat.txt stat -hier
+tee -o $out.stat.txt stat
