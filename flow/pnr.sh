@@ -7,8 +7,10 @@ args=(--85k --package CABGA381 --speed 8 --json "$json" --seed "$seed"
       --placer static --report "$out.report.json" --log "$out.log")
 
 if [ -n "$lpf" ]; then
-  args+=(--lpf "$lpf" --textcfg "$out.config")
-  [ -f flow/floorplan.py ] && args+=(--pre-place flow/floorplan.py)
+  args+=(--lpf "$lpf" --textcfg "$out.config" --write "$out.routed.json")
+  # The region floorplan needs the heap placer: static placement hung with
+  # regions, and heap placement found no legal site at full size (runs/).
+  [ "${FLOORPLAN:-0}" = 1 ] && args+=(--pre-place flow/floorplan.py)
 else
   args+=(--out-of-context)
 fi
