@@ -96,7 +96,9 @@ module path_detector
   logic [1:0] taken, pending, pending_q, rise;
   logic       older, older_next, choice;
 
-  assign pending = grid_ready & ~taken;
+  // An engine still shows its released grid for the cycle of the release, so
+  // that cycle must not count as a new grid.
+  assign pending = grid_ready & ~taken & ~grid_release;
   assign rise = pending & ~pending_q;
   assign older_next = rise[0] && !pending_q[1] ? 1'b0
                     : rise[1] && !pending_q[0] && !pending[0] ? 1'b1 : older;

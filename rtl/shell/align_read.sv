@@ -140,6 +140,28 @@ module align_read (
     end
   end
 
+  // A change of L makes the read time jump, and the chip filters would mix
+  // samples from both sides of the jump. Both groups are blanked for as many
+  // strobes as the filter is long plus a margin, so the grids that hold the
+  // jump are marked.
+  localparam int SETTLE_STROBES = 32;
+  logic [5:0] latency_seen;
+  logic [5:0] settle_count;
+  logic       settling;
+
+  assign settling = settle_count != '0;
+
+  always_ff @(posedge clk_core)
+    if (rst_core) begin
+      latency_seen <= latency;
+      settle_count <= '0;
+    end else if (latency != latency_seen) begin
+      latency_seen <= latency;
+      settle_count <= 6'(SETTLE_STROBES);
+    end else if (phase == 4'd8 && settling) begin
+      settle_count <= settle_count - 6'd1;
+    end
+
   // reads, checks and join state per group
   logic [1:0] pass;
 
@@ -264,8 +286,8 @@ module align_read (
         blanked_q <= 1'b1;
         sample_q <= '0;
       end else if (phase == 4'd8) begin
-        blanked_q <= !pass_q;
-        sample_q <= pass_q ? entry_data : '0;
+        blanked_q <= !pass_q || settling;
+        sample_q <= pass_q && !settling ? entry_data : '0;
       end
     end
   end

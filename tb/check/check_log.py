@@ -176,6 +176,7 @@ class Checker:
         self.core_resets = []
         self.finger_resets = []
         self.retimes = []
+        self.latency_writes = []
         shadow = dict(SHADOW_DEFAULTS)
         core = dict(CORE_RW)
         system = dict(SYS_RW)
@@ -274,8 +275,10 @@ class Checker:
                  or address in (0x0005, 0x0007, 0x0010, 0x0011, 0x0012)
                  or (0x0100 <= address < 0x0100 + 4 * users and address % 4 != 3)
                  or 0x0400 <= address < 0x0500)
-        if not known or (request.op == 1 and address in READ_ONLY):
+        if not known:
             return 3, 0, 0
+        if request.op == 1 and address in READ_ONLY:
+            return 0, 0, 0
         if request.op == 0 and address in WRITE_ONLY:
             return 0, 0, 0
         if address == 0x0000:
@@ -293,6 +296,10 @@ class Checker:
 
     def apply_write(self, request, reply, time, core, system, shadow, version):
         address, value = request.address, request.data
+        if address in READ_ONLY:
+            return version
+        if address == 0x0006:
+            self.latency_writes.append(time)
         if address in core:
             core[address] = value
         elif address in system:
@@ -534,6 +541,11 @@ class Checker:
                 return True
             if rows.min() < self.join_row() + JOIN_MARGIN_SAMPLES:
                 return True
+            # a change of L blanks both groups for a few strobes
+            for time in self.latency_writes:
+                row = time // SAMPLE_PS
+                if rows.min() <= row + JOIN_MARGIN_SAMPLES and rows.max() >= row - JOIN_MARGIN_SAMPLES:
+                    return True
             for stop, length in self.stops[group]:
                 if rows.min() <= stop + length + REJOIN_SAMPLES and rows.max() >= stop:
                     return True
