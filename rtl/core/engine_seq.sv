@@ -303,6 +303,7 @@ module engine_seq
       phase <= '0;
       first_symbol <= '0;
       wait_samples <= '0;
+      page_busy <= '0;
     end else begin
       commit_ack <= 1'b0;
       steer_copy <= 1'b0;

@@ -205,9 +205,16 @@ class Checker:
         def next_response():
             return responses[position] if position < len(responses) else None
 
+        accepted_requests = [(time, request) for time, request, accepted, _ in requests if accepted]
         for time, request, accepted, note in requests:
             if not accepted:
                 continue
+            # When the host sends this request again, a response that comes
+            # after the resend answers the resend, so this one was dropped.
+            later = [(t, r) for t, r in accepted_requests if t > time]
+            next_request = None
+            if later and later[0][1].sequence == request.sequence:
+                next_request = later[0][0]
             if request.epoch != epoch:
                 answer = eth.RegisterResponse(1, expected, epoch, request.address)
                 executes = False
@@ -223,6 +230,8 @@ class Checker:
 
             got = next_response()
             may_drop = time < busy_until or self.in_window(settle, time)
+            if got is not None and next_request is not None and got[0] > next_request:
+                got = None
             if got is None or got[0] < time:
                 if may_drop:
                     continue

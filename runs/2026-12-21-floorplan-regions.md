@@ -1,0 +1,24 @@
+# Region floorplan with nextpnr, first tries
+
+The floorplan script `flow/floorplan.py` puts each engine, the chip filters
+and sample buffers, the detector and each group's receiver into overlapping
+rectangular regions. Two tries on 2026-12-21 decided that full-size runs go
+without it for now.
+
+| run | placer | design | result |
+|---|---|---|---|
+| region test | static | one 16 x 16 multiplier, every cell in a 30 x 30 tile region | no progress after 30 min, stopped by hand |
+| region test | static | same, region widened to the full height | not finished in 120 s (time-out) |
+| region test | heap | same | placed and routed in seconds |
+| A, seed 3 | heap | whole design, netlist synthesized at 14:29 from the working tree (HEAD f99cf27 when it was copied), with the floorplan | `ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_2586$CCU2_COMB0' of type 'TRELLIS_COMB' after 10001 attempts` |
+
+Cause, as far as it was read: the static placer does not finish with region
+constraints on this version of nextpnr, even on a trivial design. The heap
+placer honours regions, but with about 78% of the flip-flops used the left
+and right engine regions leave too little room around the carry chains of
+the correlator, and legalisation gives up.
+
+Fix that followed: `flow/pnr.sh` applies the floorplan only with
+`FLOORPLAN=1`, and `make full` runs the static placer without regions. A
+floorplan that fixes only the shell (the LVDS receivers and Ethernet at their
+banks) and leaves the core free is the next attempt; it has not been run.
