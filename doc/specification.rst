@@ -139,6 +139,19 @@ reset or a ``RETIME`` the strobe starts at a new phase against the group
 clocks, so the time from a sample's arrival to its strobe can move by up to
 one sample period. The latency between the antennas stays identical.
 
+A write to ``LATENCY`` makes the read time jump, and the chip filters would
+mix samples from both sides of the jump. Both groups are therefore blanked for
+32 strobes after every change of ``L``, and the grids whose windows hold those
+strobes are marked. ``LATENCY`` is meant to be written before users are made
+active.
+
+``RETIME`` reloads ``sample_time`` but leaves the engines running. An engine
+that was searching keeps its job times from the old time base until the next
+commit, so the grids between the reload and the first grid after the next
+commit's boundary are not defined. This is listed as an open issue, and the
+intended fix is that the engines drop their schedule when ``sample_time`` is
+reloaded.
+
 Chip filter
 -----------
 

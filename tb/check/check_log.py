@@ -209,12 +209,13 @@ class Checker:
         for time, request, accepted, note in requests:
             if not accepted:
                 continue
-            # When the host sends this request again, a response that comes
-            # after the resend answers the resend, so this one was dropped.
+            # A refused request that the host sends again unchanged, with no
+            # response before the copy, was dropped, and the copy takes the
+            # response (a request right behind a RESET write of clk_sys).
             later = [(t, r) for t, r in accepted_requests if t > time]
-            next_request = None
-            if later and later[0][1].sequence == request.sequence:
-                next_request = later[0][0]
+            resent_at = None
+            if later and later[0][1].pack() == request.pack():
+                resent_at = later[0][0]
             if request.epoch != epoch:
                 answer = eth.RegisterResponse(1, expected, epoch, request.address)
                 executes = False
@@ -230,8 +231,9 @@ class Checker:
 
             got = next_response()
             may_drop = time < busy_until or self.in_window(settle, time)
-            if got is not None and next_request is not None and got[0] > next_request:
-                got = None
+            if (resent_at is not None and not executes and answer.status == 1
+                    and (got is None or got[0] > resent_at)):
+                continue
             if got is None or got[0] < time:
                 if may_drop:
                     continue
