@@ -6,7 +6,7 @@ concrete cases through it and recomputing its budgets. Each row below is a
 fault that could be shown with a failing case, the fix taken into the
 specification, and the test or run that covers it. A row stays open until its
 test or run exists and passes. The status column gives the state at the
-commit named in the README.
+commit named in the README, from the runs recorded in ``runs/``.
 
 First review
 ------------
@@ -32,7 +32,7 @@ First review
        continuous because 200,000 is a multiple of 64.
      - ``tb_r1_wrap`` (top level, L = 40, frame and frame-number wrap);
        shell unit test ``wrap``
-     - see README
+     - closed, passes in A and B
    * - R2
      - The clock monitor counted a divider clocked and reset by the lost
        group clock, so after the clock returned the divider never toggled
@@ -41,7 +41,7 @@ First review
      - The divider has only a power-on reset. The monitor qualifies
        returning edges for 100 us before releasing the group.
      - ``tb_r2_clock_stop``; shell unit test ``clock_stop``
-     - see README
+     - closed, passes in A and B
    * - R3
      - Frame number and index bit 16 are constant for up to 65,536 words, so
        a slipped word boundary over them can match the sync pattern and lock
@@ -52,7 +52,7 @@ First review
        word is only checked. A mismatch relocks, and the host can re-time.
      - ``tb_r3_mimic``, ``tb_r3_restart``; shell unit tests ``mimic``,
        ``index_error``, ``restart``
-     - see README
+     - open, mimic and unit cases pass but the restart case after RETIME is a listed miss
    * - R4
      - A reset of one side of a crossing left the other side's pointer in
        place, so stale words went out, and a toggle flipped during a reset
@@ -63,7 +63,7 @@ First review
        flop on release. A request that met a domain in reset is never run.
      - ``tb_r4_resets``; Ethernet unit tests of the FIFO and bridge; shell
        unit test ``resets``
-     - see README
+     - closed, passes in A and B
    * - R5
      - A write that reset the endpoint lost its response, and the epoch and
        sequence state came back unchanged, so the retry was either ignored
@@ -73,7 +73,7 @@ First review
        old epoch or unexpected number gets an error with the current epoch
        and next number. A resetting write answers before the reset.
      - ``make model`` (Murphi); ``tb_r5_replay``; endpoint unit test
-     - see README
+     - closed, model, unit and top-level cases pass
    * - R6
      - A steering update of 256 writes crosses a user boundary, so a shadow
        swapped at the next boundary mixes old and new beams in one grid.
@@ -81,7 +81,7 @@ First review
      - Writes go to the shadow only. ``COMMIT`` applies it at each engine's
        next boundary and returns the boundary times.
      - ``tb_r6_steer``
-     - see README
+     - closed, passes in A and B
    * - R7
      - The finger bank's chip-rate sums need about 1,000 bits each way per
        cycle against 144 from four EBR ports.
@@ -97,16 +97,16 @@ First review
      - moderate
      - B is throttled to six products per cycle. The grid is banked so that
        no EBR takes two updates in one cycle.
-     - Assertion in the engine unit test at full pass rate, both variants;
-       ``tb_r8_banks``
-     - see README
+     - ``grid_bank_check`` bound into every grid stage: engine back-half
+       unit test at full pass rate in both variants, and ``tb_r8_banks``
+     - closed, no violation in A or B
    * - R9
      - The correlator and finger bank exceed the requirement's LUT estimate.
      - moderate
      - The estimate is neither padded nor cut to. Measured figures stand
        beside it.
      - Utilization table in the README from out-of-context and full runs
-     - see README
+     - closed, figures in the README
    * - R10
      - Waiting for a new user's first complete window put the worst refresh
        at 18.1 ms in A and 37.9 ms in B.
@@ -149,8 +149,8 @@ Second review
        write pointer's distance. A failing group is blanked, flagged and sent
        back to lock. Loss of PLL A resets the core and reloads
        ``sample_time``.
-     - Shell unit tests ``drift`` and ``reference_loss``
-     - see README
+     - Shell unit tests ``drift`` and ``reference``
+     - closed, unit tests pass
    * - S3
      - A reset of the finger domain alone clears the fingers while the
        allocator still believes them assigned, so a finger on a steady path
@@ -160,7 +160,7 @@ Second review
        crossing is reset, so the next grid reissues every assignment.
      - Detector unit test of the finger-reset rule; ``tb_r4_resets`` checks
        the reissued assignments
-     - see README
+     - closed, unit test and top-level reset case pass
    * - S4
      - One commit boundary cannot serve two engines with different user
        timing and a detector still working on the previous grid.
@@ -169,7 +169,7 @@ Second review
        both times. Each grid carries its table version, and the detector
        uses that version's threshold and weights.
      - ``tb_r6_steer``; model schedule tests
-     - see README
+     - closed, passes in A and B
    * - S5
      - A 50,000-chip frame holds 195.3125 pilot symbols, and nothing said
        whether symbol 195 runs across the code restart.
@@ -178,7 +178,7 @@ Second review
        chips enter no pilot sum. Data despreading continues through them.
      - Model schedule and finger tests; engine sequencer unit test;
        ``tb_r1_wrap``
-     - see README
+     - closed, model, unit and top-level wrap cases pass
    * - S6
      - A shared pre-place script keeps units in regions but lets nextpnr pick
        each shell cell's site from the whole netlist, so the shell lands on

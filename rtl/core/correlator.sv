@@ -284,7 +284,7 @@ module correlator
   logic [4:0]       read_lane;
   logic [8:0]       fix_re, fix_im;
   pass_desc_t       read_desc;
-  logic [SLOTS-1:0][LANES-1:0][ACC_BITS-1:0] copy_re, copy_im;
+  logic [SLOTS-1:0][LANES/2-1:0][ACC_BITS-1:0] copy_re, copy_im;
   logic [SLOTS-1:0][ACC_BITS-1:0] beat_re, beat_im;
   logic [1:0]       beat_valid;
   logic [1:0][4:0]  beat_lane;
@@ -312,8 +312,8 @@ module correlator
       fix_im <= negated_im;
     end
 
-  // Each slot has its own inverted copy of the beat strobes, so that every
-  // copy register is cleared straight from a flip-flop.
+  // Each slot has its own inverted copy of the beat strobes, to keep their
+  // fan-out low.
   logic [SLOTS-1:0][LANES-1:0] read_idle;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_read
@@ -325,16 +325,17 @@ module correlator
         read_idle[s] <= {read_idle[s][LANES-2:0], !read_go};
   end
 
+  // Two lanes share one copy register, gated in the LUT in front of it, which
+  // halves the copy flip-flops. A full copy per lane left the whole design
+  // without a legal placement at 78% of the flip-flops.
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
-      for (int d = 0; d < LANES; d++)
-        if (read_idle[s][d]) begin
-          copy_re[s][d] <= '0;
-          copy_im[s][d] <= '0;
-        end else begin
-          copy_re[s][d] <= acc_re[s][d];
-          copy_im[s][d] <= acc_im[s][d];
-        end
+      for (int k = 0; k < LANES / 2; k++) begin
+        copy_re[s][k] <= (acc_re[s][2*k] & {ACC_BITS{!read_idle[s][2*k]}})
+                       | (acc_re[s][2*k+1] & {ACC_BITS{!read_idle[s][2*k+1]}});
+        copy_im[s][k] <= (acc_im[s][2*k] & {ACC_BITS{!read_idle[s][2*k]}})
+                       | (acc_im[s][2*k+1] & {ACC_BITS{!read_idle[s][2*k+1]}});
+      end
 
   always_ff @(posedge clk) begin
     beat_valid <= rst ? 2'b00 : {beat_valid[0], |read_strobe};
@@ -343,9 +344,9 @@ module correlator
       logic [ACC_BITS-1:0] any_re, any_im;
       any_re = '0;
       any_im = '0;
-      for (int d = 0; d < LANES; d++) begin
-        any_re |= copy_re[s][d];
-        any_im |= copy_im[s][d];
+      for (int k = 0; k < LANES / 2; k++) begin
+        any_re |= copy_re[s][k];
+        any_im |= copy_im[s][k];
       end
       beat_re[s] <= any_re;
       beat_im[s] <= any_im;

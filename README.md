@@ -19,9 +19,10 @@ Two variants are built from one SystemVerilog source over one shell:
 | soft-symbol payload | 320 Mb/s | 640 Mb/s |
 
 The design is described in `doc/`: `specification.rst` (every number the
-model, RTL and testbench share), `interface.rst` (ports, registers, frames),
-`rtl_structure.rst` (module boundaries), `pins.rst`, `clocks.rst`,
-`floorplan.rst`, `design_review.rst` and `test_plan.rst`.
+model, RTL and testbench share), `interface.rst` (ports, registers, frames and
+what happens where requests meet), `rtl_structure.rst` (module boundaries),
+`budgets.rst` (the derivations of sizes and margins), `pins.rst`,
+`clocks.rst`, `floorplan.rst`, `design_review.rst` and `test_plan.rst`.
 
 ## Layout
 
@@ -53,6 +54,7 @@ planted-bug table. Other targets:
 |---|---|
 | `make full VARIANT=A` | full-size place and route on four seeds with the LPF, every clock with setup and hold |
 | `make ooc UNIT=name` | one unit alone, out of context, on four seeds |
+| `make unit` | every unit testbench (`make unit-<name>` for one) |
 | `make stats` | detection statistics, 500 grids per variant, records in `runs/` |
 | `make model` | Murphi model of the register replay protocol (outside CI) |
 
@@ -61,10 +63,57 @@ their inputs changes.
 
 ## Status
 
-Figures below come from commit (filled in when the first results land).
+The figures below come from commit `COMMIT_HERE` unless a row names another
+run. Run records are in `runs/`.
 
 ### Met
 
+- Both variants lint, synthesize with `synth_ecp5` and pack for the
+  LFE5U-85F-8BG381 from one source (`make ci`).
+- The main search path runs end to end at full width in the top-level
+  testbench: LVDS pins driven bit by bit, receivers, alignment, chip filters,
+  sample buffers, both engines (correlator, code generator, crossbar, power,
+  grid), path detector, finger allocator, register endpoint and Ethernet. Every
+  peak report, grid dump and register response is compared bit for bit with
+  the model, in both variants. 22 of the 24 case runs pass, and the two others
+  are listed below (`runs/2026-12-21-testbench.md`).
+- Detection statistics of the model, 500 grids per variant at -20 dB
+  per-antenna chip SNR per path: 99.92% of paths found in A and 99.76% in B,
+  no false peak in any grid (`runs/stats-A.md`, `runs/stats-B.md`).
+- The register replay protocol is model-checked in Murphi (3,779,993 states,
+  no violation, `make model`), and each counterexample is a unit test case.
+- The pin plan passes its check against the Trellis database, and the check
+  fails on the planted faults of `tests/cases/pins_bad.lpf`.
+- The four planted bugs of `tests/cases/planted_bugs.tsv` are each caught by
+  their check.
+- Worst user refresh in the model's schedule with every user active: 16.98 ms
+  in A and 33.91 ms in B, inside 20 ms and 40 ms (`doc/budgets.rst`).
+- Every unit timed alone meets about a third over its clock on at least one
+  seed (`runs/2026-12-21-unit-timing.md`).
+
 ### Open
 
+- No full-size place and route has completed. The first attempt at variant A
+  did not reach a legal placement (`runs/2026-12-21-full-A.md`).
+- The finger bank, soft-symbol stream and SDRAM snapshot controller are not
+  built. Their rules are in the specification and the finger arithmetic is in
+  the model.
+- The release runs of `make full` beyond place and route (full-length
+  Verilator runs at the stated rates, coverage, the netlist smoke test and the
+  Icarus four-state run of the whole design) are not built.
+
 ## Known issues
+
+| issue | reason |
+|---|---|
+| Full-size place and route of A does not legalize | With about 66,000 flip-flops (78% of the device) the heap placer found no legal site for a correlator flip-flop, and the static placer had not finished legalising after more than an hour. The correlator's hand-off copy registers and the crossbar's weight ring in flip-flops are the first candidates to move into distributed or block RAM. |
+| `tb_r3_restart` fails in A and B (listed miss) | After `RETIME` the engines keep their job times from the old time base, so the first grid after the next commit starts on the old symbol phase. The engines should drop their schedule when `sample_time` is reloaded. |
+| LUTs above the estimate | The correlator banks take about 34,000 LUTs against 14,000, the crossbar 8,072 against 5,000 and the detector 6,303 against 2,500 (`doc/budgets.rst`). The estimate is neither padded nor cut to. With the finger bank at its expected size, A would fill 95% to 99% of the device. |
+| Fixed shell placement across variants not built | The shell is not yet synthesized and placed on its own, so its sites can differ between A and B. |
+| `clk_sys` below its out-of-context goal on two seeds of four | 155.8 and 161.4 MHz against 167 MHz, on the response FIFO's full flag through the endpoint checks. |
+| Crossbar in A below 160 MHz on one seed of four | 155.2 MHz on seed 4, on the despread store's EBR read; the EBR output registers are not yet instantiated. |
+| Steering tables survive a core reset | The specification asks the host to rewrite them after a core reset. |
+| Region floorplan unusable | Region constraints hung the static placer and left the heap placer without a legal site (`runs/2026-12-21-floorplan-regions.md`), so `make full` runs without them. |
+| No hold report | nextpnr printed no hold violations in any run, and no run has completed routing at full size. |
+| SNR reading | The target reads -20 dB as each path's SNR. Read as the whole user's SNR shared among its paths, B finds 21.9% and A 62.9% (`runs/stats-split-A.md`, `runs/stats-split-B.md`). |
+
