@@ -90,15 +90,16 @@ unit-reg_endpoint:
 mutants:
 	$(PYTHON) flow/plant_bugs.py run --table tests/cases/planted_bugs.tsv
 
-# one unit alone
+# one unit alone, aiming a third above its clock
 UNIT ?= correlator
+OOC_TARGET ?= 160
 ooc:
 	@mkdir -p $(BUILD)/ooc/$(UNIT)-$(VARIANT)
 	TOP=$(UNIT) VARIANT=$(VARIANT) OUT=$(BUILD)/ooc/$(UNIT)-$(VARIANT)/$(UNIT) \
 	  yosys -q -l $(BUILD)/ooc/$(UNIT)-$(VARIANT)/synth.log -c flow/synth.tcl
-	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} flow/pnr.sh \
-	  $(BUILD)/ooc/$(UNIT)-$(VARIANT)/$(UNIT).json $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed{} {}
-	$(PYTHON) flow/timing_report.py $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed*.report.json
+	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c 'PNR_EXTRA="--freq $(OOC_TARGET)" flow/pnr.sh \
+	  $(BUILD)/ooc/$(UNIT)-$(VARIANT)/$(UNIT).json $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed{} {} || true'
+	$(PYTHON) flow/timing_report.py --target $(OOC_TARGET) $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed*.report.json
 
 # full-size run: four seeds side by side, then the
 # placement picture and bitstream pack of the first seed; the timing summary

@@ -13,11 +13,15 @@ UTIL = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHX
 
 def read_seed(report):
     log = report.with_name(report.name.replace(".report.json", ".log"))
-    if not report.is_file() or not log.is_file():
-        return None, f"{report.name}: no report or log"
+    if not log.is_file():
+        return None, f"{report.name}: no log"
     text = log.read_text(errors="replace")
-    if "Program finished normally" not in text:
+    # nextpnr stops with an error when a constrained clock fails, after routing
+    timing_stop = re.search(r"^ERROR: Max frequency for clock", text, re.M)
+    if "Program finished normally" not in text and not timing_stop:
         return None, f"{report.name}: nextpnr did not finish"
+    if not report.is_file():
+        return None, f"{report.name}: no report"
     data = json.loads(report.read_text())
     hold = sum(int(m) for m in HOLD.findall(text))
     # keep the last (post-route) line for each clock
