@@ -308,8 +308,25 @@ estimates, A would land at 95% to 99% of the device. That leaves no room for
 the later soft-handover fingers. The correlator is where a saving would have
 to come from, since more than half of its LUTs are the carry chains and
 operand selects of its 384 accumulators. The estimate is
-neither padded nor cut to. The figures of a full-size synthesis are not yet
-recorded.
+neither padded nor cut to.
+
+The correlator figures above predate one change. Its hand-off copy registers
+held every lane, and the whole design then had no legal placement at 78% of
+the flip-flops, so two lanes now share one copy register. Out of context the
+correlator then takes 12,557 flip-flops instead of 15,629 and 17,333 nextpnr
+LUT cells, carry counted twice (``runs/2026-12-21-unit-timing.md``).
+
+The whole design packs as follows (``make synth pack``; A at commit 4445e37
+before that change, and A again at 949a5d9 after it):
+
+==========================  ==============  ==============  ==============
+cell                        A, 4445e37      A, 949a5d9      B, 4445e37
+==========================  ==============  ==============  ==============
+LUT4 (logic, carry, RAM)    57,117 (68%)    61,354 (73%)    57,507 (68%)
+flip-flops                  65,976 (78%)    59,832 (71%)    59,910 (71%)
+EBR                         106 (51%)       106 (51%)       106 (51%)
+MULT18X18D                  96 (62%)        96 (62%)        60 (38%)
+==========================  ==============  ==============  ==============
 
 Timing margins
 --------------
