@@ -145,12 +145,12 @@ mix samples from both sides of the jump. Both groups are therefore blanked for
 strobes are marked. ``LATENCY`` is meant to be written before users are made
 active.
 
-``RETIME`` reloads ``sample_time`` but leaves the engines running. An engine
-that was searching keeps its job times from the old time base until the next
-commit, so the grids between the reload and the first grid after the next
-commit's boundary are not defined. This is listed as an open issue, and the
-intended fix is that the engines drop their schedule when ``sample_time`` is
-reloaded.
+``RETIME`` reloads ``sample_time`` but leaves the engines running. The jobs
+that an engine had planned in the old time base are then overdue, and they
+run one after another, each at least 499 strobes after the previous one so
+that the correlator never drops a job. Their grids hold blanked samples and
+are marked. The first grid in the new time base is the one after the next
+commit's boundary.
 
 Chip filter
 -----------

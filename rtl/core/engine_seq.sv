@@ -193,7 +193,26 @@ module engine_seq
     return difference >= 0;
   endfunction
 
-  assign launch = strobe_2 && have_next && due_launch;
+  // Jobs of one schedule are at least a symbol apart. After sample_time jumps
+  // (RETIME) the overdue jobs would come on every strobe and the correlator,
+  // still busy, would drop one, leaving its grid and page open for good, so a
+  // job waits until the previous one has had its 5,984 cycles.
+  localparam int JOB_STROBES = (PASSES_PER_SYMBOL * PASS_CYCLES_MAX + CYCLES_PER_SAMPLE - 1)
+                               / CYCLES_PER_SAMPLE;
+  logic [9:0] since_launch;
+  logic       spaced;
+
+  assign spaced = since_launch >= 10'(JOB_STROBES);
+
+  always_ff @(posedge clk)
+    if (rst)
+      since_launch <= 10'(JOB_STROBES);
+    else if (start)
+      since_launch <= '0;
+    else if (strobe_2 && !spaced)
+      since_launch <= since_launch + 10'd1;
+
+  assign launch = strobe_2 && have_next && due_launch && spaced;
   assign skip = launch && next_first && !page_available;
   assign start = launch && !skip;
   assign last_of_grid = next_last;

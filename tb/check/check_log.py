@@ -394,6 +394,9 @@ class Checker:
 
         engines, pending, versions = restart()
         loose = False
+        # grids built with a table from before a RETIME belong to the old time
+        # base, even when their report comes after the next commit
+        retimed_version = -1
         for time, payload, report in reports:
             engine = report.engine
             if report.variant != (0 if self.variant == "A" else 1):
@@ -406,6 +409,7 @@ class Checker:
                     allocator.reset()
                     counts = {}
                     loose = False
+                    retimed_version = -1
                     continue
                 if kind == "finger":
                     allocator.reset()
@@ -415,6 +419,7 @@ class Checker:
                     engines = [schedule.EngineSchedule(self.variant, e, {}) for e in range(2)]
                     pending = [[] for _ in range(2)]
                     loose = True
+                    retimed_version = max(versions)
                     continue
                 loose = False
                 boundary0, boundary1, shadow, core, version = commit
@@ -440,7 +445,7 @@ class Checker:
                           f" {report.version}")
                 continue
             code_number, offset = users[report.user]
-            if loose:
+            if loose or report.version <= retimed_version:
                 counts[report.user] = report.grid_count + 1
                 continue
 
