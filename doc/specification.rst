@@ -148,9 +148,9 @@ active.
 ``RETIME`` reloads ``sample_time`` but leaves the engines running. The jobs
 that an engine had planned in the old time base are then overdue, and they
 run one after another, each at least 499 strobes after the previous one so
-that the correlator never drops a job. Their grids hold blanked samples and
-are marked. The first grid in the new time base is the one after the next
-commit's boundary.
+that the correlator never drops a job. Their grids read samples of the new
+time base at old addresses and are not defined. The first defined grid is
+the first one after the next commit's boundary.
 
 Chip filter
 -----------
