@@ -75,8 +75,8 @@ run. Run records are in `runs/`.
   sample buffers, both engines (correlator, code generator, crossbar, power,
   grid), path detector, finger allocator, register endpoint and Ethernet. Every
   peak report, grid dump and register response is compared bit for bit with
-  the model, in both variants. 22 of the 24 case runs pass, and the two others
-  are listed below (`runs/2026-12-21-testbench.md`).
+  the model, in both variants. 23 of the 24 case runs pass, and the other one
+  is listed below (`runs/2026-12-21-testbench.md`).
 - Detection statistics of the model, 500 grids per variant at -20 dB
   per-antenna chip SNR per path: 99.92% of paths found in A and 99.76% in B,
   no false peak in any grid (`runs/stats-A.md`, `runs/stats-B.md`).
@@ -93,8 +93,10 @@ run. Run records are in `runs/`.
 
 ### Open
 
-- No full-size place and route has completed. The first attempt at variant A
-  did not reach a legal placement (`runs/2026-12-21-full-A.md`).
+- No full-size place and route has finished routing. Variant A now reaches a
+  legal placement on three seeds, with `clk_core` estimated at 42 to 66 MHz
+  after placement against 120 MHz (`runs/2026-12-21-full-A.md`). Variant B
+  has not been placed at full size.
 - The finger bank, soft-symbol stream and SDRAM snapshot controller are not
   built. Their rules are in the specification and the finger arithmetic is in
   the model.
@@ -106,8 +108,8 @@ run. Run records are in `runs/`.
 
 | issue | reason |
 |---|---|
-| Full-size place and route of A does not legalize | With about 66,000 flip-flops (78% of the device) the heap placer found no legal site for a correlator flip-flop, and the static placer had not finished legalising after more than an hour. The correlator's hand-off copy registers and the crossbar's weight ring in flip-flops are the first candidates to move into distributed or block RAM. |
-| `tb_r3_restart` fails in A and B (listed miss) | After `RETIME` the engines keep their job times from the old time base, so the first grid after the next commit starts on the old symbol phase. The engines should drop their schedule when `sample_time` is reloaded. |
+| Full-size place and route not finished, `clk_core` far from 120 MHz | The first placements failed on the correlator's copy registers at 78% of the flip-flops; after those were shared between lanes (59,832 flip-flops, 71%) placement is legal, but the post-placement estimate of `clk_core` is 42 to 66 MHz and routing with the default router is slow. Floorplan, fewer flip-flops in the crossbar and the second router are the next attempts. |
+| `tb_r3_restart` fails in B (listed miss) | After `RETIME` engine 0 of B leaves one grid page busy, so each later grid of that engine starts a symbol late (k 8, 11, 14 where the model has 7, 9, 11). Keeping overdue jobs a symbol apart fixed the same case in A. |
 | LUTs above the estimate | The correlator banks take about 34,000 LUTs against 14,000, the crossbar 8,072 against 5,000 and the detector 6,303 against 2,500 (`doc/budgets.rst`). The estimate is neither padded nor cut to. With the finger bank at its expected size, A would fill 95% to 99% of the device. |
 | Fixed shell placement across variants not built | The shell is not yet synthesized and placed on its own, so its sites can differ between A and B. |
 | `clk_sys` below its out-of-context goal on two seeds of four | 155.8 and 161.4 MHz against 167 MHz, on the response FIFO's full flag through the endpoint checks. |
