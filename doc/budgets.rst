@@ -317,13 +317,13 @@ correlator then takes 12,557 flip-flops instead of 15,629 and 17,333 nextpnr
 LUT cells, carry counted twice (``runs/2026-12-21-unit-timing.md``).
 
 The whole design packs as follows (``make synth pack``; A at commit 4445e37
-before that change, and A again at 949a5d9 after it):
+before that change, and both variants at 7a7bbfa after it):
 
 ==========================  ==============  ==============  ==============
-cell                        A, 4445e37      A, 949a5d9      B, 4445e37
+cell                        A, 4445e37      A, 7a7bbfa      B, 7a7bbfa
 ==========================  ==============  ==============  ==============
-LUT4 (logic, carry, RAM)    57,117 (68%)    61,354 (73%)    57,507 (68%)
-flip-flops                  65,976 (78%)    59,832 (71%)    59,910 (71%)
+LUT4 (logic, carry, RAM)    57,117 (68%)    61,107 (73%)    61,712 (73%)
+flip-flops                  65,976 (78%)    59,852 (71%)    53,786 (64%)
 EBR                         106 (51%)       106 (51%)       106 (51%)
 MULT18X18D                  96 (62%)        96 (62%)        60 (38%)
 ==========================  ==============  ==============  ==============

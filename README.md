@@ -63,13 +63,16 @@ their inputs changes.
 
 ## Status
 
-The figures below come from commit `COMMIT_HERE` unless a row names another
-run. Run records are in `runs/`.
+The figures below come from commit 7a7bbfa, where `.ci/run` passed on a
+clean clone in 13 minutes, unless a row names another run. Later commits
+change only documents and run records. Run records are in `runs/`.
 
 ### Met
 
 - Both variants lint, synthesize with `synth_ecp5` and pack for the
-  LFE5U-85F-8BG381 from one source (`make ci`).
+  LFE5U-85F-8BG381 from one source (`make ci`). A packs into 61,107 LUT4
+  (73%), 59,852 flip-flops (71%), 106 EBR and 96 multipliers; B into 61,712
+  LUT4, 53,786 flip-flops, 106 EBR and 60 multipliers.
 - The main search path runs end to end at full width in the top-level
   testbench: LVDS pins driven bit by bit, receivers, alignment, chip filters,
   sample buffers, both engines (correlator, code generator, crossbar, power,
