@@ -105,7 +105,8 @@ change only documents and run records. Run records are in `runs/`.
   the model.
 - The release runs of `make full` beyond place and route (full-length
   Verilator runs at the stated rates, coverage, the netlist smoke test and the
-  Icarus four-state run of the whole design) are not built.
+  Icarus four-state run of the whole design) are not built. The shell alone
+  has a four-state Icarus run (`make -C tb/unit/shell four-state`).
 
 ## Known issues
 
@@ -116,6 +117,7 @@ change only documents and run records. Run records are in `runs/`.
 | LUTs above the estimate | The correlator banks take about 34,000 LUTs against 14,000, the crossbar 8,072 against 5,000 and the detector 6,303 against 2,500 (`doc/budgets.rst`). The estimate is neither padded nor cut to. With the finger bank at its expected size, A would fill 95% to 99% of the device. |
 | Fixed shell placement across variants not built | The shell is not yet synthesized and placed on its own, so its sites can differ between A and B. |
 | `clk_sys` below its out-of-context goal on two seeds of four | 155.8 and 161.4 MHz against 167 MHz, on the response FIFO's full flag through the endpoint checks. |
+| Correlator below 160 MHz on one seed of four | 156.76 MHz on seed 4 out of context after the shared copy registers added a LUT level in front of the copy. |
 | Crossbar in A below 160 MHz on one seed of four | 155.2 MHz on seed 4, on the despread store's EBR read; the EBR output registers are not yet instantiated. |
 | Steering tables survive a core reset | The specification asks the host to rewrite them after a core reset. |
 | Region floorplan unusable | Region constraints hung the static placer and left the heap placer without a legal site (`runs/2026-12-21-floorplan-regions.md`), so `make full` runs without them. |
