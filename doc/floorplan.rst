@@ -61,9 +61,12 @@ I/O cells. The Ethernet unit is small and talks mostly to its pins and to
 What is built
 -------------
 
-The region script is built and used by the full-size runs. No full-size
-placement and routing with it has been recorded in ``runs/`` yet, so the
-regions are still set from the plan rather than from measured unit sizes.
+The region script is built, but the full-size runs do not use it yet.
+Region constraints hung the static placer even on a small test, and with the
+heap placer the whole design found no legal site for some flip-flops
+(``runs/2026-12-21-floorplan-regions.md``). ``flow/pnr.sh`` therefore applies
+it only with ``FLOORPLAN=1``. The regions are still set from the plan rather
+than from measured unit sizes.
 
 The requirement that the shell's placement be identical in both variants is
 not built. A pre-place script keeps each unit inside its region, but nextpnr
