@@ -34,6 +34,13 @@ Post-placement estimates of A3 (not routed, so only a guide):
 | `lvds1_clk_p` | 120 | 86.12 | 85.47 | 96.86 |
 | `clk_finger` | 80 | 380.66 | 286.12 | 549.15 |
 
+The placement of the heap run (seed 1, written with `--no-route` and drawn by
+`flow/placement_png.py`) is in `2026-12-21-full-A-placement.png`: engine 0
+red, engine 1 blue, chip filters and sample buffers orange, detector purple,
+Ethernet green, everything else grey, one square per tile, bank 0 at the top.
+The two engines are interleaved across the whole die instead of each keeping
+to one half, which matches the long `clk_core` paths in the estimates.
+
 Routing with the default router went slowly: the static seeds still had about
 273,000 of 317,398 arcs to route after 12 minutes. The estimates put
 `clk_core` at a third to a half of its goal, far below the out-of-context
@@ -41,8 +48,11 @@ figures of every unit (160 MHz and more), so the long paths come from placing
 the whole core at 73% of the LUTs and 71% of the flip-flops without a
 floorplan. Next steps: read the routed critical paths when a run finishes,
 bring back a floorplan that the heap placer can legalise (the engines in
-their halves, the shell at its banks), move the crossbar's weight ring out of
+their halves, as the picture asks for, and the shell at its banks), move the crossbar's weight ring out of
 flip-flops, and try the second router (`--router router2`).
+
+The placed netlist of the heap run was then handed to `--router router2`
+with `--no-place`; its outcome was not known when this record was written.
 
 Not run: seeds beyond three, variant B at full size, the bitstream pack of a
 routed design, and hold checks of a routed design.
