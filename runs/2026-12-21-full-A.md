@@ -51,8 +51,10 @@ bring back a floorplan that the heap placer can legalise (the engines in
 their halves, as the picture asks for, and the shell at its banks), move the crossbar's weight ring out of
 flip-flops, and try the second router (`--router router2`).
 
-The placed netlist of the heap run was then handed to `--router router2`
-with `--no-place`; its outcome was not known when this record was written.
+The placed netlist of the heap run was then handed to nextpnr with
+`--no-place --router router2`, but its log showed the default router's
+progress table, so the second router was not in fact tried, and that run was
+stopped as a copy of heap seed 1.
 
 Not run: seeds beyond three, variant B at full size, the bitstream pack of a
 routed design, and hold checks of a routed design.
