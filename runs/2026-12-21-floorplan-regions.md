@@ -2,8 +2,8 @@
 
 The floorplan script `flow/floorplan.py` puts each engine, the chip filters
 and sample buffers, the detector and each group's receiver into overlapping
-rectangular regions. Two tries on 2026-12-21 decided that full-size runs go
-without it for now.
+rectangular regions. The tries on 2026-12-21 below decided that full-size
+runs go without it for now.
 
 | run | placer | design | result |
 |---|---|---|---|
@@ -11,11 +11,12 @@ without it for now.
 | region test | static | same, region widened to the full height | not finished in 120 s (time-out) |
 | region test | heap | same | placed and routed in seconds |
 | A, seed 3 | heap | whole design, netlist synthesized at 14:29 from the working tree (HEAD f99cf27 when it was copied), with the floorplan | `ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_2586$CCU2_COMB0' of type 'TRELLIS_COMB' after 10001 attempts` |
+| A, seed 1 | heap | whole design at 949a5d9 (59,832 flip-flops), with the floorplan: 47,463 cells in the left region, 46,038 in the right, 16,107 in the middle | `ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_2368$CCU2_COMB0' of type 'TRELLIS_COMB' after 10001 attempts` |
 
 Cause, as far as it was read: the static placer does not finish with region
 constraints on this version of nextpnr, even on a trivial design. The heap
-placer honours regions, but with about 78% of the flip-flops used the left
-and right engine regions leave too little room around the carry chains of
+placer honours regions, but the left and right engine regions, which also
+overlap the middle region, leave too little room around the carry chains of
 the correlator, and legalisation gives up.
 
 Fix that followed: `flow/pnr.sh` applies the floorplan only with
