@@ -12,12 +12,15 @@ runs go without it for now.
 | region test | heap | same | placed and routed in seconds |
 | A, seed 3 | heap | whole design, netlist synthesized at 14:29 from the working tree (HEAD f99cf27 when it was copied), with the floorplan | `ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_2586$CCU2_COMB0' of type 'TRELLIS_COMB' after 10001 attempts` |
 | A, seed 1 | heap | whole design at 949a5d9 (59,832 flip-flops), with the floorplan: 47,463 cells in the left region, 46,038 in the right, 16,107 in the middle | `ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_2368$CCU2_COMB0' of type 'TRELLIS_COMB' after 10001 attempts` |
+| A, seed 1 | heap | same netlist, only the two engines constrained, to x 1-70 and x 56-125 over the full height (47,463 and 46,038 cells) | `ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_1418$CCU2_COMB0' of type 'TRELLIS_COMB' after 10001 attempts` |
 
 Cause, as far as it was read: the static placer does not finish with region
 constraints on this version of nextpnr, even on a trivial design. The heap
-placer honours regions, but the left and right engine regions, which also
-overlap the middle region, leave too little room around the carry chains of
-the correlator, and legalisation gives up.
+placer honours regions, but each engine half holds about 47,000 cells with
+some 10,000 carry cells in chains, and its legaliser gives up on a carry
+chain even when only the engines are constrained. Wider or non-overlapping
+regions, fewer carry chains in the correlator, or nextpnr's placement of
+whole chains first are still to be tried.
 
 Fix that followed: `flow/pnr.sh` applies the floorplan only with
 `FLOORPLAN=1`, and `make full` runs the static placer without regions. A
