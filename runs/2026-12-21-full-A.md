@@ -41,8 +41,11 @@ Ethernet green, everything else grey, one square per tile, bank 0 at the top.
 The two engines are interleaved across the whole die instead of each keeping
 to one half, which matches the long `clk_core` paths in the estimates.
 
-Routing with the default router went slowly: the static seeds still had about
-273,000 of 317,398 arcs to route after 12 minutes. The estimates put
+Routing with the default router went slowly. At 17:30, when this record was
+last brought up to date, after about 66 minutes of routing, the three runs
+still had 245,187 (static seed 2), 254,191 (static seed 3) and 257,502 (heap
+seed 1) of about 317,000 arcs to route. The runs were still going, and they
+end with the session. The estimates put
 `clk_core` at a third to a half of its goal, far below the out-of-context
 figures of every unit (160 MHz and more), so the long paths come from placing
 the whole core at 73% of the LUTs and 71% of the flip-flops without a
