@@ -552,8 +552,15 @@ Open items
 ----------
 
 * ``tb_r8_banks`` fails when the design lacks the module ``grid_bank_check``,
-  because the bank assertion cannot run without it. The module is in the
-  design now, but no top-level run with it bound has been recorded yet.
+  because the bank assertion cannot run without it. The module binds itself
+  into every grid stage in simulation, and ``tb_r8_banks`` passes in both
+  variants (``runs/2026-12-21-testbench.md``).
+* Cases planned for the finger bank, which is not built: a new finger on a
+  path in opposite phase to a converged one must stay out of the user's sum
+  until its first pilot sum has been measured and its weights rotated, so the
+  soft symbols never drop or invert; and after a reset of ``clk_finger``
+  alone, in mid-traffic, every steady path must get its finger back from the
+  next grid of its user, with soft symbols matching the model.
 * The pipelined access of ``tb_r4_resets`` lands within about one frame time
   of the reset write, which is close to the release but not provably in its
   first cycle. The unit testbenches of the shell, the bridge and the engine
