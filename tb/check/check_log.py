@@ -206,16 +206,15 @@ class Checker:
             return responses[position] if position < len(responses) else None
 
         accepted_requests = [(time, request) for time, request, accepted, _ in requests if accepted]
-        for time, request, accepted, note in requests:
-            if not accepted:
-                continue
+        for number, (time, request) in enumerate(accepted_requests):
             # A refused request that the host sends again unchanged, with no
             # response before the copy, was dropped, and the copy takes the
             # response (a request right behind a RESET write of clk_sys).
-            later = [(t, r) for t, r in accepted_requests if t > time]
             resent_at = None
-            if later and later[0][1].pack() == request.pack():
-                resent_at = later[0][0]
+            if number + 1 < len(accepted_requests):
+                next_time, next_request = accepted_requests[number + 1]
+                if next_request.pack() == request.pack():
+                    resent_at = next_time
             if request.epoch != epoch:
                 answer = eth.RegisterResponse(1, expected, epoch, request.address)
                 executes = False
