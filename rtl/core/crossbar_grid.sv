@@ -45,7 +45,7 @@ module crossbar_grid
   localparam int TRIPLET_BITS = 33;
 
   logic ring_request, ring_request_parity;
-  logic ring_valid, ring_parity, ring_advance;
+  logic ring_valid, ring_parity, ring_advance_next;
   logic [2:0][NA*TRIPLET_BITS-1:0] ring_word;
 
   logic        beam_valid;
@@ -61,14 +61,14 @@ module crossbar_grid
     .copy_busy(steer_copy_busy),
     .weight_rd_beam, .weight_rd_parity, .weight_rd_data,
     .ring_request, .ring_request_parity,
-    .ring_valid, .ring_parity, .ring_advance, .ring_word
+    .ring_valid, .ring_parity, .ring_advance_next, .ring_word
   );
 
   xbar_beams #(.VARIANT(VARIANT)) beams (
     .clk, .rst,
     .dv_valid, .dv_lane, .dv_value, .dv_pass,
     .ring_request, .ring_request_parity,
-    .ring_valid, .ring_parity, .ring_advance, .ring_word,
+    .ring_valid, .ring_parity, .ring_advance_next, .ring_word,
     .beam_valid, .beam_cell, .beam_q, .beam_page, .beam_first, .beam_grid_end
   );
 

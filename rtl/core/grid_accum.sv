@@ -139,7 +139,6 @@ module grid_accum
   logic [1:0][1:0][8:0]  write_addr;
   logic [1:0][1:0][31:0] write_data;
   logic [1:0][BANKS-1:0] write_enable;
-  logic [1:0][BANKS-1:0][31:0] bank_q;
   logic [1:0][BANKS-1:0][31:0] bank_qq;
 
   always_comb
@@ -149,15 +148,14 @@ module grid_accum
 
   for (genvar p = 0; p < 2; p++) begin : g_page
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      (* ram_style = "block", no_rw_check *)
-      logic [31:0] memory [512];
-
-      always_ff @(posedge clk) begin
-        if (write_enable[p][b])
-          memory[write_addr[p][b % 2]] <= write_data[p][b % 2];
-        bank_q[p][b] <= memory[read_addr[p][b % 2]];
-        bank_qq[p][b] <= bank_q[p][b];
-      end
+      ebr_sdp #(.WIDTH(32)) memory (
+        .clk       (clk),
+        .wr_enable (write_enable[p][b]),
+        .wr_addr   (write_addr[p][b % 2]),
+        .wr_data   (write_data[p][b % 2]),
+        .rd_addr   (read_addr[p][b % 2]),
+        .rd_data   (bank_qq[p][b])
+      );
     end
   end
 

@@ -26,7 +26,7 @@ module xbar_beams
   output logic        ring_request_parity,
   input  logic        ring_valid,
   input  logic        ring_parity,
-  output logic        ring_advance,
+  output logic        ring_advance_next,
   input  logic [2:0][NA*TRIPLET_BITS-1:0] ring_word,
 
   // beam outputs, one set of three every other cycle
@@ -47,17 +47,11 @@ module xbar_beams
   localparam int ROUND_BITS = SUM_BITS - BEAM_SHIFT;
 
   // despread store, two halves of 24 lanes
-  (* ram_style = "block", no_rw_check *)
-  logic [SLOTS*32-1:0] store [48];
   logic       write_half;
   logic [1:0] full;
   pass_desc_t [1:0] desc;
   logic       release_pass;
   logic       current_half;
-
-  always_ff @(posedge clk)
-    if (dv_valid)
-      store[{dv_lane, write_half}] <= dv_value;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -158,8 +152,9 @@ module xbar_beams
     for (int u = 0; u < 3; u++)
       load_ahead[u] <= running && !phase && tick != 8'd254
                        && NB_LOG'(beam_base + NB_LOG'(3 + u)) < NB_LOG'(3);
-    ring_advance <= running && !phase;
   end
+
+  assign ring_advance_next = running && !phase;
 
   always_comb
     for (int u = 0; u < 3; u++)
@@ -170,7 +165,7 @@ module xbar_beams
   logic       fetch;
   logic [5:0] fetch_addr;
   logic [1:0] fetch_upper;
-  logic [SLOTS*32-1:0] store_q, store_qq;
+  logic [SLOTS*32-1:0] store_qq;
   logic [NA*V_BITS-1:0] next_vector;
   logic [2:0][NA*V_BITS-1:0] vector;
 
@@ -192,9 +187,16 @@ module xbar_beams
     fetch_upper[1] <= fetch_upper[0];
   end
 
-  always_ff @(posedge clk) begin
-    store_q <= store[fetch_addr];
-    store_qq <= store_q;
+  // one block RAM per slot, read two cycles after the address
+  for (genvar s = 0; s < SLOTS; s++) begin : g_store
+    ebr_sdp #(.WIDTH(32)) store (
+      .clk       (clk),
+      .wr_enable (dv_valid),
+      .wr_addr   (9'({dv_lane, write_half})),
+      .wr_data   (dv_value[32*s +: 32]),
+      .rd_addr   (9'(fetch_addr)),
+      .rd_data   (store_qq[32*s +: 32])
+    );
   end
 
   // In B a lane word carries two delays, slots 4 to 7 being 24 delays later.

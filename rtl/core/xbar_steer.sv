@@ -35,7 +35,7 @@ module xbar_steer
   input  logic        ring_request_parity,
   output logic        ring_valid,
   output logic        ring_parity,
-  input  logic        ring_advance,
+  input  logic        ring_advance_next,
   output logic [2:0][NA*TRIPLET_BITS-1:0] ring_word
 );
 
@@ -44,34 +44,34 @@ module xbar_steer
   localparam int ANT_BITS = $clog2(NA);
 
   // shadow and banks
-  (* ram_style = "block", no_rw_check *)
-  logic [19:0] shadow [128];
-  (* ram_style = "block", no_rw_check *)
-  logic [19:0] bank [256];
   (* ram_style = "distributed" *)
   logic [159:0] detector_bank [32];
 
   logic [6:0]  shadow_rd_addr;
-  logic [19:0] shadow_q, shadow_qq;
+  logic [19:0] shadow_qq;
   logic [7:0]  bank_rd_addr;
-  logic [19:0] bank_q, bank_qq;
+  logic [19:0] bank_qq;
   logic        bank_we;
   logic [7:0]  bank_wr_addr;
   logic [19:0] bank_wr_data;
 
-  always_ff @(posedge clk) begin
-    if (steer_we && !rst)
-      shadow[{steer_beam, steer_antenna}] <= steer_weight;
-    shadow_q <= shadow[shadow_rd_addr];
-    shadow_qq <= shadow_q;
-  end
+  ebr_sdp #(.WIDTH(20)) shadow (
+    .clk       (clk),
+    .wr_enable (steer_we && !rst),
+    .wr_addr   (9'({steer_beam, steer_antenna})),
+    .wr_data   (steer_weight),
+    .rd_addr   (9'(shadow_rd_addr)),
+    .rd_data   (shadow_qq)
+  );
 
-  always_ff @(posedge clk) begin
-    if (bank_we)
-      bank[bank_wr_addr] <= bank_wr_data;
-    bank_q <= bank[bank_rd_addr];
-    bank_qq <= bank_q;
-  end
+  ebr_sdp #(.WIDTH(20)) bank (
+    .clk       (clk),
+    .wr_enable (bank_we),
+    .wr_addr   (9'(bank_wr_addr)),
+    .wr_data   (bank_wr_data),
+    .rd_addr   (9'(bank_rd_addr)),
+    .rd_data   (bank_qq)
+  );
 
   // copy
   logic       copying;
@@ -244,13 +244,23 @@ module xbar_steer
   // ring, position p takes position p + 3 on every step
   logic [NB-1:0][NA*TRIPLET_BITS-1:0] ring;
 
+  // Each position has its own copy of the step enable, because one register
+  // driving the clock enables of the whole ring does not reach 120 MHz.
+  logic [NB-1:0] ring_step;
+  logic insert_next;
+
+  assign insert_next = !rst && !copy_hits_reload && insert_now;
+
+  for (genvar p = 0; p < NB; p++) begin : g_step
+    (* keep *)
+    always_ff @(posedge clk)
+      ring_step[p] <= ring_advance_next || insert_next;
+  end
+
   always_ff @(posedge clk)
-    if (ring_advance || insert)
-      for (int p = 0; p < NB; p++)
-        if (p == NB - 3)
-          ring[p] <= insert ? insert_q : ring[0];
-        else
-          ring[p] <= ring[(p + 3) % NB];
+    for (int p = 0; p < NB; p++)
+      if (ring_step[p])
+        ring[p] <= p == NB - 3 && insert ? insert_q : ring[(p + 3) % NB];
 
   assign ring_word[0] = ring[0];
   assign ring_word[1] = ring[1];

@@ -31,7 +31,7 @@ module xbar_only
 );
 
   logic ring_request, ring_request_parity;
-  logic ring_valid, ring_parity, ring_advance;
+  logic ring_valid, ring_parity, ring_advance_next;
   logic [2:0][NA*TRIPLET_BITS-1:0] ring_word;
 
   xbar_steer #(.VARIANT(VARIANT)) steer (
@@ -39,13 +39,13 @@ module xbar_only
     .steer_we, .steer_beam, .steer_antenna, .steer_weight,
     .copy_start(steer_copy), .copy_parity(steer_copy_parity), .copy_busy(steer_copy_busy),
     .weight_rd_beam, .weight_rd_parity, .weight_rd_data,
-    .ring_request, .ring_request_parity, .ring_valid, .ring_parity, .ring_advance, .ring_word
+    .ring_request, .ring_request_parity, .ring_valid, .ring_parity, .ring_advance_next, .ring_word
   );
 
   xbar_beams #(.VARIANT(VARIANT)) beams (
     .clk, .rst,
     .dv_valid, .dv_lane, .dv_value, .dv_pass,
-    .ring_request, .ring_request_parity, .ring_valid, .ring_parity, .ring_advance, .ring_word,
+    .ring_request, .ring_request_parity, .ring_valid, .ring_parity, .ring_advance_next, .ring_word,
     .beam_valid, .beam_cell, .beam_q, .beam_page, .beam_first, .beam_grid_end
   );
 

@@ -10,7 +10,7 @@ CORE := $(ROOT)/rtl/core
 VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$(CORE) -I$(ROOT)/rtl/pkg -j 4
 
 TESTS := filter-A filter-default code-A correlator-A correlator-B seq-A seq-B engine-A engine-B
-BACK := $(addprefix $(CORE)/,xbar_mult.sv xbar_steer.sv xbar_beams.sv grid_accum.sv grid_bank_check.sv crossbar_grid.sv)
+BACK := $(ROOT)/rtl/lib/ebr_sdp.sv $(addprefix $(CORE)/,xbar_mult.sv xbar_steer.sv xbar_beams.sv grid_accum.sv grid_bank_check.sv crossbar_grid.sv)
 FRONT := $(addprefix $(CORE)/,sample_buffer.sv code_gen.sv correlator.sv engine_seq.sv)
 
 .PHONY: all $(TESTS)
