@@ -11,7 +11,8 @@ module stps_core
   localparam int NU = users_per_engine(VARIANT)
 ) (
   input  logic         clk_core,
-  input  logic         rst_core,
+  // reset copies: registers, shared units, engine 0, engine 1
+  input  logic [3:0]   rst_core,
   input  logic         clk_finger,
   input  logic         rst_finger,
 
@@ -71,7 +72,7 @@ module stps_core
     .VARIANT (VARIANT)
   ) regs (
     .clk           (clk_core),
-    .rst           (rst_core),
+    .rst           (rst_core[0]),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -115,7 +116,7 @@ module stps_core
   for (genvar a = 0; a < 8; a++) begin : antenna
     chip_filter filter (
       .clk           (clk_core),
-      .rst           (rst_core),
+      .rst           (rst_core[1]),
       .filter_shift  (filter_shift),
       .in_valid      (sample_strobe && time_loaded),
       .in_time       (aligned_time),
@@ -130,7 +131,7 @@ module stps_core
 
     sample_buffer buffer (
       .clk       (clk_core),
-      .rst       (rst_core),
+      .rst       (rst_core[1]),
       .wr_valid  (search_valid[a]),
       .wr_time   (search_time[a][10:0]),
       .wr_sample (search_sample[a]),
@@ -184,7 +185,7 @@ module stps_core
       .ENGINE  (e)
     ) engine (
       .clk                (clk_core),
-      .rst                (rst_core),
+      .rst                (rst_core[2 + e]),
       .sample_strobe      (sample_strobe && time_loaded),
       .sample_time        (sample_time),
       .aligned_time       (aligned_time),
@@ -238,7 +239,7 @@ module stps_core
     .VARIANT (VARIANT)
   ) detector (
     .clk              (clk_core),
-    .rst              (rst_core),
+    .rst              (rst_core[1]),
     .grid_ready       (grid_ready),
     .grid_desc        (grid_desc),
     .grid_release     (grid_release),

@@ -20,6 +20,7 @@ module clocks_resets (
 
   output logic [1:0] rst_rx,
   output logic       rst_core,
+  output logic [3:0] rst_core_unit,
   output logic       rst_finger,
   output logic       rst_sdram,
   output logic       rst_sys,
@@ -137,10 +138,11 @@ module clocks_resets (
     .rst       (rst_rx[1])
   );
 
-  reset_sync sync_core (
+  // one copy for the shell and one for each group of core units
+  reset_sync #(.COPIES(5)) sync_core (
     .clk       (clk_core),
     .rst_async (board_reset || reset_request[RESET_CORE] || !pll_core_locked),
-    .rst       (rst_core)
+    .rst       ({rst_core_unit, rst_core})
   );
 
   reset_sync sync_finger (

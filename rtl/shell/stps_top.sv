@@ -43,6 +43,7 @@ module stps_top #(
   logic       pll_core_locked, pll_sys_locked;
   logic [1:0] rst_rx;
   logic       rst_core, rst_finger, rst_sdram, rst_sys, rst_eth_rx;
+  logic [3:0] rst_core_unit;
   logic [1:0] clock_present;
   logic [6:0] reset_request;
 
@@ -62,6 +63,7 @@ module stps_top #(
     .pll_sys_locked   (pll_sys_locked),
     .rst_rx           (rst_rx),
     .rst_core         (rst_core),
+    .rst_core_unit    (rst_core_unit),
     .rst_finger       (rst_finger),
     .rst_sdram        (rst_sdram),
     .rst_sys          (rst_sys),
@@ -119,7 +121,7 @@ module stps_top #(
     .VARIANT (VARIANT)
   ) core (
     .clk_core        (clk_core),
-    .rst_core        (rst_core),
+    .rst_core        (rst_core_unit),
     .clk_finger      (clk_finger),
     .rst_finger      (rst_finger),
     .sample_strobe   (sample_strobe),

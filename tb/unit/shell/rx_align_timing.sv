@@ -19,6 +19,7 @@ module rx_align_timing (
   logic       pll_core_locked, pll_sys_locked;
   logic [1:0] rst_rx, clock_present;
   logic       rst_core, rst_finger, rst_sdram, rst_sys, rst_eth_rx;
+  logic [3:0] rst_core_unit;
 
   clocks_resets clocks (
     .ref_clk_10m      (ref_clk_10m),
@@ -36,6 +37,7 @@ module rx_align_timing (
     .pll_sys_locked   (pll_sys_locked),
     .rst_rx           (rst_rx),
     .rst_core         (rst_core),
+    .rst_core_unit    (rst_core_unit),
     .rst_finger       (rst_finger),
     .rst_sdram        (rst_sdram),
     .rst_sys          (rst_sys),

@@ -3,7 +3,7 @@ module stps_core #(
   parameter int VARIANT = 0
 ) (
   input  logic            clk_core,
-  input  logic            rst_core,
+  input  logic [3:0]      rst_core,
   input  logic            clk_finger,
   input  logic            rst_finger,
   input  logic            sample_strobe,
@@ -41,7 +41,7 @@ module stps_core #(
     reg_done <= reg_valid;
     reg_status <= 2'd0;
     reg_rdata <= '0;
-    if (rst_core) begin
+    if (rst_core[0]) begin
       latency <= 6'(stps_pkg::LATENCY_DEFAULT);
     end else if (reg_valid) begin
       case (reg_addr)

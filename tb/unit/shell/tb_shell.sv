@@ -33,6 +33,7 @@ module tb_shell;
   logic       pll_core_locked, pll_sys_locked;
   logic [1:0] rst_rx;
   logic       rst_core, rst_finger, rst_sdram, rst_sys, rst_eth_rx;
+  logic [3:0] rst_core_unit;
   logic [1:0] clock_present;
 
   clocks_resets clocks (
@@ -51,6 +52,7 @@ module tb_shell;
     .pll_sys_locked   (pll_sys_locked),
     .rst_rx           (rst_rx),
     .rst_core         (rst_core),
+    .rst_core_unit    (rst_core_unit),
     .rst_finger       (rst_finger),
     .rst_sdram        (rst_sdram),
     .rst_sys          (rst_sys),
