@@ -126,4 +126,11 @@ module engine
     schedule_fault <= !rst && (job_start && (correlator_busy || code_busy) ||
                                steer_copy && steer_copy_busy);
 
+`ifndef SYNTHESIS
+  // the unit that found itself busy drops the job or copy
+  always @(posedge clk)
+    if (schedule_fault)
+      $error("engine %0d: a job or steering copy came while its unit was busy and was lost", ENGINE);
+`endif
+
 endmodule
