@@ -299,7 +299,8 @@ engine port            dir   meaning
 ``grid_desc_t`` carries engine, user, page, version, accumulated symbols,
 first pilot symbol index, first delay-0 sample ``T``, start of the last job
 ``S_last``, mark, threshold and the dump request. ``schedule_fault`` is not
-connected in the core yet.
+connected in the core. In simulation an assertion in ``engine`` stops the run
+when it is raised, because the busy unit has then ignored the job or copy.
 
 Sequencer
 ~~~~~~~~~
@@ -315,6 +316,12 @@ cycle. For the user found it computes the phase of ``B - W - 2`` in the user
 frame, where ``B`` is the boundary, and rounds up to the next pilot symbol or
 to symbol 0 of the next frame. The correlator sets ``first_pass`` on pass 0
 of a grid's first job.
+
+A due job also waits for ``job_ready``, which is high while neither the
+correlator nor the code generator is busy. The correlator stays busy for
+6,013 cycles from the cycle after ``job_start`` (22 passes of 272 cycles and
+29 cycles to drain the last hand-off), against 6,144 cycles between the jobs
+of a normal schedule, so only the overdue jobs after a ``RETIME`` ever wait.
 
 Code generator
 ~~~~~~~~~~~~~~

@@ -146,11 +146,11 @@ strobes are marked. ``LATENCY`` is meant to be written before users are made
 active.
 
 ``RETIME`` reloads ``sample_time`` but leaves the engines running. The jobs
-that an engine had planned in the old time base are then overdue, and they
-run one after another, each at least 499 strobes after the previous one so
-that the correlator never drops a job. Their grids read samples of the new
-time base at old addresses and are not defined. The first defined grid is
-the first one after the next commit's boundary.
+that an engine had planned in the old time base are then overdue. Each of
+them waits until the correlator and the code generator of its engine are
+idle, so they run one after another and none is lost. Their grids read
+samples of the new time base at old addresses and are not defined. The first
+defined grid is the first one after the next commit's boundary.
 
 Chip filter
 -----------

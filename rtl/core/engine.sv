@@ -60,6 +60,7 @@ module engine
 );
 
   // sequencer
+  logic        correlator_busy, code_busy;
   logic        job_start, job_first, job_last;
   logic [31:0] job_time;
   pass_desc_t  job_desc;
@@ -75,6 +76,7 @@ module engine
     .shadow_active, .shadow_code, .shadow_offset, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack, .commit_time, .version(table_version),
     .steer_copy, .steer_copy_parity,
+    .job_ready(!correlator_busy && !code_busy),
     .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
     .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
@@ -83,7 +85,6 @@ module engine
 
   // code generator
   logic code_go, chip_valid, chip_first, chip_re_negative, chip_im_negative;
-  logic code_busy;
 
   code_gen u_code (
     .clk, .rst,
@@ -93,7 +94,6 @@ module engine
   );
 
   // correlator
-  logic                correlator_busy;
   logic                dv_valid;
   logic [4:0]          dv_lane;
   logic [SLOTS*32-1:0] dv_value;

@@ -38,6 +38,7 @@ module engine_seq
   output logic        steer_copy_parity,
 
   // jobs
+  input  logic        job_ready,
   output logic        job_start,
   output logic [31:0] job_time,
   output logic        job_first,
@@ -193,26 +194,12 @@ module engine_seq
     return difference >= 0;
   endfunction
 
-  // Jobs of one schedule are at least a symbol apart. After sample_time jumps
-  // (RETIME) the overdue jobs would come on every strobe and the correlator,
-  // still busy, would drop one, leaving its grid and page open for good, so a
-  // job waits until the previous one has had its 5,984 cycles.
-  localparam int JOB_STROBES = (PASSES_PER_SYMBOL * PASS_CYCLES_MAX + CYCLES_PER_SAMPLE - 1)
-                               / CYCLES_PER_SAMPLE;
-  logic [9:0] since_launch;
-  logic       spaced;
-
-  assign spaced = since_launch >= 10'(JOB_STROBES);
-
-  always_ff @(posedge clk)
-    if (rst)
-      since_launch <= 10'(JOB_STROBES);
-    else if (start)
-      since_launch <= '0;
-    else if (strobe_2 && !spaced)
-      since_launch <= since_launch + 10'd1;
-
-  assign launch = strobe_2 && have_next && due_launch && spaced;
+  // A job waits while the correlator or the code generator is busy. Normal
+  // schedules keep jobs a symbol apart and never wait here, but after a RETIME
+  // the overdue jobs are due on every strobe. The correlator ignores a job that
+  // comes while it runs, and that grid's page would then stay busy for good.
+  // Launches are at least a strobe apart, so busy is up before the next one.
+  assign launch = strobe_2 && have_next && due_launch && job_ready;
   assign skip = launch && next_first && !page_available;
   assign start = launch && !skip;
   assign last_of_grid = next_last;

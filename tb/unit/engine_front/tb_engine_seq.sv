@@ -45,12 +45,28 @@ module tb_engine_seq
   logic        dump_request = 1'b0;
   logic [5:0]  dump_user = '0;
 
+  // correlator occupancy, from the cycle after job_start to the end of its drain
+  localparam int JOB_CYCLES = PASSES_PER_SYMBOL * PASS_CYCLES_MAX + LANES_PER_SLOT + 5;
+  int  busy_left = 0;
+  logic job_ready;
+
+  assign job_ready = busy_left == 0;
+
+  always @(posedge clk)
+    if (job_start) begin
+      if (busy_left != 0)
+        $fatal(1, "tb_engine_seq: job issued while the correlator is busy");
+      busy_left <= JOB_CYCLES;
+    end else if (busy_left != 0) begin
+      busy_left <= busy_left - 1;
+    end
+
   engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
     .clk, .rst,
     .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
     .shadow_active, .shadow_code, .shadow_offset, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack, .commit_time, .version, .steer_copy, .steer_copy_parity,
-    .job_start, .job_time, .job_first, .job_last, .job_desc,
+    .job_ready, .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
     .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
     .dump_request, .dump_user
