@@ -52,7 +52,7 @@ First review
        word is only checked. A mismatch relocks, and the host can re-time.
      - ``tb_r3_mimic``, ``tb_r3_restart``; shell unit tests ``mimic``,
        ``index_error``, ``restart``
-     - open, every case passes in A, but the restart case after RETIME is a listed miss in B
+     - closed, passes in A and B
    * - R4
      - A reset of one side of a crossing left the other side's pointer in
        place, so stale words went out, and a toggle flipped during a reset

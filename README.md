@@ -113,7 +113,6 @@ change only documents and run records. Run records are in `runs/`.
 | issue | reason |
 |---|---|
 | Full-size place and route not finished, `clk_core` far from 120 MHz | The first placements failed on the correlator's copy registers at 78% of the flip-flops; after those were shared between lanes (59,832 flip-flops, 71%) placement is legal, but the post-placement estimate of `clk_core` is 42 to 66 MHz and routing with the default router is slow. Floorplan, fewer flip-flops in the crossbar and the second router are the next attempts. |
-| `tb_r3_restart` fails in B (listed miss) | After `RETIME` engine 0 of B leaves one grid page busy, so each later grid of that engine starts a symbol late (k 8, 11, 14 where the model has 7, 9, 11). Keeping overdue jobs a symbol apart fixed the same case in A. |
 | LUTs above the estimate | The correlator banks take about 34,000 LUTs against 14,000, the crossbar 8,072 against 5,000 and the detector 6,303 against 2,500 (`doc/budgets.rst`). The estimate is neither padded nor cut to. With the finger bank at its expected size, A would fill 95% to 99% of the device. |
 | Fixed shell placement across variants not built | The shell is not yet synthesized and placed on its own, so its sites can differ between A and B. |
 | `clk_sys` below its out-of-context goal on two seeds of four | 155.8 and 161.4 MHz against 167 MHz, on the response FIFO's full flag through the endpoint checks. |
