@@ -353,12 +353,14 @@ Ethernet unit                eth_rx      167 MHz      176.2 MHz (4)
 Ethernet unit                sys         167 MHz      155.8 MHz (4)
 ===========================  ==========  ===========  ===============================
 
-All ``clk_core`` units meet their goal except the crossbar of A on one seed of
-four. That seed misses on the read of the despread store, 4.26 ns from the EBR
-clock to its data output and 2.18 ns of routing to the first flop, because
-Yosys does not map that flop into the EBR output register. The fix is to
-instantiate the store's EBRs with ``REGMODE = "OUTREG"``, and the grid pages
-have the same path with shorter routing. The Ethernet unit's ``clk_sys`` misses
+All ``clk_core`` units met their goal in these runs except the crossbar of A
+on one seed of four. That seed missed on the read of the despread store, 4.26 ns
+from the EBR clock to its data output and 2.18 ns of routing to the first
+flop, because Yosys does not map that flop into the EBR output register. The
+despread store, the steering tables and the grid pages are now instantiated
+through ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output
+is 0.7 ns at speed grade 8, with the same two cycles of read latency. The
+table above predates that change. The Ethernet unit's ``clk_sys`` misses
 its goal on two of four seeds, by up to 7%, but keeps 25% over 125 MHz. Its worst
 paths run from the full flag of the response FIFO through the endpoint's ready
 logic, from the endpoint's epoch and sequence checks, and from the block RAM

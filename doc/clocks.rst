@@ -54,6 +54,13 @@ asynchronously by any of its sources and released on the third edge of its
 own clock after the last source goes away. The RESET register bits come from
 the system registers on ``clk_sys``.
 
+The core reset reaches about 5,000 flip-flops, too many for one flop to drive
+across the die at 120 MHz. Its last stage is therefore built five times: one
+copy for the shell (alignment reader and Ethernet bridge side), one for the
+core registers, one for the chip filters, sample buffers and detector, and one
+for each engine. The copies are asserted and released on the same edges, so
+the units leave reset together.
+
 ==============  =========================================================
 reset           sources
 ==============  =========================================================

@@ -19,7 +19,8 @@ directory           contents
 ==================  ==============================================================
 ``rtl/pkg``         package
 ``rtl/lib``         ``sync_bits``, ``reset_sync``, ``reset_handshake`` with
-                    ``reset_handshake_side``, ``word_handshake``, ``async_fifo``
+                    ``reset_handshake_side``, ``word_handshake``, ``async_fifo``,
+                    ``ebr_sdp`` (block RAM with its output register)
 ``rtl/shell``       ``stps_top``, ``clocks_resets``, ``rx_align`` with
                     ``lvds_rx`` and ``align_read``, ``sdram_io``, and
                     ``ecp5_primitives`` (synthesis view of the primitives whose
@@ -59,7 +60,7 @@ Shell to core, in ``clk_core``
 =====================  ====  ===========================================================
 signal                 dir   meaning
 =====================  ====  ===========================================================
-``rst_core``           in    synchronous reset of the core domain
+``rst_core``           in    synchronous reset of the core domain, four copies (registers, shared units, engine 0, engine 1)
 ``sample_strobe``      in    one cycle in every 12
 ``aligned_time``       in    32-bit ``t = sample_time - L`` of the samples below
 ``aligned_frame``      in    3-bit radio frame of ``t``
