@@ -75,24 +75,37 @@ module core_regs
   logic        read_steer;
 
   // address decode
+  // Requests are registered on entry, because the address and data fan out to
+  // every user table entry and to the steering mirror.
+  logic        request_valid, request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk) begin
+    request_valid <= !rst && reg_valid;
+    request_write <= reg_write;
+    request_addr <= reg_addr;
+    request_wdata <= reg_wdata;
+  end
+
   logic user_hit, steer_hit, user_field_ok;
   logic [5:0] user_index;
   logic [USER_BITS-1:0] user_slot;
   logic [1:0] user_field;
 
-  assign user_hit = reg_addr[15:8] == 8'h01;
-  assign user_index = reg_addr[7:2];
+  assign user_hit = request_addr[15:8] == 8'h01;
+  assign user_index = request_addr[7:2];
   assign user_slot = user_index[USER_BITS-1:0];
-  assign user_field = reg_addr[1:0];
+  assign user_field = request_addr[1:0];
   assign user_field_ok = user_field != 2'd3 && 32'(user_index) < USERS;
-  assign steer_hit = reg_addr[15:8] == 8'h04;
+  assign steer_hit = request_addr[15:8] == 8'h04;
 
   // commit bookkeeping
   logic [1:0] acked;
   logic [1:0][31:0] boundary;
 
   always_ff @(posedge clk) begin
-    steer_read <= steer_mirror[reg_addr[7:0]];
+    steer_read <= steer_mirror[request_addr[7:0]];
     if (steer_we_reg)
       steer_mirror[{steer_engine, steer_beam, steer_antenna}] <= steer_weight;
   end
@@ -152,14 +165,14 @@ module core_regs
         reg_aux <= commit_ack[1] ? commit_time[1] : boundary[1];
       end
 
-      if (reg_valid) begin
+      if (request_valid) begin
         reg_status <= STATUS_OK;
         reg_rdata <= '0;
         reg_aux <= '0;
         reg_done <= 1'b1;
         read_steer <= 1'b0;
         if (steer_hit) begin
-          if (reg_write) begin
+          if (request_write) begin
             steer_we_reg <= 1'b1;
           end else begin
             reg_done <= 1'b0;
@@ -169,11 +182,11 @@ module core_regs
         end else if (user_hit) begin
           if (!user_field_ok) begin
             reg_status <= STATUS_NO_REGISTER;
-          end else if (reg_write) begin
+          end else if (request_write) begin
             case (user_field)
-              2'd0: user_active[user_slot] <= reg_wdata[0];
-              2'd1: user_code[user_slot] <= reg_wdata[23:0];
-              default: user_offset[user_slot] <= reg_wdata[16:0];
+              2'd0: user_active[user_slot] <= request_wdata[0];
+              2'd1: user_code[user_slot] <= request_wdata[23:0];
+              default: user_offset[user_slot] <= request_wdata[16:0];
             endcase
           end else begin
             case (user_field)
@@ -183,41 +196,41 @@ module core_regs
             endcase
           end
         end else begin
-          case (reg_addr)
+          case (request_addr)
             ADDR_SAMPLE_TIME: reg_rdata <= sample_time;
             ADDR_LATENCY: begin
-              if (reg_write) latency <= reg_wdata[5:0];
+              if (request_write) latency <= request_wdata[5:0];
               reg_rdata <= {26'd0, latency};
             end
-            ADDR_RETIME: retime <= reg_write;
+            ADDR_RETIME: retime <= request_write;
             ADDR_FILTER_SHIFT: begin
-              if (reg_write) filter_shift <= reg_wdata[4:0];
+              if (request_write) filter_shift <= request_wdata[4:0];
               reg_rdata <= {27'd0, filter_shift};
             end
             ADDR_COMMIT: begin
-              if (reg_write) begin
+              if (request_write) begin
                 commit_req <= 1'b1;
                 reg_done <= 1'b0;
               end
             end
             ADDR_TABLE_VERSION: reg_rdata <= {table_version[1], table_version[0]};
             ADDR_DUMP_REQUEST: begin
-              if (reg_write) begin
-                dump_request <= reg_wdata[8];
-                dump_user <= reg_wdata[5:0];
+              if (request_write) begin
+                dump_request <= request_wdata[8];
+                dump_user <= request_wdata[5:0];
               end
               reg_rdata <= {23'd0, dump_request, 2'd0, dump_user};
             end
             ADDR_ACCUM_COUNT: begin
-              if (reg_write) accum_count <= reg_wdata[7:0];
+              if (request_write) accum_count <= request_wdata[7:0];
               reg_rdata <= {24'd0, accum_count};
             end
             ADDR_THRESHOLD: begin
-              if (reg_write) threshold <= reg_wdata[7:0];
+              if (request_write) threshold <= request_wdata[7:0];
               reg_rdata <= {24'd0, threshold};
             end
             ADDR_LMS_STEP: begin
-              if (reg_write) lms_step <= reg_wdata[3:0];
+              if (request_write) lms_step <= request_wdata[3:0];
               reg_rdata <= {28'd0, lms_step};
             end
             default: reg_status <= STATUS_NO_REGISTER;
@@ -231,11 +244,11 @@ module core_regs
   assign steer_we = steer_we_reg;
 
   always_ff @(posedge clk)
-    if (reg_valid && steer_hit && reg_write) begin
-      steer_engine <= reg_addr[7];
-      steer_beam <= reg_addr[6:3];
-      steer_antenna <= reg_addr[2:0];
-      steer_weight <= {reg_wdata[25:16], reg_wdata[9:0]};
+    if (request_valid && steer_hit && request_write) begin
+      steer_engine <= request_addr[7];
+      steer_beam <= request_addr[6:3];
+      steer_antenna <= request_addr[2:0];
+      steer_weight <= {request_wdata[25:16], request_wdata[9:0]};
     end
 
 endmodule

@@ -243,11 +243,22 @@ module engine_seq
       live_threshold <= shadow_threshold;
     end
 
-  always_ff @(posedge clk)
-    if (load_live) begin
-      live_code <= shadow_code;
-      live_offset <= shadow_offset;
-    end
+  // every four users take their own copy of the load enable
+  localparam int LOAD_GROUPS = NU / 4;
+  logic [LOAD_GROUPS-1:0] load_group;
+
+  for (genvar g = 0; g < LOAD_GROUPS; g++) begin : g_load
+    (* keep *)
+    always_ff @(posedge clk)
+      load_group[g] <= !rst && (idle_commit || end_grid && commit_req && !commit_taken && !commit_armed);
+
+    always_ff @(posedge clk)
+      if (load_group[g])
+        for (int u = 4 * g; u < 4 * g + 4; u++) begin
+          live_code[u] <= shadow_code[u];
+          live_offset[u] <= shadow_offset[u];
+        end
+  end
 
   always_comb begin
     grid_next = grid;

@@ -163,10 +163,23 @@ module grid_accum
   logic [1:0][27:0] power;
   logic [1:0][31:0] old_value;
 
+  // The bank select of L2 is taken from L1 into four copies per lane, one per
+  // byte of the old value, to keep each copy's 8:1 multiplexers together.
+  logic [1:0][3:0][3:0] old_select;
+
+  for (genvar l = 0; l < 2; l++) begin : g_old_select
+    for (genvar k = 0; k < 4; k++) begin : g_byte
+      (* keep *)
+      always_ff @(posedge clk)
+        old_select[l][k] <= {stage[l][1].page, stage[l][1].index[3:1]};
+    end
+  end
+
   always_ff @(posedge clk)
     for (int l = 0; l < 2; l++) begin
       power[l] <= 28'((square[l][0][31:0] + square[l][1][31:0]) >> POWER_SHIFT);
-      old_value[l] <= bank_qq[stage[l][2].page][{stage[l][2].index[3:1], l[0]}];
+      for (int k = 0; k < 4; k++)
+        old_value[l][8*k +: 8] <= bank_qq[old_select[l][k][3]][{old_select[l][k][2:0], l[0]}][8*k +: 8];
     end
 
   // L3: add, the first symbol of a grid writes instead
@@ -201,14 +214,21 @@ module grid_accum
     grid_done_page <= end_page[WRITE_STAGE];
   end
 
-  // detector data
-  logic [1:0] read_page;
+  // detector data, with one copy of the page select per bank
+  logic             read_page;
+  logic [BANKS-1:0] bank_page;
 
   always_ff @(posedge clk)
-    read_page <= {read_page[0], grid_rd_page};
+    read_page <= grid_rd_page;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_page_select
+    (* keep *)
+    always_ff @(posedge clk)
+      bank_page[b] <= read_page;
+  end
 
   always_comb
     for (int b = 0; b < BANKS; b++)
-      grid_rd_data[b] = bank_qq[read_page[1]][b];
+      grid_rd_data[b] = bank_qq[bank_page[b]][b];
 
 endmodule

@@ -203,8 +203,19 @@ module path_detector
   logic [15:0][31:0] cells;
   read_tag_t         cells_tag;
 
+  // Each cell has its own copy of the engine select, because one register
+  // steering all 512 bits spread its loads over the whole die.
+  logic [15:0] cells_engine;
+
+  for (genvar k = 0; k < 16; k++) begin : g_engine_select
+    (* keep *)
+    always_ff @(posedge clk)
+      cells_engine[k] <= tag[2].engine;
+  end
+
   always_ff @(posedge clk) begin
-    cells <= grid_rd_data[tag[3].engine];
+    for (int k = 0; k < 16; k++)
+      cells[k] <= grid_rd_data[cells_engine[k]][k];
     cells_tag <= rst ? '0 : tag[3];
   end
 
