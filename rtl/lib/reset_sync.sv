@@ -1,6 +1,8 @@
 // Active-high reset, asserted asynchronously and released on the clock
+// Two stages beyond the usual three give the placer flops to carry the release
+// from the synchronizer to units on the far side of the die.
 module reset_sync #(
-  parameter int STAGES = 3,
+  parameter int STAGES = 5,
   parameter int COPIES = 1
 ) (
   input  logic              clk,

@@ -126,13 +126,13 @@ module clocks_resets (
 
   assign board_reset = !board_reset_n;
 
-  reset_sync sync_rx0 (
+  reset_sync #(.STAGES(3)) sync_rx0 (
     .clk       (clk_rx[0]),
     .rst_async (board_reset || reset_request[RESET_RX0] || !rx_clock_present[0]),
     .rst       (rst_rx[0])
   );
 
-  reset_sync sync_rx1 (
+  reset_sync #(.STAGES(3)) sync_rx1 (
     .clk       (clk_rx[1]),
     .rst_async (board_reset || reset_request[RESET_RX1] || !rx_clock_present[1]),
     .rst       (rst_rx[1])
