@@ -213,10 +213,39 @@ module xbar_beams
       next_vector[V_BITS*a +: V_BITS] <= {re, im, 17'(re) + 17'(im)};
     end
 
-  always_ff @(posedge clk)
+  // Each antenna of each unit loads on its own copy of the load enable, made a
+  // cycle ahead from the state that decides it, because one enable for 392
+  // flops spread them over the whole crossbar.
+  logic       start_next;
+  logic [2:0] load_next;
+  logic [2:0][NA-1:0] load_copy;
+
+  assign start_next = !rst && launched && pre == 2'd1;
+
+  always_comb
     for (int u = 0; u < 3; u++)
-      if (load[u])
-        vector[u] <= next_vector;
+      load_next[u] = start_next || (!rst && !start && running && !phase && tick != 8'd254
+                                    && NB_LOG'(beam_base + NB_LOG'(3 + u)) < NB_LOG'(3));
+
+  for (genvar u = 0; u < 3; u++) begin : g_load
+    for (genvar a = 0; a < NA; a++) begin : g_antenna
+      (* keep *)
+      always_ff @(posedge clk)
+        load_copy[u][a] <= load_next[u];
+
+      always_ff @(posedge clk)
+        if (load_copy[u][a])
+          vector[u][V_BITS*a +: V_BITS] <= next_vector[V_BITS*a +: V_BITS];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst)
+      for (int u = 0; u < 3; u++)
+        if (load_copy[u] != {NA{load[u]}})
+          $error("crossbar: load enable copy of unit %0d differs from its source", u);
+`endif
 
   // operand select, half of the antennas per cycle. Each antenna pair keeps its
   // own copy of the phase, because one flop driving all 1,000 selects was the
@@ -254,13 +283,22 @@ module xbar_beams
         mult_b[u][m][2] = 18'(signed'(w[22:12]));
       end
 
+  // The operands are registered in the fabric before the multiplier's own
+  // input register, so that the wire to the DSP row carries no logic.
+  logic [2:0][HALF-1:0][2:0][17:0] operand_a, operand_b;
+
+  always_ff @(posedge clk) begin
+    operand_a <= mult_a;
+    operand_b <= mult_b;
+  end
+
   for (genvar u = 0; u < 3; u++) begin : g_unit
     for (genvar m = 0; m < HALF; m++) begin : g_antenna
       for (genvar k = 0; k < 3; k++) begin : g_product
         xbar_mult mult (
           .clk(clk),
-          .a(mult_a[u][m][k]),
-          .b(mult_b[u][m][k]),
+          .a(operand_a[u][m][k]),
+          .b(operand_b[u][m][k]),
           .p(mult_p[u][m][k])
         );
       end
@@ -278,7 +316,7 @@ module xbar_beams
     logic       grid_end;
   } tag_t;
 
-  localparam int DEPTH = 7;
+  localparam int DEPTH = 8;
   tag_t [DEPTH:0] tag;
 
   always_comb begin
@@ -335,7 +373,7 @@ module xbar_beams
       half_re[u] <= part[u][0] - part[u][2];
       half_im[u] <= part[u][0] + part[u][1];
 
-      if (!tag[5].phase) begin
+      if (!tag[6].phase) begin
         hold_re[u] <= half_re[u];
         hold_im[u] <= half_im[u];
       end
@@ -351,12 +389,12 @@ module xbar_beams
 
   // outputs
   always_ff @(posedge clk) begin
-    beam_valid <= !rst && tag[7].valid && tag[7].phase;
-    beam_cell <= ({9'd0, tag[7].pass_index} << 8) + ({9'd0, tag[7].pass_index} << 7)
-                 + {6'd0, tag[7].slot, 1'b0} + {7'd0, tag[7].slot};
-    beam_page <= tag[7].page;
-    beam_first <= tag[7].first;
-    beam_grid_end <= tag[7].valid && tag[7].phase && tag[7].grid_end;
+    beam_valid <= !rst && tag[8].valid && tag[8].phase;
+    beam_cell <= ({9'd0, tag[8].pass_index} << 8) + ({9'd0, tag[8].pass_index} << 7)
+                 + {6'd0, tag[8].slot, 1'b0} + {7'd0, tag[8].slot};
+    beam_page <= tag[8].page;
+    beam_first <= tag[8].first;
+    beam_grid_end <= tag[8].valid && tag[8].phase && tag[8].grid_end;
   end
 
   assign beam_q = q;
