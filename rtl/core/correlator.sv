@@ -48,7 +48,7 @@ module correlator
   localparam int GROUP_WORD_OFFSET = LANES / 4;
 
   // pass timing, all in cycles of the pass counter
-  localparam int CODE_GO_CYCLE = 6;
+  localparam int CODE_GO_CYCLE = 5;
   localparam int EMIT_CYCLE = 7;
   localparam int READOUT_CYCLE = EMIT_CYCLE + 2 + CHIPS_PER_SYMBOL;
   localparam int DRAIN_CYCLES = LANES + 4;
@@ -211,7 +211,8 @@ module correlator
     logic negate_im;
   } chip_t;
 
-  chip_t chip_in;
+  chip_t chip_in, chip_central;
+  chip_t [SLOTS-1:0] chip_slot;
   chip_t [SLOTS-1:0][LANE_PAIRS-1:0] stage;
 
   assign chip_in = '{
@@ -224,11 +225,17 @@ module correlator
 
   // Every slot keeps its own copies of the chip stages, the window shift and
   // the emission position, because one register driving all 192 lanes does
-  // not reach 160 MHz. The keep attribute stops synthesis merging them.
+  // not reach 160 MHz. The keep attribute stops synthesis merging them. The
+  // code generator starts a cycle early, so that each slot can take the chip
+  // into its own register before its first lane pair.
+  always_ff @(posedge clk)
+    chip_central <= rst ? '0 : chip_in;
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_control
     (* keep *)
     always_ff @(posedge clk) begin
-      stage[s][0] <= rst ? '0 : chip_in;
+      chip_slot[s] <= rst ? '0 : chip_in;
+      stage[s][0] <= rst ? '0 : chip_slot[s];
       for (int q = 1; q < LANE_PAIRS; q++)
         stage[s][q] <= rst ? '0 : stage[s][q-1];
       shift[s] <= shift_next;
@@ -242,12 +249,12 @@ module correlator
   logic [8:0] negated_re, negated_im;
 
   always_ff @(posedge clk)
-    if (chip_in.first) begin
-      negated_re <= 9'(chip_in.negate_re);
-      negated_im <= 9'(chip_in.negate_im);
-    end else if (chip_in.valid) begin
-      negated_re <= negated_re + 9'(chip_in.negate_re);
-      negated_im <= negated_im + 9'(chip_in.negate_im);
+    if (chip_central.first) begin
+      negated_re <= 9'(chip_central.negate_re);
+      negated_im <= 9'(chip_central.negate_im);
+    end else if (chip_central.valid) begin
+      negated_re <= negated_re + 9'(chip_central.negate_re);
+      negated_im <= negated_im + 9'(chip_central.negate_im);
     end
 
   // accumulators
@@ -256,7 +263,7 @@ module correlator
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      clear[s][0] = chip_in.first;
+      clear[s][0] = chip_slot[s].first;
       for (int q = 1; q < LANE_PAIRS; q++)
         clear[s][q] = stage[s][q-1].first;
     end
