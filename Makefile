@@ -101,15 +101,15 @@ ooc:
 	  $(BUILD)/ooc/$(UNIT)-$(VARIANT)/$(UNIT).json $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed{} {} || true'
 	$(PYTHON) flow/timing_report.py --target $(OOC_TARGET) $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed*.report.json
 
-# full-size run: four seeds side by side, then the
-# placement picture and bitstream pack of the first seed; the timing summary
-# decides the result
+# full-size run: four seeds side by side, each placed, estimated from its
+# placement and then routed, then the placement picture and bitstream pack of
+# the first seed; the timing summary decides the result
 FULL = $(BUILD)/full/$(VARIANT)
 full: synth
 	@mkdir -p $(FULL)
 	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c \
 	  'flow/pnr.sh $(BUILD)/synth/$(VARIANT)/stps.json $(FULL)/seed{} {} $(LPF) || true'
-	-$(PYTHON) flow/placement_png.py $(FULL)/seed$(firstword $(SEEDS)).routed.json $(FULL)/placement.png
+	-$(PYTHON) flow/placement_png.py $(FULL)/seed$(firstword $(SEEDS)).placed.json $(FULL)/placement.png
 	-ecppack --compress $(FULL)/seed$(firstword $(SEEDS)).config $(FULL)/stps.bit
 	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(FULL)/seed*.report.json
 

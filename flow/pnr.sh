@@ -3,19 +3,27 @@
 set -euo pipefail
 json=$1 out=$2 seed=${3:-1} lpf=${4:-}
 
-args=(--85k --package CABGA381 --speed 8 --json "$json" --seed "$seed"
-      --report "$out.report.json" --log "$out.log")
+device=(--85k --package CABGA381 --speed 8)
 
-if [ -n "$lpf" ]; then
-  # At full size the heap placer gave the better clk_core estimate, and the
-  # default router still had three quarters of the arcs open after an hour.
-  args+=(--lpf "$lpf" --textcfg "$out.config" --write "$out.routed.json"
-         --placer "${PLACER:-heap}" --router router2 --threads 2)
-  # The region floorplan needs the heap placer: static placement hung with
-  # regions (runs/).
-  [ "${FLOORPLAN:-0}" = 1 ] && args+=(--pre-place flow/floorplan.py)
-else
-  args+=(--placer static --out-of-context)
+if [ -z "$lpf" ]; then
+  nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --placer static --out-of-context \
+    --report "$out.report.json" --log "$out.log" ${PNR_EXTRA:-}
+  exit
 fi
 
-nextpnr-ecp5 "${args[@]}" ${PNR_EXTRA:-}
+# Full size, in two steps so that the placement can be read before routing
+# ends. At full size the heap placer gave the better clk_core estimate, and the
+# default router still had three quarters of the arcs open after an hour.
+# The region floorplan (FLOORPLAN=1) needs the heap placer (runs/).
+place=(--placer "${PLACER:-heap}" --router router2)
+[ "${FLOORPLAN:-0}" = 1 ] && place+=(--pre-place flow/floorplan.py)
+
+nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --lpf "$lpf" "${place[@]}" \
+  --no-route --write "$out.placed.json" --report "$out.placed.report.json" \
+  --log "$out.place.log" ${PNR_EXTRA:-}
+
+python3 flow/placed_timing.py "$out.placed.json" > "$out.placed_timing.txt"
+
+nextpnr-ecp5 "${device[@]}" --json "$out.placed.json" --lpf "$lpf" --no-pack --no-place \
+  --router router2 --threads 2 --textcfg "$out.config" --write "$out.routed.json" \
+  --report "$out.report.json" --log "$out.log"
