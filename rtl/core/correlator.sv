@@ -48,9 +48,12 @@ module correlator
   localparam int GROUP_WORD_OFFSET = LANES / 4;
 
   // pass timing, all in cycles of the pass counter
-  localparam int CODE_GO_CYCLE = 5;
+  // The slots run one cycle behind the pass counter, so that every control
+  // signal crosses to them from a register with no logic in front.
+  localparam int SLOT_DELAY = 1;
+  localparam int CODE_GO_CYCLE = 6;
   localparam int EMIT_CYCLE = 7;
-  localparam int READOUT_CYCLE = EMIT_CYCLE + 2 + CHIPS_PER_SYMBOL;
+  localparam int READOUT_CYCLE = EMIT_CYCLE + 2 + CHIPS_PER_SYMBOL + SLOT_DELAY;
   localparam int DRAIN_CYCLES = LANES + 4;
 
   localparam int ACC_BITS = DESPREAD_BITS;
@@ -144,10 +147,15 @@ module correlator
   // the pass length is even, so an odd cycle is always followed by an even one
   assign shift_next = !rst && (running && cycle[0] || job_start && !running);
 
+  logic [SLOTS-1:0]       sample_valid;
+  logic [SLOTS-1:0][47:0] sample_data;
+
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++) begin
-      if (rd_valid[s])
-        hold[s] <= rd_data[s];
+      sample_valid[s] <= rd_valid[s];
+      sample_data[s] <= rd_data[s];
+      if (sample_valid[s])
+        hold[s] <= sample_data[s];
       if (shift[s]) begin
         for (int k = 0; k < 8; k++)
           window[s][k] <= window[s][k+4];
@@ -223,11 +231,19 @@ module correlator
     negate_im: chip_re_negative
   };
 
+  // central registers of the slot controls
+  logic       shift_central;
+  logic [3:0] position_central;
+
+  always_ff @(posedge clk) begin
+    shift_central <= shift_next;
+    position_central <= emit_odd_next ? odd_position : even_position;
+  end
+
   // Every slot keeps its own copies of the chip stages, the window shift and
   // the emission position, because one register driving all 192 lanes does
   // not reach 160 MHz. The keep attribute stops synthesis merging them. The
-  // code generator starts a cycle early, so that each slot can take the chip
-  // into its own register before its first lane pair.
+  // chip takes one register in each slot, in step with the slot delay.
   always_ff @(posedge clk)
     chip_central <= rst ? '0 : chip_in;
 
@@ -238,8 +254,8 @@ module correlator
       stage[s][0] <= rst ? '0 : chip_slot[s];
       for (int q = 1; q < LANE_PAIRS; q++)
         stage[s][q] <= rst ? '0 : stage[s][q-1];
-      shift[s] <= shift_next;
-      emit_position[s] <= emit_odd_next ? odd_position : even_position;
+      shift[s] <= shift_central;
+      emit_position[s] <= position_central;
     end
   end
 
