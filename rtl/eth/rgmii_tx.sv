@@ -8,12 +8,16 @@ module rgmii_tx (
   output logic       rgmii_tx_ctl
 );
 
-  logic       valid_q;
-  logic [7:0] data_q;
+  // Two register stages, so that the MAC can sit by its FIFOs in the middle
+  // of the die while the last stage sits by the pins.
+  logic       valid_early, valid_q;
+  logic [7:0] data_early, data_q;
 
   always_ff @(posedge clk_sys) begin
-    valid_q <= tx_valid;
-    data_q <= tx_valid ? tx_data : 8'd0;
+    valid_early <= tx_valid;
+    data_early <= tx_valid ? tx_data : 8'd0;
+    valid_q <= valid_early;
+    data_q <= data_early;
   end
 
   // the PHY adds the clock delay, so TXC leaves in phase with the data
