@@ -125,8 +125,11 @@ module chip_filter
   logic [4:0] shift_amount;
   logic shift_first, shift_second;
 
-  assign shift_amount = filter_shift < 5'd5 ? 5'd0 : filter_shift - 5'd5;
   assign shift_in = shift_first ? hold_i : hold_q;
+
+  // the shift register crosses the die to every filter, so each takes its own copy
+  always_ff @(posedge clk)
+    shift_amount <= filter_shift < 5'd5 ? 5'd0 : filter_shift - 5'd5;
 
   always_ff @(posedge clk) begin
     if (sum_done) begin

@@ -68,6 +68,7 @@ module core_regs
   localparam logic [1:0] STATUS_NO_REGISTER = 2'd3;
 
   // steering mirror for read-back, engine x beam x antenna
+  (* ram_style = "block", no_rw_check *)
   logic [19:0] steer_mirror [256];
   logic [19:0] steer_read;
   logic        steer_we_reg;
@@ -100,9 +101,16 @@ module core_regs
   assign user_field_ok = user_field != 2'd3 && 32'(user_index) < USERS;
   assign steer_hit = request_addr[15:8] == 8'h04;
 
-  // commit bookkeeping
+  // commit bookkeeping, the engines' answers registered on entry
   logic [1:0] acked;
   logic [1:0][31:0] boundary;
+  logic [1:0] ack_q;
+  logic [1:0][31:0] ack_time_q;
+
+  always_ff @(posedge clk) begin
+    ack_q <= rst ? 2'b00 : commit_ack;
+    ack_time_q <= commit_time;
+  end
 
   always_ff @(posedge clk) begin
     steer_read <= steer_mirror[request_addr[7:0]];
@@ -152,17 +160,17 @@ module core_regs
 
       // commit completes when both engines have switched
       for (int e = 0; e < 2; e++)
-        if (commit_req && commit_ack[e]) begin
+        if (commit_req && ack_q[e]) begin
           acked[e] <= 1'b1;
-          boundary[e] <= commit_time[e];
+          boundary[e] <= ack_time_q[e];
         end
-      if (commit_req && &(acked | commit_ack)) begin
+      if (commit_req && &(acked | ack_q)) begin
         commit_req <= 1'b0;
         acked <= '0;
         reg_done <= 1'b1;
         reg_status <= STATUS_OK;
-        reg_rdata <= commit_ack[0] ? commit_time[0] : boundary[0];
-        reg_aux <= commit_ack[1] ? commit_time[1] : boundary[1];
+        reg_rdata <= ack_q[0] ? ack_time_q[0] : boundary[0];
+        reg_aux <= ack_q[1] ? ack_time_q[1] : boundary[1];
       end
 
       if (request_valid) begin

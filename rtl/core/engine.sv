@@ -76,12 +76,30 @@ module engine
     .shadow_active, .shadow_code, .shadow_offset, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack, .commit_time, .version(table_version),
     .steer_copy, .steer_copy_parity,
-    .job_ready(!correlator_busy && !code_busy),
+    .job_ready,
     .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
     .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
     .dump_request, .dump_user, .page_wanted
   );
+
+  // The sequencer sees the units idle a cycle late and the correlator starts a
+  // cycle after the sequencer, which keeps both crossings to one register.
+  // Launches are at least a strobe apart, and a job's samples depend on its
+  // time only, so neither changes a result.
+  logic        job_ready;
+  logic        correlator_start, correlator_first, correlator_last;
+  logic [10:0] correlator_time;
+  pass_desc_t  correlator_desc;
+
+  always_ff @(posedge clk) begin
+    job_ready <= !correlator_busy && !code_busy;
+    correlator_start <= job_start && !rst;
+    correlator_time <= job_time[10:0];
+    correlator_first <= job_first;
+    correlator_last <= job_last;
+    correlator_desc <= job_desc;
+  end
 
   // code generator
   logic code_go, chip_valid, chip_first, chip_re_negative, chip_im_negative;
@@ -101,7 +119,8 @@ module engine
 
   correlator #(.VARIANT(VARIANT)) u_correlator (
     .clk, .rst,
-    .job_start, .job_time(job_time[10:0]), .job_first, .job_last, .job_desc,
+    .job_start(correlator_start), .job_time(correlator_time), .job_first(correlator_first),
+    .job_last(correlator_last), .job_desc(correlator_desc),
     .busy(correlator_busy),
     .code_go, .chip_valid, .chip_first, .chip_re_negative, .chip_im_negative,
     .rd_addr, .rd_valid, .rd_data,
@@ -123,7 +142,7 @@ module engine
   );
 
   always_ff @(posedge clk)
-    schedule_fault <= !rst && (job_start && (correlator_busy || code_busy) ||
+    schedule_fault <= !rst && (correlator_start && correlator_busy || job_start && code_busy ||
                                steer_copy && steer_copy_busy);
 
 `ifndef SYNTHESIS

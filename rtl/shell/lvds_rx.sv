@@ -436,7 +436,9 @@ module lvds_rx (
     end
   end
 
-  // the capture side cannot drop its own flag without a clock
-  assign locked = locked_sync && clock_present;
+  // The capture side cannot drop its own flag without a clock. The flag is
+  // registered here, by the group's pins, because the reader sits mid-die.
+  always_ff @(posedge clk_core)
+    locked <= locked_sync && clock_present && !rst_core;
 
 endmodule
