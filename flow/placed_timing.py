@@ -18,6 +18,8 @@ SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "IOLOGIC", "SIOLOGIC", "TREL
               "EHXPLLL", "DCCA", "TRELLIS_RAMW", "DELAYF", "IDDRX1F", "ODDRX1F"}
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "SCLK", "ECLK",
               "CLKI", "CLKFB", "CLKW", "CLKR"}
+# write-port pins of a LUT in RAM mode act on the next clock, not on its output
+RAM_WRITE = re.compile(r"^(WRE|WAD\d|WD\d?)$")
 ENDPOINTS = {"TRELLIS_FF": 0.1, "DP16KD": 0.2, "MULT18X18D": 0.05}
 NETLIST_SUFFIX = re.compile(r"_(TRELLIS|LUT4|PFUMX|CCU2C|L6MUX|DP16|MULT)\w*")
 
@@ -96,6 +98,8 @@ def main():
                     if combinational:
                         outputs[name].append((port, bit))
                 elif direction == "input" and port not in CLOCK_PINS:
+                    if combinational and RAM_WRITE.match(port):
+                        continue
                     loads[bit].append((name, port))
                     if combinational:
                         pending[name] += 1
