@@ -93,13 +93,15 @@ mutants:
 # one unit alone, aiming a third above its clock
 UNIT ?= correlator
 OOC_TARGET ?= 160
+OOC = $(BUILD)/ooc/$(UNIT)-$(VARIANT)
 ooc:
-	@mkdir -p $(BUILD)/ooc/$(UNIT)-$(VARIANT)
+	@mkdir -p $(OOC)
+	rm -f $(OOC)/seed*
 	TOP=$(UNIT) VARIANT=$(VARIANT) OUT=$(BUILD)/ooc/$(UNIT)-$(VARIANT)/$(UNIT) \
 	  yosys -q -l $(BUILD)/ooc/$(UNIT)-$(VARIANT)/synth.log -c flow/synth.tcl
 	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c 'PNR_EXTRA="--freq $(OOC_TARGET)" flow/pnr.sh \
 	  $(BUILD)/ooc/$(UNIT)-$(VARIANT)/$(UNIT).json $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed{} {} || true'
-	$(PYTHON) flow/timing_report.py --target $(OOC_TARGET) $(BUILD)/ooc/$(UNIT)-$(VARIANT)/seed*.report.json
+	$(PYTHON) flow/timing_report.py --target $(OOC_TARGET) $(foreach s,$(SEEDS),$(OOC)/seed$(s).report.json)
 
 # full-size run: four seeds side by side, each placed, estimated from its
 # placement and then routed, then the placement picture and bitstream pack of
@@ -107,11 +109,12 @@ ooc:
 FULL = $(BUILD)/full/$(VARIANT)
 full: synth
 	@mkdir -p $(FULL)
+	rm -f $(FULL)/seed*
 	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c \
 	  'flow/pnr.sh $(BUILD)/synth/$(VARIANT)/stps.json $(FULL)/seed{} {} $(LPF) || true'
 	-$(PYTHON) flow/placement_png.py $(FULL)/seed$(firstword $(SEEDS)).placed.json $(FULL)/placement.png
 	-ecppack --compress $(FULL)/seed$(firstword $(SEEDS)).config $(FULL)/stps.bit
-	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(FULL)/seed*.report.json
+	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(foreach s,$(SEEDS),$(FULL)/seed$(s).report.json)
 
 clean:
 	rm -rf $(BUILD)/*

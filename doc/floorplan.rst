@@ -63,10 +63,14 @@ What is built
 
 The region script is built, but the full-size runs do not use it yet.
 Region constraints hung the static placer even on a small test, and with the
-heap placer the whole design found no legal site for some flip-flops
-(``runs/2026-12-21-floorplan-regions.md``). ``flow/pnr.sh`` therefore applies
-it only with ``FLOORPLAN=1``. The regions are still set from the plan rather
-than from measured unit sizes.
+heap placer the whole design found no legal site for some cells
+(``runs/2026-12-21-floorplan-regions.md``). The script now gives cells that
+the packer made (carry halves, RAM write ports) the region of their
+neighbours and keeps each cluster in one region, but the heap legaliser still
+gave up on a sequencer LUT that Yosys shares between the two engines, and
+without its attempt limit it did not finish the first legalisation in 50
+minutes. ``flow/pnr.sh`` therefore applies it only with ``FLOORPLAN=1``. The
+regions are still set from the plan rather than from measured unit sizes.
 
 The requirement that the shell's placement be identical in both variants is
 not built. A pre-place script keeps each unit inside its region, but nextpnr
