@@ -343,24 +343,26 @@ unit                         clock       goal         worst Fmax (seeds)
 chip filter                  core        160 MHz      170.9 MHz (1)
 sample buffer                core        160 MHz      198.5 MHz (1)
 code generator               core        160 MHz      342.6 MHz (1)
-correlator A / B             core        160 MHz      177.1 / 190.7 MHz (1)
+correlator A / B             core        160 MHz      199.1 / 190.7 MHz (2 / 1)
 sequencer A / B              core        160 MHz      198.4 / 177.4 MHz (1)
-crossbar A / B               core        160 MHz      155.2 / 186.5 MHz (4)
-power and grid               core        160 MHz      180.0 MHz (4)
+crossbar A / B               core        160 MHz      193.9 / 186.5 MHz (2 / 4)
+power and grid               core        160 MHz      190.7 MHz (2)
 path detector A / B          core        160 MHz      171.3 / 163.9 MHz (1)
 Ethernet unit                core        160 MHz      166.8 MHz (4)
 Ethernet unit                eth_rx      167 MHz      176.2 MHz (4)
 Ethernet unit                sys         167 MHz      155.8 MHz (4)
 ===========================  ==========  ===========  ===============================
 
-All ``clk_core`` units met their goal in these runs except the crossbar of A
-on one seed of four. That seed missed on the read of the despread store, 4.26 ns
+The A figures of the correlator, crossbar and grid come from two-seed re-runs
+after the evening's timing changes (``runs/2026-12-21-unit-timing.md``), the
+others from the earlier runs. All ``clk_core`` units met their goal in the
+earlier runs except the crossbar of A on one seed of four. That seed missed on the read of the despread store, 4.26 ns
 from the EBR clock to its data output and 2.18 ns of routing to the first
 flop, because Yosys does not map that flop into the EBR output register. The
 despread store, the steering tables and the grid pages are now instantiated
 through ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output
-is 0.7 ns at speed grade 8, with the same two cycles of read latency. The
-table above predates that change. The Ethernet unit's ``clk_sys`` misses
+is 0.7 ns at speed grade 8, with the same two cycles of read latency, and the
+crossbar of A then reached 197.8 and 193.9 MHz on seeds 1 and 2. The Ethernet unit's ``clk_sys`` misses
 its goal on two of four seeds, by up to 7%, but keeps 25% over 125 MHz. Its worst
 paths run from the full flag of the response FIFO through the endpoint's ready
 logic, from the endpoint's epoch and sequence checks, and from the block RAM

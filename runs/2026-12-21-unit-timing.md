@@ -36,3 +36,19 @@ copy register), the crossbar in A on seed 4 (the despread store's EBR read into 
 fabric; the EBR output registers are not yet instantiated), and `clk_sys` on
 two seeds of four (the response FIFO's full flag through the endpoint's
 checks; a registered full flag is the next step).
+
+## Re-runs after the timing changes of the evening
+
+The correlator, crossbar and grid stage were timed again after the changes
+that the full-size placement estimate asked for (EBR output registers,
+registered crossbar operands and per-antenna load enables, correlator slots a
+cycle behind their pass counter). Sources as of 48e2bb8, two seeds each.
+
+| unit | variant | command | Fmax by seed, MHz | before |
+|---|---|---|---|---|
+| correlator | A | `make ooc UNIT=correlator VARIANT=A SEEDS="1 2"` | 199.08, 207.38 | 163.85, 167.56 (same seeds) |
+| crossbar with steering | A | `tb/unit/engine_back/ooc_timing.sh A "1 2"` | 197.78, 193.91 | 174.5, 178.1 |
+| power and grid | both | the same script | 190.69, 192.90 | 182.1, 180.0 |
+
+The correlator now takes 17,199 nextpnr LUT cells and 12,994 flip-flops. Not
+re-run: seeds 3 and 4, the crossbar of B, and the other units.
