@@ -60,7 +60,7 @@ module engine
 );
 
   // sequencer
-  logic        correlator_busy, code_busy;
+  logic        correlator_busy, code_busy, job_ready;
   logic        job_start, job_first, job_last;
   logic [31:0] job_time;
   pass_desc_t  job_desc;
@@ -87,7 +87,6 @@ module engine
   // cycle after the sequencer, which keeps both crossings to one register.
   // Launches are at least a strobe apart, and a job's samples depend on its
   // time only, so neither changes a result.
-  logic        job_ready;
   logic        correlator_start, correlator_first, correlator_last;
   logic [10:0] correlator_time;
   pass_desc_t  correlator_desc;
