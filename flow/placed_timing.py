@@ -63,6 +63,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed", help="nextpnr JSON written after placement")
     parser.add_argument("--period", type=float, default=8.33, help="clock period in ns")
+    parser.add_argument("--log", help="nextpnr placement log, whose Fmax lines give each clock's period")
     parser.add_argument("--paths", type=int, default=15, help="worst paths listed per clock")
     parser.add_argument("--depth", type=int, default=5, help="name levels that make a unit")
     args = parser.parse_args()
@@ -177,13 +178,23 @@ def main():
     def unit(text):
         return re.sub(r"\[\d+\]", "[]", ".".join(label(text).split(".")[:args.depth]))
 
-    print(f"placement estimate of {args.placed}, period {args.period} ns; "
+    periods = {}
+    if args.log:
+        text = open(args.log, errors="replace").read()
+        for clock_name, goal in re.findall(r"Max frequency for clock +'([^']+)': [\d.]+ MHz "
+                                           r"\((?:PASS|FAIL) at ([\d.]+) MHz\)", text):
+            periods[clock_name] = 1000.0 / float(goal)
+        if not periods:
+            sys.exit(f"{args.log}: no Fmax lines to take the clock periods from")
+
+    print(f"placement estimate of {args.placed}; "
           f"{unresolved} cells on combinational loops were not timed")
     for clock, paths in sorted(ends.items(), key=lambda kv: str(names.get(kv[0]))):
         paths.sort(reverse=True)
-        over = [p for p in paths if p[0] > args.period]
-        print(f"\nclock {names.get(clock)}: worst {paths[0][0]:.2f} ns, "
-              f"{len(over)} of {len(paths)} endpoints over {args.period} ns")
+        period = periods.get(names.get(clock), args.period)
+        over = [p for p in paths if p[0] > period]
+        print(f"\nclock {names.get(clock)}: period {period:.2f} ns, worst {paths[0][0]:.2f} ns "
+              f"({1000.0 / paths[0][0]:.1f} MHz), {len(over)} of {len(paths)} endpoints over the period")
         shown, seen = 0, set()
         for time, bit, name, port in paths:
             first = start_of(bit)

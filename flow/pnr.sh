@@ -22,7 +22,7 @@ nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --lpf "$lpf" "${place[
   --no-route --write "$out.placed.json" --report "$out.placed.report.json" \
   --log "$out.place.log" ${PNR_EXTRA:-}
 
-python3 flow/placed_timing.py "$out.placed.json" > "$out.placed_timing.txt"
+python3 flow/placed_timing.py "$out.placed.json" --log "$out.place.log" > "$out.placed_timing.txt"
 
 nextpnr-ecp5 "${device[@]}" --json "$out.placed.json" --lpf "$lpf" --no-pack --no-place \
   --router router2 --threads 2 --textcfg "$out.config" --write "$out.routed.json" \
