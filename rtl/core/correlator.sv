@@ -250,10 +250,16 @@ module correlator
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_control
     (* keep *)
     always_ff @(posedge clk) begin
-      chip_slot[s] <= rst ? '0 : chip_in;
-      stage[s][0] <= rst ? '0 : chip_slot[s];
+      chip_slot[s] <= chip_in;
+      stage[s][0] <= chip_slot[s];
       for (int q = 1; q < LANE_PAIRS; q++)
-        stage[s][q] <= rst ? '0 : stage[s][q-1];
+        stage[s][q] <= stage[s][q-1];
+      // the signs only count while valid, so only valid and first are reset
+      if (rst) begin
+        {chip_slot[s].valid, chip_slot[s].first} <= 2'b00;
+        for (int q = 0; q < LANE_PAIRS; q++)
+          {stage[s][q].valid, stage[s][q].first} <= 2'b00;
+      end
       shift[s] <= shift_central;
       emit_position[s] <= position_central;
     end

@@ -95,6 +95,12 @@ module dump_tx
     else
       next_word = buffer[buffer_word];
 
+  // The cells need no reset, which keeps the core reset off their 512 enables.
+  always_ff @(posedge clk)
+    if (busy && !start && rd_return && rd_return_load)
+      for (int c = 0; c < 16; c++)
+        buffer[c] <= rd_cells[c];
+
   always_ff @(posedge clk) begin
     release_page <= 1'b0;
     truncated <= 1'b0;
@@ -141,8 +147,6 @@ module dump_tx
 
       // buffer
       if (rd_return && rd_return_load) begin
-        for (int c = 0; c < 16; c++)
-          buffer[c] <= rd_cells[c];
         buffer_full <= 1'b1;
         buffer_word <= '0;
         buffer_addr <= load_addr;

@@ -105,6 +105,17 @@ module stps_core
     .table_version (table_version)
   );
 
+  // The loaded strobe is registered once for the filters and once per engine.
+  // The aligned time, samples and flags hold for 12 cycles after the strobe,
+  // so the whole core simply runs a cycle behind the reader.
+  logic [2:0] strobe;
+
+  for (genvar k = 0; k < 3; k++) begin : g_strobe
+    (* keep *)
+    always_ff @(posedge clk_core)
+      strobe[k] <= sample_strobe && time_loaded;
+  end
+
   // chip filters and sample buffers
   logic [7:0]        search_valid;
   logic [7:0][31:0]  search_time;
@@ -118,7 +129,7 @@ module stps_core
       .clk           (clk_core),
       .rst           (rst_core[1]),
       .filter_shift  (filter_shift),
-      .in_valid      (sample_strobe && time_loaded),
+      .in_valid      (strobe[0]),
       .in_time       (aligned_time),
       .in_sample     (aligned_sample[24*a +: 24]),
       .search_valid  (search_valid[a]),
@@ -186,7 +197,7 @@ module stps_core
     ) engine (
       .clk                (clk_core),
       .rst                (rst_core[2 + e]),
-      .sample_strobe      (sample_strobe && time_loaded),
+      .sample_strobe      (strobe[1 + e]),
       .sample_time        (sample_time),
       .aligned_time       (aligned_time),
       .aligned_index      (aligned_index),
