@@ -89,6 +89,17 @@ module core_regs
     request_wdata <= reg_wdata;
   end
 
+  // The user table's write enables are decoded from the request before its
+  // register, one per entry and field, so that no address decode sits in
+  // front of the table's clock enables.
+  logic [USERS-1:0][2:0] user_write;
+
+  always_ff @(posedge clk)
+    for (int u = 0; u < USERS; u++)
+      for (int f = 0; f < 3; f++)
+        user_write[u][f] <= !rst && reg_valid && reg_write && reg_addr[15:8] == 8'h01
+                            && reg_addr[7:2] == 6'(u) && reg_addr[1:0] == 2'(f);
+
   logic user_hit, steer_hit, user_field_ok;
   logic [5:0] user_index;
   logic [USER_BITS-1:0] user_slot;
@@ -126,9 +137,6 @@ module core_regs
       accum_count <= 8'(ACCUM_COUNT_DEFAULT);
       threshold <= 8'(THRESHOLD_DEFAULT);
       lms_step <= 4'(LMS_STEP_DEFAULT);
-      user_active <= '0;
-      user_code <= '0;
-      user_offset <= '0;
       dump_request <= 1'b0;
       dump_user <= '0;
       retime <= 1'b0;
@@ -190,13 +198,7 @@ module core_regs
         end else if (user_hit) begin
           if (!user_field_ok) begin
             reg_status <= STATUS_NO_REGISTER;
-          end else if (request_write) begin
-            case (user_field)
-              2'd0: user_active[user_slot] <= request_wdata[0];
-              2'd1: user_code[user_slot] <= request_wdata[23:0];
-              default: user_offset[user_slot] <= request_wdata[16:0];
-            endcase
-          end else begin
+          end else if (!request_write) begin
             case (user_field)
               2'd0: reg_rdata <= {31'd0, user_active[user_slot]};
               2'd1: reg_rdata <= {8'd0, user_code[user_slot]};
@@ -247,6 +249,23 @@ module core_regs
       end
     end
   end
+
+  // user table, written on the decoded enables
+  always_ff @(posedge clk)
+    if (rst) begin
+      user_active <= '0;
+      user_code <= '0;
+      user_offset <= '0;
+    end else begin
+      for (int u = 0; u < USERS; u++) begin
+        if (user_write[u][0])
+          user_active[u] <= request_wdata[0];
+        if (user_write[u][1])
+          user_code[u] <= request_wdata[23:0];
+        if (user_write[u][2])
+          user_offset[u] <= request_wdata[16:0];
+      end
+    end
 
   // steering write-through
   assign steer_we = steer_we_reg;
