@@ -15,7 +15,9 @@ fi
 # ends. At full size the heap placer gave the better clk_core estimate, and the
 # default router still had three quarters of the arcs open after an hour.
 # The region floorplan (FLOORPLAN=1) needs the heap placer (runs/).
-place=(--placer "${PLACER:-heap}" --router router2)
+# Without the heap legaliser's attempt limit, two seeds that had found no site
+# for a flip-flop placed legally (runs/2026-12-21-full-A-router2.md).
+place=(--placer "${PLACER:-heap}" --router router2 --placer-heap-cell-placement-timeout 0)
 [ "${FLOORPLAN:-0}" = 1 ] && place+=(--pre-place flow/floorplan.py)
 
 nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --lpf "$lpf" "${place[@]}" \

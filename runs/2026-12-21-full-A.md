@@ -35,11 +35,12 @@ Post-placement estimates of A3 (not routed, so only a guide):
 | `clk_finger` | 80 | 380.66 | 286.12 | 549.15 |
 
 The placement of the heap run (seed 1, written with `--no-route` and drawn by
-`flow/placement_png.py`) is in `2026-12-21-full-A-placement.png`: engine 0
-red, engine 1 blue, chip filters and sample buffers orange, detector purple,
-Ethernet green, everything else grey, one square per tile, bank 0 at the top.
-The two engines are interleaved across the whole die instead of each keeping
-to one half, which matches the long `clk_core` paths in the estimates.
+`flow/placement_png.py`, engine 0 red, engine 1 blue, chip filters and sample
+buffers orange, detector purple, Ethernet green, everything else grey, one
+square per tile) showed the two engines interleaved across the whole die
+instead of each keeping to one half, which matches the long `clk_core` paths
+in the estimates. That picture has since been replaced by the one of a later
+run (`2026-12-21-full-A-estimate.md`), in which the engines are less mixed.
 
 Routing with the default router went slowly. At 17:30, when this record was
 last brought up to date, after about 66 minutes of routing, the three runs
