@@ -52,7 +52,7 @@ planted-bug table. Other targets:
 
 | target | what it does |
 |---|---|
-| `make full VARIANT=A` | full-size place and route on four seeds with the LPF, every clock with setup and hold |
+| `make full VARIANT=A` | full-size placement on four seeds with the LPF, a path estimate of each placement, then router2 and every clock with setup and hold |
 | `make ooc UNIT=name` | one unit alone, out of context, on four seeds |
 | `make unit` | every unit testbench (`make unit-<name>` for one) |
 | `make stats` | detection statistics, 500 grids per variant, records in `runs/` |
@@ -63,23 +63,24 @@ their inputs changes.
 
 ## Status
 
-The figures below come from commit 7a7bbfa, where `.ci/run` passed on a
-clean clone in 13 minutes, unless a row names another run. Later commits
+The figures below come from commit 13b069f, where `.ci/run` passed on a
+clean clone in 9 minutes, unless a row names another run. Later commits
 change only documents and run records. Run records are in `runs/`.
 
 ### Met
 
 - Both variants lint, synthesize with `synth_ecp5` and pack for the
-  LFE5U-85F-8BG381 from one source (`make ci`). A packs into 61,107 LUT4
-  (73%), 59,852 flip-flops (71%), 106 EBR and 96 multipliers; B into 61,712
-  LUT4, 53,786 flip-flops, 106 EBR and 60 multipliers.
+  LFE5U-85F-8BG381 from one source (`make ci`). A synthesizes to 61,060 LUT4 (73%, carry and
+  distributed RAM included), 60,091 flip-flops (72%), 106 EBR and 96
+  multipliers; B to 61,211 LUT4, 53,102 flip-flops, 106 EBR and 60
+  multipliers.
 - The main search path runs end to end at full width in the top-level
   testbench: LVDS pins driven bit by bit, receivers, alignment, chip filters,
   sample buffers, both engines (correlator, code generator, crossbar, power,
   grid), path detector, finger allocator, register endpoint and Ethernet. Every
   peak report, grid dump and register response is compared bit for bit with
-  the model, in both variants. 23 of the 24 case runs pass, and the other one
-  is listed below (`runs/2026-12-21-testbench.md`).
+  the model, in both variants, and all 24 case runs pass
+  (`runs/2026-12-21-testbench.md`, `runs/2026-12-21-retime-jobs.md`).
 - Detection statistics of the model, 500 grids per variant at -20 dB
   per-antenna chip SNR per path: 99.92% of paths found in A and 99.76% in B,
   no false peak in any grid (`runs/stats-A.md`, `runs/stats-B.md`).
@@ -92,14 +93,19 @@ change only documents and run records. Run records are in `runs/`.
 - Worst user refresh in the model's schedule with every user active: 16.98 ms
   in A and 33.91 ms in B, inside 20 ms and 40 ms (`doc/budgets.rst`).
 - Every unit timed alone meets about a third over its clock on at least one
-  seed (`runs/2026-12-21-unit-timing.md`).
+  seed. After the evening's changes the correlator of A reaches 199 and
+  207 MHz, the crossbar 198 and 194 MHz and the grid stage 191 and 193 MHz
+  (`runs/2026-12-21-unit-timing.md`).
 
 ### Open
 
-- No full-size place and route has finished routing. Variant A now reaches a
-  legal placement on three seeds, with `clk_core` estimated at 42 to 66 MHz
-  after placement against 120 MHz (`runs/2026-12-21-full-A.md`). Variant B
-  has not been placed at full size.
+- No full-size place and route has finished routing, so no clock has a
+  routed setup or hold figure at full size. The second router stalls at
+  45,000 to 67,000 overused wires on every placement of A, mostly on the
+  slice input wires (`runs/2026-12-21-full-A-router2.md`). After placement,
+  nextpnr estimates `clk_core` at 50.7 to 71.4 MHz against 120 MHz on the
+  heap placements of this round (`runs/2026-12-21-full-A-estimate.md`).
+  Variant B has not been placed at full size.
 - The finger bank, soft-symbol stream and SDRAM snapshot controller are not
   built. Their rules are in the specification and the finger arithmetic is in
   the model.
@@ -112,14 +118,14 @@ change only documents and run records. Run records are in `runs/`.
 
 | issue | reason |
 |---|---|
-| Full-size place and route not finished, `clk_core` far from 120 MHz | The first placements failed on the correlator's copy registers at 78% of the flip-flops; after those were shared between lanes (59,832 flip-flops, 71%) placement is legal, but the post-placement estimate of `clk_core` is 42 to 66 MHz and routing with the default router is slow. Floorplan, fewer flip-flops in the crossbar and the second router are the next attempts. |
-| LUTs above the estimate | The correlator banks take about 34,000 LUTs against 14,000, the crossbar 8,072 against 5,000 and the detector 6,303 against 2,500 (`doc/budgets.rst`). The estimate is neither padded nor cut to. With the finger bank at its expected size, A would fill 95% to 99% of the device. |
+| Full-size routing does not finish, `clk_core` far from 120 MHz | Placement is legal at 79% of the LUTs and 71% of the flip-flops, but router2 stops improving after about five iterations and router1 had three quarters of the arcs open after an hour. The congestion sits on slice inputs across the die, worst where the crossbar, grid and sequencer meet. The placement estimates name the paths; the register stages added for them kept every result but have not yet been through a routed run. Three attempts at a region floorplan failed in the heap legaliser. |
+| Heap legaliser needs its attempt limit lifted | With about 59,500 flip-flops, seed 1 of two netlists found no legal site for a flip-flop after 10,000 tries. `flow/pnr.sh` now lifts the limit, which makes legalisation slower (up to 9 minutes for its first pass). |
+| LUTs above the estimate | The correlator banks take about 31,000 LUTs against 14,000, the crossbar and grid about 9,600 against 8,000 and the detector about 6,300 against 2,500 (`doc/budgets.rst`). The estimate is neither padded nor cut to. With the finger bank at its expected size, A would fill 95% to 99% of the device. |
 | Fixed shell placement across variants not built | The shell is not yet synthesized and placed on its own, so its sites can differ between A and B. |
-| `clk_sys` below its out-of-context goal on two seeds of four | 155.8 and 161.4 MHz against 167 MHz, on the response FIFO's full flag through the endpoint checks. |
-| Correlator below 160 MHz on one seed of four | 156.76 MHz on seed 4 out of context after the shared copy registers added a LUT level in front of the copy. |
-| Crossbar in A below 160 MHz on one seed of four | 155.2 MHz on seed 4, on the despread store's EBR read; the EBR output registers are not yet instantiated. |
+| `clk_sys` below its out-of-context goal on two seeds of four | 155.8 and 161.4 MHz against 167 MHz, on the response FIFO's full flag through the endpoint checks (not re-run after the second RGMII transmit stage). |
+| `tb_r3_restart` depends on single cycles | With five-stage group resets `tb_r3_restart` in B, and with a second RGMII receive stage (commands one `clk_sys` cycle later) the same case in A, each reported one peak that the model does not have. The cause is not found, so both changes were left out, and the group receivers keep three reset stages and fail their clocks on the reset path (`doc/clocks.rst`). |
 | Steering tables survive a core reset | The specification asks the host to rewrite them after a core reset. |
-| Region floorplan unusable | Region constraints hung the static placer and left the heap placer without a legal site (`runs/2026-12-21-floorplan-regions.md`), so `make full` runs without them. |
-| No hold report | nextpnr printed no hold violations in any run, and no run has completed routing at full size. |
+| Region floorplan unusable | Region constraints hung the static placer and left the heap placer without a legal site even with packer-made cells given a region (`runs/2026-12-21-floorplan-regions.md`), so `make full` runs without them. |
+| No hold report | No run has completed routing at full size. |
+| Placement estimate is rough | `flow/placed_timing.py` uses nextpnr's distance model and typical cell delays; it ranks paths but its figures are not timing results. |
 | SNR reading | The target reads -20 dB as each path's SNR. Read as the whole user's SNR shared among its paths, B finds 21.9% and A 62.9% (`runs/stats-split-A.md`, `runs/stats-split-B.md`). |
-
