@@ -21,6 +21,7 @@ finished routing, so there is still no routed timing or hold report.
 | A9 | 6755e71 | heap, 1, `--placer-heap-cell-placement-timeout 0` | 54.3 MHz | 118,905, 96,277, 88,599 | stopped |
 | A10 | a57178d | heap, 1 | | | `Unable to find legal placement` for a grid tag flip-flop |
 | A11 | a57178d | heap, 1 and 2, no legaliser limit | 58.8, 50.7 MHz | seed 2: 109,275, 77,483, 62,511, 56,278, 56,270, 59,089 | stopped |
+| A12 | c334ab4 | heap, 1 and 2, no legaliser limit | 69.0, 61.3 MHz | seed 1: 115,252, 84,959, 73,695, 71,740, 73,310; seed 2: 115,043, 88,941, 78,970 | still routing when this was written, ended with the session |
 | A8 | 9d6f090 | static, 3 | | | in strict legalisation after 35 minutes, stopped |
 
 Every heap run falls to 45,000 to 67,000 overused wires by the fifth
