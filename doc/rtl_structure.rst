@@ -319,10 +319,14 @@ to symbol 0 of the next frame. The correlator sets ``first_pass`` on pass 0
 of a grid's first job.
 
 A due job also waits for ``job_ready``, which is high while neither the
-correlator nor the code generator is busy. The correlator stays busy for
-6,013 cycles from the cycle after ``job_start`` (22 passes of 272 cycles and
-29 cycles to drain the last hand-off), against 6,144 cycles between the jobs
-of a normal schedule, so only the overdue jobs after a ``RETIME`` ever wait.
+correlator nor the code generator is busy. The flag is registered in the
+engine, and the correlator takes the job through one register too, so it
+starts a cycle after ``job_start`` and the sequencer sees it idle a cycle
+late. The correlator then stays busy for 6,013 cycles (22 passes of 272
+cycles and 29 cycles to drain the last hand-off), against 6,144 cycles
+between the jobs of a normal schedule, so only the overdue jobs after a
+``RETIME`` ever wait. Its slots run one cycle behind its pass counter, so
+that every control signal reaches them from a register.
 
 Code generator
 ~~~~~~~~~~~~~~
