@@ -103,8 +103,9 @@ change only documents and run records. Run records are in `runs/`.
   routed setup or hold figure at full size. The second router stalls at
   45,000 to 67,000 overused wires on every placement of A, mostly on the
   slice input wires (`runs/2026-12-21-full-A-router2.md`). After placement,
-  nextpnr estimates `clk_core` at 50.7 to 71.4 MHz against 120 MHz on the
-  heap placements of this round (`runs/2026-12-21-full-A-estimate.md`).
+  nextpnr estimates `clk_core` at 50.7 to 77.9 MHz against 120 MHz on the
+  heap placements of this round, the best on the RTL of 13b069f
+  (`runs/2026-12-21-full-A-estimate.md`).
   Variant B has not been placed at full size.
 - The finger bank, soft-symbol stream and SDRAM snapshot controller are not
   built. Their rules are in the specification and the finger arithmetic is in

@@ -18,6 +18,7 @@ model of the router's estimate). No run was routed to the end
 | A11 | a57178d | 2, no legaliser limit | 50.70 | 105.73 | 75.51 | 131.34 | 120.03 |
 | A12 | c334ab4 (RTL of e5c286e) | 1, no legaliser limit | 68.96 | 113.65 | 75.73 | 112.31 | 109.65 |
 | A12 | c334ab4 | 2, no legaliser limit | 61.29 | 81.50 | 70.83 | 77.69 | 113.42 |
+| A13 | 576c675 (RTL of 13b069f) | 2, no legaliser limit | 77.92 | 115.10 | 93.91 | 66.98 | 131.04 |
 
 Goals are 120 MHz for `clk_core` and the group clocks and 125 MHz for
 `clk_sys` and `rgmii_rxc`, all in MHz above.
@@ -28,6 +29,7 @@ Goals are 120 MHz for `clk_core` and the group clocks and 125 MHz for
 | A9 seed 2 | 6,979 of 100,847 | 18.98 ns, `time_loaded` through the strobe gate to the sequencers |
 | A11 seed 2 | 6,193 of 99,771 | 17.62 ns, the same |
 | A12 seed 1 | 6,704 of 100,199 | 17.42 ns, the shared units' reset copy to the chip filters |
+| A13 seed 2 | 3,916 of 99,392 | 15.78 ns, correlator pass counter to its central emission and readout registers |
 
 The changes between A3 and A12 (listed in `2026-12-21-full-A-router2.md`)
 took a third of the failing endpoints away, but nextpnr's figure moves with
@@ -45,8 +47,18 @@ period:
 
 The first five groups are taken on by 576c675 and e7991f4 (user table
 enables decoded before the request register, strobe registered per unit
-group, resets off the correlator's chip signs and the dump cells), which were
-placed as A13 but had not finished when this was written. The group clocks
+group, resets off the correlator's chip signs and the dump cells). Placed as
+A13, seed 2 has 3,916 endpoints over the period and nextpnr's best
+`clk_core` figure so far, 77.92 MHz; its largest groups are now
+
+     419  worst 12.44 ns  core.search[].engine.u_grid.beams -> ...u_grid.beams
+     306  worst 13.19 ns  core.grid_rd_addr[] -> core.search[].engine.u_grid.grid
+     215  worst 12.09 ns  core.detector.cells[] -> core.detector.cells
+     209  worst 12.16 ns  core.grid_release[] -> core.detector.desc
+     192  worst 12.55 ns  receive.reader.settle_count[] -> receive.reader.g_group[].sample_q
+     176  worst 13.28 ns  core.antenna[].filter.shift_amount[] -> core.antenna[].filter.shifted
+
+A13 seed 1 had not finished placing when this was written. The group clocks
 fail on their reset alone: the synchronizers sit where their asynchronous
 inputs come from, mid-die, 70 to 90 tiles from the receivers. A pre-place
 script holding each synchronizer within 8 tiles of its clock pin was tried on
