@@ -227,10 +227,12 @@ module engine_seq
 
   // The live table is loaded from the shadow in one cycle. Only the active
   // flags and scalars are reset, so the wide part needs no LUT in front.
-  logic load_live;
+  logic load_live, load_live_next;
+
+  assign load_live_next = !rst && (idle_commit || end_grid && commit_req && !commit_taken && !commit_armed);
 
   always_ff @(posedge clk)
-    load_live <= !rst && (idle_commit || end_grid && commit_req && !commit_taken && !commit_armed);
+    load_live <= load_live_next;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -250,7 +252,7 @@ module engine_seq
   for (genvar g = 0; g < LOAD_GROUPS; g++) begin : g_load
     (* keep *)
     always_ff @(posedge clk)
-      load_group[g] <= !rst && (idle_commit || end_grid && commit_req && !commit_taken && !commit_armed);
+      load_group[g] <= load_live_next;
 
     always_ff @(posedge clk)
       if (load_group[g])

@@ -137,21 +137,24 @@ module xbar_beams
   logic [6:0] slot;
   logic       phase;
   logic [NB_LOG-1:0] beam_base;
-  logic [2:0] load_ahead;
+  logic [2:0] load_ahead, load_ahead_next;
   logic [2:0] load;
 
   assign slot = tick[7:1];
   assign phase = tick[0];
 
   // A unit enters a new delay when its next output wraps the beam count.
+  always_comb
+    for (int u = 0; u < 3; u++)
+      load_ahead_next[u] = running && !phase && tick != 8'd254
+                           && NB_LOG'(beam_base + NB_LOG'(3 + u)) < NB_LOG'(3);
+
   always_ff @(posedge clk) begin
     if (start)
       beam_base <= '0;
     else if (running && phase)
       beam_base <= beam_base + NB_LOG'(3);
-    for (int u = 0; u < 3; u++)
-      load_ahead[u] <= running && !phase && tick != 8'd254
-                       && NB_LOG'(beam_base + NB_LOG'(3 + u)) < NB_LOG'(3);
+    load_ahead <= load_ahead_next;
   end
 
   assign ring_advance_next = running && !phase;
@@ -224,8 +227,7 @@ module xbar_beams
 
   always_comb
     for (int u = 0; u < 3; u++)
-      load_next[u] = start_next || (!rst && !start && running && !phase && tick != 8'd254
-                                    && NB_LOG'(beam_base + NB_LOG'(3 + u)) < NB_LOG'(3));
+      load_next[u] = start_next || (!rst && !start && load_ahead_next[u]);
 
   for (genvar u = 0; u < 3; u++) begin : g_load
     for (genvar a = 0; a < NA; a++) begin : g_antenna
