@@ -65,7 +65,10 @@ their inputs changes.
 
 The figures below come from commit 13b069f, where `.ci/run` passed on a
 clean clone in 9 minutes, unless a row names another run. Later commits
-change only documents and run records. Run records are in `runs/`.
+change only documents and run records, except d6ce309, which writes two load
+conditions once without changing their logic (unit benches and the 24 cases
+pass, and `.ci/run` passed on a clean clone after it). Run records are in
+`runs/`.
 
 ### Met
 
