@@ -201,12 +201,11 @@ shadow (1)                     copy, 128        register write
                                cycles
 live table (1)                 crossbar, every  copy, one weight per cycle
                                cycle of a pass
-grid bank ``k`` of the         one update read  one update write, five cycles
-filling page (16)              in the cycles    after its read
-                               its lane has a
-                               cell in ``k``
-grid bank ``k`` of the         detector read,   detector clear, two cycles
-detector's page (16)           one cell per     after its read
+grid half ``h`` of the         one update read  one update write, five cycles
+filling page (2 x 8)           in every cycle   after its read
+                               with a pair
+grid half ``h`` of the         detector read,   detector clear, two cycles
+detector's page (2 x 8)        one cell per     after its read
                                cycle
 =============================  ===============  ==================================
 

@@ -128,6 +128,16 @@ have ended, and it refuses shadow writes meanwhile. It sees each engine's
 ``steer_copy_busy`` and takes a copy as ended once it has seen the flag high
 and then low, so the copy may start with the acknowledgement or after it.
 
+The user table is written through, as the steering weights are. ``core_regs``
+sends every accepted user table write one cycle later as ``user_we`` with the
+user, the field and the data, and each engine's ``user_shadow`` keeps the
+shadow entries of its own users next to the sequencer that loads them at the
+boundary. ``core_regs`` keeps only a mirror in distributed RAM for read-back,
+with a written flag per entry and field so that an entry reads as zero after
+a reset until it is written. The first build held the whole table in
+``core_regs`` and sent all 64 entries to both engines, and those 2,600 wires
+across the die were among the most congested nets of the first routing trials.
+
 Ethernet unit
 -------------
 
@@ -311,8 +321,9 @@ engine port            dir   meaning
 ``rd_addr[s]``         out   9-bit word address of slot ``s``, held 2 cycles
 ``rd_valid[s]``        in    word of slot ``s`` valid
 ``rd_data[s]``         in    48-bit word of slot ``s``
-``shadow_*``           in    the engine's part of the shadow user table and
-                             the ``ACCUM_COUNT`` and ``THRESHOLD`` shadows
+``shadow_*``           in    the engine's part of the shadow user table, from
+                             its ``user_shadow``, and the ``ACCUM_COUNT``
+                             and ``THRESHOLD`` shadows
 ``commit_req``         in    commit open, held until both engines have
                              acknowledged and copied
 ``commit_ack``         out   one-cycle acknowledgement at the boundary
@@ -586,20 +597,27 @@ crossbar may still be reading the old user's last pass from the other table.
 Power and grid
 ~~~~~~~~~~~~~~
 
-``grid_accum`` takes one pair of cells per cycle. A page is banked by delay:
-cell ``(d, b)`` lies in bank ``d mod 16`` at address ``{d >> 4, b}``, where
-``d >> 4`` has 5 bits in A and 6 in B and ``b`` 4 bits in A and 3 in B. The
-two cells of a pair therefore share one address in an even and an odd bank,
-lane 0 always updates even banks and lane 1 odd banks, and one read and one
-write address serve all 16 banks of a page. Each lane computes ``P = (q_re^2 +
-q_im^2) >> 4`` on two multipliers and updates its cell by read-modify-write,
-taking the old value from the 16 banks of its parity on both pages.
+``grid_accum`` takes one pair of cells per cycle. A page is split by the
+parity of the delay into two halves of 4,096 words: cell ``(d, b)`` lies in
+half ``d mod 2`` at address ``{d >> 1, b}``, where ``d >> 1`` has 8 bits in A
+and 9 in B and ``b`` 4 bits in A and 3 in B. Each half is eight EBRs in the
+4,096 x 4 mode, and each EBR holds four bits of every word, so a read needs no
+multiplexer after the EBRs. The two cells of a pair share one address, lane 0
+always updates the even half and lane 1 the odd half, and one read and one
+write address serve a page. Each lane computes ``P = (q_re^2 + q_im^2) >> 4``
+on two multipliers and updates its cell by read-modify-write, taking the old
+value from its half on one of the two pages.
+
+The first layout banked a page by ``d mod 16`` in 16 EBRs of 512 x 36. Every
+lane then selected its old value from 16 EBRs on two pages, and the detector
+from 32, and those 32-bit read buses from EBRs all over the die were the most
+congested nets of the first routing trials (``runs/2026-12-22-routing-causes.md``).
 
 =========  =========================================================
 stage      lane work
 =========  =========================================================
 L0         crossbar output register, address on the page's read port
-L2         power summed, lane's bank selected from the read data
+L2         power summed, the page's read data taken
 L3         ``G + P`` in 33 bits, or ``P`` alone in the first symbol
 L4         saturation to ``2^32 - 1``, write data routed to the page
 L5         cells written at the end of the cycle

@@ -315,11 +315,12 @@ both variants hand 1.5 beam outputs per cycle to the power stage. Cells with
 ``d`` of ``ND`` or more are dropped. Every pass of a grid uses the steering
 table of the grid's version.
 
-A grid page holds 8,192 cells of 32 bits in 16 EBRs of 512 x 36, and each
-engine has two pages. Cell ``(d, b)`` has the linear index ``d*NB + b``, which
-is the cell number on the detector's read port, and sits in bank ``d mod 16``
-at address ``{d >> 4, b}``. The two cells of a pair are in an even and an odd
-bank, so no bank takes two updates in one cycle. Each cell is updated once
+A grid page holds 8,192 cells of 32 bits in 16 EBRs, and each engine has two
+pages. Cell ``(d, b)`` has the linear index ``d*NB + b``, which is the cell
+number on the detector's read port, and sits in the half ``d mod 2`` of the
+page at address ``{d >> 1, b}``. Each half is eight EBRs of 4,096 x 4 bits.
+The two cells of a pair are in the even and the odd half, so no EBR takes two
+updates in one cycle. Each cell is updated once
 per symbol, so no cell is read again while its previous update is in the
 pipeline. A grid is the sum over ``N`` symbols of one user, where ``N`` is
 ``ACCUM_COUNT`` (default 20). The smallest legal count is

@@ -9,7 +9,7 @@ device=(--85k --package CABGA381 --speed 8)
 # alone (32 and 1 EBR with little logic), so those take PLACER=heap.
 if [ -z "$lpf" ]; then
   nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --placer "${PLACER:-static}" --out-of-context \
-    --report "$out.report.json" --log "$out.log" ${PNR_EXTRA:-}
+    --report "$out.report.json" --log "$out.log" ${ROUTE_EXTRA:-} ${PNR_EXTRA:-}
   exit
 fi
 
@@ -39,4 +39,4 @@ python3 flow/placed_timing.py "$out.placed.json" --log "$out.place.log" > "$out.
 
 nextpnr-ecp5 "${device[@]}" --json "$out.placed.json" --lpf "$lpf" --no-pack --no-place \
   --router router2 --threads 2 --textcfg "$out.config" --write "$out.routed.json" \
-  --report "$out.report.json" --log "$out.log"
+  --report "$out.report.json" --log "$out.log" ${ROUTE_EXTRA:-}

@@ -1,5 +1,7 @@
 // Core register block: direct registers, the shadow tables and the commit handshake.
-// Writes to shadowed registers only change the shadow. A COMMIT write is held open
+// Writes to shadowed registers only change the shadow. The user table and the
+// steering weights are written through to the engines, which keep their own
+// shadow copies, and are read back from mirrors here. A COMMIT write is held open
 // until each engine has switched at its own user boundary and has finished copying
 // the steering shadow into its new bank, and then completes with both boundary
 // times. Shadow writes that reach the block while a commit is open are refused.
@@ -32,10 +34,13 @@ module core_regs
   output logic [5:0]  dump_user,
   input  logic        dump_started,
 
-  // shadow tables
-  output logic [USERS-1:0]       user_active,
-  output logic [USERS-1:0][23:0] user_code,
-  output logic [USERS-1:0][16:0] user_offset,
+  // user table write-through
+  output logic        user_we,
+  output logic [5:0]  user_index,
+  output logic [1:0]  user_field,
+  output logic [23:0] user_wdata,
+
+  // shadow settings
   output logic [7:0]             accum_count,
   output logic [7:0]             threshold,
   output logic [3:0]             lms_step,
@@ -95,27 +100,16 @@ module core_regs
     request_wdata <= reg_wdata;
   end
 
-  // The user table's write enables are decoded from the request before its
-  // register, one per entry and field, so that no address decode sits in
-  // front of the table's clock enables.
-  logic [USERS-1:0][2:0] user_write;
-
-  always_ff @(posedge clk)
-    for (int u = 0; u < USERS; u++)
-      for (int f = 0; f < 3; f++)
-        user_write[u][f] <= !rst && reg_valid && reg_write && !commit_req && reg_addr[15:8] == 8'h01
-                            && reg_addr[7:2] == 6'(u) && reg_addr[1:0] == 2'(f);
-
   logic user_hit, steer_hit, user_field_ok, shadow_refused;
-  logic [5:0] user_index;
+  logic [5:0] request_user;
   logic [USER_BITS-1:0] user_slot;
-  logic [1:0] user_field;
+  logic [1:0] request_field;
 
   assign user_hit = request_addr[15:8] == 8'h01;
-  assign user_index = request_addr[7:2];
-  assign user_slot = user_index[USER_BITS-1:0];
-  assign user_field = request_addr[1:0];
-  assign user_field_ok = user_field != 2'd3 && 32'(user_index) < USERS;
+  assign request_user = request_addr[7:2];
+  assign user_slot = request_user[USER_BITS-1:0];
+  assign request_field = request_addr[1:0];
+  assign user_field_ok = request_field != 2'd3 && 32'(request_user) < USERS;
   assign steer_hit = request_addr[15:8] == 8'h04;
   assign shadow_refused = request_write && request_blocked;
 
@@ -224,10 +218,10 @@ module core_regs
           end else if (shadow_refused) begin
             reg_status <= STATUS_COMMIT_PENDING;
           end else if (!request_write) begin
-            case (user_field)
-              2'd0: reg_rdata <= {31'd0, user_active[user_slot]};
-              2'd1: reg_rdata <= {8'd0, user_code[user_slot]};
-              default: reg_rdata <= {15'd0, user_offset[user_slot]};
+            case (request_field)
+              2'd0: reg_rdata <= {31'd0, active_mirror[user_slot]};
+              2'd1: reg_rdata <= {8'd0, code_written[user_slot] ? code_read : 24'd0};
+              default: reg_rdata <= {15'd0, offset_written[user_slot] ? offset_read : 17'd0};
             endcase
           end
         end else begin
@@ -294,21 +288,47 @@ module core_regs
     end
   end
 
-  // user table, written on the decoded enables
+  // User table mirror. The RAMs cannot be cleared by the reset, so each entry
+  // reads as zero until its field is written.
+  logic             user_store;
+  logic [23:0]      code_mirror [USERS];
+  logic [16:0]      offset_mirror [USERS];
+  logic [23:0]      code_read;
+  logic [16:0]      offset_read;
+  logic [USERS-1:0] active_mirror, code_written, offset_written;
+
+  assign user_store = request_valid && user_hit && request_write && user_field_ok && !request_blocked;
+  assign code_read = code_mirror[user_slot];
+  assign offset_read = offset_mirror[user_slot];
+
+  always_ff @(posedge clk) begin
+    if (user_store && request_field == 2'd1)
+      code_mirror[user_slot] <= request_wdata[23:0];
+    if (user_store && request_field == 2'd2)
+      offset_mirror[user_slot] <= request_wdata[16:0];
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
-      user_active <= '0;
-      user_code <= '0;
-      user_offset <= '0;
+      active_mirror <= '0;
+      code_written <= '0;
+      offset_written <= '0;
+      user_we <= 1'b0;
     end else begin
-      for (int u = 0; u < USERS; u++) begin
-        if (user_write[u][0])
-          user_active[u] <= request_wdata[0];
-        if (user_write[u][1])
-          user_code[u] <= request_wdata[23:0];
-        if (user_write[u][2])
-          user_offset[u] <= request_wdata[16:0];
-      end
+      user_we <= user_store;
+      if (user_store)
+        case (request_field)
+          2'd0: active_mirror[user_slot] <= request_wdata[0];
+          2'd1: code_written[user_slot] <= 1'b1;
+          default: offset_written[user_slot] <= 1'b1;
+        endcase
+    end
+
+  always_ff @(posedge clk)
+    if (user_store) begin
+      user_index <= request_user;
+      user_field <= request_field;
+      user_wdata <= request_wdata[23:0];
     end
 
   // steering write-through

@@ -1,9 +1,11 @@
 // Power and grid accumulation of one engine. The crossbar delivers cells (d, b)
-// and (d + 1, b) of an even delay together, and a page is banked by delay, so the
-// two cells sit at one address in an even and an odd bank. Each lane squares its
-// output on two multipliers and adds the power into its cell by read-modify-write,
-// or writes it in the first symbol of a grid. The detector reads the other page
-// one cell per cycle through the same EBR ports.
+// and (d + 1, b) of an even delay together. A page is split by the parity of
+// the delay into two halves, each a 4,096-word RAM whose blocks hold four bits
+// of every word, so the two cells of a pair sit at one address, one in each
+// half, and each half takes exactly one update per cycle. Each lane squares
+// its output on two multipliers and adds the power into its cell by
+// read-modify-write, or writes it in the first symbol of a grid. The detector
+// reads the other page one cell per cycle through the same ports.
 module grid_accum
   import stps_pkg::*;
 #(
@@ -33,21 +35,18 @@ module grid_accum
   output logic [31:0] grid_rd_data
 );
 
-  localparam int BANKS = 16;
-
-  // cell (d, b) is at address {d >> 4, b} of bank d mod 16
-  function automatic logic [8:0] cell_address(logic [10:0] delay, logic [3:0] beam);
+  // cell (d, b) is at address {d >> 1, b} of half d mod 2
+  function automatic logic [11:0] cell_address(logic [10:0] delay, logic [3:0] beam);
     if (VARIANT == VARIANT_B)
-      return {delay[9:4], beam[2:0]};
-    return {delay[8:4], beam};
+      return {delay[9:1], beam[2:0]};
+    return {delay[8:1], beam};
   endfunction
 
   typedef struct packed {
     logic       valid;
     logic       page;
     logic       first;
-    logic [2:0] bank;
-    logic [8:0] address;
+    logic [11:0] address;
   } update_t;
 
   // L0 is the crossbar's output register
@@ -59,7 +58,6 @@ module grid_accum
     stage[0].valid = pair_valid;
     stage[0].page = pair_page;
     stage[0].first = pair_first;
-    stage[0].bank = pair_delay[3:1];
     stage[0].address = cell_address(pair_delay, pair_beam);
     end_stage[0] = pair_grid_end;
     end_page[0] = pair_page;
@@ -92,81 +90,58 @@ module grid_accum
     end
   end
 
-  // The detector's address goes to the EBRs in the cycle of its request, which
-  // leaves two cycles after the read for the 32 banks to be narrowed to one.
-  logic [3:0] request_bank;
-  logic [8:0] request_address;
+  // The detector's address goes to the EBRs in the cycle of its request.
+  logic        request_half;
+  logic [11:0] request_address;
 
-  assign request_bank = VARIANT == VARIANT_B ? grid_rd_cell[6:3] : grid_rd_cell[7:4];
-  assign request_address = VARIANT == VARIANT_B ? {grid_rd_cell[12:7], grid_rd_cell[2:0]}
-                                                : {grid_rd_cell[12:8], grid_rd_cell[3:0]};
+  assign request_half = VARIANT == VARIANT_B ? grid_rd_cell[3] : grid_rd_cell[4];
+  assign request_address = VARIANT == VARIANT_B ? {grid_rd_cell[12:4], grid_rd_cell[2:0]}
+                                                : {grid_rd_cell[12:5], grid_rd_cell[3:0]};
 
-  logic       detector_valid, detector_page, detector_clear;
-  logic [3:0] detector_bank;
-  logic [8:0] detector_address;
+  logic        detector_valid, detector_page, detector_clear, detector_half;
+  logic [11:0] detector_address;
 
   always_ff @(posedge clk) begin
     detector_valid <= !rst && grid_rd_valid;
     detector_page <= grid_rd_page;
     detector_clear <= grid_rd_clear;
-    detector_bank <= request_bank;
+    detector_half <= request_half;
     detector_address <= request_address;
   end
 
   // EBR ports, one read and one write address per page
-  logic [1:0][8:0]  read_addr;
-  logic [1:0][8:0]  write_addr;
+  logic [1:0][11:0]      read_addr;
+  logic [1:0][11:0]      write_addr;
   logic [1:0][1:0][31:0] write_data;
-  logic [1:0][BANKS-1:0] write_enable;
-  logic [1:0][BANKS-1:0][31:0] bank_qq;
+  logic [1:0][1:0]       write_enable;
+  logic [1:0][1:0][31:0] half_q;
 
   always_comb
     for (int p = 0; p < 2; p++)
       read_addr[p] = stage[0].valid && stage[0].page == p[0] ? stage[0].address : request_address;
 
   for (genvar p = 0; p < 2; p++) begin : g_page
-    for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      ebr_sdp #(.WIDTH(32)) memory (
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      ebr_sdp_4k #(.WIDTH(32)) memory (
         .clk       (clk),
-        .wr_enable (write_enable[p][b]),
+        .wr_enable (write_enable[p][h]),
         .wr_addr   (write_addr[p]),
-        .wr_data   (write_data[p][b % 2]),
+        .wr_data   (write_data[p][h]),
         .rd_addr   (read_addr[p]),
-        .rd_data   (bank_qq[p][b])
+        .rd_data   (half_q[p][h])
       );
     end
   end
 
-  // L2: power, and the lane's bank
+  // L2: power, and the old value of the lane's cell from the page in use
   logic [1:0][27:0] power;
   logic [1:0][31:0] old_value;
+  logic             old_page;
 
-  // The bank select of L2 is taken from L1 into four copies per lane, one per
-  // byte of the old value, to keep each copy's multiplexers together.
-  logic [1:0][3:0][3:0] old_select;
-
-  for (genvar l = 0; l < 2; l++) begin : g_old_select
-    for (genvar k = 0; k < 4; k++) begin : g_byte
-      (* keep *)
-      always_ff @(posedge clk)
-        old_select[l][k] <= {stage[1].page, stage[1].bank};
-    end
-  end
-
-  for (genvar l = 0; l < 2; l++) begin : g_old_value
-    for (genvar k = 0; k < 4; k++) begin : g_byte
-      logic [15:0][7:0] candidates;
-      logic [7:0] chosen;
-
-      always_comb
-        for (int m = 0; m < 16; m++)
-          candidates[m] = bank_qq[m / 8][2 * (m % 8) + l][8*k +: 8];
-
-      word_select #(.WIDTH(8), .WAYS(16)) pick (.data(candidates), .select(old_select[l][k]), .out(chosen));
-
-      always_ff @(posedge clk)
-        old_value[l][8*k +: 8] <= chosen;
-    end
+  always_ff @(posedge clk) begin
+    old_page <= stage[1].page;
+    for (int l = 0; l < 2; l++)
+      old_value[l] <= half_q[old_page][l];
   end
 
   always_ff @(posedge clk)
@@ -191,12 +166,11 @@ module grid_accum
       logic on_page;
       on_page = stage[4].valid && stage[4].page == p[0];
       write_addr[p] <= on_page ? stage[4].address : detector_address;
-      for (int l = 0; l < 2; l++)
-        write_data[p][l] <= !on_page ? 32'd0 : new_value[l][32] ? 32'hFFFF_FFFF : new_value[l][31:0];
-      for (int b = 0; b < BANKS; b++)
-        write_enable[p][b] <= !rst && (on_page && stage[4].bank == 3'(b / 2)
-                                       || clear_now && detector_page == p[0]
-                                          && detector_bank == 4'(b));
+      for (int h = 0; h < 2; h++) begin
+        write_data[p][h] <= !on_page ? 32'd0 : new_value[h][32] ? 32'hFFFF_FFFF : new_value[h][31:0];
+        write_enable[p][h] <= !rst && (on_page || clear_now && detector_page == p[0]
+                                                   && detector_half == h[0]);
+      end
     end
 
   // grid completion
@@ -205,19 +179,16 @@ module grid_accum
     grid_done_page <= end_page[5];
   end
 
-  // detector data, the bank chosen on each page and then the page
-  logic [3:0]       read_bank;
-  logic [1:0]       read_page;
-  logic [1:0][31:0] page_chosen, page_data;
-
-  for (genvar p = 0; p < 2; p++) begin : g_read
-    word_select #(.WIDTH(32), .WAYS(16)) pick (.data(bank_qq[p]), .select(read_bank), .out(page_chosen[p]));
-  end
+  // detector data, the half and then the page
+  logic       read_half;
+  logic [1:0] read_page;
+  logic [1:0][31:0] page_data;
 
   always_ff @(posedge clk) begin
-    read_bank <= detector_bank;
+    read_half <= detector_half;
     read_page <= {read_page[0], detector_page};
-    page_data <= page_chosen;
+    for (int p = 0; p < 2; p++)
+      page_data[p] <= half_q[p][read_half];
     grid_rd_data <= page_data[read_page[1]];
   end
 

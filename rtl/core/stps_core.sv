@@ -59,9 +59,10 @@ module stps_core
   logic [4:0]  filter_shift;
   logic        dump_request, dump_started;
   logic [5:0]  dump_user;
-  logic [USERS-1:0]       user_active;
-  logic [USERS-1:0][23:0] user_code;
-  logic [USERS-1:0][16:0] user_offset;
+  logic        user_we;
+  logic [5:0]  user_index;
+  logic [1:0]  user_field;
+  logic [23:0] user_wdata;
   logic [7:0]  accum_count, threshold;
   logic [3:0]  lms_step;
   logic        steer_we, steer_engine;
@@ -94,9 +95,10 @@ module stps_core
     .dump_request  (dump_request),
     .dump_user     (dump_user),
     .dump_started  (dump_started),
-    .user_active   (user_active),
-    .user_code     (user_code),
-    .user_offset   (user_offset),
+    .user_we       (user_we),
+    .user_index    (user_index),
+    .user_field    (user_field),
+    .user_wdata    (user_wdata),
     .accum_count   (accum_count),
     .threshold     (threshold),
     .lms_step      (lms_step),
@@ -199,6 +201,25 @@ module stps_core
           buffer_rd_addr[a][stream] = slot_rd_addr[stream][a];
 
   for (genvar e = 0; e < 2; e++) begin : search
+    logic [NU-1:0]       shadow_active;
+    logic [NU-1:0][23:0] shadow_code;
+    logic [NU-1:0][16:0] shadow_offset;
+
+    user_shadow #(
+      .NU    (NU),
+      .FIRST (e * NU)
+    ) users (
+      .clk           (clk_core),
+      .rst           (rst_core[2 + e]),
+      .user_we       (user_we),
+      .user_index    (user_index),
+      .user_field    (user_field),
+      .user_wdata    (user_wdata),
+      .shadow_active (shadow_active),
+      .shadow_code   (shadow_code),
+      .shadow_offset (shadow_offset)
+    );
+
     engine #(
       .VARIANT (VARIANT),
       .ENGINE  (e)
@@ -213,9 +234,9 @@ module stps_core
       .rd_addr            (slot_rd_addr[e]),
       .rd_valid           (slot_rd_valid[e]),
       .rd_data            (slot_rd_data[e]),
-      .shadow_active      (user_active[e * NU +: NU]),
-      .shadow_code        (user_code[e * NU +: NU]),
-      .shadow_offset      (user_offset[e * NU +: NU]),
+      .shadow_active      (shadow_active),
+      .shadow_code        (shadow_code),
+      .shadow_offset      (shadow_offset),
       .shadow_accum_count (accum_count),
       .shadow_threshold   (threshold),
       .commit_req         (commit_req),

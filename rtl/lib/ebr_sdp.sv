@@ -121,3 +121,80 @@ module ebr_sdp #(
 `endif
 
 endmodule
+
+// Simple dual-port 4,096-deep block RAM, WIDTH / 4 blocks in the x4 mode, with
+// two cycles of read latency. Every block holds four bits of every word, so a
+// read needs no multiplexer after the blocks.
+module ebr_sdp_4k #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             wr_enable,
+  input  logic [11:0]      wr_addr,
+  input  logic [WIDTH-1:0] wr_data,
+  input  logic [11:0]      rd_addr,
+  output logic [WIDTH-1:0] rd_data
+);
+
+`ifdef SYNTHESIS
+
+  for (genvar k = 0; k < WIDTH / 4; k++) begin : g_block
+    logic [3:0] data_in, data_out;
+
+    assign data_in = wr_data[4*k +: 4];
+    assign rd_data[4*k +: 4] = data_out;
+
+    // In the x4 mode the word address sits on AD13 to AD2.
+    DP16KD #(
+      .DATA_WIDTH_A(4),
+      .DATA_WIDTH_B(4),
+      .REGMODE_A("NOREG"),
+      .REGMODE_B("OUTREG"),
+      .RESETMODE("SYNC"),
+      .ASYNC_RESET_RELEASE("SYNC"),
+      .GSR("DISABLED")
+    ) ram (
+      .DIA0(data_in[0]), .DIA1(data_in[1]), .DIA2(data_in[2]), .DIA3(data_in[3]),
+      .DIA4(1'b0), .DIA5(1'b0), .DIA6(1'b0), .DIA7(1'b0), .DIA8(1'b0),
+      .DIA9(1'b0), .DIA10(1'b0), .DIA11(1'b0), .DIA12(1'b0), .DIA13(1'b0),
+      .DIA14(1'b0), .DIA15(1'b0), .DIA16(1'b0), .DIA17(1'b0),
+      .ADA0(1'b0), .ADA1(1'b0), .ADA2(wr_addr[0]), .ADA3(wr_addr[1]),
+      .ADA4(wr_addr[2]), .ADA5(wr_addr[3]), .ADA6(wr_addr[4]), .ADA7(wr_addr[5]),
+      .ADA8(wr_addr[6]), .ADA9(wr_addr[7]), .ADA10(wr_addr[8]), .ADA11(wr_addr[9]),
+      .ADA12(wr_addr[10]), .ADA13(wr_addr[11]),
+      .CEA(1'b1), .OCEA(1'b1), .CLKA(clk), .WEA(wr_enable),
+      .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0), .RSTA(1'b0),
+      .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0),
+      .DIB5(1'b0), .DIB6(1'b0), .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0),
+      .DIB10(1'b0), .DIB11(1'b0), .DIB12(1'b0), .DIB13(1'b0), .DIB14(1'b0),
+      .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
+      .ADB0(1'b0), .ADB1(1'b0), .ADB2(rd_addr[0]), .ADB3(rd_addr[1]),
+      .ADB4(rd_addr[2]), .ADB5(rd_addr[3]), .ADB6(rd_addr[4]), .ADB7(rd_addr[5]),
+      .ADB8(rd_addr[6]), .ADB9(rd_addr[7]), .ADB10(rd_addr[8]), .ADB11(rd_addr[9]),
+      .ADB12(rd_addr[10]), .ADB13(rd_addr[11]),
+      .CEB(1'b1), .OCEB(1'b1), .CLKB(clk), .WEB(1'b0),
+      .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0), .RSTB(1'b0),
+      .DOA0(), .DOA1(), .DOA2(), .DOA3(), .DOA4(), .DOA5(), .DOA6(), .DOA7(),
+      .DOA8(), .DOA9(), .DOA10(), .DOA11(), .DOA12(), .DOA13(), .DOA14(),
+      .DOA15(), .DOA16(), .DOA17(),
+      .DOB0(data_out[0]), .DOB1(data_out[1]), .DOB2(data_out[2]), .DOB3(data_out[3]),
+      .DOB4(), .DOB5(), .DOB6(), .DOB7(), .DOB8(), .DOB9(), .DOB10(), .DOB11(),
+      .DOB12(), .DOB13(), .DOB14(), .DOB15(), .DOB16(), .DOB17()
+    );
+  end
+
+`else
+
+  logic [WIDTH-1:0] memory [4096];
+  logic [WIDTH-1:0] latch;
+
+  always_ff @(posedge clk) begin
+    if (wr_enable)
+      memory[wr_addr] <= wr_data;
+    latch <= memory[rd_addr];
+    rd_data <= latch;
+  end
+
+`endif
+
+endmodule

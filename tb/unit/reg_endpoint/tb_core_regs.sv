@@ -26,6 +26,10 @@ module tb_core_regs;
   logic        dump_request;
   logic [5:0]  dump_user;
   logic        dump_started = 1'b0;
+  logic        user_we;
+  logic [5:0]  user_index;
+  logic [1:0]  user_field;
+  logic [23:0] user_wdata;
   logic [31:0]       user_active;
   logic [31:0][23:0] user_code;
   logic [31:0][16:0] user_offset;
@@ -42,6 +46,12 @@ module tb_core_regs;
   logic [1:0][15:0] table_version = '0;
 
   core_regs #(.VARIANT(VARIANT_A)) dut (.*);
+
+  // the user table as an engine sees it, rebuilt from the write-through
+  user_shadow #(.NU(32), .FIRST(0)) users (
+    .clk, .rst, .user_we, .user_index, .user_field, .user_wdata,
+    .shadow_active(user_active), .shadow_code(user_code), .shadow_offset(user_offset)
+  );
 
   int errors = 0;
   int cycle = 0;
@@ -145,6 +155,17 @@ module tb_core_regs;
     access(1, USER_CODE_0, 32'h00AB_CDEF, 0, data);
     access(1, 16'h0021, 32'h33, 0, data);
     expect_read(STEER_LAST, 32'h0155_0077, 32'h03FF_03FF);
+
+    // user table read-back: written fields, and zero for fields not written
+    // since the reset
+    access(1, 16'h017E, 32'h0001_2345, 0, data);
+    expect_read(USER_CODE_0, 32'h00AB_CDEF, 32'hFFFF_FFFF);
+    expect_read(16'h0102, 32'h0, 32'hFFFF_FFFF);
+    expect_read(16'h0100, 32'h0, 32'hFFFF_FFFF);
+    expect_read(16'h017E, 32'h0001_2345, 32'hFFFF_FFFF);
+    expect_read(16'h017D, 32'h0, 32'hFFFF_FFFF);
+    if (user_offset[31] != 17'h1_2345 || user_code[31] != 24'd0)
+      fail("user write-through did not reach the shadow copy");
 
     // read-only registers
     access(1, 16'h0005, 32'h1234, 4, data);
