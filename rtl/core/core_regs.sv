@@ -113,6 +113,15 @@ module core_regs
   assign steer_hit = request_addr[15:8] == 8'h04;
   assign shadow_refused = request_write && request_blocked;
 
+  // User table mirror. The RAMs cannot be cleared by the reset, so each entry
+  // reads as zero until its field is written.
+  logic             user_store;
+  logic [23:0]      code_mirror [USERS];
+  logic [16:0]      offset_mirror [USERS];
+  logic [23:0]      code_read;
+  logic [16:0]      offset_read;
+  logic [USERS-1:0] active_mirror, code_written, offset_written;
+
   // commit bookkeeping, the engines' answers registered on entry
   logic [1:0] switched, copy_seen;
   logic [1:0][31:0] boundary;
@@ -288,15 +297,7 @@ module core_regs
     end
   end
 
-  // User table mirror. The RAMs cannot be cleared by the reset, so each entry
-  // reads as zero until its field is written.
-  logic             user_store;
-  logic [23:0]      code_mirror [USERS];
-  logic [16:0]      offset_mirror [USERS];
-  logic [23:0]      code_read;
-  logic [16:0]      offset_read;
-  logic [USERS-1:0] active_mirror, code_written, offset_written;
-
+  // user table mirror and write-through
   assign user_store = request_valid && user_hit && request_write && user_field_ok && !request_blocked;
   assign code_read = code_mirror[user_slot];
   assign offset_read = offset_mirror[user_slot];
