@@ -38,5 +38,5 @@ python3 flow/placed_timing.py "$out.placed.json" --log "$out.place.log" > "$out.
 [ "${PLACE_ONLY:-0}" = 1 ] && exit
 
 nextpnr-ecp5 "${device[@]}" --json "$out.placed.json" --lpf "$lpf" --no-pack --no-place \
-  --router router2 --threads 2 --textcfg "$out.config" --write "$out.routed.json" \
-  --report "$out.report.json" --log "$out.log" ${ROUTE_EXTRA:-}
+  --router router2 --threads 2 --pre-route flow/route_clocks.py --textcfg "$out.config" \
+  --write "$out.routed.json" --report "$out.report.json" --log "$out.log" ${ROUTE_EXTRA:-}

@@ -77,4 +77,52 @@ if conflicts:
     for line in conflicts[:10]:
         print(f"shell bind: {line}")
     raise SystemExit(f"shell bind: {len(conflicts)} cells held at other sites")
+
+
+# The packer pairs a flip-flop with the LUT that drives it, and a paired
+# flip-flop takes its data on DI, which only a LUT of its own slice can drive.
+# Which of a LUT's flip-flops is paired can differ from the run that made the
+# placement, so a bound flip-flop whose driving LUT is bound to another slice
+# takes its data on M from general routing instead.
+def held_site(cell):
+    if str(cell.bel) != "None":
+        return str(cell.bel)
+    if "BEL" in cell.attrs:
+        return str(cell.attrs["BEL"])
+    return None
+
+
+def slice_of(site):
+    return site.rsplit(".", 1)[0]
+
+
+moved = []
+for name, cell in cells.items():
+    if str(cell.type) != "TRELLIS_FF":
+        continue
+    data = None
+    for port in cell.ports:
+        if port.first == "DI" and port.second.net is not None:
+            data = port.second.net
+    if data is None or data.driver.cell is None:
+        continue
+    driver = data.driver.cell
+    if str(driver.type) != "TRELLIS_COMB":
+        continue
+    ff_site, lut_site = held_site(cell), held_site(driver)
+    if ff_site is None or lut_site is None or slice_of(ff_site) == slice_of(lut_site):
+        continue
+    net_name = str(data.name)
+    ctx.disconnectPort(name, "DI")
+    has_m = False
+    for port in cell.ports:
+        has_m = has_m or port.first == "M"
+    if not has_m:
+        cell.addInput("M")
+    ctx.connectPort(net_name, name, "M")
+    moved.append(name)
+
+for name in moved[:10]:
+    print(f"shell bind: {name} takes its data on M")
+print(f"shell bind: {len(moved)} flip-flops moved from DI to M")
 print(f"shell bind: {bound} cells bound, {len(shell) - bound} already at their sites, from {path}")

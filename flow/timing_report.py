@@ -6,6 +6,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from clock_plan import goal as plan_goal  # noqa: E402
+
 HOLD = re.compile(r"(\d+) Hold/min time violations")
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 UTIL = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"]
@@ -49,10 +52,22 @@ def main():
         print(f"{pathlib.Path(name).name.split('.')[0]}: hold violations {result['hold']}, "
               + ", ".join(f"{k} {v}" for k, v in result["util"].items()))
         for clock, (achieved, verdict, constraint) in sorted(result["fmax"].items()):
-            goal = args.target if args.target else constraint
-            ok = achieved >= goal and (bool(args.target) or verdict == "PASS")
+            if args.target:
+                goal, ok = args.target, achieved >= args.target
+                note = ""
+            else:
+                # A constrained run is judged against the clock plan, and a
+                # clock that nextpnr timed at another frequency (its default
+                # of 12 MHz where a constraint was lost) fails.
+                goal = plan_goal(clock)
+                if goal is None:
+                    goal, ok, note = constraint, False, "  not in the clock plan"
+                elif abs(constraint - goal) > 0.01:
+                    ok, note = False, f"  timed at {constraint:.2f} MHz"
+                else:
+                    ok, note = achieved >= goal and verdict == "PASS", ""
             seed_ok &= ok
-            print(f"  {clock:40s} {achieved:8.2f} MHz  goal {goal:7.2f}  {'met' if ok else 'MISSED'}")
+            print(f"  {clock:40s} {achieved:8.2f} MHz  goal {goal:7.2f}  {'met' if ok else 'MISSED'}{note}")
         met_seeds += seed_ok
     print(f"{met_seeds} of {len(args.reports)} seeds meet every clock")
     if failed:

@@ -30,11 +30,16 @@ module chip_filter
   localparam int PRODUCT_BITS = PRE_BITS + TAP_BITS;
   localparam int SUM_BITS = PRODUCT_BITS + 4;
 
+  // The eight filters run in step, and synthesis would merge their identical
+  // control registers into one set driving all of them across the die, so
+  // each filter keeps its own.
+
   // pair counter
   logic [3:0]  pair;
   logic        running;
   logic [31:0] sample_time_q, sum_time;
 
+  (* keep *)
   always_ff @(posedge clk)
     if (rst) begin
       pair <= '0;
@@ -62,6 +67,7 @@ module chip_filter
   logic [4:0]  newest;
   logic [23:0] recent, oldest;
 
+  (* keep *)
   always_ff @(posedge clk)
     if (rst) begin
       newest <= '0;
@@ -74,6 +80,7 @@ module chip_filter
   logic [3:0] read_pair;
   logic read_valid;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     recent <= history[newest - 5'(pair)];
     oldest <= history[newest - 5'(FILTER_TAPS - 1) + 5'(pair)];
@@ -86,6 +93,7 @@ module chip_filter
   logic signed [TAP_BITS-1:0] tap;
   logic pre_valid, pre_first, pre_last;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     pre_i <= PRE_BITS'($signed(recent[23:12])) + PRE_BITS'($signed(oldest[23:12]));
     pre_q <= PRE_BITS'($signed(recent[11:0])) + PRE_BITS'($signed(oldest[11:0]));
@@ -99,6 +107,7 @@ module chip_filter
   logic signed [PRODUCT_BITS-1:0] product_i, product_q;
   logic product_valid, product_first, product_last;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     product_i <= pre_i * tap;
     product_q <= pre_q * tap;
@@ -111,6 +120,7 @@ module chip_filter
   logic signed [SUM_BITS-1:0] sum_i, sum_q;
   logic sum_done;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     sum_done <= product_valid && product_last && !rst;
     if (product_valid) begin
@@ -128,9 +138,11 @@ module chip_filter
   assign shift_in = shift_first ? hold_i : hold_q;
 
   // the shift register crosses the die to every filter, so each takes its own copy
+  (* keep *)
   always_ff @(posedge clk)
     shift_amount <= filter_shift < 5'(FILTER_SHIFT_MIN) ? 5'd0 : filter_shift - 5'(FILTER_SHIFT_MIN);
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (sum_done) begin
       hold_i <= sum_i;
@@ -170,6 +182,7 @@ module chip_filter
 
   logic shifted_first, shifted_second;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     shifted_first <= shift_first && !rst;
     shifted_second <= shift_second && !rst;

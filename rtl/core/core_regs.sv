@@ -115,12 +115,15 @@ module core_regs
 
   // User table mirror. The RAMs cannot be cleared by the reset, so each entry
   // reads as zero until its field is written.
-  logic             user_store;
-  logic [23:0]      code_mirror [USERS];
-  logic [16:0]      offset_mirror [USERS];
-  logic [23:0]      code_read;
-  logic [16:0]      offset_read;
-  logic [USERS-1:0] active_mirror, code_written, offset_written;
+  localparam int MIRROR_BANKS = USERS / 16;
+
+  logic                 user_store;
+  logic [USERS-1:0]     active_mirror, code_written, offset_written;
+  logic                 user_read, user_answer;
+  logic [USER_BITS-1:0] read_slot;
+  logic [1:0]           read_field;
+  logic [MIRROR_BANKS-1:0][23:0] code_bank_q;
+  logic [MIRROR_BANKS-1:0][16:0] offset_bank_q;
 
   // commit bookkeeping, the engines' answers registered on entry
   logic [1:0] switched, copy_seen;
@@ -140,7 +143,7 @@ module core_regs
   // acknowledgement or after it. The answer waits for a free cycle of the
   // response registers.
   assign commit_done = commit_req && &switched && &copy_seen && copy_busy_q == 2'b00
-                       && !request_valid && !read_pending;
+                       && !request_valid && !read_pending && !user_read && !user_answer;
 
   always_ff @(posedge clk) begin
     steer_read <= steer_mirror[request_addr[7:0]];
@@ -178,6 +181,17 @@ module core_regs
 
       if (dump_started)
         dump_request <= 1'b0;
+
+      // user table reads return two cycles late from the mirror banks
+      if (user_answer) begin
+        reg_done <= 1'b1;
+        reg_status <= STATUS_OK;
+        case (read_field)
+          2'd0: reg_rdata <= {31'd0, active_mirror[read_slot]};
+          2'd1: reg_rdata <= {8'd0, code_written[read_slot] ? code_bank_q[read_slot[USER_BITS-1:4]] : 24'd0};
+          default: reg_rdata <= {15'd0, offset_written[read_slot] ? offset_bank_q[read_slot[USER_BITS-1:4]] : 17'd0};
+        endcase
+      end
 
       // steering reads return one cycle late from the mirror
       if (read_pending) begin
@@ -227,11 +241,7 @@ module core_regs
           end else if (shadow_refused) begin
             reg_status <= STATUS_COMMIT_PENDING;
           end else if (!request_write) begin
-            case (request_field)
-              2'd0: reg_rdata <= {31'd0, active_mirror[user_slot]};
-              2'd1: reg_rdata <= {8'd0, code_written[user_slot] ? code_read : 24'd0};
-              default: reg_rdata <= {15'd0, offset_written[user_slot] ? offset_read : 17'd0};
-            endcase
+            reg_done <= 1'b0;
           end
         end else begin
           case (request_addr)
@@ -297,16 +307,35 @@ module core_regs
     end
   end
 
-  // user table mirror and write-through
+  // User table mirror and write-through. The mirror is split into banks of
+  // 16 entries, and a read registers every bank's entry first and selects the
+  // bank a cycle later, so that no 64-way multiplexer follows the RAM read.
   assign user_store = request_valid && user_hit && request_write && user_field_ok && !request_blocked;
-  assign code_read = code_mirror[user_slot];
-  assign offset_read = offset_mirror[user_slot];
+
+  for (genvar k = 0; k < MIRROR_BANKS; k++) begin : g_mirror
+    logic        bank_store;
+    logic [23:0] code_mirror [16];
+    logic [16:0] offset_mirror [16];
+
+    assign bank_store = user_store && user_slot[USER_BITS-1:4] == (USER_BITS-4)'(k);
+
+    always_ff @(posedge clk) begin
+      if (bank_store && request_field == 2'd1)
+        code_mirror[user_slot[3:0]] <= request_wdata[23:0];
+      if (bank_store && request_field == 2'd2)
+        offset_mirror[user_slot[3:0]] <= request_wdata[16:0];
+      code_bank_q[k] <= code_mirror[read_slot[3:0]];
+      offset_bank_q[k] <= offset_mirror[read_slot[3:0]];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (user_store && request_field == 2'd1)
-      code_mirror[user_slot] <= request_wdata[23:0];
-    if (user_store && request_field == 2'd2)
-      offset_mirror[user_slot] <= request_wdata[16:0];
+    user_read <= !rst && request_valid && user_hit && !request_write && user_field_ok;
+    user_answer <= !rst && user_read;
+    if (request_valid) begin
+      read_slot <= user_slot;
+      read_field <= request_field;
+    end
   end
 
   always_ff @(posedge clk)

@@ -21,10 +21,11 @@ module engine
   input  logic [SLOTS-1:0]       rd_valid,
   input  logic [SLOTS-1:0][SEARCH_WORD_BITS-1:0] rd_data,
 
-  // shadow table of this engine's users and the commit
-  input  logic [NU-1:0]       shadow_active,
-  input  logic [NU-1:0][23:0] shadow_code,
-  input  logic [NU-1:0][16:0] shadow_offset,
+  // user table write-through, shadow settings and the commit
+  input  logic                user_we,
+  input  logic [5:0]          user_index,
+  input  logic [1:0]          user_field,
+  input  logic [23:0]         user_wdata,
   input  logic [7:0]          shadow_accum_count,
   input  logic [7:0]          shadow_threshold,
   input  logic                commit_req,
@@ -75,7 +76,7 @@ module engine
   engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
     .clk, .rst,
     .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
-    .shadow_active, .shadow_code, .shadow_offset, .shadow_accum_count, .shadow_threshold,
+    .user_we, .user_index, .user_field, .user_wdata, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack, .commit_time, .version(table_version),
     .steer_copy, .steer_copy_parity,
     .job_ready,

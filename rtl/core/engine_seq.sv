@@ -4,6 +4,9 @@
 // generator has the whole job to build its start state. After the last job of a
 // grid the next active user is searched and its first job is the earliest one
 // at or after the user boundary, 512 samples after the last job's start.
+// The user table arrives as the register write-through. Codes and offsets sit
+// in distributed RAM in two banks, live and shadow, which swap at a commit;
+// the new shadow bank is then brought up to date from the live one.
 module engine_seq
   import stps_pkg::*;
 #(
@@ -22,10 +25,11 @@ module engine_seq
   input  logic [16:0] aligned_index,
   input  logic [1:0]  aligned_blanked,
 
-  // shadow table of this engine's users
-  input  logic [NU-1:0]       shadow_active,
-  input  logic [NU-1:0][23:0] shadow_code,
-  input  logic [NU-1:0][16:0] shadow_offset,
+  // user table write-through and shadow settings
+  input  logic                user_we,
+  input  logic [5:0]          user_index,
+  input  logic [1:0]          user_field,
+  input  logic [23:0]         user_wdata,
   input  logic [7:0]          shadow_accum_count,
   input  logic [7:0]          shadow_threshold,
 
@@ -72,9 +76,7 @@ module engine_seq
   localparam int IDLE_LEAD = 32;
 
   // live table
-  logic [NU-1:0]       live_active;
-  logic [NU-1:0][23:0] live_code;
-  logic [NU-1:0][16:0] live_offset;
+  logic [NU-1:0]       shadow_active, live_active;
   logic [7:0]          live_accum_count;
   logic [7:0]          live_threshold;
 
@@ -178,16 +180,6 @@ module engine_seq
   logic [15:0] version_now;
   grid_desc_t grid_next;
 
-  // table entry of the candidate, as an AND-OR over a one-hot pointer, which
-  // maps to about half the LUTs of an indexed multiplexer
-  always_comb begin
-    chosen_code = '0;
-    chosen_offset = '0;
-    for (int u = 0; u < NU; u++) begin
-      chosen_code |= live_code[u] & {24{candidate_hot[u]}};
-      chosen_offset |= live_offset[u] & {17{candidate_hot[u]}};
-    end
-  end
 
   // Times are compared by the sign of their difference, so that a jump of
   // sample_time delays or hurries a job but never leaves the engine waiting
@@ -231,8 +223,8 @@ module engine_seq
 
   assign page_wanted = in_last_job && have_next && page_busy == 2'b11;
 
-  // The live table is loaded from the shadow in one cycle. Only the active
-  // flags and scalars are reset, so the wide part needs no LUT in front.
+  // The live flags and scalars are loaded from the shadow in one cycle, and
+  // the table RAMs swap banks in the same cycle.
   logic load_live, load_live_next;
 
   assign load_live_next = !rst && (idle_commit || end_grid && commit_req && !commit_taken && !commit_armed);
@@ -264,22 +256,77 @@ module engine_seq
     else
       candidate_found <= |(live_active_next & {candidate_hot[NU-2:0], candidate_hot[NU-1]});
 
-  // every four users take their own copy of the load enable
-  localparam int LOAD_GROUPS = NU / 4;
-  logic [LOAD_GROUPS-1:0] load_group;
+  // User table. The write-through is registered here first, because it
+  // comes from the register block across the die.
+  logic                 table_write;
+  logic [USER_BITS-1:0] table_user;
+  logic [1:0]           table_field;
+  logic [23:0]          table_data;
 
-  for (genvar g = 0; g < LOAD_GROUPS; g++) begin : g_load
-    (* keep *)
-    always_ff @(posedge clk)
-      load_group[g] <= load_live_next;
-
-    always_ff @(posedge clk)
-      if (load_group[g])
-        for (int u = 4 * g; u < 4 * g + 4; u++) begin
-          live_code[u] <= shadow_code[u];
-          live_offset[u] <= shadow_offset[u];
-        end
+  always_ff @(posedge clk) begin
+    table_write <= !rst && user_we && user_index[5:USER_BITS] == (6-USER_BITS)'(ENGINE);
+    table_user <= user_index[USER_BITS-1:0];
+    table_field <= user_field;
+    table_data <= user_wdata;
   end
+
+  // The RAMs are not cleared by a reset, so an entry reads as zero until its
+  // field has been written since the reset, as the register block reads it.
+  logic                 live_bank;
+  logic                 copy_running;
+  logic [USER_BITS-1:0] copy_user;
+  logic [NU-1:0]        shadow_code_set, shadow_offset_set, live_code_set, live_offset_set;
+  logic [23:0]          code_ram [2 * NU];
+  logic [16:0]          offset_ram [2 * NU];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      shadow_active <= '0;
+      shadow_code_set <= '0;
+      shadow_offset_set <= '0;
+    end else if (table_write) begin
+      case (table_field)
+        2'd0: shadow_active[table_user] <= table_data[0];
+        2'd1: shadow_code_set[table_user] <= 1'b1;
+        default: shadow_offset_set[table_user] <= 1'b1;
+      endcase
+    end
+
+  // A write-through and the copy never meet, because the register block
+  // refuses table writes from the commit request to its answer, and the copy
+  // ends NU cycles after the swap, long before the answer.
+  always_ff @(posedge clk) begin
+    if (table_write && table_field == 2'd1)
+      code_ram[{!live_bank, table_user}] <= table_data;
+    else if (copy_running)
+      code_ram[{!live_bank, copy_user}] <= code_ram[{live_bank, copy_user}];
+    if (table_write && table_field == 2'd2)
+      offset_ram[{!live_bank, table_user}] <= table_data[16:0];
+    else if (copy_running)
+      offset_ram[{!live_bank, copy_user}] <= offset_ram[{live_bank, copy_user}];
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      live_bank <= 1'b0;
+      copy_running <= 1'b0;
+      copy_user <= '0;
+      live_code_set <= '0;
+      live_offset_set <= '0;
+    end else if (load_live) begin
+      live_bank <= !live_bank;
+      copy_running <= 1'b1;
+      copy_user <= '0;
+      live_code_set <= shadow_code_set;
+      live_offset_set <= shadow_offset_set;
+    end else if (copy_running) begin
+      copy_user <= copy_user + USER_BITS'(1);
+      if (copy_user == USER_BITS'(NU - 1))
+        copy_running <= 1'b0;
+    end
+
+  assign chosen_code = live_code_set[candidate] ? code_ram[{live_bank, candidate}] : 24'd0;
+  assign chosen_offset = live_offset_set[candidate] ? offset_ram[{live_bank, candidate}] : 17'd0;
 
   always_comb begin
     grid_next = grid;
@@ -519,9 +566,12 @@ module engine_seq
       page_desc[grid_next.page] <= grid_next;
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
+    if (!rst && table_write && copy_running)
+      $error("engine_seq: user table write during the copy after a commit");
     if (!rst && search == SEARCH_SCAN && candidate_found != |(live_active & candidate_hot))
       $error("engine_seq: scan lookahead out of step for candidate %0d", candidate);
+  end
 `endif
 
   // The descriptor is frozen while it is announced. The announcement has a

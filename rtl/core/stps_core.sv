@@ -201,25 +201,6 @@ module stps_core
           buffer_rd_addr[a][stream] = slot_rd_addr[stream][a];
 
   for (genvar e = 0; e < 2; e++) begin : search
-    logic [NU-1:0]       shadow_active;
-    logic [NU-1:0][23:0] shadow_code;
-    logic [NU-1:0][16:0] shadow_offset;
-
-    user_shadow #(
-      .NU    (NU),
-      .FIRST (e * NU)
-    ) users (
-      .clk           (clk_core),
-      .rst           (rst_core[2 + e]),
-      .user_we       (user_we),
-      .user_index    (user_index),
-      .user_field    (user_field),
-      .user_wdata    (user_wdata),
-      .shadow_active (shadow_active),
-      .shadow_code   (shadow_code),
-      .shadow_offset (shadow_offset)
-    );
-
     engine #(
       .VARIANT (VARIANT),
       .ENGINE  (e)
@@ -234,9 +215,10 @@ module stps_core
       .rd_addr            (slot_rd_addr[e]),
       .rd_valid           (slot_rd_valid[e]),
       .rd_data            (slot_rd_data[e]),
-      .shadow_active      (shadow_active),
-      .shadow_code        (shadow_code),
-      .shadow_offset      (shadow_offset),
+      .user_we            (user_we),
+      .user_index         (user_index),
+      .user_field         (user_field),
+      .user_wdata         (user_wdata),
       .shadow_accum_count (accum_count),
       .shadow_threshold   (threshold),
       .commit_req         (commit_req),

@@ -84,9 +84,10 @@ module tb_engine
   end
 
   // engine
-  logic [NU-1:0]       shadow_active;
-  logic [NU-1:0][23:0] shadow_code;
-  logic [NU-1:0][16:0] shadow_offset;
+  logic        user_we = 1'b0;
+  logic [5:0]  user_index;
+  logic [1:0]  user_field;
+  logic [23:0] user_wdata;
   logic        commit_req = 1'b0, commit_ack;
   logic [31:0] commit_time;
   logic [15:0] table_version;
@@ -108,7 +109,7 @@ module tb_engine
     .clk, .rst,
     .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked(2'b00),
     .rd_addr, .rd_valid, .rd_data,
-    .shadow_active, .shadow_code, .shadow_offset,
+    .user_we, .user_index, .user_field, .user_wdata,
     .shadow_accum_count(8'(header[5])), .shadow_threshold(8'd40),
     .commit_req, .commit_ack, .commit_time, .table_version,
     .steer_we, .steer_engine(1'(ENGINE)), .steer_beam, .steer_antenna, .steer_weight,
@@ -171,14 +172,19 @@ module tb_engine
     if (dump_file == 0)
       $fatal(1, "cannot write the grid dump");
 
-    shadow_active = '0;
-    shadow_code = '0;
-    shadow_offset = '0;
-    shadow_active[header[2]] = 1'b1;
-    shadow_code[header[2]] = header[3][23:0];
-    shadow_offset[header[2]] = header[4][16:0];
     repeat (20) @(posedge clk);
     rst <= 1'b0;
+
+    // the user's table entry, through the register write-through
+    for (int f = 0; f < 3; f++) begin
+      @(posedge clk);
+      user_we <= 1'b1;
+      user_index <= 6'(ENGINE * NU + int'(header[2]));
+      user_field <= 2'(f);
+      user_wdata <= f == 0 ? 24'd1 : f == 1 ? header[3][23:0] : 24'(header[4][16:0]);
+    end
+    @(posedge clk);
+    user_we <= 1'b0;
 
     // steering shadow, then the commit that copies it
     for (int b = 0; b < NB; b++)

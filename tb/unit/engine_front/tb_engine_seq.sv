@@ -24,9 +24,10 @@ module tb_engine_seq
   logic [1:0]  aligned_blanked;
 
   // table
-  logic [NU-1:0]       shadow_active;
-  logic [NU-1:0][23:0] shadow_code;
-  logic [NU-1:0][16:0] shadow_offset;
+  logic        user_we = 1'b0;
+  logic [5:0]  user_index;
+  logic [1:0]  user_field;
+  logic [23:0] user_wdata;
   logic [7:0]          shadow_accum_count, shadow_threshold;
   logic        commit_req = 1'b0;
   logic        commit_ack, steer_copy, steer_copy_parity;
@@ -67,7 +68,7 @@ module tb_engine_seq
   engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
     .clk, .rst,
     .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
-    .shadow_active, .shadow_code, .shadow_offset, .shadow_accum_count, .shadow_threshold,
+    .user_we, .user_index, .user_field, .user_wdata, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack, .commit_time, .version, .steer_copy, .steer_copy_parity,
     .job_ready, .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
@@ -79,16 +80,32 @@ module tb_engine_seq
     return config_rows[row][31:0];
   endfunction
 
+  // The table goes through the register write-through, one field per cycle,
+  // as the register block sends it. Its writes end before the commit is raised
+  // and only change the shadow.
+  task automatic write_field(int u, int field, logic [23:0] value);
+    @(posedge clk);
+    user_we <= 1'b1;
+    user_index <= 6'(ENGINE * NU + u);
+    user_field <= 2'(field);
+    user_wdata <= value;
+  endtask
+
   task automatic load_table(int base);
     for (int u = 0; u < NU; u++) begin
-      shadow_active[u] <= config_rows[base + u][41];
-      shadow_offset[u] <= config_rows[base + u][40:24];
-      shadow_code[u] <= config_rows[base + u][23:0];
+      write_field(u, 0, 24'(config_rows[base + u][41]));
+      write_field(u, 1, config_rows[base + u][23:0]);
+      write_field(u, 2, 24'(config_rows[base + u][40:24]));
     end
+    @(posedge clk);
+    user_we <= 1'b0;
   endtask
 
   task automatic load_table_empty();
-    shadow_active <= '0;
+    for (int u = 0; u < NU; u++)
+      write_field(u, 0, 24'd0);
+    @(posedge clk);
+    user_we <= 1'b0;
   endtask
 
   // strobes and the aligned stream
@@ -169,25 +186,26 @@ module tb_engine_seq
     if (log_file == 0)
       $fatal(1, "cannot write the log");
 
-    shadow_active = '0;
-    shadow_code = '0;
-    shadow_offset = '0;
     shadow_accum_count = 8'(cfg(2));
     shadow_threshold = 8'(cfg(10));
     repeat (30) @(posedge clk);
     rst <= 1'b0;
 
-    // first table, taken by the idle engine
-    repeat (1000) @(posedge clk);
+    // First table, taken by the idle engine. Its writes end in the cycle in
+    // which the commit is raised.
+    repeat (1000 - (3 * NU + 1)) @(posedge clk);
     load_table(HEADER);
     commit_req <= 1'b1;
     @(posedge clk);
     while (!commit_ack) @(posedge clk);
     commit_req <= 1'b0;
 
-    // second table, taken at a user boundary
-    while (strobes < int'(cfg(4))) @(posedge clk);
+    // Second table, taken at a user boundary. Only the commit moves the shadow
+    // into use, so the table is written ahead of it.
     load_table(HEADER + NU);
+    if (strobes >= int'(cfg(4)))
+      $fatal(1, "tb_engine_seq: second table written after its commit was due");
+    while (strobes < int'(cfg(4))) @(posedge clk);
     shadow_accum_count <= 8'(cfg(3));
     shadow_threshold <= 8'(cfg(11));
     commit_req <= 1'b1;
@@ -199,11 +217,13 @@ module tb_engine_seq
     // the engine takes it at the next grid's last job, and the detector keeps
     // the pages of both grids. The engine then goes idle with both pages held
     // and must not ask for one back.
+    load_table_empty();
+    if (strobes >= int'(cfg(12)))
+      $fatal(1, "tb_engine_seq: third table written after its commit was due");
     while (strobes < int'(cfg(12))) @(posedge clk);
     @(posedge clk iff job_start && job_last);
     hold_from = sample_time - 32'd2;
     hold_pages = 1'b1;
-    load_table_empty();
     commit_req <= 1'b1;
     @(posedge clk);
     while (!commit_ack && strobes < int'(cfg(9))) @(posedge clk);

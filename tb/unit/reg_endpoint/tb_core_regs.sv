@@ -48,7 +48,7 @@ module tb_core_regs;
   core_regs #(.VARIANT(VARIANT_A)) dut (.*);
 
   // the user table as an engine sees it, rebuilt from the write-through
-  user_shadow #(.NU(32), .FIRST(0)) users (
+  user_table_model #(.NU(32), .FIRST(0)) users (
     .clk, .rst, .user_we, .user_index, .user_field, .user_wdata,
     .shadow_active(user_active), .shadow_code(user_code), .shadow_offset(user_offset)
   );
