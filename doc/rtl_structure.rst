@@ -130,13 +130,14 @@ and then low, so the copy may start with the acknowledgement or after it.
 
 The user table is written through, as the steering weights are. ``core_regs``
 sends every accepted user table write one cycle later as ``user_we`` with the
-user, the field and the data, and each engine's ``user_shadow`` keeps the
-shadow entries of its own users next to the sequencer that loads them at the
-boundary. ``core_regs`` keeps only a mirror in distributed RAM for read-back,
-with a written flag per entry and field so that an entry reads as zero after
-a reset until it is written. The first build held the whole table in
-``core_regs`` and sent all 64 entries to both engines, and those 2,600 wires
-across the die were among the most congested nets of the first routing trials.
+user, the field and the data, and each engine's sequencer keeps its own users.
+``core_regs`` keeps a mirror for read-back in distributed RAM banks of 16
+entries, read in two registered steps, with a written flag per entry and field
+so that an entry reads as zero after a reset until it is written. The first
+build held the whole table in ``core_regs`` flip-flops and sent all 64 entries
+to both engines, and those 2,600 wires across the die, with the sequencers'
+live copies, were the most congested nets of the routing trials
+(``runs/2026-12-22-routing-causes.md``).
 
 Ethernet unit
 -------------
@@ -321,9 +322,8 @@ engine port            dir   meaning
 ``rd_addr[s]``         out   9-bit word address of slot ``s``, held 2 cycles
 ``rd_valid[s]``        in    word of slot ``s`` valid
 ``rd_data[s]``         in    48-bit word of slot ``s``
-``shadow_*``           in    the engine's part of the shadow user table, from
-                             its ``user_shadow``, and the ``ACCUM_COUNT``
-                             and ``THRESHOLD`` shadows
+``user_*``             in    user table write-through from ``core_regs``
+``shadow_*``           in    the ``ACCUM_COUNT`` and ``THRESHOLD`` shadows
 ``commit_req``         in    commit open, held until both engines have
                              acknowledged and copied
 ``commit_ack``         out   one-cycle acknowledgement at the boundary
@@ -375,6 +375,19 @@ in a register, so the scan decides from flip-flops alone. For the user found it 
 frame, where ``B`` is the boundary, and rounds up to the next pilot symbol or
 to symbol 0 of the next frame. The correlator sets ``first_pass`` on pass 0
 of a grid's first job.
+
+The sequencer keeps its users' codes and offsets in two banks of distributed
+RAM, a live and a shadow bank, and the active flags in registers. The
+write-through from ``core_regs`` is registered once on arrival and written to
+the shadow bank. When a commit is taken the banks swap in one cycle, together
+with the active flags and the scalars, and the next ``NU`` cycles copy the new
+live bank into the new shadow bank, so that later writes start from the table
+in use. No write-through can arrive during that copy, because ``core_regs``
+refuses table writes from the commit request to its answer, and the answer
+comes after the steering copy of at least 128 cycles. A simulation check stops
+the run if one does. The candidate's code and offset are read from the live
+bank in the scan cycle, and an entry that has not been written since the reset
+reads as zero.
 
 A due job also waits for ``job_ready``, which is high while neither the
 correlator nor the code generator is busy. The flag is registered in the
