@@ -312,18 +312,24 @@ module core_regs
   // bank a cycle later, so that no 64-way multiplexer follows the RAM read.
   assign user_store = request_valid && user_hit && request_write && user_field_ok && !request_blocked;
 
+  // The mirror is written from the registered write-through, a cycle after
+  // the request, so that no address decode sits in front of its enables.
+  logic [USER_BITS-1:0] store_slot;
+
+  assign store_slot = user_index[USER_BITS-1:0];
+
   for (genvar k = 0; k < MIRROR_BANKS; k++) begin : g_mirror
     logic        bank_store;
     logic [23:0] code_mirror [16];
     logic [16:0] offset_mirror [16];
 
-    assign bank_store = user_store && user_slot[USER_BITS-1:4] == (USER_BITS-4)'(k);
+    assign bank_store = user_we && store_slot[USER_BITS-1:4] == (USER_BITS-4)'(k);
 
     always_ff @(posedge clk) begin
-      if (bank_store && request_field == 2'd1)
-        code_mirror[user_slot[3:0]] <= request_wdata[23:0];
-      if (bank_store && request_field == 2'd2)
-        offset_mirror[user_slot[3:0]] <= request_wdata[16:0];
+      if (bank_store && user_field == 2'd1)
+        code_mirror[store_slot[3:0]] <= user_wdata;
+      if (bank_store && user_field == 2'd2)
+        offset_mirror[store_slot[3:0]] <= user_wdata[16:0];
       code_bank_q[k] <= code_mirror[read_slot[3:0]];
       offset_bank_q[k] <= offset_mirror[read_slot[3:0]];
     end
@@ -346,11 +352,11 @@ module core_regs
       user_we <= 1'b0;
     end else begin
       user_we <= user_store;
-      if (user_store)
-        case (request_field)
-          2'd0: active_mirror[user_slot] <= request_wdata[0];
-          2'd1: code_written[user_slot] <= 1'b1;
-          default: offset_written[user_slot] <= 1'b1;
+      if (user_we)
+        case (user_field)
+          2'd0: active_mirror[store_slot] <= user_wdata[0];
+          2'd1: code_written[store_slot] <= 1'b1;
+          default: offset_written[store_slot] <= 1'b1;
         endcase
     end
 

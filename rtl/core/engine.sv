@@ -72,12 +72,14 @@ module engine
   logic [7:0]  code_symbol;
   logic        steer_copy, steer_copy_parity;
   logic        grid_done, grid_done_page;
+  logic        seq_commit_ack;
+  logic [31:0] seq_commit_time;
 
   engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
     .clk, .rst,
     .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
     .user_we, .user_index, .user_field, .user_wdata, .shadow_accum_count, .shadow_threshold,
-    .commit_req, .commit_ack, .commit_time, .version(table_version),
+    .commit_req, .commit_ack(seq_commit_ack), .commit_time(seq_commit_time), .version(table_version),
     .steer_copy, .steer_copy_parity,
     .job_ready,
     .job_start, .job_time, .job_first, .job_last, .job_desc,
@@ -85,6 +87,14 @@ module engine
     .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
     .dump_request, .dump_user, .page_wanted
   );
+
+  // The acknowledgement goes to the register block, far from the crossbar that
+  // takes the identical steering copy pulse, so it leaves through a register
+  // of its own.
+  always_ff @(posedge clk) begin
+    commit_ack <= seq_commit_ack && !rst;
+    commit_time <= seq_commit_time;
+  end
 
   // The sequencer sees the units idle a cycle late and the correlator starts a
   // cycle after the sequencer, which keeps both crossings to one register.

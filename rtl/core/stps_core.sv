@@ -259,6 +259,34 @@ module stps_core
     .q   (finger_reset)
   );
 
+  // The payload streams leave through register slices, because the frame
+  // writers that take them sit in the shell, often far from the detector.
+  logic        detector_report_valid, detector_report_ready, detector_report_last;
+  logic        detector_dump_valid, detector_dump_ready, detector_dump_last;
+  logic [31:0] detector_report_data, detector_dump_data;
+
+  stream_slice #(.WIDTH(33)) report_slice (
+    .clk       (clk_core),
+    .rst       (rst_core[1]),
+    .in_valid  (detector_report_valid),
+    .in_ready  (detector_report_ready),
+    .in_data   ({detector_report_last, detector_report_data}),
+    .out_valid (report_valid),
+    .out_ready (report_ready),
+    .out_data  ({report_last, report_data})
+  );
+
+  stream_slice #(.WIDTH(33)) dump_slice (
+    .clk       (clk_core),
+    .rst       (rst_core[1]),
+    .in_valid  (detector_dump_valid),
+    .in_ready  (detector_dump_ready),
+    .in_data   ({detector_dump_last, detector_dump_data}),
+    .out_valid (dump_valid),
+    .out_ready (dump_ready),
+    .out_data  ({dump_last, dump_data})
+  );
+
   path_detector #(
     .VARIANT (VARIANT)
   ) detector (
@@ -282,14 +310,14 @@ module stps_core
     .record_valid     (),
     .record_ready     (1'b1),
     .record           (),
-    .report_valid     (report_valid),
-    .report_ready     (report_ready),
-    .report_data      (report_data),
-    .report_last      (report_last),
-    .dump_valid       (dump_valid),
-    .dump_ready       (dump_ready),
-    .dump_data        (dump_data),
-    .dump_last        (dump_last)
+    .report_valid     (detector_report_valid),
+    .report_ready     (detector_report_ready),
+    .report_data      (detector_report_data),
+    .report_last      (detector_report_last),
+    .dump_valid       (detector_dump_valid),
+    .dump_ready       (detector_dump_ready),
+    .dump_data        (detector_dump_data),
+    .dump_last        (detector_dump_last)
   );
 
 endmodule

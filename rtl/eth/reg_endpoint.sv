@@ -38,7 +38,7 @@ module reg_endpoint (
   localparam logic [15:0] RESET_ADDR = 16'h0004;
   localparam int SYS_RESET_BIT = 5;
 
-  typedef enum logic [2:0] {RECEIVE, DECIDE, ACCESS, RESPOND, HOLD} state_t;
+  typedef enum logic [2:0] {RECEIVE, CHECK, DECIDE, ACCESS, RESPOND, HOLD} state_t;
   state_t state;
 
   // Protocol state takes its value from the bitstream and has no reset, so
@@ -101,6 +101,17 @@ module reg_endpoint (
   wire current_epoch = request_epoch == epoch;
   wire is_next = request_seq == next_seq;
   wire is_repeat = request_seq == next_seq - 16'd1;
+
+  // The checks of a request are registered in a cycle of their own, so that
+  // the 16-bit compares do not sit in front of the access registers' enables.
+  logic frame_ok_q, epoch_q, next_q, repeat_q;
+
+  always_ff @(posedge clk) begin
+    frame_ok_q <= frame_ok;
+    epoch_q <= current_epoch;
+    next_q <= is_next;
+    repeat_q <= is_repeat;
+  end
   wire sys_reset_write = request_op[0] && request_addr == RESET_ADDR
                          && data_word[SYS_RESET_BIT];
 
@@ -138,19 +149,22 @@ module reg_endpoint (
       case (state)
         RECEIVE:
           if (req_valid && req_last)
-            state <= DECIDE;
+            state <= CHECK;
+
+        CHECK:
+          state <= DECIDE;
 
         DECIDE:
-          if (!frame_ok) begin
+          if (!frame_ok_q) begin
             state <= RECEIVE;
-          end else if (current_epoch && is_next) begin
+          end else if (epoch_q && next_q) begin
             reg_valid <= 1'b1;
             reg_write <= request_op[0];
             reg_addr <= request_addr;
             reg_wdata <= data_word;
             state <= ACCESS;
           end else begin
-            reply_stored <= current_epoch && is_repeat;
+            reply_stored <= epoch_q && repeat_q;
             state <= RESPOND;
           end
 
