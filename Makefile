@@ -173,19 +173,16 @@ full: synth
 	$(PYTHON) flow/check_shell.py $(FULL)/seed$(firstword $(SEEDS)).placed.json --placement $(SHELL_PLACEMENT)
 	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(foreach s,$(SEEDS),$(FULL)/seed$(s).report.json)
 
-# shell placement, made once and committed: the shell around the stand-in
-# core of the shell unit bench, each group's reset synchronizer and alignment
-# buffer fixed next to its clock pin (doc/floorplan.rst)
-SHELL_STUB = $(BUILD)/shell/stub
-shell-placement: synth-shell
-	@mkdir -p $(SHELL_STUB)
-	yosys -q -l $(SHELL_STUB)/synth.log -p "read_slang --top stps_core -G VARIANT=0 -I rtl/pkg \
-	  rtl/pkg/stps_pkg.sv tb/unit/shell/stub_core.sv; synth_ecp5 -top stps_core -json $(SHELL_STUB)/stps_core.json"
-	SHELL_JSON=$(SHELL_NETLIST) CORE_JSON=$(SHELL_STUB)/stps_core.json OUT=$(SHELL_STUB)/stps \
-	  yosys -q -l $(SHELL_STUB)/stitch.log -c flow/stitch.tcl
-	SHELL_ANCHOR=1 PLACE_ONLY=1 flow/pnr.sh $(SHELL_STUB)/stps.json $(SHELL_STUB)/seed1 1 $(LPF)
-	$(PYTHON) flow/shell_placement.py $(SHELL_STUB)/seed1.placed.json $(SHELL_PLACEMENT) \
-	  --run "the shell placed around a stand-in core, shell RTL of $$(git rev-parse --short HEAD) (make shell-placement)"
+# shell placement, made once and committed: the shell placed with the core of
+# A around it, each group's reset synchronizer and alignment buffer fixed next
+# to its clock pin (doc/floorplan.rst)
+SHELL_RUN = $(BUILD)/shell/placement
+shell-placement:
+	$(MAKE) synth VARIANT=A
+	@mkdir -p $(SHELL_RUN)
+	SHELL_ANCHOR=1 PLACE_ONLY=1 flow/pnr.sh $(BUILD)/synth/A/stps.json $(SHELL_RUN)/seed1 1 $(LPF)
+	$(PYTHON) flow/shell_placement.py $(SHELL_RUN)/seed1.placed.json $(SHELL_PLACEMENT) \
+	  --run "the shell placed around the core of A, RTL of $$(git rev-parse --short HEAD) (make shell-placement)"
 
 # release check: the shell of the routed A and B builds on the same sites
 RELEASE_STAGE ?= routed

@@ -36,12 +36,15 @@ placement therefore stays the same across the variants and after the
 soft-handover change, and only the core is placed anew in each build. The
 placement is kept in ``constraints/shell.place``, one line per packed cell
 with its nextpnr site, and ``flow/shell_placement.py`` writes it from a placed
-netlist. ``make shell-placement`` makes it: the shell netlist is stitched to
-the stand-in core of the shell unit bench (``tb/unit/shell/stub_core.sv``,
-which answers only the latency and retime registers), placed with the heap
-placer on seed 1, and written out. The stand-in core keeps that run at about
-five minutes, where a placement of the whole design takes more than an hour
-on this machine.
+netlist. ``make shell-placement`` makes it: the whole design of A is placed
+with the static placer on seed 1, and the sites of its shell cells are written
+out. A takes the shell's sites first and B binds to them. The first shell
+placements came from the shell around the stand-in core of its unit bench
+(``tb/unit/shell/stub_core.sv``), because a whole placement took more than an
+hour with the heap placer. That left the Ethernet unit and the register bus
+where a nearly empty die had put them, and the bound builds then reached only
+91 MHz on ``clk_sys`` (``runs/2026-12-22-routing-causes.md``). With the static
+placer a whole placement takes about 11 minutes.
 
 In that run ``flow/shell_anchor.py`` fixes each group's reset synchronizer
 and alignment buffer next to the group's LVDS clock pin before the rest is

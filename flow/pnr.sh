@@ -14,12 +14,13 @@ if [ -z "$lpf" ]; then
 fi
 
 # Full size, in two steps so that the placement can be read before routing
-# ends. At full size the heap placer gave the better clk_core estimate, and the
+# ends. The static placer leaves less wire than heap at full size, and router2
+# only converged on its placements (runs/2026-12-22-routing-causes.md); the
 # default router still had three quarters of the arcs open after an hour.
 # The region floorplan (FLOORPLAN=1) needs the heap placer (runs/).
 # Without the heap legaliser's attempt limit, two seeds that had found no site
 # for a flip-flop placed legally (runs/2026-12-21-full-A-router2.md).
-place=(--placer "${PLACER:-heap}" --router router2 --placer-heap-cell-placement-timeout 0)
+place=(--placer "${PLACER:-static}" --router router2 --placer-heap-cell-placement-timeout 0)
 [ "${FLOORPLAN:-0}" = 1 ] && place+=(--pre-place flow/floorplan.py)
 
 # Full builds bind the shell to its committed placement (doc/floorplan.rst).

@@ -55,7 +55,7 @@ cases and the planted-bug table. Other targets:
 |---|---|
 | `make full VARIANT=A` | full-size placement on four seeds with the LPF and the shell bound to `constraints/shell.place`, a path estimate of each placement, then router2 and every clock with setup and hold, and the shell checked against its placement |
 | `make release` | `make full` of A and B, then the shell of the two routed builds compared site by site |
-| `make shell-placement` | places the shell once around a stand-in core and rewrites `constraints/shell.place` |
+| `make shell-placement` | places the shell once around the core of A and rewrites `constraints/shell.place` |
 | `make ooc UNIT=name` | one unit alone, out of context, on four seeds |
 | `make units VARIANT=A` | every built unit of `flow/units.tsv` alone, and its LUT4, flip-flops, EBR, multipliers and Fmax beside its budget row |
 | `make unit` | every unit testbench (`make unit-<name>` for one) |
