@@ -661,7 +661,8 @@ those cycles, which is within the pace of the link that already decides them.
 The detector reads one cell per
 request. ``grid_rd_cell`` is the linear index ``d*NB + b`` of the model's
 ``grid[d][b]``, ``grid_rd_page`` names the page, and the cell comes back on
-``grid_rd_data`` exactly ``GRID_RD_LATENCY`` (4) cycles after the request.
+``grid_rd_data`` exactly ``GRID_RD_LATENCY`` (5) cycles after the request,
+the first of which registers the request on its arrival in the engine.
 With ``grid_rd_clear`` the cell is written to zero after it is read.
 ``weight_rd_data`` returns the row of (``weight_rd_parity``,
 ``weight_rd_beam``) one cycle after the address, with antenna ``a`` in bits
@@ -684,7 +685,7 @@ signal             dir   meaning
 ``grid_rd_page``   in    page to read, the page in ``grid_desc``
 ``grid_rd_cell``   in    13-bit cell index ``d * NB + b``
 ``grid_rd_clear``  in    write zero into the cell after reading it
-``grid_rd_data``   out   32-bit cell, ``GRID_RD_LATENCY`` (4) cycles after
+``grid_rd_data``   out   32-bit cell, ``GRID_RD_LATENCY`` (5) cycles after
                          the request
 =================  ====  =================================================
 

@@ -124,6 +124,8 @@ module core_regs
   logic [1:0]           read_field;
   logic [MIRROR_BANKS-1:0][23:0] code_bank_q;
   logic [MIRROR_BANKS-1:0][16:0] offset_bank_q;
+  logic [MIRROR_BANKS-1:0][2:0]  flags_bank_q;
+  logic [USER_BITS-5:0]          answer_bank;
 
   // commit bookkeeping, the engines' answers registered on entry
   logic [1:0] switched, copy_seen;
@@ -187,9 +189,9 @@ module core_regs
         reg_done <= 1'b1;
         reg_status <= STATUS_OK;
         case (read_field)
-          2'd0: reg_rdata <= {31'd0, active_mirror[read_slot]};
-          2'd1: reg_rdata <= {8'd0, code_written[read_slot] ? code_bank_q[read_slot[USER_BITS-1:4]] : 24'd0};
-          default: reg_rdata <= {15'd0, offset_written[read_slot] ? offset_bank_q[read_slot[USER_BITS-1:4]] : 17'd0};
+          2'd0: reg_rdata <= {31'd0, flags_bank_q[answer_bank][0]};
+          2'd1: reg_rdata <= {8'd0, flags_bank_q[answer_bank][1] ? code_bank_q[answer_bank] : 24'd0};
+          default: reg_rdata <= {15'd0, flags_bank_q[answer_bank][2] ? offset_bank_q[answer_bank] : 17'd0};
         endcase
       end
 
@@ -332,12 +334,16 @@ module core_regs
         offset_mirror[store_slot[3:0]] <= user_wdata[16:0];
       code_bank_q[k] <= code_mirror[read_slot[3:0]];
       offset_bank_q[k] <= offset_mirror[read_slot[3:0]];
+      flags_bank_q[k] <= {offset_written[16 * k + int'(read_slot[3:0])],
+                          code_written[16 * k + int'(read_slot[3:0])],
+                          active_mirror[16 * k + int'(read_slot[3:0])]};
     end
   end
 
   always_ff @(posedge clk) begin
     user_read <= !rst && request_valid && user_hit && !request_write && user_field_ok;
     user_answer <= !rst && user_read;
+    answer_bank <= read_slot[USER_BITS-1:4];
     if (request_valid) begin
       read_slot <= user_slot;
       read_field <= request_field;

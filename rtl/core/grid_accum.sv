@@ -90,21 +90,32 @@ module grid_accum
     end
   end
 
-  // The detector's address goes to the EBRs in the cycle of its request.
+  // The detector's request comes from the middle of the die, so it is
+  // registered on arrival, and its address goes to the EBRs in the next cycle.
+  logic        request_valid, request_page, request_clear;
+  logic [12:0] request_cell;
+
+  always_ff @(posedge clk) begin
+    request_valid <= !rst && grid_rd_valid;
+    request_page <= grid_rd_page;
+    request_cell <= grid_rd_cell;
+    request_clear <= grid_rd_clear;
+  end
+
   logic        request_half;
   logic [11:0] request_address;
 
-  assign request_half = VARIANT == VARIANT_B ? grid_rd_cell[3] : grid_rd_cell[4];
-  assign request_address = VARIANT == VARIANT_B ? {grid_rd_cell[12:4], grid_rd_cell[2:0]}
-                                                : {grid_rd_cell[12:5], grid_rd_cell[3:0]};
+  assign request_half = VARIANT == VARIANT_B ? request_cell[3] : request_cell[4];
+  assign request_address = VARIANT == VARIANT_B ? {request_cell[12:4], request_cell[2:0]}
+                                                : {request_cell[12:5], request_cell[3:0]};
 
   logic        detector_valid, detector_page, detector_clear, detector_half;
   logic [11:0] detector_address;
 
   always_ff @(posedge clk) begin
-    detector_valid <= !rst && grid_rd_valid;
-    detector_page <= grid_rd_page;
-    detector_clear <= grid_rd_clear;
+    detector_valid <= !rst && request_valid;
+    detector_page <= request_page;
+    detector_clear <= request_clear;
     detector_half <= request_half;
     detector_address <= request_address;
   end

@@ -38,6 +38,16 @@ module grid_bank_check #(
     return int'(delay) * NB + int'(beam);
   endfunction
 
+  // The grid registers the detector's request on arrival, so the checker
+  // follows it a cycle late as well.
+  logic detector_seen, detector_seen_page, detector_seen_clear;
+
+  always @(posedge clk) begin
+    detector_seen <= !rst && detector_valid;
+    detector_seen_page <= detector_page;
+    detector_seen_clear <= detector_clear;
+  end
+
   // rules
   always @(posedge clk)
     if (!rst) begin
@@ -52,10 +62,10 @@ module grid_bank_check #(
           violation($sformatf("cell (%0d, %0d) of page %0d read while its update is in flight",
                               int'(read_delay) + l, read_beam, read_page));
 
-      if (detector_valid && (in_flight_count[detector_page] != 0
-                             || (read_valid && read_page == detector_page)))
+      if (detector_seen && (in_flight_count[detector_seen_page] != 0
+                            || (read_valid && read_page == detector_seen_page)))
         violation($sformatf("detector access to page %0d while it is being updated",
-                            detector_page));
+                            detector_seen_page));
 
       if (write_valid && clear_pending && write_page == clear_page)
         violation($sformatf("clear and update on page %0d in one cycle", clear_page));
@@ -82,9 +92,9 @@ module grid_bank_check #(
         in_flight[read_page][cell_index(read_delay, read_beam)] <= 1'b1;
         in_flight[read_page][cell_index(read_delay + 11'd1, read_beam)] <= 1'b1;
       end
-      clear_pending <= detector_valid && detector_clear;
-      if (detector_valid && detector_clear)
-        clear_page <= detector_page;
+      clear_pending <= detector_seen && detector_seen_clear;
+      if (detector_seen && detector_seen_clear)
+        clear_page <= detector_seen_page;
     end
 
   // the cell of each pair, carried to its write

@@ -65,7 +65,7 @@ package stps_pkg;
   // crossbar and grid timing
   localparam int STORE_RD_LATENCY = 2;
   localparam int PASS_START_LIMIT = 200;
-  localparam int GRID_RD_LATENCY = 4;
+  localparam int GRID_RD_LATENCY = 5;
 
   // detector and allocator
   localparam int ACCUM_COUNT_DEFAULT = 20;
