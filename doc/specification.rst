@@ -968,7 +968,10 @@ reset           effect
                 ``STICKY``, ``HOST_MAC`` and ``DEV_MAC`` return to their defaults. The
                 transmitter, the bridge and the FIFOs on ``clk_sys`` restart, a frame on
                 the wire is cut with a bad FCS, and a report or dump cut in the middle has
-                its tail discarded. A late answer from the core is dropped. The PHY reset
+                its tail discarded. Reports and dumps waiting whole in their FIFOs are
+                dropped too. Their grids have still stepped the allocator, and the host
+                sees each dropped report as a gap in that user's grid count. A late answer
+                from the core is dropped. The PHY reset
                 pin is not touched, so the link stays up. A snapshot readout stops with
                 ``snapshot_cut`` set and the capture stays stored, so it can be read again.
                 The receivers and the core run on.

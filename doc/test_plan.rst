@@ -288,7 +288,10 @@ tb_snapshot_resets      ``rst_sdram`` and then a core reset, each alone 50 us   
                         the new one read back word for word after the power-up
 tb_snapshot_sys         ``clk_sys`` reset alone after three frames of a readout:     R4
                         the readout stops with the cut flag, the capture stays
-                        stored and a second readout sends it whole
+                        stored and a second readout sends it whole; a peak
+                        report queued at the reset is dropped, and the checker
+                        steps the allocator with the model's grid and expects
+                        the gap in the grid count
 ======================  ===========================================================  ========
 
 Planted faults

@@ -78,6 +78,8 @@ STATUS_CAPTURING = 0x04
 RESET_SNAPSHOT = 0x14
 RESET_SDRAM = 0x10
 RESET_SYS = 0x20
+# reports that one clk_sys reset may drop from one engine's FIFO queue
+LOST_REPORTS_MAX = 2
 
 
 class Failure(Exception):
@@ -90,6 +92,7 @@ class Checker:
         self.case = case
         self.errors = []
         self.notes = []
+        self.lost_reports = []
         self.shape = params.VARIANTS[variant]
         self.load_stimulus(stimulus_paths)
 
@@ -171,7 +174,7 @@ class Checker:
         if self.ended is None:
             self.fail("log has no END record: simulation crashed or was killed")
 
-    def cutting_resets(self):
+    def cutting_resets(self, bits=0x24):
         """Times of RESET writes to the core (bit 2) or to clk_sys (bit 5)."""
         times = []
         for time, frame, note in self.frames_rx:
@@ -181,7 +184,7 @@ class Checker:
                 request = eth.RegisterRequest.unpack(eth.parse_frame(frame).payload)
             except (ValueError, struct.error):
                 continue
-            if request.op == 1 and request.address == 0x0004 and request.data & 0x24:
+            if request.op == 1 and request.address == 0x0004 and request.data & bits:
                 times.append(time)
         return times
 
@@ -463,6 +466,8 @@ class Checker:
         # grids built with a table from before a RETIME belong to the old time
         # base, even when their report comes after the next commit
         retimed_version = -1
+        sys_resets = self.cutting_resets(RESET_SYS)
+        last_report = [-1, -1]
         for time, payload, report in reports:
             engine = report.engine
             if report.variant != (0 if self.variant == "A" else 1):
@@ -533,6 +538,23 @@ class Checker:
                 grid = engines[engine].next_grid()
                 if grid is not None:
                     pending[engine].append(grid)
+            # A clk_sys reset empties the report FIFO, so reports queued but not
+            # yet sent are lost while their grids still stepped the allocator
+            # and the grid count. The model takes such grids itself, but only
+            # for the engine's reports that a sys reset separates from the last.
+            lost = 0
+            while (pending[engine] and lost < LOST_REPORTS_MAX
+                   and any(last_report[engine] < t < time for t in sys_resets)
+                   and (pending[engine][0].user, pending[engine][0].first_time)
+                   != (report.user, report.first_time)):
+                self.lost_grid(pending[engine].pop(0), engine, shadow, core, allocator, counts,
+                               weights_of=self.table_of, time=time)
+                lost += 1
+                if not pending[engine]:
+                    grid = engines[engine].next_grid()
+                    if grid is not None:
+                        pending[engine].append(grid)
+            last_report[engine] = time
             if pending[engine]:
                 grid = pending[engine].pop(0)
                 if (grid.user, grid.first_time, grid.first_symbol, grid.accum_count) != (
@@ -623,6 +645,38 @@ class Checker:
         self.reports = reports
         self.engines = engines
         self.pending = pending
+
+    def lost_grid(self, grid, engine, shadow, core, allocator, counts, weights_of, time):
+        """A grid whose report a clk_sys reset dropped: its count and allocator step."""
+        self.lost_reports.append((time, engine, grid.user, grid.first_time))
+        users = self.user_table(shadow, engine)
+        if grid.user not in users:
+            self.fail(f"report lost before {time} ps: user {grid.user} is not active")
+            return
+        code_number, offset = users[grid.user]
+        weights = weights_of(shadow, engine)
+        unit = grid.first_time - params.SAMPLES_PER_SYMBOL * grid.first_symbol
+        frame = (unit - offset) // params.SAMPLES_PER_FRAME
+        symbol = grid.first_symbol
+        jobs = []
+        for _ in range(grid.accum_count):
+            jobs.append((symbol, schedule.symbol_time(offset, frame, symbol)))
+            frame, symbol = schedule.next_symbol(frame, symbol)
+        grid_values, missing = self.expected_grid(engine, code_number, jobs, weights,
+                                                  core[0x000C])
+        counts[grid.user] = counts.get(grid.user, 0) + 1
+        if missing:
+            # its peaks are not known, so the allocator cannot be followed
+            self.fail(f"report lost before {time} ps: user {grid.user} T {grid.first_time}"
+                      f" has lost samples, which the checker cannot follow")
+            return
+        last_start = schedule.job_start(self.variant, jobs[-1][1], core[0x0006])
+        threshold = shadow.get(0x0021, params.THRESHOLD_DEFAULT) & 0xFF
+        found = detect.detect(grid_values, threshold)
+        effect = last_start + params.EFFECT_DELAY
+        slots = allocator.update(grid.user, found.peaks, effect, weights)
+        self.expected_records.setdefault((grid.user, effect & 0xFFFFFFFF), []).extend(
+            record_tuple(slot, self.shape["antennas_per_engine"]) for slot in slots if slot.sent)
 
     @staticmethod
     def racing(race, time):
@@ -1018,6 +1072,9 @@ def main():
         print(f"records checked, {getattr(checker, 'together', 0)} grid pairs announced together,"
               f" least lead {checker.least_lead} samples")
     snapshots = getattr(checker, "snapshot_readouts", 0)
+    for time, engine, user, first in checker.lost_reports:
+        print(f"report dropped by a clk_sys reset before {time} ps: engine {engine} user {user}"
+              f" T {first}")
     print(f"checked {len(checker.frames_tx) if hasattr(checker, 'frames_tx') else 0} frames,"
           f" {reports} peak reports, {snapshots} snapshot readouts, {len(checker.errors)} errors")
     return 1 if checker.errors else 0
