@@ -450,6 +450,20 @@ grid at most every 1.024 ms, which is 2.5 Mb/s for both engines, and even
 rate and for 833 us beside B's soft symbols. With every stream at its worst, B
 needs 671.25 + 2.5 + 273.9 = 948 Mb/s during a dump, inside the link.
 
+Soft-symbol blocks have priority on the link, so they never wait for more
+than one frame of another stream (8.6 us). The bank sends the blocks of one
+``s0`` back to back at one word per ``clk_finger`` cycle, 13 us for B's four
+blocks of 259 words, while the link takes one block every 8.59 us. The
+transmitter's soft-symbol FIFO of 2,048 words (four EBRs) holds seven blocks,
+so it takes a whole burst of B (1,036 words) behind a dump frame with 1,012
+words to spare. During a pause nothing leaves the FIFO. Counted from a burst
+at the start of the pause, in A it holds three bursts of two blocks, and the
+fourth burst, 153.6 us after the first, finds room for one block only. In B
+the second burst, 51.2 us after the first, finds room for three of its four
+blocks. A pause shorter than about 150 us in A or 50 us
+in B therefore loses no block, and a longer one drops the newest blocks and
+sets ``STICKY`` bit 9.
+
 The report FIFO holds 16 reports. At ``N = 20`` that is 8 ms of reports from
 both engines, while one PAUSE frame can stop the transmitter for up to
 65,535 x 512 ns = 33.6 ms. A host that pauses for longer than about 8 ms

@@ -123,6 +123,16 @@ snapshot readout request     core, ``clk_sdram``   word handshake (``sdram_snaps
 snapshot events              ``clk_sdram``, core   word handshake (``sdram_snapshot``)
 snapshot readout frames      ``clk_sdram``, sys    packet FIFO with gray pointers (``sdram_snapshot``,
                                                    512 x 33)
+finger samples               core, ``clk_finger``  FIFO with gray pointers and reset handshake
+                                                   (``finger_bank``, 16 x 192)
+allocator records            core, ``clk_finger``  word handshake (``finger_bank``)
+committed users              core, ``clk_finger``  word handshake (``finger_bank``)
+committed ``LMS_STEP``       core, ``clk_finger``  word handshake (``finger_bank``)
+soft-symbol blocks           ``clk_finger``, sys   packet FIFO with gray pointers (Ethernet unit,
+                                                   2,048 x 33)
+soft-symbol events           ``clk_finger``, sys   word handshake (Ethernet unit)
+``SOFT_ENABLE``              sys, ``clk_finger``   two flops, taken at the first word of a block
+finger reset                 ``clk_finger``, core  two flops, frees the allocator's slots
 ===========================  ====================  ====================================================
 
 The gray write pointer must arrive with less than one ``clk_core`` period
@@ -143,8 +153,12 @@ reset           effect on the rest of the design
 ``rst_core``    The alignment reader reloads ``sample_time`` from the first group that has
                 been locked for two strobes, and both groups rejoin with the same latency in
                 whole samples. The receivers keep running. The Ethernet unit flushes its core
-                crossings and answers core registers with status 2 meanwhile.
-``rst_finger``  Nothing in the shell. The core clears its finger slots.
+                crossings and answers core registers with status 2 meanwhile. The finger
+                bank's crossings from ``clk_core`` flush, so the bank restarts.
+``rst_finger``  The core clears its finger slots. The finger bank's crossings from
+                ``clk_core`` flush and stay not ready until both sides are released,
+                and the bank restarts. The soft-symbol FIFO to ``clk_sys`` empties, and
+                a block on the wire is cut with a bad FCS.
 ``rst_sdram``   The SDRAM pins go idle (CKE low, CS_n high, DQ released). The snapshot
                 crossings flush and stay not ready until both sides are released, and
                 the stored capture is given up.

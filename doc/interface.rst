@@ -136,7 +136,7 @@ type   frame                                  direction
 0x81   register response                      device to host
 0x10   peak report                            device to host
 0x11   grid dump                              device to host
-0x20   soft-symbol block                      device to host, not built
+0x20   soft-symbol block                      device to host
 0x30   snapshot data                          device to host
 =====  =====================================  ===========================
 
@@ -251,11 +251,10 @@ offset  bytes  field
 Soft-symbol block
 ~~~~~~~~~~~~~~~~~
 
-This frame is the format for the finger bank, which is not built yet. Soft
-symbols leave in blocks of 16 consecutive data-symbol slots for 16
+Soft symbols leave in blocks of 16 consecutive data-symbol slots for 16
 consecutive users. Users 0 to 15 form one block group, 16 to 31 the next, and
-so on, so A sends two blocks per 16 slots and B four. All blocks are sent, and
-a user without an active finger contributes zeros.
+so on, so A sends two blocks per 16 slots and B four. Every group is sent for
+every 16 slots, and a user without an active finger contributes zeros.
 
 ======  =====  ===========================================================
 offset  bytes  field
@@ -268,14 +267,44 @@ offset  bytes  field
 5       1      zero
 6       2      block count of this user group, from 0 after each reset of
                the finger domain
-8       4      first slot ``s0``, a multiple of 16
+8       4      first slot ``s0``, a multiple of 16, in bits 26:0
 12      1024   symbols slot by slot, and within a slot user by user, each
                as I (2 bytes) then Q (2 bytes), two's complement
 ======  =====  ===========================================================
 
 The symbol of user ``u0 + i`` in slot ``s0 + k`` is at offset
 ``12 + 64k + 4i``. Slots are numbered as in the specification's finger
-section.
+section, modulo 2^27, and the next block of a group normally has ``s0 + 16``
+and the next block count. All groups of one ``s0`` carry the same block
+count and leave one after another, group 0 first.
+
+The blocks go out only while bit 0 of ``SOFT_ENABLE`` is set. The bit is
+clear after every ``clk_sys`` reset, so that the stream never goes to a
+``HOST_MAC`` that the host has not set. While it is clear, each block is
+discarded as it would enter the transmitter's FIFO, and its block count is
+used up all the same. The host therefore sees the first block after setting
+the bit with whatever count the finger bank has reached.
+
+A block is lost in two other ways, and each also uses up its count, so the
+host finds every lost block as a gap in the block count of its group.
+
+* A block that finds too little room in the transmitter's soft-symbol FIFO
+  (2,048 words, seven blocks) is dropped whole and sets ``STICKY`` bit 9.
+  This happens only when the link is held back, by PAUSE frames for longer
+  than about 50 us in B or 150 us in A (``budgets.rst``).
+* A block that is in the FIFO, or on the wire, when the finger domain or
+  ``clk_sys`` is reset is lost, and a block cut on the wire is sent with a
+  bad FCS.
+
+When the finger bank restarts, which follows every reset of the finger domain
+or of the core, it sends no blocks until the first soft symbol comes out
+again, after the first commit with an active user. The first block after the
+restart is the one that holds that symbol, and every entry that no soft
+symbol reached carries zeros. After a finger reset its block count is 0.
+After a core reset the count goes on, and ``s0`` jumps with the new
+``sample_time``. A ``RETIME`` does not move the slot numbers, because the
+finger units count slots on their own from their first sample, and the
+specification gives what it does to the symbols.
 
 Snapshot data
 ~~~~~~~~~~~~~
@@ -418,8 +447,8 @@ Register map
 ------------
 
 Addresses are 32-bit word addresses. The endpoint forwards all addresses to
-the register bus. The system registers on ``clk_sys`` answer 0x0000 to 0x0004
-and 0x0008 to 0x000B. All other addresses cross to ``clk_core``, where the
+the register bus. The system registers on ``clk_sys`` answer 0x0000 to 0x0004,
+0x0008 to 0x000B and 0x000D. All other addresses cross to ``clk_core``, where the
 shell's snapshot registers answer 0x0030 to 0x0037 and the core registers the
 rest. An address that none of them decodes is answered with status 3, and a
 register on ``clk_core`` is answered with status 2 while the core is in reset.
@@ -448,6 +477,7 @@ address        name                   mode  domain  default      function
 0x000A         ``DEV_MAC`` high       RW    sys     0x0200       bits 47:32 of ``DEV_MAC`` in bits 15:0
 0x000B         ``DEV_MAC`` low        RW    sys     0x00535053   bits 31:0 of ``DEV_MAC``
 0x000C         ``FILTER_SHIFT``       RW    core    16           chip filter shift ``S`` in bits 4:0
+0x000D         ``SOFT_ENABLE``        RW    sys     0            bit 0 sends the soft-symbol blocks
 0x0010         ``COMMIT``             WO    core                 apply the shadow at each engine's next user
                                                                  boundary
 0x0011         ``TABLE_VERSION``      RO    core    0            bits 15:0 engine 0, bits 31:16 engine 1
@@ -536,6 +566,8 @@ while no user is active.
 6                   PLL A losing lock
 7                   a peak report dropped because its FIFO was full
 8                   a grid dump cut short
+9                   a soft-symbol block dropped because its FIFO was full
+10                  a finger unit missed a sample or a finished symbol
 ==================  ==========================================================
 
 ``STATUS`` bits pass through a two-flop synchronizer, so a read shows them a
@@ -563,23 +595,31 @@ one address or resource, what is seen at the ports and registers.
 Frames on the link
 ~~~~~~~~~~~~~~~~~~
 
-Register responses, peak reports, grid dumps and snapshot frames leave
-through one transmitter that picks among the frames ready in its four FIFOs
-round robin, one frame at a time, in the order response, report, dump,
-snapshot after the source last sent. No source has priority, so a long
+Register responses, peak reports, grid dumps, snapshot frames and soft-symbol
+blocks leave through one transmitter, one frame at a time. Each stream has a
+FIFO that shows a frame only once all of it is in. Soft-symbol blocks are the
+real-time stream and go first: when a transmitted frame ends and a block is
+ready, the block is sent next. Otherwise the transmitter picks among the other
+four round robin, in the order response, report, dump, snapshot after the
+source that last sent, and a block never moves that order on. A frame on the
+wire is never cut for a block, so a block waits at most one frame of another
+stream (8.6 us behind a dump or snapshot frame). Without blocks a long
 snapshot readout delays a register response by at most three frames (about
-25 us), and the order between the four streams is free. Within one stream it
-is fixed: responses in request order, the reports of one engine in grid
-order, the payloads of one dump in cell order and the frames of one readout
-in frame order. The reports of the two
-engines leave in the order their grids finished, engine 0 first when both
-finished in the same cycle. A report that finds its FIFO full is dropped whole
-and sets ``STICKY`` bit 7. The reports after it keep their order, and the
-dropped grid shows as a gap in the user's grid count. A dump is never dropped,
-and it holds the detector's dump unit until its last frame is in its FIFO.
+25 us). In B the blocks take two thirds of the link, so that wait grows to
+about 75 us, and after a pause the blocks that gathered meanwhile (at most
+seven, 60 us) go out before it.
 
-Soft-symbol blocks of one user group will leave in slot order, and the order
-between user groups is free.
+PAUSE holds every stream alike. The order between streams is free, and within
+one stream it is fixed: responses in request order, the reports of one engine
+in grid order, the payloads of one dump in cell order, the frames of one
+readout in frame order, and the blocks of one user group in slot order. The
+reports of the two engines leave in the order their grids finished, engine 0
+first when both finished in the same cycle. A report that finds its FIFO
+full is dropped whole and sets ``STICKY`` bit 7. The reports after it keep
+their order, and the dropped grid shows as a gap in the user's grid count. A
+dump is never dropped, and it holds the detector's dump unit until its last
+frame is in its FIFO. Soft-symbol blocks are dropped as the block section
+above gives.
 
 Two engines on one sample buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,9 +14,8 @@ The design is split into a shell and a core. The shell holds the pins, the
 PLLs, the two LVDS receivers with their alignment buffers, the Ethernet unit
 with the register endpoint, and the SDRAM snapshot controller with its
 registers. The core holds the chip filters and sample buffers, two search
-engines, the path detector with the finger allocator, and the core registers.
-The finger unit is built and tested alone, while the finger bank around it
-is not built yet.
+engines, the path detector with the finger allocator, the finger bank with
+its four finger units, and the core registers.
 
 This document gives the rules and numbers that the RTL, the bit-exact model in
 ``model/stps`` and the testbench share. What is seen at the pins, registers
@@ -460,8 +459,8 @@ When the finger domain is reset, the allocator clears every user's slots, so
 the next grid of each user assigns its fingers afresh. A grid that is in the
 allocator when the finger reset comes still reports the entries it decided,
 but its slots are not stored and its remaining records are dropped, including
-one that is waiting to be taken. Until the finger bank exists, the records are
-seen only in the peak reports.
+one that is waiting to be taken. The records that are sent reach the finger
+bank as its section below describes.
 
 Peak reports and grid dumps
 ---------------------------
@@ -581,7 +580,7 @@ and can never run after the host has been told that it did not. While a bus
 access is outstanding, and while a response is being sent, the endpoint takes
 no further request, and requests wait in the receive FIFO. The endpoint
 forwards every address to the register bus, and the system registers behind
-it answer 0x0000 to 0x0004 and 0x0008 to 0x000B themselves.
+it answer 0x0000 to 0x0004, 0x0008 to 0x000B and 0x000D themselves.
 
 A write to ``RESET`` with bit 5 set is executed and answered like any other
 write. The system registers raise the ``clk_sys`` reset only once that
@@ -702,10 +701,10 @@ leaves about 2.4 LSB rms on the search samples at ``FILTER_SHIFT`` 16.
 Fingers
 -------
 
-This section is the reference for the finger units (``finger_unit``), which
-are built and tested alone; the bank that joins four of them to the core is not
-built yet. The model (``model/stps/finger.py``) computes the soft symbols that
-the finger bank must send bit for bit.
+This section is the reference for the finger units (``finger_unit``) and the
+finger bank that joins four of them to the core. The model
+(``model/stps/finger.py``) computes the soft symbols that the finger bank
+must send bit for bit.
 
 A finger follows one path of one user. It despreads the data and the pilot of
 its user at one half-chip delay on each antenna of the user's sector,
@@ -853,6 +852,102 @@ replacement at least two half-chips earlier drops one or more of the old
 finger's last symbols. A kept record moves the delay by one half-chip at
 most, as the allocator sends it.
 
+Finger bank
+~~~~~~~~~~~
+
+The finger bank runs on ``clk_finger`` and holds four finger units. Unit
+``k`` serves users ``kU`` to ``kU + U - 1``, with ``U`` = 8 in A and 16 in B,
+so units 0 and 1 serve the users of engine 0 and units 2 and 3 those of
+engine 1. Three kinds of input reach the units from ``clk_core``, and the
+soft symbols leave them for the transmitter.
+
+=====================  ================================================================
+input                  how it reaches the units
+=====================  ================================================================
+finger samples         each sampling instant ``t`` of the chip filters, ``f_a[t]`` of
+                       all eight antennas with ``t`` the aligned time, as one word
+                       through a 16-word gray-coded FIFO, and every word to all four
+                       units
+records                one at a time through a word handshake, each to the unit of its
+                       user, while the allocator waits for the crossing
+user table             the committed active users' codes and frame offsets, and
+                       ``LMS_STEP`` per engine, through two word handshakes
+=====================  ================================================================
+
+The samples arrive every 8 ``clk_finger`` cycles and the units take them at
+that rate. A word that finds the FIFO full is lost. A unit that sees a gap in
+the sample times, or loses a finished symbol before it could combine it, sets
+``STICKY`` bit 10. Neither happens in normal operation.
+
+User table and commits
+^^^^^^^^^^^^^^^^^^^^^^
+
+The finger units use the committed user table, never the shadow. When engine
+``e`` acknowledges a commit at its user boundary, the bank copies its users'
+active flags, codes and frame offsets, and ``LMS_STEP``, from the shadow,
+which cannot change while the commit is pending. Every user that is active in
+that copy and whose code or offset differs from what its unit holds, or that
+its unit does not hold yet, is then written into its unit, and the units of
+engine ``e`` take the new ``LMS_STEP``. Both reach the units within 10 us of
+the boundary. A pilot step of one of the engine's fingers uses the new
+``LMS_STEP`` when its pilot symbol ends 1,024 samples or more after the
+boundary time of the commit response, and the old one when it ends 1,024
+samples or more before it. In between it may use either.
+
+A user that has not been active in a committed table since the bank last
+restarted has no table entry in its unit. It sends no soft symbols and its
+entries in the blocks are zeros. A user that is made inactive keeps its entry
+and its fingers, because the allocator changes a user's fingers only after
+one of its grids, so its soft symbols go on until the bank restarts. A new
+code or frame offset for a user that has fingers leaves those fingers at their
+delays and weights under the new code, and the user's soft symbols are not
+defined until the bank restarts. A host that gives a user number to another
+mobile therefore resets the finger domain after the commit.
+
+Restart
+^^^^^^^
+
+The bank restarts whenever ``rst_finger`` is asserted or one of its
+crossings from ``clk_core`` is not linked, which follows every core reset as
+well. Its units are held in reset, so every finger is free, records and table
+words in the crossings are dropped, and the block buffer is cleared. After
+the restart the bank writes every user that is active in its copy of the
+committed table into its unit again, so a finger reset needs no new commit. A
+core reset returns that copy to no active user and ``LMS_STEP`` 4. Both resets
+also make the allocator free every user's slots, so each user's fingers come
+back with the records of its next grid.
+
+The units count slots from their first sample after the restart and do not
+follow a later jump of ``sample_time``. From a ``RETIME`` until the next
+restart of the bank the soft symbols are therefore not defined, and
+``STICKY`` bit 10 is set. The host resets the finger domain after the commit
+that follows a ``RETIME``.
+
+Soft-symbol blocks
+^^^^^^^^^^^^^^^^^^
+
+A unit sends the soft symbol of user ``u`` and slot ``s`` ``ND/32 + 3`` slots
+after the slot's delay-0 symbol (``budgets.rst``). The bank writes each symbol
+into a block buffer at its slot and user, where it holds two blocks of 16
+slots for every user group. The block of slots ``s0`` to ``s0 + 15`` closes
+when the first soft symbol of slot ``s0 + 20`` or later arrives, which leaves
+four slots for the spread of the users' frame offsets and of the units'
+pipelines. The bank then sends the block of every user group, group 0 first,
+each with the block count, and the count steps by one. A symbol that arrives
+for a block that has closed is dropped and sets ``STICKY`` bit 10. A symbol
+whose slot lies neither in the open block, the next one or the one before
+starts the bank over at its own block without sending the open one.
+
+After a restart the first soft symbol opens its block, and every entry that
+no symbol reached is zero. The block count is a 16-bit count of the closed
+blocks since the last finger reset, shared by all groups. A core reset
+restarts the bank but not the count. The transmitter's FIFO, ``SOFT_ENABLE``
+and the rules for lost blocks are in the interface document.
+
+A soft symbol therefore leaves the core at most 16 + 4 + ``ND/32 + 3`` slots
+after its slot, 39 slots (125 us) in A and 55 slots (176 us) in B, plus the
+time to send the blocks of the lower groups ahead of it.
+
 Finger constants
 ~~~~~~~~~~~~~~~~
 
@@ -948,10 +1043,17 @@ reset           effect
                 returns to its defaults, and the SDRAM side closes the capture or readout
                 and waits for the next command. The stored capture can no longer be read,
                 and a capture written right after the release starts once the crossings
-                have linked, without a new power-up. The receivers and the Ethernet link
-                run on.
-``rst_finger``  The allocator frees all users' finger slots, as described above. Nothing
-                else is seen until the finger bank is built.
+                have linked, without a new power-up. The finger bank restarts as under
+                ``rst_finger``, but its block count goes on and no user is active in it
+                until the next commit. The receivers and the Ethernet link run on.
+``rst_finger``  The allocator frees all users' finger slots, as described above. The
+                finger bank restarts (finger section): its units lose every finger, a record
+                in the crossing is dropped, the blocks in the transmitter's soft-symbol
+                FIFO are lost, and a block on the wire is cut with a bad FCS. The bank
+                writes the committed active users into its units again without a commit,
+                and each user's fingers come back with its next grid. The first block
+                after the release has block count 0. The search, the registers and the
+                link run on.
 ``rst_sdram``   The SDRAM pins go idle (CKE low, CS_n high, DQ released). The stored capture is
                 given up, because the device is not refreshed during the reset, and
                 ``snapshot_stored`` clears. A running capture ends at once with
@@ -964,8 +1066,10 @@ reset           effect
                 release the controller runs the power-up sequence again (200 us, then
                 ``snapshot_ready``), and a capture taken in the meantime starts when it ends.
 ``rst_sys``     The endpoint steps its epoch and keeps its next number and stored response.
-                ``STICKY``, ``HOST_MAC`` and ``DEV_MAC`` return to their defaults. The
-                transmitter, the bridge and the FIFOs on ``clk_sys`` restart, a frame on
+                ``STICKY``, ``HOST_MAC``, ``DEV_MAC`` and ``SOFT_ENABLE`` return to their
+                defaults, so soft-symbol blocks are discarded until the host sets
+                ``SOFT_ENABLE`` again. The transmitter, the bridge and the FIFOs on
+                ``clk_sys`` restart, the soft-symbol blocks in their FIFO are lost, a frame on
                 the wire is cut with a bad FCS, and a report or dump cut in the middle has
                 its tail discarded. A late answer from the core is dropped. The PHY reset
                 pin is not touched, so the link stays up. A snapshot readout stops with
@@ -1046,6 +1150,14 @@ the first user after that          the user of the engine's last undefined grid 
 ``COMMIT``
 the phase of the strobe against    the release of ``rst_core`` or ``RETIME``      not seen outside the device
 the group clocks
+the first slot ``s0`` of the       the time at which the first user's code is     the first block, with count 0 after a
+first block after a restart        loaded and its first symbol leaves its unit    finger reset
+the step taken by a pilot symbol   when the commit's ``LMS_STEP`` reaches the     the soft symbols of the engine's users
+within 1,024 samples of a          finger units
+boundary
+the block count of the first       when ``SOFT_ENABLE`` is written against the    that block
+block after ``SOFT_ENABLE`` is     blocks entering the FIFO
+set
 =================================  =============================================  ===========================================
 
 Everything else follows from the front-end samples and these reported
@@ -1061,6 +1173,12 @@ outcomes alone.
   the allocator's three steps applied to the first four peaks of the same
   report, starting from the slots that the user's previous report left.
 * Each grid, defined or not, steps its user's grid count by one.
+* Every soft symbol of a user in a block equals the model's symbol for that
+  user and slot, computed from the finger samples, the user's committed code
+  and offset, and the records that the allocator sent since the bank last
+  restarted, except where the finger section leaves it undefined.
+* The blocks of one group follow with ``s0`` stepping by 16 and the count by
+  one, and a lost block leaves a gap in both.
 
 An undefined grid is reported, counted and allocated like any other, because
 the detector and the allocator do not know about the ``RETIME``. Its peaks,
