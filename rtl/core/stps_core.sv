@@ -1,5 +1,6 @@
 // Search core: chip filters and sample buffers of the eight antennas, the two
-// engines, the path detector with the finger allocator, and the core registers.
+// engines, the path detector with the finger allocator, the finger bank, and
+// the core registers.
 // In A both engines read every antenna, one read stream each. In B each engine
 // owns its sector's four antennas and takes both streams of each, the second
 // for the slots that sit 24 delays further on.
@@ -48,6 +49,12 @@ module stps_core
   output logic [31:0]  dump_data,
   output logic         dump_last,
   output logic         dump_truncated,
+
+  // soft-symbol block payloads and finger faults, clk_finger
+  output logic         soft_valid,
+  output logic [31:0]  soft_data,
+  output logic         soft_last,
+  output logic         soft_fault,
 
   // value of the VARIANT register, read by the shell
   output logic [7:0]   variant_id
@@ -130,6 +137,9 @@ module stps_core
   logic [7:0][1:0][8:0] buffer_rd_addr;
   logic [7:0][1:0]   buffer_rd_valid;
   logic [7:0][SEARCH_WORD_BITS-1:0] buffer_rd_data;
+  logic [7:0]        finger_valid;
+  logic [7:0][31:0]  finger_time;
+  logic [7:0][19:0]  finger_sample;
 
   for (genvar a = 0; a < 8; a++) begin : antenna
     chip_filter filter (
@@ -142,9 +152,9 @@ module stps_core
       .search_valid  (search_valid[a]),
       .search_time   (search_time[a]),
       .search_sample (search_sample[a]),
-      .finger_valid  (),
-      .finger_time   (),
-      .finger_sample ()
+      .finger_valid  (finger_valid[a]),
+      .finger_time   (finger_time[a]),
+      .finger_sample (finger_sample[a])
     );
 
     sample_buffer buffer (
@@ -256,6 +266,9 @@ module stps_core
     .q   (finger_reset)
   );
 
+  logic           record_valid, record_ready;
+  assign_record_t record;
+
   path_detector #(
     .VARIANT (VARIANT)
   ) detector (
@@ -276,9 +289,9 @@ module stps_core
     .dump_started     (dump_started),
     .dump_truncated   (dump_truncated),
     .finger_reset     (finger_reset),
-    .record_valid     (),
-    .record_ready     (1'b1),
-    .record           (),
+    .record_valid     (record_valid),
+    .record_ready     (record_ready),
+    .record           (record),
     .report_valid     (report_valid),
     .report_ready     (report_ready),
     .report_data      (report_data),
@@ -287,6 +300,32 @@ module stps_core
     .dump_ready       (dump_ready),
     .dump_data        (dump_data),
     .dump_last        (dump_last)
+  );
+
+  // The eight filters run in step, so the first one's strobe and time stand
+  // for all of them.
+  finger_bank #(
+    .VARIANT (VARIANT)
+  ) fingers (
+    .clk_core        (clk_core),
+    .rst_core        (rst_core[1]),
+    .sample_valid    (finger_valid[0]),
+    .sample_time     (finger_time[0]),
+    .sample_data     (finger_sample),
+    .record_valid    (record_valid),
+    .record_ready    (record_ready),
+    .record          (record),
+    .shadow_active   (user_active),
+    .shadow_code     (user_code),
+    .shadow_offset   (user_offset),
+    .shadow_lms_step (lms_step),
+    .commit_ack      (commit_ack),
+    .clk_finger      (clk_finger),
+    .rst_finger      (rst_finger),
+    .block_valid     (soft_valid),
+    .block_data      (soft_data),
+    .block_last      (soft_last),
+    .fault           (soft_fault)
   );
 
 endmodule

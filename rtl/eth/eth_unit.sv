@@ -3,7 +3,8 @@
 // Requests arrive on clk_eth_rx and reach the endpoint on clk_sys through a
 // packet FIFO that holds good frames only. Responses, peak reports, grid
 // dumps and snapshot frames leave through their own packet FIFOs and a
-// round-robin transmitter.
+// round-robin transmitter, and soft-symbol blocks from clk_finger go ahead of
+// them.
 module eth_unit #(
   parameter int REVISION = 1,
   parameter int PHY_RESET_CYCLES = 1250000,
@@ -16,6 +17,8 @@ module eth_unit #(
   input  logic        rst_eth_rx,
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic        clk_finger,
+  input  logic        rst_finger,
 
   // pins
   input  logic [3:0]  rgmii_rxd,
@@ -56,6 +59,12 @@ module eth_unit #(
   input  logic        snapshot_last,
   output logic        snapshot_ready,
 
+  // soft-symbol blocks and finger faults, clk_finger, without back-pressure
+  input  logic        soft_valid,
+  input  logic [31:0] soft_data,
+  input  logic        soft_last,
+  input  logic        soft_fault,
+
   // status and events
   input  logic [7:0]  variant_id,
   input  logic [6:0]  status_bits,
@@ -69,10 +78,11 @@ module eth_unit #(
   localparam int DUMP_FIFO_LOG2 = 9;
   localparam int REQUEST_FIFO_LOG2 = 9;
   localparam int RESPONSE_FIFO_LOG2 = 4;
+  localparam int SOFT_FIFO_LOG2 = 11;
   localparam int STICKY_OVERFLOW = 7;
 
   logic [47:0] host_mac, dev_mac;
-  logic [14:0] unused;
+  logic [17:0] unused;
 
   // receive path
   logic       rx_valid, rx_error;
@@ -226,7 +236,9 @@ module eth_unit #(
   logic [6:0]  status_sync;
   logic [8:0]  sticky_from_core;
   logic        response_committed;
-  logic [3:0]  frame_sent;
+  logic [4:0]  frame_sent;
+  logic [1:0]  soft_events;
+  logic        soft_enable;
 
   sync_bits #(.WIDTH(7)) status_sync_bits (.clk(clk_sys), .d(status_bits), .q(status_sync));
 
@@ -252,12 +264,13 @@ module eth_unit #(
     .status_bits        (status_sync),
     // a constant of the core netlist, so it crosses no clock
     .variant_id         (variant_id),
-    .sticky_set         (sticky_set_sys | sticky_from_core),
+    .sticky_set         ({soft_events, sticky_set_sys | sticky_from_core}),
     .response_committed (response_committed),
     .response_sent      (frame_sent[0]),
     .reset_request      (reset_request),
     .host_mac           (host_mac),
-    .dev_mac            (dev_mac)
+    .dev_mac            (dev_mac),
+    .soft_enable        (soft_enable)
   );
 
   reg_bridge core_bridge (
@@ -315,9 +328,9 @@ module eth_unit #(
 
   assign sticky_from_core = sticky_arrived ? sticky_word : '0;
 
-  // transmit sources: response, report, dump, snapshot
-  logic [3:0]  source_valid, source_ready;
-  logic [32:0] source_data [4];
+  // transmit sources: response, report, dump, snapshot, soft symbols
+  logic [4:0]  source_valid, source_ready;
+  logic [32:0] source_data [5];
 
   logic        response_fifo_valid, response_fifo_ready, response_fifo_commit;
   logic        response_fifo_link;
@@ -438,11 +451,81 @@ module eth_unit #(
   assign source_data[3] = {snapshot_last, snapshot_data};
   assign snapshot_ready = source_ready[3];
 
+  // soft-symbol blocks, SOFT_ENABLE taken at each block's first word
+  logic        soft_enable_finger, soft_fifo_valid, soft_fifo_ready, soft_fifo_link;
+  logic        soft_fifo_commit, soft_fifo_discard, soft_overflow;
+  logic [32:0] soft_fifo_data;
+
+  sync_bits sync_soft_enable (.clk(clk_finger), .d(soft_enable), .q(soft_enable_finger));
+
+  block_writer soft_writer (
+    .clk          (clk_finger),
+    .rst          (rst_finger),
+    .enable       (soft_enable_finger),
+    .in_valid     (soft_valid),
+    .in_data      (soft_data),
+    .in_last      (soft_last),
+    .fifo_valid   (soft_fifo_valid),
+    .fifo_data    (soft_fifo_data),
+    .fifo_ready   (soft_fifo_ready),
+    .fifo_link    (soft_fifo_link),
+    .fifo_commit  (soft_fifo_commit),
+    .fifo_discard (soft_fifo_discard),
+    .overflow     (soft_overflow)
+  );
+
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(SOFT_FIFO_LOG2), .PACKET(1'b1)) soft_fifo (
+    .wr_clk     (clk_finger),
+    .wr_rst     (rst_finger),
+    .wr_valid   (soft_fifo_valid),
+    .wr_data    (soft_fifo_data),
+    .wr_ready   (soft_fifo_ready),
+    .wr_commit  (soft_fifo_commit),
+    .wr_discard (soft_fifo_discard),
+    .wr_link    (soft_fifo_link),
+    .rd_clk     (clk_sys),
+    .rd_rst     (rst_sys),
+    .rd_valid   (source_valid[4]),
+    .rd_data    (source_data[4]),
+    .rd_ready   (source_ready[4]),
+    .rd_link    (unused[15])
+  );
+
+  // dropped blocks and finger faults to STICKY bits 9 and 10
+  logic [1:0] soft_pending, soft_word;
+  logic       soft_send, soft_ready_send, soft_arrived;
+
+  assign soft_send = soft_ready_send && soft_pending != '0;
+
+  always_ff @(posedge clk_finger) begin
+    if (rst_finger)
+      soft_pending <= '0;
+    else
+      soft_pending <= (soft_send ? 2'd0 : soft_pending) | {soft_fault, soft_overflow};
+  end
+
+  word_handshake #(.WIDTH(2)) soft_event_channel (
+    .src_clk   (clk_finger),
+    .src_rst   (rst_finger),
+    .src_valid (soft_send),
+    .src_data  (soft_pending),
+    .src_ready (soft_ready_send),
+    .src_link  (unused[16]),
+    .dst_clk   (clk_sys),
+    .dst_rst   (rst_sys),
+    .dst_valid (soft_arrived),
+    .dst_data  (soft_word),
+    .dst_ready (1'b1),
+    .dst_link  (unused[17])
+  );
+
+  assign soft_events = soft_arrived ? soft_word : '0;
+
   // transmit
   logic       tx_valid;
   logic [7:0] tx_data;
 
-  mac_tx #(.SOURCES(4)) transmit_mac (
+  mac_tx #(.SOURCES(5), .LAST_FIRST(1'b1)) transmit_mac (
     .clk          (clk_sys),
     .rst          (rst_sys),
     .source_valid (source_valid),

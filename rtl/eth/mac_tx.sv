@@ -1,13 +1,16 @@
 // Transmit MAC on clk_sys.
 // A round-robin arbiter picks one of the payload sources, each of which holds
-// only whole frames, and the framer sends preamble, SFD, MAC header, payload,
+// only whole frames. With LAST_FIRST the last source is taken ahead of the
+// others whenever it has a frame, and leaves their round-robin order alone.
+// The framer sends preamble, SFD, MAC header, payload,
 // zero padding to the minimum frame, FCS and the inter-frame gap. A PAUSE
 // timer stops new frames from starting, never one already on the wire. The
 // FCS is added one stage after the byte stream, so the CRC logic sees
 // registered bytes only. If a source is flushed by a reset in mid-frame, the
 // frame is cut short and sent with a wrong FCS so that the host drops it.
 module mac_tx #(
-  parameter int SOURCES = 3
+  parameter int SOURCES = 3,
+  parameter bit LAST_FIRST = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -31,6 +34,7 @@ module mac_tx #(
   localparam int MIN_PAYLOAD = 46;
   localparam int GAP_BYTES = 12;
   localparam int SOURCE_BITS = SOURCES > 1 ? $clog2(SOURCES) : 1;
+  localparam int ROUND = LAST_FIRST ? SOURCES - 1 : SOURCES;
 
   // pause timer, one quantum is 64 byte times
   logic [21:0] pause_count;
@@ -70,13 +74,17 @@ module mac_tx #(
   always_ff @(posedge clk) begin
     pick <= last_grant;
     pick_any <= 1'b0;
-    for (int step = SOURCES; step >= 1; step--) begin
+    for (int step = ROUND; step >= 1; step--) begin
       int candidate;
-      candidate = (int'(last_grant) + step) % SOURCES;
+      candidate = (int'(last_grant) + step) % ROUND;
       if (source_valid[candidate]) begin
         pick <= SOURCE_BITS'(candidate);
         pick_any <= 1'b1;
       end
+    end
+    if (LAST_FIRST && source_valid[SOURCES-1]) begin
+      pick <= SOURCE_BITS'(SOURCES - 1);
+      pick_any <= 1'b1;
     end
     if (rst || state != IDLE)
       pick_any <= 1'b0;
@@ -95,7 +103,7 @@ module mac_tx #(
 
     if (rst) begin
       state <= IDLE;
-      last_grant <= SOURCE_BITS'(SOURCES - 1);
+      last_grant <= SOURCE_BITS'(ROUND - 1);
       grant <= '0;
     end else begin
       case (state)
@@ -103,7 +111,8 @@ module mac_tx #(
           if (pick_any && !paused) begin
             state <= PREAMBLE;
             grant <= pick;
-            last_grant <= pick;
+            if (int'(pick) < ROUND)
+              last_grant <= pick;
             count <= '0;
             header <= {host_mac, dev_mac, stps_pkg::ETHERTYPE};
             abort <= 1'b0;

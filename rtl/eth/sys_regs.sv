@@ -1,6 +1,6 @@
 // System registers on clk_sys and the decode in front of the core bridge.
-// Requests are registered on entry. Addresses 0x0000 to 0x0004 and 0x0008
-// to 0x000B are then answered here on the next cycle (a write to ID, VARIANT
+// Requests are registered on entry. Addresses 0x0000 to 0x0004, 0x0008
+// to 0x000B and 0x000D are then answered here on the next cycle (a write to ID, VARIANT
 // or STATUS with status 4), and every other address is passed to the bridge.
 // RESET bits
 // become reset requests held for a few cycles. The clk_sys request waits
@@ -33,12 +33,13 @@ module sys_regs #(
 
   input  logic [7:0]  variant_id,
   input  logic [6:0]  status_bits,
-  input  logic [8:0]  sticky_set,
+  input  logic [10:0] sticky_set,
   input  logic        response_committed,
   input  logic        response_sent,
   output logic [6:0]  reset_request,
   output logic [47:0] host_mac,
-  output logic [47:0] dev_mac
+  output logic [47:0] dev_mac,
+  output logic        soft_enable
 );
 
   localparam logic [31:0] ID_VALUE = 32'h53545053;
@@ -49,7 +50,7 @@ module sys_regs #(
   typedef enum logic [3:0] {
     ADDR_ID = 4'h0, ADDR_VARIANT = 4'h1, ADDR_STATUS = 4'h2, ADDR_STICKY = 4'h3,
     ADDR_RESET = 4'h4, ADDR_HOST_HIGH = 4'h8, ADDR_HOST_LOW = 4'h9,
-    ADDR_DEV_HIGH = 4'hA, ADDR_DEV_LOW = 4'hB
+    ADDR_DEV_HIGH = 4'hA, ADDR_DEV_LOW = 4'hB, ADDR_SOFT_ENABLE = 4'hD
   } local_addr_t;
 
   logic        reg_valid, reg_write, local_hit;
@@ -62,7 +63,8 @@ module sys_regs #(
       reg_write <= bus_write;
       reg_addr <= bus_addr;
       reg_wdata <= bus_wdata;
-      local_hit <= bus_addr[15:4] == '0 && (bus_addr[3:0] <= 4'h4 || bus_addr[3:2] == 2'b10);
+      local_hit <= bus_addr[15:4] == '0 && (bus_addr[3:0] <= 4'h4 || bus_addr[3:2] == 2'b10
+                                            || bus_addr[3:0] == ADDR_SOFT_ENABLE);
     end
   end
 
@@ -72,7 +74,7 @@ module sys_regs #(
   assign forward_addr = reg_addr;
   assign forward_wdata = reg_wdata;
 
-  logic [8:0] sticky;
+  logic [10:0] sticky;
   logic       write_local;
   logic [6:0] reset_write;
 
@@ -85,8 +87,9 @@ module sys_regs #(
       host_mac <= stps_pkg::HOST_MAC_DEFAULT;
       dev_mac <= stps_pkg::DEV_MAC_DEFAULT;
       sticky <= '0;
+      soft_enable <= 1'b0;
     end else begin
-      sticky <= sticky & ~(write_local && reg_addr[3:0] == ADDR_STICKY ? reg_wdata[8:0] : 9'd0)
+      sticky <= sticky & ~(write_local && reg_addr[3:0] == ADDR_STICKY ? reg_wdata[10:0] : 11'd0)
                 | sticky_set;
       if (write_local)
         case (reg_addr[3:0])
@@ -94,6 +97,7 @@ module sys_regs #(
           ADDR_HOST_LOW:  host_mac[31:0] <= reg_wdata;
           ADDR_DEV_HIGH:  dev_mac[47:32] <= reg_wdata[15:0];
           ADDR_DEV_LOW:   dev_mac[31:0] <= reg_wdata;
+          ADDR_SOFT_ENABLE: soft_enable <= reg_wdata[0];
           default: ;
         endcase
     end
@@ -106,11 +110,12 @@ module sys_regs #(
       ADDR_ID:        local_rdata = ID_VALUE;
       ADDR_VARIANT:   local_rdata = {16'd0, 8'(REVISION), variant_id};
       ADDR_STATUS:    local_rdata = {25'd0, status_bits};
-      ADDR_STICKY:    local_rdata = {23'd0, sticky};
+      ADDR_STICKY:    local_rdata = {21'd0, sticky};
       ADDR_HOST_HIGH: local_rdata = {16'd0, host_mac[47:32]};
       ADDR_HOST_LOW:  local_rdata = host_mac[31:0];
       ADDR_DEV_HIGH:  local_rdata = {16'd0, dev_mac[47:32]};
       ADDR_DEV_LOW:   local_rdata = dev_mac[31:0];
+      ADDR_SOFT_ENABLE: local_rdata = {31'd0, soft_enable};
       default:        local_rdata = '0;
     endcase
   end

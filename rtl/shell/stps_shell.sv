@@ -74,6 +74,10 @@ module stps_shell #(
   input  logic [31:0]  dump_data,
   input  logic         dump_last,
   input  logic         dump_truncated,
+  input  logic         soft_valid,
+  input  logic [31:0]  soft_data,
+  input  logic         soft_last,
+  input  logic         soft_fault,
   input  logic [7:0]   variant_id
 );
 
@@ -171,6 +175,8 @@ module stps_shell #(
     .rst_eth_rx      (rst_eth_rx),
     .clk_core        (clk_core),
     .rst_core        (rst_core),
+    .clk_finger      (clk_finger),
+    .rst_finger      (rst_finger),
     .rgmii_rxd       (rgmii_rxd),
     .rgmii_rx_ctl    (rgmii_rx_ctl),
     .rgmii_txc       (rgmii_txc),
@@ -202,6 +208,10 @@ module stps_shell #(
     .snapshot_data   (snapshot_data),
     .snapshot_last   (snapshot_last),
     .snapshot_ready  (snapshot_ready),
+    .soft_valid      (soft_valid),
+    .soft_data       (soft_data),
+    .soft_last       (soft_last),
+    .soft_fault      (soft_fault),
     .variant_id      (variant_id),
     .status_bits     (status_bits),
     .sticky_set_core (sticky_set_core),

@@ -63,6 +63,8 @@ module stps_top #(
   logic         dump_valid, dump_ready, dump_last;
   logic [31:0]  dump_data;
   logic         dump_truncated;
+  logic         soft_valid, soft_last, soft_fault;
+  logic [31:0]  soft_data;
   logic [7:0]   variant_id;
 
   stps_shell #(
@@ -129,6 +131,10 @@ module stps_top #(
     .dump_data       (dump_data),
     .dump_last       (dump_last),
     .dump_truncated  (dump_truncated),
+    .soft_valid      (soft_valid),
+    .soft_data       (soft_data),
+    .soft_last       (soft_last),
+    .soft_fault      (soft_fault),
     .variant_id      (variant_id)
   );
 
@@ -166,6 +172,10 @@ module stps_top #(
     .dump_data       (dump_data),
     .dump_last       (dump_last),
     .dump_truncated  (dump_truncated),
+    .soft_valid      (soft_valid),
+    .soft_data       (soft_data),
+    .soft_last       (soft_last),
+    .soft_fault      (soft_fault),
     .variant_id      (variant_id)
   );
 

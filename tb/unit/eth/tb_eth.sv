@@ -41,6 +41,8 @@ module tb_eth;
 
   eth_unit #(.PHY_RESET_CYCLES(100)) dut (
     .clk_sys, .rst_sys, .clk_eth_rx(rgmii_rxc), .rst_eth_rx, .clk_core, .rst_core,
+    .clk_finger(clk_core), .rst_finger(rst_core),
+    .soft_valid(1'b0), .soft_data(32'd0), .soft_last(1'b0), .soft_fault(1'b0),
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1), .phy_reset_n,
     .core_reg_valid, .core_reg_write, .core_reg_addr, .core_reg_wdata,

@@ -33,6 +33,10 @@ module stps_core #(
   output logic [31:0]     dump_data,
   output logic            dump_last,
   output logic            dump_truncated,
+  output logic            soft_valid,
+  output logic [31:0]     soft_data,
+  output logic            soft_last,
+  output logic            soft_fault,
   output logic [7:0]      variant_id
 );
 
@@ -62,6 +66,10 @@ module stps_core #(
   assign dump_data = '0;
   assign dump_last = 1'b0;
   assign dump_truncated = 1'b0;
+  assign soft_valid = 1'b0;
+  assign soft_data = '0;
+  assign soft_last = 1'b0;
+  assign soft_fault = 1'b0;
   assign variant_id = 8'(VARIANT);
 
 endmodule
