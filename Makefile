@@ -5,7 +5,7 @@ BUILD ?= build
 PYTHON ?= python3
 JOBS ?= $(shell nproc)
 SEEDS ?= 1 2 3 4
-UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram finger
+UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram finger bank
 export TMPDIR = /tmp
 export PYTHONPATH = $(CURDIR)/model
 
@@ -120,6 +120,8 @@ unit-sdram:
 	tb/unit/sdram/run.sh
 unit-finger:
 	$(PYTHON) tb/unit/finger/run.py
+unit-bank:
+	$(PYTHON) tb/unit/bank/run.py
 
 # planted bugs
 mutants:

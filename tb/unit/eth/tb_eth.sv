@@ -1,4 +1,5 @@
-// Ethernet unit through its RGMII pins: requests, responses, filtering, PAUSE, reports, dumps, resets
+// Ethernet unit through its RGMII pins: requests, responses, filtering, PAUSE, reports, dumps,
+// soft-symbol blocks, resets
 `timescale 1ns / 1ps
 module tb_eth;
 
@@ -9,19 +10,22 @@ module tb_eth;
   localparam logic [47:0] PAUSE_MAC = 48'h0180C2000001;
 
   // clocks, the PHY receive clock runs 200 ppm fast
-  logic clk_sys = 0, clk_core = 0, phy_clk = 0;
+  logic clk_sys = 0, clk_core = 0, clk_finger = 0, phy_clk = 0;
   always #4.000 clk_sys = !clk_sys;
   always #4.167 clk_core = !clk_core;
+  always #6.25 clk_finger = !clk_finger;
   always #3.9992 phy_clk = !phy_clk;
 
   // resets, from the testbench or from the RESET register
   logic [6:0] reset_request;
-  logic sys_hold = 1, core_hold = 1, rx_hold = 1;
-  logic rst_sys, rst_core, rst_eth_rx;
+  logic sys_hold = 1, core_hold = 1, rx_hold = 1, finger_hold = 1;
+  logic rst_sys, rst_core, rst_eth_rx, rst_finger;
   logic rgmii_rxc;
   reset_sync sys_reset (.clk(clk_sys), .rst_async(sys_hold || reset_request[5]), .rst(rst_sys));
   reset_sync core_reset (.clk(clk_core), .rst_async(core_hold || reset_request[2]), .rst(rst_core));
   reset_sync rx_reset (.clk(rgmii_rxc), .rst_async(rx_hold || reset_request[6]), .rst(rst_eth_rx));
+  reset_sync finger_reset (.clk(clk_finger), .rst_async(finger_hold || reset_request[3]),
+                           .rst(rst_finger));
 
   // the PHY delays RXC by 2 ns and samples TXD 2 ns after each TXC edge
   logic [3:0] rgmii_rxd = 0, rgmii_txd;
@@ -38,11 +42,12 @@ module tb_eth;
   logic        dump_valid = 0, dump_last = 0, dump_ready;
   logic [31:0] dump_data = 0;
   logic [8:0]  sticky_set_core = 0, sticky_set_sys = 0;
+  logic        soft_valid = 0, soft_last = 0, soft_fault = 0;
+  logic [31:0] soft_data = 0;
 
   eth_unit #(.PHY_RESET_CYCLES(100)) dut (
     .clk_sys, .rst_sys, .clk_eth_rx(rgmii_rxc), .rst_eth_rx, .clk_core, .rst_core,
-    .clk_finger(clk_core), .rst_finger(rst_core),
-    .soft_valid(1'b0), .soft_data(32'd0), .soft_last(1'b0), .soft_fault(1'b0),
+    .clk_finger, .rst_finger, .soft_valid, .soft_data, .soft_last, .soft_fault,
     .rgmii_rxd, .rgmii_rx_ctl, .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl,
     .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1), .phy_reset_n,
     .core_reg_valid, .core_reg_write, .core_reg_addr, .core_reg_wdata,
@@ -271,6 +276,19 @@ module tb_eth;
     dump_last <= 0;
   endtask
 
+  // soft-symbol blocks of 259 words, one word per finger cycle without a pause
+  task automatic push_block(int number);
+    @(posedge clk_finger);
+    for (int i = 0; i < 259; i++) begin
+      soft_valid <= 1;
+      soft_data <= i == 0 ? {8'h20, 8'h00, 16'(number)} : 32'(number * 1000 + i);
+      soft_last <= i == 258;
+      @(posedge clk_finger);
+    end
+    soft_valid <= 0;
+    soft_last <= 0;
+  endtask
+
   function automatic void check_stream(frame_t frame, byte unsigned kind, int number, int words);
     if (frame.payload[0] != kind || {frame.payload[2], frame.payload[3]} != 16'(number)) begin
       fail($sformatf("expected frame %h number %0d, got %h %0d", kind, number, frame.payload[0],
@@ -302,6 +320,7 @@ module tb_eth;
   initial begin
     #100 sys_hold = 0;
     core_hold = 0;
+    finger_hold = 0;
     rx_hold = 0;
     repeat (200) @(posedge clk_sys);
     if (!phy_reset_n) fail("PHY still in reset");
@@ -384,6 +403,74 @@ module tb_eth;
       end
       if (dumps != 3 || reports != 3) fail("dump or report missing");
     end
+
+    $display("soft-symbol blocks held back until SOFT_ENABLE");
+    access(0, 16'h000D, 0, 0, 32'h0);
+    push_block(400);
+    expect_silence(4000);
+    access(1, 16'h000D, 32'h1, 0, 0);
+    access(0, 16'h000D, 0, 0, 32'h1);
+    push_block(401);
+    push_block(402);
+    wait_frames(2, 20000);
+    if (received.size() == 2) begin
+      check_stream(received.pop_front(), 8'h20, 401, 259);
+      check_stream(received.pop_front(), 8'h20, 402, 259);
+    end
+
+    $display("soft-symbol blocks ahead of the other streams");
+    send_pause(16'd3000);
+    push_report(500);
+    push_dump(501);
+    push_report(502);
+    for (int i = 0; i < 3; i++) push_block(510 + i);
+    repeat (200) @(posedge clk_core);
+    if (received.size() != 0) fail("frame sent while paused");
+    send_pause(16'd0);
+    wait_frames(6, 40000);
+    if (received.size() == 6) begin
+      for (int i = 0; i < 3; i++) check_stream(received.pop_front(), 8'h20, 510 + i, 259);
+      check_stream(received.pop_front(), 8'h10, 500, 31);
+      check_stream(received.pop_front(), 8'h11, 501, 258);
+      check_stream(received.pop_front(), 8'h10, 502, 31);
+    end
+    received.delete();
+
+    $display("soft-symbol blocks dropped while paused");
+    send_pause(16'd3000);
+    for (int i = 0; i < 9; i++) push_block(600 + i);
+    repeat (100) @(posedge clk_sys);
+    if (received.size() != 0) fail("frame sent while paused");
+    send_pause(16'd0);
+    wait_frames(7, 40000);
+    for (int i = 0; i < 7 && received.size() != 0; i++)
+      check_stream(received.pop_front(), 8'h20, 600 + i, 259);
+    expect_silence(4000);
+    access(0, 16'h0003, 0, 0, 32'h200);
+    @(posedge clk_finger) soft_fault <= 1;
+    @(posedge clk_finger) soft_fault <= 0;
+    repeat (50) @(posedge clk_sys);
+    access(0, 16'h0003, 0, 0, 32'h600);
+    access(1, 16'h0003, 32'h600, 0, 0);
+
+    $display("soft-symbol blocks cut by a finger reset");
+    fork
+      push_block(700);
+      begin
+        repeat (100) @(posedge clk_finger);
+        finger_hold = 1;
+        repeat (20) @(posedge clk_finger);
+        finger_hold = 0;
+      end
+    join
+    repeat (50) @(posedge clk_finger);
+    push_block(701);
+    wait_frames(1, 20000);
+    if (received.size() != 0)
+      check_stream(received.pop_front(), 8'h20, 701, 259);
+    expect_silence(4000);
+    access(0, 16'h0003, 0, 0, 32'h0);
+    access(1, 16'h000D, 32'h0, 0, 0);
 
     $display("core in reset");
     core_hold = 1;
