@@ -9,7 +9,7 @@ endpoint and bridges, and the SDRAM snapshot controller with its registers
 and I/O cells. The core ``stps_core``
 (``rtl/core/stps_core.sv``, instance ``core``) contains the chip filters and
 sample buffers, the two search engines, the path detector with the allocator,
-and the core registers. A module whose shape depends on the variant takes
+the finger bank, and the core registers. A module whose shape depends on the variant takes
 ``parameter int VARIANT`` (0 for A, 1 for B). Only the core does, and the
 shell has no variant parameter at all, so that one shell netlist and one shell
 placement serve both variants (``doc/floorplan.rst``). The core reports its
@@ -41,14 +41,16 @@ directory           contents
                     parameters we set)
 ``rtl/eth``         ``eth_unit``, ``rgmii_rx``, ``rgmii_tx``, ``mac_rx``,
                     ``mac_tx``, ``eth_crc32``, ``frame_writer``,
-                    ``reg_endpoint``, ``sys_regs``, ``reg_bridge``,
+                    ``block_writer``, ``reg_endpoint``, ``sys_regs``, ``reg_bridge``,
                     ``phy_control``
 ``rtl/core``        ``stps_core``, ``core_regs``, ``chip_filter``,
                     ``sample_buffer``, ``engine`` with ``engine_seq``,
                     ``code_gen``, ``correlator`` and ``crossbar_grid``
                     (``xbar_beams``, ``xbar_mult``, ``xbar_steer``,
                     ``grid_accum``), ``path_detector`` with ``finger_alloc``,
-                    ``report_tx`` and ``dump_tx``, the simulation checkers
+                    ``report_tx`` and ``dump_tx``, ``finger_bank`` with
+                    ``finger_links``, ``finger_table``, ``finger_blocks`` and
+                    ``finger_unit`` (``finger_lane``), the simulation checkers
                     ``grid_bank_check`` and ``xbar_pass_check``, and the
                     generated tables
                     ``chip_taps.svh`` and ``code_jump.svh``
@@ -89,6 +91,19 @@ signal                 dir   meaning
 ``retime``             out   one-cycle pulse for a ``RETIME`` write
 ``variant_id``         out   8-bit constant, 0 in A and 1 in B, read by the shell as the
                              ``VARIANT`` register without a synchronizer
+=====================  ====  ===========================================================
+
+The core also sends the soft-symbol blocks to the shell, on ``clk_finger``
+and without back-pressure.
+
+=====================  ====  ===========================================================
+signal                 dir   meaning
+=====================  ====  ===========================================================
+``rst_finger``         in    synchronous reset of the finger domain
+``soft_valid``         out   a payload word of a type 0x20 block
+``soft_data``          out   32-bit payload word, byte 0 in bits 31:24
+``soft_last``          out   last word of a block, the 259th
+``soft_fault``         out   one-cycle pulse for ``STICKY`` bit 10
 =====================  ====  ===========================================================
 
 The inputs are valid on the cycle of ``sample_strobe`` and hold their values
@@ -146,7 +161,14 @@ the report and dump FIFOs and the core end of the bridge, which run on
 and commits a frame at its ``last`` word, so ``mac_tx`` only starts a frame
 whose payload is complete. ``mac_tx`` picks a source round robin, registers
 its pick a cycle behind the valids, and adds the FCS one stage after the byte
-stream. The pause timer counts 64 ``clk_sys`` cycles per quantum and only
+stream. With ``LAST_FIRST`` its last source, the soft-symbol blocks, is picked
+ahead of the others whenever it has a frame, and the round robin of the
+others goes on where it was. The blocks come from ``clk_finger`` without
+back-pressure, so ``block_writer`` takes every word and writes a block only
+if ``SOFT_ENABLE`` (through two flops) was set at its first word and the FIFO
+stays linked and has room to its last word. A block that ran out of room is
+discarded up to its last word and pulses the overflow that sets ``STICKY``
+bit 9, and one that was disabled or met a reset is discarded quietly. The pause timer counts 64 ``clk_sys`` cycles per quantum and only
 stops new frames from starting.
 
 ===========  ==========  ====================  ==============================
@@ -157,6 +179,7 @@ response     16 x 33     ``clk_sys``           the endpoint is held back
 report       512 x 33    ``clk_core``          the report is dropped whole
 dump         512 x 33    ``clk_core``          ``dump_ready`` is held low
 snapshot     512 x 33    ``clk_sdram``         the SDRAM engine waits
+soft         2,048 x 33  ``clk_finger``        the block is dropped whole
 ===========  ==========  ====================  ==============================
 
 The snapshot FIFO belongs to ``sdram_snapshot``, and its read side feeds the
@@ -187,6 +210,8 @@ port                   dir  width  clock           function
 ``rst_eth_rx``         in   1      ``clk_eth_rx``  reset
 ``clk_core``           in   1                      120 MHz core clock
 ``rst_core``           in   1      ``clk_core``    reset
+``clk_finger``         in   1                      80 MHz finger clock
+``rst_finger``         in   1      ``clk_finger``  reset
 ``rgmii_*``            in   5      ``clk_eth_rx``  receive pins, into IDDRX1F
 ``rgmii_*``            out  6      ``clk_sys``     transmit pins, from ODDRX1F
 ``mdc``, ``mdio_*``    io                          held idle
@@ -199,6 +224,9 @@ port                   dir  width  clock           function
 ``dump_*``             io          ``clk_core``    grid dump stream with back-pressure
 ``snapshot_*``         io          ``clk_sys``     snapshot frame stream from a packet FIFO,
                                                    the transmitter's source 3
+``soft_*``             in          ``clk_finger``  block payload words and the finger fault,
+                                                   without back-pressure, the transmitter's
+                                                   source 4
 ``variant_id``         in   8      constant        ``VARIANT`` register bits 7:0, from the core
 ``status_bits``        in   7      any             ``STATUS`` bits 6:0
 ``sticky_set_core``    in   9      ``clk_core``    one-cycle pulses that set ``STICKY`` bits
@@ -260,6 +288,9 @@ register answers       ``clk_core``      ``clk_sys``       word handshake
 sticky events          ``clk_core``      ``clk_sys``       word handshake
 peak reports           ``clk_core``      ``clk_sys``       packet FIFO
 grid dumps             ``clk_core``      ``clk_sys``       packet FIFO
+soft-symbol blocks     ``clk_finger``    ``clk_sys``       packet FIFO
+block events           ``clk_finger``    ``clk_sys``       word handshake
+``SOFT_ENABLE``        ``clk_sys``       ``clk_finger``    two flops
 ``status_bits``        any               ``clk_sys``       two flops per bit
 =====================  ================  ================  ====================
 
@@ -284,8 +315,8 @@ the outputs follow as
 
 which equals the specification's rounding because an integer floor can be
 taken in two steps. The search sample leaves the filter 20 cycles after its
-strobe and is written to the buffer one cycle later. The finger output is not
-connected until the finger bank is built.
+strobe and is written to the buffer one cycle later. The finger output goes to
+the finger bank, which takes the first filter's valid and time for all eight.
 
 ``sample_buffer`` holds ``r_a[t]`` for the last 2,048 values of ``t`` in 512
 words of one EBR, four samples per word at word address ``t[10:2]``. Each
@@ -700,8 +731,9 @@ report     31 words, records in parallel                                 32
 A grid therefore takes the detector about 8,800 cycles in either variant. In
 the top-level case ``tb_r13_min_count`` the records of two grids announced in
 the same cycle leave 733 samples apart (8,796 cycles, to within a sample).
-With the link up the report stream never stalls, and with the finger bank
-absent the records never wait.
+With the link up the report stream never stalls, and a record waits only for
+the bank's record crossing, about 10 cycles, or for its unit to take the
+record before it.
 
 =======================  ===  ====================  ==========================================
 port                     dir  width                 meaning
@@ -761,15 +793,70 @@ detector keeps the dump's engine taken until the dump releases the page, and
 a simulation check in ``path_detector`` flags any such cycle. The dump's
 reads are therefore never held back.
 
-Allocator to finger bank
-------------------------
+Finger bank
+-----------
 
-Assignment records (``assign_record_t``: user, slot, action, delay, beam,
-eight weights of 20 bits, effect time) leave the allocator as a valid and
-ready stream in ``clk_core``. Until the finger bank joins the core, the core
-ties ``ready`` high and the records are seen only in the peak reports.
-``finger_reset`` is ``rst_finger`` through a two-flop synchronizer into
-``clk_core``, and it will also cover the record crossing once that exists.
+``finger_bank`` holds the four finger units on ``clk_finger`` and joins them
+to the core through ``finger_links``. Assignment records (``assign_record_t``:
+user, slot, action, delay, beam, eight weights of 20 bits, effect time) leave
+the allocator as a valid and ready stream in ``clk_core`` and cross one at a
+time through a word handshake. ``finger_reset`` is ``rst_finger`` through a
+two-flop synchronizer into ``clk_core``, and the allocator drops a record
+that waits while it is asserted.
+
+=====================  ====  ==========================================================
+crossing               to    mechanism
+=====================  ====  ==========================================================
+finger samples         all   ``async_fifo``, 16 words of ``{t, f_7 .. f_0}`` (192 bits)
+records                one   ``word_handshake`` of 216 bits, routed by user
+committed users        all   ``word_handshake`` of 47 bits (user, code, offset)
+``LMS_STEP``           all   ``word_handshake`` of 8 bits (engine 1, engine 0)
+=====================  ====  ==========================================================
+
+``finger_links`` registers ``restart`` while ``rst_finger`` is asserted or any
+of the four crossings is not linked on the finger side, and the units take
+``restart`` as their reset. While it is high every transfer to the units is
+held. After it falls the sample words of 2,048 cycles are dropped, because a
+unit clears its sum memory (256 cycles in A, 1,024 in B) before it takes
+samples at the full rate, and a 16-word FIFO could not bridge that. A word
+then goes to the units only in a cycle in which all four are ready, so they
+run in step.
+
+``finger_table`` keeps the committed table on ``clk_core``. It reads an
+engine's users from the shadow one per cycle after the engine's
+``commit_ack``, which is safe because the shadow refuses writes until the
+commit's response, at least 131 cycles after the last acknowledgement. The
+code and offset that each user's unit holds are kept in distributed RAM with
+a flag per user, and an active user whose entry differs is queued and sent,
+lowest user first. While any crossing is down on the ``clk_core`` side, the
+queue is refilled with every committed active user, so the units get the
+table back after each restart. ``LMS_STEP`` is taken per engine at its
+acknowledgement and sent after it and after each restart.
+
+``finger_blocks`` gathers the soft symbols. Each unit sends at most one in 16
+cycles, so each has a holding register, and one symbol per cycle is written
+into the block buffer, ``GROUPS`` EBRs of 512 x 36 (2 in A, 4 in B) holding
+two blocks of every user group. A word sits in bank ``{s0[4], g[1]}`` (``s0[4]``
+alone in A) at address ``{g[0], k, i}`` for user ``16g + i`` and slot
+``s0 + k``, with bits 4:1 of its block number as a tag, so that a word left
+from an older block reads as zero. The buffer is cleared after every restart,
+once a readout in progress has ended. The open block closes at the first
+symbol of its slot 20 or later, and each group is then read out as three
+header words and 256 symbols, one word per cycle and two cycles of EBR
+latency behind the address, while the next block fills the other half.
+
+=====================  ====  ===========================================================
+``finger_bank`` port   dir   meaning
+=====================  ====  ===========================================================
+``sample_*``           in    first filter's ``finger_valid`` and ``finger_time``, and the
+                             eight ``finger_sample`` words, ``clk_core``
+``record_*``           io    allocator record stream, ``clk_core``, not ready in reset
+``shadow_*``           in    shadow user table and ``LMS_STEP`` from ``core_regs``
+``commit_ack``         in    the engines' one-cycle acknowledgements
+``block_*``            out   block payload words, ``clk_finger``, to ``soft_*``
+``fault``              out   a unit's ``sample_gap`` or ``symbol_lost`` rising, a late
+                             symbol, or a holding register overwritten
+=====================  ====  ===========================================================
 
 SDRAM snapshot
 --------------
@@ -808,7 +895,7 @@ Finger unit
 a quarter of the users in ``clk_finger``: unit ``k`` has users ``8k`` to
 ``8k + 7`` on all eight antennas in A, or users ``16k`` to ``16k + 15`` on the
 four antennas of their sector in B, with ``SLOTS_PER_USER`` finger slots each.
-The bank will hold four units. A unit takes one sampling instant per word and
+The bank holds four units. A unit takes one sampling instant per word and
 runs a round of 16 cycles for every two samples. In each round every finger
 slot is visited once and takes one chip of its own delay on each antenna. The
 finished symbols are weighted and added into each user's sum, and the sum

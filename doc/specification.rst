@@ -894,6 +894,18 @@ the boundary. A pilot step of one of the engine's fingers uses the new
 boundary time of the commit response, and the old one when it ends 1,024
 samples or more before it. In between it may use either.
 
+A unit loads the code of each user written into it by stepping from chip 0,
+one chip per cycle, until it stands at the user's current chip. It loads one
+user at a time, lowest user first, in up to 53,000 cycles (6,700 samples)
+each. A finger whose assignment takes effect before its user's code is
+loaded despreads with a wrong code, adapts on it, and is not defined until
+the bank restarts. With ``m`` users of one unit written together, by one
+commit or after a restart, a finger is defined when its assignment takes
+effect at least ``6,700 m`` samples after the table reached the bank. The
+first grid of a new user takes effect ``N x 512 + 3,072`` samples after the
+boundary, 13,312 samples at the default ``N``, which covers one user per
+unit and not always two.
+
 A user that has not been active in a committed table since the bank last
 restarted has no table entry in its unit. It sends no soft symbols and its
 entries in the blocks are zeros. A user that is made inactive keeps its entry
