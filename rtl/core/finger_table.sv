@@ -1,7 +1,8 @@
 // Committed user table of the finger units, on clk_core. When an engine
 // acknowledges a commit, its users are read from the shadow one per cycle,
 // which is safe because the shadow refuses writes until the commit's response,
-// at least 131 cycles after the last acknowledgement. An active user whose code
+// at least 131 cycles after the last acknowledgement, and reading both
+// engines' users takes at most 70. An active user whose code
 // or offset its unit does not hold yet is queued and sent to clk_finger, and
 // LMS_STEP goes with it. While the crossings are down every committed active
 // user is queued again, so the units get the table back after each restart.
@@ -48,12 +49,12 @@ module finger_table
   logic                  reading, read_engine;
   logic [LOCAL_BITS-1:0] read_local;
 
-  // read stage
-  logic                  compare_valid;
-  logic [INDEX_BITS-1:0] compare_index;
-  logic [40:0]           compare_entry;
-  logic                  compare_active;
-  logic                  take_entry;
+  // read, compare and write stages; successive users differ, so the stages
+  // never meet on one entry
+  logic                  compare_valid, compare_active, compare_held;
+  logic [INDEX_BITS-1:0] compare_index, write_index;
+  logic [40:0]           compare_entry, compare_stored, write_entry;
+  logic                  write_valid, write_active, write_entry_valid;
 
   always_ff @(posedge clk) begin
     logic [INDEX_BITS-1:0] index;
@@ -62,14 +63,22 @@ module finger_table
     compare_index <= index;
     compare_entry <= {shadow_code[index], shadow_offset[index]};
     compare_active <= shadow_active[index];
+    compare_stored <= held_entry[index];
+    compare_held <= held[index];
   end
 
-  assign take_entry = compare_valid && compare_active
-                      && (!held[compare_index] || held_entry[compare_index] != compare_entry);
+  always_ff @(posedge clk) begin
+    write_valid <= compare_valid && !rst;
+    write_index <= compare_index;
+    write_entry <= compare_entry;
+    write_active <= compare_active;
+    write_entry_valid <= compare_valid && compare_active
+                         && (!compare_held || compare_stored != compare_entry);
+  end
 
   always_ff @(posedge clk)
-    if (take_entry)
-      held_entry[compare_index] <= compare_entry;
+    if (write_entry_valid)
+      held_entry[write_index] <= write_entry;
 
   // reading the shadow
   always_ff @(posedge clk)
@@ -96,24 +105,29 @@ module finger_table
       end
     end
 
-  // queue of users to send, refilled from the committed flags while the
-  // crossings are down
-  logic                  any_queued;
-  logic [INDEX_BITS-1:0] first_queued;
+  // Queued users are sent by a pointer that visits one user per cycle, which
+  // keeps a priority encoder over all users off the path. A word crossing
+  // takes about ten cycles, so the pointer costs little.
+  logic [INDEX_BITS-1:0] scan;
+  logic                  sending;
 
-  always_comb begin
-    any_queued = 1'b0;
-    first_queued = '0;
-    for (int u = USERS - 1; u >= 0; u--)
-      if (queued[u]) begin
-        any_queued = 1'b1;
-        first_queued = INDEX_BITS'(u);
+  always_ff @(posedge clk)
+    if (rst || !link) begin
+      scan <= '0;
+      sending <= 1'b0;
+    end else if (sending) begin
+      if (user_ready)
+        sending <= 1'b0;
+    end else begin
+      scan <= scan + 1'b1;
+      if (queued[scan]) begin
+        sending <= 1'b1;
+        user_index <= 6'(scan);
+        {user_code, user_offset} <= held_entry[scan];
       end
-  end
+    end
 
-  assign user_valid = any_queued;
-  assign user_index = 6'(first_queued);
-  assign {user_code, user_offset} = held_entry[first_queued];
+  assign user_valid = sending;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -124,14 +138,14 @@ module finger_table
       if (!link) begin
         held <= committed_active;
         queued <= committed_active;
-      end else if (user_valid && user_ready)
-        queued[first_queued] <= 1'b0;
+      end else if (!sending && queued[scan])
+        queued[scan] <= 1'b0;
 
-      if (compare_valid) begin
-        committed_active[compare_index] <= compare_active;
-        if (take_entry) begin
-          held[compare_index] <= 1'b1;
-          queued[compare_index] <= 1'b1;
+      if (write_valid) begin
+        committed_active[write_index] <= write_active;
+        if (write_entry_valid) begin
+          held[write_index] <= 1'b1;
+          queued[write_index] <= 1'b1;
         end
       end
     end
