@@ -105,26 +105,30 @@ module finger_table
       end
     end
 
-  // Queued users are sent by a pointer that visits one user per cycle, which
-  // keeps a priority encoder over all users off the path. A word crossing
-  // takes about ten cycles, so the pointer costs little.
-  logic [INDEX_BITS-1:0] scan;
-  logic                  sending;
+  // Queued users are sent by a pointer that visits one user per cycle and
+  // looks its flag up a cycle ahead, which keeps a priority encoder and a wide
+  // select off the path. A word crossing takes about ten cycles, so the
+  // pointer costs little.
+  logic [INDEX_BITS-1:0] scan, found;
+  logic                  hit, sending;
 
   always_ff @(posedge clk)
     if (rst || !link) begin
       scan <= '0;
+      hit <= 1'b0;
       sending <= 1'b0;
     end else if (sending) begin
       if (user_ready)
         sending <= 1'b0;
+    end else if (hit) begin
+      hit <= 1'b0;
+      sending <= 1'b1;
+      user_index <= 6'(found);
+      {user_code, user_offset} <= held_entry[found];
     end else begin
+      hit <= queued[scan];
+      found <= scan;
       scan <= scan + 1'b1;
-      if (queued[scan]) begin
-        sending <= 1'b1;
-        user_index <= 6'(scan);
-        {user_code, user_offset} <= held_entry[scan];
-      end
     end
 
   assign user_valid = sending;
@@ -138,8 +142,8 @@ module finger_table
       if (!link) begin
         held <= committed_active;
         queued <= committed_active;
-      end else if (!sending && queued[scan])
-        queued[scan] <= 1'b0;
+      end else if (!sending && hit)
+        queued[found] <= 1'b0;
 
       if (write_valid) begin
         committed_active[write_index] <= write_active;
