@@ -49,22 +49,47 @@ module finger_table
   logic                  reading, read_engine;
   logic [LOCAL_BITS-1:0] read_local;
 
-  // read, compare and write stages; successive users differ, so the stages
-  // never meet on one entry
+  // read, select, compare and write stages; successive users differ, so the
+  // stages never meet on one entry. The shadow is read as 16-way selects per
+  // group of 16 users, which word_select builds at 8 LUT4 a bit, about half of
+  // what synthesis makes of one wide select.
+  localparam int QUARTERS = USERS / 16;
+
+  logic                  select_valid;
+  logic [INDEX_BITS-1:0] select_index;
+  logic [QUARTERS-1:0][41:0] quarter_entry;
   logic                  compare_valid, compare_active, compare_held;
   logic [INDEX_BITS-1:0] compare_index, write_index;
   logic [40:0]           compare_entry, compare_stored, write_entry;
   logic                  write_valid, write_active, write_entry_valid;
 
+  for (genvar q = 0; q < QUARTERS; q++) begin : quarter
+    logic [15:0][41:0] entries;
+    logic [41:0]       chosen;
+
+    for (genvar i = 0; i < 16; i++) begin : entry
+      assign entries[i] = {shadow_active[16 * q + i], shadow_code[16 * q + i],
+                           shadow_offset[16 * q + i]};
+    end
+
+    word_select #(.WIDTH(42), .WAYS(16)) pick (
+      .data   (entries),
+      .select (read_local[3:0]),
+      .out    (chosen)
+    );
+
+    always_ff @(posedge clk)
+      quarter_entry[q] <= chosen;
+  end
+
   always_ff @(posedge clk) begin
-    logic [INDEX_BITS-1:0] index;
-    index = INDEX_BITS'({read_engine, read_local});
-    compare_valid <= reading && !rst;
-    compare_index <= index;
-    compare_entry <= {shadow_code[index], shadow_offset[index]};
-    compare_active <= shadow_active[index];
-    compare_stored <= held_entry[index];
-    compare_held <= held[index];
+    select_valid <= reading && !rst;
+    select_index <= INDEX_BITS'({read_engine, read_local});
+    compare_valid <= select_valid && !rst;
+    compare_index <= select_index;
+    {compare_active, compare_entry} <= quarter_entry[select_index[INDEX_BITS-1:4]];
+    compare_stored <= held_entry[select_index];
+    compare_held <= held[select_index];
   end
 
   always_ff @(posedge clk) begin
