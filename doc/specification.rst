@@ -927,7 +927,10 @@ the restart the bank writes every user that is active in its copy of the
 committed table into its unit again, so a finger reset needs no new commit. A
 core reset returns that copy to no active user and ``LMS_STEP`` 4. Both resets
 also make the allocator free every user's slots, so each user's fingers come
-back with the records of its next grid.
+back with the records of its next grid. The record port on ``clk_core``
+closes in the first cycle of a core reset, but it learns of a finger reset
+only through the crossing, three core cycles later. A record taken in those
+cycles is dropped with the others and never reaches a unit.
 
 The units count slots from their first sample after the restart and do not
 follow a later jump of ``sample_time``. From a ``RETIME`` until the next

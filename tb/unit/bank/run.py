@@ -95,7 +95,8 @@ def build_case(variant, seed, kind):
     case.commit(100)
 
     if kind != "normal":
-        # the records leave with the reset's release, one of them offered at once
+        # new records after the reset, the first offered a sample into the reset,
+        # so that it waits through it and is taken once the crossing links again
         case.records = [r for r in case.records if r.effect_time - START < RESET_AT - 1_000]
         case.event(RESET_AT, FINGER_RESET if kind == "finger-reset" else CORE_RESET, 40)
         restart = RESET_AT + 10
@@ -105,7 +106,7 @@ def build_case(variant, seed, kind):
         for n, user in enumerate(chosen[:4]):
             delay = case.paths[user][0][0]
             case.delayed(user, 0, finger.ACTION_ASSIGNED, delay, restart + LOADED + 31 * n,
-                         RESET_AT + 4 if n == 0 else restart + 50 * n)
+                         RESET_AT + 1 if n == 0 else restart + 50 * n)
     case.records.sort(key=lambda r: r.issue)
     return case
 
