@@ -1,9 +1,9 @@
 // Finger bank: four finger units on clk_finger, their crossings from the core
 // and the gathering of their soft symbols into type 0x20 block payloads. The
 // samples of each sampling instant go to all four units at once, records go
-// to the unit of their user, and the committed users and LMS_STEP follow each
-// commit. The units are held in reset while any crossing is down, so a core
-// reset restarts them as a finger reset does.
+// to the unit of their user through a queue per unit, and the committed users
+// and LMS_STEP follow each commit. The units are held in reset while any
+// crossing is down, so a core reset restarts them as a finger reset does.
 module finger_bank
   import stps_pkg::*;
 #(
@@ -81,6 +81,30 @@ module finger_bank
     .lms_step        (lms_step)
   );
 
+  // A unit holds a record back while the slot's previous record has not taken
+  // effect, up to about 3,600 samples at ACCUM_COUNT 3. The queues keep that
+  // wait away from the allocator, whose detector would otherwise stall and
+  // hold pages back from the engines.
+  logic [3:0]       queue_ready, queue_valid;
+  logic [3:0][$bits(assign_record_t)-1:0] queue_record;
+  logic [1:0]       record_unit;
+
+  assign record_unit = 2'(record_out.user / 6'(UNIT_USERS));
+  assign record_taken = queue_ready[record_unit];
+
+  for (genvar k = 0; k < 4; k++) begin : queue
+    finger_queue #(.WIDTH($bits(assign_record_t)), .DEPTH_LOG2(4)) records (
+      .clk       (clk_finger),
+      .rst       (restart),
+      .in_valid  (record_arrived && record_unit == 2'(k)),
+      .in_ready  (queue_ready[k]),
+      .in_data   (record_out),
+      .out_valid (queue_valid[k]),
+      .out_ready (unit_record_ready[k]),
+      .out_data  (queue_record[k])
+    );
+  end
+
   // units
   logic [3:0]       unit_sample_ready, unit_record_ready;
   logic [3:0]       unit_soft_valid, unit_gap, unit_lost;
@@ -88,11 +112,8 @@ module finger_bank
   logic [3:0][26:0] unit_soft_slot;
   logic [3:0][15:0] unit_soft_i, unit_soft_q;
   logic [3:0][31:0] unit_soft_value;
-  logic [1:0]       record_unit;
 
   assign word_ready = &unit_sample_ready;
-  assign record_unit = 2'(record_out.user / 6'(UNIT_USERS));
-  assign record_taken = unit_record_ready[record_unit];
 
   for (genvar k = 0; k < 4; k++) begin : unit
     finger_unit #(
@@ -109,9 +130,9 @@ module finger_bank
       .user_index   (user_index),
       .user_code    (user_code),
       .user_offset  (user_offset),
-      .record_valid (record_arrived && record_unit == 2'(k)),
+      .record_valid (queue_valid[k] && !restart),
       .record_ready (unit_record_ready[k]),
-      .record       (record_out),
+      .record       (assign_record_t'(queue_record[k])),
       .lms_step     (lms_step[4 * (k / 2) +: 4]),
       .soft_valid   (unit_soft_valid[k]),
       .soft_user    (unit_soft_user[k]),

@@ -35,7 +35,7 @@ spec.loader.exec_module(finger_bench)
 RTL = ["rtl/pkg/stps_pkg.sv", "rtl/lib/sync_bits.sv", "rtl/lib/reset_handshake_side.sv",
        "rtl/lib/reset_handshake.sv", "rtl/lib/async_fifo.sv", "rtl/lib/word_handshake.sv",
        "rtl/lib/ebr_sdp.sv", "rtl/lib/word_select.sv", "rtl/core/finger_lane.sv", "rtl/core/finger_unit.sv",
-       "rtl/core/finger_table.sv", "rtl/core/finger_links.sv", "rtl/core/finger_blocks.sv", "rtl/core/finger_bank.sv"]
+       "rtl/core/finger_table.sv", "rtl/core/finger_queue.sv", "rtl/core/finger_links.sv", "rtl/core/finger_blocks.sv", "rtl/core/finger_bank.sv"]
 START = finger_bench.START
 LMS_STEP = 5
 RESET_AT = 22_000
@@ -43,6 +43,7 @@ RESET_AT = 22_000
 # so the first records take effect after every user of the case is loaded.
 LOADED = 13_500
 SHADOW, STEP, ACK, FINGER_RESET, CORE_RESET = range(5)
+RECORD_WAIT = 100
 
 
 class BankCase(finger_bench.Case):
@@ -89,6 +90,10 @@ def build_case(variant, seed, kind):
             case.record(user, f, finger.ACTION_ASSIGNED, delays[f], LOADED + 41 * n + 7 * f)
         if n == 2:
             case.record(user, 0, finger.ACTION_KEPT, delays[0] + 1, 19_000)
+            # a second move of the slot before the first has taken effect, as
+            # the allocator sends them at ACCUM_COUNT 3, and another slot behind it
+            case.delayed(user, 0, finger.ACTION_KEPT, delays[0], 19_600, 18_900)
+            case.delayed(user, 2, finger.ACTION_KEPT, delays[2] + 1, 19_650, 18_910)
         if n == 5:
             case.record(user, 1, finger.ACTION_RELEASED, delays[1], 20_000)
     case.idle[chosen[0] + 1] = (int(case.rng.integers(1 << 24)), 777)
@@ -134,7 +139,7 @@ def read_log(path):
         elif p[0] == "X":
             problems.append(" ".join(p[1:]))
         elif p[0] == "E":
-            end = (int(p[1]), int(p[2]))
+            end = (int(p[1]), int(p[2]), int(p[3]))
     return symbols, words, faults, resets, problems, end
 
 
@@ -245,9 +250,13 @@ def check(case, pairs, log):
     failures = list(problems)
     if end is None:
         return failures + ["log has no end record"]
-    if end != (len(case.records), len(case.events)):
+    if end[:2] != (len(case.records), len(case.events)):
         failures.append(f"{end[0]} of {len(case.records)} records and {end[1]} of"
                         f" {len(case.events)} events taken")
+    # the allocator must never wait long for the bank, or its detector stalls
+    print(f"  longest record wait {end[2]} core cycles")
+    if end[2] > RECORD_WAIT:
+        failures.append(f"a record waited {end[2]} core cycles for the bank")
     groups = params.VARIANTS[case.variant]["users"] // 16
     blocks, format_failures = split_blocks(words, case.variant)
     failures += format_failures

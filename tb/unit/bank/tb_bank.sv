@@ -73,7 +73,7 @@ module tb_bank;
       repeat (11) @(posedge clk_core);
     end
     repeat (3000) @(posedge clk_core);
-    $fwrite(log_file, "E %0d %0d\n", next_record, next_event);
+    $fwrite(log_file, "E %0d %0d %0d\n", next_record, next_event, record_wait_max);
     $fclose(log_file);
     $finish;
   end
@@ -126,8 +126,17 @@ module tb_bank;
     end
   end
 
-  // records, each offered once its issue sample has gone in and held until taken
+  // records, each offered once its issue sample has gone in and held until
+  // taken, and the longest wait of one outside the resets
+  int record_wait, record_wait_max;
+
   always @(posedge clk_core) begin
+    if (record_valid && !record_ready && !rst_core && !rst_finger)
+      record_wait <= record_wait + 1;
+    else
+      record_wait <= 0;
+    if (record_wait > record_wait_max)
+      record_wait_max <= record_wait;
     if (record_valid && record_ready) begin
       record_valid <= 1'b0;
       next_record <= next_record + 1;
@@ -141,6 +150,8 @@ module tb_bank;
   initial begin
     record_valid = 1'b0;
     next_record = 0;
+    record_wait = 0;
+    record_wait_max = 0;
   end
 
   // no transfer while the logic behind a port is in reset
