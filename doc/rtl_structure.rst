@@ -49,7 +49,7 @@ directory           contents
                     (``xbar_beams``, ``xbar_mult``, ``xbar_steer``,
                     ``grid_accum``), ``path_detector`` with ``finger_alloc``,
                     ``report_tx`` and ``dump_tx``, ``finger_bank`` with
-                    ``finger_links``, ``finger_table``, ``finger_blocks`` and
+                    ``finger_links``, ``finger_table``, ``finger_queue``, ``finger_blocks`` and
                     ``finger_unit`` (``finger_lane``), the simulation checkers
                     ``grid_bank_check`` and ``xbar_pass_check``, and the
                     generated tables
@@ -808,7 +808,8 @@ that waits while it is asserted.
 crossing               to    mechanism
 =====================  ====  ==========================================================
 finger samples         all   ``async_fifo``, 16 words of ``{t, f_7 .. f_0}`` (192 bits)
-records                one   ``word_handshake`` of 216 bits, routed by user
+records                one   ``word_handshake`` of 216 bits, routed by user into a
+                             ``finger_queue`` of 16 records per unit
 committed users        all   ``word_handshake`` of 47 bits (user, code, offset)
 ``LMS_STEP``           all   ``word_handshake`` of 8 bits (engine 1, engine 0)
 =====================  ====  ==========================================================
@@ -821,6 +822,12 @@ unit clears its sum memory (256 cycles in A, 1,024 in B) before it takes
 samples at the full rate, and a 16-word FIFO could not bridge that. A word
 then goes to the units only in a cycle in which all four are ready, so they
 run in step.
+
+A unit holds its record port low from a record for a slot with a pending
+record until that one takes effect, so each unit has a queue of 16 records in
+distributed RAM in front of it. Without the queues the allocator waited
+thousands of cycles at ``ACCUM_COUNT`` 3, its detector kept the engines'
+pages, and an engine skipped the first job of a grid (``tb_basic`` in B).
 
 ``finger_table`` keeps the committed table on ``clk_core``. It reads an
 engine's users from the shadow one per cycle after the engine's

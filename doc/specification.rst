@@ -868,11 +868,18 @@ finger samples         each sampling instant ``t`` of the chip filters, ``f_a[t]
                        all eight antennas with ``t`` the aligned time, as one word
                        through a 16-word gray-coded FIFO, and every word to all four
                        units
-records                one at a time through a word handshake, each to the unit of its
-                       user, while the allocator waits for the crossing
+records                one at a time through a word handshake into a queue of 16 records
+                       for the unit of their user
 user table             the committed active users' codes and frame offsets, and
                        ``LMS_STEP`` per engine, through two word handshakes
 =====================  ================================================================
+
+A unit takes a record for a slot only once the slot's previous record has
+taken effect. At ``ACCUM_COUNT`` 3 the next grid's record for the same slot
+can arrive up to 3,600 samples before that, and the queue holds it and the
+records behind it meanwhile, so the allocator waits only for the crossing,
+about 10 core cycles a record. Records of one unit reach it in the order the
+allocator sent them.
 
 The samples arrive every 8 ``clk_finger`` cycles and the units take them at
 that rate. A word that finds the FIFO full is lost. A unit that sees a gap in
