@@ -151,7 +151,7 @@ units:
 	    if (match($$11, m "\\*[0-9]+@[0-9]+")) { split(substr($$11, RSTART, RLENGTH), p, "@"); g = p[2] } \
 	    print g }' flow/units.tsv); \
 	  if grep -q "^module $$module\b" $$($(PYTHON) flow/filelist.py); then \
-	    placer=static; case $$module in grid_accum|sample_buffer) placer=heap;; esac; \
+	    placer=static; case $$module in grid_accum|sample_buffer|finger_blocks) placer=heap;; esac; \
 	    PLACER=$$placer $(MAKE) --no-print-directory ooc UNIT=$$module OOC_TARGET=$$goal \
 	      > $(BUILD)/ooc-$$module-$(VARIANT).txt 2>&1 \
 	      || echo "ooc $$module: see $(BUILD)/ooc-$$module-$(VARIANT).txt"; \

@@ -675,13 +675,18 @@ correlator A / B             core        160 MHz      175.3 / 191.0 MHz (2 / 1)
 sequencer A / B              core        160 MHz      173.1 / 162.7 MHz (1)
 crossbar and grid A / B      core        160 MHz      170.6 / 172.9 MHz (3 / 2)
 path detector A / B          core        160 MHz      150.9 / 145.9 MHz (1)
-Ethernet unit                core        160 MHz      166.8 MHz (4)
-Ethernet unit                eth_rx      167 MHz      176.2 MHz (4)
-Ethernet unit                sys         167 MHz      155.8 MHz (4)
+Ethernet unit                core        160 MHz      193.3 MHz (4)
+Ethernet unit                eth_rx      167 MHz      192.4 MHz (4)
+Ethernet unit                sys         167 MHz      165.6 MHz (4)
+Ethernet unit                finger      107 MHz      180.3 MHz (4)
 SDRAM snapshot controller    sdram       133 MHz      133.0 MHz (1)
 SDRAM snapshot controller    core        160 MHz      163.2 MHz (4)
 SDRAM snapshot controller    sys         167 MHz      194.1 MHz (2)
 finger unit A, 4 / 6 slots   finger      107 MHz      99.0 / 75.9 MHz (4)
+finger bank crossings B      core        160 MHz      173.6 MHz (4)
+finger bank crossings B      finger      107 MHz      162.4 MHz (4)
+finger bank blocks B         finger      107 MHz      136.5 MHz (4)
+finger bank record queue     finger      107 MHz      215.5 MHz (2)
 ===========================  ==========  ===========  ===============================
 
 The correlator, sequencer and path detector rows come from two seeds each at
@@ -689,8 +694,9 @@ The correlator, sequencer and path detector rows come from two seeds each at
 four seeds of ``crossbar_grid`` at dc45226 (``runs/2026-12-22-crossbar-grid.md``),
 the SDRAM
 controller's from ``runs/2026-12-22-sdram-unit-timing.md``, the finger
-unit's from ``doc/rtl_structure.rst`` and the others from the earlier runs of
-``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
+unit's from ``doc/rtl_structure.rst``, the Ethernet unit's and the finger
+bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
+runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
 ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output is
 0.7 ns at speed grade 8, with two cycles of read latency. The store's data
 enters ``crossbar_grid`` at its ports, so its path is timed with a store of
@@ -794,6 +800,60 @@ through its code state memory, three quarters of it routing. With six slots
 the third lane's path from the capture arbitration into the combiner's held
 registers limits the seeds to 75.9 to 90.9 MHz, and the goal is not met. The
 six-slot build takes a thirteenth multiplier, which was not traced.
+
+Finger bank around the units
+----------------------------
+
+The bank's own logic is timed without its units, because they are being made
+smaller apart from it. ``finger_links`` holds the four crossings from
+``clk_core`` and the committed table, ``finger_blocks`` the soft-symbol
+buffer and its readout, and ``finger_queue`` one of the four record queues.
+The crossings were timed at 160 MHz on both clocks, above the 107 MHz goal of
+``clk_finger``. B has the larger table and buffer, and its figures are the
+ones below. The commands were ``make ooc UNIT=finger_links VARIANT=B
+OOC_TARGET=160`` at 11fd616, ``PLACER=heap make ooc UNIT=finger_blocks
+VARIANT=B OOC_TARGET=107`` at c4ba748 (the static placer did not get below
+50% EBR overlap) and ``make ooc UNIT=finger_queue OOC_TARGET=107
+SEEDS="1 2"`` at 5b0863f. LUT4 is counted as the plan counts it, from
+``synth_ecp5``.
+
+========================  ======  =========  =====  ===  =================================
+module                    LUT4    LUT cells  FF     EBR  MHz on seeds 1 to 4
+========================  ======  =========  =====  ===  =================================
+``finger_links``, B       2,936   3,230      1,425  0    core 184.2, 173.6, 180.6, 184.2,
+                                                         finger 173.8, 189.8, 186.5, 162.4
+``finger_blocks``, B      650     676        527    4    136.5 to 148.0
+``finger_queue``, one     272     394        14     0    215.5, 216.8 (seeds 1, 2)
+bank logic, B             4,674              2,008  4
+========================  ======  =========  =====  ===  =================================
+
+The bank's logic adds 4,674 LUT4, 2,008 flip-flops and 4 EBRs to the four
+units, and no multiplier. Almost half of the LUT4 in ``finger_links`` read the shadow
+table, 64 users of 42 bits through 16-way word selects (1,344 LUT4), and the
+record and sample memories are distributed RAM (the 16 x 192 sample FIFO and
+the four 16 x 216 record queues, 1,056 LUT4). The bank's row of 11,000 LUT4
+and 8,000 flip-flops is already exceeded fivefold by the units alone, and the
+row is not raised.
+
+The Ethernet unit carries the soft-symbol FIFO, the block writer, the fifth
+source of the transmitter and ``SOFT_ENABLE``. ``make ooc UNIT=eth_unit
+OOC_TARGET=167`` at 96b220e (the Ethernet RTL of 66f9bf1) gives the figures
+below, beside the same synthesis of the unit at d27c223, before the blocks.
+
+===================  ======  =====  ===  ==============================
+Ethernet unit        LUT4    FF     EBR  ``clk_sys`` on seeds 1 to 4
+===================  ======  =====  ===  ==============================
+before, d27c223      2,303   2,568  3    not placed
+with blocks          2,820   2,815  7    180.5, 175.3, 165.6, 175.1
+===================  ======  =====  ===  ==============================
+
+The blocks add 517 LUT4, 247 flip-flops and the four EBRs of the 2,048-word
+FIFO. The unit alone stays inside its row of 3,300 LUT4, 3,000 flip-flops and
+8 EBRs. With the core registers in the same row, which took 1,760
+flip-flops when the row was last measured, the row stays exceeded, as before.
+``clk_sys`` misses its goal on seed 3 by 1%, on a path that starts at the
+response FIFO's full flag, as in the earlier runs, and ends in the system
+registers' count of committed responses. The block logic is not on it.
 
 SDRAM snapshot
 --------------

@@ -1,0 +1,92 @@
+# Finger bank joined to the core, and the soft-symbol stream
+
+The bank puts the four finger units behind four crossings from `clk_core`
+(`finger_links`), gathers their soft symbols into type 0x20 blocks
+(`finger_blocks`) and hands the blocks to a fifth, prioritized source of the
+Ethernet transmitter. These runs decided its shape.
+
+## Bank testbench
+
+`make unit-bank` (`tb/unit/bank/run.py`) drives the bank with finger samples,
+records, shadow writes and commit acknowledgements and compares every unit's
+soft symbols and every block word with `model/stps/finger.py`, in a plain run,
+across a finger reset and across a core reset.
+
+| run | result | cause | fix |
+|---|---|---|---|
+| first, A plain | sample gap flagged in all four units at sample 54 | a unit clears its sum memory for 256 cycles (1,024 in B) before it runs, and the 16-word FIFO overflowed | the words of the first 2,048 cycles after a restart are dropped |
+| records from 2,500 samples | 11,975 symbol and block words differ, to the end of the run | the unit loads a user's code by stepping from chip 0, up to 53,000 cycles a user; a finger assigned earlier adapts on a wrong code and never meets the model again | records start after 13,500 samples, and the limit is stated in the specification |
+| B | users 49 and 62 send no symbols | unit 3 of B compares the user with `FIRST_USER + USERS` in six bits, which wraps to 0, so it takes no user and no record | not in the bank, listed in `tb/unit/bank/known_misses.txt` |
+| core reset | record port ready in the first cycle of the reset | the link flops fall a cycle late | the port is gated with `rst_core` |
+| record offered with a finger reset | the record is lost | the core side learns of the reset three cycles later through the crossing | the rule is stated, and the bench offers it a sample into the reset |
+
+Lines from the last run at 5b0863f:
+
+    PASS bank normal A
+      longest record wait 0 core cycles
+      run: 124 blocks, 31040 entries compared, 4045 nonzero
+    PASS bank finger-reset A
+    PASS bank core-reset A
+    MISS bank normal B, 1240 listed failures, first: run user 49: slots missing or repeated
+
+In B every other user, the block format and counts, and both resets pass;
+only the users of unit 3 fail. `--corrupt` (one flipped sample bit) fails the
+run, 560 differences in A.
+
+## Top-level cases
+
+`tb_basic` in B failed on the first build with the bank: a report's first
+job one symbol late (T 7108, k 9 against the model's T 6596, k 8). At
+`ACCUM_COUNT` 3 the allocator sends the next grid's record for a slot while
+the previous one is still pending, and the unit holds its record port low
+until that one takes effect. The allocator then waited, the detector kept
+the engine's page, and the engine skipped a job. A queue of 16 records per
+unit (`finger_queue`) keeps that wait away from the allocator, and
+`tb_basic` B then passed. The bench now fails a record that waits more than
+100 core cycles.
+
+`tb_basic` in A with `SOFT_ENABLE` written to 1 (a case file kept outside
+`tests/cases`) sent 50 blocks over 40,000 samples, 25 per group with counts 0
+to 24 and `s0` 160 to 544 in steps of 16, every FCS good, two blocks 8.6 us
+apart every 51.2 us, and user 0's symbols nonzero from `s0` 368. The
+existing checker fails that run on the 0x20 frames and on `SOFT_ENABLE`
+answering, because it predates both.
+
+## Timing alone
+
+| module, RTL | `clk_core` MHz | `clk_finger` MHz | LUT cells | FF |
+|---|---|---|---|---|
+| `finger_links` B, 9f80b16 | 79.4, 79.2, 79.7, 77.4 | 169.8, 184.1, 173.6, 198.6 | 4,379 | 1,097 |
+| send pointer, compare on registered reads (not committed) | 125.5, 125.7, 128.7 (seeds 2 to 4) | 184.8, 200.4, 194.4 | 4,736 | 1,193 |
+| write stage registered, 96b220e | 138.7, 140.4, 139.8 (seeds 2 to 4) | 163.5, 194.0, 167.3 | 4,157 | 1,243 |
+| queue flag a cycle ahead, c4ba748 | 160.6, 169.9, 173.0, 176.0 | 197.0, 166.0, 155.6, 183.0 | 4,300 | 1,250 |
+| word selects, 11fd616 | 184.2, 173.6, 180.6, 184.2 | 173.8, 189.8, 186.5, 162.4 | 3,230 | 1,425 |
+
+Seed 1 of the two middle runs was not kept.
+
+The first path ran through a priority encoder over the 64 queued users into
+the table's read address, the second from the 41-bit entry compare into the
+write enables of the distributed RAM, the third from the send pointer through
+a 64-way select of the queue flags. `synth_ecp5` made the 64-way read of the
+shadow table 2,870 LUT4, and `word_select` (16 ways at 8 LUT4 a bit) and a
+register between the groups cut `finger_table` from 3,465 to 2,264 LUT4.
+The `clk_finger` figures come from the same runs at a 160 MHz target, above
+that clock's goal of 107 MHz.
+
+`finger_blocks` B never converged with the static placer (EBR overlap
+stayed at 50%) and was stopped. With `PLACER=heap` it reached 137.4, 148.0,
+137.6 and 136.5 MHz against 107. `finger_queue` reached 215.5 and 216.8 MHz
+on two seeds. The Ethernet unit with the blocks reached, on seeds 1 to 4,
+`clk_sys` 180.5, 175.3, 165.6 and 175.1 MHz against 167 and `clk_finger`
+180.3, 207.1, 192.8 and 188.0 MHz. Seed 3 misses on the response FIFO path
+of the earlier runs. Sizes are in `doc/budgets.rst`.
+
+## Not run
+
+The full-size synthesis and pack with four units, which the units' present
+size (about 61,000 LUT cells) cannot fit beside the search path. The shell
+placement check of a full build: the shell netlist changed, and only 8,252
+of its 11,811 synthesized cells carry a name found in
+`constraints/shell.place` (10,311 of 11,393 before), so that check is
+expected to fail until the shell is placed again. The full-length Verilator
+runs.
