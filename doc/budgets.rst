@@ -810,11 +810,12 @@ smaller apart from it. ``finger_links`` holds the four crossings from
 buffer and its readout, and ``finger_queue`` one of the four record queues.
 The crossings were timed at 160 MHz on both clocks, above the 107 MHz goal of
 ``clk_finger``. B has the larger table and buffer, and its figures are the
-ones below. The commands were ``make ooc UNIT=finger_links VARIANT=B
-OOC_TARGET=160`` at 11fd616, ``PLACER=heap make ooc UNIT=finger_blocks
-VARIANT=B OOC_TARGET=107`` at c4ba748 (the static placer did not get below
-50% EBR overlap) and ``make ooc UNIT=finger_queue OOC_TARGET=107
-SEEDS="1 2"`` at 5b0863f. LUT4 is counted as the plan counts it, from
+ones below, with two seeds of A beside them. The commands were ``make ooc
+UNIT=finger_links VARIANT=B OOC_TARGET=160`` at 11fd616, ``PLACER=heap make ooc
+UNIT=finger_blocks VARIANT=B OOC_TARGET=107`` at c4ba748 (the static placer
+did not get below 50% EBR overlap), ``make ooc UNIT=finger_queue
+OOC_TARGET=107 SEEDS="1 2"`` at 5b0863f, and the same two with
+``VARIANT=A SEEDS="1 2"`` at ff043a6. LUT4 is counted as the plan counts it, from
 ``synth_ecp5``.
 
 ========================  ======  =========  =====  ===  =================================
@@ -825,6 +826,10 @@ module                    LUT4    LUT cells  FF     EBR  MHz on seeds 1 to 4
 ``finger_blocks``, B      650     676        527    4    136.5 to 148.0
 ``finger_queue``, one     272     394        14     0    215.5, 216.8 (seeds 1, 2)
 bank logic, B             4,674              2,008  4
+``finger_links``, A       1,622   1,824      1,237  0    core 219.0, 232.1, finger 204.8,
+                                                         218.2 (seeds 1, 2)
+``finger_blocks``, A      689     715        520    2    145.1, 149.7 (seeds 1, 2)
+bank logic, A             3,399              1,813  2
 ========================  ======  =========  =====  ===  =================================
 
 The bank's logic adds 4,674 LUT4, 2,008 flip-flops and 4 EBRs to the four
