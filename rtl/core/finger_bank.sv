@@ -85,7 +85,7 @@ module finger_bank
   // effect, up to about 3,600 samples at ACCUM_COUNT 3. The queues keep that
   // wait away from the allocator, whose detector would otherwise stall and
   // hold pages back from the engines.
-  logic [3:0]       queue_ready, queue_valid;
+  logic [3:0]       queue_ready, queue_valid, unit_record_ready;
   logic [3:0][$bits(assign_record_t)-1:0] queue_record;
   logic [1:0]       record_unit;
 
@@ -106,7 +106,7 @@ module finger_bank
   end
 
   // units
-  logic [3:0]       unit_sample_ready, unit_record_ready;
+  logic [3:0]       unit_sample_ready;
   logic [3:0]       unit_soft_valid, unit_gap, unit_lost;
   logic [3:0][5:0]  unit_soft_user;
   logic [3:0][26:0] unit_soft_slot;
