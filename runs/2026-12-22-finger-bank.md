@@ -45,6 +45,15 @@ unit (`finger_queue`) keeps that wait away from the allocator, and
 `tb_basic` B then passed. The bench now fails a record that waits more than
 100 core cycles.
 
+The whole set, `JOBS=3 tb/top/run_all.sh` at 960b5f1, ended with
+
+    0 listed misses
+    44 passed, 0 failed
+
+A run started before the queue was stopped after `tb_basic` and `tb_drift`
+of B had failed as above, and a second one was stopped because an RTL edit in
+the middle of it made every case rebuild the simulation at once.
+
 `tb_basic` in A with `SOFT_ENABLE` written to 1 (a case file kept outside
 `tests/cases`) sent 50 blocks over 40,000 samples, 25 per group with counts 0
 to 24 and `s0` 160 to 544 in steps of 16, every FCS good, two blocks 8.6 us
@@ -81,12 +90,24 @@ on two seeds. The Ethernet unit with the blocks reached, on seeds 1 to 4,
 180.3, 207.1, 192.8 and 188.0 MHz. Seed 3 misses on the response FIFO path
 of the earlier runs. Sizes are in `doc/budgets.rst`.
 
+## Synthesis and pack of A
+
+`make synth pack VARIANT=A` at 960b5f1 synthesizes the core with the bank
+(56,613 LUT4, 15,014 CCU2C, 3,502 TRELLIS_DPR16X4, 55,598 flip-flops, 182
+DP16KD, 144 MULT18X18D), stitches it to the shell (`check_stitch` passes on
+11,811 shell and 143,574 core cells) and stops in the pack check:
+
+    TRELLIS_COMB   121343 /  83640  145%
+    check_pack: over capacity: TRELLIS_COMB
+
+The EBRs (193 of 208) and multipliers (144 of 156) fit. The four units, at
+about 15,000 LUT cells each, are what the device cannot hold, and CI's
+`synth-pack` steps fail until the smaller units land. B was not packed.
+
 ## Not run
 
-The full-size synthesis and pack with four units, which the units' present
-size (about 61,000 LUT cells) cannot fit beside the search path. The shell
-placement check of a full build: the shell netlist changed, and only 8,252
-of its 11,811 synthesized cells carry a name found in
+The shell placement check of a full build. The shell netlist changed, and
+only 8,252 of its 11,811 synthesized cells carry a name found in
 `constraints/shell.place` (10,311 of 11,393 before), so that check is
-expected to fail until the shell is placed again. The full-length Verilator
-runs.
+expected to fail until the shell is placed again. Nothing was placed or
+routed at full size, and the full-length Verilator runs were not made.
