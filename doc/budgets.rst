@@ -643,18 +643,20 @@ flip-flops.
 The whole design packs as follows (``make synth pack``, and the place logs of
 ``runs/2026-12-22-full-size.md``):
 
-==========================  ================  ================  ================
-cell                        A, 06ad86b        A, 894902e        B, 894902e
-==========================  ================  ================  ================
-LUT4 (logic, carry, RAM)    66,388 (79%)      51,862 (62%)      52,016 (62%)
-flip-flops                  60,105 (71%)      32,611 (38%)      34,956 (41%)
-EBR                         106 (51%)         117 (56%)         118 (56%)
-MULT18X18D                  96 (62%)          96 (62%)          60 (38%)
-==========================  ================  ================  ================
+==========================  ================  ================  ================  ================
+cell                        A, 06ad86b        A, 894902e        B, 894902e        A, 960b5f1
+==========================  ================  ================  ================  ================
+LUT4 (logic, carry, RAM)    66,388 (79%)      51,862 (62%)      52,016 (62%)      121,343 (145%)
+flip-flops                  60,105 (71%)      32,611 (38%)      34,956 (41%)      61,621 (73%)
+EBR                         106 (51%)         117 (56%)         118 (56%)         193 (92%)
+MULT18X18D                  96 (62%)          96 (62%)          60 (38%)          144 (92%)
+==========================  ================  ================  ================  ================
 
-The first column is the search path before the rework, the others after it,
-each without the finger bank. The SDRAM snapshot controller joined the shell
-after 894902e.
+The first column is the search path before the rework, the next three after
+it without the finger bank. The SDRAM snapshot controller joined the shell
+after 894902e. The last column has the finger bank with its four units, and
+the pack check stops on it, because the units at their present size do not
+fit beside the search path (``runs/2026-12-22-finger-bank.md``).
 
 Timing margins
 --------------
