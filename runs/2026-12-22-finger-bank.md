@@ -57,13 +57,14 @@ the middle of it made every case rebuild the simulation at once.
 `tb_basic` in A with `SOFT_ENABLE` written to 1 (a case file kept outside
 `tests/cases`) sent 50 blocks over 40,000 samples, 25 per group with counts 0
 to 24 and `s0` 160 to 544 in steps of 16, every FCS good, two blocks 8.6 us
-apart every 51.2 us, and user 0's symbols nonzero from `s0` 368. A
+apart every 51.2 us, and user 0's symbols nonzero from `s0` 368. In B the
+same case sent 100 blocks, four groups for each `s0` from 48 to 432. A
 second such case, a finger reset and then a core reset in mid-traffic, sent
 160 blocks with good FCS. Group 0's count ran from 0 at `s0` 160, started
 again at 0 with `s0` 576 after the finger reset, and went on at 25 with `s0`
 1,120 after the core reset. The existing checker fails both runs only on the
 0x20 frames and on `SOFT_ENABLE` answering, which it predates (54 and 162
-errors, none of another kind), so the reports, records, registers and PAUSE
+errors in A and 104 in B, none of another kind), so the reports, records, registers and PAUSE
 still check with the blocks on the link.
 
 ## Timing alone
