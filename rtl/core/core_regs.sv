@@ -40,6 +40,11 @@ module core_regs
   output logic [1:0]  user_field,
   output logic [23:0] user_wdata,
 
+  // user table read-back for the finger bank: every bank's entry of a row,
+  // a cycle later
+  input  logic [3:0]  table_row,
+  output logic [USERS/16-1:0][41:0] table_entries,
+
   // shadow settings
   output logic [7:0]             accum_count,
   output logic [7:0]             threshold,
@@ -332,6 +337,9 @@ module core_regs
         offset_mirror[store_slot[3:0]] <= user_wdata[16:0];
       code_bank_q[k] <= code_mirror[read_slot[3:0]];
       offset_bank_q[k] <= offset_mirror[read_slot[3:0]];
+      table_entries[k] <= {active_mirror[16 * k + int'(table_row)],
+                           code_written[16 * k + int'(table_row)] ? code_mirror[table_row] : 24'd0,
+                           offset_written[16 * k + int'(table_row)] ? offset_mirror[table_row] : 17'd0};
     end
   end
 

@@ -1,5 +1,6 @@
 // Search core: chip filters and sample buffers of the eight antennas, the two
-// engines, the path detector with the finger allocator, and the core registers.
+// engines, the path detector with the finger allocator, the finger bank, and
+// the core registers.
 // In A both engines read every antenna, one read stream each. In B each engine
 // owns its sector's four antennas and takes both streams of each, the second
 // for the slots that sit 24 delays further on.
@@ -7,6 +8,9 @@ module stps_core
   import stps_pkg::*;
 #(
   parameter int VARIANT = VARIANT_A,
+  // 0 leaves the finger bank out of a full-chip netlist until its units fit
+  // the device; simulation always builds it
+  parameter bit FINGER_BANK = 1'b1,
   localparam int USERS = users(VARIANT),
   localparam int NU = users_per_engine(VARIANT)
 ) (
@@ -49,6 +53,12 @@ module stps_core
   output logic         dump_last,
   output logic         dump_truncated,
 
+  // soft-symbol block payloads and finger faults, clk_finger
+  output logic         soft_valid,
+  output logic [31:0]  soft_data,
+  output logic         soft_last,
+  output logic         soft_fault,
+
   // value of the VARIANT register, read by the shell
   output logic [7:0]   variant_id
 );
@@ -60,6 +70,8 @@ module stps_core
   logic        dump_request, dump_started;
   logic [5:0]  dump_user;
   logic        user_we;
+  logic [3:0]  table_row;
+  logic [USERS/16-1:0][41:0] table_entries;
   logic [5:0]  user_index;
   logic [1:0]  user_field;
   logic [23:0] user_wdata;
@@ -95,6 +107,8 @@ module stps_core
     .dump_request  (dump_request),
     .dump_user     (dump_user),
     .dump_started  (dump_started),
+    .table_row     (table_row),
+    .table_entries (table_entries),
     .user_we       (user_we),
     .user_index    (user_index),
     .user_field    (user_field),
@@ -132,6 +146,9 @@ module stps_core
   logic [7:0][1:0][8:0] buffer_rd_addr;
   logic [7:0][1:0]   buffer_rd_valid;
   logic [7:0][SEARCH_WORD_BITS-1:0] buffer_rd_data;
+  logic [7:0]        finger_valid;
+  logic [7:0][31:0]  finger_time;
+  logic [7:0][19:0]  finger_sample;
 
   for (genvar a = 0; a < 8; a++) begin : antenna
     chip_filter filter (
@@ -144,9 +161,9 @@ module stps_core
       .search_valid  (search_valid[a]),
       .search_time   (search_time[a]),
       .search_sample (search_sample[a]),
-      .finger_valid  (),
-      .finger_time   (),
-      .finger_sample ()
+      .finger_valid  (finger_valid[a]),
+      .finger_time   (finger_time[a]),
+      .finger_sample (finger_sample[a])
     );
 
     sample_buffer buffer (
@@ -259,6 +276,9 @@ module stps_core
     .q   (finger_reset)
   );
 
+  logic           record_valid, record_ready;
+  assign_record_t record;
+
   // The payload streams leave through register slices, because the frame
   // writers that take them sit in the shell, often far from the detector.
   logic        detector_report_valid, detector_report_ready, detector_report_last;
@@ -307,9 +327,9 @@ module stps_core
     .dump_started     (dump_started),
     .dump_truncated   (dump_truncated),
     .finger_reset     (finger_reset),
-    .record_valid     (),
-    .record_ready     (1'b1),
-    .record           (),
+    .record_valid     (record_valid),
+    .record_ready     (record_ready),
+    .record           (record),
     .report_valid     (detector_report_valid),
     .report_ready     (detector_report_ready),
     .report_data      (detector_report_data),
@@ -319,5 +339,39 @@ module stps_core
     .dump_data        (detector_dump_data),
     .dump_last        (detector_dump_last)
   );
+
+  if (FINGER_BANK) begin : g_bank
+    // The eight filters run in step, so the first one's strobe and time stand
+    // for all of them.
+    finger_bank #(
+      .VARIANT (VARIANT)
+    ) fingers (
+      .clk_core        (clk_core),
+      .rst_core        (rst_core[1]),
+      .sample_valid    (finger_valid[0]),
+      .sample_time     (finger_time[0]),
+      .sample_data     (finger_sample),
+      .record_valid    (record_valid),
+      .record_ready    (record_ready),
+      .record          (record),
+      .table_row       (table_row),
+      .table_entries   (table_entries),
+      .shadow_lms_step (lms_step),
+      .commit_ack      (commit_ack),
+      .clk_finger      (clk_finger),
+      .rst_finger      (rst_finger),
+      .block_valid     (soft_valid),
+      .block_data      (soft_data),
+      .block_last      (soft_last),
+      .fault           (soft_fault)
+    );
+  end else begin : g_no_bank
+    assign record_ready = 1'b1;
+    assign table_row = '0;
+    assign soft_valid = 1'b0;
+    assign soft_data = '0;
+    assign soft_last = 1'b0;
+    assign soft_fault = 1'b0;
+  end
 
 endmodule

@@ -26,6 +26,8 @@ module tb_core_regs;
   logic        dump_request;
   logic [5:0]  dump_user;
   logic        dump_started = 1'b0;
+  logic [3:0]  table_row = '0;
+  logic [1:0][41:0] table_entries;
   logic        user_we;
   logic [5:0]  user_index;
   logic [1:0]  user_field;
