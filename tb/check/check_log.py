@@ -13,7 +13,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from stps import chain, detect, eth, frontend, params, registers, schedule  # noqa: E402
+from stps import chain, detect, eth, finger, frontend, params, registers, schedule  # noqa: E402
 
 STAMPS = frontend.STAMPS_PER_CYCLE
 BROADCAST = 0xFFFFFFFFFFFF
@@ -78,6 +78,35 @@ STATUS_CAPTURING = 0x04
 RESET_SNAPSHOT = 0x14
 RESET_SDRAM = 0x10
 RESET_SYS = 0x20
+RESET_FINGER = 0x08
+SOFT_ENABLE = 0x000D
+
+# Soft-symbol blocks: a block of 16 users by 16 slots is 259 words of 32 bits,
+# the transmitter's FIFO of 2,048 words holds seven, and a block or any other
+# device frame takes at most 8.6 us on the wire.
+BLOCK_BYTES = eth.SYMBOL_HEADER_BYTES + 4 * eth.SYMBOL_USERS * eth.SYMBOL_SLOTS
+BLOCK_FILL_PS = 3_300_000
+FRAME_PS = 8_600_000
+FIFO_BLOCKS = 7
+FIFO_DRAIN_PS = (FIFO_BLOCKS + 1) * FRAME_PS
+SLOT_SAMPLES = 32
+SLOT_SPAN = 1 << eth.SLOT_BITS
+
+# A block closes when the first symbol of its slot s0 + 20 arrives, and a
+# symbol leaves its unit ND/32 + 3 slots after its slot.
+CLOSE_SLOTS = 4
+
+# The bank loads its users within 10 us of a commit boundary or a restart.
+SOFT_LOAD_PS = 10_000_000
+
+# Slack on the sample_time of a block against the simulation time, and the
+# time after a reset write within which a block still belongs to the bank run
+# before it (a new run's first block closes at least 24 slots after the
+# restart, and a core reset leaves the transmitter's FIFO to drain).
+SOFT_SLACK_PS = 3_000_000
+RUN_SETTLE_PS = {"finger": 60_000_000, "core": 100_000_000, "power": 0}
+CROSSING_PS = 1_000_000
+STRAND_PS = 500_000
 
 
 class Failure(Exception):
@@ -172,7 +201,7 @@ class Checker:
             self.fail("log has no END record: simulation crashed or was killed")
 
     def cutting_resets(self):
-        """Times of RESET writes to the core (bit 2) or to clk_sys (bit 5)."""
+        """Times of RESET writes to the core (bit 2), the finger domain (bit 3) or clk_sys (bit 5)."""
         times = []
         for time, frame, note in self.frames_rx:
             if note != "request":
@@ -181,14 +210,14 @@ class Checker:
                 request = eth.RegisterRequest.unpack(eth.parse_frame(frame).payload)
             except (ValueError, struct.error):
                 continue
-            if request.op == 1 and request.address == 0x0004 and request.data & 0x24:
+            if request.op == 1 and request.address == 0x0004 and request.data & 0x2C:
                 times.append(time)
         return times
 
     # frames sent by the device
     def check_tx_frames(self):
         self.payloads = []
-        # A core or clk_sys reset cuts the frame on the wire with a bad FCS, so
+        # A core, finger or clk_sys reset cuts the frame on the wire with a bad FCS, so
         # one short or bad frame may start within the settling time of each
         # such RESET write, and its payload is not read.
         cuts = {t: False for t in self.cutting_resets()}
@@ -239,6 +268,8 @@ class Checker:
         self.dump_requests = []
         self.core_resets = []
         self.finger_resets = []
+        self.finger_reset_windows = []
+        self.system_writes = []
         self.retimes = []
         self.latency_writes = []
         self.snapshot_events = []
@@ -325,8 +356,11 @@ class Checker:
                                                    version)
                         if request.address == 0x0004:
                             settle.append(time)
+                            if request.data & RESET_FINGER:
+                                self.finger_reset_windows.append((time, got[0]))
                         if request.address == 0x0004 and request.data & 0x20:
                             epoch = (epoch + 1) & 0xFFFF
+                        self.system_writes.append((time, got[0], request.address, request.data))
                         if request.address in registers.SNAPSHOT_COMMANDS or request.address == 0x0004:
                             self.snapshot_events.append((time, got[0], request.address, request.data))
                     elif request.address == registers.SNAPSHOT_STATUS:
@@ -352,6 +386,8 @@ class Checker:
         # The endpoint runs one request at a time and holds a COMMIT until both
         # copies are done, so no request on the link finds a commit pending.
         status = registers.status(self.variant, request.op == 1, address, request.data)
+        if address == SOFT_ENABLE:
+            return 0, system.get(SOFT_ENABLE, 0), 0x1
         if status != 0:
             return status, 0, 0
         if request.op == 0 and address in WRITE_ONLY:
@@ -377,8 +413,8 @@ class Checker:
             self.latency_writes.append(time)
         if address in core:
             core[address] = value
-        elif address in system:
-            system[address] = value
+        elif address in system or address == SOFT_ENABLE:
+            system[address] = value & 1 if address == SOFT_ENABLE else value
         elif address in SHADOW_DEFAULTS or 0x0100 <= address < 0x0500:
             shadow[address] = value
         elif address == 0x0012 and value & 0x100:
@@ -392,6 +428,8 @@ class Checker:
                 version = 0
             if value & 0x08:
                 self.finger_resets.append(time)
+            if value & RESET_SYS:
+                system.pop(SOFT_ENABLE, None)
         elif address == 0x0007:
             self.retimes.append(time)
             if value & 0x20:
@@ -439,7 +477,7 @@ class Checker:
             elif payload[0] == eth.TYPE_DUMP:
                 dump = eth.GridDump.unpack(payload)
                 dumps.setdefault((dump.engine, dump.user, dump.grid_count), []).append(dump)
-            elif payload[0] not in (eth.TYPE_RESPONSE, eth.TYPE_SNAPSHOT):
+            elif payload[0] not in (eth.TYPE_RESPONSE, eth.TYPE_SNAPSHOT, eth.TYPE_SYMBOLS):
                 self.fail(f"frame type 0x{payload[0]:02x} at {time} ps")
 
         table_events = sorted([(t, "commit", c) for t, *c in self.commits]
@@ -457,8 +495,10 @@ class Checker:
                     [[] for _ in range(2)], {0: (dict(SHADOW_DEFAULTS), dict(CORE_RW))})
 
         engines, pending, versions = restart()
+        self.table_versions = versions
         race = None
         self.expected_records = {}
+        self.finger_steps = []
         loose = False
         # grids built with a table from before a RETIME belong to the old time
         # base, even when their report comes after the next commit
@@ -472,6 +512,7 @@ class Checker:
                 event_index += 1
                 if kind == "reset":
                     engines, pending, versions = restart()
+                    self.table_versions = versions
                     allocator.reset()
                     counts = {}
                     loose = False
@@ -577,7 +618,7 @@ class Checker:
 
             threshold = shadow.get(0x0021, params.THRESHOLD_DEFAULT) & 0xFF
             found = detect.detect(grid_values, threshold)
-            slots = self.allocator_step(report, allocator, self.racing(race, time), found.peaks,
+            slots = self.allocator_step(time, report, allocator, self.racing(race, time), found.peaks,
                                         last_start + params.EFFECT_DELAY, weights)
             self.expected_records.setdefault((report.user, (last_start + params.EFFECT_DELAY)
                                               & 0xFFFFFFFF), []).extend(
@@ -637,12 +678,14 @@ class Checker:
         return ([(s.action, s.beam, s.delay, s.effect_time) for s in report.slots],
                 [(s.action, s.beam, s.delay, s.effect_time & 0xFFFFFFFF) for s in slots])
 
-    def allocator_step(self, report, allocator, before, peaks, effect_time, weights):
+    def allocator_step(self, time, report, allocator, before, peaks, effect_time, weights):
         """Slots of the allocator's step for a report, and the step taken.
 
         When a finger reset came just before the report (before is the allocator
         from before it) and only that allocator gives the reported slots, the
         reset landed after the step: before takes the step and allocator stays.
+        Such a step's records are dropped with the reset, and every other step's
+        records are kept for the soft symbols.
         """
         trial = copy.deepcopy(allocator)
         slots = trial.update(report.user, peaks, effect_time, weights)
@@ -652,14 +695,16 @@ class Checker:
             other_slots = other.update(report.user, peaks, effect_time, weights)
             if got == self.slot_rows(report, other_slots)[1]:
                 before.__dict__.update(other.__dict__)
+                self.finger_steps.append((time, self.table_versions[report.version], True, other_slots))
                 return other_slots
         allocator.__dict__.update(trial.__dict__)
+        self.finger_steps.append((time, self.table_versions[report.version], False, slots))
         return slots
 
     def check_slots(self, time, report, allocator, weights, effect_time, before=None):
         """Allocator step of a grid whose values the model cannot know, from its reported peaks."""
         peaks = [detect.Peak(p.delay, p.beam, p.power) for p in report.peaks]
-        slots = self.allocator_step(report, allocator, before, peaks, effect_time, weights)
+        slots = self.allocator_step(time, report, allocator, before, peaks, effect_time, weights)
         got, want = self.slot_rows(report, slots)
         if got != want:
             self.fail(f"report at {time} ps: engine {report.engine} user {report.user} finger"
@@ -929,6 +974,375 @@ class Checker:
             if any(payload[len(packed):]):
                 self.fail(f"snapshot frame {number} at {at} ps: padding not zero")
 
+    # soft-symbol stream
+    def symbol_frames(self):
+        """Type 0x20 payloads with a well-formed header, in the order sent."""
+        blocks = []
+        for time, payload in self.payloads:
+            if payload[0] != eth.TYPE_SYMBOLS:
+                continue
+            if len(payload) != BLOCK_BYTES:
+                self.fail(f"soft-symbol block at {time} ps: payload of {len(payload)} bytes")
+                continue
+            block = eth.SymbolBlock.unpack(payload)
+            if (block.variant != (0 if self.variant == "A" else 1)
+                    or payload[3] != eth.SYMBOL_USERS or payload[4] != eth.SYMBOL_SLOTS
+                    or payload[5] != 0 or block.first_user % eth.SYMBOL_USERS
+                    or block.first_user >= self.shape["users"] or block.first_slot >> eth.SLOT_BITS
+                    or block.first_slot % eth.SYMBOL_SLOTS):
+                self.fail(f"soft-symbol block at {time} ps: header {payload[:12].hex()}")
+                continue
+            blocks.append((time, block))
+        return blocks
+
+    def sample_clock(self):
+        """Offsets of sample_time against simulation time, one per stretch between reloads.
+
+        sample_time counts clk_core strobes, so within a stretch it is a straight
+        line in time. Each stretch is fitted to the sample_time stamps of the
+        grid and record events that fall in it.
+        """
+        cuts = sorted(self.core_resets + self.retimes)
+        stamps = [(time, int(fields[2], 16)) for time, fields in self.events
+                  if fields[0] == "grid_ready" and len(fields) == 3]
+        stamps += [(time, int(fields[8], 16)) for time, fields in self.events
+                   if fields[0] == "record" and len(fields) == 9]
+        default = STRAND_PS - self.case["start_time"] * SAMPLE_PS
+        stretches = []
+        for first, last in zip([0] + cuts, cuts + [None]):
+            inside = sorted(time - stamp * SAMPLE_PS for time, stamp in stamps
+                            if time >= first and (last is None or time < last))
+            stretches.append((first, inside[len(inside) // 2] if inside else default))
+        return stretches
+
+    def ps_of(self, sample, near):
+        """Simulation time at which sample_time reaches sample, in the stretch holding near."""
+        offset = [o for first, o in self.clock if first <= near][-1]
+        return sample * SAMPLE_PS + offset
+
+    def sample_of(self, time):
+        offset = [o for first, o in self.clock if first <= time][-1]
+        return (time - offset) // SAMPLE_PS
+
+    def enable_history(self):
+        """(from, to, value) spans of SOFT_ENABLE, with the spans in which either value may hold.
+
+        A write takes effect between its request and response, and reaches
+        clk_finger a few cycles later. A clk_sys or board reset clears it.
+        """
+        changes = []
+        for request, response, address, data in self.system_writes:
+            if address == SOFT_ENABLE:
+                changes.append((request, response + CROSSING_PS, data & 1))
+            elif address == 0x0004 and data & RESET_SYS:
+                changes.append((response, response + SETTLE_PS, 0))
+        for time in self.board_resets():
+            changes.append((time - CROSSING_PS, time, 0))
+        changes.sort()
+        spans, value, time = [], 0, 0
+        for low, high, new in changes:
+            spans.append((time, low, value))
+            if new != value:
+                spans.append((low, high, None))
+            else:
+                spans.append((low, high, value))
+            value, time = new, high
+        spans.append((time, None, value))
+        return spans
+
+    def enabled(self, low, high):
+        """Values that SOFT_ENABLE may have had somewhere in low .. high."""
+        values = set()
+        for first, last, value in self.soft_enable:
+            if (last is None or last > low) and first <= high:
+                values |= {0, 1} if value is None else {value}
+        return values
+
+    def bank_runs(self):
+        """Each stretch of the finger bank between restarts.
+
+        A run starts at a board reset, a finger reset or a core reset. Blocks of
+        a new run can only leave after the first soft symbol, many slots after
+        the restart, so a block sent within RUN_SETTLE_PS of the reset write
+        still belongs to the run before.
+        """
+        events = [(0, 0, "power")] + [(t, t, "power") for t in self.board_resets()[1:]]
+        events += [(request, response, "finger") for request, response in self.finger_reset_windows]
+        events += [(t, t + SETTLE_PS, "core") for t in self.core_resets]
+        events.sort()
+        runs = []
+        for n, (request, response, kind) in enumerate(events):
+            end = events[n + 1][0] if n + 1 < len(events) else self.ended
+            runs.append(dict(kind=kind, request=request, response=response, end=end,
+                             settle=request + RUN_SETTLE_PS[kind]))
+        return runs
+
+    def committed_users(self, before):
+        """Whether a commit with an active user ran before a time, since the last core or board reset."""
+        resets = [t for t in self.core_resets + self.board_resets() if t <= before]
+        since = max(resets) if resets else 0
+        return any(since <= time <= before and self.has_users(shadow)
+                   for time, _, _, shadow, _, _ in self.commits)
+
+    def has_users(self, shadow):
+        return any(self.user_table(shadow, e) for e in range(2))
+
+    def run_anchor(self, run):
+        """Earliest and latest sample_time of the first soft symbol of a run, or None.
+
+        After a finger reset the bank loads its copy of the committed users
+        again at once. After power-on and a core reset it has no user until a
+        commit, whose engines copy the users at their boundaries.
+        """
+        if run["kind"] == "finger" and self.committed_users(run["request"]):
+            return (self.sample_of(run["request"]),
+                    self.sample_of(run["response"] + SOFT_LOAD_PS))
+        for time, boundary0, boundary1, shadow, _, _ in self.commits:
+            if time < run["request"] or time >= run["end"]:
+                continue
+            boundaries = [b for e, b in enumerate((boundary0, boundary1))
+                          if self.user_table(shadow, e)]
+            if boundaries:
+                return min(boundaries), max(boundaries) + SOFT_LOAD_PS // SAMPLE_PS
+        return None
+
+    def block_entry(self, slot, group, near):
+        """Earliest and latest time at which block (slot, group) can enter the transmitter's FIFO."""
+        close = slot + eth.SYMBOL_SLOTS + CLOSE_SLOTS + self.shape["delays"] // 32 + 3
+        low = self.ps_of(SLOT_SAMPLES * (close - 1), near)
+        high = self.ps_of(SLOT_SAMPLES * (close + 2), near) + (group + 1) * BLOCK_FILL_PS
+        return low, high
+
+    def pause_holds(self):
+        holds = []
+        for time, frame, note in self.frames_rx:
+            if note.startswith("pause"):
+                end = time + 8000 * (len(frame) + 8)
+                holds.append((end, end + int(note.split()[1]) * 512 * 1000))
+        return holds
+
+    def held(self, low, high):
+        """End of the latest pause hold that overlaps low .. high, or None."""
+        ends = [end for start, end in self.holds if start <= high and end >= low]
+        return max(ends) if ends else None
+
+    def soft_model(self, steps, run):
+        """Soft symbols of the run, and the users whose symbols the rules leave undefined.
+
+        The bank takes each user's code and frame offset from the committed
+        table, so a user whose entry changed while it held fingers is not
+        defined until the next restart. A change of LMS_STEP or FILTER_SHIFT
+        while fingers are placed is not modelled, and fails.
+        """
+        records, users, undefined, steps_of, shifts = [], {}, set(), set(), set()
+        for _, (shadow, core), _, slots in steps:
+            sent = [slot for slot in slots if slot.sent]
+            if not sent:
+                continue
+            records += sent
+            engine = sent[0].user // self.shape["users_per_engine"]
+            entry = self.user_table(shadow, engine).get(sent[0].user)
+            if users.setdefault(sent[0].user, entry) != entry:
+                undefined.add(sent[0].user)
+            steps_of.add(shadow.get(0x0022, params.LMS_STEP_DEFAULT) & 0xF)
+            shifts.add(core.get(0x000C, params.FILTER_SHIFT_DEFAULT) & 0x1F)
+        if len(steps_of) > 1 or len(shifts) > 1:
+            self.fail(f"LMS_STEP or FILTER_SHIFT changed while fingers were placed in the bank run"
+                      f" from {run['request']} ps, which the soft-symbol check cannot model")
+        step = min(steps_of) if steps_of else params.LMS_STEP_DEFAULT
+        shift = min(shifts) if shifts else params.FILTER_SHIFT_DEFAULT
+        start, count = self.case["start_time"], self.case["samples"]
+        x, _ = self.aligned(start, count, list(range(8)))
+        samples = chain.finger_samples(chain.chip_filter(x), shift)
+        return finger.run_bank(samples, start, {u: e for u, e in users.items() if e}, records,
+                               self.variant, step), undefined
+
+    def check_soft_symbols(self):
+        """Every soft-symbol block against the model, and every lost block against the rules."""
+        if self.ended is None:
+            return
+        blocks = self.symbol_frames()
+        self.soft_checked = 0
+        self.soft_undefined = 0
+        self.clock = self.sample_clock()
+        self.soft_enable = self.enable_history()
+        self.holds = self.pause_holds()
+        groups = self.shape["users"] // eth.SYMBOL_USERS
+        runs = self.bank_runs()
+        for n, run in enumerate(runs):
+            following = runs[n + 1]["settle"] if n + 1 < len(runs) else None
+            run["blocks"] = [(t, b) for t, b in blocks
+                             if t >= run["settle"] and (following is None or t < following)]
+        if self.case.get("soft_symbols") and not blocks:
+            self.fail("no soft-symbol block was sent")
+
+        entries = {}
+        for run in runs:
+            for time, block in run["blocks"]:
+                entries[time] = self.block_entry(block.first_slot,
+                                                 block.first_user // eth.SYMBOL_USERS, run["settle"])
+        self.block_entries = entries
+        self.soft_fifo_drops = 0
+
+        last_count = None
+        for run in runs:
+            self.check_run(run, groups, entries, last_count)
+            if run["blocks"]:
+                last_count = max(b.block_count for _, b in run["blocks"])
+
+        if self.case.get("soft_drops") and not self.soft_fifo_drops:
+            self.fail("the case expects soft-symbol blocks dropped on a full FIFO, and none was")
+
+    def check_run(self, run, groups, entries, last_count):
+        blocks = run["blocks"]
+        label = f"bank run from {run['request']} ps"
+        if not blocks:
+            base = None
+        elif run["kind"] == "core":
+            base = None
+            if last_count is not None and blocks[0][1].block_count <= last_count:
+                self.fail(f"{label}: block count {blocks[0][1].block_count} after a core reset"
+                          f" does not go on from {last_count}")
+        else:
+            base = 0
+
+        # order, one origin for every block, no repeat
+        origin = None
+        seen = {}
+        previous = None
+        for time, block in blocks:
+            group = block.first_user // eth.SYMBOL_USERS
+            start = (block.first_slot - eth.SYMBOL_SLOTS * block.block_count) % SLOT_SPAN
+            if origin is None:
+                origin = start
+            elif start != origin:
+                self.fail(f"soft-symbol block at {time} ps: slot {block.first_slot} with count"
+                          f" {block.block_count} leaves a gap in one of slot and count only")
+            key = (block.block_count, group)
+            if key in seen:
+                self.fail(f"soft-symbol block at {time} ps: group {group} count"
+                          f" {block.block_count} sent twice")
+            if previous is not None and key < previous:
+                self.fail(f"soft-symbol block at {time} ps: group {group} count {block.block_count}"
+                          f" after group {previous[1]} count {previous[0]}")
+            previous = max(key, previous) if previous else key
+            seen[key] = (time, block)
+
+        # the first block after the restart
+        anchor = self.run_anchor(run)
+        if blocks and anchor is None:
+            self.fail(f"{label}: soft-symbol blocks although no user was committed")
+            return
+        if anchor is not None:
+            low = (anchor[0] // SLOT_SAMPLES - 1) // eth.SYMBOL_SLOTS * eth.SYMBOL_SLOTS
+            high = (anchor[1] // SLOT_SAMPLES + 2) // eth.SYMBOL_SLOTS * eth.SYMBOL_SLOTS
+            if base == 0 and origin is not None and not low <= origin <= high:
+                self.fail(f"{label}: first block at slot {origin}, outside slots {low} to {high}"
+                          f" of the first soft symbol")
+            first = origin if base == 0 else high
+            self.expect_blocks(run, groups, first, seen, label)
+
+        # the symbols
+        if not blocks:
+            return
+        steps = [step for step in self.finger_steps
+                 if not step[2] and run["request"] <= step[0] < run["end"]]
+        model, undefined = self.soft_model(steps, run)
+        retimed = [t for t in self.retimes if run["request"] <= t < run["end"]]
+        for time, block in blocks:
+            group = block.first_user // eth.SYMBOL_USERS
+            low, high = entries[time]
+            self.check_block_time(time, block, group, low, high)
+            if self.enabled(low, high) == {0}:
+                self.fail(f"soft-symbol block at {time} ps: sent while SOFT_ENABLE was clear")
+            if retimed and time > min(retimed):
+                self.soft_undefined += 1
+                continue
+            column = block.first_slot - model.first_slot
+            if column < 0 or column + eth.SYMBOL_SLOTS > model.soft.shape[1]:
+                self.fail(f"soft-symbol block at {time} ps: slots {block.first_slot} to"
+                          f" {block.first_slot + 15} lie outside the stimulus")
+                continue
+            want = model.soft[block.first_user:block.first_user + eth.SYMBOL_USERS,
+                              column:column + eth.SYMBOL_SLOTS].transpose(1, 0, 2)
+            got = block.symbols.astype(np.int64)
+            for user in undefined:
+                if block.first_user <= user < block.first_user + eth.SYMBOL_USERS:
+                    got[:, user - block.first_user] = want[:, user - block.first_user]
+                    self.soft_undefined += 1
+            bad = np.argwhere((got != want).any(axis=-1))
+            if len(bad):
+                slot, user = (int(v) for v in bad[0])
+                self.fail(f"soft-symbol block at {time} ps: {len(bad)} symbols differ, first user"
+                          f" {block.first_user + user} slot {block.first_slot + slot}:"
+                          f" {tuple(got[slot, user])}, model {tuple(want[slot, user])}")
+            self.soft_checked += 1
+
+    def check_block_time(self, time, block, group, low, high):
+        if time < low - SOFT_SLACK_PS:
+            self.fail(f"soft-symbol block at {time} ps: slot {block.first_slot} group {group}"
+                      f" sent before its last symbols could exist ({low} ps)")
+        deadline = high + (group + 1) * FRAME_PS + SOFT_SLACK_PS
+        hold = self.held(low, time)
+        if hold is not None:
+            deadline = max(deadline, hold + (FIFO_BLOCKS + 1) * FRAME_PS + SOFT_SLACK_PS)
+        if time > deadline:
+            self.fail(f"soft-symbol block at {time} ps: slot {block.first_slot} group {group}"
+                      f" sent after {deadline} ps")
+        waiting = sum(1 for other, entry in self.block_entries.items()
+                      if entry[1] <= low and other >= high)
+        if waiting >= FIFO_BLOCKS:
+            self.fail(f"soft-symbol block at {time} ps: slot {block.first_slot} group {group}"
+                      f" was kept although {waiting} blocks filled the FIFO")
+
+    def expect_blocks(self, run, groups, first, seen, label):
+        """Every block from the first slot of a run on is sent or lost by a stated rule."""
+        sent = {(b.first_slot, b.first_user // eth.SYMBOL_USERS) for _, b in seen.values()}
+        slot = first
+        while True:
+            due = [self.block_due(slot, group, run["settle"]) for group in range(groups)]
+            if due[0][2] > run["end"]:
+                break
+            for group, (low, high, deadline) in enumerate(due):
+                if (slot, group) in sent or deadline > run["end"]:
+                    continue
+                cause = self.loss_cause(low, high)
+                if cause is None:
+                    self.fail(f"{label}: soft-symbol block of slot {slot} group {group} is missing")
+                elif cause == "fifo":
+                    self.soft_fifo_drops += 1
+            slot = (slot + eth.SYMBOL_SLOTS) % SLOT_SPAN
+
+    def block_due(self, slot, group, near):
+        """Entry window of a block and the time by which it must have started on the wire."""
+        low, high = self.block_entry(slot, group, near)
+        deadline = high + (group + 1) * FRAME_PS + SOFT_SLACK_PS
+        hold = self.held(low, deadline)
+        if hold is not None:
+            deadline = max(deadline, hold + (FIFO_BLOCKS + 1) * FRAME_PS + SOFT_SLACK_PS)
+        return low, high, deadline
+
+    def loss_cause(self, low, high):
+        """The stated rule under which a block entering in low .. high may be lost, or None."""
+        if 0 in self.enabled(low, high):
+            return "disabled"
+        resets = [t for t in self.finger_resets + self.core_resets if low - SETTLE_PS <= t]
+        resets += [r for _, r, a, d in self.system_writes if a == 0x0004 and d & RESET_SYS
+                   and low - SETTLE_PS <= r]
+        if any(t <= high + FIFO_DRAIN_PS for t in resets):
+            return "reset"
+        if self.held(low, high) is not None and self.fifo_pending(low, high) >= FIFO_BLOCKS - 1:
+            return "fifo"
+        return None
+
+    def fifo_pending(self, low, high):
+        """Most blocks that can have been waiting in the FIFO when a block entered in low .. high."""
+        count = 0
+        for time, entry in self.block_entries.items():
+            if entry[0] < high and time + FRAME_PS > low:
+                count += 1
+        return count
+
     def check_pause(self):
         for time, frame, note in self.frames_rx:
             if not note.startswith("pause"):
@@ -1004,6 +1418,7 @@ def main():
         checker.check_reports()
         checker.check_missing_grids(checker.ended)
         checker.check_records()
+        checker.check_soft_symbols()
         checker.check_snapshots()
         checker.check_pause()
         checker.check_expectations(args.script)
@@ -1017,6 +1432,10 @@ def main():
     if getattr(checker, "least_lead", None) is not None:
         print(f"records checked, {getattr(checker, 'together', 0)} grid pairs announced together,"
               f" least lead {checker.least_lead} samples")
+    if getattr(checker, "soft_checked", 0) or getattr(checker, "soft_undefined", 0):
+        print(f"soft symbols: {checker.soft_checked} blocks equal to the model,"
+              f" {checker.soft_undefined} blocks or user entries undefined by rule,"
+              f" {checker.soft_fifo_drops} blocks lost on a full FIFO")
     snapshots = getattr(checker, "snapshot_readouts", 0)
     print(f"checked {len(checker.frames_tx) if hasattr(checker, 'frames_tx') else 0} frames,"
           f" {reports} peak reports, {snapshots} snapshot readouts, {len(checker.errors)} errors")

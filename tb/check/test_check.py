@@ -14,11 +14,12 @@ sys.path.insert(0, str(ROOT / "tb/check"))
 
 import numpy as np  # noqa: E402
 import run_case  # noqa: E402
-from check_log import Checker  # noqa: E402
-from stps import detect, eth, params, schedule  # noqa: E402
+from check_log import CLOSE_SLOTS, SOFT_ENABLE, STRAND_PS, Checker  # noqa: E402
+from stps import chain, detect, eth, finger, params, schedule  # noqa: E402
 
 VARIANT = "A"
 BOUNDARY = 9000
+SOFT_SLOTS = 320
 
 
 def frame_line(tag, time, payload, note):
@@ -47,6 +48,11 @@ def model_log(folder):
         lines.append(frame_line("TX", time + 600_000, eth.RegisterResponse(0, sequence, 0, request.address).pack(), "ok"))
         sequence += 1
         time += 1_200_000
+    enable = eth.RegisterRequest(1, sequence, 0, SOFT_ENABLE, 1)
+    lines.append(frame_line("RX", time, enable.pack(), "request"))
+    lines.append(frame_line("TX", time + 600_000, eth.RegisterResponse(0, sequence, 0, SOFT_ENABLE).pack(), "ok"))
+    sequence += 1
+    time += 1_200_000
     commit = eth.RegisterRequest(1, sequence, 0, 0x0010, 1)
     lines.append(frame_line("RX", time, commit.pack(), "request"))
     lines.append(frame_line("TX", time + 600_000,
@@ -58,6 +64,7 @@ def model_log(folder):
     time = snapshot_lines(lines, checker, time, sequence)
     shadow = {int(a, 16): int(v, 16) for _, a, v in writes}
     allocator = detect.Allocator()
+    records, users = [], {}
     end_stamp = None
     for engine in range(2):
         table = checker.user_table(shadow, engine)
@@ -73,6 +80,8 @@ def model_log(folder):
                                               params.FILTER_SHIFT_DEFAULT)
             found = detect.detect(values, params.THRESHOLD_DEFAULT)
             slots = allocator.update(grid.user, found.peaks, grid.effect_time, weights)
+            records += [slot for slot in slots if slot.sent]
+            users[grid.user] = table[grid.user]
             report = eth.peak_report(VARIANT, grid, found, slots, count, version=1)
             lines.append(frame_line("TX", time, report.pack(), "ok"))
             time += 2_000_000
@@ -80,6 +89,7 @@ def model_log(folder):
     frame, index = divmod(end_stamp, params.SAMPLES_PER_FRAME)
     word = 0xA << 20 | frame << 17 | index
     lines.append(f"EV {time} mark 0 row 0 frame {word:06x}\n")
+    time = soft_lines(lines, checker, case, records, users, time)
     lines.append(f"END {time}\n")
     case["marks_allowed"] = True
     (folder / "case.json").write_text(json.dumps(case))
@@ -104,6 +114,43 @@ def snapshot_lines(lines, checker, time, sequence, samples=50):
         lines.append(frame_line("TX", time, frame.pack(), "ok"))
         time += 10_000_000
     return time
+
+
+def soft_lines(lines, checker, case, records, users, time):
+    """Soft-symbol blocks from the commit boundary on, each sent when the bank would close it.
+
+    Without grid events in the log the checker takes sample_time to run STRAND_PS
+    behind the stimulus rows, and the blocks are timed on that scale.
+    """
+    start, count = case["start_time"], case["samples"]
+    x, _ = checker.aligned(start, count, list(range(8)))
+    samples = chain.finger_samples(chain.chip_filter(x))
+    result = finger.run_bank(samples, start, users, records, VARIANT)
+    first = BOUNDARY // 32 // 16 * 16
+    soft = result.soft[:, first - result.first_slot:]
+    delays = params.VARIANTS[VARIANT]["delays"]
+    blocks = eth.symbol_blocks(soft[:, :SOFT_SLOTS], first, VARIANT)
+    for number, block in enumerate(blocks):
+        close = block.first_slot + 16 + CLOSE_SLOTS + delays // 32 + 3
+        at = (32 * close + 40 - start) * 100_000 + STRAND_PS + 9_000_000 * (number % 2)
+        lines.append(frame_line("TX", max(at, time), block.pack(), "ok"))
+    return max(time, at) + 10_000_000
+
+
+def soft_indices(lines):
+    return [n for n, line in enumerate(lines) if line.startswith("TX") and line.split()[2][28:30] == "20"]
+
+
+def damage_soft(lines, which, offset):
+    out = list(lines)
+    n = soft_indices(out)[which]
+    fields = out[n].split()
+    frame = bytearray(bytes.fromhex(fields[2]))
+    frame[14 + offset] ^= 0x01
+    body = bytes(frame[:-4])
+    frame = body + eth.crc32(body).to_bytes(4, "little")
+    out[n] = f"TX {fields[1]} {frame.hex()} ok\n"
+    return out
 
 
 def damage_snapshot(lines, offset, which=0):
@@ -183,6 +230,20 @@ def test_checker():
         snapshots = [n for n, line in enumerate(lines) if line.startswith("TX") and line.split()[2][28:30] == "30"]
         code, text = run(folder, lines[:snapshots[1]] + lines[snapshots[1] + 1:], stimulus, script)
         assert code != 0 and "frames" in text, f"missing snapshot frame passed: {text}"
+        # soft symbols: one symbol bit, a lost block, two blocks swapped, a repeated block
+        blocks = soft_indices(lines)
+        code, text = run(folder, damage_soft(lines, -3, 12 + 64 * 5 + 4 * 0 + 1), stimulus, script)
+        assert code != 0 and "symbols differ" in text, f"soft symbol damage passed: {text}"
+        code, text = run(folder, lines[:blocks[-6]] + lines[blocks[-6] + 1:], stimulus, script)
+        assert code != 0 and "is missing" in text, f"missing soft-symbol block passed: {text}"
+        swapped = list(lines)
+        first, second = swapped[blocks[4]].split(), swapped[blocks[5]].split()
+        swapped[blocks[4]] = f"TX {first[1]} {second[2]} ok\n"
+        swapped[blocks[5]] = f"TX {second[1]} {first[2]} ok\n"
+        code, text = run(folder, swapped, stimulus, script)
+        assert code != 0 and "after group" in text, f"soft-symbol blocks out of order passed: {text}"
+        code, text = run(folder, lines[:blocks[7]] + [lines[blocks[6]]] + lines[blocks[7]:], stimulus, script)
+        assert code != 0 and "sent twice" in text, f"repeated soft-symbol block passed: {text}"
     print("checker self-test passed")
 
 
