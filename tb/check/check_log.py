@@ -974,6 +974,42 @@ class Checker:
             if any(payload[len(packed):]):
                 self.fail(f"snapshot frame {number} at {at} ps: padding not zero")
 
+    def check_finger_steps(self):
+        """What a case asks of the allocator's records: kinds reached, fingers back after a reset."""
+        steps = [(time, slots) for time, _, stale, slots in self.finger_steps if not stale]
+        reached = set()
+        for _, slots in steps:
+            for slot in slots:
+                if slot.action == detect.ASSIGNED:
+                    reached.add("assigned")
+                elif slot.action == detect.RELEASED:
+                    reached.add("released")
+                elif slot.action == detect.KEPT and slot.moved:
+                    reached.add("moved")
+        for kind in self.case.get("finger_events", []):
+            if kind not in reached:
+                self.fail(f"no allocator record of the kind {kind} was sent, so the case does not"
+                          f" reach what it is for")
+
+        if not self.case.get("fingers_back"):
+            return
+        if not self.finger_resets:
+            self.fail("the case expects a finger reset, and none ran")
+        for reset in self.finger_resets:
+            placed = {slot.user for time, slots in steps if time < reset
+                      for slot in slots if slot.action != detect.NONE}
+            if not placed:
+                self.fail(f"no user held fingers before the finger reset at {reset} ps")
+            for user in sorted(placed):
+                after = [slots for time, slots in steps if time > reset and slots[0].user == user]
+                if not after:
+                    self.fail(f"user {user} had no grid after the finger reset at {reset} ps")
+                    continue
+                actions = [slot.action for slot in after[0]]
+                if detect.ASSIGNED not in actions or detect.KEPT in actions or detect.RELEASED in actions:
+                    self.fail(f"user {user}: the first grid after the finger reset at {reset} ps"
+                              f" gives actions {actions}, not fresh assignments")
+
     # soft-symbol stream
     def symbol_frames(self):
         """Type 0x20 payloads with a well-formed header, in the order sent."""
@@ -1418,6 +1454,7 @@ def main():
         checker.check_reports()
         checker.check_missing_grids(checker.ended)
         checker.check_records()
+        checker.check_finger_steps()
         checker.check_soft_symbols()
         checker.check_snapshots()
         checker.check_pause()
