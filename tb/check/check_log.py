@@ -1158,7 +1158,11 @@ class Checker:
         return holds
 
     def held(self, low, high):
-        """End of the latest pause hold that overlaps low .. high, or None."""
+        """End of the latest pause hold that overlaps low .. high, or None.
+
+        The blocks that gathered during a hold go out first when it ends, so a
+        block that enters up to FIFO_DRAIN_PS after a hold waits for them.
+        """
         ends = [end for start, end in self.holds if start <= high and end >= low]
         return max(ends) if ends else None
 
@@ -1212,11 +1216,14 @@ class Checker:
         if self.case.get("soft_symbols") and not blocks:
             self.fail("no soft-symbol block was sent")
 
+        # entry windows, and the order in which the bank hands blocks to the FIFO
         entries = {}
-        for run in runs:
+        for number, run in enumerate(runs):
+            run["number"] = number
             for time, block in run["blocks"]:
-                entries[time] = self.block_entry(block.first_slot,
-                                                 block.first_user // eth.SYMBOL_USERS, run["settle"])
+                group = block.first_user // eth.SYMBOL_USERS
+                entries[time] = self.block_entry(block.first_slot, group, run["settle"]) + (
+                    (number, block.first_slot, group),)
         self.block_entries = entries
         self.soft_fifo_drops = 0
 
@@ -1287,8 +1294,8 @@ class Checker:
         retimed = [t for t in self.retimes if run["request"] <= t < run["end"]]
         for time, block in blocks:
             group = block.first_user // eth.SYMBOL_USERS
-            low, high = entries[time]
-            self.check_block_time(time, block, group, low, high)
+            low, high, order = entries[time]
+            self.check_block_time(time, block, group, low, high, order)
             if self.enabled(low, high) == {0}:
                 self.fail(f"soft-symbol block at {time} ps: sent while SOFT_ENABLE was clear")
             if retimed and time > min(retimed):
@@ -1314,19 +1321,15 @@ class Checker:
                           f" {tuple(got[slot, user])}, model {tuple(want[slot, user])}")
             self.soft_checked += 1
 
-    def check_block_time(self, time, block, group, low, high):
+    def check_block_time(self, time, block, group, low, high, order):
         if time < low - SOFT_SLACK_PS:
             self.fail(f"soft-symbol block at {time} ps: slot {block.first_slot} group {group}"
                       f" sent before its last symbols could exist ({low} ps)")
-        deadline = high + (group + 1) * FRAME_PS + SOFT_SLACK_PS
-        hold = self.held(low, time)
-        if hold is not None:
-            deadline = max(deadline, hold + (FIFO_BLOCKS + 1) * FRAME_PS + SOFT_SLACK_PS)
+        deadline = self.deadline(low, high, group, time)
         if time > deadline:
             self.fail(f"soft-symbol block at {time} ps: slot {block.first_slot} group {group}"
                       f" sent after {deadline} ps")
-        waiting = sum(1 for other, entry in self.block_entries.items()
-                      if entry[1] <= low and other >= high)
+        waiting = self.fifo_pending(high, order)
         if waiting >= FIFO_BLOCKS:
             self.fail(f"soft-symbol block at {time} ps: slot {block.first_slot} group {group}"
                       f" was kept although {waiting} blocks filled the FIFO")
@@ -1342,7 +1345,7 @@ class Checker:
             for group, (low, high, deadline) in enumerate(due):
                 if (slot, group) in sent or deadline > run["end"]:
                     continue
-                cause = self.loss_cause(low, high)
+                cause = self.loss_cause(low, high, (run["number"], slot, group))
                 if cause is None:
                     self.fail(f"{label}: soft-symbol block of slot {slot} group {group} is missing")
                 elif cause == "fifo":
@@ -1352,13 +1355,21 @@ class Checker:
     def block_due(self, slot, group, near):
         """Entry window of a block and the time by which it must have started on the wire."""
         low, high = self.block_entry(slot, group, near)
-        deadline = high + (group + 1) * FRAME_PS + SOFT_SLACK_PS
-        hold = self.held(low, deadline)
-        if hold is not None:
-            deadline = max(deadline, hold + (FIFO_BLOCKS + 1) * FRAME_PS + SOFT_SLACK_PS)
-        return low, high, deadline
+        return low, high, self.deadline(low, high, group, high + (group + 1) * FRAME_PS)
 
-    def loss_cause(self, low, high):
+    def deadline(self, low, high, group, until):
+        """Latest start on the wire of a block that enters the FIFO in low .. high.
+
+        It waits for one frame of another stream and the blocks of its lower
+        groups, and after a pause also for the blocks that gathered meanwhile.
+        """
+        latest = high + (group + 1) * FRAME_PS + SOFT_SLACK_PS
+        hold = self.held(low - FIFO_DRAIN_PS, max(until, latest))
+        if hold is not None:
+            latest = max(latest + FIFO_BLOCKS * FRAME_PS, hold + FIFO_DRAIN_PS + SOFT_SLACK_PS)
+        return latest
+
+    def loss_cause(self, low, high, order):
         """The stated rule under which a block entering in low .. high may be lost, or None."""
         if 0 in self.enabled(low, high):
             return "disabled"
@@ -1367,17 +1378,14 @@ class Checker:
                    and low - SETTLE_PS <= r]
         if any(t <= high + FIFO_DRAIN_PS for t in resets):
             return "reset"
-        if self.held(low, high) is not None and self.fifo_pending(low, high) >= FIFO_BLOCKS - 1:
+        # six whole blocks and the start of one on the wire leave too little room
+        if self.held(low, high) is not None and self.fifo_pending(low, order) >= FIFO_BLOCKS - 1:
             return "fifo"
         return None
 
-    def fifo_pending(self, low, high):
-        """Most blocks that can have been waiting in the FIFO when a block entered in low .. high."""
-        count = 0
-        for time, entry in self.block_entries.items():
-            if entry[0] < high and time + FRAME_PS > low:
-                count += 1
-        return count
+    def fifo_pending(self, time, order):
+        """Blocks handed to the FIFO before the one at order and not yet on the wire at time."""
+        return sum(1 for sent, entry in self.block_entries.items() if entry[2] < order and sent > time)
 
     def check_pause(self):
         for time, frame, note in self.frames_rx:

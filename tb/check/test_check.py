@@ -14,7 +14,7 @@ sys.path.insert(0, str(ROOT / "tb/check"))
 
 import numpy as np  # noqa: E402
 import run_case  # noqa: E402
-from check_log import CLOSE_SLOTS, SOFT_ENABLE, STRAND_PS, Checker  # noqa: E402
+from check_log import CLOSE_SLOTS, FIFO_BLOCKS, SOFT_ENABLE, STRAND_PS, Checker  # noqa: E402
 from stps import chain, detect, eth, finger, params, schedule  # noqa: E402
 
 VARIANT = "A"
@@ -153,6 +153,46 @@ def damage_soft(lines, which, offset):
     return out
 
 
+def pause_soft(lines, stimulus, case, kept=FIFO_BLOCKS, quanta=1200):
+    """The log with a PAUSE during the soft-symbol blocks, and the blocks that the FIFO keeps.
+
+    The blocks that enter while the pause holds fill the FIFO up to kept
+    blocks and the rest are dropped. What was kept goes out back to back when
+    the pause ends, ahead of the later blocks.
+    """
+    checker = Checker(VARIANT, case, stimulus)
+    checker.clock = [(0, STRAND_PS - case["start_time"] * 100_000)]
+    blocks = soft_indices(lines)
+    parsed = []
+    for n in blocks:
+        fields = lines[n].split()
+        block = eth.SymbolBlock.unpack(eth.parse_frame(bytes.fromhex(fields[2])).payload)
+        low, high = checker.block_entry(block.first_slot, block.first_user // 16, 0)
+        parsed.append((n, int(fields[1]), low, fields[2]))
+    start = parsed[6][2] - 1_000_000
+    frame = eth.build_frame(bytes([0, 1, quanta >> 8, quanta & 0xFF]), dst=0x0180C2000001,
+                            src=params.HOST_MAC_DEFAULT, ethertype=0x8808)
+    stop = start + 8000 * (len(frame) + 8) + quanta * 512_000
+    out = [line for n, line in enumerate(lines) if n not in set(blocks)]
+    end = out.pop()
+    time = stop + 1_000_000
+    waiting = 0
+    for n, at, entry, data in parsed[6:]:
+        if entry < stop:
+            if waiting == kept:
+                continue
+            waiting += 1
+            at = time
+        at = max(at, time)
+        time = at + 8_700_000
+        out.append(f"TX {at} {data} ok\n")
+    head = [line for n, line in enumerate(lines) if n in set(blocks[:6])]
+    pause = f"RX {start} {frame.hex()} pause {quanta}\n"
+    body = [line for line in out if not line.startswith("TX") or line.split()[2][28:30] != "20"]
+    tail = [line for line in out if line.startswith("TX") and line.split()[2][28:30] == "20"]
+    return body + head + [pause] + tail + [f"END {time + 10_000_000}\n"]
+
+
 def damage_snapshot(lines, offset, which=0):
     out = list(lines)
     frames = [n for n, line in enumerate(out)
@@ -165,6 +205,10 @@ def damage_snapshot(lines, offset, which=0):
     frame = body + eth.crc32(body).to_bytes(4, "little")
     out[n] = f"TX {fields[1]} {frame.hex()} ok\n"
     return out
+
+
+def case_of(folder):
+    return json.loads((folder / "case.json").read_text())
 
 
 def run(folder, lines, stimulus, script):
@@ -244,6 +288,17 @@ def test_checker():
         assert code != 0 and "after group" in text, f"soft-symbol blocks out of order passed: {text}"
         code, text = run(folder, lines[:blocks[7]] + [lines[blocks[6]]] + lines[blocks[7]:], stimulus, script)
         assert code != 0 and "sent twice" in text, f"repeated soft-symbol block passed: {text}"
+
+        # a long pause drops the blocks that find the FIFO full, and only those
+        code, text = run(folder, pause_soft(lines, stimulus, case_of(folder)), stimulus, script)
+        assert code == 0 and "lost on a full FIFO" in text and " 0 blocks lost" not in text, \
+            f"blocks dropped on a full FIFO failed: {text}"
+        code, text = run(folder, pause_soft(lines, stimulus, case_of(folder), FIFO_BLOCKS + 1),
+                         stimulus, script)
+        assert code != 0 and "filled the FIFO" in text, f"an eighth block kept in the FIFO passed: {text}"
+        code, text = run(folder, pause_soft(lines, stimulus, case_of(folder), FIFO_BLOCKS - 3),
+                         stimulus, script)
+        assert code != 0 and "is missing" in text, f"blocks dropped with room in the FIFO passed: {text}"
     print("checker self-test passed")
 
 
