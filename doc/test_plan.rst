@@ -208,6 +208,34 @@ its end record, which is how a crash or a wall-clock timeout shows.
   same cycle at least once.
 * No frame may start in the part of a pause that the interface document
   keeps free.
+* Soft-symbol blocks are checked per run of the finger bank, which starts at
+  power-on, at a finger reset and at a core reset. The expected symbols come
+  from ``finger.run_bank``, fed with the finger samples of the stimulus, the
+  committed code and offset of each user and the records of every allocator
+  step of the run, including those of marked and undefined grids. Each block
+  must equal them bit for bit. Within a run every block gives the same
+  ``s0 - 16 x count``, so a lost block leaves a gap in both, and the blocks
+  leave in the order of count and then group. After a finger reset or
+  power-on that origin must be the block of the first soft symbol, which the
+  bank sends between the restart (or the commit boundary, when it has no user
+  yet) and 10 us later.
+* From the first block of a run on, every group's block must arrive unless
+  a stated rule loses it: ``SOFT_ENABLE`` may be clear when it enters the
+  transmitter's FIFO, a finger, core or ``clk_sys`` reset comes while it
+  waits, or a pause holds the link while six or more blocks wait in the FIFO.
+  A block kept while seven whole blocks surely filled the FIFO fails. The
+  sample time at which a block closes gives a window for its entry into the
+  FIFO, which it may not leave before, and it must start on the wire within
+  one other frame and the blocks of its lower groups after that window, or
+  within eight frames after a pause that held it.
+* A user whose code or offset changes while it holds fingers, and every block
+  from a ``RETIME`` to the next restart, is not defined and not compared. A
+  change of ``LMS_STEP`` or ``FILTER_SHIFT`` while fingers are placed is not
+  modelled, and the case fails.
+* A case can ask for the kinds of finger record it must reach
+  (``finger_events``), for at least one block dropped on a full FIFO
+  (``soft_drops``), and for every user that held fingers before a finger
+  reset to get only fresh assignments from its next grid (``fingers_back``).
 * Snapshot frames are split into readouts at each frame number 0. The
   checker replays the executed snapshot commands and resets in order, with
   the rules of "Snapshot capture against readout" in the interface document,
@@ -220,6 +248,15 @@ its end record, which is how a crash or a wall-clock timeout shows.
   command arrives while what it meets may be ending, the outcome is not
   decided and the case fails. A status read that shows nothing running bounds
   that end.
+
+``tb/check/test_check.py``, which ``make model-test`` runs, writes a log from
+the model alone (reports, a snapshot and 40 soft-symbol blocks of variant A)
+and checks that it passes and that damaged copies fail: report fields, a
+missing report, a cut frame, snapshot words, a flipped soft-symbol bit, a lost
+block, two blocks swapped and a block sent twice. ``tb/check/recheck.py``
+runs the checker again over the logs that earlier runs left in
+``build/tb/runs``, so a change of the checker can be tried without
+simulating.
 
 Cases
 ~~~~~
@@ -289,6 +326,16 @@ tb_snapshot_resets      ``rst_sdram`` and then a core reset, each alone 50 us   
 tb_snapshot_sys         ``clk_sys`` reset alone after three frames of a readout:     R4
                         the readout stops with the cut flag, the capture stays
                         stored and a second readout sends it whole
+tb_soft_users           three users per engine with fingers assigned, moved by one
+                        half-chip and released, every soft-symbol block against
+                        the model for 3.5 ms
+tb_finger_reset         ``rst_finger`` alone in mid-traffic with a ``SOFT_ENABLE``   R4
+                        write right behind it: the first block after the release
+                        has count 0, and every user's next grid assigns its
+                        fingers afresh
+tb_soft_pause           a 30 us PAUSE that loses no block, then a 358 us PAUSE
+                        that fills the soft-symbol FIFO, so the newest blocks are
+                        dropped with a gap in slot and count and ``STICKY`` bit 9
 ======================  ===========================================================  ========
 
 Planted faults
@@ -772,14 +819,17 @@ Open items
   because the bank assertion cannot run without it. The module binds itself
   into every grid stage in simulation, and ``tb_r8_banks`` passes in both
   variants (``runs/2026-12-21-testbench.md``).
-* Cases planned for the finger bank, which is not built around the tested
-  unit: a new finger on a path in opposite phase to a converged one must stay
-  out of the user's sum until its first pilot sum has been measured and its
-  weights rotated, so the soft symbols never drop or invert; and after a
-  reset of ``clk_finger`` alone, in mid-traffic, every steady path must get
-  its finger back from the next grid of its user, with soft symbols matching
-  the model. The unit bench checks the new-finger rule only through the
-  model's soft symbols, on paths of random phase.
+* ``tb_soft_users``, ``tb_finger_reset`` and ``tb_soft_pause`` fail on a
+  design without the finger bank and are listed in
+  ``tests/cases/tb_known_misses.txt`` until it lands. A top-level case with a
+  new finger on a path in opposite phase to a converged one is still
+  planned. The unit bench checks the new-finger rule only through the model's
+  soft symbols, on paths of random phase.
+* The ``SOFT_ENABLE`` write of ``tb_finger_reset`` cannot reach the bank in
+  the first cycle after the release of ``rst_finger``. The endpoint takes the
+  next request only once the response to the reset write has been sent, which
+  is about half a microsecond after the release, and the first block after it
+  closes some 80 us later.
 * The pipelined access of ``tb_r4_resets`` lands within about one frame time
   of the reset write, which is close to the release but not provably in its
   first cycle. The unit testbenches of the shell, the bridge and the engine
@@ -789,8 +839,7 @@ Open items
 * The detector's grid count was not seen to fail on a planted fault, because
   no detector test resets the detector in mid-run, and a core reset in
   mid-traffic with a grid announced in its first cycle is not tested yet.
-* MDIO is only held by a pull-up in the top-level testbench, and the finger
-  bank has no tests because it is not built.
+* MDIO is only held by a pull-up in the top-level testbench.
 * The top-level snapshot cases capture a few hundred samples. A capture that
   overflows its FIFO, ``SNAPSHOT_STOP``, ``rst_sdram`` or a core reset during
   a readout and a capture of the whole device are tested in the unit bench
