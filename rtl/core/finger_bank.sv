@@ -1,0 +1,153 @@
+// Finger bank: four finger units on clk_finger, their crossings from the core
+// and the gathering of their soft symbols into type 0x20 block payloads. The
+// samples of each sampling instant go to all four units at once, records go
+// to the unit of their user, and the committed users and LMS_STEP follow each
+// commit. The units are held in reset while any crossing is down, so a core
+// reset restarts them as a finger reset does.
+module finger_bank
+  import stps_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_A,
+  localparam int USERS = users(VARIANT)
+) (
+  input  logic                   clk_core,
+  input  logic                   rst_core,
+
+  // finger samples of the eight chip filters, one sampling instant a word
+  input  logic                   sample_valid,
+  input  logic [31:0]            sample_time,
+  input  logic [159:0]           sample_data,
+
+  // allocator records
+  input  logic                   record_valid,
+  output logic                   record_ready,
+  input  assign_record_t         record,
+
+  // shadow table and the engines' commit acknowledgements
+  input  logic [USERS-1:0]       shadow_active,
+  input  logic [USERS-1:0][23:0] shadow_code,
+  input  logic [USERS-1:0][16:0] shadow_offset,
+  input  logic [3:0]             shadow_lms_step,
+  input  logic [1:0]             commit_ack,
+
+  input  logic                   clk_finger,
+  input  logic                   rst_finger,
+
+  // block payloads, taken in every cycle
+  output logic                   block_valid,
+  output logic [31:0]            block_data,
+  output logic                   block_last,
+  output logic                   fault
+);
+
+  localparam int UNIT_USERS = USERS / 4;
+
+  logic           restart, word_valid, word_ready, record_arrived, record_taken;
+  logic           user_write;
+  logic [191:0]   word;
+  assign_record_t record_out;
+  logic [5:0]     user_index;
+  logic [23:0]    user_code;
+  logic [16:0]    user_offset;
+  logic [7:0]     lms_step;
+
+  finger_links #(.VARIANT(VARIANT)) links (
+    .clk_core        (clk_core),
+    .rst_core        (rst_core),
+    .sample_valid    (sample_valid),
+    .sample_time     (sample_time),
+    .sample_data     (sample_data),
+    .record_valid    (record_valid),
+    .record_ready    (record_ready),
+    .record          (record),
+    .shadow_active   (shadow_active),
+    .shadow_code     (shadow_code),
+    .shadow_offset   (shadow_offset),
+    .shadow_lms_step (shadow_lms_step),
+    .commit_ack      (commit_ack),
+    .clk_finger      (clk_finger),
+    .rst_finger      (rst_finger),
+    .restart         (restart),
+    .word_valid      (word_valid),
+    .word_ready      (word_ready),
+    .word            (word),
+    .record_arrived  (record_arrived),
+    .record_taken    (record_taken),
+    .record_out      (record_out),
+    .user_write      (user_write),
+    .user_index      (user_index),
+    .user_code       (user_code),
+    .user_offset     (user_offset),
+    .lms_step        (lms_step)
+  );
+
+  // units
+  logic [3:0]       unit_sample_ready, unit_record_ready;
+  logic [3:0]       unit_soft_valid, unit_gap, unit_lost;
+  logic [3:0][5:0]  unit_soft_user;
+  logic [3:0][26:0] unit_soft_slot;
+  logic [3:0][15:0] unit_soft_i, unit_soft_q;
+  logic [3:0][31:0] unit_soft_value;
+  logic [1:0]       record_unit;
+
+  assign word_ready = &unit_sample_ready;
+  assign record_unit = 2'(record_out.user / 6'(UNIT_USERS));
+  assign record_taken = unit_record_ready[record_unit];
+
+  for (genvar k = 0; k < 4; k++) begin : unit
+    finger_unit #(
+      .VARIANT (VARIANT),
+      .UNIT    (k)
+    ) finger (
+      .clk          (clk_finger),
+      .rst          (restart),
+      .sample_valid (word_valid && word_ready),
+      .sample_ready (unit_sample_ready[k]),
+      .sample_time  (word[191:160]),
+      .sample_data  (word[159:0]),
+      .user_write   (user_write),
+      .user_index   (user_index),
+      .user_code    (user_code),
+      .user_offset  (user_offset),
+      .record_valid (record_arrived && record_unit == 2'(k)),
+      .record_ready (unit_record_ready[k]),
+      .record       (record_out),
+      .lms_step     (lms_step[4 * (k / 2) +: 4]),
+      .soft_valid   (unit_soft_valid[k]),
+      .soft_user    (unit_soft_user[k]),
+      .soft_slot    (unit_soft_slot[k]),
+      .soft_i       (unit_soft_i[k]),
+      .soft_q       (unit_soft_q[k]),
+      .sample_gap   (unit_gap[k]),
+      .symbol_lost  (unit_lost[k])
+    );
+
+    assign unit_soft_value[k] = {unit_soft_i[k], unit_soft_q[k]};
+  end
+
+  // blocks
+  logic symbol_late;
+
+  finger_blocks #(.VARIANT(VARIANT)) blocks (
+    .clk         (clk_finger),
+    .rst         (rst_finger),
+    .restart     (restart),
+    .soft_valid  (unit_soft_valid),
+    .soft_user   (unit_soft_user),
+    .soft_slot   (unit_soft_slot),
+    .soft_value  (unit_soft_value),
+    .block_valid (block_valid),
+    .block_data  (block_data),
+    .block_last  (block_last),
+    .symbol_late (symbol_late)
+  );
+
+  // faults as one-cycle pulses, a unit's flags being held until its reset
+  logic [7:0] flags_seen;
+
+  always_ff @(posedge clk_finger) begin
+    flags_seen <= restart ? 8'd0 : {unit_gap, unit_lost};
+    fault <= !restart && ({unit_gap, unit_lost} & ~flags_seen) != '0 || symbol_late;
+  end
+
+endmodule
