@@ -1277,7 +1277,10 @@ class Checker:
             self.fail(f"{label}: soft-symbol blocks although no user was committed")
             return
         if anchor is not None:
-            low = (anchor[0] // SLOT_SAMPLES - 1) // eth.SYMBOL_SLOTS * eth.SYMBOL_SLOTS
+            # The first symbol to leave may be that of the slot whose symbols
+            # are due when the user is loaded, ND/32 + 3 slots back.
+            latency = self.shape["delays"] // 32 + 3
+            low = (anchor[0] // SLOT_SAMPLES - latency - 1) // eth.SYMBOL_SLOTS * eth.SYMBOL_SLOTS
             high = (anchor[1] // SLOT_SAMPLES + 2) // eth.SYMBOL_SLOTS * eth.SYMBOL_SLOTS
             if base == 0 and origin is not None and not low <= origin <= high:
                 self.fail(f"{label}: first block at slot {origin}, outside slots {low} to {high}"
@@ -1378,8 +1381,10 @@ class Checker:
                    and low - SETTLE_PS <= r]
         if any(t <= high + FIFO_DRAIN_PS for t in resets):
             return "reset"
-        # six whole blocks and the start of one on the wire leave too little room
-        if self.held(low, high) is not None and self.fifo_pending(low, order) >= FIFO_BLOCKS - 1:
+        # Six whole blocks and the start of one on the wire leave too little
+        # room. The FIFO fills only under a pause or while its backlog drains.
+        if (self.held(low - FIFO_DRAIN_PS, high) is not None
+                and self.fifo_pending(low, order) >= FIFO_BLOCKS - 1):
             return "fifo"
         return None
 
