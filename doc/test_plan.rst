@@ -216,9 +216,11 @@ its end record, which is how a crash or a wall-clock timeout shows.
   must equal them bit for bit. Within a run every block gives the same
   ``s0 - 16 x count``, so a lost block leaves a gap in both, and the blocks
   leave in the order of count and then group. After a finger reset or
-  power-on that origin must be the block of the first soft symbol, which the
-  bank sends between the restart (or the commit boundary, when it has no user
-  yet) and 10 us later.
+  power-on that origin must be the block of the first soft symbol. Its slot
+  lies between ``ND/32 + 4`` slots before the restart (or before the commit
+  boundary, when the bank has no user yet) and 10 us after it, because the
+  first symbol that a unit sends may be the one already due when its user is
+  loaded.
 * From the first block of a run on, every group's block must arrive unless
   a stated rule loses it: ``SOFT_ENABLE`` may be clear when it enters the
   transmitter's FIFO, a finger, core or ``clk_sys`` reset comes while it
@@ -235,7 +237,8 @@ its end record, which is how a crash or a wall-clock timeout shows.
 * A case can ask for the kinds of finger record it must reach
   (``finger_events``), for at least one block dropped on a full FIFO
   (``soft_drops``), and for every user that held fingers before a finger
-  reset to get only fresh assignments from its next grid (``fingers_back``).
+  reset to get only fresh assignments from its next grid, with the bank's
+  first block after the reset sent with count 0 (``fingers_back``).
 * Snapshot frames are split into readouts at each frame number 0. The
   checker replays the executed snapshot commands and resets in order, with
   the rules of "Snapshot capture against readout" in the interface document,

@@ -100,11 +100,12 @@ CLOSE_SLOTS = 4
 SOFT_LOAD_PS = 10_000_000
 
 # Slack on the sample_time of a block against the simulation time, and the
-# time after a reset write within which a block still belongs to the bank run
-# before it (a new run's first block closes at least 24 slots after the
-# restart, and a core reset leaves the transmitter's FIFO to drain).
+# time after a reset within which a block still belongs to the bank run
+# before it. A finger reset empties the FIFO before its response, and a new
+# run's first block closes a dozen slots after the restart at the earliest. A
+# core reset leaves the FIFO to drain, and the new run waits for a commit.
 SOFT_SLACK_PS = 3_000_000
-RUN_SETTLE_PS = {"finger": 60_000_000, "core": 100_000_000, "power": 0}
+RUN_SETTLE_PS = {"finger": 5_000_000, "core": 100_000_000, "power": 0}
 CROSSING_PS = 1_000_000
 STRAND_PS = 500_000
 
@@ -1098,9 +1099,9 @@ class Checker:
         """Each stretch of the finger bank between restarts.
 
         A run starts at a board reset, a finger reset or a core reset. Blocks of
-        a new run can only leave after the first soft symbol, many slots after
+        a new run can only leave after the first soft symbol, some slots after
         the restart, so a block sent within RUN_SETTLE_PS of the reset write
-        still belongs to the run before.
+        (of its response for a finger reset) still belongs to the run before.
         """
         events = [(0, 0, "power")] + [(t, t, "power") for t in self.board_resets()[1:]]
         events += [(request, response, "finger") for request, response in self.finger_reset_windows]
@@ -1110,7 +1111,8 @@ class Checker:
         for n, (request, response, kind) in enumerate(events):
             end = events[n + 1][0] if n + 1 < len(events) else self.ended
             runs.append(dict(kind=kind, request=request, response=response, end=end,
-                             settle=request + RUN_SETTLE_PS[kind]))
+                             settle=(response if kind == "finger" else request)
+                             + RUN_SETTLE_PS[kind]))
         return runs
 
     def committed_users(self, before):
@@ -1232,6 +1234,15 @@ class Checker:
             self.check_run(run, groups, entries, last_count)
             if run["blocks"]:
                 last_count = max(b.block_count for _, b in run["blocks"])
+
+        if self.case.get("fingers_back"):
+            for run in runs:
+                if run["kind"] != "finger":
+                    continue
+                counts = [b.block_count for _, b in run["blocks"]]
+                if not counts or counts[0] != 0:
+                    self.fail(f"bank run from {run['request']} ps: first block after the finger"
+                              f" reset has count {counts[0] if counts else 'none'}, not 0")
 
         if self.case.get("soft_drops") and not self.soft_fifo_drops:
             self.fail("the case expects soft-symbol blocks dropped on a full FIFO, and none was")
