@@ -868,11 +868,18 @@ finger samples         each sampling instant ``t`` of the chip filters, ``f_a[t]
                        all eight antennas with ``t`` the aligned time, as one word
                        through a 16-word gray-coded FIFO, and every word to all four
                        units
-records                one at a time through a word handshake, each to the unit of its
-                       user, while the allocator waits for the crossing
+records                one at a time through a word handshake into a queue of 16 records
+                       for the unit of their user
 user table             the committed active users' codes and frame offsets, and
                        ``LMS_STEP`` per engine, through two word handshakes
 =====================  ================================================================
+
+A unit takes a record for a slot only once the slot's previous record has
+taken effect. At ``ACCUM_COUNT`` 3 the next grid's record for the same slot
+can arrive up to 3,600 samples before that, and the queue holds it and the
+records behind it meanwhile, so the allocator waits only for the crossing,
+about 10 core cycles a record. Records of one unit reach it in the order the
+allocator sent them.
 
 The samples arrive every 8 ``clk_finger`` cycles and the units take them at
 that rate. A word that finds the FIFO full is lost. A unit that sees a gap in
@@ -893,6 +900,18 @@ the boundary. A pilot step of one of the engine's fingers uses the new
 ``LMS_STEP`` when its pilot symbol ends 1,024 samples or more after the
 boundary time of the commit response, and the old one when it ends 1,024
 samples or more before it. In between it may use either.
+
+A unit loads the code of each user written into it by stepping from chip 0,
+one chip per cycle, until it stands at the user's current chip. It loads one
+user at a time, lowest user first, in up to 53,000 cycles (6,700 samples)
+each. A finger whose assignment takes effect before its user's code is
+loaded despreads with a wrong code, adapts on it, and is not defined until
+the bank restarts. With ``m`` users of one unit written together, by one
+commit or after a restart, a finger is defined when its assignment takes
+effect at least ``6,700 m`` samples after the table reached the bank. The
+first grid of a new user takes effect ``N x 512 + 3,072`` samples after the
+boundary, 13,312 samples at the default ``N``, which covers one user per
+unit and not always two.
 
 A user that has not been active in a committed table since the bank last
 restarted has no table entry in its unit. It sends no soft symbols and its
@@ -915,7 +934,10 @@ the restart the bank writes every user that is active in its copy of the
 committed table into its unit again, so a finger reset needs no new commit. A
 core reset returns that copy to no active user and ``LMS_STEP`` 4. Both resets
 also make the allocator free every user's slots, so each user's fingers come
-back with the records of its next grid.
+back with the records of its next grid. The record port on ``clk_core``
+closes in the first cycle of a core reset, but it learns of a finger reset
+only through the crossing, three core cycles later. A record taken in those
+cycles is dropped with the others and never reaches a unit.
 
 The units count slots from their first sample after the restart and do not
 follow a later jump of ``sample_time``. From a ``RETIME`` until the next
