@@ -230,13 +230,18 @@ its end record, which is how a crash or a wall-clock timeout shows.
   FIFO, which it may not leave before, and it must start on the wire within
   one other frame and the blocks of its lower groups after that window, or
   within eight frames after a pause that held it.
-* A user whose code or offset changes while it holds fingers, and every block
-  from a ``RETIME`` to the next restart, is not defined and not compared. A
-  change of ``LMS_STEP`` or ``FILTER_SHIFT`` while fingers are placed is not
-  modelled, and the case fails.
+* A user is not defined, and its symbols are not compared, until the next
+  restart once its code or offset changes while it holds fingers, or once a
+  finger of it takes effect before its unit can have loaded its code. The
+  checker replays the loads in each unit, lowest user first and 6,700
+  samples each, from the commit boundary or the restart that wrote the
+  users. Every block from a ``RETIME`` to the next restart is not defined
+  either. A change of ``LMS_STEP`` or ``FILTER_SHIFT`` while fingers are
+  placed is not modelled, and the case fails.
 * A case can ask for the kinds of finger record it must reach
   (``finger_events``), for at least one block dropped on a full FIFO
-  (``soft_drops``), and for every user that held fingers before a finger
+  (``soft_drops``), for every user with fingers to be defined
+  (``soft_defined``), and for every user that held fingers before a finger
   reset to get only fresh assignments from its next grid, with the bank's
   first block after the reset sent with count 0 (``fingers_back``).
 * Snapshot frames are split into readouts at each frame number 0. The
@@ -253,7 +258,7 @@ its end record, which is how a crash or a wall-clock timeout shows.
   that end.
 
 ``tb/check/test_check.py``, which ``make model-test`` runs, writes a log from
-the model alone (reports, a snapshot and 40 soft-symbol blocks of variant A)
+the model alone (reports, a snapshot and 80 soft-symbol blocks of variant A)
 and checks that it passes and that damaged copies fail: report fields, a
 missing report, a cut frame, snapshot words, a flipped soft-symbol bit, a lost
 block, two blocks swapped and a block sent twice. ``tb/check/recheck.py``
@@ -266,7 +271,10 @@ Cases
 
 All cases use ``ACCUM_COUNT_MIN`` as the accumulation count, one or two users
 per engine and up to 6 ms of stimulus, and run in both variants unless the
-table says otherwise. The last column names the design review finding that
+table says otherwise. The soft-symbol cases use an accumulation count of 12,
+so that every unit has loaded the codes of up to three users before their
+first fingers take effect, and ``tb_soft_users`` runs three users per engine
+for 7.5 ms. The last column names the design review finding that
 the case covers.
 
 ======================  ===========================================================  ========
@@ -329,9 +337,12 @@ tb_snapshot_resets      ``rst_sdram`` and then a core reset, each alone 50 us   
 tb_snapshot_sys         ``clk_sys`` reset alone after three frames of a readout:     R4
                         the readout stops with the cut flag, the capture stays
                         stored and a second readout sends it whole
-tb_soft_users           three users per engine with fingers assigned, moved by one
-                        half-chip and released, every soft-symbol block against
-                        the model for 3.5 ms
+tb_soft_users           three users per engine with fingers assigned and moved by
+                        one half-chip, then a commit that raises ``THRESHOLD`` so
+                        that weak paths lose their fingers, every soft-symbol block
+                        against the model for 6.6 ms
+tb_soft_upper           B only, users 20, 52 and 61, which finger units 1 and 3
+                        serve, every block against the model
 tb_finger_reset         ``rst_finger`` alone in mid-traffic with a ``SOFT_ENABLE``   R4
                         write right behind it: the first block after the release
                         has count 0, and every user's next grid assigns its

@@ -97,7 +97,11 @@ SLOT_SPAN = 1 << eth.SLOT_BITS
 CLOSE_SLOTS = 4
 
 # The bank loads its users within 10 us of a commit boundary or a restart.
+# A unit then steps each user's code from chip 0, one user at a time and
+# lowest first, in up to 6,700 samples each, and a finger that takes effect
+# before its user's code is in place is not defined until the next restart.
 SOFT_LOAD_PS = 10_000_000
+CODE_LOAD_SAMPLES = 6_700
 
 # Slack on the sample_time of a block against the simulation time, and the
 # time after a reset within which a block still belongs to the bank run
@@ -1168,13 +1172,50 @@ class Checker:
         ends = [end for start, end in self.holds if start <= high and end >= low]
         return max(ends) if ends else None
 
+    def code_loads(self, run):
+        """Per user, the (sample_time written, sample_time loaded by) of each code load in a run.
+
+        After a finger reset the bank writes every user of its committed copy
+        again, and at each commit boundary every user of that engine that is
+        new or has a new code or offset.
+        """
+        per_unit = self.shape["users"] // 4
+        writes = []
+        if run["kind"] == "finger":
+            resets = [t for t in self.core_resets + self.board_resets() if t <= run["request"]]
+            since = max(resets) if resets else 0
+            before = [c for c in self.commits if since <= c[0] < run["request"]]
+            if before:
+                shadow = before[-1][3]
+                users = {u: e for engine in range(2) for u, e in self.user_table(shadow, engine).items()}
+                writes.append((self.sample_of(run["response"]) + SOFT_LOAD_PS // SAMPLE_PS, users))
+        held = dict(writes[0][1]) if writes else {}
+        for time, boundary0, boundary1, shadow, _, _ in self.commits:
+            if not run["request"] <= time < run["end"]:
+                continue
+            for engine, boundary in ((0, boundary0), (1, boundary1)):
+                table = self.user_table(shadow, engine)
+                new = {u: e for u, e in table.items() if held.get(u) != e}
+                held.update(new)
+                if new:
+                    writes.append((boundary + SOFT_LOAD_PS // SAMPLE_PS, new))
+        loads = {}
+        busy = {}
+        for written, users in sorted(writes, key=lambda w: w[0]):
+            for user in sorted(users):
+                unit = user // per_unit
+                busy[unit] = max(busy.get(unit, written), written) + CODE_LOAD_SAMPLES
+                loads.setdefault(user, []).append((written, busy[unit]))
+        return loads
+
     def soft_model(self, steps, run):
         """Soft symbols of the run, and the users whose symbols the rules leave undefined.
 
         The bank takes each user's code and frame offset from the committed
-        table, so a user whose entry changed while it held fingers is not
-        defined until the next restart. A change of LMS_STEP or FILTER_SHIFT
-        while fingers are placed is not modelled, and fails.
+        table, so a user whose entry changed while it held fingers, or whose
+        finger took effect before its code was loaded, is not defined until the
+        next restart. A change of LMS_STEP or FILTER_SHIFT while fingers are
+        placed is not modelled, and fails.
         """
         records, users, undefined, steps_of, shifts = [], {}, set(), set(), set()
         for _, (shadow, core), _, slots in steps:
@@ -1188,6 +1229,14 @@ class Checker:
                 undefined.add(sent[0].user)
             steps_of.add(shadow.get(0x0022, params.LMS_STEP_DEFAULT) & 0xF)
             shifts.add(core.get(0x000C, params.FILTER_SHIFT_DEFAULT) & 0x1F)
+        loads = self.code_loads(run)
+        for record in records:
+            if record.action != detect.ASSIGNED:
+                continue
+            before = [ready for written, ready in loads.get(record.user, [])
+                      if written <= record.effect_time]
+            if not before or record.effect_time < before[-1]:
+                undefined.add(record.user)
         if len(steps_of) > 1 or len(shifts) > 1:
             self.fail(f"LMS_STEP or FILTER_SHIFT changed while fingers were placed in the bank run"
                       f" from {run['request']} ps, which the soft-symbol check cannot model")
@@ -1305,6 +1354,9 @@ class Checker:
         steps = [step for step in self.finger_steps
                  if not step[2] and run["request"] <= step[0] < run["end"]]
         model, undefined = self.soft_model(steps, run)
+        if undefined and self.case.get("soft_defined"):
+            self.fail(f"{label}: users {sorted(undefined)} are not defined by the rules, so the case"
+                      f" does not check their symbols")
         retimed = [t for t in self.retimes if run["request"] <= t < run["end"]]
         for time, block in blocks:
             group = block.first_user // eth.SYMBOL_USERS

@@ -19,7 +19,7 @@ from stps import chain, detect, eth, finger, params, schedule  # noqa: E402
 
 VARIANT = "A"
 BOUNDARY = 9000
-SOFT_SLOTS = 320
+SOFT_SLOTS = 640
 
 
 def frame_line(tag, time, payload, note):
@@ -33,6 +33,9 @@ def frame_line(tag, time, payload, note):
 def model_log(folder):
     case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
     case["name"] = "selftest"
+    # long enough grids for the finger units to load both codes first
+    case["accum_count"] = 12
+    case["soft_defined"] = True
     users, stimulus = run_case.write_stimulus(case, VARIANT, folder)
     script = folder / "script.txt"
     run_case.compile_script(case, VARIANT, users, script)
