@@ -291,6 +291,17 @@ def test_checker():
         assert code != 0 and "after group" in text, f"soft-symbol blocks out of order passed: {text}"
         code, text = run(folder, lines[:blocks[7]] + [lines[blocks[6]]] + lines[blocks[7]:], stimulus, script)
         assert code != 0 and "sent twice" in text, f"repeated soft-symbol block passed: {text}"
+        # blocks while SOFT_ENABLE is clear
+        quiet = list(lines)
+        enable = next(n for n, line in enumerate(quiet) if line.startswith("RX")
+                      and eth.RegisterRequest.unpack(eth.parse_frame(bytes.fromhex(line.split()[2])).payload)
+                      .address == SOFT_ENABLE)
+        time = int(quiet[enable].split()[1])
+        request = eth.RegisterRequest.unpack(eth.parse_frame(bytes.fromhex(quiet[enable].split()[2])).payload)
+        request.data = 0
+        quiet[enable] = frame_line("RX", time, request.pack(), "request")
+        code, text = run(folder, quiet, stimulus, script)
+        assert code != 0 and "SOFT_ENABLE was clear" in text, f"blocks sent while disabled passed: {text}"
 
         # a long pause drops the blocks that find the FIFO full, and only those
         code, text = run(folder, pause_soft(lines, stimulus, case_of(folder)), stimulus, script)
