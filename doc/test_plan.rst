@@ -261,7 +261,10 @@ its end record, which is how a crash or a wall-clock timeout shows.
 the model alone (reports, a snapshot and 80 soft-symbol blocks of variant A)
 and checks that it passes and that damaged copies fail: report fields, a
 missing report, a cut frame, snapshot words, a flipped soft-symbol bit, a lost
-block, two blocks swapped and a block sent twice. ``tb/check/recheck.py``
+block, two blocks swapped, a block sent twice and blocks sent while
+``SOFT_ENABLE`` is clear. A copy with a long PAUSE, in which the blocks that
+find seven ahead of them are dropped, must pass, and copies that keep an
+eighth block or drop one with room to spare must fail. ``tb/check/recheck.py``
 runs the checker again over the logs that earlier runs left in
 ``build/tb/runs``, so a change of the checker can be tried without
 simulating.
@@ -833,12 +836,16 @@ Open items
   because the bank assertion cannot run without it. The module binds itself
   into every grid stage in simulation, and ``tb_r8_banks`` passes in both
   variants (``runs/2026-12-21-testbench.md``).
-* ``tb_soft_users``, ``tb_finger_reset`` and ``tb_soft_pause`` fail on a
-  design without the finger bank and are listed in
-  ``tests/cases/tb_known_misses.txt`` until it lands. A top-level case with a
-  new finger on a path in opposite phase to a converged one is still
-  planned. The unit bench checks the new-finger rule only through the model's
-  soft symbols, on paths of random phase.
+* ``tb_soft_upper`` fails in B because user 52, which finger unit 3 serves,
+  sends zero symbols where the model's fingers have joined, and it is listed
+  in ``tests/cases/tb_known_misses.txt``. The other soft-symbol cases fail on
+  a design without the finger bank.
+* In ``tb_finger_reset`` the second user of each unit takes its first finger
+  after the reset before the unit can have loaded its code, so its symbols
+  after the reset are not defined and only the first user's are compared. A
+  top-level case with a new finger on a path in opposite phase to a converged
+  one is still planned. The unit bench checks the new-finger rule only
+  through the model's soft symbols, on paths of random phase.
 * The ``SOFT_ENABLE`` write of ``tb_finger_reset`` cannot reach the bank in
   the first cycle after the release of ``rst_finger``. The endpoint takes the
   next request only once the response to the reset write has been sent, which
