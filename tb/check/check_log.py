@@ -1384,8 +1384,10 @@ class Checker:
                 slot, user = (int(v) for v in bad[0])
                 self.fail(f"soft-symbol block at {time} ps: {len(bad)} symbols differ, first user"
                           f" {block.first_user + user} slot {block.first_slot + slot}:"
-                          f" {tuple(got[slot, user])}, model {tuple(want[slot, user])}")
-            self.soft_checked += 1
+                          f" {tuple(int(v) for v in got[slot, user])},"
+                          f" model {tuple(int(v) for v in want[slot, user])}")
+            else:
+                self.soft_checked += 1
 
     def check_block_time(self, time, block, group, low, high, order):
         if time < low - SOFT_SLACK_PS:
