@@ -198,7 +198,7 @@ module finger_unit
   logic                   user_mine;
   logic [USER_BITS-1:0]   user_here;
 
-  assign user_mine = user_write && user_index >= 6'(FIRST_USER) && user_index < 6'(FIRST_USER + USERS);
+  assign user_mine = user_write && user_index >= 6'(FIRST_USER) && 7'(user_index) < 7'(FIRST_USER + USERS);
   assign user_here = USER_BITS'(user_index - 6'(FIRST_USER));
 
   always_ff @(posedge clk) begin
@@ -325,7 +325,7 @@ module finger_unit
   logic [31:0]          record_ahead;
 
   assign record_ready = record_state == RECORD_IDLE;
-  assign record_mine = record.user >= 6'(FIRST_USER) && record.user < 6'(FIRST_USER + USERS)
+  assign record_mine = record.user >= 6'(FIRST_USER) && 7'(record.user) < 7'(FIRST_USER + USERS)
                        && record.action != FINGER_NONE && 32'(record.slot) < 32'(FPU);
   assign record_user = USER_BITS'(record.user - 6'(FIRST_USER));
 
