@@ -5,7 +5,7 @@ BUILD ?= build
 PYTHON ?= python3
 JOBS ?= $(shell nproc)
 SEEDS ?= 1 2 3 4
-UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram finger
+UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram finger bank
 export TMPDIR = /tmp
 export PYTHONPATH = $(CURDIR)/model
 
@@ -77,11 +77,16 @@ $(BUILD)/synth/shell/.stamp: FORCE
 	  "TOP=stps_shell OUT=$(@D)/stps_shell.synth yosys -q -l $(@D)/synth.log -c flow/synth.tcl && \
 	  $(PYTHON) flow/tie_constants.py $(@D)/stps_shell.synth.json stps_shell $(SHELL_NETLIST)"
 
+# The finger bank's four units do not fit the device beside the search path
+# yet (README), so the full-chip netlist is built without them unless
+# FINGER_BANK=1; simulation always has the bank.
+FINGER_BANK ?= 0
+
 $(BUILD)/synth/$(VARIANT)/core.stamp: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) flow/cached.py --stamp $@ --inputs $(RTL_SOURCES) $(RTL_INCLUDES) flow/synth.tcl \
 	  --outputs $(@D)/stps_core.json -- \
-	  "TOP=stps_core VARIANT=$(VARIANT) OUT=$(@D)/stps_core yosys -q -l $(@D)/core.log -c flow/synth.tcl"
+	  "TOP=stps_core VARIANT=$(VARIANT) PARAMS=FINGER_BANK=$(FINGER_BANK) OUT=$(@D)/stps_core yosys -q -l $(@D)/core.log -c flow/synth.tcl"
 
 $(BUILD)/synth/$(VARIANT)/.stamp: $(BUILD)/synth/shell/.stamp $(BUILD)/synth/$(VARIANT)/core.stamp
 	$(PYTHON) flow/cached.py --stamp $@ \
@@ -120,6 +125,8 @@ unit-sdram:
 	tb/unit/sdram/run.sh
 unit-finger:
 	$(PYTHON) tb/unit/finger/run.py
+unit-bank:
+	$(PYTHON) tb/unit/bank/run.py
 
 # planted bugs
 mutants:
@@ -149,7 +156,7 @@ units:
 	    if (match($$11, m "\\*[0-9]+@[0-9]+")) { split(substr($$11, RSTART, RLENGTH), p, "@"); g = p[2] } \
 	    print g }' flow/units.tsv); \
 	  if grep -q "^module $$module\b" $$($(PYTHON) flow/filelist.py); then \
-	    placer=static; case $$module in grid_accum|sample_buffer) placer=heap;; esac; \
+	    placer=static; case $$module in grid_accum|sample_buffer|finger_blocks) placer=heap;; esac; \
 	    PLACER=$$placer $(MAKE) --no-print-directory ooc UNIT=$$module OOC_TARGET=$$goal \
 	      > $(BUILD)/ooc-$$module-$(VARIANT).txt 2>&1 \
 	      || echo "ooc $$module: see $(BUILD)/ooc-$$module-$(VARIANT).txt"; \

@@ -449,6 +449,20 @@ grid at most every 1.024 ms, which is 2.5 Mb/s for both engines, and even
 rate and for 833 us beside B's soft symbols. With every stream at its worst, B
 needs 671.25 + 2.5 + 273.9 = 948 Mb/s during a dump, inside the link.
 
+Soft-symbol blocks have priority on the link, so they never wait for more
+than one frame of another stream (8.6 us). The bank sends the blocks of one
+``s0`` back to back at one word per ``clk_finger`` cycle, 13 us for B's four
+blocks of 259 words, while the link takes one block every 8.59 us. The
+transmitter's soft-symbol FIFO of 2,048 words (four EBRs) holds seven blocks,
+so it takes a whole burst of B (1,036 words) behind a dump frame with 1,012
+words to spare. During a pause nothing leaves the FIFO. Counted from a burst
+at the start of the pause, in A it holds three bursts of two blocks, and the
+fourth burst, 153.6 us after the first, finds room for one block only. In B
+the second burst, 51.2 us after the first, finds room for three of its four
+blocks. A pause shorter than about 150 us in A or 50 us
+in B therefore loses no block, and a longer one drops the newest blocks and
+sets ``STICKY`` bit 9.
+
 The report FIFO holds 16 reports. At ``N = 20`` that is 8 ms of reports from
 both engines, while one PAUSE frame can stop the transmitter for up to
 65,535 x 512 ns = 33.6 ms. A host that pauses for longer than about 8 ms
@@ -628,18 +642,20 @@ flip-flops.
 The whole design packs as follows (``make synth pack``, and the place logs of
 ``runs/2026-12-22-full-size.md``):
 
-==========================  ================  ================  ================
-cell                        A, 06ad86b        A, 894902e        B, 894902e
-==========================  ================  ================  ================
-LUT4 (logic, carry, RAM)    66,388 (79%)      51,862 (62%)      52,016 (62%)
-flip-flops                  60,105 (71%)      32,611 (38%)      34,956 (41%)
-EBR                         106 (51%)         117 (56%)         118 (56%)
-MULT18X18D                  96 (62%)          96 (62%)          60 (38%)
-==========================  ================  ================  ================
+==========================  ================  ================  ================  ================
+cell                        A, 06ad86b        A, 894902e        B, 894902e        A, 960b5f1
+==========================  ================  ================  ================  ================
+LUT4 (logic, carry, RAM)    66,388 (79%)      51,862 (62%)      52,016 (62%)      121,343 (145%)
+flip-flops                  60,105 (71%)      32,611 (38%)      34,956 (41%)      61,621 (73%)
+EBR                         106 (51%)         117 (56%)         118 (56%)         193 (92%)
+MULT18X18D                  96 (62%)          96 (62%)          60 (38%)          144 (92%)
+==========================  ================  ================  ================  ================
 
-The first column is the search path before the rework, the others after it,
-each without the finger bank. The SDRAM snapshot controller joined the shell
-after 894902e.
+The first column is the search path before the rework, the next three after
+it without the finger bank. The SDRAM snapshot controller joined the shell
+after 894902e. The last column has the finger bank with its four units, and
+the pack check stops on it, because the units at their present size do not
+fit beside the search path (``runs/2026-12-22-finger-bank.md``).
 
 Timing margins
 --------------
@@ -660,13 +676,18 @@ correlator A / B             core        160 MHz      175.3 / 191.0 MHz (2 / 1)
 sequencer A / B              core        160 MHz      173.1 / 162.7 MHz (1)
 crossbar and grid A / B      core        160 MHz      170.6 / 172.9 MHz (3 / 2)
 path detector A / B          core        160 MHz      150.9 / 145.9 MHz (1)
-Ethernet unit                core        160 MHz      166.8 MHz (4)
-Ethernet unit                eth_rx      167 MHz      176.2 MHz (4)
-Ethernet unit                sys         167 MHz      155.8 MHz (4)
+Ethernet unit                core        160 MHz      193.3 MHz (4)
+Ethernet unit                eth_rx      167 MHz      192.4 MHz (4)
+Ethernet unit                sys         167 MHz      165.6 MHz (4)
+Ethernet unit                finger      107 MHz      180.3 MHz (4)
 SDRAM snapshot controller    sdram       133 MHz      133.0 MHz (1)
 SDRAM snapshot controller    core        160 MHz      163.2 MHz (4)
 SDRAM snapshot controller    sys         167 MHz      194.1 MHz (2)
 finger unit A, 4 / 6 slots   finger      107 MHz      99.0 / 75.9 MHz (4)
+finger bank crossings B      core        160 MHz      173.6 MHz (4)
+finger bank crossings B      finger      107 MHz      162.4 MHz (4)
+finger bank blocks B         finger      107 MHz      136.5 MHz (4)
+finger bank record queue     finger      107 MHz      215.5 MHz (2)
 ===========================  ==========  ===========  ===============================
 
 The correlator, sequencer and path detector rows come from two seeds each at
@@ -674,8 +695,9 @@ The correlator, sequencer and path detector rows come from two seeds each at
 four seeds of ``crossbar_grid`` at dc45226 (``runs/2026-12-22-crossbar-grid.md``),
 the SDRAM
 controller's from ``runs/2026-12-22-sdram-unit-timing.md``, the finger
-unit's from ``doc/rtl_structure.rst`` and the others from the earlier runs of
-``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
+unit's from ``doc/rtl_structure.rst``, the Ethernet unit's and the finger
+bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
+runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
 ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output is
 0.7 ns at speed grade 8, with two cycles of read latency. The store's data
 enters ``crossbar_grid`` at its ports, so its path is timed with a store of
@@ -779,6 +801,65 @@ through its code state memory, three quarters of it routing. With six slots
 the third lane's path from the capture arbitration into the combiner's held
 registers limits the seeds to 75.9 to 90.9 MHz, and the goal is not met. The
 six-slot build takes a thirteenth multiplier, which was not traced.
+
+Finger bank around the units
+----------------------------
+
+The bank's own logic is timed without its units, because they are being made
+smaller apart from it. ``finger_links`` holds the four crossings from
+``clk_core`` and the committed table, ``finger_blocks`` the soft-symbol
+buffer and its readout, and ``finger_queue`` one of the four record queues.
+The crossings were timed at 160 MHz on both clocks, above the 107 MHz goal of
+``clk_finger``. B has the larger table and buffer, and its figures are the
+ones below, with two seeds of A beside them. The commands were ``make ooc
+UNIT=finger_links VARIANT=B OOC_TARGET=160`` at 11fd616, ``PLACER=heap make ooc
+UNIT=finger_blocks VARIANT=B OOC_TARGET=107`` at c4ba748 (the static placer
+did not get below 50% EBR overlap), ``make ooc UNIT=finger_queue
+OOC_TARGET=107 SEEDS="1 2"`` at 5b0863f, and the same two with
+``VARIANT=A SEEDS="1 2"`` at ff043a6. LUT4 is counted as the plan counts it, from
+``synth_ecp5``.
+
+========================  ======  =========  =====  ===  =================================
+module                    LUT4    LUT cells  FF     EBR  MHz on seeds 1 to 4
+========================  ======  =========  =====  ===  =================================
+``finger_links``, B       2,936   3,230      1,425  0    core 184.2, 173.6, 180.6, 184.2,
+                                                         finger 173.8, 189.8, 186.5, 162.4
+``finger_blocks``, B      650     676        527    4    136.5 to 148.0
+``finger_queue``, one     272     394        14     0    215.5, 216.8 (seeds 1, 2)
+bank logic, B             4,674              2,008  4
+``finger_links``, A       1,622   1,824      1,237  0    core 219.0, 232.1, finger 204.8,
+                                                         218.2 (seeds 1, 2)
+``finger_blocks``, A      689     715        520    2    145.1, 149.7 (seeds 1, 2)
+bank logic, A             3,399              1,813  2
+========================  ======  =========  =====  ===  =================================
+
+The bank's logic adds 4,674 LUT4, 2,008 flip-flops and 4 EBRs to the four
+units, and no multiplier. Almost half of the LUT4 in ``finger_links`` read the shadow
+table, 64 users of 42 bits through 16-way word selects (1,344 LUT4), and the
+record and sample memories are distributed RAM (the 16 x 192 sample FIFO and
+the four 16 x 216 record queues, 1,056 LUT4). The bank's row of 11,000 LUT4
+and 8,000 flip-flops is already exceeded fivefold by the units alone, and the
+row is not raised.
+
+The Ethernet unit carries the soft-symbol FIFO, the block writer, the fifth
+source of the transmitter and ``SOFT_ENABLE``. ``make ooc UNIT=eth_unit
+OOC_TARGET=167`` at 96b220e (the Ethernet RTL of 66f9bf1) gives the figures
+below, beside the same synthesis of the unit at d27c223, before the blocks.
+
+===================  ======  =====  ===  ==============================
+Ethernet unit        LUT4    FF     EBR  ``clk_sys`` on seeds 1 to 4
+===================  ======  =====  ===  ==============================
+before, d27c223      2,303   2,568  3    not placed
+with blocks          2,820   2,815  7    180.5, 175.3, 165.6, 175.1
+===================  ======  =====  ===  ==============================
+
+The blocks add 517 LUT4, 247 flip-flops and the four EBRs of the 2,048-word
+FIFO. The unit alone stays inside its row of 3,300 LUT4, 3,000 flip-flops and
+8 EBRs. With the core registers in the same row, which took 1,760
+flip-flops when the row was last measured, the row stays exceeded, as before.
+``clk_sys`` misses its goal on seed 3 by 1%, on a path that starts at the
+response FIFO's full flag, as in the earlier runs, and ends in the system
+registers' count of committed responses. The block logic is not on it.
 
 SDRAM snapshot
 --------------

@@ -14,11 +14,12 @@ sys.path.insert(0, str(ROOT / "tb/check"))
 
 import numpy as np  # noqa: E402
 import run_case  # noqa: E402
-from check_log import Checker  # noqa: E402
-from stps import detect, eth, params, schedule  # noqa: E402
+from check_log import CLOSE_SLOTS, FIFO_BLOCKS, SOFT_ENABLE, STRAND_PS, Checker  # noqa: E402
+from stps import chain, detect, eth, finger, params, schedule  # noqa: E402
 
 VARIANT = "A"
 BOUNDARY = 9000
+SOFT_SLOTS = 640
 
 
 def frame_line(tag, time, payload, note):
@@ -32,6 +33,9 @@ def frame_line(tag, time, payload, note):
 def model_log(folder):
     case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
     case["name"] = "selftest"
+    # long enough grids for the finger units to load both codes first
+    case["accum_count"] = 12
+    case["soft_defined"] = True
     users, stimulus = run_case.write_stimulus(case, VARIANT, folder)
     script = folder / "script.txt"
     run_case.compile_script(case, VARIANT, users, script)
@@ -47,6 +51,11 @@ def model_log(folder):
         lines.append(frame_line("TX", time + 600_000, eth.RegisterResponse(0, sequence, 0, request.address).pack(), "ok"))
         sequence += 1
         time += 1_200_000
+    enable = eth.RegisterRequest(1, sequence, 0, SOFT_ENABLE, 1)
+    lines.append(frame_line("RX", time, enable.pack(), "request"))
+    lines.append(frame_line("TX", time + 600_000, eth.RegisterResponse(0, sequence, 0, SOFT_ENABLE).pack(), "ok"))
+    sequence += 1
+    time += 1_200_000
     commit = eth.RegisterRequest(1, sequence, 0, 0x0010, 1)
     lines.append(frame_line("RX", time, commit.pack(), "request"))
     lines.append(frame_line("TX", time + 600_000,
@@ -58,6 +67,7 @@ def model_log(folder):
     time = snapshot_lines(lines, checker, time, sequence)
     shadow = {int(a, 16): int(v, 16) for _, a, v in writes}
     allocator = detect.Allocator()
+    records, users = [], {}
     end_stamp = None
     for engine in range(2):
         table = checker.user_table(shadow, engine)
@@ -73,6 +83,8 @@ def model_log(folder):
                                               params.FILTER_SHIFT_DEFAULT)
             found = detect.detect(values, params.THRESHOLD_DEFAULT)
             slots = allocator.update(grid.user, found.peaks, grid.effect_time, weights)
+            records += [slot for slot in slots if slot.sent]
+            users[grid.user] = table[grid.user]
             report = eth.peak_report(VARIANT, grid, found, slots, count, version=1)
             lines.append(frame_line("TX", time, report.pack(), "ok"))
             time += 2_000_000
@@ -80,6 +92,7 @@ def model_log(folder):
     frame, index = divmod(end_stamp, params.SAMPLES_PER_FRAME)
     word = 0xA << 20 | frame << 17 | index
     lines.append(f"EV {time} mark 0 row 0 frame {word:06x}\n")
+    time = soft_lines(lines, checker, case, records, users, time)
     lines.append(f"END {time}\n")
     case["marks_allowed"] = True
     (folder / "case.json").write_text(json.dumps(case))
@@ -106,6 +119,83 @@ def snapshot_lines(lines, checker, time, sequence, samples=50):
     return time
 
 
+def soft_lines(lines, checker, case, records, users, time):
+    """Soft-symbol blocks from the commit boundary on, each sent when the bank would close it.
+
+    Without grid events in the log the checker takes sample_time to run STRAND_PS
+    behind the stimulus rows, and the blocks are timed on that scale.
+    """
+    start, count = case["start_time"], case["samples"]
+    x, _ = checker.aligned(start, count, list(range(8)))
+    samples = chain.finger_samples(chain.chip_filter(x))
+    result = finger.run_bank(samples, start, users, records, VARIANT)
+    first = BOUNDARY // 32 // 16 * 16
+    soft = result.soft[:, first - result.first_slot:]
+    delays = params.VARIANTS[VARIANT]["delays"]
+    blocks = eth.symbol_blocks(soft[:, :SOFT_SLOTS], first, VARIANT)
+    for number, block in enumerate(blocks):
+        close = block.first_slot + 16 + CLOSE_SLOTS + delays // 32 + 3
+        at = (32 * close + 40 - start) * 100_000 + STRAND_PS + 9_000_000 * (number % 2)
+        lines.append(frame_line("TX", max(at, time), block.pack(), "ok"))
+    return max(time, at) + 10_000_000
+
+
+def soft_indices(lines):
+    return [n for n, line in enumerate(lines) if line.startswith("TX") and line.split()[2][28:30] == "20"]
+
+
+def damage_soft(lines, which, offset):
+    out = list(lines)
+    n = soft_indices(out)[which]
+    fields = out[n].split()
+    frame = bytearray(bytes.fromhex(fields[2]))
+    frame[14 + offset] ^= 0x01
+    body = bytes(frame[:-4])
+    frame = body + eth.crc32(body).to_bytes(4, "little")
+    out[n] = f"TX {fields[1]} {frame.hex()} ok\n"
+    return out
+
+
+def pause_soft(lines, stimulus, case, kept=FIFO_BLOCKS, quanta=1200):
+    """The log with a PAUSE during the soft-symbol blocks, and the blocks that the FIFO keeps.
+
+    The blocks that enter while the pause holds fill the FIFO up to kept
+    blocks and the rest are dropped. What was kept goes out back to back when
+    the pause ends, ahead of the later blocks.
+    """
+    checker = Checker(VARIANT, case, stimulus)
+    checker.clock = [(0, STRAND_PS - case["start_time"] * 100_000)]
+    blocks = soft_indices(lines)
+    parsed = []
+    for n in blocks:
+        fields = lines[n].split()
+        block = eth.SymbolBlock.unpack(eth.parse_frame(bytes.fromhex(fields[2])).payload)
+        low, high = checker.block_entry(block.first_slot, block.first_user // 16, 0)
+        parsed.append((n, int(fields[1]), low, fields[2]))
+    start = parsed[6][2] - 1_000_000
+    frame = eth.build_frame(bytes([0, 1, quanta >> 8, quanta & 0xFF]), dst=0x0180C2000001,
+                            src=params.HOST_MAC_DEFAULT, ethertype=0x8808)
+    stop = start + 8000 * (len(frame) + 8) + quanta * 512_000
+    out = [line for n, line in enumerate(lines) if n not in set(blocks)]
+    end = out.pop()
+    time = stop + 1_000_000
+    waiting = 0
+    for n, at, entry, data in parsed[6:]:
+        if entry < stop:
+            if waiting == kept:
+                continue
+            waiting += 1
+            at = time
+        at = max(at, time)
+        time = at + 8_700_000
+        out.append(f"TX {at} {data} ok\n")
+    head = [line for n, line in enumerate(lines) if n in set(blocks[:6])]
+    pause = f"RX {start} {frame.hex()} pause {quanta}\n"
+    body = [line for line in out if not line.startswith("TX") or line.split()[2][28:30] != "20"]
+    tail = [line for line in out if line.startswith("TX") and line.split()[2][28:30] == "20"]
+    return body + head + [pause] + tail + [f"END {time + 10_000_000}\n"]
+
+
 def damage_snapshot(lines, offset, which=0):
     out = list(lines)
     frames = [n for n, line in enumerate(out)
@@ -118,6 +208,10 @@ def damage_snapshot(lines, offset, which=0):
     frame = body + eth.crc32(body).to_bytes(4, "little")
     out[n] = f"TX {fields[1]} {frame.hex()} ok\n"
     return out
+
+
+def case_of(folder):
+    return json.loads((folder / "case.json").read_text())
 
 
 def run(folder, lines, stimulus, script):
@@ -183,6 +277,42 @@ def test_checker():
         snapshots = [n for n, line in enumerate(lines) if line.startswith("TX") and line.split()[2][28:30] == "30"]
         code, text = run(folder, lines[:snapshots[1]] + lines[snapshots[1] + 1:], stimulus, script)
         assert code != 0 and "frames" in text, f"missing snapshot frame passed: {text}"
+        # soft symbols: one symbol bit, a lost block, two blocks swapped, a repeated block
+        blocks = soft_indices(lines)
+        code, text = run(folder, damage_soft(lines, -3, 12 + 64 * 5 + 4 * 0 + 1), stimulus, script)
+        assert code != 0 and "symbols differ" in text, f"soft symbol damage passed: {text}"
+        code, text = run(folder, lines[:blocks[-6]] + lines[blocks[-6] + 1:], stimulus, script)
+        assert code != 0 and "is missing" in text, f"missing soft-symbol block passed: {text}"
+        swapped = list(lines)
+        first, second = swapped[blocks[4]].split(), swapped[blocks[5]].split()
+        swapped[blocks[4]] = f"TX {first[1]} {second[2]} ok\n"
+        swapped[blocks[5]] = f"TX {second[1]} {first[2]} ok\n"
+        code, text = run(folder, swapped, stimulus, script)
+        assert code != 0 and "after group" in text, f"soft-symbol blocks out of order passed: {text}"
+        code, text = run(folder, lines[:blocks[7]] + [lines[blocks[6]]] + lines[blocks[7]:], stimulus, script)
+        assert code != 0 and "sent twice" in text, f"repeated soft-symbol block passed: {text}"
+        # blocks while SOFT_ENABLE is clear
+        quiet = list(lines)
+        enable = next(n for n, line in enumerate(quiet) if line.startswith("RX")
+                      and eth.RegisterRequest.unpack(eth.parse_frame(bytes.fromhex(line.split()[2])).payload)
+                      .address == SOFT_ENABLE)
+        time = int(quiet[enable].split()[1])
+        request = eth.RegisterRequest.unpack(eth.parse_frame(bytes.fromhex(quiet[enable].split()[2])).payload)
+        request.data = 0
+        quiet[enable] = frame_line("RX", time, request.pack(), "request")
+        code, text = run(folder, quiet, stimulus, script)
+        assert code != 0 and "SOFT_ENABLE was clear" in text, f"blocks sent while disabled passed: {text}"
+
+        # a long pause drops the blocks that find the FIFO full, and only those
+        code, text = run(folder, pause_soft(lines, stimulus, case_of(folder)), stimulus, script)
+        assert code == 0 and "lost on a full FIFO" in text and " 0 blocks lost" not in text, \
+            f"blocks dropped on a full FIFO failed: {text}"
+        code, text = run(folder, pause_soft(lines, stimulus, case_of(folder), FIFO_BLOCKS + 1),
+                         stimulus, script)
+        assert code != 0 and "filled the FIFO" in text, f"an eighth block kept in the FIFO passed: {text}"
+        code, text = run(folder, pause_soft(lines, stimulus, case_of(folder), FIFO_BLOCKS - 3),
+                         stimulus, script)
+        assert code != 0 and "is missing" in text, f"blocks dropped with room in the FIFO passed: {text}"
     print("checker self-test passed")
 
 
