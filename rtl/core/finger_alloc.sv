@@ -1,8 +1,8 @@
 // Finger allocator with four slots per user, updated after every grid of the
-// user from its first four accepted peaks. The rules are applied one slot and
-// target pair per cycle: active slots keep the best free target within one
-// half-chip, the others are released, and free slots then take the remaining
-// targets best first. Changed slots leave as records.
+// user from its first four accepted peaks. Active slots keep the best free
+// target within one half-chip, one slot and target pair every two cycles, and
+// the others are released. Free slots then take the remaining targets best
+// first, one target per cycle. Changed slots leave as records.
 module finger_alloc
   import stps_pkg::*;
 #(
@@ -64,7 +64,6 @@ module finger_alloc
   logic                 store;
 
   logic [3:0]           active, claimed, moved;
-  logic                 keep_now;
   logic [3:0][9:0]      delay;
   logic [1:0]           slot, target;
   logic [9:0]           target_delay;
@@ -88,38 +87,49 @@ module finger_alloc
     else if (store)
       table_valid[index] <= 1'b1;
 
-  // Everything a pair needs is read a cycle ahead and registered: the target,
-  // whether it is still free, the slot's delay with its two neighbours and
-  // whether the slot is active. A pair is then judged by three equality
-  // tests. Only the current target and slot change in a cycle, and a kept
-  // slot takes no further target, so the copies are never stale when used.
+  // A pair takes two cycles in KEEP. Everything it needs is read in the cycle
+  // before and registered (the target, whether it is still free, the slot's
+  // delay and whether the slot is active). The pair is judged in its first
+  // cycle and the registered decision acts in its second, so the distance test
+  // never drives the slot enables directly. Only the current target and slot
+  // change when a pair acts, and a kept slot takes no further target, so the
+  // copies are never stale when used.
   logic [1:0]  slot_next, target_next;
-  logic [10:0] pair_delay, pair_below, pair_above;
-  logic        target_free, slot_live, slot_kept;
+  logic [9:0]  pair_delay;
+  logic [10:0] gap;
+  logic        target_free, slot_live, slot_kept, judged, keep;
 
-  assign target_next = state == KEEP || state == PLACE ? target + 2'd1 : 2'd0;
+  assign target_next = state == PLACE || state == KEEP && judged ? target + 2'd1
+                     : state == KEEP ? target : 2'd0;
   assign target_read = target_next;
-  assign slot_next = state == KEEP && target == 2'd3 ? slot + 2'd1 : state == KEEP ? slot : 2'd0;
+  assign slot_next = state == KEEP && judged && target == 2'd3 ? slot + 2'd1
+                   : state == KEEP ? slot : 2'd0;
 
   always_ff @(posedge clk) begin
     target_delay <= target_read_delay;
     target_beam <= target_read_beam;
     target_free <= !claimed[target_next];
-    pair_delay <= {1'b0, delay[slot_next]};
-    pair_below <= {1'b0, delay[slot_next]} - 11'd1;
-    pair_above <= {1'b0, delay[slot_next]} + 11'd1;
+    pair_delay <= delay[slot_next];
     slot_live <= active[slot_next];
-    slot_kept <= state == KEEP && target != 2'd3 && (slot_kept || keep_now);
   end
 
   // the pair under test
   logic target_open, near, same, first_free_found;
   logic [1:0] first_free;
 
-  assign same = {1'b0, target_delay} == pair_delay;
-  assign near = same || {1'b0, target_delay} == pair_below || {1'b0, target_delay} == pair_above;
+  assign gap = {1'b0, target_delay} - {1'b0, pair_delay};
+  assign same = target_delay == pair_delay;
+  assign near = gap == 11'd0 || gap == 11'd1 || gap == '1;
   assign target_open = target_free;
-  assign keep_now = slot_live && !slot_kept && target_open && near;
+
+  always_ff @(posedge clk) begin
+    judged <= state == KEEP && !judged;
+    keep <= state == KEEP && !judged && slot_live && !slot_kept && target_open && near;
+    if (state != KEEP)
+      slot_kept <= 1'b0;
+    else if (judged)
+      slot_kept <= target != 2'd3 && (slot_kept || keep);
+  end
 
   always_comb begin
     first_free_found = 1'b0;
@@ -200,24 +210,25 @@ module finger_alloc
 
         // Each active slot, in slot order, tries the targets best first and
         // is released after its last target if none was near.
-        KEEP: begin
-          if (keep_now) begin
-            claimed[target] <= 1'b1;
-            delay[slot] <= target_delay;
-            slot_action[slot] <= FINGER_KEPT;
-            moved[slot] <= !same;
-            slot_beam[slot] <= target_beam;
-          end else if (target == 2'd3 && slot_live && !slot_kept) begin
-            active[slot] <= 1'b0;
-            slot_action[slot] <= FINGER_RELEASED;
+        KEEP:
+          if (judged) begin
+            if (keep) begin
+              claimed[target] <= 1'b1;
+              delay[slot] <= target_delay;
+              slot_action[slot] <= FINGER_KEPT;
+              moved[slot] <= !same;
+              slot_beam[slot] <= target_beam;
+            end else if (target == 2'd3 && slot_live && !slot_kept) begin
+              active[slot] <= 1'b0;
+              slot_action[slot] <= FINGER_RELEASED;
+            end
+            target <= target + 2'd1;
+            if (target == 2'd3) begin
+              slot <= slot + 2'd1;
+              if (slot == 2'd3)
+                state <= PLACE;
+            end
           end
-          target <= target + 2'd1;
-          if (target == 2'd3) begin
-            slot <= slot + 2'd1;
-            if (slot == 2'd3)
-              state <= PLACE;
-          end
-        end
 
         // new fingers, best target first
         PLACE: begin

@@ -180,6 +180,20 @@ module path_detector
       older <= older_next;
     end
 
+  // The descriptor is taken a cycle after the grid is chosen, from the chosen
+  // engine's crossing register, so that its 130 enables come from one flip-flop
+  // and not from the queue logic.
+  logic desc_load;
+
+  always_ff @(posedge clk)
+    desc_load <= !rst && state == IDLE && pending != 2'b00;
+
+  always_ff @(posedge clk)
+    if (rst)
+      desc <= '0;
+    else if (desc_load)
+      desc <= desc_seen[engine];
+
   // Per-user table of the grid count and the allocator's four slots, in two
   // EBRs. It is read from the take of a grid on and written once at its end.
   logic [USER_BITS-1:0] user_index;
@@ -358,81 +372,92 @@ module path_detector
   end
 
   // Each word is judged when the next one arrives, or at the flush after the
-  // last, because a delay needs its right neighbour.
-  logic [LANES-1:0][31:0] held_value;
-  logic [LANES-1:0][3:0]  held_beam;
-  logic [31:0]            held_left;
-  logic [8:0]             held_addr;
-  logic                   held_valid, flush, judge;
+  // last, because a delay needs its right neighbour. In B only the larger
+  // delay of a word can be a candidate (the even one on a tie), so that lane
+  // is chosen, and tested against the threshold, as the word is taken. The
+  // right neighbour is compared as the word is taken too, from the RAM's next
+  // word, and the same comparison is the left test of that next word.
+  logic [31:0] offer_value;
+  logic [3:0]  offer_beam;
+  logic [9:0]  offer_delay;
+  logic [8:0]  held_addr;
+  logic        held_valid, held_lane, held_over, held_rises, held_right;
+  logic        flush, judge, found, lane_next;
+  logic [LANES-1:0] over_next;
 
   assign held_addr = stream_addr - 9'd1;
-  logic [LANES-1:0]       found;
-  peak_t                  candidate;
-
   assign judge = (stream_valid && held_valid) || flush;
+  assign lane_next = LANES == 2 && stream_word[0][31:0] < stream_word[LANES-1][31:0];
+  assign offer_delay = LANES == 1 ? 10'(held_addr) : {held_addr, held_lane};
+  assign found = held_over && (LANES == 1 ? held_rises && (flush || held_right)
+                             : held_lane ? flush || held_right : held_rises);
 
   always_comb
-    for (int k = 0; k < LANES; k++) begin
-      logic [31:0] left, right;
-      left = k == 0 ? held_left : held_value[k == 0 ? 0 : k - 1];
-      right = k < LANES - 1 ? held_value[k < LANES - 1 ? k + 1 : k]
-            : flush ? 32'd0 : stream_word[0][31:0];
-      found[k] = threshold < held_value[k] && left < held_value[k] && held_value[k] >= right;
-    end
+    for (int k = 0; k < LANES; k++)
+      over_next[k] = threshold < stream_word[k][31:0];
 
   always_ff @(posedge clk) begin
     flush <= !rst && stream_valid && stream_last;
     if (state == LIMIT) begin
       held_valid <= 1'b0;
-      held_left <= '0;
       stream_addr <= '0;
     end else if (stream_valid) begin
       held_valid <= 1'b1;
-      held_left <= held_valid ? held_value[LANES-1] : 32'd0;
+      held_lane <= lane_next;
+      held_over <= over_next[lane_next];
+      held_rises <= held_valid ? !held_right : |stream_word[0][31:0];
+      held_right <= stream_word[LANES-1][31:0] >= profile_read[0][31:0];
+      offer_value <= stream_word[lane_next][31:0];
+      offer_beam <= stream_word[lane_next][35:32];
       stream_addr <= stream_addr + 9'd1;
-      for (int k = 0; k < LANES; k++) begin
-        held_value[k] <= stream_word[k][31:0];
-        held_beam[k] <= stream_word[k][35:32];
-      end
     end
   end
 
-  // Two neighbouring delays are never both candidates, so one lane wins. For
-  // the unload the candidate is held valid at the maximum value, so that every
-  // entry moves down. Its copies at the top of the list are cleared at the
-  // next grid's limit and are never counted.
-  always_ff @(posedge clk) begin
-    candidate.valid <= !rst && (judge && |found || state == DRAIN || state == UNLOAD);
-    if (state == DRAIN || state == UNLOAD) begin
-      candidate.value <= '1;
-    end else if (LANES == 1 || found[0]) begin
-      candidate.value <= held_value[0];
-      candidate.beam <= held_beam[0];
-      candidate.delay <= 10'(held_addr) * 10'(LANES);
-    end else begin
-      candidate.value <= held_value[LANES-1];
-      candidate.beam <= held_beam[LANES-1];
-      candidate.delay <= 10'(held_addr) * 10'(LANES) + 10'(LANES - 1);
-    end
-  end
-
-  // Sorted list of the best candidates, one insertion per cycle. Candidates
-  // come in delay order, so an equal value stays behind the earlier one. A
-  // free entry holds value 0, below every candidate, which exceeds the
-  // threshold. The unload shifts the list down, so it leaves worst first.
+  // Sorted list of the best candidates, in two stages. A candidate is compared
+  // with the list as the insertion before it leaves it, and is inserted a cycle
+  // later, so one candidate can follow another in every cycle. Candidates come
+  // in delay order, so an equal value stays behind the earlier one. A free
+  // entry holds value 0, below every candidate, which exceeds the threshold.
   // Comparisons here are written with < and >=, which map onto the carry chain
   // alone, while > and <= also build an equality tree in LUTs.
-  logic [MAX_PEAKS-1:0] above;
+  peak_t                candidate;
+  logic [MAX_PEAKS-1:0] beats, above, after;
+  logic                 beats_candidate, unloading;
 
-  always_comb
+  assign unloading = state == DRAIN || state == UNLOAD;
+
+  always_comb begin
+    beats_candidate = candidate.value < offer_value;
     for (int i = 0; i < MAX_PEAKS; i++)
-      above[i] = peaks[i].value < candidate.value;
+      beats[i] = peaks[i].value < offer_value;
+    for (int i = 0; i < MAX_PEAKS; i++)
+      if (!above[i])
+        after[i] = beats[i];
+      else if (i == 0 || !above[i == 0 ? 0 : i - 1])
+        after[i] = beats_candidate;
+      else
+        after[i] = beats[i == 0 ? 0 : i - 1];
+  end
+
+  // The unload shifts every entry down, worst first into the peak RAM, and
+  // fills the list from the top with free entries for the next grid.
+  always_ff @(posedge clk)
+    if (rst || unloading) begin
+      candidate <= '0;
+      above <= {MAX_PEAKS{!rst}};
+    end else begin
+      candidate.valid <= judge && found;
+      candidate.value <= offer_value;
+      candidate.beam <= offer_beam;
+      candidate.delay <= offer_delay;
+      above <= judge && found ? after : '0;
+    end
 
   always_ff @(posedge clk)
-    if (rst || state == LIMIT) begin
+    if (rst) begin
       for (int i = 0; i < MAX_PEAKS; i++)
         peaks[i] <= '0;
-    end else if (candidate.valid) begin
+    end else begin
       for (int i = 0; i < MAX_PEAKS; i++)
         if (above[i])
           peaks[i] <= (i == 0 || !above[i == 0 ? 0 : i - 1]) ? candidate : peaks[i == 0 ? 0 : i - 1];
@@ -442,7 +467,7 @@ module path_detector
   always_ff @(posedge clk)
     if (state == LIMIT)
       peak_count <= '0;
-    else if (candidate.valid && !peaks[MAX_PEAKS-1].valid && (state == SELECT || state == DRAIN))
+    else if (candidate.valid && !peaks[MAX_PEAKS-1].valid)
       peak_count <= peak_count + 4'd1;
 
   // accepted peaks in distributed RAM, read by the allocator and then the report
@@ -499,7 +524,6 @@ module path_detector
     if (rst) begin
       state <= IDLE;
       taken <= '0;
-      desc <= '0;
       engine <= 1'b0;
       dump_follows <= 1'b0;
       grid_count <= '0;
@@ -517,13 +541,12 @@ module path_detector
         IDLE:
           if (pending != 2'b00) begin
             engine <= choice;
-            desc <= desc_seen[choice];
             taken[choice] <= 1'b1;
             state <= TAKE;
           end
         TAKE: begin
-          dump_follows <= desc.dump && !dump_busy;
-          dump_started <= desc.dump && !dump_busy;
+          dump_follows <= desc_seen[engine].dump && !dump_busy;
+          dump_started <= desc_seen[engine].dump && !dump_busy;
           scan_cell <= '0;
           state <= SCAN;
         end

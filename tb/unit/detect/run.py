@@ -22,6 +22,7 @@ from stps import detect, eth, params  # noqa: E402
 RTL = ["rtl/pkg/stps_pkg.sv", "rtl/lib/ebr_sdp.sv", "rtl/core/report_tx.sv", "rtl/core/dump_tx.sv",
        "rtl/core/finger_alloc.sv", "rtl/core/path_detector.sv"]
 CELLS = 8192
+WORD_MAX = (1 << 32) - 1
 MAX_GRIDS = 48
 
 
@@ -143,6 +144,19 @@ class Case:
             threshold = int(self.rng.integers(17, 100))
         elif kind == "near":
             values, threshold = self.near_threshold()
+        elif kind in ("dense_even", "dense_odd"):
+            # a candidate at every other delay, so B finds one in every cycle,
+            # from a few values so that most of them tie
+            values = self.noise(1000)
+            for d in range(kind == "dense_odd", nd, 2):
+                self.plant(values, d, 100_000 + 1000 * int(self.rng.integers(4)))
+            threshold = 16
+        elif kind == "top":
+            # saturated peaks ahead of later, smaller ones
+            for d, power in ((50, WORD_MAX), (100, 20_000_000), (300, 20_000_000),
+                             (400, 2_000_000_000), (nd - 40, WORD_MAX)):
+                self.plant(values, d, power)
+            threshold = 16
         else:
             raise ValueError(kind)
         return values, threshold
@@ -280,6 +294,12 @@ def build_case(variant, seed):
     for u in users[:2]:
         delays[u] = case.moved(delays[u])
         case.add(0, u, case.peaks_grid(delays[u]))
+    script.append(("idle",))
+
+    # back-to-back candidates and saturated peaks in the sorted list
+    for i, kind in enumerate(["dense_even", "dense_odd", "top"]):
+        values, threshold = case.special(kind)
+        case.add(i % 2, case.user(i % 2, 13 + i), values, threshold)
     return case
 
 
