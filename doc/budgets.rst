@@ -307,7 +307,7 @@ A grid dump takes about 2,740 samples of line time at full link rate (below).
 The engine asks for the dumped page back from the start of the following
 grid's last job, at least ``N x 512`` samples after the dumped grid's last job
 started. The dump begins once the detector has scanned the grid, about 1,210
-samples after that start, or up to 1,940 when the detector serves the other
+samples after that start, or up to 1,942 when the detector serves the other
 engine's grid first (table below). The dump FIFO runs about one payload ahead
 of the wire, so the page is read within about 2,650 samples. A dump therefore
 arrives whole when ``N x 512`` exceeds about 3,860 samples, or 4,590 with the
@@ -328,22 +328,27 @@ An allocator record takes effect at ``S_last + 3,072``, where ``S_last`` is the
 start of the grid's last job. The worst case for its departure from the core
 is a grid at ``ACCUM_COUNT_MIN`` that the detector takes second, after the
 other engine's grid announced in the same cycle. Each grid then holds the
-detector for about 8,800 cycles (733 samples).
+detector for about 8,812 cycles (735 samples). Of these, 8,199 are the scan,
+518 the selection pass and 40 the allocator, whose 16 slot and target pairs
+take two cycles each.
 
 ===========================================  ====================
 step after ``S_last``                        samples, at most
 ===========================================  ====================
 last store write of the job                  503
 crossbar and grid finish the last pass       23
-detector busy with the other engine's grid   733
-detector and allocator on this grid          733
+detector busy with the other engine's grid   735
+detector and allocator on this grid          735
 ===========================================  ====================
 
-The record therefore leaves the core about 1,990 samples after ``S_last``.
+The record therefore leaves the core about 1,996 samples after ``S_last``.
 The case ``tb_r13_min_count`` runs exactly this situation in both variants,
-with both engines announcing every grid in the same cycle. It measured 1,987
-samples for the last record of the second grid (a lead of 1,085 samples on
-its effect time) and 1,254 for the first grid. The core's part thus fits in
+with both engines announcing every grid in the same cycle. At 9a65b75 it
+measured 1,993 samples for the last record of the second grid (a lead of
+1,079 samples on its effect time) and 1,259 for the first grid, in A and in
+B. The grids' records left 8,812 cycles apart, 16 more than with one pair
+per cycle in the allocator (1,990 and a lead of 1,082 at 15660ca). The
+core's part thus fits in
 2,048 samples, and the effect time adds 1,024 samples (102 us) for the
 crossing into ``clk_finger`` and the finger bank's own pipeline, which is
 about what the first plan left for them. The testbench holds every record of
@@ -351,9 +356,11 @@ that case to this split and fails a record that leaves less than
 ``RECORD_LEAD`` = 1,024 samples before its effect time. The earlier offset
 of 2,048 samples would have left 63.
 
-At ``ACCUM_COUNT_MIN`` the detector is idle again 832 cycles before the next
-pair of grids arrives, so no grid ever waits behind more than one other. A
-grid's page goes back after its scan, at most 524 + 733 + 683 = 1,940 samples
+At ``ACCUM_COUNT_MIN`` the detector is idle again 18,432 - 2 x 8,812 = 808
+cycles before the next pair of grids arrives, so no grid ever waits behind
+more than one other and the minimum of 3 still holds. A count of 2 would give
+12,288 cycles for the pair, less than the two scans alone. A
+grid's page goes back after its scan, at most 524 + 735 + 683 = 1,942 samples
 after ``S_last``, and the engine needs it for the first job of its grid after
 next, ``(N + 1) x 512`` = 2,048 samples after ``S_last``.
 
@@ -493,7 +500,10 @@ instances. LUT4 is counted as the plan counts it, with two per carry cell
 and four per 16 x 4 distributed RAM, and the nextpnr column adds the
 packer's pass-through LUTs. The A table was printed by
 ``flow/unit_table.py`` from ``make units VARIANT=A`` on the RTL of 894902e,
-with ``PLACER=heap`` for the grid stage and the sample buffer.
+with ``PLACER=heap`` for the grid stage and the sample buffer. The path
+detector's row was measured later, with ``make ooc UNIT=path_detector
+VARIANT=A SEEDS="1 2 3 4"`` at 9a65b75, and counted the same way
+(``runs/2026-12-22-detector-timing.md``).
 
 .. list-table::
    :header-rows: 1
@@ -537,9 +547,9 @@ with ``PLACER=heap`` for the grid stage and the sample buffer.
    * - path detector and allocator (1)
      - 2,500
      - 2,000 / 1,500 / 4 / 0
-     - 2,557 / 1,331 / 3 / 0 (over: LUT4)
-     - 2,707
-     - 163.5 MHz, 4 of 4 seeds met (160)
+     - 2,577 / 1,764 / 3 / 0 (over: LUT4, FF)
+     - 2,723
+     - 183.4 MHz, 4 of 4 seeds met (160)
    * - finger bank (4)
      - 10,000
      - 11,000 / 8,000 / 24 / 16
@@ -580,8 +590,9 @@ with 11,319 LUT4 (``synth_ecp5`` count, carry twice) and 6,565 flip-flops per
 engine (``runs/2026-12-22-correlator-store.md``), the sequencer with 2,239
 LUT4 and 2,130 flip-flops per engine, the crossbar with its steering store
 with 3,546 LUT4, 4,334 flip-flops, 4 EBR and 36 multipliers for both engines
-(``runs/2026-12-22-crossbar-grid.md``), and the path detector with 2,880
-LUT4, 1,476 flip-flops and 4 EBR (``runs/2026-12-22-serial-detector.md``).
+(``runs/2026-12-22-crossbar-grid.md``), and the path detector with 2,791
+LUT4, 1,874 flip-flops and 4 EBR at 9a65b75
+(``runs/2026-12-22-detector-timing.md``).
 
 Seven rows are exceeded, and each row stays as the plan set it. The
 correlator, the detector and the finger unit miss by the causes below. The
@@ -613,7 +624,8 @@ flip-flops.
 * The path detector. The sorted list of eight peaks takes about 630 LUT4, the
   report select about 320 and the records' weight select 160 in A. Removing
   the list means eight serial passes over the profile, which raises
-  ``ACCUM_COUNT_MIN`` to 5.
+  ``ACCUM_COUNT_MIN`` to 5. Its flip-flops exceed the row by the two
+  registers each way between the engines and the detector, about 470.
 * The finger unit, by a factor of five. One unit of A with four slots per
   user takes 13,441 LUT4 (15,343 nextpnr cells), 6,028 flip-flops, 17 EBR
   and 12 multipliers against
@@ -659,7 +671,7 @@ code generator               core        160 MHz      342.6 MHz (1)
 correlator A / B             core        160 MHz      175.3 / 191.0 MHz (2 / 1)
 sequencer A / B              core        160 MHz      173.1 / 162.7 MHz (1)
 crossbar and grid A / B      core        160 MHz      170.6 / 172.9 MHz (3 / 2)
-path detector A / B          core        160 MHz      150.9 / 145.9 MHz (1)
+path detector A / B          core        160 MHz      183.4 / 169.7 MHz (4 / 3)
 Ethernet unit                core        160 MHz      166.8 MHz (4)
 Ethernet unit                eth_rx      167 MHz      176.2 MHz (4)
 Ethernet unit                sys         167 MHz      155.8 MHz (4)
@@ -669,8 +681,9 @@ SDRAM snapshot controller    sys         167 MHz      194.1 MHz (2)
 finger unit A, 4 / 6 slots   finger      107 MHz      99.0 / 75.9 MHz (4)
 ===========================  ==========  ===========  ===============================
 
-The correlator, sequencer and path detector rows come from two seeds each at
-408b30e (``runs/2026-12-22-core-paths.md``), the crossbar and grid rows from
+The correlator and sequencer rows come from two seeds each at 408b30e
+(``runs/2026-12-22-core-paths.md``), the path detector rows from four seeds
+each at 9a65b75 (``runs/2026-12-22-detector-timing.md``), the crossbar and grid rows from
 four seeds of ``crossbar_grid`` at dc45226 (``runs/2026-12-22-crossbar-grid.md``),
 the SDRAM
 controller's from ``runs/2026-12-22-sdram-unit-timing.md``, the finger
@@ -682,9 +695,7 @@ enters ``crossbar_grid`` at its ports, so its path is timed with a store of
 16 EBRs placed in front (``tb/unit/engine_back/xbar_store_ooc.sv``, 200.0
 and 185.0 MHz on seeds 1 and 2 of A).
 
-Four units miss their goal on some seeds. The path detector of B misses on
-three seeds of four, on the allocator's slot-delay read and the list
-insertion. The Ethernet unit's ``clk_sys`` misses on two seeds of four, by up
+Three units miss their goal on some seeds. The Ethernet unit's ``clk_sys`` misses on two seeds of four, by up
 to 7%, from the full flag of the response FIFO through the endpoint's ready
 logic. The core registers reach only 130.6 to 133.1 MHz, on the read-data
 multiplexer over the user table (``runs/2026-12-22-register-rules.md``). The
@@ -695,9 +706,10 @@ every clock (``runs/2026-12-22-full-size.md``).
 After 408b30e the correlator reaches 190.3 and 175.3 MHz on seeds 1 and 2 in
 A and 191.0 and 194.6 MHz in B, the sequencer 173.1 and 179.3 MHz in A and
 162.7 and 171.6 MHz in B, and the path detector 150.9 and 161.1 MHz in A and
-145.9 and 160.5 MHz in B. Both detector misses are on seed 1, on paths inside
-the finger allocator that those changes did not touch
-(``runs/2026-12-22-core-paths.md``).
+145.9 and 160.5 MHz in B (``runs/2026-12-22-core-paths.md``). The detector's
+misses were inside the finger allocator and at the sorted list. With the list
+in two stages and the allocator acting on registered decisions it reaches
+183.4 to 197.6 MHz in A and 169.7 to 185.3 MHz in B on seeds 1 to 4.
 
 Finger unit
 -----------

@@ -708,29 +708,48 @@ of ``THRESHOLD``, so the unit needs no multiplier, and the page goes back to
 its engine (or to the dump unit) because every cell has been read.
 
 A second pass reads the profile at one RAM word per cycle and judges each
-delay when its right neighbour arrives. The candidates enter a sorted list of
-eight entries, one insertion per cycle, with equal values kept in delay order.
-The list is then shifted out, worst entry first, into an eight-entry
-distributed RAM, from which the allocator takes its four targets and the
-report its peak words. The profile RAM is one ``ebr_sdp`` in A. In B it is
-two, with even delays in one and odd delays in the other, so the pass reads
-two delays per cycle and lasts 512 cycles in both variants.
+delay when its right neighbour arrives. The profile RAM is one ``ebr_sdp`` in
+A. In B it is two, with even delays in one and odd delays in the other, so the
+pass reads two delays per cycle and lasts 512 cycles in both variants. Most of
+the judgement is made as a word is taken into the fabric. The threshold test
+and, in B, the choice of lane are registered with the word. Only the larger
+delay of a B word can be a candidate (the even one on a tie), because a
+candidate is above its left neighbour and at least its right one. The right
+test compares the word's last delay with the RAM's next word, and its
+inverse is the left test of that next word.
+
+The candidates enter a sorted list of eight entries with equal values kept in
+delay order. An insertion takes two stages. In the first, the candidate is
+compared with all eight entries as they will be once the insertion ahead of
+it is done. The entry that the earlier candidate displaces or takes is
+looked up from the comparisons already made and one more comparison with
+that candidate, so a candidate can follow another in every cycle, which
+happens in B. The registered result then moves the entries in the second
+stage. For example, with entries 9, 7 and 4 and candidates 8 then 5, the 8
+is placed second while the 5 is compared. The 5 is then judged against the
+third entry as it will be (the 7, moved down) and not the 4 that the
+register still holds there, so it goes fourth. After the pass the list shifts down eight times, worst entry
+first, into an eight-entry distributed RAM, from which the allocator takes
+its four targets and the report its peak words. The shift moves every entry
+whatever its value and fills the list with free entries for the next grid.
 
 =========  ============================================================  ======
 step       work                                                          cycles
 =========  ============================================================  ======
-take       two crossing registers, grid chosen, dump decided                 4
+take       two crossing registers, grid, descriptor, dump decided            4
 scan       8,192 reads, read latency, profile write                      8,199
 threshold  floor, eight shift-and-add steps, limit                       10
 select     512 profile words, RAM and fabric latency, flush, insertion   518
 unload     list into the peak RAM                                        8
-allocate   load, 16 slot and target pairs, four targets, store           24
+allocate   load, 16 pairs of two cycles, four targets, store             40
 report     31 words, records in parallel                                 32
 =========  ============================================================  ======
 
-A grid therefore takes the detector about 8,800 cycles in either variant. In
+A grid therefore takes the detector about 8,812 cycles in either variant. In
 the top-level case ``tb_r13_min_count`` the records of two grids announced in
-the same cycle leave 733 samples apart (8,796 cycles, to within a sample).
+the same cycle leave 735 samples apart (8,812 cycles, to within a sample).
+The grid is chosen in one cycle and its descriptor copied in the next, so
+the descriptor's enables come from one register and not from the queue.
 With the link up the report stream never stalls, and with the finger bank
 absent the records never wait.
 
@@ -767,13 +786,15 @@ reads the word from the take of a grid on and writes it once, at the end of
 the grid. ``finger_alloc`` keeps one valid bit per user in flip-flops.
 ``finger_reset`` clears every valid bit at once, and a user whose bit is
 clear reads as four free slots. The allocator applies the slot rules to the
-first four accepted peaks, one slot and target pair per cycle (16 cycles to
-keep or release, four to place). Everything a pair needs is read a cycle
-ahead and registered (the target from the peak RAM, whether it is still
-free, the slot's delay with its two neighbours, and whether the slot is
-active), and the pair is then judged by three equality tests. Only the
-current target and slot change in a cycle, so the copies are never stale
-when they are used. Targets beyond the peak count start out claimed. An assigned or kept record
+first four accepted peaks. Keeping and releasing take two cycles for each of
+the 16 slot and target pairs, and placing takes one cycle for each of the
+four targets. Everything a pair needs is read a cycle ahead and registered
+(the target from the peak RAM, whether it is still free, the slot's delay,
+and whether the slot is active). In the pair's first cycle the distance
+between target and slot is tested by one subtraction and the decision is
+registered, and in its second the decision updates the slot. Only the
+current target and slot change when a pair acts, so the copies are never
+stale when they are used. Targets beyond the peak count start out claimed. An assigned or kept record
 reads its beam's weights through the weight port with the parity of the
 grid's table version.
 
