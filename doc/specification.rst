@@ -396,8 +396,8 @@ rejects a candidate and the accepted peaks are the eight best candidates.
 The detector reads a page once, one cell per cycle in ascending cell order,
 and clears each cell as it reads it unless a dump follows. It releases the
 page as soon as the last cell has been read, before it selects the peaks. A
-grid takes the detector about 8,800 cycles in either variant (8,192 reads,
-512 cycles over the profile and about 90 for the rest).
+grid takes the detector about 8,812 cycles in either variant (8,192 reads,
+512 cycles over the profile and about 110 for the rest).
 
 Keeping up
 ~~~~~~~~~~
@@ -406,18 +406,18 @@ The next grid of an engine can start right at the boundary ``S_last + 512``
 when the next user's symbols line up with the last one's, so an engine can
 announce a grid every ``N x 512`` samples, that is every ``N x 6,144`` cycles.
 Both engines can announce in the same cycle, and the detector then needs
-2 x 8,800 = 17,600 cycles for the pair.
+2 x 8,812 = 17,624 cycles for the pair.
 
 ========  =================  ==========================
 ``N``     cycles per grid    detector, two grids
 ========  =================  ==========================
-2         12,288             17,600, falls behind
-3         18,432             17,600, 832 cycles to spare
+2         12,288             17,624, falls behind
+3         18,432             17,624, 808 cycles to spare
 ========  =================  ==========================
 
 ``ACCUM_COUNT_MIN`` is therefore 3 in both variants. From that count upward a
 grid waits for at most one other grid, and its records leave the core at most
-about 1,990 samples after its ``S_last`` (``budgets.rst``). No serial
+about 1,996 samples after its ``S_last`` (``budgets.rst``). No serial
 detector that reads one cell per cycle can serve a count of 2, because the
 two scans alone take 16,384 cycles. Below ``ACCUM_COUNT_MIN`` the detector
 returns pages late, and an engine then skips the first job of a grid (see the
