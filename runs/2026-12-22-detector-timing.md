@@ -90,7 +90,9 @@ of the 18,432 cycles of a count of 3, so 808 cycles remain and
 `ACCUM_COUNT_MIN` = 3 still holds. The derivation in `doc/budgets.rst` and
 the table of `doc/specification.rst` that sets the minimum now use these
 figures, in place of 8,800 cycles per grid and 832 to spare. The scan
-itself did not change, so neither did the page's return to its engine.
+itself did not change, so a page still goes back right after its own scan,
+at most 1,942 samples after `S_last` when the other engine's grid goes
+first (1,940 before), against the 2,048 by which the engine needs it.
 
 ## Checks
 
