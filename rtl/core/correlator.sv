@@ -129,73 +129,77 @@ module correlator
     end
 
   // slot timing
-  // Every slot runs its own copy of the pass counter and of the word base,
-  // because one central counter placed far from most slots. The copies see the
-  // same start and reset as the central counter, so they always hold its value.
-  // Slot s holds word k of a pass in cycles STAGGER s + 2k and + 2k + 1. The
+  // Slot 0 starts a cycle after the job, and slot s + 1 exactly STAGGER cycles
+  // after slot s, on a pulse from slot s. The job start therefore reaches slot 0
+  // alone, and slot s runs 1 + STAGGER s cycles behind the pass counter in all
+  // it does. It holds word k of a pass in its own cycles 2k and 2k + 1, and the
   // stagger is even, so every slot meets its stream on the same phase as slot 0.
-  logic [SLOTS-1:0]      slot_load;
-  logic [SLOTS-1:0][8:0] address;
-  logic [SLOTS-1:0]      slot_odd;
+  // The slot counters keep running between jobs. No lane takes a chip then, so
+  // the words they fetch are never used.
+  logic [SLOTS-1:0]      slot_start;
+  logic [SLOTS-1:0][8:0] slot_cycle;
+  logic [SLOTS-1:0][8:0] slot_base;
   logic [SLOTS-1:0][1:0] slot_phase;
-  logic [SLOTS-1:0][8:0] timer_cycle;
-  logic [SLOTS-1:0]      timer_running;
+  logic [SLOTS-1:0][8:0] address;
+
+  always_ff @(posedge clk)
+    slot_start[0] <= !rst && job_start && !running;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_timer
-    logic       slot_running;
-    logic [8:0] slot_cycle;
-    logic [4:0] slot_pass;
-    logic [8:0] slot_base;
+    logic       leading;
+    logic [8:0] first_base;
 
-    (* keep *)
     always_ff @(posedge clk)
       if (rst) begin
-        slot_running <= 1'b0;
-        slot_cycle <= '0;
-        slot_pass <= '0;
-      end else if (job_start && !slot_running) begin
-        slot_running <= 1'b1;
-        slot_cycle <= '0;
-        slot_pass <= '0;
-      end else if (slot_running) begin
-        if (slot_cycle == 9'(PERIOD - 1)) begin
-          slot_cycle <= '0;
-          slot_pass <= slot_pass + 5'd1;
-        end else begin
-          slot_cycle <= slot_cycle + 9'd1;
-        end
-        if (slot_pass == 5'(PASSES) && slot_cycle == 9'(DRAIN_CYCLE))
-          slot_running <= 1'b0;
+        slot_cycle[s] <= '0;
+        leading <= 1'b0;
+      end else begin
+        if (slot_start[s] || slot_cycle[s] == 9'(PERIOD - 1))
+          slot_cycle[s] <= '0;
+        else
+          slot_cycle[s] <= slot_cycle[s] + 9'd1;
+        if (slot_start[s])
+          leading <= 1'b1;
+        else if (slot_cycle[s] == 9'(STAGGER - 2))
+          leading <= 1'b0;
       end
 
-    (* keep *)
-    always_ff @(posedge clk)
-      if (job_start && !slot_running) begin
-        slot_base <= job_time[10:2];
-        slot_phase[s] <= job_time[1:0];
-      end else if (slot_running && slot_cycle == 9'(PERIOD - 1)) begin
-        slot_base <= slot_base + 9'(PASS_WORDS);
-      end
-
-    assign slot_odd[s] = slot_cycle[0];
-    assign timer_cycle[s] = slot_cycle;
-    assign timer_running[s] = slot_running;
-
+    // Slot 0 takes the job's time with the job, a cycle before its start, and
+    // every later slot copies the base and phase of the slot before it.
     if (s == 0) begin : g_first
-      assign slot_load[s] = 1'b0;
+      assign first_base = slot_base[s];
+
+        always_ff @(posedge clk)
+        if (job_start && !running) begin
+          slot_base[s] <= job_time[10:2];
+          slot_phase[s] <= job_time[1:0];
+        end else if (!slot_start[s] && slot_cycle[s] == 9'(PERIOD - 1)) begin
+          slot_base[s] <= slot_base[s] + 9'(PASS_WORDS);
+        end
     end else begin : g_later
+      assign first_base = VARIANT == VARIANT_B && s == SLOTS / 2 ? slot_base[s-1] + 9'(GROUP_WORDS)
+                                                                : slot_base[s-1];
+
+        always_ff @(posedge clk)
+        if (slot_start[s]) begin
+          slot_base[s] <= first_base;
+          slot_phase[s] <= slot_phase[s-1];
+        end else if (slot_cycle[s] == 9'(PERIOD - 1)) begin
+          slot_base[s] <= slot_base[s] + 9'(PASS_WORDS);
+        end
+    end
+
+    if (s < SLOTS - 1) begin : g_next
       always_ff @(posedge clk)
-        slot_load[s] <= slot_running && slot_cycle == 9'(STAGGER * s - 2);
+        slot_start[s+1] <= !rst && leading && slot_cycle[s] == 9'(STAGGER - 2);
     end
 
     always_ff @(posedge clk)
-      if (s == 0 && job_start && !slot_running)
-        address[s] <= job_time[10:2];
-      else if (s == 0 && slot_running && slot_cycle == 9'(PERIOD - 1))
-        address[s] <= slot_base + 9'(PASS_WORDS);
-      else if (slot_load[s])
-        address[s] <= VARIANT == VARIANT_B && s >= SLOTS / 2 ? slot_base + 9'(GROUP_WORDS) : slot_base;
-      else if (slot_cycle[0])
+      if (slot_start[s])
+        address[s] <= first_base;
+      else if (slot_cycle[s] == 9'(PERIOD - 1))
+        address[s] <= slot_base[s] + 9'(PASS_WORDS);
+      else if (slot_cycle[s][0])
         address[s] <= address[s] + 9'd1;
   end
 
@@ -212,10 +216,9 @@ module correlator
   logic [SLOTS-1:0][1:0][SEARCH_SAMPLE_BITS-1:0] pair_sample;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_control
-    (* keep *)
     always_ff @(posedge clk) begin
-      shift[s] <= slot_odd[s];
-      position[s] <= {1'b0, slot_phase[s]} + {slot_odd[s], 1'b0};
+      shift[s] <= slot_cycle[s][0];
+      position[s] <= {1'b0, slot_phase[s]} + {slot_cycle[s][0], 1'b0};
     end
   end
 
@@ -225,12 +228,17 @@ module correlator
         hold[s] <= rd_data[s];
       if (shift[s])
         window[s] <= {hold[s], window[s][7:4]};
-      for (int p = 0; p < 2; p++)
-        pair_sample[s][p] <= window[s][position[s] + 3'(p)];
     end
 
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      for (int p = 0; p < 2; p++)
+        pair_sample[s][p] = window[s][position[s] + 3'(p)];
+
   // u = I + Q and v = Q - I, the two operands of every chip value
-  // Each half of a slot's lane pairs takes its own copy, to halve the fanout.
+  // They are formed straight from the window, which the slot's extra cycle of
+  // delay allows. Each half of a slot's lane pairs takes its own copy, to halve
+  // the fanout.
   localparam int HALF_PAIRS = LANE_PAIRS / 2;
 
   logic [SLOTS-1:0][1:0][1:0][OP_BITS-1:0] sum_uv, diff_uv;
@@ -250,9 +258,12 @@ module correlator
 
   // chip chain
   // Stage q of slot s feeds lane pair q, and slot s + 1 takes its chip from
-  // stage STAGGER - 1 of slot s.
+  // stage STAGGER - 1 of slot s. The later stages of slot s then carry the
+  // same chips as the first stages of slot s + 1. Each slot keeps its own, so
+  // that every stage sits by its lane pair and only one chip crosses between
+  // two slots.
   typedef struct packed {
-    logic valid;
+    logic idle;
     logic re_negative;
     logic im_negative;
   } chip_t;
@@ -261,7 +272,7 @@ module correlator
   chip_t [SLOTS-1:0][LANE_PAIRS-1:0] stage;
   chip_t [SLOTS-1:0][LANE_PAIRS-1:0] stage_before;
 
-  assign chip_in = '{valid: chip_valid, re_negative: chip_re_negative, im_negative: chip_im_negative};
+  assign chip_in = '{idle: !chip_valid, re_negative: chip_re_negative, im_negative: chip_im_negative};
 
   always_comb
     for (int s = 0; s < SLOTS; s++)
@@ -273,21 +284,26 @@ module correlator
         else
           stage_before[s][q] = chip_in;
 
-  // only valid is reset, the signs count only while it is set
-  always_ff @(posedge clk)
-    for (int s = 0; s < SLOTS; s++)
+  // Only idle is reset, and the signs count only while it is clear. The stages
+  // hold idle rather than valid so that it drives the accumulators' reset
+  // directly, without an inverter for each lane pair.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_chip
+    (* keep *)
+    always_ff @(posedge clk)
       for (int q = 0; q < LANE_PAIRS; q++) begin
         stage[s][q] <= stage_before[s][q];
         if (rst)
-          stage[s][q].valid <= 1'b0;
+          stage[s][q].idle <= 1'b1;
       end
+  end
 
   // accumulators
   // With the chip S, conj(S) * r has the real part +-u or +-v and the imaginary
   // part +-v or +-u. The negation is exact, by inverting the operand and
-  // setting the adder's carry in. A lane pair clears once both its stage and
-  // the one before are idle, which is first true in the cycle of its store
-  // write, so the write still sees the final sums.
+  // setting the adder's carry in. A lane pair clears in every cycle in which
+  // its own stage is idle. The first of them is the cycle of its store write,
+  // and the clear only takes effect at its end, so the write sees the final
+  // sums.
   logic [SLOTS-1:0][LANES-1:0][ACC_BITS-1:0] acc_re, acc_im;
 
   always_ff @(posedge clk)
@@ -301,10 +317,10 @@ module correlator
           negate_im = stage[s][q].re_negative;
           op_re = (select ? diff_uv[s][q / HALF_PAIRS][p] : sum_uv[s][q / HALF_PAIRS][p]) ^ {OP_BITS{negate_re}};
           op_im = (select ? sum_uv[s][q / HALF_PAIRS][p] : diff_uv[s][q / HALF_PAIRS][p]) ^ {OP_BITS{negate_im}};
-          if (!stage[s][q].valid && !stage_before[s][q].valid) begin
+          if (stage[s][q].idle) begin
             acc_re[s][2*q+p] <= '0;
             acc_im[s][2*q+p] <= '0;
-          end else if (stage[s][q].valid) begin
+          end else begin
             acc_re[s][2*q+p] <= acc_re[s][2*q+p] + ACC_BITS'($signed(op_re)) + ACC_BITS'(negate_re);
             acc_im[s][2*q+p] <= acc_im[s][2*q+p] + ACC_BITS'($signed(op_im)) + ACC_BITS'(negate_im);
           end
@@ -460,12 +476,27 @@ module correlator
 `ifndef SYNTHESIS
   // Lanes ending per bank and cycle, counted from the chip chain rather than
   // the schedule, so a wrong stagger or bank map shows here.
-  logic [SLOTS-1:0][LANE_PAIRS-1:0] was_valid;
+  logic [SLOTS-1:0][LANE_PAIRS-1:0] was_idle;
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++)
       for (int q = 0; q < LANE_PAIRS; q++)
-        was_valid[s][q] <= stage[s][q].valid;
+        was_idle[s][q] <= stage[s][q].idle;
+
+  // The pass counter of the last STAGGER (SLOTS - 1) + 1 cycles, which slot s
+  // must repeat 1 + STAGGER s cycles late.
+  localparam int SEEN = 1 + STAGGER * (SLOTS - 1);
+  logic [8:0] cycle_seen [SEEN];
+  logic       running_seen [SEEN];
+
+  always_ff @(posedge clk) begin
+    cycle_seen[0] <= cycle;
+    running_seen[0] <= !rst && running;
+    for (int k = 1; k < SEEN; k++) begin
+      cycle_seen[k] <= cycle_seen[k-1];
+      running_seen[k] <= !rst && running_seen[k-1];
+    end
+  end
 
   always @(posedge clk)
     if (!rst) begin
@@ -474,7 +505,7 @@ module correlator
         ends[b] = 0;
       for (int s = 0; s < SLOTS; s++)
         for (int q = 0; q < LANE_PAIRS; q++)
-          if (was_valid[s][q] && !stage[s][q].valid)
+          if (!was_idle[s][q] && stage[s][q].idle)
             for (int p = 0; p < 2; p++)
               ends[(2 * q + p) % BANKS]++;
       for (int b = 0; b < BANKS; b++)
@@ -483,11 +514,11 @@ module correlator
         else if ((ends[b] == 1) != write_enable[b])
           $error("correlator: store bank %0d write enable %0d with %0d lanes ending", b, write_enable[b], ends[b]);
       for (int s = 0; s < SLOTS; s++)
-        if (timer_cycle[s] != cycle || timer_running[s] != running)
+        if (running_seen[STAGGER * s] && slot_cycle[s] != cycle_seen[STAGGER * s])
           $error("correlator: slot %0d pass counter copy out of step", s);
       if (write_cycle != cycle || write_running != running || write_pass != pass)
         $error("correlator: write schedule pass counter copy out of step");
-      if (chip_first != (chip_valid && !stage[0][0].valid))
+      if (chip_first != (chip_valid && stage[0][0].idle))
         $error("correlator: chip_first out of step with the chip stream");
       if (store_rd_enable && writing[1] && store_rd_half == write_half)
         $error("correlator: store half %0d read while it is written", write_half);
