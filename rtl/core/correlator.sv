@@ -68,10 +68,6 @@ module correlator
     $error("correlator: STAGGER %0d does not fit the pass", STAGGER);
   end
 
-  if (LANE_PAIRS % 2 != 0) begin : g_half_check
-    $error("correlator: the operand copies need an even number of lane pairs");
-  end
-
   // pass counter
   logic        running;
   logic [8:0]  cycle;
@@ -206,51 +202,53 @@ module correlator
   assign rd_addr = address;
 
   // sample windows
-  // A word is taken into the window at the end of every even cycle, whichever
-  // stream phase delivered it, so the pair position depends only on the job's
-  // sample phase and the cycle parity.
-  logic [SLOTS-1:0]       shift;
-  logic [SLOTS-1:0][2:0]  position;
-  logic [SLOTS-1:0][SEARCH_WORD_BITS-1:0] hold;
-  logic [SLOTS-1:0][7:0][SEARCH_SAMPLE_BITS-1:0] window;
+  // A word is taken at the end of every even cycle, whichever stream phase
+  // delivered it. The four samples that the next two cycles use, from the
+  // job's sample phase on, are picked as the word is taken, so that the pair
+  // of a cycle depends on the cycle parity alone.
+  logic [SLOTS-1:0] shift;
+  logic [SLOTS-1:0][SEARCH_WORD_BITS-1:0] hold, last_word;
+  logic [SLOTS-1:0][3:0][SEARCH_SAMPLE_BITS-1:0] window;
   logic [SLOTS-1:0][1:0][SEARCH_SAMPLE_BITS-1:0] pair_sample;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_control
-    always_ff @(posedge clk) begin
-      shift[s] <= slot_cycle[s][0];
-      position[s] <= {1'b0, slot_phase[s]} + {slot_cycle[s][0], 1'b0};
-    end
-  end
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++) begin
+      logic [7:0][SEARCH_SAMPLE_BITS-1:0] samples;
+      samples = {hold[s], last_word[s]};
+      shift[s] <= slot_cycle[s][0];
       if (rd_valid[s])
         hold[s] <= rd_data[s];
-      if (shift[s])
-        window[s] <= {hold[s], window[s][7:4]};
+      if (shift[s]) begin
+        last_word[s] <= hold[s];
+        for (int i = 0; i < 4; i++)
+          window[s][i] <= samples[{1'b0, slot_phase[s]} + 3'(i)];
+      end
     end
 
   always_comb
     for (int s = 0; s < SLOTS; s++)
       for (int p = 0; p < 2; p++)
-        pair_sample[s][p] = window[s][position[s] + 3'(p)];
+        pair_sample[s][p] = window[s][{shift[s], 1'(p)}];
 
   // u = I + Q and v = Q - I, the two operands of every chip value
   // They are formed straight from the window, which the slot's extra cycle of
-  // delay allows. Each half of a slot's lane pairs takes its own copy, to halve
-  // the fanout.
-  localparam int HALF_PAIRS = LANE_PAIRS / 2;
+  // delay allows. Lanes d and d + 16 share a store bank and are placed by it,
+  // so a slot keeps one copy for the lane pairs of banks 0 to 7 (lanes 0 to 7
+  // and 16 to 23) and one for those of banks 8 to 15.
+  function automatic int operand_copy(int q);
+    return (2 * q) % BANKS < BANKS / 2 ? 0 : 1;
+  endfunction
 
   logic [SLOTS-1:0][1:0][1:0][OP_BITS-1:0] sum_uv, diff_uv;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_operands
-    for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar c = 0; c < 2; c++) begin : g_copy
       (* keep *)
       always_ff @(posedge clk)
         for (int p = 0; p < 2; p++) begin
-          sum_uv[s][h][p] <= OP_BITS'($signed(pair_sample[s][p][SEARCH_SAMPLE_BITS-1:SEARCH_BITS]))
+          sum_uv[s][c][p] <= OP_BITS'($signed(pair_sample[s][p][SEARCH_SAMPLE_BITS-1:SEARCH_BITS]))
                            + OP_BITS'($signed(pair_sample[s][p][SEARCH_BITS-1:0]));
-          diff_uv[s][h][p] <= OP_BITS'($signed(pair_sample[s][p][SEARCH_BITS-1:0]))
+          diff_uv[s][c][p] <= OP_BITS'($signed(pair_sample[s][p][SEARCH_BITS-1:0]))
                             - OP_BITS'($signed(pair_sample[s][p][SEARCH_SAMPLE_BITS-1:SEARCH_BITS]));
         end
     end
@@ -315,8 +313,8 @@ module correlator
           select = stage[s][q].re_negative ^ stage[s][q].im_negative;
           negate_re = stage[s][q].im_negative;
           negate_im = stage[s][q].re_negative;
-          op_re = (select ? diff_uv[s][q / HALF_PAIRS][p] : sum_uv[s][q / HALF_PAIRS][p]) ^ {OP_BITS{negate_re}};
-          op_im = (select ? sum_uv[s][q / HALF_PAIRS][p] : diff_uv[s][q / HALF_PAIRS][p]) ^ {OP_BITS{negate_im}};
+          op_re = (select ? diff_uv[s][operand_copy(q)][p] : sum_uv[s][operand_copy(q)][p]) ^ {OP_BITS{negate_re}};
+          op_im = (select ? sum_uv[s][operand_copy(q)][p] : diff_uv[s][operand_copy(q)][p]) ^ {OP_BITS{negate_im}};
           if (stage[s][q].idle) begin
             acc_re[s][2*q+p] <= '0;
             acc_im[s][2*q+p] <= '0;
