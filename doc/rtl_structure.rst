@@ -434,29 +434,52 @@ negation at no cost in the carry chain. A 13-bit accumulator then takes 7
 =================================  ===============================
 event, in cycles of a pass         cycle
 =================================  ===============================
-word ``k`` address held, slot s    ``6s + 2k`` and ``6s + 2k + 1``
+word ``k`` address held, slot s    ``6s + 2k + 1`` and ``6s + 2k + 2``
 ``go`` to the code generator       6
-pair ``t`` taken from the window   ``6s + 7 + t``
+``u`` and ``v`` of pair ``t``      ``6s + 8 + t``
 lane pair ``q`` adds chip ``c``    ``6s + 9 + c + q``
 store write of lane pair ``q``     ``6s + 265 + q``
 ``pass_valid``                     319
 =================================  ===============================
 
-The slots are spread over much of the die, so each slot runs its own copy of
-the pass counter and of the pass's first word address, and the write schedule
-runs another. Every copy sees the same ``job_start`` and reset as the central
-counter, which now only drives ``go`` and ``busy``, so all of them hold the same
-value in every cycle. Each half of a slot's lane pairs also takes its own copy
-of ``u`` and ``v``. The copies are kept with ``(* keep *)`` on their
-``always_ff`` blocks, and a simulation assertion stops when a counter copy
-differs from the central one.
+The slots are spread over much of the die, and each lane tends to be placed
+by the store bank of its delay, so the 24 lanes of a slot lie along all 16
+banks. A register that feeds many lanes therefore becomes a long wire, and we
+keep each one local to the lanes it serves:
+
+* The job start reaches slot 0 only. Slot 0 starts a cycle after the job and
+  every later slot exactly 6 cycles after the one before, on a pulse from that
+  slot's counter. Each slot counts the cycles of its own passes and copies the
+  pass's first word address and the sample phase from the slot before it, so
+  slot ``s`` runs ``1 + 6s`` cycles behind the pass counter. The slot counters
+  run on between jobs, when the words they fetch are never used. The central
+  counter drives ``go``, ``busy`` and the write schedule, which keeps a copy
+  of it under ``(* keep *)``.
+* Each slot has its own chip stages. Stages 6 to 11 of slot ``s`` carry the
+  same chips as stages 0 to 5 of slot ``s + 1``, and Yosys merged each such
+  pair into one register that fed lanes in two slots. The stages are kept
+  apart with ``(* keep *)``, so a stage drives its own lane pair only, and
+  one chip a cycle crosses to the next slot. The stages hold ``idle`` rather
+  than ``valid``, which then drives the accumulators' synchronous reset
+  without an inverter for each lane pair.
+* Each slot has two copies of ``u`` and ``v``, one for the lane pairs of
+  banks 0 to 7 (lanes 0 to 7 and 16 to 23) and one for those of banks 8 to 15
+  (lanes 8 to 15).
+
+The window holds the four samples that the two cycles of a word use, picked
+from the new word and the one before by the job's sample phase as the word is
+taken. The pair of a cycle is then a two-way select on the cycle parity, and
+``u`` and ``v`` are formed from it with no register between, which the
+slot's extra cycle of delay allows. A simulation assertion stops when a slot
+counter differs from the pass counter ``1 + 6s`` cycles earlier.
 
 Pass ``p`` starts 272 ``p`` cycles after the cycle following ``job_start``.
 Each lane pair accumulates for 256 cycles of a pass and is idle for exactly
 16. Its two lanes are written from the accumulators into the despread-vector
-store in the first idle cycle, and the accumulators clear at the end of that
-cycle, once both their own chip stage and the one before it are idle. No
-lane has a copy register and no despread value is held in flip-flops.
+store in the first idle cycle. The accumulators clear at the end of every
+cycle in which their chip stage is idle, so the write still sees the final
+sums. No lane has a copy register and no despread value is held in
+flip-flops.
 
 The store is 16 EBRs (``ebr_sdp``, 26 bits wide) inside the correlator.
 Lane ``d`` of slot ``s`` goes to bank ``d mod 16`` at address

@@ -142,30 +142,20 @@ module correlator
     slot_start[0] <= !rst && job_start && !running;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_timer
-    logic       leading;
     logic [8:0] first_base;
 
     always_ff @(posedge clk)
-      if (rst) begin
+      if (rst || slot_start[s] || slot_cycle[s] == 9'(PERIOD - 1))
         slot_cycle[s] <= '0;
-        leading <= 1'b0;
-      end else begin
-        if (slot_start[s] || slot_cycle[s] == 9'(PERIOD - 1))
-          slot_cycle[s] <= '0;
-        else
-          slot_cycle[s] <= slot_cycle[s] + 9'd1;
-        if (slot_start[s])
-          leading <= 1'b1;
-        else if (slot_cycle[s] == 9'(STAGGER - 2))
-          leading <= 1'b0;
-      end
+      else
+        slot_cycle[s] <= slot_cycle[s] + 9'd1;
 
     // Slot 0 takes the job's time with the job, a cycle before its start, and
     // every later slot copies the base and phase of the slot before it.
     if (s == 0) begin : g_first
       assign first_base = slot_base[s];
 
-        always_ff @(posedge clk)
+      always_ff @(posedge clk)
         if (job_start && !running) begin
           slot_base[s] <= job_time[10:2];
           slot_phase[s] <= job_time[1:0];
@@ -176,7 +166,7 @@ module correlator
       assign first_base = VARIANT == VARIANT_B && s == SLOTS / 2 ? slot_base[s-1] + 9'(GROUP_WORDS)
                                                                 : slot_base[s-1];
 
-        always_ff @(posedge clk)
+      always_ff @(posedge clk)
         if (slot_start[s]) begin
           slot_base[s] <= first_base;
           slot_phase[s] <= slot_phase[s-1];
@@ -185,9 +175,21 @@ module correlator
         end
     end
 
+    // start of the next slot, sent in the first pass only
     if (s < SLOTS - 1) begin : g_next
+      logic leading;
+
       always_ff @(posedge clk)
-        slot_start[s+1] <= !rst && leading && slot_cycle[s] == 9'(STAGGER - 2);
+        if (rst) begin
+          leading <= 1'b0;
+          slot_start[s+1] <= 1'b0;
+        end else begin
+          if (slot_start[s])
+            leading <= 1'b1;
+          else if (slot_cycle[s] == 9'(STAGGER - 2))
+            leading <= 1'b0;
+          slot_start[s+1] <= leading && slot_cycle[s] == 9'(STAGGER - 2);
+        end
     end
 
     always_ff @(posedge clk)
