@@ -465,29 +465,52 @@ negation at no cost in the carry chain. A 13-bit accumulator then takes 7
 =================================  ===============================
 event, in cycles of a pass         cycle
 =================================  ===============================
-word ``k`` address held, slot s    ``6s + 2k`` and ``6s + 2k + 1``
+word ``k`` address held, slot s    ``6s + 2k + 1`` and ``6s + 2k + 2``
 ``go`` to the code generator       6
-pair ``t`` taken from the window   ``6s + 7 + t``
+``u`` and ``v`` of pair ``t``      ``6s + 8 + t``
 lane pair ``q`` adds chip ``c``    ``6s + 9 + c + q``
 store write of lane pair ``q``     ``6s + 265 + q``
 ``pass_valid``                     319
 =================================  ===============================
 
-The slots are spread over much of the die, so each slot runs its own copy of
-the pass counter and of the pass's first word address, and the write schedule
-runs another. Every copy sees the same ``job_start`` and reset as the central
-counter, which now only drives ``go`` and ``busy``, so all of them hold the same
-value in every cycle. Each half of a slot's lane pairs also takes its own copy
-of ``u`` and ``v``. The copies are kept with ``(* keep *)`` on their
-``always_ff`` blocks, and a simulation assertion stops when a counter copy
-differs from the central one.
+The slots are spread over much of the die, and each lane tends to be placed
+by the store bank of its delay, so the 24 lanes of a slot lie along all 16
+banks. A register that feeds many lanes therefore becomes a long wire, and we
+keep each one local to the lanes it serves:
+
+* The job start reaches slot 0 only. Slot 0 starts a cycle after the job and
+  every later slot exactly 6 cycles after the one before, on a pulse from that
+  slot's counter. Each slot counts the cycles of its own passes and copies the
+  pass's first word address and the sample phase from the slot before it, so
+  slot ``s`` runs ``1 + 6s`` cycles behind the pass counter. The slot counters
+  run on between jobs, when the words they fetch are never used. The central
+  counter drives ``go``, ``busy`` and the write schedule, which keeps a copy
+  of it under ``(* keep *)``.
+* Each slot has its own chip stages. Stages 6 to 11 of slot ``s`` carry the
+  same chips as stages 0 to 5 of slot ``s + 1``, and Yosys merged each such
+  pair into one register that fed lanes in two slots. The stages are kept
+  apart with ``(* keep *)``, so a stage drives its own lane pair only, and
+  one chip a cycle crosses to the next slot. The stages hold ``idle`` rather
+  than ``valid``, which then drives the accumulators' synchronous reset
+  without an inverter for each lane pair.
+* Each slot has two copies of ``u`` and ``v``, one for the lane pairs of
+  banks 0 to 7 (lanes 0 to 7 and 16 to 23) and one for those of banks 8 to 15
+  (lanes 8 to 15).
+
+The window holds the four samples that the two cycles of a word use, picked
+from the new word and the one before by the job's sample phase as the word is
+taken. The pair of a cycle is then a two-way select on the cycle parity, and
+``u`` and ``v`` are formed from it with no register between, which the
+slot's extra cycle of delay allows. A simulation assertion stops when a slot
+counter differs from the pass counter ``1 + 6s`` cycles earlier.
 
 Pass ``p`` starts 272 ``p`` cycles after the cycle following ``job_start``.
 Each lane pair accumulates for 256 cycles of a pass and is idle for exactly
 16. Its two lanes are written from the accumulators into the despread-vector
-store in the first idle cycle, and the accumulators clear at the end of that
-cycle, once both their own chip stage and the one before it are idle. No
-lane has a copy register and no despread value is held in flip-flops.
+store in the first idle cycle. The accumulators clear at the end of every
+cycle in which their chip stage is idle, so the write still sees the final
+sums. No lane has a copy register and no despread value is held in
+flip-flops.
 
 The store is 16 EBRs (``ebr_sdp``, 26 bits wide) inside the correlator.
 Lane ``d`` of slot ``s`` goes to bank ``d mod 16`` at address
@@ -740,29 +763,48 @@ of ``THRESHOLD``, so the unit needs no multiplier, and the page goes back to
 its engine (or to the dump unit) because every cell has been read.
 
 A second pass reads the profile at one RAM word per cycle and judges each
-delay when its right neighbour arrives. The candidates enter a sorted list of
-eight entries, one insertion per cycle, with equal values kept in delay order.
-The list is then shifted out, worst entry first, into an eight-entry
-distributed RAM, from which the allocator takes its four targets and the
-report its peak words. The profile RAM is one ``ebr_sdp`` in A. In B it is
-two, with even delays in one and odd delays in the other, so the pass reads
-two delays per cycle and lasts 512 cycles in both variants.
+delay when its right neighbour arrives. The profile RAM is one ``ebr_sdp`` in
+A. In B it is two, with even delays in one and odd delays in the other, so the
+pass reads two delays per cycle and lasts 512 cycles in both variants. Most of
+the judgement is made as a word is taken into the fabric. The threshold test
+and, in B, the choice of lane are registered with the word. Only the larger
+delay of a B word can be a candidate (the even one on a tie), because a
+candidate is above its left neighbour and at least its right one. The right
+test compares the word's last delay with the RAM's next word, and its
+inverse is the left test of that next word.
+
+The candidates enter a sorted list of eight entries with equal values kept in
+delay order. An insertion takes two stages. In the first, the candidate is
+compared with all eight entries as they will be once the insertion ahead of
+it is done. The entry that the earlier candidate displaces or takes is
+looked up from the comparisons already made and one more comparison with
+that candidate, so a candidate can follow another in every cycle, which
+happens in B. The registered result then moves the entries in the second
+stage. For example, with entries 9, 7 and 4 and candidates 8 then 5, the 8
+is placed second while the 5 is compared. The 5 is then judged against the
+third entry as it will be (the 7, moved down) and not the 4 that the
+register still holds there, so it goes fourth. After the pass the list shifts down eight times, worst entry
+first, into an eight-entry distributed RAM, from which the allocator takes
+its four targets and the report its peak words. The shift moves every entry
+whatever its value and fills the list with free entries for the next grid.
 
 =========  ============================================================  ======
 step       work                                                          cycles
 =========  ============================================================  ======
-take       two crossing registers, grid chosen, dump decided                 4
+take       two crossing registers, grid, descriptor, dump decided            4
 scan       8,192 reads, read latency, profile write                      8,199
 threshold  floor, eight shift-and-add steps, limit                       10
 select     512 profile words, RAM and fabric latency, flush, insertion   518
 unload     list into the peak RAM                                        8
-allocate   load, 16 slot and target pairs, four targets, store           24
+allocate   load, 16 pairs of two cycles, four targets, store             40
 report     31 words, records in parallel                                 32
 =========  ============================================================  ======
 
-A grid therefore takes the detector about 8,800 cycles in either variant. In
+A grid therefore takes the detector about 8,812 cycles in either variant. In
 the top-level case ``tb_r13_min_count`` the records of two grids announced in
-the same cycle leave 733 samples apart (8,796 cycles, to within a sample).
+the same cycle leave 735 samples apart (8,812 cycles, to within a sample).
+The grid is chosen in one cycle and its descriptor copied in the next, so
+the descriptor's enables come from one register and not from the queue.
 With the link up the report stream never stalls, and a record waits only for
 the bank's record crossing, about 10 cycles, or for its unit to take the
 record before it.
@@ -800,13 +842,15 @@ reads the word from the take of a grid on and writes it once, at the end of
 the grid. ``finger_alloc`` keeps one valid bit per user in flip-flops.
 ``finger_reset`` clears every valid bit at once, and a user whose bit is
 clear reads as four free slots. The allocator applies the slot rules to the
-first four accepted peaks, one slot and target pair per cycle (16 cycles to
-keep or release, four to place). Everything a pair needs is read a cycle
-ahead and registered (the target from the peak RAM, whether it is still
-free, the slot's delay with its two neighbours, and whether the slot is
-active), and the pair is then judged by three equality tests. Only the
-current target and slot change in a cycle, so the copies are never stale
-when they are used. Targets beyond the peak count start out claimed. An assigned or kept record
+first four accepted peaks. Keeping and releasing take two cycles for each of
+the 16 slot and target pairs, and placing takes one cycle for each of the
+four targets. Everything a pair needs is read a cycle ahead and registered
+(the target from the peak RAM, whether it is still free, the slot's delay,
+and whether the slot is active). In the pair's first cycle the distance
+between target and slot is tested by one subtraction and the decision is
+registered, and in its second the decision updates the slot. Only the
+current target and slot change when a pair acts, so the copies are never
+stale when they are used. Targets beyond the peak count start out claimed. An assigned or kept record
 reads its beam's weights through the weight port with the parity of the
 grid's table version.
 
