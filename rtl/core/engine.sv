@@ -130,8 +130,21 @@ module engine
   logic [15:0][4:0]    store_rd_addr;
   logic [15:0][2*DESPREAD_BITS-1:0] store_rd_data;
 
+  // The correlator takes its reset through two registers of its own, because
+  // the engine's reset comes from the clock block at the die's edge and its
+  // copy reached the correlator's slot and store flip-flops across the die.
+  // Its reset comes and goes two cycles after the sequencer's, which cannot
+  // start a job in that time: a job needs a commit, and the commit request
+  // reaches the sequencer from the register block no sooner than its own
+  // reset's release plus a register request. The registers start set, so the
+  // correlator is held from configuration as it was on the engine's reset.
+  (* keep *) logic [1:0] correlator_rst = 2'b11;
+
+  always_ff @(posedge clk)
+    correlator_rst <= {correlator_rst[0], rst};
+
   correlator #(.VARIANT(VARIANT)) u_correlator (
-    .clk, .rst,
+    .clk, .rst(correlator_rst[1]),
     .job_start(correlator_start), .job_time(correlator_time), .job_first(correlator_first),
     .job_last(correlator_last), .job_desc(correlator_desc),
     .busy(correlator_busy),

@@ -90,6 +90,20 @@ module mac_tx #(
       pick_any <= 1'b0;
   end
 
+  // The granted source's valid and word, registered every cycle. A word is
+  // taken at lane 0 and the source shows its next word a cycle later, so at
+  // the next lane 0 the copy taken at lane 3 is current. This keeps the
+  // five-way select of the sources out of the payload's decisions. A source
+  // flushed at lane 3 is seen a word late, and its frame is still cut with
+  // a wrong FCS.
+  logic        grant_valid;
+  logic [32:0] grant_data;
+
+  always_ff @(posedge clk) begin
+    grant_valid <= source_valid[grant];
+    grant_data <= source_data[grant];
+  end
+
   always_comb begin
     source_ready = '0;
     if (state == PAYLOAD && lane == 2'd0)
@@ -142,14 +156,14 @@ module mac_tx #(
 
         PAYLOAD: begin
           kind <= KIND_DATA;
-          if (lane == 2'd0 && !source_valid[grant]) begin
+          if (lane == 2'd0 && !grant_valid) begin
             abort <= 1'b1;
             state <= FCS;
             count <= '0;
           end else if (lane == 2'd0) begin
-            byte_q <= source_data[grant][31:24];
-            word <= source_data[grant][31:0] << 8;
-            word_last <= source_data[grant][32];
+            byte_q <= grant_data[31:24];
+            word <= grant_data[31:0] << 8;
+            word_last <= grant_data[32];
           end else begin
             byte_q <= word[31:24];
             word <= word << 8;

@@ -277,12 +277,21 @@ module align_read (
       end
     end
 
-    // outputs, valid while the strobe is high
+    // outputs, valid while the strobe is high. Their reset comes from a
+    // register of the group's own, because the core reset reached these 97
+    // flip-flops from the far clock block. The phase counter holds at 0 in
+    // reset, so phase 8 comes nine cycles after the release and the late copy
+    // changes no output that a strobe shows.
+    (* keep *) logic output_rst = 1'b1;
+
+    always_ff @(posedge clk_core)
+      output_rst <= rst_core;
+
     always_ff @(posedge clk_core) begin
       if (phase == 4'd7)
         pass_q <= loaded && !retime_pending && check_good
                        && (state == RUN || state == JOIN);
-      if (rst_core) begin
+      if (output_rst) begin
         blanked_q <= 1'b1;
         sample_q <= '0;
       end else if (phase == 4'd8) begin
