@@ -664,7 +664,10 @@ MULT18X18D                  96 (62%)          96 (62%)          60 (38%)        
 ==========================  ================  ================  ================  ================
 
 The first column is the search path before the rework, the next three after
-it without the finger bank. The SDRAM snapshot controller joined the shell
+it without the finger bank. Routed at 26ad5dc without the finger bank (run b7
+of ``runs/2026-12-22-full-routed.md``), A takes 53,311 LUT4 cells (64%),
+33,195 flip-flops (40%), 123 EBR and 96 multipliers, and B 52,439 LUT4 cells,
+33,128 flip-flops, 124 EBR and 60 multipliers. The SDRAM snapshot controller joined the shell
 after 894902e. The last column has the finger bank with its four units, and
 the pack check stops on it, because the units at their present size do not
 fit beside the search path (``runs/2026-12-22-finger-bank.md``).

@@ -126,6 +126,14 @@ another site, a cell of no known part and a missing file each fail.
 Results of the shell placement
 ------------------------------
 
+Since 4a0930b the shell placement comes from the whole design of A
+(``make shell-placement``), and the last one, at 26ad5dc, holds 12,699 cells.
+Both variants were then routed on four seeds each with every shell cell bound
+(run b7 of ``runs/2026-12-22-full-routed.md``). The receive clocks met on every
+seed (128.44 to 200.24 MHz, goal 120 MHz), and the routed seed 1 of A and of B
+have the same 12,707 shell cells, global buffers included, on the same sites.
+The paragraphs below describe the earlier placements around a stand-in core.
+
 The full-size placements of A and B below were made on seed 1 with
 ``SHELL_PLACEMENT=constraints/shell.place PLACE_ONLY=1`` and
 ``PNR_EXTRA="--placer-heap-alpha 1.5"``, which makes the heap placer

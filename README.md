@@ -67,34 +67,43 @@ their inputs changes.
 
 ## Status
 
-The figures below come from the RTL of commit 894902e (merged into main as
-a9afea9), where `.ci/run` passed on a clean clone, unless a row names another
-commit or run. Two RTL changes came after it: the SDRAM snapshot controller
-connected in the shell (27a4ee1) and the shorter core paths of 408b30e
-(374297a). With both in, `.ci/run` passed on a clean clone of 05bf914 in
-21 minutes on the shared machine, so they pass every case and unit
-testbench, but neither has been placed at full size. Later commits change
-only documents and run records. Run records are in `runs/`.
+The place-and-route figures below come from the RTL of 26ad5dc with the
+shell placement of af71535 (run b7 of `runs/2026-12-22-full-routed.md`). The
+top-level cases and unit testbenches were run on 26ad5dc (51 of 51 case runs
+pass). Rows that name another commit or run come from it. Later commits change
+only documents and run records.
 
 ### Met
 
 - Both variants lint, synthesize and pack for the LFE5U-85F-8BG381 from one
   source (`make ci`). The shell is synthesized once and stitched to each
-  variant's core. Packed, A takes 51,862 LUT4 cells (62%, carry and
-  distributed RAM included), 32,611 flip-flops (38%), 117 EBR and 96
-  multipliers, and B 52,016 LUT4 cells, 34,956 flip-flops, 118 EBR and 60
-  multipliers (`runs/2026-12-22-full-size.md`). Before the rework of the
-  search path A took 66,388 LUT4 cells and 60,105 flip-flops (06ad86b).
+  variant's core.
+- Both variants place and route to the end at full size with every shell cell
+  bound to `constraints/shell.place`, on four seeds each (`make full`, run b7).
+  Routed, A takes 53,311 LUT4 cells (64%, carry and distributed RAM
+  included), 33,195 flip-flops (40%), 123 EBR and 96 multipliers, and B
+  52,439 LUT4 cells, 33,128 flip-flops, 124 EBR and 60 multipliers. These
+  builds leave out the finger bank (see Open).
+- `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
+  clock meet their goals on all eight routed seeds. nextpnr printed no
+  hold/min-time violation on any seed. It prints that section only when it
+  finds a violation.
+- The release check passes: the routed seed 1 of A and of B have all 12,707
+  shell cells (global buffers included) on the same sites
+  (`flow/check_shell.py`), and the check fails on its planted fixtures
+  (`make shell-check-test`).
 - The search path runs end to end at full width in the top-level testbench:
   LVDS pins driven bit by bit, receivers, alignment, chip filters, sample
   buffers, both engines (correlator with its EBR despread store, code
   generator, crossbar, power, grid), the serial path detector, the finger
-  allocator, the register endpoint and Ethernet. Every peak report, finger
-  slot, grid dump and register response is compared bit for bit with the
-  model, and all 44 case runs pass in A and B, among them the restart at two
-  synchronizer depths, the SDRAM snapshot cases, the commit near both
-  engines' boundaries (R14) and both engines finishing grids in the same
-  cycle at `ACCUM_COUNT_MIN` (R13).
+  allocator, the finger bank, the register endpoint and Ethernet. Every peak
+  report, finger slot, grid dump, soft-symbol block, snapshot frame and
+  register response is compared bit for bit with the model. All 51 case runs
+  pass in A and B (`JOBS=5 tb/top/run_all.sh` at 26ad5dc), among them the
+  restart at two synchronizer depths, the SDRAM snapshot cases, the
+  soft-symbol cases (`tb_soft_users`, `tb_soft_upper`, `tb_soft_pause`,
+  `tb_finger_reset`), the commit near both engines' boundaries (R14) and both
+  engines finishing grids in the same cycle at `ACCUM_COUNT_MIN` (R13).
 - The simulation checks of the rework hold in every run: no despread-store
   bank written twice in a cycle or read while written, no grid bank updated
   twice in a cycle, every pass of a grid combined with the grid's table
@@ -103,86 +112,54 @@ only documents and run records. Run records are in `runs/`.
 - Detection statistics of the model with 4-bit search samples, 500 grids per
   variant at -20 dB per-antenna chip SNR per path: 99.92% of paths found in A
   and 99.84% in B, no false peak in any grid (`runs/stats.md`).
-- The SDRAM snapshot runs end to end in the top-level testbench against the
-  behavioral SDRAM model: captures of 200 to 400 samples while both engines
-  search, a readout waiting behind a capture and a capture waiting behind a
-  readout, a capture cut by `rst_sdram` and by a core reset with a new
-  capture written right behind, and a readout cut by `rst_sys` and read again.
-  Every snapshot frame is compared word for word with the samples that the
-  testbench drove, in both variants (`tb_snapshot`, `tb_snapshot_resets`,
-  `tb_snapshot_sys`).
 - The register replay protocol is model-checked in Murphi (3,779,993 states,
   no violation, `make model`, run at an earlier commit), and each
   counterexample is a unit test case.
 - The pin plan passes its check against the Trellis database, the documents
-  parse, and the four planted bugs of `tests/cases/planted_bugs.tsv` are
-  each caught by their check.
+  parse, and the planted bugs of `tests/cases/planted_bugs.tsv` are each
+  caught by their check.
 - Worst user refresh in the model's schedule with every user active: 16.98 ms
   in A and 33.91 ms in B, inside 20 ms and 40 ms (`doc/budgets.rst`).
-- Out of context, the correlator meets 160 MHz on every seed run in both
-  variants (four seeds at 1c6c732, 166.0 to 183.7 MHz, and two after the path
-  changes of 408b30e, 175.3 to 194.6 MHz), and the crossbar and grid on all
-  four (170.6 to 193.8 MHz) (`runs/2026-12-22-correlator-store.md`,
-  `runs/2026-12-22-core-paths.md`, `runs/2026-12-22-crossbar-grid.md`).
-- The power and grid stage (2,844 LUT4, 1,154 flip-flops, 64 EBR and 8
-  multipliers for both engines) and the SDRAM snapshot controller (1,376
-  LUT4, 1,091 flip-flops, 2 EBR) are within their budget rows, counted as
-  the plan counts LUT4 (`make units VARIANT=A`, `doc/budgets.rst`).
+- The power and grid stage and the SDRAM snapshot controller are within
+  their budget rows (`doc/budgets.rst`). The detector meets 160 MHz alone on
+  four seeds in A and three in B (`runs/2026-12-22-detector-timing.md`).
 - The SDRAM snapshot controller sustains 3.14 Gb/s of writes with refresh,
   against the 2.2 Gb/s floor and the 1.92 Gb/s a capture needs (`rate` test
   of `make unit-sdram`).
-- The finger unit matches the model bit for bit in both variants, with
-  adaptation and the new-finger rule (`make unit-finger`).
-- The shell keeps its sites: every full-size placement of A and B this round
-  bound all 9,288 shell cells to the shell placement of the time, and the
-  group clocks then pass 120 MHz in the placement estimate (136.5 and
-  131.0 MHz, no endpoint over the period) where free placements gave 60 to
-  101 MHz. The shell was placed again with the snapshot controller (12,144
-  cells, `runs/2026-12-22-snapshot-shell.md`), and no full-size placement
-  has bound that file yet.
 
 ### Open
 
-- No full-size run has finished routing, so no clock has a routed setup or
-  hold figure. Without the shell bound, router2 reached 10,813 overused wires
-  on A seed 1 after ten iterations and then rose again, and 27,700 to 31,000
-  on the other seeds, a spread placement included. router1 on the A and B
-  placements of seed 1 had not finished when this was written. With the shell
-  bound, routing stops at once on an arc that it cannot route
-  (`runs/2026-12-22-full-size.md`).
-  nextpnr's post-placement estimate of `clk_core` is 72 to 90 MHz in A and
-  72 to 75 MHz in B without the shell bound, 62 to 71 MHz with it.
-- Seven of the nine budget rows are exceeded in A (`make units VARIANT=A`
-  at 894902e, `doc/budgets.rst`): the correlator with code generator and
-  sequencer (26,048 LUT4 and 16,346 flip-flops against 20,000 and 12,000),
-  the crossbar (5,818 LUT4 against 5,500), the path detector (2,557 against
-  2,000), the finger bank (four units of 13,441 LUT4 each against 11,000 for
-  all four), the receivers (2,017 LUT4 against 1,700), the chip filters and
-  sample buffers (3,640 flip-flops against 3,500) and the Ethernet unit with
-  the core registers (4,057 LUT4 and 4,328 flip-flops against 3,300 and
-  3,000). In B, `make units` at 374297a measured two rows before the stop,
-  both over: the correlator row (27,872 LUT4, 18,558 flip-flops) and the
-  Ethernet row (5,346 LUT4, 5,768 flip-flops, the core registers holding 64
-  users' tables).
-- The finger bank of four units with its crossings, and the soft-symbol
-  stream, are not built. The finger unit is built and tested alone.
-- The release runs of `make full` beyond place and route (full-length
-  Verilator runs at the stated rates, coverage, the netlist smoke test and the
-  Icarus four-state run of the whole design) are not built. The shell alone
-  has a four-state Icarus run (`make -C tb/unit/shell four-state`).
+- `clk_core` misses 120 MHz on every routed seed: 92.35 to 97.81 MHz in A
+  and 87.47 to 98.05 MHz in B (run b7). `clk_sys` misses 125 MHz on seven
+  seeds of eight (100.73 to 120.88 MHz, met at 126.15 MHz on B seed 4). The
+  causes of each seed's worst path are in the run record.
+- The finger bank is in the simulated design but not in the full-size
+  builds. With its four units the whole design of A packs at 121,343 LUT4
+  cells, 145% of the device (`runs/2026-12-22-finger-bank.md`), so
+  `make full` synthesizes the core with `FINGER_BANK=0`.
+- Seven of the nine budget rows are exceeded in A (`doc/budgets.rst`, unit
+  table from `make units VARIANT=A` at 894902e with later rows as named
+  there). In B only the rows that differ from A were measured, and `make
+  units VARIANT=B` has not been run on the present RTL, so the B table is
+  prose in `doc/budgets.rst`.
+- The full-length Verilator runs at the stated payload rates, coverage, the
+  netlist smoke test and the Icarus four-state run of the whole design are
+  not built. The shell alone has a four-state Icarus run (`make -C
+  tb/unit/shell four-state`).
 
 ## Known issues
 
 | issue | reason |
 |---|---|
-| Full-size routing does not finish | At 62% of the LUTs and 38% of the flip-flops the congestion is far lower than in the first build (69,000 overused wires at the first iteration, 10,813 at the tenth on A seed 1, against 45,000 to 67,000 at best before), but router2 stops improving there. Three different attempts did not route this round: free heap placement on two seeds per variant, the bound shell, and a spread placement (`--placer-heap-beta 0.7`, seed 3) whose result is in the run record. The best figure is 10,813 overused wires (A, seed 1). |
-| Bound shell unroutable | In a bound build a pass-through LUT in front of a receiver counter's flip-flop is absent from the placement file and was not seen by the binding script, so it appears to be made after the binding runs. The flip-flop is held at its site but the LUT is placed freely, and a flip-flop's data input can only come from its own slice, so router2 stops on that arc. `flow/shell_bind.py` needs to hold such packer-made cells next to their flip-flops. |
-| `clk_core` far from 120 MHz at full size | nextpnr estimates 62 to 90 MHz after placement. The worst paths are the sequencer's candidate search, the engine-to-detector descriptor, the correlator's pass counter into far slot controls, the alignment reader, and each slot's operands into its 24 lanes. With the shell bound, the core's links to the shell stretch across the die, because the shell sites come from a placement around a stand-in core. |
+| `clk_core` below 120 MHz at full size | Routed at 87.47 to 98.05 MHz over eight seeds of A and B (run b7 of `runs/2026-12-22-full-routed.md`), up from 67.87 to 101.06 MHz in b6, where the core reset crossing the die from the clock block was the worst path on four seeds and was given local register copies. The worst paths left are the core reset into the snapshot controller's sample hold enables, the capture FIFO's write address into its EBR, a chip filter's delay line, a reset copy into a chip filter and the sequencer's candidate search. This is the third round of fixes to the named paths (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc); each raised the worst seed, and the clock is still 18% short. |
+| `clk_sys` below 125 MHz at full size | 100.73 to 120.88 MHz on seven seeds, 126.15 MHz on B seed 4 (run b7). In b6 the five-way select of the transmit sources was the worst path on every seed and was registered (26ad5dc). Now the sys reset reaches the link counter's enables through the endpoint's answer hold logic on six seeds, and the readout FIFOs' output enables on two. |
+| Finger bank not in the full-size builds | Four finger units take about 61,000 nextpnr LUT cells against the bank's row of 11,000 LUT4, so the whole design of A packs at 145% of the device. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
+| Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |
+| Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine and the 16 bank write multiplexers 2,496 LUT4, which is the whole row before the sequencer (`doc/budgets.rst`). The row is not raised. |
-| Detector over its row and below its clock goal | The sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A) (`runs/2026-12-22-serial-detector.md`). After the crossing registers of 408b30e it misses 160 MHz on seed 1 of two in both variants (150.9 MHz in A, 145.9 MHz in B), inside the finger allocator (`runs/2026-12-22-core-paths.md`). |
+| Detector over its row | 2,577 LUT4 and 1,764 flip-flops against 2,000 and 1,500: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), and the crossing registers to the engines (`runs/2026-12-22-detector-timing.md`). Alone it meets 160 MHz on four seeds in A and three of four in B (169.7 MHz worst met, one B seed under). |
 | Finger unit far over its budget share | One unit of A takes 13,441 LUT4 as the plan counts them (15,343 nextpnr cells), 6,028 flip-flops, 17 EBR and 12 multipliers against a quarter of the bank's row (2,750, 2,000, 6 and 4): the chip sums of 256 finger-antennas fill 32 kbit of distributed RAM, the combiner needs two multiplier lanes, the adaptation four more. Four units would take 64% of the device by that count, so the bank as designed does not fit. |
 | Finger unit timing and load | At 107 MHz A with four slots per user meets the goal on three seeds of four (99.0 to 109.5 MHz); six slots reach 75.9 to 90.9 MHz. The adaptation is 98% busy in B with every slot active. |
-| Shell placement made around a stand-in core | `constraints/shell.place` comes from the shell placed with the stand-in core of its unit bench, so `clk_sys` is at 99.3 MHz after placement in every bound build, on the request FIFO's valid flag into the link counter by the bank 3 LEDs. |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
 | SDRAM controller at its clock goal | `clk_sdram` met 133 MHz on all four seeds in its own run (133.0 to 140.8 MHz, `runs/2026-12-22-sdram-unit-timing.md`) and on three of four in `make units` (131.8 MHz worst). |
 | Core registers below their out-of-context goal | 130.6 to 133.1 MHz against 160 MHz on the read-data multiplexer over the user table (`runs/2026-12-22-register-rules.md`). |
@@ -193,6 +170,6 @@ only documents and run records. Run records are in `runs/`.
 | Region floorplan unusable | Region constraints hung the static placer and left the heap placer without a legal site (`runs/2026-12-21-floorplan-regions.md`), so `make full` runs without them. |
 | Placement estimate is rough | `flow/placed_timing.py` uses nextpnr's distance model and typical cell delays; it ranks paths but its figures are not timing results. |
 | SDRAM data registers in the fabric | The pack report has 46 I/O logic cells, which the LVDS, RGMII and SDRAM command DDR cells account for, so the 32 DQ output, input and enable registers of `sdram_io` sit in the fabric rather than in the I/O cells (`runs/2026-12-22-snapshot-shell.md`). The read capture window assumed below does not include that routing. |
-| Snapshot readout into the transmitter | The readout FIFO's read side feeds `mac_tx` without a register stage, and the shell placement estimate puts 22 `clk_sys` endpoints on it up to 9.25 ns against 8 ns (`runs/2026-12-22-snapshot-shell.md`). Not routed. A plain register stage is not enough, because after `rst_sdram` flushes the FIFO it would still hold the first word of a frame, and the transmitter could start that frame. |
+| Snapshot readout into the transmitter | Since 26ad5dc the transmitter takes the granted source's valid and word from registers, so a source flushed by its reset is seen a word late and its frame is still cut with a wrong FCS. The readout FIFO's own output enables (`move`) are the worst `clk_sys` path of B seed 2 in run b7 (4.57 ns on one net). |
 | SDRAM read timing assumed | The read word is taken seven cycles after the READ on the assumption that the clock out and the data back take 3 to 8 ns together. No routed or board figure checks it (`doc/interface.rst`). |
 | SNR reading | The target reads -20 dB as each path's SNR. Read as the whole user's SNR shared among its paths, B finds 21.5% and A 62.2% (`runs/stats.md`). |
