@@ -137,9 +137,24 @@ only documents and run records.
   builds. With its four units the whole design of A packs at 121,343 LUT4
   cells, 145% of the device (`runs/2026-12-22-finger-bank.md`), so
   `make full` synthesizes the core with `FINGER_BANK=0`.
-- Seven of the nine budget rows are exceeded in A (`doc/budgets.rst`, unit
-  table from `make units VARIANT=A` at 894902e with later rows as named
-  there). In B only the rows that differ from A were measured, and `make
+- Seven of the nine budget rows are exceeded in A. Units of A alone, as the
+  plan counts LUT4 (`doc/budgets.rst`, `make units VARIANT=A` at 894902e,
+  the detector at 9a65b75):
+
+  | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT |
+  |---|---|---|---|
+  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,017 / 1,972 / 2 / 0 |
+  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,336 / 3,640 / 8 / 16 |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 26,048 / 16,346 / 32 / 0 |
+  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,818 / 4,966 / 4 / 72 |
+  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 2,844 / 1,154 / 64 / 8 |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,577 / 1,764 / 3 / 0 |
+  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 53,764 / 24,112 / 68 / 48 |
+  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 4,057 / 4,328 / 4 / 0 |
+  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,376 / 1,091 / 2 / 0 |
+
+  The rows predate the correlator, detector and register changes since
+  894902e, which `doc/budgets.rst` gives per unit. The budget rows are not raised. In B only the rows that differ from A were measured, and `make
   units VARIANT=B` has not been run on the present RTL, so the B table is
   prose in `doc/budgets.rst`.
 - The full-length Verilator runs at the stated payload rates, coverage, the
