@@ -593,8 +593,7 @@ class Checker:
                    and any(last_report[engine] < t < time for t in sys_resets)
                    and (pending[engine][0].user, pending[engine][0].first_time)
                    != (report.user, report.first_time)):
-                self.lost_grid(pending[engine].pop(0), engine, shadow, core, allocator, counts,
-                               weights_of=self.table_of, time=time)
+                self.lost_grid(pending[engine].pop(0), engine, shadow, core, allocator, counts, time)
                 lost += 1
                 if not pending[engine]:
                     grid = engines[engine].next_grid()
@@ -611,22 +610,13 @@ class Checker:
             else:
                 self.fail(f"report at {time} ps: engine {engine} has no scheduled grid")
 
-            # jobs from the report itself
-            unit = report.first_time - params.SAMPLES_PER_SYMBOL * report.first_symbol
-            frame = (unit - offset) // params.SAMPLES_PER_FRAME
-            symbol = report.first_symbol
-            jobs = []
-            for _ in range(report.accum_count):
-                jobs.append((symbol, schedule.symbol_time(offset, frame, symbol)))
-                frame, symbol = schedule.next_symbol(frame, symbol)
+            jobs = self.grid_jobs(report.first_time, report.first_symbol, report.accum_count, offset)
             if jobs and jobs[0][1] != report.first_time:
                 self.fail(f"report at {time} ps: T {report.first_time} is not a pilot symbol of"
                           f" user {report.user}")
                 continue
 
-            grid_values, missing = self.expected_grid(engine, code_number, jobs, weights,
-                                                      core[0x000C])
-            last_start = schedule.job_start(self.variant, jobs[-1][1], core[0x0006])
+            grid_values, missing, effect = self.model_grid(engine, code_number, jobs, shadow, core)
             count = counts.get(report.user, 0)
             counts[report.user] = count + 1
             if report.grid_count != count & 0xFFFF:
@@ -636,20 +626,16 @@ class Checker:
                 if not missing and not self.near_loss(engine, jobs):
                     self.fail(f"report at {time} ps: user {report.user} marked, but no sample"
                               f" of its window was lost")
-                self.check_slots(time, report, allocator, weights, last_start + params.EFFECT_DELAY,
-                                 self.racing(race, time))
+                self.check_slots(time, report, allocator, weights, effect, self.racing(race, time))
                 continue
             if missing:
                 self.fail(f"report at {time} ps: user {report.user} not marked, but its window"
                           f" holds lost samples")
 
-            threshold = shadow.get(0x0021, params.THRESHOLD_DEFAULT) & 0xFF
-            found = detect.detect(grid_values, threshold)
+            found = self.peaks_of(grid_values, shadow)
             slots = self.allocator_step(time, report, allocator, self.racing(race, time), found.peaks,
-                                        last_start + params.EFFECT_DELAY, weights)
-            self.expected_records.setdefault((report.user, (last_start + params.EFFECT_DELAY)
-                                              & 0xFFFFFFFF), []).extend(
-                record_tuple(slot, self.shape["antennas_per_engine"]) for slot in slots if slot.sent)
+                                        effect, weights)
+            self.expect_records(report.user, effect, slots)
             model = eth.peak_report(self.variant, _GridInfo(engine, report.user, jobs), found,
                                     slots, count, report.version, False, report.dump_follows)
             if payload[:124] != model.pack():
@@ -692,7 +678,34 @@ class Checker:
         self.engines = engines
         self.pending = pending
 
-    def lost_grid(self, grid, engine, shadow, core, allocator, counts, weights_of, time):
+    @staticmethod
+    def grid_jobs(first_time, first_symbol, accum_count, offset):
+        """(symbol, time) of each pilot symbol that a grid accumulates."""
+        unit = first_time - params.SAMPLES_PER_SYMBOL * first_symbol
+        frame = (unit - offset) // params.SAMPLES_PER_FRAME
+        symbol = first_symbol
+        jobs = []
+        for _ in range(accum_count):
+            jobs.append((symbol, schedule.symbol_time(offset, frame, symbol)))
+            frame, symbol = schedule.next_symbol(frame, symbol)
+        return jobs
+
+    def model_grid(self, engine, code_number, jobs, shadow, core):
+        """Model grid of the jobs, whether a sample of it was lost, and its records' effect time."""
+        values, missing = self.expected_grid(engine, code_number, jobs, self.table_of(shadow, engine),
+                                             core[0x000C])
+        effect = schedule.job_start(self.variant, jobs[-1][1], core[0x0006]) + params.EFFECT_DELAY
+        return values, missing, effect
+
+    @staticmethod
+    def peaks_of(values, shadow):
+        return detect.detect(values, shadow.get(0x0021, params.THRESHOLD_DEFAULT) & 0xFF)
+
+    def expect_records(self, user, effect, slots):
+        self.expected_records.setdefault((user, effect & 0xFFFFFFFF), []).extend(
+            record_tuple(slot, self.shape["antennas_per_engine"]) for slot in slots if slot.sent)
+
+    def lost_grid(self, grid, engine, shadow, core, allocator, counts, time):
         """A grid whose report a clk_sys reset dropped: its count and allocator step."""
         self.lost_reports.append((time, engine, grid.user, grid.first_time))
         users = self.user_table(shadow, engine)
@@ -700,29 +713,17 @@ class Checker:
             self.fail(f"report lost before {time} ps: user {grid.user} is not active")
             return
         code_number, offset = users[grid.user]
-        weights = weights_of(shadow, engine)
-        unit = grid.first_time - params.SAMPLES_PER_SYMBOL * grid.first_symbol
-        frame = (unit - offset) // params.SAMPLES_PER_FRAME
-        symbol = grid.first_symbol
-        jobs = []
-        for _ in range(grid.accum_count):
-            jobs.append((symbol, schedule.symbol_time(offset, frame, symbol)))
-            frame, symbol = schedule.next_symbol(frame, symbol)
-        grid_values, missing = self.expected_grid(engine, code_number, jobs, weights,
-                                                  core[0x000C])
+        jobs = self.grid_jobs(grid.first_time, grid.first_symbol, grid.accum_count, offset)
+        values, missing, effect = self.model_grid(engine, code_number, jobs, shadow, core)
         counts[grid.user] = counts.get(grid.user, 0) + 1
         if missing:
             # its peaks are not known, so the allocator cannot be followed
             self.fail(f"report lost before {time} ps: user {grid.user} T {grid.first_time}"
                       f" has lost samples, which the checker cannot follow")
             return
-        last_start = schedule.job_start(self.variant, jobs[-1][1], core[0x0006])
-        threshold = shadow.get(0x0021, params.THRESHOLD_DEFAULT) & 0xFF
-        found = detect.detect(grid_values, threshold)
-        effect = last_start + params.EFFECT_DELAY
-        slots = allocator.update(grid.user, found.peaks, effect, weights)
-        self.expected_records.setdefault((grid.user, effect & 0xFFFFFFFF), []).extend(
-            record_tuple(slot, self.shape["antennas_per_engine"]) for slot in slots if slot.sent)
+        found = self.peaks_of(values, shadow)
+        slots = allocator.update(grid.user, found.peaks, effect, self.table_of(shadow, engine))
+        self.expect_records(grid.user, effect, slots)
 
     @staticmethod
     def racing(race, time):
