@@ -104,11 +104,22 @@ module mac_tx #(
     grant_data <= source_data[grant];
   end
 
-  always_comb begin
-    source_ready = '0;
-    if (state == PAYLOAD && lane == 2'd0)
-      source_ready[grant] = 1'b1;
-  end
+  // A word is taken only at a lane 0 where grant_valid is up, so a source
+  // that shows a word again in the cycle of an abort keeps it. The take is
+  // registered a cycle ahead from the state, lane and the source's own
+  // valid, so each FIFO's output enable sees a register and not the state
+  // decode.
+  logic [SOURCES-1:0] take;
+  logic               word_next;
+
+  assign word_next = state == HEADER && count == 11'd13
+                     || state == PAYLOAD && lane == 2'd3 && !word_last;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < SOURCES; k++)
+      take[k] <= !rst && word_next && int'(grant) == k && source_valid[k];
+
+  assign source_ready = take;
 
   always_ff @(posedge clk) begin
     kind <= KIND_NONE;
