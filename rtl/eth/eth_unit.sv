@@ -550,19 +550,28 @@ module eth_unit #(
     .rgmii_tx_ctl (rgmii_tx_ctl)
   );
 
-  // link indicator, lit for about a quarter second after each request
+  // Link indicator, lit for about a quarter second after each request. The
+  // request's end is registered first and the lit state is a flop of its
+  // own, so the counter's enable sees neither the endpoint's ready nor a
+  // 25-bit zero test.
   logic [24:0] link_count;
+  logic        request_end;
+
+  always_ff @(posedge clk_sys)
+    request_end <= request_valid && request_ready && request_word[32];
 
   always_ff @(posedge clk_sys) begin
-    if (rst_sys)
+    if (rst_sys) begin
       link_count <= '0;
-    else if (request_valid && request_ready && request_word[32])
+      link_up <= 1'b0;
+    end else if (request_end) begin
       link_count <= '1;
-    else if (link_count != '0)
+      link_up <= 1'b1;
+    end else if (link_up) begin
       link_count <= link_count - 1'b1;
+      link_up <= link_count != 25'd1;
+    end
   end
-
-  assign link_up = link_count != '0;
 
   phy_control #(.RESET_CYCLES(PHY_RESET_CYCLES)) phy (
     .clk         (clk_sys),
