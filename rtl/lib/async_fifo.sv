@@ -7,7 +7,8 @@
 module async_fifo #(
   parameter int WIDTH = 33,
   parameter int DEPTH_LOG2 = 9,
-  parameter bit PACKET = 1'b0
+  parameter bit PACKET = 1'b0,
+  parameter bit FULL_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -50,7 +51,6 @@ module async_fifo #(
   logic [PW-1:0] write_gray;
   logic full;
 
-  assign full = write_gray == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]};
   assign wr_ready = wr_link && !full;
 
   logic write_enable;
@@ -94,6 +94,31 @@ module async_fifo #(
         end
       end
     end
+  end
+
+  // With FULL_STAGE the full flag is a register, worked out from the write
+  // pointer as it will be and the read pointer as synchronized now. Space
+  // freed by a read is then seen a cycle later, and the pointer compare stays
+  // out of the memory's write enables (a 36-bit EBR takes its byte enables on
+  // address pins).
+  if (FULL_STAGE) begin : g_full_stage
+    logic [PW-1:0] write_gray_next;
+    logic          full_q;
+
+    always_comb
+      if (PACKET && wr_discard)
+        write_gray_next = commit_gray;
+      else if (write_enable)
+        write_gray_next = write_next_gray;
+      else
+        write_gray_next = write_gray;
+
+    always_ff @(posedge wr_clk)
+      full_q <= wr_link && write_gray_next == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]};
+
+    assign full = full_q;
+  end else begin : g_full
+    assign full = write_gray == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]};
   end
 
   // read side, memory register then output register so that block RAM

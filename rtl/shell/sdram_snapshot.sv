@@ -79,7 +79,7 @@ module sdram_snapshot #(
   logic        engine_write_valid, engine_write_ready, engine_fifo_link;
   logic [32:0] engine_write_data;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) capture_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .FULL_STAGE(1'b1)) capture_fifo (
     .wr_clk     (clk_core),
     .wr_rst     (rst_core),
     .wr_valid   (fifo_valid),
@@ -238,6 +238,37 @@ module sdram_snapshot #(
   // enable of the 192 hold flops.
   assign take_sample = sample_strobe && (state == ARMED || (state == CAPTURE && !ending));
 
+  // sample words into the FIFO
+  logic [2:0] words_next;
+
+  always_comb
+    if (rst_core || !linked)
+      words_next = '0;
+    else if (push)
+      words_next = words_left - 3'd1;
+    else if (take_sample && words_left == 3'd0)
+      words_next = 3'd6;
+    else
+      words_next = words_left;
+
+  always_ff @(posedge clk_core)
+    words_left <= words_next;
+
+  // The hold flops load every strobe while no words are left to send, in any
+  // state and in reset too, because only the words of a taken sample are
+  // ever read from them. Their enable then has neither the reset nor the
+  // state in it. Each word has its own copy of the free flag.
+  logic [5:0] hold_free;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    hold_free <= {6{words_next == 3'd0}};
+
+  always_ff @(posedge clk_core)
+    for (int w = 0; w < 6; w++)
+      if (sample_strobe && hold_free[w])
+        sample_hold[32*w +: 32] <= aligned_sample[32*w +: 32];
+
   logic [21:0] requested;
   assign requested = capture_samples == '0 || capture_samples > 22'(MAX_SAMPLES)
                    ? 22'(MAX_SAMPLES) : capture_samples;
@@ -252,7 +283,6 @@ module sdram_snapshot #(
       capture_pending <= 1'b0;
       readout_pending <= 1'b0;
       request_sent <= 1'b0;
-      words_left <= '0;
       ending <= 1'b0;
       overflow <= 1'b0;
       cut <= 1'b0;
@@ -269,7 +299,6 @@ module sdram_snapshot #(
       capture_pending <= 1'b0;
       readout_pending <= 1'b0;
       request_sent <= 1'b0;
-      words_left <= '0;
       ending <= 1'b0;
       stored <= 1'b0;
       if (event_valid && event_code == EVENT_READY)
@@ -299,10 +328,6 @@ module sdram_snapshot #(
           readout_pending <= 1'b1;
       end
 
-      // sample words into the FIFO
-      if (push)
-        words_left <= words_left - 3'd1;
-
       case (state)
         IDLE:
           if (capture_pending && sdram_ready && !capture_stop) begin
@@ -331,8 +356,6 @@ module sdram_snapshot #(
               if (state == ARMED)
                 snapshot_start_time <= aligned_time;
               state <= CAPTURE;
-              sample_hold <= aligned_sample;
-              words_left <= 3'd6;
               count <= count + 22'd1;
               if (count == target)
                 ending <= 1'b1;
