@@ -34,6 +34,16 @@ module chip_filter
   // control registers into one set driving all of them across the die, so
   // each filter keeps its own.
 
+  // The reset passes a register of the filter's own, so that one net does
+  // not carry it to all eight filters. The filter is reset and released a
+  // cycle after the sample buffers, which no sample meets because the reader
+  // sends no strobe within nine cycles of a release.
+  logic reset = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    reset <= rst;
+
   // pair counter
   logic [3:0]  pair;
   logic        running;
@@ -41,7 +51,7 @@ module chip_filter
 
   (* keep *)
   always_ff @(posedge clk)
-    if (rst) begin
+    if (reset) begin
       pair <= '0;
       running <= 1'b0;
     end else if (in_valid) begin
@@ -62,18 +72,27 @@ module chip_filter
   end
 
   // Sample history in a 32-entry ring, which maps to distributed RAM and
-  // avoids two 12-way multiplexers on a shift register.
+  // avoids two 12-way multiplexers on a shift register. The two read slots
+  // step with the pair counter in registers of their own, so the RAM
+  // addresses come straight from flops.
   logic [23:0] history [32];
-  logic [4:0]  newest;
+  logic [4:0]  write_slot, recent_slot, oldest_slot;
   logic [23:0] recent, oldest;
 
   (* keep *)
   always_ff @(posedge clk)
-    if (rst) begin
-      newest <= '0;
+    if (reset) begin
+      write_slot <= 5'd1;
+      recent_slot <= '0;
+      oldest_slot <= -5'(FILTER_TAPS - 1);
     end else if (in_valid) begin
-      newest <= newest + 5'd1;
-      history[newest + 5'd1] <= in_sample;
+      write_slot <= write_slot + 5'd1;
+      history[write_slot] <= in_sample;
+      recent_slot <= write_slot;
+      oldest_slot <= write_slot - 5'(FILTER_TAPS - 1);
+    end else if (running) begin
+      recent_slot <= recent_slot - 5'd1;
+      oldest_slot <= oldest_slot + 5'd1;
     end
 
   // pair read
@@ -82,10 +101,10 @@ module chip_filter
 
   (* keep *)
   always_ff @(posedge clk) begin
-    recent <= history[newest - 5'(pair)];
-    oldest <= history[newest - 5'(FILTER_TAPS - 1) + 5'(pair)];
+    recent <= history[recent_slot];
+    oldest <= history[oldest_slot];
     read_pair <= pair;
-    read_valid <= running && !rst;
+    read_valid <= running && !reset;
   end
 
   // pre-add and tap
@@ -98,7 +117,7 @@ module chip_filter
     pre_i <= PRE_BITS'($signed(recent[23:12])) + PRE_BITS'($signed(oldest[23:12]));
     pre_q <= PRE_BITS'($signed(recent[11:0])) + PRE_BITS'($signed(oldest[11:0]));
     tap <= CHIP_TAPS[5'(read_pair)];
-    pre_valid <= read_valid && !rst;
+    pre_valid <= read_valid && !reset;
     pre_first <= read_pair == 4'd0;
     pre_last <= read_pair == 4'(PAIRS - 1);
   end
@@ -122,7 +141,7 @@ module chip_filter
 
   (* keep *)
   always_ff @(posedge clk) begin
-    sum_done <= product_valid && product_last && !rst;
+    sum_done <= product_valid && product_last && !reset;
     if (product_valid) begin
       sum_i <= (product_first ? '0 : sum_i) + SUM_BITS'(product_i);
       sum_q <= (product_first ? '0 : sum_q) + SUM_BITS'(product_q);
@@ -148,8 +167,8 @@ module chip_filter
       hold_i <= sum_i;
       hold_q <= sum_q;
     end
-    shift_first <= sum_done && !rst;
-    shift_second <= shift_first && !rst;
+    shift_first <= sum_done && !reset;
+    shift_second <= shift_first && !reset;
     shifted <= shift_in >>> shift_amount;
   end
 
@@ -184,10 +203,10 @@ module chip_filter
 
   (* keep *)
   always_ff @(posedge clk) begin
-    shifted_first <= shift_first && !rst;
-    shifted_second <= shift_second && !rst;
-    search_valid <= shifted_second && !rst;
-    finger_valid <= shifted_second && !rst;
+    shifted_first <= shift_first && !reset;
+    shifted_second <= shift_second && !reset;
+    search_valid <= shifted_second && !reset;
+    finger_valid <= shifted_second && !reset;
     if (shifted_first) begin
       search_sample[SEARCH_SAMPLE_BITS-1:SEARCH_BITS] <= search_round(shifted);
       finger_sample[19:10] <= finger_round(shifted);
