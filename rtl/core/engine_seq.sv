@@ -158,6 +158,7 @@ module engine_seq
   logic [23:0]          chosen_code;
   logic [16:0]          chosen_offset;
   logic [USER_BITS:0]   scanned;
+  logic                 search_go, scan_end;
   logic [31:0]          search_boundary;
   logic [16:0]          search_index;
   logic signed [18:0]   phase;
@@ -380,6 +381,8 @@ module engine_seq
       code_number <= '0;
       code_symbol <= '0;
       search <= SEARCH_IDLE;
+      search_go <= 1'b0;
+      scan_end <= 1'b0;
       candidate <= '0;
       candidate_hot <= '0;
       after_user <= '0;
@@ -426,10 +429,6 @@ module engine_seq
         commit_armed <= 1'b1;
         boundary_pending <= 1'b1;
         boundary <= aligned_time_2 + 32'(IDLE_LEAD);
-        search <= SEARCH_START;
-        candidate <= after_user;
-        candidate_hot <= after_user_hot;
-        scanned <= '0;
         search_boundary <= aligned_time_2 + 32'(IDLE_LEAD);
         search_index <= aligned_index_2 + 17'(IDLE_LEAD);
       end
@@ -476,12 +475,20 @@ module engine_seq
         if (commit_req && !commit_taken && !commit_armed) begin
           commit_armed <= 1'b1;
         end
+        search_boundary <= aligned_time_2 + 32'(SYMBOL);
+        search_index <= aligned_index_2 + 17'(SYMBOL);
+      end
+
+      // The search starts a cycle after the grid's end or the idle commit,
+      // from a register, so that the launch decision does not reach the
+      // candidate and scan registers. Both leave the search idle until then.
+      search_go <= end_grid || idle_commit;
+      if (search_go) begin
         search <= SEARCH_START;
         candidate <= after_user;
         candidate_hot <= after_user_hot;
         scanned <= '0;
-        search_boundary <= aligned_time_2 + 32'(SYMBOL);
-        search_index <= aligned_index_2 + 17'(SYMBOL);
+        scan_end <= 1'b0;
       end
 
       // search, one user per cycle in ascending order, wrapping round
@@ -496,12 +503,13 @@ module engine_seq
             next_code <= chosen_code;
             next_offset <= chosen_offset;
             search <= SEARCH_PHASE;
-          end else if (scanned == (USER_BITS+1)'(NU - 1)) begin
+          end else if (scan_end) begin
             search <= SEARCH_IDLE;
           end else begin
             candidate <= candidate + USER_BITS'(1);
             candidate_hot <= {candidate_hot[NU-2:0], candidate_hot[NU-1]};
             scanned <= scanned + (USER_BITS+1)'(1);
+            scan_end <= scanned == (USER_BITS+1)'(NU - 2);
           end
         SEARCH_PHASE: begin
           // phase of the window start at the boundary within the user frame
