@@ -444,6 +444,10 @@ testbench        checks
                  broadcast, ``DEV_MAC`` change, PAUSE timing, report overflow
                  and ``STICKY`` bit 7, dumps and reports interleaved, core in
                  reset, and resets from ``RESET`` including ``clk_sys``
+``tb_mac_tx``    a source flushed for 4 to 7 cycles at every offset of a
+                 16-word frame: every word taken goes out in order, a cut frame
+                 ends in one zero byte, and a source that shows its next frame
+                 in the cycle of a cut keeps its first word
 ===============  ==============================================================
 
 The planted faults were a wrong check value, a wrong FCS residue in the

@@ -132,16 +132,18 @@ module mac_tx #(
       grant <= '0;
     end else begin
       case (state)
-        IDLE:
+        // the header is loaded on every idle cycle, so its enable is the state alone
+        IDLE: begin
+          header <= {host_mac, dev_mac, stps_pkg::ETHERTYPE};
           if (pick_any && !paused) begin
             state <= PREAMBLE;
             grant <= pick;
             if (int'(pick) < ROUND)
               last_grant <= pick;
             count <= '0;
-            header <= {host_mac, dev_mac, stps_pkg::ETHERTYPE};
             abort <= 1'b0;
           end
+        end
 
         PREAMBLE: begin
           kind <= KIND_START;

@@ -11,7 +11,7 @@ eth_sources="$(ls rtl/eth/*.sv | grep -v reg_endpoint.sv) tb/unit/eth/stub_endpo
 models="rtl/sim/IDDRX1F.sv rtl/sim/ODDRX1F.sv"
 
 failed=0
-for bench in ${BENCHES:-tb_crc tb_fifo tb_bridge tb_eth}; do
+for bench in ${BENCHES:-tb_crc tb_fifo tb_bridge tb_eth tb_mac_tx}; do
   log=$out/$bench.log
   if ! verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style -Irtl/pkg \
        --top-module "$bench" --Mdir "$out/$bench" $sources $eth_sources $models \
