@@ -178,7 +178,7 @@ module engine_seq
   logic launch, skip, start, end_grid, commit_now, idle_commit, last_of_grid;
   logic boundary_pending;
   logic [7:0] accum_count;
-  logic [15:0] version_now;
+  logic [15:0] version_now, version_step;
   grid_desc_t grid_next;
 
 
@@ -205,7 +205,9 @@ module engine_seq
   assign idle_commit = strobe_2 && !have_next && !boundary_pending && search == SEARCH_IDLE &&
                        commit_req && !commit_taken && !commit_armed;
   assign accum_count = live_accum_count == 8'd0 ? 8'd1 : live_accum_count;
-  assign version_now = version + 16'(commit_now);
+  // The version after the next commit is kept ready, so the commit decision
+  // selects it rather than feeding an adder in front of the page descriptors.
+  assign version_now = commit_now ? version_step : version;
 
   // From the start of a grid's last job the detector is told that its page is
   // needed back, which leaves it a symbol period to cut a dump and release the
@@ -351,6 +353,7 @@ module engine_seq
   always_ff @(posedge clk)
     if (rst) begin
       version <= '0;
+      version_step <= 16'd1;
       have_next <= 1'b0;
       next_code <= '0;
       next_offset <= '0;
@@ -417,7 +420,8 @@ module engine_seq
         commit_taken <= 1'b1;
         commit_ack <= 1'b1;
         commit_time <= sample_time_2;
-        version <= version + 16'd1;
+        version <= version_step;
+        version_step <= version_step + 16'd1;
         steer_copy <= 1'b1;
         steer_copy_parity <= !version[0];
       end
