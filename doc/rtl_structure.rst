@@ -172,7 +172,10 @@ the report and dump FIFOs and the core end of the bridge, which run on
 and commits a frame at its ``last`` word, so ``mac_tx`` only starts a frame
 whose payload is complete. ``mac_tx`` picks a source round robin, registers
 its pick a cycle behind the valids, and adds the FCS one stage after the byte
-stream. With ``LAST_FIRST`` its last source, the soft-symbol blocks, is picked
+stream. The granted source's valid and word are registered every cycle, and
+a word is taken at lane 0 only when that registered valid is high. A frame
+whose source has no word there is cut with a wrong FCS, and the source keeps
+any word that it shows in that cycle. With ``LAST_FIRST`` its last source, the soft-symbol blocks, is picked
 ahead of the others whenever it has a frame, and the round robin of the
 others goes on where it was. The blocks come from ``clk_finger`` without
 back-pressure, so ``block_writer`` takes every word and writes a block only
@@ -314,7 +317,8 @@ Chip filter and sample buffer
 -----------------------------
 
 ``chip_filter`` keeps the last 32 samples of its antenna in a ring of
-distributed RAM. On each strobe it works through the 12 symmetric tap pairs,
+distributed RAM, read at two slots that step with the pair count in
+registers of their own. On each strobe it works through the 12 symmetric tap pairs,
 one per cycle, with one multiplier for I and one for Q, and requantizes the
 sum through one common shifter. The shifter forms ``z = y >>> (S - 6)``, and
 the outputs follow as
@@ -328,6 +332,9 @@ which equals the specification's rounding because an integer floor can be
 taken in two steps. The search sample leaves the filter 20 cycles after its
 strobe and is written to the buffer one cycle later. The finger output goes to
 the finger bank, which takes the first filter's valid and time for all eight.
+Each filter takes the core reset through a register of its own, so it is
+reset and released a cycle after the sample buffers. No strobe comes in that
+cycle, because the reader's first strobe is nine cycles after a release.
 
 ``sample_buffer`` holds ``r_a[t]`` for the last 2,048 values of ``t`` in 512
 words of one EBR, four samples per word at word address ``t[10:2]``. Each
@@ -400,7 +407,8 @@ At each job start the next job is known. It is the user's next pilot symbol
 (672 samples on after symbol 194, because of the frame tail), and its code
 state is loaded at once. After the last job of a grid the sequencer scans the
 active users in ascending order from the one after the current user, one per
-cycle. Each candidate's active flag is looked up a cycle ahead, from the flags
+cycle. The scan starts from a register a cycle after the last job's start
+(or an idle commit). Each candidate's active flag is looked up a cycle ahead, from the flags
 as they will be in its scan cycle, and the user after the current one is kept
 in a register, so the scan decides from flip-flops alone. For the user found it computes the phase of ``B - W - 2`` in the user
 frame, where ``B`` is the boundary, and rounds up to the next pilot symbol or
@@ -965,6 +973,12 @@ source 3 of ``mac_tx`` without a FIFO of its own, because the controller's
 readout FIFO is already a packet FIFO on ``clk_sys``. ``snapshot_regs`` turns
 the command register writes into the controller's one-cycle command pulses
 once ``command_ready`` is high.
+
+The 192-bit sample hold loads on every strobe while no words of a sample are
+left to send, whatever the state, so its enable has neither the reset nor the
+capture state in it. The capture FIFO registers its full flag from the
+pointers as they will be, and so sees space freed by the engine a cycle later
+than a combinational flag would, which is one word of its 512.
 
 The engine decides one command per cycle from timer flags. Each SDRAM timing
 is a down-counter per bank or per device with a flag that is set while the
