@@ -165,6 +165,12 @@ passed in both, so the snapshot hold, the capture FIFO's full flag, the
 filters' late reset and the later search start moved no output that the
 checker compares.
 
+`make synth-pack-A` and `make synth-pack-B` stitched and packed both variants
+(pack: ok). A packed to 53,336 TRELLIS_COMB, 33,328 TRELLIS_FF and 123 DP16KD,
+and B to 52,540, 33,261 and 124, against 53,311, 33,195 and 123 for A and
+52,439, 33,128 and 124 for B in b7. `make mutants` caught all four planted
+faults.
+
 ## Not run
 
 No full-size build was placed or routed, and `make shell-placement` was not
