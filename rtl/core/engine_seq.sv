@@ -158,6 +158,7 @@ module engine_seq
   logic [23:0]          chosen_code;
   logic [16:0]          chosen_offset;
   logic [USER_BITS:0]   scanned;
+  logic                 search_go, scan_end;
   logic [31:0]          search_boundary;
   logic [16:0]          search_index;
   logic signed [18:0]   phase;
@@ -177,7 +178,7 @@ module engine_seq
   logic launch, skip, start, end_grid, commit_now, idle_commit, last_of_grid;
   logic boundary_pending;
   logic [7:0] accum_count;
-  logic [15:0] version_now;
+  logic [15:0] version_now, version_step;
   grid_desc_t grid_next;
 
 
@@ -204,7 +205,9 @@ module engine_seq
   assign idle_commit = strobe_2 && !have_next && !boundary_pending && search == SEARCH_IDLE &&
                        commit_req && !commit_taken && !commit_armed;
   assign accum_count = live_accum_count == 8'd0 ? 8'd1 : live_accum_count;
-  assign version_now = version + 16'(commit_now);
+  // The version after the next commit is kept ready, so the commit decision
+  // selects it rather than feeding an adder in front of the page descriptors.
+  assign version_now = commit_now ? version_step : version;
 
   // From the start of a grid's last job the detector is told that its page is
   // needed back, which leaves it a symbol period to cut a dump and release the
@@ -350,6 +353,7 @@ module engine_seq
   always_ff @(posedge clk)
     if (rst) begin
       version <= '0;
+      version_step <= 16'd1;
       have_next <= 1'b0;
       next_code <= '0;
       next_offset <= '0;
@@ -380,6 +384,8 @@ module engine_seq
       code_number <= '0;
       code_symbol <= '0;
       search <= SEARCH_IDLE;
+      search_go <= 1'b0;
+      scan_end <= 1'b0;
       candidate <= '0;
       candidate_hot <= '0;
       after_user <= '0;
@@ -414,7 +420,8 @@ module engine_seq
         commit_taken <= 1'b1;
         commit_ack <= 1'b1;
         commit_time <= sample_time_2;
-        version <= version + 16'd1;
+        version <= version_step;
+        version_step <= version_step + 16'd1;
         steer_copy <= 1'b1;
         steer_copy_parity <= !version[0];
       end
@@ -426,10 +433,6 @@ module engine_seq
         commit_armed <= 1'b1;
         boundary_pending <= 1'b1;
         boundary <= aligned_time_2 + 32'(IDLE_LEAD);
-        search <= SEARCH_START;
-        candidate <= after_user;
-        candidate_hot <= after_user_hot;
-        scanned <= '0;
         search_boundary <= aligned_time_2 + 32'(IDLE_LEAD);
         search_index <= aligned_index_2 + 17'(IDLE_LEAD);
       end
@@ -476,12 +479,20 @@ module engine_seq
         if (commit_req && !commit_taken && !commit_armed) begin
           commit_armed <= 1'b1;
         end
+        search_boundary <= aligned_time_2 + 32'(SYMBOL);
+        search_index <= aligned_index_2 + 17'(SYMBOL);
+      end
+
+      // The search starts a cycle after the grid's end or the idle commit,
+      // from a register, so that the launch decision does not reach the
+      // candidate and scan registers. Both leave the search idle until then.
+      search_go <= end_grid || idle_commit;
+      if (search_go) begin
         search <= SEARCH_START;
         candidate <= after_user;
         candidate_hot <= after_user_hot;
         scanned <= '0;
-        search_boundary <= aligned_time_2 + 32'(SYMBOL);
-        search_index <= aligned_index_2 + 17'(SYMBOL);
+        scan_end <= 1'b0;
       end
 
       // search, one user per cycle in ascending order, wrapping round
@@ -496,12 +507,13 @@ module engine_seq
             next_code <= chosen_code;
             next_offset <= chosen_offset;
             search <= SEARCH_PHASE;
-          end else if (scanned == (USER_BITS+1)'(NU - 1)) begin
+          end else if (scan_end) begin
             search <= SEARCH_IDLE;
           end else begin
             candidate <= candidate + USER_BITS'(1);
             candidate_hot <= {candidate_hot[NU-2:0], candidate_hot[NU-1]};
             scanned <= scanned + (USER_BITS+1)'(1);
+            scan_end <= scanned == (USER_BITS+1)'(NU - 2);
           end
         SEARCH_PHASE: begin
           // phase of the window start at the boundary within the user frame
