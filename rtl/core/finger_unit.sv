@@ -1,10 +1,12 @@
 // Finger unit: 8 users of 8 antennas (A) or 16 users of 4 antennas (B), with
-// FINGERS_PER_USER slots each. It takes one sampling instant per FIFO word and
-// runs a round of 16 cycles for every two samples, in which each lane visits its
-// 16 finger slots once. The combiner captures one finished finger symbol at a
-// time, weights it antenna by antenna on one complex multiplier and adds the
-// result into the user's sum for that slot. Each user's sum is sent a fixed
-// number of slots after its delay-0 symbol, when every delay has finished it.
+// SLOTS_PER_USER fingers each. Every sample is written into a block-RAM window
+// of each despreader group, and a round of 16 cycles runs for every two
+// samples. In each round every group takes one of its 16 fingers and
+// despreads that finger's newest finished data symbol over 16 cycles. The
+// combiner takes the finished symbol in the cycle it leaves the group, weights
+// it antenna by antenna and adds the result into the user's sum for that slot.
+// Each user's sum is sent a fixed number of slots after its delay-0 symbol,
+// when every delay has finished it.
 module finger_unit
   import stps_pkg::*;
 #(
@@ -63,32 +65,38 @@ module finger_unit
   localparam int SUM_SLOTS = LATENCY + 1 <= 32 ? 32 : 64;
   localparam int SLOT_BITS = $clog2(SUM_SLOTS);
   localparam int SUM_BITS = 40;
+  localparam int RING = KMAX / 8;
+  localparam int RING_BITS = $clog2(RING);
+  localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
 
   localparam logic [15:0] CHIPS_PER_FRAME_16 = 16'(CHIPS_PER_FRAME);
 
-  // sample queue, two words of this unit's antennas
-  logic [1:0]              queue_count;
-  logic [1:0][31:0]        queue_time;
-  logic [1:0][NA-1:0][21:0] queue_data;
-  logic [NA-1:0][21:0]     sample_pairs;
-  logic                    queue_push, queue_pop2, queue_pop1;
+  localparam logic [1:0] KIND_ASSIGN = 2'd0;
+  localparam logic [1:0] KIND_KEPT = 2'd1;
+  localparam logic [1:0] KIND_RELEASE = 2'd2;
 
-  assign sample_ready = queue_count != 2'd2;
-  assign queue_push = sample_valid && sample_ready;
+  // Sample writer: each sample goes into the windows four times, once per
+  // chip value c as conj(c) f, with a negative part as its one's complement.
+  typedef enum logic [1:0] {PRIME, REDUCE, READY} prime_state_t;
 
-  always_ff @(posedge clk)
-    if (rst)
-      queue_count <= '0;
-    else begin
-      if (queue_pop2)
-        queue_count <= queue_push ? 2'd1 : 2'd0;
-      else if (queue_pop1)
-        queue_count <= queue_count - 2'd1 + 2'(queue_push);
-      else
-        queue_count <= queue_count + 2'(queue_push);
-    end
+  prime_state_t            prime_state;
+  logic [NA-1:0][21:0]     sample_pairs, held_pairs;
+  logic [6:0]              held_address;
+  logic                    writing;
+  logic [1:0]              variant;
+  logic [31:0]             last_time;
+  logic [4:0]              ahead;
+  logic                    accept, primed_accept;
+  logic                    window_write;
+  logic [8:0]              window_address;
+  logic [22*NA-1:0]        window_data;
+  logic                    start_round;
 
-  // each sample as I + Q and I - Q, which the lanes select by chip
+  assign sample_ready = (!writing || variant == 2'd3) && (prime_state == PRIME || ahead <= 5'd14);
+  assign accept = sample_valid && sample_ready;
+  assign primed_accept = accept && prime_state != PRIME;
+
+  // each sample as I + Q and I - Q
   always_comb
     for (int a = 0; a < NA; a++) begin
       logic signed [9:0] part_i, part_q;
@@ -96,40 +104,52 @@ module finger_unit
       sample_pairs[a] = {11'(part_i) + 11'(part_q), 11'(part_i) - 11'(part_q)};
     end
 
-  always_ff @(posedge clk) begin
-    logic [1:0] at;
-    at = queue_pop2 ? 2'd0 : queue_pop1 ? queue_count - 2'd1 : queue_count;
-    if (queue_pop1 && queue_count == 2'd2) begin
-      queue_time[0] <= queue_time[1];
-      queue_data[0] <= queue_data[1];
+  always_ff @(posedge clk)
+    if (rst)
+      writing <= 1'b0;
+    else if (accept && (prime_state != PRIME || !sample_time[0])) begin
+      writing <= 1'b1;
+      variant <= '0;
+    end else if (writing) begin
+      variant <= variant + 2'd1;
+      if (variant == 2'd3)
+        writing <= 1'b0;
     end
-    if (queue_push) begin
-      queue_time[at[0]] <= sample_time;
-      queue_data[at[0]] <= sample_pairs;
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      held_pairs <= sample_pairs;
+      held_address <= sample_time[6:0];
+      last_time <= sample_time;
     end
+
+  always_comb begin
+    logic match;
+    match = variant[0] == variant[1];
+    for (int a = 0; a < NA; a++) begin
+      logic [10:0] sum, difference;
+      {sum, difference} = held_pairs[a];
+      window_data[22 * a +: 22] = {(match ? sum : difference) ^ {11{variant[0]}},
+                                   (match ? difference : sum) ^ {11{!variant[1]}}};
+    end
+    window_write = writing;
+    window_address = {variant, held_address};
   end
 
-  // round engine: prime on an even sample, reduce its round number modulo a
-  // frame of chips, then run a round per two samples
-  typedef enum logic [1:0] {PRIME, REDUCE, READY} prime_state_t;
-
-  prime_state_t prime_state;
+  // Round engine: prime on an even sample, reduce its round number modulo a
+  // frame of chips, then start a round once its three samples are in. Round r
+  // reads samples up to 2r + 2, and ahead counts the samples beyond 2r.
   logic [30:0] round_now;
   logic [15:0] frame_chip;
   logic [16:0] remainder;
   logic [4:0]  reduce_bit;
   logic        running;
   logic [3:0]  position;
-  logic [31:0] window_time;
-  logic [2:0][NA-1:0][21:0] window;
   logic        sweep_done;
-  logic        start_round, end_round;
+  logic        end_round, start_round_late;
 
   assign end_round = running && position == 4'd15;
-  assign start_round = prime_state == READY && sweep_done && queue_count == 2'd2
-                       && (!running || end_round);
-  assign queue_pop1 = prime_state == PRIME && queue_count != 2'd0;
-  assign queue_pop2 = running && position == 4'd4;
+  assign start_round = prime_state == READY && sweep_done && ahead >= 5'd2 && (!running || end_round);
 
   function automatic logic [15:0] chip_step(logic [15:0] chip);
     return chip == CHIPS_PER_FRAME_16 - 16'd1 ? 16'd0 : chip + 16'd1;
@@ -141,14 +161,15 @@ module finger_unit
       running <= 1'b0;
       position <= '0;
       sample_gap <= 1'b0;
+      ahead <= '0;
+      start_round_late <= 1'b0;
     end else begin
+      start_round_late <= start_round;
       case (prime_state)
         PRIME:
-          if (queue_count != 2'd0 && !queue_time[0][0]) begin
+          if (accept && !sample_time[0]) begin
             prime_state <= REDUCE;
-            window[2] <= queue_data[0];
-            window_time <= queue_time[0];
-            round_now <= queue_time[0][31:1];
+            round_now <= sample_time[31:1];
             remainder <= '0;
             reduce_bit <= 5'd30;
           end
@@ -167,6 +188,10 @@ module finger_unit
         default: prime_state <= PRIME;
       endcase
 
+      ahead <= ahead + 5'(primed_accept) - (start_round ? 5'd2 : 5'd0);
+      if (primed_accept && sample_time != last_time + 32'd1)
+        sample_gap <= 1'b1;
+
       if (start_round) begin
         running <= 1'b1;
         position <= '0;
@@ -178,14 +203,6 @@ module finger_unit
       if (end_round) begin
         round_now <= round_now + 31'd1;
         frame_chip <= chip_step(frame_chip);
-      end
-
-      // the two new samples replace the window once the last slot is past it
-      if (queue_pop2) begin
-        window <= {queue_data[1], queue_data[0], window[2]};
-        window_time <= queue_time[1];
-        if (queue_time[0] != window_time + 32'd1 || queue_time[1] != window_time + 32'd2)
-          sample_gap <= 1'b1;
       end
     end
 
@@ -213,21 +230,41 @@ module finger_unit
     end
   end
 
-  // code loader: steps a user's generators from chip 0 of its frame until it
-  // stands at the user's chip of the round, where each lane of the user takes it
+  // Code engine. Each user's generator state (x and y at an even chip) sits in
+  // distributed RAM and is stepped two chips per cycle in place. A user's next
+  // data symbol is generated in eight steps in the round of its delay-0 chip 0
+  // and written into the code ring with its pilot edges. In the cycles left
+  // over, the loader steps a newly written user from chip 0 of its frame to
+  // the next symbol boundary and then hands it to the generator.
   `include "code_jump.svh"
 
   localparam logic [24:0] SHIFT_X_MASK = CODE_SHIFT_X[0];
   localparam logic [24:0] SHIFT_Y_MASK = 25'h0020050;
 
-  logic                 loader_busy;
+  logic [49:0]          code_state [USERS];
+  logic [11:0]          code_symbol [USERS];
+  logic [7:0]           code_slot [USERS];
+  logic [USERS-1:0]     user_loaded, generate_pending;
+
+  logic                 loader_busy, loader_fresh;
   logic [USER_BITS-1:0] loader_user;
-  logic [24:0]          loader_x, loader_y;
-  logic                 loader_c2;
   logic [15:0]          loader_chip, loader_target;
-  logic [LANES-1:0]     loader_taken, loader_lanes, loader_done_lanes;
+  logic [7:0]           loader_slot;
   logic [USER_BITS-1:0] next_load;
   logic                 any_load;
+
+  logic                 burst;
+  logic [USER_BITS-1:0] burst_user, pending_user, engine_user;
+  logic [2:0]           burst_step;
+  logic                 any_pending, engine_generate, load_step, load_init, handover, restart_state;
+  logic [49:0]          state_now, state_next;
+  logic [11:0]          symbol_now;
+  logic [7:0]           slot_now;
+  logic [3:0]           chip_bits;
+  logic [31:0]          chip_shift;
+  logic                 ring_write;
+  logic [USER_BITS+RING_BITS-1:0] ring_write_address;
+  logic [35:0]          ring_write_data;
 
   function automatic logic [15:0] frame_distance(logic [15:0] now, logic [15:0] offset);
     logic signed [17:0] n;
@@ -237,77 +274,163 @@ module finger_unit
     return n[15:0];
   endfunction
 
-  function automatic logic lane_has_user(int lane, int user);
-    return user * FPU < 16 * lane + 16 && user * FPU + FPU > 16 * lane;
+  // pilot edges {last, first} of data symbol m; symbols 3,120 to 3,124 are in
+  // no pilot
+  function automatic logic [1:0] pilot_edges(logic [11:0] m);
+    logic in_pilots;
+    in_pilots = m < 12'd3120;
+    return {in_pilots && m[3:0] == 4'd15, in_pilots && m[3:0] == 4'd0};
+  endfunction
+
+  function automatic logic [1:0] previous_edges(logic [11:0] m);
+    logic in_pilots;
+    in_pilots = m != 12'd0 && m <= 12'd3120;
+    return {in_pilots && m[3:0] == 4'd0, in_pilots && m[3:0] == 4'd1};
   endfunction
 
   always_comb begin
     any_load = 1'b0;
     next_load = '0;
-    for (int u = USERS - 1; u >= 0; u--)
+    any_pending = 1'b0;
+    pending_user = '0;
+    for (int u = USERS - 1; u >= 0; u--) begin
       if (needs_load[u]) begin
         any_load = 1'b1;
         next_load = USER_BITS'(u);
       end
-    for (int l = 0; l < LANES; l++)
-      loader_lanes[l] = 1'b0;
-    for (int l = 0; l < LANES; l++)
-      for (int u = 0; u < USERS; u++)
-        if (lane_has_user(l, u) && loader_user == USER_BITS'(u))
-          loader_lanes[l] = 1'b1;
+      if (generate_pending[u]) begin
+        any_pending = 1'b1;
+        pending_user = USER_BITS'(u);
+      end
+    end
   end
 
-  // The loader holds at the user's chip of the round, and at a round's last
-  // position already at the next round's, so that it steps as the round ends.
-  // The target is taken a cycle ahead to keep the comparison off the round's
-  // position decode.
-  always_ff @(posedge clk)
-    loader_target <= frame_distance(running && position >= 4'd14 ? chip_step(frame_chip) : frame_chip,
-                                    chip_offset[loader_user]);
+  always_comb begin
+    logic [24:0] x, y;
+    logic        z1_even, z1_odd, z2;
+    engine_generate = burst || any_pending;
+    engine_user = burst ? burst_user : any_pending ? pending_user : loader_user;
+    load_init = !engine_generate && loader_busy && loader_fresh;
+    load_step = !engine_generate && loader_busy && !loader_fresh && loader_chip != loader_target;
+    handover = !engine_generate && loader_busy && !loader_fresh && loader_chip == loader_target
+               && !start_round && !start_round_late && !(user_mine && user_here == loader_user);
+
+    state_now = code_state[engine_user];
+    symbol_now = code_symbol[engine_user];
+    slot_now = code_slot[engine_user];
+    {x, y} = state_now;
+    z1_even = x[0] ^ y[0];
+    z1_odd = x[1] ^ y[1];
+    z2 = ^(SHIFT_X_MASK & x) ^ ^(SHIFT_Y_MASK & y);
+    chip_bits = {!z1_odd ^ z2, z1_odd, z1_even ^ z2, z1_even};
+
+    restart_state = load_init || (load_step && loader_chip == CHIPS_PER_FRAME_16 - 16'd2)
+                    || (burst && burst_step == 3'd7 && symbol_now == 12'd3124);
+    if (restart_state)
+      state_next = {1'b1, code_table[engine_user], 25'h1ffffff};
+    else
+      state_next = {x[4] ^ x[1], x[3] ^ x[0], x[24:2],
+                    y[4] ^ y[3] ^ y[2] ^ y[1], y[3] ^ y[2] ^ y[1] ^ y[0], y[24:2]};
+
+    ring_write = burst && burst_step == 3'd7;
+    ring_write_address = {engine_user, slot_now[RING_BITS-1:0]};
+    ring_write_data = {previous_edges(symbol_now), pilot_edges(symbol_now), chip_bits, chip_shift[31:4]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_generate || load_step || load_init)
+      code_state[engine_user] <= state_next;
+    if (ring_write) begin
+      code_symbol[engine_user] <= symbol_now == 12'd3124 ? 12'd0 : symbol_now + 12'd1;
+      code_slot[engine_user] <= slot_now + 8'd1;
+    end else if (handover) begin
+      code_symbol[engine_user] <= loader_target[15:4];
+      code_slot[engine_user] <= loader_slot;
+    end
+    if (engine_generate)
+      chip_shift <= {chip_bits, chip_shift[31:4]};
+  end
+
+  // The loader aims at the first symbol boundary after the current round, so
+  // that the round which marks the user for its next symbol comes after the
+  // hand-over.
+  always_ff @(posedge clk) begin
+    logic [15:0] chip, boundary;
+    chip = frame_distance(frame_chip, chip_offset[loader_user]);
+    boundary = {chip[15:4], 4'd0} + 16'd16;
+    loader_target <= boundary == CHIPS_PER_FRAME_16 ? 16'd0 : boundary;
+    loader_slot <= 8'((round_now[11:0] - 12'(chip_offset[loader_user][3:0])) >> 4) + 8'd1;
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
       loader_busy <= 1'b0;
       needs_load <= '0;
       loader_user <= '0;
+      user_loaded <= '0;
+      generate_pending <= '0;
+      burst <= 1'b0;
     end else begin
-      if (user_mine)
+      if (burst) begin
+        burst_step <= burst_step + 3'd1;
+        if (burst_step == 3'd7)
+          burst <= 1'b0;
+      end else if (any_pending) begin
+        burst <= 1'b1;
+        burst_user <= pending_user;
+        burst_step <= 3'd1;
+        generate_pending[pending_user] <= 1'b0;
+      end
+
+      // each loaded user is marked in the rounds of its delay-0 chip 0
+      if (start_round)
+        for (int u = 0; u < USERS; u++)
+          if (user_loaded[u] && chip_offset[u][3:0] == (running ? round_now[3:0] + 4'd1 : round_now[3:0]))
+            generate_pending[u] <= 1'b1;
+
+      if (user_mine) begin
         needs_load[user_here] <= 1'b1;
+        user_loaded[user_here] <= 1'b0;
+        generate_pending[user_here] <= 1'b0;
+      end
+
       if (!loader_busy) begin
         if (any_load && prime_state == READY) begin
           loader_busy <= 1'b1;
+          loader_fresh <= 1'b1;
           loader_user <= next_load;
-          loader_x <= {1'b1, code_table[next_load]};
-          loader_y <= 25'h1ffffff;
-          loader_c2 <= 1'b0;
           loader_chip <= '0;
-          loader_done_lanes <= '0;
           if (!(user_mine && user_here == next_load))
             needs_load[next_load] <= 1'b0;
         end
-      end else begin
-        loader_done_lanes <= loader_done_lanes | loader_taken;
-        if ((loader_done_lanes | loader_taken) == loader_lanes || (user_mine && user_here == loader_user))
+      end else if (user_mine && user_here == loader_user)
+        loader_busy <= 1'b0;
+      else begin
+        if (load_init)
+          loader_fresh <= 1'b0;
+        if (load_step)
+          loader_chip <= loader_chip == CHIPS_PER_FRAME_16 - 16'd2 ? 16'd0 : loader_chip + 16'd2;
+        if (handover) begin
           loader_busy <= 1'b0;
-        else if (loader_chip != loader_target) begin
-          logic z2;
-          z2 = loader_chip[0] ? loader_c2 : (^(SHIFT_X_MASK & loader_x) ^ ^(SHIFT_Y_MASK & loader_y));
-          if (loader_chip == CHIPS_PER_FRAME_16 - 16'd1) begin
-            loader_x <= {1'b1, code_table[loader_user]};
-            loader_y <= 25'h1ffffff;
-            loader_chip <= '0;
-          end else begin
-            loader_x <= {loader_x[3] ^ loader_x[0], loader_x[24:1]};
-            loader_y <= {loader_y[3] ^ loader_y[2] ^ loader_y[1] ^ loader_y[0], loader_y[24:1]};
-            loader_chip <= loader_chip + 16'd1;
-          end
-          loader_c2 <= z2;
+          user_loaded[loader_user] <= 1'b1;
         end
       end
     end
 
-  // records: find the finger's lane and slot and the round of the slot's
-  // delay-0 chip 0, wait for the slot's visit, then write an assignment's weights
+  // code ring, one 16-chip word per user and slot, read once per turn
+  logic [35:0] ring [USERS * RING];
+  logic [USER_BITS+RING_BITS-1:0] ring_read_address;
+  logic [35:0] ring_raw, ring_word;
+
+  always_ff @(posedge clk) begin
+    if (ring_write)
+      ring[ring_write_address] <= ring_write_data;
+    ring_raw <= ring[ring_read_address];
+    ring_word <= ring_raw;
+  end
+
+  // records: find the finger and the round of the slot's delay-0 chip 0, wait
+  // for the finger's turn, then write an assignment's weights
   typedef enum logic [1:0] {RECORD_IDLE, RECORD_INJECT, RECORD_WEIGHTS} record_state_t;
 
   record_state_t        record_state;
@@ -406,32 +529,272 @@ module finger_unit
     assign adapt_word = '0;
   end
 
-  // Capture: a finished symbol waits in its lane until the combiner is free at
-  // the slot's visit, which comes every round. With two multiplier lanes the
-  // combiner is at most 75% busy, so every symbol is taken within its 16 rounds;
-  // a lane flags a symbol that was overwritten untaken.
-  logic [LANES-1:0] lane_fresh, capture_grant;
-  logic             combiner_free;
-  logic [$clog2(LANES+1)-1:0] first_lane;
 
-  // the lane checked first moves on by one every round
+  // Turns. In round r every group takes its finger r mod 16, group g at
+  // position g GAP, so the groups finish GAP cycles apart and the combiner is
+  // free for each. A turn covers the finger's rounds r - 15 to r and finishes
+  // the symbol whose last chip falls there, at the delay in force then.
+  typedef struct packed {
+    logic        valid;
+    logic [9:0]  delay;
+    logic        bank;
+    logic        pending;
+    logic [1:0]  kind;
+    logic [9:0]  next_delay;
+    logic [15:0] start;
+    logic        fresh;
+  } control_t;
+
+  control_t control [2 ** FINGER_BITS_];
+
+  function automatic logic [USER_BITS-1:0] user_of(logic [FINGER_BITS_-1:0] finger);
+    user_of = '0;
+    for (int u = 1; u < USERS; u++)
+      if (int'(finger) >= u * FPU)
+        user_of = USER_BITS'(u);
+  endfunction
+
+  logic                    reset_sweep;
+  logic [FINGER_BITS_-1:0] sweep_finger;
+
   always_ff @(posedge clk)
-    if (rst)
-      first_lane <= '0;
-    else if (end_round)
-      first_lane <= int'(first_lane) == LANES - 1 ? '0 : first_lane + 1'b1;
+    if (rst) begin
+      reset_sweep <= 1'b1;
+      sweep_finger <= '0;
+    end else if (reset_sweep) begin
+      sweep_finger <= sweep_finger + 1'b1;
+      if (&sweep_finger)
+        reset_sweep <= 1'b0;
+    end
+
+  // stage 1: issue
+  logic                    issue;
+  logic [LANE_BITS-1:0]    issue_lane;
+  logic [FINGER_BITS_-1:0] issue_finger;
 
   always_comb begin
-    capture_grant = '0;
-    for (int n = 0; n < LANES; n++) begin
-      int l;
-      l = (int'(first_lane) + n) % LANES;
-      if (combiner_free && lane_fresh[l] && capture_grant == '0)
-        capture_grant[l] = 1'b1;
+    issue = 1'b0;
+    issue_lane = '0;
+    for (int g = 0; g < LANES; g++)
+      if (running && position == 4'(g * GAP)) begin
+        issue = 1'b1;
+        issue_lane = LANE_BITS'(g);
+      end
+    issue_finger = FINGER_BITS_'(16 * int'(issue_lane) + int'(round_now[3:0]));
+  end
+
+  logic                    turn_valid1, ready1, odd1, inject1;
+  logic [LANE_BITS-1:0]    lane1;
+  logic [FINGER_BITS_-1:0] turn_finger1;
+  logic [15:0]             round1;
+  logic [3:0]              phase1;
+
+  always_ff @(posedge clk) begin
+    logic [USER_BITS-1:0] user;
+    user = user_of(issue_finger);
+    turn_valid1 <= issue && !rst;
+    lane1 <= issue_lane;
+    turn_finger1 <= issue_finger;
+    round1 <= round_now[15:0];
+    phase1 <= chip_offset[user][3:0];
+    odd1 <= user_odd[user];
+    ready1 <= user_valid[user] && user_loaded[user];
+    inject1 <= record_state == RECORD_INJECT && record_finger == issue_finger;
+  end
+
+  // stage 2: the rounds since the pending record's slot, and the round count
+  // that numbers the symbols
+  control_t                control1, control2, control3;
+  logic                    turn_valid2, ready2, odd2, inject2;
+  logic [LANE_BITS-1:0]    lane2;
+  logic [FINGER_BITS_-1:0] turn_finger2;
+  logic [15:0]             since2;
+  logic [11:0]             count2;
+  logic [5:0]              round2;
+
+  assign control1 = control[turn_finger1];
+
+  always_ff @(posedge clk) begin
+    turn_valid2 <= turn_valid1 && !rst;
+    {lane2, turn_finger2, ready2, odd2, inject2} <= {lane1, turn_finger1, ready1, odd1, inject1};
+    control2 <= control1;
+    since2 <= round1 - control1.start;
+    count2 <= round1[11:0] - 12'(phase1) + 12'd1;
+    round2 <= round1[5:0];
+  end
+
+  // stage 3: the same against the old and the new delay
+  logic                    turn_valid3, ready3, odd3, inject3;
+  logic [LANE_BITS-1:0]    lane3;
+  logic [FINGER_BITS_-1:0] turn_finger3;
+  logic [15:0]             old_since, new_since;
+  logic [11:0]             old_count, new_count;
+  logic [5:0]              round3;
+
+  always_ff @(posedge clk) begin
+    turn_valid3 <= turn_valid2 && !rst;
+    {lane3, turn_finger3, ready3, odd3, inject3, round3} <= {lane2, turn_finger2, ready2, odd2, inject2, round2};
+    control3 <= control2;
+    old_since <= since2 - 16'(control2.delay[9:1]);
+    new_since <= since2 - 16'(control2.next_delay[9:1]);
+    old_count <= count2 - 12'(control2.delay[9:1]);
+    new_count <= count2 - 12'(control2.next_delay[9:1]);
+  end
+
+  // Stage 4: decide. old_since is the round count from the old delay's first
+  // round in slot n, new_since from the new delay's, and a count's low four
+  // bits are the distance back to the round of a chip 15.
+  control_t    control_next;
+  logic        commit, old_finish, new_finish, finish, drop, injected;
+  logic        old_before, new_before;
+  logic [11:0] symbol_count;
+  logic [5:0]  first_round;
+  logic [7:0]  finish_symbol;
+
+  always_comb begin
+    control_t now;
+    logic     old_negative, new_negative, old_near, new_near;
+    logic [3:0] old_back;
+    now = control3;
+    old_negative = old_since[15];
+    new_negative = new_since[15];
+    old_near = old_since[15:4] == '0;
+    new_near = new_since[15:4] == '0;
+    old_back = old_count[3:0];
+
+    commit = now.pending && (now.kind == KIND_RELEASE ? !old_negative : !new_negative);
+    old_before = old_negative || (old_near && old_back > old_since[3:0]);
+    new_before = now.kind == KIND_RELEASE || new_negative || (new_near && old_back > new_since[3:0]);
+    old_finish = now.valid && ready3 && (!now.pending || (old_before && new_before));
+    new_finish = commit && now.kind != KIND_RELEASE && ready3 && !new_negative
+                 && (!new_near || new_since[3:0] == 4'd15);
+    finish = old_finish || new_finish;
+
+    // A kept move one half-chip down, from an even delay, drops the old symbol
+    // of slot n - 1; it still goes to the combiner, flagged, so that its pilot
+    // edges count.
+    drop = ADAPT && commit && now.kind == KIND_KEPT && now.valid
+           && now.next_delay[9:1] + 9'd1 == now.delay[9:1];
+
+    symbol_count = new_finish ? new_count : old_count;
+    finish_symbol = symbol_count[11:4] - 8'd1;
+    first_round = round3 - 6'(symbol_count[3:0]) - 6'd15;
+
+    control_next = now;
+    if (commit) begin
+      control_next.pending = 1'b0;
+      control_next.valid = now.kind != KIND_RELEASE;
+      control_next.delay = now.next_delay;
+      if (now.kind == KIND_ASSIGN)
+        control_next.bank = !now.bank;
+    end
+    control_next.fresh = commit && now.kind == KIND_ASSIGN ? !new_finish : now.fresh && !finish;
+
+    injected = turn_valid3 && inject3 && (!now.pending || commit);
+    for (int l = 0; l < LANES; l++) begin
+      inject_done[l] = injected && lane3 == LANE_BITS'(l);
+      inject_bank[l] = !control_next.bank;
+    end
+    if (injected) begin
+      control_next.pending = 1'b1;
+      control_next.kind = record_kind;
+      control_next.next_delay = record_delay;
+      control_next.start = record_start[15:0];
     end
   end
 
-  // lanes
+  always_ff @(posedge clk)
+    if (reset_sweep)
+      control[sweep_finger] <= '{valid: 1'b0, pending: 1'b0, fresh: 1'b0, default: '0};
+    else if (turn_valid3)
+      control[turn_finger3] <= control_next;
+
+  // stages 5 to 7: the code ring is read, then the group starts
+  typedef struct packed {
+    logic                 valid;
+    logic [LANE_BITS-1:0] lane;
+    logic [3:0]           slot;
+    logic                 process;
+    logic [6:0]           base;
+    logic [7:0]           symbol;
+    logic                 bank;
+    logic                 fresh_assign;
+    logic                 drop;
+    logic [7:0]           drop_symbol;
+    logic                 drop_bank;
+  } turn_t;
+
+  turn_t turn4, turn5, turn6;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] offset;
+    offset = 2'(odd3) + 2'((new_finish ? control3.next_delay[0] : control3.delay[0]));
+    turn4.valid <= turn_valid3 && !rst;
+    turn4.lane <= lane3;
+    turn4.slot <= turn_finger3[3:0];
+    turn4.process <= turn_valid3 && finish;
+    turn4.base <= {first_round, 1'b0} + 7'(offset);
+    turn4.symbol <= finish_symbol;
+    turn4.bank <= new_finish && control3.kind == KIND_ASSIGN ? !control3.bank : control3.bank;
+    turn4.fresh_assign <= new_finish ? control3.kind == KIND_ASSIGN || control3.fresh : control3.fresh;
+    turn4.drop <= turn_valid3 && drop;
+    turn4.drop_symbol <= control3.start[11:4] - 8'd1;
+    turn4.drop_bank <= control3.bank;
+    ring_read_address <= {user_of(turn_finger3),
+                          finish ? finish_symbol[RING_BITS-1:0] : control3.start[4 +: RING_BITS]};
+    turn5 <= turn4;
+    turn6 <= turn5;
+    if (rst) begin
+      turn5.valid <= 1'b0;
+      turn6.valid <= 1'b0;
+    end
+  end
+
+  // groups
+  logic [LANES-1:0]               group_finished, group_soon;
+  logic [LANES-1:0][3:0]          group_slot;
+  logic [LANES-1:0][7:0]          group_symbol;
+  logic [LANES-1:0]               group_bank;
+  logic [LANES-1:0][3:0]          group_flags;
+  logic [LANES-1:0][NA-1:0][63:0] group_data;
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    finger_group #(.VARIANT(VARIANT)) u_group (
+      .clk, .rst,
+      .write_enable    (window_write),
+      .write_address   (window_address),
+      .write_data      (window_data),
+      .start           (turn6.valid && turn6.lane == LANE_BITS'(l)),
+      .process         (turn6.process),
+      .base            (turn6.base),
+      .code            (ring_word[31:0]),
+      .slot            (turn6.slot),
+      .symbol          (turn6.symbol),
+      .bank            (turn6.bank),
+      .flags           ({1'b0, turn6.fresh_assign, ring_word[33:32]}),
+      .finished        (group_finished[l]),
+      .finish_soon     (group_soon[l]),
+      .finished_slot   (group_slot[l]),
+      .finished_symbol (group_symbol[l]),
+      .finished_bank   (group_bank[l]),
+      .finished_flags  (group_flags[l]),
+      .finished_data   (group_data[l])
+    );
+  end
+
+  // Capture. A finished symbol is taken in the cycle it leaves its group. A
+  // dropped symbol waits in its lane and is taken in a cycle in which no
+  // group finishes within the combiner's next GAP - 1 cycles, which the gap
+  // after the last group of a round always leaves.
+  logic [LANES-1:0]              lane_fresh, capture_grant;
+  logic                          combiner_free;
+  logic [LANES-1:0]              drop_waiting;
+  logic [LANES-1:0][3:0]         drop_slot;
+  logic [LANES-1:0][7:0]         drop_symbol;
+  logic [LANES-1:0][1:0]         drop_edges;
+  logic [LANES-1:0]              drop_bank;
+  logic                          drop_clear;
+
   logic [LANES-1:0]              lane_captured, lane_lost;
   logic [LANES-1:0][3:0]         lane_captured_slot;
   logic [LANES-1:0][7:0]         lane_captured_symbol;
@@ -439,59 +802,46 @@ module finger_unit
   logic [LANES-1:0][3:0]         lane_captured_flags;
   logic [LANES-1:0][NA-1:0][63:0] lane_captured_data;
 
-  for (genvar l = 0; l < LANES; l++) begin : lane
-    localparam int FIRST = (16 * l) / FPU;
-    logic       write_here, load_here;
-    logic [1:0] write_local, load_local;
+  assign drop_clear = combiner_free && !(|group_finished) && !(|group_soon);
 
-    always_comb begin
-      write_here = 1'b0;
-      write_local = '0;
-      for (int u = 0; u < USERS; u++)
-        if (lane_has_user(l, u) && user_here == USER_BITS'(u)) begin
-          write_here = user_mine;
-          write_local = 2'(u - FIRST);
-        end
-      load_here = loader_busy && loader_lanes[l] && !loader_done_lanes[l];
-      load_local = 2'(int'(loader_user) - FIRST);
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_fresh[l] = group_finished[l] || (drop_waiting[l] && drop_clear && !taken);
+      taken = taken || drop_waiting[l];
+      capture_grant[l] = lane_fresh[l] && combiner_free;
+      lane_captured[l] = capture_grant[l];
+      lane_captured_slot[l] = group_finished[l] ? group_slot[l] : drop_slot[l];
+      lane_captured_symbol[l] = group_finished[l] ? group_symbol[l] : drop_symbol[l];
+      lane_captured_bank[l] = group_finished[l] ? group_bank[l] : drop_bank[l];
+      lane_captured_flags[l] = group_finished[l] ? group_flags[l] : {2'b10, drop_edges[l]};
+      lane_captured_data[l] = group_data[l];
     end
+  end
 
-    finger_lane #(.VARIANT(VARIANT), .LANE(l), .FPU(FPU), .ADAPT(ADAPT)) u_lane (
-      .clk, .rst,
-      .run              (running),
-      .position,
-      .round            (round_now),
-      .frame_chip,
-      .window,
-      .user_write       (write_here),
-      .user_local       (write_local),
-      .user_chip_offset (user_offset[16:1]),
-      .user_odd         (user_offset[0]),
-      .loader_busy      (load_here),
-      .loader_local     (load_local),
-      .loader_chip,
-      .loader_x,
-      .loader_y,
-      .loader_c2,
-      .loader_code      (code_table[loader_user]),
-      .loader_taken     (loader_taken[l]),
-      .inject           (record_state == RECORD_INJECT && 32'(record_finger) / 16 == l),
-      .inject_slot      (record_finger[3:0]),
-      .inject_kind      (record_kind),
-      .inject_delay     (record_delay),
-      .inject_start     (record_start),
-      .inject_done      (inject_done[l]),
-      .inject_bank      (inject_bank[l]),
-      .fresh            (lane_fresh[l]),
-      .capture          (capture_grant[l]),
-      .lost             (lane_lost[l]),
-      .captured         (lane_captured[l]),
-      .captured_slot    (lane_captured_slot[l]),
-      .captured_symbol  (lane_captured_symbol[l]),
-      .captured_bank    (lane_captured_bank[l]),
-      .captured_flags   (lane_captured_flags[l]),
-      .captured_data    (lane_captured_data[l])
-    );
+  for (genvar l = 0; l < LANES; l++) begin : drop_lane
+    logic start_drop;
+
+    assign start_drop = turn6.valid && turn6.drop && turn6.lane == LANE_BITS'(l);
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        drop_waiting[l] <= 1'b0;
+        lane_lost[l] <= 1'b0;
+      end else begin
+        if (start_drop) begin
+          drop_waiting[l] <= 1'b1;
+          drop_slot[l] <= turn6.slot;
+          drop_symbol[l] <= turn6.drop_symbol;
+          drop_edges[l] <= ring_word[35:34];
+          drop_bank[l] <= turn6.drop_bank;
+        end else if (capture_grant[l] && !group_finished[l])
+          drop_waiting[l] <= 1'b0;
+        if ((group_finished[l] && !combiner_free) || (start_drop && drop_waiting[l])
+            || (group_finished[l] && drop_waiting[l] && group_slot[l] == drop_slot[l]))
+          lane_lost[l] <= 1'b1;
+      end
   end
 
   // Symbol-rate state of each finger. The two switches wait for their symbol:
