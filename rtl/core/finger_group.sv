@@ -118,12 +118,13 @@ module finger_group
     value_pipe <= {value_pipe[0], value};
   end
 
-  logic       add, first_half, last_chip;
+  logic       add, first_half, last_chip, clear;
   logic       carry_i, carry_q;
 
   assign add = valid_pipe[1];
   assign last_chip = add && chip_pipe[1] == 4'd15;
   assign first_half = add && chip_pipe[1] == 4'd7;
+  assign clear = rst || last_chip;
   assign carry_i = value_pipe[1][0];
   assign carry_q = !value_pipe[1][1];
 
@@ -139,12 +140,12 @@ module finger_group
     assign total_q = sum_q + 16'(part_q) + 16'(carry_q);
 
     always_ff @(posedge clk)
-      if (rst) begin
+      if (clear) begin
         sum_i <= '0;
         sum_q <= '0;
       end else if (add) begin
-        sum_i <= last_chip ? 16'sd0 : total_i;
-        sum_q <= last_chip ? 16'sd0 : total_q;
+        sum_i <= total_i;
+        sum_q <= total_q;
       end
 
     always_ff @(posedge clk)

@@ -418,6 +418,9 @@ module finger_unit
     end
 
   // code ring, one 16-chip word per user and slot, read once per turn
+  // Reads and writes of one entry never meet, because a slot is written 15
+  // rounds before its first read.
+  (* no_rw_check *)
   logic [35:0] ring [USERS * RING];
   logic [USER_BITS+RING_BITS-1:0] ring_read_address;
   logic [35:0] ring_raw, ring_word;
@@ -703,11 +706,15 @@ module finger_unit
     end
   end
 
+  // the sweep after a reset clears only the flags, the rest is unused then
   always_ff @(posedge clk)
-    if (reset_sweep)
-      control[sweep_finger] <= '{valid: 1'b0, pending: 1'b0, fresh: 1'b0, default: '0};
-    else if (turn_valid3)
-      control[turn_finger3] <= control_next;
+    if (reset_sweep || turn_valid3) begin
+      control_t word;
+      word = control_next;
+      if (reset_sweep)
+        {word.valid, word.pending, word.fresh} = '0;
+      control[reset_sweep ? sweep_finger : turn_finger3] <= word;
+    end
 
   // stages 5 to 7: the code ring is read, then the group starts
   typedef struct packed {
