@@ -209,7 +209,8 @@ module finger_unit
   // user table
   logic [USERS-1:0]       user_valid;
   logic [23:0]            code_table [USERS];
-  logic [USERS-1:0][15:0] chip_offset;
+  logic [15:0]            chip_offset [USERS];
+  logic [USERS-1:0][3:0]  user_phase;
   logic [USERS-1:0]       user_odd;
   logic [USERS-1:0]       needs_load;
   logic                   user_mine;
@@ -226,6 +227,7 @@ module finger_unit
     if (user_mine) begin
       code_table[user_here] <= user_code;
       chip_offset[user_here] <= user_offset[16:1];
+      user_phase[user_here] <= user_offset[4:1];
       user_odd[user_here] <= user_offset[0];
     end
   end
@@ -385,7 +387,7 @@ module finger_unit
       // each loaded user is marked in the rounds of its delay-0 chip 0
       if (start_round)
         for (int u = 0; u < USERS; u++)
-          if (user_loaded[u] && chip_offset[u][3:0] == (running ? round_now[3:0] + 4'd1 : round_now[3:0]))
+          if (user_loaded[u] && user_phase[u] == (running ? round_now[3:0] + 4'd1 : round_now[3:0]))
             generate_pending[u] <= 1'b1;
 
       if (user_mine) begin
@@ -455,6 +457,14 @@ module finger_unit
                        && record.action != FINGER_NONE && 32'(record.slot) < 32'(FPU);
   assign record_user = USER_BITS'(record.user - 6'(FIRST_USER));
 
+  // a table rather than a product, which would take a multiplier at six slots
+  function automatic logic [FINGER_BITS_-1:0] first_finger(logic [USER_BITS-1:0] user);
+    first_finger = '0;
+    for (int u = 0; u < USERS; u++)
+      if (user == USER_BITS'(u))
+        first_finger = FINGER_BITS_'(u * FPU);
+  endfunction
+
   // first slot with T at or after the effect time, T = 32 s + (o mod 32)
   assign record_ahead = record.effect_time - 32'({chip_offset[record_user][3:0], user_odd[record_user]})
                         + 32'd31;
@@ -467,7 +477,7 @@ module finger_unit
         RECORD_IDLE:
           if (record_valid && record_mine) begin
             record_state <= RECORD_INJECT;
-            record_finger <= FINGER_BITS_'(int'(record_user) * FPU + int'(record.slot));
+            record_finger <= first_finger(record_user) + FINGER_BITS_'(record.slot);
             record_kind <= record.action == FINGER_ASSIGNED ? 2'd0
                            : record.action == FINGER_KEPT ? 2'd1 : 2'd2;
             record_delay <= record.delay;
