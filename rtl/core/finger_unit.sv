@@ -554,11 +554,9 @@ module finger_unit
     logic        pending;
     logic [1:0]  kind;
     logic [9:0]  next_delay;
-    logic [15:0] start;
+    logic [9:0]  slot;
     logic        fresh;
   } control_t;
-
-  control_t control [2 ** FINGER_BITS_];
 
   function automatic logic [USER_BITS-1:0] user_of(logic [FINGER_BITS_-1:0] finger);
     user_of = '0;
@@ -596,23 +594,37 @@ module finger_unit
     issue_finger = FINGER_BITS_'(16 * int'(issue_lane) + int'(round_now[3:0]));
   end
 
+  logic                    turn_valid0, ready0, odd0, inject0;
+  logic [LANE_BITS-1:0]    lane0;
+  logic [FINGER_BITS_-1:0] turn_finger0;
+  logic [15:0]             round0;
+  logic [3:0]              phase0;
+
+  always_ff @(posedge clk) begin
+    logic [USER_BITS-1:0] user;
+    user = user_of(issue_finger);
+    turn_valid0 <= issue && !rst;
+    lane0 <= issue_lane;
+    turn_finger0 <= issue_finger;
+    round0 <= round_now[15:0];
+    phase0 <= chip_offset[user][3:0];
+    odd0 <= user_odd[user];
+    ready0 <= user_valid[user] && user_loaded[user];
+    inject0 <= record_state == RECORD_INJECT && record_finger == issue_finger;
+  end
+
+  // the control word leaves its block RAM two cycles after the issue
   logic                    turn_valid1, ready1, odd1, inject1;
   logic [LANE_BITS-1:0]    lane1;
   logic [FINGER_BITS_-1:0] turn_finger1;
   logic [15:0]             round1;
   logic [3:0]              phase1;
+  logic [35:0]             control_word;
 
   always_ff @(posedge clk) begin
-    logic [USER_BITS-1:0] user;
-    user = user_of(issue_finger);
-    turn_valid1 <= issue && !rst;
-    lane1 <= issue_lane;
-    turn_finger1 <= issue_finger;
-    round1 <= round_now[15:0];
-    phase1 <= chip_offset[user][3:0];
-    odd1 <= user_odd[user];
-    ready1 <= user_valid[user] && user_loaded[user];
-    inject1 <= record_state == RECORD_INJECT && record_finger == issue_finger;
+    turn_valid1 <= turn_valid0 && !rst;
+    {lane1, turn_finger1, round1, phase1, odd1, ready1, inject1}
+      <= {lane0, turn_finger0, round0, phase0, odd0, ready0, inject0};
   end
 
   // stage 2: the rounds since the pending record's slot, and the round count
@@ -621,17 +633,17 @@ module finger_unit
   logic                    turn_valid2, ready2, odd2, inject2;
   logic [LANE_BITS-1:0]    lane2;
   logic [FINGER_BITS_-1:0] turn_finger2;
-  logic [15:0]             since2;
+  logic [13:0]             since2;
   logic [11:0]             count2;
   logic [5:0]              round2;
 
-  assign control1 = control[turn_finger1];
+  assign control1 = control_t'(control_word);
 
   always_ff @(posedge clk) begin
     turn_valid2 <= turn_valid1 && !rst;
     {lane2, turn_finger2, ready2, odd2, inject2} <= {lane1, turn_finger1, ready1, odd1, inject1};
     control2 <= control1;
-    since2 <= round1 - control1.start;
+    since2 <= round1[13:0] - {control1.slot, phase1};
     count2 <= round1[11:0] - 12'(phase1) + 12'd1;
     round2 <= round1[5:0];
   end
@@ -640,7 +652,7 @@ module finger_unit
   logic                    turn_valid3, ready3, odd3, inject3;
   logic [LANE_BITS-1:0]    lane3;
   logic [FINGER_BITS_-1:0] turn_finger3;
-  logic [15:0]             old_since, new_since;
+  logic [13:0]             old_since, new_since;
   logic [11:0]             old_count, new_count;
   logic [5:0]              round3;
 
@@ -648,8 +660,8 @@ module finger_unit
     turn_valid3 <= turn_valid2 && !rst;
     {lane3, turn_finger3, ready3, odd3, inject3, round3} <= {lane2, turn_finger2, ready2, odd2, inject2, round2};
     control3 <= control2;
-    old_since <= since2 - 16'(control2.delay[9:1]);
-    new_since <= since2 - 16'(control2.next_delay[9:1]);
+    old_since <= since2 - 14'(control2.delay[9:1]);
+    new_since <= since2 - 14'(control2.next_delay[9:1]);
     old_count <= count2 - 12'(control2.delay[9:1]);
     new_count <= count2 - 12'(control2.next_delay[9:1]);
   end
@@ -669,10 +681,10 @@ module finger_unit
     logic     old_negative, new_negative, old_near, new_near;
     logic [3:0] old_back;
     now = control3;
-    old_negative = old_since[15];
-    new_negative = new_since[15];
-    old_near = old_since[15:4] == '0;
-    new_near = new_since[15:4] == '0;
+    old_negative = old_since[13];
+    new_negative = new_since[13];
+    old_near = old_since[13:4] == '0;
+    new_near = new_since[13:4] == '0;
     old_back = old_count[3:0];
 
     commit = now.pending && (now.kind == KIND_RELEASE ? !old_negative : !new_negative);
@@ -712,19 +724,28 @@ module finger_unit
       control_next.pending = 1'b1;
       control_next.kind = record_kind;
       control_next.next_delay = record_delay;
-      control_next.start = record_start[15:0];
+      control_next.slot = record_start[13:4];
     end
   end
 
-  // the sweep after a reset clears only the flags, the rest is unused then
-  always_ff @(posedge clk)
-    if (reset_sweep || turn_valid3) begin
-      control_t word;
-      word = control_next;
-      if (reset_sweep)
-        {word.valid, word.pending, word.fresh} = '0;
-      control[reset_sweep ? sweep_finger : turn_finger3] <= word;
-    end
+  // The control words sit in one block RAM. The sweep after a reset clears
+  // only the flags, because the other fields are unused then.
+  control_t control_write;
+
+  always_comb begin
+    control_write = control_next;
+    if (reset_sweep)
+      {control_write.valid, control_write.pending, control_write.fresh} = '0;
+  end
+
+  ebr_sdp #(.WIDTH(36)) u_control (
+    .clk,
+    .wr_enable (reset_sweep || turn_valid3),
+    .wr_addr   (9'(reset_sweep ? sweep_finger : turn_finger3)),
+    .wr_data   (control_write),
+    .rd_addr   (9'(issue_finger)),
+    .rd_data   (control_word)
+  );
 
   // stages 5 to 7: the code ring is read, then the group starts
   typedef struct packed {
@@ -755,10 +776,10 @@ module finger_unit
     turn4.bank <= new_finish && control3.kind == KIND_ASSIGN ? !control3.bank : control3.bank;
     turn4.fresh_assign <= new_finish ? control3.kind == KIND_ASSIGN || control3.fresh : control3.fresh;
     turn4.drop <= turn_valid3 && drop;
-    turn4.drop_symbol <= control3.start[11:4] - 8'd1;
+    turn4.drop_symbol <= control3.slot[7:0] - 8'd1;
     turn4.drop_bank <= control3.bank;
     ring_read_address <= {user_of(turn_finger3),
-                          finish ? finish_symbol[RING_BITS-1:0] : control3.start[4 +: RING_BITS]};
+                          finish ? finish_symbol[RING_BITS-1:0] : control3.slot[RING_BITS-1:0]};
     turn5 <= turn4;
     turn6 <= turn5;
     if (rst) begin
