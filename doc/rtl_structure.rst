@@ -50,7 +50,7 @@ directory           contents
                     ``grid_accum``), ``path_detector`` with ``finger_alloc``,
                     ``report_tx`` and ``dump_tx``, ``finger_bank`` with
                     ``finger_links``, ``finger_table``, ``finger_queue``, ``finger_blocks`` and
-                    ``finger_unit`` (``finger_lane``), the simulation checkers
+                    ``finger_unit`` (``finger_group``), the simulation checkers
                     ``grid_bank_check`` and ``xbar_pass_check``, and the
                     generated tables
                     ``chip_taps.svh`` and ``code_jump.svh``
@@ -974,14 +974,15 @@ flag agrees with its counter.
 Finger unit
 -----------
 
-``finger_unit`` (``rtl/core/finger_unit.sv`` with ``finger_lane.sv``) serves
+``finger_unit`` (``rtl/core/finger_unit.sv`` with ``finger_group.sv``) serves
 a quarter of the users in ``clk_finger``: unit ``k`` has users ``8k`` to
 ``8k + 7`` on all eight antennas in A, or users ``16k`` to ``16k + 15`` on the
 four antennas of their sector in B, with ``SLOTS_PER_USER`` finger slots each.
-The bank holds four units. A unit takes one sampling instant per word and
-runs a round of 16 cycles for every two samples. In each round every finger
-slot is visited once and takes one chip of its own delay on each antenna. The
-finished symbols are weighted and added into each user's sum, and the sum
+The bank holds four units. A unit writes every sampling instant into a short
+block-RAM window and runs a round of 16 cycles for every two samples. In each
+round every despreader group takes one of its 16 fingers and despreads that
+finger's newest finished data symbol, all 16 chips on every antenna, in 16
+cycles. The finished symbols are weighted and added into each user's sum, and the sum
 leaves as a soft symbol a fixed number of slots after the user's delay-0
 symbol, once every delay has finished it. The pilot sums feed one adaptation
 processor that rotates a new finger's weights and then steps them by
@@ -1028,11 +1029,11 @@ port                      dir   width  meaning
 The unit sees ``sample_time`` only through the words. It starts on the first
 word with an even time ``t0``, reduces ``t0 / 2`` modulo 50,000 bit by bit to
 get its chip period in the radio frame, and from then on counts. Round ``r``
-uses the window of samples ``2r``, ``2r + 1`` and ``2r + 2``, and it starts
-when the two newer ones are in its two-word queue. Words arrive from the FIFO
-at the sample rate, so rounds follow each other with at most a few idle cycles
-between them. The unit does not recover from a gap in the words without a
-reset.
+starts once sample ``2r + 2`` is in, and the unit takes no word more than 16
+samples beyond the next round, which keeps every sample that a turn reads in
+its window. Words arrive from the FIFO at the sample rate, so rounds follow
+each other with at most a few idle cycles between them. The unit does not
+recover from a gap in the words without a reset.
 
 The sizes follow from the variant and ``SLOTS_PER_USER``:
 
@@ -1041,8 +1042,9 @@ quantity                     A, 4 slots  B, 4 slots  A, 6 slots  B, 6 slots
 ===========================  ==========  ==========  ==========  ==========
 users                        8           16          8           16
 finger slots                 32          64          48          96
-lanes of 16 slots            2           4           3           6
-chip ring entries per lane   4 x 256     4 x 512     4 x 256     4 x 512
+groups of 16 slots           2           4           3           6
+window EBRs per group        5           3           5           3
+code ring words              8 x 32      16 x 64     8 x 32      16 x 64
 combiner busy                50%         50%         75%         75%
 adaptation busy, all active  80%         98%         121%        148%
 soft-symbol latency, slots   19          35          19          35
@@ -1055,52 +1057,80 @@ added. Their two extra slots per user cannot be named by ``assign_record_t``,
 whose slot field has two bits, and the six-slot build is synthesized and
 placed but not simulated.
 
-Lanes
-~~~~~
+Groups and turns
+~~~~~~~~~~~~~~~~
 
-A lane holds 16 consecutive finger slots of the unit, slot ``k`` being finger
-``k mod SLOTS_PER_USER`` of user ``k div SLOTS_PER_USER``, so a lane serves at
-most four users. Each lane generates the codes of its own users: at the first
-slot of a user in every round, the user's x and y states (distributed RAM) give
-the chip of the round's delay-0 chip period, which is written into a block-RAM
-ring at the round number, and the states step, or restart at chip 49,999. A
-finger at delay ``d`` reads the ring ``d >> 1`` entries behind and takes
-sample ``2r + (o_u mod 2) + (d mod 2)`` of the window, so one ring of ``ND / 2``
-entries per user covers every delay and parity, with no sample buffer. A
-user's chip of the round is written at the user's first slot, before any of
-the user's slots read the ring, because a slot's read leaves three cycles
-after its position. A slot's despread and sums come two cycles after the read,
-at position ``s + 5``, so the window moves at position 4, after the last slot
-of the previous round has used it.
+A group holds 16 consecutive finger slots of the unit, slot ``k`` being finger
+``k mod SLOTS_PER_USER`` of user ``k div SLOTS_PER_USER``, so group ``g``
+serves fingers ``16g`` to ``16g + 15``. Each group has its own copy of the
+sample window (``ebr_sdp`` blocks of 512 x 36), because every group reads one
+word in every cycle. A word is one sampling instant of the unit's antennas,
+22 bits per antenna. The unit writes each sample four times, once for each
+chip value ``c`` at address ``{c, t mod 128}``, as ``conj(c) f`` in the
+``I + Q``, ``I - Q`` form. A negative part is written as its one's
+complement, and the group adds the missing one as the carry into its adder,
+so a chip costs one add per component and no operand logic. The write takes
+four cycles, so the unit takes at most one word in four cycles.
 
-A new user table entry starts the code loader, which steps x and y from chip
-0 at one chip per cycle until they stand at the user's current chip and hands
-them to the user's lanes. The loader serves one user at a time and needs up to
-about 53,000 cycles (0.67 ms) per user, so a user can have working fingers
-only that long after its entry, and its ring holds valid chips ``ND / 2``
-rounds later. An entry must be written while the user's fingers are free.
+In round ``r`` group ``g`` takes its finger ``16g + (r mod 16)`` at position
+``g * NA / 2``. Its turn covers the finger's rounds ``r - 15`` to ``r``, and
+in them at most one symbol ends at the delay in force at that round. The turn
+reads the finger's control word (one block RAM for the unit), works out from
+the pending record whether the old or the new delay finishes a symbol there,
+reads that symbol's code word from the code ring and then reads its 16
+chips, sample ``2(r - k - 15) + (o_u mod 2) + (d mod 2) + 2j`` for chip ``j``,
+where ``r - k`` is the round of the symbol's last chip. The early sum is
+copied after chip 7, and the whole-symbol sum leaves the adders after chip
+15 in the cycle in which the combiner takes it. Because every turn of a
+finger is exactly 16 rounds after the last one, each symbol of each finger
+is despread exactly once, even when a word arrives a cycle early or late.
+A symbol is taken by the combiner at most 17 rounds after its last chip.
 
-Each slot's control word (distributed RAM) holds the current delay and at most
-one pending record. The record processor finds a record's lane and slot, and
-the round of the delay-0 chip 0 of slot ``n``, the first slot whose ``T`` is at
-or after the effect time, and writes it into the slot at the slot's visit. A
-second record for the same slot waits until the first has taken effect, and
-meanwhile ``record_ready`` is low. With ``R = (T_n - (o_u mod 2)) / 2`` the
-round of slot ``n``'s delay-0 chip 0, the old delay stops at round ``R + (d >>
-1)`` and the new one starts at ``R + (d' >> 1)``. A symbol that the old delay
-has not finished by then is dropped, as the specification's record rules
-give. A record must reach its slot before the new delay's first round,
-or the finger starts in the middle of a symbol.
+===================  =====================================================
+pipeline step        cycles after the issue
+===================  =====================================================
+control word read    2
+decision and write   4
+code ring read       5 and 6
+chip addresses       7 to 22
+combiner takes it    24
+===================  =====================================================
 
-Per antenna the lane keeps three distributed memories indexed by slot: the
-running chip sum ``S``, the early-half sum ``E`` after chip 7, and ``E`` and
-``S`` of the last finished symbol. The window holds each sample as ``I + Q``
-and ``I - Q``, so that ``conj(S) f`` is one of them, possibly negated, on each
-component, and a chip costs one add or subtract per component. The data value
-of a symbol is ``E - (S - E)`` and its pilot part is ``S``. A symbol's meta
-word (distributed RAM) marks it as waiting and carries its slot number, its
-pilot edges, whether it is the first of a new assignment, and whether a kept
-move dropped it.
+The groups finish ``NA / 2`` cycles apart, which is the combiner's time per
+symbol, so each finished symbol finds the combiner free. The rest of the
+round leaves free cycles (8 in A and B with four slots, 4 with six).
+
+Each finger's control word holds the current delay, the bank, whether its
+first symbol after an assignment has not yet finished, and at most one
+pending record (kind, new delay and the low 10 bits of the slot ``n`` at which
+it takes effect). With ``R = 16 n + (o_u >> 1) mod 16`` the round of slot
+``n``'s delay-0 chip 0, the old delay stops at round ``R + (d >> 1)`` and the
+new one starts at ``R + (d' >> 1)``, as in the specification's record rules.
+A kept move one half-chip down from an even delay drops the old symbol of
+slot ``n - 1``. That symbol goes to the combiner on its own, with zero data
+and its pilot edges, in a free cycle of the round before its finger's next
+symbol. A record is written into the control word at its finger's turn, so it
+must reach the unit at least 16 rounds (32 samples) before the old delay's
+last round, and records leave the core about 1,000 samples ahead.
+
+Code engine
+~~~~~~~~~~~
+
+Each user's generator state (the x and y registers at an even chip) sits in
+distributed RAM and is stepped two chips per cycle in place. The round of a
+user's delay-0 chip 0 marks the user, and the engine then generates the
+user's next data symbol in eight cycles and writes it into the code ring, one
+36-bit word per user and slot: 32 bits of chips, the pilot edges of the
+symbol and those of the symbol before it, for a dropped symbol. The ring
+keeps 32 slots per user in A and 64 in B, and a turn at the largest delay
+reads a word 17 or 33 slots old.
+
+A new user table entry starts the loader, which steps the user's entry from
+chip 0 in the cycles that the generation leaves free, at two chips a step,
+until it stands at the user's next data-symbol boundary, and then hands it to
+the generator. The generation takes at most half of the cycles (B), so a
+load takes at most 50,000 cycles (6,250 samples) plus the wait for the
+boundary. An entry must be written while the user's fingers are free.
 
 Combiner and user sums
 ~~~~~~~~~~~~~~~~~~~~~~

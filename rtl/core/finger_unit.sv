@@ -146,7 +146,7 @@ module finger_unit
   logic        running;
   logic [3:0]  position;
   logic        sweep_done;
-  logic        end_round, start_round_late;
+  logic        end_round;
 
   assign end_round = running && position == 4'd15;
   assign start_round = prime_state == READY && sweep_done && ahead >= 5'd2 && (!running || end_round);
@@ -162,9 +162,7 @@ module finger_unit
       position <= '0;
       sample_gap <= 1'b0;
       ahead <= '0;
-      start_round_late <= 1'b0;
     end else begin
-      start_round_late <= start_round;
       case (prime_state)
         PRIME:
           if (accept && !sample_time[0]) begin
@@ -248,7 +246,11 @@ module finger_unit
   logic [7:0]           code_slot [USERS];
   logic [USERS-1:0]     user_loaded, generate_pending;
 
-  logic                 loader_busy, loader_fresh;
+  logic                 loader_busy;
+  logic [1:0]           loader_fresh;
+  logic [2:0]           start_history;
+  logic [15:0]          loader_distance;
+  logic [7:0]           loader_slot_early;
   logic [USER_BITS-1:0] loader_user;
   logic [15:0]          loader_chip, loader_target;
   logic [7:0]           loader_slot;
@@ -310,12 +312,12 @@ module finger_unit
   always_comb begin
     logic [24:0] x, y;
     logic        z1_even, z1_odd, z2;
-    engine_generate = burst || any_pending;
-    engine_user = burst ? burst_user : any_pending ? pending_user : loader_user;
-    load_init = !engine_generate && loader_busy && loader_fresh;
-    load_step = !engine_generate && loader_busy && !loader_fresh && loader_chip != loader_target;
-    handover = !engine_generate && loader_busy && !loader_fresh && loader_chip == loader_target
-               && !start_round && !start_round_late && !(user_mine && user_here == loader_user);
+    engine_generate = burst;
+    engine_user = burst ? burst_user : loader_user;
+    load_init = !burst && loader_busy && loader_fresh == 2'd2;
+    load_step = !burst && loader_busy && loader_fresh == 2'd0 && loader_chip != loader_target;
+    handover = !burst && loader_busy && loader_fresh == 2'd0 && loader_chip == loader_target
+               && start_history == '0 && !(user_mine && user_here == loader_user);
 
     state_now = code_state[engine_user];
     symbol_now = code_symbol[engine_user];
@@ -356,12 +358,16 @@ module finger_unit
   // The loader aims at the first symbol boundary after the current round, so
   // that the round which marks the user for its next symbol comes after the
   // hand-over.
+  // The target is formed over two cycles, so the hand-over waits three
+  // cycles after each round start and two after the loader takes a user.
   always_ff @(posedge clk) begin
-    logic [15:0] chip, boundary;
-    chip = frame_distance(frame_chip, chip_offset[loader_user]);
-    boundary = {chip[15:4], 4'd0} + 16'd16;
+    logic [15:0] boundary;
+    loader_distance <= frame_distance(frame_chip, chip_offset[loader_user]);
+    loader_slot_early <= 8'((round_now[11:0] - 12'(chip_offset[loader_user][3:0])) >> 4) + 8'd1;
+    boundary = {loader_distance[15:4], 4'd0} + 16'd16;
     loader_target <= boundary == CHIPS_PER_FRAME_16 ? 16'd0 : boundary;
-    loader_slot <= 8'((round_now[11:0] - 12'(chip_offset[loader_user][3:0])) >> 4) + 8'd1;
+    loader_slot <= loader_slot_early;
+    start_history <= rst ? '0 : {start_history[1:0], start_round};
   end
 
   always_ff @(posedge clk)
@@ -373,16 +379,16 @@ module finger_unit
       generate_pending <= '0;
       burst <= 1'b0;
     end else begin
-      if (burst) begin
+      // the next user is claimed a cycle before its burst
+      if (burst && burst_step != 3'd7)
         burst_step <= burst_step + 3'd1;
-        if (burst_step == 3'd7)
-          burst <= 1'b0;
-      end else if (any_pending) begin
+      else if (any_pending) begin
         burst <= 1'b1;
         burst_user <= pending_user;
-        burst_step <= 3'd1;
+        burst_step <= 3'd0;
         generate_pending[pending_user] <= 1'b0;
-      end
+      end else
+        burst <= 1'b0;
 
       // each loaded user is marked in the rounds of its delay-0 chip 0
       if (start_round)
@@ -399,7 +405,7 @@ module finger_unit
       if (!loader_busy) begin
         if (any_load && prime_state == READY) begin
           loader_busy <= 1'b1;
-          loader_fresh <= 1'b1;
+          loader_fresh <= 2'd2;
           loader_user <= next_load;
           loader_chip <= '0;
           if (!(user_mine && user_here == next_load))
@@ -408,8 +414,8 @@ module finger_unit
       end else if (user_mine && user_here == loader_user)
         loader_busy <= 1'b0;
       else begin
-        if (load_init)
-          loader_fresh <= 1'b0;
+        if (load_init || loader_fresh == 2'd1)
+          loader_fresh <= loader_fresh - 2'd1;
         if (load_step)
           loader_chip <= loader_chip == CHIPS_PER_FRAME_16 - 16'd2 ? 16'd0 : loader_chip + 16'd2;
         if (handover) begin
