@@ -742,32 +742,45 @@ Finger unit
 A finger unit runs at 80 MHz in ``clk_finger``, where a sample takes 8 cycles
 and a chip 16. Its 256 finger-antennas (32 fingers of 8 antennas in A, 64 of 4
 in B) each take one chip per chip period, so a unit performs 16 chip
-operations per cycle, on two lanes of 16 slots and 8 antennas in A or four
-lanes of 4 antennas in B. With six slots per user there are 3 or 6 lanes and
-24 operations per cycle.
+operations per cycle. A group of 16 fingers despreads one finger's data symbol
+in 16 cycles, one sampling instant of all the unit's antennas per cycle, so a
+group finishes its 16 fingers in the 256 cycles of a data symbol and is busy
+every cycle. A unit has 2 groups of 8 antennas in A and 4 of 4 antennas in B,
+and 3 or 6 groups with six slots per user.
+
+Each group reads its own copy of the sample window, 22 bits per antenna, so
+the windows take 2 x 5 EBRs in A and 4 x 3 in B. A turn reads samples back to
+``2r - 60`` and the unit takes at most 16 samples beyond ``2r``, while rounds
+up to three behind may still be read, so 128 samples of each of the four chip
+values fill the 512 words of a block. The code ring takes one EBR in A (8
+users x 32 slots) and two in B (16 x 64), because a turn at delay 1,023 reads
+a code word 33 slots old. The control words of all fingers take one more. A
+unit of A then has 12 EBRs in its front and B 15.
 
 The combiner weights a finger's finished symbol with ``NA`` complex products,
 which makes 32 x 8 = 64 x 4 = 256 products in the 256 cycles of a data symbol.
-It takes a symbol only at its slot's visit, once per round, and a symbol waits
-in its lane for at most 16 rounds before the next one overwrites it. With one
-antenna per cycle the combiner would need every cycle, and the visits of the
-waiting symbols do not line up with its free cycles: with every slot busy the
-unit bench then loses symbols. The combiner therefore takes two antennas per
-cycle and is busy half the time (75% with six slots).
+It takes two antennas per cycle and is busy half the time (75% with six
+slots). The groups finish ``NA / 2`` cycles apart, so the combiner takes each
+symbol in the cycle it leaves its group, and no finished symbol is stored.
 
 An adaptation job takes 103 cycles in A and 63 in B (counted in the unit
 bench). A pilot symbol lasts 256 x 16 = 4,096 cycles, so with every slot
 active the adaptation is busy 32 x 103 / 4,096 = 80% of the time in A and
 64 x 63 / 4,096 = 98% in B. A job's weights apply 17 symbols (272 rounds)
-after its pilot's last symbol, and that symbol is taken at most 16 rounds
-after it ends. If every finger's pilot ended in the same round, the last job
-would finish 3,296 cycles (206 rounds) later in A and 4,032 cycles (252
-rounds) later in B, so B keeps only 4 rounds of margin. With six slots the
+after its pilot's last symbol. A finger's symbols are taken exactly 16
+rounds apart, at most 17 rounds after their last chip, so a job has 272
+rounds from the capture of its pilot's last symbol. If every finger's pilot
+ended in the same round, the last job would finish 3,296 cycles (206 rounds)
+after the first capture in A and 4,032 cycles (252 rounds) in B, so B keeps
+at least 4 rounds of margin. With six slots the
 adaptation would need 121% and 148%, and it is not built for that.
 
 A soft symbol leaves ``ND / 32 + 3`` slots after the user's delay-0 symbol,
-61 us in A and 112 us in B. An assignment record must be in its slot before
-the round of the new delay's first chip. Records leave the core about 1,170
+61 us in A and 112 us in B. The last symbol of a slot at the largest delay is
+combined within 18 rounds of its last chip, against the 33 that this
+latency leaves. An assignment record must reach the unit 16 rounds (32
+samples) before the old delay's last round, because it is written at its
+finger's turn. Records leave the core about 1,170
 samples (117 us) before their effect time, which is far more than the unit's
 record processor needs, so the budget for the record crossing is unchanged.
 

@@ -903,7 +903,8 @@ boundary time of the commit response, and the old one when it ends 1,024
 samples or more before it. In between it may use either.
 
 A unit loads the code of each user written into it by stepping from chip 0,
-one chip per cycle, until it stands at the user's current chip. It loads one
+two chips at a time in the cycles that its code generation leaves free, until
+it stands at the user's next data-symbol boundary. It loads one
 user at a time, lowest user first, in up to 53,000 cycles (6,700 samples)
 each. A finger whose assignment takes effect before its user's code is
 loaded despreads with a wrong code, adapts on it, and is not defined until

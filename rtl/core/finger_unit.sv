@@ -829,7 +829,9 @@ module finger_unit
   // Capture. A finished symbol is taken in the cycle it leaves its group. A
   // dropped symbol waits in its lane and is taken in a cycle in which no
   // group finishes within the combiner's next GAP - 1 cycles, which the gap
-  // after the last group of a round always leaves.
+  // after the last group of a round always leaves. The combiner's busy
+  // cycles are counted here as well, so that no capture waits on its
+  // combinational free signal, which serves only to flag a lost symbol.
   logic [LANES-1:0]              lane_fresh, capture_grant;
   logic                          combiner_free;
   logic [LANES-1:0]              drop_waiting;
@@ -838,6 +840,7 @@ module finger_unit
   logic [LANES-1:0][1:0]         drop_edges;
   logic [LANES-1:0]              drop_bank;
   logic                          drop_clear;
+  logic [GROUP_BITS:0]           combiner_busy;
 
   logic [LANES-1:0]              lane_captured, lane_lost;
   logic [LANES-1:0][3:0]         lane_captured_slot;
@@ -846,7 +849,15 @@ module finger_unit
   logic [LANES-1:0][3:0]         lane_captured_flags;
   logic [LANES-1:0][NA-1:0][63:0] lane_captured_data;
 
-  assign drop_clear = combiner_free && !(|group_finished) && !(|group_soon);
+  assign drop_clear = combiner_busy == '0 && !(|group_finished) && !(|group_soon);
+
+  always_ff @(posedge clk)
+    if (rst)
+      combiner_busy <= '0;
+    else if (|capture_grant)
+      combiner_busy <= (GROUP_BITS+1)'(GAP - 1);
+    else if (combiner_busy != '0)
+      combiner_busy <= combiner_busy - 1'b1;
 
   always_comb begin
     logic taken;
@@ -854,7 +865,7 @@ module finger_unit
     for (int l = 0; l < LANES; l++) begin
       lane_fresh[l] = group_finished[l] || (drop_waiting[l] && drop_clear && !taken);
       taken = taken || drop_waiting[l];
-      capture_grant[l] = lane_fresh[l] && combiner_free;
+      capture_grant[l] = lane_fresh[l];
       lane_captured[l] = capture_grant[l];
       lane_captured_slot[l] = group_finished[l] ? group_slot[l] : drop_slot[l];
       lane_captured_symbol[l] = group_finished[l] ? group_symbol[l] : drop_symbol[l];
