@@ -805,18 +805,16 @@ budget row, whole bank      11,000     8,000     24        16
 The unit is far over its quarter of the row, and the row is not raised. The
 causes, in order of size:
 
-* Chip-rate state. Each finger-antenna keeps four 32-bit words (running sum,
-  early sum, and the finished pair the combiner takes later), 256 x 128 bits
-  = 32 kbit per unit in 512 distributed RAM blocks of 16 x 4 bits. They
-  cannot move to block RAM, because a lane writes 64 bits for each of its
-  antennas in the same cycle. The finished pair exists only because the
-  combiner cannot take every symbol when it ends, and the early sum because
-  the data value needs the two half-symbol sums.
+* Chip-rate state. Each finger-antenna kept four 32-bit words (running sum,
+  early sum, and the finished pair the combiner took later), 256 x 128 bits
+  = 32 kbit per unit in 512 distributed RAM blocks of 16 x 4 bits, because a
+  lane wrote 64 bits for each of its antennas in the same cycle. The groups
+  below replace them.
 * Multipliers. Two combiner lanes of four real products take 8, and the
   adaptation's 21 x 21-bit product, split into four parts, takes 4, against 4
   per unit. The adaptation's operands are wider than 18 bits because the
   pilot sums need 20. The three-product form could save 2 of the combiner's.
-* Block RAM. The chip rings take one per lane, the two weight copies 4, the
+* Block RAM. The chip rings took one per lane, the two weight copies 4, the
   open and finished pilot sums 8 (40-bit words in 36-bit blocks) and the user
   sums 3 in A and 5 in B, against 6 per unit.
 * Flip-flops. The sample window and queue hold 880, the captured symbol 512,
@@ -829,6 +827,34 @@ through its code state memory, three quarters of it routing. With six slots
 the third lane's path from the capture arbitration into the combiner's held
 registers limits the seeds to 75.9 to 90.9 MHz, and the goal is not met. The
 six-slot build takes a thirteenth multiplier, which was not traced.
+
+The front of the unit was then rebuilt around despreader groups that read
+block-RAM sample windows (``doc/rtl_structure.rst``), and the thirteenth
+multiplier turned out to be the record processor's ``user * 6``. The front
+alone (everything before the combiner, without the weight banks) was
+synthesized by cutting ``finger_unit.sv`` at the combiner, at commit
+3581d69 (``runs/2026-12-22-finger-front.md``). LUT4 here is the plan's count,
+LUT4 + 2 x CCU2C + 4 x DPR16X4 from ``synth_ecp5``.
+
+==========================  =========  ========  ========  ==========
+front of one unit           LUT4       FF        EBR       MULT18X18D
+==========================  =========  ========  ========  ==========
+A, lanes, 73f2baa           7,812      2,649     2         0
+A, 4 slots per user         2,218      2,277     12        0
+A, 6 slots per user         2,593      2,906     17        0
+B, lanes, 73f2baa           10,139     3,451     4         0
+B, 4 slots per user         2,386      2,490     15        0
+B, 6 slots per user         2,927      3,227     21        0
+==========================  =========  ========  ========  ==========
+
+The whole unit of A with four slots is 7,877 LUT4, 5,612 flip-flops, 27 EBRs
+and 12 multipliers, against 13,441 before. The front's own goal of 1,500 LUT4
+is missed by half. The 32 sum registers of 16 bits take 512, the sample
+writer's ``I + Q`` and ``I - Q`` adders 192 and its four chip variants 176,
+so the despreading alone takes 880 before any control. ``make ooc
+UNIT=finger_unit VARIANT=A OOC_TARGET=107`` at 3581d69 reaches 112.8, 117.9,
+121.6 and 102.5 MHz on seeds 1 to 4, and the worst path of every seed lies in
+the combiner or the adaptation.
 
 Finger bank around the units
 ----------------------------

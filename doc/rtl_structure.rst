@@ -1022,8 +1022,8 @@ port                      dir   width  meaning
 ``soft_slot``             out   27     slot number ``s``
 ``soft_i``, ``soft_q``    out   16     ``q[s]``, two's complement
 ``sample_gap``            out   1      sticky: a word's time did not follow the last one
-``symbol_lost``           out   1      sticky: a finished symbol was overwritten before
-                                       the combiner took it
+``symbol_lost``           out   1      sticky: a finished symbol met a busy combiner, or a
+                                       dropped one was not taken in time
 ========================  ====  =====  =====================================================
 
 The unit sees ``sample_time`` only through the words. It starts on the first
@@ -1084,7 +1084,7 @@ copied after chip 7, and the whole-symbol sum leaves the adders after chip
 15 in the cycle in which the combiner takes it. Because every turn of a
 finger is exactly 16 rounds after the last one, each symbol of each finger
 is despread exactly once, even when a word arrives a cycle early or late.
-A symbol is taken by the combiner at most 17 rounds after its last chip.
+A symbol is taken by the combiner at most 18 rounds after its last chip.
 
 ===================  =====================================================
 pipeline step        cycles after the issue
@@ -1092,8 +1092,9 @@ pipeline step        cycles after the issue
 control word read    2
 decision and write   4
 code ring read       5 and 6
-chip addresses       7 to 22
-combiner takes it    24
+group starts         7
+chip addresses       8 to 23
+combiner takes it    25
 ===================  =====================================================
 
 The groups finish ``NA / 2`` cycles apart, which is the combiner's time per
@@ -1135,8 +1136,8 @@ boundary. An entry must be written while the user's fingers are free.
 Combiner and user sums
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At each slot's visit the combiner takes a waiting symbol if it is free,
-checking the lanes in an order that rotates every round. It then spends
+The combiner takes each finished symbol in the cycle it leaves its group,
+and a dropped symbol in a free cycle. It then spends
 ``NA / 2`` cycles on it, two antennas per cycle on two multiplier lanes of four
 real products each, with the weights read from block RAM. Each finger has a
 symbol-rate state word (distributed RAM): assignment epoch, joined, the bank
