@@ -53,11 +53,30 @@ All at 3581d69 unless stated.
     PASS finger B        16423 symbols compared, 10544 of them nonzero
                          64 fingers, 64 in a sum, 2703 pilot steps, 31 symbols dropped by moves
 
-CORRUPT_RESULT
+`tb/unit/finger/run.py --corrupt` fails in both variants, as it must (FAIL
+finger A, FAIL finger B, with the symbols after the flipped bit differing).
 
-BANK_RESULT
+`make unit-bank` passes all six runs (normal, finger reset and core reset in A
+and B), so `tb/unit/bank/known_misses.txt` lists nothing:
 
-TOP_RESULT
+    PASS bank normal A     run: 124 blocks, 31040 entries compared, 4045 nonzero
+    PASS bank normal B     run: 280 blocks, 69248 entries compared, 4940 nonzero
+    PASS bank core-reset B after: 216 blocks, 55296 entries compared, 1429 nonzero
+
+The top-level soft-symbol cases, `python3 tb/top/run_case.py
+tests/cases/<case>.json --variant A|B --jobs 2`, pass in both variants
+(`tb_soft_upper` is a B case only):
+
+| case | A | B |
+|---|---|---|
+| `tb_soft_users` | PASS, 594 frames | PASS, 673 frames |
+| `tb_soft_upper` | | PASS, 364 frames |
+| `tb_soft_pause` | PASS, 418 frames | PASS, 335 frames |
+| `tb_finger_reset` | PASS, 507 frames | PASS, 513 frames |
+| `tb_basic` | PASS, 301 frames | PASS, 109 frames |
+
+`make lint-A` reports no blocking message. The whole CI set of top-level
+cases (`tb/top/run_all.sh`) was not run.
 
 ## Timing
 
