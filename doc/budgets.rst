@@ -750,7 +750,7 @@ and 3 or 6 groups with six slots per user.
 
 Each group reads its own copy of the sample window, 22 bits per antenna, so
 the windows take 2 x 5 EBRs in A and 4 x 3 in B. A turn reads samples back to
-``2r - 60`` and the unit takes at most 16 samples beyond ``2r``, while rounds
+``2r - 60`` and the unit takes at most 15 samples beyond ``2r``, while rounds
 up to three behind may still be read, so 128 samples of each of the four chip
 values fill the 512 words of a block. The code ring takes one EBR in A (8
 users x 32 slots) and two in B (16 x 64), because a turn at delay 1,023 reads

@@ -1029,9 +1029,9 @@ port                      dir   width  meaning
 The unit sees ``sample_time`` only through the words. It starts on the first
 word with an even time ``t0``, reduces ``t0 / 2`` modulo 50,000 bit by bit to
 get its chip period in the radio frame, and from then on counts. Round ``r``
-starts once sample ``2r + 2`` is in, and the unit takes no word more than 16
-samples beyond the next round, which keeps every sample that a turn reads in
-its window. Words arrive from the FIFO at the sample rate, so rounds follow
+starts once sample ``2r + 2`` is in, and the unit takes no word more than 15
+samples beyond sample ``2r`` of the next round, which keeps every sample that
+a turn reads in its window. Words arrive from the FIFO at the sample rate, so rounds follow
 each other with at most a few idle cycles between them. The unit does not
 recover from a gap in the words without a reset.
 

@@ -173,7 +173,7 @@ only documents and run records.
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine and the 16 bank write multiplexers 2,496 LUT4, which is the whole row before the sequencer (`doc/budgets.rst`). The row is not raised. |
 | Detector over its row | 2,577 LUT4 and 1,764 flip-flops against 2,000 and 1,500: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), and the crossing registers to the engines (`runs/2026-12-22-detector-timing.md`). Alone it meets 160 MHz on four seeds in A and three of four in B (169.7 MHz worst met, one B seed under). |
-| Finger unit far over its budget share | One unit of A takes 13,441 LUT4 as the plan counts them (15,343 nextpnr cells), 6,028 flip-flops, 17 EBR and 12 multipliers against a quarter of the bank's row (2,750, 2,000, 6 and 4): the chip sums of 256 finger-antennas fill 32 kbit of distributed RAM, the combiner needs two multiplier lanes, the adaptation four more. Four units would take 64% of the device by that count, so the bank as designed does not fit. |
+| Finger unit far over its budget share | One unit of A took 13,441 LUT4 as the plan counts them (15,343 nextpnr cells), 6,028 flip-flops, 17 EBR and 12 multipliers against a quarter of the bank's row (2,750, 2,000, 6 and 4), because the chip sums of 256 finger-antennas filled 32 kbit of distributed RAM. With the front rebuilt around block-RAM sample windows it takes 7,877 LUT4, 5,612 flip-flops, 27 EBR and 12 multipliers at 3581d69, and the front alone 2,218 LUT4 against its goal of 1,500 (`runs/2026-12-22-finger-front.md`). The combiner and the adaptation are still over their share. |
 | Finger unit timing and load | At 107 MHz A with four slots per user meets the goal on three seeds of four (99.0 to 109.5 MHz); six slots reach 75.9 to 90.9 MHz. The adaptation is 98% busy in B with every slot active. |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
 | SDRAM controller at its clock goal | `clk_sdram` met 133 MHz on all four seeds in its own run (133.0 to 140.8 MHz, `runs/2026-12-22-sdram-unit-timing.md`) and on three of four in `make units` (131.8 MHz worst). |
