@@ -854,7 +854,9 @@ writer's ``I + Q`` and ``I - Q`` adders 192 and its four chip variants 176,
 so the despreading alone takes 880 before any control. ``make ooc
 UNIT=finger_unit VARIANT=A OOC_TARGET=107`` at 3581d69 reaches 112.8, 117.9,
 121.6 and 102.5 MHz on seeds 1 to 4, and the worst path of every seed lies in
-the combiner or the adaptation.
+the combiner or the adaptation. With six slots it reaches 91.2 to 97.8 MHz,
+limited on every seed by the combiner's division of the finger number by six
+on the way to the user sums.
 
 Finger bank around the units
 ----------------------------

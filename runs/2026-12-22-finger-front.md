@@ -105,6 +105,12 @@ adaptation, and seed 4 misses by 4% on the adaptation's bit-length path.
       clk                                        102.52 MHz  goal  107.00  MISSED
     3 of 4 seeds meet every clock
 
+With six slots per user (`OOC_PARAMS="SLOTS_PER_USER=6"`, `JOBS=4`) the unit
+reaches 91.2, 96.8, 97.8 and 92.2 MHz on seeds 1 to 4, with 10,006 logic
+cells, 6,244 flip-flops, 34 EBRs and 12 multipliers. Every seed's worst path
+runs from the combiner's `finger3` through the division by six that finds the
+user into the address of the user sums, in the combiner's part of the unit.
+
 ## What failed on the way
 
 The first group built its sums with the reset after the last chip written as
