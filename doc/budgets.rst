@@ -742,32 +742,45 @@ Finger unit
 A finger unit runs at 80 MHz in ``clk_finger``, where a sample takes 8 cycles
 and a chip 16. Its 256 finger-antennas (32 fingers of 8 antennas in A, 64 of 4
 in B) each take one chip per chip period, so a unit performs 16 chip
-operations per cycle, on two lanes of 16 slots and 8 antennas in A or four
-lanes of 4 antennas in B. With six slots per user there are 3 or 6 lanes and
-24 operations per cycle.
+operations per cycle. A group of 16 fingers despreads one finger's data symbol
+in 16 cycles, one sampling instant of all the unit's antennas per cycle, so a
+group finishes its 16 fingers in the 256 cycles of a data symbol and is busy
+every cycle. A unit has 2 groups of 8 antennas in A and 4 of 4 antennas in B,
+and 3 or 6 groups with six slots per user.
+
+Each group reads its own copy of the sample window, 22 bits per antenna, so
+the windows take 2 x 5 EBRs in A and 4 x 3 in B. A turn reads samples back to
+``2r - 60`` and the unit takes at most 15 samples beyond ``2r``, while rounds
+up to three behind may still be read, so 128 samples of each of the four chip
+values fill the 512 words of a block. The code ring takes one EBR in A (8
+users x 32 slots) and two in B (16 x 64), because a turn at delay 1,023 reads
+a code word 33 slots old. The control words of all fingers take one more. A
+unit of A then has 12 EBRs in its front and B 15.
 
 The combiner weights a finger's finished symbol with ``NA`` complex products,
 which makes 32 x 8 = 64 x 4 = 256 products in the 256 cycles of a data symbol.
-It takes a symbol only at its slot's visit, once per round, and a symbol waits
-in its lane for at most 16 rounds before the next one overwrites it. With one
-antenna per cycle the combiner would need every cycle, and the visits of the
-waiting symbols do not line up with its free cycles: with every slot busy the
-unit bench then loses symbols. The combiner therefore takes two antennas per
-cycle and is busy half the time (75% with six slots).
+It takes two antennas per cycle and is busy half the time (75% with six
+slots). The groups finish ``NA / 2`` cycles apart, so the combiner takes each
+symbol in the cycle it leaves its group, and no finished symbol is stored.
 
 An adaptation job takes 103 cycles in A and 63 in B (counted in the unit
 bench). A pilot symbol lasts 256 x 16 = 4,096 cycles, so with every slot
 active the adaptation is busy 32 x 103 / 4,096 = 80% of the time in A and
 64 x 63 / 4,096 = 98% in B. A job's weights apply 17 symbols (272 rounds)
-after its pilot's last symbol, and that symbol is taken at most 16 rounds
-after it ends. If every finger's pilot ended in the same round, the last job
-would finish 3,296 cycles (206 rounds) later in A and 4,032 cycles (252
-rounds) later in B, so B keeps only 4 rounds of margin. With six slots the
+after its pilot's last symbol. A finger's symbols are taken exactly 16
+rounds apart, at most 17 rounds after their last chip, so a job has 272
+rounds from the capture of its pilot's last symbol. If every finger's pilot
+ended in the same round, the last job would finish 3,296 cycles (206 rounds)
+after the first capture in A and 4,032 cycles (252 rounds) in B, so B keeps
+at least 4 rounds of margin. With six slots the
 adaptation would need 121% and 148%, and it is not built for that.
 
 A soft symbol leaves ``ND / 32 + 3`` slots after the user's delay-0 symbol,
-61 us in A and 112 us in B. An assignment record must be in its slot before
-the round of the new delay's first chip. Records leave the core about 1,170
+61 us in A and 112 us in B. The last symbol of a slot at the largest delay is
+combined within 18 rounds of its last chip, against the 33 that this
+latency leaves. An assignment record must reach the unit 16 rounds (32
+samples) before the old delay's last round, because it is written at its
+finger's turn. Records leave the core about 1,170
 samples (117 us) before their effect time, which is far more than the unit's
 record processor needs, so the budget for the record crossing is unchanged.
 
@@ -792,18 +805,16 @@ budget row, whole bank      11,000     8,000     24        16
 The unit is far over its quarter of the row, and the row is not raised. The
 causes, in order of size:
 
-* Chip-rate state. Each finger-antenna keeps four 32-bit words (running sum,
-  early sum, and the finished pair the combiner takes later), 256 x 128 bits
-  = 32 kbit per unit in 512 distributed RAM blocks of 16 x 4 bits. They
-  cannot move to block RAM, because a lane writes 64 bits for each of its
-  antennas in the same cycle. The finished pair exists only because the
-  combiner cannot take every symbol when it ends, and the early sum because
-  the data value needs the two half-symbol sums.
+* Chip-rate state. Each finger-antenna kept four 32-bit words (running sum,
+  early sum, and the finished pair the combiner took later), 256 x 128 bits
+  = 32 kbit per unit in 512 distributed RAM blocks of 16 x 4 bits, because a
+  lane wrote 64 bits for each of its antennas in the same cycle. The groups
+  below replace them.
 * Multipliers. Two combiner lanes of four real products take 8, and the
   adaptation's 21 x 21-bit product, split into four parts, takes 4, against 4
   per unit. The adaptation's operands are wider than 18 bits because the
   pilot sums need 20. The three-product form could save 2 of the combiner's.
-* Block RAM. The chip rings take one per lane, the two weight copies 4, the
+* Block RAM. The chip rings took one per lane, the two weight copies 4, the
   open and finished pilot sums 8 (40-bit words in 36-bit blocks) and the user
   sums 3 in A and 5 in B, against 6 per unit.
 * Flip-flops. The sample window and queue hold 880, the captured symbol 512,
@@ -816,6 +827,36 @@ through its code state memory, three quarters of it routing. With six slots
 the third lane's path from the capture arbitration into the combiner's held
 registers limits the seeds to 75.9 to 90.9 MHz, and the goal is not met. The
 six-slot build takes a thirteenth multiplier, which was not traced.
+
+The front of the unit was then rebuilt around despreader groups that read
+block-RAM sample windows (``doc/rtl_structure.rst``), and the thirteenth
+multiplier turned out to be the record processor's ``user * 6``. The front
+alone (everything before the combiner, without the weight banks) was
+synthesized by cutting ``finger_unit.sv`` at the combiner, at commit
+3581d69 (``runs/2026-12-22-finger-front.md``). LUT4 here is the plan's count,
+LUT4 + 2 x CCU2C + 4 x DPR16X4 from ``synth_ecp5``.
+
+==========================  =========  ========  ========  ==========
+front of one unit           LUT4       FF        EBR       MULT18X18D
+==========================  =========  ========  ========  ==========
+A, lanes, 73f2baa           7,812      2,649     2         0
+A, 4 slots per user         2,218      2,277     12        0
+A, 6 slots per user         2,593      2,906     17        0
+B, lanes, 73f2baa           10,139     3,451     4         0
+B, 4 slots per user         2,386      2,490     15        0
+B, 6 slots per user         2,927      3,227     21        0
+==========================  =========  ========  ========  ==========
+
+The whole unit of A with four slots is 7,877 LUT4, 5,612 flip-flops, 27 EBRs
+and 12 multipliers, against 13,441 before. The front's own goal of 1,500 LUT4
+is missed by half. The 32 sum registers of 16 bits take 512, the sample
+writer's ``I + Q`` and ``I - Q`` adders 192 and its four chip variants 176,
+so the despreading alone takes 880 before any control. ``make ooc
+UNIT=finger_unit VARIANT=A OOC_TARGET=107`` at 3581d69 reaches 112.8, 117.9,
+121.6 and 102.5 MHz on seeds 1 to 4, and the worst path of every seed lies in
+the combiner or the adaptation. With six slots it reaches 91.2 to 97.8 MHz,
+limited on every seed by the combiner's division of the finger number by six
+on the way to the user sums.
 
 Finger bank around the units
 ----------------------------
