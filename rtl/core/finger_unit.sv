@@ -368,7 +368,7 @@ module finger_unit
   // lane gives the assignment; with ADAPT the adaptation writes both banks, and
   // its own copy keeps the record's weights as a third bank.
   localparam int WEIGHT_DEPTH = 2 ** (FINGER_BITS_ + 1 + GROUP_BITS);
-  localparam int ADAPT_DEPTH = 2 ** (FINGER_BITS_ + 2 + $clog2(NA));
+  localparam int ADAPT_DEPTH = 2 ** (FINGER_BITS_ + 1 + $clog2(NA));
 
   logic [MACS-1:0]      weight_write;
   logic [FINGER_BITS_+GROUP_BITS:0] weight_write_address;
@@ -391,7 +391,7 @@ module finger_unit
   end
 
   logic                 adapt_write;
-  logic [FINGER_BITS_+1+$clog2(NA):0] adapt_write_address, adapt_read_address;
+  logic [FINGER_BITS_+$clog2(NA):0] adapt_write_address, adapt_read_address;
   logic [35:0]          adapt_write_data, adapt_word;
 
   if (ADAPT) begin : adapt_weights
@@ -512,7 +512,12 @@ module finger_unit
     logic [7:0] later_symbol;
   } finger_state_t;
 
+  // One read port serves the combiner in a symbol's first cycle and the job's
+  // start and finish in the other cycles, so the state fits distributed RAM
+  // and each read-modify-write still completes in one cycle.
   finger_state_t finger_state [2 ** FINGER_BITS_];
+  finger_state_t state_word;
+  logic [FINGER_BITS_-1:0] state_address;
 
   localparam int JOB_BITS = FINGER_BITS_ + 9;
   localparam int ANTENNA_BITS = $clog2(NA);
@@ -586,7 +591,7 @@ module finger_unit
   logic [7:0]              since_switch;
 
   always_comb begin
-    seen = finger_state[held_finger];
+    seen = state_word;
     kept = seen;
     if (held_flags[2]) begin
       kept.epoch = !seen.epoch;
@@ -765,19 +770,18 @@ module finger_unit
   logic [FINGER_BITS_:0] job_head, job_tail;
   logic [JOB_BITS-1:0]  job_next;
 
-  typedef enum logic [2:0] {JOB_IDLE, JOB_CHECK, JOB_PILOT, JOB_SOLVE, JOB_UPDATE, JOB_POST} job_state_t;
+  typedef enum logic [2:0] {JOB_IDLE, JOB_PILOT, JOB_SOLVE, JOB_UPDATE, JOB_POST} job_state_t;
 
   job_state_t               job_state;
   logic [7:0]               job_symbol;
-  logic                     job_epoch, job_first, job_target;
-  logic [1:0]               job_source;
+  logic                     job_epoch, job_first, job_target, job_loaded;
   logic [3:0]               job_step;
   finger_state_t            job_seen, done_seen, done_kept;
   logic                     job_post;
 
   assign job_next = job_queue[job_head[FINGER_BITS_-1:0]];
   assign job_pilot_address = {job_finger, GROUP_BITS'(int'(job_antenna) / MACS)};
-  assign job_seen = finger_state[FINGER_BITS_'(job_next[JOB_BITS-1:9])];
+  assign job_seen = state_word;
 
   always_ff @(posedge clk)
     if (rst)
@@ -787,38 +791,22 @@ module finger_unit
       job_tail <= job_tail + 1'b1;
     end
 
-  // multiplier and its accumulators
-  typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_MAGNITUDE, TO_T_I, TO_T_Q, TO_NONE} target_t;
+  // Operands are at most 20 bits (pilot sums), and no product of the model
+  // exceeds 2^37, so the product is kept in 38 bits and the sums in 42.
+  typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_T_I, TO_T_Q, TO_NONE} target_t;
 
-  logic signed [20:0] operand_a, operand_b;
-  logic signed [41:0] product;
+  logic signed [19:0] operand_a, operand_b;
+  logic signed [37:0] product;
   target_t            product_target, operand_target;
-  logic               product_negative, operand_negative;
-  logic signed [47:0] pilot_i_acc, pilot_q_acc, energy, magnitude, turn_i, turn_q;
-  logic signed [17:0] weight_i, weight_q, out_i, out_q;
-  logic signed [19:0] pilot_i, pilot_q;
-  logic signed [17:0] measured_i, measured_q;
-  logic signed [19:0] factor_i, factor_q;
+  logic signed [41:0] sum_i, sum_q, sum_e;
+  logic signed [17:0] weight_i, weight_q, measured_i, measured_q, out_word;
+  logic signed [18:0] weight_q_negative;
+  logic signed [19:0] pilot_i, pilot_q, factor_i, factor_q, factor_q_negative;
   logic [5:0]         shift, length;
-  logic signed [47:0] round_half, rounded_i, rounded_q, shifted_i, shifted_q;
 
-  function automatic logic signed [47:0] round_shift(logic signed [47:0] value, logic [5:0] amount);
-    if (amount == 6'd0)
-      return value;
-    return (value + (48'sd1 <<< (amount - 6'd1))) >>> amount;
-  endfunction
-
-  function automatic logic signed [17:0] saturate18(logic signed [47:0] value);
-    if (value > 48'sd131071)
-      return 18'sd131071;
-    if (value < -48'sd131072)
-      return -18'sd131072;
-    return value[17:0];
-  endfunction
-
-  function automatic logic [5:0] bit_length(logic [47:0] value);
+  function automatic logic [5:0] bit_length(logic [40:0] value);
     bit_length = '0;
-    for (int b = 0; b < 48; b++)
+    for (int b = 0; b < 41; b++)
       if (value[b])
         bit_length = 6'(b + 1);
   endfunction
@@ -837,74 +825,70 @@ module finger_unit
     operand_a = '0;
     operand_b = '0;
     operand_target = TO_NONE;
-    operand_negative = 1'b0;
     if (issuing)
       case (job_state)
         JOB_PILOT:
           case (product_step)
-            3'd0: begin operand_a = 21'(weight_i); operand_b = 21'(pilot_i); operand_target = TO_G_I; end
-            3'd1: begin operand_a = 21'(weight_q); operand_b = 21'(pilot_q); operand_target = TO_G_I; end
-            3'd2: begin operand_a = 21'(weight_i); operand_b = 21'(pilot_q); operand_target = TO_G_Q; end
-            3'd3: begin operand_a = 21'(weight_q); operand_b = 21'(pilot_i); operand_target = TO_G_Q;
-                        operand_negative = 1'b1; end
-            3'd4: begin operand_a = 21'(pilot_i); operand_b = 21'(pilot_i); operand_target = TO_ENERGY; end
-            default: begin operand_a = 21'(pilot_q); operand_b = 21'(pilot_q); operand_target = TO_ENERGY; end
+            3'd0: begin operand_a = 20'(weight_i); operand_b = pilot_i; operand_target = TO_G_I; end
+            3'd1: begin operand_a = 20'(weight_q); operand_b = pilot_q; operand_target = TO_G_I; end
+            3'd2: begin operand_a = 20'(weight_i); operand_b = pilot_q; operand_target = TO_G_Q; end
+            3'd3: begin operand_a = 20'(weight_q_negative); operand_b = pilot_i; operand_target = TO_G_Q; end
+            3'd4: begin operand_a = pilot_i; operand_b = pilot_i; operand_target = job_first ? TO_NONE : TO_ENERGY; end
+            default: begin operand_a = pilot_q; operand_b = pilot_q; operand_target = job_first ? TO_NONE : TO_ENERGY; end
           endcase
         JOB_UPDATE:
           if (job_first)
             case (product_step)
-              3'd0: begin operand_a = 21'(weight_i); operand_b = 21'(factor_i); operand_target = TO_T_I; end
-              3'd1: begin operand_a = 21'(weight_q); operand_b = 21'(factor_q); operand_target = TO_T_I;
-                          operand_negative = 1'b1; end
-              3'd2: begin operand_a = 21'(weight_i); operand_b = 21'(factor_q); operand_target = TO_T_Q; end
-              default: begin operand_a = 21'(weight_q); operand_b = 21'(factor_i); operand_target = TO_T_Q; end
+              3'd0: begin operand_a = 20'(weight_i); operand_b = factor_i; operand_target = TO_T_I; end
+              3'd1: begin operand_a = 20'(weight_q_negative); operand_b = factor_q; operand_target = TO_T_I; end
+              3'd2: begin operand_a = 20'(weight_i); operand_b = factor_q; operand_target = TO_T_Q; end
+              default: begin operand_a = 20'(weight_q); operand_b = factor_i; operand_target = TO_T_Q; end
             endcase
           else
             case (product_step)
-              3'd0: begin operand_a = 21'(pilot_i); operand_b = 21'(factor_i); operand_target = TO_T_I; end
-              3'd1: begin operand_a = 21'(pilot_q); operand_b = 21'(factor_q); operand_target = TO_T_I; end
-              3'd2: begin operand_a = 21'(pilot_q); operand_b = 21'(factor_i); operand_target = TO_T_Q; end
-              default: begin operand_a = 21'(pilot_i); operand_b = 21'(factor_q); operand_target = TO_T_Q;
-                             operand_negative = 1'b1; end
+              3'd0: begin operand_a = pilot_i; operand_b = factor_i; operand_target = TO_T_I; end
+              3'd1: begin operand_a = pilot_q; operand_b = factor_q; operand_target = TO_T_I; end
+              3'd2: begin operand_a = pilot_q; operand_b = factor_i; operand_target = TO_T_Q; end
+              default: begin operand_a = pilot_i; operand_b = factor_q_negative; operand_target = TO_T_Q; end
             endcase
         default: ;
       endcase
-    if (job_state == JOB_SOLVE && job_step == 4'd1) begin
-      operand_a = 21'(measured_i);
-      operand_b = 21'(measured_i);
-      operand_target = TO_MAGNITUDE;
-    end
+    // |G|^2 of a new finger goes into the energy sum, which its pilot pass left at zero
     if (job_state == JOB_SOLVE && job_step == 4'd2) begin
-      operand_a = 21'(measured_q);
-      operand_b = 21'(measured_q);
-      operand_target = TO_MAGNITUDE;
+      operand_a = 20'(measured_i);
+      operand_b = 20'(measured_i);
+      operand_target = job_first ? TO_ENERGY : TO_NONE;
+    end
+    if (job_state == JOB_SOLVE && job_step == 4'd3) begin
+      operand_a = 20'(measured_q);
+      operand_b = 20'(measured_q);
+      operand_target = job_first ? TO_ENERGY : TO_NONE;
     end
   end
 
   // product, and the antenna, weight and last-product flag that go with it
   logic                       product_first, product_last;
-  logic [ANTENNA_BITS:0]      product_antenna, summed_antenna, rounded_antenna, shifted_antenna;
+  logic [ANTENNA_BITS:0]      product_antenna, summed_antenna, rounded_antenna;
   logic signed [17:0]         product_weight_i, product_weight_q, summed_weight_i, summed_weight_q;
-  logic signed [17:0]         rounded_weight_i, rounded_weight_q, shifted_weight_i, shifted_weight_q;
-  logic                       summed_last, rounded_last, shifted_last;
+  logic signed [17:0]         rounded_weight_q;
+  logic                       summed_last, rounded_last;
 
-  // The 21 x 21 product is split at bit 17 into four partial products, which are
+  // The 20 x 20 product is split at bit 17 into four partial products, which are
   // registered before they are added, so that no multiplier and adder tree
-  // share a cycle.
-  logic signed [20:0]    issue_a, issue_b;
+  // share a cycle. Bits 16 to 0 of the low part are final as they come.
+  logic signed [19:0]    issue_a, issue_b;
   target_t               issue_target, part_target;
-  logic                  issue_negative, issue_first, issue_last, part_negative, part_first, part_last;
+  logic                  issue_first, issue_last, part_first, part_last;
   logic [ANTENNA_BITS:0] issue_antenna, part_antenna;
   logic signed [17:0]    issue_weight_i, issue_weight_q, part_weight_i, part_weight_q;
   logic signed [35:0]    part_low;
-  logic signed [22:0]    part_high_low, part_low_high;
-  logic signed [7:0]     part_high;
+  logic signed [20:0]    part_high_low, part_low_high;
+  logic signed [5:0]     part_high;
 
   always_ff @(posedge clk) begin
     issue_a <= operand_a;
     issue_b <= operand_b;
     issue_target <= rst ? TO_NONE : operand_target;
-    issue_negative <= operand_negative;
     issue_first <= product_step == 3'd0;
     issue_last <= issuing && job_state == JOB_UPDATE && product_step == 3'd3 && !rst;
     issue_antenna <= latched_antenna;
@@ -912,21 +896,19 @@ module finger_unit
     issue_weight_q <= weight_q;
 
     part_low <= $signed({1'b0, issue_a[16:0]}) * $signed({1'b0, issue_b[16:0]});
-    part_high_low <= $signed(issue_a[20:17]) * $signed({1'b0, issue_b[16:0]});
-    part_low_high <= $signed({1'b0, issue_a[16:0]}) * $signed(issue_b[20:17]);
-    part_high <= $signed(issue_a[20:17]) * $signed(issue_b[20:17]);
+    part_high_low <= $signed(issue_a[19:17]) * $signed({1'b0, issue_b[16:0]});
+    part_low_high <= $signed({1'b0, issue_a[16:0]}) * $signed(issue_b[19:17]);
+    part_high <= $signed(issue_a[19:17]) * $signed(issue_b[19:17]);
     part_target <= rst ? TO_NONE : issue_target;
-    part_negative <= issue_negative;
     part_first <= issue_first;
     part_last <= issue_last && !rst;
     part_antenna <= issue_antenna;
     part_weight_i <= issue_weight_i;
     part_weight_q <= issue_weight_q;
 
-    product <= 42'(part_low) + (42'(part_high_low) <<< 17) + (42'(part_low_high) <<< 17)
-               + (42'(part_high) <<< 34);
+    product <= {21'({4'd0, part_low[33:17]}) + part_high_low + part_low_high + (21'(part_high) <<< 17),
+                part_low[16:0]};
     product_target <= rst ? TO_NONE : part_target;
-    product_negative <= part_negative;
     product_first <= part_first;
     product_last <= part_last && !rst;
     product_antenna <= part_antenna;
@@ -938,36 +920,51 @@ module finger_unit
     summed_weight_q <= product_weight_q;
     rounded_last <= summed_last && !rst;
     rounded_antenna <= summed_antenna;
-    rounded_weight_i <= summed_weight_i;
     rounded_weight_q <= summed_weight_q;
-    shifted_last <= rounded_last && !rst;
-    shifted_antenna <= rounded_antenna;
-    shifted_weight_i <= rounded_weight_i;
-    shifted_weight_q <= rounded_weight_q;
-    if (summed_last) begin
-      rounded_i <= turn_i + round_half;
-      rounded_q <= turn_q + round_half;
-    end
-    if (rounded_last) begin
-      shifted_i <= rounded_i >>> shift;
-      shifted_q <= rounded_q >>> shift;
-    end
   end
 
-  // weights out of an update, w c >> N for the rotation, w + (p conj(e) >> N)
-  // for LMS, after half an LSB is added and the sum shifted
+  // One rounding shifter serves G (by 16) and both parts of every new weight,
+  // I a cycle before Q. It forms t = 2x >>> N and then (2w + 1 + t) >>> 1,
+  // which is w + rnd(x, N); t is clamped to 23 bits, which still saturates.
+  logic               shift_take_q, shift_solve;
+  logic signed [41:0] shift_in;
+  logic signed [42:0] shift_full;
+  logic signed [22:0] shift_part;
+  logic signed [17:0] out_base;
+  logic signed [23:0] out_sum;
+  logic signed [17:0] out_i;
+
   always_comb begin
-    if (job_first) begin
-      out_i = saturate18(shifted_i);
-      out_q = saturate18(shifted_q);
-    end else begin
-      out_i = saturate18(48'(shifted_weight_i) + shifted_i);
-      out_q = saturate18(48'(shifted_weight_q) + shifted_q);
-    end
+    shift_solve = job_state == JOB_SOLVE;
+    shift_take_q = shift_solve ? job_step == 4'd1 : summed_last;
+    shift_in = shift_take_q ? sum_q : sum_i;
+    shift_full = (43'(shift_in) <<< 1) >>> (shift_solve ? 6'(PILOT_SHIFT) : shift);
+    if (shift_full > 43'sd4194303)
+      shift_full = 43'sd4194303;
+    else if (shift_full < -43'sd4194304)
+      shift_full = -43'sd4194304;
   end
 
-  assign update_write = shifted_last;
-  assign adapt_read_address = {job_finger, job_source, ANTENNA_BITS'(job_antenna)};
+  always_ff @(posedge clk)
+    shift_part <= 23'(shift_full);
+
+  always_comb begin
+    out_base = shift_solve || job_first ? 18'sd0 : rounded_last ? rounded_weight_q : summed_weight_i;
+    out_sum = ({24'(out_base), 1'b1} + 25'(shift_part)) >>> 1;
+    if (out_sum > 24'sd131071)
+      out_word = 18'sd131071;
+    else if (out_sum < -24'sd131072)
+      out_word = -18'sd131072;
+    else
+      out_word = 18'(out_sum);
+  end
+
+  always_ff @(posedge clk)
+    if (summed_last)
+      out_i <= out_word;
+
+  assign update_write = rounded_last;
+  assign adapt_read_address = {job_finger, job_loaded, ANTENNA_BITS'(job_antenna)};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -975,42 +972,38 @@ module finger_unit
       job_head <= '0;
       issuing <= 1'b0;
     end else begin
-      logic signed [47:0] signed_product;
-      logic [2:0]         period;
-      signed_product = product_negative ? -48'(product) : 48'(product);
+      logic [2:0] period;
       case (product_target)
-        TO_G_I: pilot_i_acc <= pilot_i_acc + signed_product;
-        TO_G_Q: pilot_q_acc <= pilot_q_acc + signed_product;
-        TO_ENERGY: energy <= energy + signed_product;
-        TO_MAGNITUDE: magnitude <= magnitude + signed_product;
+        TO_G_I: sum_i <= sum_i + 42'(product);
+        TO_G_Q: sum_q <= sum_q + 42'(product);
+        TO_ENERGY: sum_e <= sum_e + 42'(product);
         TO_T_I: begin
-          turn_i <= (product_first ? 48'sd0 : turn_i) + signed_product;
+          sum_i <= (product_first ? 42'sd0 : sum_i) + 42'(product);
           if (product_first)
-            turn_q <= '0;
+            sum_q <= '0;
         end
-        TO_T_Q: turn_q <= turn_q + signed_product;
+        TO_T_Q: sum_q <= sum_q + 42'(product);
         default: ;
       endcase
 
       period = job_state == JOB_PILOT ? 3'd6 : 3'd4;
       case (job_state)
         JOB_IDLE:
-          if (ADAPT && job_head != job_tail) begin
+          if (ADAPT && job_head != job_tail && !held_start) begin
             job_finger <= FINGER_BITS_'(job_next[JOB_BITS-1:9]);
             job_symbol <= job_next[8:1];
             job_epoch <= job_next[0];
             job_head <= job_head + 1'b1;
             job_first <= !job_seen.joined && !(job_seen.next && job_seen.next_join);
-            job_source <= job_seen.latest;
+            job_loaded <= job_seen.latest == 2'd2;
             job_target <= job_seen.latest == 2'd0;
             job_state <= job_seen.epoch == job_next[0] ? JOB_PILOT : JOB_IDLE;
             job_antenna <= '0;
             read_step <= '0;
             issuing <= 1'b0;
-            pilot_i_acc <= '0;
-            pilot_q_acc <= '0;
-            energy <= '0;
-            magnitude <= '0;
+            sum_i <= '0;
+            sum_q <= '0;
+            sum_e <= '0;
           end
 
         // both passes: read at step 0 of a period, latch at step 1, and issue
@@ -1019,6 +1012,7 @@ module finger_unit
           read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
           if (read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA)) begin
             {weight_q, weight_i} <= adapt_word;
+            weight_q_negative <= -19'($signed(adapt_word[35:18]));
             {pilot_i, pilot_q} <= pilot_final_word[int'(job_antenna) % MACS];
             latched_antenna <= job_antenna;
             job_antenna <= job_antenna + 1'b1;
@@ -1034,38 +1028,34 @@ module finger_unit
             job_state <= JOB_SOLVE;
             job_step <= '0;
           end
-          if (job_state == JOB_UPDATE && shifted_last
-              && shifted_antenna == (ANTENNA_BITS+1)'(NA - 1))
+          if (job_state == JOB_UPDATE && rounded_last
+              && rounded_antenna == (ANTENNA_BITS+1)'(NA - 1))
             job_state <= JOB_POST;
         end
 
-        // G, then the rotation factor and |G|^2, or the LMS error
+        // G, then |G|^2 and the rotation factor, or the LMS error, and the shift
         JOB_SOLVE: begin
           job_step <= job_step + 4'd1;
           case (job_step)
-            4'd0: begin
-              measured_i <= saturate18(round_shift(pilot_i_acc, 6'(PILOT_SHIFT)));
-              measured_q <= saturate18(round_shift(pilot_q_acc, 6'(PILOT_SHIFT)));
-            end
-            // bit length, then the shift, then half an LSB of it, a step each
-            4'd6: begin
-              length <= bit_length(job_first ? magnitude : energy);
+            4'd1: measured_i <= out_word;
+            4'd2: measured_q <= out_word;
+            4'd7: begin
+              length <= bit_length(sum_e[40:0]);
               if (job_first) begin
                 factor_i <= 20'(measured_i) + 20'(measured_q);
                 factor_q <= 20'(measured_q) - 20'(measured_i);
               end else begin
                 factor_i <= 20'(1 << REFERENCE_BITS) - 20'(measured_i);
                 factor_q <= 20'(1 << REFERENCE_BITS) - 20'(measured_q);
+                factor_q_negative <= 20'(measured_q) - 20'(1 << REFERENCE_BITS);
               end
             end
-            4'd7:
+            4'd8: begin
               if (job_first)
                 shift <= (length < 6'(ROTATE_FLOOR) ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
               else
                 shift <= (length < 6'(PILOT_SHIFT) ? 6'(PILOT_SHIFT) : length) + 6'(lms_step)
                          - 6'(PILOT_SHIFT);
-            4'd8: begin
-              round_half <= shift == 6'd0 ? 48'sd0 : 48'sd1 <<< (shift - 6'd1);
               job_state <= JOB_UPDATE;
               job_antenna <= '0;
               read_step <= '0;
@@ -1085,9 +1075,9 @@ module finger_unit
 
   // the new weights go to the target bank of both copies
   assign job_post = job_state == JOB_POST && !held_start;
+  assign done_seen = state_word;
 
   always_comb begin
-    done_seen = finger_state[job_finger];
     done_kept = done_seen;
     done_kept.latest = {1'b0, job_target};
     if (!done_seen.next) begin
@@ -1101,6 +1091,11 @@ module finger_unit
       done_kept.later_symbol = job_symbol + 8'd17;
     end
   end
+
+  // one port: the combiner's first cycle, otherwise the job's start or finish
+  assign state_address = held_start ? held_finger
+                         : job_state == JOB_IDLE ? FINGER_BITS_'(job_next[JOB_BITS-1:9]) : job_finger;
+  assign state_word = finger_state[state_address];
 
   always_ff @(posedge clk)
     if (ADAPT && held_start)
@@ -1119,16 +1114,16 @@ module finger_unit
     record_write = record_state == RECORD_WEIGHTS && !(ADAPT && update_write);
     if (ADAPT) begin
       if (update_write) begin
-        weight_write[int'(shifted_antenna) % MACS] = 1'b1;
-        weight_write_address = {job_finger, job_target, GROUP_BITS'(int'(shifted_antenna) / MACS)};
+        weight_write[int'(rounded_antenna) % MACS] = 1'b1;
+        weight_write_address = {job_finger, job_target, GROUP_BITS'(int'(rounded_antenna) / MACS)};
         adapt_write = 1'b1;
-        adapt_write_address = {job_finger, 1'b0, job_target, ANTENNA_BITS'(shifted_antenna)};
+        adapt_write_address = {job_finger, 1'b0, ANTENNA_BITS'(rounded_antenna)};
         for (int m = 0; m < MACS; m++)
-          weight_write_data[m] = {out_q, out_i};
-        adapt_write_data = {out_q, out_i};
+          weight_write_data[m] = {out_word, out_i};
+        adapt_write_data = {out_word, out_i};
       end else if (record_write) begin
         adapt_write = 1'b1;
-        adapt_write_address = {record_finger, 2'd2, ANTENNA_BITS'(record_antenna)};
+        adapt_write_address = {record_finger, 1'b1, ANTENNA_BITS'(record_antenna)};
         adapt_write_data = loaded_weight(record_weights[20 * int'(record_antenna) +: 20]);
       end
     end else if (record_write) begin
