@@ -535,21 +535,20 @@ module finger_unit
   logic [3:0]              capture_flags;
   logic [NA-1:0][63:0]     capture_data;
 
+  // the grant is one-hot, so the lane number alone selects the symbol
+  logic [$clog2(LANES+1)-1:0] capture_lane;
+
   always_comb begin
     capturing = |lane_captured;
-    capture_finger = '0;
-    capture_symbol = '0;
-    capture_bank = 1'b0;
-    capture_flags = '0;
-    capture_data = '0;
+    capture_lane = '0;
     for (int l = 0; l < LANES; l++)
-      if (lane_captured[l]) begin
-        capture_finger = FINGER_BITS_'(16 * l + int'(lane_captured_slot[l]));
-        capture_symbol = lane_captured_symbol[l];
-        capture_bank = lane_captured_bank[l];
-        capture_flags = lane_captured_flags[l];
-        capture_data = lane_captured_data[l];
-      end
+      if (lane_captured[l])
+        capture_lane = ($clog2(LANES+1))'(l);
+    capture_finger = FINGER_BITS_'(16 * int'(capture_lane) + int'(lane_captured_slot[capture_lane]));
+    capture_symbol = lane_captured_symbol[capture_lane];
+    capture_bank = lane_captured_bank[capture_lane];
+    capture_flags = lane_captured_flags[capture_lane];
+    capture_data = lane_captured_data[capture_lane];
   end
 
   assign symbol_lost = |lane_lost;
@@ -682,13 +681,17 @@ module finger_unit
       logic [39:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
       logic [39:0] running_word;
 
+      // a restart reads zero through the block RAM's output reset
       always_ff @(posedge clk)
-        running_word <= open_sum[pilot_read_address];
+        if (held_restart)
+          running_word <= '0;
+        else
+          running_word <= open_sum[pilot_read_address];
 
       always_comb begin
         logic signed [19:0] sum_i, sum_q;
-        sum_i = 20'($signed(pilot1[m][31:16])) + (restart1 ? 20'sd0 : $signed(running_word[39:20]));
-        sum_q = 20'($signed(pilot1[m][15:0])) + (restart1 ? 20'sd0 : $signed(running_word[19:0]));
+        sum_i = 20'($signed(pilot1[m][31:16])) + $signed(running_word[39:20]);
+        sum_q = 20'($signed(pilot1[m][15:0])) + $signed(running_word[19:0]);
         pilot_sum[m] = {sum_i, sum_q};
       end
 
@@ -745,19 +748,20 @@ module finger_unit
     symbol2 <= symbol_late;
   end
 
-  logic signed [SUM_BITS-1:0] finger_i, finger_q;
+  // A pair of antennas' products fits 35 bits and a finger's output 37.
+  logic signed [37:0] finger_i, finger_q;
 
   always_ff @(posedge clk) begin
-    logic signed [SUM_BITS-1:0] term_i, term_q;
+    logic signed [35:0] term_i, term_q;
     term_i = '0;
     term_q = '0;
     for (int m = 0; m < MACS; m++) begin
-      term_i = term_i + SUM_BITS'($signed(product_ii[m])) + SUM_BITS'($signed(product_qq[m]));
-      term_q = term_q + SUM_BITS'($signed(product_iq[m])) - SUM_BITS'($signed(product_qi[m]));
+      term_i = term_i + 36'($signed(product_ii[m])) + 36'($signed(product_qq[m]));
+      term_q = term_q + 36'($signed(product_iq[m])) - 36'($signed(product_qi[m]));
     end
     if (valid2) begin
-      finger_i <= first2 ? term_i : finger_i + term_i;
-      finger_q <= first2 ? term_q : finger_q + term_q;
+      finger_i <= (first2 ? 38'sd0 : finger_i) + 38'(term_i);
+      finger_q <= (first2 ? 38'sd0 : finger_q) + 38'(term_q);
     end
     valid3 <= valid2 && last2 && active2 && !rst;
     finger3 <= finger2;
@@ -867,7 +871,7 @@ module finger_unit
   end
 
   // product, and the antenna, weight and last-product flag that go with it
-  logic                       product_first, product_last;
+  logic                       product_last;
   logic [ANTENNA_BITS:0]      product_antenna, summed_antenna, rounded_antenna;
   logic signed [17:0]         product_weight_i, product_weight_q, summed_weight_i, summed_weight_q;
   logic signed [17:0]         rounded_weight_q;
@@ -878,7 +882,7 @@ module finger_unit
   // share a cycle. Bits 16 to 0 of the low part are final as they come.
   logic signed [19:0]    issue_a, issue_b;
   target_t               issue_target, part_target;
-  logic                  issue_first, issue_last, part_first, part_last;
+  logic                  issue_last, part_last;
   logic [ANTENNA_BITS:0] issue_antenna, part_antenna;
   logic signed [17:0]    issue_weight_i, issue_weight_q, part_weight_i, part_weight_q;
   logic signed [35:0]    part_low;
@@ -889,7 +893,6 @@ module finger_unit
     issue_a <= operand_a;
     issue_b <= operand_b;
     issue_target <= rst ? TO_NONE : operand_target;
-    issue_first <= product_step == 3'd0;
     issue_last <= issuing && job_state == JOB_UPDATE && product_step == 3'd3 && !rst;
     issue_antenna <= latched_antenna;
     issue_weight_i <= weight_i;
@@ -900,7 +903,6 @@ module finger_unit
     part_low_high <= $signed({1'b0, issue_a[16:0]}) * $signed(issue_b[19:17]);
     part_high <= $signed(issue_a[19:17]) * $signed(issue_b[19:17]);
     part_target <= rst ? TO_NONE : issue_target;
-    part_first <= issue_first;
     part_last <= issue_last && !rst;
     part_antenna <= issue_antenna;
     part_weight_i <= issue_weight_i;
@@ -909,7 +911,6 @@ module finger_unit
     product <= {21'({4'd0, part_low[33:17]}) + part_high_low + part_low_high + (21'(part_high) <<< 17),
                 part_low[16:0]};
     product_target <= rst ? TO_NONE : part_target;
-    product_first <= part_first;
     product_last <= part_last && !rst;
     product_antenna <= part_antenna;
     product_weight_i <= part_weight_i;
@@ -939,29 +940,45 @@ module finger_unit
     shift_take_q = shift_solve ? job_step == 4'd1 : summed_last;
     shift_in = shift_take_q ? sum_q : sum_i;
     shift_full = (43'(shift_in) <<< 1) >>> (shift_solve ? 6'(PILOT_SHIFT) : shift);
-    if (shift_full > 43'sd4194303)
-      shift_full = 43'sd4194303;
-    else if (shift_full < -43'sd4194304)
-      shift_full = -43'sd4194304;
   end
 
   always_ff @(posedge clk)
-    shift_part <= 23'(shift_full);
+    shift_part <= shift_full[42:22] == {21{shift_full[42]}} ? shift_full[22:0]
+                                                              : {shift_full[42], {22{!shift_full[42]}}};
 
   always_comb begin
     out_base = shift_solve || job_first ? 18'sd0 : rounded_last ? rounded_weight_q : summed_weight_i;
-    out_sum = ({24'(out_base), 1'b1} + 25'(shift_part)) >>> 1;
-    if (out_sum > 24'sd131071)
-      out_word = 18'sd131071;
-    else if (out_sum < -24'sd131072)
-      out_word = -18'sd131072;
-    else
-      out_word = 18'(out_sum);
+    out_sum = 24'(({24'(out_base), 1'b1} + 25'(shift_part)) >>> 1);
+    out_word = out_sum[23:17] == {7{out_sum[23]}} ? out_sum[17:0] : {out_sum[23], {17{!out_sum[23]}}};
   end
 
   always_ff @(posedge clk)
     if (summed_last)
       out_i <= out_word;
+
+  // Each sum is cleared once the shifter has taken it: G after its rounding,
+  // an antenna's I part with its last product and its Q part a cycle later.
+  // The next antenna's products land only after that.
+  logic job_take, clear_i, clear_q;
+
+  assign job_take = ADAPT && job_state == JOB_IDLE && job_head != job_tail && !held_start;
+  assign clear_i = job_take || (job_state == JOB_SOLVE && job_step == 4'd2) || product_last;
+  assign clear_q = job_take || (job_state == JOB_SOLVE && job_step == 4'd2) || summed_last;
+
+  always_ff @(posedge clk) begin
+    if (clear_i)
+      sum_i <= '0;
+    else if (product_target == TO_G_I || product_target == TO_T_I)
+      sum_i <= sum_i + 42'(product);
+    if (clear_q)
+      sum_q <= '0;
+    else if (product_target == TO_G_Q || product_target == TO_T_Q)
+      sum_q <= sum_q + 42'(product);
+    if (job_take)
+      sum_e <= '0;
+    else if (product_target == TO_ENERGY)
+      sum_e <= sum_e + 42'(product);
+  end
 
   assign update_write = rounded_last;
   assign adapt_read_address = {job_finger, job_loaded, ANTENNA_BITS'(job_antenna)};
@@ -973,23 +990,10 @@ module finger_unit
       issuing <= 1'b0;
     end else begin
       logic [2:0] period;
-      case (product_target)
-        TO_G_I: sum_i <= sum_i + 42'(product);
-        TO_G_Q: sum_q <= sum_q + 42'(product);
-        TO_ENERGY: sum_e <= sum_e + 42'(product);
-        TO_T_I: begin
-          sum_i <= (product_first ? 42'sd0 : sum_i) + 42'(product);
-          if (product_first)
-            sum_q <= '0;
-        end
-        TO_T_Q: sum_q <= sum_q + 42'(product);
-        default: ;
-      endcase
-
       period = job_state == JOB_PILOT ? 3'd6 : 3'd4;
       case (job_state)
         JOB_IDLE:
-          if (ADAPT && job_head != job_tail && !held_start) begin
+          if (job_take) begin
             job_finger <= FINGER_BITS_'(job_next[JOB_BITS-1:9]);
             job_symbol <= job_next[8:1];
             job_epoch <= job_next[0];
@@ -1001,9 +1005,6 @@ module finger_unit
             job_antenna <= '0;
             read_step <= '0;
             issuing <= 1'b0;
-            sum_i <= '0;
-            sum_q <= '0;
-            sum_e <= '0;
           end
 
         // both passes: read at step 0 of a period, latch at step 1, and issue
@@ -1201,8 +1202,8 @@ module finger_unit
 
   always_ff @(posedge clk) begin
     address4 <= sum_read_address;
-    add_i4 <= finger_i;
-    add_q4 <= finger_q;
+    add_i4 <= SUM_BITS'(finger_i);
+    add_q4 <= SUM_BITS'(finger_q);
     send_user4 <= send_user;
     send_slot4 <= send_slot;
     address5 <= address4;
@@ -1236,13 +1237,13 @@ module finger_unit
 
   // soft symbol: sat16((sum + 2^12) >>> 13)
   function automatic logic [15:0] soft_round(logic signed [SUM_BITS-1:0] sum);
-    logic signed [SUM_BITS:0] rounded;
-    rounded = ((SUM_BITS+1)'(sum) + (SUM_BITS+1)'(1 << (SYMBOL_SHIFT - 1))) >>> SYMBOL_SHIFT;
-    if (rounded > 32767)
-      return 16'h7fff;
-    if (rounded < -32768)
-      return 16'h8000;
-    return rounded[15:0];
+    logic signed [SUM_BITS-SYMBOL_SHIFT+1:0] upper;
+    logic signed [SUM_BITS-SYMBOL_SHIFT:0] rounded;
+    upper = (SUM_BITS-SYMBOL_SHIFT+2)'($signed(sum[SUM_BITS-1:SYMBOL_SHIFT-1])) + (SUM_BITS-SYMBOL_SHIFT+2)'(1);
+    rounded = upper[SUM_BITS-SYMBOL_SHIFT+1:1];
+    if (rounded[SUM_BITS-SYMBOL_SHIFT:15] == {(SUM_BITS-SYMBOL_SHIFT-14){rounded[15]}})
+      return rounded[15:0];
+    return {rounded[SUM_BITS-SYMBOL_SHIFT], {15{!rounded[SUM_BITS-SYMBOL_SHIFT]}}};
   endfunction
 
   logic                  send6;
