@@ -927,9 +927,15 @@ module finger_unit
   // One rounding shifter serves G (by 16) and both parts of every new weight,
   // I a cycle before Q. It forms t = 2x >>> N and then (2w + 1 + t) >>> 1,
   // which is w + rnd(x, N); t is clamped to 23 bits, which still saturates.
+  // The shift by whole bytes is registered, the rest follows in the next
+  // cycle, because yosys maps a one-cycle shifter of this width as a full
+  // multiplexer per bit at about twice the size.
   logic               shift_take_q, shift_solve;
-  logic signed [41:0] shift_in;
-  logic signed [42:0] shift_full;
+  logic [5:0]         shift_amount;
+  logic signed [42:0] shift_wide, shift_coarse;
+  logic [2:0]         shift_fine;
+  logic [7:0]         shift_fits;
+  logic signed [29:0] shift_rest;
   logic signed [22:0] shift_part;
   logic signed [17:0] out_base;
   logic signed [23:0] out_sum;
@@ -938,13 +944,32 @@ module finger_unit
   always_comb begin
     shift_solve = job_state == JOB_SOLVE;
     shift_take_q = shift_solve ? job_step == 4'd1 : summed_last;
-    shift_in = shift_take_q ? sum_q : sum_i;
-    shift_full = (43'(shift_in) <<< 1) >>> (shift_solve ? 6'(PILOT_SHIFT) : shift);
+    shift_amount = shift_solve ? 6'(PILOT_SHIFT) : shift;
+    shift_wide = 43'(shift_take_q ? sum_q : sum_i) <<< 1;
   end
 
-  always_ff @(posedge clk)
-    shift_part <= shift_full[42:22] == {21{shift_full[42]}} ? shift_full[22:0]
-                                                              : {shift_full[42], {22{!shift_full[42]}}};
+  always_ff @(posedge clk) begin
+    case (shift_amount[5:3])
+      3'd0: shift_coarse <= shift_wide;
+      3'd1: shift_coarse <= shift_wide >>> 8;
+      3'd2: shift_coarse <= shift_wide >>> 16;
+      3'd3: shift_coarse <= shift_wide >>> 24;
+      3'd4: shift_coarse <= shift_wide >>> 32;
+      default: shift_coarse <= shift_wide >>> 40;
+    endcase
+    shift_fine <= shift_amount[2:0];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      shift_fits[k] = 1'b1;
+      for (int b = 22; b < 42; b++)
+        if (b >= 22 + k && shift_coarse[b] != shift_coarse[42])
+          shift_fits[k] = 1'b0;
+    end
+    shift_rest = shift_coarse[29:0] >>> shift_fine;
+    shift_part = shift_fits[shift_fine] ? shift_rest[22:0] : {shift_coarse[42], {22{!shift_coarse[42]}}};
+  end
 
   always_comb begin
     out_base = shift_solve || job_first ? 18'sd0 : rounded_last ? rounded_weight_q : summed_weight_i;
