@@ -675,37 +675,38 @@ module finger_unit
   assign pilot_read_address = {held_finger, held_group[GROUP_BITS-1:0]};
   assign job_push = ADAPT && valid1 && last1 && launch1;
 
-  for (genvar m = 0; m < MACS; m++) begin : pilot_bank
-    if (ADAPT) begin : kept_sums
-      logic [39:0] open_sum [2 ** (FINGER_BITS_ + GROUP_BITS)];
-      logic [39:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
-      logic [39:0] running_word;
+  // Both antennas of a group share one word, so that each memory of 80-bit
+  // words takes three block RAMs rather than two of 40 bits per antenna.
+  if (ADAPT) begin : pilot_bank
+    logic [MACS-1:0][39:0] open_sum [2 ** (FINGER_BITS_ + GROUP_BITS)];
+    logic [MACS-1:0][39:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
+    logic [MACS-1:0][39:0] running_word;
 
-      // a restart reads zero through the block RAM's output reset
-      always_ff @(posedge clk)
-        if (held_restart)
-          running_word <= '0;
-        else
-          running_word <= open_sum[pilot_read_address];
+    // a restart reads zero through the block RAM's output reset
+    always_ff @(posedge clk)
+      if (held_restart)
+        running_word <= '0;
+      else
+        running_word <= open_sum[pilot_read_address];
 
-      always_comb begin
+    always_comb
+      for (int m = 0; m < MACS; m++) begin
         logic signed [19:0] sum_i, sum_q;
-        sum_i = 20'($signed(pilot1[m][31:16])) + $signed(running_word[39:20]);
-        sum_q = 20'($signed(pilot1[m][15:0])) + $signed(running_word[19:0]);
+        sum_i = 20'($signed(pilot1[m][31:16])) + $signed(running_word[m][39:20]);
+        sum_q = 20'($signed(pilot1[m][15:0])) + $signed(running_word[m][19:0]);
         pilot_sum[m] = {sum_i, sum_q};
       end
 
-      always_ff @(posedge clk) begin
-        if (valid1 && (restart1 || add1))
-          open_sum[{finger1, group1}] <= pilot_sum[m];
-        if (valid1 && launch1)
-          finished[{finger1, group1}] <= pilot_sum[m];
-        pilot_final_word[m] <= finished[job_pilot_address];
-      end
-    end else begin : no_sums
-      assign pilot_sum[m] = '0;
-      assign pilot_final_word[m] = '0;
+    always_ff @(posedge clk) begin
+      if (valid1 && (restart1 || add1))
+        open_sum[{finger1, group1}] <= pilot_sum;
+      if (valid1 && launch1)
+        finished[{finger1, group1}] <= pilot_sum;
+      pilot_final_word <= finished[job_pilot_address];
     end
+  end else begin : no_pilot_bank
+    assign pilot_sum = '0;
+    assign pilot_final_word = '0;
   end
 
   // the weights leave the block RAM through a fabric register first
@@ -1161,8 +1162,10 @@ module finger_unit
   end
 
   // User sums by slot: read, add, write back; a sent slot is cleared. The read
-  // is registered once more in the fabric, so two later writes can be missing
-  // from it; the newest of them to the same entry is taken instead.
+  // is registered once more in the fabric, so a write two cycles before the
+  // add can be missing from it. Two adds to one entry are at least GAP cycles
+  // apart and a send never meets an add on its entry, so that write is
+  // forwarded only when GAP is 2.
   localparam int SUM_DEPTH = USERS * SUM_SLOTS;
   localparam int SUM_ADDRESS = USER_BITS + SLOT_BITS;
 
@@ -1244,10 +1247,8 @@ module finger_unit
 
   always_comb begin
     sum_now = sum_read;
-    if (written[1] && written_address[1] == address5)
+    if (GAP < 3 && written[1] && written_address[1] == address5)
       sum_now = written_data[1];
-    if (written[0] && written_address[0] == address5)
-      sum_now = written_data[0];
     sum_write = !sweep_done || add5 || send5;
     sum_write_address = !sweep_done ? sweep_address : address5;
     sum_write_data = '0;
