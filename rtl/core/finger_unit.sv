@@ -749,24 +749,43 @@ module finger_unit
     symbol2 <= symbol_late;
   end
 
-  // A pair of antennas' products fits 35 bits and a finger's output 37.
-  logic signed [37:0] finger_i, finger_q;
+  // An antenna's two products are added in a register stage of their own, the
+  // pair and the finger's sum in the next. An antenna fits 34 bits, a pair 35
+  // and a finger's output 37.
+  logic signed [MACS-1:0][34:0] antenna_i, antenna_q;
+  logic                         valid_pair, first_pair, last_pair, active_pair;
+  logic [FINGER_BITS_-1:0]      finger_pair;
+  logic [7:0]                   symbol_pair;
+  logic signed [37:0]           finger_i, finger_q;
 
   always_ff @(posedge clk) begin
-    logic signed [35:0] term_i, term_q;
+    for (int m = 0; m < MACS; m++) begin
+      antenna_i[m] <= 35'($signed(product_ii[m])) + 35'($signed(product_qq[m]));
+      antenna_q[m] <= 35'($signed(product_iq[m])) - 35'($signed(product_qi[m]));
+    end
+    valid_pair <= valid2 && !rst;
+    first_pair <= first2;
+    last_pair <= last2;
+    active_pair <= active2;
+    finger_pair <= finger2;
+    symbol_pair <= symbol2;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [37:0] term_i, term_q;
     term_i = '0;
     term_q = '0;
     for (int m = 0; m < MACS; m++) begin
-      term_i = term_i + 36'($signed(product_ii[m])) + 36'($signed(product_qq[m]));
-      term_q = term_q + 36'($signed(product_iq[m])) - 36'($signed(product_qi[m]));
+      term_i = term_i + 38'($signed(antenna_i[m]));
+      term_q = term_q + 38'($signed(antenna_q[m]));
     end
-    if (valid2) begin
-      finger_i <= (first2 ? 38'sd0 : finger_i) + 38'(term_i);
-      finger_q <= (first2 ? 38'sd0 : finger_q) + 38'(term_q);
+    if (valid_pair) begin
+      finger_i <= (first_pair ? 38'sd0 : finger_i) + term_i;
+      finger_q <= (first_pair ? 38'sd0 : finger_q) + term_q;
     end
-    valid3 <= valid2 && last2 && active2 && !rst;
-    finger3 <= finger2;
-    symbol3 <= symbol2;
+    valid3 <= valid_pair && last_pair && active_pair && !rst;
+    finger3 <= finger_pair;
+    symbol3 <= symbol_pair;
   end
 
   // adaptation jobs, one finger's pilot at a time on one real multiplier
