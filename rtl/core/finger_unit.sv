@@ -823,9 +823,8 @@ module finger_unit
   logic signed [37:0] product;
   target_t            product_target, operand_target;
   logic signed [41:0] sum_i, sum_q, sum_e;
-  logic signed [17:0] weight_i, weight_q, measured_i, measured_q, out_word;
-  logic signed [18:0] weight_q_negative;
-  logic signed [19:0] pilot_i, pilot_q, factor_i, factor_q, factor_q_negative;
+  logic signed [17:0] weight_i, weight_q, out_word;
+  logic signed [19:0] u_i, u_q, u_negative, v_i, v_q;
   logic [5:0]         shift, length;
 
   function automatic logic [5:0] bit_length(logic [40:0] value);
@@ -845,49 +844,36 @@ module finger_unit
   logic [2:0]            read_step;
   logic                  update_write;
 
+  // Every pass forms conj(u) v from u = (u_i, u_q) and v = (v_i, v_q), with
+  // -u_q held apart, and then v_i^2 + v_q^2:
+  //
+  //   pilot      u = w        v = p     G and E
+  //   |G|^2                   v = G     E
+  //   rotation   u = conj(w)  v = c     w c
+  //   LMS        u = e        v = p     p conj(e)
+  //
+  // so each operand comes from a few registers in a fixed order of steps.
+  logic [2:0] pattern_step;
+
   always_comb begin
-    operand_a = '0;
-    operand_b = '0;
+    pattern_step = job_state == JOB_SOLVE ? (job_step == 4'd2 ? 3'd4 : 3'd5) : product_step;
+    case (pattern_step)
+      3'd0, 3'd2: operand_a = u_i;
+      3'd1: operand_a = u_q;
+      3'd3: operand_a = u_negative;
+      3'd4: operand_a = v_i;
+      default: operand_a = v_q;
+    endcase
+    operand_b = pattern_step == 3'd0 || pattern_step == 3'd3 || pattern_step == 3'd4 ? v_i : v_q;
     operand_target = TO_NONE;
-    if (issuing)
-      case (job_state)
-        JOB_PILOT:
-          case (product_step)
-            3'd0: begin operand_a = 20'(weight_i); operand_b = pilot_i; operand_target = TO_G_I; end
-            3'd1: begin operand_a = 20'(weight_q); operand_b = pilot_q; operand_target = TO_G_I; end
-            3'd2: begin operand_a = 20'(weight_i); operand_b = pilot_q; operand_target = TO_G_Q; end
-            3'd3: begin operand_a = 20'(weight_q_negative); operand_b = pilot_i; operand_target = TO_G_Q; end
-            3'd4: begin operand_a = pilot_i; operand_b = pilot_i; operand_target = job_first ? TO_NONE : TO_ENERGY; end
-            default: begin operand_a = pilot_q; operand_b = pilot_q; operand_target = job_first ? TO_NONE : TO_ENERGY; end
-          endcase
-        JOB_UPDATE:
-          if (job_first)
-            case (product_step)
-              3'd0: begin operand_a = 20'(weight_i); operand_b = factor_i; operand_target = TO_T_I; end
-              3'd1: begin operand_a = 20'(weight_q_negative); operand_b = factor_q; operand_target = TO_T_I; end
-              3'd2: begin operand_a = 20'(weight_i); operand_b = factor_q; operand_target = TO_T_Q; end
-              default: begin operand_a = 20'(weight_q); operand_b = factor_i; operand_target = TO_T_Q; end
-            endcase
-          else
-            case (product_step)
-              3'd0: begin operand_a = pilot_i; operand_b = factor_i; operand_target = TO_T_I; end
-              3'd1: begin operand_a = pilot_q; operand_b = factor_q; operand_target = TO_T_I; end
-              3'd2: begin operand_a = pilot_q; operand_b = factor_i; operand_target = TO_T_Q; end
-              default: begin operand_a = pilot_i; operand_b = factor_q_negative; operand_target = TO_T_Q; end
-            endcase
-        default: ;
-      endcase
+    if (issuing && job_state == JOB_PILOT)
+      operand_target = product_step < 3'd2 ? TO_G_I : product_step < 3'd4 ? TO_G_Q
+                       : job_first ? TO_NONE : TO_ENERGY;
+    if (issuing && job_state == JOB_UPDATE)
+      operand_target = product_step < 3'd2 ? TO_T_I : TO_T_Q;
     // |G|^2 of a new finger goes into the energy sum, which its pilot pass left at zero
-    if (job_state == JOB_SOLVE && job_step == 4'd2) begin
-      operand_a = 20'(measured_i);
-      operand_b = 20'(measured_i);
-      operand_target = job_first ? TO_ENERGY : TO_NONE;
-    end
-    if (job_state == JOB_SOLVE && job_step == 4'd3) begin
-      operand_a = 20'(measured_q);
-      operand_b = 20'(measured_q);
-      operand_target = job_first ? TO_ENERGY : TO_NONE;
-    end
+    if (job_state == JOB_SOLVE && (job_step == 4'd2 || job_step == 4'd3) && job_first)
+      operand_target = TO_ENERGY;
   end
 
   // product, and the antenna, weight and last-product flag that go with it
@@ -1058,8 +1044,15 @@ module finger_unit
           read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
           if (read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA)) begin
             {weight_q, weight_i} <= adapt_word;
-            weight_q_negative <= -19'($signed(adapt_word[35:18]));
-            {pilot_i, pilot_q} <= pilot_final_word[int'(job_antenna) % MACS];
+            if (job_state == JOB_PILOT || job_first) begin
+              logic signed [19:0] weight_q_wide;
+              weight_q_wide = 20'($signed(adapt_word[35:18]));
+              u_i <= 20'($signed(adapt_word[17:0]));
+              u_q <= job_state == JOB_PILOT ? weight_q_wide : -weight_q_wide;
+              u_negative <= job_state == JOB_PILOT ? -weight_q_wide : weight_q_wide;
+            end
+            if (job_state == JOB_PILOT || !job_first)
+              {v_i, v_q} <= pilot_final_word[int'(job_antenna) % MACS];
             latched_antenna <= job_antenna;
             job_antenna <= job_antenna + 1'b1;
             issuing <= 1'b1;
@@ -1083,17 +1076,17 @@ module finger_unit
         JOB_SOLVE: begin
           job_step <= job_step + 4'd1;
           case (job_step)
-            4'd1: measured_i <= out_word;
-            4'd2: measured_q <= out_word;
+            4'd1: v_i <= 20'(out_word);
+            4'd2: v_q <= 20'(out_word);
             4'd7: begin
               length <= bit_length(sum_e[40:0]);
               if (job_first) begin
-                factor_i <= 20'(measured_i) + 20'(measured_q);
-                factor_q <= 20'(measured_q) - 20'(measured_i);
+                v_i <= v_i + v_q;
+                v_q <= v_q - v_i;
               end else begin
-                factor_i <= 20'(1 << REFERENCE_BITS) - 20'(measured_i);
-                factor_q <= 20'(1 << REFERENCE_BITS) - 20'(measured_q);
-                factor_q_negative <= 20'(measured_q) - 20'(1 << REFERENCE_BITS);
+                u_i <= 20'(1 << REFERENCE_BITS) - v_i;
+                u_q <= 20'(1 << REFERENCE_BITS) - v_q;
+                u_negative <= v_q - 20'(1 << REFERENCE_BITS);
               end
             end
             4'd8: begin
