@@ -1106,50 +1106,87 @@ Combiner and user sums
 ~~~~~~~~~~~~~~~~~~~~~~
 
 At each slot's visit the combiner takes a waiting symbol if it is free,
-checking the lanes in an order that rotates every round. It then spends
-``NA / 2`` cycles on it, two antennas per cycle on two multiplier lanes of four
-real products each, with the weights read from block RAM. Each finger has a
-symbol-rate state word (distributed RAM): assignment epoch, joined, the bank
-of the latest weights, the applied bank, whether a pilot sum is open, and up
-to two weight switches waiting for their slot. The combiner updates it as it
-takes a symbol: a new assignment clears it, a switch whose slot has come is
-applied (joining the finger if it came from the rotation), and the pilot part
-is added into the finger's pilot sums (block RAM) or starts them at a pilot's
-first symbol. A joined finger's result, exact in 40 bits, is added into the
-user's sum for that slot (block RAM, ``USERS x 32`` or ``x 64`` entries).
+checking the lanes in an order that rotates every round. The grant is one-hot,
+so the lane's number alone selects the 64-bit words of the symbol into the
+held register. The combiner then spends ``NA / 2`` cycles on it, two antennas
+per cycle on two multiplier lanes of four real products each, with the
+weights read from block RAM. Each antenna's two products per component are
+added in a register stage of their own, and the pair and the finger's sum in
+the next. An antenna fits 34 bits, a pair 35 and a finger's output 37.
+
+Each finger has a symbol-rate state word in distributed RAM: assignment
+epoch, joined, the bank of the latest weights, the applied bank, whether a
+pilot sum is open, and up to two weight switches waiting for their slot. The
+word has one read port. In the first cycle of a symbol it serves the
+combiner, which reads the word, updates it and writes it back in that cycle:
+a new assignment clears it, a switch whose slot has come is applied (joining
+the finger if it came from the rotation), and the pilot sum is opened at a
+pilot's first symbol. In the other cycles the port serves the adaptation's
+start and finish, which wait a cycle when the combiner has it.
+
+The pilot part of each symbol is added into the finger's open pilot sums, or
+starts them at a pilot's first symbol, in which case the block RAM's output
+reset reads zero. Both antennas of a group share one 80-bit word, so the open
+sums take three block RAMs, and the finished sums that the last symbol of a
+pilot writes for the adaptation take three more. A joined finger's result is
+added into the user's sum for that slot (block RAM, ``USERS x 32`` or ``x 64``
+entries of two 40-bit components).
 
 User ``u`` is sent once every 16 rounds, in rounds ``2u mod 16`` in A and
 ``u`` in B, with slot ``((r - (o_u >> 1) mod 16) >> 4) - LATENCY``, where
 ``LATENCY`` is ``ND / 32 + 3`` slots (19 in A, 35 in B). By then the last chip
 of that slot at the largest delay is at least 33 rounds old, which covers the
-16 rounds a symbol can wait for the combiner and the pipeline. The send reads the sum, rounds and
-saturates it, and clears the entry. The sum memory's read is registered once
-more in the fabric, so the two writes that the registered read can miss are
-forwarded by address.
+16 rounds a symbol can wait for the combiner and the pipeline. The send reads
+the sum, rounds and saturates it, and clears the entry. The sum memory's read
+is registered once more in the fabric, so a write made two cycles before an
+add is missing from the add's read. Two adds to one entry are at least
+``NA / 2`` cycles apart, and a send never meets an add on its entry, so that
+write is forwarded by address in B only, where a symbol takes two cycles.
 
 Adaptation
 ~~~~~~~~~~
 
 When the combiner takes the last symbol of a pilot whose first symbol came
 after the assignment, it stores the finished pilot sums and queues the finger.
-One job at a time runs on one 21 x 21-bit multiplier. The pilot pass issues
-six products per antenna (``G`` and the energy ``E``), one per cycle, with the
-next antenna's weight and sum read while the products of this one go out. Then
-``G`` is rounded and saturated, and the first job of an assignment forms the
-rotation factor and ``|G|^2``, the others the LMS error and shift. The update
-pass issues four products per antenna, and each new weight leaves three cycles
-after its last product (half an LSB, shift, add and saturate) into the bank
-that is not the latest, in both weight copies. A job takes 103 cycles in A and
-63 in B, as counted in the unit bench, about ``10 NA + 23``. The job then records a switch to that bank at the
-pilot's last slot plus 17 and makes it the latest. A job whose finger has been
-reassigned since it was queued is dropped.
+One job at a time runs on one 20 x 20-bit multiplier, built from four
+partial products. Every pass of a job forms ``conj(u) v`` and then
+``v_re^2 + v_im^2`` from two operand pairs held in registers:
+
+===========  ===============  ==========  ===================
+pass         u                v           result
+===========  ===============  ==========  ===================
+pilot        ``w_a``          ``p_a``     ``G`` and ``E``
+magnitude                     ``G``       ``|G|^2``
+rotation     ``conj(w_a)``    ``c``       ``w_a c``
+LMS          ``e``            ``p_a``     ``p_a conj(e)``
+===========  ===============  ==========  ===================
+
+so each multiplier operand selects among five registers in a fixed order of
+steps, with ``-u_im`` kept in a register of its own. The pilot pass issues six
+products per antenna, one per cycle, with the next antenna's weight and sum
+read while the products of this one go out. The first job of an assignment
+leaves ``E`` out and puts ``|G|^2`` in its place. The three sums (``G`` or the
+new weight's parts, and ``E``) are 42 bits, which holds every value of the
+model, and each is cleared through its flip-flops' reset once it has been
+read. ``G`` and every new weight are rounded on one shifter, which forms
+``t = 2x >>> N`` and then ``(2w + 1 + t) >>> 1``, that is ``w + rnd(x, N)``,
+with ``t`` clamped to 23 bits so that saturation still comes out right. The
+shift by whole bytes is registered and the rest follows in the next cycle,
+the I part of a weight one cycle ahead of its Q part. Each new weight is
+written two cycles after its antenna's last product into the bank that is
+not the latest, in both weight copies. A job takes about ``10 NA + 23``
+cycles, 103 in A and 63 in B, one of them to read the finger's state from the
+registered finger number rather than through the job queue, which keeps the
+queue's read off the state's path. The job then records a switch to that bank at
+the pilot's last slot plus 17 and makes it the latest. A job whose finger has
+been reassigned since it was queued is dropped.
 
 The combiner's weight copy (two banks, a pair of antennas per word) and the
-adaptation's copy (the two banks and the assignment's loaded weights as a third
-bank, one antenna per word) are separate block RAMs so that each has its own
-read port. Without ``ADAPT`` the record processor writes the loaded weights
-into the combiner's copy, in the bank that the slot's control gives the new
-assignment.
+adaptation's copy (the newest adapted weights and the assignment's loaded
+weights, one antenna per word) are separate block RAMs so that each has its
+own read port. Without ``ADAPT`` the record processor writes the loaded
+weights into the combiner's copy, in the bank that the slot's control gives
+the new assignment.
 
 Checkers in simulation
 ----------------------

@@ -794,7 +794,7 @@ module finger_unit
   logic [FINGER_BITS_:0] job_head, job_tail;
   logic [JOB_BITS-1:0]  job_next;
 
-  typedef enum logic [2:0] {JOB_IDLE, JOB_PILOT, JOB_SOLVE, JOB_UPDATE, JOB_POST} job_state_t;
+  typedef enum logic [2:0] {JOB_IDLE, JOB_CHECK, JOB_PILOT, JOB_SOLVE, JOB_UPDATE, JOB_POST} job_state_t;
 
   job_state_t               job_state;
   logic [7:0]               job_symbol;
@@ -992,7 +992,7 @@ module finger_unit
   // The next antenna's products land only after that.
   logic job_take, clear_i, clear_q;
 
-  assign job_take = ADAPT && job_state == JOB_IDLE && job_head != job_tail && !held_start;
+  assign job_take = ADAPT && job_state == JOB_IDLE && job_head != job_tail;
   assign clear_i = job_take || (job_state == JOB_SOLVE && job_step == 4'd2) || product_last;
   assign clear_q = job_take || (job_state == JOB_SOLVE && job_step == 4'd2) || summed_last;
 
@@ -1029,10 +1029,17 @@ module finger_unit
             job_symbol <= job_next[8:1];
             job_epoch <= job_next[0];
             job_head <= job_head + 1'b1;
+            job_state <= JOB_CHECK;
+          end
+
+        // the finger's state is read from the registered finger, not through
+        // the queue, to keep the queue's read off the state's read-modify-write
+        JOB_CHECK:
+          if (!held_start) begin
             job_first <= !job_seen.joined && !(job_seen.next && job_seen.next_join);
             job_loaded <= job_seen.latest == 2'd2;
             job_target <= job_seen.latest == 2'd0;
-            job_state <= job_seen.epoch == job_next[0] ? JOB_PILOT : JOB_IDLE;
+            job_state <= job_seen.epoch == job_epoch ? JOB_PILOT : JOB_IDLE;
             job_antenna <= '0;
             read_step <= '0;
             issuing <= 1'b0;
@@ -1132,8 +1139,7 @@ module finger_unit
   end
 
   // one port: the combiner's first cycle, otherwise the job's start or finish
-  assign state_address = held_start ? held_finger
-                         : job_state == JOB_IDLE ? FINGER_BITS_'(job_next[JOB_BITS-1:9]) : job_finger;
+  assign state_address = held_start ? held_finger : job_finger;
   assign state_word = finger_state[state_address];
 
   always_ff @(posedge clk)
