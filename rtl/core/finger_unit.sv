@@ -513,11 +513,11 @@ module finger_unit
   } finger_state_t;
 
   // One read port serves the combiner in a symbol's first cycle and the job's
-  // start and finish in the other cycles, so the state fits distributed RAM
-  // and each read-modify-write still completes in one cycle.
+  // start and finish in the other cycles, so the state fits distributed RAM.
   finger_state_t finger_state [2 ** FINGER_BITS_];
   finger_state_t state_word;
   logic [FINGER_BITS_-1:0] state_address;
+  logic          state_pending;
 
   localparam int JOB_BITS = FINGER_BITS_ + 9;
   localparam int ANTENNA_BITS = $clog2(NA);
@@ -645,7 +645,10 @@ module finger_unit
   logic [MACS-1:0][39:0]   pilot_sum;
   logic                    job_push;
 
-  assign weight_read_address = {held_finger, held_bank, held_group[GROUP_BITS-1:0]};
+  // The weight address is registered, because the applied bank comes from the
+  // state read of the same cycle; the data wait a cycle longer to match.
+  always_ff @(posedge clk)
+    weight_read_address <= {held_finger, held_bank, held_group[GROUP_BITS-1:0]};
 
   always_ff @(posedge clk) begin
     // z = 2 E - S
@@ -711,20 +714,28 @@ module finger_unit
 
   // the weights leave the block RAM through a fabric register first
   logic [MACS-1:0][35:0]   weight_late;
-  logic [MACS-1:0][31:0]   data_late;
+  logic [MACS-1:0][31:0]   data_wait, data_late;
+  logic                    valid_wait, first_wait, last_wait, active_wait;
   logic                    valid_late, first_late, last_late, active_late;
-  logic [FINGER_BITS_-1:0] finger_late;
-  logic [7:0]              symbol_late;
+  logic [FINGER_BITS_-1:0] finger_wait, finger_late;
+  logic [7:0]              symbol_wait, symbol_late;
 
   always_ff @(posedge clk) begin
+    data_wait <= data1;
+    valid_wait <= valid1 && !rst;
+    first_wait <= first1;
+    last_wait <= last1;
+    active_wait <= active1;
+    finger_wait <= finger1;
+    symbol_wait <= symbol1;
     weight_late <= weight_word;
-    data_late <= data1;
-    valid_late <= valid1 && !rst;
-    first_late <= first1;
-    last_late <= last1;
-    active_late <= active1;
-    finger_late <= finger1;
-    symbol_late <= symbol1;
+    data_late <= data_wait;
+    valid_late <= valid_wait && !rst;
+    first_late <= first_wait;
+    last_late <= last_wait;
+    active_late <= active_wait;
+    finger_late <= finger_wait;
+    symbol_late <= symbol_wait;
   end
 
   // conj(w) * z, four real products per antenna
@@ -825,6 +836,7 @@ module finger_unit
   logic signed [41:0] sum_i, sum_q, sum_e;
   logic signed [17:0] weight_i, weight_q, out_word;
   logic signed [19:0] u_i, u_q, u_negative, v_i, v_q;
+  logic               u_turn;
   logic [5:0]         shift, length;
 
   function automatic logic [5:0] bit_length(logic [40:0] value);
@@ -1021,6 +1033,7 @@ module finger_unit
       issuing <= 1'b0;
     end else begin
       logic [2:0] period;
+      u_turn <= 1'b0;
       period = job_state == JOB_PILOT ? 3'd6 : 3'd4;
       case (job_state)
         JOB_IDLE:
@@ -1035,7 +1048,7 @@ module finger_unit
         // the finger's state is read from the registered finger, not through
         // the queue, to keep the queue's read off the state's read-modify-write
         JOB_CHECK:
-          if (!held_start) begin
+          if (!held_start && !state_pending) begin
             job_first <= !job_seen.joined && !(job_seen.next && job_seen.next_join);
             job_loaded <= job_seen.latest == 2'd2;
             job_target <= job_seen.latest == 2'd0;
@@ -1049,14 +1062,21 @@ module finger_unit
         // the antenna's products from step 2 on
         JOB_PILOT, JOB_UPDATE: begin
           read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
+          // a weight just loaded becomes conj(w) for the rotation, and -u_q
+          // follows; u_q is first used a cycle later, -u_q three cycles later
+          if (u_turn) begin
+            if (job_state == JOB_UPDATE) begin
+              u_q <= -u_q;
+              u_negative <= u_q;
+            end else
+              u_negative <= -u_q;
+          end
           if (read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA)) begin
             {weight_q, weight_i} <= adapt_word;
             if (job_state == JOB_PILOT || job_first) begin
-              logic signed [19:0] weight_q_wide;
-              weight_q_wide = 20'($signed(adapt_word[35:18]));
               u_i <= 20'($signed(adapt_word[17:0]));
-              u_q <= job_state == JOB_PILOT ? weight_q_wide : -weight_q_wide;
-              u_negative <= job_state == JOB_PILOT ? -weight_q_wide : weight_q_wide;
+              u_q <= 20'($signed(adapt_word[35:18]));
+              u_turn <= 1'b1;
             end
             if (job_state == JOB_PILOT || !job_first)
               {v_i, v_q} <= pilot_final_word[int'(job_antenna) % MACS];
@@ -1112,7 +1132,7 @@ module finger_unit
         end
 
         JOB_POST:
-          if (!held_start)
+          if (!held_start && !state_pending)
             job_state <= JOB_IDLE;
 
         default: job_state <= JOB_IDLE;
@@ -1120,7 +1140,7 @@ module finger_unit
     end
 
   // the new weights go to the target bank of both copies
-  assign job_post = job_state == JOB_POST && !held_start;
+  assign job_post = job_state == JOB_POST && !held_start && !state_pending;
   assign done_seen = state_word;
 
   always_comb begin
@@ -1142,9 +1162,21 @@ module finger_unit
   assign state_address = held_start ? held_finger : job_finger;
   assign state_word = finger_state[state_address];
 
+  // The combiner's new word is written a cycle after its read, from registers;
+  // the job keeps off the port in that cycle, and the next symbol's read comes
+  // at least two cycles after.
+  finger_state_t           state_kept;
+  logic [FINGER_BITS_-1:0] state_finger;
+
+  always_ff @(posedge clk) begin
+    state_pending <= ADAPT && held_start && !rst;
+    state_kept <= kept;
+    state_finger <= held_finger;
+  end
+
   always_ff @(posedge clk)
-    if (ADAPT && held_start)
-      finger_state[held_finger] <= kept;
+    if (state_pending)
+      finger_state[state_finger] <= state_kept;
     else if (ADAPT && job_post && done_seen.epoch == job_epoch)
       finger_state[job_finger] <= done_kept;
 
