@@ -1118,11 +1118,14 @@ Each finger has a symbol-rate state word in distributed RAM: assignment
 epoch, joined, the bank of the latest weights, the applied bank, whether a
 pilot sum is open, and up to two weight switches waiting for their slot. The
 word has one read port. In the first cycle of a symbol it serves the
-combiner, which reads the word, updates it and writes it back in that cycle:
-a new assignment clears it, a switch whose slot has come is applied (joining
-the finger if it came from the rotation), and the pilot sum is opened at a
-pilot's first symbol. In the other cycles the port serves the adaptation's
-start and finish, which wait a cycle when the combiner has it.
+combiner, which reads the word and updates it: a new assignment clears it, a
+switch whose slot has come is applied (joining the finger if it came from the
+rotation), and the pilot sum is opened at a pilot's first symbol. The new
+word is written back in the same cycle, so that each read-modify-write is
+whole. In the other cycles the port serves the adaptation's start and
+finish, which wait a cycle when the combiner has it. The weight address is registered, because the applied
+bank comes from the state read of the symbol's first cycle, and the symbol's
+data wait one cycle longer to meet the weights.
 
 The pilot part of each symbol is added into the finger's open pilot sums, or
 starts them at a pilot's first symbol, in which case the block RAM's output

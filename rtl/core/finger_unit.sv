@@ -517,7 +517,6 @@ module finger_unit
   finger_state_t finger_state [2 ** FINGER_BITS_];
   finger_state_t state_word;
   logic [FINGER_BITS_-1:0] state_address;
-  logic          state_pending;
 
   localparam int JOB_BITS = FINGER_BITS_ + 9;
   localparam int ANTENNA_BITS = $clog2(NA);
@@ -563,26 +562,33 @@ module finger_unit
   logic                     held_start;
 
   assign combiner_free = !held || held_group == (GROUP_BITS+1)'(GAP - 1);
-  assign held_start = held && held_group == '0;
 
   always_ff @(posedge clk)
     if (rst) begin
       held <= 1'b0;
       held_group <= '0;
+      held_start <= 1'b0;
     end else begin
+      held_start <= capturing;
       if (capturing) begin
         held <= 1'b1;
         held_group <= '0;
-        held_finger <= capture_finger;
-        held_symbol <= capture_symbol;
-        held_lane_bank <= capture_bank;
-        held_flags <= capture_flags;
-        held_data <= capture_data;
       end else if (held) begin
         held_group <= held_group + 1'b1;
         if (held_group == (GROUP_BITS+1)'(GAP - 1))
           held <= 1'b0;
       end
+    end
+
+  // The symbol registers load whenever the combiner is free, whether a lane is
+  // captured or not, so that their wide enable does not wait for the grant.
+  always_ff @(posedge clk)
+    if (combiner_free) begin
+      held_finger <= capture_finger;
+      held_symbol <= capture_symbol;
+      held_lane_bank <= capture_bank;
+      held_flags <= capture_flags;
+      held_data <= capture_data;
     end
 
   finger_state_t           seen, kept;
@@ -1048,7 +1054,7 @@ module finger_unit
         // the finger's state is read from the registered finger, not through
         // the queue, to keep the queue's read off the state's read-modify-write
         JOB_CHECK:
-          if (!held_start && !state_pending) begin
+          if (!held_start) begin
             job_first <= !job_seen.joined && !(job_seen.next && job_seen.next_join);
             job_loaded <= job_seen.latest == 2'd2;
             job_target <= job_seen.latest == 2'd0;
@@ -1132,7 +1138,7 @@ module finger_unit
         end
 
         JOB_POST:
-          if (!held_start && !state_pending)
+          if (!held_start)
             job_state <= JOB_IDLE;
 
         default: job_state <= JOB_IDLE;
@@ -1140,7 +1146,7 @@ module finger_unit
     end
 
   // the new weights go to the target bank of both copies
-  assign job_post = job_state == JOB_POST && !held_start && !state_pending;
+  assign job_post = job_state == JOB_POST && !held_start;
   assign done_seen = state_word;
 
   always_comb begin
@@ -1162,21 +1168,9 @@ module finger_unit
   assign state_address = held_start ? held_finger : job_finger;
   assign state_word = finger_state[state_address];
 
-  // The combiner's new word is written a cycle after its read, from registers;
-  // the job keeps off the port in that cycle, and the next symbol's read comes
-  // at least two cycles after.
-  finger_state_t           state_kept;
-  logic [FINGER_BITS_-1:0] state_finger;
-
-  always_ff @(posedge clk) begin
-    state_pending <= ADAPT && held_start && !rst;
-    state_kept <= kept;
-    state_finger <= held_finger;
-  end
-
   always_ff @(posedge clk)
-    if (state_pending)
-      finger_state[state_finger] <= state_kept;
+    if (ADAPT && held_start)
+      finger_state[held_finger] <= kept;
     else if (ADAPT && job_post && done_seen.epoch == job_epoch)
       finger_state[job_finger] <= done_kept;
 
