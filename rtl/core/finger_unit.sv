@@ -843,7 +843,7 @@ module finger_unit
   logic signed [17:0] weight_i, weight_q, out_word;
   logic signed [19:0] u_i, u_q, u_negative, v_i, v_q;
   logic               u_turn;
-  logic [5:0]         shift, length;
+  logic [5:0]         shift;
 
   function automatic logic [5:0] bit_length(logic [40:0] value);
     bit_length = '0;
@@ -1039,6 +1039,7 @@ module finger_unit
       issuing <= 1'b0;
     end else begin
       logic [2:0] period;
+      logic [5:0] length;
       u_turn <= 1'b0;
       period = job_state == JOB_PILOT ? 3'd6 : 3'd4;
       case (job_state)
@@ -1112,22 +1113,18 @@ module finger_unit
             4'd1: v_i <= 20'(out_word);
             4'd2: v_q <= 20'(out_word);
             4'd7: begin
-              length <= bit_length(sum_e[40:0]);
+              length = bit_length(sum_e[40:0]);
               if (job_first) begin
                 v_i <= v_i + v_q;
                 v_q <= v_q - v_i;
+                shift <= (length < 6'(ROTATE_FLOOR) ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
               end else begin
                 u_i <= 20'(1 << REFERENCE_BITS) - v_i;
                 u_q <= 20'(1 << REFERENCE_BITS) - v_q;
                 u_negative <= v_q - 20'(1 << REFERENCE_BITS);
-              end
-            end
-            4'd8: begin
-              if (job_first)
-                shift <= (length < 6'(ROTATE_FLOOR) ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
-              else
                 shift <= (length < 6'(PILOT_SHIFT) ? 6'(PILOT_SHIFT) : length) + 6'(lms_step)
                          - 6'(PILOT_SHIFT);
+              end
               job_state <= JOB_UPDATE;
               job_antenna <= '0;
               read_step <= '0;
