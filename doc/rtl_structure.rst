@@ -1044,7 +1044,7 @@ finger slots                 32          64          48          96
 lanes of 16 slots            2           4           3           6
 chip ring entries per lane   4 x 256     4 x 512     4 x 256     4 x 512
 combiner busy                50%         50%         75%         75%
-adaptation busy, all active  80%         98%         121%        148%
+adaptation busy, all active  80%         97%         120%        145%
 soft-symbol latency, slots   19          35          19          35
 user sums                    8 x 32      16 x 64     8 x 32      16 x 64
 ===========================  ==========  ==========  ==========  ==========
@@ -1165,7 +1165,9 @@ LMS          ``e``            ``p_a``     ``p_a conj(e)``
 ===========  ===============  ==========  ===================
 
 so each multiplier operand selects among five registers in a fixed order of
-steps, with ``-u_im`` kept in a register of its own. The pilot pass issues six
+steps, with ``-u_im`` kept in a register of its own. A weight goes from the
+block RAM straight into ``u`` and is turned into ``conj(w)``, or gets its
+``-u_im``, in the next cycle. The pilot pass issues six
 products per antenna, one per cycle, with the next antenna's weight and sum
 read while the products of this one go out. The first job of an assignment
 leaves ``E`` out and puts ``|G|^2`` in its place. The three sums (``G`` or the
@@ -1177,10 +1179,10 @@ with ``t`` clamped to 23 bits so that saturation still comes out right. The
 shift by whole bytes is registered and the rest follows in the next cycle,
 the I part of a weight one cycle ahead of its Q part. Each new weight is
 written two cycles after its antenna's last product into the bank that is
-not the latest, in both weight copies. A job takes about ``10 NA + 23``
-cycles, 103 in A and 63 in B, one of them to read the finger's state from the
-registered finger number rather than through the job queue, which keeps the
-queue's read off the state's path. The job then records a switch to that bank at
+not the latest, in both weight copies. A job takes about ``10 NA + 22``
+cycles, 102 in A and 62 in B. It reads its finger's state in its second
+cycle, from the registered finger number rather than through the job queue,
+which keeps the queue's read off the state's path. The job then records a switch to that bank at
 the pilot's last slot plus 17 and makes it the latest. A job whose finger has
 been reassigned since it was queued is dropped.
 

@@ -580,16 +580,21 @@ module finger_unit
       end
     end
 
-  // The symbol registers load whenever the combiner is free, whether a lane is
-  // captured or not, so that their wide enable does not wait for the grant.
+  // The symbol's few control registers load whenever the combiner is free, so
+  // that their enable does not wait for the grant. The data keep the captured
+  // flag as their enable, with which yosys maps the lane select of B in about
+  // 1,300 fewer LUT4.
   always_ff @(posedge clk)
     if (combiner_free) begin
       held_finger <= capture_finger;
       held_symbol <= capture_symbol;
       held_lane_bank <= capture_bank;
       held_flags <= capture_flags;
-      held_data <= capture_data;
     end
+
+  always_ff @(posedge clk)
+    if (capturing)
+      held_data <= capture_data;
 
   finger_state_t           seen, kept;
   logic                    start_active, start_bank, start_restart, start_add, start_launch;
