@@ -640,16 +640,16 @@ flip-flops.
   the list means eight serial passes over the profile, which raises
   ``ACCUM_COUNT_MIN`` to 5. Its flip-flops exceed the row by the two
   registers each way between the engines and the detector, about 470.
-* The finger unit, by a factor of five. One unit of A with four slots per
-  user takes 13,441 LUT4 (15,343 nextpnr cells), 6,028 flip-flops, 17 EBR
-  and 12 multipliers against
-  a quarter of the bank's row (2,750, 2,000, 6 and 4). Its chip sums take
-  32 kbit of distributed RAM, because a lane writes 64 bits per antenna in a
-  cycle, the combiner needs two multiplier lanes to take every finished
-  symbol in time, and the adaptation's wide operands take four more. With six
-  slots per user it takes 20,356 nextpnr cells. Four such units would fill
-  64% of the device's LUTs, so the bank needs a different structure before it is joined to the
-  core (``doc/rtl_structure.rst``).
+* The finger unit, by a factor of four. One unit of A with four slots per
+  user takes 11,522 LUT4, 5,794 flip-flops, 14 EBR and 12 multipliers at
+  bb7c683 (``runs/2026-12-22-finger-back.md``, 13,441, 6,028 and 17 before)
+  against a quarter of the bank's row (2,750, 2,000, 6 and 4). Its chip sums
+  take 32 kbit of distributed RAM, because a lane writes 64 bits per antenna
+  in a cycle, the combiner needs two multiplier lanes to take every finished
+  symbol in time, and the adaptation's wide operands take four more. Four
+  such units would fill 55% of the device's LUTs, so the bank needs a
+  different structure before it is joined to the core
+  (``doc/rtl_structure.rst``).
 
 The whole design packs as follows (``make synth pack``, and the place logs of
 ``runs/2026-12-22-full-size.md``):
@@ -698,7 +698,7 @@ Ethernet unit                finger      107 MHz      180.3 MHz (4)
 SDRAM snapshot controller    sdram       133 MHz      133.0 MHz (1)
 SDRAM snapshot controller    core        160 MHz      163.2 MHz (4)
 SDRAM snapshot controller    sys         167 MHz      194.1 MHz (2)
-finger unit A, 4 / 6 slots   finger      107 MHz      99.0 / 75.9 MHz (4)
+finger unit A, 4 slots       finger      107 MHz      106.97 MHz (2)
 finger bank crossings B      core        160 MHz      173.6 MHz (4)
 finger bank crossings B      finger      107 MHz      162.4 MHz (4)
 finger bank blocks B         finger      107 MHz      136.5 MHz (4)
@@ -711,7 +711,7 @@ each at 9a65b75 (``runs/2026-12-22-detector-timing.md``), the crossbar and grid 
 four seeds of ``crossbar_grid`` at dc45226 (``runs/2026-12-22-crossbar-grid.md``),
 the SDRAM
 controller's from ``runs/2026-12-22-sdram-unit-timing.md``, the finger
-unit's from ``doc/rtl_structure.rst``, the Ethernet unit's and the finger
+unit's from ``runs/2026-12-22-finger-back.md``, the Ethernet unit's and the finger
 bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
 runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
 ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output is
@@ -724,8 +724,9 @@ Three units miss their goal on some seeds. The Ethernet unit's ``clk_sys`` misse
 to 7%, from the full flag of the response FIFO through the endpoint's ready
 logic. The core registers reach only 130.6 to 133.1 MHz, on the read-data
 multiplexer over the user table (``runs/2026-12-22-register-rules.md``). The
-finger unit of A with four slots per user misses on one seed of four, and
-with six slots on all four. The full-size design has not been routed with
+finger unit of A with four slots per user misses on one seed of four, by
+0.03 MHz, and the six-slot build has not been placed since its rework. The
+full-size design has not been routed with
 every clock (``runs/2026-12-22-full-size.md``).
 
 After 408b30e the correlator reaches 190.3 and 175.3 MHz on seeds 1 and 2 in
@@ -755,15 +756,17 @@ waiting symbols do not line up with its free cycles: with every slot busy the
 unit bench then loses symbols. The combiner therefore takes two antennas per
 cycle and is busy half the time (75% with six slots).
 
-An adaptation job takes 103 cycles in A and 63 in B (counted in the unit
-bench). A pilot symbol lasts 256 x 16 = 4,096 cycles, so with every slot
-active the adaptation is busy 32 x 103 / 4,096 = 80% of the time in A and
-64 x 63 / 4,096 = 98% in B. A job's weights apply 17 symbols (272 rounds)
+An adaptation job takes ``10 NA + 22`` cycles, 102 in A and 62 in B, and
+waits a cycle at its start or its end when the combiner has the finger state
+in that cycle. A pilot symbol lasts 256 x 16 = 4,096 cycles, so with every
+slot active the adaptation is busy 32 x 102 / 4,096 = 80% of the time in A
+and 64 x 62 / 4,096 = 97% in B. A job's weights apply 17 symbols (272 rounds)
 after its pilot's last symbol, and that symbol is taken at most 16 rounds
-after it ends. If every finger's pilot ended in the same round, the last job
-would finish 3,296 cycles (206 rounds) later in A and 4,032 cycles (252
-rounds) later in B, so B keeps only 4 rounds of margin. With six slots the
-adaptation would need 121% and 148%, and it is not built for that.
+after it ends. If every finger's pilot ended in the same round and every job
+waited at both ends, the last job would finish 32 x 104 = 3,328 cycles (208
+rounds) later in A and 64 x 64 = 4,096 cycles (256 rounds) later in B, so B
+has no margin left in that case. With six slots the adaptation would need
+120% and 145%, and it is not built for that.
 
 A soft symbol leaves ``ND / 32 + 3`` slots after the user's delay-0 symbol,
 61 us in A and 112 us in B. An assignment record must be in its slot before
@@ -772,25 +775,31 @@ samples (117 us) before their effect time, which is far more than the unit's
 record processor needs, so the budget for the record crossing is unchanged.
 
 The figures below come from ``make ooc UNIT=finger_unit VARIANT=A
-SEEDS="1 2 3 4" OOC_TARGET=107``, with ``OOC_PARAMS="SLOTS_PER_USER=6"`` for
-six slots, on the RTL of commit 192d6f3, and for B from the same synthesis
-packed by nextpnr without placement. LUT4 is nextpnr's count of logic cells,
-in which carry cells count twice and distributed RAM is included.
+OOC_TARGET=107`` on seeds 1 to 4 at bb7c683, and for B and six slots from
+``synth_ecp5`` alone (``runs/2026-12-22-finger-back.md``). LUT4 is counted
+as the unit table counts it, LUT4 plus two per carry cell and four per
+distributed RAM. The back half is everything after the lanes: the held
+symbol, the combiner, the finger state, the pilot sums, the adaptation, the
+weight copies and the user sums. Its share is the unit less a build in which
+the lanes' captured symbols only go into registers.
 
 ==========================  =========  ========  ========  ==============  ======================
 one unit                    LUT4       FF        EBR       MULT18X18D      MHz on seeds 1 to 4
 ==========================  =========  ========  ========  ==============  ======================
-A, 4 slots per user         15,343     6,028     17        12              99.0, 108.4, 109.5,
-                                                                           108.3
-A, 6 slots per user         20,356     6,610     20        13              89.9, 75.9, 90.9, 88.2
-B, 4 slots (packed only)    19,457     6,605     21        12              not placed
-four units of A, 4 slots    61,372     24,112    68        48
-four units of A, 6 slots    81,424     26,440    80        52
+A, 4 slots per user         11,522     5,794     14        12              see below
+back half of it             3,322      3,156     12        12
+A, 6 slots per user         15,475     6,374     16        13              not placed
+back half of it             4,021      3,180     13        12
+B, 4 slots per user         13,798     6,378     18        12              not placed
+back half of it             3,729      2,954     14        12
+four units of A, 4 slots    46,088     23,176    56        48
 budget row, whole bank      11,000     8,000     24        16
 ==========================  =========  ========  ========  ==============  ======================
 
-The unit is far over its quarter of the row, and the row is not raised. The
-causes, in order of size:
+Before this rework (73f2baa) one unit of A took 13,441 LUT4, 6,028
+flip-flops and 17 EBR, of which the back half took 5,241 LUT4 and 15 EBR,
+and B 17,191 LUT4 with a back half of 7,122. The unit is still far over its
+quarter of the row, and the row is not raised. The causes, in order of size:
 
 * Chip-rate state. Each finger-antenna keeps four 32-bit words (running sum,
   early sum, and the finished pair the combiner takes later), 256 x 128 bits
@@ -799,23 +808,37 @@ causes, in order of size:
   antennas in the same cycle. The finished pair exists only because the
   combiner cannot take every symbol when it ends, and the early sum because
   the data value needs the two half-symbol sums.
+* The held symbol. The combiner takes a finished symbol of 512 bits from one
+  of the lanes in a single cycle and spends ``NA / 2`` cycles on it, which
+  costs about 512 LUT4 for the lane select, 256 for the select of two
+  antennas per cycle and 64 for the data values, and 512 flip-flops.
+* The adaptation, about 1,900 LUT4 with its pilot sums, finger state and
+  weight copy. Its operands are up to 20 bits, its sums 42 bits, and it
+  needs a rounding shifter of 43 bits with a shift of up to 40 and a
+  bit-length encoder of 41 bits.
 * Multipliers. Two combiner lanes of four real products take 8, and the
-  adaptation's 21 x 21-bit product, split into four parts, takes 4, against 4
-  per unit. The adaptation's operands are wider than 18 bits because the
-  pilot sums need 20. The three-product form could save 2 of the combiner's.
-* Block RAM. The chip rings take one per lane, the two weight copies 4, the
-  open and finished pilot sums 8 (40-bit words in 36-bit blocks) and the user
-  sums 3 in A and 5 in B, against 6 per unit.
+  adaptation's 20 x 20-bit product, split into four parts, takes 4, against
+  4 per unit. The three-product form of the complex product needs a pre-add
+  on the weight side, and a 19-bit sum of two 18-bit weights does not fit
+  the multiplier.
+* Block RAM. The chip rings take one per lane, the combiner's weights 2, the
+  adaptation's weights 1, the open and finished pilot sums 3 each (80-bit
+  words of both antennas of a group) and the user sums 3 in A and 5 in B,
+  against 6 per unit.
 * Flip-flops. The sample window and queue hold 880, the captured symbol 512,
-  the adaptation about 700, and the read and forwarding path of the user sums
-  about 500.
+  the adaptation about 700, and the combiner's and user sums' pipelines
+  about 900.
 
-With four slots per user, A meets the timing goal of 107 MHz on three seeds of
-four. The fourth reaches 99.0 MHz on a path from a lane's generator visit
-through its code state memory, three quarters of it routing. With six slots
-the third lane's path from the capture arbitration into the combiner's held
-registers limits the seeds to 75.9 to 90.9 MHz, and the goal is not met. The
-six-slot build takes a thirteenth multiplier, which was not traced.
+With four slots per user, A meets the timing goal of 107 MHz on three seeds
+of four (108.5, 106.97, 107.7 and 109.9 MHz). Seed 2 misses by 0.03 MHz on
+the combiner's read-modify-write of the finger state in a symbol's first
+cycle, from the first-cycle flag through the state's address select and its
+distributed RAM, the weight switch's symbol compare and back into the RAM's
+write data, three quarters of it routing. Seeds 1 and 3 end in a lane's code
+generator state. Reading the finger state in the capture cycle from a second
+copy of its RAM, with a bypass for a job that writes the same finger in that
+cycle, would leave only registers before the state's write port. The
+six-slot build was not placed.
 
 Finger bank around the units
 ----------------------------

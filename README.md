@@ -168,12 +168,12 @@ only documents and run records.
 |---|---|
 | `clk_core` below 120 MHz at full size | Routed at 87.47 to 98.05 MHz over eight seeds of A and B (run b7 of `runs/2026-12-22-full-routed.md`), up from 67.87 to 101.06 MHz in b6, where the core reset crossing the die from the clock block was the worst path on four seeds and was given local register copies. The worst paths left are the core reset into the snapshot controller's sample hold enables, the capture FIFO's write address into its EBR, a chip filter's delay line, a reset copy into a chip filter and the sequencer's candidate search. This is the third round of fixes to the named paths (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc); each raised the worst seed, and the clock is still 18% short. |
 | `clk_sys` below 125 MHz at full size | 100.73 to 120.88 MHz on seven seeds, 126.15 MHz on B seed 4 (run b7). In b6 the five-way select of the transmit sources was the worst path on every seed and was registered (26ad5dc). Now the sys reset reaches the link counter's enables through the endpoint's answer hold logic on six seeds, and the readout FIFOs' output enables on two. |
-| Finger bank not in the full-size builds | Four finger units take about 61,000 nextpnr LUT cells against the bank's row of 11,000 LUT4, so the whole design of A packs at 145% of the device. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
+| Finger bank not in the full-size builds | Four finger units take about 53,000 nextpnr LUT cells against the bank's row of 11,000 LUT4 (about 61,000 when the whole design of A last packed, at 145% of the device). `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine and the 16 bank write multiplexers 2,496 LUT4, which is the whole row before the sequencer (`doc/budgets.rst`). The row is not raised. |
 | Detector over its row | 2,577 LUT4 and 1,764 flip-flops against 2,000 and 1,500: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), and the crossing registers to the engines (`runs/2026-12-22-detector-timing.md`). Alone it meets 160 MHz on four seeds in A and three of four in B (169.7 MHz worst met, one B seed under). |
-| Finger unit far over its budget share | One unit of A takes 13,441 LUT4 as the plan counts them (15,343 nextpnr cells), 6,028 flip-flops, 17 EBR and 12 multipliers against a quarter of the bank's row (2,750, 2,000, 6 and 4): the chip sums of 256 finger-antennas fill 32 kbit of distributed RAM, the combiner needs two multiplier lanes, the adaptation four more. Four units would take 64% of the device by that count, so the bank as designed does not fit. |
+| Finger unit far over its budget share | One unit of A takes 11,522 LUT4 as the plan counts them (13,304 nextpnr cells), 5,794 flip-flops, 14 EBR and 12 multipliers against a quarter of the bank's row (2,750, 2,000, 6 and 4): the chip sums of 256 finger-antennas fill 32 kbit of distributed RAM, the combiner takes a 512-bit symbol at a time on two multiplier lanes, and the adaptation with its pilot sums still takes about 1,900 LUT4 and four multipliers (`runs/2026-12-22-finger-back.md`). Four units would take 55% of the device by that count, so the bank as designed does not fit. |
 | Finger unit timing and load | At 107 MHz A with four slots per user meets the goal on three seeds of four (99.0 to 109.5 MHz); six slots reach 75.9 to 90.9 MHz. The adaptation is 98% busy in B with every slot active. |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
 | SDRAM controller at its clock goal | `clk_sdram` met 133 MHz on all four seeds in its own run (133.0 to 140.8 MHz, `runs/2026-12-22-sdram-unit-timing.md`) and on three of four in `make units` (131.8 MHz worst). |
