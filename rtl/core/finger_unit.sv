@@ -535,14 +535,16 @@ module finger_unit
   logic [NA-1:0][63:0]     capture_data;
 
   // the grant is one-hot, so the lane number alone selects the symbol
-  logic [$clog2(LANES+1)-1:0] capture_lane;
+  localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
+
+  logic [LANE_BITS-1:0] capture_lane;
 
   always_comb begin
     capturing = |lane_captured;
     capture_lane = '0;
     for (int l = 0; l < LANES; l++)
       if (lane_captured[l])
-        capture_lane = ($clog2(LANES+1))'(l);
+        capture_lane = LANE_BITS'(l);
     capture_finger = FINGER_BITS_'(16 * int'(capture_lane) + int'(lane_captured_slot[capture_lane]));
     capture_symbol = lane_captured_symbol[capture_lane];
     capture_bank = lane_captured_bank[capture_lane];
