@@ -698,7 +698,7 @@ Ethernet unit                finger      107 MHz      180.3 MHz (4)
 SDRAM snapshot controller    sdram       133 MHz      133.0 MHz (1)
 SDRAM snapshot controller    core        160 MHz      163.2 MHz (4)
 SDRAM snapshot controller    sys         167 MHz      194.1 MHz (2)
-finger unit A, 4 slots       finger      107 MHz      106.97 MHz (2)
+finger unit A, 4 / 6 slots   finger      107 MHz      106.97 / 71.2 MHz (4)
 finger bank crossings B      core        160 MHz      173.6 MHz (4)
 finger bank crossings B      finger      107 MHz      162.4 MHz (4)
 finger bank blocks B         finger      107 MHz      136.5 MHz (4)
@@ -725,8 +725,7 @@ to 7%, from the full flag of the response FIFO through the endpoint's ready
 logic. The core registers reach only 130.6 to 133.1 MHz, on the read-data
 multiplexer over the user table (``runs/2026-12-22-register-rules.md``). The
 finger unit of A with four slots per user misses on one seed of four, by
-0.03 MHz, and the six-slot build has not been placed since its rework. The
-full-size design has not been routed with
+0.03 MHz, and with six slots on all four. The full-size design has not been routed with
 every clock (``runs/2026-12-22-full-size.md``).
 
 After 408b30e the correlator reaches 190.3 and 175.3 MHz on seeds 1 and 2 in
@@ -788,7 +787,7 @@ one unit                    LUT4       FF        EBR       MULT18X18D      MHz o
 ==========================  =========  ========  ========  ==============  ======================
 A, 4 slots per user         11,522     5,794     14        12              see below
 back half of it             3,322      3,156     12        12
-A, 6 slots per user         15,475     6,374     16        13              not placed
+A, 6 slots per user         15,475     6,374     16        13              90.7, 71.2, 88.1, 90.5
 back half of it             4,021      3,180     13        12
 B, 4 slots per user         13,798     6,378     18        12              not placed
 back half of it             3,729      2,954     14        12
@@ -837,8 +836,10 @@ distributed RAM, the weight switch's symbol compare and back into the RAM's
 write data, three quarters of it routing. Seeds 1 and 3 end in a lane's code
 generator state. Reading the finger state in the capture cycle from a second
 copy of its RAM, with a bypass for a job that writes the same finger in that
-cycle, would leave only registers before the state's write port. The
-six-slot build was not placed.
+cycle, would leave only registers before the state's write port. With six
+slots the seeds reach 90.7, 71.2, 88.1 and 90.5 MHz at c2c7e16, limited by
+the third lane's capture grant into the held symbol, the finger state, and
+the finger number's division by six into the user-sum address.
 
 Finger bank around the units
 ----------------------------

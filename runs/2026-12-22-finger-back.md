@@ -22,8 +22,10 @@ other rows remove one part at a time from the whole unit:
 | held symbol, lane select and data values | 745 | 866 | front with the held symbol less front |
 | combiner products' sums and the rest | 410 | 96 | remainder |
 
-ABC maps the lanes differently from run to run by about 150 LUT4 either way,
-so the last two rows are only good to that. Counting the LUT4 that feed each
+The held-symbol row of the first column was measured at d53bf33, whose
+capture path is that of 73f2baa. ABC maps the lanes differently from run to
+run by about 150 LUT4 either way, so the last two rows are only good to
+that. Counting the LUT4 that feed each
 register at ac68ec3 gives about 370 for the combiner's sums (560 before), 160
 for the rounding shifter (560 after the first narrowing), 590 for the
 adaptation's operand registers with the output rounding, 270 for the pilot
@@ -31,8 +33,8 @@ sums, 300 for the two weight copies' write paths and 370 for the user sums
 and soft symbol.
 
 The biggest single part before was the adaptation: six 48-bit sums, a 48-bit
-shifter for each of I and Q with a decoded rounding constant, two 48-bit
-bit-length encoders, 21-bit operands from seven sources each, and three read
+shifter for each of I and Q with a decoded rounding constant, a 48-bit
+bit-length encoder, 21-bit operands from seven sources each, and three read
 ports on the finger state, which yosys built as three copies of its
 distributed RAM.
 
@@ -108,7 +110,10 @@ after leaving the queue. The weight address and the adaptation's weight read
 were then next, so the address is registered, with the data a cycle later to
 match, and a loaded weight is negated a cycle after its read. Writing the
 state a cycle after its read (701e110) took the port away from the job in
-every cycle of B at full load, so it was taken back out. The remaining path
+every cycle of B at full load, so it was taken back out. Loading the held
+symbol under `combiner_free` instead of the captured flag (42e6b1b) left A
+alone but made ABC map B's four-lane select in 1,300 more LUT4 (15,110
+against 13,798), so the 512 data bits keep the captured flag. The remaining path
 is the combiner's read-modify-write of the finger state in a symbol's first
 cycle, three quarters routing. From seed 2 at bb7c683:
 
@@ -121,7 +126,14 @@ cycle, three quarters routing. From seed 2 at bb7c683:
     ERROR: Max frequency for clock 'clk': 106.97 MHz (FAIL at 107.00 MHz)
 
 Seeds 1 and 3 end in a lane's code generator state, which is part of the
-front. Reading the state in the capture cycle from a second copy of its RAM,
+front.
+
+With six slots per user (`OOC_PARAMS="SLOTS_PER_USER=6"`, c2c7e16) the seeds
+reach 90.7, 71.2, 88.1 and 90.5 MHz against 89.9, 75.9, 90.9 and 88.2
+before. Their paths run from the capture grant of the third lane into the
+held symbol's enable and the held group's reset (seeds 1 and 2, 8 to 12 ns of
+routing), through the finger state (seed 3), and from the finger number
+through its division by six into the user-sum address (seed 4). Reading the state in the capture cycle from a second copy of its RAM,
 with a bypass for a job that writes the same finger in that cycle, would
 leave only registers before the state's write port; it was not tried.
 
@@ -129,9 +141,35 @@ leave only registers before the state's write port; it was not tried.
 
 At bb7c683, from a clean export of the commit: `make unit-finger` (A and B),
 `tb/unit/finger/run.py --fixed` and `--corrupt`, `make unit-bank`, and the
-top-level cases below, each with `tb/top/run_case.py ... --jobs 2`.
+top-level cases below, each with `tb/top/run_case.py ... --jobs 2`
+(`tb_soft_upper` lists B only, and with `--variant A` it stops in the case
+compiler before any simulation, at an engine index that A does not have):
 
-SUITE_LINES
+    PASS finger A
+    PASS finger B
+    FAIL finger A            (--corrupt)
+    FAIL finger B            (--corrupt)
+    PASS finger fixed A
+    PASS finger fixed B
+    PASS bank normal A
+    PASS bank finger-reset A
+    PASS bank core-reset A
+    PASS bank normal B
+    PASS bank finger-reset B
+    PASS bank core-reset B
+    PASS tb_soft_users A (410 s) checked 594 frames, 20 peak reports, 0 snapshot readouts, 0 errors
+    PASS tb_soft_users B (401 s) checked 673 frames, 20 peak reports, 0 snapshot readouts, 0 errors
+    PASS tb_soft_upper B (93 s) checked 364 frames, 10 peak reports, 0 snapshot readouts, 0 errors
+    PASS tb_soft_pause A (104 s) checked 418 frames, 8 peak reports, 0 snapshot readouts, 0 errors
+    PASS tb_soft_pause B (112 s) checked 335 frames, 8 peak reports, 0 snapshot readouts, 0 errors
+    PASS tb_finger_reset A (254 s) checked 507 frames, 14 peak reports, 0 snapshot readouts, 0 errors
+    PASS tb_finger_reset B (277 s) checked 513 frames, 14 peak reports, 0 snapshot readouts, 0 errors
+    PASS tb_basic A (80 s) checked 301 frames, 14 peak reports, 0 snapshot readouts, 0 errors
+    PASS tb_basic B (54 s) checked 109 frames, 14 peak reports, 0 snapshot readouts, 0 errors
 
-`--corrupt` fails in both variants, as it must. `tb/unit/bank/known_misses.txt`
+`--corrupt` fails in both variants, as it must. c2c7e16 only narrows the
+captured lane's index for Verilator's lint (`make lint` has no blocking
+message after it); at c2c7e16 `make unit-finger`, `--corrupt` and
+`make unit-bank` were run again with the same results, and the top-level
+cases were not. `tb/unit/bank/known_misses.txt`
 still lists the users of unit 3 of B, which pass since 960e98c.
