@@ -774,7 +774,8 @@ samples (117 us) before their effect time, which is far more than the unit's
 record processor needs, so the budget for the record crossing is unchanged.
 
 The figures below come from ``make ooc UNIT=finger_unit VARIANT=A
-OOC_TARGET=107`` on seeds 1 to 4 at bb7c683, and for B and six slots from
+OOC_TARGET=107`` on seeds 1 to 4 at bb7c683, with
+``OOC_PARAMS="SLOTS_PER_USER=6"`` for six slots at c2c7e16, and for B from
 ``synth_ecp5`` alone (``runs/2026-12-22-finger-back.md``). LUT4 is counted
 as the unit table counts it, LUT4 plus two per carry cell and four per
 distributed RAM. The back half is everything after the lanes: the held
