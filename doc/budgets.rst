@@ -640,16 +640,12 @@ flip-flops.
   the list means eight serial passes over the profile, which raises
   ``ACCUM_COUNT_MIN`` to 5. Its flip-flops exceed the row by the two
   registers each way between the engines and the detector, about 470.
-* The finger unit, by a factor of five. One unit of A with four slots per
-  user takes 13,441 LUT4 (15,343 nextpnr cells), 6,028 flip-flops, 17 EBR
-  and 12 multipliers against
-  a quarter of the bank's row (2,750, 2,000, 6 and 4). Its chip sums take
-  32 kbit of distributed RAM, because a lane writes 64 bits per antenna in a
-  cycle, the combiner needs two multiplier lanes to take every finished
-  symbol in time, and the adaptation's wide operands take four more. With six
-  slots per user it takes 20,356 nextpnr cells. Four such units would fill
-  64% of the device's LUTs, so the bank needs a different structure before it is joined to the
-  core (``doc/rtl_structure.rst``).
+* The finger unit, by a factor of two. One unit of A with four slots per
+  user takes 5,945 LUT4, 5,378 flip-flops, 24 EBR and 12 multipliers after
+  its rework (13,441, 6,028 and 17 before) against a quarter of the bank's
+  row (2,750, 2,000, 6 and 4). Its despreading reads block-RAM sample
+  windows, which trades distributed RAM for EBR, and four units need more
+  EBR than the device has left (Finger unit, below).
 
 The whole design packs as follows (``make synth pack``, and the place logs of
 ``runs/2026-12-22-full-size.md``):
@@ -698,7 +694,7 @@ Ethernet unit                finger      107 MHz      180.3 MHz (4)
 SDRAM snapshot controller    sdram       133 MHz      133.0 MHz (1)
 SDRAM snapshot controller    core        160 MHz      163.2 MHz (4)
 SDRAM snapshot controller    sys         167 MHz      194.1 MHz (2)
-finger unit A, 4 / 6 slots   finger      107 MHz      99.0 / 75.9 MHz (4)
+finger unit A, 4 / 6 slots   finger      107 MHz      106.97 / 71.2 MHz (4)
 finger bank crossings B      core        160 MHz      173.6 MHz (4)
 finger bank crossings B      finger      107 MHz      162.4 MHz (4)
 finger bank blocks B         finger      107 MHz      136.5 MHz (4)
@@ -711,7 +707,7 @@ each at 9a65b75 (``runs/2026-12-22-detector-timing.md``), the crossbar and grid 
 four seeds of ``crossbar_grid`` at dc45226 (``runs/2026-12-22-crossbar-grid.md``),
 the SDRAM
 controller's from ``runs/2026-12-22-sdram-unit-timing.md``, the finger
-unit's from ``doc/rtl_structure.rst``, the Ethernet unit's and the finger
+unit's from ``runs/2026-12-22-finger-back.md``, the Ethernet unit's and the finger
 bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
 runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
 ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output is
@@ -724,8 +720,8 @@ Three units miss their goal on some seeds. The Ethernet unit's ``clk_sys`` misse
 to 7%, from the full flag of the response FIFO through the endpoint's ready
 logic. The core registers reach only 130.6 to 133.1 MHz, on the read-data
 multiplexer over the user table (``runs/2026-12-22-register-rules.md``). The
-finger unit of A with four slots per user misses on one seed of four, and
-with six slots on all four. The full-size design has not been routed with
+finger unit of A with four slots per user misses on one seed of four, by
+0.03 MHz, and with six slots on all four. The full-size design has not been routed with
 every clock (``runs/2026-12-22-full-size.md``).
 
 After 408b30e the correlator reaches 190.3 and 175.3 MHz on seeds 1 and 2 in
@@ -763,100 +759,70 @@ It takes two antennas per cycle and is busy half the time (75% with six
 slots). The groups finish ``NA / 2`` cycles apart, so the combiner takes each
 symbol in the cycle it leaves its group, and no finished symbol is stored.
 
-An adaptation job takes 103 cycles in A and 63 in B (counted in the unit
-bench). A pilot symbol lasts 256 x 16 = 4,096 cycles, so with every slot
-active the adaptation is busy 32 x 103 / 4,096 = 80% of the time in A and
-64 x 63 / 4,096 = 98% in B. A job's weights apply 17 symbols (272 rounds)
-after its pilot's last symbol. A finger's symbols are taken exactly 16
-rounds apart, at most 17 rounds after their last chip, so a job has 272
-rounds from the capture of its pilot's last symbol. If every finger's pilot
-ended in the same round, the last job would finish 3,296 cycles (206 rounds)
-after the first capture in A and 4,032 cycles (252 rounds) in B, so B keeps
-at least 4 rounds of margin. With six slots the
-adaptation would need 121% and 148%, and it is not built for that.
+An adaptation job takes ``10 NA + 22`` cycles, 102 in A and 62 in B, and
+waits a cycle at its start or its end when the combiner has the finger state
+in that cycle. A pilot symbol lasts 256 x 16 = 4,096 cycles, so with every
+slot active the adaptation is busy 32 x 102 / 4,096 = 80% of the time in A
+and 64 x 62 / 4,096 = 97% in B. A job's weights apply 17 symbols (272 rounds)
+after its pilot's last symbol, and a group takes that symbol at most 17
+rounds after its last chip. If every finger's pilot ended in the same round
+and every job waited at both ends, the last job would finish 32 x 104 =
+3,328 cycles (208 rounds) after the first capture in A and 64 x 64 = 4,096
+cycles (256 rounds) in B. B then has no margin, and in the worst case its
+last switch can come a round late. That needs all 64 fingers of a unit to
+end their pilots within the same two samples, and no test makes it. With six
+slots the adaptation would need 120% and 145%, and it is not built for that.
 
 A soft symbol leaves ``ND / 32 + 3`` slots after the user's delay-0 symbol,
 61 us in A and 112 us in B. The last symbol of a slot at the largest delay is
 combined within 18 rounds of its last chip, against the 33 that this
 latency leaves. An assignment record must reach the unit 16 rounds (32
 samples) before the old delay's last round, because it is written at its
-finger's turn. Records leave the core about 1,170
-samples (117 us) before their effect time, which is far more than the unit's
-record processor needs, so the budget for the record crossing is unchanged.
+finger's turn. Records leave the core about 1,170 samples (117 us) before
+their effect time, which is far more than the unit's record processor needs,
+so the budget for the record crossing is unchanged.
 
-The figures below come from ``make ooc UNIT=finger_unit VARIANT=A
-SEEDS="1 2 3 4" OOC_TARGET=107``, with ``OOC_PARAMS="SLOTS_PER_USER=6"`` for
-six slots, on the RTL of commit 192d6f3, and for B from the same synthesis
-packed by nextpnr without placement. LUT4 is nextpnr's count of logic cells,
-in which carry cells count twice and distributed RAM is included.
+The unit was reworked in two halves. The front (everything before the
+combiner) now despreads from the block-RAM windows above instead of keeping
+four 32-bit chip sums of every finger-antenna in 32 kbit of distributed RAM.
+The back (combiner, finger state, pilot sums, adaptation, weight copies and
+user sums) was narrowed to the exact widths of the model's arithmetic, with
+one shared rounding shifter, three 42-bit sums instead of six 48-bit ones
+and both antennas of a group in one pilot-sum word
+(``runs/2026-12-22-finger-front.md``, ``runs/2026-12-22-finger-back.md``).
+The figures below are ``synth_ecp5`` of ``finger_unit`` alone at the merge
+of the two halves, with LUT4 counted as the unit table counts it (LUT4, two
+per carry cell, four per distributed RAM).
 
-==========================  =========  ========  ========  ==============  ======================
-one unit                    LUT4       FF        EBR       MULT18X18D      MHz on seeds 1 to 4
-==========================  =========  ========  ========  ==============  ======================
-A, 4 slots per user         15,343     6,028     17        12              99.0, 108.4, 109.5,
-                                                                           108.3
-A, 6 slots per user         20,356     6,610     20        13              89.9, 75.9, 90.9, 88.2
-B, 4 slots (packed only)    19,457     6,605     21        12              not placed
-four units of A, 4 slots    61,372     24,112    68        48
-four units of A, 6 slots    81,424     26,440    80        52
+==========================  =========  ========  ========  ==============
+one unit                    LUT4       FF        EBR       MULT18X18D
+==========================  =========  ========  ========  ==============
+A, 4 slots, before          13,441     6,028     17        12
+A, 4 slots                  5,945      5,378     24        12
+B, 4 slots, before          17,191     6,378     21        12
+B, 4 slots                  6,418      5,367     29        12
+four units of A             23,780     21,512    96        48
+four units of B             25,672     21,468    116       48
 budget row, whole bank      11,000     8,000     24        16
-==========================  =========  ========  ========  ==============  ======================
+==========================  =========  ========  ========  ==============
 
-The unit is far over its quarter of the row, and the row is not raised. The
-causes, in order of size:
+The unit is less than half its former size, but still over its quarter of
+the row in every column, and the row is not raised. In LUT4 the despreading
+takes about 880 (32 sum registers of 16 bits, the sample writer's ``I + Q``
+and ``I - Q`` and its four chip variants), the front's control, code
+generator, loader and records about 1,300, the held symbol of 512 bits about
+830, the combiner's sums about 370, the user sums about 450 and the
+adaptation about 1,900. The multipliers are two combiner lanes of four real
+products and the adaptation's 20 x 20-bit product split into four. In EBR
+the windows take 10 in A and 12 in B, the code ring 1 and 2, the control
+words 1, the weights 3, the open and finished pilot sums 3 each (80-bit
+words in 36-bit blocks) and the user sums 3 and 5.
 
-* Chip-rate state. Each finger-antenna kept four 32-bit words (running sum,
-  early sum, and the finished pair the combiner took later), 256 x 128 bits
-  = 32 kbit per unit in 512 distributed RAM blocks of 16 x 4 bits, because a
-  lane wrote 64 bits for each of its antennas in the same cycle. The groups
-  below replace them.
-* Multipliers. Two combiner lanes of four real products take 8, and the
-  adaptation's 21 x 21-bit product, split into four parts, takes 4, against 4
-  per unit. The adaptation's operands are wider than 18 bits because the
-  pilot sums need 20. The three-product form could save 2 of the combiner's.
-* Block RAM. The chip rings took one per lane, the two weight copies 4, the
-  open and finished pilot sums 8 (40-bit words in 36-bit blocks) and the user
-  sums 3 in A and 5 in B, against 6 per unit.
-* Flip-flops. The sample window and queue hold 880, the captured symbol 512,
-  the adaptation about 700, and the read and forwarding path of the user sums
-  about 500.
-
-With four slots per user, A meets the timing goal of 107 MHz on three seeds of
-four. The fourth reaches 99.0 MHz on a path from a lane's generator visit
-through its code state memory, three quarters of it routing. With six slots
-the third lane's path from the capture arbitration into the combiner's held
-registers limits the seeds to 75.9 to 90.9 MHz, and the goal is not met. The
-six-slot build takes a thirteenth multiplier, which was not traced.
-
-The front of the unit was then rebuilt around despreader groups that read
-block-RAM sample windows (``doc/rtl_structure.rst``), and the thirteenth
-multiplier turned out to be the record processor's ``user * 6``. The front
-alone (everything before the combiner, without the weight banks) was
-synthesized by cutting ``finger_unit.sv`` at the combiner, at commit
-3581d69 (``runs/2026-12-22-finger-front.md``). LUT4 here is the plan's count,
-LUT4 + 2 x CCU2C + 4 x DPR16X4 from ``synth_ecp5``.
-
-==========================  =========  ========  ========  ==========
-front of one unit           LUT4       FF        EBR       MULT18X18D
-==========================  =========  ========  ========  ==========
-A, lanes, 73f2baa           7,812      2,649     2         0
-A, 4 slots per user         2,218      2,277     12        0
-A, 6 slots per user         2,593      2,906     17        0
-B, lanes, 73f2baa           10,139     3,451     4         0
-B, 4 slots per user         2,386      2,490     15        0
-B, 6 slots per user         2,927      3,227     21        0
-==========================  =========  ========  ========  ==========
-
-The whole unit of A with four slots is 7,877 LUT4, 5,612 flip-flops, 27 EBRs
-and 12 multipliers, against 13,441 before. The front's own goal of 1,500 LUT4
-is missed by half. The 32 sum registers of 16 bits take 512, the sample
-writer's ``I + Q`` and ``I - Q`` adders 192 and its four chip variants 176,
-so the despreading alone takes 880 before any control. ``make ooc
-UNIT=finger_unit VARIANT=A OOC_TARGET=107`` at 3581d69 reaches 112.8, 117.9,
-121.6 and 102.5 MHz on seeds 1 to 4, and the worst path of every seed lies in
-the combiner or the adaptation. With six slots it reaches 91.2 to 97.8 MHz,
-limited on every seed by the combiner's division of the finger number by six
-on the way to the user sums.
+Block RAM is now what keeps the bank off the device. Beside the rest of the
+design (123 EBRs in A and 124 in B, run b8) four units need 96 and 116 more,
+against the 208 of the LFE5U-85F, and in LUTs four units of A would bring
+the device to about 95%. ``make full`` therefore still builds the core
+without the bank (``FINGER_BANK=0``).
 
 Finger bank around the units
 ----------------------------

@@ -510,7 +510,7 @@ module finger_unit
   // lane gives the assignment; with ADAPT the adaptation writes both banks, and
   // its own copy keeps the record's weights as a third bank.
   localparam int WEIGHT_DEPTH = 2 ** (FINGER_BITS_ + 1 + GROUP_BITS);
-  localparam int ADAPT_DEPTH = 2 ** (FINGER_BITS_ + 2 + $clog2(NA));
+  localparam int ADAPT_DEPTH = 2 ** (FINGER_BITS_ + 1 + $clog2(NA));
 
   logic [MACS-1:0]      weight_write;
   logic [FINGER_BITS_+GROUP_BITS:0] weight_write_address;
@@ -533,7 +533,7 @@ module finger_unit
   end
 
   logic                 adapt_write;
-  logic [FINGER_BITS_+1+$clog2(NA):0] adapt_write_address, adapt_read_address;
+  logic [FINGER_BITS_+$clog2(NA):0] adapt_write_address, adapt_read_address;
   logic [35:0]          adapt_write_data, adapt_word;
 
   if (ADAPT) begin : adapt_weights
@@ -917,7 +917,11 @@ module finger_unit
     logic [7:0] later_symbol;
   } finger_state_t;
 
+  // One read port serves the combiner in a symbol's first cycle and the job's
+  // start and finish in the other cycles, so the state fits distributed RAM.
   finger_state_t finger_state [2 ** FINGER_BITS_];
+  finger_state_t state_word;
+  logic [FINGER_BITS_-1:0] state_address;
 
   localparam int JOB_BITS = FINGER_BITS_ + 9;
   localparam int ANTENNA_BITS = $clog2(NA);
@@ -935,21 +939,20 @@ module finger_unit
   logic [3:0]              capture_flags;
   logic [NA-1:0][63:0]     capture_data;
 
+  // the grant is one-hot, so the lane number alone selects the symbol
+  logic [LANE_BITS-1:0] capture_lane;
+
   always_comb begin
     capturing = |lane_captured;
-    capture_finger = '0;
-    capture_symbol = '0;
-    capture_bank = 1'b0;
-    capture_flags = '0;
-    capture_data = '0;
+    capture_lane = '0;
     for (int l = 0; l < LANES; l++)
-      if (lane_captured[l]) begin
-        capture_finger = FINGER_BITS_'(16 * l + int'(lane_captured_slot[l]));
-        capture_symbol = lane_captured_symbol[l];
-        capture_bank = lane_captured_bank[l];
-        capture_flags = lane_captured_flags[l];
-        capture_data = lane_captured_data[l];
-      end
+      if (lane_captured[l])
+        capture_lane = LANE_BITS'(l);
+    capture_finger = FINGER_BITS_'(16 * int'(capture_lane) + int'(lane_captured_slot[capture_lane]));
+    capture_symbol = lane_captured_symbol[capture_lane];
+    capture_bank = lane_captured_bank[capture_lane];
+    capture_flags = lane_captured_flags[capture_lane];
+    capture_data = lane_captured_data[capture_lane];
   end
 
   assign symbol_lost = |lane_lost;
@@ -964,21 +967,17 @@ module finger_unit
   logic                     held_start;
 
   assign combiner_free = !held || held_group == (GROUP_BITS+1)'(GAP - 1);
-  assign held_start = held && held_group == '0;
 
   always_ff @(posedge clk)
     if (rst) begin
       held <= 1'b0;
       held_group <= '0;
+      held_start <= 1'b0;
     end else begin
+      held_start <= capturing;
       if (capturing) begin
         held <= 1'b1;
         held_group <= '0;
-        held_finger <= capture_finger;
-        held_symbol <= capture_symbol;
-        held_lane_bank <= capture_bank;
-        held_flags <= capture_flags;
-        held_data <= capture_data;
       end else if (held) begin
         held_group <= held_group + 1'b1;
         if (held_group == (GROUP_BITS+1)'(GAP - 1))
@@ -986,12 +985,28 @@ module finger_unit
       end
     end
 
+  // The symbol's few control registers load whenever the combiner is free, so
+  // that their enable does not wait for the grant. The data keep the captured
+  // flag as their enable, with which yosys maps the lane select of B in about
+  // 1,300 fewer LUT4.
+  always_ff @(posedge clk)
+    if (combiner_free) begin
+      held_finger <= capture_finger;
+      held_symbol <= capture_symbol;
+      held_lane_bank <= capture_bank;
+      held_flags <= capture_flags;
+    end
+
+  always_ff @(posedge clk)
+    if (capturing)
+      held_data <= capture_data;
+
   finger_state_t           seen, kept;
   logic                    start_active, start_bank, start_restart, start_add, start_launch;
   logic [7:0]              since_switch;
 
   always_comb begin
-    seen = finger_state[held_finger];
+    seen = state_word;
     kept = seen;
     if (held_flags[2]) begin
       kept.epoch = !seen.epoch;
@@ -1046,7 +1061,10 @@ module finger_unit
   logic [MACS-1:0][39:0]   pilot_sum;
   logic                    job_push;
 
-  assign weight_read_address = {held_finger, held_bank, held_group[GROUP_BITS-1:0]};
+  // The weight address is registered, because the applied bank comes from the
+  // state read of the same cycle; the data wait a cycle longer to match.
+  always_ff @(posedge clk)
+    weight_read_address <= {held_finger, held_bank, held_group[GROUP_BITS-1:0]};
 
   always_ff @(posedge clk) begin
     // z = 2 E - S
@@ -1076,51 +1094,64 @@ module finger_unit
   assign pilot_read_address = {held_finger, held_group[GROUP_BITS-1:0]};
   assign job_push = ADAPT && valid1 && last1 && launch1;
 
-  for (genvar m = 0; m < MACS; m++) begin : pilot_bank
-    if (ADAPT) begin : kept_sums
-      logic [39:0] open_sum [2 ** (FINGER_BITS_ + GROUP_BITS)];
-      logic [39:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
-      logic [39:0] running_word;
+  // Both antennas of a group share one word, so that each memory of 80-bit
+  // words takes three block RAMs rather than two of 40 bits per antenna.
+  if (ADAPT) begin : pilot_bank
+    logic [MACS-1:0][39:0] open_sum [2 ** (FINGER_BITS_ + GROUP_BITS)];
+    logic [MACS-1:0][39:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
+    logic [MACS-1:0][39:0] running_word;
 
-      always_ff @(posedge clk)
+    // a restart reads zero through the block RAM's output reset
+    always_ff @(posedge clk)
+      if (held_restart)
+        running_word <= '0;
+      else
         running_word <= open_sum[pilot_read_address];
 
-      always_comb begin
+    always_comb
+      for (int m = 0; m < MACS; m++) begin
         logic signed [19:0] sum_i, sum_q;
-        sum_i = 20'($signed(pilot1[m][31:16])) + (restart1 ? 20'sd0 : $signed(running_word[39:20]));
-        sum_q = 20'($signed(pilot1[m][15:0])) + (restart1 ? 20'sd0 : $signed(running_word[19:0]));
+        sum_i = 20'($signed(pilot1[m][31:16])) + $signed(running_word[m][39:20]);
+        sum_q = 20'($signed(pilot1[m][15:0])) + $signed(running_word[m][19:0]);
         pilot_sum[m] = {sum_i, sum_q};
       end
 
-      always_ff @(posedge clk) begin
-        if (valid1 && (restart1 || add1))
-          open_sum[{finger1, group1}] <= pilot_sum[m];
-        if (valid1 && launch1)
-          finished[{finger1, group1}] <= pilot_sum[m];
-        pilot_final_word[m] <= finished[job_pilot_address];
-      end
-    end else begin : no_sums
-      assign pilot_sum[m] = '0;
-      assign pilot_final_word[m] = '0;
+    always_ff @(posedge clk) begin
+      if (valid1 && (restart1 || add1))
+        open_sum[{finger1, group1}] <= pilot_sum;
+      if (valid1 && launch1)
+        finished[{finger1, group1}] <= pilot_sum;
+      pilot_final_word <= finished[job_pilot_address];
     end
+  end else begin : no_pilot_bank
+    assign pilot_sum = '0;
+    assign pilot_final_word = '0;
   end
 
   // the weights leave the block RAM through a fabric register first
   logic [MACS-1:0][35:0]   weight_late;
-  logic [MACS-1:0][31:0]   data_late;
+  logic [MACS-1:0][31:0]   data_wait, data_late;
+  logic                    valid_wait, first_wait, last_wait, active_wait;
   logic                    valid_late, first_late, last_late, active_late;
-  logic [FINGER_BITS_-1:0] finger_late;
-  logic [7:0]              symbol_late;
+  logic [FINGER_BITS_-1:0] finger_wait, finger_late;
+  logic [7:0]              symbol_wait, symbol_late;
 
   always_ff @(posedge clk) begin
+    data_wait <= data1;
+    valid_wait <= valid1 && !rst;
+    first_wait <= first1;
+    last_wait <= last1;
+    active_wait <= active1;
+    finger_wait <= finger1;
+    symbol_wait <= symbol1;
     weight_late <= weight_word;
-    data_late <= data1;
-    valid_late <= valid1 && !rst;
-    first_late <= first1;
-    last_late <= last1;
-    active_late <= active1;
-    finger_late <= finger1;
-    symbol_late <= symbol1;
+    data_late <= data_wait;
+    valid_late <= valid_wait && !rst;
+    first_late <= first_wait;
+    last_late <= last_wait;
+    active_late <= active_wait;
+    finger_late <= finger_wait;
+    symbol_late <= symbol_wait;
   end
 
   // conj(w) * z, four real products per antenna
@@ -1145,23 +1176,43 @@ module finger_unit
     symbol2 <= symbol_late;
   end
 
-  logic signed [SUM_BITS-1:0] finger_i, finger_q;
+  // An antenna's two products are added in a register stage of their own, the
+  // pair and the finger's sum in the next. An antenna fits 34 bits, a pair 35
+  // and a finger's output 37.
+  logic signed [MACS-1:0][34:0] antenna_i, antenna_q;
+  logic                         valid_pair, first_pair, last_pair, active_pair;
+  logic [FINGER_BITS_-1:0]      finger_pair;
+  logic [7:0]                   symbol_pair;
+  logic signed [37:0]           finger_i, finger_q;
 
   always_ff @(posedge clk) begin
-    logic signed [SUM_BITS-1:0] term_i, term_q;
+    for (int m = 0; m < MACS; m++) begin
+      antenna_i[m] <= 35'($signed(product_ii[m])) + 35'($signed(product_qq[m]));
+      antenna_q[m] <= 35'($signed(product_iq[m])) - 35'($signed(product_qi[m]));
+    end
+    valid_pair <= valid2 && !rst;
+    first_pair <= first2;
+    last_pair <= last2;
+    active_pair <= active2;
+    finger_pair <= finger2;
+    symbol_pair <= symbol2;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [37:0] term_i, term_q;
     term_i = '0;
     term_q = '0;
     for (int m = 0; m < MACS; m++) begin
-      term_i = term_i + SUM_BITS'($signed(product_ii[m])) + SUM_BITS'($signed(product_qq[m]));
-      term_q = term_q + SUM_BITS'($signed(product_iq[m])) - SUM_BITS'($signed(product_qi[m]));
+      term_i = term_i + 38'($signed(antenna_i[m]));
+      term_q = term_q + 38'($signed(antenna_q[m]));
     end
-    if (valid2) begin
-      finger_i <= first2 ? term_i : finger_i + term_i;
-      finger_q <= first2 ? term_q : finger_q + term_q;
+    if (valid_pair) begin
+      finger_i <= (first_pair ? 38'sd0 : finger_i) + term_i;
+      finger_q <= (first_pair ? 38'sd0 : finger_q) + term_q;
     end
-    valid3 <= valid2 && last2 && active2 && !rst;
-    finger3 <= finger2;
-    symbol3 <= symbol2;
+    valid3 <= valid_pair && last_pair && active_pair && !rst;
+    finger3 <= finger_pair;
+    symbol3 <= symbol_pair;
   end
 
   // adaptation jobs, one finger's pilot at a time on one real multiplier
@@ -1174,15 +1225,14 @@ module finger_unit
 
   job_state_t               job_state;
   logic [7:0]               job_symbol;
-  logic                     job_epoch, job_first, job_target;
-  logic [1:0]               job_source;
+  logic                     job_epoch, job_first, job_target, job_loaded;
   logic [3:0]               job_step;
   finger_state_t            job_seen, done_seen, done_kept;
   logic                     job_post;
 
   assign job_next = job_queue[job_head[FINGER_BITS_-1:0]];
   assign job_pilot_address = {job_finger, GROUP_BITS'(int'(job_antenna) / MACS)};
-  assign job_seen = finger_state[FINGER_BITS_'(job_next[JOB_BITS-1:9])];
+  assign job_seen = state_word;
 
   always_ff @(posedge clk)
     if (rst)
@@ -1192,38 +1242,22 @@ module finger_unit
       job_tail <= job_tail + 1'b1;
     end
 
-  // multiplier and its accumulators
-  typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_MAGNITUDE, TO_T_I, TO_T_Q, TO_NONE} target_t;
+  // Operands are at most 20 bits (pilot sums), and no product of the model
+  // exceeds 2^37, so the product is kept in 38 bits and the sums in 42.
+  typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_T_I, TO_T_Q, TO_NONE} target_t;
 
-  logic signed [20:0] operand_a, operand_b;
-  logic signed [41:0] product;
+  logic signed [19:0] operand_a, operand_b;
+  logic signed [37:0] product;
   target_t            product_target, operand_target;
-  logic               product_negative, operand_negative;
-  logic signed [47:0] pilot_i_acc, pilot_q_acc, energy, magnitude, turn_i, turn_q;
-  logic signed [17:0] weight_i, weight_q, out_i, out_q;
-  logic signed [19:0] pilot_i, pilot_q;
-  logic signed [17:0] measured_i, measured_q;
-  logic signed [19:0] factor_i, factor_q;
-  logic [5:0]         shift, length;
-  logic signed [47:0] round_half, rounded_i, rounded_q, shifted_i, shifted_q;
+  logic signed [41:0] sum_i, sum_q, sum_e;
+  logic signed [17:0] weight_i, weight_q, out_word;
+  logic signed [19:0] u_i, u_q, u_negative, v_i, v_q;
+  logic               u_turn;
+  logic [5:0]         shift;
 
-  function automatic logic signed [47:0] round_shift(logic signed [47:0] value, logic [5:0] amount);
-    if (amount == 6'd0)
-      return value;
-    return (value + (48'sd1 <<< (amount - 6'd1))) >>> amount;
-  endfunction
-
-  function automatic logic signed [17:0] saturate18(logic signed [47:0] value);
-    if (value > 48'sd131071)
-      return 18'sd131071;
-    if (value < -48'sd131072)
-      return -18'sd131072;
-    return value[17:0];
-  endfunction
-
-  function automatic logic [5:0] bit_length(logic [47:0] value);
+  function automatic logic [5:0] bit_length(logic [40:0] value);
     bit_length = '0;
-    for (int b = 0; b < 48; b++)
+    for (int b = 0; b < 41; b++)
       if (value[b])
         bit_length = 6'(b + 1);
   endfunction
@@ -1238,101 +1272,79 @@ module finger_unit
   logic [2:0]            read_step;
   logic                  update_write;
 
+  // Every pass forms conj(u) v from u = (u_i, u_q) and v = (v_i, v_q), with
+  // -u_q held apart, and then v_i^2 + v_q^2:
+  //
+  //   pilot      u = w        v = p     G and E
+  //   |G|^2                   v = G     E
+  //   rotation   u = conj(w)  v = c     w c
+  //   LMS        u = e        v = p     p conj(e)
+  //
+  // so each operand comes from a few registers in a fixed order of steps.
+  logic [2:0] pattern_step;
+
   always_comb begin
-    operand_a = '0;
-    operand_b = '0;
+    pattern_step = job_state == JOB_SOLVE ? (job_step == 4'd2 ? 3'd4 : 3'd5) : product_step;
+    case (pattern_step)
+      3'd0, 3'd2: operand_a = u_i;
+      3'd1: operand_a = u_q;
+      3'd3: operand_a = u_negative;
+      3'd4: operand_a = v_i;
+      default: operand_a = v_q;
+    endcase
+    operand_b = pattern_step == 3'd0 || pattern_step == 3'd3 || pattern_step == 3'd4 ? v_i : v_q;
     operand_target = TO_NONE;
-    operand_negative = 1'b0;
-    if (issuing)
-      case (job_state)
-        JOB_PILOT:
-          case (product_step)
-            3'd0: begin operand_a = 21'(weight_i); operand_b = 21'(pilot_i); operand_target = TO_G_I; end
-            3'd1: begin operand_a = 21'(weight_q); operand_b = 21'(pilot_q); operand_target = TO_G_I; end
-            3'd2: begin operand_a = 21'(weight_i); operand_b = 21'(pilot_q); operand_target = TO_G_Q; end
-            3'd3: begin operand_a = 21'(weight_q); operand_b = 21'(pilot_i); operand_target = TO_G_Q;
-                        operand_negative = 1'b1; end
-            3'd4: begin operand_a = 21'(pilot_i); operand_b = 21'(pilot_i); operand_target = TO_ENERGY; end
-            default: begin operand_a = 21'(pilot_q); operand_b = 21'(pilot_q); operand_target = TO_ENERGY; end
-          endcase
-        JOB_UPDATE:
-          if (job_first)
-            case (product_step)
-              3'd0: begin operand_a = 21'(weight_i); operand_b = 21'(factor_i); operand_target = TO_T_I; end
-              3'd1: begin operand_a = 21'(weight_q); operand_b = 21'(factor_q); operand_target = TO_T_I;
-                          operand_negative = 1'b1; end
-              3'd2: begin operand_a = 21'(weight_i); operand_b = 21'(factor_q); operand_target = TO_T_Q; end
-              default: begin operand_a = 21'(weight_q); operand_b = 21'(factor_i); operand_target = TO_T_Q; end
-            endcase
-          else
-            case (product_step)
-              3'd0: begin operand_a = 21'(pilot_i); operand_b = 21'(factor_i); operand_target = TO_T_I; end
-              3'd1: begin operand_a = 21'(pilot_q); operand_b = 21'(factor_q); operand_target = TO_T_I; end
-              3'd2: begin operand_a = 21'(pilot_q); operand_b = 21'(factor_i); operand_target = TO_T_Q; end
-              default: begin operand_a = 21'(pilot_i); operand_b = 21'(factor_q); operand_target = TO_T_Q;
-                             operand_negative = 1'b1; end
-            endcase
-        default: ;
-      endcase
-    if (job_state == JOB_SOLVE && job_step == 4'd1) begin
-      operand_a = 21'(measured_i);
-      operand_b = 21'(measured_i);
-      operand_target = TO_MAGNITUDE;
-    end
-    if (job_state == JOB_SOLVE && job_step == 4'd2) begin
-      operand_a = 21'(measured_q);
-      operand_b = 21'(measured_q);
-      operand_target = TO_MAGNITUDE;
-    end
+    if (issuing && job_state == JOB_PILOT)
+      operand_target = product_step < 3'd2 ? TO_G_I : product_step < 3'd4 ? TO_G_Q
+                       : job_first ? TO_NONE : TO_ENERGY;
+    if (issuing && job_state == JOB_UPDATE)
+      operand_target = product_step < 3'd2 ? TO_T_I : TO_T_Q;
+    // |G|^2 of a new finger goes into the energy sum, which its pilot pass left at zero
+    if (job_state == JOB_SOLVE && (job_step == 4'd2 || job_step == 4'd3) && job_first)
+      operand_target = TO_ENERGY;
   end
 
   // product, and the antenna, weight and last-product flag that go with it
-  logic                       product_first, product_last;
-  logic [ANTENNA_BITS:0]      product_antenna, summed_antenna, rounded_antenna, shifted_antenna;
+  logic                       product_last;
+  logic [ANTENNA_BITS:0]      product_antenna, summed_antenna, rounded_antenna;
   logic signed [17:0]         product_weight_i, product_weight_q, summed_weight_i, summed_weight_q;
-  logic signed [17:0]         rounded_weight_i, rounded_weight_q, shifted_weight_i, shifted_weight_q;
-  logic                       summed_last, rounded_last, shifted_last;
+  logic signed [17:0]         rounded_weight_q;
+  logic                       summed_last, rounded_last;
 
-  // The 21 x 21 product is split at bit 17 into four partial products, which are
+  // The 20 x 20 product is split at bit 17 into four partial products, which are
   // registered before they are added, so that no multiplier and adder tree
-  // share a cycle.
-  logic signed [20:0]    issue_a, issue_b;
+  // share a cycle. Bits 16 to 0 of the low part are final as they come.
+  logic signed [19:0]    issue_a, issue_b;
   target_t               issue_target, part_target;
-  logic                  issue_negative, issue_first, issue_last, part_negative, part_first, part_last;
+  logic                  issue_last, part_last;
   logic [ANTENNA_BITS:0] issue_antenna, part_antenna;
   logic signed [17:0]    issue_weight_i, issue_weight_q, part_weight_i, part_weight_q;
   logic signed [35:0]    part_low;
-  logic signed [22:0]    part_high_low, part_low_high;
-  logic signed [7:0]     part_high;
+  logic signed [20:0]    part_high_low, part_low_high;
+  logic signed [5:0]     part_high;
 
   always_ff @(posedge clk) begin
     issue_a <= operand_a;
     issue_b <= operand_b;
     issue_target <= rst ? TO_NONE : operand_target;
-    issue_negative <= operand_negative;
-    issue_first <= product_step == 3'd0;
     issue_last <= issuing && job_state == JOB_UPDATE && product_step == 3'd3 && !rst;
     issue_antenna <= latched_antenna;
     issue_weight_i <= weight_i;
     issue_weight_q <= weight_q;
 
     part_low <= $signed({1'b0, issue_a[16:0]}) * $signed({1'b0, issue_b[16:0]});
-    part_high_low <= $signed(issue_a[20:17]) * $signed({1'b0, issue_b[16:0]});
-    part_low_high <= $signed({1'b0, issue_a[16:0]}) * $signed(issue_b[20:17]);
-    part_high <= $signed(issue_a[20:17]) * $signed(issue_b[20:17]);
+    part_high_low <= $signed(issue_a[19:17]) * $signed({1'b0, issue_b[16:0]});
+    part_low_high <= $signed({1'b0, issue_a[16:0]}) * $signed(issue_b[19:17]);
+    part_high <= $signed(issue_a[19:17]) * $signed(issue_b[19:17]);
     part_target <= rst ? TO_NONE : issue_target;
-    part_negative <= issue_negative;
-    part_first <= issue_first;
     part_last <= issue_last && !rst;
     part_antenna <= issue_antenna;
     part_weight_i <= issue_weight_i;
     part_weight_q <= issue_weight_q;
 
-    product <= 42'(part_low) + (42'(part_high_low) <<< 17) + (42'(part_low_high) <<< 17)
-               + (42'(part_high) <<< 34);
+    product <= {21'({4'd0, part_low[33:17]}) + part_high_low + part_low_high + (21'(part_high) <<< 17),
+                part_low[16:0]};
     product_target <= rst ? TO_NONE : part_target;
-    product_negative <= part_negative;
-    product_first <= part_first;
     product_last <= part_last && !rst;
     product_antenna <= part_antenna;
     product_weight_i <= part_weight_i;
@@ -1343,36 +1355,92 @@ module finger_unit
     summed_weight_q <= product_weight_q;
     rounded_last <= summed_last && !rst;
     rounded_antenna <= summed_antenna;
-    rounded_weight_i <= summed_weight_i;
     rounded_weight_q <= summed_weight_q;
-    shifted_last <= rounded_last && !rst;
-    shifted_antenna <= rounded_antenna;
-    shifted_weight_i <= rounded_weight_i;
-    shifted_weight_q <= rounded_weight_q;
-    if (summed_last) begin
-      rounded_i <= turn_i + round_half;
-      rounded_q <= turn_q + round_half;
-    end
-    if (rounded_last) begin
-      shifted_i <= rounded_i >>> shift;
-      shifted_q <= rounded_q >>> shift;
-    end
   end
 
-  // weights out of an update, w c >> N for the rotation, w + (p conj(e) >> N)
-  // for LMS, after half an LSB is added and the sum shifted
+  // One rounding shifter serves G (by 16) and both parts of every new weight,
+  // I a cycle before Q. It forms t = 2x >>> N and then (2w + 1 + t) >>> 1,
+  // which is w + rnd(x, N); t is clamped to 23 bits, which still saturates.
+  // The shift by whole bytes is registered, the rest follows in the next
+  // cycle, because yosys maps a one-cycle shifter of this width as a full
+  // multiplexer per bit at about twice the size.
+  logic               shift_take_q, shift_solve;
+  logic [5:0]         shift_amount;
+  logic signed [42:0] shift_wide, shift_coarse;
+  logic [2:0]         shift_fine;
+  logic [7:0]         shift_fits;
+  logic signed [29:0] shift_rest;
+  logic signed [22:0] shift_part;
+  logic signed [17:0] out_base;
+  logic signed [23:0] out_sum;
+  logic signed [17:0] out_i;
+
   always_comb begin
-    if (job_first) begin
-      out_i = saturate18(shifted_i);
-      out_q = saturate18(shifted_q);
-    end else begin
-      out_i = saturate18(48'(shifted_weight_i) + shifted_i);
-      out_q = saturate18(48'(shifted_weight_q) + shifted_q);
-    end
+    shift_solve = job_state == JOB_SOLVE;
+    shift_take_q = shift_solve ? job_step == 4'd1 : summed_last;
+    shift_amount = shift_solve ? 6'(PILOT_SHIFT) : shift;
+    shift_wide = 43'(shift_take_q ? sum_q : sum_i) <<< 1;
   end
 
-  assign update_write = shifted_last;
-  assign adapt_read_address = {job_finger, job_source, ANTENNA_BITS'(job_antenna)};
+  always_ff @(posedge clk) begin
+    case (shift_amount[5:3])
+      3'd0: shift_coarse <= shift_wide;
+      3'd1: shift_coarse <= shift_wide >>> 8;
+      3'd2: shift_coarse <= shift_wide >>> 16;
+      3'd3: shift_coarse <= shift_wide >>> 24;
+      3'd4: shift_coarse <= shift_wide >>> 32;
+      default: shift_coarse <= shift_wide >>> 40;
+    endcase
+    shift_fine <= shift_amount[2:0];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      shift_fits[k] = 1'b1;
+      for (int b = 22; b < 42; b++)
+        if (b >= 22 + k && shift_coarse[b] != shift_coarse[42])
+          shift_fits[k] = 1'b0;
+    end
+    shift_rest = shift_coarse[29:0] >>> shift_fine;
+    shift_part = shift_fits[shift_fine] ? shift_rest[22:0] : {shift_coarse[42], {22{!shift_coarse[42]}}};
+  end
+
+  always_comb begin
+    out_base = shift_solve || job_first ? 18'sd0 : rounded_last ? rounded_weight_q : summed_weight_i;
+    out_sum = 24'(({24'(out_base), 1'b1} + 25'(shift_part)) >>> 1);
+    out_word = out_sum[23:17] == {7{out_sum[23]}} ? out_sum[17:0] : {out_sum[23], {17{!out_sum[23]}}};
+  end
+
+  always_ff @(posedge clk)
+    if (summed_last)
+      out_i <= out_word;
+
+  // Each sum is cleared once the shifter has taken it: G after its rounding,
+  // an antenna's I part with its last product and its Q part a cycle later.
+  // The next antenna's products land only after that.
+  logic job_take, clear_i, clear_q;
+
+  assign job_take = ADAPT && job_state == JOB_IDLE && job_head != job_tail;
+  assign clear_i = job_take || (job_state == JOB_SOLVE && job_step == 4'd2) || product_last;
+  assign clear_q = job_take || (job_state == JOB_SOLVE && job_step == 4'd2) || summed_last;
+
+  always_ff @(posedge clk) begin
+    if (clear_i)
+      sum_i <= '0;
+    else if (product_target == TO_G_I || product_target == TO_T_I)
+      sum_i <= sum_i + 42'(product);
+    if (clear_q)
+      sum_q <= '0;
+    else if (product_target == TO_G_Q || product_target == TO_T_Q)
+      sum_q <= sum_q + 42'(product);
+    if (job_take)
+      sum_e <= '0;
+    else if (product_target == TO_ENERGY)
+      sum_e <= sum_e + 42'(product);
+  end
+
+  assign update_write = rounded_last;
+  assign adapt_read_address = {job_finger, job_loaded, ANTENNA_BITS'(job_antenna)};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -1380,51 +1448,55 @@ module finger_unit
       job_head <= '0;
       issuing <= 1'b0;
     end else begin
-      logic signed [47:0] signed_product;
-      logic [2:0]         period;
-      signed_product = product_negative ? -48'(product) : 48'(product);
-      case (product_target)
-        TO_G_I: pilot_i_acc <= pilot_i_acc + signed_product;
-        TO_G_Q: pilot_q_acc <= pilot_q_acc + signed_product;
-        TO_ENERGY: energy <= energy + signed_product;
-        TO_MAGNITUDE: magnitude <= magnitude + signed_product;
-        TO_T_I: begin
-          turn_i <= (product_first ? 48'sd0 : turn_i) + signed_product;
-          if (product_first)
-            turn_q <= '0;
-        end
-        TO_T_Q: turn_q <= turn_q + signed_product;
-        default: ;
-      endcase
-
+      logic [2:0] period;
+      logic [5:0] length;
+      u_turn <= 1'b0;
       period = job_state == JOB_PILOT ? 3'd6 : 3'd4;
       case (job_state)
         JOB_IDLE:
-          if (ADAPT && job_head != job_tail) begin
+          if (job_take) begin
             job_finger <= FINGER_BITS_'(job_next[JOB_BITS-1:9]);
             job_symbol <= job_next[8:1];
             job_epoch <= job_next[0];
             job_head <= job_head + 1'b1;
+            job_state <= JOB_CHECK;
+          end
+
+        // the finger's state is read from the registered finger, not through
+        // the queue, to keep the queue's read off the state's read-modify-write
+        JOB_CHECK:
+          if (!held_start) begin
             job_first <= !job_seen.joined && !(job_seen.next && job_seen.next_join);
-            job_source <= job_seen.latest;
+            job_loaded <= job_seen.latest == 2'd2;
             job_target <= job_seen.latest == 2'd0;
-            job_state <= job_seen.epoch == job_next[0] ? JOB_PILOT : JOB_IDLE;
+            job_state <= job_seen.epoch == job_epoch ? JOB_PILOT : JOB_IDLE;
             job_antenna <= '0;
             read_step <= '0;
             issuing <= 1'b0;
-            pilot_i_acc <= '0;
-            pilot_q_acc <= '0;
-            energy <= '0;
-            magnitude <= '0;
           end
 
         // both passes: read at step 0 of a period, latch at step 1, and issue
         // the antenna's products from step 2 on
         JOB_PILOT, JOB_UPDATE: begin
           read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
+          // a weight just loaded becomes conj(w) for the rotation, and -u_q
+          // follows; u_q is first used a cycle later, -u_q three cycles later
+          if (u_turn) begin
+            if (job_state == JOB_UPDATE) begin
+              u_q <= -u_q;
+              u_negative <= u_q;
+            end else
+              u_negative <= -u_q;
+          end
           if (read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA)) begin
             {weight_q, weight_i} <= adapt_word;
-            {pilot_i, pilot_q} <= pilot_final_word[int'(job_antenna) % MACS];
+            if (job_state == JOB_PILOT || job_first) begin
+              u_i <= 20'($signed(adapt_word[17:0]));
+              u_q <= 20'($signed(adapt_word[35:18]));
+              u_turn <= 1'b1;
+            end
+            if (job_state == JOB_PILOT || !job_first)
+              {v_i, v_q} <= pilot_final_word[int'(job_antenna) % MACS];
             latched_antenna <= job_antenna;
             job_antenna <= job_antenna + 1'b1;
             issuing <= 1'b1;
@@ -1439,38 +1511,30 @@ module finger_unit
             job_state <= JOB_SOLVE;
             job_step <= '0;
           end
-          if (job_state == JOB_UPDATE && shifted_last
-              && shifted_antenna == (ANTENNA_BITS+1)'(NA - 1))
+          if (job_state == JOB_UPDATE && rounded_last
+              && rounded_antenna == (ANTENNA_BITS+1)'(NA - 1))
             job_state <= JOB_POST;
         end
 
-        // G, then the rotation factor and |G|^2, or the LMS error
+        // G, then |G|^2 and the rotation factor, or the LMS error, and the shift
         JOB_SOLVE: begin
           job_step <= job_step + 4'd1;
           case (job_step)
-            4'd0: begin
-              measured_i <= saturate18(round_shift(pilot_i_acc, 6'(PILOT_SHIFT)));
-              measured_q <= saturate18(round_shift(pilot_q_acc, 6'(PILOT_SHIFT)));
-            end
-            // bit length, then the shift, then half an LSB of it, a step each
-            4'd6: begin
-              length <= bit_length(job_first ? magnitude : energy);
+            4'd1: v_i <= 20'(out_word);
+            4'd2: v_q <= 20'(out_word);
+            4'd7: begin
+              length = bit_length(sum_e[40:0]);
               if (job_first) begin
-                factor_i <= 20'(measured_i) + 20'(measured_q);
-                factor_q <= 20'(measured_q) - 20'(measured_i);
-              end else begin
-                factor_i <= 20'(1 << REFERENCE_BITS) - 20'(measured_i);
-                factor_q <= 20'(1 << REFERENCE_BITS) - 20'(measured_q);
-              end
-            end
-            4'd7:
-              if (job_first)
+                v_i <= v_i + v_q;
+                v_q <= v_q - v_i;
                 shift <= (length < 6'(ROTATE_FLOOR) ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
-              else
+              end else begin
+                u_i <= 20'(1 << REFERENCE_BITS) - v_i;
+                u_q <= 20'(1 << REFERENCE_BITS) - v_q;
+                u_negative <= v_q - 20'(1 << REFERENCE_BITS);
                 shift <= (length < 6'(PILOT_SHIFT) ? 6'(PILOT_SHIFT) : length) + 6'(lms_step)
                          - 6'(PILOT_SHIFT);
-            4'd8: begin
-              round_half <= shift == 6'd0 ? 48'sd0 : 48'sd1 <<< (shift - 6'd1);
+              end
               job_state <= JOB_UPDATE;
               job_antenna <= '0;
               read_step <= '0;
@@ -1490,9 +1554,9 @@ module finger_unit
 
   // the new weights go to the target bank of both copies
   assign job_post = job_state == JOB_POST && !held_start;
+  assign done_seen = state_word;
 
   always_comb begin
-    done_seen = finger_state[job_finger];
     done_kept = done_seen;
     done_kept.latest = {1'b0, job_target};
     if (!done_seen.next) begin
@@ -1506,6 +1570,10 @@ module finger_unit
       done_kept.later_symbol = job_symbol + 8'd17;
     end
   end
+
+  // one port: the combiner's first cycle, otherwise the job's start or finish
+  assign state_address = held_start ? held_finger : job_finger;
+  assign state_word = finger_state[state_address];
 
   always_ff @(posedge clk)
     if (ADAPT && held_start)
@@ -1524,16 +1592,16 @@ module finger_unit
     record_write = record_state == RECORD_WEIGHTS && !(ADAPT && update_write);
     if (ADAPT) begin
       if (update_write) begin
-        weight_write[int'(shifted_antenna) % MACS] = 1'b1;
-        weight_write_address = {job_finger, job_target, GROUP_BITS'(int'(shifted_antenna) / MACS)};
+        weight_write[int'(rounded_antenna) % MACS] = 1'b1;
+        weight_write_address = {job_finger, job_target, GROUP_BITS'(int'(rounded_antenna) / MACS)};
         adapt_write = 1'b1;
-        adapt_write_address = {job_finger, 1'b0, job_target, ANTENNA_BITS'(shifted_antenna)};
+        adapt_write_address = {job_finger, 1'b0, ANTENNA_BITS'(rounded_antenna)};
         for (int m = 0; m < MACS; m++)
-          weight_write_data[m] = {out_q, out_i};
-        adapt_write_data = {out_q, out_i};
+          weight_write_data[m] = {out_word, out_i};
+        adapt_write_data = {out_word, out_i};
       end else if (record_write) begin
         adapt_write = 1'b1;
-        adapt_write_address = {record_finger, 2'd2, ANTENNA_BITS'(record_antenna)};
+        adapt_write_address = {record_finger, 1'b1, ANTENNA_BITS'(record_antenna)};
         adapt_write_data = loaded_weight(record_weights[20 * int'(record_antenna) +: 20]);
       end
     end else if (record_write) begin
@@ -1545,8 +1613,10 @@ module finger_unit
   end
 
   // User sums by slot: read, add, write back; a sent slot is cleared. The read
-  // is registered once more in the fabric, so two later writes can be missing
-  // from it; the newest of them to the same entry is taken instead.
+  // is registered once more in the fabric, so a write two cycles before the
+  // add can be missing from it. Two adds to one entry are at least GAP cycles
+  // apart and a send never meets an add on its entry, so that write is
+  // forwarded only when GAP is 2.
   localparam int SUM_DEPTH = USERS * SUM_SLOTS;
   localparam int SUM_ADDRESS = USER_BITS + SLOT_BITS;
 
@@ -1611,8 +1681,8 @@ module finger_unit
 
   always_ff @(posedge clk) begin
     address4 <= sum_read_address;
-    add_i4 <= finger_i;
-    add_q4 <= finger_q;
+    add_i4 <= SUM_BITS'(finger_i);
+    add_q4 <= SUM_BITS'(finger_q);
     send_user4 <= send_user;
     send_slot4 <= send_slot;
     address5 <= address4;
@@ -1628,10 +1698,8 @@ module finger_unit
 
   always_comb begin
     sum_now = sum_read;
-    if (written[1] && written_address[1] == address5)
+    if (GAP < 3 && written[1] && written_address[1] == address5)
       sum_now = written_data[1];
-    if (written[0] && written_address[0] == address5)
-      sum_now = written_data[0];
     sum_write = !sweep_done || add5 || send5;
     sum_write_address = !sweep_done ? sweep_address : address5;
     sum_write_data = '0;
@@ -1646,13 +1714,13 @@ module finger_unit
 
   // soft symbol: sat16((sum + 2^12) >>> 13)
   function automatic logic [15:0] soft_round(logic signed [SUM_BITS-1:0] sum);
-    logic signed [SUM_BITS:0] rounded;
-    rounded = ((SUM_BITS+1)'(sum) + (SUM_BITS+1)'(1 << (SYMBOL_SHIFT - 1))) >>> SYMBOL_SHIFT;
-    if (rounded > 32767)
-      return 16'h7fff;
-    if (rounded < -32768)
-      return 16'h8000;
-    return rounded[15:0];
+    logic signed [SUM_BITS-SYMBOL_SHIFT+1:0] upper;
+    logic signed [SUM_BITS-SYMBOL_SHIFT:0] rounded;
+    upper = (SUM_BITS-SYMBOL_SHIFT+2)'($signed(sum[SUM_BITS-1:SYMBOL_SHIFT-1])) + (SUM_BITS-SYMBOL_SHIFT+2)'(1);
+    rounded = upper[SUM_BITS-SYMBOL_SHIFT+1:1];
+    if (rounded[SUM_BITS-SYMBOL_SHIFT:15] == {(SUM_BITS-SYMBOL_SHIFT-14){rounded[15]}})
+      return rounded[15:0];
+    return {rounded[SUM_BITS-SYMBOL_SHIFT], {15{!rounded[SUM_BITS-SYMBOL_SHIFT]}}};
   endfunction
 
   logic                  send6;
