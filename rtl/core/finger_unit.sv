@@ -1,10 +1,12 @@
 // Finger unit: 8 users of 8 antennas (A) or 16 users of 4 antennas (B), with
-// FINGERS_PER_USER slots each. It takes one sampling instant per FIFO word and
-// runs a round of 16 cycles for every two samples, in which each lane visits its
-// 16 finger slots once. The combiner captures one finished finger symbol at a
-// time, weights it antenna by antenna on one complex multiplier and adds the
-// result into the user's sum for that slot. Each user's sum is sent a fixed
-// number of slots after its delay-0 symbol, when every delay has finished it.
+// SLOTS_PER_USER fingers each. Every sample is written into a block-RAM window
+// of each despreader group, and a round of 16 cycles runs for every two
+// samples. In each round every group takes one of its 16 fingers and
+// despreads that finger's newest finished data symbol over 16 cycles. The
+// combiner takes the finished symbol in the cycle it leaves the group, weights
+// it antenna by antenna and adds the result into the user's sum for that slot.
+// Each user's sum is sent a fixed number of slots after its delay-0 symbol,
+// when every delay has finished it.
 module finger_unit
   import stps_pkg::*;
 #(
@@ -63,32 +65,38 @@ module finger_unit
   localparam int SUM_SLOTS = LATENCY + 1 <= 32 ? 32 : 64;
   localparam int SLOT_BITS = $clog2(SUM_SLOTS);
   localparam int SUM_BITS = 40;
+  localparam int RING = KMAX / 8;
+  localparam int RING_BITS = $clog2(RING);
+  localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
 
   localparam logic [15:0] CHIPS_PER_FRAME_16 = 16'(CHIPS_PER_FRAME);
 
-  // sample queue, two words of this unit's antennas
-  logic [1:0]              queue_count;
-  logic [1:0][31:0]        queue_time;
-  logic [1:0][NA-1:0][21:0] queue_data;
-  logic [NA-1:0][21:0]     sample_pairs;
-  logic                    queue_push, queue_pop2, queue_pop1;
+  localparam logic [1:0] KIND_ASSIGN = 2'd0;
+  localparam logic [1:0] KIND_KEPT = 2'd1;
+  localparam logic [1:0] KIND_RELEASE = 2'd2;
 
-  assign sample_ready = queue_count != 2'd2;
-  assign queue_push = sample_valid && sample_ready;
+  // Sample writer: each sample goes into the windows four times, once per
+  // chip value c as conj(c) f, with a negative part as its one's complement.
+  typedef enum logic [1:0] {PRIME, REDUCE, READY} prime_state_t;
 
-  always_ff @(posedge clk)
-    if (rst)
-      queue_count <= '0;
-    else begin
-      if (queue_pop2)
-        queue_count <= queue_push ? 2'd1 : 2'd0;
-      else if (queue_pop1)
-        queue_count <= queue_count - 2'd1 + 2'(queue_push);
-      else
-        queue_count <= queue_count + 2'(queue_push);
-    end
+  prime_state_t            prime_state;
+  logic [NA-1:0][21:0]     sample_pairs, held_pairs;
+  logic [6:0]              held_address;
+  logic                    writing;
+  logic [1:0]              variant;
+  logic [31:0]             last_time;
+  logic [4:0]              ahead;
+  logic                    accept, primed_accept;
+  logic                    window_write;
+  logic [8:0]              window_address;
+  logic [22*NA-1:0]        window_data;
+  logic                    start_round;
 
-  // each sample as I + Q and I - Q, which the lanes select by chip
+  assign sample_ready = (!writing || variant == 2'd3) && (prime_state == PRIME || ahead <= 5'd14);
+  assign accept = sample_valid && sample_ready;
+  assign primed_accept = accept && prime_state != PRIME;
+
+  // each sample as I + Q and I - Q
   always_comb
     for (int a = 0; a < NA; a++) begin
       logic signed [9:0] part_i, part_q;
@@ -96,40 +104,52 @@ module finger_unit
       sample_pairs[a] = {11'(part_i) + 11'(part_q), 11'(part_i) - 11'(part_q)};
     end
 
-  always_ff @(posedge clk) begin
-    logic [1:0] at;
-    at = queue_pop2 ? 2'd0 : queue_pop1 ? queue_count - 2'd1 : queue_count;
-    if (queue_pop1 && queue_count == 2'd2) begin
-      queue_time[0] <= queue_time[1];
-      queue_data[0] <= queue_data[1];
+  always_ff @(posedge clk)
+    if (rst)
+      writing <= 1'b0;
+    else if (accept && (prime_state != PRIME || !sample_time[0])) begin
+      writing <= 1'b1;
+      variant <= '0;
+    end else if (writing) begin
+      variant <= variant + 2'd1;
+      if (variant == 2'd3)
+        writing <= 1'b0;
     end
-    if (queue_push) begin
-      queue_time[at[0]] <= sample_time;
-      queue_data[at[0]] <= sample_pairs;
+
+  always_ff @(posedge clk)
+    if (accept) begin
+      held_pairs <= sample_pairs;
+      held_address <= sample_time[6:0];
+      last_time <= sample_time;
     end
+
+  always_comb begin
+    logic match;
+    match = variant[0] == variant[1];
+    for (int a = 0; a < NA; a++) begin
+      logic [10:0] sum, difference;
+      {sum, difference} = held_pairs[a];
+      window_data[22 * a +: 22] = {(match ? sum : difference) ^ {11{variant[0]}},
+                                   (match ? difference : sum) ^ {11{!variant[1]}}};
+    end
+    window_write = writing;
+    window_address = {variant, held_address};
   end
 
-  // round engine: prime on an even sample, reduce its round number modulo a
-  // frame of chips, then run a round per two samples
-  typedef enum logic [1:0] {PRIME, REDUCE, READY} prime_state_t;
-
-  prime_state_t prime_state;
+  // Round engine: prime on an even sample, reduce its round number modulo a
+  // frame of chips, then start a round once its three samples are in. Round r
+  // reads samples up to 2r + 2, and ahead counts the samples beyond 2r.
   logic [30:0] round_now;
   logic [15:0] frame_chip;
   logic [16:0] remainder;
   logic [4:0]  reduce_bit;
   logic        running;
   logic [3:0]  position;
-  logic [31:0] window_time;
-  logic [2:0][NA-1:0][21:0] window;
   logic        sweep_done;
-  logic        start_round, end_round;
+  logic        end_round;
 
   assign end_round = running && position == 4'd15;
-  assign start_round = prime_state == READY && sweep_done && queue_count == 2'd2
-                       && (!running || end_round);
-  assign queue_pop1 = prime_state == PRIME && queue_count != 2'd0;
-  assign queue_pop2 = running && position == 4'd4;
+  assign start_round = prime_state == READY && sweep_done && ahead >= 5'd2 && (!running || end_round);
 
   function automatic logic [15:0] chip_step(logic [15:0] chip);
     return chip == CHIPS_PER_FRAME_16 - 16'd1 ? 16'd0 : chip + 16'd1;
@@ -141,14 +161,13 @@ module finger_unit
       running <= 1'b0;
       position <= '0;
       sample_gap <= 1'b0;
+      ahead <= '0;
     end else begin
       case (prime_state)
         PRIME:
-          if (queue_count != 2'd0 && !queue_time[0][0]) begin
+          if (accept && !sample_time[0]) begin
             prime_state <= REDUCE;
-            window[2] <= queue_data[0];
-            window_time <= queue_time[0];
-            round_now <= queue_time[0][31:1];
+            round_now <= sample_time[31:1];
             remainder <= '0;
             reduce_bit <= 5'd30;
           end
@@ -167,6 +186,10 @@ module finger_unit
         default: prime_state <= PRIME;
       endcase
 
+      ahead <= ahead + 5'(primed_accept) - (start_round ? 5'd2 : 5'd0);
+      if (primed_accept && sample_time != last_time + 32'd1)
+        sample_gap <= 1'b1;
+
       if (start_round) begin
         running <= 1'b1;
         position <= '0;
@@ -179,20 +202,13 @@ module finger_unit
         round_now <= round_now + 31'd1;
         frame_chip <= chip_step(frame_chip);
       end
-
-      // the two new samples replace the window once the last slot is past it
-      if (queue_pop2) begin
-        window <= {queue_data[1], queue_data[0], window[2]};
-        window_time <= queue_time[1];
-        if (queue_time[0] != window_time + 32'd1 || queue_time[1] != window_time + 32'd2)
-          sample_gap <= 1'b1;
-      end
     end
 
   // user table
   logic [USERS-1:0]       user_valid;
   logic [23:0]            code_table [USERS];
-  logic [USERS-1:0][15:0] chip_offset;
+  logic [15:0]            chip_offset [USERS];
+  logic [USERS-1:0][3:0]  user_phase;
   logic [USERS-1:0]       user_odd;
   logic [USERS-1:0]       needs_load;
   logic                   user_mine;
@@ -209,25 +225,50 @@ module finger_unit
     if (user_mine) begin
       code_table[user_here] <= user_code;
       chip_offset[user_here] <= user_offset[16:1];
+      user_phase[user_here] <= user_offset[4:1];
       user_odd[user_here] <= user_offset[0];
     end
   end
 
-  // code loader: steps a user's generators from chip 0 of its frame until it
-  // stands at the user's chip of the round, where each lane of the user takes it
+  // Code engine. Each user's generator state (x and y at an even chip) sits in
+  // distributed RAM and is stepped two chips per cycle in place. A user's next
+  // data symbol is generated in eight steps in the round of its delay-0 chip 0
+  // and written into the code ring with its pilot edges. In the cycles left
+  // over, the loader steps a newly written user from chip 0 of its frame to
+  // the next symbol boundary and then hands it to the generator.
   `include "code_jump.svh"
 
   localparam logic [24:0] SHIFT_X_MASK = CODE_SHIFT_X[0];
   localparam logic [24:0] SHIFT_Y_MASK = 25'h0020050;
 
+  logic [49:0]          code_state [USERS];
+  logic [11:0]          code_symbol [USERS];
+  logic [7:0]           code_slot [USERS];
+  logic [USERS-1:0]     user_loaded, generate_pending;
+
   logic                 loader_busy;
+  logic [1:0]           loader_fresh;
+  logic [2:0]           start_history;
+  logic [15:0]          loader_distance;
+  logic [7:0]           loader_slot_early;
   logic [USER_BITS-1:0] loader_user;
-  logic [24:0]          loader_x, loader_y;
-  logic                 loader_c2;
   logic [15:0]          loader_chip, loader_target;
-  logic [LANES-1:0]     loader_taken, loader_lanes, loader_done_lanes;
+  logic [7:0]           loader_slot;
   logic [USER_BITS-1:0] next_load;
   logic                 any_load;
+
+  logic                 burst;
+  logic [USER_BITS-1:0] burst_user, pending_user, engine_user;
+  logic [2:0]           burst_step;
+  logic                 any_pending, engine_generate, load_step, load_init, handover, restart_state;
+  logic [49:0]          state_now, state_next;
+  logic [11:0]          symbol_now;
+  logic [7:0]           slot_now;
+  logic [3:0]           chip_bits;
+  logic [31:0]          chip_shift;
+  logic                 ring_write;
+  logic [USER_BITS+RING_BITS-1:0] ring_write_address;
+  logic [35:0]          ring_write_data;
 
   function automatic logic [15:0] frame_distance(logic [15:0] now, logic [15:0] offset);
     logic signed [17:0] n;
@@ -237,77 +278,170 @@ module finger_unit
     return n[15:0];
   endfunction
 
-  function automatic logic lane_has_user(int lane, int user);
-    return user * FPU < 16 * lane + 16 && user * FPU + FPU > 16 * lane;
+  // pilot edges {last, first} of data symbol m; symbols 3,120 to 3,124 are in
+  // no pilot
+  function automatic logic [1:0] pilot_edges(logic [11:0] m);
+    logic in_pilots;
+    in_pilots = m < 12'd3120;
+    return {in_pilots && m[3:0] == 4'd15, in_pilots && m[3:0] == 4'd0};
+  endfunction
+
+  function automatic logic [1:0] previous_edges(logic [11:0] m);
+    logic in_pilots;
+    in_pilots = m != 12'd0 && m <= 12'd3120;
+    return {in_pilots && m[3:0] == 4'd0, in_pilots && m[3:0] == 4'd1};
   endfunction
 
   always_comb begin
     any_load = 1'b0;
     next_load = '0;
-    for (int u = USERS - 1; u >= 0; u--)
+    any_pending = 1'b0;
+    pending_user = '0;
+    for (int u = USERS - 1; u >= 0; u--) begin
       if (needs_load[u]) begin
         any_load = 1'b1;
         next_load = USER_BITS'(u);
       end
-    for (int l = 0; l < LANES; l++)
-      loader_lanes[l] = 1'b0;
-    for (int l = 0; l < LANES; l++)
-      for (int u = 0; u < USERS; u++)
-        if (lane_has_user(l, u) && loader_user == USER_BITS'(u))
-          loader_lanes[l] = 1'b1;
+      if (generate_pending[u]) begin
+        any_pending = 1'b1;
+        pending_user = USER_BITS'(u);
+      end
+    end
   end
 
-  // The loader holds at the user's chip of the round, and at a round's last
-  // position already at the next round's, so that it steps as the round ends.
-  // The target is taken a cycle ahead to keep the comparison off the round's
-  // position decode.
-  always_ff @(posedge clk)
-    loader_target <= frame_distance(running && position >= 4'd14 ? chip_step(frame_chip) : frame_chip,
-                                    chip_offset[loader_user]);
+  always_comb begin
+    logic [24:0] x, y;
+    logic        z1_even, z1_odd, z2;
+    engine_generate = burst;
+    engine_user = burst ? burst_user : loader_user;
+    load_init = !burst && loader_busy && loader_fresh == 2'd2;
+    load_step = !burst && loader_busy && loader_fresh == 2'd0 && loader_chip != loader_target;
+    handover = !burst && loader_busy && loader_fresh == 2'd0 && loader_chip == loader_target
+               && start_history == '0 && !(user_mine && user_here == loader_user);
+
+    state_now = code_state[engine_user];
+    symbol_now = code_symbol[engine_user];
+    slot_now = code_slot[engine_user];
+    {x, y} = state_now;
+    z1_even = x[0] ^ y[0];
+    z1_odd = x[1] ^ y[1];
+    z2 = ^(SHIFT_X_MASK & x) ^ ^(SHIFT_Y_MASK & y);
+    chip_bits = {!z1_odd ^ z2, z1_odd, z1_even ^ z2, z1_even};
+
+    restart_state = load_init || (load_step && loader_chip == CHIPS_PER_FRAME_16 - 16'd2)
+                    || (burst && burst_step == 3'd7 && symbol_now == 12'd3124);
+    if (restart_state)
+      state_next = {1'b1, code_table[engine_user], 25'h1ffffff};
+    else
+      state_next = {x[4] ^ x[1], x[3] ^ x[0], x[24:2],
+                    y[4] ^ y[3] ^ y[2] ^ y[1], y[3] ^ y[2] ^ y[1] ^ y[0], y[24:2]};
+
+    ring_write = burst && burst_step == 3'd7;
+    ring_write_address = {engine_user, slot_now[RING_BITS-1:0]};
+    ring_write_data = {previous_edges(symbol_now), pilot_edges(symbol_now), chip_bits, chip_shift[31:4]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_generate || load_step || load_init)
+      code_state[engine_user] <= state_next;
+    if (ring_write) begin
+      code_symbol[engine_user] <= symbol_now == 12'd3124 ? 12'd0 : symbol_now + 12'd1;
+      code_slot[engine_user] <= slot_now + 8'd1;
+    end else if (handover) begin
+      code_symbol[engine_user] <= loader_target[15:4];
+      code_slot[engine_user] <= loader_slot;
+    end
+    if (engine_generate)
+      chip_shift <= {chip_bits, chip_shift[31:4]};
+  end
+
+  // The loader aims at the first symbol boundary after the current round, so
+  // that the round which marks the user for its next symbol comes after the
+  // hand-over.
+  // The target is formed over two cycles, so the hand-over waits three
+  // cycles after each round start and two after the loader takes a user.
+  always_ff @(posedge clk) begin
+    logic [15:0] boundary;
+    loader_distance <= frame_distance(frame_chip, chip_offset[loader_user]);
+    loader_slot_early <= 8'((round_now[11:0] - 12'(chip_offset[loader_user][3:0])) >> 4) + 8'd1;
+    boundary = {loader_distance[15:4], 4'd0} + 16'd16;
+    loader_target <= boundary == CHIPS_PER_FRAME_16 ? 16'd0 : boundary;
+    loader_slot <= loader_slot_early;
+    start_history <= rst ? '0 : {start_history[1:0], start_round};
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
       loader_busy <= 1'b0;
       needs_load <= '0;
       loader_user <= '0;
+      user_loaded <= '0;
+      generate_pending <= '0;
+      burst <= 1'b0;
     end else begin
-      if (user_mine)
+      // the next user is claimed a cycle before its burst
+      if (burst && burst_step != 3'd7)
+        burst_step <= burst_step + 3'd1;
+      else if (any_pending) begin
+        burst <= 1'b1;
+        burst_user <= pending_user;
+        burst_step <= 3'd0;
+        generate_pending[pending_user] <= 1'b0;
+      end else
+        burst <= 1'b0;
+
+      // each loaded user is marked in the rounds of its delay-0 chip 0
+      if (start_round)
+        for (int u = 0; u < USERS; u++)
+          if (user_loaded[u] && user_phase[u] == (running ? round_now[3:0] + 4'd1 : round_now[3:0]))
+            generate_pending[u] <= 1'b1;
+
+      if (user_mine) begin
         needs_load[user_here] <= 1'b1;
+        user_loaded[user_here] <= 1'b0;
+        generate_pending[user_here] <= 1'b0;
+      end
+
       if (!loader_busy) begin
         if (any_load && prime_state == READY) begin
           loader_busy <= 1'b1;
+          loader_fresh <= 2'd2;
           loader_user <= next_load;
-          loader_x <= {1'b1, code_table[next_load]};
-          loader_y <= 25'h1ffffff;
-          loader_c2 <= 1'b0;
           loader_chip <= '0;
-          loader_done_lanes <= '0;
           if (!(user_mine && user_here == next_load))
             needs_load[next_load] <= 1'b0;
         end
-      end else begin
-        loader_done_lanes <= loader_done_lanes | loader_taken;
-        if ((loader_done_lanes | loader_taken) == loader_lanes || (user_mine && user_here == loader_user))
+      end else if (user_mine && user_here == loader_user)
+        loader_busy <= 1'b0;
+      else begin
+        if (load_init || loader_fresh == 2'd1)
+          loader_fresh <= loader_fresh - 2'd1;
+        if (load_step)
+          loader_chip <= loader_chip == CHIPS_PER_FRAME_16 - 16'd2 ? 16'd0 : loader_chip + 16'd2;
+        if (handover) begin
           loader_busy <= 1'b0;
-        else if (loader_chip != loader_target) begin
-          logic z2;
-          z2 = loader_chip[0] ? loader_c2 : (^(SHIFT_X_MASK & loader_x) ^ ^(SHIFT_Y_MASK & loader_y));
-          if (loader_chip == CHIPS_PER_FRAME_16 - 16'd1) begin
-            loader_x <= {1'b1, code_table[loader_user]};
-            loader_y <= 25'h1ffffff;
-            loader_chip <= '0;
-          end else begin
-            loader_x <= {loader_x[3] ^ loader_x[0], loader_x[24:1]};
-            loader_y <= {loader_y[3] ^ loader_y[2] ^ loader_y[1] ^ loader_y[0], loader_y[24:1]};
-            loader_chip <= loader_chip + 16'd1;
-          end
-          loader_c2 <= z2;
+          user_loaded[loader_user] <= 1'b1;
         end
       end
     end
 
-  // records: find the finger's lane and slot and the round of the slot's
-  // delay-0 chip 0, wait for the slot's visit, then write an assignment's weights
+  // code ring, one 16-chip word per user and slot, read once per turn
+  // Reads and writes of one entry never meet, because a slot is written 15
+  // rounds before its first read.
+  (* no_rw_check *)
+  logic [35:0] ring [USERS * RING];
+  logic [USER_BITS+RING_BITS-1:0] ring_read_address;
+  logic [35:0] ring_raw, ring_word;
+
+  always_ff @(posedge clk) begin
+    if (ring_write)
+      ring[ring_write_address] <= ring_write_data;
+    ring_raw <= ring[ring_read_address];
+    ring_word <= ring_raw;
+  end
+
+  // records: find the finger and the round of the slot's delay-0 chip 0, wait
+  // for the finger's turn, then write an assignment's weights
   typedef enum logic [1:0] {RECORD_IDLE, RECORD_INJECT, RECORD_WEIGHTS} record_state_t;
 
   record_state_t        record_state;
@@ -329,6 +463,14 @@ module finger_unit
                        && record.action != FINGER_NONE && 32'(record.slot) < 32'(FPU);
   assign record_user = USER_BITS'(record.user - 6'(FIRST_USER));
 
+  // a table rather than a product, which would take a multiplier at six slots
+  function automatic logic [FINGER_BITS_-1:0] first_finger(logic [USER_BITS-1:0] user);
+    first_finger = '0;
+    for (int u = 0; u < USERS; u++)
+      if (user == USER_BITS'(u))
+        first_finger = FINGER_BITS_'(u * FPU);
+  endfunction
+
   // first slot with T at or after the effect time, T = 32 s + (o mod 32)
   assign record_ahead = record.effect_time - 32'({chip_offset[record_user][3:0], user_odd[record_user]})
                         + 32'd31;
@@ -341,7 +483,7 @@ module finger_unit
         RECORD_IDLE:
           if (record_valid && record_mine) begin
             record_state <= RECORD_INJECT;
-            record_finger <= FINGER_BITS_'(int'(record_user) * FPU + int'(record.slot));
+            record_finger <= first_finger(record_user) + FINGER_BITS_'(record.slot);
             record_kind <= record.action == FINGER_ASSIGNED ? 2'd0
                            : record.action == FINGER_KEPT ? 2'd1 : 2'd2;
             record_delay <= record.delay;
@@ -368,7 +510,7 @@ module finger_unit
   // lane gives the assignment; with ADAPT the adaptation writes both banks, and
   // its own copy keeps the record's weights as a third bank.
   localparam int WEIGHT_DEPTH = 2 ** (FINGER_BITS_ + 1 + GROUP_BITS);
-  localparam int ADAPT_DEPTH = 2 ** (FINGER_BITS_ + 2 + $clog2(NA));
+  localparam int ADAPT_DEPTH = 2 ** (FINGER_BITS_ + 1 + $clog2(NA));
 
   logic [MACS-1:0]      weight_write;
   logic [FINGER_BITS_+GROUP_BITS:0] weight_write_address;
@@ -391,7 +533,7 @@ module finger_unit
   end
 
   logic                 adapt_write;
-  logic [FINGER_BITS_+1+$clog2(NA):0] adapt_write_address, adapt_read_address;
+  logic [FINGER_BITS_+$clog2(NA):0] adapt_write_address, adapt_read_address;
   logic [35:0]          adapt_write_data, adapt_word;
 
   if (ADAPT) begin : adapt_weights
@@ -406,32 +548,300 @@ module finger_unit
     assign adapt_word = '0;
   end
 
-  // Capture: a finished symbol waits in its lane until the combiner is free at
-  // the slot's visit, which comes every round. With two multiplier lanes the
-  // combiner is at most 75% busy, so every symbol is taken within its 16 rounds;
-  // a lane flags a symbol that was overwritten untaken.
-  logic [LANES-1:0] lane_fresh, capture_grant;
-  logic             combiner_free;
-  logic [$clog2(LANES+1)-1:0] first_lane;
 
-  // the lane checked first moves on by one every round
+  // Turns. In round r every group takes its finger r mod 16, group g at
+  // position g GAP, so the groups finish GAP cycles apart and the combiner is
+  // free for each. A turn covers the finger's rounds r - 15 to r and finishes
+  // the symbol whose last chip falls there, at the delay in force then.
+  typedef struct packed {
+    logic        valid;
+    logic [9:0]  delay;
+    logic        bank;
+    logic        pending;
+    logic [1:0]  kind;
+    logic [9:0]  next_delay;
+    logic [9:0]  slot;
+    logic        fresh;
+  } control_t;
+
+  function automatic logic [USER_BITS-1:0] user_of(logic [FINGER_BITS_-1:0] finger);
+    user_of = '0;
+    for (int u = 1; u < USERS; u++)
+      if (int'(finger) >= u * FPU)
+        user_of = USER_BITS'(u);
+  endfunction
+
+  logic                    reset_sweep;
+  logic [FINGER_BITS_-1:0] sweep_finger;
+
   always_ff @(posedge clk)
-    if (rst)
-      first_lane <= '0;
-    else if (end_round)
-      first_lane <= int'(first_lane) == LANES - 1 ? '0 : first_lane + 1'b1;
+    if (rst) begin
+      reset_sweep <= 1'b1;
+      sweep_finger <= '0;
+    end else if (reset_sweep) begin
+      sweep_finger <= sweep_finger + 1'b1;
+      if (&sweep_finger)
+        reset_sweep <= 1'b0;
+    end
+
+  // stage 1: issue
+  logic                    issue;
+  logic [LANE_BITS-1:0]    issue_lane;
+  logic [FINGER_BITS_-1:0] issue_finger;
 
   always_comb begin
-    capture_grant = '0;
-    for (int n = 0; n < LANES; n++) begin
-      int l;
-      l = (int'(first_lane) + n) % LANES;
-      if (combiner_free && lane_fresh[l] && capture_grant == '0)
-        capture_grant[l] = 1'b1;
+    issue = 1'b0;
+    issue_lane = '0;
+    for (int g = 0; g < LANES; g++)
+      if (running && position == 4'(g * GAP)) begin
+        issue = 1'b1;
+        issue_lane = LANE_BITS'(g);
+      end
+    issue_finger = FINGER_BITS_'(16 * int'(issue_lane) + int'(round_now[3:0]));
+  end
+
+  logic                    turn_valid0, ready0, odd0, inject0;
+  logic [LANE_BITS-1:0]    lane0;
+  logic [FINGER_BITS_-1:0] turn_finger0;
+  logic [15:0]             round0;
+  logic [3:0]              phase0;
+
+  always_ff @(posedge clk) begin
+    logic [USER_BITS-1:0] user;
+    user = user_of(issue_finger);
+    turn_valid0 <= issue && !rst;
+    lane0 <= issue_lane;
+    turn_finger0 <= issue_finger;
+    round0 <= round_now[15:0];
+    phase0 <= chip_offset[user][3:0];
+    odd0 <= user_odd[user];
+    ready0 <= user_valid[user] && user_loaded[user];
+    inject0 <= record_state == RECORD_INJECT && record_finger == issue_finger;
+  end
+
+  // the control word leaves its block RAM two cycles after the issue
+  logic                    turn_valid1, ready1, odd1, inject1;
+  logic [LANE_BITS-1:0]    lane1;
+  logic [FINGER_BITS_-1:0] turn_finger1;
+  logic [15:0]             round1;
+  logic [3:0]              phase1;
+  logic [35:0]             control_word;
+
+  always_ff @(posedge clk) begin
+    turn_valid1 <= turn_valid0 && !rst;
+    {lane1, turn_finger1, round1, phase1, odd1, ready1, inject1}
+      <= {lane0, turn_finger0, round0, phase0, odd0, ready0, inject0};
+  end
+
+  // stage 2: the rounds since the pending record's slot, and the round count
+  // that numbers the symbols
+  control_t                control1, control2, control3;
+  logic                    turn_valid2, ready2, odd2, inject2;
+  logic [LANE_BITS-1:0]    lane2;
+  logic [FINGER_BITS_-1:0] turn_finger2;
+  logic [13:0]             since2;
+  logic [11:0]             count2;
+  logic [5:0]              round2;
+
+  assign control1 = control_t'(control_word);
+
+  always_ff @(posedge clk) begin
+    turn_valid2 <= turn_valid1 && !rst;
+    {lane2, turn_finger2, ready2, odd2, inject2} <= {lane1, turn_finger1, ready1, odd1, inject1};
+    control2 <= control1;
+    since2 <= round1[13:0] - {control1.slot, phase1};
+    count2 <= round1[11:0] - 12'(phase1) + 12'd1;
+    round2 <= round1[5:0];
+  end
+
+  // stage 3: the same against the old and the new delay
+  logic                    turn_valid3, ready3, odd3, inject3;
+  logic [LANE_BITS-1:0]    lane3;
+  logic [FINGER_BITS_-1:0] turn_finger3;
+  logic [13:0]             old_since, new_since;
+  logic [11:0]             old_count, new_count;
+  logic [5:0]              round3;
+
+  always_ff @(posedge clk) begin
+    turn_valid3 <= turn_valid2 && !rst;
+    {lane3, turn_finger3, ready3, odd3, inject3, round3} <= {lane2, turn_finger2, ready2, odd2, inject2, round2};
+    control3 <= control2;
+    old_since <= since2 - 14'(control2.delay[9:1]);
+    new_since <= since2 - 14'(control2.next_delay[9:1]);
+    old_count <= count2 - 12'(control2.delay[9:1]);
+    new_count <= count2 - 12'(control2.next_delay[9:1]);
+  end
+
+  // Stage 4: decide. old_since is the round count from the old delay's first
+  // round in slot n, new_since from the new delay's, and a count's low four
+  // bits are the distance back to the round of a chip 15.
+  control_t    control_next;
+  logic        commit, old_finish, new_finish, finish, drop, injected;
+  logic        old_before, new_before;
+  logic [11:0] symbol_count;
+  logic [5:0]  first_round;
+  logic [7:0]  finish_symbol;
+
+  always_comb begin
+    control_t now;
+    logic     old_negative, new_negative, old_near, new_near;
+    logic [3:0] old_back;
+    now = control3;
+    old_negative = old_since[13];
+    new_negative = new_since[13];
+    old_near = old_since[13:4] == '0;
+    new_near = new_since[13:4] == '0;
+    old_back = old_count[3:0];
+
+    commit = now.pending && (now.kind == KIND_RELEASE ? !old_negative : !new_negative);
+    old_before = old_negative || (old_near && old_back > old_since[3:0]);
+    new_before = now.kind == KIND_RELEASE || new_negative || (new_near && old_back > new_since[3:0]);
+    old_finish = now.valid && ready3 && (!now.pending || (old_before && new_before));
+    new_finish = commit && now.kind != KIND_RELEASE && ready3 && !new_negative
+                 && (!new_near || new_since[3:0] == 4'd15);
+    finish = old_finish || new_finish;
+
+    // A kept move one half-chip down, from an even delay, drops the old symbol
+    // of slot n - 1; it still goes to the combiner, flagged, so that its pilot
+    // edges count.
+    drop = ADAPT && commit && now.kind == KIND_KEPT && now.valid
+           && now.next_delay[9:1] + 9'd1 == now.delay[9:1];
+
+    symbol_count = new_finish ? new_count : old_count;
+    finish_symbol = symbol_count[11:4] - 8'd1;
+    first_round = round3 - 6'(symbol_count[3:0]) - 6'd15;
+
+    control_next = now;
+    if (commit) begin
+      control_next.pending = 1'b0;
+      control_next.valid = now.kind != KIND_RELEASE;
+      control_next.delay = now.next_delay;
+      if (now.kind == KIND_ASSIGN)
+        control_next.bank = !now.bank;
+    end
+    control_next.fresh = commit && now.kind == KIND_ASSIGN ? !new_finish : now.fresh && !finish;
+
+    injected = turn_valid3 && inject3 && (!now.pending || commit);
+    for (int l = 0; l < LANES; l++) begin
+      inject_done[l] = injected && lane3 == LANE_BITS'(l);
+      inject_bank[l] = !control_next.bank;
+    end
+    if (injected) begin
+      control_next.pending = 1'b1;
+      control_next.kind = record_kind;
+      control_next.next_delay = record_delay;
+      control_next.slot = record_start[13:4];
     end
   end
 
-  // lanes
+  // The control words sit in one block RAM. The sweep after a reset clears
+  // only the flags, because the other fields are unused then.
+  control_t control_write;
+
+  always_comb begin
+    control_write = control_next;
+    if (reset_sweep)
+      {control_write.valid, control_write.pending, control_write.fresh} = '0;
+  end
+
+  ebr_sdp #(.WIDTH(36)) u_control (
+    .clk,
+    .wr_enable (reset_sweep || turn_valid3),
+    .wr_addr   (9'(reset_sweep ? sweep_finger : turn_finger3)),
+    .wr_data   (control_write),
+    .rd_addr   (9'(issue_finger)),
+    .rd_data   (control_word)
+  );
+
+  // stages 5 to 7: the code ring is read, then the group starts
+  typedef struct packed {
+    logic                 valid;
+    logic [LANE_BITS-1:0] lane;
+    logic [3:0]           slot;
+    logic                 process;
+    logic [6:0]           base;
+    logic [7:0]           symbol;
+    logic                 bank;
+    logic                 fresh_assign;
+    logic                 drop;
+    logic [7:0]           drop_symbol;
+    logic                 drop_bank;
+  } turn_t;
+
+  turn_t turn4, turn5, turn6;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] offset;
+    offset = 2'(odd3) + 2'((new_finish ? control3.next_delay[0] : control3.delay[0]));
+    turn4.valid <= turn_valid3 && !rst;
+    turn4.lane <= lane3;
+    turn4.slot <= turn_finger3[3:0];
+    turn4.process <= turn_valid3 && finish;
+    turn4.base <= {first_round, 1'b0} + 7'(offset);
+    turn4.symbol <= finish_symbol;
+    turn4.bank <= new_finish && control3.kind == KIND_ASSIGN ? !control3.bank : control3.bank;
+    turn4.fresh_assign <= new_finish ? control3.kind == KIND_ASSIGN || control3.fresh : control3.fresh;
+    turn4.drop <= turn_valid3 && drop;
+    turn4.drop_symbol <= control3.slot[7:0] - 8'd1;
+    turn4.drop_bank <= control3.bank;
+    ring_read_address <= {user_of(turn_finger3),
+                          finish ? finish_symbol[RING_BITS-1:0] : control3.slot[RING_BITS-1:0]};
+    turn5 <= turn4;
+    turn6 <= turn5;
+    if (rst) begin
+      turn5.valid <= 1'b0;
+      turn6.valid <= 1'b0;
+    end
+  end
+
+  // groups
+  logic [LANES-1:0]               group_finished, group_soon;
+  logic [LANES-1:0][3:0]          group_slot;
+  logic [LANES-1:0][7:0]          group_symbol;
+  logic [LANES-1:0]               group_bank;
+  logic [LANES-1:0][3:0]          group_flags;
+  logic [LANES-1:0][NA-1:0][63:0] group_data;
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    finger_group #(.VARIANT(VARIANT)) u_group (
+      .clk, .rst,
+      .write_enable    (window_write),
+      .write_address   (window_address),
+      .write_data      (window_data),
+      .start           (turn6.valid && turn6.lane == LANE_BITS'(l)),
+      .process         (turn6.process),
+      .base            (turn6.base),
+      .code            (ring_word[31:0]),
+      .slot            (turn6.slot),
+      .symbol          (turn6.symbol),
+      .bank            (turn6.bank),
+      .flags           ({1'b0, turn6.fresh_assign, ring_word[33:32]}),
+      .finished        (group_finished[l]),
+      .finish_soon     (group_soon[l]),
+      .finished_slot   (group_slot[l]),
+      .finished_symbol (group_symbol[l]),
+      .finished_bank   (group_bank[l]),
+      .finished_flags  (group_flags[l]),
+      .finished_data   (group_data[l])
+    );
+  end
+
+  // Capture. A finished symbol is taken in the cycle it leaves its group. A
+  // dropped symbol waits in its lane and is taken in a cycle in which no
+  // group finishes within the combiner's next GAP - 1 cycles, which the gap
+  // after the last group of a round always leaves. The combiner's busy
+  // cycles are counted here as well, so that no capture waits on its
+  // combinational free signal, which serves only to flag a lost symbol.
+  logic [LANES-1:0]              lane_fresh, capture_grant;
+  logic                          combiner_free;
+  logic [LANES-1:0]              drop_waiting;
+  logic [LANES-1:0][3:0]         drop_slot;
+  logic [LANES-1:0][7:0]         drop_symbol;
+  logic [LANES-1:0][1:0]         drop_edges;
+  logic [LANES-1:0]              drop_bank;
+  logic                          drop_clear;
+  logic [GROUP_BITS:0]           combiner_busy;
+
   logic [LANES-1:0]              lane_captured, lane_lost;
   logic [LANES-1:0][3:0]         lane_captured_slot;
   logic [LANES-1:0][7:0]         lane_captured_symbol;
@@ -439,59 +849,54 @@ module finger_unit
   logic [LANES-1:0][3:0]         lane_captured_flags;
   logic [LANES-1:0][NA-1:0][63:0] lane_captured_data;
 
-  for (genvar l = 0; l < LANES; l++) begin : lane
-    localparam int FIRST = (16 * l) / FPU;
-    logic       write_here, load_here;
-    logic [1:0] write_local, load_local;
+  assign drop_clear = combiner_busy == '0 && !(|group_finished) && !(|group_soon);
 
-    always_comb begin
-      write_here = 1'b0;
-      write_local = '0;
-      for (int u = 0; u < USERS; u++)
-        if (lane_has_user(l, u) && user_here == USER_BITS'(u)) begin
-          write_here = user_mine;
-          write_local = 2'(u - FIRST);
-        end
-      load_here = loader_busy && loader_lanes[l] && !loader_done_lanes[l];
-      load_local = 2'(int'(loader_user) - FIRST);
+  always_ff @(posedge clk)
+    if (rst)
+      combiner_busy <= '0;
+    else if (|capture_grant)
+      combiner_busy <= (GROUP_BITS+1)'(GAP - 1);
+    else if (combiner_busy != '0)
+      combiner_busy <= combiner_busy - 1'b1;
+
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_fresh[l] = group_finished[l] || (drop_waiting[l] && drop_clear && !taken);
+      taken = taken || drop_waiting[l];
+      capture_grant[l] = lane_fresh[l];
+      lane_captured[l] = capture_grant[l];
+      lane_captured_slot[l] = group_finished[l] ? group_slot[l] : drop_slot[l];
+      lane_captured_symbol[l] = group_finished[l] ? group_symbol[l] : drop_symbol[l];
+      lane_captured_bank[l] = group_finished[l] ? group_bank[l] : drop_bank[l];
+      lane_captured_flags[l] = group_finished[l] ? group_flags[l] : {2'b10, drop_edges[l]};
+      lane_captured_data[l] = group_data[l];
     end
+  end
 
-    finger_lane #(.VARIANT(VARIANT), .LANE(l), .FPU(FPU), .ADAPT(ADAPT)) u_lane (
-      .clk, .rst,
-      .run              (running),
-      .position,
-      .round            (round_now),
-      .frame_chip,
-      .window,
-      .user_write       (write_here),
-      .user_local       (write_local),
-      .user_chip_offset (user_offset[16:1]),
-      .user_odd         (user_offset[0]),
-      .loader_busy      (load_here),
-      .loader_local     (load_local),
-      .loader_chip,
-      .loader_x,
-      .loader_y,
-      .loader_c2,
-      .loader_code      (code_table[loader_user]),
-      .loader_taken     (loader_taken[l]),
-      .inject           (record_state == RECORD_INJECT && 32'(record_finger) / 16 == l),
-      .inject_slot      (record_finger[3:0]),
-      .inject_kind      (record_kind),
-      .inject_delay     (record_delay),
-      .inject_start     (record_start),
-      .inject_done      (inject_done[l]),
-      .inject_bank      (inject_bank[l]),
-      .fresh            (lane_fresh[l]),
-      .capture          (capture_grant[l]),
-      .lost             (lane_lost[l]),
-      .captured         (lane_captured[l]),
-      .captured_slot    (lane_captured_slot[l]),
-      .captured_symbol  (lane_captured_symbol[l]),
-      .captured_bank    (lane_captured_bank[l]),
-      .captured_flags   (lane_captured_flags[l]),
-      .captured_data    (lane_captured_data[l])
-    );
+  for (genvar l = 0; l < LANES; l++) begin : drop_lane
+    logic start_drop;
+
+    assign start_drop = turn6.valid && turn6.drop && turn6.lane == LANE_BITS'(l);
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        drop_waiting[l] <= 1'b0;
+        lane_lost[l] <= 1'b0;
+      end else begin
+        if (start_drop) begin
+          drop_waiting[l] <= 1'b1;
+          drop_slot[l] <= turn6.slot;
+          drop_symbol[l] <= turn6.drop_symbol;
+          drop_edges[l] <= ring_word[35:34];
+          drop_bank[l] <= turn6.drop_bank;
+        end else if (capture_grant[l] && !group_finished[l])
+          drop_waiting[l] <= 1'b0;
+        if ((group_finished[l] && !combiner_free) || (start_drop && drop_waiting[l])
+            || (group_finished[l] && drop_waiting[l] && group_slot[l] == drop_slot[l]))
+          lane_lost[l] <= 1'b1;
+      end
   end
 
   // Symbol-rate state of each finger. The two switches wait for their symbol:
@@ -512,7 +917,11 @@ module finger_unit
     logic [7:0] later_symbol;
   } finger_state_t;
 
+  // One read port serves the combiner in a symbol's first cycle and the job's
+  // start and finish in the other cycles, so the state fits distributed RAM.
   finger_state_t finger_state [2 ** FINGER_BITS_];
+  finger_state_t state_word;
+  logic [FINGER_BITS_-1:0] state_address;
 
   localparam int JOB_BITS = FINGER_BITS_ + 9;
   localparam int ANTENNA_BITS = $clog2(NA);
@@ -530,21 +939,20 @@ module finger_unit
   logic [3:0]              capture_flags;
   logic [NA-1:0][63:0]     capture_data;
 
+  // the grant is one-hot, so the lane number alone selects the symbol
+  logic [LANE_BITS-1:0] capture_lane;
+
   always_comb begin
     capturing = |lane_captured;
-    capture_finger = '0;
-    capture_symbol = '0;
-    capture_bank = 1'b0;
-    capture_flags = '0;
-    capture_data = '0;
+    capture_lane = '0;
     for (int l = 0; l < LANES; l++)
-      if (lane_captured[l]) begin
-        capture_finger = FINGER_BITS_'(16 * l + int'(lane_captured_slot[l]));
-        capture_symbol = lane_captured_symbol[l];
-        capture_bank = lane_captured_bank[l];
-        capture_flags = lane_captured_flags[l];
-        capture_data = lane_captured_data[l];
-      end
+      if (lane_captured[l])
+        capture_lane = LANE_BITS'(l);
+    capture_finger = FINGER_BITS_'(16 * int'(capture_lane) + int'(lane_captured_slot[capture_lane]));
+    capture_symbol = lane_captured_symbol[capture_lane];
+    capture_bank = lane_captured_bank[capture_lane];
+    capture_flags = lane_captured_flags[capture_lane];
+    capture_data = lane_captured_data[capture_lane];
   end
 
   assign symbol_lost = |lane_lost;
@@ -559,21 +967,17 @@ module finger_unit
   logic                     held_start;
 
   assign combiner_free = !held || held_group == (GROUP_BITS+1)'(GAP - 1);
-  assign held_start = held && held_group == '0;
 
   always_ff @(posedge clk)
     if (rst) begin
       held <= 1'b0;
       held_group <= '0;
+      held_start <= 1'b0;
     end else begin
+      held_start <= capturing;
       if (capturing) begin
         held <= 1'b1;
         held_group <= '0;
-        held_finger <= capture_finger;
-        held_symbol <= capture_symbol;
-        held_lane_bank <= capture_bank;
-        held_flags <= capture_flags;
-        held_data <= capture_data;
       end else if (held) begin
         held_group <= held_group + 1'b1;
         if (held_group == (GROUP_BITS+1)'(GAP - 1))
@@ -581,12 +985,28 @@ module finger_unit
       end
     end
 
+  // The symbol's few control registers load whenever the combiner is free, so
+  // that their enable does not wait for the grant. The data keep the captured
+  // flag as their enable, with which yosys maps the lane select of B in about
+  // 1,300 fewer LUT4.
+  always_ff @(posedge clk)
+    if (combiner_free) begin
+      held_finger <= capture_finger;
+      held_symbol <= capture_symbol;
+      held_lane_bank <= capture_bank;
+      held_flags <= capture_flags;
+    end
+
+  always_ff @(posedge clk)
+    if (capturing)
+      held_data <= capture_data;
+
   finger_state_t           seen, kept;
   logic                    start_active, start_bank, start_restart, start_add, start_launch;
   logic [7:0]              since_switch;
 
   always_comb begin
-    seen = finger_state[held_finger];
+    seen = state_word;
     kept = seen;
     if (held_flags[2]) begin
       kept.epoch = !seen.epoch;
@@ -641,7 +1061,10 @@ module finger_unit
   logic [MACS-1:0][39:0]   pilot_sum;
   logic                    job_push;
 
-  assign weight_read_address = {held_finger, held_bank, held_group[GROUP_BITS-1:0]};
+  // The weight address is registered, because the applied bank comes from the
+  // state read of the same cycle; the data wait a cycle longer to match.
+  always_ff @(posedge clk)
+    weight_read_address <= {held_finger, held_bank, held_group[GROUP_BITS-1:0]};
 
   always_ff @(posedge clk) begin
     // z = 2 E - S
@@ -671,51 +1094,64 @@ module finger_unit
   assign pilot_read_address = {held_finger, held_group[GROUP_BITS-1:0]};
   assign job_push = ADAPT && valid1 && last1 && launch1;
 
-  for (genvar m = 0; m < MACS; m++) begin : pilot_bank
-    if (ADAPT) begin : kept_sums
-      logic [39:0] open_sum [2 ** (FINGER_BITS_ + GROUP_BITS)];
-      logic [39:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
-      logic [39:0] running_word;
+  // Both antennas of a group share one word, so that each memory of 80-bit
+  // words takes three block RAMs rather than two of 40 bits per antenna.
+  if (ADAPT) begin : pilot_bank
+    logic [MACS-1:0][39:0] open_sum [2 ** (FINGER_BITS_ + GROUP_BITS)];
+    logic [MACS-1:0][39:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
+    logic [MACS-1:0][39:0] running_word;
 
-      always_ff @(posedge clk)
+    // a restart reads zero through the block RAM's output reset
+    always_ff @(posedge clk)
+      if (held_restart)
+        running_word <= '0;
+      else
         running_word <= open_sum[pilot_read_address];
 
-      always_comb begin
+    always_comb
+      for (int m = 0; m < MACS; m++) begin
         logic signed [19:0] sum_i, sum_q;
-        sum_i = 20'($signed(pilot1[m][31:16])) + (restart1 ? 20'sd0 : $signed(running_word[39:20]));
-        sum_q = 20'($signed(pilot1[m][15:0])) + (restart1 ? 20'sd0 : $signed(running_word[19:0]));
+        sum_i = 20'($signed(pilot1[m][31:16])) + $signed(running_word[m][39:20]);
+        sum_q = 20'($signed(pilot1[m][15:0])) + $signed(running_word[m][19:0]);
         pilot_sum[m] = {sum_i, sum_q};
       end
 
-      always_ff @(posedge clk) begin
-        if (valid1 && (restart1 || add1))
-          open_sum[{finger1, group1}] <= pilot_sum[m];
-        if (valid1 && launch1)
-          finished[{finger1, group1}] <= pilot_sum[m];
-        pilot_final_word[m] <= finished[job_pilot_address];
-      end
-    end else begin : no_sums
-      assign pilot_sum[m] = '0;
-      assign pilot_final_word[m] = '0;
+    always_ff @(posedge clk) begin
+      if (valid1 && (restart1 || add1))
+        open_sum[{finger1, group1}] <= pilot_sum;
+      if (valid1 && launch1)
+        finished[{finger1, group1}] <= pilot_sum;
+      pilot_final_word <= finished[job_pilot_address];
     end
+  end else begin : no_pilot_bank
+    assign pilot_sum = '0;
+    assign pilot_final_word = '0;
   end
 
   // the weights leave the block RAM through a fabric register first
   logic [MACS-1:0][35:0]   weight_late;
-  logic [MACS-1:0][31:0]   data_late;
+  logic [MACS-1:0][31:0]   data_wait, data_late;
+  logic                    valid_wait, first_wait, last_wait, active_wait;
   logic                    valid_late, first_late, last_late, active_late;
-  logic [FINGER_BITS_-1:0] finger_late;
-  logic [7:0]              symbol_late;
+  logic [FINGER_BITS_-1:0] finger_wait, finger_late;
+  logic [7:0]              symbol_wait, symbol_late;
 
   always_ff @(posedge clk) begin
+    data_wait <= data1;
+    valid_wait <= valid1 && !rst;
+    first_wait <= first1;
+    last_wait <= last1;
+    active_wait <= active1;
+    finger_wait <= finger1;
+    symbol_wait <= symbol1;
     weight_late <= weight_word;
-    data_late <= data1;
-    valid_late <= valid1 && !rst;
-    first_late <= first1;
-    last_late <= last1;
-    active_late <= active1;
-    finger_late <= finger1;
-    symbol_late <= symbol1;
+    data_late <= data_wait;
+    valid_late <= valid_wait && !rst;
+    first_late <= first_wait;
+    last_late <= last_wait;
+    active_late <= active_wait;
+    finger_late <= finger_wait;
+    symbol_late <= symbol_wait;
   end
 
   // conj(w) * z, four real products per antenna
@@ -740,23 +1176,43 @@ module finger_unit
     symbol2 <= symbol_late;
   end
 
-  logic signed [SUM_BITS-1:0] finger_i, finger_q;
+  // An antenna's two products are added in a register stage of their own, the
+  // pair and the finger's sum in the next. An antenna fits 34 bits, a pair 35
+  // and a finger's output 37.
+  logic signed [MACS-1:0][34:0] antenna_i, antenna_q;
+  logic                         valid_pair, first_pair, last_pair, active_pair;
+  logic [FINGER_BITS_-1:0]      finger_pair;
+  logic [7:0]                   symbol_pair;
+  logic signed [37:0]           finger_i, finger_q;
 
   always_ff @(posedge clk) begin
-    logic signed [SUM_BITS-1:0] term_i, term_q;
+    for (int m = 0; m < MACS; m++) begin
+      antenna_i[m] <= 35'($signed(product_ii[m])) + 35'($signed(product_qq[m]));
+      antenna_q[m] <= 35'($signed(product_iq[m])) - 35'($signed(product_qi[m]));
+    end
+    valid_pair <= valid2 && !rst;
+    first_pair <= first2;
+    last_pair <= last2;
+    active_pair <= active2;
+    finger_pair <= finger2;
+    symbol_pair <= symbol2;
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [37:0] term_i, term_q;
     term_i = '0;
     term_q = '0;
     for (int m = 0; m < MACS; m++) begin
-      term_i = term_i + SUM_BITS'($signed(product_ii[m])) + SUM_BITS'($signed(product_qq[m]));
-      term_q = term_q + SUM_BITS'($signed(product_iq[m])) - SUM_BITS'($signed(product_qi[m]));
+      term_i = term_i + 38'($signed(antenna_i[m]));
+      term_q = term_q + 38'($signed(antenna_q[m]));
     end
-    if (valid2) begin
-      finger_i <= first2 ? term_i : finger_i + term_i;
-      finger_q <= first2 ? term_q : finger_q + term_q;
+    if (valid_pair) begin
+      finger_i <= (first_pair ? 38'sd0 : finger_i) + term_i;
+      finger_q <= (first_pair ? 38'sd0 : finger_q) + term_q;
     end
-    valid3 <= valid2 && last2 && active2 && !rst;
-    finger3 <= finger2;
-    symbol3 <= symbol2;
+    valid3 <= valid_pair && last_pair && active_pair && !rst;
+    finger3 <= finger_pair;
+    symbol3 <= symbol_pair;
   end
 
   // adaptation jobs, one finger's pilot at a time on one real multiplier
@@ -769,15 +1225,14 @@ module finger_unit
 
   job_state_t               job_state;
   logic [7:0]               job_symbol;
-  logic                     job_epoch, job_first, job_target;
-  logic [1:0]               job_source;
+  logic                     job_epoch, job_first, job_target, job_loaded;
   logic [3:0]               job_step;
   finger_state_t            job_seen, done_seen, done_kept;
   logic                     job_post;
 
   assign job_next = job_queue[job_head[FINGER_BITS_-1:0]];
   assign job_pilot_address = {job_finger, GROUP_BITS'(int'(job_antenna) / MACS)};
-  assign job_seen = finger_state[FINGER_BITS_'(job_next[JOB_BITS-1:9])];
+  assign job_seen = state_word;
 
   always_ff @(posedge clk)
     if (rst)
@@ -787,38 +1242,22 @@ module finger_unit
       job_tail <= job_tail + 1'b1;
     end
 
-  // multiplier and its accumulators
-  typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_MAGNITUDE, TO_T_I, TO_T_Q, TO_NONE} target_t;
+  // Operands are at most 20 bits (pilot sums), and no product of the model
+  // exceeds 2^37, so the product is kept in 38 bits and the sums in 42.
+  typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_T_I, TO_T_Q, TO_NONE} target_t;
 
-  logic signed [20:0] operand_a, operand_b;
-  logic signed [41:0] product;
+  logic signed [19:0] operand_a, operand_b;
+  logic signed [37:0] product;
   target_t            product_target, operand_target;
-  logic               product_negative, operand_negative;
-  logic signed [47:0] pilot_i_acc, pilot_q_acc, energy, magnitude, turn_i, turn_q;
-  logic signed [17:0] weight_i, weight_q, out_i, out_q;
-  logic signed [19:0] pilot_i, pilot_q;
-  logic signed [17:0] measured_i, measured_q;
-  logic signed [19:0] factor_i, factor_q;
-  logic [5:0]         shift, length;
-  logic signed [47:0] round_half, rounded_i, rounded_q, shifted_i, shifted_q;
+  logic signed [41:0] sum_i, sum_q, sum_e;
+  logic signed [17:0] weight_i, weight_q, out_word;
+  logic signed [19:0] u_i, u_q, u_negative, v_i, v_q;
+  logic               u_turn;
+  logic [5:0]         shift;
 
-  function automatic logic signed [47:0] round_shift(logic signed [47:0] value, logic [5:0] amount);
-    if (amount == 6'd0)
-      return value;
-    return (value + (48'sd1 <<< (amount - 6'd1))) >>> amount;
-  endfunction
-
-  function automatic logic signed [17:0] saturate18(logic signed [47:0] value);
-    if (value > 48'sd131071)
-      return 18'sd131071;
-    if (value < -48'sd131072)
-      return -18'sd131072;
-    return value[17:0];
-  endfunction
-
-  function automatic logic [5:0] bit_length(logic [47:0] value);
+  function automatic logic [5:0] bit_length(logic [40:0] value);
     bit_length = '0;
-    for (int b = 0; b < 48; b++)
+    for (int b = 0; b < 41; b++)
       if (value[b])
         bit_length = 6'(b + 1);
   endfunction
@@ -833,101 +1272,79 @@ module finger_unit
   logic [2:0]            read_step;
   logic                  update_write;
 
+  // Every pass forms conj(u) v from u = (u_i, u_q) and v = (v_i, v_q), with
+  // -u_q held apart, and then v_i^2 + v_q^2:
+  //
+  //   pilot      u = w        v = p     G and E
+  //   |G|^2                   v = G     E
+  //   rotation   u = conj(w)  v = c     w c
+  //   LMS        u = e        v = p     p conj(e)
+  //
+  // so each operand comes from a few registers in a fixed order of steps.
+  logic [2:0] pattern_step;
+
   always_comb begin
-    operand_a = '0;
-    operand_b = '0;
+    pattern_step = job_state == JOB_SOLVE ? (job_step == 4'd2 ? 3'd4 : 3'd5) : product_step;
+    case (pattern_step)
+      3'd0, 3'd2: operand_a = u_i;
+      3'd1: operand_a = u_q;
+      3'd3: operand_a = u_negative;
+      3'd4: operand_a = v_i;
+      default: operand_a = v_q;
+    endcase
+    operand_b = pattern_step == 3'd0 || pattern_step == 3'd3 || pattern_step == 3'd4 ? v_i : v_q;
     operand_target = TO_NONE;
-    operand_negative = 1'b0;
-    if (issuing)
-      case (job_state)
-        JOB_PILOT:
-          case (product_step)
-            3'd0: begin operand_a = 21'(weight_i); operand_b = 21'(pilot_i); operand_target = TO_G_I; end
-            3'd1: begin operand_a = 21'(weight_q); operand_b = 21'(pilot_q); operand_target = TO_G_I; end
-            3'd2: begin operand_a = 21'(weight_i); operand_b = 21'(pilot_q); operand_target = TO_G_Q; end
-            3'd3: begin operand_a = 21'(weight_q); operand_b = 21'(pilot_i); operand_target = TO_G_Q;
-                        operand_negative = 1'b1; end
-            3'd4: begin operand_a = 21'(pilot_i); operand_b = 21'(pilot_i); operand_target = TO_ENERGY; end
-            default: begin operand_a = 21'(pilot_q); operand_b = 21'(pilot_q); operand_target = TO_ENERGY; end
-          endcase
-        JOB_UPDATE:
-          if (job_first)
-            case (product_step)
-              3'd0: begin operand_a = 21'(weight_i); operand_b = 21'(factor_i); operand_target = TO_T_I; end
-              3'd1: begin operand_a = 21'(weight_q); operand_b = 21'(factor_q); operand_target = TO_T_I;
-                          operand_negative = 1'b1; end
-              3'd2: begin operand_a = 21'(weight_i); operand_b = 21'(factor_q); operand_target = TO_T_Q; end
-              default: begin operand_a = 21'(weight_q); operand_b = 21'(factor_i); operand_target = TO_T_Q; end
-            endcase
-          else
-            case (product_step)
-              3'd0: begin operand_a = 21'(pilot_i); operand_b = 21'(factor_i); operand_target = TO_T_I; end
-              3'd1: begin operand_a = 21'(pilot_q); operand_b = 21'(factor_q); operand_target = TO_T_I; end
-              3'd2: begin operand_a = 21'(pilot_q); operand_b = 21'(factor_i); operand_target = TO_T_Q; end
-              default: begin operand_a = 21'(pilot_i); operand_b = 21'(factor_q); operand_target = TO_T_Q;
-                             operand_negative = 1'b1; end
-            endcase
-        default: ;
-      endcase
-    if (job_state == JOB_SOLVE && job_step == 4'd1) begin
-      operand_a = 21'(measured_i);
-      operand_b = 21'(measured_i);
-      operand_target = TO_MAGNITUDE;
-    end
-    if (job_state == JOB_SOLVE && job_step == 4'd2) begin
-      operand_a = 21'(measured_q);
-      operand_b = 21'(measured_q);
-      operand_target = TO_MAGNITUDE;
-    end
+    if (issuing && job_state == JOB_PILOT)
+      operand_target = product_step < 3'd2 ? TO_G_I : product_step < 3'd4 ? TO_G_Q
+                       : job_first ? TO_NONE : TO_ENERGY;
+    if (issuing && job_state == JOB_UPDATE)
+      operand_target = product_step < 3'd2 ? TO_T_I : TO_T_Q;
+    // |G|^2 of a new finger goes into the energy sum, which its pilot pass left at zero
+    if (job_state == JOB_SOLVE && (job_step == 4'd2 || job_step == 4'd3) && job_first)
+      operand_target = TO_ENERGY;
   end
 
   // product, and the antenna, weight and last-product flag that go with it
-  logic                       product_first, product_last;
-  logic [ANTENNA_BITS:0]      product_antenna, summed_antenna, rounded_antenna, shifted_antenna;
+  logic                       product_last;
+  logic [ANTENNA_BITS:0]      product_antenna, summed_antenna, rounded_antenna;
   logic signed [17:0]         product_weight_i, product_weight_q, summed_weight_i, summed_weight_q;
-  logic signed [17:0]         rounded_weight_i, rounded_weight_q, shifted_weight_i, shifted_weight_q;
-  logic                       summed_last, rounded_last, shifted_last;
+  logic signed [17:0]         rounded_weight_q;
+  logic                       summed_last, rounded_last;
 
-  // The 21 x 21 product is split at bit 17 into four partial products, which are
+  // The 20 x 20 product is split at bit 17 into four partial products, which are
   // registered before they are added, so that no multiplier and adder tree
-  // share a cycle.
-  logic signed [20:0]    issue_a, issue_b;
+  // share a cycle. Bits 16 to 0 of the low part are final as they come.
+  logic signed [19:0]    issue_a, issue_b;
   target_t               issue_target, part_target;
-  logic                  issue_negative, issue_first, issue_last, part_negative, part_first, part_last;
+  logic                  issue_last, part_last;
   logic [ANTENNA_BITS:0] issue_antenna, part_antenna;
   logic signed [17:0]    issue_weight_i, issue_weight_q, part_weight_i, part_weight_q;
   logic signed [35:0]    part_low;
-  logic signed [22:0]    part_high_low, part_low_high;
-  logic signed [7:0]     part_high;
+  logic signed [20:0]    part_high_low, part_low_high;
+  logic signed [5:0]     part_high;
 
   always_ff @(posedge clk) begin
     issue_a <= operand_a;
     issue_b <= operand_b;
     issue_target <= rst ? TO_NONE : operand_target;
-    issue_negative <= operand_negative;
-    issue_first <= product_step == 3'd0;
     issue_last <= issuing && job_state == JOB_UPDATE && product_step == 3'd3 && !rst;
     issue_antenna <= latched_antenna;
     issue_weight_i <= weight_i;
     issue_weight_q <= weight_q;
 
     part_low <= $signed({1'b0, issue_a[16:0]}) * $signed({1'b0, issue_b[16:0]});
-    part_high_low <= $signed(issue_a[20:17]) * $signed({1'b0, issue_b[16:0]});
-    part_low_high <= $signed({1'b0, issue_a[16:0]}) * $signed(issue_b[20:17]);
-    part_high <= $signed(issue_a[20:17]) * $signed(issue_b[20:17]);
+    part_high_low <= $signed(issue_a[19:17]) * $signed({1'b0, issue_b[16:0]});
+    part_low_high <= $signed({1'b0, issue_a[16:0]}) * $signed(issue_b[19:17]);
+    part_high <= $signed(issue_a[19:17]) * $signed(issue_b[19:17]);
     part_target <= rst ? TO_NONE : issue_target;
-    part_negative <= issue_negative;
-    part_first <= issue_first;
     part_last <= issue_last && !rst;
     part_antenna <= issue_antenna;
     part_weight_i <= issue_weight_i;
     part_weight_q <= issue_weight_q;
 
-    product <= 42'(part_low) + (42'(part_high_low) <<< 17) + (42'(part_low_high) <<< 17)
-               + (42'(part_high) <<< 34);
+    product <= {21'({4'd0, part_low[33:17]}) + part_high_low + part_low_high + (21'(part_high) <<< 17),
+                part_low[16:0]};
     product_target <= rst ? TO_NONE : part_target;
-    product_negative <= part_negative;
-    product_first <= part_first;
     product_last <= part_last && !rst;
     product_antenna <= part_antenna;
     product_weight_i <= part_weight_i;
@@ -938,36 +1355,92 @@ module finger_unit
     summed_weight_q <= product_weight_q;
     rounded_last <= summed_last && !rst;
     rounded_antenna <= summed_antenna;
-    rounded_weight_i <= summed_weight_i;
     rounded_weight_q <= summed_weight_q;
-    shifted_last <= rounded_last && !rst;
-    shifted_antenna <= rounded_antenna;
-    shifted_weight_i <= rounded_weight_i;
-    shifted_weight_q <= rounded_weight_q;
-    if (summed_last) begin
-      rounded_i <= turn_i + round_half;
-      rounded_q <= turn_q + round_half;
-    end
-    if (rounded_last) begin
-      shifted_i <= rounded_i >>> shift;
-      shifted_q <= rounded_q >>> shift;
-    end
   end
 
-  // weights out of an update, w c >> N for the rotation, w + (p conj(e) >> N)
-  // for LMS, after half an LSB is added and the sum shifted
+  // One rounding shifter serves G (by 16) and both parts of every new weight,
+  // I a cycle before Q. It forms t = 2x >>> N and then (2w + 1 + t) >>> 1,
+  // which is w + rnd(x, N); t is clamped to 23 bits, which still saturates.
+  // The shift by whole bytes is registered, the rest follows in the next
+  // cycle, because yosys maps a one-cycle shifter of this width as a full
+  // multiplexer per bit at about twice the size.
+  logic               shift_take_q, shift_solve;
+  logic [5:0]         shift_amount;
+  logic signed [42:0] shift_wide, shift_coarse;
+  logic [2:0]         shift_fine;
+  logic [7:0]         shift_fits;
+  logic signed [29:0] shift_rest;
+  logic signed [22:0] shift_part;
+  logic signed [17:0] out_base;
+  logic signed [23:0] out_sum;
+  logic signed [17:0] out_i;
+
   always_comb begin
-    if (job_first) begin
-      out_i = saturate18(shifted_i);
-      out_q = saturate18(shifted_q);
-    end else begin
-      out_i = saturate18(48'(shifted_weight_i) + shifted_i);
-      out_q = saturate18(48'(shifted_weight_q) + shifted_q);
-    end
+    shift_solve = job_state == JOB_SOLVE;
+    shift_take_q = shift_solve ? job_step == 4'd1 : summed_last;
+    shift_amount = shift_solve ? 6'(PILOT_SHIFT) : shift;
+    shift_wide = 43'(shift_take_q ? sum_q : sum_i) <<< 1;
   end
 
-  assign update_write = shifted_last;
-  assign adapt_read_address = {job_finger, job_source, ANTENNA_BITS'(job_antenna)};
+  always_ff @(posedge clk) begin
+    case (shift_amount[5:3])
+      3'd0: shift_coarse <= shift_wide;
+      3'd1: shift_coarse <= shift_wide >>> 8;
+      3'd2: shift_coarse <= shift_wide >>> 16;
+      3'd3: shift_coarse <= shift_wide >>> 24;
+      3'd4: shift_coarse <= shift_wide >>> 32;
+      default: shift_coarse <= shift_wide >>> 40;
+    endcase
+    shift_fine <= shift_amount[2:0];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      shift_fits[k] = 1'b1;
+      for (int b = 22; b < 42; b++)
+        if (b >= 22 + k && shift_coarse[b] != shift_coarse[42])
+          shift_fits[k] = 1'b0;
+    end
+    shift_rest = shift_coarse[29:0] >>> shift_fine;
+    shift_part = shift_fits[shift_fine] ? shift_rest[22:0] : {shift_coarse[42], {22{!shift_coarse[42]}}};
+  end
+
+  always_comb begin
+    out_base = shift_solve || job_first ? 18'sd0 : rounded_last ? rounded_weight_q : summed_weight_i;
+    out_sum = 24'(({24'(out_base), 1'b1} + 25'(shift_part)) >>> 1);
+    out_word = out_sum[23:17] == {7{out_sum[23]}} ? out_sum[17:0] : {out_sum[23], {17{!out_sum[23]}}};
+  end
+
+  always_ff @(posedge clk)
+    if (summed_last)
+      out_i <= out_word;
+
+  // Each sum is cleared once the shifter has taken it: G after its rounding,
+  // an antenna's I part with its last product and its Q part a cycle later.
+  // The next antenna's products land only after that.
+  logic job_take, clear_i, clear_q;
+
+  assign job_take = ADAPT && job_state == JOB_IDLE && job_head != job_tail;
+  assign clear_i = job_take || (job_state == JOB_SOLVE && job_step == 4'd2) || product_last;
+  assign clear_q = job_take || (job_state == JOB_SOLVE && job_step == 4'd2) || summed_last;
+
+  always_ff @(posedge clk) begin
+    if (clear_i)
+      sum_i <= '0;
+    else if (product_target == TO_G_I || product_target == TO_T_I)
+      sum_i <= sum_i + 42'(product);
+    if (clear_q)
+      sum_q <= '0;
+    else if (product_target == TO_G_Q || product_target == TO_T_Q)
+      sum_q <= sum_q + 42'(product);
+    if (job_take)
+      sum_e <= '0;
+    else if (product_target == TO_ENERGY)
+      sum_e <= sum_e + 42'(product);
+  end
+
+  assign update_write = rounded_last;
+  assign adapt_read_address = {job_finger, job_loaded, ANTENNA_BITS'(job_antenna)};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -975,51 +1448,55 @@ module finger_unit
       job_head <= '0;
       issuing <= 1'b0;
     end else begin
-      logic signed [47:0] signed_product;
-      logic [2:0]         period;
-      signed_product = product_negative ? -48'(product) : 48'(product);
-      case (product_target)
-        TO_G_I: pilot_i_acc <= pilot_i_acc + signed_product;
-        TO_G_Q: pilot_q_acc <= pilot_q_acc + signed_product;
-        TO_ENERGY: energy <= energy + signed_product;
-        TO_MAGNITUDE: magnitude <= magnitude + signed_product;
-        TO_T_I: begin
-          turn_i <= (product_first ? 48'sd0 : turn_i) + signed_product;
-          if (product_first)
-            turn_q <= '0;
-        end
-        TO_T_Q: turn_q <= turn_q + signed_product;
-        default: ;
-      endcase
-
+      logic [2:0] period;
+      logic [5:0] length;
+      u_turn <= 1'b0;
       period = job_state == JOB_PILOT ? 3'd6 : 3'd4;
       case (job_state)
         JOB_IDLE:
-          if (ADAPT && job_head != job_tail) begin
+          if (job_take) begin
             job_finger <= FINGER_BITS_'(job_next[JOB_BITS-1:9]);
             job_symbol <= job_next[8:1];
             job_epoch <= job_next[0];
             job_head <= job_head + 1'b1;
+            job_state <= JOB_CHECK;
+          end
+
+        // the finger's state is read from the registered finger, not through
+        // the queue, to keep the queue's read off the state's read-modify-write
+        JOB_CHECK:
+          if (!held_start) begin
             job_first <= !job_seen.joined && !(job_seen.next && job_seen.next_join);
-            job_source <= job_seen.latest;
+            job_loaded <= job_seen.latest == 2'd2;
             job_target <= job_seen.latest == 2'd0;
-            job_state <= job_seen.epoch == job_next[0] ? JOB_PILOT : JOB_IDLE;
+            job_state <= job_seen.epoch == job_epoch ? JOB_PILOT : JOB_IDLE;
             job_antenna <= '0;
             read_step <= '0;
             issuing <= 1'b0;
-            pilot_i_acc <= '0;
-            pilot_q_acc <= '0;
-            energy <= '0;
-            magnitude <= '0;
           end
 
         // both passes: read at step 0 of a period, latch at step 1, and issue
         // the antenna's products from step 2 on
         JOB_PILOT, JOB_UPDATE: begin
           read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
+          // a weight just loaded becomes conj(w) for the rotation, and -u_q
+          // follows; u_q is first used a cycle later, -u_q three cycles later
+          if (u_turn) begin
+            if (job_state == JOB_UPDATE) begin
+              u_q <= -u_q;
+              u_negative <= u_q;
+            end else
+              u_negative <= -u_q;
+          end
           if (read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA)) begin
             {weight_q, weight_i} <= adapt_word;
-            {pilot_i, pilot_q} <= pilot_final_word[int'(job_antenna) % MACS];
+            if (job_state == JOB_PILOT || job_first) begin
+              u_i <= 20'($signed(adapt_word[17:0]));
+              u_q <= 20'($signed(adapt_word[35:18]));
+              u_turn <= 1'b1;
+            end
+            if (job_state == JOB_PILOT || !job_first)
+              {v_i, v_q} <= pilot_final_word[int'(job_antenna) % MACS];
             latched_antenna <= job_antenna;
             job_antenna <= job_antenna + 1'b1;
             issuing <= 1'b1;
@@ -1034,38 +1511,30 @@ module finger_unit
             job_state <= JOB_SOLVE;
             job_step <= '0;
           end
-          if (job_state == JOB_UPDATE && shifted_last
-              && shifted_antenna == (ANTENNA_BITS+1)'(NA - 1))
+          if (job_state == JOB_UPDATE && rounded_last
+              && rounded_antenna == (ANTENNA_BITS+1)'(NA - 1))
             job_state <= JOB_POST;
         end
 
-        // G, then the rotation factor and |G|^2, or the LMS error
+        // G, then |G|^2 and the rotation factor, or the LMS error, and the shift
         JOB_SOLVE: begin
           job_step <= job_step + 4'd1;
           case (job_step)
-            4'd0: begin
-              measured_i <= saturate18(round_shift(pilot_i_acc, 6'(PILOT_SHIFT)));
-              measured_q <= saturate18(round_shift(pilot_q_acc, 6'(PILOT_SHIFT)));
-            end
-            // bit length, then the shift, then half an LSB of it, a step each
-            4'd6: begin
-              length <= bit_length(job_first ? magnitude : energy);
+            4'd1: v_i <= 20'(out_word);
+            4'd2: v_q <= 20'(out_word);
+            4'd7: begin
+              length = bit_length(sum_e[40:0]);
               if (job_first) begin
-                factor_i <= 20'(measured_i) + 20'(measured_q);
-                factor_q <= 20'(measured_q) - 20'(measured_i);
-              end else begin
-                factor_i <= 20'(1 << REFERENCE_BITS) - 20'(measured_i);
-                factor_q <= 20'(1 << REFERENCE_BITS) - 20'(measured_q);
-              end
-            end
-            4'd7:
-              if (job_first)
+                v_i <= v_i + v_q;
+                v_q <= v_q - v_i;
                 shift <= (length < 6'(ROTATE_FLOOR) ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
-              else
+              end else begin
+                u_i <= 20'(1 << REFERENCE_BITS) - v_i;
+                u_q <= 20'(1 << REFERENCE_BITS) - v_q;
+                u_negative <= v_q - 20'(1 << REFERENCE_BITS);
                 shift <= (length < 6'(PILOT_SHIFT) ? 6'(PILOT_SHIFT) : length) + 6'(lms_step)
                          - 6'(PILOT_SHIFT);
-            4'd8: begin
-              round_half <= shift == 6'd0 ? 48'sd0 : 48'sd1 <<< (shift - 6'd1);
+              end
               job_state <= JOB_UPDATE;
               job_antenna <= '0;
               read_step <= '0;
@@ -1085,9 +1554,9 @@ module finger_unit
 
   // the new weights go to the target bank of both copies
   assign job_post = job_state == JOB_POST && !held_start;
+  assign done_seen = state_word;
 
   always_comb begin
-    done_seen = finger_state[job_finger];
     done_kept = done_seen;
     done_kept.latest = {1'b0, job_target};
     if (!done_seen.next) begin
@@ -1101,6 +1570,10 @@ module finger_unit
       done_kept.later_symbol = job_symbol + 8'd17;
     end
   end
+
+  // one port: the combiner's first cycle, otherwise the job's start or finish
+  assign state_address = held_start ? held_finger : job_finger;
+  assign state_word = finger_state[state_address];
 
   always_ff @(posedge clk)
     if (ADAPT && held_start)
@@ -1119,16 +1592,16 @@ module finger_unit
     record_write = record_state == RECORD_WEIGHTS && !(ADAPT && update_write);
     if (ADAPT) begin
       if (update_write) begin
-        weight_write[int'(shifted_antenna) % MACS] = 1'b1;
-        weight_write_address = {job_finger, job_target, GROUP_BITS'(int'(shifted_antenna) / MACS)};
+        weight_write[int'(rounded_antenna) % MACS] = 1'b1;
+        weight_write_address = {job_finger, job_target, GROUP_BITS'(int'(rounded_antenna) / MACS)};
         adapt_write = 1'b1;
-        adapt_write_address = {job_finger, 1'b0, job_target, ANTENNA_BITS'(shifted_antenna)};
+        adapt_write_address = {job_finger, 1'b0, ANTENNA_BITS'(rounded_antenna)};
         for (int m = 0; m < MACS; m++)
-          weight_write_data[m] = {out_q, out_i};
-        adapt_write_data = {out_q, out_i};
+          weight_write_data[m] = {out_word, out_i};
+        adapt_write_data = {out_word, out_i};
       end else if (record_write) begin
         adapt_write = 1'b1;
-        adapt_write_address = {record_finger, 2'd2, ANTENNA_BITS'(record_antenna)};
+        adapt_write_address = {record_finger, 1'b1, ANTENNA_BITS'(record_antenna)};
         adapt_write_data = loaded_weight(record_weights[20 * int'(record_antenna) +: 20]);
       end
     end else if (record_write) begin
@@ -1140,8 +1613,10 @@ module finger_unit
   end
 
   // User sums by slot: read, add, write back; a sent slot is cleared. The read
-  // is registered once more in the fabric, so two later writes can be missing
-  // from it; the newest of them to the same entry is taken instead.
+  // is registered once more in the fabric, so a write two cycles before the
+  // add can be missing from it. Two adds to one entry are at least GAP cycles
+  // apart and a send never meets an add on its entry, so that write is
+  // forwarded only when GAP is 2.
   localparam int SUM_DEPTH = USERS * SUM_SLOTS;
   localparam int SUM_ADDRESS = USER_BITS + SLOT_BITS;
 
@@ -1206,8 +1681,8 @@ module finger_unit
 
   always_ff @(posedge clk) begin
     address4 <= sum_read_address;
-    add_i4 <= finger_i;
-    add_q4 <= finger_q;
+    add_i4 <= SUM_BITS'(finger_i);
+    add_q4 <= SUM_BITS'(finger_q);
     send_user4 <= send_user;
     send_slot4 <= send_slot;
     address5 <= address4;
@@ -1223,10 +1698,8 @@ module finger_unit
 
   always_comb begin
     sum_now = sum_read;
-    if (written[1] && written_address[1] == address5)
+    if (GAP < 3 && written[1] && written_address[1] == address5)
       sum_now = written_data[1];
-    if (written[0] && written_address[0] == address5)
-      sum_now = written_data[0];
     sum_write = !sweep_done || add5 || send5;
     sum_write_address = !sweep_done ? sweep_address : address5;
     sum_write_data = '0;
@@ -1241,13 +1714,13 @@ module finger_unit
 
   // soft symbol: sat16((sum + 2^12) >>> 13)
   function automatic logic [15:0] soft_round(logic signed [SUM_BITS-1:0] sum);
-    logic signed [SUM_BITS:0] rounded;
-    rounded = ((SUM_BITS+1)'(sum) + (SUM_BITS+1)'(1 << (SYMBOL_SHIFT - 1))) >>> SYMBOL_SHIFT;
-    if (rounded > 32767)
-      return 16'h7fff;
-    if (rounded < -32768)
-      return 16'h8000;
-    return rounded[15:0];
+    logic signed [SUM_BITS-SYMBOL_SHIFT+1:0] upper;
+    logic signed [SUM_BITS-SYMBOL_SHIFT:0] rounded;
+    upper = (SUM_BITS-SYMBOL_SHIFT+2)'($signed(sum[SUM_BITS-1:SYMBOL_SHIFT-1])) + (SUM_BITS-SYMBOL_SHIFT+2)'(1);
+    rounded = upper[SUM_BITS-SYMBOL_SHIFT+1:1];
+    if (rounded[SUM_BITS-SYMBOL_SHIFT:15] == {(SUM_BITS-SYMBOL_SHIFT-14){rounded[15]}})
+      return rounded[15:0];
+    return {rounded[SUM_BITS-SYMBOL_SHIFT], {15{!rounded[SUM_BITS-SYMBOL_SHIFT]}}};
   endfunction
 
   logic                  send6;
