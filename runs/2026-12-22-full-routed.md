@@ -143,3 +143,40 @@ grey, Ethernet green, receivers cyan).
 None of these was changed in this round. Each is a register stage or a
 local reset copy of the kind that fixed the b6 paths, and the shell ones
 need `make shell-placement` again.
+
+## Run b8: RTL of 1e44a60, shell placement of 52180d4
+
+The fourth timing round (`runs/2026-12-22-timing-round4.md`) renamed shell
+cells, so the shell was placed again (`make shell-placement`, 12,708 cells)
+before `make full VARIANT=A SEEDS="1 2"` and the same for B, two seeds per
+variant because the machine was shared with unit runs. Both routed to the
+end on both seeds, `flow/check_shell.py` found all 12,708 shell cells on
+their bound sites in seed 1 of each variant, and nextpnr printed no
+hold/min-time violation. A took 53,336 LUT4-type cells, 33,328 flip-flops,
+123 EBR and 96 multipliers, B 52,540, 33,261, 124 and 60. Router2 took about
+430 to 460 s per seed.
+
+| variant | seed | `clk_core` (120) | `clk_sys` (125) | `clk_sdram` (100) | `clk_finger` (80) | `lvds0` / `lvds1` (120) | `rgmii_rxc` (125) |
+|---|---|---|---|---|---|---|---|
+| A | 1 | 98.90 | 125.94 | 101.75 | 142.09 | 153.05 / 161.32 | 152.93 |
+| A | 2 | 97.30 | 121.02 | 113.07 | 156.94 | 155.62 / 163.64 | 160.26 |
+| B | 1 | 95.29 | 140.96 | 100.48 | 147.54 | 151.61 / 163.93 | 152.02 |
+| B | 2 | 91.74 | 137.38 | 102.64 | 149.77 | 155.16 / 169.78 | 161.52 |
+
+`clk_sys` now meets 125 MHz on three seeds of four, against one of eight in
+b7. The sys reset no longer reaches the link counter, and the transmitter's
+takes no longer gate the FIFOs' output enables. The one miss, A seed 2, is
+the soft-symbol FIFO's synchronized write pointer into the transmitter's
+pause flag, 1.50 ns of logic and 6.77 ns of routing, so a register across
+the die rather than deep logic.
+
+`clk_core` did not move: 91.74 to 98.90 MHz against 92.35 to 98.05 in b7.
+The paths that the round mended are gone, and each seed now ends somewhere
+else: the alignment reader's settle count into its group pass flags (A seed
+1), the crossbar's beam tag into a multiplier operand (A seed 2), the
+detector's report source into its peak table (B seed 1) and the detector's
+descriptor into its read counter (B seed 2). With every seed on a different
+unit's path, the clock is limited by the spread of a 63% full device rather
+than one structure, which is the fourth round of fixes that raised no seed
+above 99 MHz. `clk_sdram` lost margin (100.48 to 113.07 MHz against 112.79 to
+128.72 in b6) but meets on every seed.
