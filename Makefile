@@ -14,7 +14,7 @@ SIM_SOURCES = $(shell $(PYTHON) flow/filelist.py --relative --sim)
 RTL_INCLUDES = $(wildcard rtl/*/*.svh)
 LPF = constraints/stps.lpf
 
-.PHONY: docs help ci lint lint-A lint-B synth-pack-A synth-pack-B unit $(addprefix unit-,$(UNIT_RUNS)) model-test pins synth synth-shell synth-core synth-core-A synth-core-B pack tb mutants stats model ooc units full release shell-placement shell-check-test clean
+.PHONY: docs help ci lint lint-A lint-B synth-pack-A synth-pack-B unit $(addprefix unit-,$(UNIT_RUNS)) model-test pins synth synth-shell synth-core synth-core-A synth-core-B pack tb mutants stats model ooc units full release long shell-placement shell-check-test clean
 
 help:
 	@echo "make ci                 what CI runs"
@@ -23,6 +23,7 @@ help:
 	@echo "make ooc UNIT=module [VARIANT=A]"
 	@echo "make full VARIANT=A|B   full-size place and route on four seeds and the release checks"
 	@echo "make release            full builds of A and B and the shell comparison between them"
+	@echo "make long VARIANT=A|B|sdram  full-length simulation of one variant, or whole-SDRAM captures"
 	@echo "make stats | model      detection statistics, Murphi model"
 
 ci: lint model-test pins docs shell-check-test
@@ -131,6 +132,16 @@ unit-bank:
 # planted bugs
 mutants:
 	$(PYTHON) flow/plant_bugs.py run --table tests/cases/planted_bugs.tsv
+
+# full-length runs outside CI: the variant's long case through the top-level
+# testbench, or two whole-device captures of the snapshot controller
+long:
+ifeq ($(VARIANT),sdram)
+	tb/long/run_sdram.sh
+else
+	$(PYTHON) tb/top/run_case.py tests/cases/tb_long_$(VARIANT).json --variant $(VARIANT) --jobs 4; \
+	  status=$$?; cat $(BUILD)/tb/runs/tb_long_$(VARIANT)-$(VARIANT)/check.out 2>/dev/null; exit $$status
+endif
 
 # one unit alone, aiming a third above its clock; OOC_PARAMS sets further
 # top parameters (NAME=value words) and names the run folder after them

@@ -1522,6 +1522,134 @@ class Checker:
                 if start <= t < stop:
                     self.fail(f"TX frame at {t} ps inside the pause from {time} ps")
 
+    def check_stream_rates(self):
+        """Block counts, payload rate, framing and refresh over a full-length run.
+
+        The rate window opens when every user of the variant first holds the
+        case's number of fingers and closes with the last block, and it must
+        last the refresh limit of the variant or more.
+        """
+        wanted = self.case.get("stream_rates")
+        if not wanted or self.ended is None:
+            return
+        groups = self.shape["users"] // eth.SYMBOL_USERS
+        lengths = {time: len(frame) for time, frame, note in self.frames_tx}
+        blocks = self.symbol_frames()
+        if not blocks:
+            self.fail("stream rates: no soft-symbol block was sent")
+            return
+
+        # counts and slots per group, without a gap
+        per_group = {group: [] for group in range(groups)}
+        for time, block in blocks:
+            per_group[block.first_user // eth.SYMBOL_USERS].append((time, block))
+        for group, entries in per_group.items():
+            for (_, before), (time, after) in zip(entries, entries[1:]):
+                if (after.block_count - before.block_count) & 0xFFFF != 1 or (
+                        after.first_slot - before.first_slot) % SLOT_SPAN != eth.SYMBOL_SLOTS:
+                    self.fail(f"stream rates: group {group} block at {time} ps has count"
+                              f" {after.block_count} slot {after.first_slot} after count"
+                              f" {before.block_count} slot {before.first_slot}")
+        sizes = sorted({len(entries) for entries in per_group.values()})
+        if len(sizes) != 1:
+            self.fail(f"stream rates: the groups sent {sizes} blocks")
+
+        # fingers held after each allocator step, from its effect time on
+        held, changes = {}, []
+        for time, _, stale, slots in self.finger_steps:
+            if stale:
+                continue
+            count = sum(1 for slot in slots if slot.action in (detect.KEPT, detect.ASSIGNED))
+            effect = next((slot.effect_time for slot in slots if slot.action != detect.NONE), None)
+            at = self.ps_of(effect, time) if effect is not None else time
+            changes.append((at, slots[0].user if effect is not None else None, count))
+        full_since, short_steps, least = None, 0, wanted["fingers"]
+        for at, user, count in sorted((c for c in changes if c[1] is not None), key=lambda c: c[0]):
+            held[user] = count
+            complete = (len(held) == self.shape["users"]
+                        and min(held.values()) >= wanted["fingers"])
+            if complete and full_since is None:
+                full_since = at
+            elif full_since is not None and count < wanted["fingers"]:
+                short_steps += 1
+                least = min(least, count)
+        if full_since is None:
+            self.fail(f"stream rates: {sum(1 for c in held.values() if c >= wanted['fingers'])} of"
+                      f" {self.shape['users']} users reached {wanted['fingers']} fingers")
+            return
+
+        # payload and line rate inside the window
+        inside = [(time, block) for time, block in per_group[0] if time >= full_since]
+        window = [(time, block) for time, block in blocks if inside and time >= inside[0][0]]
+        span = inside[-1][0] - inside[0][0] if len(inside) > 1 else 0
+        if span < wanted["round_ms"] * 1_000_000_000:
+            self.fail(f"stream rates: every user held {wanted['fingers']} fingers for"
+                      f" {span / 1e9:.2f} ms of blocks, less than the round of {wanted['round_ms']} ms")
+        if span == 0:
+            return
+        # A block can wait behind a dump frame, so the block period is the slope
+        # of a straight line through the times of group 0, not the two ends.
+        symbol_bits = 8 * 4 * eth.SYMBOL_USERS * eth.SYMBOL_SLOTS
+        period = np.polyfit(np.arange(len(inside)), [time for time, _ in inside], 1)[0]
+        payload = groups * symbol_bits * 1e6 / period
+        wire_bits = [8 * (lengths[time] + len(eth.PREAMBLE) + eth.GAP_BYTES) for time, _ in window]
+        framing = max(wire_bits) / symbol_bits - 1
+        spacing = max(b[0] - a[0] for a, b in zip(inside, inside[1:]))
+        if payload < wanted["payload_mbps"] * 0.999:
+            self.fail(f"stream rates: payload {payload:.2f} Mb/s below {wanted['payload_mbps']} Mb/s")
+        if framing > wanted["framing_max"]:
+            self.fail(f"stream rates: framing {100 * framing:.2f}% of the symbols, above"
+                      f" {100 * wanted['framing_max']:.0f}%")
+
+        # link share of each frame type in the window, at 1 bit per ns
+        share = {}
+        last = inside[-1][0]
+        for time, payload_bytes in self.payloads:
+            if inside[0][0] <= time < last:
+                kind = payload_bytes[0]
+                bits = 8 * (lengths[time] + len(eth.PREAMBLE) + eth.GAP_BYTES)
+                share[kind] = share.get(kind, 0) + bits
+        names = {eth.TYPE_SYMBOLS: "blocks", eth.TYPE_DUMP: "dumps", eth.TYPE_PEAKS: "reports",
+                 eth.TYPE_RESPONSE: "responses", eth.TYPE_SNAPSHOT: "snapshot"}
+
+        # refresh of every user, between the last jobs of its consecutive grids
+        last_jobs = {}
+        for _, _, report in self.reports:
+            unit = report.first_time - params.SAMPLES_PER_SYMBOL * report.first_symbol
+            frame, symbol = 0, report.first_symbol
+            for _ in range(report.accum_count - 1):
+                frame, symbol = schedule.next_symbol(frame, symbol)
+            last_jobs.setdefault(report.user, []).append(
+                unit + params.SAMPLES_PER_FRAME * frame + params.SAMPLES_PER_SYMBOL * symbol)
+        refresh = {user: max(b - a for a, b in zip(times, times[1:]))
+                   for user, times in last_jobs.items() if len(times) > 1}
+        unmeasured = sorted(set(range(self.shape["users"])) - set(refresh))
+        if unmeasured:
+            self.fail(f"stream rates: users {unmeasured} had fewer than two grids, so their refresh"
+                      f" was not measured")
+        worst = max(refresh, key=refresh.get) if refresh else None
+        if worst is not None and refresh[worst] * SAMPLE_PS > wanted["round_ms"] * 1_000_000_000:
+            self.fail(f"stream rates: user {worst} refreshed after"
+                      f" {refresh[worst] * SAMPLE_PS / 1e9:.3f} ms")
+
+        self.stream_summary = [
+            f"blocks per group: {', '.join(str(len(e)) for e in per_group.values())}, counts"
+            f" {per_group[0][0][1].block_count} to {per_group[0][-1][1].block_count}, slots"
+            f" {per_group[0][0][1].first_slot} to {per_group[0][-1][1].first_slot + 15}",
+            f"every user with {wanted['fingers']} fingers from {full_since / 1e9:.3f} ms,"
+            f" {short_steps} later grids left a user with fewer (least {least})",
+            f"window {inside[0][0] / 1e9:.3f} to {last / 1e9:.3f} ms ({span / 1e9:.3f} ms),"
+            f" {len(window)} blocks",
+            f"payload {payload:.3f} Mb/s, line {payload * (1 + framing):.3f} Mb/s, framing"
+            f" {100 * framing:.2f}% of the symbols, widest block spacing {spacing / 1e6:.2f} us",
+            "link share: " + ", ".join(f"{names.get(k, hex(k))} {100 * v / (span / 1000):.1f}%"
+                                       for k, v in sorted(share.items(), key=lambda i: -i[1])),
+        ]
+        if worst is not None:
+            self.stream_summary.append(
+                f"refresh: {len(refresh)} users measured, worst {refresh[worst] * SAMPLE_PS / 1e9:.3f} ms"
+                f" (user {worst}), best {min(refresh.values()) * SAMPLE_PS / 1e9:.3f} ms")
+
     def check_expectations(self, script_path):
         with open(script_path) as script:
             for number, line in enumerate(script, 1):
@@ -1591,6 +1719,7 @@ def main():
         checker.check_snapshots()
         checker.check_pause()
         checker.check_expectations(args.script)
+        checker.check_stream_rates()
     except Exception as error:  # any crash of the checker is a failure too
         checker.fail(f"checker stopped: {type(error).__name__}: {error}")
     for line in checker.errors[:50]:
@@ -1605,6 +1734,8 @@ def main():
         print(f"soft symbols: {checker.soft_checked} blocks equal to the model,"
               f" {checker.soft_undefined} blocks or user entries undefined by rule,"
               f" {checker.soft_fifo_drops} blocks lost on a full FIFO")
+    for line in getattr(checker, "stream_summary", []):
+        print(line)
     snapshots = getattr(checker, "snapshot_readouts", 0)
     for time, engine, user, first in checker.lost_reports:
         print(f"report dropped by a clk_sys reset before {time} ps: engine {engine} user {user}"

@@ -55,6 +55,7 @@ cases and the planted-bug table. Other targets:
 |---|---|
 | `make full VARIANT=A` | full-size placement on four seeds with the LPF and the shell bound to `constraints/shell.place`, a path estimate of each placement, then router2 and every clock with setup and hold, and the shell checked against its placement |
 | `make release` | `make full` of A and B, then the shell of the two routed builds compared site by site |
+| `make long VARIANT=A` | full-length top-level run of A or B outside CI: every user with four fingers, soft symbols and a grid dump through a fill round and one refresh limit, with block counts, payload rate, framing and refresh checked; `VARIANT=sdram` fills the whole SDRAM twice, at 10 Msps and as fast as the controller writes |
 | `make shell-placement` | places the shell once around the core of A and rewrites `constraints/shell.place` |
 | `make ooc UNIT=name` | one unit alone, out of context, on four seeds |
 | `make units VARIANT=A` | every built unit of `flow/units.tsv` alone, and its LUT4, flip-flops, EBR, multipliers and Fmax beside its budget row |
