@@ -14,10 +14,12 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 # With 128 paths on four antennas the paths of a B grid stand only 2.2 to 3.9
 # times above its floor, and the rest of the profile up to 1.74 times, so B
 # runs at THRESHOLD 28 (1.75 times the floor) to give every user four fingers.
+# The checker finds a sample's stimulus row by its frame stamp, which repeats
+# after eight radio frames, so no run may reach 80 ms of stimulus.
 SHAPES = {
     "A": dict(users=32, per_engine=16, delays=512, samples=410_000, end_ns=40_000_000,
               payload_mbps=320, round_ms=20, threshold=40, dump_step=1),
-    "B": dict(users=64, per_engine=32, delays=1024, samples=810_000, end_ns=80_000_000,
+    "B": dict(users=64, per_engine=32, delays=1024, samples=795_000, end_ns=79_300_000,
               payload_mbps=640, round_ms=40, threshold=28, dump_step=2),
 }
 
