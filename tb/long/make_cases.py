@@ -17,13 +17,14 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 # The checker finds a sample's stimulus row by its frame stamp, which repeats
 # after eight radio frames, so no run may reach 80 ms of stimulus.
 SHAPES = {
-    "A": dict(users=32, per_engine=16, delays=512, samples=410_000, end_ns=40_000_000,
-              payload_mbps=320, round_ms=20, threshold=40, dump_step=1),
+    "A": dict(users=32, per_engine=16, delays=512, samples=440_000, end_ns=43_000_000,
+              payload_mbps=320, round_ms=20, threshold=40, dump_step=1, dumps=38),
     "B": dict(users=64, per_engine=32, delays=1024, samples=795_000, end_ns=79_300_000,
-              payload_mbps=640, round_ms=40, threshold=28, dump_step=2),
+              payload_mbps=640, round_ms=40, threshold=28, dump_step=2, dumps=36),
 }
 
-SETUP_NS = 1_000_000
+# An engine takes 1.024 to 1.107 ms per user and about 1.05 ms on average, so
+# the dumps are counted to run until a few milliseconds before the end.
 VISIT_NS = 1_107_100
 
 
@@ -56,8 +57,7 @@ def make_case(variant):
     step = shape["dump_step"]
     script = ["setup", "write 000d 1", "commit", "dump 0",
               f"poll 0012 100 0 {shape['round_ms'] * 1_000_000}"]
-    dumps = (shape["end_ns"] - SETUP_NS - (step + 1) * VISIT_NS) // (step * VISIT_NS)
-    for number in range(1, dumps):
+    for number in range(1, shape["dumps"]):
         script += [f"dump {number * step % shape['per_engine']}",
                    f"wait {step * VISIT_NS - 300_000}",
                    f"poll 0012 100 0 {shape['round_ms'] * 1_000_000}"]
