@@ -1550,9 +1550,14 @@ class Checker:
                     self.fail(f"stream rates: group {group} block at {time} ps has count"
                               f" {after.block_count} slot {after.first_slot} after count"
                               f" {before.block_count} slot {before.first_slot}")
-        sizes = sorted({len(entries) for entries in per_group.values()})
-        if len(sizes) != 1:
-            self.fail(f"stream rates: the groups sent {sizes} blocks")
+        # every group of each burst, except a burst cut by the end of the run
+        cut = self.ended - (groups + 1) * FRAME_PS
+        bursts = {block.first_slot for time, block in per_group[0] if time < cut}
+        for group, entries in per_group.items():
+            missing = sorted(bursts - {block.first_slot for _, block in entries})
+            if missing:
+                self.fail(f"stream rates: group {group} sent no block of slot {missing[0]}"
+                          f" and {len(missing) - 1} more bursts")
 
         # fingers held after each allocator step, from its effect time on
         held, changes = {}, []
