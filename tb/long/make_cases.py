@@ -27,6 +27,14 @@ SHAPES = {
 # the dumps are counted to run until a few milliseconds before the end.
 VISIT_NS = 1_107_100
 
+# The behavioral PLL rounds each half period of clk_core to 4.167 ns, so
+# sample_time steps every 100.008 ns, 80 ppm slower than a front end at
+# exactly 120 MHz. The alignment reader then falls behind by one entry every
+# 12,500 samples and slips both groups after about 53 ms. On the board both
+# clocks come from the station reference, so the front end is run at the
+# simulated PLL's own rate.
+FRONTEND_PPM = 80
+
 
 def make_paths(rng, delays):
     """Four equal paths at least 12 half-chips apart, at four distinct angles."""
@@ -74,6 +82,7 @@ def make_case(variant):
                         f" model, and the payload rate, framing and refresh of every user are"
                         f" measured once every user holds four fingers."),
         "start_time": 1000,
+        "frontend": {str(group): {"ppm": FRONTEND_PPM} for group in range(2)},
         "samples": shape["samples"],
         "accum_count": 20,
         "threshold": shape["threshold"],
