@@ -16,11 +16,11 @@ Every run used the RTL of 73f2baa, which this branch does not change.
 ## Simulation speed
 
 The top-level testbench runs at 1.6 to 2.0 ms of simulated time per wall
-minute on one thread, in both variants and with every user active (A at
-43.1 ms took 1,301 s of Verilator time alone and 1,591 s beside three
-other runs). A 20 ms round of A therefore takes
-about 11 minutes and a 40 ms round of B about 22, so both full lengths fit
-well inside the hour and a half we allowed and nothing had to be cut. Almost
+minute on one thread, in both variants and with every user active (the two
+43.1 ms runs of A took 1,301 s and 1,591 s of Verilator time, beside up to
+three other runs). A 20 ms round of A therefore takes about 11 minutes and a
+40 ms round of B about 22, so both full lengths fit well inside an hour and a
+half and nothing had to be cut. Almost
 all of the wall time is the Verilator model itself. Writing the stimulus
 takes 30 s (A) and 60 s (B), and the checker 50 s (A) and about 3 minutes
 (B), most of it in the bit-exact grids and the finger model.
