@@ -694,7 +694,7 @@ Ethernet unit                finger      107 MHz      180.3 MHz (4)
 SDRAM snapshot controller    sdram       133 MHz      133.0 MHz (1)
 SDRAM snapshot controller    core        160 MHz      163.2 MHz (4)
 SDRAM snapshot controller    sys         167 MHz      194.1 MHz (2)
-finger unit A, 4 / 6 slots   finger      107 MHz      106.97 / 71.2 MHz (4)
+finger unit A, 4 slots       finger      107 MHz      104.56 MHz (4)
 finger bank crossings B      core        160 MHz      173.6 MHz (4)
 finger bank crossings B      finger      107 MHz      162.4 MHz (4)
 finger bank blocks B         finger      107 MHz      136.5 MHz (4)
@@ -707,7 +707,7 @@ each at 9a65b75 (``runs/2026-12-22-detector-timing.md``), the crossbar and grid 
 four seeds of ``crossbar_grid`` at dc45226 (``runs/2026-12-22-crossbar-grid.md``),
 the SDRAM
 controller's from ``runs/2026-12-22-sdram-unit-timing.md``, the finger
-unit's from ``runs/2026-12-22-finger-back.md``, the Ethernet unit's and the finger
+unit's from a391452 (Finger unit, below), the Ethernet unit's and the finger
 bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
 runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
 ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output is
@@ -818,11 +818,20 @@ the windows take 10 in A and 12 in B, the code ring 1 and 2, the control
 words 1, the weights 3, the open and finished pilot sums 3 each (80-bit
 words in 36-bit blocks) and the user sums 3 and 5.
 
-Block RAM is now what keeps the bank off the device. Beside the rest of the
-design (123 EBRs in A and 124 in B, run b8) four units need 96 and 116 more,
-against the 208 of the LFE5U-85F, and in LUTs four units of A would bring
-the device to about 95%. ``make full`` therefore still builds the core
-without the bank (``FINGER_BANK=0``).
+The bank still does not fit. ``make synth pack VARIANT=A FINGER_BANK=1`` at
+091ba65 packs the whole design of A at 82,890 LUT4 cells (99%), 56,875
+flip-flops (67%), 221 EBRs (106%) and 144 multipliers (92%), against
+121,343 LUT4 cells (145%) with the former units. ``make full`` therefore
+still builds the core without the bank (``FINGER_BANK=0``).
+
+Alone, ``make ooc UNIT=finger_unit VARIANT=A OOC_TARGET=107`` at a391452
+reaches 105.34, 104.56, 105.40 and 106.52 MHz on seeds 1 to 4, so it meets
+``clk_finger`` with 30% to spare but misses the goal of a third above by up
+to 2.3% on every seed. Each seed ends in the combiner's read-modify-write of
+the finger state in a symbol's first cycle, from ``held_start`` or
+``held_finger`` through the state's distributed RAM and the weight switch's
+symbol compare into the RAM's write data. Six slots were not timed on the
+merged unit.
 
 Finger bank around the units
 ----------------------------

@@ -117,3 +117,48 @@ only 8,252 of its 11,811 synthesized cells carry a name found in
 `constraints/shell.place` (10,311 of 11,393 before), so that check is
 expected to fail until the shell is placed again. Nothing was placed or
 routed at full size, and the full-length Verilator runs were not made.
+
+## Pack of A with the reworked units
+
+The finger unit was reworked in two halves (`runs/2026-12-22-finger-front.md`,
+`runs/2026-12-22-finger-back.md`) and the halves merged at a391452. The
+only conflict in the RTL was a width declared by both. `synth_ecp5` of one
+unit alone then gives:
+
+| one unit | LUT4 (unit table count) | FF | EBR | MULT18X18D |
+|---|---|---|---|---|
+| A, 4 slots, before | 13,441 | 6,028 | 17 | 12 |
+| A, 4 slots, a391452 | 5,945 | 5,378 | 24 | 12 |
+| B, 4 slots, before | 17,191 | 6,378 | 21 | 12 |
+| B, 4 slots, a391452 | 6,418 | 5,367 | 29 | 12 |
+
+`tb/unit/finger/run.py` and `tb/unit/bank/run.py` pass in A and B on the
+merged RTL, and the finger bench fails with `--corrupt` (user 15 slot 9,938
+differs in B).
+
+`make synth pack VARIANT=A FINGER_BANK=1` at 091ba65 then stops in the pack
+check again, now on block RAM:
+
+    TRELLIS_COMB   82890 /  83640   99%
+    TRELLIS_FF     56875 /  83640   67%
+    DP16KD           221 /    208  106%
+    MULT18X18D       144 /    156   92%
+    check_pack: over capacity: DP16KD
+
+The units' despreading reads block-RAM sample windows, five EBRs per group
+of 16 fingers in A, so the distributed RAM it saved came back as 40 EBRs of
+the bank's 96. Even with EBR to spare the LUTs would fill 99% of the device,
+which would not route. B was not packed; its units take 20 EBRs more than
+A's.
+
+`make ooc UNIT=finger_unit VARIANT=A OOC_TARGET=107` at a391452:
+
+    seed1: TRELLIS_COMB 6513, TRELLIS_FF 5378, DP16KD 24, MULT18X18D 12
+      clk  105.34 MHz  goal 107.00  MISSED
+    seed2: clk  104.56 MHz   seed3: clk  105.40 MHz   seed4: clk  106.52 MHz
+
+Every seed ends in the combiner's read-modify-write of the finger state
+(`held_start` or `held_finger` into the write data of `finger_state`'s
+distributed RAM). The back half's record proposes a second copy of that
+RAM read in the capture cycle, with a bypass for a job that writes the same
+finger, which was not tried.
