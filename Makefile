@@ -162,6 +162,7 @@ ooc:
 # the budget rows; units not built yet are listed as not measured
 UNIT_MODULES = $(shell sed -e '/^\#/d' flow/units.tsv | cut -f11 | tr ' ' '\n' | cut -d'*' -f1 | sort -u)
 units:
+	@mkdir -p $(BUILD)
 	@for module in $(UNIT_MODULES); do \
 	  goal=$$(awk -F'\t' -v m="$$module" '$$11 ~ ("(^| )" m "\\*") { g = $$10; \
 	    if (match($$11, m "\\*[0-9]+@[0-9]+")) { split(substr($$11, RSTART, RLENGTH), p, "@"); g = p[2] } \
@@ -173,7 +174,7 @@ units:
 	      || echo "ooc $$module: see $(BUILD)/ooc-$$module-$(VARIANT).txt"; \
 	  fi; \
 	done
-	$(PYTHON) flow/unit_table.py --variant $(VARIANT) | tee $(BUILD)/units-$(VARIANT).md
+	$(PYTHON) flow/unit_table.py --variant $(VARIANT) --build $(BUILD) | tee $(BUILD)/units-$(VARIANT).md
 
 # full-size run: four seeds side by side, each placed with the shell bound to
 # its committed placement, estimated from its placement and then routed, then
