@@ -874,6 +874,9 @@ Open items
   only.
 * The snapshot bench models the board with fixed flight times, so the read
   capture window is checked only for those delays.
-* The full-length Verilator runs that show the stated rates and the worst
-  refresh of every user, the coverage measurement, the netlist smoke test and
-  the Icarus four-state run of the whole design have not been made yet.
+* The full-length runs (``make long``) cover one refresh limit with every
+  user holding four fingers, but each user's worst refresh rests on two or
+  three grids, only engine 0 dumps, and no long run has PAUSE. They ran on
+  the finger unit that preceded the block-RAM rework.
+* The coverage measurement, the netlist smoke test and the Icarus four-state
+  run of the whole design have not been made yet.
