@@ -68,11 +68,14 @@ their inputs changes.
 
 ## Status
 
-The place-and-route figures below come from the RTL of 26ad5dc with the
-shell placement of af71535 (run b7 of `runs/2026-12-22-full-routed.md`). The
-top-level cases and unit testbenches were run on 26ad5dc (51 of 51 case runs
-pass). Rows that name another commit or run come from it. Later commits change
-only documents and run records.
+The place-and-route figures below come from the RTL of 1e44a60 with the
+shell placement of 52180d4 (run b8 of `runs/2026-12-22-full-routed.md`, two
+seeds per variant). The finger unit figures come from a391452 and the
+finger bank's pack from 091ba65. The top-level cases were run on 091ba65,
+which has all of that RTL (51 of 51 case runs pass). The full-length runs
+used the RTL of 73f2baa, whose finger unit was since replaced by one that the
+same unit, bank and top-level tests hold bit for bit with the model. Rows
+that name another commit or run come from it.
 
 ### Met
 
@@ -80,17 +83,18 @@ only documents and run records.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place`, on four seeds each (`make full`, run b7).
-  Routed, A takes 53,311 LUT4 cells (64%, carry and distributed RAM
-  included), 33,195 flip-flops (40%), 123 EBR and 96 multipliers, and B
-  52,439 LUT4 cells, 33,128 flip-flops, 124 EBR and 60 multipliers. These
-  builds leave out the finger bank (see Open).
+  bound to `constraints/shell.place` (`make full`, run b8 on two seeds each,
+  run b7 on four). Routed in b8, A takes 53,336 LUT4 cells (64%, carry and
+  distributed RAM included), 33,328 flip-flops (40%), 123 EBR and 96
+  multipliers, and B 52,540 LUT4 cells, 33,261 flip-flops, 124 EBR and 60
+  multipliers. These builds leave out the finger bank (see Open).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on all eight routed seeds. nextpnr printed no
-  hold/min-time violation on any seed. It prints that section only when it
-  finds a violation.
-- The release check passes: the routed seed 1 of A and of B have all 12,707
-  shell cells (global buffers included) on the same sites
+  clock meet their goals on every routed seed of b7 and b8. `clk_sys` meets
+  125 MHz on three seeds of four in b8 (121.02 to 140.96 MHz). nextpnr
+  printed no hold/min-time violation on any seed. It prints that section only
+  when it finds a violation.
+- The release check passes: the routed seed 1 of A and of B in b8 have all
+  12,716 shell cells (global buffers included) on the same sites
   (`flow/check_shell.py`), and the check fails on its planted fixtures
   (`make shell-check-test`).
 - The search path runs end to end at full width in the top-level testbench:
@@ -100,11 +104,24 @@ only documents and run records.
   allocator, the finger bank, the register endpoint and Ethernet. Every peak
   report, finger slot, grid dump, soft-symbol block, snapshot frame and
   register response is compared bit for bit with the model. All 51 case runs
-  pass in A and B (`JOBS=5 tb/top/run_all.sh` at 26ad5dc), among them the
-  restart at two synchronizer depths, the SDRAM snapshot cases, the
-  soft-symbol cases (`tb_soft_users`, `tb_soft_upper`, `tb_soft_pause`,
-  `tb_finger_reset`), the commit near both engines' boundaries (R14) and both
-  engines finishing grids in the same cycle at `ACCUM_COUNT_MIN` (R13).
+  pass in A and B (`JOBS=5 tb/top/run_all.sh` at 091ba65), among them the restart at two synchronizer depths, the SDRAM snapshot
+  cases, the soft-symbol cases (`tb_soft_users`, `tb_soft_upper`,
+  `tb_soft_pause`, `tb_finger_reset`), the commit near both engines'
+  boundaries (R14) and both engines finishing grids in the same cycle at
+  `ACCUM_COUNT_MIN` (R13).
+- Full-length runs with every user active and holding four fingers, a grid
+  dump running and no PAUSE (`make long`, `runs/2026-12-22-full-length.md`):
+  A over 43.1 ms carried 319.987 Mb/s of soft-symbol payload at 4.88%
+  framing, B over 79.4 ms 639.957 Mb/s at 4.88%, measured over windows of
+  25.3 ms and 44.9 ms in which every user held four fingers. Every block
+  (1,657 in A, 6,163 in B) equals the model, the block counts run without a
+  gap, `STICKY` reads zero at the end, and the worst user refresh is
+  16.81 ms in A and 33.81 ms in B. The rates read about 80 ppm low because
+  the simulation's PLL model runs the core clock that much slow.
+- The SDRAM snapshot controller with the project's SDRAM model fills the
+  whole 64 MB device at 10 Msps in 279.6 ms at 1.920 Gb/s, and as fast as it
+  writes at 3.138 Gb/s, with refresh every 7.50 us and every word read back
+  correct (`make long VARIANT=sdram`), against the 2.2 Gb/s floor.
 - The simulation checks of the rework hold in every run: no despread-store
   bank written twice in a cycle or read while written, no grid bank updated
   twice in a cycle, every pass of a grid combined with the grid's table
@@ -124,23 +141,24 @@ only documents and run records.
 - The power and grid stage and the SDRAM snapshot controller are within
   their budget rows (`doc/budgets.rst`). The detector meets 160 MHz alone on
   four seeds in A and three in B (`runs/2026-12-22-detector-timing.md`).
-- The SDRAM snapshot controller sustains 3.14 Gb/s of writes with refresh,
-  against the 2.2 Gb/s floor and the 1.92 Gb/s a capture needs (`rate` test
-  of `make unit-sdram`).
+- The transmitter loses no word of a source that is flushed at any offset of
+  its frame, and its bench fails on the former transmitter (`tb_mac_tx` of
+  `make unit-eth`, `runs/2026-12-22-timing-round4.md`).
 
 ### Open
 
-- `clk_core` misses 120 MHz on every routed seed: 92.35 to 97.81 MHz in A
-  and 87.47 to 98.05 MHz in B (run b7). `clk_sys` misses 125 MHz on seven
-  seeds of eight (100.73 to 120.88 MHz, met at 126.15 MHz on B seed 4). The
-  causes of each seed's worst path are in the run record.
+- `clk_core` misses 120 MHz on every routed seed: 91.74 to 98.90 MHz in b8
+  and 87.47 to 98.05 MHz in b7. `clk_sys` misses 125 MHz on A seed 2 of b8
+  (121.02 MHz). The causes of each seed's worst path are in the run record.
 - The finger bank is in the simulated design but not in the full-size
-  builds. With its four units the whole design of A packs at 121,343 LUT4
-  cells, 145% of the device (`runs/2026-12-22-finger-bank.md`), so
-  `make full` synthesizes the core with `FINGER_BANK=0`.
+  builds. Its units were reworked to 5,945 LUT4 in A (13,441 before), but
+  with four of them the whole design of A packs at 82,890 LUT4 cells (99%)
+  and 221 EBRs (106%) (`runs/2026-12-22-finger-bank.md`), so `make full`
+  synthesizes the core with `FINGER_BANK=0`.
 - Seven of the nine budget rows are exceeded in A. Units of A alone, as the
   plan counts LUT4 (`doc/budgets.rst`, `make units VARIANT=A` at 894902e,
-  the detector at 9a65b75):
+  the detector at 9a65b75, the finger unit from `synth_ecp5` alone at
+  a391452 times four):
 
   | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT |
   |---|---|---|---|
@@ -150,42 +168,47 @@ only documents and run records.
   | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,818 / 4,966 / 4 / 72 |
   | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 2,844 / 1,154 / 64 / 8 |
   | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,577 / 1,764 / 3 / 0 |
-  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 53,764 / 24,112 / 68 / 48 |
+  | finger units alone (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 23,780 / 21,512 / 96 / 48 |
   | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 4,057 / 4,328 / 4 / 0 |
   | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,376 / 1,091 / 2 / 0 |
 
-  The rows predate the correlator, detector and register changes since
-  894902e, which `doc/budgets.rst` gives per unit. The budget rows are not raised. In B only the rows that differ from A were measured, and `make
-  units VARIANT=B` has not been run on the present RTL, so the B table is
-  prose in `doc/budgets.rst`.
-- The full-length Verilator runs at the stated payload rates, coverage, the
-  netlist smoke test and the Icarus four-state run of the whole design are
-  not built. The shell alone has a four-state Icarus run (`make -C
-  tb/unit/shell four-state`).
+  The other rows predate the correlator, detector and register changes since
+  894902e, which `doc/budgets.rst` gives per unit. The finger bank row's
+  figure leaves out the bank's crossings, record queues and block buffer.
+  The budget rows are not raised. In B only the rows
+  that differ from A were measured, so the B table is prose in
+  `doc/budgets.rst`.
+- Coverage, the netlist smoke test and the Icarus four-state run of the
+  whole design are not built. The shell alone has a four-state Icarus run
+  (`make -C tb/unit/shell four-state`). A snapshot of the whole device
+  through the whole design and its Ethernet readout was not run at full
+  length (about 2.5 hours of simulation); the controller alone was.
 
 ## Known issues
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz at full size | Routed at 87.47 to 98.05 MHz over eight seeds of A and B (run b7 of `runs/2026-12-22-full-routed.md`), up from 67.87 to 101.06 MHz in b6, where the core reset crossing the die from the clock block was the worst path on four seeds and was given local register copies. The worst paths left are the core reset into the snapshot controller's sample hold enables, the capture FIFO's write address into its EBR, a chip filter's delay line, a reset copy into a chip filter and the sequencer's candidate search. This is the third round of fixes to the named paths (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc); each raised the worst seed, and the clock is still 18% short. |
-| `clk_sys` below 125 MHz at full size | 100.73 to 120.88 MHz on seven seeds, 126.15 MHz on B seed 4 (run b7). In b6 the five-way select of the transmit sources was the worst path on every seed and was registered (26ad5dc). Now the sys reset reaches the link counter's enables through the endpoint's answer hold logic on six seeds, and the readout FIFOs' output enables on two. |
-| Finger bank not in the full-size builds | Four finger units take about 61,000 nextpnr LUT cells against the bank's row of 11,000 LUT4, so the whole design of A packs at 145% of the device. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
+| `clk_core` below 120 MHz at full size | Routed at 91.74 to 98.90 MHz on the four seeds of b8 and 87.47 to 98.05 MHz on the eight of b7 (`runs/2026-12-22-full-routed.md`). Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone, but no seed rose above 99 MHz. In b8 every seed ends in a different unit (alignment reader, crossbar operand, detector twice), so the clock is limited by the spread of the design over the die rather than by one structure. |
+| `clk_sys` below 125 MHz on one seed | 121.02 MHz on A seed 2 of b8, 125.94 to 140.96 MHz on the other three, against 100.73 to 120.88 MHz on seven of eight seeds in b7. The miss is the soft-symbol FIFO's synchronized write pointer into the transmitter's pause flag, 6.77 ns of it routing. |
+| Finger bank not in the full-size builds | Four reworked units take 23,780 LUT4 and 96 EBRs by `synth_ecp5` against the bank's row of 11,000 and 24, and the whole design of A packs at 99% of the LUTs and 106% of the EBRs. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
+| Finger unit over its budget share | One unit of A takes 5,945 LUT4, 5,378 flip-flops, 24 EBR and 12 multipliers (B 6,418, 5,367, 29, 12) against a quarter of the bank's row (2,750, 2,000, 6 and 4). Its despreading reads block-RAM sample windows (five EBRs per group of 16 fingers), the combiner takes a 512-bit symbol in one cycle on two multiplier lanes, and the adaptation with its pilot sums takes about 1,900 LUT4 and four multipliers (`doc/budgets.rst`). |
+| Finger unit below its out-of-context goal | 104.56 to 106.52 MHz against 107 MHz on four seeds of A at a391452, above `clk_finger`'s 80 MHz. Every seed ends in the combiner's read-modify-write of the finger state. Six slots were not timed on the reworked unit (71.2 to 90.7 MHz before). |
+| Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. If all 64 fingers of a unit ended their pilots within the same two samples, the last weight switch could come a round late (`doc/budgets.rst`). No test makes that case. |
+| Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
+| B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine and the 16 bank write multiplexers 2,496 LUT4, which is the whole row before the sequencer (`doc/budgets.rst`). The row is not raised. |
 | Detector over its row | 2,577 LUT4 and 1,764 flip-flops against 2,000 and 1,500: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), and the crossing registers to the engines (`runs/2026-12-22-detector-timing.md`). Alone it meets 160 MHz on four seeds in A and three of four in B (169.7 MHz worst met, one B seed under). |
-| Finger unit far over its budget share | One unit of A took 13,441 LUT4 as the plan counts them (15,343 nextpnr cells), 6,028 flip-flops, 17 EBR and 12 multipliers against a quarter of the bank's row (2,750, 2,000, 6 and 4), because the chip sums of 256 finger-antennas filled 32 kbit of distributed RAM. With the front rebuilt around block-RAM sample windows it takes 7,877 LUT4, 5,612 flip-flops, 27 EBR and 12 multipliers at 3581d69, and the front alone 2,218 LUT4 against its goal of 1,500 (`runs/2026-12-22-finger-front.md`). The combiner and the adaptation are still over their share. |
-| Finger unit timing and load | At 107 MHz A with four slots per user meets the goal on three seeds of four (99.0 to 109.5 MHz); six slots reach 75.9 to 90.9 MHz. The adaptation is 98% busy in B with every slot active. |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
-| SDRAM controller at its clock goal | `clk_sdram` met 133 MHz on all four seeds in its own run (133.0 to 140.8 MHz, `runs/2026-12-22-sdram-unit-timing.md`) and on three of four in `make units` (131.8 MHz worst). |
+| SDRAM controller at its clock goal | `clk_sdram` alone reached 123.37 to 133.26 MHz on four seeds at 1e44a60, meeting 133 MHz on one, on `sdram_engine` paths that the round did not change (`runs/2026-12-22-timing-round4.md`). At full size it meets 100 MHz on every seed with 0.5% to 13% to spare (b8). |
 | Core registers below their out-of-context goal | 130.6 to 133.1 MHz against 160 MHz on the read-data multiplexer over the user table (`runs/2026-12-22-register-rules.md`). |
-| `clk_sys` of the Ethernet unit below its goal on two seeds of four | 155.8 and 161.4 MHz against 167 MHz, on the response FIFO's full flag through the endpoint checks (not re-run since). |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |
 | Steering tables survive a core reset | The specification asks the host to rewrite them after a core reset. |
 | Region floorplan unusable | Region constraints hung the static placer and left the heap placer without a legal site (`runs/2026-12-21-floorplan-regions.md`), so `make full` runs without them. |
 | Placement estimate is rough | `flow/placed_timing.py` uses nextpnr's distance model and typical cell delays; it ranks paths but its figures are not timing results. |
 | SDRAM data registers in the fabric | The pack report has 46 I/O logic cells, which the LVDS, RGMII and SDRAM command DDR cells account for, so the 32 DQ output, input and enable registers of `sdram_io` sit in the fabric rather than in the I/O cells (`runs/2026-12-22-snapshot-shell.md`). The read capture window assumed below does not include that routing. |
-| Snapshot readout into the transmitter | Since 26ad5dc the transmitter takes the granted source's valid and word from registers, so a source flushed by its reset is seen a word late and its frame is still cut with a wrong FCS. The readout FIFO's own output enables (`move`) are the worst `clk_sys` path of B seed 2 in run b7 (4.57 ns on one net). |
+| A flushed source's last word | The transmitter takes a source's word only when its registered valid is up, but a flush in the cycle of a take is noticed a word late, so the cut frame can end in one stale word with a wrong FCS, which the host drops (`tb_mac_tx` allows exactly that). |
 | SDRAM read timing assumed | The read word is taken seven cycles after the READ on the assumption that the clock out and the data back take 3 to 8 ns together. No routed or board figure checks it (`doc/interface.rst`). |
 | SNR reading | The target reads -20 dB as each path's SNR. Read as the whole user's SNR shared among its paths, B finds 21.5% and A 62.2% (`runs/stats.md`). |
