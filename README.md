@@ -175,9 +175,23 @@ that name another commit or run come from it.
   The other rows predate the correlator, detector and register changes since
   894902e, which `doc/budgets.rst` gives per unit. The finger bank row's
   figure leaves out the bank's crossings, record queues and block buffer.
-  The budget rows are not raised. In B only the rows
-  that differ from A were measured, so the B table is prose in
-  `doc/budgets.rst`.
+  The budget rows are not raised. Units of B alone,
+  all rows measured on the same RTL (`make units VARIANT=B` at f9261bd, four
+  seeds a unit, the worst Fmax over the row's modules; the Ethernet row's
+  miss is the core registers at 135.65 MHz, `eth_unit` meets on every seed):
+
+  | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT | nextpnr LUT cells | worst Fmax of seeds (goal) |
+  |---|---|---|---|---|---|
+  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,010 / 1,973 / 2 / 0 (over: LUT4) | 2,192 | 162.1 MHz, 4 of 4 seeds met (160) |
+  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,184 / 4,000 / 8 / 16 (over: FF) | 7,048 | 170.7 MHz, 4 of 4 seeds met (160) |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 27,422 / 16,222 / 32 / 0 (over: LUT4, FF) | 31,686 | 166.6 MHz, 4 of 4 seeds met (160) |
+  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 36 | 4,054 / 4,334 / 4 / 36 | 4,894 | 181.7 MHz, 4 of 4 seeds met (160) |
+  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 994 | 238.3 MHz, 4 of 4 seeds met (160) |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,736 / 1,876 / 4 / 0 (over: LUT4, FF) | 2,890 | 177.1 MHz, 4 of 4 seeds met (160) |
+  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 29,021 / 23,308 / 120 / 48 (over: LUT4, FF, EBR, MULT) | 32,181 | 102.2 MHz, 1 of 4 seeds met (107) |
+  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 4,230 / 3,762 / 8 / 0 (over: LUT4, FF) | 4,540 | 135.7 MHz, 0 of 4 seeds met (167) |
+  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,441 / 1,093 / 2 / 0 | 1,609 | 123.4 MHz, 1 of 4 seeds met (133) |
+  | measured units |  | 56,300 / 40,000 | 78,056 / 57,648 / 244 / 108 | 88,034 |  |
 - Coverage, the netlist smoke test and the Icarus four-state run of the
   whole design are not built. The shell alone has a four-state Icarus run
   (`make -C tb/unit/shell four-state`). A snapshot of the whole device
@@ -192,7 +206,7 @@ that name another commit or run come from it.
 | `clk_sys` below 125 MHz on one seed | 121.02 MHz on A seed 2 of b8, 125.94 to 140.96 MHz on the other three, against 100.73 to 120.88 MHz on seven of eight seeds in b7. The miss is the soft-symbol FIFO's synchronized write pointer into the transmitter's pause flag, 6.77 ns of it routing. |
 | Finger bank not in the full-size builds | Four reworked units take 23,780 LUT4 and 96 EBRs by `synth_ecp5` against the bank's row of 11,000 and 24, and the whole design of A packs at 99% of the LUTs and 106% of the EBRs. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 5,945 LUT4, 5,378 flip-flops, 24 EBR and 12 multipliers (B 6,418, 5,367, 29, 12) against a quarter of the bank's row (2,750, 2,000, 6 and 4). Its despreading reads block-RAM sample windows (five EBRs per group of 16 fingers), the combiner takes a 512-bit symbol in one cycle on two multiplier lanes, and the adaptation with its pilot sums takes about 1,900 LUT4 and four multipliers (`doc/budgets.rst`). |
-| Finger unit below its out-of-context goal | 104.56 to 106.52 MHz against 107 MHz on four seeds of A at a391452, above `clk_finger`'s 80 MHz. Every seed ends in the combiner's read-modify-write of the finger state. Six slots were not timed on the reworked unit (71.2 to 90.7 MHz before). |
+| Finger unit below its out-of-context goal | 104.56 to 106.52 MHz against 107 MHz on four seeds of A at a391452, and 102.22 to 108.28 MHz in B at f9261bd (met on one seed), above `clk_finger`'s 80 MHz. Every seed ends in the combiner's read-modify-write of the finger state. Six slots were not timed on the reworked unit (71.2 to 90.7 MHz before). |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. If all 64 fingers of a unit ended their pilots within the same two samples, the last weight switch could come a round late (`doc/budgets.rst`). No test makes that case. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
