@@ -830,8 +830,11 @@ reaches 105.34, 104.56, 105.40 and 106.52 MHz on seeds 1 to 4, so it meets
 to 2.3% on every seed. Each seed ends in the combiner's read-modify-write of
 the finger state in a symbol's first cycle, from ``held_start`` or
 ``held_finger`` through the state's distributed RAM and the weight switch's
-symbol compare into the RAM's write data. Six slots were not timed on the
-merged unit.
+symbol compare into the RAM's write data. With six slots per user
+(``OOC_PARAMS="SLOTS_PER_USER=6"`` at f9261bd) one unit of A takes 6,939
+LUT4, 6,008 flip-flops, 30 EBRs and 12 multipliers and reaches 85.39, 84.14,
+97.68 and 97.24 MHz, limited by the same read-modify-write and by the finger
+number's division by six on the way to the user sums.
 
 Finger bank around the units
 ----------------------------

@@ -72,10 +72,8 @@ The place-and-route figures below come from the RTL of 1e44a60 with the
 shell placement of 52180d4 (run b8 of `runs/2026-12-22-full-routed.md`, two
 seeds per variant). The finger unit figures come from a391452 and the
 finger bank's pack from 091ba65. The top-level cases were run on 091ba65,
-which has all of that RTL (51 of 51 case runs pass). The full-length runs
-used the RTL of 73f2baa, whose finger unit was since replaced by one that the
-same unit, bank and top-level tests hold bit for bit with the model. Rows
-that name another commit or run come from it.
+which has all of that RTL (51 of 51 case runs pass), and the full-length
+runs on f9261bd. Rows that name another commit or run come from it.
 
 ### Met
 
@@ -110,7 +108,8 @@ that name another commit or run come from it.
   boundaries (R14) and both engines finishing grids in the same cycle at
   `ACCUM_COUNT_MIN` (R13).
 - Full-length runs with every user active and holding four fingers, a grid
-  dump running and no PAUSE (`make long`, `runs/2026-12-22-full-length.md`):
+  dump running and no PAUSE (`make long` at f9261bd,
+  `runs/2026-12-22-full-length.md`):
   A over 43.1 ms carried 319.987 Mb/s of soft-symbol payload at 4.88%
   framing, B over 79.4 ms 639.957 Mb/s at 4.88%, measured over windows of
   25.3 ms and 44.9 ms in which every user held four fingers. Every block
@@ -206,7 +205,7 @@ that name another commit or run come from it.
 | `clk_sys` below 125 MHz on one seed | 121.02 MHz on A seed 2 of b8, 125.94 to 140.96 MHz on the other three, against 100.73 to 120.88 MHz on seven of eight seeds in b7. The miss is the soft-symbol FIFO's synchronized write pointer into the transmitter's pause flag, 6.77 ns of it routing. |
 | Finger bank not in the full-size builds | Four reworked units take 23,780 LUT4 and 96 EBRs by `synth_ecp5` against the bank's row of 11,000 and 24, and the whole design of A packs at 99% of the LUTs and 106% of the EBRs. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 5,945 LUT4, 5,378 flip-flops, 24 EBR and 12 multipliers (B 6,418, 5,367, 29, 12) against a quarter of the bank's row (2,750, 2,000, 6 and 4). Its despreading reads block-RAM sample windows (five EBRs per group of 16 fingers), the combiner takes a 512-bit symbol in one cycle on two multiplier lanes, and the adaptation with its pilot sums takes about 1,900 LUT4 and four multipliers (`doc/budgets.rst`). |
-| Finger unit below its out-of-context goal | 104.56 to 106.52 MHz against 107 MHz on four seeds of A at a391452, and 102.22 to 108.28 MHz in B at f9261bd (met on one seed), above `clk_finger`'s 80 MHz. Every seed ends in the combiner's read-modify-write of the finger state. Six slots were not timed on the reworked unit (71.2 to 90.7 MHz before). |
+| Finger unit below its out-of-context goal | 104.56 to 106.52 MHz against 107 MHz on four seeds of A at a391452, and 102.22 to 108.28 MHz in B at f9261bd (met on one seed), above `clk_finger`'s 80 MHz. Every seed of A ends in the combiner's read-modify-write of the finger state. With six slots per user A reaches 84.14 to 97.68 MHz at f9261bd (6,939 LUT4, 6,008 flip-flops, 30 EBR, 12 multipliers), on the same path and on the finger number's division by six into the user-sum address. |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. If all 64 fingers of a unit ended their pilots within the same two samples, the last weight switch could come a round late (`doc/budgets.rst`). No test makes that case. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |

@@ -154,3 +154,24 @@ simulated PLL's own rate.
 * Each user's refresh comes from two or three grids, one or two intervals.
 * The SDRAM captures ran in the controller's unit bench, not through the whole
   design and the Ethernet readout.
+
+## Rerun on the reworked finger unit
+
+Both long cases were run again with `make long VARIANT=A` and `make long
+VARIANT=B` at f9261bd, whose finger unit reads block-RAM sample windows and
+whose transmitter and core carry the fourth timing round. Every figure came
+out as before, which the bit-for-bit block check leads one to expect:
+
+    PASS tb_long_A A (1720 s) checked 5327 frames, 80 peak reports, 0 snapshot readouts, 0 errors
+    soft symbols: 1657 blocks equal to the model, 0 blocks or user entries undefined by rule, 0 blocks lost on a full FIFO
+    payload 319.987 Mb/s, line 335.611 Mb/s, framing 4.88% of the symbols, widest block spacing 59.28 us
+    refresh: 32 users measured, worst 16.810 ms (user 19), best 16.758 ms
+
+    PASS tb_long_B B (2806 s) checked 8529 frames, 149 peak reports, 0 snapshot readouts, 0 errors
+    soft symbols: 6163 blocks equal to the model, 0 blocks or user entries undefined by rule, 0 blocks lost on a full FIFO
+    payload 639.957 Mb/s, line 671.204 Mb/s, framing 4.88% of the symbols, widest block spacing 58.34 us
+    refresh: 64 users measured, worst 33.805 ms (user 1), best 33.584 ms
+
+The wall times are longer than in the first runs because the machine was
+shared with place-and-route and unit runs. The SDRAM runs were not repeated,
+because the controller did not change.
