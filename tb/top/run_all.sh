@@ -9,11 +9,13 @@ results=build/tb/results.txt
 mkdir -p build/tb
 : > "$results"
 
-# build each variant once before the runs share it
+# build each variant once before the runs share it, both side by side,
+# because each build spends minutes compiling a few large files alone
 for variant in A B; do
-  python3 tb/top/run_case.py tests/cases/tb_basic.json --variant $variant $stub --jobs "$jobs" \
-    --build-only > build/tb/build-$variant.txt || cat build/tb/build-$variant.txt
+  ( python3 tb/top/run_case.py tests/cases/tb_basic.json --variant $variant $stub --jobs "$jobs" \
+      --build-only > build/tb/build-$variant.txt || cat build/tb/build-$variant.txt ) &
 done
+wait
 
 list=$(python3 - <<'PY'
 import pathlib, sys
