@@ -1598,8 +1598,11 @@ class Checker:
         symbol_bits = 8 * 4 * eth.SYMBOL_USERS * eth.SYMBOL_SLOTS
         period = np.polyfit(np.arange(len(inside)), [time for time, _ in inside], 1)[0]
         payload = groups * symbol_bits * 1e6 / period
-        wire_bits = [8 * (lengths[time] + len(eth.PREAMBLE) + eth.GAP_BYTES) for time, _ in window]
-        framing = max(wire_bits) / symbol_bits - 1
+
+        def wire_bits(time):
+            return 8 * (lengths[time] + len(eth.PREAMBLE) + eth.GAP_BYTES)
+
+        framing = max(wire_bits(time) for time, _ in window) / symbol_bits - 1
         spacing = max(b[0] - a[0] for a, b in zip(inside, inside[1:]))
         if payload < wanted["payload_mbps"] * 0.999:
             self.fail(f"stream rates: payload {payload:.2f} Mb/s below {wanted['payload_mbps']} Mb/s")
@@ -1613,20 +1616,17 @@ class Checker:
         for time, payload_bytes in self.payloads:
             if inside[0][0] <= time < last:
                 kind = payload_bytes[0]
-                bits = 8 * (lengths[time] + len(eth.PREAMBLE) + eth.GAP_BYTES)
-                share[kind] = share.get(kind, 0) + bits
+                share[kind] = share.get(kind, 0) + wire_bits(time)
         names = {eth.TYPE_SYMBOLS: "blocks", eth.TYPE_DUMP: "dumps", eth.TYPE_PEAKS: "reports",
                  eth.TYPE_RESPONSE: "responses", eth.TYPE_SNAPSHOT: "snapshot"}
 
         # refresh of every user, between the last jobs of its consecutive grids
+        # The start of the first job's frame serves as the user's frame offset.
         last_jobs = {}
         for _, _, report in self.reports:
             unit = report.first_time - params.SAMPLES_PER_SYMBOL * report.first_symbol
-            frame, symbol = 0, report.first_symbol
-            for _ in range(report.accum_count - 1):
-                frame, symbol = schedule.next_symbol(frame, symbol)
-            last_jobs.setdefault(report.user, []).append(
-                unit + params.SAMPLES_PER_FRAME * frame + params.SAMPLES_PER_SYMBOL * symbol)
+            jobs = self.grid_jobs(report.first_time, report.first_symbol, report.accum_count, unit)
+            last_jobs.setdefault(report.user, []).append(jobs[-1][1])
         refresh = {user: max(b - a for a, b in zip(times, times[1:]))
                    for user, times in last_jobs.items() if len(times) > 1}
         unmeasured = sorted(set(range(self.shape["users"])) - set(refresh))
