@@ -7,10 +7,7 @@ cd "$(dirname "$0")/../.."
 out=${BUILD:-build}/long/sdram
 mkdir -p "$out"
 
-sources="rtl/lib/sync_bits.sv rtl/lib/reset_handshake_side.sv rtl/lib/reset_handshake.sv
-  rtl/lib/async_fifo.sv rtl/lib/word_handshake.sv rtl/sim/ODDRX1F.sv rtl/shell/sdram_io.sv
-  rtl/shell/sdram_engine.sv rtl/shell/sdram_snapshot.sv tb/sim/sdram_model.sv
-  tb/unit/sdram/tb_sdram.sv tb/long/tb_sdram_long.sv"
+sources="$(cat tb/unit/sdram/sources.txt) tb/long/tb_sdram_long.sv"
 
 verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --timescale 1ns/1ps --top-module tb_sdram_long --Mdir "$out/obj" $sources -o Vtb_sdram_long \

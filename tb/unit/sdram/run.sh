@@ -8,9 +8,7 @@ cd "$(dirname "$0")/../../.."
 out=${BUILD:-build}/sdram/unit
 mkdir -p "$out"
 
-sources="rtl/lib/sync_bits.sv rtl/lib/reset_handshake_side.sv rtl/lib/reset_handshake.sv
-  rtl/lib/async_fifo.sv rtl/lib/word_handshake.sv rtl/sim/ODDRX1F.sv rtl/shell/sdram_io.sv
-  rtl/shell/sdram_engine.sv rtl/shell/sdram_snapshot.sv tb/sim/sdram_model.sv tb/unit/sdram/tb_sdram.sv"
+sources="$(cat tb/unit/sdram/sources.txt)"
 
 # planted timing as bench parameter, test and the message the bench must give
 plants="T_RCD=1:short:tRCD"
