@@ -96,9 +96,14 @@ module sdram_engine #(
   // timers, each the cycles left until the command is allowed
   logic [3:0][TIMER_BITS-1:0] activate_wait, precharge_wait, column_wait;
   logic [TIMER_BITS-1:0]      bank_to_bank_wait, command_wait;
-  logic [3:0]                 activate_free, precharge_free, column_free;
+  logic [3:0]                 activate_free, precharge_free;
   logic                       bank_to_bank_free, command_free, pipe_empty;
   logic [3:0]                 bank_open;
+
+  // The flags of the bank in use and of the next one are kept as copies, so
+  // the command decision never selects a bank by the address.
+  logic current_open, current_activate_free, current_column_free;
+  logic next_open, next_activate_free;
 
   logic [REFRESH_BITS-1:0] refresh_count;
   logic                    refresh_due;
@@ -108,6 +113,7 @@ module sdram_engine #(
   logic [1:0]  bank, next_bank;
   logic [12:0] row, next_row;
   logic [8:0]  column;
+  logic        column_last, column_access, bank_step, stream_restart;
 
   assign column = address[8:0];
   assign bank = address[10:9];
@@ -123,7 +129,7 @@ module sdram_engine #(
   logic [8:0]  block_left;
   logic [23:0] read_left;
   logic [14:0] last_chunk;
-  logic        read_more, final_word, block_final, more_rows, next_row_last;
+  logic        read_more, final_word, block_final, more_rows, next_row_last, header_due;
 
   // The row part of the address stands still for 511 reads before it is
   // needed, so this compare is registered ahead of its use.
@@ -161,7 +167,7 @@ module sdram_engine #(
   assign any_open = |bank_open;
   assign precharge_allowed = precharge_free == '1 && pipe_empty;
   assign all_idle = activate_free == '1;
-  assign column_allowed = bank_open[bank] && column_free[bank];
+  assign column_allowed = current_open && current_column_free;
   assign next_wanted = mode == WRITE || more_rows;
 
   always_comb begin
@@ -183,20 +189,20 @@ module sdram_engine #(
       end else if (mode == WRITE) begin
         if (write_valid && end_marker)
           do_end = 1'b1;
-        else if (!bank_open[bank])
-          do_activate = activate_free[bank] && bank_to_bank_free;
-        else if (!bank_open[next_bank] && next_wanted)
-          do_activate_next = activate_free[next_bank] && bank_to_bank_free;
+        else if (!current_open)
+          do_activate = current_activate_free && bank_to_bank_free;
+        else if (!next_open && next_wanted)
+          do_activate_next = next_activate_free && bank_to_bank_free;
         if (!do_end && !do_activate && !do_activate_next)
           do_write = column_allowed && write_valid;
       end else if (mode == READ) begin
         if (in_header)
           do_header = pipe_empty && !reserved[4];
         else if (read_more) begin
-          if (!bank_open[bank])
-            do_activate = activate_free[bank] && bank_to_bank_free;
-          else if (!bank_open[next_bank] && next_wanted)
-            do_activate_next = activate_free[next_bank] && bank_to_bank_free;
+          if (!current_open)
+            do_activate = current_activate_free && bank_to_bank_free;
+          else if (!next_open && next_wanted)
+            do_activate_next = next_activate_free && bank_to_bank_free;
           if (!do_activate && !do_activate_next)
             do_read = column_allowed && !reserved[4];
         end
@@ -300,7 +306,7 @@ module sdram_engine #(
         // auto precharge on the last column closes the row in passing
         command <= do_write ? CMD_WRITE : CMD_READ;
         ba <= bank;
-        addr <= {2'b00, column == 9'd511, 1'b0, column};
+        addr <= {2'b00, column_last, 1'b0, column};
         dq_drive <= do_write;
       end
     end
@@ -329,7 +335,6 @@ module sdram_engine #(
       column_wait <= '0;
       bank_to_bank_wait <= '0;
       command_wait <= '0;
-      bank_open <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         activate_wait[b] <= count_down(activate_wait[b]);
@@ -348,28 +353,21 @@ module sdram_engine #(
       else if (do_refresh)
         command_wait <= TIMER_BITS'(T_RFC - 1);
 
-      if (do_precharge_all) begin
-        bank_open <= '0;
+      if (do_precharge_all)
         for (int b = 0; b < 4; b++)
           activate_wait[b] <= at_least(count_down(activate_wait[b]), TIMER_BITS'(T_RP - 1));
-      end
 
       if (do_activate || do_activate_next) begin
-        bank_open[do_activate ? bank : next_bank] <= 1'b1;
         activate_wait[do_activate ? bank : next_bank] <= TIMER_BITS'(T_RC - 1);
         precharge_wait[do_activate ? bank : next_bank] <= TIMER_BITS'(T_RAS - 1);
         column_wait[do_activate ? bank : next_bank] <= TIMER_BITS'(T_RCD - 1);
         bank_to_bank_wait <= TIMER_BITS'(T_RRD - 1);
       end
 
-      if (do_write || do_read) begin
-        if (do_write)
-          precharge_wait[bank] <= at_least(count_down(precharge_wait[bank]), TIMER_BITS'(T_WR - 1));
-        if (column == 9'd511) begin
-          bank_open[bank] <= 1'b0;
-          activate_wait[bank] <= TIMER_BITS'(AUTO_PRECHARGE_WAIT);
-        end
-      end
+      if (do_write)
+        precharge_wait[bank] <= at_least(count_down(precharge_wait[bank]), TIMER_BITS'(T_WR - 1));
+      if (bank_step)
+        activate_wait[bank] <= TIMER_BITS'(AUTO_PRECHARGE_WAIT);
     end
   end
 
@@ -380,18 +378,20 @@ module sdram_engine #(
     return now <= TIMER_BITS'(1);
   endfunction
 
+  assign column_access = do_write || do_read;
+  assign bank_step = column_access && column_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      bank_open <= '0;
       activate_free <= '1;
       precharge_free <= '1;
-      column_free <= '1;
       bank_to_bank_free <= 1'b1;
       command_free <= 1'b1;
     end else begin
       for (int b = 0; b < 4; b++) begin
         activate_free[b] <= ends(activate_wait[b]);
         precharge_free[b] <= ends(precharge_wait[b]);
-        column_free[b] <= ends(column_wait[b]);
       end
       bank_to_bank_free <= ends(bank_to_bank_wait);
       command_free <= ends(command_wait);
@@ -405,21 +405,75 @@ module sdram_engine #(
       else if (do_refresh)
         command_free <= T_RFC == 1;
 
-      if (do_precharge_all)
+      if (do_precharge_all) begin
+        bank_open <= '0;
         for (int b = 0; b < 4; b++)
           activate_free[b] <= ends(activate_wait[b]) && T_RP == 1;
+      end
 
       if (do_activate || do_activate_next) begin
+        bank_open[do_activate ? bank : next_bank] <= 1'b1;
         activate_free[do_activate ? bank : next_bank] <= T_RC == 1;
         precharge_free[do_activate ? bank : next_bank] <= T_RAS == 1;
-        column_free[do_activate ? bank : next_bank] <= T_RCD == 1;
         bank_to_bank_free <= T_RRD == 1;
       end
 
       if (do_write)
         precharge_free[bank] <= ends(precharge_wait[bank]) && T_WR == 1;
-      if ((do_write || do_read) && column == 9'd511)
+
+      // auto precharge on the last column
+      if (bank_step) begin
+        bank_open[bank] <= 1'b0;
         activate_free[bank] <= AUTO_PRECHARGE_WAIT == 0;
+      end
+    end
+  end
+
+  // Copies for the bank in use and the next one, loaded with what the flags
+  // of the bank that the address will hold are about to become. They are
+  // written out per case rather than selected from the whole next state,
+  // which would put a bank multiplexer behind the decision. No activate and
+  // no column access can share a cycle with a stream restart or a bank step,
+  // and a precharge of all banks never shares one with a bank step.
+  logic [1:0] far_bank;
+  logic       current_timer_free, next_timer_free, far_timer_free, far_open;
+
+  assign far_bank = bank + 2'd2;
+  assign current_timer_free = ends(activate_wait[bank]);
+  assign next_timer_free = ends(activate_wait[next_bank]);
+  assign far_timer_free = ends(activate_wait[far_bank]);
+  assign far_open = bank_open[far_bank];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_open <= 1'b0;
+      current_activate_free <= 1'b1;
+      current_column_free <= 1'b1;
+      next_open <= 1'b0;
+      next_activate_free <= 1'b1;
+    end else if (stream_restart) begin
+      current_open <= bank_open[0] && !do_precharge_all;
+      current_activate_free <= ends(activate_wait[0]) && (!do_precharge_all || T_RP == 1);
+      current_column_free <= ends(column_wait[0]);
+      next_open <= bank_open[1] && !do_precharge_all;
+      next_activate_free <= ends(activate_wait[1]) && (!do_precharge_all || T_RP == 1);
+    end else if (bank_step) begin
+      current_open <= next_open;
+      current_activate_free <= next_timer_free;
+      current_column_free <= ends(column_wait[next_bank]);
+      next_open <= far_open;
+      next_activate_free <= far_timer_free;
+    end else begin
+      current_open <= !do_precharge_all && (current_open || do_activate);
+      next_open <= !do_precharge_all && (next_open || do_activate_next);
+      if (do_precharge_all) begin
+        current_activate_free <= current_timer_free && T_RP == 1;
+        next_activate_free <= next_timer_free && T_RP == 1;
+      end else begin
+        current_activate_free <= do_activate ? T_RC == 1 : current_timer_free;
+        next_activate_free <= do_activate_next ? T_RC == 1 : next_timer_free;
+      end
+      current_column_free <= do_activate ? T_RCD == 1 : ends(column_wait[bank]);
     end
   end
 
@@ -481,17 +535,25 @@ module sdram_engine #(
   assign in_header = header_step != 2'd3;
   assign close_done = closing && !any_open && pipe_empty && !event_pending;
 
+  logic read_start, write_start;
+
+  assign read_start = request_valid && request_ready;
+  assign write_start = mode == IDLE && !closing && write_valid && link && init_state == RUN && !event_pending;
+  assign stream_restart = read_start || write_start || close_done;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= IDLE;
       address <= '0;
+      column_last <= 1'b0;
       closing <= 1'b0;
       close_event <= 1'b0;
       header_step <= 2'd3;
     end else begin
-      if (request_valid && request_ready) begin
+      if (read_start) begin
         mode <= READ;
         address <= '0;
+        column_last <= 1'b0;
         read_start_time <= request_data[31:0];
         read_samples <= request_data[53:32];
         read_overflow <= request_data[54];
@@ -503,37 +565,42 @@ module sdram_engine #(
         block <= '0;
         block_left <= 9'(BLOCK_WORDS);
         block_final <= 1'b0;
+        header_due <= 1'b0;
         header_step <= 2'd0;
       end
 
-      if (mode == IDLE && !closing && write_valid && link && init_state == RUN && !event_pending) begin
+      if (write_start) begin
         mode <= WRITE;
         address <= '0;
+        column_last <= 1'b0;
       end
 
-      if (do_write || do_read)
+      if (column_access) begin
         address <= address + 24'd1;
+        column_last <= column == 9'd510;
+      end
 
       if (do_header)
         header_step <= header_step + 2'd1;
 
-      // counts and their flags, kept in registers to keep compares out of the
-      // command decision
+      // Counts and their flags are kept in registers to keep compares out of
+      // the command decision. header_due is block_final && !final_word.
       if (do_read) begin
         read_left <= read_left - 24'd1;
         read_more <= read_left != 24'd1;
         final_word <= read_left == 24'd2;
         block_left <= block_left - 9'd1;
         block_final <= block_left == 9'd2;
-        if (column == 9'd511)
+        header_due <= block_left == 9'd2 && !block_final && read_left != 24'd2;
+        if (column_last)
           more_rows <= !next_row_last;
         if (block_final) begin
           block <= block + 16'd1;
           block_left <= 9'(BLOCK_WORDS);
           block_final <= 1'b0;
-          if (!final_word)
-            header_step <= 2'd0;
         end
+        if (header_due)
+          header_step <= 2'd0;
       end
 
       // ends: finished, cut or abandoned
@@ -559,6 +626,7 @@ module sdram_engine #(
         closing <= 1'b0;
         mode <= IDLE;
         address <= '0;
+        column_last <= 1'b0;
         header_step <= 2'd3;
       end
     end

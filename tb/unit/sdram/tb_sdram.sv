@@ -367,14 +367,30 @@ module tb_sdram #(
   always @(posedge clk_sdram) begin
     for (int b = 0; b < 4; b++)
       if (!rst_sdram && (dut.engine.activate_free[b] != (dut.engine.activate_wait[b] == 0)
-          || dut.engine.precharge_free[b] != (dut.engine.precharge_wait[b] == 0)
-          || dut.engine.column_free[b] != (dut.engine.column_wait[b] == 0)))
+          || dut.engine.precharge_free[b] != (dut.engine.precharge_wait[b] == 0)))
         fail($sformatf("timer flag of bank %0d differs from its timer", b));
     if (!rst_sdram && (dut.engine.bank_to_bank_free != (dut.engine.bank_to_bank_wait == 0)
         || dut.engine.command_free != (dut.engine.command_wait == 0)
         || dut.engine.pipe_empty != (dut.engine.pipe_valid == 0)))
       fail("engine timer flag differs from its timer");
   end
+
+  // the engine's copies for the bank in use and the next one, and its column and header flags
+  always @(posedge clk_sdram)
+    if (!rst_sdram) begin
+      if (dut.engine.current_open != dut.engine.bank_open[dut.engine.bank]
+          || dut.engine.current_activate_free != dut.engine.activate_free[dut.engine.bank]
+          || dut.engine.current_column_free != (dut.engine.column_wait[dut.engine.bank] == 0))
+        fail($sformatf("copy of bank %0d differs from its flags", dut.engine.bank));
+      if (dut.engine.next_open != dut.engine.bank_open[dut.engine.next_bank]
+          || dut.engine.next_activate_free != dut.engine.activate_free[dut.engine.next_bank])
+        fail($sformatf("copy of next bank %0d differs from its flags", dut.engine.next_bank));
+      if (dut.engine.column_last != (dut.engine.column == 9'd511))
+        fail("last-column flag differs from the address");
+      if (dut.engine.mode == 2'd2 && dut.engine.header_due
+          != (dut.engine.block_final && !dut.engine.final_word))
+        fail("header flag differs from the block counts");
+    end
 
   // reset of clk_sdram alone; the pins must be idle throughout
   int reset_cycles = 0;
@@ -464,6 +480,11 @@ module tb_sdram #(
       check_status("capture after readout", 1'b1, 1'b0, 1'b0, 30);
       read_back("capture after readout");
     end
+
+    // 128 samples are exactly three frames, so the last word of the
+    // readout is also the last of a frame and no header may follow it
+    capture_and_read("whole frames", 128);
+    capture_and_read("after whole frames", 10);
   endtask
 
   task automatic test_rate();
