@@ -83,8 +83,6 @@ module core_regs
   localparam logic [2:0] STATUS_OUT_OF_RANGE = 3'd6;
 
   // steering mirror for read-back, engine x beam x antenna
-  (* ram_style = "block", no_rw_check *)
-  logic [19:0] steer_mirror [256];
   logic [19:0] steer_read;
   logic        steer_we_reg;
   logic        read_pending;
@@ -92,31 +90,71 @@ module core_regs
 
   // address decode
   // Requests are registered on entry, because the address and data fan out to
-  // every user table entry and to the steering mirror.
+  // every user table entry and to the steering mirror. The address is decoded
+  // on the way in, so the answer multiplexer reads one flag per register.
+  localparam int DIRECT = 10;
+  localparam logic [DIRECT-1:0][15:0] DIRECT_ADDR = {
+    ADDR_LMS_STEP, ADDR_THRESHOLD, ADDR_ACCUM_COUNT, ADDR_DUMP_REQUEST, ADDR_TABLE_VERSION,
+    ADDR_COMMIT, ADDR_FILTER_SHIFT, ADDR_RETIME, ADDR_LATENCY, ADDR_SAMPLE_TIME
+  };
+  localparam int HIT_SAMPLE_TIME = 0;
+  localparam int HIT_LATENCY = 1;
+  localparam int HIT_RETIME = 2;
+  localparam int HIT_FILTER_SHIFT = 3;
+  localparam int HIT_COMMIT = 4;
+  localparam int HIT_TABLE_VERSION = 5;
+  localparam int HIT_DUMP_REQUEST = 6;
+  localparam int HIT_ACCUM_COUNT = 7;
+  localparam int HIT_THRESHOLD = 8;
+  localparam int HIT_LMS_STEP = 9;
+
   logic        request_valid, request_write, request_blocked;
-  logic [15:0] request_addr;
+  logic [7:0]  request_addr;
   logic [31:0] request_wdata;
+  logic [DIRECT-1:0] direct_hit;
+  logic        user_hit, steer_hit, user_field_ok, no_register;
+
+  function automatic logic [DIRECT-1:0] direct_match(logic [15:0] address);
+    for (int r = 0; r < DIRECT; r++)
+      direct_match[r] = address == DIRECT_ADDR[r];
+  endfunction
 
   always_ff @(posedge clk) begin
     request_valid <= !rst && reg_valid;
     request_write <= reg_write;
     request_blocked <= commit_req;
-    request_addr <= reg_addr;
+    request_addr <= reg_addr[7:0];
     request_wdata <= reg_wdata;
+    direct_hit <= direct_match(reg_addr);
+    user_hit <= reg_addr[15:8] == 8'h01;
+    steer_hit <= reg_addr[15:8] == 8'h04;
+    user_field_ok <= reg_addr[1:0] != 2'd3 && 32'(reg_addr[7:2]) < USERS;
+    no_register <= direct_match(reg_addr) == '0 && reg_addr[15:8] != 8'h01 && reg_addr[15:8] != 8'h04;
   end
 
-  logic user_hit, steer_hit, user_field_ok, shadow_refused;
+  logic shadow_refused, shadow_hit;
   logic [5:0] request_user;
-  logic [USER_BITS-1:0] user_slot;
   logic [1:0] request_field;
 
-  assign user_hit = request_addr[15:8] == 8'h01;
   assign request_user = request_addr[7:2];
-  assign user_slot = request_user[USER_BITS-1:0];
   assign request_field = request_addr[1:0];
-  assign user_field_ok = request_field != 2'd3 && 32'(request_user) < USERS;
-  assign steer_hit = request_addr[15:8] == 8'h04;
   assign shadow_refused = request_write && request_blocked;
+  assign shadow_hit = direct_hit[HIT_ACCUM_COUNT] || direct_hit[HIT_THRESHOLD] || direct_hit[HIT_LMS_STEP];
+
+  // value of a direct register read, one hit at most
+  logic [31:0] direct_rdata;
+
+  always_comb begin
+    direct_rdata = '0;
+    if (direct_hit[HIT_SAMPLE_TIME]) direct_rdata |= sample_time;
+    if (direct_hit[HIT_LATENCY]) direct_rdata |= 32'(latency);
+    if (direct_hit[HIT_FILTER_SHIFT]) direct_rdata |= 32'(filter_shift);
+    if (direct_hit[HIT_TABLE_VERSION]) direct_rdata |= {table_version[1], table_version[0]};
+    if (direct_hit[HIT_DUMP_REQUEST]) direct_rdata |= {23'd0, dump_request, 2'd0, dump_user};
+    if (direct_hit[HIT_ACCUM_COUNT]) direct_rdata |= 32'(accum_count);
+    if (direct_hit[HIT_THRESHOLD]) direct_rdata |= 32'(threshold);
+    if (direct_hit[HIT_LMS_STEP]) direct_rdata |= 32'(lms_step);
+  end
 
   // User table mirror. The RAMs cannot be cleared by the reset, so each entry
   // reads as zero until its field is written.
@@ -131,6 +169,7 @@ module core_regs
   logic [MIRROR_BANKS-1:0][16:0] offset_bank_q;
   logic [MIRROR_BANKS-1:0][2:0]  flags_bank_q;
   logic [USER_BITS-5:0]          answer_bank;
+  logic [31:0]                   user_word;
 
   // commit bookkeeping, the engines' answers registered on entry
   logic [1:0] switched, copy_seen;
@@ -152,11 +191,16 @@ module core_regs
   assign commit_done = commit_req && &switched && &copy_seen && copy_busy_q == 2'b00
                        && !request_valid && !read_pending && !user_read && !user_answer;
 
-  always_ff @(posedge clk) begin
-    steer_read <= steer_mirror[request_addr[7:0]];
-    if (steer_we_reg)
-      steer_mirror[{steer_engine, steer_beam, steer_antenna}] <= steer_weight;
-  end
+  // The mirror is read from the address as it arrives, so its output register
+  // is there for the answer a cycle after the request, as a plain read would be.
+  ebr_sdp #(.WIDTH(20)) steer_mirror (
+    .clk       (clk),
+    .wr_enable (steer_we_reg),
+    .wr_addr   ({1'b0, steer_engine, steer_beam, steer_antenna}),
+    .wr_data   (steer_weight),
+    .rd_addr   ({1'b0, reg_addr[7:0]}),
+    .rd_data   (steer_read)
+  );
 
 
   always_ff @(posedge clk) begin
@@ -189,15 +233,11 @@ module core_regs
       if (dump_started)
         dump_request <= 1'b0;
 
-      // user table reads return two cycles late from the mirror banks
+      // user table reads return two cycles late
       if (user_answer) begin
         reg_done <= 1'b1;
         reg_status <= STATUS_OK;
-        case (read_field)
-          2'd0: reg_rdata <= {31'd0, flags_bank_q[answer_bank][0]};
-          2'd1: reg_rdata <= {8'd0, flags_bank_q[answer_bank][1] ? code_bank_q[answer_bank] : 24'd0};
-          default: reg_rdata <= {15'd0, flags_bank_q[answer_bank][2] ? offset_bank_q[answer_bank] : 17'd0};
-        endcase
+        reg_rdata <= user_word;
       end
 
       // steering reads return one cycle late from the mirror
@@ -228,10 +268,11 @@ module core_regs
 
       if (request_valid) begin
         reg_status <= STATUS_OK;
-        reg_rdata <= '0;
+        reg_rdata <= direct_rdata;
         reg_aux <= '0;
         reg_done <= 1'b1;
         read_steer <= 1'b0;
+
         if (steer_hit) begin
           if (shadow_refused) begin
             reg_status <= STATUS_COMMIT_PENDING;
@@ -242,81 +283,66 @@ module core_regs
             read_pending <= 1'b1;
             read_steer <= 1'b1;
           end
-        end else if (user_hit) begin
-          if (!user_field_ok) begin
+        end
+
+        if (user_hit) begin
+          if (!user_field_ok)
             reg_status <= STATUS_NO_REGISTER;
-          end else if (shadow_refused) begin
+          else if (shadow_refused)
             reg_status <= STATUS_COMMIT_PENDING;
-          end else if (!request_write) begin
+          else if (!request_write)
+            reg_done <= 1'b0;
+        end
+
+        if (no_register)
+          reg_status <= STATUS_NO_REGISTER;
+
+        // read-only registers
+        if (request_write && (direct_hit[HIT_SAMPLE_TIME] || direct_hit[HIT_TABLE_VERSION]))
+          reg_status <= STATUS_READ_ONLY;
+
+        if (request_write && direct_hit[HIT_LATENCY])
+          latency <= request_wdata[5:0];
+        if (direct_hit[HIT_RETIME])
+          retime <= request_write;
+        if (request_write && direct_hit[HIT_FILTER_SHIFT])
+          filter_shift <= request_wdata[4:0];
+        if (request_write && direct_hit[HIT_DUMP_REQUEST]) begin
+          dump_request <= request_wdata[8];
+          dump_user <= request_wdata[5:0];
+        end
+
+        if (direct_hit[HIT_COMMIT]) begin
+          if (shadow_refused) begin
+            reg_status <= STATUS_COMMIT_PENDING;
+          end else if (request_write) begin
+            commit_req <= 1'b1;
             reg_done <= 1'b0;
           end
-        end else begin
-          case (request_addr)
-            ADDR_SAMPLE_TIME: begin
-              if (request_write) reg_status <= STATUS_READ_ONLY;
-              reg_rdata <= sample_time;
-            end
-            ADDR_LATENCY: begin
-              if (request_write) latency <= request_wdata[5:0];
-              reg_rdata <= {26'd0, latency};
-            end
-            ADDR_RETIME: retime <= request_write;
-            ADDR_FILTER_SHIFT: begin
-              if (request_write) filter_shift <= request_wdata[4:0];
-              reg_rdata <= {27'd0, filter_shift};
-            end
-            ADDR_COMMIT: begin
-              if (shadow_refused) begin
-                reg_status <= STATUS_COMMIT_PENDING;
-              end else if (request_write) begin
-                commit_req <= 1'b1;
-                reg_done <= 1'b0;
-              end
-            end
-            ADDR_TABLE_VERSION: begin
-              if (request_write) reg_status <= STATUS_READ_ONLY;
-              reg_rdata <= {table_version[1], table_version[0]};
-            end
-            ADDR_DUMP_REQUEST: begin
-              if (request_write) begin
-                dump_request <= request_wdata[8];
-                dump_user <= request_wdata[5:0];
-              end
-              reg_rdata <= {23'd0, dump_request, 2'd0, dump_user};
-            end
-            ADDR_ACCUM_COUNT: begin
-              if (shadow_refused)
-                reg_status <= STATUS_COMMIT_PENDING;
-              else if (request_write && request_wdata[7:0] < 8'(ACCUM_COUNT_MIN))
-                reg_status <= STATUS_OUT_OF_RANGE;
-              else if (request_write)
-                accum_count <= request_wdata[7:0];
-              reg_rdata <= {24'd0, accum_count};
-            end
-            ADDR_THRESHOLD: begin
-              if (shadow_refused)
-                reg_status <= STATUS_COMMIT_PENDING;
-              else if (request_write)
-                threshold <= request_wdata[7:0];
-              reg_rdata <= {24'd0, threshold};
-            end
-            ADDR_LMS_STEP: begin
-              if (shadow_refused)
-                reg_status <= STATUS_COMMIT_PENDING;
-              else if (request_write)
-                lms_step <= request_wdata[3:0];
-              reg_rdata <= {28'd0, lms_step};
-            end
-            default: reg_status <= STATUS_NO_REGISTER;
-          endcase
         end
+
+        // shadowed registers
+        if (shadow_hit && shadow_refused) begin
+          reg_status <= STATUS_COMMIT_PENDING;
+        end else if (request_write && direct_hit[HIT_ACCUM_COUNT]) begin
+          if (request_wdata[7:0] < 8'(ACCUM_COUNT_MIN))
+            reg_status <= STATUS_OUT_OF_RANGE;
+          else
+            accum_count <= request_wdata[7:0];
+        end
+        if (!request_blocked && request_write && direct_hit[HIT_THRESHOLD])
+          threshold <= request_wdata[7:0];
+        if (!request_blocked && request_write && direct_hit[HIT_LMS_STEP])
+          lms_step <= request_wdata[3:0];
       end
     end
   end
 
   // User table mirror and write-through. The mirror is split into banks of
   // 16 entries, and a read registers every bank's entry first and selects the
-  // bank a cycle later, so that no 64-way multiplexer follows the RAM read.
+  // bank and field a cycle later, so that no 64-way multiplexer follows the
+  // RAM read. The entry is addressed from the request as it arrives, which
+  // leaves a cycle for the selection without making the read any later.
   assign user_store = request_valid && user_hit && request_write && user_field_ok && !request_blocked;
 
   // The mirror is written from the registered write-through, a cycle after
@@ -352,10 +378,16 @@ module core_regs
     user_read <= !rst && request_valid && user_hit && !request_write && user_field_ok;
     user_answer <= !rst && user_read;
     answer_bank <= read_slot[USER_BITS-1:4];
-    if (request_valid) begin
-      read_slot <= user_slot;
-      read_field <= request_field;
+    if (reg_valid) begin
+      read_slot <= reg_addr[2 +: USER_BITS];
+      read_field <= reg_addr[1:0];
     end
+    if (user_read)
+      case (read_field)
+        2'd0: user_word <= {31'd0, flags_bank_q[answer_bank][0]};
+        2'd1: user_word <= {8'd0, flags_bank_q[answer_bank][1] ? code_bank_q[answer_bank] : 24'd0};
+        default: user_word <= {15'd0, flags_bank_q[answer_bank][2] ? offset_bank_q[answer_bank] : 17'd0};
+      endcase
   end
 
   always_ff @(posedge clk)

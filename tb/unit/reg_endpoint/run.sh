@@ -47,7 +47,7 @@ done
 regs=$out/core_regs
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
      --top-module tb_core_regs --Mdir "$regs" -Irtl/pkg \
-     rtl/pkg/stps_pkg.sv rtl/core/core_regs.sv tb/unit/reg_endpoint/user_table_model.sv tb/unit/reg_endpoint/tb_core_regs.sv \
+     rtl/pkg/stps_pkg.sv rtl/lib/ebr_sdp.sv rtl/core/core_regs.sv tb/unit/reg_endpoint/user_table_model.sv tb/unit/reg_endpoint/tb_core_regs.sv \
      > "$out/core_regs-build.log" 2>&1; then
   echo "FAIL core_regs build, see $out/core_regs-build.log"
   exit 1

@@ -126,6 +126,33 @@ module tb_core_regs;
       fail($sformatf("read %04h: %08h, expected %08h", address, data, value));
   endtask
 
+  // Answer latency in cycles from the request, one figure per kind of read. A
+  // change is a change of the register block's timing, which the bridge
+  // tolerates, but it must be made on purpose.
+  localparam int DIRECT_LATENCY = 2;
+  localparam int STEER_LATENCY = 3;
+  localparam int USER_LATENCY = 4;
+
+  task automatic timed_read(logic [15:0] address, logic [31:0] value, logic [2:0] status, int latency);
+    answer_t answer;
+    int start;
+    @(negedge clk);
+    start = cycle;
+    reg_valid = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = '0;
+    @(negedge clk);
+    reg_valid = 1'b0;
+    await(answer);
+    if (answer.status != status || answer.data != value)
+      fail($sformatf("read %04h: status %0d data %08h, expected %0d and %08h", address, answer.status,
+                     answer.data, status, value));
+    if (answer.cycle - start != latency)
+      fail($sformatf("read %04h answered after %0d cycles, expected %0d", address, answer.cycle - start,
+                     latency));
+  endtask
+
   // engine stand-in: acknowledge at the boundary, copy busy from the next cycle
   task automatic engine_switch(int engine, logic [31:0] time_value, int copy_delay);
     @(negedge clk);
@@ -168,6 +195,39 @@ module tb_core_regs;
     expect_read(16'h017D, 32'h0, 32'hFFFF_FFFF);
     if (user_offset[31] != 17'h1_2345 || user_code[31] != 24'd0)
       fail("user write-through did not reach the shadow copy");
+
+    // every direct register, the decode of unknown addresses, and the answer latencies
+    access(1, 16'h0006, 32'hFFFF_FF27, 0, data);
+    timed_read(16'h0006, 32'h27, 0, DIRECT_LATENCY);
+    access(1, 16'h000C, 32'hFFFF_FFE9, 0, data);
+    timed_read(16'h000C, 32'h09, 0, DIRECT_LATENCY);
+    access(1, 16'h0012, 32'h0000_0125, 0, data);
+    timed_read(16'h0012, 32'h0000_0125, 0, DIRECT_LATENCY);
+    if (!dump_request || dump_user != 6'h25)
+      fail("DUMP_REQUEST write did not reach its outputs");
+    timed_read(16'h0005, 32'h1000, 0, DIRECT_LATENCY);
+    timed_read(16'h0021, 32'h33, 0, DIRECT_LATENCY);
+    timed_read(16'h0022, 32'(LMS_STEP_DEFAULT), 0, DIRECT_LATENCY);
+    timed_read(16'h0010, 32'h0, 0, DIRECT_LATENCY);
+    timed_read(16'h0007, 32'h0, 0, DIRECT_LATENCY);
+    timed_read(16'h0008, 32'h0, 3, DIRECT_LATENCY);
+    timed_read(16'h0206, 32'h0, 3, DIRECT_LATENCY);
+    timed_read(16'h0103, 32'h0, 3, DIRECT_LATENCY);
+    timed_read(16'h0180, 32'h0, 3, DIRECT_LATENCY);
+    timed_read(STEER_LAST, 32'h0155_0077, 0, STEER_LATENCY);
+    timed_read(16'h0400, 32'h0, 0, STEER_LATENCY);
+    timed_read(USER_CODE_0, 32'h00AB_CDEF, 0, USER_LATENCY);
+    timed_read(16'h017E, 32'h0001_2345, 0, USER_LATENCY);
+    fork
+      begin
+        @(posedge retime);
+        repeat (2) @(negedge clk);
+        if (retime)
+          fail("RETIME pulse longer than a cycle");
+      end
+      access(1, 16'h0007, 32'h1, 0, data);
+    join
+    access(1, 16'h0012, 32'h0, 0, data);
 
     // read-only registers
     access(1, 16'h0005, 32'h1234, 4, data);
