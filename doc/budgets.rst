@@ -475,6 +475,19 @@ both engines, while one PAUSE frame can stop the transmitter for up to
 65,535 x 512 ns = 33.6 ms. A host that pauses for longer than about 8 ms
 therefore loses reports, and ``STICKY`` bit 7 tells it so.
 
+A report takes 31 of the FIFO's 512 words, so 16 reports fill 496 words and
+a seventeenth, which would need 527, is dropped whole. The report and dump
+FIFOs register their full flags (``FULL_STAGE``), so a word that the
+transmitter takes is seen as free space one ``clk_core`` cycle later than
+before. The transmitter takes at most one word of a source per 32 ns, so at
+most one word is hidden, and only while the FIFO is being read. The 16 spare
+words cover it, so the count of 16 stands, and during a pause, when nothing
+is read, the flag is exact. The unit testbench ``tb_eth`` pushes 20 reports
+into a paused transmitter and receives 16, with four overflows. The dump FIFO
+loses at most the same one word of 512 and still runs a whole payload of 258
+words ahead of the wire. The soft-symbol FIFO keeps its combinational flag
+and its 2,048 words.
+
 Multipliers
 -----------
 

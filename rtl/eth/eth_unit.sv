@@ -371,6 +371,9 @@ module eth_unit #(
     .rd_link    (unused[10])
   );
 
+  // The report and dump FIFOs register their full flags, which keeps the
+  // pointer compare out of their EBR byte enables. Space that the transmitter
+  // frees is then seen a core cycle later, at most one word of 512.
   logic        report_fifo_valid, report_fifo_ready, report_fifo_link;
   logic        report_fifo_commit, report_fifo_discard;
   logic [32:0] report_fifo_data;
@@ -391,7 +394,7 @@ module eth_unit #(
     .overflow     (report_overflow)
   );
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(REPORT_FIFO_LOG2), .PACKET(1'b1)) report_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(REPORT_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1)) report_fifo (
     .wr_clk     (clk_core),
     .wr_rst     (rst_core),
     .wr_valid   (report_fifo_valid),
@@ -428,7 +431,7 @@ module eth_unit #(
     .overflow     (unused[12])
   );
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(DUMP_FIFO_LOG2), .PACKET(1'b1)) dump_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(DUMP_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1)) dump_fifo (
     .wr_clk     (clk_core),
     .wr_rst     (rst_core),
     .wr_valid   (dump_fifo_valid),

@@ -10,20 +10,28 @@ sources="rtl/pkg/stps_pkg.sv rtl/lib/*.sv"
 eth_sources="$(ls rtl/eth/*.sv | grep -v reg_endpoint.sv) tb/unit/eth/stub_endpoint.sv"
 models="rtl/sim/IDDRX1F.sv rtl/sim/ODDRX1F.sv"
 
+# a bench may carry one parameter after an @, as in tb_fifo@FULL_STAGE=1
 failed=0
-for bench in ${BENCHES:-tb_crc tb_fifo tb_bridge tb_eth tb_mac_tx}; do
-  log=$out/$bench.log
+for entry in ${BENCHES:-tb_crc tb_fifo tb_fifo@FULL_STAGE=1 tb_bridge tb_eth tb_mac_tx}; do
+  bench=${entry%%@*}
+  name=$bench
+  parameter=()
+  if [ "$entry" != "$bench" ]; then
+    parameter=("-G${entry#*@}")
+    name="$bench-${entry#*@}"
+  fi
+  log=$out/$name.log
   if ! verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style -Irtl/pkg \
-       --top-module "$bench" --Mdir "$out/$bench" $sources $eth_sources $models \
+       --top-module "$bench" --Mdir "$out/$name" "${parameter[@]}" $sources $eth_sources $models \
        "tb/unit/eth/$bench.sv" > "$log" 2>&1; then
-    echo "FAIL $bench: build, see $log"
+    echo "FAIL $name: build, see $log"
     failed=1
     continue
   fi
-  if "$out/$bench/V$bench" >> "$log" 2>&1 && grep -q "^PASS $bench" "$log"; then
-    echo "PASS $bench"
+  if "$out/$name/V$bench" >> "$log" 2>&1 && grep -q "^PASS $bench" "$log"; then
+    echo "PASS $name"
   else
-    echo "FAIL $bench, see $log"
+    echo "FAIL $name, see $log"
     grep -m5 FAIL "$log"
     failed=1
   fi

@@ -1,6 +1,8 @@
 // Async FIFO: ordering, packet commit and discard, resets on either side mid-traffic
 `timescale 1ns / 1ps
-module tb_fifo;
+module tb_fifo #(
+  parameter bit FULL_STAGE = 1'b0
+);
 
   logic wr_clk = 0, rd_clk = 0;
   always #4.000 wr_clk = !wr_clk;
@@ -18,11 +20,11 @@ module tb_fifo;
   logic        pk_rd_valid, pk_rd_ready, pk_rd_link;
   logic [32:0] pk_data, pk_rd_data;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) stream_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4), .FULL_STAGE(FULL_STAGE)) stream_fifo (
     .wr_clk, .wr_rst, .wr_valid, .wr_data, .wr_ready, .wr_commit(1'b0), .wr_discard(1'b0),
     .wr_link, .rd_clk, .rd_rst, .rd_valid, .rd_data, .rd_ready, .rd_link);
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .PACKET(1'b1)) packet_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .PACKET(1'b1), .FULL_STAGE(FULL_STAGE)) packet_fifo (
     .wr_clk, .wr_rst, .wr_valid(pk_valid), .wr_data(pk_data), .wr_ready(pk_ready),
     .wr_commit(pk_commit), .wr_discard(pk_discard), .wr_link(pk_link),
     .rd_clk, .rd_rst, .rd_valid(pk_rd_valid), .rd_data(pk_rd_data), .rd_ready(pk_rd_ready),
@@ -30,6 +32,20 @@ module tb_fifo;
 
   int errors = 0;
   int words_read = 0, frames_read = 0, frames_cut = 0, frames_discarded = 0, resets = 0;
+
+  // Both readers stall now and then for a few hundred cycles, so that both
+  // FIFOs run full and their full flags are exercised.
+  bit slow_reads = 0;
+  int stream_full = 0, packet_full = 0;
+  always @(posedge rd_clk)
+    if ($urandom % 400 == 0)
+      slow_reads <= !slow_reads;
+  always @(posedge wr_clk) begin
+    if (wr_link && !wr_ready)
+      stream_full++;
+    if (pk_link && !pk_ready)
+      packet_full++;
+  end
 
   // writer of the plain stream: data is a running count, never reset
   int unsigned write_count = 0;
@@ -45,7 +61,7 @@ module tb_fifo;
   int unsigned last_read = 32'hFFFF_FFFF;
   bit          flushed = 0;
   always @(posedge rd_clk) begin
-    rd_ready <= ($urandom % 3) != 0;
+    rd_ready <= slow_reads ? ($urandom % 8) == 0 : ($urandom % 3) != 0;
     if (!rd_link)
       flushed = 1;
     if (rd_valid && rd_ready) begin
@@ -97,7 +113,7 @@ module tb_fifo;
   int unsigned rd_frame = 32'hFFFF_FFFF;
   int          rd_index = 0;
   always @(posedge rd_clk) begin
-    pk_rd_ready <= ($urandom % 4) != 0;
+    pk_rd_ready <= slow_reads ? ($urandom % 8) == 0 : ($urandom % 4) != 0;
     if (!pk_rd_link && rd_index != 0) begin
       frames_cut++;
       rd_index = 0;
@@ -150,8 +166,13 @@ module tb_fifo;
       $display("FAIL too little traffic: %0d words, %0d frames", words_read, frames_read);
       errors++;
     end
-    $display("fifo: %0d words, %0d frames read, %0d cut by a reset, %0d discarded, %0d resets",
-             words_read, frames_read, frames_cut, frames_discarded, resets);
+    if (stream_full < 1000 || packet_full < 1000) begin
+      $display("FAIL FIFOs seldom full: %0d and %0d cycles", stream_full, packet_full);
+      errors++;
+    end
+    $display("fifo, FULL_STAGE %0d: %0d words, %0d frames read, %0d cut by a reset, %0d discarded, %0d resets",
+             FULL_STAGE, words_read, frames_read, frames_cut, frames_discarded, resets);
+    $display("full for %0d cycles (stream) and %0d cycles (packet)", stream_full, packet_full);
     if (errors != 0)
       $fatal(1, "FAIL tb_fifo: %0d errors", errors);
     $display("PASS tb_fifo");
