@@ -215,7 +215,8 @@ module tb_core_regs;
     timed_read(16'h0103, 32'h0, 3, DIRECT_LATENCY);
     timed_read(16'h0180, 32'h0, 3, DIRECT_LATENCY);
     timed_read(STEER_LAST, 32'h0155_0077, 0, STEER_LATENCY);
-    timed_read(16'h0400, 32'h0, 0, STEER_LATENCY);
+    access(1, 16'h0400, 32'h0201_0103, 0, data);
+    timed_read(16'h0400, 32'h0201_0103, 0, STEER_LATENCY);
     timed_read(USER_CODE_0, 32'h00AB_CDEF, 0, USER_LATENCY);
     timed_read(16'h017E, 32'h0001_2345, 0, USER_LATENCY);
     fork
