@@ -628,8 +628,9 @@ hold the finished beam sums while they drain, count 432 LUT4 per engine. The rec
 their LUT row by 19% and the chip filters and sample buffers their
 flip-flop row by 4%; neither was traced further. The Ethernet unit with the
 core registers misses both rows, because the core registers take 1,760
-flip-flops, most of them the user tables of both engines, and answer reads
-through one wide multiplexer, which is also why they reach only 131.9 MHz.
+flip-flops, most of them the user tables of both engines. At a4ae69c and
+183603a the two take 3,526 LUT4 and 3,524 flip-flops in A and 4,087 LUT4 and
+3,794 flip-flops in B, with 8 EBRs (``runs/2026-12-23-sdram-regs-timing.md``).
 
 The table predates the path changes of 408b30e (``runs/2026-12-22-core-paths.md``),
 which give every correlator slot its own pass counter and each half slot its
@@ -700,13 +701,14 @@ correlator A / B             core        160 MHz      175.3 / 191.0 MHz (2 / 1)
 sequencer A / B              core        160 MHz      173.1 / 162.7 MHz (1)
 crossbar and grid A / B      core        160 MHz      170.6 / 172.9 MHz (3 / 2)
 path detector A / B          core        160 MHz      183.4 / 169.7 MHz (4 / 3)
-Ethernet unit                core        160 MHz      193.3 MHz (4)
-Ethernet unit                eth_rx      167 MHz      192.4 MHz (4)
-Ethernet unit                sys         167 MHz      165.6 MHz (4)
-Ethernet unit                finger      107 MHz      180.3 MHz (4)
-SDRAM snapshot controller    sdram       133 MHz      133.0 MHz (1)
-SDRAM snapshot controller    core        160 MHz      163.2 MHz (4)
-SDRAM snapshot controller    sys         167 MHz      194.1 MHz (2)
+Ethernet unit                core        160 MHz      191.2 MHz (3)
+Ethernet unit                eth_rx      167 MHz      193.2 MHz (4)
+Ethernet unit                sys         167 MHz      167.8 MHz (2)
+Ethernet unit                finger      107 MHz      190.5 MHz (3)
+core registers A / B         core        160 MHz      228.0 / 217.6 MHz (3 / 2)
+SDRAM snapshot controller    sdram       133 MHz      144.4 MHz (4)
+SDRAM snapshot controller    core        160 MHz      172.4 MHz (1)
+SDRAM snapshot controller    sys         167 MHz      192.1 MHz (3)
 finger unit A, 4 slots       finger      107 MHz      104.56 MHz (4)
 finger bank crossings B      core        160 MHz      173.6 MHz (4)
 finger bank crossings B      finger      107 MHz      162.4 MHz (4)
@@ -719,8 +721,10 @@ The correlator and sequencer rows come from two seeds each at 408b30e
 each at 9a65b75 (``runs/2026-12-22-detector-timing.md``), the crossbar and grid rows from
 four seeds of ``crossbar_grid`` at dc45226 (``runs/2026-12-22-crossbar-grid.md``),
 the SDRAM
-controller's from ``runs/2026-12-22-sdram-unit-timing.md``, the finger
-unit's from a391452 (Finger unit, below), the Ethernet unit's and the finger
+controller's (at 08de2ff), the core registers' (at a4ae69c) and the Ethernet
+unit's (at 183603a) from four seeds each in
+``runs/2026-12-23-sdram-regs-timing.md``, the finger
+unit's from a391452 (Finger unit, below), the finger
 bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
 runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
 ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output is
@@ -729,10 +733,9 @@ enters ``crossbar_grid`` at its ports, so its path is timed with a store of
 16 EBRs placed in front (``tb/unit/engine_back/xbar_store_ooc.sv``, 200.0
 and 185.0 MHz on seeds 1 and 2 of A).
 
-Three units miss their goal on some seeds. The Ethernet unit's ``clk_sys`` misses on two seeds of four, by up
-to 7%, from the full flag of the response FIFO through the endpoint's ready
-logic. The core registers reach only 130.6 to 133.1 MHz, on the read-data
-multiplexer over the user table (``runs/2026-12-22-register-rules.md``). The
+The Ethernet unit, the core registers and the SDRAM controller meet their
+goals on every seed. The Ethernet unit's ``clk_sys`` has the least room, 0.5%
+on one seed, on the bridge's answer into ``sys_rdata``. The
 finger unit of A with four slots per user misses on one seed of four, by
 0.03 MHz, and with six slots on all four. The full-size design has not been routed with
 every clock (``runs/2026-12-22-full-size.md``).
