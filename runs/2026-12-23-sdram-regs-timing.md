@@ -17,7 +17,7 @@ At 5170bdd `sdram_snapshot` gave the same figures as in the fourth round, and
 every miss was inside `sdram_engine`:
 
     seed 2  8.11 ns  engine.address[10] -> engine.header_step        123.37 MHz
-    seed 4           engine.address[8]  -> engine.activate_free      126.65 MHz
+    seed 4  7.90 ns  engine.address[9]  -> engine.activate_free      126.65 MHz
 
 The command decision read `bank_open`, `activate_free` and `column_free` of
 the bank in use and of the next one through a multiplexer on the address
@@ -79,8 +79,8 @@ At 5170bdd `core_regs` reached 143.76 to 146.58 MHz in A and 135.65 to
 `runs/2026-12-22-register-rules.md`, because c12da01 banked the user answer
 after that run. Every seed of both variants ended at the steering mirror:
 
-    A seed 4  6.96 ns  steer_mirror DOA3 -> reg_rdata[3]   (4.10 ns clock-to-out)
-    B seed 1  7.37 ns  steer_mirror DOA4 -> reg_rdata[4]   (through the address decode)
+    A seed 4  6.96 ns  steer_mirror DOA3 -> reg_rdata   (4.10 ns clock-to-out)
+    B seed 1  7.37 ns  steer_mirror DOA4 -> reg_rdata   (through the address decode)
 
 The mirror was inferred as a DP16KD without its output register, so 4.1 ns
 of the 6.25 ns went to the block RAM, and the rest crossed the answer
