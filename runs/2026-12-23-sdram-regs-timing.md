@@ -76,8 +76,8 @@ the engine: `bank_open` through the refresh decision into `dq_drive`
 
 At 5170bdd `core_regs` reached 143.76 to 146.58 MHz in A and 135.65 to
 142.37 MHz in B. The A figures are above the 130.6 to 133.1 MHz of
-`runs/2026-12-22-register-rules.md`, because c12da01 banked the user answer
-after that run. Every seed of both variants ended at the steering mirror:
+`runs/2026-12-22-register-rules.md`. That run predates c12da01, which banked
+the user answer's flags, and the RTL in between was not timed here. Every seed of both variants ended at the steering mirror:
 
     A seed 4  6.96 ns  steer_mirror DOA3 -> reg_rdata   (4.10 ns clock-to-out)
     B seed 1  7.37 ns  steer_mirror DOA4 -> reg_rdata   (through the address decode)
