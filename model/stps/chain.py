@@ -67,9 +67,9 @@ def search_samples(y, shift=params.FILTER_SHIFT_DEFAULT):
 
 
 def finger_samples(y, shift=params.FILTER_SHIFT_DEFAULT):
-    """10-bit finger output f, five bits finer than r."""
+    """7-bit finger output f, two bits finer than r and within +-63 like r."""
     shift = max(shift, params.FILTER_SHIFT_MIN)
-    return saturate(round_shift(np.asarray(y, dtype=np.int64), shift - 5), params.FINGER_BITS)
+    return saturate_symmetric(round_shift(np.asarray(y, dtype=np.int64), shift - 2), params.FINGER_BITS)
 
 
 def filter_antennas(x, shift=params.FILTER_SHIFT_DEFAULT):

@@ -27,8 +27,8 @@ def test_requantization_rounds_and_saturates():
     s = 16
     y = np.array([0, (1 << 15) - 1, 1 << 15, -(1 << 15), -(1 << 15) - 1, 40 << 16, -40 << 16])
     assert chain.search_samples(y, s).tolist() == [0, 0, 1, 0, -1, 7, -7]
-    assert chain.finger_samples(np.array([1 << 10, -(1 << 10) - 1, 600 << 11, -600 << 11]), s).tolist() \
-        == [1, -1, 511, -512]
+    assert chain.finger_samples(np.array([1 << 13, -(1 << 13) - 1, 600 << 14, -600 << 14, -64 << 14]),
+                                s).tolist() == [1, -1, 63, -63, -63]
 
 
 def test_small_shifts_act_as_the_minimum():

@@ -14,8 +14,9 @@ OFFSET = 40_017
 DELAY = 120
 H16 = np.repeat([1, -1], 8)
 LAG = 17
-GAINS = np.array([60 + 20j, 55 - 30j, 40 + 50j, -10 + 62j, -45 + 40j, -60 - 5j, -30 - 50j, 20 - 60j])
-STEER = [(int(g.real * 5), int(g.imag * 5)) for g in GAINS]
+GAINS = np.array([8 + 2j, 7 - 4j, 5 + 6j, -1 + 8j, -6 + 5j, -8 - 1j, -4 - 6j, 2 - 8j])
+STEER_SCALE = 40
+STEER = [(int(g.real * STEER_SCALE), int(g.imag * STEER_SCALE)) for g in GAINS]
 
 
 def stub_chips(code_number):
@@ -77,9 +78,9 @@ START = 100_000 + OFFSET + 512 * 10 - 700
 # symbol-rate arithmetic by hand
 
 def test_lms_step_by_hand():
-    # e = (96, 0), energy 25e6 has 25 bits, shift 25 + 4 - 16 = 13
-    # re: (3000 * 96 + 4096) >> 13 = 35, im: (4000 * 96 + 4096) >> 13 = 47
-    out = finger.lms(np.array([[1000, 0]]), np.array([[3000, 4000]]), np.array([4000, 4096]), 4)
+    # e = (96, 0), energy 390,625 has 19 bits, shift 19 + 4 - 13 = 10
+    # re: (375 * 96 + 512) >> 10 = 35, im: (500 * 96 + 512) >> 10 = 47
+    out = finger.lms(np.array([[1000, 0]]), np.array([[375, 500]]), np.array([4000, 4096]), 4)
     assert out.tolist() == [[1035, 47]]
 
 
@@ -90,12 +91,12 @@ def test_rotation_by_hand():
 
 
 def test_weights_saturate():
-    out = finger.lms(np.array([[131000, 0]]), np.array([[1 << 18, 0]]), np.array([-100000, 0]), 0)
+    out = finger.lms(np.array([[131000, 0]]), np.array([[1 << 14, 0]]), np.array([-100000, 0]), 0)
     assert out[0, 0] == (1 << 17) - 1
 
 
 def test_combine_rounds_half_up_and_saturates():
-    total = np.array([4096, -4096, 4095, 8192 * 40000, -8192 * 40000])
+    total = np.array([512, -512, 511, 1024 * 40000, -1024 * 40000])
     assert finger.combine(total).tolist() == [1, 0, 0, 32767, -32768]
 
 
@@ -113,11 +114,11 @@ def test_first_pilot_and_join():
     assert frame_symbol(first_pilot) % 16 == 15
     assert first_pilot - 15 >= assigned > first_pilot - 31
 
-    # its pilot output with the loaded weights, (1 + j) 256 sum conj(w) g >> 16
+    # its pilot output with the loaded weights, (1 + j) 256 sum conj(w) g >> 13
     weights = np.array([complex(*w) * 64 for w in STEER])
     expected = (1 + 1j) * 256 * np.sum(np.conj(weights) * GAINS)
-    expected = [int(np.floor((expected.real + 32768) / 65536)),
-                int(np.floor((expected.imag + 32768) / 65536))]
+    expected = [int(np.floor((expected.real + 4096) / 8192)),
+                int(np.floor((expected.imag + 4096) / 8192))]
     assert trace.pilots[0][1].tolist() == expected
 
     joined = np.flatnonzero(trace.active)
@@ -129,7 +130,7 @@ def test_first_pilot_and_join():
 
 def test_rotation_aligns_the_pilot_phase():
     turned = [(int(round(w.real)), int(round(w.imag)))
-              for w in (GAINS * 5 * np.exp(1.2j))]
+              for w in (GAINS * STEER_SCALE * np.exp(1.2j))]
     result, _, _ = run(START, 6_000, [record(finger.ACTION_ASSIGNED, DELAY, START + 600,
                                              weights=turned)])
     first, second, third = (p[1] for p in result.traces[0, 0].pilots[:3])

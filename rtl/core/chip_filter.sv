@@ -1,7 +1,7 @@
 // Chip filter of one antenna, with the search and finger requantizers.
 // The 24 symmetric taps are folded into 12 pre-added pairs, and one multiplier
 // each for I and Q works through the pairs over the 12 cycles of a sample.
-// Both outputs share one shifter (y >>> (S-5)) that takes I and then Q, and the
+// Both outputs share one shifter (y >>> (S-6)) that takes I and then Q, and the
 // two roundings are applied to its result.
 module chip_filter
   import stps_pkg::*;
@@ -20,7 +20,7 @@ module chip_filter
 
   output logic        finger_valid,
   output logic [31:0] finger_time,
-  output logic [19:0] finger_sample
+  output logic [FINGER_SAMPLE_BITS-1:0] finger_sample
 );
 
   `include "chip_taps.svh"
@@ -173,9 +173,10 @@ module chip_filter
   end
 
   // roundings and saturation
-  // The search samples clip symmetrically, so that I + Q and Q - I of any
-  // sample can be negated in the correlator's operand width.
+  // Both outputs clip symmetrically, so that I + Q and Q - I of any sample
+  // can be negated in the correlator's and the fingers' operand widths.
   localparam int SEARCH_LIMIT = 2 ** (SEARCH_BITS - 1) - 1;
+  localparam int FINGER_LIMIT = 2 ** (FINGER_BITS - 1) - 1;
 
   function automatic logic [SEARCH_BITS-1:0] search_round(logic signed [SUM_BITS-1:0] z);
     logic signed [SUM_BITS:0] rounded;
@@ -188,15 +189,15 @@ module chip_filter
     return rounded[SEARCH_BITS-1:0];
   endfunction
 
-  function automatic logic [9:0] finger_round(logic signed [SUM_BITS-1:0] z);
+  function automatic logic [FINGER_BITS-1:0] finger_round(logic signed [SUM_BITS-1:0] z);
     logic signed [SUM_BITS:0] rounded;
-    rounded = (SUM_BITS+1)'(z) + (SUM_BITS+1)'(1);
-    rounded = rounded >>> 1;
-    if (rounded > 511)
-      return 10'sd511;
-    if (rounded < -512)
-      return -10'sd512;
-    return rounded[9:0];
+    rounded = (SUM_BITS+1)'(z) + (SUM_BITS+1)'(8);
+    rounded = rounded >>> 4;
+    if (rounded > (SUM_BITS+1)'(FINGER_LIMIT))
+      return FINGER_BITS'(FINGER_LIMIT);
+    if (rounded < -(SUM_BITS+1)'(FINGER_LIMIT))
+      return FINGER_BITS'(-FINGER_LIMIT);
+    return rounded[FINGER_BITS-1:0];
   endfunction
 
   logic shifted_first, shifted_second;
@@ -209,13 +210,13 @@ module chip_filter
     finger_valid <= shifted_second && !reset;
     if (shifted_first) begin
       search_sample[SEARCH_SAMPLE_BITS-1:SEARCH_BITS] <= search_round(shifted);
-      finger_sample[19:10] <= finger_round(shifted);
+      finger_sample[FINGER_SAMPLE_BITS-1:FINGER_BITS] <= finger_round(shifted);
       search_time <= sum_time;
       finger_time <= sum_time;
     end
     if (shifted_second) begin
       search_sample[SEARCH_BITS-1:0] <= search_round(shifted);
-      finger_sample[9:0] <= finger_round(shifted);
+      finger_sample[FINGER_BITS-1:0] <= finger_round(shifted);
     end
   end
 

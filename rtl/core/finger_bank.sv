@@ -16,7 +16,7 @@ module finger_bank
   // finger samples of the eight chip filters, one sampling instant a word
   input  logic                   sample_valid,
   input  logic [31:0]            sample_time,
-  input  logic [159:0]           sample_data,
+  input  logic [FINGER_WORD_BITS-1:0] sample_data,
 
   // allocator records
   input  logic                   record_valid,
@@ -44,7 +44,7 @@ module finger_bank
 
   logic           restart, word_valid, word_ready, record_arrived, record_taken;
   logic           user_write;
-  logic [191:0]   word;
+  logic [FINGER_WORD_BITS+31:0] word;
   assign_record_t record_out;
   logic [5:0]     user_index;
   logic [23:0]    user_code;
@@ -123,8 +123,8 @@ module finger_bank
       .rst          (restart),
       .sample_valid (word_valid && word_ready),
       .sample_ready (unit_sample_ready[k]),
-      .sample_time  (word[191:160]),
-      .sample_data  (word[159:0]),
+      .sample_time  (word[FINGER_WORD_BITS +: 32]),
+      .sample_data  (word[FINGER_WORD_BITS-1:0]),
       .user_write   (user_write),
       .user_index   (user_index),
       .user_code    (user_code),

@@ -16,7 +16,7 @@ module finger_group
   // window writes, the same for every group
   input  logic         write_enable,
   input  logic [8:0]   write_address,
-  input  logic [22*antennas_per_engine(VARIANT)-1:0] write_data,
+  input  logic [2*FINGER_PART_BITS*antennas_per_engine(VARIANT)-1:0] write_data,
 
   // turn: the symbol's first sample, its chips and what goes with it
   input  logic         start,
@@ -35,11 +35,13 @@ module finger_group
   output logic [7:0]   finished_symbol,
   output logic         finished_bank,
   output logic [3:0]   finished_flags,
-  output logic [antennas_per_engine(VARIANT)-1:0][63:0] finished_data
+  output logic [antennas_per_engine(VARIANT)-1:0][4*FINGER_DESPREAD_BITS-1:0] finished_data
 );
 
   localparam int NA = antennas_per_engine(VARIANT);
-  localparam int WIDTH = 22 * NA;
+  localparam int PART = FINGER_PART_BITS;
+  localparam int SUM = FINGER_DESPREAD_BITS;
+  localparam int WIDTH = 2 * PART * NA;
   localparam int BLOCKS = (WIDTH + 35) / 36;
   localparam int GAP = NA / 2;
 
@@ -131,13 +133,13 @@ module finger_group
   // The sums restart after the last chip, whose total goes to the combiner
   // straight from the adders.
   for (genvar a = 0; a < NA; a++) begin : antenna
-    logic signed [15:0] sum_i, sum_q, total_i, total_q;
-    logic [31:0]        early;
-    logic signed [10:0] part_i, part_q;
+    logic signed [SUM-1:0]  sum_i, sum_q, total_i, total_q;
+    logic [2*SUM-1:0]       early;
+    logic signed [PART-1:0] part_i, part_q;
 
-    assign {part_i, part_q} = word[22 * a +: 22];
-    assign total_i = sum_i + 16'(part_i) + 16'(carry_i);
-    assign total_q = sum_q + 16'(part_q) + 16'(carry_q);
+    assign {part_i, part_q} = word[2 * PART * a +: 2 * PART];
+    assign total_i = sum_i + SUM'(part_i) + SUM'(carry_i);
+    assign total_q = sum_q + SUM'(part_q) + SUM'(carry_q);
 
     always_ff @(posedge clk)
       if (clear) begin

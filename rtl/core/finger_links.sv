@@ -14,7 +14,7 @@ module finger_links
 
   input  logic                   sample_valid,
   input  logic [31:0]            sample_time,
-  input  logic [159:0]           sample_data,
+  input  logic [FINGER_WORD_BITS-1:0] sample_data,
 
   input  logic                   record_valid,
   output logic                   record_ready,
@@ -32,7 +32,7 @@ module finger_links
   // samples for every unit, taken only when all of them are ready
   output logic                   word_valid,
   input  logic                   word_ready,
-  output logic [191:0]           word,
+  output logic [FINGER_WORD_BITS+31:0] word,
 
   // records, each to the unit of its user
   output logic                   record_arrived,
@@ -53,7 +53,7 @@ module finger_links
   logic         sample_link_core, sample_link, sample_word_valid, sample_word_ready;
   logic         unused_ready;
 
-  async_fifo #(.WIDTH(192), .DEPTH_LOG2(4)) sample_fifo (
+  async_fifo #(.WIDTH(FINGER_WORD_BITS + 32), .DEPTH_LOG2(4)) sample_fifo (
     .wr_clk     (clk_core),
     .wr_rst     (rst_core),
     .wr_valid   (sample_valid && !rst_core),

@@ -22,7 +22,7 @@ module finger_unit
   input  logic         sample_valid,
   output logic         sample_ready,
   input  logic [31:0]  sample_time,
-  input  logic [159:0] sample_data,
+  input  logic [FINGER_WORD_BITS-1:0] sample_data,
 
   // user table
   input  logic         user_write,
@@ -64,7 +64,11 @@ module finger_unit
   localparam int LATENCY = KMAX / 16 + 3;
   localparam int SUM_SLOTS = LATENCY + 1 <= 32 ? 32 : 64;
   localparam int SLOT_BITS = $clog2(SUM_SLOTS);
-  localparam int SUM_BITS = 40;
+  localparam int PART = FINGER_PART_BITS;
+  localparam int VALUE_BITS = FINGER_DESPREAD_BITS;
+  localparam int PILOT_SUM_BITS = VALUE_BITS + 4;
+  localparam int OUTPUT_BITS = 33;
+  localparam int SUM_BITS = 36;
   localparam int RING = KMAX / 8;
   localparam int RING_BITS = $clog2(RING);
   localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
@@ -80,7 +84,7 @@ module finger_unit
   typedef enum logic [1:0] {PRIME, REDUCE, READY} prime_state_t;
 
   prime_state_t            prime_state;
-  logic [NA-1:0][21:0]     sample_pairs, held_pairs;
+  logic [NA-1:0][2*PART-1:0] sample_pairs, held_pairs;
   logic [6:0]              held_address;
   logic                    writing;
   logic [1:0]              variant;
@@ -89,7 +93,7 @@ module finger_unit
   logic                    accept, primed_accept;
   logic                    window_write;
   logic [8:0]              window_address;
-  logic [22*NA-1:0]        window_data;
+  logic [2*PART*NA-1:0]    window_data;
   logic                    start_round;
 
   assign sample_ready = (!writing || variant == 2'd3) && (prime_state == PRIME || ahead <= 5'd14);
@@ -99,9 +103,9 @@ module finger_unit
   // each sample as I + Q and I - Q
   always_comb
     for (int a = 0; a < NA; a++) begin
-      logic signed [9:0] part_i, part_q;
-      {part_i, part_q} = sample_data[20 * (FIRST_ANTENNA + a) +: 20];
-      sample_pairs[a] = {11'(part_i) + 11'(part_q), 11'(part_i) - 11'(part_q)};
+      logic signed [FINGER_BITS-1:0] part_i, part_q;
+      {part_i, part_q} = sample_data[FINGER_SAMPLE_BITS * (FIRST_ANTENNA + a) +: FINGER_SAMPLE_BITS];
+      sample_pairs[a] = {PART'(part_i) + PART'(part_q), PART'(part_i) - PART'(part_q)};
     end
 
   always_ff @(posedge clk)
@@ -127,10 +131,10 @@ module finger_unit
     logic match;
     match = variant[0] == variant[1];
     for (int a = 0; a < NA; a++) begin
-      logic [10:0] sum, difference;
+      logic [PART-1:0] sum, difference;
       {sum, difference} = held_pairs[a];
-      window_data[22 * a +: 22] = {(match ? sum : difference) ^ {11{variant[0]}},
-                                   (match ? difference : sum) ^ {11{!variant[1]}}};
+      window_data[2 * PART * a +: 2 * PART] = {(match ? sum : difference) ^ {PART{variant[0]}},
+                                               (match ? difference : sum) ^ {PART{!variant[1]}}};
     end
     window_write = writing;
     window_address = {variant, held_address};
@@ -800,7 +804,7 @@ module finger_unit
   logic [LANES-1:0][7:0]          group_symbol;
   logic [LANES-1:0]               group_bank;
   logic [LANES-1:0][3:0]          group_flags;
-  logic [LANES-1:0][NA-1:0][63:0] group_data;
+  logic [LANES-1:0][NA-1:0][4*VALUE_BITS-1:0] group_data;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     finger_group #(.VARIANT(VARIANT)) u_group (
@@ -847,7 +851,7 @@ module finger_unit
   logic [LANES-1:0][7:0]         lane_captured_symbol;
   logic [LANES-1:0]              lane_captured_bank;
   logic [LANES-1:0][3:0]         lane_captured_flags;
-  logic [LANES-1:0][NA-1:0][63:0] lane_captured_data;
+  logic [LANES-1:0][NA-1:0][4*VALUE_BITS-1:0] lane_captured_data;
 
   assign drop_clear = combiner_busy == '0 && !(|group_finished) && !(|group_soon);
 
@@ -937,7 +941,7 @@ module finger_unit
   logic [7:0]              capture_symbol;
   logic                    capture_bank;
   logic [3:0]              capture_flags;
-  logic [NA-1:0][63:0]     capture_data;
+  logic [NA-1:0][4*VALUE_BITS-1:0] capture_data;
 
   // the grant is one-hot, so the lane number alone selects the symbol
   logic [LANE_BITS-1:0] capture_lane;
@@ -962,7 +966,7 @@ module finger_unit
   logic [7:0]               held_symbol;
   logic                     held_lane_bank;
   logic [3:0]               held_flags;
-  logic [NA-1:0][63:0]      held_data;
+  logic [NA-1:0][4*VALUE_BITS-1:0] held_data;
   logic [GROUP_BITS:0]      held_group;
   logic                     held_start;
 
@@ -1052,13 +1056,13 @@ module finger_unit
   end
 
   // stage m0: weight and pilot reads; m1: products and pilot sums; m2: finger sum
-  logic [MACS-1:0][31:0]   data1, pilot1;
+  logic [MACS-1:0][2*VALUE_BITS-1:0] data1, pilot1;
   logic                    valid1, valid2, valid3, first1, first2, last1, last2;
   logic                    active1, active2, restart1, add1, launch1, epoch1;
   logic [FINGER_BITS_-1:0] finger1, finger2, finger3;
   logic [7:0]              symbol1, symbol2, symbol3;
   logic [GROUP_BITS-1:0]   group1;
-  logic [MACS-1:0][39:0]   pilot_sum;
+  logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] pilot_sum;
   logic                    job_push;
 
   // The weight address is registered, because the applied bank comes from the
@@ -1069,10 +1073,10 @@ module finger_unit
   always_ff @(posedge clk) begin
     // z = 2 E - S
     for (int m = 0; m < MACS; m++) begin
-      logic [63:0] word;
-      word = held_zero ? '0 : held_data[MACS * int'(held_group[GROUP_BITS-1:0]) + m];
-      data1[m] <= {16'({word[62:48], 1'b0}) - word[31:16], 16'({word[46:32], 1'b0}) - word[15:0]};
-      pilot1[m] <= word[31:0];
+      logic [VALUE_BITS-1:0] early_i, early_q, whole_i, whole_q;
+      {early_i, early_q, whole_i, whole_q} = held_zero ? '0 : held_data[MACS * int'(held_group[GROUP_BITS-1:0]) + m];
+      data1[m] <= {(early_i << 1) - whole_i, (early_q << 1) - whole_q};
+      pilot1[m] <= {whole_i, whole_q};
     end
     valid1 <= held && !rst;
     first1 <= held_group == '0;
@@ -1089,17 +1093,16 @@ module finger_unit
 
   // pilot sums per finger and antenna, and the finished ones for the adaptation
   logic [FINGER_BITS_+GROUP_BITS-1:0] pilot_read_address;
-  logic [MACS-1:0][39:0] pilot_final_word;
+  logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] pilot_final_word;
 
   assign pilot_read_address = {held_finger, held_group[GROUP_BITS-1:0]};
   assign job_push = ADAPT && valid1 && last1 && launch1;
 
-  // Both antennas of a group share one word, so that each memory of 80-bit
-  // words takes three block RAMs rather than two of 40 bits per antenna.
+  // both antennas of a group in one 64-bit word, two block RAMs a memory
   if (ADAPT) begin : pilot_bank
-    logic [MACS-1:0][39:0] open_sum [2 ** (FINGER_BITS_ + GROUP_BITS)];
-    logic [MACS-1:0][39:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
-    logic [MACS-1:0][39:0] running_word;
+    logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] open_sum [2 ** (FINGER_BITS_ + GROUP_BITS)];
+    logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
+    logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] running_word;
 
     // a restart reads zero through the block RAM's output reset
     always_ff @(posedge clk)
@@ -1110,9 +1113,10 @@ module finger_unit
 
     always_comb
       for (int m = 0; m < MACS; m++) begin
-        logic signed [19:0] sum_i, sum_q;
-        sum_i = 20'($signed(pilot1[m][31:16])) + $signed(running_word[m][39:20]);
-        sum_q = 20'($signed(pilot1[m][15:0])) + $signed(running_word[m][19:0]);
+        logic signed [PILOT_SUM_BITS-1:0] sum_i, sum_q;
+        sum_i = PILOT_SUM_BITS'($signed(pilot1[m][2*VALUE_BITS-1:VALUE_BITS]))
+                + $signed(running_word[m][2*PILOT_SUM_BITS-1:PILOT_SUM_BITS]);
+        sum_q = PILOT_SUM_BITS'($signed(pilot1[m][VALUE_BITS-1:0])) + $signed(running_word[m][PILOT_SUM_BITS-1:0]);
         pilot_sum[m] = {sum_i, sum_q};
       end
 
@@ -1130,7 +1134,7 @@ module finger_unit
 
   // the weights leave the block RAM through a fabric register first
   logic [MACS-1:0][35:0]   weight_late;
-  logic [MACS-1:0][31:0]   data_wait, data_late;
+  logic [MACS-1:0][2*VALUE_BITS-1:0] data_wait, data_late;
   logic                    valid_wait, first_wait, last_wait, active_wait;
   logic                    valid_late, first_late, last_late, active_late;
   logic [FINGER_BITS_-1:0] finger_wait, finger_late;
@@ -1155,12 +1159,14 @@ module finger_unit
   end
 
   // conj(w) * z, four real products per antenna
-  logic signed [MACS-1:0][33:0] product_ii, product_qq, product_iq, product_qi;
+  localparam int PRODUCT_BITS = FINGER_WEIGHT_BITS + VALUE_BITS;
+
+  logic signed [MACS-1:0][PRODUCT_BITS-1:0] product_ii, product_qq, product_iq, product_qi;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACS; m++) begin
       logic signed [17:0] weight_i, weight_q;
-      logic signed [15:0] value_i, value_q;
+      logic signed [VALUE_BITS-1:0] value_i, value_q;
       {weight_q, weight_i} = weight_late[m];
       {value_i, value_q} = data_late[m];
       product_ii[m] <= weight_i * value_i;
@@ -1177,18 +1183,18 @@ module finger_unit
   end
 
   // An antenna's two products are added in a register stage of their own, the
-  // pair and the finger's sum in the next. An antenna fits 34 bits, a pair 35
-  // and a finger's output 37.
-  logic signed [MACS-1:0][34:0] antenna_i, antenna_q;
+  // pair and the finger's sum in the next. With z within +-2016 a finger's
+  // output fits 33 bits.
+  logic signed [MACS-1:0][PRODUCT_BITS:0] antenna_i, antenna_q;
   logic                         valid_pair, first_pair, last_pair, active_pair;
   logic [FINGER_BITS_-1:0]      finger_pair;
   logic [7:0]                   symbol_pair;
-  logic signed [37:0]           finger_i, finger_q;
+  logic signed [OUTPUT_BITS-1:0] finger_i, finger_q;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MACS; m++) begin
-      antenna_i[m] <= 35'($signed(product_ii[m])) + 35'($signed(product_qq[m]));
-      antenna_q[m] <= 35'($signed(product_iq[m])) - 35'($signed(product_qi[m]));
+      antenna_i[m] <= (PRODUCT_BITS+1)'($signed(product_ii[m])) + (PRODUCT_BITS+1)'($signed(product_qq[m]));
+      antenna_q[m] <= (PRODUCT_BITS+1)'($signed(product_iq[m])) - (PRODUCT_BITS+1)'($signed(product_qi[m]));
     end
     valid_pair <= valid2 && !rst;
     first_pair <= first2;
@@ -1199,16 +1205,16 @@ module finger_unit
   end
 
   always_ff @(posedge clk) begin
-    logic signed [37:0] term_i, term_q;
+    logic signed [OUTPUT_BITS-1:0] term_i, term_q;
     term_i = '0;
     term_q = '0;
     for (int m = 0; m < MACS; m++) begin
-      term_i = term_i + 38'($signed(antenna_i[m]));
-      term_q = term_q + 38'($signed(antenna_q[m]));
+      term_i = term_i + OUTPUT_BITS'($signed(antenna_i[m]));
+      term_q = term_q + OUTPUT_BITS'($signed(antenna_q[m]));
     end
     if (valid_pair) begin
-      finger_i <= (first_pair ? 38'sd0 : finger_i) + term_i;
-      finger_q <= (first_pair ? 38'sd0 : finger_q) + term_q;
+      finger_i <= (first_pair ? '0 : finger_i) + term_i;
+      finger_q <= (first_pair ? '0 : finger_q) + term_q;
     end
     valid3 <= valid_pair && last_pair && active_pair && !rst;
     finger3 <= finger_pair;
@@ -1242,8 +1248,9 @@ module finger_unit
       job_tail <= job_tail + 1'b1;
     end
 
-  // Operands are at most 20 bits (pilot sums), and no product of the model
-  // exceeds 2^37, so the product is kept in 38 bits and the sums in 42.
+  // Operands reach 19 bits (R - G, the rotation factor and -w_q), and no
+  // product or sum of the model reaches 2^37, so the product is kept in 38
+  // bits and the sums in 42.
   typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_T_I, TO_T_Q, TO_NONE} target_t;
 
   logic signed [19:0] operand_a, operand_b;
@@ -1495,8 +1502,10 @@ module finger_unit
               u_q <= 20'($signed(adapt_word[35:18]));
               u_turn <= 1'b1;
             end
-            if (job_state == JOB_PILOT || !job_first)
-              {v_i, v_q} <= pilot_final_word[int'(job_antenna) % MACS];
+            if (job_state == JOB_PILOT || !job_first) begin
+              v_i <= 20'($signed(pilot_final_word[int'(job_antenna) % MACS][2*PILOT_SUM_BITS-1:PILOT_SUM_BITS]));
+              v_q <= 20'($signed(pilot_final_word[int'(job_antenna) % MACS][PILOT_SUM_BITS-1:0]));
+            end
             latched_antenna <= job_antenna;
             job_antenna <= job_antenna + 1'b1;
             issuing <= 1'b1;

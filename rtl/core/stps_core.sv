@@ -148,7 +148,7 @@ module stps_core
   logic [7:0][SEARCH_WORD_BITS-1:0] buffer_rd_data;
   logic [7:0]        finger_valid;
   logic [7:0][31:0]  finger_time;
-  logic [7:0][19:0]  finger_sample;
+  logic [7:0][FINGER_SAMPLE_BITS-1:0] finger_sample;
 
   for (genvar a = 0; a < 8; a++) begin : antenna
     chip_filter filter (

@@ -86,7 +86,7 @@ def build_case(variant, seed, kind):
                                                         replace=False))
         fingers = 4 if n % 2 == 0 else 2
         for f in range(fingers):
-            case.path(user, delays[f], power=50)
+            case.path(user, delays[f], power=6.25)
             case.record(user, f, finger.ACTION_ASSIGNED, delays[f], LOADED + 41 * n + 7 * f)
         if n == 2:
             case.record(user, 0, finger.ACTION_KEPT, delays[0] + 1, 19_000)

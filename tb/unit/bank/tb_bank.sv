@@ -21,7 +21,7 @@ module tb_bank;
   logic rst_core = 1'b1, rst_finger = 1'b1;
   logic                   sample_valid;
   logic [31:0]            sample_time;
-  logic [159:0]           sample_data;
+  logic [FINGER_WORD_BITS-1:0] sample_data;
   logic                   record_valid, record_ready;
   assign_record_t         record;
   logic [USERS-1:0]       shadow_active;
@@ -45,7 +45,7 @@ module tb_bank;
   finger_bank #(.VARIANT(VARIANT)) dut (.*);
 
   // inputs
-  logic [191:0] samples [MAX_SAMPLES];
+  logic [FINGER_WORD_BITS+31:0] samples [MAX_SAMPLES];
   logic [239:0] records [MAX_RECORDS];
   logic [127:0] events [MAX_EVENTS];
   int sample_count, record_count, event_count, log_file;

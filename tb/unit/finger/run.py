@@ -25,6 +25,8 @@ RTL = ["rtl/pkg/stps_pkg.sv", "rtl/lib/ebr_sdp.sv", "rtl/core/finger_group.sv", 
 START = 3 * params.SAMPLES_PER_FRAME + 1_234
 LMS_STEP = 4
 H16 = np.repeat([1, -1], 8)
+BITS = params.FINGER_BITS
+RAIL = (1 << (BITS - 1)) - 1
 
 
 class Case:
@@ -52,7 +54,7 @@ class Case:
             t += 32
         return t - START
 
-    def path(self, user, delay, power=60):
+    def path(self, user, delay, power=7.5):
         gains = self.rng.normal(size=8) + 1j * self.rng.normal(size=8)
         self.paths.setdefault(user, []).append((delay, power * gains / np.abs(gains)))
 
@@ -67,8 +69,8 @@ class Case:
 
     def samples(self):
         t = START + np.arange(self.count)
-        out = self.rng.normal(scale=90, size=(8, self.count)) \
-            + 1j * self.rng.normal(scale=90, size=(8, self.count))
+        out = self.rng.normal(scale=11, size=(8, self.count)) \
+            + 1j * self.rng.normal(scale=11, size=(8, self.count))
         for user, paths in self.paths.items():
             code_number, offset = self.users[user]
             chips = finger.frame_chips(code_number)
@@ -81,10 +83,10 @@ class Case:
                 value = chips[chip] * ((1 + 1j) + data[frame % 8, chip // 16] * H16[chip % 16]) / 2
                 out += gains[:, None] * value[None, :]
         pairs = np.stack([np.round(out.real), np.round(out.imag)], axis=-1).astype(np.int64)
-        # a few samples on the rails
-        pairs[:, ::997] = 511
-        pairs[:, 5::1009] = -512
-        return np.clip(pairs, -512, 511)
+        # a few samples on the rails, which the chip filter clips symmetrically
+        pairs[:, ::997] = RAIL
+        pairs[:, 5::1009] = -RAIL
+        return np.clip(pairs, -RAIL, RAIL)
 
 
 def build_case(variant, seed):
@@ -141,7 +143,7 @@ def build_case(variant, seed):
         case.user(u, int(case.rng.integers(300, 4_000)))
         delays = case.rng.choice(np.arange(0, top + 1, 3), size=4, replace=False)
         for f, d in enumerate(sorted(int(x) for x in delays)):
-            case.path(u, d, power=30)
+            case.path(u, d, power=3.75)
             case.record(u, f, finger.ACTION_ASSIGNED, d, 11_000 + 37 * u + 11 * f)
 
     # a user of another unit, whose records must be ignored
@@ -171,11 +173,11 @@ def write_inputs(case, folder, corrupt):
         for j in range(case.count):
             word = 0
             for a in range(8):
-                i, q = (int(v) & 0x3FF for v in pairs[a, j])
-                word |= ((i << 10) | q) << (20 * a)
+                i, q = (int(v) & ((1 << BITS) - 1) for v in pairs[a, j])
+                word |= ((i << BITS) | q) << (2 * BITS * a)
             if corrupt and j == case.count // 2:
                 word ^= 1 << 3
-            out.write(f"{(START + j) & 0xFFFFFFFF:08x}{word:040x}\n")
+            out.write(f"{(START + j) & 0xFFFFFFFF:08x}{word:0{4 * BITS}x}\n")
     with open(folder / "records.hex", "w") as out:
         for r in case.records:
             out.write(f"{pack_record(r):060x}\n")

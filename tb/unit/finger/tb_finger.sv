@@ -15,7 +15,7 @@ module tb_finger;
 
   logic           sample_valid, sample_ready;
   logic [31:0]    sample_time;
-  logic [159:0]   sample_data;
+  logic [FINGER_WORD_BITS-1:0] sample_data;
   logic           user_write;
   logic [5:0]     user_index;
   logic [23:0]    user_code;
@@ -32,7 +32,7 @@ module tb_finger;
   finger_unit #(.VARIANT(VARIANT), .UNIT(UNIT), .ADAPT(ADAPT)) dut (.*);
 
   // inputs
-  logic [191:0] samples [MAX_SAMPLES];
+  logic [FINGER_WORD_BITS+31:0] samples [MAX_SAMPLES];
   logic [239:0] records [MAX_RECORDS];
   logic [63:0]  users [64];
   int sample_count, record_count, user_count, log_file;
