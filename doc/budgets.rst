@@ -641,11 +641,11 @@ flip-flops.
   ``ACCUM_COUNT_MIN`` to 5. Its flip-flops exceed the row by the two
   registers each way between the engines and the detector, about 470.
 * The finger unit, by a factor of two. One unit of A with four slots per
-  user takes 5,945 LUT4, 5,378 flip-flops, 24 EBR and 12 multipliers after
-  its rework (13,441, 6,028 and 17 before) against a quarter of the bank's
-  row (2,750, 2,000, 6 and 4). Its despreading reads block-RAM sample
-  windows, which trades distributed RAM for EBR, and four units need more
-  EBR than the device has left (Finger unit, below).
+  user takes 5,341 LUT4, 4,746 flip-flops, 19 EBR and 12 multipliers with
+  7-bit finger samples (5,945, 5,378 and 24 with 10-bit samples) against a
+  quarter of the bank's row (2,750, 2,000, 6 and 4). Its despreading reads
+  block-RAM sample windows, which trades distributed RAM for EBR
+  (Finger unit, below).
 
 The whole design packs as follows (``make synth pack``, and the place logs of
 ``runs/2026-12-22-full-size.md``):
@@ -744,14 +744,16 @@ group finishes its 16 fingers in the 256 cycles of a data symbol and is busy
 every cycle. A unit has 2 groups of 8 antennas in A and 4 of 4 antennas in B,
 and 3 or 6 groups with six slots per user.
 
-Each group reads its own copy of the sample window, 22 bits per antenna, so
-the windows take 2 x 5 EBRs in A and 4 x 3 in B. A turn reads samples back to
+Each group reads its own copy of the sample window, 16 bits per antenna
+(``I + Q`` and ``I - Q`` of a 7-bit sample in 8 bits each), so a window word
+is 128 bits in A and 64 in B, and the windows take 2 x 4 EBRs in A and 4 x 2
+in B. A turn reads samples back to
 ``2r - 60`` and the unit takes at most 15 samples beyond ``2r``, while rounds
 up to three behind may still be read, so 128 samples of each of the four chip
 values fill the 512 words of a block. The code ring takes one EBR in A (8
 users x 32 slots) and two in B (16 x 64), because a turn at delay 1,023 reads
 a code word 33 slots old. The control words of all fingers take one more. A
-unit of A then has 12 EBRs in its front and B 15.
+unit of A then has 10 EBRs in its front and B 11.
 
 The combiner weights a finger's finished symbol with ``NA`` complex products,
 which makes 32 x 8 = 64 x 4 = 256 products in the 256 cycles of a data symbol.
@@ -790,33 +792,43 @@ user sums) was narrowed to the exact widths of the model's arithmetic, with
 one shared rounding shifter, three 42-bit sums instead of six 48-bit ones
 and both antennas of a group in one pilot-sum word
 (``runs/2026-12-22-finger-front.md``, ``runs/2026-12-22-finger-back.md``).
-The figures below are ``synth_ecp5`` of ``finger_unit`` alone at the merge
-of the two halves, with LUT4 counted as the unit table counts it (LUT4, two
-per carry cell, four per distributed RAM).
+The finger samples were then narrowed from 10 to 7 bits, with the despreads,
+pilot sums, finger outputs and user sums narrowed to match
+(``runs/2026-12-23-finger-narrow.md``). The figures below are ``synth_ecp5``
+of ``finger_unit`` alone, with LUT4 counted as the unit table counts it
+(LUT4, two per carry cell, four per distributed RAM). The rows with 10-bit
+samples are the same at the merge of the two halves (a391452) and at
+5170bdd, and the rows with 7-bit samples come from 2c15180.
 
-==========================  =========  ========  ========  ==============
-one unit                    LUT4       FF        EBR       MULT18X18D
-==========================  =========  ========  ========  ==============
-A, 4 slots, before          13,441     6,028     17        12
-A, 4 slots                  5,945      5,378     24        12
-B, 4 slots, before          17,191     6,378     21        12
-B, 4 slots                  6,418      5,367     29        12
-four units of A             23,780     21,512    96        48
-four units of B             25,672     21,468    116       48
-budget row, whole bank      11,000     8,000     24        16
-==========================  =========  ========  ========  ==============
+==============================  =========  ========  ========  ==============
+one unit                        LUT4       FF        EBR       MULT18X18D
+==============================  =========  ========  ========  ==============
+A, 4 slots, before the rework   13,441     6,028     17        12
+A, 4 slots, 10-bit samples      5,945      5,378     24        12
+A, 4 slots, 7-bit samples       5,341      4,746     19        12
+B, 4 slots, before the rework   17,191     6,378     21        12
+B, 4 slots, 10-bit samples      6,418      5,367     29        12
+B, 4 slots, 7-bit samples       5,737      4,823     22        12
+four units of A, 7-bit          21,364     18,984    76        48
+four units of B, 7-bit          22,948     19,292    88        48
+budget row, whole bank          11,000     8,000     24        16
+==============================  =========  ========  ========  ==============
 
-The unit is less than half its former size, but still over its quarter of
-the row in every column, and the row is not raised. In LUT4 the despreading
-takes about 880 (32 sum registers of 16 bits, the sample writer's ``I + Q``
-and ``I - Q`` and its four chip variants), the front's control, code
-generator, loader and records about 1,300, the held symbol of 512 bits about
-830, the combiner's sums about 370, the user sums about 450 and the
-adaptation about 1,900. The multipliers are two combiner lanes of four real
-products and the adaptation's 20 x 20-bit product split into four. In EBR
-the windows take 10 in A and 12 in B, the code ring 1 and 2, the control
-words 1, the weights 3, the open and finished pilot sums 3 each (80-bit
-words in 36-bit blocks) and the user sums 3 and 5.
+The unit is still over its quarter of the row in every column, and the row
+is not raised. At a391452, with 10-bit samples, the despreading took about
+880 LUT4 (32 sum registers of 16 bits, the sample writer's ``I + Q`` and
+``I - Q`` and its four chip variants), the front's control, code generator,
+loader and records about 1,300, the held symbol of 512 bits about 830, the
+combiner's sums about 370, the user sums about 450 and the adaptation about
+1,900. The 7-bit samples make the sum registers 12 bits and the held symbol
+384 bits in A, and they shorten the combiner's products and sums. The
+adaptation keeps its widths, because its operands still reach 19 bits. The
+multipliers are two combiner lanes of four real products and the
+adaptation's 20 x 20-bit product split into four. In EBR the windows take 8
+in A and in B, the code ring 1 and 2, the control words 1, the weights 3,
+the open and finished pilot sums 2 each (both antennas of a group in one
+64-bit word) and the user sums 2 and 4 (72-bit words, 256 of them in A and
+1,024 in B).
 
 The bank still does not fit. ``make synth pack VARIANT=A FINGER_BANK=1`` at
 091ba65 packs the whole design of A at 82,890 LUT4 cells (99%), 56,875

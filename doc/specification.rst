@@ -183,13 +183,14 @@ and the two requantized outputs are
 .. code-block:: text
 
    r[t] = clip7((y[t] + 2^(S-1)) >>> S)         search path, 4 bits
-   f[t] = sat10((y[t] + 2^(S-6)) >>> (S-5))     finger path
+   f[t] = clip63((y[t] + 2^(S-3)) >>> (S-2))    finger path, 7 bits
 
 where ``S`` is ``FILTER_SHIFT`` (default 16), ``>>>`` is an arithmetic shift,
-``sat10`` clips to ``[-512, 511]`` and ``clip7`` clips symmetrically to
-``[-7, 7]``. The search path never takes -8, so that ``I + Q`` and ``Q - I``
+``clip7`` clips symmetrically to ``[-7, 7]`` and ``clip63`` to ``[-63, 63]``.
+The search path never takes -8, so that ``I + Q`` and ``Q - I``
 of any sample, and their negations, stay within the correlator's 5-bit
-operands. ``FILTER_SHIFT`` values below 6 act as 6. ``FILTER_SHIFT`` is meant to be written only while no user is
+operands. The finger path never takes -64 for the same reason, which keeps
+the finger despreads within 12 bits (Fingers, below). ``FILTER_SHIFT`` values below 6 act as 6. ``FILTER_SHIFT`` is meant to be written only while no user is
 active. The search sample ``r[t]`` is in the search sample buffer by
 ``sample_time = t + L + 2``.
 
@@ -735,7 +736,7 @@ Despreading
 ~~~~~~~~~~~
 
 With ``S`` the user's scrambling code, ``h16`` the SF 16 code and ``f_a`` the
-10-bit finger samples, a finger at half-chip delay ``d`` forms on antenna ``a``
+7-bit finger samples, a finger at half-chip delay ``d`` forms on antenna ``a``
 in slot ``s``
 
 .. code-block:: text
@@ -743,10 +744,10 @@ in slot ``s``
    z_a[s]  = sum_{j=0..15} h16(j) * conj(S(16m+j)) * f_a[T + d + 2j]
    pi_a[s] = sum_{j=0..15}          conj(S(16m+j)) * f_a[T + d + 2j]
 
-Both are exact and fit 16 bits per component. The antennas are all eight in A
-and ``4e`` to ``4e + 3`` in B, with ``e = u div 32``. Pilot symbol ``k`` of
-the user frame is the sum of ``pi`` over data symbols ``16k`` to ``16k + 15``,
-exact in 20 bits. Pilot symbols restart at ``m = 0`` of each user frame, and
+Both are exact and fit 12 bits per component (see Widths below). The
+antennas are all eight in A and ``4e`` to ``4e + 3`` in B, with
+``e = u div 32``. Pilot symbol ``k`` of the user frame is the sum of ``pi``
+over data symbols ``16k`` to ``16k + 15``, exact in 16 bits. Pilot symbols restart at ``m = 0`` of each user frame, and
 data symbols 3,120 to 3,124 enter no pilot sum while their data is despread as
 usual.
 
@@ -759,7 +760,7 @@ assignment loads ``w_a = 64 * c_a`` from the record's 10-bit steering weights
 
 .. code-block:: text
 
-   G = sat18((sum_a conj(w_a) * p_a) >>> 16)            per component
+   G = sat18((sum_a conj(w_a) * p_a) >>> 13)            per component
 
 A new finger first turns its weights to the pilot phase, with the first pilot
 symbol that starts at or after the assignment. With ``c = (1 - j) * G`` and
@@ -783,13 +784,16 @@ needed.
 
    e = R - G
    E = sum_a (p_a_re^2 + p_a_im^2)
-   N = max(bitlength(E), 16) + LMS_STEP - 16
+   N = max(bitlength(E), 13) + LMS_STEP - 13
    w_a = sat18(w_a + (p_a * conj(e)) >>> N)
 
-This step moves ``G`` by between half and all of ``e * 2^-LMS_STEP``.
-``LMS_STEP`` is 4 bits, 0 to 15, default 4. The floor of 16 on the bit length
-only matters for pilot sums that are nearly zero, for example from a blanked
-group, and keeps their step small.
+This step moves ``G`` by between half and all of ``e * 2^-LMS_STEP``,
+because it changes ``G`` by ``E * e / 2^(N + 13)`` and ``E`` lies between
+``2^(bitlength(E) - 1)`` and ``2^bitlength(E)``. The 13 in ``N`` is therefore
+the shift of ``G``, and the two must change together. ``LMS_STEP`` is
+4 bits, 0 to 15, default 4. The floor of 13 on the bit length only matters
+for pilot sums that are nearly zero, for example from a blanked group, and
+keeps their step small and ``N`` at or above zero.
 
 Weights computed from the pilot symbol that ends in slot ``s`` apply to the
 data from slot ``s + 17`` on, and the next pilot step always starts from the
@@ -799,25 +803,62 @@ slot at which its rotated weights apply.
 
 For example, a finger weight of ``(1000, 0)`` on a single antenna with a pilot
 output ``G = (0, 4096)`` gives ``c = (4096, 4096)``, ``N = 25`` and new
-weights ``(500, 500)``. An LMS step with ``p = (3000, 4000)``,
-``G = (4000, 4096)`` and ``LMS_STEP = 4`` gives ``E = 25,000,000``, ``N = 13``
-and moves ``(1000, 0)`` to ``(1035, 47)``.
+weights ``(500, 500)``. An LMS step with ``p = (375, 500)``,
+``G = (4000, 4096)`` and ``LMS_STEP = 4`` gives ``e = (96, 0)``,
+``E = 390,625`` (19 bits), ``N = 10`` and moves ``(1000, 0)`` to
+``(1035, 47)``.
 
 Combining and soft symbols
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A finger's output in slot ``s`` is ``y[s] = sum_a conj(w_a) * z_a[s]`` with
-the weights that apply in that slot, exact in 37 bits. The soft symbol of the
+the weights that apply in that slot, exact in 33 bits. The soft symbol of the
 user is
 
 .. code-block:: text
 
-   q[s] = sat16((sum over active fingers of y[s]) >>> 13)     per component
+   q[s] = sat16((sum over active fingers of y[s]) >>> 10)     per component
 
 At convergence each finger gives about 2,048 per component and data bit, so
 four fingers leave room for noise within 16 bits. A user without an active
 finger has zero soft symbols. The soft symbols leave in type 0x20 blocks as
 given in the interface document.
+
+Widths
+~~~~~~
+
+The finger samples are 7 bits. With the stimulus generator's noise of 200 rms
+per component on a 12-bit input and the default ``FILTER_SHIFT`` of 16, the
+samples carry about 9.3 LSB rms, so the clip at 63 lies 6.8 times the rms
+above zero. Rounding to 7 bits adds 1/12 LSB squared, about 0.1% of that
+noise power. The pilot shift of 13 and the soft-symbol shift of 10 are
+matched to this sample scale, so that the weights keep the scale of the
+loaded weights ``64 c`` and ``q`` the scale given above.
+
+Every other width follows from the clip at 63, in which ``I + Q`` and
+``I - Q`` of one sample stay within +-126. Each is an exact bound of the
+arithmetic above.
+
+===========================================  ==========================  ======
+value                                        largest magnitude           bits
+===========================================  ==========================  ======
+``conj(c) f`` of one chip, per component     2 x 63 = 126                8
+``z`` and ``pi``, 16 chips                   16 x 126 = 2,016            12
+pilot sum ``p``, 16 data symbols             16 x 2,016 = 32,256         16
+``E``, 8 antennas                            16 x 32,256^2 < 2^34        34
+``sum_a conj(w_a) p_a`` before the shift     16 x 2^17 x 32,256 < 2^36   37
+finger output ``y``, 8 antennas              16 x 2^17 x 2,016 < 2^32    33
+sum of six fingers' ``y``                    6 x 2^32 < 2^35             36
+===========================================  ==========================  ======
+
+Here 2^17 bounds an 18-bit weight, and a product ``conj(w) v`` has two real
+products per component, which gives the factor 16 for eight antennas. Six
+fingers cover the soft-handover slots of a user (``SLOTS_PER_USER`` 6).
+If the sample could take -64, one chip could give 128 and ``z`` could reach
+2,048, which does not fit 12 bits. The adaptation's operands reach 19 bits
+(``R - G`` up to 4,096 + 2^17, the rotation factor ``G_re + G_im`` up to
+2^18 and ``-w_q`` up to 2^17), so the RTL cannot take them whole into one
+18 x 18 multiplier.
 
 Records at the finger bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -983,11 +1024,11 @@ name                        value  use
 ==========================  =====  =============================================
 ``FINGER_WEIGHT_BITS``      18     weights
 ``WEIGHT_LOAD_SHIFT``       6      steering weight to finger weight
-``PILOT_SHIFT``             16     pilot output ``G``
+``PILOT_SHIFT``             13     pilot output ``G`` and LMS normalization
 ``PILOT_BITS``              18     pilot output ``G``
 ``REFERENCE_BITS``          12     LMS reference 4,096 per component
 ``ROTATE_FLOOR``            12     least bit length in the rotation
-``SYMBOL_SHIFT``            13     soft symbol
+``SYMBOL_SHIFT``            10     soft symbol
 ``SOFT_BITS``               16     soft symbol
 ``LMS_STEP_MAX``            15     largest ``LMS_STEP``
 ==========================  =====  =============================================
