@@ -830,11 +830,22 @@ the open and finished pilot sums 2 each (both antennas of a group in one
 64-bit word) and the user sums 2 and 4 (72-bit words, 256 of them in A and
 1,024 in B).
 
-The bank still does not fit. ``make synth pack VARIANT=A FINGER_BANK=1`` at
-091ba65 packs the whole design of A at 82,890 LUT4 cells (99%), 56,875
-flip-flops (67%), 221 EBRs (106%) and 144 multipliers (92%), against
-121,343 LUT4 cells (145%) with the former units. ``make full`` therefore
-still builds the core without the bank (``FINGER_BANK=0``).
+The bank still does not fit well enough to route. ``make synth pack
+FINGER_BANK=1`` packs the whole design as follows, with 10-bit samples at
+5170bdd (the same as at 091ba65 in A) and with 7-bit samples at 2c15180.
+
+==================  =================  =================  =================  =================
+pack                A, 10-bit          A, 7-bit           B, 10-bit          B, 7-bit
+==================  =================  =================  =================  =================
+LUT4 cells          82,890 (99%)       80,219 (95%)       84,357 (100.9%)    81,944 (97%)
+flip-flops          56,875 (67%)       54,203 (64%)       56,559 (67%)       54,239 (64%)
+EBR                 221 (106%)         201 (96%)          244 (117%)         216 (103%)
+multipliers         144 (92%)          144 (92%)          108 (69%)          108 (69%)
+==================  =================  =================  =================  =================
+
+A now passes the pack check, but at 95% of the LUT4 cells it would not
+route, and B is still 8 EBRs over. ``make full`` therefore still builds the
+core without the bank (``FINGER_BANK=0``).
 
 Alone, ``make ooc UNIT=finger_unit VARIANT=A OOC_TARGET=107`` at a391452
 reaches 105.34, 104.56, 105.40 and 106.52 MHz on seeds 1 to 4, so it meets

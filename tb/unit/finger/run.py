@@ -38,6 +38,7 @@ class Case:
         self.users = {}
         self.paths = {}
         self.records = []
+        self.rails = []
 
     def user(self, number, frame_position):
         """A user whose frame stands at frame_position samples at START."""
@@ -86,7 +87,21 @@ class Case:
         # a few samples on the rails, which the chip filter clips symmetrically
         pairs[:, ::997] = RAIL
         pairs[:, 5::1009] = -RAIL
-        return np.clip(pairs, -RAIL, RAIL)
+        pairs = np.clip(pairs, -RAIL, RAIL)
+        # Windows in which every antenna is RAIL times one user's code, turned by
+        # factor, so that the despreads and pilot sums of its fingers at the
+        # path's delay and the one above reach the ends of their widths.
+        for user, delay, first, length, factor in self.rails:
+            code_number, offset = self.users[user]
+            chips = finger.frame_chips(code_number)
+            chips = chips[:, 0] + 1j * chips[:, 1]
+            window = np.arange(first, first + length)
+            chip = ((START + window - offset - delay) % params.SAMPLES_PER_FRAME) // 2
+            turn = H16[chip % 16] if factor == "data" else factor
+            value = RAIL * chips[chip] * turn
+            pairs[:, window, 0] = value.real.astype(np.int64)
+            pairs[:, window, 1] = value.imag.astype(np.int64)
+        return pairs
 
 
 def build_case(variant, seed):
@@ -110,6 +125,9 @@ def build_case(variant, seed):
     case.record(0, 2, finger.ACTION_ASSIGNED, 100, 14_000)
     case.record(0, 3, finger.ACTION_RELEASED, 0, 15_000)
     case.record(0, 3, finger.ACTION_ASSIGNED, 7, 19_500)
+
+    # user 0 on the rails: data despreads of +2,016 and pilot sums of +-32,256
+    case.rails += [(0, 40, 5_000, 1_100, "data"), (0, 40, 6_200, 1_100, 1j), (0, 40, 7_400, 1_100, -1)]
 
     # user 3: the code loader starts it in the middle of its frame, and the
     # frame wraps during the run
