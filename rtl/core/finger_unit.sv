@@ -1262,6 +1262,18 @@ module finger_unit
   logic               u_turn;
   logic [5:0]         shift;
 
+  // LMS_STEP - PILOT_SHIFT is registered, and the floors are tested on the
+  // sum rather than on its bit length, to keep the path from the energy into
+  // the shift short; with a floor of 13 it held the unit to 96 MHz. LMS_STEP
+  // changes only at a commit, where the specification allows either step.
+  // E stays below 2^34 and |G|^2 at most 2^35, so 36 bits hold either.
+  localparam int ENERGY_BITS = 36;
+
+  logic [5:0] lms_offset;
+
+  always_ff @(posedge clk)
+    lms_offset <= 6'(lms_step) - 6'(PILOT_SHIFT);
+
   function automatic logic [5:0] bit_length(logic [40:0] value);
     bit_length = '0;
     for (int b = 0; b < 41; b++)
@@ -1532,17 +1544,17 @@ module finger_unit
             4'd1: v_i <= 20'(out_word);
             4'd2: v_q <= 20'(out_word);
             4'd7: begin
-              length = bit_length(sum_e[40:0]);
+              length = bit_length(41'(sum_e[ENERGY_BITS-1:0]));
               if (job_first) begin
                 v_i <= v_i + v_q;
                 v_q <= v_q - v_i;
-                shift <= (length < 6'(ROTATE_FLOOR) ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
+                shift <= (sum_e[ENERGY_BITS-1:ROTATE_FLOOR] == '0 ? 6'(ROTATE_FLOOR) : length)
+                         - 6'(REFERENCE_BITS);
               end else begin
                 u_i <= 20'(1 << REFERENCE_BITS) - v_i;
                 u_q <= 20'(1 << REFERENCE_BITS) - v_q;
                 u_negative <= v_q - 20'(1 << REFERENCE_BITS);
-                shift <= (length < 6'(PILOT_SHIFT) ? 6'(PILOT_SHIFT) : length) + 6'(lms_step)
-                         - 6'(PILOT_SHIFT);
+                shift <= (sum_e[ENERGY_BITS-1:PILOT_SHIFT] == '0 ? 6'(PILOT_SHIFT) : length) + lms_offset;
               end
               job_state <= JOB_UPDATE;
               job_antenna <= '0;
