@@ -641,7 +641,7 @@ flip-flops.
   ``ACCUM_COUNT_MIN`` to 5. Its flip-flops exceed the row by the two
   registers each way between the engines and the detector, about 470.
 * The finger unit, by a factor of two. One unit of A with four slots per
-  user takes 5,341 LUT4, 4,746 flip-flops, 19 EBR and 12 multipliers with
+  user takes 5,366 LUT4, 4,745 flip-flops, 19 EBR and 12 multipliers with
   7-bit finger samples (5,945, 5,378 and 24 with 10-bit samples) against a
   quarter of the bank's row (2,750, 2,000, 6 and 4). Its despreading reads
   block-RAM sample windows, which trades distributed RAM for EBR
@@ -798,19 +798,19 @@ pilot sums, finger outputs and user sums narrowed to match
 of ``finger_unit`` alone, with LUT4 counted as the unit table counts it
 (LUT4, two per carry cell, four per distributed RAM). The rows with 10-bit
 samples are the same at the merge of the two halves (a391452) and at
-5170bdd, and the rows with 7-bit samples come from 2c15180.
+5170bdd, and the rows with 7-bit samples come from a4fcdfc.
 
 ==============================  =========  ========  ========  ==============
 one unit                        LUT4       FF        EBR       MULT18X18D
 ==============================  =========  ========  ========  ==============
 A, 4 slots, before the rework   13,441     6,028     17        12
 A, 4 slots, 10-bit samples      5,945      5,378     24        12
-A, 4 slots, 7-bit samples       5,341      4,746     19        12
+A, 4 slots, 7-bit samples       5,366      4,745     19        12
 B, 4 slots, before the rework   17,191     6,378     21        12
 B, 4 slots, 10-bit samples      6,418      5,367     29        12
-B, 4 slots, 7-bit samples       5,737      4,823     22        12
-four units of A, 7-bit          21,364     18,984    76        48
-four units of B, 7-bit          22,948     19,292    88        48
+B, 4 slots, 7-bit samples       5,868      4,822     22        12
+four units of A, 7-bit          21,464     18,980    76        48
+four units of B, 7-bit          23,472     19,288    88        48
 budget row, whole bank          11,000     8,000     24        16
 ==============================  =========  ========  ========  ==============
 
@@ -832,18 +832,19 @@ the open and finished pilot sums 2 each (both antennas of a group in one
 
 The bank still does not fit well enough to route. ``make synth pack
 FINGER_BANK=1`` packs the whole design as follows, with 10-bit samples at
-5170bdd (the same as at 091ba65 in A) and with 7-bit samples at 2c15180.
+5170bdd (the same as at 091ba65 in A) and with 7-bit samples at a4fcdfc.
+The percentages are those that the pack check prints.
 
 ==================  =================  =================  =================  =================
 pack                A, 10-bit          A, 7-bit           B, 10-bit          B, 7-bit
 ==================  =================  =================  =================  =================
-LUT4 cells          82,890 (99%)       80,219 (95%)       84,357 (100.9%)    81,944 (97%)
-flip-flops          56,875 (67%)       54,203 (64%)       56,559 (67%)       54,239 (64%)
-EBR                 221 (106%)         201 (96%)          244 (117%)         216 (103%)
+LUT4 cells          82,890 (99%)       80,462 (96%)       84,357 (over)      81,945 (97%)
+flip-flops          56,875 (67%)       54,189 (64%)       56,559 (67%)       54,225 (64%)
+EBR                 221 (over)         201 (96%)          244 (over)         216 (over)
 multipliers         144 (92%)          144 (92%)          108 (69%)          108 (69%)
 ==================  =================  =================  =================  =================
 
-A now passes the pack check, but at 95% of the LUT4 cells it would not
+A now passes the pack check, but at 96% of the LUT4 cells it would not
 route, and B is still 8 EBRs over. ``make full`` therefore still builds the
 core without the bank (``FINGER_BANK=0``).
 
@@ -853,7 +854,11 @@ reaches 105.34, 104.56, 105.40 and 106.52 MHz on seeds 1 to 4, so it meets
 to 2.3% on every seed. Each seed ends in the combiner's read-modify-write of
 the finger state in a symbol's first cycle, from ``held_start`` or
 ``held_finger`` through the state's distributed RAM and the weight switch's
-symbol compare into the RAM's write data. With six slots per user
+symbol compare into the RAM's write data. With 7-bit samples at a4fcdfc
+it reaches 105.65, 102.63, 104.98 and 111.79 MHz, and the same
+read-modify-write ends seeds 1 to 3. The pilot shift of 13 first put the LMS
+shift's floor and step on the critical path (95.47 to 101.88 MHz at
+2c15180), which a4fcdfc moved off it. With six slots per user
 (``OOC_PARAMS="SLOTS_PER_USER=6"`` at f9261bd) one unit of A takes 6,939
 LUT4, 6,008 flip-flops, 30 EBRs and 12 multipliers and reaches 85.39, 84.14,
 97.68 and 97.24 MHz, limited by the same read-modify-write and by the finger

@@ -836,8 +836,8 @@ matched to this sample scale, so that the weights keep the scale of the
 loaded weights ``64 c`` and ``q`` the scale given above.
 
 Every other width follows from the clip at 63, in which ``I + Q`` and
-``I - Q`` of one sample stay within +-126. Each is an exact bound of the
-arithmetic above.
+``I - Q`` of one sample stay within +-126. Each width holds the largest value
+that the arithmetic above can reach.
 
 ===========================================  ==========================  ======
 value                                        largest magnitude           bits
