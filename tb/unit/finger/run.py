@@ -25,6 +25,8 @@ RTL = ["rtl/pkg/stps_pkg.sv", "rtl/lib/ebr_sdp.sv", "rtl/core/finger_group.sv", 
 START = 3 * params.SAMPLES_PER_FRAME + 1_234
 LMS_STEP = 4
 H16 = np.repeat([1, -1], 8)
+BITS = params.FINGER_BITS
+RAIL = (1 << (BITS - 1)) - 1
 
 
 class Case:
@@ -36,6 +38,7 @@ class Case:
         self.users = {}
         self.paths = {}
         self.records = []
+        self.rails = []
 
     def user(self, number, frame_position):
         """A user whose frame stands at frame_position samples at START."""
@@ -52,7 +55,7 @@ class Case:
             t += 32
         return t - START
 
-    def path(self, user, delay, power=60):
+    def path(self, user, delay, power=7.5):
         gains = self.rng.normal(size=8) + 1j * self.rng.normal(size=8)
         self.paths.setdefault(user, []).append((delay, power * gains / np.abs(gains)))
 
@@ -67,8 +70,8 @@ class Case:
 
     def samples(self):
         t = START + np.arange(self.count)
-        out = self.rng.normal(scale=90, size=(8, self.count)) \
-            + 1j * self.rng.normal(scale=90, size=(8, self.count))
+        out = self.rng.normal(scale=11, size=(8, self.count)) \
+            + 1j * self.rng.normal(scale=11, size=(8, self.count))
         for user, paths in self.paths.items():
             code_number, offset = self.users[user]
             chips = finger.frame_chips(code_number)
@@ -81,10 +84,24 @@ class Case:
                 value = chips[chip] * ((1 + 1j) + data[frame % 8, chip // 16] * H16[chip % 16]) / 2
                 out += gains[:, None] * value[None, :]
         pairs = np.stack([np.round(out.real), np.round(out.imag)], axis=-1).astype(np.int64)
-        # a few samples on the rails
-        pairs[:, ::997] = 511
-        pairs[:, 5::1009] = -512
-        return np.clip(pairs, -512, 511)
+        # a few samples on the rails, which the chip filter clips symmetrically
+        pairs[:, ::997] = RAIL
+        pairs[:, 5::1009] = -RAIL
+        pairs = np.clip(pairs, -RAIL, RAIL)
+        # Windows in which every antenna is RAIL times one user's code, turned by
+        # factor, so that the despreads and pilot sums of its fingers at the
+        # path's delay and the one above reach the ends of their widths.
+        for user, delay, first, length, factor in self.rails:
+            code_number, offset = self.users[user]
+            chips = finger.frame_chips(code_number)
+            chips = chips[:, 0] + 1j * chips[:, 1]
+            window = np.arange(first, first + length)
+            chip = ((START + window - offset - delay) % params.SAMPLES_PER_FRAME) // 2
+            turn = H16[chip % 16] if factor == "data" else factor
+            value = RAIL * chips[chip] * turn
+            pairs[:, window, 0] = value.real.astype(np.int64)
+            pairs[:, window, 1] = value.imag.astype(np.int64)
+        return pairs
 
 
 def build_case(variant, seed):
@@ -108,6 +125,9 @@ def build_case(variant, seed):
     case.record(0, 2, finger.ACTION_ASSIGNED, 100, 14_000)
     case.record(0, 3, finger.ACTION_RELEASED, 0, 15_000)
     case.record(0, 3, finger.ACTION_ASSIGNED, 7, 19_500)
+
+    # user 0 on the rails: data despreads of +2,016 and pilot sums of +-32,256
+    case.rails += [(0, 40, 5_000, 1_100, "data"), (0, 40, 6_200, 1_100, 1j), (0, 40, 7_400, 1_100, -1)]
 
     # user 3: the code loader starts it in the middle of its frame, and the
     # frame wraps during the run
@@ -141,7 +161,7 @@ def build_case(variant, seed):
         case.user(u, int(case.rng.integers(300, 4_000)))
         delays = case.rng.choice(np.arange(0, top + 1, 3), size=4, replace=False)
         for f, d in enumerate(sorted(int(x) for x in delays)):
-            case.path(u, d, power=30)
+            case.path(u, d, power=3.75)
             case.record(u, f, finger.ACTION_ASSIGNED, d, 11_000 + 37 * u + 11 * f)
 
     # a user of another unit, whose records must be ignored
@@ -171,11 +191,11 @@ def write_inputs(case, folder, corrupt):
         for j in range(case.count):
             word = 0
             for a in range(8):
-                i, q = (int(v) & 0x3FF for v in pairs[a, j])
-                word |= ((i << 10) | q) << (20 * a)
+                i, q = (int(v) & ((1 << BITS) - 1) for v in pairs[a, j])
+                word |= ((i << BITS) | q) << (2 * BITS * a)
             if corrupt and j == case.count // 2:
                 word ^= 1 << 3
-            out.write(f"{(START + j) & 0xFFFFFFFF:08x}{word:040x}\n")
+            out.write(f"{(START + j) & 0xFFFFFFFF:08x}{word:0{4 * BITS}x}\n")
     with open(folder / "records.hex", "w") as out:
         for r in case.records:
             out.write(f"{pack_record(r):060x}\n")
