@@ -1620,17 +1620,32 @@ module finger_unit
   localparam int SUM_DEPTH = USERS * SUM_SLOTS;
   localparam int SUM_ADDRESS = USER_BITS + SLOT_BITS;
 
-  logic [2*SUM_BITS-1:0]  sums [SUM_DEPTH];
-  logic [2*SUM_BITS-1:0]  sum_raw, sum_read, sum_now;
-  logic [SUM_ADDRESS-1:0] sum_read_address, sum_write_address, address4, address5;
-  logic [2*SUM_BITS-1:0]  sum_write_data;
-  logic                   sum_write;
-  logic                   add4, send4, add5, send5;
-  logic signed [SUM_BITS-1:0] add_i4, add_q4, add_i5, add_q5;
-  logic [SUM_ADDRESS-1:0] sweep_address;
-  logic [1:0]             written;
-  logic [1:0][SUM_ADDRESS-1:0] written_address;
-  logic [1:0][2*SUM_BITS-1:0]  written_data;
+  // Up to 256 entries, I and Q are two words of SUM_BITS, read and written in
+  // consecutive cycles, because 512 words of 36 bits are one block and 256 of
+  // 72 bits are two. A deeper memory uses the narrower block shapes, in which
+  // both layouts take the same blocks, so it keeps I and Q in one word.
+  localparam int SUM_PARTS = SUM_DEPTH <= 256 ? 2 : 1;
+  localparam int SUM_WORD = 2 * SUM_BITS / SUM_PARTS;
+  localparam int WORD_ADDRESS = SUM_ADDRESS + SUM_PARTS - 1;
+
+  function automatic logic [WORD_ADDRESS-1:0] word_address(logic [SUM_ADDRESS-1:0] entry, logic part);
+    return WORD_ADDRESS'({entry, part} >> (2 - SUM_PARTS));
+  endfunction
+
+  logic [SUM_WORD-1:0]     sums [SUM_DEPTH * SUM_PARTS];
+  logic [SUM_WORD-1:0]     sum_raw, sum_read, sum_now;
+  logic [SUM_ADDRESS-1:0]  sum_read_address, sum_entry, address4, address5;
+  logic                    second, part4, part5, send_start;
+  logic [WORD_ADDRESS-1:0] sum_word_address, sum_write_address;
+  logic [SUM_WORD-1:0]     sum_write_data;
+  logic                    sum_write;
+  logic                    add4, send4, add5, send5;
+  logic signed [SUM_BITS-1:0] add_i4, add_q4;
+  logic [SUM_WORD-1:0]     add_word5;
+  logic [WORD_ADDRESS-1:0] sweep_address;
+  logic [1:0]              written;
+  logic [1:0][WORD_ADDRESS-1:0] written_address;
+  logic [1:0][SUM_WORD-1:0]     written_data;
 
   // emission schedule: user (round mod 16) * USERS / 16, once per 16 rounds
   logic                 send_pending;
@@ -1649,6 +1664,21 @@ module finger_unit
 
   assign sum_read_address = valid3 ? {USER_BITS'(int'(finger3) / FPU), symbol3[SLOT_BITS-1:0]}
                                    : {send_user, send_slot[SLOT_BITS-1:0]};
+
+  // The Q word of an access takes the port in the cycle after its I word. A
+  // send therefore starts only where no add follows in the next cycle, and
+  // adds never meet a Q word because they are GAP cycles apart.
+  assign second = SUM_PARTS == 2 && (add4 || send4) && !part4;
+  assign sum_entry = second ? address4 : sum_read_address;
+  assign sum_word_address = word_address(sum_entry, second);
+  assign send_start = send_pending && !valid3 && !second && !send_due
+                      && !(SUM_PARTS == 2 && valid_pair && last_pair && active_pair);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && valid3 && second)
+      $error("finger_unit: user-sum add issued on the Q word of another access");
+`endif
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -1670,27 +1700,30 @@ module finger_unit
         send_pending <= 1'b1;
         send_user <= due_user;
         send_slot <= 27'(due_slot_round >> 4) - 27'(LATENCY);
-      end else if (!valid3)
+      end else if (send_start)
         send_pending <= 1'b0;
-      add4 <= valid3;
-      send4 <= !valid3 && send_pending && !send_due;
+      add4 <= second ? add4 : valid3;
+      send4 <= second ? send4 : send_start;
       add5 <= add4;
       send5 <= send4;
       written <= {written[0], sum_write && sweep_done};
     end
 
   always_ff @(posedge clk) begin
-    address4 <= sum_read_address;
-    add_i4 <= SUM_BITS'(finger_i);
-    add_q4 <= SUM_BITS'(finger_q);
+    address4 <= sum_entry;
+    part4 <= second;
+    if (!second) begin
+      add_i4 <= SUM_BITS'(finger_i);
+      add_q4 <= SUM_BITS'(finger_q);
+    end
     send_user4 <= send_user;
     send_slot4 <= send_slot;
     address5 <= address4;
-    add_i5 <= add_i4;
-    add_q5 <= add_q4;
+    part5 <= part4;
+    add_word5 <= SUM_WORD'({add_i4, add_q4} >> (SUM_PARTS == 2 && !part4 ? SUM_BITS : 0));
     send_user5 <= send_user4;
     send_slot5 <= send_slot4;
-    sum_raw <= sums[sum_read_address];
+    sum_raw <= sums[sum_word_address];
     sum_read <= sum_raw;
     written_address <= {written_address[0], sum_write_address};
     written_data <= {written_data[0], sum_write_data};
@@ -1698,14 +1731,15 @@ module finger_unit
 
   always_comb begin
     sum_now = sum_read;
-    if (GAP < 3 && written[1] && written_address[1] == address5)
+    if (GAP < 3 && written[1] && written_address[1] == word_address(address5, part5))
       sum_now = written_data[1];
     sum_write = !sweep_done || add5 || send5;
-    sum_write_address = !sweep_done ? sweep_address : address5;
+    sum_write_address = !sweep_done ? sweep_address : word_address(address5, part5);
     sum_write_data = '0;
     if (sweep_done && add5)
-      sum_write_data = {SUM_BITS'($signed(sum_now[2*SUM_BITS-1:SUM_BITS]) + add_i5),
-                        SUM_BITS'($signed(sum_now[SUM_BITS-1:0]) + add_q5)};
+      for (int k = 0; k < 2 / SUM_PARTS; k++)
+        sum_write_data[SUM_BITS * k +: SUM_BITS] = SUM_BITS'($signed(sum_now[SUM_BITS * k +: SUM_BITS])
+                                                             + $signed(add_word5[SUM_BITS * k +: SUM_BITS]));
   end
 
   always_ff @(posedge clk)
@@ -1728,11 +1762,12 @@ module finger_unit
   logic [26:0]           send_slot6;
   logic [2*SUM_BITS-1:0] sent_sum;
 
+  // the I word of a split entry waits in sent_sum for its Q word
   always_ff @(posedge clk) begin
-    send6 <= send5 && !rst;
+    send6 <= send5 && (SUM_PARTS == 1 || part5) && !rst;
     send_user6 <= send_user5;
     send_slot6 <= send_slot5;
-    sent_sum <= sum_now;
+    sent_sum <= (2*SUM_BITS)'({sent_sum, sum_now});
     soft_valid <= send6 && !rst;
     soft_user <= 6'(FIRST_USER + int'(send_user6));
     soft_slot <= send_slot6;
