@@ -76,7 +76,7 @@ a restart.
 
 The combiner reads the weights of two antennas (2 x 36 bits) in each of its
 cycles, from two memories of 256 x 36 that each fill half a block. A DP16KD
-reads at most 36 bits per cycle: the 512 x 36 shape exists only as a
+reads at most 36 bits per cycle, because the 512 x 36 shape exists only as a
 pseudo dual-port block with one write and one read port, and the true
 dual-port shapes are at most 18 bits a port. One block therefore cannot feed
 the combiner, whatever the write traffic.
@@ -113,8 +113,8 @@ could share the open sums' blocks, which would save 3 EBRs now and 2 after
 the narrowing. The write port has room, because the finished sum can be
 written in place of the open sum in the pilot's last symbol, after which the
 open sum reaches no launch before the next pilot restarts it. The read port
-does not: the adaptation would read where the combiner reads the open sums
-for up to 8 cycles in a row, and a job needs its word within 5 cycles
+does not, because the adaptation would read where the combiner reads the
+open sums for up to 8 cycles in a row, and a job needs its word within 5 cycles
 (pilot pass) or 3 (update pass) of the address change. It would need either
 the job's words fetched ahead into registers (GAP x 80 = 320 flip-flops in
 A, 160 in B) or a job that waits. Neither was done.
@@ -129,8 +129,12 @@ launch. With both lanes of A launching back to back and the adaptation
 idle, the first lane's odd words drain in the four cycles after the second
 lane's launch, and its job reads the first of them four cycles later. A
 dropped symbol that ends a pilot is captured in the free cycles and writes
-as well, which would use up that margin. We did not build it without a
-check that the job never reads a word still in the queue.
+as well, which would use up that margin. With six slots per user the
+launches of one pilot period can fill 12 cycles of every 16, and the queue
+would grow by 8 words a round. The queue itself, 16 words of 48 bits with
+their addresses in distributed RAM, would cost roughly 60 LUT4 per unit (an
+estimate, not built), and LUTs are what the device has least of. We did not
+build it.
 
 ## Figures
 
