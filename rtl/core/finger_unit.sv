@@ -917,11 +917,11 @@ module finger_unit
     logic [7:0] later_symbol;
   } finger_state_t;
 
-  // One read port serves the combiner in a symbol's first cycle and the job's
-  // start and finish in the other cycles, so the state fits distributed RAM.
+  // The job reads the state through the one port of its distributed RAM. The
+  // combiner reads its own copy, kept per lane, in the capture cycle, so that
+  // its read-modify-write in the symbol's first cycle starts from a register.
   finger_state_t finger_state [2 ** FINGER_BITS_];
-  finger_state_t state_word;
-  logic [FINGER_BITS_-1:0] state_address;
+  finger_state_t state_word, captured_state;
 
   localparam int JOB_BITS = FINGER_BITS_ + 9;
   localparam int ANTENNA_BITS = $clog2(NA);
@@ -930,29 +930,35 @@ module finger_unit
   logic [ANTENNA_BITS:0]    job_antenna;
   logic [FINGER_BITS_+GROUP_BITS-1:0] job_pilot_address;
 
-  // capture: pick the lane and hold the symbol; the finger's state is read and
-  // written in the symbol's first cycle of the combiner, from registers
+  // capture: pick the lane and hold the symbol; the finger's state is read now
+  // and written in the symbol's first cycle of the combiner
   logic                    capturing;
   logic [FINGER_BITS_-1:0] capture_finger;
   logic [7:0]              capture_symbol;
   logic                    capture_bank;
   logic [3:0]              capture_flags;
+  logic                    finishing;
   logic [NA-1:0][63:0]     capture_data;
 
   // the grant is one-hot, so the lane number alone selects the symbol
-  logic [LANE_BITS-1:0] capture_lane;
+  logic [LANE_BITS-1:0] capture_lane, finish_lane;
 
   always_comb begin
     capturing = |lane_captured;
+    finishing = |group_finished;
     capture_lane = '0;
-    for (int l = 0; l < LANES; l++)
+    finish_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
       if (lane_captured[l])
         capture_lane = LANE_BITS'(l);
+      if (group_finished[l])
+        finish_lane = LANE_BITS'(l);
+    end
     capture_finger = FINGER_BITS_'(16 * int'(capture_lane) + int'(lane_captured_slot[capture_lane]));
     capture_symbol = lane_captured_symbol[capture_lane];
     capture_bank = lane_captured_bank[capture_lane];
     capture_flags = lane_captured_flags[capture_lane];
-    capture_data = lane_captured_data[capture_lane];
+    capture_data = lane_captured_data[finish_lane];
   end
 
   assign symbol_lost = |lane_lost;
@@ -986,9 +992,9 @@ module finger_unit
     end
 
   // The symbol's few control registers load whenever the combiner is free, so
-  // that their enable does not wait for the grant. The data keep the captured
-  // flag as their enable, with which yosys maps the lane select of B in about
-  // 1,300 fewer LUT4.
+  // that their enable does not wait for the grant. The data load on a group's
+  // finish alone and leave out the drops, whose data the combiner zeroes, so
+  // that the 512 enables wait on no drop or count logic.
   always_ff @(posedge clk)
     if (combiner_free) begin
       held_finger <= capture_finger;
@@ -998,7 +1004,7 @@ module finger_unit
     end
 
   always_ff @(posedge clk)
-    if (capturing)
+    if (finishing)
       held_data <= capture_data;
 
   finger_state_t           seen, kept;
@@ -1006,7 +1012,7 @@ module finger_unit
   logic [7:0]              since_switch;
 
   always_comb begin
-    seen = state_word;
+    seen = captured_state;
     kept = seen;
     if (held_flags[2]) begin
       kept.epoch = !seen.epoch;
@@ -1055,7 +1061,8 @@ module finger_unit
   logic [MACS-1:0][31:0]   data1, pilot1;
   logic                    valid1, valid2, valid3, first1, first2, last1, last2;
   logic                    active1, active2, restart1, add1, launch1, epoch1;
-  logic [FINGER_BITS_-1:0] finger1, finger2, finger3;
+  logic [FINGER_BITS_-1:0] finger1, finger2;
+  logic [USER_BITS-1:0]    user3;
   logic [7:0]              symbol1, symbol2, symbol3;
   logic [GROUP_BITS-1:0]   group1;
   logic [MACS-1:0][39:0]   pilot_sum;
@@ -1211,7 +1218,7 @@ module finger_unit
       finger_q <= (first_pair ? 38'sd0 : finger_q) + term_q;
     end
     valid3 <= valid_pair && last_pair && active_pair && !rst;
-    finger3 <= finger_pair;
+    user3 <= user_of(finger_pair);
     symbol3 <= symbol_pair;
   end
 
@@ -1571,15 +1578,57 @@ module finger_unit
     end
   end
 
-  // one port: the combiner's first cycle, otherwise the job's start or finish
-  assign state_address = held_start ? held_finger : job_finger;
-  assign state_word = finger_state[state_address];
+  // state writes: the combiner's first cycle, otherwise the job's finish
+  logic                    state_write, job_write;
+  logic [FINGER_BITS_-1:0] state_write_address;
+  finger_state_t           state_write_data;
+
+  assign job_write = ADAPT && job_post && done_seen.epoch == job_epoch;
+  assign state_write = (ADAPT && held_start) || job_write;
+  assign state_write_address = held_start ? held_finger : job_finger;
+  assign state_write_data = held_start ? kept : done_kept;
+  assign state_word = finger_state[job_finger];
 
   always_ff @(posedge clk)
-    if (ADAPT && held_start)
-      finger_state[held_finger] <= kept;
-    else if (ADAPT && job_post && done_seen.epoch == job_epoch)
-      finger_state[job_finger] <= done_kept;
+    if (state_write)
+      finger_state[state_write_address] <= state_write_data;
+
+  // The combiner's copy is read a cycle before its own write. Captures are GAP
+  // cycles apart, so only a job can write in the capture cycle, and a job's
+  // write of the captured finger is forwarded. Each lane reads its 16 fingers
+  // at its own slot. The lane is chosen from the finishes and waiting drops
+  // alone, without the combiner's count, because a capture takes the finishing
+  // group if there is one and otherwise the first waiting drop.
+  finger_state_t [LANES-1:0] lane_state;
+  logic [LANE_BITS-1:0]      read_lane;
+  logic [FINGER_BITS_-1:0]   read_finger;
+
+  always_comb begin
+    read_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--)
+      if (drop_waiting[l])
+        read_lane = LANE_BITS'(l);
+    for (int l = 0; l < LANES; l++)
+      if (group_finished[l])
+        read_lane = LANE_BITS'(l);
+    read_finger = FINGER_BITS_'(16 * int'(read_lane) + int'(lane_captured_slot[read_lane]));
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : state_lane
+    finger_state_t copy [16];
+
+    always_ff @(posedge clk)
+      if (state_write && int'(state_write_address) / 16 == l)
+        copy[state_write_address[3:0]] <= state_write_data;
+
+    assign lane_state[l] = copy[lane_captured_slot[l]];
+  end
+
+  always_ff @(posedge clk)
+    if (job_write && job_finger == read_finger)
+      captured_state <= done_kept;
+    else
+      captured_state <= lane_state[read_lane];
 
   // weight writes: records, or the adaptation with records in its own copy
   always_comb begin
@@ -1647,7 +1696,7 @@ module finger_unit
     due_slot_round = round_now - 31'(chip_offset[due_user][3:0]);
   end
 
-  assign sum_read_address = valid3 ? {USER_BITS'(int'(finger3) / FPU), symbol3[SLOT_BITS-1:0]}
+  assign sum_read_address = valid3 ? {user3, symbol3[SLOT_BITS-1:0]}
                                    : {send_user, send_slot[SLOT_BITS-1:0]};
 
   always_ff @(posedge clk)
