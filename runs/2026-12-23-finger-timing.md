@@ -145,8 +145,11 @@ its budget share. The divider's carry cells are gone from the six-slot build.
 | `tb_soft_users` | PASS, 594 frames, 382 s | PASS, 673 frames, 206 s |
 | `tb_finger_reset` | PASS, 507 frames, 186 s | PASS, 513 frames, 155 s |
 | `tb_soft_upper` | not a case of A | PASS, 364 frames, 236 s |
+| `tb_soft_pause` | PASS, 418 frames, 124 s | PASS, 335 frames, 108 s |
+| `tb_basic` | PASS, 301 frames, 65 s | PASS, 109 frames, 54 s |
 
-The top-level cases ran with `tb/top/run_case.py ... --jobs 2`. A first launch
+The top-level cases ran with `tb/top/run_case.py`, the last two with
+`--jobs 1` and four at a time, the others with `--jobs 2`. A first launch
 of the B cases beside those of A left no log for `tb_soft_users` and
 `tb_finger_reset` (the latter returned 1). Both were launched again on their
 own and passed, and the cause of the first failure was not found.
@@ -162,6 +165,5 @@ address but not a user with more than four active fingers.
 
 ## Not run
 
-No full-size build was made. `tb_soft_pause` and `tb_basic` were not run, and
-neither was the bank bench with six slots. The README's known issue on the
+No full-size build was made, and the bank bench was not run with six slots. The README's known issue on the
 finger unit's timing still gives the figures before this change.
