@@ -29,11 +29,11 @@ No run had a hold violation.
 
 ### Finger state read-modify-write
 
-Every seed of A before the change, three of
-B and two of A with six slots ended here. In a symbol's first cycle the
-combiner read the finger state through the shared port's address multiplexer,
-updated it (the switch test is an 8-bit subtraction) and wrote it back into
-the same distributed RAM, all in one cycle. From seed 2 of A at 5170bdd:
+Every seed of A before the change, three of B and two of A with six slots
+ended here. In a symbol's first cycle the combiner read the finger state
+through the shared port's address multiplexer, updated it (the switch test is
+an 8-bit subtraction) and wrote it back into the same distributed RAM, all in
+one cycle. From seed 2 of A at 5170bdd:
 
     Info:   clk-to-q  0.40  0.40 Source held_start_TRELLIS_FF_Q.Q
     Info:      logic  0.18  1.98 Source state_address_LUT4_Z_1.F
@@ -67,25 +67,23 @@ variants, for example at user 5 slot 9,866 in A and user 13 slots 10,079 to
 
 ### Division by six into the user-sum address
 
-Seeds 1 and 2 of A with six
-slots ended here. `finger3 / FPU` became a divider of 46 logic steps, mostly
-carry cells, ending at the user-sum block RAM's address (11.89 ns on seed 2).
-The combiner's last stage now registers `user_of(finger_pair)`, the
-comparison table that the code ring's address already uses, and the address
-takes that register (`user3`).
+Seeds 1 and 2 of A with six slots ended here. `finger3 / FPU` became a divider
+of 46 logic steps, mostly carry cells, ending at the user-sum block RAM's
+address (11.89 ns on seed 2). The combiner's last stage now registers
+`user_of(finger_pair)`, the comparison table that the code ring's address
+already uses, and the address takes that register (`user3`).
 
 ### Capture enable of the held symbol
 
-With the first two fixes in the working
-tree, A with six slots reached 100.36, 99.55, 108.31 and 98.96 MHz. Every path
-ran from `combiner_busy` and the groups' finish signals through the drop
-select into `capturing`, and from there into the enables of the 512 held data
-flip-flops or into the combiner's counters, with 7.4 to 8.3 ns of routing and
-under 2.4 ns of logic. The held data now load on any group's finish. A drop's
-data are never used, because the combiner zeroes them through `held_zero`, so
-their enable and lane select no longer depend on the drop or count logic.
-In the working tree, A with six slots then met on four seeds at 108.80 to
-112.93 MHz.
+With the first two fixes in the working tree, A with six slots reached 100.36,
+99.55, 108.31 and 98.96 MHz. Every path ran from `combiner_busy` and the
+groups' finish signals through the drop select into `capturing`, and from
+there into the enables of the 512 held data flip-flops or into the combiner's
+counters, with 7.4 to 8.3 ns of routing and under 2.4 ns of logic. The held
+data now load on any group's finish. A drop's data are never used, because the
+combiner zeroes them through `held_zero`, so their enable and lane select no
+longer depend on the drop or count logic. In the working tree, A with six
+slots then met on four seeds at 108.80 to 112.93 MHz.
 
 ## What limits the unit now
 
