@@ -139,7 +139,7 @@ def reference_finger(f, origin, antennas, chips, offset, delay, steering, slots,
 def test_slot_example():
     offset, slot = 40_017, 7_500
     start = 32 * slot + offset % 32
-    assert start == 240_017
+    assert start == 240_017 and start >> 5 == slot
     assert ((start - offset) % params.SAMPLES_PER_FRAME) // 32 == 0
 
     # the model's first pilot after an assignment in slot 7,499 starts at m = 0 in slot 7,500
@@ -156,7 +156,8 @@ def test_slot_example():
 
 def test_rotation_example():
     weights, measured = np.array([[1000, 0]]), np.array([0, 4096])
-    assert 4096 ** 2 == 1 << 24
+    assert times(np.array([1, -1]), measured).tolist() == [4096, 4096]
+    assert max(bit_length(4096 ** 2), ROTATE_FLOOR) == 25
     assert rotate(weights, measured).tolist() == [[500, 500]]
     assert finger.rotate(weights, measured).tolist() == [[500, 500]]
 
@@ -197,6 +198,8 @@ def test_rotation_leaves_the_pilot_at_45_degrees():
         if before[0] ** 2 + before[1] ** 2 < 1 << 14 or np.abs(before).max() >= (1 << 17) - 1:
             continue
         turned = finger.rotate(weights, before)
+
+        # saturated weights are the case of the next test
         if np.abs(turned).max() >= (1 << 17) - 1:
             continue
         after = finger.pilot_output(turned, pilot)
@@ -204,6 +207,18 @@ def test_rotation_leaves_the_pilot_at_45_degrees():
         assert abs(after[0] - after[1]) <= 0.01 * REFERENCE
         assert REFERENCE // 2 - 0.01 * REFERENCE <= after[0] <= REFERENCE + 0.01 * REFERENCE
     assert checked > 100
+
+
+def test_rotation_leaves_the_pilot_at_45_degrees_after_a_weak_first_pilot():
+    # A full-scale steering weight and a weak first pilot, G = (100, 499). The
+    # rotated weight saturates at (131071, 131071), and the next pilot output
+    # is (2400, 1600), at 33.7 degrees and below half the reference.
+    weights, pilot = np.array([[WEIGHT_LOAD * 511, 0]]), np.array([[25, 125]])
+    measured = finger.pilot_output(weights, pilot)
+    assert measured.tolist() == [100, 499]
+    after = finger.pilot_output(finger.rotate(weights, measured), pilot)
+    assert abs(after[0] - after[1]) <= 0.01 * REFERENCE
+    assert REFERENCE // 2 <= after[0] <= REFERENCE
 
 
 def test_lms_moves_the_pilot_by_half_to_all_of_the_step():
