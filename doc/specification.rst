@@ -771,7 +771,16 @@ symbol that starts at or after the assignment. With ``c = (1 - j) * G`` and
    w_a = sat18((w_a * c) >>> (N - 12))
 
 which leaves the next pilot output at 45 degrees (the phase of the pilot
-``1 + j``) and within a factor of two of the reference below. The finger joins
+``1 + j``) and within a factor of two of the reference below, as long as no
+rotated weight saturates. A first pilot too weak for any 18-bit weight to
+reach the reference saturates them. For example, a steering weight of
+``(511, 0)`` loaded as ``(32704, 0)`` and a first pilot sum of ``(25, 125)``
+give ``G = (100, 499)``, a rotated weight of ``(131071, 131071)`` and a next
+pilot output of ``(2400, 1600)``, at 33.7 degrees and below half the
+reference. LMS steps on the same pilot leave the weight at the rails, so the
+output stays there until the pilot grows (at eight times the pilot, 40 steps
+with ``LMS_STEP`` 1 reach ``(4096, 4096)``). The rotation has still kept the
+new finger away from an opposite phase. The finger joins
 the user's sum only when these rotated weights reach the data. Without this
 step a new finger with the opposite phase would cancel a converged one for
 many symbols after every reassignment.
@@ -829,7 +838,7 @@ Widths
 
 The finger samples are 7 bits. With the stimulus generator's noise of 200 rms
 per component on a 12-bit input and the default ``FILTER_SHIFT`` of 16, the
-samples carry about 9.3 LSB rms, so the clip at 63 lies 6.8 times the rms
+samples carry about 9.4 LSB rms, so the clip at 63 lies 6.7 times the rms
 above zero. Rounding to 7 bits adds 1/12 LSB squared, about 0.1% of that
 noise power. The pilot shift of 13 and the soft-symbol shift of 10 are
 matched to this sample scale, so that the weights keep the scale of the

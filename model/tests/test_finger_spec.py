@@ -209,16 +209,27 @@ def test_rotation_leaves_the_pilot_at_45_degrees():
     assert checked > 100
 
 
-def test_rotation_leaves_the_pilot_at_45_degrees_after_a_weak_first_pilot():
-    # A full-scale steering weight and a weak first pilot, G = (100, 499). The
-    # rotated weight saturates at (131071, 131071), and the next pilot output
-    # is (2400, 1600), at 33.7 degrees and below half the reference.
+def test_rotation_saturates_after_a_weak_first_pilot():
+    # the specification's example of a first pilot too weak for the rotation
     weights, pilot = np.array([[WEIGHT_LOAD * 511, 0]]), np.array([[25, 125]])
     measured = finger.pilot_output(weights, pilot)
     assert measured.tolist() == [100, 499]
-    after = finger.pilot_output(finger.rotate(weights, measured), pilot)
-    assert abs(after[0] - after[1]) <= 0.01 * REFERENCE
-    assert REFERENCE // 2 <= after[0] <= REFERENCE
+    turned = finger.rotate(weights, measured)
+    assert turned.tolist() == [[131_071, 131_071]]
+    after = finger.pilot_output(turned, pilot)
+    assert after.tolist() == [2400, 1600]
+
+    for _ in range(40):
+        turned = finger.lms(turned, pilot, after, 1)
+        after = finger.pilot_output(turned, pilot)
+    assert turned.tolist() == [[131_071, 131_071]] and after.tolist() == [2400, 1600]
+
+    stronger = 8 * pilot
+    after = finger.pilot_output(turned, stronger)
+    for _ in range(40):
+        turned = finger.lms(turned, stronger, after, 1)
+        after = finger.pilot_output(turned, stronger)
+    assert after.tolist() == [REFERENCE, REFERENCE]
 
 
 def test_lms_moves_the_pilot_by_half_to_all_of_the_step():

@@ -24,7 +24,7 @@ failed, the rotation case below.
 | slot, rotation and LMS examples, LMS floor at `E` = 100 | pass |
 | loaded weights `64 c`, pilot output against the text | pass |
 | rotation at 45 degrees and within a factor of two (unsaturated weights) | pass, 397 random cases |
-| rotation at a weak first pilot | **fail** |
+| rotation at a weak first pilot | **fail** against the former text, pass against the corrected one |
 | LMS step moves `G` by half to all of `e 2^-LMS_STEP` | pass, 200 random cases |
 | widths at the extremes (samples at +-63, weights at -2^17) | pass |
 | widths on random samples through `run_bank` (weights reach the rails) | pass |
@@ -58,6 +58,13 @@ phase saturated at magnitudes from 724 to 1,024, depending on the phase and
 on where `abs(G)^2` lies within its bit length. The model follows the formula, so this is a gap in
 the text, and the same holds in the 10-bit chain. Either the text states the
 condition or the rotation limits its gain. The test stays in and fails.
+
+The specification now states the condition and gives this case as its
+example: the weight stays at the rails under further LMS steps on the same
+pilot, and eight times the pilot brings the output to `(4096, 4096)` in 40
+steps. The test was rewritten to check that text (`test_rotation_saturates_after_a_weak_first_pilot`)
+and passes. The rotation's gain was left as it is, because a pilot this weak
+cannot reach the reference with any 18-bit weight.
 
 **Widths.** Every stated width holds at the extreme allowed inputs. The
 first three rows of the table are exact (126, 2,016 and 32,256). The other

@@ -12,8 +12,9 @@ together.
 
 The chip filter now gives `f[t] = clip63((y[t] + 2^(S-3)) >>> (S-2))`, three
 bits coarser than before and clipped symmetrically. With the generator's
-noise of 200 rms per component the 10-bit samples carried 74.5 LSB rms and the
-7-bit ones carry 9.3, so the clip sits at 6.9 and 6.8 times the rms. The
+noise of 200 rms per component the 10-bit samples carried 75.2 LSB rms and the
+7-bit ones carry 9.4, so the clip sits at 6.8 and 6.7 times the rms
+(`runs/2026-12-23-finger-narrow-check.md`). The
 pilot output shift goes from 16 to 13 and the soft-symbol shift from 13 to
 10, so the weights, the reference `R` and the soft symbols keep their scale.
 The rotation and the loaded weights `64 c` do not change, because `G` keeps
