@@ -326,7 +326,7 @@ the outputs follow as
 .. code-block:: text
 
    r = clip7((z + 32) >>> 6)
-   f = sat10((z + 1) >>> 1)
+   f = clip63((z + 8) >>> 4)
 
 which equals the specification's rounding because an integer floor can be
 taken in two steps. The search sample leaves the filter 20 cycles after its
@@ -891,7 +891,7 @@ that waits while it is asserted.
 =====================  ====  ==========================================================
 crossing               to    mechanism
 =====================  ====  ==========================================================
-finger samples         all   ``async_fifo``, 16 words of ``{t, f_7 .. f_0}`` (192 bits)
+finger samples         all   ``async_fifo``, 16 words of ``{t, f_7 .. f_0}`` (144 bits)
 records                one   ``word_handshake`` of 216 bits, routed by user into a
                              ``finger_queue`` of 16 records per unit
 committed users        all   ``word_handshake`` of 47 bits (user, code, offset)
@@ -1019,8 +1019,8 @@ port                      dir   width  meaning
 ``sample_valid``,         in,   1      finger sample stream from the ``clk_core`` to
 ``sample_ready``          out          ``clk_finger`` FIFO
 ``sample_time``           in    32     ``t`` of the samples, the index of ``f[t]``
-``sample_data``           in    160    antenna ``a`` in bits ``20a+19 : 20a``, I above Q,
-                                       10 bits each as ``chip_filter`` gives them
+``sample_data``           in    112    antenna ``a`` in bits ``14a+13 : 14a``, I above Q,
+                                       7 bits each as ``chip_filter`` gives them
 ``user_write``            in    1      one-cycle write of a user table entry
 ``user_index``            in    6      user; other units' users are ignored
 ``user_code``             in    24     code number ``n``
@@ -1079,7 +1079,7 @@ A group holds 16 consecutive finger slots of the unit, slot ``k`` being finger
 serves fingers ``16g`` to ``16g + 15``. Each group has its own copy of the
 sample window (``ebr_sdp`` blocks of 512 x 36), because every group reads one
 word in every cycle. A word is one sampling instant of the unit's antennas,
-22 bits per antenna. The unit writes each sample four times, once for each
+16 bits per antenna. The unit writes each sample four times, once for each
 chip value ``c`` at address ``{c, t mod 128}``, as ``conj(c) f`` in the
 ``I + Q``, ``I - Q`` form. A negative part is written as its one's
 complement, and the group adds the missing one as the carry into its adder,

@@ -14,7 +14,7 @@ module tb_chip_filter
   string dir;
   logic [23:0] samples [COUNT];
   logic [stps_pkg::SEARCH_SAMPLE_BITS-1:0] expect_search [COUNT];
-  logic [19:0] expect_finger [COUNT];
+  logic [FINGER_SAMPLE_BITS-1:0] expect_finger [COUNT];
   logic [7:0]  shift [1];
 
   logic        in_valid = 1'b0;
@@ -23,7 +23,7 @@ module tb_chip_filter
   logic        search_valid, finger_valid;
   logic [31:0] search_time, finger_time;
   logic [stps_pkg::SEARCH_SAMPLE_BITS-1:0] search_sample;
-  logic [19:0] finger_sample;
+  logic [FINGER_SAMPLE_BITS-1:0] finger_sample;
 
   chip_filter u_filter (
     .clk, .rst, .filter_shift(shift[0][4:0]),

@@ -41,7 +41,8 @@ def filter_vectors(out, rng, shift, count=400):
     f = chain.finger_samples(y, shift)
     write_hex(out / "filter_in.hex", [pack_sample(i, q, 12) for i, q in x], 6)
     write_hex(out / "filter_search.hex", [pack_sample(i, q, params.SEARCH_BITS) for i, q in r], SAMPLE_DIGITS)
-    write_hex(out / "filter_finger.hex", [pack_sample(i, q, 10) for i, q in f], 5)
+    write_hex(out / "filter_finger.hex", [pack_sample(i, q, params.FINGER_BITS) for i, q in f],
+              (2 * params.FINGER_BITS + 3) // 4)
     write_hex(out / "filter_shift.hex", [shift], 2)
 
 
