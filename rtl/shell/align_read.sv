@@ -173,7 +173,9 @@ module align_read (
     logic [5:0]  distance;
     logic [5:0]  join_count;
     logic [7:0]  address;
-    logic        relock_q, slip_q, pass_q, blanked_q;
+    logic        slip_q, pass_q, blanked_q;
+    // power-on value, because the relock toggle samples it in the first cycle
+    logic        relock_q = 1'b0;
     logic [95:0] sample_q;
     group_state_t state;
 
