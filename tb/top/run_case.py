@@ -20,7 +20,22 @@ STEER_BASE = 0x400
 USER_BASE = 0x100
 
 
-def rtl_sources(stub):
+def netlist_sources(netlist):
+    """The stitched netlist with its wrapper and the cell models it needs."""
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)
+    if datdir.returncode != 0:
+        raise RuntimeError("yosys-config --datdir failed, so the ECP5 cell models cannot be found")
+    share = pathlib.Path(datdir.stdout.strip())
+    sim = sorted((ROOT / "rtl/sim").glob("*.sv"))
+    # simcells.v has the tristate buffers that synthesis leaves for the I/O pads
+    return [ROOT / "rtl/pkg/stps_pkg.sv", share / "ecp5/cells_sim.v", share / "simcells.v",
+            ROOT / "tb/release/MULT18X18D.sv", *sim,
+            ROOT / "tb/release/netlist_top.sv", pathlib.Path(netlist).resolve()]
+
+
+def rtl_sources(stub, netlist=None):
+    if netlist:
+        return netlist_sources(netlist)
     if stub:
         return [ROOT / "tb/top/stub/stps_top.sv"]
     listed = ROOT / "flow/files.f"
@@ -36,12 +51,21 @@ def rtl_sources(stub):
     return [pathlib.Path(line) for line in out.stdout.split()]
 
 
-def build(variant, stub, jobs, parameters=None):
+def build(variant, stub, jobs, parameters=None, netlist=None, coverage=False):
     """Verilate tb_top once per variant, parameter set and source state, cached under build/tb/."""
     parameters = dict(sorted((parameters or {}).items()))
-    sources = rtl_sources(stub) + [ROOT / s for s in TB_SOURCES]
+    sources = rtl_sources(stub, netlist) + [ROOT / s for s in TB_SOURCES]
+    extra = []
+    if netlist:
+        # the netlist's own parameters, which its wrapper checks against tb_top's
+        extra += [f"+define+NETLIST_VARIANT={0 if variant == 'A' else 1}",
+                  f"+define+NETLIST_PHY_RESET_CYCLES={netlist_phy_reset(netlist)}",
+                  "-Wno-MODDUP", "-Wno-SPECIFYIGN"]
+    if coverage:
+        extra.append("--coverage-line")
     digest = hashlib.sha256(variant.encode())
     digest.update(json.dumps(parameters).encode())
+    digest.update(json.dumps(extra).encode())
     for path in sources:
         digest.update(str(path).encode())
         digest.update(path.read_bytes())
@@ -49,7 +73,7 @@ def build(variant, stub, jobs, parameters=None):
         digest.update(header.read_bytes())
     key = digest.hexdigest()[:16]
     label = "".join(f"-{name}{value}" for name, value in parameters.items())
-    folder = ROOT / "build/tb" / f"{variant}{'-stub' if stub else ''}{label}"
+    folder = ROOT / "build/tb" / f"{variant}{design_label(stub, netlist, coverage)}{label}"
     binary = folder / "obj_dir/tb"
     stamp = folder / "stamp"
     if binary.is_file() and stamp.is_file() and stamp.read_text() == key:
@@ -60,7 +84,7 @@ def build(variant, stub, jobs, parameters=None):
     includes = sorted({f"-I{p.parent}" for p in sources})
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "-O2",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-MULTIDRIVEN",
-               "--top-module", "tb_top", f"-GVARIANT={0 if variant == 'A' else 1}",
+               *extra, "--top-module", "tb_top", f"-GVARIANT={0 if variant == 'A' else 1}",
                *(f"-G{name}={value}" for name, value in parameters.items()),
                "-o", "tb", *includes, *map(str, sources)]
     result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
@@ -70,6 +94,20 @@ def build(variant, stub, jobs, parameters=None):
         raise RuntimeError("build failed: " + (errors[0] if errors else f"see {folder}/build.log"))
     stamp.write_text(key)
     return binary
+
+
+def design_label(stub, netlist, coverage):
+    return ("-stub" if stub else "") + ("-netlist" if netlist else "") + ("-coverage" if coverage else "")
+
+
+def netlist_phy_reset(netlist):
+    """PHY_RESET_CYCLES that the netlist was synthesized with, from the note beside it."""
+    note = pathlib.Path(netlist).with_suffix(".params")
+    for line in note.read_text().splitlines():
+        name, _, value = line.partition("=")
+        if name.strip() == "PHY_RESET_CYCLES":
+            return int(value)
+    raise RuntimeError(f"{note} does not give PHY_RESET_CYCLES")
 
 
 def load_case(path):
@@ -189,15 +227,18 @@ def main():
     parser.add_argument("--stub", action="store_true", help="run against tb/top/stub")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--netlist", help="run against this stitched netlist (Verilog) instead of the RTL")
+    parser.add_argument("--coverage", action="store_true", help="build with line coverage")
     args = parser.parse_args()
 
     os.environ.setdefault("TMPDIR", "/tmp")
     case_path = pathlib.Path(args.case).resolve()
     case = load_case(case_path)
     case.setdefault("name", case_path.stem)
-    label = f"{case['name']} {args.variant}{' stub' if args.stub else ''}"
+    tag = design_label(args.stub, args.netlist, args.coverage)
+    label = f"{case['name']} {args.variant}{tag.replace('-', ' ')}"
     started = time.time()
-    folder = ROOT / "build/tb/runs" / f"{case['name']}-{args.variant}{'-stub' if args.stub else ''}"
+    folder = ROOT / "build/tb/runs" / f"{case['name']}-{args.variant}{tag}"
     folder.mkdir(parents=True, exist_ok=True)
 
     def finish(ok, detail):
@@ -206,12 +247,13 @@ def main():
 
     needed = case.get("requires_module")
     if needed and not args.build_only:
-        text = "".join(p.read_text() for p in rtl_sources(args.stub) if p.is_file())
+        text = "".join(p.read_text() for p in rtl_sources(args.stub, args.netlist) if p.is_file())
         if f"module {needed}" not in text:
             return finish(False, f"module {needed} is not in the design, so the check cannot run")
 
     try:
-        binary = build(args.variant, args.stub, args.jobs, case.get("parameters"))
+        binary = build(args.variant, args.stub, args.jobs, case.get("parameters"), args.netlist,
+                       args.coverage)
     except (RuntimeError, OSError) as error:
         return finish(False, str(error))
     if args.build_only:
@@ -224,7 +266,8 @@ def main():
 
     wall = case.get("wall_seconds", 1200)
     try:
-        run = subprocess.run([str(binary), *plusargs(case, folder, stimulus, script)],
+        extra = [f"+verilator+coverage+file+{folder / 'coverage.dat'}"] if args.coverage else []
+        run = subprocess.run([str(binary), *plusargs(case, folder, stimulus, script), *extra],
                              cwd=folder, capture_output=True, text=True, timeout=wall)
         (folder / "sim.out").write_text(run.stdout + run.stderr)
         if run.returncode != 0:
