@@ -25,6 +25,8 @@ help:
 	@echo "make release            full builds of A and B and the shell comparison between them"
 	@echo "make long VARIANT=A|B|sdram  full-length simulation of one variant, or whole-SDRAM captures"
 	@echo "make stats | model      detection statistics, Murphi model"
+	@echo "make four-state | netlist-smoke VARIANT=A|B | coverage   release checks outside CI"
+	@echo "make four-state-plant | netlist-smoke-plant | coverage-floor-test   the same checks on bad inputs"
 
 ci: lint model-test pins docs shell-check-test
 	$(MAKE) -j4 synth-pack-A synth-pack-B tb unit
@@ -224,6 +226,77 @@ shell-check-test:
 	    > $(BUILD)/shell-check/$$name.log 2>&1; then echo "shell check passed $$name"; exit 1; fi; \
 	  grep -q "$$message" $(BUILD)/shell-check/$$name.log || { cat $(BUILD)/shell-check/$$name.log; exit 1; }; \
 	  echo "shell check fails on $$name as it must"; done
+
+# Release checks outside CI. The four-state run elaborates the RTL with Yosys
+# and runs it in Icarus, so each variant takes minutes.
+.PHONY: four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant coverage coverage-floor-test
+four-state: four-state-A four-state-B
+four-state-A four-state-B: four-state-%:
+	tb/release/four_state.sh $*
+
+# a copy of the RTL whose PHY reset flag has no power-on value must fail
+PLANT = $(BUILD)/release/plant
+four-state-plant:
+	rm -rf $(PLANT) && mkdir -p $(PLANT) && cp -r rtl $(PLANT)/
+	sed -i 's/logic released = 1.b0;/logic released;/' $(PLANT)/rtl/eth/phy_control.sv
+	grep -q "^  logic released;" $(PLANT)/rtl/eth/phy_control.sv
+	if tb/release/four_state.sh A $(PLANT)/rtl > $(PLANT)/four_state.txt 2>&1; then \
+	  cat $(PLANT)/four_state.txt; echo "four-state run passed the planted X"; exit 1; fi
+	grep -m 3 "unknown shell pins" $(PLANT)/four_state.txt
+	@echo "four-state run fails on the planted X as it must"
+
+# Netlist smoke test: the core netlist of make synth, stitched to a shell
+# synthesized with the testbench's 1,250-cycle PHY reset, written out as
+# Verilog and run through one top-level case with yosys's ECP5 cell models.
+SMOKE = $(BUILD)/release/netlist
+SMOKE_CASE ?= tests/cases/tb_link.json
+SMOKE_NETLIST = $(SMOKE)/$(VARIANT)/stps_netlist.v
+
+$(SMOKE)/shell/.stamp: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) flow/cached.py --stamp $@ --inputs $(SHELL_SOURCES) flow/synth.tcl flow/tie_constants.py \
+	  --outputs $(@D)/stps_shell.json -- \
+	  "TOP=stps_shell PARAMS=PHY_RESET_CYCLES=1250 OUT=$(@D)/stps_shell.synth yosys -q -l $(@D)/synth.log -c flow/synth.tcl && \
+	  $(PYTHON) flow/tie_constants.py $(@D)/stps_shell.synth.json stps_shell $(@D)/stps_shell.json"
+
+$(SMOKE)/$(VARIANT)/.stamp: $(SMOKE)/shell/.stamp $(BUILD)/synth/$(VARIANT)/core.stamp
+	@mkdir -p $(@D)
+	$(PYTHON) flow/cached.py --stamp $@ \
+	  --inputs $(SMOKE)/shell/stps_shell.json $(BUILD)/synth/$(VARIANT)/stps_core.json rtl/shell/stps_top.sv \
+	  flow/stitch.tcl flow/check_stitch.py --outputs $(SMOKE_NETLIST) -- \
+	  "SHELL_JSON=$(SMOKE)/shell/stps_shell.json CORE_JSON=$(BUILD)/synth/$(VARIANT)/stps_core.json OUT=$(@D)/stps \
+	  yosys -q -l $(@D)/stitch.log -c flow/stitch.tcl && \
+	  $(PYTHON) flow/check_stitch.py $(@D)/stps.json base=$(SMOKE)/shell/stps_shell.json:stps_shell \
+	  core=$(BUILD)/synth/$(VARIANT)/stps_core.json:stps_core && \
+	  yosys -q -l $(@D)/write.log -p 'read_json $(@D)/stps.json; rename stps_top stps_netlist; \
+	  delete t:\$$scopeinfo; write_verilog -noattr $(SMOKE_NETLIST)' && \
+	  echo PHY_RESET_CYCLES=1250 > $(SMOKE)/$(VARIANT)/stps_netlist.params"
+
+netlist-smoke: $(SMOKE)/$(VARIANT)/.stamp
+	$(PYTHON) tb/top/run_case.py $(SMOKE_CASE) --variant $(VARIANT) --netlist $(SMOKE_NETLIST) --jobs 3
+
+# one LUT4 of the transmitter's CRC inverted must fail the same case
+netlist-smoke-plant: $(SMOKE)/$(VARIANT)/.stamp
+	@mkdir -p $(SMOKE)/plant-$(VARIANT)
+	$(PYTHON) flow/break_cell.py $(SMOKE_NETLIST) $(SMOKE)/plant-$(VARIANT)/stps_netlist.v \
+	  --cell '^base\.ethernet\.transmit_mac\..*crc'
+	cp $(SMOKE)/$(VARIANT)/stps_netlist.params $(SMOKE)/plant-$(VARIANT)/
+	if $(PYTHON) tb/top/run_case.py $(SMOKE_CASE) --variant $(VARIANT) --jobs 3 \
+	  --netlist $(SMOKE)/plant-$(VARIANT)/stps_netlist.v > $(SMOKE)/plant-$(VARIANT)/result.txt; then \
+	  cat $(SMOKE)/plant-$(VARIANT)/result.txt; echo "netlist smoke test passed a broken cell"; exit 1; fi
+	cat $(SMOKE)/plant-$(VARIANT)/result.txt
+	@echo "netlist smoke test fails on the broken cell as it must"
+
+# line coverage of the top-level testbench over the CI cases, both variants
+coverage:
+	JOBS=3 tb/release/coverage.sh
+
+# the report on the merged counts of make coverage, with a floor above them
+coverage-floor-test:
+	if $(PYTHON) tb/release/coverage_report.py $(BUILD)/coverage/merged.dat --floor 99.9 \
+	  > $(BUILD)/coverage/floor-test.txt; then echo "coverage report passed a floor of 99.9%"; exit 1; fi
+	tail -1 $(BUILD)/coverage/floor-test.txt
+	@echo "coverage report fails on a floor above the measured figure as it must"
 
 clean:
 	rm -rf $(BUILD)/*
