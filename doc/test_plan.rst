@@ -20,6 +20,9 @@ unit testbenches                           ``make unit``               CI
 Murphi model of the replay rules           ``make model``              by hand
 detection statistics                       ``make stats``              by hand
 full-size place and route, four seeds      ``make full VARIANT=A|B``   release
+four-state run of the whole design         ``make four-state``         release
+netlist smoke test                         ``make netlist-smoke``      release
+line coverage of the top-level testbench   ``make coverage``           release
 =========================================  ==========================  ==============
 
 ``make ci`` runs the first seven, which is what ``.ci/run`` calls, and

@@ -65,7 +65,8 @@ def build(variant, stub, jobs, parameters=None, netlist=None, coverage=False):
         extra.append("--coverage-line")
     digest = hashlib.sha256(variant.encode())
     digest.update(json.dumps(parameters).encode())
-    digest.update(json.dumps(extra).encode())
+    if extra:
+        digest.update(json.dumps(extra).encode())
     for path in sources:
         digest.update(str(path).encode())
         digest.update(path.read_bytes())
