@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 variant=$1
 rtl=${2:-rtl}
-out=build/release/four_state/$variant${2:+-$(basename "$rtl")}
+out=build/release/four_state/$variant${2:+-$(basename "$(dirname "$rtl")")}
 mkdir -p "$out"
 root=$(pwd)
 share=$(yosys-config --datdir) || { echo "FAIL no yosys share folder"; exit 1; }
