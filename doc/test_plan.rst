@@ -839,6 +839,149 @@ Murphi model
 ``make model`` runs ``formal/replay.m`` with rumur outside CI, in about 30 s.
 Its scope, results and what it leaves out are in the specification.
 
+Release checks
+--------------
+
+Three checks run before a release and stay out of CI, because each takes
+longer than CI's margin allows. Each has a companion target that runs it on
+a bad input and fails unless the check fails.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make four-state`` runs ``stps_top`` of each variant in Icarus, which keeps
+X and Z where Verilator has only two states, and fails on any unknown control
+output after reset. Icarus 13 cannot parse the RTL as written. It rejects the
+unpacked array parameters of ``chip_taps.svh`` and ``code_jump.svh``, the
+named assignment patterns of ``correlator.sv``, ``finger_alloc.sv`` and
+``finger_group.sv``, ``bind`` in the two grid and crossbar checkers, two
+implicit casts (``reg_endpoint.sv``, ``report_tx.sv``) and a variable index
+in ``core_regs.sv``, and it aborts on an internal assertion in
+``engine_seq.sv``. So ``tb/release/four_state.sh`` lets Yosys elaborate the
+RTL with ``read_slang``, exactly as the synthesis flow reads it, and writes
+the result out as plain Verilog after ``hierarchy`` and ``bwmuxmap`` only,
+with no optimisation. Every register, reset and power-on value of the RTL is
+kept. Three things differ from the RTL simulations:
+
+* The synthesis views are used, so the block RAMs, multipliers and the word
+  select are primitives. Yosys's ECP5 models (``cells_sim.v``, used in place)
+  simulate the LUTs of the word select. Their ``DP16KD`` declares only its
+  parameters, so every block RAM output of the core is undriven (Z) in this
+  run. ``tb/release/MULT18X18D.sv`` models the multiplier, because Yosys
+  ships no model of it.
+* The simulation-only checkers under ``ifndef SYNTHESIS`` are left out.
+* An ``if`` or ``case`` becomes a multiplexer, and Icarus gives X where the
+  two inputs of a multiplexer with an unknown select differ. A SystemVerilog
+  ``if`` on an unknown condition takes the ``else`` branch instead. The run
+  is therefore more pessimistic than the RTL, never less.
+
+The testbench ``tb/release/tb_four_state.sv`` runs the reference at 10 MHz,
+both groups at 120 MHz from the stimulus of
+``tests/cases/release_four_state.json`` (``tb/release/tb_group_plain.sv``,
+because Icarus cannot index the queues of ``tb_lvds_group``), the RGMII
+receive clock with idle in-band status, and a pull-up on MDIO. The PHY reset
+is cut to 1,250 cycles as in the top-level testbench. The board reset is
+released at 1 us, the checks start at 16 us and the run ends at 40 us. At
+16 us both PLLs have locked (64 reference cycles) and every reset
+synchronizer has released, and the check window holds about 2,900 cycles of
+``clk_core`` and 3,000 of ``clk_sys``. One register read of ``ID`` is sent
+at 22 us, so the receive path, the endpoint and the transmitter all run in
+the window. The front end does not lock in 40 us, so the search core sees
+only blanked samples and the unmodelled block RAMs do not reach a checked
+signal in this window.
+
+===========================  ================================================
+signals                      rule
+===========================  ================================================
+``rgmii_txc``,               0 or 1 at every change and at the start and end
+``rgmii_tx_ctl``,            of the window
+``rgmii_txd``, ``mdc``,
+``mdio``, ``phy_reset_n``,
+``status_led``
+SDRAM clock, ``cke``,        the same
+command, ``ba``, ``addr``,
+``dqm``
+``sdram_dq``                 Z on all 32 bits, or 0 or 1 on all of them, so
+                             an unknown drive enable fails
+core boundary: the same
+``rst_finger``,
+``sample_strobe``,
+``time_loaded``,
+``core_reg_valid``,
+``core_reg_done``,
+``report_valid``,
+``report_ready``,
+``dump_valid``,
+``dump_ready``,
+``soft_valid``, ``retime``,
+``soft_fault``
+===========================  ================================================
+
+Each change is checked 1 ps after it, once its delta cycles have settled. The
+run also fails when the PHY is still in reset at 22 us, when no frame leaves
+the transmitter, when the elaboration or the Icarus compile fails, or when
+``vvp`` exits with an error. Elaboration takes about 12 s, the Icarus compile
+about 4 minutes and the run about 30 s per variant, which is why the run is
+not in CI.
+
+``make four-state-plant`` copies ``rtl/`` into ``build/``, removes the
+power-on value of ``released`` in ``phy_control.sv`` and expects the run of
+A to fail on the shell pins, because ``phy_reset_n`` is then unknown. The
+lock scenario of the shell alone also runs in Icarus
+(``make -C tb/unit/shell four-state``).
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke VARIANT=A|B`` runs a top-level case on the synthesized
+netlist in Verilator, with the same testbench and checker as the RTL runs
+(``run_case.py --netlist``). The core netlist is the one of ``make synth``,
+without the finger bank as in ``make full``. The testbench cuts the PHY reset
+to 1,250 cycles and a netlist takes no parameters, so the shell is
+synthesized a second time with ``PHY_RESET_CYCLES=1250`` and stitched to the
+core by ``flow/stitch.tcl``, then checked by ``flow/check_stitch.py``. That shell netlist is not the one in the
+release build. It differs in the width of one counter and in the cell names
+and packing that Yosys chooses (12,552 cells against 11,971 in A). Yosys
+writes the stitched netlist as Verilog into ``build/release/netlist/``, and
+the cells are simulated with the models of Yosys's share folder used in
+place (``ecp5/cells_sim.v``, and ``simcells.v`` for the tristate buffers of
+the I/O pads), the primitive models of ``rtl/sim`` and the multiplier model
+above. Note that the ``DP16KD`` of ``cells_sim.v`` has no behaviour, so
+every block RAM of the netlist reads as zero and the test cannot pass until
+a block RAM model stands beside the multiplier's (see Open items).
+
+``tb/release/netlist_top.sv`` is the ``stps_top`` that the testbench
+instantiates. It stops the run if the testbench asks for parameters other
+than those the netlist was built with. The allocator records and grid
+announcements that the testbench logs from inside the core do not exist in a
+netlist, so the wrapper holds them idle, and a case that needs them
+(``check_records``) fails. The default case is ``tb_link`` (``SMOKE_CASE``
+names another). It needs no user, which suits a core without the finger
+bank. The Verilator build takes about 14 minutes and the run about 5.
+
+``make netlist-smoke-plant`` inverts the truth table of one LUT4 of the
+transmit MAC's CRC (``flow/break_cell.py``) and expects the same case to
+fail.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` builds the top-level testbench of each variant with
+``--coverage-line``, runs every CI case in both variants (51 runs, three at a
+time, or ``JOBS`` at a time), merges the counts with ``verilator_coverage`` and reports them with
+``tb/release/coverage_report.py``. Verilator counts line points in
+procedural blocks, so continuous assignments and instances carry no lines. A
+line counts once per module, whatever the parameters and instances, and is
+covered when any point on it was reached in any run. Only ``rtl/`` counts,
+without the primitive models of ``rtl/sim``. The target fails below 90% of
+those lines, when a run leaves no counts or a line of the counts file does
+not parse. The table per module and the lines not reached, by module, are
+written to ``build/coverage/report.md``. ``CASES`` narrows the cases to
+names matching a pattern.
+
+``make coverage-floor-test`` reports the merged counts again against a floor
+of 99.9% and fails unless the report fails.
+
 Open items
 ----------
 
@@ -881,5 +1024,24 @@ Open items
   user holding four fingers, but each user's worst refresh rests on two or
   three grids, only engine 0 dumps, and no long run has PAUSE. They ran on
   the finger unit that preceded the block-RAM rework.
-* The coverage measurement, the netlist smoke test and the Icarus four-state
-  run of the whole design have not been made yet.
+* The four-state run fails in both variants on ``time_loaded``, one of the
+  core boundary strobes. Every pin stays known. The cause is ``relock_q`` in
+  ``align_read.sv``, which has neither a reset nor a power-on value. The
+  toggle in ``lvds_rx.sv`` that it drives samples it in the first
+  ``clk_core`` cycle, keeps the unknown for good because it has only a
+  power-on value, and the unknown then circles through the receiver's lock,
+  ``group_locked`` and the load of ``sample_time``. On the device the flop
+  powers up at zero, and a SystemVerilog ``if`` would not take the unknown
+  branch either, so this is the pessimism of the elaborated form meeting one
+  flop without a power-on value. Giving ``relock_q`` a power-on value of 0
+  in a copy of the RTL made the run of A pass
+  (``runs/2026-12-23-release-checks.md``).
+* The netlist smoke test fails because Yosys's ``DP16KD`` model has no
+  behaviour: the request FIFO's pointers cross correctly but every word read
+  from its block RAM is zero, so no register request is answered. A
+  behavioural ``DP16KD`` model under ``tb/release`` is still to be written,
+  and ``make netlist-smoke-plant`` has not been run, because a planted fault
+  cannot be told apart while the unbroken netlist fails. Variant B's netlist
+  was not built.
+* The four-state run does not model the core's block RAMs for the same
+  reason, and the front end does not lock within its 40 us.
