@@ -27,9 +27,11 @@ def netlist_sources(netlist):
         raise RuntimeError("yosys-config --datdir failed, so the ECP5 cell models cannot be found")
     share = pathlib.Path(datdir.stdout.strip())
     sim = sorted((ROOT / "rtl/sim").glob("*.sv"))
-    # simcells.v has the tristate buffers that synthesis leaves for the I/O pads
-    return [ROOT / "rtl/pkg/stps_pkg.sv", share / "ecp5/cells_sim.v", share / "simcells.v",
-            ROOT / "tb/release/MULT18X18D.sv", *sim,
+    # simcells.v has the tristate buffers that synthesis leaves for the I/O pads.
+    # The block RAM model comes before cells_sim.v, whose DP16KD has no
+    # behaviour, because Verilator keeps the first of two modules of one name.
+    return [ROOT / "rtl/pkg/stps_pkg.sv", ROOT / "tb/release/DP16KD.sv", share / "ecp5/cells_sim.v",
+            share / "simcells.v", ROOT / "tb/release/MULT18X18D.sv", *sim,
             ROOT / "tb/release/netlist_top.sv", pathlib.Path(netlist).resolve()]
 
 
