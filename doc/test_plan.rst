@@ -864,11 +864,12 @@ with no optimisation. Every register, reset and power-on value of the RTL is
 kept. Three things differ from the RTL simulations:
 
 * The synthesis views are used, so the block RAMs, multipliers and the word
-  select are primitives. Yosys's ECP5 models (``cells_sim.v``, used in place)
-  simulate the LUTs of the word select. Their ``DP16KD`` declares only its
-  parameters, so every block RAM output of the core is undriven (Z) in this
-  run. ``tb/release/MULT18X18D.sv`` models the multiplier, because Yosys
-  ships no model of it.
+  select are primitives. Yosys's ``ecp5/common_sim.vh``, used in place,
+  simulates the LUTs of the word select. Yosys's ``DP16KD`` declares only its
+  ports and parameters, and it has no multiplier model, so
+  ``tb/release/DP16KD.sv`` and ``tb/release/MULT18X18D.sv`` model those two.
+  Each covers the settings that the design uses and stops the run on any
+  other.
 * The simulation-only checkers under ``ifndef SYNTHESIS`` are left out.
 * An ``if`` or ``case`` becomes a multiplexer, and Icarus gives X where the
   two inputs of a multiplexer with an unknown select differ. A SystemVerilog
@@ -887,8 +888,7 @@ synchronizer has released, and the check window holds about 2,900 cycles of
 ``clk_core`` and 3,000 of ``clk_sys``. One register read of ``ID`` is sent
 at 22 us, so the receive path, the endpoint and the transmitter all run in
 the window. The front end does not lock in 40 us, so the search core sees
-only blanked samples and the unmodelled block RAMs do not reach a checked
-signal in this window.
+only blanked samples.
 
 ===========================  ================================================
 signals                      rule
@@ -946,9 +946,10 @@ writes the stitched netlist as Verilog into ``build/release/netlist/``, and
 the cells are simulated with the models of Yosys's share folder used in
 place (``ecp5/cells_sim.v``, and ``simcells.v`` for the tristate buffers of
 the I/O pads), the primitive models of ``rtl/sim`` and the multiplier model
-above. Note that the ``DP16KD`` of ``cells_sim.v`` has no behaviour, so
-every block RAM of the netlist reads as zero and the test cannot pass until
-a block RAM model stands beside the multiplier's (see Open items).
+above, and ``tb/release/DP16KD.sv`` for the block RAMs. That model comes
+before ``cells_sim.v`` in the source list, because Verilator keeps the first
+of two modules of one name and the ``DP16KD`` of ``cells_sim.v`` has no
+behaviour.
 
 ``tb/release/netlist_top.sv`` is the ``stps_top`` that the testbench
 instantiates. It stops the run if the testbench asks for parameters other
@@ -1036,12 +1037,11 @@ Open items
   flop without a power-on value. Giving ``relock_q`` a power-on value of 0
   in a copy of the RTL made the run of A pass
   (``runs/2026-12-23-release-checks.md``).
-* The netlist smoke test fails because Yosys's ``DP16KD`` model has no
-  behaviour: the request FIFO's pointers cross correctly but every word read
-  from its block RAM is zero, so no register request is answered. A
-  behavioural ``DP16KD`` model under ``tb/release`` is still to be written,
-  and ``make netlist-smoke-plant`` has not been run, because a planted fault
-  cannot be told apart while the unbroken netlist fails. Variant B's netlist
-  was not built.
-* The four-state run does not model the core's block RAMs for the same
-  reason, and the front end does not lock within its 40 us.
+* The netlist smoke test of A failed on its first run because Yosys's
+  ``DP16KD`` model has no behaviour: the request FIFO's pointers crossed
+  correctly but every word read from its block RAM was zero, so no register
+  request was answered. ``tb/release/DP16KD.sv`` was written for it, and the
+  run with that model has not been recorded yet. ``make netlist-smoke-plant``
+  has not been run, and variant B's netlist was not built.
+* The front end does not lock within the four-state run's 40 us, so the
+  search path only idles in it.

@@ -4,9 +4,9 @@ The release asks for three checks that the project did not have: line
 coverage of 90% by the top-level testbench, its smoke test passing on the
 synthesized netlist, and a short four-state run in Icarus with no unknown
 control output after reset. All runs below are on the RTL of 5170bdd, which
-the commits of this record leave unchanged, with the checks as committed in
-ac4e950 (the four-state script's output folder was renamed after it, which
-changes no result). How each check works is in the test plan under "Release
+the commits of this record leave unchanged. The first runs used the checks
+of ac4e950. The block RAM model of 27bbf37 came out of the netlist run, and
+the four-state runs were repeated with it. How each check works is in the test plan under "Release
 checks".
 
 ## Results
@@ -17,9 +17,11 @@ checks".
 | coverage floor at 99.9% | `make coverage-floor-test` | | fails as it must | |
 | four-state run | `make four-state-A` | A | **fail** | `time_loaded` unknown from 16 us to 40 us, every pin known, one frame sent |
 | four-state run | `make four-state-B` | B | **fail** | the same, 4.4 minutes |
+| four-state run with the block RAM model (27bbf37) | `make four-state` | A and B | **fail** | unchanged in both |
 | planted X | `make four-state-plant` | A | fails as it must | `phy_reset_n` unknown |
 | four-state, `relock_q` given a power-on 0 in a copy | `tb/release/four_state.sh A build/release/whatif/rtl` | A | pass | 10,082 checks, one frame sent |
 | netlist smoke test | `make netlist-smoke VARIANT=A` | A | **fail** | no register response, build 832 s, run 312 s |
+| netlist smoke test with the block RAM model (27bbf37) | `make netlist-smoke VARIANT=A` | A | not finished | still in its Verilator build when this record was written |
 | broken LUT in the netlist | `make netlist-smoke-plant` | A | not run | |
 | netlist smoke test | `make netlist-smoke VARIANT=B` | B | not run | |
 
@@ -101,20 +103,36 @@ crossing to `clk_sys` and being read, but every word read was zero:
     0 memory_data 000000000
 
 The `DP16KD` of Yosys's `ecp5/cells_sim.v` declares its parameters and ports
-and nothing else, so every block RAM output of the netlist is undriven. The
-fix is a behavioural `DP16KD` model beside the multiplier's, covering the
-x36, x18 and x4 widths, byte enables, both register modes and the write
-modes that the netlist uses. It was not written in this round. Until then
-the smoke test fails, and the planted LUT cannot be shown to be caught. The
-four-state run has the same gap for the core's block RAMs, which did not
-reach a checked signal there because the front end does not lock in 40 us.
+and nothing else, so every block RAM output of the netlist was undriven and
+read as zero. The netlists use four settings, all with port A writing and
+port B reading (`WEB`, `RSTA`, `RSTB` and the chip selects tied to 0, every
+`INITVAL` zero):
+
+| instances in A | width | register mode of port B | write mode |
+|---|---|---|---|
+| 39 | x36 | `OUTREG` | `NORMAL` |
+| 16 | x36 | `NOREG` | default |
+| 64 | x4 | `OUTREG` | `NORMAL` |
+| 4 | x9 | `NOREG` | `READBEFOREWRITE` |
+
+`tb/release/DP16KD.sv` models exactly that and stops the run on any other
+use. It comes before `cells_sim.v` in the netlist's source list, because
+Verilator keeps the first of two modules of one name (checked on a two-line
+case). The four-state run read the same empty model for the core's block
+RAMs. With the model in place it fails as before in both variants, on
+`time_loaded` alone.
+
+The netlist run with the model had not finished its Verilator build when
+this record was written, so whether the smoke test now passes is open. Until
+it passes, the planted LUT cannot be shown to be caught.
 
 Icarus was tried on the netlist as well and was stopped, because its
 compile had not finished after 26 minutes.
 
 ## Not checked
 
-- The netlist of B, and the planted fault of the netlist smoke test.
+- The netlist smoke test with the block RAM model, the netlist of B, and
+  the planted fault of the netlist smoke test.
 - The release shell netlist itself (with its 10 ms PHY reset) was not
   simulated.
 - The four-state run covers 24 us after reset with the front end unlocked,
