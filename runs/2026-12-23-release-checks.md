@@ -21,7 +21,7 @@ checks".
 | planted X | `make four-state-plant` | A | fails as it must | `phy_reset_n` unknown |
 | four-state, `relock_q` given a power-on 0 in a copy | `tb/release/four_state.sh A build/release/whatif/rtl` | A | pass | 10,082 checks, one frame sent |
 | netlist smoke test | `make netlist-smoke VARIANT=A` | A | **fail** | no register response, build 832 s, run 312 s |
-| netlist smoke test with the block RAM model (27bbf37) | `make netlist-smoke VARIANT=A` | A | not finished | still in its Verilator build when this record was written |
+| netlist smoke test with the block RAM model (27bbf37) | `make netlist-smoke VARIANT=A` | A | not finished | Verilator build stopped after 37 minutes |
 | broken LUT in the netlist | `make netlist-smoke-plant` | A | not run | |
 | netlist smoke test | `make netlist-smoke VARIANT=B` | B | not run | |
 
@@ -122,8 +122,11 @@ case). The four-state run read the same empty model for the core's block
 RAMs. With the model in place it fails as before in both variants, on
 `time_loaded` alone.
 
-The netlist run with the model had not finished its Verilator build when
-this record was written, so whether the smoke test now passes is open. Until
+The netlist build with the model was stopped after 37 minutes, still
+compiling one C++ file that had taken 29 minutes of CPU by then, against
+14 minutes for the whole first build. The 123 instances of the model, each
+with its own memory and byte loop, probably account for that. Whether the
+smoke test now passes is therefore open. Until
 it passes, the planted LUT cannot be shown to be caught.
 
 Icarus was tried on the netlist as well and was stopped, because its
