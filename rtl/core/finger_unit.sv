@@ -933,6 +933,7 @@ module finger_unit
   logic [FINGER_BITS_-1:0]  job_finger;
   logic [ANTENNA_BITS:0]    job_antenna;
   logic [FINGER_BITS_+GROUP_BITS-1:0] job_pilot_address;
+  logic                     fetch_landing, operand_shift, operand_take;
 
   // capture: pick the lane and hold the symbol; the finger's state is read and
   // written in the symbol's first cycle of the combiner, from registers
@@ -1098,18 +1099,22 @@ module finger_unit
   assign pilot_read_address = {held_finger, held_group[GROUP_BITS-1:0]};
   assign job_push = ADAPT && valid1 && last1 && launch1;
 
-  // both antennas of a group in one 64-bit word, two block RAMs a memory
+  // Both antennas of a group in one 64-bit word, the open sums in the lower
+  // half of two block RAMs and the finished ones in the upper half. A pilot's
+  // last symbol writes its sum into the upper half instead of the lower one,
+  // which no launch reads again before the next restart. The adaptation reads
+  // the upper half in the cycles in which the combiner holds no symbol.
   if (ADAPT) begin : pilot_bank
-    logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] open_sum [2 ** (FINGER_BITS_ + GROUP_BITS)];
-    logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] finished [2 ** (FINGER_BITS_ + GROUP_BITS)];
+    logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] sums [2 ** (FINGER_BITS_ + GROUP_BITS + 1)];
     logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] running_word;
+    logic [MACS-1:0][2*PILOT_SUM_BITS-1:0] operand_next, operand_head;
 
     // a restart reads zero through the block RAM's output reset
     always_ff @(posedge clk)
-      if (held_restart)
+      if (held && held_restart)
         running_word <= '0;
       else
-        running_word <= open_sum[pilot_read_address];
+        running_word <= sums[held ? {1'b0, pilot_read_address} : {1'b1, job_pilot_address}];
 
     always_comb
       for (int m = 0; m < MACS; m++) begin
@@ -1122,11 +1127,22 @@ module finger_unit
 
     always_ff @(posedge clk) begin
       if (valid1 && (restart1 || add1))
-        open_sum[{finger1, group1}] <= pilot_sum;
-      if (valid1 && launch1)
-        finished[{finger1, group1}] <= pilot_sum;
-      pilot_final_word <= finished[job_pilot_address];
+        sums[{launch1, finger1, group1}] <= pilot_sum;
+      if (fetch_landing)
+        operand_next <= running_word;
+      if (operand_shift)
+        operand_head <= operand_next;
     end
+
+    assign pilot_final_word = operand_head;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (!rst && operand_take
+          && pilot_final_word[int'(job_antenna) % MACS]
+             != sums[{1'b1, job_finger, GROUP_BITS'(int'(job_antenna) / MACS)}][int'(job_antenna) % MACS])
+        $error("finger_unit: adaptation took a stale or missing finished pilot sum");
+`endif
   end else begin : no_pilot_bank
     assign pilot_sum = '0;
     assign pilot_final_word = '0;
@@ -1237,7 +1253,6 @@ module finger_unit
   logic                     job_post;
 
   assign job_next = job_queue[job_head[FINGER_BITS_-1:0]];
-  assign job_pilot_address = {job_finger, GROUP_BITS'(int'(job_antenna) / MACS)};
   assign job_seen = state_word;
 
   always_ff @(posedge clk)
@@ -1461,6 +1476,65 @@ module finger_unit
   assign update_write = rounded_last;
   assign adapt_read_address = {job_finger, job_loaded, ANTENNA_BITS'(job_antenna)};
 
+  // Operand fetch. A job reads its GAP finished words in its pilot pass and
+  // again in its update pass, 2 GAP positions in all. A word lands in the next
+  // register and moves to the head register, from which the job takes it,
+  // once the head's position has been used by both its antennas. A fetch
+  // therefore has nearly three antenna periods to find a cycle in which the
+  // combiner leaves the port free, more than its longest run. Once a job has
+  // used its last position, the next job's first two are fetched, and a job
+  // whose position is missing waits at the latch.
+  localparam int POSITIONS = 2 * GAP;
+  localparam int POSITION_BITS = $clog2(POSITIONS + 1);
+
+  logic [POSITION_BITS-1:0] fetch_count;
+  logic                     words_done, fetch_issue, fetch_restart, fetch_room;
+  logic                     head_valid, next_valid, operand_latch, operand_used;
+  logic [FINGER_BITS_-1:0]  fetch_finger;
+
+  always_comb begin
+    fetch_finger = words_done ? FINGER_BITS_'(job_next[JOB_BITS-1:9]) : job_finger;
+    job_pilot_address = {fetch_finger, GROUP_BITS'(fetch_count)};
+    fetch_room = words_done ? job_head != job_tail && fetch_count < POSITION_BITS'(2)
+                            : fetch_count < POSITION_BITS'(POSITIONS);
+    operand_latch = (job_state == JOB_PILOT || job_state == JOB_UPDATE) && read_step == 3'd1
+                    && job_antenna != (ANTENNA_BITS+1)'(NA) && head_valid;
+    operand_take = operand_latch && (job_state == JOB_PILOT || !job_first);
+    operand_used = operand_latch && job_antenna[0];
+    operand_shift = next_valid && (!head_valid || operand_used);
+    fetch_restart = (operand_used && job_state == JOB_UPDATE && job_antenna == (ANTENNA_BITS+1)'(NA - 1))
+                    || (job_state == JOB_CHECK && !held_start && job_seen.epoch != job_epoch);
+    fetch_issue = ADAPT && !held && !fetch_restart && fetch_room && !fetch_landing
+                  && (!next_valid || operand_shift);
+  end
+
+  always_ff @(posedge clk)
+    if (rst || fetch_restart) begin
+      fetch_count <= '0;
+      fetch_landing <= 1'b0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      fetch_count <= fetch_count + POSITION_BITS'(fetch_issue);
+      fetch_landing <= fetch_issue;
+      head_valid <= operand_shift || (head_valid && !operand_used);
+      next_valid <= fetch_landing || (next_valid && !operand_shift);
+    end
+
+  always_ff @(posedge clk)
+    if (rst)
+      words_done <= 1'b1;
+    else if (job_take)
+      words_done <= 1'b0;
+    else if (fetch_restart)
+      words_done <= 1'b1;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && fetch_issue && held)
+      $error("finger_unit: adaptation read of the pilot sums met a combiner read");
+`endif
+
   always_ff @(posedge clk)
     if (rst) begin
       job_state <= JOB_IDLE;
@@ -1497,7 +1571,8 @@ module finger_unit
         // both passes: read at step 0 of a period, latch at step 1, and issue
         // the antenna's products from step 2 on
         JOB_PILOT, JOB_UPDATE: begin
-          read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
+          if (!(read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA) && !head_valid))
+            read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
           // a weight just loaded becomes conj(w) for the rotation, and -u_q
           // follows; u_q is first used a cycle later, -u_q three cycles later
           if (u_turn) begin
@@ -1507,7 +1582,7 @@ module finger_unit
             end else
               u_negative <= -u_q;
           end
-          if (read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA)) begin
+          if (operand_latch) begin
             {weight_q, weight_i} <= adapt_word;
             if (job_state == JOB_PILOT || job_first) begin
               u_i <= 20'($signed(adapt_word[17:0]));
