@@ -511,47 +511,30 @@ module finger_unit
 
   // Weights for the combiner, antenna a in memory a mod MACS at group a / MACS.
   // Without ADAPT they are the records' weights, w = 64 c, in the bank that the
-  // lane gives the assignment; with ADAPT the adaptation writes both banks, and
-  // its own copy keeps the record's weights as a third bank.
-  localparam int WEIGHT_DEPTH = 2 ** (FINGER_BITS_ + 1 + GROUP_BITS);
-  localparam int ADAPT_DEPTH = 2 ** (FINGER_BITS_ + 1 + $clog2(NA));
+  // lane gives the assignment. With ADAPT the adaptation writes both banks, and
+  // the upper half of each memory holds its own copy, the newest weights in
+  // copy 0 and the record's in copy 1, at the same antenna positions.
+  localparam int WEIGHT_ADDRESS = FINGER_BITS_ + GROUP_BITS + 2;
 
-  logic [MACS-1:0]      weight_write;
-  logic [FINGER_BITS_+GROUP_BITS:0] weight_write_address;
-  logic [MACS-1:0][35:0] weight_write_data;
-  logic [FINGER_BITS_+GROUP_BITS:0] weight_read_address;
+  logic [MACS-1:0]       weight_write;
+  logic [WEIGHT_ADDRESS-1:0] weight_write_address, weight_read_address;
+  logic [35:0]           weight_write_data;
   logic [MACS-1:0][35:0] weight_word;
+  logic [35:0]           adapt_word;
 
   function automatic logic [35:0] loaded_weight(logic [19:0] pair);
     return {{2{pair[19]}}, pair[19:10], 6'd0, {2{pair[9]}}, pair[9:0], 6'd0};
   endfunction
 
   for (genvar m = 0; m < MACS; m++) begin : weight_bank
-    logic [35:0] store [WEIGHT_DEPTH];
+    logic [35:0] store [2 ** WEIGHT_ADDRESS];
 
     always_ff @(posedge clk) begin
       if (weight_write[m])
-        store[weight_write_address] <= weight_write_data[m];
+        store[weight_write_address] <= weight_write_data;
       weight_word[m] <= store[weight_read_address];
     end
   end
-
-  logic                 adapt_write;
-  logic [FINGER_BITS_+$clog2(NA):0] adapt_write_address, adapt_read_address;
-  logic [35:0]          adapt_write_data, adapt_word;
-
-  if (ADAPT) begin : adapt_weights
-    logic [35:0] store [ADAPT_DEPTH];
-
-    always_ff @(posedge clk) begin
-      if (adapt_write)
-        store[adapt_write_address] <= adapt_write_data;
-      adapt_word <= store[adapt_read_address];
-    end
-  end else begin : no_adapt_weights
-    assign adapt_word = '0;
-  end
-
 
   // Turns. In round r every group takes its finger r mod 16, group g at
   // position g GAP, so the groups finish GAP cycles apart and the combiner is
@@ -933,7 +916,8 @@ module finger_unit
   logic [FINGER_BITS_-1:0]  job_finger;
   logic [ANTENNA_BITS:0]    job_antenna;
   logic [FINGER_BITS_+GROUP_BITS-1:0] job_pilot_address;
-  logic                     fetch_landing, operand_shift, operand_take;
+  logic                     fetch_landing, operand_shift, operand_take, fetch_copy;
+  logic [FINGER_BITS_-1:0]  fetch_finger;
 
   // capture: pick the lane and hold the symbol; the finger's state is read and
   // written in the symbol's first cycle of the combiner, from registers
@@ -1069,7 +1053,8 @@ module finger_unit
   // The weight address is registered, because the applied bank comes from the
   // state read of the same cycle; the data wait a cycle longer to match.
   always_ff @(posedge clk)
-    weight_read_address <= {held_finger, held_bank, held_group[GROUP_BITS-1:0]};
+    weight_read_address <= held ? {1'b0, held_finger, held_bank, held_group[GROUP_BITS-1:0]}
+                                : {1'b1, fetch_finger, fetch_copy, job_pilot_address[GROUP_BITS-1:0]};
 
   always_ff @(posedge clk) begin
     // z = 2 E - S
@@ -1474,23 +1459,25 @@ module finger_unit
   end
 
   assign update_write = rounded_last;
-  assign adapt_read_address = {job_finger, job_loaded, ANTENNA_BITS'(job_antenna)};
 
-  // Operand fetch. A job reads its GAP finished words in its pilot pass and
-  // again in its update pass, 2 GAP positions in all. A word lands in the next
-  // register and moves to the head register, from which the job takes it,
-  // once the head's position has been used by both its antennas. A fetch
-  // therefore has nearly three antenna periods to find a cycle in which the
-  // combiner leaves the port free, more than its longest run. Once a job has
-  // used its last position, the next job's first two are fetched, and a job
-  // whose position is missing waits at the latch.
+  // Operand fetch. A position is one group of a job's finger, its finished
+  // pilot word and the weights of its two antennas, and a job reads its GAP
+  // positions in its pilot pass and again in its update pass. A fetch reads
+  // the pilot sums in a cycle in which the combiner holds no symbol and the
+  // weights in the cycle after, which the combiner leaves free then as well.
+  // It lands in the next registers and moves to the head registers, from
+  // which the job takes it, once the head's position has been used by both
+  // its antennas. Once a job has used its last position, the next job's first
+  // two are fetched, from copy 0 because its finger state is not read yet. A
+  // job that finds the record's weights in force fetches again from copy 1,
+  // and a job whose position is missing waits at the latch.
   localparam int POSITIONS = 2 * GAP;
   localparam int POSITION_BITS = $clog2(POSITIONS + 1);
 
   logic [POSITION_BITS-1:0] fetch_count;
-  logic                     words_done, fetch_issue, fetch_restart, fetch_room;
+  logic                     words_done, fetch_issue, fetch_restart, fetch_flush, fetch_room, fetch_weights;
+  logic [MACS-1:0][35:0]    weight_next, weight_head;
   logic                     head_valid, next_valid, operand_latch, operand_used;
-  logic [FINGER_BITS_-1:0]  fetch_finger;
 
   always_comb begin
     fetch_finger = words_done ? FINGER_BITS_'(job_next[JOB_BITS-1:9]) : job_finger;
@@ -1502,24 +1489,36 @@ module finger_unit
     operand_take = operand_latch && (job_state == JOB_PILOT || !job_first);
     operand_used = operand_latch && job_antenna[0];
     operand_shift = next_valid && (!head_valid || operand_used);
+    fetch_copy = !words_done && job_loaded;
     fetch_restart = (operand_used && job_state == JOB_UPDATE && job_antenna == (ANTENNA_BITS+1)'(NA - 1))
                     || (job_state == JOB_CHECK && !held_start && job_seen.epoch != job_epoch);
-    fetch_issue = ADAPT && !held && !fetch_restart && fetch_room && !fetch_landing
+    fetch_flush = fetch_restart || (job_state == JOB_CHECK && !held_start && job_seen.latest == 2'd2);
+    fetch_issue = ADAPT && !held && !fetch_flush && fetch_room && !fetch_landing && !fetch_weights
                   && (!next_valid || operand_shift);
+    adapt_word = weight_head[int'(job_antenna) % MACS];
   end
 
   always_ff @(posedge clk)
-    if (rst || fetch_restart) begin
+    if (rst || fetch_flush) begin
       fetch_count <= '0;
       fetch_landing <= 1'b0;
+      fetch_weights <= 1'b0;
       head_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
       fetch_count <= fetch_count + POSITION_BITS'(fetch_issue);
       fetch_landing <= fetch_issue;
+      fetch_weights <= fetch_landing;
       head_valid <= operand_shift || (head_valid && !operand_used);
-      next_valid <= fetch_landing || (next_valid && !operand_shift);
+      next_valid <= fetch_weights || (next_valid && !operand_shift);
     end
+
+  always_ff @(posedge clk) begin
+    if (fetch_weights)
+      weight_next <= weight_word;
+    if (operand_shift)
+      weight_head <= weight_next;
+  end
 
   always_ff @(posedge clk)
     if (rst)
@@ -1530,9 +1529,19 @@ module finger_unit
       words_done <= 1'b1;
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (!rst && fetch_issue && held)
       $error("finger_unit: adaptation read of the pilot sums met a combiner read");
+    if (!rst && fetch_landing && valid1)
+      $error("finger_unit: adaptation read of the weights met a combiner read");
+  end
+
+  for (genvar m = 0; m < MACS; m++) begin : weight_check
+    always @(posedge clk)
+      if (!rst && ADAPT && operand_latch && int'(job_antenna) % MACS == m
+          && adapt_word != weight_bank[m].store[{1'b1, job_finger, job_loaded, GROUP_BITS'(int'(job_antenna) / MACS)}])
+        $error("finger_unit: adaptation took a stale or missing weight");
+  end
 `endif
 
   always_ff @(posedge clk)
@@ -1551,6 +1560,7 @@ module finger_unit
             job_finger <= FINGER_BITS_'(job_next[JOB_BITS-1:9]);
             job_symbol <= job_next[8:1];
             job_epoch <= job_next[0];
+            job_loaded <= 1'b0;
             job_head <= job_head + 1'b1;
             job_state <= JOB_CHECK;
           end
@@ -1677,34 +1687,38 @@ module finger_unit
     else if (ADAPT && job_post && done_seen.epoch == job_epoch)
       finger_state[job_finger] <= done_kept;
 
-  // weight writes: records, or the adaptation with records in its own copy
+  // Weight writes. A new weight goes to the combiner's target bank a cycle after
+  // its rounding and to copy 0 a cycle later, from registers, because both sit
+  // in one memory; the next antenna's weight follows four cycles later in the
+  // other memory. Records write copy 1 in the cycles left over.
+  logic                     update_bank, update_copy, update_target;
+  logic [ANTENNA_BITS:0]    update_antenna;
+  logic [FINGER_BITS_-1:0]  update_finger;
+  logic [35:0]              update_data;
+
+  always_ff @(posedge clk) begin
+    update_bank <= ADAPT && update_write && !rst;
+    update_copy <= update_bank && !rst;
+    if (update_write)
+      {update_data, update_antenna, update_finger, update_target}
+        <= {out_word, out_i, rounded_antenna, job_finger, job_target};
+  end
+
   always_comb begin
     weight_write = '0;
     weight_write_address = '0;
     weight_write_data = '0;
-    adapt_write = 1'b0;
-    adapt_write_address = '0;
-    adapt_write_data = '0;
-    record_write = record_state == RECORD_WEIGHTS && !(ADAPT && update_write);
-    if (ADAPT) begin
-      if (update_write) begin
-        weight_write[int'(rounded_antenna) % MACS] = 1'b1;
-        weight_write_address = {job_finger, job_target, GROUP_BITS'(int'(rounded_antenna) / MACS)};
-        adapt_write = 1'b1;
-        adapt_write_address = {job_finger, 1'b0, ANTENNA_BITS'(rounded_antenna)};
-        for (int m = 0; m < MACS; m++)
-          weight_write_data[m] = {out_word, out_i};
-        adapt_write_data = {out_word, out_i};
-      end else if (record_write) begin
-        adapt_write = 1'b1;
-        adapt_write_address = {record_finger, 1'b1, ANTENNA_BITS'(record_antenna)};
-        adapt_write_data = loaded_weight(record_weights[20 * int'(record_antenna) +: 20]);
-      end
+    record_write = record_state == RECORD_WEIGHTS && !update_bank && !update_copy;
+    if (update_bank || update_copy) begin
+      weight_write[int'(update_antenna) % MACS] = 1'b1;
+      weight_write_address = {update_copy, update_finger, update_target && !update_copy,
+                              GROUP_BITS'(int'(update_antenna) / MACS)};
+      weight_write_data = update_data;
     end else if (record_write) begin
       weight_write[int'(record_antenna) % MACS] = 1'b1;
-      weight_write_address = {record_finger, record_bank, GROUP_BITS'(int'(record_antenna) / MACS)};
-      for (int m = 0; m < MACS; m++)
-        weight_write_data[m] = loaded_weight(record_weights[20 * int'(record_antenna) +: 20]);
+      weight_write_address = {ADAPT == 1'b1, record_finger, ADAPT || record_bank,
+                              GROUP_BITS'(int'(record_antenna) / MACS)};
+      weight_write_data = loaded_weight(record_weights[20 * int'(record_antenna) +: 20]);
     end
   end
 
