@@ -791,6 +791,21 @@ last switch can come a round late. That needs all 64 fingers of a unit to
 end their pilots within the same two samples, and no test makes it. With six
 slots the adaptation would need 120% and 145%, and it is not built for that.
 
+The adaptation reads its operands through the combiner's pilot-sum and
+weight ports, in the cycles that the combiner leaves free, one group of two
+antennas at a time and one group ahead of the job. A queued job never waits
+for them, because each read has at least 9 cycles to find a free one and the
+combiner holds the ports for runs of 8 cycles. A dropped symbol next to a run
+makes it 12 cycles in A and 10 in B, which can cost a job 4 or 2 cycles. A
+job taken by an idle adaptation waits up to a run and one cycle more for its
+first group, and a job whose finger still has the record's weights in force
+up to a run and three cycles more, because those weights are fetched only
+once its state has been read. The worst case above therefore becomes 4,105
+cycles in B, in the same round, and 64 x 75 = 4,800 cycles (45 rounds late)
+if every one of those jobs were its finger's first after an assignment.
+A stays within 32 x 119 = 3,808 cycles in both cases
+(``runs/2026-12-23-finger-adapt-memories.md``).
+
 A soft symbol leaves ``ND / 32 + 3`` slots after the user's delay-0 symbol,
 61 us in A and 112 us in B. The last symbol of a slot at the largest delay is
 combined within 18 rounds of its last chip, against the 33 that this
@@ -814,7 +829,9 @@ pilot sums, finger outputs and user sums narrowed to match
 of ``finger_unit`` alone, with LUT4 counted as the unit table counts it
 (LUT4, two per carry cell, four per distributed RAM). The rows with 10-bit
 samples are the same at the merge of the two halves (a391452) and at
-5170bdd, and the rows with 7-bit samples come from a4fcdfc.
+5170bdd, and the rows with 7-bit samples come from a4fcdfc. The rows with
+split user sums come from 05c0aa3, and those with the adaptation's memories
+folded into the combiner's from a7b70b8.
 
 ==============================  =========  ========  ========  ==============
 one unit                        LUT4       FF        EBR       MULT18X18D
@@ -825,8 +842,14 @@ A, 4 slots, 7-bit samples       5,366      4,745     19        12
 B, 4 slots, before the rework   17,191     6,378     21        12
 B, 4 slots, 10-bit samples      6,418      5,367     29        12
 B, 4 slots, 7-bit samples       5,868      4,822     22        12
+A, 4 slots, user sums split     5,298      4,611     18        12
+B, 4 slots, user sums split     5,860      4,822     22        12
+A, 4 slots, memories folded     5,276      4,893     15        12
+B, 4 slots, memories folded     5,808      5,104     19        12
 four units of A, 7-bit          21,464     18,980    76        48
 four units of B, 7-bit          23,472     19,288    88        48
+four units of A, folded         21,104     19,572    60        48
+four units of B, folded         23,232     20,416    76        48
 budget row, whole bank          11,000     8,000     24        16
 ==============================  =========  ========  ========  ==============
 
@@ -841,10 +864,14 @@ combiner's sums about 370, the user sums about 450 and the adaptation about
 adaptation keeps its widths, because its operands still reach 19 bits. The
 multipliers are two combiner lanes of four real products and the
 adaptation's 20 x 20-bit product split into four. In EBR the windows take 8
-in A and in B, the code ring 1 and 2, the control words 1, the weights 3,
-the open and finished pilot sums 2 each (both antennas of a group in one
-64-bit word) and the user sums 2 and 4 (72-bit words, 256 of them in A and
-1,024 in B).
+in A and in B, the code ring 1 and 2, the control words 1, the weights 2,
+the pilot sums 2 and the user sums 1 and 4, 15 in A and 19 in B. The two
+weight memories hold the combiner's two banks in their lower half and the
+adaptation's copy of the newest and the record's weights in their upper
+half. The pilot-sum memory holds the open sums of every finger and group in
+its lower half and the finished ones in its upper half, both antennas of a
+group in one 64-bit word. The user sums are 512 words of 36 bits in A (I and
+Q apart) and 1,024 of 72 bits in B.
 
 The bank still does not fit well enough to route. ``make synth pack
 FINGER_BANK=1`` packs the whole design as follows, with 10-bit samples at
@@ -860,9 +887,23 @@ EBR                 221 (over)         201 (96%)          244 (over)         216
 multipliers         144 (92%)          144 (92%)          108 (69%)          108 (69%)
 ==================  =================  =================  =================  =================
 
-A now passes the pack check, but at 96% of the LUT4 cells it would not
-route, and B is still 8 EBRs over. ``make full`` therefore still builds the
-core without the bank (``FINGER_BANK=0``).
+At a4fcdfc A passed the pack check, but at 96% of the LUT4 cells it would
+not route, and B was 8 EBRs over. With the adaptation's finished pilot sums
+and weight copy moved into the combiner's memories (a7b70b8) both variants
+fit in EBR:
+
+==================  =================  =================
+pack                A, a7b70b8         B, a7b70b8
+==================  =================  =================
+LUT4 cells          80,106 (95%)       82,309 (98%)
+flip-flops          54,816 (65%)       55,388 (66%)
+EBR                 185 (88%)          204 (98%)
+multipliers         144 (92%)          108 (69%)
+==================  =================  =================
+
+The rest of the design takes 125 EBRs in A and 128 in B. Neither variant
+has the LUT4 cells to route, so ``make full`` still builds the core without
+the bank (``FINGER_BANK=0``).
 
 Alone, ``make ooc UNIT=finger_unit VARIANT=A OOC_TARGET=107`` at a391452
 reaches 105.34, 104.56, 105.40 and 106.52 MHz on seeds 1 to 4, so it meets
