@@ -709,7 +709,8 @@ core registers A / B         core        160 MHz      228.0 / 217.6 MHz (3 / 2)
 SDRAM snapshot controller    sdram       133 MHz      144.4 MHz (4)
 SDRAM snapshot controller    core        160 MHz      172.4 MHz (1)
 SDRAM snapshot controller    sys         167 MHz      192.1 MHz (3)
-finger unit A, 4 slots       finger      107 MHz      104.56 MHz (4)
+finger unit A / B, 4 slots   finger      107 MHz      115.17 / 114.69 MHz (4 / 4)
+finger unit A, 6 slots       finger      107 MHz      113.80 MHz (4)
 finger bank crossings B      core        160 MHz      173.6 MHz (4)
 finger bank crossings B      finger      107 MHz      162.4 MHz (4)
 finger bank blocks B         finger      107 MHz      136.5 MHz (4)
@@ -724,7 +725,7 @@ the SDRAM
 controller's (at 08de2ff), the core registers' (at a4ae69c) and the Ethernet
 unit's (at 183603a) from four seeds each in
 ``runs/2026-12-23-sdram-regs-timing.md``, the finger
-unit's from a391452 (Finger unit, below), the finger
+unit's from four seeds each at 836c6a4 (``runs/2026-12-23-finger-timing.md``), the finger
 bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
 runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
 ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output is
@@ -736,9 +737,9 @@ and 185.0 MHz on seeds 1 and 2 of A).
 The Ethernet unit, the core registers and the SDRAM controller meet their
 goals on every seed. The Ethernet unit's ``clk_sys`` has the least room, 0.5%
 on one seed, on the bridge's answer into ``sys_rdata``. The
-finger unit of A with four slots per user misses on one seed of four, by
-0.03 MHz, and with six slots on all four. The full-size design has not been routed with
-every clock (``runs/2026-12-22-full-size.md``).
+finger unit meets 107 MHz on every seed in both variants and with six slots
+per user in A. The full-size design still misses ``clk_core`` and one seed of
+``clk_sys`` (``runs/2026-12-23-full-routed.md``).
 
 After 408b30e the correlator reaches 190.3 and 175.3 MHz on seeds 1 and 2 in
 A and 191.0 and 194.6 MHz in B, the sequencer 173.1 and 179.3 MHz in A and
@@ -831,7 +832,12 @@ of ``finger_unit`` alone, with LUT4 counted as the unit table counts it
 samples are the same at the merge of the two halves (a391452) and at
 5170bdd, and the rows with 7-bit samples come from a4fcdfc. The rows with
 split user sums come from 05c0aa3, and those with the adaptation's memories
-folded into the combiner's from a7b70b8.
+folded into the combiner's from a7b70b8. The merged rows (836c6a4) add the
+combiner's own copy of the finger state, read at capture for timing
+(``runs/2026-12-23-finger-timing.md``), which costs about 140 LUT4 in A and
+220 in B, and B's finger state held in distributed RAM as A's is. The whole
+bank adds the crossings, the record queues and the block buffer, about 1,700
+LUT4 and 2 EBRs in A.
 
 ==============================  =========  ========  ========  ==============
 one unit                        LUT4       FF        EBR       MULT18X18D
@@ -846,10 +852,14 @@ A, 4 slots, user sums split     5,298      4,611     18        12
 B, 4 slots, user sums split     5,860      4,822     22        12
 A, 4 slots, memories folded     5,276      4,893     15        12
 B, 4 slots, memories folded     5,808      5,104     19        12
+A, 4 slots, merged              5,415      4,925     15        12
+B, 4 slots, merged              6,083      5,137     19        12
 four units of A, 7-bit          21,464     18,980    76        48
 four units of B, 7-bit          23,472     19,288    88        48
 four units of A, folded         21,104     19,572    60        48
 four units of B, folded         23,232     20,416    76        48
+whole bank of A, merged         23,352     21,304    62        48
+whole bank of B, merged         27,029     22,263    80        48
 budget row, whole bank          11,000     8,000     24        16
 ==============================  =========  ========  ========  ==============
 

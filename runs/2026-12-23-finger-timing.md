@@ -165,3 +165,25 @@ address but not a user with more than four active fingers.
 
 No full-size build was made, and the bank bench was not run with six slots. The README's known issue on the
 finger unit's timing still gives the figures before this change.
+
+## After the merges
+
+The unit was timed again once the narrowed datapath, the split user sums and
+the folded adaptation memories had joined it, with the same command and goal
+on four seeds each. B at 3657009 missed on three seeds, every one from the
+finger state's read port through `job_epoch` into the job's take and fetch
+(`finger_state.0.0_DOB8` was a block RAM output). Only the jobs read that
+memory after this change, and with 64 words in B yosys had moved it into a
+DP16KD, whose output delay took the path over. 836c6a4 keeps it in
+distributed RAM as in A (`ram_style`), one EBR less per unit of B for about
+200 LUT4. A's netlist keeps its distributed RAM either way.
+
+| build | RTL | seeds 1 / 2 / 3 / 4 (MHz) | met | LUT4 / FF / EBR / MULT |
+|---|---|---|---|---|
+| A, 4 slots | 3657009 | 118.01 / 123.55 / 115.17 / 116.27 | 4 of 4 | 5,415 / 4,925 / 15 / 12 |
+| B, 4 slots | 3657009 | 110.71 / 102.92 / 101.06 / 97.97 | 1 of 4 | 5,877 / 5,159 / 20 / 12 |
+| B, 4 slots | 836c6a4 | 115.49 / 119.79 / 115.51 / 114.69 | 4 of 4 | 6,083 / 5,137 / 19 / 12 |
+| A, 6 slots | 836c6a4 | 116.55 / 113.80 / 116.93 / 118.92 | 4 of 4 | 6,334 / 5,424 / 21 / 12 |
+
+No seed printed a hold violation. The six-slot build was not simulated at
+this commit.
