@@ -272,3 +272,37 @@ once) was read again in the same way.
      - ``correlator-A/B``, second job: every antenna at (-7, -7)
        under 256 chips of (-1, -1), every store word bit for bit
      - closed, passes
+
+Review of the narrowed finger datapath
+--------------------------------------
+
+The finger samples went from 10 to 7 bits, with the pilot and soft-symbol
+shifts moved to keep the weights' and soft symbols' scale. The Fingers
+section of the specification was then read again, by working its formulas
+at their extreme inputs and its examples through an implementation written
+from the text alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R16
+     - A steering weight of (511, 0), loaded as (32704, 0), and a first
+       pilot sum of (25, 125) give G = (100, 499). The rotation saturates the
+       weight at (131071, 131071), and the next pilot output is (2400, 1600),
+       at 33.7 degrees and below half the reference, against the stated
+       45 degrees within a factor of two. Further LMS steps on the same pilot
+       leave it there.
+     - minor
+     - The specification states the condition and gives this case. The
+       rotation keeps its gain, because no 18-bit weight reaches the
+       reference from such a pilot, and the new finger still stays away from
+       an opposite phase.
+     - ``test_rotation_saturates_after_a_weak_first_pilot``
+     - closed, passes

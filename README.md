@@ -204,21 +204,22 @@ runs on f9261bd. Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz at full size | Routed at 91.74 to 98.90 MHz on the four seeds of b8 and 87.47 to 98.05 MHz on the eight of b7 (`runs/2026-12-22-full-routed.md`). Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone, but no seed rose above 99 MHz. In b8 every seed ends in a different unit (alignment reader, crossbar operand, detector twice), so the clock is limited by the spread of the design over the die rather than by one structure. |
-| `clk_sys` below 125 MHz on one seed | 121.02 MHz on A seed 2 of b8, 125.94 to 140.96 MHz on the other three, against 100.73 to 120.88 MHz on seven of eight seeds in b7. The miss is the soft-symbol FIFO's synchronized write pointer into the transmitter's pause flag, 6.77 ns of it routing. |
+| `clk_core` below 120 MHz at full size | Routed at 98.75 to 110.44 MHz on the four seeds of b9 (`runs/2026-12-23-full-routed.md`), 91.74 to 98.90 MHz in b8 and 87.47 to 98.05 MHz in b7. Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone. In b8 and b9 every seed ends in a different unit (in b9 a correlator accumulator, the capture FIFO, the alignment reader and the filter shift's fanout to the eight chip filters), mostly in routing between units far apart, so the clock is limited by the spread of the design over the die rather than by one structure. |
+| `clk_sys` below 125 MHz on one seed | 123.79 MHz on B seed 2 of b9, 126.36 to 132.29 MHz on the other three (121.02 to 140.96 MHz in b8). Every seed's worst `clk_sys` path runs between the Ethernet unit's request or response hand-offs and the register bridge with more than 6 ns of routing. |
 | Finger bank not in the full-size builds | Four reworked units take 23,780 LUT4 and 96 EBRs by `synth_ecp5` against the bank's row of 11,000 and 24, and the whole design of A packs at 99% of the LUTs and 106% of the EBRs. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
-| Finger unit over its budget share | One unit of A takes 5,945 LUT4, 5,378 flip-flops, 24 EBR and 12 multipliers (B 6,418, 5,367, 29, 12) against a quarter of the bank's row (2,750, 2,000, 6 and 4). Its despreading reads block-RAM sample windows (five EBRs per group of 16 fingers), the combiner takes a 512-bit symbol in one cycle on two multiplier lanes, and the adaptation with its pilot sums takes about 1,900 LUT4 and four multipliers (`doc/budgets.rst`). |
-| Finger unit below its out-of-context goal | 104.56 to 106.52 MHz against 107 MHz on four seeds of A at a391452, and 102.22 to 108.28 MHz in B at f9261bd (met on one seed), above `clk_finger`'s 80 MHz. Every seed of A ends in the combiner's read-modify-write of the finger state. With six slots per user A reaches 84.14 to 97.68 MHz at f9261bd (6,939 LUT4, 6,008 flip-flops, 30 EBR, 12 multipliers), on the same path and on the finger number's division by six into the user-sum address. |
-| Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. If all 64 fingers of a unit ended their pilots within the same two samples, the last weight switch could come a round late (`doc/budgets.rst`). No test makes that case. |
+| Finger unit over its budget share | One unit of A takes 5,415 LUT4, 4,925 flip-flops, 15 EBR and 12 multipliers (B 6,083, 5,137, 19, 12) at 836c6a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4), and the whole bank of A 23,352 LUT4, 21,304 flip-flops, 62 EBR and 48 multipliers against 11,000, 8,000, 24 and 16. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes a 384-bit symbol on two multiplier lanes, and the adaptation with its pilot sums took about 1,900 LUT4 and four multipliers before the narrowing (ac68ec3), its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
+| Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. If all 64 fingers of a unit ended their pilots within the same two samples, the last weight switch could come a round late, and if every one of those jobs were its finger's first after an assignment, whose record weights are fetched again, the last would end 45 rounds late (`doc/budgets.rst`, `runs/2026-12-23-finger-adapt-memories.md`). No test makes either case. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
+| Six finger slots per user not exercised | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4), and a copy of the finger bench ran six slots with four assigned at cc18002, but records carry a 2-bit slot, so fingers 4 and 5 of a user are never assigned and no bench covers them (`runs/2026-12-23-finger-timing.md`). |
+| Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
+| Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 96.67% (at 5170bdd), and five modules are under 90%: `core_regs`, `reg_bridge`, `snapshot_regs`, `async_fifo` and `sys_regs` (`runs/2026-12-23-release-checks.md`). |
+| Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,526 LUT4 and 3,524 flip-flops in A (4,087 and 3,794 in B) against 3,300 and 3,000 (`runs/2026-12-23-sdram-regs-timing.md`). |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine and the 16 bank write multiplexers 2,496 LUT4, which is the whole row before the sequencer (`doc/budgets.rst`). The row is not raised. |
 | Detector over its row | 2,577 LUT4 and 1,764 flip-flops against 2,000 and 1,500: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), and the crossing registers to the engines (`runs/2026-12-22-detector-timing.md`). Alone it meets 160 MHz on four seeds in A and three of four in B (169.7 MHz worst met, one B seed under). |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
-| SDRAM controller at its clock goal | `clk_sdram` alone reached 123.37 to 133.26 MHz on four seeds at 1e44a60, meeting 133 MHz on one, on `sdram_engine` paths that the round did not change (`runs/2026-12-22-timing-round4.md`). At full size it meets 100 MHz on every seed with 0.5% to 13% to spare (b8). |
-| Core registers below their out-of-context goal | 130.6 to 133.1 MHz against 160 MHz on the read-data multiplexer over the user table (`runs/2026-12-22-register-rules.md`). |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |
 | Steering tables survive a core reset | The specification asks the host to rewrite them after a core reset. |
