@@ -664,23 +664,25 @@ flip-flops.
 The whole design packs as follows (``make synth pack``, and the place logs of
 ``runs/2026-12-22-full-size.md``):
 
-==========================  ================  ================  ================  ================
-cell                        A, 06ad86b        A, 894902e        B, 894902e        A, 960b5f1
-==========================  ================  ================  ================  ================
-LUT4 (logic, carry, RAM)    66,388 (79%)      51,862 (62%)      52,016 (62%)      121,343 (145%)
-flip-flops                  60,105 (71%)      32,611 (38%)      34,956 (41%)      61,621 (73%)
-EBR                         106 (51%)         117 (56%)         118 (56%)         193 (92%)
-MULT18X18D                  96 (62%)          96 (62%)          60 (38%)          144 (92%)
-==========================  ================  ================  ================  ================
+==========================  ==============  ==============  ==============  ==============  ==============  ==============
+cell                        A, 06ad86b      A, 894902e      B, 894902e      A, 960b5f1      A, 3657009      B, 836c6a4
+==========================  ==============  ==============  ==============  ==============  ==============  ==============
+LUT4 (logic, carry, RAM)    66,388 (79%)    51,862 (62%)    52,016 (62%)    121,343 (145%)  80,827 (96%)    82,876 (99%)
+flip-flops                  60,105 (71%)    32,611 (38%)    34,956 (41%)    61,621 (73%)    54,946 (65%)    55,522 (66%)
+EBR                         106 (51%)       117 (56%)       118 (56%)       193 (92%)       185 (88%)       204 (98%)
+MULT18X18D                  96 (62%)        96 (62%)        60 (38%)        144 (92%)       144 (92%)       108 (69%)
+==========================  ==============  ==============  ==============  ==============  ==============  ==============
 
 The first column is the search path before the rework, the next three after
 it without the finger bank. Routed at 26ad5dc without the finger bank (run b7
 of ``runs/2026-12-22-full-routed.md``), A takes 53,311 LUT4 cells (64%),
 33,195 flip-flops (40%), 123 EBR and 96 multipliers, and B 52,439 LUT4 cells,
 33,128 flip-flops, 124 EBR and 60 multipliers. The SDRAM snapshot controller joined the shell
-after 894902e. The last column has the finger bank with its four units, and
-the pack check stops on it, because the units at their present size do not
-fit beside the search path (``runs/2026-12-22-finger-bank.md``).
+after 894902e. The last three columns have the finger bank with its four units. At 960b5f1
+the pack check stopped on it (``runs/2026-12-22-finger-bank.md``). With 7-bit
+finger samples and the folded memories both variants pass the pack check,
+but at 96% and 99% of the LUT cells, far above the two thirds that the
+budget aims at (``runs/2026-12-23-full-routed.md``).
 
 Timing margins
 --------------

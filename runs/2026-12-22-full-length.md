@@ -175,3 +175,25 @@ out as before, which the bit-for-bit block check leads one to expect:
 The wall times are longer than in the first runs because the machine was
 shared with place-and-route and unit runs. The SDRAM runs were not repeated,
 because the controller did not change.
+
+## Rerun with 7-bit finger samples
+
+Both long cases were run again at 3c390ac, after the finger samples were
+narrowed to 7 bits and the finger unit's memories and timing reworked
+(`runs/2026-12-23-finger-narrow.md`, `runs/2026-12-23-finger-adapt-memories.md`,
+`runs/2026-12-23-finger-timing.md`). The blocks are compared with the
+narrowed model, so their contents changed, while the stream figures, which
+depend only on the schedule, came out as before:
+
+    PASS tb_long_A A (2425 s) checked 5327 frames, 80 peak reports, 0 snapshot readouts, 0 errors
+    soft symbols: 1657 blocks equal to the model, 0 blocks or user entries undefined by rule, 0 blocks lost on a full FIFO
+    payload 319.987 Mb/s, line 335.611 Mb/s, framing 4.88% of the symbols, widest block spacing 59.27 us
+    refresh: 32 users measured, worst 16.810 ms (user 19), best 16.758 ms
+
+    PASS tb_long_B B (3502 s) checked 8529 frames, 149 peak reports, 0 snapshot readouts, 0 errors
+    soft symbols: 6163 blocks equal to the model, 0 blocks or user entries undefined by rule, 0 blocks lost on a full FIFO
+    payload 639.957 Mb/s, line 671.204 Mb/s, framing 4.88% of the symbols, widest block spacing 58.34 us
+    refresh: 64 users measured, worst 33.805 ms (user 1), best 33.584 ms
+
+The runs took 40 and 58 minutes of wall time beside three full-size builds
+and a clean-clone CI run.
