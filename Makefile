@@ -27,6 +27,7 @@ help:
 	@echo "make stats | model      detection statistics, Murphi model"
 	@echo "make four-state | netlist-smoke VARIANT=A|B | coverage   release checks outside CI"
 	@echo "make four-state-plant | netlist-smoke-plant | coverage-floor-test   the same checks on bad inputs"
+	@echo "make netlist-model-test  the block RAM model of the netlist and four-state runs"
 
 ci: lint model-test pins docs shell-check-test
 	$(MAKE) -j4 synth-pack-A synth-pack-B tb unit
@@ -229,7 +230,7 @@ shell-check-test:
 
 # Release checks outside CI. The four-state run elaborates the RTL with Yosys
 # and runs it in Icarus, so each variant takes minutes.
-.PHONY: four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant coverage coverage-floor-test
+.PHONY: four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
 four-state: four-state-A four-state-B
 four-state-A four-state-B: four-state-%:
 	tb/release/four_state.sh $*
@@ -274,6 +275,26 @@ $(SMOKE)/$(VARIANT)/.stamp: $(SMOKE)/shell/.stamp $(BUILD)/synth/$(VARIANT)/core
 
 netlist-smoke: $(SMOKE)/$(VARIANT)/.stamp
 	$(PYTHON) tb/top/run_case.py $(SMOKE_CASE) --variant $(VARIANT) --netlist $(SMOKE_NETLIST) --jobs 3
+
+# The block RAM model against a plain memory in Icarus and Verilator, then
+# six settings outside the model, each of which must stop the run.
+MODEL_TEST = $(BUILD)/release/dp16kd
+netlist-model-test:
+	@mkdir -p $(MODEL_TEST)
+	iverilog -g2012 -o $(MODEL_TEST)/good tb/release/DP16KD.sv tb/release/tb_dp16kd.sv
+	vvp -n $(MODEL_TEST)/good | tee $(MODEL_TEST)/good.txt
+	grep -q "^PASS block RAM model" $(MODEL_TEST)/good.txt
+	cd $(MODEL_TEST) && verilator --binary -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_dp16kd \
+	  $(CURDIR)/tb/release/DP16KD.sv $(CURDIR)/tb/release/tb_dp16kd.sv > verilator.log 2>&1
+	$(MODEL_TEST)/obj_dir/Vtb_dp16kd | tee $(MODEL_TEST)/good-verilator.txt
+	grep -q "^PASS block RAM model" $(MODEL_TEST)/good-verilator.txt
+	for bad in 1 2 3 4 5 6; do \
+	  iverilog -g2012 -DBAD=$$bad -o $(MODEL_TEST)/bad$$bad tb/release/DP16KD.sv tb/release/tb_dp16kd.sv || exit 1; \
+	  vvp -n $(MODEL_TEST)/bad$$bad > $(MODEL_TEST)/bad$$bad.txt 2>&1; \
+	  grep -q "not modelled" $(MODEL_TEST)/bad$$bad.txt || { cat $(MODEL_TEST)/bad$$bad.txt; \
+	    echo "block RAM model ran setting $$bad that it does not model"; exit 1; }; \
+	  grep -m 1 "not modelled" $(MODEL_TEST)/bad$$bad.txt; done
+	@echo "block RAM model matches the plain memory and stops on every setting outside it"
 
 # one LUT4 of the transmitter's CRC inverted must fail the same case
 netlist-smoke-plant: $(SMOKE)/$(VARIANT)/.stamp
