@@ -63,6 +63,10 @@ def build(variant, stub, jobs, parameters=None, netlist=None, coverage=False):
         extra += [f"+define+NETLIST_VARIANT={0 if variant == 'A' else 1}",
                   f"+define+NETLIST_PHY_RESET_CYCLES={netlist_phy_reset(netlist)}",
                   "-Wno-MODDUP", "-Wno-SPECIFYIGN"]
+        # Verilator joins its C++ files into one per build job by default, which
+        # for a netlist gives units of 40 MB that take the compiler over half an
+        # hour each. Separate files compile in parallel in a fraction of that.
+        extra += ["--output-groups", "0"]
     if coverage:
         extra.append("--coverage-line")
     digest = hashlib.sha256(variant.encode())
