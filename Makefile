@@ -252,6 +252,7 @@ four-state-plant:
 SMOKE = $(BUILD)/release/netlist
 SMOKE_CASE ?= tests/cases/tb_link.json
 SMOKE_NETLIST = $(SMOKE)/$(VARIANT)/stps_netlist.v
+SMOKE_JOBS ?= 4
 
 $(SMOKE)/shell/.stamp: FORCE
 	@mkdir -p $(@D)
@@ -274,7 +275,7 @@ $(SMOKE)/$(VARIANT)/.stamp: $(SMOKE)/shell/.stamp $(BUILD)/synth/$(VARIANT)/core
 	  echo PHY_RESET_CYCLES=1250 > $(SMOKE)/$(VARIANT)/stps_netlist.params"
 
 netlist-smoke: $(SMOKE)/$(VARIANT)/.stamp
-	$(PYTHON) tb/top/run_case.py $(SMOKE_CASE) --variant $(VARIANT) --netlist $(SMOKE_NETLIST) --jobs 4
+	$(PYTHON) tb/top/run_case.py $(SMOKE_CASE) --variant $(VARIANT) --netlist $(SMOKE_NETLIST) --jobs $(SMOKE_JOBS)
 
 # The block RAM model against a plain memory in Icarus and Verilator, then
 # six settings outside the model, each of which must stop the run.
@@ -302,7 +303,7 @@ netlist-smoke-plant: $(SMOKE)/$(VARIANT)/.stamp
 	$(PYTHON) flow/break_cell.py $(SMOKE_NETLIST) $(SMOKE)/plant-$(VARIANT)/stps_netlist.v \
 	  --cell '^base\.ethernet\.transmit_mac\..*crc'
 	cp $(SMOKE)/$(VARIANT)/stps_netlist.params $(SMOKE)/plant-$(VARIANT)/
-	if $(PYTHON) tb/top/run_case.py $(SMOKE_CASE) --variant $(VARIANT) --jobs 4 \
+	if $(PYTHON) tb/top/run_case.py $(SMOKE_CASE) --variant $(VARIANT) --jobs $(SMOKE_JOBS) \
 	  --netlist $(SMOKE)/plant-$(VARIANT)/stps_netlist.v > $(SMOKE)/plant-$(VARIANT)/result.txt; then \
 	  cat $(SMOKE)/plant-$(VARIANT)/result.txt; echo "netlist smoke test passed a broken cell"; exit 1; fi
 	cat $(SMOKE)/plant-$(VARIANT)/result.txt

@@ -99,10 +99,6 @@ module DP16KD #(
   output DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
-  // Kept as its own module, because once inlined into the flattened netlist
-  // every instance would be compiled as separate code.
-  /*verilator no_inline_module*/
-
   localparam int WIDTH = DATA_WIDTH_B;
   localparam int LOW = WIDTH == 36 ? 5 : WIDTH == 18 ? 4 : WIDTH == 9 ? 3 : WIDTH == 4 ? 2 :
                        WIDTH == 2 ? 1 : 0;

@@ -65,8 +65,9 @@ def build(variant, stub, jobs, parameters=None, netlist=None, coverage=False):
                   "-Wno-MODDUP", "-Wno-SPECIFYIGN"]
         # Verilator joins its C++ files into one per build job by default, which
         # for a netlist gives units of 40 MB that take the compiler over half an
-        # hour each. Separate files compile in parallel in a fraction of that.
-        extra += ["--output-groups", "0"]
+        # hour each. Separate files compile in parallel, and splitting the
+        # functions keeps one flip-flop update list from taking ten minutes alone.
+        extra += ["--output-groups", "0", "--output-split-cfuncs", "1000"]
     if coverage:
         extra.append("--coverage-line")
     digest = hashlib.sha256(variant.encode())
@@ -104,7 +105,11 @@ def build(variant, stub, jobs, parameters=None, netlist=None, coverage=False):
 
 
 def design_label(stub, netlist, coverage):
-    return ("-stub" if stub else "") + ("-netlist" if netlist else "") + ("-coverage" if coverage else "")
+    # a netlist outside its variant's folder (the planted one) builds apart
+    if netlist:
+        folder = pathlib.Path(netlist).resolve().parent.name
+        netlist_label = "-netlist" if folder in ("A", "B") else f"-netlist-{folder}"
+    return ("-stub" if stub else "") + (netlist_label if netlist else "") + ("-coverage" if coverage else "")
 
 
 def netlist_phy_reset(netlist):
