@@ -941,7 +941,7 @@ to 1,250 cycles and a netlist takes no parameters, so the shell is
 synthesized a second time with ``PHY_RESET_CYCLES=1250`` and stitched to the
 core by ``flow/stitch.tcl``, then checked by ``flow/check_stitch.py``. That shell netlist is not the one in the
 release build. It differs in the width of one counter and in the cell names
-and packing that Yosys chooses (12,552 cells against 11,971 in A). Yosys
+and packing that Yosys chooses (12,552 cells against 11,971 in A at 5170bdd). Yosys
 writes the stitched netlist as Verilog into ``build/release/netlist/``, and
 the cells are simulated with the models of Yosys's share folder used in
 place (``ecp5/cells_sim.v``, and ``simcells.v`` for the tristate buffers of
@@ -951,6 +951,26 @@ before ``cells_sim.v`` in the source list, because Verilator keeps the first
 of two modules of one name and the ``DP16KD`` of ``cells_sim.v`` has no
 behaviour.
 
+The block RAM model covers every setting that the netlists of A and B use.
+Port A writes and port B reads at one width, the x18 and x36 modes take their
+byte enables on the low address bits, either port may have its output
+register, and the memory starts at zero. Below x36 port A also reads, and its
+write mode decides whether a write shows the old word, the new word or
+neither. Any other setting stops the run, at time zero or at the first clock
+edge:
+
+* port widths that differ, or a width that the cell does not have
+* an inverted clock, a chip select decode or a chip select input
+* initial contents (any ``INITVAL`` other than zero)
+* a register or write mode outside the list above
+* a write on port B or a reset on either port
+
+``make netlist-model-test`` checks the model against a plain memory, with
+random data, addresses, write enables and byte enables, in the x36, x9 and x4
+settings of the netlists, in Icarus and in Verilator, and then builds it with
+each of six settings outside the model and expects each run to stop. The
+earlier model, which gave zero on port A, fails the same comparison.
+
 ``tb/release/netlist_top.sv`` is the ``stps_top`` that the testbench
 instantiates. It stops the run if the testbench asks for parameters other
 than those the netlist was built with. The allocator records and grid
@@ -958,11 +978,22 @@ announcements that the testbench logs from inside the core do not exist in a
 netlist, so the wrapper holds them idle, and a case that needs them
 (``check_records``) fails. The default case is ``tb_link`` (``SMOKE_CASE``
 names another). It needs no user, which suits a core without the finger
-bank. The Verilator build takes about 14 minutes and the run about 5.
+bank.
+
+With live block RAM outputs the netlist of A becomes about 186 MB of C++ in
+161 files, four times the 46 MB that Verilator writes when every block RAM
+reads zero, because the datapath behind the memories is no longer folded
+away. Verilator joins its files into one unit per build job by default, and
+units of that size take the compiler well over half an hour each. So
+``run_case.py --netlist`` passes ``--output-groups 0`` and
+``--output-split-cfuncs 1000``, and the compiler runs file by file on four
+jobs. At 2317c5b the netlist of A then takes about 7 minutes in Verilator
+and 8 in the compiler on three jobs, and ``tb_link`` runs in 40 s.
 
 ``make netlist-smoke-plant`` inverts the truth table of one LUT4 of the
 transmit MAC's CRC (``flow/break_cell.py``) and expects the same case to
-fail.
+fail. It builds the broken netlist from scratch, so it takes as long as the
+smoke test itself.
 
 Line coverage
 ~~~~~~~~~~~~~
@@ -1037,11 +1068,8 @@ Open items
   flop without a power-on value. Giving ``relock_q`` a power-on value of 0
   in a copy of the RTL made the run of A pass
   (``runs/2026-12-23-release-checks.md``).
-* The netlist smoke test of A failed on its first run because Yosys's
-  ``DP16KD`` model has no behaviour: the request FIFO's pointers crossed
-  correctly but every word read from its block RAM was zero, so no register
-  request was answered. ``tb/release/DP16KD.sv`` was written for it, and the
-  run with that model has not been recorded yet. ``make netlist-smoke-plant``
-  has not been run, and variant B's netlist was not built.
+* The netlist smoke test passes in A (``runs/2026-12-23-release-checks.md``),
+  but only ``tb_link`` runs on the netlist, so the search path, the snapshot
+  unit and most block RAMs only idle in it. Variant B's netlist was not run.
 * The front end does not lock within the four-state run's 40 us, so the
   search path only idles in it.

@@ -6,7 +6,8 @@ synthesized netlist, and a short four-state run in Icarus with no unknown
 control output after reset. All runs below are on the RTL of 5170bdd, which
 the commits of this record leave unchanged. The first runs used the checks
 of ac4e950. The block RAM model of 27bbf37 came out of the netlist run, and
-the four-state runs were repeated with it. How each check works is in the test plan under "Release
+the four-state runs were repeated with it. The second round of the netlist
+smoke test is on the RTL of 2317c5b, with the checks of 91af8d0. How each check works is in the test plan under "Release
 checks".
 
 ## Results
@@ -22,9 +23,12 @@ checks".
 | four-state, `relock_q` given a power-on 0 in a copy | `tb/release/four_state.sh A build/release/whatif/rtl` | A | pass | 10,082 checks, one frame sent |
 | netlist smoke test | `make netlist-smoke VARIANT=A` | A | **fail** | no register response, build 832 s, run 312 s |
 | netlist smoke test with the block RAM model (27bbf37) | `make netlist-smoke VARIANT=A` | A | not finished | Verilator build stopped after 37 minutes |
-| broken LUT in the netlist | `make netlist-smoke-plant` | A | not run | |
-| netlist smoke test | `make netlist-smoke VARIANT=B` | B | not run | |
-
+| block RAM model against a plain memory (98baf7c) | `make netlist-model-test` | | pass | 19,999 checks in Icarus and in Verilator, 6 of 6 bad settings stop the run |
+| the same comparison on the model of 27bbf37 | `tb/release/tb_dp16kd.sv` in Icarus | | fails as it must | port A of the x9 setting reads zero |
+| netlist smoke test, 2317c5b, ungrouped C++ (9dd9c3d) | `make netlist-smoke VARIANT=A` | A | not finished | one file still compiling after 30 CPU minutes, stopped after 43 minutes |
+| netlist smoke test, 2317c5b (91af8d0) | `make netlist-smoke VARIANT=A SMOKE_JOBS=3` | A | pass | 34 frames checked, 0 errors, Verilator 398 s, compiler 455 s, run 40 s |
+| broken LUT in the netlist, 2317c5b (91af8d0) | `make netlist-smoke-plant VARIANT=A SMOKE_JOBS=3` | A | not finished | reached 6.5 ms of its 12 ms watchdog, every response with a bad FCS |
+| netlist smoke test | `make netlist-smoke VARIANT=B` | B | not run | netlist synthesized at 2317c5b (251 s), not simulated |
 ## Coverage
 
 Every CI case ran in both variants with `--coverage-line`, two at a time
@@ -124,18 +128,96 @@ RAMs. With the model in place it fails as before in both variants, on
 
 The netlist build with the model was stopped after 37 minutes, still
 compiling one C++ file that had taken 29 minutes of CPU by then, against
-14 minutes for the whole first build. The 123 instances of the model, each
-with its own memory and byte loop, probably account for that. Whether the
-smoke test now passes is therefore open. Until
-it passes, the planted LUT cannot be shown to be caught.
+14 minutes for the whole first build.
 
 Icarus was tried on the netlist as well and was stopped, because its
 compile had not finished after 26 minutes.
 
+### Second round: the block RAM model compiled
+
+The second round ran on the RTL of 2317c5b, which differs from 5170bdd in
+the 7-bit finger datapath, the power-on value of `relock_q` in
+`align_read.sv`, and the SDRAM and register timing work. The netlists of
+that commit use the same four settings in other numbers:
+
+| setting | instances in A | instances in B |
+|---|---|---|
+| x36, `OUTREG` on both ports, `NORMAL` | 40 | 41 |
+| x36, `NOREG`, asynchronous reset mode, default write mode | 15 | 15 |
+| x4, `OUTREG` on port B, `NORMAL` | 64 | 64 |
+| x9, `NOREG`, `READBEFOREWRITE`, port A output unused | 4 | 4 |
+
+The model was not the slow part. With the model of 98baf7c, Verilator wrote
+186 MB of C++ in 161 files for A, of which the model's classes took 13 MB. With Yosys's
+empty `DP16KD` the same netlist gives 46 MB in 61 files, because every block
+RAM then reads zero and Verilator folds away the datapath behind the
+memories. By default Verilator joins its files into one unit per build job,
+so `-j 3` gave three units of 46, 36 and 36 MB (and three slow-path units of
+18 to 27 MB), and one compiler had to work through each of them. We stopped
+that build after 11 minutes. The C++ of the build with the model of 27bbf37
+was not kept, but it was made with the same options, and a unit of this
+size is the likely file behind its 29 minutes.
+
+`run_case.py --netlist` now passes `--output-groups 0`, so every file
+compiles on its own. A second build with that setting alone (9dd9c3d, four
+jobs) compiled 158 of the 161 files in 14 minutes, but one 2.0 MB file was
+still in the compiler after 30 minutes of CPU. It holds a single function
+of 13,092 lines that copies the delayed values of the correlator's
+flip-flops, and the compiler's time grows faster than linearly with the
+length of a function. That build was stopped. With `--output-split-cfuncs
+1000` as well (91af8d0) the same code comes out as 364 files of at most
+9 MB, and no function is longer than about a thousand statements.
+
+The model itself was reworked at the same time (98baf7c, with 91af8d0
+dropping a pragma that made no difference). Each write is now one masked
+word rather than 36 single-bit writes, port A reads below x36 as its write
+mode says, the x18 byte enables are modelled, and initial contents, chip
+select decodes and unknown register or write modes now stop the run, where
+before they would have been simulated wrongly. `make netlist-model-test`
+compares it with a plain memory in the netlists' x36, x9 and x4 settings
+(19,999 checks, passing in Icarus and in Verilator) and sees all six of its
+bad settings stop the run. The model of 27bbf37 fails that comparison on
+the port A reads of the x9 setting.
+
+| build of the netlist of A | C++ | files | result |
+|---|---|---|---|
+| empty `DP16KD` | 46 MB at 2317c5b | 61 | built in 832 s at 5170bdd |
+| model of 27bbf37, default grouping, 5170bdd | not kept | | stopped after 37 minutes |
+| model of 98baf7c, default grouping | 186 MB | 3 units and 3 slow units | stopped after 11 minutes |
+| no grouping (9dd9c3d, four jobs) | 186 MB | 161 | stopped after 43 minutes, one file left |
+| no grouping, functions split (91af8d0, three jobs) | 187 MB | 364 | built in 853 s (398 s Verilator, 455 s compiler) |
+
+With that build the smoke test passes in A. The whole target took 896 s,
+and `tb_link` ran its 276 us of simulated time in 40 s (6.8 us/s). Every
+request was answered, the five bad frames were dropped, the dropped response
+was retried, and the checker found no error in 34 frames:
+
+    DONE 82400000 2 0 0000007f 00000000
+    DONE 83936000 3 0 53545053 00000000
+    PASS tb_link A netlist (894 s) checked 34 frames, 0 peak reports, 0 snapshot readouts, 0 errors
+
+The planted netlist has the truth table of
+`base.ethernet.transmit_mac.crc_next_LUT4_Z` inverted (`INIT` c33c to 3cc3).
+Its endpoint answers every request as well, so the block RAM of the request
+FIFO reads correctly there too, but every response leaves with a bad FCS and
+the host retries until the watchdog:
+
+    TX 641123500 55555555555555d502000000000102000053505388b581...1533741f bad_fcs
+    HOST 680200000 timeout, retry 0
+
+The planted run had not reached its watchdog when this record was written,
+so the target's verdict is still open, although no response had passed its
+FCS check by then.
+
 ## Not checked
 
-- The netlist smoke test with the block RAM model, the netlist of B, and
-  the planted fault of the netlist smoke test.
+- The netlist of B was synthesized at 2317c5b but not simulated.
+- The netlist smoke test runs `tb_link` only, so the engines, the detector
+  and the snapshot unit idle in it, and their block RAMs carry no search
+  data.
+- The four-state runs were not repeated with the block RAM model of 98baf7c.
+  It differs from 27bbf37 in port A's read output below x36, which no
+  netlist uses, and in the settings it now refuses.
 - The release shell netlist itself (with its 10 ms PHY reset) was not
   simulated.
 - The four-state run covers 24 us after reset with the front end unlocked,
