@@ -980,20 +980,22 @@ netlist, so the wrapper holds them idle, and a case that needs them
 names another). It needs no user, which suits a core without the finger
 bank.
 
-With live block RAM outputs the netlist of A becomes about 186 MB of C++ in
-161 files, four times the 46 MB that Verilator writes when every block RAM
+With live block RAM outputs the netlist of A becomes about 186 MB of C++,
+four times the 46 MB that Verilator writes when every block RAM
 reads zero, because the datapath behind the memories is no longer folded
 away. Verilator joins its files into one unit per build job by default, and
 units of that size take the compiler well over half an hour each. So
 ``run_case.py --netlist`` passes ``--output-groups 0`` and
 ``--output-split-cfuncs 1000``, and the compiler runs file by file on four
-jobs. At 2317c5b the netlist of A then takes about 7 minutes in Verilator
+jobs (``SMOKE_JOBS``). At 2317c5b the netlist of A then takes about 7 minutes in Verilator
 and 8 in the compiler on three jobs, and ``tb_link`` runs in 40 s.
 
 ``make netlist-smoke-plant`` inverts the truth table of one LUT4 of the
 transmit MAC's CRC (``flow/break_cell.py``) and expects the same case to
-fail. It builds the broken netlist from scratch, so it takes as long as the
-smoke test itself.
+fail. It builds the broken netlist from scratch in a folder of its own, so
+it can run beside the smoke test, and the broken run lasts until the
+testbench's 12 ms watchdog, about half an hour at 6.8 us of simulated time
+per second.
 
 Line coverage
 ~~~~~~~~~~~~~

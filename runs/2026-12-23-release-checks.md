@@ -3,12 +3,12 @@
 The release asks for three checks that the project did not have: line
 coverage of 90% by the top-level testbench, its smoke test passing on the
 synthesized netlist, and a short four-state run in Icarus with no unknown
-control output after reset. All runs below are on the RTL of 5170bdd, which
-the commits of this record leave unchanged. The first runs used the checks
+control output after reset. The first round of runs below is on the RTL of
+5170bdd, which the commits of that round leave unchanged. It used the checks
 of ac4e950. The block RAM model of 27bbf37 came out of the netlist run, and
 the four-state runs were repeated with it. The second round of the netlist
-smoke test is on the RTL of 2317c5b, with the checks of 91af8d0. How each check works is in the test plan under "Release
-checks".
+smoke test is on the RTL of 2317c5b with the checks of 91af8d0. How each
+check works is in the test plan under "Release checks".
 
 ## Results
 
@@ -29,6 +29,7 @@ checks".
 | netlist smoke test, 2317c5b (91af8d0) | `make netlist-smoke VARIANT=A SMOKE_JOBS=3` | A | pass | 34 frames checked, 0 errors, Verilator 398 s, compiler 455 s, run 40 s |
 | broken LUT in the netlist, 2317c5b (91af8d0) | `make netlist-smoke-plant VARIANT=A SMOKE_JOBS=3` | A | not finished | reached 6.5 ms of its 12 ms watchdog, every response with a bad FCS |
 | netlist smoke test | `make netlist-smoke VARIANT=B` | B | not run | netlist synthesized at 2317c5b (251 s), not simulated |
+
 ## Coverage
 
 Every CI case ran in both variants with `--coverage-line`, two at a time
