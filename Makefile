@@ -307,6 +307,8 @@ netlist-smoke-plant: $(SMOKE)/$(VARIANT)/.stamp
 	  --netlist $(SMOKE)/plant-$(VARIANT)/stps_netlist.v > $(SMOKE)/plant-$(VARIANT)/result.txt; then \
 	  cat $(SMOKE)/plant-$(VARIANT)/result.txt; echo "netlist smoke test passed a broken cell"; exit 1; fi
 	cat $(SMOKE)/plant-$(VARIANT)/result.txt
+	grep -q "check.out" $(SMOKE)/plant-$(VARIANT)/result.txt || \
+	  { echo "the broken netlist did not reach the checker"; exit 1; }
 	@echo "netlist smoke test fails on the broken cell as it must"
 
 # line coverage of the top-level testbench over the CI cases, both variants

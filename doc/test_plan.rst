@@ -992,10 +992,12 @@ and 8 in the compiler on three jobs, and ``tb_link`` runs in 40 s.
 
 ``make netlist-smoke-plant`` inverts the truth table of one LUT4 of the
 transmit MAC's CRC (``flow/break_cell.py``) and expects the same case to
-fail. It builds the broken netlist from scratch in a folder of its own, so
-it can run beside the smoke test, and the broken run lasts until the
-testbench's 12 ms watchdog, about half an hour at 6.8 us of simulated time
-per second.
+fail in the checker. A failure before the checker, such as a build error
+or the wall limit of ``run_case.py``, fails the target. It builds the broken
+netlist from scratch in a folder of its own, so it can run beside the smoke
+test. A netlist simulates at about 7 us per second, so ``run_case.py
+--netlist`` cuts the testbench's watchdog from 12 ms to 2 ms unless the case
+sets its own, which ends a stuck run in about 5 minutes.
 
 Line coverage
 ~~~~~~~~~~~~~

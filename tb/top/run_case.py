@@ -247,6 +247,10 @@ def main():
     case_path = pathlib.Path(args.case).resolve()
     case = load_case(case_path)
     case.setdefault("name", case_path.stem)
+    if args.netlist:
+        # A netlist simulates at about 7 us per second, so its watchdog is cut to
+        # let a stuck case end in the testbench well inside the wall limit.
+        case.setdefault("watchdog_ns", 2_000_000)
     tag = design_label(args.stub, args.netlist, args.coverage)
     label = f"{case['name']} {args.variant}{tag.replace('-', ' ')}"
     started = time.time()
