@@ -27,7 +27,9 @@ check works is in the test plan under "Release checks".
 | the same comparison on the model of 27bbf37 | `tb/release/tb_dp16kd.sv` in Icarus | | fails as it must | port A of the x9 setting reads zero |
 | netlist smoke test, 2317c5b, ungrouped C++ (9dd9c3d) | `make netlist-smoke VARIANT=A` | A | not finished | one file still compiling after 30 CPU minutes, stopped after 43 minutes |
 | netlist smoke test, 2317c5b (91af8d0) | `make netlist-smoke VARIANT=A SMOKE_JOBS=3` | A | pass | 34 frames checked, 0 errors, Verilator 398 s, compiler 455 s, run 40 s |
-| broken LUT in the netlist, 2317c5b (91af8d0) | `make netlist-smoke-plant VARIANT=A SMOKE_JOBS=3` | A | not finished | reached 6.5 ms of its 12 ms watchdog, every response with a bad FCS |
+| netlist smoke test, 2317c5b, 2 ms watchdog (66dc183) | `make netlist-smoke VARIANT=A SMOKE_JOBS=1` | A | pass | the binary above reused, 34 frames, 0 errors, 47 s |
+| broken LUT in the netlist, 2317c5b (91af8d0) | `make netlist-smoke-plant VARIANT=A SMOKE_JOBS=3` | A | passed for the wrong reason | stopped by the 1200 s wall limit at 7.0 ms, before the checker, build 873 s |
+| broken LUT in the netlist, 2317c5b (66dc183) | `make netlist-smoke-plant VARIANT=A SMOKE_JOBS=1` | A | fails as it must | 50 responses with a bad FCS, watchdog at 2 ms, run 371 s |
 | netlist smoke test | `make netlist-smoke VARIANT=B` | B | not run | netlist synthesized at 2317c5b (251 s), not simulated |
 
 ## Coverage
@@ -206,9 +208,17 @@ the host retries until the watchdog:
     TX 641123500 55555555555555d502000000000102000053505388b581...1533741f bad_fcs
     HOST 680200000 timeout, retry 0
 
-The planted run had not reached its watchdog when this record was written,
-so the target's verdict is still open, although no response had passed its
-FCS check by then.
+The first planted run did fail, but not in the checker. At 6.8 us/s the
+testbench's 12 ms watchdog lies beyond the 1200 s wall limit of
+`run_case.py`, so the simulation was killed at 7.0 ms and the target took
+that as a catch. Any netlist run too slow to finish would have passed the
+same way. Since 66dc183 a netlist run's watchdog is 2 ms unless the case
+sets one, and the target passes only when the failure comes from the
+checker. The same binary then failed as it must in 371 s:
+
+    FAIL testbench: watchdog at 2000000000 ps
+    FAIL TX frame at 11099500 ps: bad_fcs
+    FAIL tb_link A netlist plant A (371 s) FAIL testbench: stimulus exhausted at 1200010000 ps
 
 ## Not checked
 
