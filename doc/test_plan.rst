@@ -1072,8 +1072,8 @@ Open items
   flop without a power-on value. Giving ``relock_q`` a power-on value of 0
   in a copy of the RTL made the run of A pass
   (``runs/2026-12-23-release-checks.md``).
-* The netlist smoke test passes in A (``runs/2026-12-23-release-checks.md``),
-  but only ``tb_link`` runs on the netlist, so the search path, the snapshot
-  unit and most block RAMs only idle in it. Variant B's netlist was not run.
+* The netlist smoke test passes in A and B
+  (``runs/2026-12-23-release-checks.md``), but only ``tb_link`` runs on the
+  netlist, so the search path and the snapshot unit only idle in it.
 * The front end does not lock within the four-state run's 40 us, so the
   search path only idles in it.

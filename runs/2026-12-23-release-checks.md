@@ -30,7 +30,7 @@ check works is in the test plan under "Release checks".
 | netlist smoke test, 2317c5b, 2 ms watchdog (66dc183) | `make netlist-smoke VARIANT=A SMOKE_JOBS=1` | A | pass | the binary above reused, 34 frames, 0 errors, 47 s |
 | broken LUT in the netlist, 2317c5b (91af8d0) | `make netlist-smoke-plant VARIANT=A SMOKE_JOBS=3` | A | passed for the wrong reason | stopped by the 1200 s wall limit at 7.0 ms, before the checker, build 873 s |
 | broken LUT in the netlist, 2317c5b (66dc183) | `make netlist-smoke-plant VARIANT=A SMOKE_JOBS=1` | A | fails as it must | 50 responses with a bad FCS, watchdog at 2 ms, run 371 s |
-| netlist smoke test | `make netlist-smoke VARIANT=B` | B | not run | netlist synthesized at 2317c5b (251 s), not simulated |
+| netlist smoke test, 2317c5b (371cf2b, 12 ms watchdog) | `make netlist-smoke VARIANT=B SMOKE_JOBS=3` | B | pass | 34 frames checked, 0 errors, Verilator 397 s, compiler 461 s, run 43 s, core synthesis 251 s |
 
 ## Coverage
 
@@ -199,6 +199,9 @@ was retried, and the checker found no error in 34 frames:
     DONE 83936000 3 0 53545053 00000000
     PASS tb_link A netlist (894 s) checked 34 frames, 0 peak reports, 0 snapshot readouts, 0 errors
 
+The netlist of B (184 MB of C++ in 352 files) passes the same case in 902 s,
+of which the run took 43 s. The synthesis of each core took about 250 s.
+
 The planted netlist has the truth table of
 `base.ethernet.transmit_mac.crc_next_LUT4_Z` inverted (`INIT` c33c to 3cc3).
 Its endpoint answers every request as well, so the block RAM of the request
@@ -222,7 +225,6 @@ checker. The same binary then failed as it must in 371 s:
 
 ## Not checked
 
-- The netlist of B was synthesized at 2317c5b but not simulated.
 - The netlist smoke test runs `tb_link` only, so the engines, the detector
   and the snapshot unit idle in it, and their block RAMs carry no search
   data.
