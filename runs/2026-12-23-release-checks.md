@@ -23,7 +23,7 @@ check works is in the test plan under "Release checks".
 | four-state, `relock_q` given a power-on 0 in a copy | `tb/release/four_state.sh A build/release/whatif/rtl` | A | pass | 10,082 checks, one frame sent |
 | netlist smoke test | `make netlist-smoke VARIANT=A` | A | **fail** | no register response, build 832 s, run 312 s |
 | netlist smoke test with the block RAM model (27bbf37) | `make netlist-smoke VARIANT=A` | A | not finished | Verilator build stopped after 37 minutes |
-| block RAM model against a plain memory (98baf7c) | `make netlist-model-test` | | pass | 19,999 checks in Icarus and in Verilator, 6 of 6 bad settings stop the run |
+| block RAM model against a plain memory (98baf7c, again at 3e9b966) | `make netlist-model-test` | | pass | 19,999 checks in Icarus and in Verilator, 6 of 6 bad settings stop the run |
 | the same comparison on the model of 27bbf37 | `tb/release/tb_dp16kd.sv` in Icarus | | fails as it must | port A of the x9 setting reads zero |
 | netlist smoke test, 2317c5b, ungrouped C++ (9dd9c3d) | `make netlist-smoke VARIANT=A` | A | not finished | one file still compiling after 30 CPU minutes, stopped after 43 minutes |
 | netlist smoke test, 2317c5b (91af8d0) | `make netlist-smoke VARIANT=A SMOKE_JOBS=3` | A | pass | 34 frames checked, 0 errors, Verilator 398 s, compiler 455 s, run 40 s |
