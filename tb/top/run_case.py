@@ -63,6 +63,11 @@ def build(variant, stub, jobs, parameters=None, netlist=None, coverage=False):
         extra += [f"+define+NETLIST_VARIANT={0 if variant == 'A' else 1}",
                   f"+define+NETLIST_PHY_RESET_CYCLES={netlist_phy_reset(netlist)}",
                   "-Wno-MODDUP", "-Wno-SPECIFYIGN"]
+        # Verilator joins its C++ files into one per build job by default, which
+        # for a netlist gives units of 40 MB that take the compiler over half an
+        # hour each. Separate files compile in parallel, and splitting the
+        # functions keeps one flip-flop update list from taking ten minutes alone.
+        extra += ["--output-groups", "0", "--output-split-cfuncs", "1000"]
     if coverage:
         extra.append("--coverage-line")
     digest = hashlib.sha256(variant.encode())
@@ -100,7 +105,11 @@ def build(variant, stub, jobs, parameters=None, netlist=None, coverage=False):
 
 
 def design_label(stub, netlist, coverage):
-    return ("-stub" if stub else "") + ("-netlist" if netlist else "") + ("-coverage" if coverage else "")
+    # a netlist outside its variant's folder (the planted one) builds apart
+    if netlist:
+        folder = pathlib.Path(netlist).resolve().parent.name
+        netlist_label = "-netlist" if folder in ("A", "B") else f"-netlist-{folder}"
+    return ("-stub" if stub else "") + (netlist_label if netlist else "") + ("-coverage" if coverage else "")
 
 
 def netlist_phy_reset(netlist):
@@ -238,6 +247,10 @@ def main():
     case_path = pathlib.Path(args.case).resolve()
     case = load_case(case_path)
     case.setdefault("name", case_path.stem)
+    if args.netlist:
+        # A netlist simulates at about 7 us per second, so its watchdog is cut to
+        # let a stuck case end in the testbench well inside the wall limit.
+        case.setdefault("watchdog_ns", 2_000_000)
     tag = design_label(args.stub, args.netlist, args.coverage)
     label = f"{case['name']} {args.variant}{tag.replace('-', ' ')}"
     started = time.time()
