@@ -32,7 +32,7 @@ what happens where requests meet), `rtl_structure.rst` (module boundaries),
 | `constraints/` | the LPF and its pin check against the Trellis device database |
 | `model/` | bit-exact Python model, stimulus and channel generator, detection statistics |
 | `formal/` | Murphi model of the register replay protocol |
-| `tb/` | top-level testbench and checker, unit testbenches |
+| `tb/` | top-level testbench and checker, unit testbenches, full-length runs and the release checks (four-state, netlist, coverage) |
 | `flow/` | synthesis, place and route, reports, planted bugs |
 | `tests/cases/` | test inputs written for this project |
 | `runs/` | records of runs that decided something |
@@ -71,12 +71,15 @@ their inputs changes.
 
 ## Status
 
-The place-and-route figures below come from the RTL of 1e44a60 with the
-shell placement of 52180d4 (run b8 of `runs/2026-12-22-full-routed.md`, two
-seeds per variant). The finger unit figures come from a391452 and the
-finger bank's pack from 091ba65. The top-level cases were run on 091ba65,
-which has all of that RTL (51 of 51 case runs pass), and the full-length
-runs on f9261bd. Rows that name another commit or run come from it.
+The full-size figures below come from run b9 of
+`runs/2026-12-23-full-routed.md`, on the RTL of 3657009 with the shell
+placement of 0a32c7a, two seeds per build. The finger unit's figures come
+from 836c6a4, which differs from 3657009 only in the memory style of one RAM
+of B's finger unit. The top-level cases were run on 60981d0 (51 of 51 pass in
+`.ci/run` on a clean clone, 17 minutes), and the full-length runs of A and B
+on 3c390ac, whose RTL differs from 60981d0 only in that memory style, which
+simulation does not see.
+Rows that name another commit or run come from it.
 
 ### Met
 
@@ -84,51 +87,75 @@ runs on f9261bd. Rows that name another commit or run come from it.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place` (`make full`, run b8 on two seeds each,
-  run b7 on four). Routed in b8, A takes 53,336 LUT4 cells (64%, carry and
-  distributed RAM included), 33,328 flip-flops (40%), 123 EBR and 96
-  multipliers, and B 52,540 LUT4 cells, 33,261 flip-flops, 124 EBR and 60
+  bound to `constraints/shell.place` (`make full`, run b9 on two seeds each,
+  b7 on four). Routed in b9, A takes 53,267 LUT4 cells (64%, carry and
+  distributed RAM included), 33,365 flip-flops (40%), 123 EBR and 96
+  multipliers, and B 52,485 LUT4 cells, 33,298 flip-flops, 124 EBR and 60
   multipliers. These builds leave out the finger bank (see Open).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7 and b8. `clk_sys` meets
-  125 MHz on three seeds of four in b8 (121.02 to 140.96 MHz). nextpnr
-  printed no hold/min-time violation on any seed. It prints that section only
-  when it finds a violation.
-- The release check passes: the routed seed 1 of A and of B in b8 have all
-  12,716 shell cells (global buffers included) on the same sites
+  clock meet their goals on every routed seed of b7, b8 and b9. `clk_sys`
+  meets 125 MHz on three seeds of four in b9 (123.79 to 132.29 MHz).
+  nextpnr printed no hold/min-time violation on any seed. It prints that
+  section only when it finds a violation.
+- The release check passes: the routed seed 1 of A and of B in b9 have all
+  12,722 shell cells (global buffers included) on the same sites
   (`flow/check_shell.py`), and the check fails on its planted fixtures
   (`make shell-check-test`).
-- The search path runs end to end at full width in the top-level testbench:
-  LVDS pins driven bit by bit, receivers, alignment, chip filters, sample
-  buffers, both engines (correlator with its EBR despread store, code
-  generator, crossbar, power, grid), the serial path detector, the finger
-  allocator, the finger bank, the register endpoint and Ethernet. Every peak
-  report, finger slot, grid dump, soft-symbol block, snapshot frame and
-  register response is compared bit for bit with the model. All 51 case runs
-  pass in A and B (`JOBS=5 tb/top/run_all.sh` at 091ba65), among them the restart at two synchronizer depths, the SDRAM snapshot
+- The search path and the finger bank run end to end at full width in the
+  top-level testbench: LVDS pins driven bit by bit, receivers, alignment,
+  chip filters, sample buffers, both engines (correlator with its EBR
+  despread store, code generator, crossbar, power, grid), the serial path
+  detector, the finger allocator, the four finger units, the register
+  endpoint, the SDRAM snapshot and Ethernet. Every peak report, finger slot,
+  grid dump, soft-symbol block, snapshot frame and register response is
+  compared bit for bit with the model. All 51 case runs pass in A and B
+  (`.ci/run` on a clean clone of 60981d0),
+  among them the restart at two synchronizer depths, the SDRAM snapshot
   cases, the soft-symbol cases (`tb_soft_users`, `tb_soft_upper`,
   `tb_soft_pause`, `tb_finger_reset`), the commit near both engines'
   boundaries (R14) and both engines finishing grids in the same cycle at
   `ACCUM_COUNT_MIN` (R13).
 - Full-length runs with every user active and holding four fingers, a grid
-  dump running and no PAUSE (`make long` at f9261bd,
-  `runs/2026-12-22-full-length.md`):
-  A over 43.1 ms carried 319.987 Mb/s of soft-symbol payload at 4.88%
-  framing, B over 79.4 ms 639.957 Mb/s at 4.88%, measured over windows of
-  25.3 ms and 44.9 ms in which every user held four fingers. Every block
-  (1,657 in A, 6,163 in B) equals the model, the block counts run without a
-  gap, `STICKY` reads zero at the end, and the worst user refresh is
-  16.81 ms in A and 33.81 ms in B. The rates read about 80 ppm low because
-  the simulation's PLL model runs the core clock that much slow.
-- The SDRAM snapshot controller with the project's SDRAM model fills the
-  whole 64 MB device at 10 Msps in 279.6 ms at 1.920 Gb/s, and as fast as it
-  writes at 3.138 Gb/s, with refresh every 7.50 us and every word read back
-  correct (`make long VARIANT=sdram`), against the 2.2 Gb/s floor.
+  dump running and no PAUSE (`make long` at 3c390ac,
+  `runs/2026-12-22-full-length.md`): A over 43.1 ms carried 319.987 Mb/s of
+  soft-symbol payload at 4.88% framing, B over 79.4 ms 639.957 Mb/s at 4.88%,
+  measured over windows of 25.3 ms and 44.9 ms in which every user held four
+  fingers.
+  Every block (1,657 in A, 6,163 in B) equals the model, the block
+  counts run without a gap, and the worst user refresh is 16.81 ms in A and
+  33.81 ms in B. The rates read about 80 ppm low because the
+  simulation's PLL model runs the core clock that much slow.
+- The finger samples are 7 bits, clipped to +-63, with the pilot and
+  soft-symbol shifts moved so that weights and soft symbols keep their scale.
+  On the same generated users at -20 dB per path the soft symbols lose
+  0.0025 to 0.0048 dB of SNR against the former 10-bit chain, and no sample
+  reached the clip (`runs/2026-12-23-finger-narrow-check.md`). Tests written
+  from the specification's text check its worked examples and every stated
+  width at the extreme inputs (`model/tests/test_finger_spec.py`).
+- Each finger unit meets 107 MHz alone on four seeds of four: A 115.17 to
+  123.55 MHz, B 114.69 to 119.79 MHz and A with six slots per user 113.80 to
+  118.92 MHz (`runs/2026-12-23-finger-timing.md`).
+- The SDRAM snapshot controller meets 133 MHz alone on four seeds (144.36 to
+  149.95 MHz) within its row (1,461 LUT4, 1,096 flip-flops, 2 EBR), and the
+  core registers 160 MHz (217.58 to 250.44 MHz in A and B)
+  (`runs/2026-12-23-sdram-regs-timing.md`). With the project's SDRAM model the
+  controller fills the whole 64 MB device at 10 Msps in 279.6 ms at
+  1.920 Gb/s, and as fast as it writes at 3.138 Gb/s, with refresh every
+  7.50 us and every word read back correct (`make long VARIANT=sdram`, at
+  915f0b3), against the 2.2 Gb/s floor.
+- The whole design runs four-state in Icarus in both variants with no
+  unknown pin or core strobe after reset (`make four-state`, at 60981d0),
+  and the check fails on a planted unknown. The synthesized netlist of each
+  variant passes the top-level case `tb_link` in Verilator, and fails it
+  with one LUT of the transmitter's CRC inverted (`make netlist-smoke`,
+  `make netlist-smoke-plant`, at 2317c5b). Line coverage of the RTL by the
+  51 CI case runs is 96.67% against the 90% floor (`make coverage` at
+  5170bdd, `runs/2026-12-23-release-checks.md`).
 - The simulation checks of the rework hold in every run: no despread-store
   bank written twice in a cycle or read while written, no grid bank updated
   twice in a cycle, every pass of a grid combined with the grid's table
-  version. Each was seen to fire on a planted fault (`make unit-engine_front`,
-  `make unit-engine_back`).
+  version, and no finger-unit port used twice or operand read stale. Each was
+  seen to fire on a planted fault.
 - Detection statistics of the model with 4-bit search samples, 500 grids per
   variant at -20 dB per-antenna chip SNR per path: 99.92% of paths found in A
   and 99.84% in B, no false peak in any grid (`runs/stats.md`).
@@ -149,18 +176,23 @@ runs on f9261bd. Rows that name another commit or run come from it.
 
 ### Open
 
-- `clk_core` misses 120 MHz on every routed seed: 91.74 to 98.90 MHz in b8
-  and 87.47 to 98.05 MHz in b7. `clk_sys` misses 125 MHz on A seed 2 of b8
-  (121.02 MHz). The causes of each seed's worst path are in the run record.
-- The finger bank is in the simulated design but not in the full-size
-  builds. Its units were reworked to 5,945 LUT4 in A (13,441 before), but
-  with four of them the whole design of A packs at 82,890 LUT4 cells (99%)
-  and 221 EBRs (106%) (`runs/2026-12-22-finger-bank.md`), so `make full`
-  synthesizes the core with `FINGER_BANK=0`.
+- `clk_core` misses 120 MHz on every routed seed: 98.75 to 110.44 MHz in b9.
+  `clk_sys` misses 125 MHz on B seed 2 of b9 (123.79 MHz). The causes of
+  each seed's worst path are in the run record.
+- The finger bank is in the simulated design and both variants pass the pack
+  check with it, but it is in no routed build. With 7-bit finger samples and
+  the folded memories the whole design of A packs at 80,827 LUT4 cells (96%)
+  and 185 EBR, and B at 82,876 (99%) and 204 EBR. A with the bank placed
+  legally on two seeds with the heap placer, but router2 was stopped at its
+  fourth iteration with 109,137 and 134,266 overused wires and rising
+  (run b9, `runs/2026-12-23-full-routed.md`), so `make full` still
+  synthesizes the core with `FINGER_BANK=0`. The bank takes 23,352 LUT4 in A
+  against its row of 11,000.
 - Seven of the nine budget rows are exceeded in A. Units of A alone, as the
   plan counts LUT4 (`doc/budgets.rst`, `make units VARIANT=A` at 894902e,
-  the detector at 9a65b75, the finger unit from `synth_ecp5` alone at
-  a391452 times four):
+  the detector at 9a65b75, the finger bank from `synth_ecp5` of
+  `finger_bank` at 3c390ac, the Ethernet and SDRAM rows at 183603a and
+  08de2ff):
 
   | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT |
   |---|---|---|---|
@@ -170,14 +202,13 @@ runs on f9261bd. Rows that name another commit or run come from it.
   | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,818 / 4,966 / 4 / 72 |
   | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 2,844 / 1,154 / 64 / 8 |
   | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,577 / 1,764 / 3 / 0 |
-  | finger units alone (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 23,780 / 21,512 / 96 / 48 |
-  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 4,057 / 4,328 / 4 / 0 |
-  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,376 / 1,091 / 2 / 0 |
+  | finger bank, units and crossings (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 23,352 / 21,304 / 62 / 48 |
+  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,526 / 3,524 / 8 / 0 |
+  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,461 / 1,096 / 2 / 0 |
 
   The other rows predate the correlator, detector and register changes since
-  894902e, which `doc/budgets.rst` gives per unit. The finger bank row's
-  figure leaves out the bank's crossings, record queues and block buffer.
-  The budget rows are not raised. Units of B alone,
+  894902e, which `doc/budgets.rst` gives per unit. The budget rows are not
+  raised. Units of B alone,
   all rows measured on the same RTL (`make units VARIANT=B` at f9261bd, four
   seeds a unit, the worst Fmax over the row's modules; the Ethernet row's
   miss is the core registers at 135.65 MHz, `eth_unit` meets on every seed):
@@ -194,11 +225,13 @@ runs on f9261bd. Rows that name another commit or run come from it.
   | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 4,230 / 3,762 / 8 / 0 (over: LUT4, FF) | 4,540 | 135.7 MHz, 0 of 4 seeds met (167) |
   | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,441 / 1,093 / 2 / 0 | 1,609 | 123.4 MHz, 1 of 4 seeds met (133) |
   | measured units |  | 56,300 / 40,000 | 78,056 / 57,648 / 244 / 108 | 88,034 |  |
-- Coverage, the netlist smoke test and the Icarus four-state run of the
-  whole design are not built. The shell alone has a four-state Icarus run
-  (`make -C tb/unit/shell four-state`). A snapshot of the whole device
-  through the whole design and its Ethernet readout was not run at full
-  length (about 2.5 hours of simulation); the controller alone was.
+
+  Since f9261bd B's finger bank went to 27,029 LUT4, 22,263 flip-flops and
+  80 EBR (`synth_ecp5` of `finger_bank` at 836c6a4), the core registers to
+  217.58 MHz and the SDRAM controller to 144.36 MHz on their worst seeds.
+- A snapshot of the whole device through the whole design and its Ethernet
+  readout was not run at full length (about 2.5 hours of simulation); the
+  controller alone was.
 
 ## Known issues
 
@@ -206,13 +239,14 @@ runs on f9261bd. Rows that name another commit or run come from it.
 |---|---|
 | `clk_core` below 120 MHz at full size | Routed at 98.75 to 110.44 MHz on the four seeds of b9 (`runs/2026-12-23-full-routed.md`), 91.74 to 98.90 MHz in b8 and 87.47 to 98.05 MHz in b7. Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone. In b8 and b9 every seed ends in a different unit (in b9 a correlator accumulator, the capture FIFO, the alignment reader and the filter shift's fanout to the eight chip filters), mostly in routing between units far apart, so the clock is limited by the spread of the design over the die rather than by one structure. |
 | `clk_sys` below 125 MHz on one seed | 123.79 MHz on B seed 2 of b9, 126.36 to 132.29 MHz on the other three (121.02 to 140.96 MHz in b8). Every seed's worst `clk_sys` path runs between the Ethernet unit's request or response hand-offs and the register bridge with more than 6 ns of routing. |
-| Finger bank not in the full-size builds | Four reworked units take 23,780 LUT4 and 96 EBRs by `synth_ecp5` against the bank's row of 11,000 and 24, and the whole design of A packs at 99% of the LUTs and 106% of the EBRs. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
+| Finger bank not in a routed build | With four units the whole design of A packs at 80,827 LUT4 cells (96%) and 185 EBR, and B at 82,876 (99%) and 204 EBR. A placed legally with the heap placer (the static placer did not legalise in 40 minutes), and router2 was stopped at iteration 4 of both seeds with 109,137 and 134,266 overused wires and rising, against 9,270 at the same iteration without the bank (b9, `runs/2026-12-23-full-routed.md`). Three reworks of the units (the block-RAM front and narrowed back, the 7-bit samples, the folded memories) took the bank of A from 145% of the device's LUT cells to 96%, but it still takes 23,352 LUT4 against its row of 11,000. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 5,415 LUT4, 4,925 flip-flops, 15 EBR and 12 multipliers (B 6,083, 5,137, 19, 12) at 836c6a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4), and the whole bank of A 23,352 LUT4, 21,304 flip-flops, 62 EBR and 48 multipliers against 11,000, 8,000, 24 and 16. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes a 384-bit symbol on two multiplier lanes, and the adaptation with its pilot sums took about 1,900 LUT4 and four multipliers before the narrowing (ac68ec3), its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. If all 64 fingers of a unit ended their pilots within the same two samples, the last weight switch could come a round late, and if every one of those jobs were its finger's first after an assignment, whose record weights are fetched again, the last would end 45 rounds late (`doc/budgets.rst`, `runs/2026-12-23-finger-adapt-memories.md`). No test makes either case. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
 | Six finger slots per user not exercised | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4), and a copy of the finger bench ran six slots with four assigned at cc18002, but records carry a 2-bit slot, so fingers 4 and 5 of a user are never assigned and no bench covers them (`runs/2026-12-23-finger-timing.md`). |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
+| Netlist smoke test covers the link only | `make netlist-smoke` runs `tb_link`, so the engines, detector and snapshot are idle, and its netlist is `make synth`'s, without the finger bank. Its shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 96.67% (at 5170bdd), and five modules are under 90%: `core_regs`, `reg_bridge`, `snapshot_regs`, `async_fifo` and `sys_regs` (`runs/2026-12-23-release-checks.md`). |
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,526 LUT4 and 3,524 flip-flops in A (4,087 and 3,794 in B) against 3,300 and 3,000 (`runs/2026-12-23-sdram-regs-timing.md`). |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |

@@ -197,3 +197,15 @@ depend only on the schedule, came out as before:
 
 The runs took 40 and 58 minutes of wall time beside three full-size builds
 and a clean-clone CI run.
+
+The whole-SDRAM runs were made again at 915f0b3, after the SDRAM engine's
+command decision had moved to copied bank flags
+(`runs/2026-12-23-sdram-regs-timing.md`), with the same figures:
+
+    PASS capture rate (814 s wall)
+      capture at 10 Msps: 16777212 words (64.0 MB) in 279.643 ms, 1.920 Gb/s of writes
+      37285 refreshes, one per 7.500 us, longest gap 7540.0 ns
+      full capture: 2796202 samples, all 16777212 words stored correctly
+    PASS capture saturate (541 s wall)
+      capture saturated: 16777212 words (64.0 MB) in 171.068 ms, 3.138 Gb/s of writes
+      22809 refreshes, one per 7.500 us, longest gap 7540.0 ns

@@ -58,3 +58,55 @@ capture FIFO across the shell, and the correlator's operand reaches an
 accumulator at the far end of its lane array. The clk_sys paths on every
 seed start in the Ethernet unit's request and response hand-offs with more
 than 6 ns of routing.
+
+## A with the finger bank
+
+`PLACER=heap make full VARIANT=A FINGER_BANK=1 BUILD=build/bank SEEDS="1 2"`,
+the heap placer because the static one had not legalised this netlist in the
+shell placement attempt above.
+
+| cell | A with the bank | A without |
+|---|---|---|
+| TRELLIS_COMB (LUT4, carry and RAM cells) | 80,827 (96%) | 53,267 (64%) |
+| logic LUT4 in nextpnr's count | 73,740 (88%) | |
+| TRELLIS_FF | 54,946 (65%) | 33,365 (40%) |
+| DP16KD | 185 (88%) | 123 (59%) |
+| MULT18X18D | 144 (92%) | 96 (62%) |
+
+Both seeds placed legally, in 2,320 s and 2,006 s of analytic placement
+before refinement, with all 12,714 shell cells on their bound sites in seed
+1. The placement estimate (`flow/placed_timing.py`, rough by design) gave
+`clk_core` 58.4 MHz and `clk_finger` 46.1 MHz on seed 1, against 71.7 MHz
+and 121.5 MHz for the build without the bank. The worst estimated
+`clk_finger` paths run from one unit's sample writer state to the writers of
+the other three units across 30 to 60 tiles, because synthesis shares the
+identical sample-writer logic of the four units. `clk_core`'s worst runs
+from the sample link into the committed user table of the bank's crossing,
+from one end of the die to the other.
+
+router2 did not converge, and both routers were stopped after iteration 4,
+about 45 minutes in:
+
+| iteration | seed 1 overused wires | seed 2 overused wires | A without the bank, seed 2 |
+|---|---|---|---|
+| 1 | 145,771 | 153,679 | 58,967 |
+| 2 | 115,265 | 130,045 | 30,742 |
+| 3 | 106,568 | 126,864 | 16,281 |
+| 4 | 109,137 | 134,266 | 9,270 |
+
+Without the bank the overuse halves at every iteration and the route ends in
+about 45 iterations and 4 to 5 minutes. With it, each iteration took 8 to 15
+minutes, the overuse fell by a few percent at most and rose again at
+iteration 4, as in the unrouted builds of `runs/2026-12-22-full-size.md`.
+The wires in use nearly doubled (1.72 to 1.77 M against 0.96 M). The bank
+adds about 27,500 LUT cells to a device that then has 4% of its LUT cells
+free, so the router has no spare slices to detour through. We read this as
+the fit itself rather than a setting of the flow. The build without the bank
+routes at 64% of the LUT cells, the plan's budget aims at two thirds, and the
+design with the bank needs its LUT cells cut far below 96% before a route
+can be expected. The placement
+picture of seed 1 is `runs/2026-12-23-full-bank-A-placement.png` (engine 0
+red, engine 1 blue, chip filters orange, detector purple, Ethernet green,
+the group receivers cyan, the finger bank and everything else grey). B with
+the bank packs at 82,876 LUT cells (99%) and 204 EBR at 836c6a4 and was not
+placed.
