@@ -907,8 +907,8 @@ module finger_unit
   // The job reads the state through the one port of its distributed RAM. The
   // combiner reads its own copy, kept per lane, in the capture cycle, so that
   // its read-modify-write in the symbol's first cycle starts from a register.
-  // kept in distributed RAM in B too, where a block RAM's output delay sat on
-  // the job's state check
+  // The attribute keeps B's 64 words out of a block RAM, whose output delay
+  // sat on the job's state check.
   (* ram_style = "distributed" *)
   finger_state_t finger_state [2 ** FINGER_BITS_];
   finger_state_t state_word, captured_state;
