@@ -1713,13 +1713,11 @@ module finger_unit
   logic [FINGER_BITS_-1:0]   read_finger;
 
   always_comb begin
-    read_lane = '0;
-    for (int l = LANES - 1; l >= 0; l--)
-      if (drop_waiting[l])
-        read_lane = LANE_BITS'(l);
-    for (int l = 0; l < LANES; l++)
-      if (group_finished[l])
-        read_lane = LANE_BITS'(l);
+    read_lane = finish_lane;
+    if (!finishing)
+      for (int l = LANES - 1; l >= 0; l--)
+        if (drop_waiting[l])
+          read_lane = LANE_BITS'(l);
     read_finger = FINGER_BITS_'(16 * int'(read_lane) + int'(lane_captured_slot[read_lane]));
   end
 
