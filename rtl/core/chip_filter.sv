@@ -178,26 +178,25 @@ module chip_filter
   localparam int SEARCH_LIMIT = 2 ** (SEARCH_BITS - 1) - 1;
   localparam int FINGER_LIMIT = 2 ** (FINGER_BITS - 1) - 1;
 
-  function automatic logic [SEARCH_BITS-1:0] search_round(logic signed [SUM_BITS-1:0] z);
+  // round off the low bits of z and clip to +-limit
+  function automatic logic signed [SUM_BITS:0] requantize(logic signed [SUM_BITS-1:0] z, int bits,
+                                                          logic signed [SUM_BITS:0] limit);
     logic signed [SUM_BITS:0] rounded;
-    rounded = (SUM_BITS+1)'(z) + (SUM_BITS+1)'(32);
-    rounded = rounded >>> 6;
-    if (rounded > (SUM_BITS+1)'(SEARCH_LIMIT))
-      return SEARCH_BITS'(SEARCH_LIMIT);
-    if (rounded < -(SUM_BITS+1)'(SEARCH_LIMIT))
-      return SEARCH_BITS'(-SEARCH_LIMIT);
-    return rounded[SEARCH_BITS-1:0];
+    rounded = (SUM_BITS+1)'(z) + (SUM_BITS+1)'(2 ** (bits - 1));
+    rounded = rounded >>> bits;
+    if (rounded > limit)
+      return limit;
+    if (rounded < -limit)
+      return -limit;
+    return rounded;
+  endfunction
+
+  function automatic logic [SEARCH_BITS-1:0] search_round(logic signed [SUM_BITS-1:0] z);
+    return SEARCH_BITS'(requantize(z, 6, (SUM_BITS+1)'(SEARCH_LIMIT)));
   endfunction
 
   function automatic logic [FINGER_BITS-1:0] finger_round(logic signed [SUM_BITS-1:0] z);
-    logic signed [SUM_BITS:0] rounded;
-    rounded = (SUM_BITS+1)'(z) + (SUM_BITS+1)'(8);
-    rounded = rounded >>> 4;
-    if (rounded > (SUM_BITS+1)'(FINGER_LIMIT))
-      return FINGER_BITS'(FINGER_LIMIT);
-    if (rounded < -(SUM_BITS+1)'(FINGER_LIMIT))
-      return FINGER_BITS'(-FINGER_LIMIT);
-    return rounded[FINGER_BITS-1:0];
+    return FINGER_BITS'(requantize(z, 4, (SUM_BITS+1)'(FINGER_LIMIT)));
   endfunction
 
   logic shifted_first, shifted_second;
