@@ -78,7 +78,10 @@ from 836c6a4, which differs from 3657009 only in the memory style of one RAM
 of B's finger unit. The top-level cases were run on 60981d0 (51 of 51 pass in
 `.ci/run` on a clean clone, 17 minutes), and the full-length runs of A and B
 on 3c390ac, whose RTL differs from 60981d0 only in that memory style, which
-simulation does not see.
+simulation does not see. The later commits d23d6f0 and 3f2a989 make one
+lane pick and one rounding function serve two places each, without a change
+of behaviour. They passed the unit benches and `.ci/run`, and the full-size,
+timing and full-length runs were not repeated on them.
 Rows that name another commit or run come from it.
 
 ### Met
