@@ -29,7 +29,7 @@ help:
 	@echo "make four-state-plant | netlist-smoke-plant | coverage-floor-test   the same checks on bad inputs"
 	@echo "make netlist-model-test  the block RAM model of the netlist and four-state runs"
 
-ci: lint model-test pins docs shell-check-test
+ci: lint model-test pins docs shell-check-test carry-chains-test
 	$(MAKE) -j4 synth-pack-A synth-pack-B tb unit
 	$(MAKE) mutants
 
@@ -86,11 +86,18 @@ $(BUILD)/synth/shell/.stamp: FORCE
 # FINGER_BANK=1; simulation always has the bank.
 FINGER_BANK ?= 0
 
+# The core's carry chains are rewritten so that nextpnr adds no feed-in or
+# feed-out cells to them (flow/carry_chains.py), and the rewrite is proven
+# equivalent before the netlist is used. The shell is left as synthesized,
+# because its placement is bound by cell name and nextpnr names its own cells.
+CARRY_FLOW = flow/carry_chains.py flow/check_carry_chains.py
 $(BUILD)/synth/$(VARIANT)/core.stamp: FORCE
 	@mkdir -p $(@D)
-	$(PYTHON) flow/cached.py --stamp $@ --inputs $(RTL_SOURCES) $(RTL_INCLUDES) flow/synth.tcl \
+	$(PYTHON) flow/cached.py --stamp $@ --inputs $(RTL_SOURCES) $(RTL_INCLUDES) flow/synth.tcl $(CARRY_FLOW) \
 	  --outputs $(@D)/stps_core.json -- \
-	  "TOP=stps_core VARIANT=$(VARIANT) PARAMS=FINGER_BANK=$(FINGER_BANK) OUT=$(@D)/stps_core yosys -q -l $(@D)/core.log -c flow/synth.tcl"
+	  "TOP=stps_core VARIANT=$(VARIANT) PARAMS=FINGER_BANK=$(FINGER_BANK) OUT=$(@D)/stps_core.synth yosys -q -l $(@D)/core.log -c flow/synth.tcl && \
+	  $(PYTHON) flow/carry_chains.py $(@D)/stps_core.synth.json stps_core $(@D)/stps_core.json && \
+	  $(PYTHON) flow/check_carry_chains.py $(@D)/stps_core.synth.json $(@D)/stps_core.json stps_core"
 
 $(BUILD)/synth/$(VARIANT)/.stamp: $(BUILD)/synth/shell/.stamp $(BUILD)/synth/$(VARIANT)/core.stamp
 	$(PYTHON) flow/cached.py --stamp $@ \
@@ -155,8 +162,13 @@ OOC = $(BUILD)/ooc/$(UNIT)-$(VARIANT)$(subst =,,$(subst $(eval) ,-,$(if $(OOC_PA
 ooc:
 	@mkdir -p $(OOC)
 	rm -f $(OOC)/seed*
-	TOP=$(UNIT) VARIANT=$(VARIANT) PARAMS="$(OOC_PARAMS)" OOC_IO=1 OUT=$(OOC)/$(UNIT) \
+	TOP=$(UNIT) VARIANT=$(VARIANT) PARAMS="$(OOC_PARAMS)" OOC_IO=1 OUT=$(OOC)/$(UNIT).synth \
 	  yosys -q -l $(OOC)/synth.log -c flow/synth.tcl
+	cp $(OOC)/$(UNIT).synth.stat.txt $(OOC)/$(UNIT).stat.txt
+	if grep -q '"type": "CCU2C"' $(OOC)/$(UNIT).synth.json; then \
+	  $(PYTHON) flow/carry_chains.py $(OOC)/$(UNIT).synth.json $(UNIT) $(OOC)/$(UNIT).json && \
+	  $(PYTHON) flow/check_carry_chains.py $(OOC)/$(UNIT).synth.json $(OOC)/$(UNIT).json $(UNIT); \
+	else cp $(OOC)/$(UNIT).synth.json $(OOC)/$(UNIT).json; fi
 	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c 'PNR_EXTRA="--freq $(OOC_TARGET)" flow/pnr.sh \
 	  $(OOC)/$(UNIT).json $(OOC)/seed{} {} || true'
 	$(PYTHON) flow/timing_report.py --target $(OOC_TARGET) $(foreach s,$(SEEDS),$(OOC)/seed$(s).report.json)
@@ -228,9 +240,28 @@ shell-check-test:
 	  grep -q "$$message" $(BUILD)/shell-check/$$name.log || { cat $(BUILD)/shell-check/$$name.log; exit 1; }; \
 	  echo "shell check fails on $$name as it must"; done
 
+# The carry-chain rewrite on its test netlist: it must take cells out of the
+# pack, its proof must pass, and the proof must fail on a wrong generator.
+CARRY_TEST = $(BUILD)/carry-chains
+carry-chains-test:
+	@mkdir -p $(CARRY_TEST)
+	TMPDIR=/tmp yosys -q -p "read_verilog -sv tests/cases/carry_chains/chains.sv; synth_ecp5 -top chains; \
+	  write_json $(CARRY_TEST)/chains.synth.json"
+	$(PYTHON) flow/carry_chains.py $(CARRY_TEST)/chains.synth.json chains $(CARRY_TEST)/chains.json
+	$(PYTHON) flow/check_carry_chains.py $(CARRY_TEST)/chains.synth.json $(CARRY_TEST)/chains.json chains
+	$(PYTHON) flow/carry_chains.py --plant $(CARRY_TEST)/chains.synth.json chains $(CARRY_TEST)/planted.json
+	if $(PYTHON) flow/check_carry_chains.py $(CARRY_TEST)/chains.synth.json $(CARRY_TEST)/planted.json chains \
+	  > $(CARRY_TEST)/planted.txt 2>&1; then echo "carry check passed a wrong generator"; exit 1; fi
+	grep -q "not proven equivalent" $(CARRY_TEST)/planted.txt
+	@echo "carry check fails on the wrong generator as it must"
+	for netlist in chains.synth chains; do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(CARRY_TEST)/$$netlist.json \
+	    --pack-only --log $(CARRY_TEST)/$$netlist.pack.log > /dev/null 2>&1 || exit 1; done
+	$(PYTHON) flow/check_pack.py $(CARRY_TEST)/chains.pack.log --fewer $(CARRY_TEST)/chains.synth.pack.log
+
 # Release checks outside CI. The four-state run elaborates the RTL with Yosys
 # and runs it in Icarus, so each variant takes minutes.
-.PHONY: four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
+.PHONY: carry-chains-test four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
 four-state: four-state-A four-state-B
 four-state-A four-state-B: four-state-%:
 	tb/release/four_state.sh $*
