@@ -86,27 +86,29 @@ $(BUILD)/synth/shell/.stamp: FORCE
 # FINGER_BANK=1; simulation always has the bank.
 FINGER_BANK ?= 0
 
-# The core's carry chains are rewritten so that nextpnr adds no feed-in or
-# feed-out cells to them (flow/carry_chains.py), and the rewrite is proven
-# equivalent before the netlist is used. The shell is left as synthesized,
-# because its placement is bound by cell name and nextpnr names its own cells.
-CARRY_FLOW = flow/carry_chains.py flow/check_carry_chains.py
 $(BUILD)/synth/$(VARIANT)/core.stamp: FORCE
 	@mkdir -p $(@D)
-	$(PYTHON) flow/cached.py --stamp $@ --inputs $(RTL_SOURCES) $(RTL_INCLUDES) flow/synth.tcl $(CARRY_FLOW) \
+	$(PYTHON) flow/cached.py --stamp $@ --inputs $(RTL_SOURCES) $(RTL_INCLUDES) flow/synth.tcl \
 	  --outputs $(@D)/stps_core.json -- \
-	  "TOP=stps_core VARIANT=$(VARIANT) PARAMS=FINGER_BANK=$(FINGER_BANK) OUT=$(@D)/stps_core.synth yosys -q -l $(@D)/core.log -c flow/synth.tcl && \
-	  $(PYTHON) flow/carry_chains.py $(@D)/stps_core.synth.json stps_core $(@D)/stps_core.json && \
-	  $(PYTHON) flow/check_carry_chains.py $(@D)/stps_core.synth.json $(@D)/stps_core.json stps_core"
+	  "TOP=stps_core VARIANT=$(VARIANT) PARAMS=FINGER_BANK=$(FINGER_BANK) OUT=$(@D)/stps_core yosys -q -l $(@D)/core.log -c flow/synth.tcl"
 
+# The core's carry chains in the stitched netlist are rewritten so that
+# nextpnr adds no feed-in or feed-out cells to them (flow/carry_chains.py),
+# and the rewrite is proven equivalent before the netlist is used. Yosys does
+# not read back an open output port, so this is the last step before nextpnr.
+# The shell is left as synthesized, because its placement is bound by cell
+# name and nextpnr names the cells it adds.
+CARRY_FLOW = flow/carry_chains.py flow/check_carry_chains.py
 $(BUILD)/synth/$(VARIANT)/.stamp: $(BUILD)/synth/shell/.stamp $(BUILD)/synth/$(VARIANT)/core.stamp
 	$(PYTHON) flow/cached.py --stamp $@ \
 	  --inputs $(SHELL_NETLIST) $(@D)/stps_core.json rtl/shell/stps_top.sv flow/stitch.tcl flow/check_stitch.py \
-	  --outputs $(@D)/stps.json -- \
-	  "SHELL_JSON=$(SHELL_NETLIST) CORE_JSON=$(@D)/stps_core.json OUT=$(@D)/stps \
+	  $(CARRY_FLOW) --outputs $(@D)/stps.json -- \
+	  "SHELL_JSON=$(SHELL_NETLIST) CORE_JSON=$(@D)/stps_core.json OUT=$(@D)/stps.stitched \
 	  yosys -q -l $(@D)/stitch.log -c flow/stitch.tcl && \
-	  $(PYTHON) flow/check_stitch.py $(@D)/stps.json base=$(SHELL_NETLIST):stps_shell \
-	  core=$(@D)/stps_core.json:stps_core"
+	  $(PYTHON) flow/check_stitch.py $(@D)/stps.stitched.json base=$(SHELL_NETLIST):stps_shell \
+	  core=$(@D)/stps_core.json:stps_core && \
+	  $(PYTHON) flow/carry_chains.py --prefix core. $(@D)/stps.stitched.json stps_top $(@D)/stps.json && \
+	  $(PYTHON) flow/check_carry_chains.py $(@D)/stps.stitched.json $(@D)/stps.json stps_top"
 
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(BUILD)/synth/$(VARIANT)/stps.json \

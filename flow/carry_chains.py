@@ -96,6 +96,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("module")
     parser.add_argument("out")
+    parser.add_argument("--prefix", default="",
+                        help="change only carry cells whose names start with this")
     parser.add_argument("--plant", action="store_true",
                         help="write a wrong generator (LUT2 = not A), for the test that must fail")
     args = parser.parse_args()
@@ -104,9 +106,10 @@ def main():
     module = design["modules"].get(args.module)
     if module is None:
         sys.exit(f"no module {args.module} in {args.netlist}")
-    carries = {name: cell for name, cell in module["cells"].items() if cell["type"] == "CCU2C"}
+    carries = {name: cell for name, cell in module["cells"].items()
+               if cell["type"] == "CCU2C" and name.startswith(args.prefix)}
     if not carries:
-        sys.exit(f"no CCU2C in {args.module}")
+        sys.exit(f"no CCU2C named {args.prefix}* in {args.module}")
     for cell in carries.values():
         for port in ("CIN", "COUT"):
             if len(cell["connections"].get(port, [])) != 1:
