@@ -914,8 +914,54 @@ multipliers         144 (92%)          108 (69%)
 ==================  =================  =================
 
 The rest of the design takes 125 EBRs in A and 128 in B. Neither variant
-has the LUT4 cells to route, so ``make full`` still builds the core without
-the bank (``FINGER_BANK=0``).
+had the LUT4 cells to route at these figures.
+
+Carry chains in the pack
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr's pack of B with the bank held 6,939 more LUT sites than the netlist
+had LUT4s, carry and RAM included. All of them were CCU2C cells that the
+packer adds to carry chains, two sites each. It ends every chain whose last
+COUT is connected with a feed-out cell, even when nothing reads that COUT,
+and it starts every chain whose CIN is connected with a feed-in cell, whose
+first half generates the carry in (LUT4 0, LUT2 A, the source on A0) so that
+the chain does not take the carry of its neighbour on the die. Yosys leaves
+both ports connected on every adder, so each of the 1,726 chains of B paid
+four sites, 1,536 of them on the correlator's 768 lane accumulators alone.
+
+``flow/carry_chains.py`` therefore rewrites the core's chains in the stitched
+netlist. It disconnects every COUT that nothing reads. Where the top half of
+a chain is unused (an adder of odd width) and no carry between its cells is
+read by anything but the next cell, it moves every half up by one and makes
+the freed bottom half the carry generator itself, the same function as
+nextpnr's feed-in, and leaves the chain's CIN open. Every other half keeps
+its INIT, INJECT1 setting and connections. ``flow/check_carry_chains.py``
+then requires every other cell, port and net to be unchanged and proves the
+carry cells equivalent, batch by batch, with SAT over Yosys's CCU2C model
+(about a minute for B on seven cores). ``make carry-chains-test`` (part of
+``make ci``) shows the gain on a test design and the proof failing on a
+wrong generator. The shell keeps its chains as synthesized, because its
+placement is bound by name and nextpnr numbers the cells it adds.
+
+The rewrite changes no LUT4 count of the unit tables, which come from
+Yosys. It changes the sites that nextpnr uses. The first column below is
+the pack of the table above, the second the same netlist of B with every
+chain rewritten, the shell's too, as a trial, and the last two the flow at
+0f52b9a, whose RTL differs from the earlier packs only by the two
+behaviour-neutral mends after 836c6a4:
+
+=====================  ===============  ===============  ===============  ===============
+pack with the bank     B, 836c6a4       B, trial         A, 0f52b9a       B, 0f52b9a
+=====================  ===============  ===============  ===============  ===============
+LUT sites              82,876 (99%)     77,118 (92%)     75,454 (90%)     77,559 (92%)
+chains rewritten       none             1,726            1,655            1,618
+COUTs disconnected     none             1,682            1,629            1,589
+own carry generators   none             1,197            1,125            1,149
+=====================  ===============  ===============  ===============  ===============
+
+A packed at 80,827 sites (96%) at 3657009 before the rewrite.
+The chains that keep their feed-in have an even width or a carry read in
+the middle (a comparison).
 
 Alone, ``make ooc UNIT=finger_unit VARIANT=A OOC_TARGET=107`` at a391452
 reaches 105.34, 104.56, 105.40 and 106.52 MHz on seeds 1 to 4, so it meets

@@ -1,26 +1,6 @@
 #!/usr/bin/env python3
-"""Take the carry-chain cells that nextpnr-ecp5 would add out of one module of a netlist.
-
-nextpnr-ecp5 packs every carry chain with two cells of its own, each a CCU2C
-that takes two LUT4 sites:
-
-* a feed-out at the end of any chain whose last COUT is connected, even to a
-  net that nothing reads, which is how Yosys leaves the last COUT of every
-  adder;
-* a feed-in at the start of any chain whose CIN is connected, to a constant or
-  to a signal, which is how Yosys leaves the first CIN of every adder. Its
-  first half generates the carry (LUT4 = 0, LUT2 = A, the carry source on
-  A0), so that the chain does not take the carry of its neighbour on the
-  die.
-
-This script disconnects every COUT that no cell or port reads. Where a
-chain's top half is unused (an adder of odd width, its S1 unread and its
-COUT now open), it moves every half of the chain up by one and makes the
-freed bottom half the carry generator itself, with the carry source on A0,
-so that the chain has an open CIN and nextpnr adds no feed-in. Every other
-half keeps its INIT, INJECT1 setting and connections, so the logic is
-unchanged; tb/unit/carry_chains proves it equivalent on a test netlist.
-"""
+"""Take the feed-in and feed-out cells that nextpnr-ecp5 would add out of a netlist's carry chains."""
+# The method and its proof are in doc/budgets.rst (Carry chains in the pack).
 import argparse
 import json
 import sys

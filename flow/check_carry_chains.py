@@ -1,14 +1,7 @@
 #!/usr/bin/env python3
-"""Prove that flow/carry_chains.py changed no logic of a netlist.
-
-The script may change only CCU2C cells. This check requires every other
-cell, port and net name of the two netlists to be identical, then writes the
-carry cells of each netlist alone into Verilog modules, with every bit
-that a carry cell reads as an input and every bit that the rest of the
-design reads as an output, and has Yosys prove the two modules equivalent
-with the CCU2C simulation model of its ECP5 library (miter -equiv and
-sat -prove), chain by chain in batches. Any unproven bit fails the check.
-"""
+"""Prove that flow/carry_chains.py changed no logic of a netlist."""
+# Only CCU2C cells may differ. Their outputs that the rest of the design reads
+# are proven equal by SAT over Yosys's CCU2C model, a batch of chains at a time.
 import argparse
 import concurrent.futures
 import json
