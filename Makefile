@@ -5,7 +5,7 @@ BUILD ?= build
 PYTHON ?= python3
 JOBS ?= $(shell nproc)
 SEEDS ?= 1 2 3 4
-UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram finger bank
+UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram finger bank carry_chains
 export TMPDIR = /tmp
 export PYTHONPATH = $(CURDIR)/model
 
@@ -140,6 +140,8 @@ unit-finger:
 	$(PYTHON) tb/unit/finger/run.py
 unit-bank:
 	$(PYTHON) tb/unit/bank/run.py
+unit-carry_chains:
+	BUILD=$(BUILD) tb/unit/carry_chains/run.sh
 
 # planted bugs
 mutants:
