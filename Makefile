@@ -94,8 +94,9 @@ $(BUILD)/synth/$(VARIANT)/core.stamp: FORCE
 
 # The core's carry chains in the stitched netlist are rewritten so that
 # nextpnr adds no feed-in or feed-out cells to them (flow/carry_chains.py),
-# and the rewrite is proven equivalent before the netlist is used. Yosys does
-# not read back an open output port, so this is the last step before nextpnr.
+# and the rewrite is proven equivalent before the netlist is used. The stitch
+# refuses a core netlist with an open output port, so this is the last step
+# before nextpnr.
 # The shell is left as synthesized, because its placement is bound by cell
 # name and nextpnr names the cells it adds.
 CARRY_FLOW = flow/carry_chains.py flow/check_carry_chains.py
