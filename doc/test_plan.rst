@@ -14,6 +14,7 @@ lint of both variants                      ``make lint``               CI
 model unit tests                           ``make model-test``         CI
 pin plan against the device data           ``make pins``               CI
 synthesis and pack of both variants        ``make synth-pack-A/B``     CI
+carry-chain rewrite on its test design      ``make carry-chains-test``  CI
 top-level cases in both variants           ``make tb``                 CI
 planted faults                             ``make mutants``            CI
 unit testbenches                           ``make unit``               CI
@@ -25,9 +26,12 @@ netlist smoke test                         ``make netlist-smoke``      release
 line coverage of the top-level testbench   ``make coverage``           release
 =========================================  ==========================  ==============
 
-``make ci`` runs the first seven, which is what ``.ci/run`` calls, and
+``make ci`` runs the first eight, which is what ``.ci/run`` calls, and
 ``make unit-<name>`` runs one unit's testbench (``shell``, ``engine_front``,
-``engine_back``, ``detect``, ``eth``, ``reg_endpoint``, ``sdram`` or ``finger``).
+``engine_back``, ``detect``, ``eth``, ``reg_endpoint``, ``sdram``, ``finger``,
+``bank`` or ``carry_chains``). Every synthesis of the whole design also
+proves its carry-chain rewrite equivalent before the netlist reaches nextpnr
+(``doc/budgets.rst``).
 
 Top-level testbench
 -------------------
@@ -455,6 +459,24 @@ testbench        checks
 
 The planted faults were a wrong check value, a wrong FCS residue in the
 receiver, and a reset handshake that does not wait for its peer.
+
+Carry-chain rewrite
+~~~~~~~~~~~~~~~~~~~
+
+Two checks stand beside the proof that runs in every synthesis.
+``make carry-chains-test`` synthesizes ``tests/cases/carry_chains/chains.sv``,
+rewrites it, proves the rewrite, requires fewer LUT sites in nextpnr's pack,
+and requires the proof to fail on the planted generator of
+``flow/carry_chains.py --plant``. ``make unit-carry_chains``
+(``tb/unit/carry_chains``) was written apart from the rewrite, from its
+description. It synthesizes its own design of 28 chains (adds, subtracts,
+carries in from a signal, signed and unsigned comparisons, accumulators) plus
+three chains built from CCU2C cells, checks the rewritten structure, and
+simulates both netlists side by side in Icarus with Yosys's ECP5 cell models
+for 24,000 random cycles, comparing all 279 output bits every cycle and
+failing on any X after reset. The planted rewrite differs at cycle 0. By
+hand, a generator with ``INJECT1 = YES``, one without its carry source and
+one whose LUT4 reads the open carry in were each caught as well.
 
 SDRAM snapshot
 ~~~~~~~~~~~~~~
