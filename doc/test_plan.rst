@@ -14,7 +14,7 @@ lint of both variants                      ``make lint``               CI
 model unit tests                           ``make model-test``         CI
 pin plan against the device data           ``make pins``               CI
 synthesis and pack of both variants        ``make synth-pack-A/B``     CI
-carry-chain rewrite on its test design      ``make carry-chains-test``  CI
+carry-chain rewrite on its test design     ``make carry-chains-test``  CI
 top-level cases in both variants           ``make tb``                 CI
 planted faults                             ``make mutants``            CI
 unit testbenches                           ``make unit``               CI
