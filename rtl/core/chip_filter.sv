@@ -156,10 +156,17 @@ module chip_filter
 
   assign shift_in = shift_first ? hold_i : hold_q;
 
-  // the shift register crosses the die to every filter, so each takes its own copy
+  // The shift register crosses the die to every filter, so each filter takes
+  // its own copy straight from the register and works out its shift a cycle
+  // later. Yosys had shared the subtraction, which left one LUT driving the
+  // eight filters across the die.
+  logic [4:0] shift_setting;
+
   (* keep *)
-  always_ff @(posedge clk)
-    shift_amount <= filter_shift < 5'(FILTER_SHIFT_MIN) ? 5'd0 : filter_shift - 5'(FILTER_SHIFT_MIN);
+  always_ff @(posedge clk) begin
+    shift_setting <= filter_shift;
+    shift_amount <= shift_setting < 5'(FILTER_SHIFT_MIN) ? 5'd0 : shift_setting - 5'(FILTER_SHIFT_MIN);
+  end
 
   (* keep *)
   always_ff @(posedge clk) begin
