@@ -525,12 +525,15 @@ table below from nextpnr's reports. LUT4 counts nextpnr's logic cells, so
 carry cells count twice and distributed RAM is included. A row sums its
 instances. LUT4 is counted as the plan counts it, with two per carry cell
 and four per 16 x 4 distributed RAM, and the nextpnr column adds the
-packer's pass-through LUTs. The A table was printed by
-``flow/unit_table.py`` from ``make units VARIANT=A`` on the RTL of 894902e,
-with ``PLACER=heap`` for the grid stage and the sample buffer. The path
-detector's row was measured later, with ``make ooc UNIT=path_detector
-VARIANT=A SEEDS="1 2 3 4"`` at 9a65b75, and counted the same way
-(``runs/2026-12-22-detector-timing.md``).
+packer's pass-through LUTs. The tables were printed by
+``flow/unit_table.py`` from ``make units VARIANT=A`` started at 92c5c4d and
+``make units VARIANT=B`` started at 6e4a822, both on the RTL of c1eefc3,
+with ``PLACER=heap`` for the grid stage, the sample buffer and the finger
+bank's block buffer. The out-of-context netlists have their carry chains
+rewritten as in the full builds, which changes the nextpnr column only.
+Every unit meets its goal on four seeds of four in both variants.
+
+Variant A:
 
 .. list-table::
    :header-rows: 1
@@ -544,103 +547,153 @@ VARIANT=A SEEDS="1 2 3 4"`` at 9a65b75, and counted the same way
    * - LVDS receive and alignment (2)
      - 1,200
      - 1,700 / 2,000 / 2 / 0
-     - 2,017 / 1,972 / 2 / 0 (over: LUT4)
-     - 2,199
-     - 157.8 MHz, 3 of 4 seeds met (160)
+     - 2,010 / 1,975 / 2 / 0 (over: LUT4)
+     - 2,078
+     - 169.1 MHz, 4 of 4 seeds met (160)
    * - chip filter and sample buffer (8)
      - 7,200
      - 7,000 / 3,500 / 16 / 16
-     - 6,336 / 3,640 / 8 / 16 (over: FF)
-     - 7,168
-     - 160.0 MHz, 4 of 4 seeds met (160)
+     - 6,096 / 3,952 / 8 / 16 (over: FF)
+     - 6,576
+     - 174.2 MHz, 4 of 4 seeds met (160)
    * - correlator, code generator and sequencer (2)
      - 14,000
      - 20,000 / 12,000 / 64 / 0
-     - 26,048 / 16,346 / 32 / 0 (over: LUT4, FF)
-     - 29,808
-     - 168.3 MHz, 4 of 4 seeds met (160)
+     - 26,450 / 15,954 / 32 / 0 (over: LUT4, FF)
+     - 26,858
+     - 181.0 MHz, 4 of 4 seeds met (160)
    * - crossbar with steering store (2)
      - 5,000
      - 5,500 / 5,000 / 4 / 72
      - 5,818 / 4,966 / 4 / 72 (over: LUT4)
-     - 7,106
-     - 183.8 MHz, 4 of 4 seeds met (160)
+     - 6,742
+     - 180.9 MHz, 4 of 4 seeds met (160)
    * - power and grid (2)
      - 3,000
      - 4,000 / 3,400 / 64 / 8
-     - 2,844 / 1,154 / 64 / 8
-     - 2,880
-     - 184.1 MHz, 4 of 4 seeds met (160)
+     - 958 / 1,080 / 64 / 8
+     - 970
+     - 242.8 MHz, 4 of 4 seeds met (160)
    * - path detector and allocator (1)
      - 2,500
      - 2,000 / 1,500 / 4 / 0
-     - 2,577 / 1,764 / 3 / 0 (over: LUT4, FF)
-     - 2,723
-     - 183.4 MHz, 4 of 4 seeds met (160)
+     - 2,620 / 1,766 / 3 / 0 (over: LUT4, FF)
+     - 2,726
+     - 189.9 MHz, 4 of 4 seeds met (160)
    * - finger bank (4)
      - 10,000
      - 11,000 / 8,000 / 24 / 16
-     - 53,764 / 24,112 / 68 / 48 (over: LUT4, FF, EBR, MULT)
-     - 61,372
-     - 99.0 MHz, 3 of 4 seeds met (107)
+     - 24,279 / 21,333 / 62 / 48 (over: LUT4, FF, EBR, MULT)
+     - 26,235
+     - 109.5 MHz, 4 of 4 seeds met (107)
    * - Ethernet, register bus and framing (1)
      - 3,000
      - 3,300 / 3,000 / 8 / 0
-     - 4,057 / 4,328 / 4 / 0 (over: LUT4, FF)
-     - 4,179
-     - 131.9 MHz, 0 of 4 seeds met (167)
+     - 3,526 / 3,524 / 8 / 0 (over: LUT4, FF)
+     - 3,680
+     - 182.8 MHz, 4 of 4 seeds met (167)
    * - SDRAM snapshot controller (1)
      - 1,800
      - 1,800 / 1,600 / 4 / 0
-     - 1,376 / 1,091 / 2 / 0
-     - 1,536
-     - 131.8 MHz, 3 of 4 seeds met (133)
+     - 1,461 / 1,096 / 2 / 0
+     - 1,541
+     - 140.9 MHz, 4 of 4 seeds met (133)
    * - measured units
      - ..
      - 56,300 / 40,000
-     - 104,817 / 58,940 / 187 / 144
-     - 118,955
+     - 73,218 / 55,646 / 185 / 144
+     - 77,406
      - ..
 
+Variant B:
 
-In B the shell, the chip filters, the sample buffers and the grid are the
-same. ``make units VARIANT=B`` on the RTL of 374297a (with the path changes
-of 408b30e) had measured two rows that differ when this was written: the
-correlator with code generator and sequencer at 27,872 LUT4, 18,558
-flip-flops and 32 EBR for both engines (31,872 nextpnr cells, 162.7 MHz
-worst, four seeds of four met), against 20,000 and 12,000, and the Ethernet
-unit with the core registers at 5,346 LUT4 and 5,768 flip-flops against
-3,300 and 3,000, larger than in A because the core registers hold the tables
-of 64 users, which also bring them down to 111.5 MHz. The other units that
-differ were measured in their own runs: the correlator
-with 11,319 LUT4 (``synth_ecp5`` count, carry twice) and 6,565 flip-flops per
-engine (``runs/2026-12-22-correlator-store.md``), the sequencer with 2,239
-LUT4 and 2,130 flip-flops per engine, the crossbar with its steering store
-with 3,546 LUT4, 4,334 flip-flops, 4 EBR and 36 multipliers for both engines
-(``runs/2026-12-22-crossbar-grid.md``), and the path detector with 2,791
-LUT4, 1,874 flip-flops and 4 EBR at 9a65b75
-(``runs/2026-12-22-detector-timing.md``).
+.. list-table::
+   :header-rows: 1
 
-Seven rows are exceeded, and each row stays as the plan set it. The
+   * - unit (instances)
+     - estimate LUT
+     - budget LUT4 / FF / EBR / MULT
+     - measured LUT4 / FF / EBR / MULT
+     - nextpnr LUT cells
+     - worst Fmax of seeds (goal)
+   * - LVDS receive and alignment (2)
+     - 1,200
+     - 1,700 / 2,000 / 2 / 0
+     - 2,010 / 1,975 / 2 / 0 (over: LUT4)
+     - 2,078
+     - 169.1 MHz, 4 of 4 seeds met (160)
+   * - chip filter and sample buffer (8)
+     - 7,200
+     - 7,000 / 3,500 / 16 / 16
+     - 6,096 / 3,952 / 8 / 16 (over: FF)
+     - 6,576
+     - 174.2 MHz, 4 of 4 seeds met (160)
+   * - correlator, code generator and sequencer (2)
+     - 14,000
+     - 20,000 / 12,000 / 64 / 0
+     - 27,422 / 16,222 / 32 / 0 (over: LUT4, FF)
+     - 27,978
+     - 169.6 MHz, 4 of 4 seeds met (160)
+   * - crossbar with steering store (2)
+     - 5,000
+     - 5,500 / 5,000 / 4 / 36
+     - 4,054 / 4,334 / 4 / 36
+     - 4,642
+     - 171.6 MHz, 4 of 4 seeds met (160)
+   * - power and grid (2)
+     - 3,000
+     - 4,000 / 3,400 / 64 / 8
+     - 958 / 1,080 / 64 / 8
+     - 970
+     - 233.4 MHz, 4 of 4 seeds met (160)
+   * - path detector and allocator (1)
+     - 2,500
+     - 2,000 / 1,500 / 4 / 0
+     - 2,736 / 1,876 / 4 / 0 (over: LUT4, FF)
+     - 2,850
+     - 176.2 MHz, 4 of 4 seeds met (160)
+   * - finger bank (4)
+     - 10,000
+     - 11,000 / 8,000 / 24 / 16
+     - 27,618 / 22,292 / 80 / 48 (over: LUT4, FF, EBR, MULT)
+     - 29,906
+     - 110.0 MHz, 4 of 4 seeds met (107)
+   * - Ethernet, register bus and framing (1)
+     - 3,000
+     - 3,300 / 3,000 / 8 / 0
+     - 4,087 / 3,794 / 8 / 0 (over: LUT4, FF)
+     - 4,329
+     - 186.7 MHz, 4 of 4 seeds met (167)
+   * - SDRAM snapshot controller (1)
+     - 1,800
+     - 1,800 / 1,600 / 4 / 0
+     - 1,461 / 1,096 / 2 / 0
+     - 1,541
+     - 140.9 MHz, 4 of 4 seeds met (133)
+   * - measured units
+     - ..
+     - 56,300 / 40,000
+     - 76,442 / 56,621 / 204 / 108
+     - 80,870
+     - ..
+
+The shell's units, the chip filters, the sample buffers and the grid are the
+same in both variants. The finger bank's row adds ``finger_unit`` four
+times, ``finger_links``, ``finger_blocks`` and ``finger_queue`` four times,
+each synthesized alone, so it is about 900 LUT4 above the synthesis of
+``finger_bank`` as a whole (23,352 in A and 27,029 in B at 836c6a4).
+
+Seven rows are exceeded in A and six in B, and each row stays as the plan set it. The
 correlator, the detector and the finger unit miss by the causes below. The
 crossbar misses its LUT row by 6%. Its 108 RAMs of 16 x 4 per engine, which
 hold the finished beam sums while they drain, count 432 LUT4 per engine. The receivers miss
-their LUT row by 19% and the chip filters and sample buffers their
-flip-flop row by 4%; neither was traced further. The Ethernet unit with the
+their LUT row by 18% and the chip filters and sample buffers their
+flip-flop row by 13% (by 4% at 894902e, before the shared rounding of
+3f2a989); neither was traced further. The Ethernet unit with the
 core registers misses both rows, because the core registers take 1,760
 flip-flops, most of them the user tables of both engines. At a4ae69c and
 183603a the two take 3,526 LUT4 and 3,524 flip-flops in A and 4,087 LUT4 and
 3,794 flip-flops in B, with 8 EBRs (``runs/2026-12-23-sdram-regs-timing.md``).
-
-The table predates the path changes of 408b30e (``runs/2026-12-22-core-paths.md``),
-which give every correlator slot its own pass counter and each half slot its
-own ``u`` and ``v``, look the sequencer's next candidate up a cycle ahead, and
-put two registers each way between each engine and the detector. Per engine
-the correlator then takes 11,744 LUT4 and 6,937 flip-flops in A (11,783 and
-6,937 in B) and the sequencer 1,590 LUT4 and 1,457 flip-flops (2,100 and
-2,169 in B), by ``synth_ecp5``'s count, and the detector about 470 more
-flip-flops.
-
 
 * The correlator. Each of the 384 13-bit lane accumulators of an engine takes
   7 carry cells (14 LUT4) and 5 operand LUTs, 7,296 LUT4 in all, and they

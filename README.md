@@ -47,9 +47,11 @@ The test command, which `.ci/run` calls after installing what it needs:
     make ci
 
 It lints both variants, runs the model's unit tests, checks the pins and
-that every document parses, runs the shell comparison on its fixtures, synthesizes the shell once and each
-variant's core and packs both stitched netlists, runs the top-level testbench
-cases and the planted-bug table. Other targets:
+that every document parses, runs the shell comparison on its fixtures and the
+carry-chain rewrite on its test design, synthesizes the shell once and each
+variant's core, rewrites and proves the core's carry chains and packs both
+stitched netlists, runs the top-level testbench cases, the unit testbenches
+and the planted-bug table. Other targets:
 
 | target | what it does |
 |---|---|
@@ -71,17 +73,20 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from run b9 of
-`runs/2026-12-23-full-routed.md`, on the RTL of 3657009 with the shell
-placement of 0a32c7a, two seeds per build. The finger unit's figures come
-from 836c6a4, which differs from 3657009 only in the memory style of one RAM
-of B's finger unit. The top-level cases were run on 60981d0 (51 of 51 pass in
-`.ci/run` on a clean clone, 17 minutes), and the full-length runs of A and B
-on 3c390ac, whose RTL differs from 60981d0 only in that memory style, which
-simulation does not see. The later commits d23d6f0 and 3f2a989 make one
-lane pick and one rounding function serve two places each, without a change
-of behaviour. They passed the unit benches and `.ci/run`, and the full-size,
-timing and full-length runs were not repeated on them.
+The full-size figures below come from run b10 of
+`runs/2026-12-23-full-bank-b10.md`: the builds without the finger bank on
+the flow of 92c5c4d and those with it on the flow of 0f52b9a, both with the
+RTL of c1eefc3 and the shell placement of 0a32c7a, two seeds per build. The
+unit tables come from `make units` started at 92c5c4d (A) and 6e4a822 (B),
+both on the RTL of c1eefc3. The
+top-level cases were run on 60981d0 (51 of 51 pass in `.ci/run` on a clean
+clone, 17 minutes), and the full-length runs of A and B on 3c390ac, whose
+RTL differs from 60981d0 only in the memory style of one RAM of B's finger
+unit, which simulation does not see. The later RTL commits d23d6f0, 3f2a989
+and 861a19c make one lane pick and one rounding function serve two places
+each and give each chip filter its own copy of the filter shift, without a
+change of behaviour. They passed the unit benches and `.ci/run`, and the
+full-length runs were not repeated on them.
 Rows that name another commit or run come from it.
 
 ### Met
@@ -90,14 +95,25 @@ Rows that name another commit or run come from it.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place` (`make full`, run b9 on two seeds each,
-  b7 on four). Routed in b9, A takes 53,267 LUT4 cells (64%, carry and
-  distributed RAM included), 33,365 flip-flops (40%), 123 EBR and 96
-  multipliers, and B 52,485 LUT4 cells, 33,298 flip-flops, 124 EBR and 60
+  bound to `constraints/shell.place` (`make full`, runs b9 and b10 on two
+  seeds each, b7 on four). Routed in b10, A takes 48,864 LUT4 cells (58%,
+  carry and distributed RAM included), 33,365 flip-flops (40%), 123 EBR and
+  96 multipliers, and B 48,169 LUT4 cells, 33,298 flip-flops, 124 EBR and 60
   multipliers. These builds leave out the finger bank (see Open).
+- The core's carry chains are rewritten after synthesis so that nextpnr adds
+  no feed-in or feed-out cell to them, which had cost four LUT cells on every
+  one of about 1,700 chains. The rewrite is proven equivalent by SAT in every
+  synthesis, fails its proof on a planted wrong generator
+  (`make carry-chains-test`), and a testbench written apart from it
+  simulates a rewritten test design against its synthesized netlist for
+  24,000 cycles (`make unit-carry_chains`). It takes A with the bank from
+  80,827 LUT cells (96%) to 75,454 (90%), B from 82,876 (99%) to 77,559
+  (92%), and the builds without the bank from 64% to 58%
+  (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7, b8 and b9. `clk_sys`
-  meets 125 MHz on three seeds of four in b9 (123.79 to 132.29 MHz).
+  clock meet their goals on every routed seed of b7, b8, b9 and b10.
+  `clk_sys` meets 125 MHz on three seeds of four in b9 (123.79 to 132.29 MHz)
+  and two of four in b10 (120.60 to 127.45 MHz).
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
 - The release check passes: the routed seed 1 of A and of B in b9 have all
@@ -138,6 +154,9 @@ Rows that name another commit or run come from it.
 - Each finger unit meets 107 MHz alone on four seeds of four: A 115.17 to
   123.55 MHz, B 114.69 to 119.79 MHz and A with six slots per user 113.80 to
   118.92 MHz (`runs/2026-12-23-finger-timing.md`).
+- Every unit of A meets its goal alone on four seeds of four (`make units
+  VARIANT=A` at 92c5c4d, table in Open), the finger bank's modules at
+  109.5 MHz or more against 107.
 - The SDRAM snapshot controller meets 133 MHz alone on four seeds (144.36 to
   149.95 MHz) within its row (1,461 LUT4, 1,096 flip-flops, 2 EBR), and the
   core registers 160 MHz (217.58 to 250.44 MHz in A and B)
@@ -179,59 +198,55 @@ Rows that name another commit or run come from it.
 
 ### Open
 
-- `clk_core` misses 120 MHz on every routed seed: 98.75 to 110.44 MHz in b9.
-  `clk_sys` misses 125 MHz on B seed 2 of b9 (123.79 MHz). The causes of
-  each seed's worst path are in the run record.
+- `clk_core` misses 120 MHz on every routed seed: 95.60 to 106.25 MHz in
+  b10 (98.75 to 110.44 MHz in b9). `clk_sys` misses 125 MHz on A seed 1
+  (120.60 MHz) and B seed 1 (123.40 MHz) of b10. The causes of each seed's
+  worst path are in the run record.
 - The finger bank is in the simulated design and both variants pass the pack
-  check with it, but it is in no routed build. With 7-bit finger samples and
-  the folded memories the whole design of A packs at 80,827 LUT4 cells (96%)
-  and 185 EBR, and B at 82,876 (99%) and 204 EBR. A with the bank placed
-  legally on two seeds with the heap placer, but router2 was stopped at its
-  fourth iteration with 109,137 and 134,266 overused wires and rising
-  (run b9, `runs/2026-12-23-full-routed.md`), so `make full` still
-  synthesizes the core with `FINGER_BANK=0`. The bank takes 23,352 LUT4 in A
-  against its row of 11,000.
-- Seven of the nine budget rows are exceeded in A. Units of A alone, as the
-  plan counts LUT4 (`doc/budgets.rst`, `make units VARIANT=A` at 894902e,
-  the detector at 9a65b75, the finger bank from `synth_ecp5` of
-  `finger_bank` at 3c390ac, the Ethernet and SDRAM rows at 183603a and
-  08de2ff):
-
-  | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT |
-  |---|---|---|---|
-  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,017 / 1,972 / 2 / 0 |
-  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,336 / 3,640 / 8 / 16 |
-  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 26,048 / 16,346 / 32 / 0 |
-  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,818 / 4,966 / 4 / 72 |
-  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 2,844 / 1,154 / 64 / 8 |
-  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,577 / 1,764 / 3 / 0 |
-  | finger bank, units and crossings (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 23,352 / 21,304 / 62 / 48 |
-  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,526 / 3,524 / 8 / 0 |
-  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,461 / 1,096 / 2 / 0 |
-
-  The other rows predate the correlator, detector and register changes since
-  894902e, which `doc/budgets.rst` gives per unit. The budget rows are not
-  raised. Units of B alone,
-  all rows measured on the same RTL (`make units VARIANT=B` at f9261bd, four
-  seeds a unit, the worst Fmax over the row's modules; the Ethernet row's
-  miss is the core registers at 135.65 MHz, `eth_unit` meets on every seed):
+  check with it, but it is in no routed build. With the carry-chain rewrite
+  the whole design of A packs at 75,454 LUT4 cells (90%) and 185 EBR, and B
+  at 77,559 (92%) and 204 EBR. A and B with the bank placed legally (the
+  static placer did not legalise A in 50 minutes), but router2 stalled on
+  every seed at 74,200 to 100,785 overused wires and rose again, and was
+  stopped at iteration 4 to 6 (run b10, `runs/2026-12-23-full-bank-b10.md`;
+  b9 stalled at 109,137 and more). `make full` therefore still synthesizes
+  the core with `FINGER_BANK=0`. The bank takes 24,279 LUT4 in A against
+  its row of 11,000.
+- Seven of the nine budget rows are exceeded in A and six in B, each by the
+  causes in `doc/budgets.rst`, and every unit meets its goal alone on four
+  seeds of four in both variants. The budget rows are not raised. Units of A
+  alone (`make units VARIANT=A` started at 92c5c4d, on the RTL of c1eefc3,
+  four seeds a unit, the worst Fmax over the row's modules, LUT4 as the plan
+  counts it):
 
   | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT | nextpnr LUT cells | worst Fmax of seeds (goal) |
   |---|---|---|---|---|---|
-  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,010 / 1,973 / 2 / 0 (over: LUT4) | 2,192 | 162.1 MHz, 4 of 4 seeds met (160) |
-  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,184 / 4,000 / 8 / 16 (over: FF) | 7,048 | 170.7 MHz, 4 of 4 seeds met (160) |
-  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 27,422 / 16,222 / 32 / 0 (over: LUT4, FF) | 31,686 | 166.6 MHz, 4 of 4 seeds met (160) |
-  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 36 | 4,054 / 4,334 / 4 / 36 | 4,894 | 181.7 MHz, 4 of 4 seeds met (160) |
-  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 994 | 238.3 MHz, 4 of 4 seeds met (160) |
-  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,736 / 1,876 / 4 / 0 (over: LUT4, FF) | 2,890 | 177.1 MHz, 4 of 4 seeds met (160) |
-  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 29,021 / 23,308 / 120 / 48 (over: LUT4, FF, EBR, MULT) | 32,181 | 102.2 MHz, 1 of 4 seeds met (107) |
-  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 4,230 / 3,762 / 8 / 0 (over: LUT4, FF) | 4,540 | 135.7 MHz, 0 of 4 seeds met (167) |
-  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,441 / 1,093 / 2 / 0 | 1,609 | 123.4 MHz, 1 of 4 seeds met (133) |
-  | measured units |  | 56,300 / 40,000 | 78,056 / 57,648 / 244 / 108 | 88,034 |  |
+  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,010 / 1,975 / 2 / 0 (over: LUT4) | 2,078 | 169.1 MHz, 4 of 4 seeds met (160) |
+  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,096 / 3,952 / 8 / 16 (over: FF) | 6,576 | 174.2 MHz, 4 of 4 seeds met (160) |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 26,450 / 15,954 / 32 / 0 (over: LUT4, FF) | 26,858 | 181.0 MHz, 4 of 4 seeds met (160) |
+  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,818 / 4,966 / 4 / 72 (over: LUT4) | 6,742 | 180.9 MHz, 4 of 4 seeds met (160) |
+  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 242.8 MHz, 4 of 4 seeds met (160) |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,620 / 1,766 / 3 / 0 (over: LUT4, FF) | 2,726 | 189.9 MHz, 4 of 4 seeds met (160) |
+  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 24,279 / 21,333 / 62 / 48 (over: LUT4, FF, EBR, MULT) | 26,235 | 109.5 MHz, 4 of 4 seeds met (107) |
+  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,526 / 3,524 / 8 / 0 (over: LUT4, FF) | 3,680 | 182.8 MHz, 4 of 4 seeds met (167) |
+  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,461 / 1,096 / 2 / 0 | 1,541 | 140.9 MHz, 4 of 4 seeds met (133) |
+  | measured units |  | 56,300 / 40,000 | 73,218 / 55,646 / 185 / 144 | 77,406 |  |
 
-  Since f9261bd B's finger bank went to 27,029 LUT4, 22,263 flip-flops and
-  80 EBR (`synth_ecp5` of `finger_bank` at 836c6a4), the core registers to
-  217.58 MHz and the SDRAM controller to 144.36 MHz on their worst seeds.
+  Units of B alone (`make units VARIANT=B` started at 6e4a822, the same RTL):
+
+  | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT | nextpnr LUT cells | worst Fmax of seeds (goal) |
+  |---|---|---|---|---|---|
+  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,010 / 1,975 / 2 / 0 (over: LUT4) | 2,078 | 169.1 MHz, 4 of 4 seeds met (160) |
+  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,096 / 3,952 / 8 / 16 (over: FF) | 6,576 | 174.2 MHz, 4 of 4 seeds met (160) |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 27,422 / 16,222 / 32 / 0 (over: LUT4, FF) | 27,978 | 169.6 MHz, 4 of 4 seeds met (160) |
+  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 36 | 4,054 / 4,334 / 4 / 36 | 4,642 | 171.6 MHz, 4 of 4 seeds met (160) |
+  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 233.4 MHz, 4 of 4 seeds met (160) |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,736 / 1,876 / 4 / 0 (over: LUT4, FF) | 2,850 | 176.2 MHz, 4 of 4 seeds met (160) |
+  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 27,618 / 22,292 / 80 / 48 (over: LUT4, FF, EBR, MULT) | 29,906 | 110.0 MHz, 4 of 4 seeds met (107) |
+  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 4,087 / 3,794 / 8 / 0 (over: LUT4, FF) | 4,329 | 186.7 MHz, 4 of 4 seeds met (167) |
+  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,461 / 1,096 / 2 / 0 | 1,541 | 140.9 MHz, 4 of 4 seeds met (133) |
+  | measured units |  | 56,300 / 40,000 | 76,442 / 56,621 / 204 / 108 | 80,870 |  |
+
 - A snapshot of the whole device through the whole design and its Ethernet
   readout was not run at full length (about 2.5 hours of simulation); the
   controller alone was.
@@ -240,9 +255,9 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz at full size | Routed at 98.75 to 110.44 MHz on the four seeds of b9 (`runs/2026-12-23-full-routed.md`), 91.74 to 98.90 MHz in b8 and 87.47 to 98.05 MHz in b7. Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone. In b8 and b9 every seed ends in a different unit (in b9 a correlator accumulator, the capture FIFO, the alignment reader and the filter shift's fanout to the eight chip filters), mostly in routing between units far apart, so the clock is limited by the spread of the design over the die rather than by one structure. |
-| `clk_sys` below 125 MHz on one seed | 123.79 MHz on B seed 2 of b9, 126.36 to 132.29 MHz on the other three (121.02 to 140.96 MHz in b8). Every seed's worst `clk_sys` path runs between the Ethernet unit's request or response hand-offs and the register bridge with more than 6 ns of routing. |
-| Finger bank not in a routed build | With four units the whole design of A packs at 80,827 LUT4 cells (96%) and 185 EBR, and B at 82,876 (99%) and 204 EBR. A placed legally with the heap placer (the static placer did not legalise in 40 minutes), and router2 was stopped at iteration 4 of both seeds with 109,137 and 134,266 overused wires and rising, against 9,270 at the same iteration without the bank (b9, `runs/2026-12-23-full-routed.md`). Three reworks of the units (the block-RAM front and narrowed back, the 7-bit samples, the folded memories) took the bank of A from 145% of the device's LUT cells to 96%, but it still takes 23,352 LUT4 against its row of 11,000. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
+| `clk_core` below 120 MHz at full size | Routed at 95.60 to 106.25 MHz on the four seeds of b10 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 (`runs/2026-12-23-full-routed.md`), 91.74 to 98.90 MHz in b8 and 87.47 to 98.05 MHz in b7. Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone. In b8, b9 and b10 every seed ends in a different unit (in b10 the alignment reader behind the receive buffer's unregistered block RAM on two seeds, the filter shift's fanout to the eight chip filters and the finger allocator's slot decision), mostly in routing between units far apart, so the clock is limited by the spread of the design over the die rather than by one structure. 861a19c gives each chip filter its own copy of the filter shift; registering the receive buffer's output changes the shell and needs a new shell placement. |
+| `clk_sys` below 125 MHz on some seeds | 120.60 and 123.40 MHz on A seed 1 and B seed 1 of b10, 127.03 and 127.45 MHz on the other two, and 123.79 to 132.29 MHz in b9. The worst `clk_sys` paths run between the Ethernet unit's hand-offs, its FIFOs and the register bridge with 6.5 to 7.2 ns of routing. |
+| Finger bank not in a routed build | Three attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 A and B placed legally with the heap placer and B with the static one, but router2 stalled at 74,200 to 100,785 overused wires by iteration 4 to 6 and rose again (`runs/2026-12-23-full-bank-b10.md`). Earlier, three reworks of the units (the block-RAM front and narrowed back, the 7-bit samples, the folded memories) had taken A from 145% of the device's LUT cells to 96%. The bank still takes 24,279 LUT4 in A against its row of 11,000, and the correlator 26,450 against 20,000, so the design needs several thousand LUT cells fewer before a route can be expected. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 5,415 LUT4, 4,925 flip-flops, 15 EBR and 12 multipliers (B 6,083, 5,137, 19, 12) at 836c6a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4), and the whole bank of A 23,352 LUT4, 21,304 flip-flops, 62 EBR and 48 multipliers against 11,000, 8,000, 24 and 16. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes a 384-bit symbol on two multiplier lanes, and the adaptation with its pilot sums took about 1,900 LUT4 and four multipliers before the narrowing (ac68ec3), its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. If all 64 fingers of a unit ended their pilots within the same two samples, the last weight switch could come a round late, and if every one of those jobs were its finger's first after an assignment, whose record weights are fetched again, the last would end 45 rounds late (`doc/budgets.rst`, `runs/2026-12-23-finger-adapt-memories.md`). No test makes either case. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
@@ -252,6 +267,8 @@ Rows that name another commit or run come from it.
 | Netlist smoke test covers the link only | `make netlist-smoke` runs `tb_link`, so the engines, detector and snapshot are idle, and its netlist is `make synth`'s, without the finger bank. Its shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 96.67% (at 5170bdd), and five modules are under 90%: `core_regs`, `reg_bridge`, `snapshot_regs`, `async_fifo` and `sys_regs` (`runs/2026-12-23-release-checks.md`). |
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,526 LUT4 and 3,524 flip-flops in A (4,087 and 3,794 in B) against 3,300 and 3,000 (`runs/2026-12-23-sdram-regs-timing.md`). |
+| Carry-chain rewrite not in the netlist smoke test | Yosys's stitch refuses a core netlist with an open output port, so the rewrite runs on the stitched netlist, and `make netlist-smoke` simulates the netlist before it. The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis and simulated on a test design (`make unit-carry_chains`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
+| Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine and the 16 bank write multiplexers 2,496 LUT4, which is the whole row before the sequencer (`doc/budgets.rst`). The row is not raised. |
