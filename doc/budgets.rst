@@ -688,8 +688,8 @@ correlator, the detector and the finger unit miss by the causes below. The
 crossbar misses its LUT row by 6%. Its 108 RAMs of 16 x 4 per engine, which
 hold the finished beam sums while they drain, count 432 LUT4 per engine. The receivers miss
 their LUT row by 18% and the chip filters and sample buffers their
-flip-flop row by 13% (by 4% at 894902e, before the shared rounding of
-3f2a989); neither was traced further. The Ethernet unit with the
+flip-flop row by 13% (4% at 894902e). Neither miss, nor the growth of the
+filters' flip-flops since 894902e, was traced further. The Ethernet unit with the
 core registers misses both rows, because the core registers take 1,760
 flip-flops, most of them the user tables of both engines. At a4ae69c and
 183603a the two take 3,526 LUT4 and 3,524 flip-flops in A and 4,087 LUT4 and
