@@ -283,8 +283,10 @@ four-state-plant:
 	@echo "four-state run fails on the planted X as it must"
 
 # Netlist smoke test: the core netlist of make synth, stitched to a shell
-# synthesized with the testbench's 1,250-cycle PHY reset, written out as
-# Verilog and run through one top-level case with yosys's ECP5 cell models.
+# synthesized with the testbench's 1,250-cycle PHY reset, its carry chains
+# rewritten as for nextpnr, written out as Verilog and run through one
+# top-level case with yosys's ECP5 cell models. The open carry outputs get
+# nets of their own, because a simulator takes no constant on an output.
 SMOKE = $(BUILD)/release/netlist
 SMOKE_CASE ?= tests/cases/tb_link.json
 SMOKE_NETLIST = $(SMOKE)/$(VARIANT)/stps_netlist.v
@@ -301,12 +303,17 @@ $(SMOKE)/$(VARIANT)/.stamp: $(SMOKE)/shell/.stamp $(BUILD)/synth/$(VARIANT)/core
 	@mkdir -p $(@D)
 	$(PYTHON) flow/cached.py --stamp $@ \
 	  --inputs $(SMOKE)/shell/stps_shell.json $(BUILD)/synth/$(VARIANT)/stps_core.json rtl/shell/stps_top.sv \
-	  flow/stitch.tcl flow/check_stitch.py --outputs $(SMOKE_NETLIST) -- \
+	  flow/stitch.tcl flow/check_stitch.py $(CARRY_FLOW) tb/unit/carry_chains/simulation.py \
+	  --outputs $(SMOKE_NETLIST) -- \
 	  "SHELL_JSON=$(SMOKE)/shell/stps_shell.json CORE_JSON=$(BUILD)/synth/$(VARIANT)/stps_core.json OUT=$(@D)/stps \
 	  yosys -q -l $(@D)/stitch.log -c flow/stitch.tcl && \
 	  $(PYTHON) flow/check_stitch.py $(@D)/stps.json base=$(SMOKE)/shell/stps_shell.json:stps_shell \
 	  core=$(BUILD)/synth/$(VARIANT)/stps_core.json:stps_core && \
-	  yosys -q -l $(@D)/write.log -p 'read_json $(@D)/stps.json; rename stps_top stps_netlist; \
+	  $(PYTHON) flow/carry_chains.py --prefix core. $(@D)/stps.json stps_top $(@D)/stps.rewritten.json && \
+	  $(PYTHON) flow/check_carry_chains.py $(@D)/stps.json $(@D)/stps.rewritten.json stps_top && \
+	  $(PYTHON) tb/unit/carry_chains/simulation.py copy $(@D)/stps.rewritten.json stps_top stps_netlist \
+	  $(@D)/stps.sim.json && \
+	  yosys -q -l $(@D)/write.log -p 'read_json $(@D)/stps.sim.json; \
 	  delete t:\$$scopeinfo; write_verilog -noattr $(SMOKE_NETLIST)' && \
 	  echo PHY_RESET_CYCLES=1250 > $(SMOKE)/$(VARIANT)/stps_netlist.params"
 

@@ -961,7 +961,10 @@ netlist in Verilator, with the same testbench and checker as the RTL runs
 without the finger bank as in ``make full``. The testbench cuts the PHY reset
 to 1,250 cycles and a netlist takes no parameters, so the shell is
 synthesized a second time with ``PHY_RESET_CYCLES=1250`` and stitched to the
-core by ``flow/stitch.tcl``, then checked by ``flow/check_stitch.py``. That shell netlist is not the one in the
+core by ``flow/stitch.tcl``, then checked by ``flow/check_stitch.py``. The
+core's carry chains are then rewritten and proven as for nextpnr, and every
+open carry output is given a net of its own, because a simulator takes no
+constant on an output port. That shell netlist is not the one in the
 release build. It differs in the width of one counter and in the cell names
 and packing that Yosys chooses (12,552 cells against 11,971 in A at 5170bdd). Yosys
 writes the stitched netlist as Verilog into ``build/release/netlist/``, and
