@@ -1013,7 +1013,12 @@ units of that size take the compiler well over half an hour each. So
 ``run_case.py --netlist`` passes ``--output-groups 0`` and
 ``--output-split-cfuncs 1000``, and the compiler runs file by file on four
 jobs (``SMOKE_JOBS``). At 2317c5b the netlist of A then takes about 7 minutes in Verilator
-and 8 in the compiler on three jobs, and ``tb_link`` runs in 40 s.
+and 8 in the compiler on three jobs, and ``tb_link`` runs in 40 s. With
+the carry rewrite of 5d21b01, on the RTL of 861a19c, ``tb_link`` took 1,013 s
+on a loaded machine, build included, and ``tb_basic``, run by hand on the
+same build (``run_case.py tests/cases/tb_basic.json --variant A --netlist
+build/release/netlist/A/stps_netlist.v``), passed in 357 s with its 14 peak
+reports, grid dump and 301 frames equal to the model.
 
 ``make netlist-smoke-plant`` inverts the truth table of one LUT4 of the
 transmit MAC's CRC (``flow/break_cell.py``) and expects the same case to
