@@ -97,3 +97,32 @@ shift ahead of its subtraction. The receive buffer's block RAM has no output
 register, and its 4.1 ns clock-to-output starts both alignment reader paths.
 Registering it changes the shell, which then needs a new shell placement,
 and it was not done in this run.
+
+## Run b11: the filter shift copies (861a19c), without the bank
+
+`make full VARIANT=A SEEDS="1 2"` and the same for B on 861a19c, on a
+machine that was also running a clean-clone CI and a netlist simulation.
+Every seed routed in 245 to 336 s, all 12,714 shell cells were on their
+sites, and no seed showed a hold violation. A packs at 48,925 LUT cells and
+B at 48,148.
+
+| variant | seed | `clk_core` (120) | `clk_sys` (125) | `clk_sdram` (100) | `clk_finger` (80) | `lvds0` / `lvds1` (120) | `rgmii_rxc` (125) |
+|---|---|---|---|---|---|---|---|
+| A | 1 | 101.41 | 98.84 | 110.96 | 141.88 | 154.87 / 167.87 | 154.75 |
+| A | 2 | 100.28 | 124.12 | 115.83 | 139.31 | 162.87 / 166.94 | 146.82 |
+| B | 1 | 104.50 | 113.03 | 119.10 | 129.08 | 173.13 / 163.29 | 155.21 |
+| B | 2 | 94.21 | 129.68 | 110.58 | 131.08 | 133.76 / 176.71 | 160.46 |
+
+No filter shift path is among the worst any more, but `clk_core` is no
+better, because each seed again ends elsewhere: a sequencer's table field
+into the other engine's code RAM (A 1), the steering store's shadow into its
+live copy (A 2) and the snapshot's `words_left` into the capture FIFO (B 1
+and B 2, 8.27 and 9.55 ns of routing). `clk_sys` is worse on A seed 1,
+98.84 MHz, where the `clk_sys` reset runs 9.44 ns from its synchronizer to
+the Ethernet unit's link counter reset. That synchronizer and the Ethernet
+unit are shell cells on fixed sites, and the same net took 7.19 ns on A seed
+2 of b10, so the route's length depends on the congestion around it. B seed
+1 misses at 113.03 MHz on the soft-symbol FIFO's gray pointer into its block
+RAM enable (7.48 ns of routing). A reset tree local to the Ethernet unit and
+registered FIFO enables would change the shell and need a new shell
+placement, and they were not tried in this run.
