@@ -76,17 +76,18 @@ their inputs changes.
 The full-size figures below come from run b10 of
 `runs/2026-12-23-full-bank-b10.md`: the builds without the finger bank on
 the flow of 92c5c4d and those with it on the flow of 0f52b9a, both with the
-RTL of c1eefc3 and the shell placement of 0a32c7a, two seeds per build. The
+RTL of c1eefc3 and the shell placement of 0a32c7a, two seeds per build. Run
+b11 in the same record repeats the builds without the bank on 861a19c. The
 unit tables come from `make units` started at 92c5c4d (A) and 6e4a822 (B),
-both on the RTL of c1eefc3. The
-top-level cases were run on 60981d0 (51 of 51 pass in `.ci/run` on a clean
-clone, 17 minutes), and the full-length runs of A and B on 3c390ac, whose
-RTL differs from 60981d0 only in the memory style of one RAM of B's finger
-unit, which simulation does not see. The later RTL commits d23d6f0, 3f2a989
-and 861a19c make one lane pick and one rounding function serve two places
-each and give each chip filter its own copy of the filter shift, without a
-change of behaviour. They passed the unit benches and `.ci/run`, and the
-full-length runs were not repeated on them.
+both on the RTL of c1eefc3. The top-level cases were run by `.ci/run` on a
+clean clone of b1e35c4 (51 of 51 pass, 21 minutes on a machine that was also
+routing), and the full-length runs of A and B on 3c390ac, whose RTL differs
+from 60981d0 only in the memory style of one RAM of B's finger unit, which
+simulation does not see. The later RTL commits d23d6f0, 3f2a989 and 861a19c
+make one lane pick and one rounding function serve two places each and give
+each chip filter its own copy of the filter shift, without a change of
+behaviour. They pass the unit benches and `.ci/run`, and the full-length
+runs were not repeated on them.
 Rows that name another commit or run come from it.
 
 ### Met
@@ -128,7 +129,7 @@ Rows that name another commit or run come from it.
   endpoint, the SDRAM snapshot and Ethernet. Every peak report, finger slot,
   grid dump, soft-symbol block, snapshot frame and register response is
   compared bit for bit with the model. All 51 case runs pass in A and B
-  (`.ci/run` on a clean clone of 60981d0),
+  (`.ci/run` on a clean clone of b1e35c4),
   among them the restart at two synchronizer depths, the SDRAM snapshot
   cases, the soft-symbol cases (`tb_soft_users`, `tb_soft_upper`,
   `tb_soft_pause`, `tb_finger_reset`), the commit near both engines'
