@@ -735,7 +735,10 @@ after 894902e. The last three columns have the finger bank with its four units. 
 the pack check stopped on it (``runs/2026-12-22-finger-bank.md``). With 7-bit
 finger samples and the folded memories both variants pass the pack check,
 but at 96% and 99% of the LUT cells, far above the two thirds that the
-budget aims at (``runs/2026-12-23-full-routed.md``).
+budget aims at (``runs/2026-12-23-full-routed.md``). The carry-chain rewrite
+(Carry chains in the pack, below) brings them to 90% and 92%, and the builds
+without the bank to 58%, and the bank still does not route
+(``runs/2026-12-23-full-bank-b10.md``).
 
 Timing margins
 --------------
