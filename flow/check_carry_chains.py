@@ -10,6 +10,9 @@ import subprocess
 import sys
 import tempfile
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from carry_chains import chains_of  # noqa: E402
+
 CARRY_PORTS = ("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN", "S0", "S1", "COUT")
 OUTPUTS = ("S0", "S1", "COUT")
 
@@ -98,7 +101,7 @@ def main():
 
     # Chains are independent, so they are proven in batches, each its own
     # pair of modules and its own SAT problem.
-    chains = chain_groups(gold_carries)
+    chains = chains_of(gold_carries)
     batches = [chains[i:i + BATCH] for i in range(0, len(chains), BATCH)]
     with tempfile.TemporaryDirectory(dir="/tmp") as work:
         jobs, proven_outputs = [], 0
@@ -137,28 +140,6 @@ def prove(source):
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                             env={**os.environ, "TMPDIR": "/tmp"})
     return result.returncode, result.stdout + result.stderr
-
-
-def chain_groups(carries):
-    """Cell names of every chain, from its CIN and COUT links."""
-    by_cin = {cell["connections"]["CIN"][0]: name for name, cell in carries.items()
-              if isinstance(cell["connections"]["CIN"][0], int)}
-    driven = {cell["connections"]["COUT"][0] for cell in carries.values()}
-    chains = []
-    for name, cell in sorted(carries.items()):
-        bit = cell["connections"]["CIN"][0]
-        if isinstance(bit, int) and bit in driven:
-            continue
-        chain = [name]
-        while True:
-            out = carries[chain[-1]]["connections"]["COUT"][0]
-            if not isinstance(out, int) or out not in by_cin:
-                break
-            chain.append(by_cin[out])
-        chains.append(chain)
-    if sum(len(chain) for chain in chains) != len(carries):
-        sys.exit("carry cells outside any chain")
-    return chains
 
 
 def ports_of(gold_part, gate_part, read):
