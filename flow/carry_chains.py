@@ -106,12 +106,13 @@ def main():
     chains = chains_of(carries)
     shifted = 0
     for chain in chains:
-        # The halves move, so a carry between two cells that anything but the
-        # next cell reads (a comparison) would change its meaning.
         last = carries[chain[-1]]
         top = last["connections"]["S1"][0]
         if isinstance(last["connections"]["COUT"][0], int) or (isinstance(top, int) and top in read):
             continue
+
+        # The halves move, so a carry between two cells that anything but the
+        # next cell reads (a comparison) would change its meaning.
         if any(read[carries[name]["connections"]["COUT"][0]] != 1 for name in chain[:-1]):
             continue
         source = carries[chain[0]]["connections"]["CIN"]
