@@ -1018,7 +1018,8 @@ the carry rewrite of 5d21b01, on the RTL of 861a19c, ``tb_link`` took 1,013 s
 on a loaded machine, build included, and ``tb_basic``, run by hand on the
 same build (``run_case.py tests/cases/tb_basic.json --variant A --netlist
 build/release/netlist/A/stps_netlist.v``), passed in 357 s with its 14 peak
-reports, grid dump and 301 frames equal to the model.
+reports, grid dump and 301 frames equal to the model. In B ``tb_link`` took
+776 s and ``tb_basic`` passed in 252 s with 14 peak reports and 109 frames.
 
 ``make netlist-smoke-plant`` inverts the truth table of one LUT4 of the
 transmit MAC's CRC (``flow/break_cell.py``) and expects the same case to
