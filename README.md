@@ -167,7 +167,7 @@ Rows that name another commit or run come from it.
   7.50 us and every word read back correct (`make long VARIANT=sdram`, at
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
-  unknown pin or core strobe after reset (`make four-state`, at 60981d0),
+  unknown pin or core strobe after reset (`make four-state`, at 60981d0 and again at 42bdbb1),
   and the check fails on a planted unknown. The synthesized netlist of each
   variant passes the top-level case `tb_link` in Verilator, and fails it
   with one LUT of the transmitter's CRC inverted (`make netlist-smoke`,
