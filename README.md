@@ -176,8 +176,8 @@ Rows that name another commit or run come from it.
   `tb_basic`, in which both engines search, and their 14 peak reports, grid
   dump and 301 (A) or 109 (B) frames equal the model (the RTL of 861a19c
   with the smoke flow of 5d21b01). Line coverage of the RTL by the
-  51 CI case runs is 96.67% against the 90% floor (`make coverage` at
-  5170bdd, `runs/2026-12-23-release-checks.md`).
+  51 CI case runs is 97.14% against the 90% floor (`make coverage` at
+  42bdbb1; 96.67% at 5170bdd, `runs/2026-12-23-release-checks.md`).
 - The simulation checks of the rework hold in every run: no despread-store
   bank written twice in a cycle or read while written, no grid bank updated
   twice in a cycle, every pass of a grid combined with the grid's table
@@ -271,7 +271,7 @@ Rows that name another commit or run come from it.
 | Six finger slots per user not exercised | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4), and a copy of the finger bench ran six slots with four assigned at cc18002, but records carry a 2-bit slot, so fingers 4 and 5 of a user are never assigned and no bench covers them (`runs/2026-12-23-finger-timing.md`). |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
 | Netlist smoke test covers little of the core | `make netlist-smoke` runs `tb_link`, so the engines, detector and snapshot are idle, and its netlist is `make synth`'s, without the finger bank. `tb_basic`, which runs both engines, was run by hand on the netlists of A and B (`run_case.py --netlist`) and passed. Its shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
-| Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 96.67% (at 5170bdd), and five modules are under 90%: `core_regs`, `reg_bridge`, `snapshot_regs`, `async_fifo` and `sys_regs` (`runs/2026-12-23-release-checks.md`). |
+| Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.14% (at 42bdbb1), and five modules are under 90%: `snapshot_regs` 66.7%, `reg_bridge` 72.7%, `core_regs` 77.0%, `async_fifo` 89.5% and `sys_regs` 89.7%. |
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,526 LUT4 and 3,524 flip-flops in A (4,087 and 3,794 in B) against 3,300 and 3,000 (`runs/2026-12-23-sdram-regs-timing.md`). |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
