@@ -14,7 +14,7 @@ SIM_SOURCES = $(shell $(PYTHON) flow/filelist.py --relative --sim)
 RTL_INCLUDES = $(wildcard rtl/*/*.svh)
 LPF = constraints/stps.lpf
 
-.PHONY: docs help ci lint lint-A lint-B synth-pack-A synth-pack-B unit $(addprefix unit-,$(UNIT_RUNS)) model-test pins synth synth-shell synth-core synth-core-A synth-core-B pack tb mutants stats model ooc units full release long shell-placement shell-check-test clean
+.PHONY: unit-finger-crowd docs help ci lint lint-A lint-B synth-pack-A synth-pack-B unit $(addprefix unit-,$(UNIT_RUNS)) model-test pins synth synth-shell synth-core synth-core-A synth-core-B pack tb mutants stats model ooc units full release long shell-placement shell-check-test clean
 
 help:
 	@echo "make ci                 what CI runs"
@@ -141,6 +141,9 @@ unit-finger:
 	$(PYTHON) tb/unit/finger/run.py
 unit-bank:
 	$(PYTHON) tb/unit/bank/run.py
+# every finger of a unit ending its pilot within two samples, outside CI
+unit-finger-crowd:
+	$(PYTHON) tb/unit/finger/run.py --crowd --build $(BUILD)/finger-crowd
 unit-carry_chains:
 	BUILD=$(BUILD) tb/unit/carry_chains/run.sh
 

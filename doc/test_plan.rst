@@ -756,6 +756,16 @@ With one multiplier lane in the combiner instead of two the run fails on the
 lost-symbol flag, and with the sample window moved at position 3 instead of 4
 it fails on the symbols of the back-to-back rounds.
 
+``make unit-finger-crowd`` (``run.py --crowd``, outside CI, about five
+minutes) runs the adaptation's worst case. Every user of the unit has one
+frame offset and its four fingers on delays 100 and 101, all assigned at one
+sample, so that the pilots of all 32 (A) or 64 (B) fingers end within two
+samples and every job is its finger's first after an assignment, whose
+record weights are fetched again. The allocator keeps a user's fingers two
+half-chips apart, but the unit takes any record. A late weight switch would
+show as soft symbols that differ from the model. With ``--corrupt`` the case
+fails in B.
+
 Model
 -----
 

@@ -173,6 +173,24 @@ def build_case(variant, seed):
     return case
 
 
+def build_crowd_case(variant, seed):
+    """Every user of the unit on one frame offset and its four fingers on two
+    neighbouring delays, all assigned at one sample, so that the pilots of all
+    fingers end within two samples and every adaptation job is its finger's
+    first after an assignment. The allocator keeps a user's fingers two
+    half-chips apart, but the unit takes any record."""
+    b = variant == "B"
+    case = Case(variant, seed, 34_000 if b else 30_000)
+    for u in range(params.VARIANTS[variant]["users"] // 4):
+        case.user(u, 600)
+        case.path(u, 100, power=3.75)
+        case.path(u, 101, power=3.75)
+        for f in range(4):
+            case.record(u, f, finger.ACTION_ASSIGNED, 100 + f % 2, 11_000)
+    case.records.sort(key=lambda r: r.issue)
+    return case
+
+
 def pack_record(r):
     words = list(r.weights) + [(0, 0)] * (8 - len(r.weights))
     weights = 0
@@ -210,7 +228,7 @@ def expected(case, pairs, adapt):
     return finger.run_bank(pairs, START, case.users, mine, case.variant, step=LMS_STEP, adapt=adapt)
 
 
-def compare(case, result, log, adapt):
+def compare(case, result, log, adapt, crowd=False):
     failures = []
     lines = [line.split() for line in log.read_text().splitlines() if line.strip()]
     ends = [p for p in lines if p[0] == "E"]
@@ -260,7 +278,10 @@ def compare(case, result, log, adapt):
     dropped = sum(int(finger.dropped_slots(t.delay).sum()) for t in result.traces.values())
     print(f"  {len(result.traces)} fingers, {joined} in a sum, {pilots} pilot steps, "
           f"{dropped} symbols dropped by moves")
-    if not dropped or joined < len(result.traces) - 1 or (adapt and pilots < 1000):
+    if crowd:
+        if joined < len(result.traces) or (adapt and pilots < 1000):
+            failures.append("the crowded case no longer joins every finger or steps its pilots")
+    elif not dropped or joined < len(result.traces) - 1 or (adapt and pilots < 1000):
         failures.append("the case no longer exercises moves, joins or pilot steps")
     return failures[:20]
 
@@ -279,12 +300,12 @@ def verilate(variant, out, adapt):
     return out / "obj" / "tb"
 
 
-def run_variant(variant, seed, build, corrupt, adapt):
-    out = build / (variant if adapt else variant + "-fixed")
+def run_variant(variant, seed, build, corrupt, adapt, crowd=False):
+    out = build / ((variant if adapt else variant + "-fixed") + ("-crowd" if crowd else ""))
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    case = build_case(variant, seed)
+    case = (build_crowd_case if crowd else build_case)(variant, seed)
     pairs = write_inputs(case, out, corrupt)
     binary = verilate(variant, out, adapt)
     log = out / "events.log"
@@ -296,7 +317,7 @@ def run_variant(variant, seed, build, corrupt, adapt):
     if result.returncode or not log.exists():
         print(result.stdout[-2000:])
         return [f"simulation exited with {result.returncode}"]
-    return compare(case, expected(case, pairs, adapt), log, adapt)
+    return compare(case, expected(case, pairs, adapt), log, adapt, crowd)
 
 
 def main():
@@ -307,11 +328,13 @@ def main():
     parser.add_argument("--corrupt", action="store_true", help="flip one input bit of the RTL")
     parser.add_argument("--fixed", action="store_true",
                         help="the build without adaptation against the model's fixed weights")
+    parser.add_argument("--crowd", action="store_true",
+                        help="every finger of the unit ending its pilot within a few samples")
     args = parser.parse_args()
     status = 0
-    name = "finger fixed" if args.fixed else "finger"
+    name = ("finger fixed" if args.fixed else "finger") + (" crowd" if args.crowd else "")
     for variant in args.variant or ["A", "B"]:
-        failures = run_variant(variant, args.seed, args.build, args.corrupt, not args.fixed)
+        failures = run_variant(variant, args.seed, args.build, args.corrupt, not args.fixed, args.crowd)
         for failure in failures:
             print(f"  {failure}")
         print(f"{'FAIL' if failures else 'PASS'} {name} {variant}")

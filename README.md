@@ -62,6 +62,7 @@ and the planted-bug table. Other targets:
 | `make ooc UNIT=name` | one unit alone, out of context, on four seeds |
 | `make units VARIANT=A` | every built unit of `flow/units.tsv` alone, and its LUT4, flip-flops, EBR, multipliers and Fmax beside its budget row |
 | `make unit` | every unit testbench (`make unit-<name>` for one) |
+| `make unit-finger-crowd` | the finger unit with every finger ending its pilot within two samples (outside CI) |
 | `make stats` | detection statistics, 500 grids per variant, records in `runs/` |
 | `make model` | Murphi model of the register replay protocol (outside CI) |
 | `make four-state` | a short four-state run of the whole design in Icarus, from a Yosys elaboration of the RTL, failing on any unknown pin or core strobe after reset (outside CI, about 4.5 minutes a variant) |
@@ -265,7 +266,7 @@ Rows that name another commit or run come from it.
 | `clk_sys` below 125 MHz on some seeds | 120.60 and 123.40 MHz on A seed 1 and B seed 1 of b10 (127.03 and 127.45 MHz on the other two), 98.84, 113.03 and 124.12 MHz on three seeds of b11 and 123.79 to 132.29 MHz in b9. The worst `clk_sys` paths run between the Ethernet unit's hand-offs, its FIFOs and the register bridge with 6.3 to 7.5 ns of routing, and on b11 A seed 1 the `clk_sys` reset took 9.44 ns from its synchronizer to the Ethernet unit. A local reset tree and registered FIFO enables would change the shell and need a new shell placement. |
 | Finger bank not in a routed build | Three attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 A and B placed legally with the heap placer and B with the static one, but router2 stalled at 74,200 to 100,785 overused wires by iteration 4 to 6 and rose again (`runs/2026-12-23-full-bank-b10.md`). Earlier, three reworks of the units (the block-RAM front and narrowed back, the 7-bit samples, the folded memories) had taken A from 145% of the device's LUT cells to 96%. The bank still takes 24,279 LUT4 in A against its row of 11,000, and the correlator 26,450 against 20,000, so the design needs several thousand LUT cells fewer before a route can be expected. The largest parts measured are the finger unit's adaptation with its operand fetch (about 1,400 LUT4 a unit, estimated from a profile of its gates before LUT mapping), the correlator's operand selects (5 LUT4 a lane, 3,840 in both engines) and its store's bank write multiplexers (2,496 LUT4 an engine), none of which the carry cells could absorb. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 5,415 LUT4, 4,925 flip-flops, 15 EBR and 12 multipliers (B 6,083, 5,137, 19, 12) at 836c6a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4), and the whole bank of A 23,352 LUT4, 21,304 flip-flops, 62 EBR and 48 multipliers against 11,000, 8,000, 24 and 16. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes a 384-bit symbol on two multiplier lanes, and the adaptation with its pilot sums took about 1,900 LUT4 and four multipliers before the narrowing (ac68ec3), its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
-| Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. If all 64 fingers of a unit ended their pilots within the same two samples, the last weight switch could come a round late, and if every one of those jobs were its finger's first after an assignment, whose record weights are fetched again, the last would end 45 rounds late (`doc/budgets.rst`, `runs/2026-12-23-finger-adapt-memories.md`). No test makes either case. |
+| Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
 | Six finger slots per user not exercised | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4), and a copy of the finger bench ran six slots with four assigned at cc18002, but records carry a 2-bit slot, so fingers 4 and 5 of a user are never assigned and no bench covers them (`runs/2026-12-23-finger-timing.md`). |
