@@ -485,8 +485,15 @@ words cover it, so the count of 16 stands, and during a pause, when nothing
 is read, the flag is exact. The unit testbench ``tb_eth`` pushes 20 reports
 into a paused transmitter and receives 16, with four overflows. The dump FIFO
 loses at most the same one word of 512 and still runs a whole payload of 258
-words ahead of the wire. The soft-symbol FIFO keeps its combinational flag
-and its 2,048 words.
+words ahead of the wire. The soft-symbol FIFO keeps its combinational full
+flag and its 2,048 words.
+
+Every FIFO that is read on ``clk_sys`` registers its empty flag as well
+(``EMPTY_STAGE``), so that its block RAM's read enable sees flip-flops and the
+transmitter's take only. A word committed on the write side then reaches the
+transmitter one ``clk_sys`` cycle (8 ns) later, which changes no depth or rate
+above. The finger bank's sample FIFO, read on ``clk_finger``, keeps the
+combinational flag.
 
 Multipliers
 -----------

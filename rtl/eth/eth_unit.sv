@@ -123,7 +123,8 @@ module eth_unit #(
   logic        request_valid, request_ready;
   logic [32:0] request_word;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(REQUEST_FIFO_LOG2), .PACKET(1'b1)) request_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(REQUEST_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1))
+    request_fifo (
     .wr_clk     (clk_eth_rx),
     .wr_rst     (rst_eth_rx),
     .wr_valid   (rx_fifo_valid),
@@ -354,7 +355,8 @@ module eth_unit #(
 
   assign response_committed = response_fifo_commit;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(RESPONSE_FIFO_LOG2), .PACKET(1'b1)) response_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(RESPONSE_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1))
+    response_fifo (
     .wr_clk     (clk_sys),
     .wr_rst     (rst_sys),
     .wr_valid   (response_fifo_valid),
@@ -394,7 +396,8 @@ module eth_unit #(
     .overflow     (report_overflow)
   );
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(REPORT_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1)) report_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(REPORT_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1),
+               .EMPTY_STAGE(1'b1)) report_fifo (
     .wr_clk     (clk_core),
     .wr_rst     (rst_core),
     .wr_valid   (report_fifo_valid),
@@ -431,7 +434,8 @@ module eth_unit #(
     .overflow     (unused[12])
   );
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(DUMP_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1)) dump_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(DUMP_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1),
+               .EMPTY_STAGE(1'b1)) dump_fifo (
     .wr_clk     (clk_core),
     .wr_rst     (rst_core),
     .wr_valid   (dump_fifo_valid),
@@ -477,7 +481,8 @@ module eth_unit #(
     .overflow     (soft_overflow)
   );
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(SOFT_FIFO_LOG2), .PACKET(1'b1)) soft_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(SOFT_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1))
+    soft_fifo (
     .wr_clk     (clk_finger),
     .wr_rst     (rst_finger),
     .wr_valid   (soft_fifo_valid),

@@ -8,7 +8,8 @@ module async_fifo #(
   parameter int WIDTH = 33,
   parameter int DEPTH_LOG2 = 9,
   parameter bit PACKET = 1'b0,
-  parameter bit FULL_STAGE = 1'b0
+  parameter bit FULL_STAGE = 1'b0,
+  parameter bit EMPTY_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -123,15 +124,31 @@ module async_fifo #(
 
   // read side, memory register then output register so that block RAM
   // clock-to-output never meets fabric logic in the same cycle
-  logic [PW-1:0] read_pointer;
+  logic [PW-1:0] read_pointer, read_next, read_next_gray;
   (* async_reg = "true" *) logic [PW-1:0] write_gray_meta, write_gray_sync;
   logic [WIDTH-1:0] memory_data;
   logic memory_valid, output_valid, empty, fetch, move;
 
-  assign empty = read_gray == write_gray_sync;
   assign move = memory_valid && (!output_valid || rd_ready);
   assign fetch = rd_link && !empty && (!memory_valid || move);
   assign rd_valid = output_valid && rd_link;
+
+  // With EMPTY_STAGE the empty flag is a register, worked out from the read
+  // pointer as it will be and the write pointer as synchronized now. A word
+  // committed on the write side is then seen a cycle later, and the memory's
+  // read enable depends on flops and rd_ready only. While linked, the
+  // synchronized write pointer only moves ahead, so the flag can only err
+  // towards empty.
+  if (EMPTY_STAGE) begin : g_empty_stage
+    logic empty_q;
+
+    always_ff @(posedge rd_clk)
+      empty_q <= !rd_link || (fetch ? read_next_gray : read_gray) == write_gray_sync;
+
+    assign empty = empty_q;
+  end else begin : g_empty
+    assign empty = read_gray == write_gray_sync;
+  end
 
   always_ff @(posedge rd_clk)
     if (fetch)
@@ -145,6 +162,8 @@ module async_fifo #(
     if (!rd_link) begin
       read_pointer <= '0;
       read_gray <= '0;
+      read_next <= PW'(1);
+      read_next_gray <= to_gray(PW'(1));
       write_gray_meta <= '0;
       write_gray_sync <= '0;
       memory_valid <= 1'b0;
@@ -153,8 +172,10 @@ module async_fifo #(
       write_gray_meta <= commit_gray;
       write_gray_sync <= write_gray_meta;
       if (fetch) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray <= to_gray(read_pointer + 1'b1);
+        read_pointer <= read_next;
+        read_gray <= read_next_gray;
+        read_next <= read_next + 1'b1;
+        read_next_gray <= to_gray(read_next + 1'b1);
       end
       if (fetch)
         memory_valid <= 1'b1;

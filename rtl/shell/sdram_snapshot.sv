@@ -139,7 +139,7 @@ module sdram_snapshot #(
   logic        out_valid, out_ready, out_commit, out_link;
   logic [32:0] out_data;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .PACKET(1'b1)) readout_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .PACKET(1'b1), .EMPTY_STAGE(1'b1)) readout_fifo (
     .wr_clk     (clk_sdram),
     .wr_rst     (rst_sdram),
     .wr_valid   (out_valid),

@@ -10,14 +10,18 @@ sources="rtl/pkg/stps_pkg.sv rtl/lib/*.sv"
 eth_sources="$(ls rtl/eth/*.sv | grep -v reg_endpoint.sv) tb/unit/eth/stub_endpoint.sv"
 models="rtl/sim/IDDRX1F.sv rtl/sim/ODDRX1F.sv"
 
-# a bench may carry one parameter after an @, as in tb_fifo@FULL_STAGE=1
+# a bench may carry parameters after an @, separated by commas, as in
+# tb_fifo@FULL_STAGE=1,EMPTY_STAGE=1
 failed=0
-for entry in ${BENCHES:-tb_crc tb_fifo tb_fifo@FULL_STAGE=1 tb_bridge tb_eth tb_mac_tx}; do
+for entry in ${BENCHES:-tb_crc tb_fifo tb_fifo@FULL_STAGE=1 tb_fifo@EMPTY_STAGE=1 tb_fifo@FULL_STAGE=1,EMPTY_STAGE=1 tb_bridge tb_eth tb_mac_tx}; do
   bench=${entry%%@*}
   name=$bench
   parameter=()
   if [ "$entry" != "$bench" ]; then
-    parameter=("-G${entry#*@}")
+    IFS=, read -ra settings <<< "${entry#*@}"
+    for setting in "${settings[@]}"; do
+      parameter+=("-G$setting")
+    done
     name="$bench-${entry#*@}"
   fi
   log=$out/$name.log

@@ -1,7 +1,8 @@
 // Async FIFO: ordering, packet commit and discard, resets on either side mid-traffic
 `timescale 1ns / 1ps
 module tb_fifo #(
-  parameter bit FULL_STAGE = 1'b0
+  parameter bit FULL_STAGE = 1'b0,
+  parameter bit EMPTY_STAGE = 1'b0
 );
 
   logic wr_clk = 0, rd_clk = 0;
@@ -20,11 +21,12 @@ module tb_fifo #(
   logic        pk_rd_valid, pk_rd_ready, pk_rd_link;
   logic [32:0] pk_data, pk_rd_data;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4), .FULL_STAGE(FULL_STAGE)) stream_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4), .FULL_STAGE(FULL_STAGE), .EMPTY_STAGE(EMPTY_STAGE)) stream_fifo (
     .wr_clk, .wr_rst, .wr_valid, .wr_data, .wr_ready, .wr_commit(1'b0), .wr_discard(1'b0),
     .wr_link, .rd_clk, .rd_rst, .rd_valid, .rd_data, .rd_ready, .rd_link);
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .PACKET(1'b1), .FULL_STAGE(FULL_STAGE)) packet_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .PACKET(1'b1), .FULL_STAGE(FULL_STAGE),
+                .EMPTY_STAGE(EMPTY_STAGE)) packet_fifo (
     .wr_clk, .wr_rst, .wr_valid(pk_valid), .wr_data(pk_data), .wr_ready(pk_ready),
     .wr_commit(pk_commit), .wr_discard(pk_discard), .wr_link(pk_link),
     .rd_clk, .rd_rst, .rd_valid(pk_rd_valid), .rd_data(pk_rd_data), .rd_ready(pk_rd_ready),
@@ -56,6 +58,14 @@ module tb_fifo #(
       write_count <= write_count + 1;
     wr_valid <= ($urandom % 4) != 0;
   end
+
+  // neither FIFO may fetch from its memory while it is empty
+  always @(posedge rd_clk)
+    if (stream_fifo.fetch && stream_fifo.read_gray == stream_fifo.write_gray_sync
+        || packet_fifo.fetch && packet_fifo.read_gray == packet_fifo.write_gray_sync) begin
+      $display("FAIL fetch from an empty FIFO at %0t", $time);
+      errors++;
+    end
 
   // reader of the plain stream
   int unsigned last_read = 32'hFFFF_FFFF;
@@ -170,8 +180,8 @@ module tb_fifo #(
       $display("FAIL FIFOs seldom full: %0d and %0d cycles", stream_full, packet_full);
       errors++;
     end
-    $display("fifo, FULL_STAGE %0d: %0d words, %0d frames read, %0d cut by a reset, %0d discarded, %0d resets",
-             FULL_STAGE, words_read, frames_read, frames_cut, frames_discarded, resets);
+    $display("fifo, FULL_STAGE %0d, EMPTY_STAGE %0d: %0d words, %0d frames read, %0d cut by a reset, %0d discarded, %0d resets",
+             FULL_STAGE, EMPTY_STAGE, words_read, frames_read, frames_cut, frames_discarded, resets);
     $display("full for %0d cycles (stream) and %0d cycles (packet)", stream_full, packet_full);
     if (errors != 0)
       $fatal(1, "FAIL tb_fifo: %0d errors", errors);
