@@ -84,6 +84,29 @@ module eth_unit #(
   logic [47:0] host_mac, dev_mac;
   logic [17:0] unused;
 
+  // Local copies of the sys reset, one per group of clk_sys logic, because a
+  // single net from the synchronizer to the whole unit took up to 9.4 ns.
+  // They follow rst_sys a cycle late. Every clk_sys reset here is one, and
+  // so does the read side of the snapshot readout FIFO, the unit's only
+  // clk_sys partner, so no port on clk_sys sees its peer enter or leave reset
+  // a cycle apart. The crossings to other clocks have reset handshakes of
+  // their own and accept either order.
+  logic rst_receive, rst_registers, rst_transmit;
+
+  initial {rst_receive, rst_registers, rst_transmit} = '1;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    rst_receive <= rst_sys;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    rst_registers <= rst_sys;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    rst_transmit <= rst_sys;
+
   // receive path
   logic       rx_valid, rx_error;
   logic [7:0] rx_data;
@@ -134,7 +157,7 @@ module eth_unit #(
     .wr_discard (rx_fifo_discard),
     .wr_link    (unused[1]),
     .rd_clk     (clk_sys),
-    .rd_rst     (rst_sys),
+    .rd_rst     (rst_receive),
     .rd_valid   (request_valid),
     .rd_data    (request_word),
     .rd_ready   (request_ready),
@@ -149,7 +172,7 @@ module eth_unit #(
   assign mac_send = mac_ready && !mac_current;
 
   always_ff @(posedge clk_sys) begin
-    if (rst_sys || !mac_link)
+    if (rst_receive || !mac_link)
       mac_current <= 1'b0;
     else if (mac_send)
       mac_current <= 1'b1;
@@ -162,7 +185,7 @@ module eth_unit #(
 
   word_handshake #(.WIDTH(48)) mac_channel (
     .src_clk   (clk_sys),
-    .src_rst   (rst_sys),
+    .src_rst   (rst_receive),
     .src_valid (mac_send),
     .src_data  (dev_mac),
     .src_ready (mac_ready),
@@ -193,7 +216,7 @@ module eth_unit #(
     .src_ready (unused[3]),
     .src_link  (unused[4]),
     .dst_clk   (clk_sys),
-    .dst_rst   (rst_sys),
+    .dst_rst   (rst_receive),
     .dst_valid (pause_valid),
     .dst_data  (pause_quanta),
     .dst_ready (1'b1),
@@ -210,7 +233,7 @@ module eth_unit #(
 
   reg_endpoint endpoint (
     .clk        (clk_sys),
-    .rst        (rst_sys),
+    .rst        (rst_receive),
     .req_valid  (request_valid),
     .req_data   (request_word[31:0]),
     .req_last   (request_word[32]),
@@ -245,7 +268,7 @@ module eth_unit #(
 
   sys_regs #(.REVISION(REVISION)) registers (
     .clk                (clk_sys),
-    .rst                (rst_sys),
+    .rst                (rst_registers),
     .bus_valid          (ep_reg_valid),
     .bus_write          (ep_reg_write),
     .bus_addr           (ep_reg_addr),
@@ -276,7 +299,7 @@ module eth_unit #(
 
   reg_bridge core_bridge (
     .clk_sys       (clk_sys),
-    .rst_sys       (rst_sys),
+    .rst_sys       (rst_registers),
     .sys_valid     (forward_valid),
     .sys_write     (forward_write),
     .sys_addr      (forward_addr),
@@ -320,7 +343,7 @@ module eth_unit #(
     .src_ready (sticky_ready),
     .src_link  (unused[6]),
     .dst_clk   (clk_sys),
-    .dst_rst   (rst_sys),
+    .dst_rst   (rst_registers),
     .dst_valid (sticky_arrived),
     .dst_data  (sticky_word),
     .dst_ready (1'b1),
@@ -339,7 +362,7 @@ module eth_unit #(
 
   frame_writer response_writer (
     .clk          (clk_sys),
-    .rst          (rst_sys),
+    .rst          (rst_transmit),
     .in_valid     (response_valid),
     .in_data      (response_data),
     .in_last      (response_last),
@@ -358,7 +381,7 @@ module eth_unit #(
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(RESPONSE_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1))
     response_fifo (
     .wr_clk     (clk_sys),
-    .wr_rst     (rst_sys),
+    .wr_rst     (rst_transmit),
     .wr_valid   (response_fifo_valid),
     .wr_data    (response_fifo_data),
     .wr_ready   (response_fifo_ready),
@@ -366,7 +389,7 @@ module eth_unit #(
     .wr_discard (1'b0),
     .wr_link    (response_fifo_link),
     .rd_clk     (clk_sys),
-    .rd_rst     (rst_sys),
+    .rd_rst     (rst_transmit),
     .rd_valid   (source_valid[0]),
     .rd_data    (source_data[0]),
     .rd_ready   (source_ready[0]),
@@ -407,7 +430,7 @@ module eth_unit #(
     .wr_discard (report_fifo_discard),
     .wr_link    (report_fifo_link),
     .rd_clk     (clk_sys),
-    .rd_rst     (rst_sys),
+    .rd_rst     (rst_transmit),
     .rd_valid   (source_valid[1]),
     .rd_data    (source_data[1]),
     .rd_ready   (source_ready[1]),
@@ -445,7 +468,7 @@ module eth_unit #(
     .wr_discard (dump_fifo_discard),
     .wr_link    (dump_fifo_link),
     .rd_clk     (clk_sys),
-    .rd_rst     (rst_sys),
+    .rd_rst     (rst_transmit),
     .rd_valid   (source_valid[2]),
     .rd_data    (source_data[2]),
     .rd_ready   (source_ready[2]),
@@ -492,7 +515,7 @@ module eth_unit #(
     .wr_discard (soft_fifo_discard),
     .wr_link    (soft_fifo_link),
     .rd_clk     (clk_sys),
-    .rd_rst     (rst_sys),
+    .rd_rst     (rst_transmit),
     .rd_valid   (source_valid[4]),
     .rd_data    (source_data[4]),
     .rd_ready   (source_ready[4]),
@@ -520,7 +543,7 @@ module eth_unit #(
     .src_ready (soft_ready_send),
     .src_link  (unused[16]),
     .dst_clk   (clk_sys),
-    .dst_rst   (rst_sys),
+    .dst_rst   (rst_registers),
     .dst_valid (soft_arrived),
     .dst_data  (soft_word),
     .dst_ready (1'b1),
@@ -535,7 +558,7 @@ module eth_unit #(
 
   mac_tx #(.SOURCES(5), .LAST_FIRST(1'b1)) transmit_mac (
     .clk          (clk_sys),
-    .rst          (rst_sys),
+    .rst          (rst_transmit),
     .source_valid (source_valid),
     .source_data  (source_data),
     .source_ready (source_ready),
@@ -569,7 +592,7 @@ module eth_unit #(
     request_end <= request_valid && request_ready && request_word[32];
 
   always_ff @(posedge clk_sys) begin
-    if (rst_sys) begin
+    if (rst_receive) begin
       link_count <= '0;
       link_up <= 1'b0;
     end else if (request_end) begin

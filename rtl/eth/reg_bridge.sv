@@ -77,7 +77,19 @@ module reg_bridge #(
   localparam int WAIT_BITS = $clog2(WAIT_CYCLES + 1) + 1;
   logic [WAIT_BITS-1:0] wait_count;
 
+  // The answer is held as it arrives, and a status 2 answer is a flag over
+  // it. The decision to fail a request then sets one flop instead of
+  // driving the reset pins of 67, which had taken 8.1 ns from the hand-off.
+  logic        failed;
+  logic [66:0] answer_held;
+
+  assign {sys_status, sys_rdata, sys_aux} = failed ? {STATUS_IN_RESET, 64'd0} : answer_held;
+
   assign request_send = sys_state == SYS_LINK && request_ready && answer_link;
+
+  always_ff @(posedge clk_sys)
+    if (answer_arrived)
+      answer_held <= answer_out;
 
   always_ff @(posedge clk_sys) begin
     sys_done <= 1'b0;
@@ -97,7 +109,7 @@ module reg_bridge #(
             sys_state <= SYS_ANSWER;
           end else if (wait_count[WAIT_BITS-1]) begin
             sys_done <= 1'b1;
-            {sys_status, sys_rdata, sys_aux} <= {STATUS_IN_RESET, 64'd0};
+            failed <= 1'b1;
             sys_state <= SYS_IDLE;
           end else begin
             wait_count <= wait_count - 1'b1;
@@ -106,11 +118,11 @@ module reg_bridge #(
         default:
           if (answer_arrived) begin
             sys_done <= 1'b1;
-            {sys_status, sys_rdata, sys_aux} <= answer_out;
+            failed <= 1'b0;
             sys_state <= SYS_IDLE;
           end else if (!request_link || !answer_link) begin
             sys_done <= 1'b1;
-            {sys_status, sys_rdata, sys_aux} <= {STATUS_IN_RESET, 64'd0};
+            failed <= 1'b1;
             sys_state <= SYS_IDLE;
           end
       endcase

@@ -283,9 +283,13 @@ module align_read (
     // register of the group's own, because the core reset reached these 97
     // flip-flops from the far clock block. The phase counter holds at 0 in
     // reset, so phase 8 comes nine cycles after the release and the late copy
-    // changes no output that a strobe shows.
-    (* keep *) logic output_rst = 1'b1;
+    // changes no output that a strobe shows. The keep is on the process,
+    // because on the wire alone it let synthesis merge the two groups' copies.
+    logic output_rst;
 
+    initial output_rst = 1'b1;
+
+    (* keep *)
     always_ff @(posedge clk_core)
       output_rst <= rst_core;
 

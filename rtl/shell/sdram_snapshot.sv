@@ -139,6 +139,16 @@ module sdram_snapshot #(
   logic        out_valid, out_ready, out_commit, out_link;
   logic [32:0] out_data;
 
+  // The read side takes the sys reset a cycle late, from a copy of its own,
+  // as the Ethernet unit's transmitter that reads it does.
+  logic rst_readout;
+
+  initial rst_readout = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    rst_readout <= rst_sys;
+
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .PACKET(1'b1), .EMPTY_STAGE(1'b1)) readout_fifo (
     .wr_clk     (clk_sdram),
     .wr_rst     (rst_sdram),
@@ -149,7 +159,7 @@ module sdram_snapshot #(
     .wr_discard (1'b0),
     .wr_link    (out_link),
     .rd_clk     (clk_sys),
-    .rd_rst     (rst_sys),
+    .rd_rst     (rst_readout),
     .rd_valid   (readout_valid),
     .rd_data    ({readout_last, readout_data}),
     .rd_ready   (readout_ready),
