@@ -82,7 +82,7 @@ module align_read (
       now_time <= '0;
       now_frame <= '0;
       now_index <= '0;
-    end else if (loading && phase == 4'd4) begin
+    end else if (loading && phase == 4'd5) begin
       now_frame <= load_stamp[19:17];
       now_index <= load_stamp[16:0];
       now_time <= 32'(frame_start(load_stamp[19:17])) + 32'(load_stamp[16:0]);
@@ -124,7 +124,7 @@ module align_read (
         end
       end
 
-      if (loading && phase == 4'd3)
+      if (loading && phase == 4'd4)
         load_stamp <= load_group ? read_data[1][19:0] : read_data[0][19:0];
 
       if (loading && phase == 4'd8) begin
@@ -187,16 +187,23 @@ module align_read (
     assign aligned_blanked[group] = blanked_q;
     assign aligned_sample[96*group +: 96] = sample_q;
 
-    // words 0 to 3 are addressed in phases 2 to 5 and arrive a cycle later
+    // Words 0 to 3 are addressed in phases 1 to 4 and arrive two cycles
+    // later, in phases 3 to 6. Word 0 is addressed before read_time is
+    // registered, so its address is worked out from now_time directly. A load
+    // reads the newest entry's stamp in place of word 1, which arrives in
+    // phase 4. The loading group is off until the load ends, so neither its
+    // checks nor its samples are used in that period.
     always_ff @(posedge clk_core)
       case (phase)
+        4'd0:
+          address <= {now_time[5:0] - latency, 2'd0};
         4'd1:
           if (loading && load_group == 1'(group))
             address <= {write_pointer[group] - 6'd1, 2'd0};
           else
-            address <= {read_time[5:0], 2'd0};
-        4'd2, 4'd3, 4'd4:
-          address <= {read_time[5:0], 2'(phase - 4'd1)};
+            address <= {read_time[5:0], 2'd1};
+        4'd2, 4'd3:
+          address <= {read_time[5:0], 2'(phase)};
         default: ;
       endcase
 

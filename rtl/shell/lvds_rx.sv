@@ -374,8 +374,16 @@ module lvds_rx (
     if (buffer_write)
       buffer[buffer_address] <= buffer_word;
 
+  // Two registers after the read, so that the block RAM's clock-to-output
+  // (about 4.1 ns) ends at a flop beside it and not at the reader mid-die.
+  // The reader addresses every word a cycle earlier to make up for it.
+  logic [35:0] buffer_out;
+
   always_ff @(posedge clk_core)
-    read_data <= buffer[read_address];
+    buffer_out <= buffer[read_address];
+
+  always_ff @(posedge clk_core)
+    read_data <= buffer_out;
 
   // status into clk_core
   logic [5:0] write_gray_sync;
