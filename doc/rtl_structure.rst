@@ -978,7 +978,10 @@ The 192-bit sample hold loads on every strobe while no words of a sample are
 left to send, whatever the state, so its enable has neither the reset nor the
 capture state in it. The capture FIFO registers its full flag from the
 pointers as they will be, and so sees space freed by the engine a cycle later
-than a combinational flag would, which is one word of its 512.
+than a combinational flag would, which is one word of its 512. Its write
+enable comes from two flags registered beside ``words_left`` and the state,
+one for words still to send and one for the end marker, so the marker goes in
+a cycle later than the state alone would allow.
 
 The engine decides one command per cycle from timer flags. Each SDRAM timing
 is a down-counter per bank or per device with a flag that is set while the

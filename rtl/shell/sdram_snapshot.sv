@@ -228,10 +228,16 @@ module sdram_snapshot #(
   assign linked = fifo_link && request_link && event_link;
   assign command_ready = linked;
 
-  assign push = words_left != 3'd0 && fifo_ready;
-  assign push_end = state == CAPTURE && ending && words_left == 3'd0 && fifo_ready;
-  assign fifo_valid = words_left != 3'd0 || (state == CAPTURE && ending);
-  assign fifo_data = words_left != 3'd0 ? {1'b0, sample_word} : {1'b1, 32'd0};
+  // The FIFO's write enable comes from two flags kept beside words_left and
+  // the state, so that no compare of them reaches the block RAM. end_due
+  // follows the end of a capture a cycle late, so the end marker goes in a
+  // cycle later than the state would allow.
+  logic has_words, end_due;
+
+  assign push = has_words && fifo_ready;
+  assign push_end = end_due && !has_words && fifo_ready;
+  assign fifo_valid = has_words || end_due;
+  assign fifo_data = has_words ? {1'b0, sample_word} : {1'b1, 32'd0};
 
   always_comb
     case (words_left)
@@ -261,8 +267,11 @@ module sdram_snapshot #(
     else
       words_next = words_left;
 
-  always_ff @(posedge clk_core)
+  always_ff @(posedge clk_core) begin
     words_left <= words_next;
+    has_words <= words_next != 3'd0;
+    end_due <= !rst_core && linked && state == CAPTURE && ending && !push_end;
+  end
 
   // The hold flops load every strobe while no words are left to send, in any
   // state and in reset too, because only the words of a taken sample are

@@ -392,6 +392,15 @@ module tb_sdram #(
         fail("header flag differs from the block counts");
     end
 
+  // the capture side's push flags against words_left and the state (CAPTURE is 2)
+  always @(posedge clk_core)
+    if (!rst_core) begin
+      if (dut.has_words != (dut.words_left != 3'd0))
+        fail("word flag differs from words_left");
+      if (dut.end_due && !(dut.state == 3'd2 && dut.ending))
+        fail("end flag up outside the end of a capture");
+    end
+
   // reset of clk_sdram alone; the pins must be idle throughout
   int reset_cycles = 0;
 
