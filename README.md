@@ -261,8 +261,8 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz at full size | Routed at 95.60 to 106.25 MHz on the four seeds of b10 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 (`runs/2026-12-23-full-routed.md`), 91.74 to 98.90 MHz in b8 and 87.47 to 98.05 MHz in b7. Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone. In b8, b9 and b10 every seed ends in a different unit (in b10 the alignment reader behind the receive buffer's unregistered block RAM on two seeds, the filter shift's fanout to the eight chip filters and the finger allocator's slot decision), mostly in routing between units far apart, so the clock is limited by the spread of the design over the die rather than by one structure. 861a19c gives each chip filter its own copy of the filter shift; registering the receive buffer's output changes the shell and needs a new shell placement. |
-| `clk_sys` below 125 MHz on some seeds | 120.60 and 123.40 MHz on A seed 1 and B seed 1 of b10 (127.03 and 127.45 MHz on the other two), 98.84, 113.03 and 124.12 MHz on three seeds of b11 and 123.79 to 132.29 MHz in b9. The worst `clk_sys` paths run between the Ethernet unit's hand-offs, its FIFOs and the register bridge with 6.3 to 7.5 ns of routing, and on b11 A seed 1 the `clk_sys` reset took 9.44 ns from its synchronizer to the Ethernet unit. A local reset tree and registered FIFO enables would change the shell and need a new shell placement. |
+| `clk_core` below 120 MHz at full size | Routed at 95.60 to 106.25 MHz on the four seeds of b10 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 (`runs/2026-12-23-full-routed.md`), 91.74 to 98.90 MHz in b8 and 87.47 to 98.05 MHz in b7. Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone. In b8, b9 and b10 every seed ends in a different unit (in b10 the alignment reader behind the receive buffer's unregistered block RAM on two seeds, the filter shift's fanout to the eight chip filters and the finger allocator's slot decision), mostly in routing between units far apart, so the clock is limited by the spread of the design over the die rather than by one structure. 861a19c gives each chip filter its own copy of the filter shift. c7e6f81 registers the receive buffer's read beside its block RAM and 4606ea2 takes the capture FIFO's write enable from registered flags, which mends the alignment reader's paths of b10 and the snapshot's of b11 alone (`runs/2026-12-23-shell-paths.md`), but both change the shell, and a new shell placement and routed build have not been run on them. |
+| `clk_sys` below 125 MHz on some seeds | 120.60 and 123.40 MHz on A seed 1 and B seed 1 of b10 (127.03 and 127.45 MHz on the other two), 98.84, 113.03 and 124.12 MHz on three seeds of b11 and 123.79 to 132.29 MHz in b9. The worst `clk_sys` paths run between the Ethernet unit's hand-offs, its FIFOs and the register bridge with 6.3 to 7.5 ns of routing, and on b11 A seed 1 the `clk_sys` reset took 9.44 ns from its synchronizer to the Ethernet unit. 372a9a5 registers the empty flag of every FIFO read on `clk_sys`, and 9c011df gives the Ethernet unit local copies of the `clk_sys` reset and the register bridge a failed-answer flag in place of the reset pins of its answer flops. Alone, `eth_unit` then reaches 176.96 to 189.07 MHz against 168.69 to 190.22 MHz, with none of these paths left (`runs/2026-12-23-shell-paths.md`), but the shell needs a new placement before a routed build shows the effect. |
 | Finger bank not in a routed build | Three attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 A and B placed legally with the heap placer and B with the static one, but router2 stalled at 74,200 to 100,785 overused wires by iteration 4 to 6 and rose again (`runs/2026-12-23-full-bank-b10.md`). Earlier, three reworks of the units (the block-RAM front and narrowed back, the 7-bit samples, the folded memories) had taken A from 145% of the device's LUT cells to 96%. The bank still takes 24,279 LUT4 in A against its row of 11,000, and the correlator 26,450 against 20,000, so the design needs several thousand LUT cells fewer before a route can be expected. The largest parts measured are the finger unit's adaptation with its operand fetch (about 1,400 LUT4 a unit, estimated from a profile of its gates before LUT mapping), the correlator's operand selects (5 LUT4 a lane, 3,840 in both engines) and its store's bank write multiplexers (2,496 LUT4 an engine), none of which the carry cells could absorb. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 5,415 LUT4, 4,925 flip-flops, 15 EBR and 12 multipliers (B 6,083, 5,137, 19, 12) at 836c6a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4), and the whole bank of A 23,352 LUT4, 21,304 flip-flops, 62 EBR and 48 multipliers against 11,000, 8,000, 24 and 16. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes a 384-bit symbol on two multiplier lanes, and the adaptation with its pilot sums took about 1,900 LUT4 and four multipliers before the narrowing (ac68ec3), its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. If all 64 fingers of a unit ended their pilots within the same two samples, the last weight switch could come a round late, and if every one of those jobs were its finger's first after an assignment, whose record weights are fetched again, the last would end 45 rounds late (`doc/budgets.rst`, `runs/2026-12-23-finger-adapt-memories.md`). No test makes either case. |
