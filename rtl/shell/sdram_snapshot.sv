@@ -139,7 +139,17 @@ module sdram_snapshot #(
   logic        out_valid, out_ready, out_commit, out_link;
   logic [32:0] out_data;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .PACKET(1'b1)) readout_fifo (
+  // The read side takes the sys reset a cycle late, from a copy of its own,
+  // as the Ethernet unit's transmitter that reads it does.
+  logic rst_readout;
+
+  initial rst_readout = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    rst_readout <= rst_sys;
+
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .PACKET(1'b1), .EMPTY_STAGE(1'b1)) readout_fifo (
     .wr_clk     (clk_sdram),
     .wr_rst     (rst_sdram),
     .wr_valid   (out_valid),
@@ -149,7 +159,7 @@ module sdram_snapshot #(
     .wr_discard (1'b0),
     .wr_link    (out_link),
     .rd_clk     (clk_sys),
-    .rd_rst     (rst_sys),
+    .rd_rst     (rst_readout),
     .rd_valid   (readout_valid),
     .rd_data    ({readout_last, readout_data}),
     .rd_ready   (readout_ready),
@@ -218,10 +228,16 @@ module sdram_snapshot #(
   assign linked = fifo_link && request_link && event_link;
   assign command_ready = linked;
 
-  assign push = words_left != 3'd0 && fifo_ready;
-  assign push_end = state == CAPTURE && ending && words_left == 3'd0 && fifo_ready;
-  assign fifo_valid = words_left != 3'd0 || (state == CAPTURE && ending);
-  assign fifo_data = words_left != 3'd0 ? {1'b0, sample_word} : {1'b1, 32'd0};
+  // The FIFO's write enable comes from two flags kept beside words_left and
+  // the state, so that no compare of them reaches the block RAM. end_due
+  // follows the end of a capture a cycle late, so the end marker goes in a
+  // cycle later than the state would allow.
+  logic has_words, end_due;
+
+  assign push = has_words && fifo_ready;
+  assign push_end = end_due && !has_words && fifo_ready;
+  assign fifo_valid = has_words || end_due;
+  assign fifo_data = has_words ? {1'b0, sample_word} : {1'b1, 32'd0};
 
   always_comb
     case (words_left)
@@ -251,8 +267,11 @@ module sdram_snapshot #(
     else
       words_next = words_left;
 
-  always_ff @(posedge clk_core)
+  always_ff @(posedge clk_core) begin
     words_left <= words_next;
+    has_words <= words_next != 3'd0;
+    end_due <= !rst_core && linked && state == CAPTURE && ending && !push_end;
+  end
 
   // The hold flops load every strobe while no words are left to send, in any
   // state and in reset too, because only the words of a taken sample are
