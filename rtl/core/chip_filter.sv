@@ -64,6 +64,7 @@ module chip_filter
     end
 
   // the next strobe can overwrite sample_time_q before the sum is out
+  (* keep *)
   always_ff @(posedge clk) begin
     if (in_valid)
       sample_time_q <= in_time;

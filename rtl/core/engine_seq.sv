@@ -82,13 +82,15 @@ module engine_seq
 
   // Each strobe is acted on two cycles late. The first cycle registers the
   // time base and the second the time comparisons, so that no 32-bit compare
-  // sits in front of the decisions.
+  // sits in front of the decisions. Both engines register the same time base,
+  // and without keep Yosys shares one copy between the two sides of the die.
   logic        strobe_1, strobe_2;
   logic [31:0] sample_time_1, sample_time_2;
   logic [31:0] aligned_time_1, aligned_time_2;
   logic [16:0] aligned_index_1, aligned_index_2;
   logic        due_launch, due_boundary;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     strobe_1 <= sample_strobe && !rst;
     strobe_2 <= strobe_1 && !rst;
@@ -260,12 +262,14 @@ module engine_seq
       candidate_found <= |(live_active_next & {candidate_hot[NU-2:0], candidate_hot[NU-1]});
 
   // User table. The write-through is registered here first, because it
-  // comes from the register block across the die.
+  // comes from the register block across the die. The registers are kept,
+  // since the other engine holds the same ones.
   logic                 table_write;
   logic [USER_BITS-1:0] table_user;
   logic [1:0]           table_field;
   logic [23:0]          table_data;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     table_write <= !rst && user_we && user_index[5:USER_BITS] == (6-USER_BITS)'(ENGINE);
     table_user <= user_index[USER_BITS-1:0];

@@ -128,12 +128,13 @@ module stps_core
     .table_version (table_version)
   );
 
-  // The loaded strobe is registered once for the filters and once per engine.
+  // The loaded strobe is registered once per engine and once per filter, so
+  // that no single flop reaches across the die to all eight filters.
   // The aligned time, samples and flags hold for 12 cycles after the strobe,
   // so the whole core simply runs a cycle behind the reader.
-  logic [2:0] strobe;
+  logic [9:0] strobe;
 
-  for (genvar k = 0; k < 3; k++) begin : g_strobe
+  for (genvar k = 0; k < 10; k++) begin : g_strobe
     (* keep *)
     always_ff @(posedge clk_core)
       strobe[k] <= sample_strobe && time_loaded;
@@ -155,7 +156,7 @@ module stps_core
       .clk           (clk_core),
       .rst           (rst_core[1]),
       .filter_shift  (filter_shift),
-      .in_valid      (strobe[0]),
+      .in_valid      (strobe[2 + a]),
       .in_time       (aligned_time),
       .in_sample     (aligned_sample[24*a +: 24]),
       .search_valid  (search_valid[a]),
@@ -224,7 +225,7 @@ module stps_core
     ) engine (
       .clk                (clk_core),
       .rst                (rst_core[2 + e]),
-      .sample_strobe      (strobe[1 + e]),
+      .sample_strobe      (strobe[e]),
       .sample_time        (sample_time),
       .aligned_time       (aligned_time),
       .aligned_index      (aligned_index),
