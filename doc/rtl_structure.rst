@@ -663,7 +663,9 @@ A weight word holds the real part in bits 9:0 and the imaginary part in bits
 19:10. ``steer_copy`` copies the shadow into the table of
 ``steer_copy_parity`` (converting each weight into its triplet) and into the
 detector copy, one weight per cycle, and ``steer_copy_busy`` is high for 131
-cycles. The crossbar reads the table of each pass's ``version_parity``
+cycles. The shadow is read a cycle ahead and the converted word is registered
+before the write, so no block RAM output reaches the other block RAM through
+the adders in one cycle. The crossbar reads the table of each pass's ``version_parity``
 directly at address ``{parity, beam, antenna}``. A pass whose table is being
 copied waits for the copy, which takes less than ``PASS_START_LIMIT``. The
 sequencer copies into the new version's table at the user boundary, while the

@@ -62,6 +62,7 @@ module xbar_steer
   logic       copying;
   logic       copy_bank;
   logic [7:0] copy_count;
+  logic [6:0] read_count;
   logic [1:0] copy_valid;
   logic [1:0][6:0] copy_index;
 
@@ -89,7 +90,21 @@ module xbar_steer
       copy_valid <= {copy_valid[0], copying};
     end
 
-  assign shadow_rd_addr = copy_count[6:0];
+  // The shadow is read a cycle ahead of the count and its word is registered
+  // after the conversion, so that no path runs from one block RAM through the
+  // adders into the other. The read counter rests at 0, which puts the first
+  // word on the address in the cycle of copy_start, and the banks are written
+  // in the same cycles as with a direct copy. That early read is safe because
+  // the register block refuses shadow writes from the commit request on.
+  always_ff @(posedge clk)
+    if (rst)
+      read_count <= '0;
+    else if (copy_start)
+      read_count <= 7'd1;
+    else if (read_count != 7'd0)
+      read_count <= read_count + 7'd1;
+
+  assign shadow_rd_addr = read_count;
 
   always_ff @(posedge clk) begin
     copy_index[0] <= copy_count[6:0];
@@ -100,15 +115,20 @@ module xbar_steer
   logic signed [9:0]  weight_re, weight_im;
   logic signed [10:0] c_plus_d;
   logic signed [11:0] d_minus_c;
+  logic [19:0]        copy_weight;
 
   assign weight_re = shadow_qq[9:0];
   assign weight_im = shadow_qq[19:10];
   assign c_plus_d = 11'(weight_re) - 11'(weight_im);
   assign d_minus_c = -12'(weight_im) - 12'(weight_re);
 
+  always_ff @(posedge clk) begin
+    live_wr_data <= {weight_re, c_plus_d, d_minus_c};
+    copy_weight <= shadow_qq;
+  end
+
   assign live_we = copy_valid[1];
   assign live_wr_addr = {copy_bank, copy_index[1]};
-  assign live_wr_data = {weight_re, c_plus_d, d_minus_c};
 
   // detector copy, one distributed RAM per antenna so that no row is gathered first
   logic [4:0] detector_rd_addr;
@@ -122,7 +142,7 @@ module xbar_steer
 
     always_ff @(posedge clk)
       if (copy_valid[1] && copy_index[1][2:0] == 3'(a))
-        detector_bank[{copy_bank, copy_index[1][6:3]}] <= shadow_qq;
+        detector_bank[{copy_bank, copy_index[1][6:3]}] <= copy_weight;
 
     assign weight_rd_data[20*a +: 20] = detector_bank[detector_rd_addr];
   end
