@@ -329,7 +329,7 @@ start of the grid's last job. The worst case for its departure from the core
 is a grid at ``ACCUM_COUNT_MIN`` that the detector takes second, after the
 other engine's grid announced in the same cycle. Each grid then holds the
 detector for about 8,812 cycles (735 samples). Of these, 8,199 are the scan,
-518 the selection pass and 40 the allocator, whose 16 slot and target pairs
+518 the selection pass and 41 the allocator, whose 16 slot and target pairs
 take two cycles each.
 
 ===========================================  ====================

@@ -854,7 +854,10 @@ the grid. ``finger_alloc`` keeps one valid bit per user in flip-flops.
 clear reads as four free slots. The allocator applies the slot rules to the
 first four accepted peaks. Keeping and releasing take two cycles for each of
 the 16 slot and target pairs, and placing takes one cycle for each of the
-four targets. Everything a pair needs is read a cycle ahead and registered
+four targets, after one cycle that registers the lowest free slot. The slot
+that the next target would take is held one-hot and moves on after each
+placement, so that no priority search over the active flags drives the slot
+enables. Everything a pair needs is read a cycle ahead and registered
 (the target from the peak RAM, whether it is still free, the slot's delay,
 and whether the slot is active). In the pair's first cycle the distance
 between target and slot is tested by one subtraction and the decision is

@@ -2,7 +2,8 @@
 // user from its first four accepted peaks. Active slots keep the best free
 // target within one half-chip, one slot and target pair every two cycles, and
 // the others are released. Free slots then take the remaining targets best
-// first, one target per cycle. Changed slots leave as records.
+// first, one target per cycle after a cycle that finds the lowest free slot.
+// Changed slots leave as records.
 module finger_alloc
   import stps_pkg::*;
 #(
@@ -53,7 +54,7 @@ module finger_alloc
   localparam int USER_BITS = $clog2(USERS);
   localparam logic [159:0] WEIGHT_MASK = 160'({(20 * NA){1'b1}});
 
-  typedef enum logic [2:0] {IDLE, LOAD, MATCH, KEEP, PLACE, STORE, NEXT, SEND} state_t;
+  typedef enum logic [3:0] {IDLE, LOAD, MATCH, KEEP, VACANT, PLACE, STORE, NEXT, SEND} state_t;
 
   state_t state;
 
@@ -114,8 +115,7 @@ module finger_alloc
   end
 
   // the pair under test
-  logic target_open, near, same, first_free_found;
-  logic [1:0] first_free;
+  logic target_open, near, same;
 
   assign gap = {1'b0, target_delay} - {1'b0, pair_delay};
   assign same = target_delay == pair_delay;
@@ -131,15 +131,16 @@ module finger_alloc
       slot_kept <= target != 2'd3 && (slot_kept || keep);
   end
 
-  always_comb begin
-    first_free_found = 1'b0;
-    first_free = 2'd0;
-    for (int s = 3; s >= 0; s--)
-      if (!active[s]) begin
-        first_free_found = 1'b1;
-        first_free = 2'(s);
-      end
-  end
+  // The slot that the next target would take is kept one-hot in a register,
+  // found from the active flags in VACANT and moved on after each placement,
+  // so that the priority search over the flags never drives the slot enables.
+  // Placing fills the free slots in ascending order, and only placing changes
+  // the flags in PLACE.
+  logic [3:0] free_slot;
+
+  function automatic logic [3:0] lowest(logic [3:0] flags);
+    return flags & (~flags + 4'd1);
+  endfunction
 
   assign slot_delay = delay;
   assign busy = state != IDLE;
@@ -226,19 +227,28 @@ module finger_alloc
             if (target == 2'd3) begin
               slot <= slot + 2'd1;
               if (slot == 2'd3)
-                state <= PLACE;
+                state <= VACANT;
             end
           end
 
+        VACANT: begin
+          free_slot <= lowest(~active);
+          state <= PLACE;
+        end
+
         // new fingers, best target first
         PLACE: begin
-          if (target_open && first_free_found) begin
+          if (target_open && free_slot != 4'd0) begin
             claimed[target] <= 1'b1;
-            active[first_free] <= 1'b1;
-            delay[first_free] <= target_delay;
-            slot_action[first_free] <= FINGER_ASSIGNED;
-            slot_beam[first_free] <= target_beam;
+            free_slot <= lowest(~active & ~free_slot);
           end
+          for (int s = 0; s < 4; s++)
+            if (target_open && free_slot[s]) begin
+              active[s] <= 1'b1;
+              delay[s] <= target_delay;
+              slot_action[s] <= FINGER_ASSIGNED;
+              slot_beam[s] <= target_beam;
+            end
           target <= target + 2'd1;
           if (target == 2'd3)
             state <= STORE;
@@ -277,5 +287,12 @@ module finger_alloc
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && state == PLACE && free_slot != lowest(~active))
+      $error("finger_alloc: free slot register %b, but the lowest free slot is %b", free_slot,
+             lowest(~active));
+`endif
 
 endmodule
