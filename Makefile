@@ -29,7 +29,7 @@ help:
 	@echo "make four-state-plant | netlist-smoke-plant | coverage-floor-test   the same checks on bad inputs"
 	@echo "make netlist-model-test  the block RAM model of the netlist and four-state runs"
 
-ci: lint model-test pins docs shell-check-test carry-chains-test
+ci: lint model-test pins docs shell-check-test carry-chains-test replica-check-test
 	$(MAKE) -j4 synth-pack-A synth-pack-B tb unit
 	$(MAKE) mutants
 
@@ -96,18 +96,23 @@ $(BUILD)/synth/$(VARIANT)/core.stamp: FORCE
 # nextpnr adds no feed-in or feed-out cells to them (flow/carry_chains.py),
 # and the rewrite is proven equivalent before the netlist is used. The stitch
 # refuses a core netlist with an open output port, so this is the last step
-# before nextpnr.
+# before nextpnr. The stitched netlist must also have no register of one
+# engine or chip filter driving another copy of the unit, which Yosys makes by
+# merging their identical registers (flow/check_replicas.py). The finger
+# units still share some (README), so the check is left out with the bank.
 # The shell is left as synthesized, because its placement is bound by cell
 # name and nextpnr names the cells it adds.
 CARRY_FLOW = flow/carry_chains.py flow/check_carry_chains.py
+REPLICA_CHECK = $(if $(filter 0,$(FINGER_BANK)),$(PYTHON) flow/check_replicas.py $(@D)/stps.stitched.json stps_top &&)
 $(BUILD)/synth/$(VARIANT)/.stamp: $(BUILD)/synth/shell/.stamp $(BUILD)/synth/$(VARIANT)/core.stamp
 	$(PYTHON) flow/cached.py --stamp $@ \
 	  --inputs $(SHELL_NETLIST) $(@D)/stps_core.json rtl/shell/stps_top.sv flow/stitch.tcl flow/check_stitch.py \
-	  $(CARRY_FLOW) --outputs $(@D)/stps.json -- \
+	  $(CARRY_FLOW) flow/check_replicas.py --outputs $(@D)/stps.json -- \
 	  "SHELL_JSON=$(SHELL_NETLIST) CORE_JSON=$(@D)/stps_core.json OUT=$(@D)/stps.stitched \
 	  yosys -q -l $(@D)/stitch.log -c flow/stitch.tcl && \
 	  $(PYTHON) flow/check_stitch.py $(@D)/stps.stitched.json base=$(SHELL_NETLIST):stps_shell \
 	  core=$(@D)/stps_core.json:stps_core && \
+	  $(REPLICA_CHECK) \
 	  $(PYTHON) flow/carry_chains.py --prefix core. $(@D)/stps.stitched.json stps_top $(@D)/stps.json && \
 	  $(PYTHON) flow/check_carry_chains.py $(@D)/stps.stitched.json $(@D)/stps.json stps_top"
 
@@ -264,9 +269,24 @@ carry-chains-test:
 	    --pack-only --log $(CARRY_TEST)/$$netlist.pack.log > /dev/null 2>&1 || exit 1; done
 	$(PYTHON) flow/check_pack.py $(CARRY_TEST)/chains.pack.log --fewer $(CARRY_TEST)/chains.synth.pack.log
 
+# The replica check on two copies of a test unit: it must fail when Yosys has
+# merged their input registers and pass when each copy keeps its own.
+REPLICA_TEST = $(BUILD)/replicas
+replica-check-test:
+	@mkdir -p $(REPLICA_TEST)
+	TMPDIR=/tmp yosys -q -p "read_verilog -sv tests/cases/replicas/units.sv; synth_ecp5 -top units; \
+	  write_json $(REPLICA_TEST)/merged.json"
+	TMPDIR=/tmp yosys -q -p "read_verilog -sv -DSEPARATE tests/cases/replicas/units.sv; synth_ecp5 -top units; \
+	  write_json $(REPLICA_TEST)/separate.json"
+	$(PYTHON) flow/check_replicas.py $(REPLICA_TEST)/separate.json units
+	if $(PYTHON) flow/check_replicas.py $(REPLICA_TEST)/merged.json units > $(REPLICA_TEST)/merged.txt; then \
+	  echo "replica check passed the merged registers"; exit 1; fi
+	grep -q "search\[[01]\].unit_copy.copy.* drives search\[[01]\]" $(REPLICA_TEST)/merged.txt
+	@echo "replica check fails on the merged registers as it must"
+
 # Release checks outside CI. The four-state run elaborates the RTL with Yosys
 # and runs it in Icarus, so each variant takes minutes.
-.PHONY: carry-chains-test four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
+.PHONY: carry-chains-test replica-check-test four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
 four-state: four-state-A four-state-B
 four-state-A four-state-B: four-state-%:
 	tb/release/four_state.sh $*

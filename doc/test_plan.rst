@@ -7,26 +7,27 @@ testbench that compares it with the model, and the top-level testbench drives
 ``stps_top`` at its pins and compares every Ethernet frame that comes out. The
 replay protocol is also model-checked in Murphi.
 
-=========================================  ==========================  ==============
-check                                      command                     where it runs
-=========================================  ==========================  ==============
-lint of both variants                      ``make lint``               CI
-model unit tests                           ``make model-test``         CI
-pin plan against the device data           ``make pins``               CI
-synthesis and pack of both variants        ``make synth-pack-A/B``     CI
-carry-chain rewrite on its test design     ``make carry-chains-test``  CI
-top-level cases in both variants           ``make tb``                 CI
-planted faults                             ``make mutants``            CI
-unit testbenches                           ``make unit``               CI
-Murphi model of the replay rules           ``make model``              by hand
-detection statistics                       ``make stats``              by hand
-full-size place and route, four seeds      ``make full VARIANT=A|B``   release
-four-state run of the whole design         ``make four-state``         release
-netlist smoke test                         ``make netlist-smoke``      release
-line coverage of the top-level testbench   ``make coverage``           release
-=========================================  ==========================  ==============
+=========================================  ===========================  ==============
+check                                      command                      where it runs
+=========================================  ===========================  ==============
+lint of both variants                      ``make lint``                CI
+model unit tests                           ``make model-test``          CI
+pin plan against the device data           ``make pins``                CI
+synthesis and pack of both variants        ``make synth-pack-A/B``      CI
+carry-chain rewrite on its test design     ``make carry-chains-test``   CI
+replica check on its test design           ``make replica-check-test``  CI
+top-level cases in both variants           ``make tb``                  CI
+planted faults                             ``make mutants``             CI
+unit testbenches                           ``make unit``                CI
+Murphi model of the replay rules           ``make model``               by hand
+detection statistics                       ``make stats``               by hand
+full-size place and route, four seeds      ``make full VARIANT=A|B``    release
+four-state run of the whole design         ``make four-state``          release
+netlist smoke test                         ``make netlist-smoke``       release
+line coverage of the top-level testbench   ``make coverage``            release
+=========================================  ===========================  ==============
 
-``make ci`` runs the first eight, which is what ``.ci/run`` calls, and
+``make ci`` runs the first nine, which is what ``.ci/run`` calls, and
 ``make unit-<name>`` runs one unit's testbench (``shell``, ``engine_front``,
 ``engine_back``, ``detect``, ``eth``, ``reg_endpoint``, ``sdram``, ``finger``,
 ``bank`` or ``carry_chains``). Every synthesis of the whole design also
@@ -477,6 +478,20 @@ for 24,000 random cycles, comparing all 279 output bits every cycle and
 failing on any X after reset. The planted rewrite differs at cycle 0. By
 hand, a generator with ``INJECT1 = YES``, one without its carry source and
 one whose LUT4 reads the open carry in were each caught as well.
+
+Replicated units
+~~~~~~~~~~~~~~~~
+
+Yosys merges identical registers of the two engines or the eight chip
+filters into one, which then drives its twin across the die. Every
+``make synth`` without the finger bank therefore runs ``flow/check_replicas.py`` on the stitched
+netlist. It follows each flip-flop, block RAM, LUT RAM and multiplier of a
+unit named ``search[e]``, ``antenna[a]``, ``unit[k]`` or ``queue[k]`` through
+the combinational cells to the next sequential cells and fails if any of them
+belongs to another copy of the same unit. ``make replica-check-test``
+synthesizes ``tests/cases/replicas/units.sv``, two copies of a unit with the
+same input register, and requires the check to fail on it and to pass when
+the register carries ``keep``.
 
 SDRAM snapshot
 ~~~~~~~~~~~~~~

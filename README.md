@@ -48,10 +48,12 @@ The test command, which `.ci/run` calls after installing what it needs:
 
 It lints both variants, runs the model's unit tests, checks the pins and
 that every document parses, runs the shell comparison on its fixtures and the
-carry-chain rewrite on its test design, synthesizes the shell once and each
-variant's core, rewrites and proves the core's carry chains and packs both
-stitched netlists, runs the top-level testbench cases, the unit testbenches
-and the planted-bug table. Other targets:
+carry-chain rewrite on its test design, runs the replica check on its test
+design, synthesizes the shell once and each variant's core, checks that no
+register of an engine or chip filter drives another copy of its unit,
+rewrites and proves the core's carry chains and packs both stitched
+netlists, runs the top-level testbench cases, the unit testbenches and the
+planted-bug table. Other targets:
 
 | target | what it does |
 |---|---|
@@ -261,7 +263,8 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz at full size | Routed at 95.60 to 106.25 MHz on the four seeds of b10 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 (`runs/2026-12-23-full-routed.md`), 91.74 to 98.90 MHz in b8 and 87.47 to 98.05 MHz in b7. Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone. In b8, b9 and b10 every seed ends in a different unit (in b10 the alignment reader behind the receive buffer's unregistered block RAM on two seeds, the filter shift's fanout to the eight chip filters and the finger allocator's slot decision), mostly in routing between units far apart, so the clock is limited by the spread of the design over the die rather than by one structure. 861a19c gives each chip filter its own copy of the filter shift; registering the receive buffer's output changes the shell and needs a new shell placement. |
+| `clk_core` below 120 MHz at full size | Routed at 95.60 to 106.25 MHz on the four seeds of b10 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 (`runs/2026-12-23-full-routed.md`), 91.74 to 98.90 MHz in b8 and 87.47 to 98.05 MHz in b7. Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone. In b8, b9 and b10 every seed ends in a different unit (in b10 the alignment reader behind the receive buffer's unregistered block RAM on two seeds, the filter shift's fanout to the eight chip filters and the finger allocator's slot decision), mostly in routing between units far apart, so the clock is limited by the spread of the design over the die rather than by one structure. 861a19c gives each chip filter its own copy of the filter shift; registering the receive buffer's output changes the shell and needs a new shell placement. The three core paths of b10 and b11 that remained are mended but not yet routed at full size: 00dad55 keeps each engine's and chip filter's own copies of the registers that Yosys had merged (155 cells of one unit drove another copy in A, none now, and `make synth` without the finger bank fails on any), aaee453 registers the steering copy between its two block RAMs, and df7238f takes the allocator's slot enables from a registered free slot. |
+| Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 69 cells of one unit driving another copy in the core of A: engine 1's steering detector address into engine 0's detector copy, one finger unit's `lms_offset` into another, the units' code loader state, and the sample writer and round state (`writing`, `variant`, `prime_state`, `ahead`) of every unit into the others' sample holding registers. The last group is the bank's shared sample ready, an AND over the four units, and is by design. Keeping the other registers was not finished, so `make synth` runs the check only without the bank. |
 | `clk_sys` below 125 MHz on some seeds | 120.60 and 123.40 MHz on A seed 1 and B seed 1 of b10 (127.03 and 127.45 MHz on the other two), 98.84, 113.03 and 124.12 MHz on three seeds of b11 and 123.79 to 132.29 MHz in b9. The worst `clk_sys` paths run between the Ethernet unit's hand-offs, its FIFOs and the register bridge with 6.3 to 7.5 ns of routing, and on b11 A seed 1 the `clk_sys` reset took 9.44 ns from its synchronizer to the Ethernet unit. A local reset tree and registered FIFO enables would change the shell and need a new shell placement. |
 | Finger bank not in a routed build | Three attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 A and B placed legally with the heap placer and B with the static one, but router2 stalled at 74,200 to 100,785 overused wires by iteration 4 to 6 and rose again (`runs/2026-12-23-full-bank-b10.md`). Earlier, three reworks of the units (the block-RAM front and narrowed back, the 7-bit samples, the folded memories) had taken A from 145% of the device's LUT cells to 96%. The bank still takes 24,279 LUT4 in A against its row of 11,000, and the correlator 26,450 against 20,000, so the design needs several thousand LUT cells fewer before a route can be expected. The largest parts measured are the finger unit's adaptation with its operand fetch (about 1,400 LUT4 a unit, estimated from a profile of its gates before LUT mapping), the correlator's operand selects (5 LUT4 a lane, 3,840 in both engines) and its store's bank write multiplexers (2,496 LUT4 an engine), none of which the carry cells could absorb. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 5,415 LUT4, 4,925 flip-flops, 15 EBR and 12 multipliers (B 6,083, 5,137, 19, 12) at 836c6a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4), and the whole bank of A 23,352 LUT4, 21,304 flip-flops, 62 EBR and 48 multipliers against 11,000, 8,000, 24 and 16. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes a 384-bit symbol on two multiplier lanes, and the adaptation with its pilot sums took about 1,900 LUT4 and four multipliers before the narrowing (ac68ec3), its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
