@@ -89,7 +89,11 @@ simulation does not see. The later RTL commits d23d6f0, 3f2a989 and 861a19c
 make one lane pick and one rounding function serve two places each and give
 each chip filter its own copy of the filter shift, without a change of
 behaviour. They pass the unit benches and `.ci/run`, and the full-length
-runs were not repeated on them.
+runs were not repeated on them. The same holds for 00dad55, aaee453 and
+df7238f, which keep the engines' and filters' own registers, register the
+steering copy and the allocator's free slot: all 51 top-level case runs pass
+(`tb/top/run_all.sh`), as do `make unit-engine_front`, `unit-engine_back` and
+`unit-detect`, but they have not been routed at full size.
 Rows that name another commit or run come from it.
 
 ### Met
