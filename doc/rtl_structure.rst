@@ -663,7 +663,9 @@ A weight word holds the real part in bits 9:0 and the imaginary part in bits
 19:10. ``steer_copy`` copies the shadow into the table of
 ``steer_copy_parity`` (converting each weight into its triplet) and into the
 detector copy, one weight per cycle, and ``steer_copy_busy`` is high for 131
-cycles. The crossbar reads the table of each pass's ``version_parity``
+cycles. The shadow is read a cycle ahead and the converted word is registered
+before the write, so no block RAM output reaches the other block RAM through
+the adders in one cycle. The crossbar reads the table of each pass's ``version_parity``
 directly at address ``{parity, beam, antenna}``. A pass whose table is being
 copied waits for the copy, which takes less than ``PASS_START_LIMIT``. The
 sequencer copies into the new version's table at the user boundary, while the
@@ -852,7 +854,10 @@ the grid. ``finger_alloc`` keeps one valid bit per user in flip-flops.
 clear reads as four free slots. The allocator applies the slot rules to the
 first four accepted peaks. Keeping and releasing take two cycles for each of
 the 16 slot and target pairs, and placing takes one cycle for each of the
-four targets. Everything a pair needs is read a cycle ahead and registered
+four targets, after one cycle that registers the lowest free slot. The slot
+that the next target would take is held one-hot and moves on after each
+placement, so that no priority search over the active flags drives the slot
+enables. Everything a pair needs is read a cycle ahead and registered
 (the target from the peak RAM, whether it is still free, the slot's delay,
 and whether the slot is active). In the pair's first cycle the distance
 between target and slot is tested by one subtraction and the decision is
