@@ -1259,14 +1259,14 @@ module finger_unit
     end
 
   // Operands reach 19 bits (R - G, the rotation factor and -w_q), and no
-  // product or sum of the model reaches 2^37, so the product is kept in 38
-  // bits and the sums in 42.
+  // product or sum of the model reaches 2^37, so the product and the sums are
+  // kept in 38 bits.
   typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_T_I, TO_T_Q, TO_NONE} target_t;
 
   logic signed [19:0] operand_a, operand_b;
   logic signed [37:0] product;
   target_t            product_target, operand_target;
-  logic signed [41:0] sum_i, sum_q, sum_e;
+  logic signed [37:0] sum_i, sum_q, sum_e;
   logic signed [17:0] weight_i, weight_q, out_word;
   logic signed [19:0] u_i, u_q, u_negative, v_i, v_q;
   logic               u_turn;
@@ -1395,7 +1395,7 @@ module finger_unit
   // multiplexer per bit at about twice the size.
   logic               shift_take_q, shift_solve;
   logic [5:0]         shift_amount;
-  logic signed [42:0] shift_wide, shift_coarse;
+  logic signed [38:0] shift_wide, shift_coarse;
   logic [2:0]         shift_fine;
   logic [7:0]         shift_fits;
   logic signed [29:0] shift_rest;
@@ -1408,7 +1408,7 @@ module finger_unit
     shift_solve = job_state == JOB_SOLVE;
     shift_take_q = shift_solve ? job_step == 4'd1 : summed_last;
     shift_amount = shift_solve ? 6'(PILOT_SHIFT) : shift;
-    shift_wide = 43'(shift_take_q ? sum_q : sum_i) <<< 1;
+    shift_wide = 39'(shift_take_q ? sum_q : sum_i) <<< 1;
   end
 
   always_ff @(posedge clk) begin
@@ -1426,12 +1426,12 @@ module finger_unit
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       shift_fits[k] = 1'b1;
-      for (int b = 22; b < 42; b++)
-        if (b >= 22 + k && shift_coarse[b] != shift_coarse[42])
+      for (int b = 22; b < 38; b++)
+        if (b >= 22 + k && shift_coarse[b] != shift_coarse[38])
           shift_fits[k] = 1'b0;
     end
     shift_rest = shift_coarse[29:0] >>> shift_fine;
-    shift_part = shift_fits[shift_fine] ? shift_rest[22:0] : {shift_coarse[42], {22{!shift_coarse[42]}}};
+    shift_part = shift_fits[shift_fine] ? shift_rest[22:0] : {shift_coarse[38], {22{!shift_coarse[38]}}};
   end
 
   always_comb begin
@@ -1457,15 +1457,15 @@ module finger_unit
     if (clear_i)
       sum_i <= '0;
     else if (product_target == TO_G_I || product_target == TO_T_I)
-      sum_i <= sum_i + 42'(product);
+      sum_i <= sum_i + product;
     if (clear_q)
       sum_q <= '0;
     else if (product_target == TO_G_Q || product_target == TO_T_Q)
-      sum_q <= sum_q + 42'(product);
+      sum_q <= sum_q + product;
     if (job_take)
       sum_e <= '0;
     else if (product_target == TO_ENERGY)
-      sum_e <= sum_e + 42'(product);
+      sum_e <= sum_e + product;
   end
 
   assign update_write = rounded_last;
@@ -1772,7 +1772,9 @@ module finger_unit
     end
   end
 
-  // User sums by slot: read, add, write back; a sent slot is cleared. The read
+  // User sums by slot: read, add, write back; a sent slot is cleared. An
+  // entry is cleared to 2^9 rather than zero, so that the soft symbol's
+  // rounding is a plain shift, and no sum comes near the 36-bit limit. The read
   // is registered once more in the fabric, so a write two cycles before the
   // add can be missing from it. Two adds to one entry are at least GAP cycles
   // apart and a send never meets an add on its entry, so that write is
@@ -1787,6 +1789,7 @@ module finger_unit
   localparam int SUM_PARTS = SUM_DEPTH <= 256 ? 2 : 1;
   localparam int SUM_WORD = 2 * SUM_BITS / SUM_PARTS;
   localparam int WORD_ADDRESS = SUM_ADDRESS + SUM_PARTS - 1;
+  localparam logic [SUM_BITS-1:0] SUM_BIAS = SUM_BITS'(1) << (SYMBOL_SHIFT - 1);
 
   function automatic logic [WORD_ADDRESS-1:0] word_address(logic [SUM_ADDRESS-1:0] entry, logic part);
     return WORD_ADDRESS'({entry, part} >> (2 - SUM_PARTS));
@@ -1819,7 +1822,7 @@ module finger_unit
     due_user = USER_BITS'(round_now[3:0] >> (4 - USER_BITS));
     send_due = running && position == 4'd0 && user_valid[due_user]
                && (USERS == 16 || !round_now[0]);
-    due_slot_round = round_now - 31'(chip_offset[due_user][3:0]);
+    due_slot_round = round_now - {27'(LATENCY), chip_offset[due_user][3:0]};
   end
 
   assign sum_read_address = valid3 ? {user3, symbol3[SLOT_BITS-1:0]}
@@ -1859,7 +1862,7 @@ module finger_unit
       if (send_due) begin
         send_pending <= 1'b1;
         send_user <= due_user;
-        send_slot <= 27'(due_slot_round >> 4) - 27'(LATENCY);
+        send_slot <= 27'(due_slot_round >> 4);
       end else if (send_start)
         send_pending <= 1'b0;
       add4 <= second ? add4 : valid3;
@@ -1895,7 +1898,7 @@ module finger_unit
       sum_now = written_data[1];
     sum_write = !sweep_done || add5 || send5;
     sum_write_address = !sweep_done ? sweep_address : word_address(address5, part5);
-    sum_write_data = '0;
+    sum_write_data = {(2 / SUM_PARTS){SUM_BIAS}};
     if (sweep_done && add5)
       for (int k = 0; k < 2 / SUM_PARTS; k++)
         sum_write_data[SUM_BITS * k +: SUM_BITS] = SUM_BITS'($signed(sum_now[SUM_BITS * k +: SUM_BITS])
@@ -1906,15 +1909,13 @@ module finger_unit
     if (sum_write)
       sums[sum_write_address] <= sum_write_data;
 
-  // soft symbol: sat16((sum + 2^12) >>> 13)
+  // soft symbol: sat16((sum + 2^9) >>> 10), the 2^9 already in the entry
   function automatic logic [15:0] soft_round(logic signed [SUM_BITS-1:0] sum);
-    logic signed [SUM_BITS-SYMBOL_SHIFT+1:0] upper;
-    logic signed [SUM_BITS-SYMBOL_SHIFT:0] rounded;
-    upper = (SUM_BITS-SYMBOL_SHIFT+2)'($signed(sum[SUM_BITS-1:SYMBOL_SHIFT-1])) + (SUM_BITS-SYMBOL_SHIFT+2)'(1);
-    rounded = upper[SUM_BITS-SYMBOL_SHIFT+1:1];
-    if (rounded[SUM_BITS-SYMBOL_SHIFT:15] == {(SUM_BITS-SYMBOL_SHIFT-14){rounded[15]}})
+    logic signed [SUM_BITS-SYMBOL_SHIFT-1:0] rounded;
+    rounded = sum[SUM_BITS-1:SYMBOL_SHIFT];
+    if (rounded[SUM_BITS-SYMBOL_SHIFT-1:15] == {(SUM_BITS-SYMBOL_SHIFT-15){rounded[15]}})
       return rounded[15:0];
-    return {rounded[SUM_BITS-SYMBOL_SHIFT], {15{!rounded[SUM_BITS-SYMBOL_SHIFT]}}};
+    return {rounded[SUM_BITS-SYMBOL_SHIFT-1], {15{!rounded[SUM_BITS-SYMBOL_SHIFT-1]}}};
   endfunction
 
   logic                  send6;
