@@ -930,7 +930,7 @@ module finger_unit
   logic                    capture_bank;
   logic [3:0]              capture_flags;
   logic                    finishing;
-  logic [NA-1:0][4*VALUE_BITS-1:0] capture_data;
+  logic [NA-1:0][2*VALUE_BITS-1:0] capture_whole;
 
   // the grant is one-hot, so the lane number alone selects the symbol
   logic [LANE_BITS-1:0] capture_lane, finish_lane;
@@ -950,7 +950,8 @@ module finger_unit
     capture_symbol = lane_captured_symbol[capture_lane];
     capture_bank = lane_captured_bank[capture_lane];
     capture_flags = lane_captured_flags[capture_lane];
-    capture_data = lane_captured_data[finish_lane];
+    for (int a = 0; a < NA; a++)
+      capture_whole[a] = lane_captured_data[finish_lane][a][2*VALUE_BITS-1:0];
   end
 
   assign symbol_lost = |lane_lost;
@@ -960,7 +961,8 @@ module finger_unit
   logic [7:0]               held_symbol;
   logic                     held_lane_bank;
   logic [3:0]               held_flags;
-  logic [NA-1:0][4*VALUE_BITS-1:0] held_data;
+  logic [NA-1:0][2*VALUE_BITS-1:0] held_whole;
+  logic [LANE_BITS-1:0]     held_lane;
   logic [GROUP_BITS:0]      held_group;
   logic                     held_start;
 
@@ -986,7 +988,10 @@ module finger_unit
   // The symbol's few control registers load whenever the combiner is free, so
   // that their enable does not wait for the grant. The data load on a group's
   // finish alone and leave out the drops, whose data the combiner zeroes, so
-  // that the data enables wait on no drop or count logic.
+  // that the data enables wait on no drop or count logic. Only the whole-symbol
+  // sums are held. The early sums are read from their group's own register,
+  // which its next turn rewrites 8 cycles after the finish at the earliest,
+  // after the combiner's last read at GAP cycles.
   always_ff @(posedge clk)
     if (combiner_free) begin
       held_finger <= capture_finger;
@@ -996,8 +1001,10 @@ module finger_unit
     end
 
   always_ff @(posedge clk)
-    if (finishing)
-      held_data <= capture_data;
+    if (finishing) begin
+      held_whole <= capture_whole;
+      held_lane <= finish_lane;
+    end
 
   finger_state_t           seen, kept;
   logic                    start_active, start_bank, start_restart, start_add, start_launch;
@@ -1070,7 +1077,12 @@ module finger_unit
     // z = 2 E - S
     for (int m = 0; m < MACS; m++) begin
       logic [VALUE_BITS-1:0] early_i, early_q, whole_i, whole_q;
-      {early_i, early_q, whole_i, whole_q} = held_zero ? '0 : held_data[MACS * int'(held_group[GROUP_BITS-1:0]) + m];
+      int antenna;
+      antenna = MACS * int'(held_group[GROUP_BITS-1:0]) + m;
+      {early_i, early_q} = lane_captured_data[held_lane][antenna][4*VALUE_BITS-1:2*VALUE_BITS];
+      {whole_i, whole_q} = held_whole[antenna];
+      if (held_zero)
+        {early_i, early_q, whole_i, whole_q} = '0;
       data1[m] <= {(early_i << 1) - whole_i, (early_q << 1) - whole_q};
       pilot1[m] <= {whole_i, whole_q};
     end
@@ -1086,6 +1098,24 @@ module finger_unit
     launch1 <= held_launch;
     epoch1 <= held_epoch;
   end
+
+`ifndef SYNTHESIS
+  logic [NA-1:0][2*VALUE_BITS-1:0] early_taken;
+
+  always_ff @(posedge clk)
+    if (finishing)
+      for (int a = 0; a < NA; a++)
+        early_taken[a] <= lane_captured_data[finish_lane][a][4*VALUE_BITS-1:2*VALUE_BITS];
+
+  always @(posedge clk)
+    for (int m = 0; m < MACS; m++) begin
+      int antenna;
+      antenna = MACS * int'(held_group[GROUP_BITS-1:0]) + m;
+      if (!rst && held && !held_zero
+          && lane_captured_data[held_lane][antenna][4*VALUE_BITS-1:2*VALUE_BITS] != early_taken[antenna])
+        $error("finger_unit: early sums changed in their group before the combiner read them");
+    end
+`endif
 
   // pilot sums per finger and antenna, and the finished ones for the adaptation
   logic [FINGER_BITS_+GROUP_BITS-1:0] pilot_read_address;
