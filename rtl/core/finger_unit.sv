@@ -1173,9 +1173,9 @@ module finger_unit
     assign pilot_final_word = '0;
   end
 
-  // the weights leave the block RAM through a fabric register first
-  logic [MACS-1:0][35:0]   weight_late;
-  logic [MACS-1:0][2*VALUE_BITS-1:0] data_wait, data_late;
+  // The weights and data go straight into the DSP blocks' input registers, and
+  // the products come out of their output registers.
+  logic [MACS-1:0][2*VALUE_BITS-1:0] data_wait;
   logic                    valid_wait, first_wait, last_wait, active_wait;
   logic                    valid_late, first_late, last_late, active_late;
   logic [FINGER_BITS_-1:0] finger_wait, finger_late;
@@ -1189,8 +1189,6 @@ module finger_unit
     active_wait <= active1;
     finger_wait <= finger1;
     symbol_wait <= symbol1;
-    weight_late <= weight_word;
-    data_late <= data_wait;
     valid_late <= valid_wait && !rst;
     first_late <= first_wait;
     last_late <= last_wait;
@@ -1204,17 +1202,29 @@ module finger_unit
 
   logic signed [MACS-1:0][PRODUCT_BITS-1:0] product_ii, product_qq, product_iq, product_qi;
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < MACS; m++) begin
-      logic signed [17:0] weight_i, weight_q;
-      logic signed [VALUE_BITS-1:0] value_i, value_q;
-      {weight_q, weight_i} = weight_late[m];
-      {value_i, value_q} = data_late[m];
-      product_ii[m] <= weight_i * value_i;
-      product_qq[m] <= weight_q * value_q;
-      product_iq[m] <= weight_i * value_q;
-      product_qi[m] <= weight_q * value_i;
+  for (genvar m = 0; m < MACS; m++) begin : mac
+    logic signed [17:0] factor_a [4], factor_b [4];
+    logic signed [35:0] factor_p [4];
+
+    always_comb begin
+      logic signed [17:0] weight_i, weight_q, value_i, value_q;
+      {weight_q, weight_i} = weight_word[m];
+      value_i = 18'($signed(data_wait[m][2*VALUE_BITS-1:VALUE_BITS]));
+      value_q = 18'($signed(data_wait[m][VALUE_BITS-1:0]));
+      factor_a = '{weight_i, weight_q, weight_i, weight_q};
+      factor_b = '{value_i, value_q, value_q, value_i};
+      product_ii[m] = PRODUCT_BITS'(factor_p[0]);
+      product_qq[m] = PRODUCT_BITS'(factor_p[1]);
+      product_iq[m] = PRODUCT_BITS'(factor_p[2]);
+      product_qi[m] = PRODUCT_BITS'(factor_p[3]);
     end
+
+    for (genvar k = 0; k < 4; k++) begin : product
+      finger_product u_mult (.clk, .a(factor_a[k]), .b(factor_b[k]), .p(factor_p[k]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     valid2 <= valid_late && !rst;
     first2 <= first_late;
     last2 <= last_late;
@@ -1373,7 +1383,6 @@ module finger_unit
   // The 20 x 20 product is split at bit 17 into four partial products, which are
   // registered before they are added, so that no multiplier and adder tree
   // share a cycle. Bits 16 to 0 of the low part are final as they come.
-  logic signed [19:0]    issue_a, issue_b;
   target_t               issue_target, part_target;
   logic                  issue_last, part_last;
   logic [ANTENNA_BITS:0] issue_antenna, part_antenna;
@@ -1381,20 +1390,32 @@ module finger_unit
   logic signed [35:0]    part_low;
   logic signed [20:0]    part_high_low, part_low_high;
   logic signed [5:0]     part_high;
+  logic signed [17:0]    low_a, low_b, high_a, high_b;
+  logic signed [35:0]    part_full [4];
+
+  // the operand registers are the DSP blocks' inputs
+  assign low_a = {1'b0, operand_a[16:0]};
+  assign low_b = {1'b0, operand_b[16:0]};
+  assign high_a = 18'($signed(operand_a[19:17]));
+  assign high_b = 18'($signed(operand_b[19:17]));
+
+  finger_product u_low (.clk, .a(low_a), .b(low_b), .p(part_full[0]));
+  finger_product u_high_low (.clk, .a(high_a), .b(low_b), .p(part_full[1]));
+  finger_product u_low_high (.clk, .a(low_a), .b(high_b), .p(part_full[2]));
+  finger_product u_high (.clk, .a(high_a), .b(high_b), .p(part_full[3]));
+
+  assign part_low = part_full[0];
+  assign part_high_low = 21'(part_full[1]);
+  assign part_low_high = 21'(part_full[2]);
+  assign part_high = 6'(part_full[3]);
 
   always_ff @(posedge clk) begin
-    issue_a <= operand_a;
-    issue_b <= operand_b;
     issue_target <= rst ? TO_NONE : operand_target;
     issue_last <= issuing && job_state == JOB_UPDATE && product_step == 3'd3 && !rst;
     issue_antenna <= latched_antenna;
     issue_weight_i <= weight_i;
     issue_weight_q <= weight_q;
 
-    part_low <= $signed({1'b0, issue_a[16:0]}) * $signed({1'b0, issue_b[16:0]});
-    part_high_low <= $signed(issue_a[19:17]) * $signed({1'b0, issue_b[16:0]});
-    part_low_high <= $signed({1'b0, issue_a[16:0]}) * $signed(issue_b[19:17]);
-    part_high <= $signed(issue_a[19:17]) * $signed(issue_b[19:17]);
     part_target <= rst ? TO_NONE : issue_target;
     part_last <= issue_last && !rst;
     part_antenna <= issue_antenna;
@@ -1965,5 +1986,29 @@ module finger_unit
     soft_i <= soft_round($signed(sent_sum[2*SUM_BITS-1:SUM_BITS]));
     soft_q <= soft_round($signed(sent_sum[SUM_BITS-1:0]));
   end
+
+endmodule
+
+// Signed 18 x 18 product through a DSP block's input and output registers.
+// Simulation models the registers here, so that the unit builds without the
+// crossbar's files.
+module finger_product (
+  input  logic               clk,
+  input  logic signed [17:0] a,
+  input  logic signed [17:0] b,
+  output logic signed [35:0] p
+);
+
+`ifdef SYNTHESIS
+  xbar_mult u_mult (.clk, .a, .b, .p);
+`else
+  logic signed [17:0] a_q, b_q;
+
+  always_ff @(posedge clk) begin
+    a_q <= a;
+    b_q <= b;
+    p <= a_q * b_q;
+  end
+`endif
 
 endmodule
