@@ -177,8 +177,10 @@ module finger_unit
           end
         REDUCE: begin
           logic [16:0] doubled, reduced;
+          logic [17:0] difference;
           doubled = {remainder[15:0], round_now[reduce_bit]};
-          reduced = doubled >= 17'(CHIPS_PER_FRAME) ? doubled - 17'(CHIPS_PER_FRAME) : doubled;
+          difference = {1'b0, doubled} - 18'(CHIPS_PER_FRAME);
+          reduced = difference[17] ? doubled : difference[16:0];
           remainder <= reduced;
           reduce_bit <= reduce_bit - 5'd1;
           if (reduce_bit == 5'd0) begin
@@ -1317,7 +1319,10 @@ module finger_unit
   // the shift short; with a floor of 13 it held the unit to 96 MHz. LMS_STEP
   // changes only at a commit, where the specification allows either step.
   // E stays below 2^34 and |G|^2 at most 2^35, so 36 bits hold either.
+  // Below the lower floor the length is never used, so it is found from the
+  // bits above that floor alone.
   localparam int ENERGY_BITS = 36;
+  localparam int LENGTH_FLOOR = ROTATE_FLOOR < PILOT_SHIFT ? ROTATE_FLOOR : PILOT_SHIFT;
 
   logic [5:0] lms_offset;
 
@@ -1443,7 +1448,9 @@ module finger_unit
   // which is w + rnd(x, N); t is clamped to 23 bits, which still saturates.
   // The shift by whole bytes is registered, the rest follows in the next
   // cycle, because yosys maps a one-cycle shifter of this width as a full
-  // multiplexer per bit at about twice the size.
+  // multiplexer per bit at about twice the size. N never passes 38 (a 36-bit
+  // length and an LMS offset of at most 2), so the last byte step takes every
+  // N from 32 on.
   logic               shift_take_q, shift_solve;
   logic [5:0]         shift_amount;
   logic signed [38:0] shift_wide, shift_coarse;
@@ -1468,8 +1475,7 @@ module finger_unit
       3'd1: shift_coarse <= shift_wide >>> 8;
       3'd2: shift_coarse <= shift_wide >>> 16;
       3'd3: shift_coarse <= shift_wide >>> 24;
-      3'd4: shift_coarse <= shift_wide >>> 32;
-      default: shift_coarse <= shift_wide >>> 40;
+      default: shift_coarse <= shift_wide >>> 32;
     endcase
     shift_fine <= shift_amount[2:0];
   end
@@ -1645,9 +1651,11 @@ module finger_unit
           if (!(read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA) && !head_valid))
             read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
           // a weight just loaded becomes conj(w) for the rotation, and -u_q
-          // follows; u_q is first used a cycle later, -u_q three cycles later
+          // follows; u_q is first used a cycle later, -u_q three cycles later.
+          // The LMS error's -u_q is formed the same way in the update pass's
+          // first cycle.
           if (u_turn) begin
-            if (job_state == JOB_UPDATE) begin
+            if (job_state == JOB_UPDATE && job_first) begin
               u_q <= -u_q;
               u_negative <= u_q;
             end else
@@ -1690,17 +1698,18 @@ module finger_unit
             4'd1: v_i <= 20'(out_word);
             4'd2: v_q <= 20'(out_word);
             4'd7: begin
-              length = bit_length(41'(sum_e[ENERGY_BITS-1:0]));
+              length = 6'(LENGTH_FLOOR) + bit_length(41'(sum_e[ENERGY_BITS-1:LENGTH_FLOOR]));
               if (job_first) begin
                 v_i <= v_i + v_q;
                 v_q <= v_q - v_i;
-                shift <= (sum_e[ENERGY_BITS-1:ROTATE_FLOOR] == '0 ? 6'(ROTATE_FLOOR) : length)
-                         - 6'(REFERENCE_BITS);
+                shift <= (ROTATE_FLOOR > LENGTH_FLOOR && sum_e[ENERGY_BITS-1:ROTATE_FLOOR] == '0
+                          ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
               end else begin
                 u_i <= 20'(1 << REFERENCE_BITS) - v_i;
                 u_q <= 20'(1 << REFERENCE_BITS) - v_q;
-                u_negative <= v_q - 20'(1 << REFERENCE_BITS);
-                shift <= (sum_e[ENERGY_BITS-1:PILOT_SHIFT] == '0 ? 6'(PILOT_SHIFT) : length) + lms_offset;
+                u_turn <= 1'b1;
+                shift <= (PILOT_SHIFT > LENGTH_FLOOR && sum_e[ENERGY_BITS-1:PILOT_SHIFT] == '0
+                          ? 6'(PILOT_SHIFT) : length) + lms_offset;
               end
               job_state <= JOB_UPDATE;
               job_antenna <= '0;
