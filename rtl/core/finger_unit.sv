@@ -1378,20 +1378,32 @@ module finger_unit
       operand_target = TO_ENERGY;
   end
 
-  // product, and the antenna, weight and last-product flag that go with it
+  // product, and the last-product flag that goes with it
   logic                       product_last;
-  logic [ANTENNA_BITS:0]      product_antenna, summed_antenna, rounded_antenna;
-  logic signed [17:0]         product_weight_i, product_weight_q, summed_weight_i, summed_weight_q;
-  logic signed [17:0]         rounded_weight_q;
   logic                       summed_last, rounded_last;
+
+  // The antenna and weight of an update's last product are held from its
+  // issue until the Q part's rounding. The next antenna's last product comes
+  // four cycles later at the earliest, in the cycle of the I part's rounding,
+  // so the Q part takes its own copy of both then.
+  logic                       final_issue;
+  logic [ANTENNA_BITS:0]      final_antenna, rounded_antenna;
+  logic signed [17:0]         final_weight_i, final_weight_q, rounded_weight_q;
+
+  assign final_issue = issuing && job_state == JOB_UPDATE && product_step == 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (final_issue)
+      {final_antenna, final_weight_i, final_weight_q} <= {latched_antenna, weight_i, weight_q};
+    rounded_antenna <= final_antenna;
+    rounded_weight_q <= final_weight_q;
+  end
 
   // The 20 x 20 product is split at bit 17 into four partial products, which are
   // registered before they are added, so that no multiplier and adder tree
   // share a cycle. Bits 16 to 0 of the low part are final as they come.
   target_t               issue_target, part_target;
   logic                  issue_last, part_last;
-  logic [ANTENNA_BITS:0] issue_antenna, part_antenna;
-  logic signed [17:0]    issue_weight_i, issue_weight_q, part_weight_i, part_weight_q;
   logic signed [35:0]    part_low;
   logic signed [20:0]    part_high_low, part_low_high;
   logic signed [5:0]     part_high;
@@ -1416,31 +1428,17 @@ module finger_unit
 
   always_ff @(posedge clk) begin
     issue_target <= rst ? TO_NONE : operand_target;
-    issue_last <= issuing && job_state == JOB_UPDATE && product_step == 3'd3 && !rst;
-    issue_antenna <= latched_antenna;
-    issue_weight_i <= weight_i;
-    issue_weight_q <= weight_q;
+    issue_last <= final_issue && !rst;
 
     part_target <= rst ? TO_NONE : issue_target;
     part_last <= issue_last && !rst;
-    part_antenna <= issue_antenna;
-    part_weight_i <= issue_weight_i;
-    part_weight_q <= issue_weight_q;
 
     product <= {21'({4'd0, part_low[33:17]}) + part_high_low + part_low_high + (21'(part_high) <<< 17),
                 part_low[16:0]};
     product_target <= rst ? TO_NONE : part_target;
     product_last <= part_last && !rst;
-    product_antenna <= part_antenna;
-    product_weight_i <= part_weight_i;
-    product_weight_q <= part_weight_q;
     summed_last <= product_last && !rst;
-    summed_antenna <= product_antenna;
-    summed_weight_i <= product_weight_i;
-    summed_weight_q <= product_weight_q;
     rounded_last <= summed_last && !rst;
-    rounded_antenna <= summed_antenna;
-    rounded_weight_q <= summed_weight_q;
   end
 
   // One rounding shifter serves G (by 16) and both parts of every new weight,
@@ -1492,7 +1490,7 @@ module finger_unit
   end
 
   always_comb begin
-    out_base = shift_solve || job_first ? 18'sd0 : rounded_last ? rounded_weight_q : summed_weight_i;
+    out_base = shift_solve || job_first ? 18'sd0 : rounded_last ? rounded_weight_q : final_weight_i;
     out_sum = 24'(({24'(out_base), 1'b1} + 25'(shift_part)) >>> 1);
     out_word = out_sum[23:17] == {7{out_sum[23]}} ? out_sum[17:0] : {out_sum[23], {17{!out_sum[23]}}};
   end
