@@ -708,8 +708,8 @@ flip-flops, most of them the user tables of both engines. At a4ae69c and
   ``ACCUM_COUNT_MIN`` to 5. Its flip-flops exceed the row by the two
   registers each way between the engines and the detector, about 470.
 * The finger unit, by a factor of two. One unit of A with four slots per
-  user takes 5,366 LUT4, 4,745 flip-flops, 19 EBR and 12 multipliers with
-  7-bit finger samples (5,945, 5,378 and 24 with 10-bit samples) against a
+  user takes 5,206 LUT4, 4,136 flip-flops, 15 EBR and 12 multipliers at
+  bc07a8a (5,945, 5,378 and 24 with 10-bit samples) against a
   quarter of the bank's row (2,750, 2,000, 6 and 4). Its despreading reads
   block-RAM sample windows, which trades distributed RAM for EBR
   (Finger unit, below).
@@ -767,8 +767,8 @@ core registers A / B         core        160 MHz      228.0 / 217.6 MHz (3 / 2)
 SDRAM snapshot controller    sdram       133 MHz      144.4 MHz (4)
 SDRAM snapshot controller    core        160 MHz      172.4 MHz (1)
 SDRAM snapshot controller    sys         167 MHz      192.1 MHz (3)
-finger unit A / B, 4 slots   finger      107 MHz      115.17 / 114.69 MHz (4 / 4)
-finger unit A, 6 slots       finger      107 MHz      113.80 MHz (4)
+finger unit A / B, 4 slots   finger      107 MHz      114.85 / 113.47 MHz (4 / 4)
+finger unit A, 6 slots       finger      107 MHz      112.25 MHz (4)
 finger bank crossings B      core        160 MHz      173.6 MHz (4)
 finger bank crossings B      finger      107 MHz      162.4 MHz (4)
 finger bank blocks B         finger      107 MHz      136.5 MHz (4)
@@ -783,7 +783,7 @@ the SDRAM
 controller's (at 08de2ff), the core registers' (at a4ae69c) and the Ethernet
 unit's (at 183603a) from four seeds each in
 ``runs/2026-12-23-sdram-regs-timing.md``, the finger
-unit's from four seeds each at 836c6a4 (``runs/2026-12-23-finger-timing.md``), the finger
+unit's from four seeds each of ``make ooc`` at bc07a8a, the finger
 bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
 runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
 ``ebr_sdp``, a DP16KD with ``REGMODE = "OUTREG"`` whose clock-to-output is
@@ -893,7 +893,11 @@ split user sums come from 05c0aa3, and those with the adaptation's memories
 folded into the combiner's from a7b70b8. The merged rows (836c6a4) add the
 combiner's own copy of the finger state, read at capture for timing
 (``runs/2026-12-23-finger-timing.md``), which costs about 140 LUT4 in A and
-220 in B, and B's finger state held in distributed RAM as A's is. The whole
+220 in B, and B's finger state held in distributed RAM as A's is. The
+trimmed rows (bc07a8a) keep the multipliers' operand and product registers
+inside the DSP blocks, read the early sums from their group instead of a
+held copy, carry an update's old weight once instead of through the product
+pipeline, and keep the LMS sums in 38 bits. The whole
 bank adds the crossings, the record queues and the block buffer, about 1,700
 LUT4 and 2 EBRs in A.
 
@@ -912,6 +916,8 @@ A, 4 slots, memories folded     5,276      4,893     15        12
 B, 4 slots, memories folded     5,808      5,104     19        12
 A, 4 slots, merged              5,415      4,925     15        12
 B, 4 slots, merged              6,083      5,137     19        12
+A, 4 slots, trimmed             5,206      4,136     15        12
+B, 4 slots, trimmed             5,805      4,440     19        12
 four units of A, 7-bit          21,464     18,980    76        48
 four units of B, 7-bit          23,472     19,288    88        48
 four units of A, folded         21,104     19,572    60        48
