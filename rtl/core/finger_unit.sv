@@ -177,8 +177,10 @@ module finger_unit
           end
         REDUCE: begin
           logic [16:0] doubled, reduced;
+          logic [17:0] difference;
           doubled = {remainder[15:0], round_now[reduce_bit]};
-          reduced = doubled >= 17'(CHIPS_PER_FRAME) ? doubled - 17'(CHIPS_PER_FRAME) : doubled;
+          difference = {1'b0, doubled} - 18'(CHIPS_PER_FRAME);
+          reduced = difference[17] ? doubled : difference[16:0];
           remainder <= reduced;
           reduce_bit <= reduce_bit - 5'd1;
           if (reduce_bit == 5'd0) begin
@@ -930,7 +932,7 @@ module finger_unit
   logic                    capture_bank;
   logic [3:0]              capture_flags;
   logic                    finishing;
-  logic [NA-1:0][4*VALUE_BITS-1:0] capture_data;
+  logic [NA-1:0][2*VALUE_BITS-1:0] capture_whole;
 
   // the grant is one-hot, so the lane number alone selects the symbol
   logic [LANE_BITS-1:0] capture_lane, finish_lane;
@@ -950,7 +952,8 @@ module finger_unit
     capture_symbol = lane_captured_symbol[capture_lane];
     capture_bank = lane_captured_bank[capture_lane];
     capture_flags = lane_captured_flags[capture_lane];
-    capture_data = lane_captured_data[finish_lane];
+    for (int a = 0; a < NA; a++)
+      capture_whole[a] = lane_captured_data[finish_lane][a][2*VALUE_BITS-1:0];
   end
 
   assign symbol_lost = |lane_lost;
@@ -960,7 +963,8 @@ module finger_unit
   logic [7:0]               held_symbol;
   logic                     held_lane_bank;
   logic [3:0]               held_flags;
-  logic [NA-1:0][4*VALUE_BITS-1:0] held_data;
+  logic [NA-1:0][2*VALUE_BITS-1:0] held_whole;
+  logic [LANE_BITS-1:0]     held_lane;
   logic [GROUP_BITS:0]      held_group;
   logic                     held_start;
 
@@ -986,7 +990,10 @@ module finger_unit
   // The symbol's few control registers load whenever the combiner is free, so
   // that their enable does not wait for the grant. The data load on a group's
   // finish alone and leave out the drops, whose data the combiner zeroes, so
-  // that the data enables wait on no drop or count logic.
+  // that the data enables wait on no drop or count logic. Only the whole-symbol
+  // sums are held. The early sums are read from their group's own register,
+  // which its next turn rewrites 8 cycles after the finish at the earliest,
+  // after the combiner's last read at GAP cycles.
   always_ff @(posedge clk)
     if (combiner_free) begin
       held_finger <= capture_finger;
@@ -996,8 +1003,10 @@ module finger_unit
     end
 
   always_ff @(posedge clk)
-    if (finishing)
-      held_data <= capture_data;
+    if (finishing) begin
+      held_whole <= capture_whole;
+      held_lane <= finish_lane;
+    end
 
   finger_state_t           seen, kept;
   logic                    start_active, start_bank, start_restart, start_add, start_launch;
@@ -1070,7 +1079,12 @@ module finger_unit
     // z = 2 E - S
     for (int m = 0; m < MACS; m++) begin
       logic [VALUE_BITS-1:0] early_i, early_q, whole_i, whole_q;
-      {early_i, early_q, whole_i, whole_q} = held_zero ? '0 : held_data[MACS * int'(held_group[GROUP_BITS-1:0]) + m];
+      int antenna;
+      antenna = MACS * int'(held_group[GROUP_BITS-1:0]) + m;
+      {early_i, early_q} = lane_captured_data[held_lane][antenna][4*VALUE_BITS-1:2*VALUE_BITS];
+      {whole_i, whole_q} = held_whole[antenna];
+      if (held_zero)
+        {early_i, early_q, whole_i, whole_q} = '0;
       data1[m] <= {(early_i << 1) - whole_i, (early_q << 1) - whole_q};
       pilot1[m] <= {whole_i, whole_q};
     end
@@ -1086,6 +1100,24 @@ module finger_unit
     launch1 <= held_launch;
     epoch1 <= held_epoch;
   end
+
+`ifndef SYNTHESIS
+  logic [NA-1:0][2*VALUE_BITS-1:0] early_taken;
+
+  always_ff @(posedge clk)
+    if (finishing)
+      for (int a = 0; a < NA; a++)
+        early_taken[a] <= lane_captured_data[finish_lane][a][4*VALUE_BITS-1:2*VALUE_BITS];
+
+  always @(posedge clk)
+    for (int m = 0; m < MACS; m++) begin
+      int antenna;
+      antenna = MACS * int'(held_group[GROUP_BITS-1:0]) + m;
+      if (!rst && held && !held_zero
+          && lane_captured_data[held_lane][antenna][4*VALUE_BITS-1:2*VALUE_BITS] != early_taken[antenna])
+        $error("finger_unit: early sums changed in their group before the combiner read them");
+    end
+`endif
 
   // pilot sums per finger and antenna, and the finished ones for the adaptation
   logic [FINGER_BITS_+GROUP_BITS-1:0] pilot_read_address;
@@ -1143,9 +1175,9 @@ module finger_unit
     assign pilot_final_word = '0;
   end
 
-  // the weights leave the block RAM through a fabric register first
-  logic [MACS-1:0][35:0]   weight_late;
-  logic [MACS-1:0][2*VALUE_BITS-1:0] data_wait, data_late;
+  // The weights and data go straight into the DSP blocks' input registers, and
+  // the products come out of their output registers.
+  logic [MACS-1:0][2*VALUE_BITS-1:0] data_wait;
   logic                    valid_wait, first_wait, last_wait, active_wait;
   logic                    valid_late, first_late, last_late, active_late;
   logic [FINGER_BITS_-1:0] finger_wait, finger_late;
@@ -1159,8 +1191,6 @@ module finger_unit
     active_wait <= active1;
     finger_wait <= finger1;
     symbol_wait <= symbol1;
-    weight_late <= weight_word;
-    data_late <= data_wait;
     valid_late <= valid_wait && !rst;
     first_late <= first_wait;
     last_late <= last_wait;
@@ -1174,17 +1204,29 @@ module finger_unit
 
   logic signed [MACS-1:0][PRODUCT_BITS-1:0] product_ii, product_qq, product_iq, product_qi;
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < MACS; m++) begin
-      logic signed [17:0] weight_i, weight_q;
-      logic signed [VALUE_BITS-1:0] value_i, value_q;
-      {weight_q, weight_i} = weight_late[m];
-      {value_i, value_q} = data_late[m];
-      product_ii[m] <= weight_i * value_i;
-      product_qq[m] <= weight_q * value_q;
-      product_iq[m] <= weight_i * value_q;
-      product_qi[m] <= weight_q * value_i;
+  for (genvar m = 0; m < MACS; m++) begin : mac
+    logic signed [17:0] factor_a [4], factor_b [4];
+    logic signed [35:0] factor_p [4];
+
+    always_comb begin
+      logic signed [17:0] weight_i, weight_q, value_i, value_q;
+      {weight_q, weight_i} = weight_word[m];
+      value_i = 18'($signed(data_wait[m][2*VALUE_BITS-1:VALUE_BITS]));
+      value_q = 18'($signed(data_wait[m][VALUE_BITS-1:0]));
+      factor_a = '{weight_i, weight_q, weight_i, weight_q};
+      factor_b = '{value_i, value_q, value_q, value_i};
+      product_ii[m] = PRODUCT_BITS'(factor_p[0]);
+      product_qq[m] = PRODUCT_BITS'(factor_p[1]);
+      product_iq[m] = PRODUCT_BITS'(factor_p[2]);
+      product_qi[m] = PRODUCT_BITS'(factor_p[3]);
     end
+
+    for (genvar k = 0; k < 4; k++) begin : product
+      finger_product u_mult (.clk, .a(factor_a[k]), .b(factor_b[k]), .p(factor_p[k]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     valid2 <= valid_late && !rst;
     first2 <= first_late;
     last2 <= last_late;
@@ -1259,14 +1301,14 @@ module finger_unit
     end
 
   // Operands reach 19 bits (R - G, the rotation factor and -w_q), and no
-  // product or sum of the model reaches 2^37, so the product is kept in 38
-  // bits and the sums in 42.
+  // product or sum of the model reaches 2^37, so the product and the sums are
+  // kept in 38 bits.
   typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_T_I, TO_T_Q, TO_NONE} target_t;
 
   logic signed [19:0] operand_a, operand_b;
   logic signed [37:0] product;
   target_t            product_target, operand_target;
-  logic signed [41:0] sum_i, sum_q, sum_e;
+  logic signed [37:0] sum_i, sum_q, sum_e;
   logic signed [17:0] weight_i, weight_q, out_word;
   logic signed [19:0] u_i, u_q, u_negative, v_i, v_q;
   logic               u_turn;
@@ -1277,7 +1319,10 @@ module finger_unit
   // the shift short; with a floor of 13 it held the unit to 96 MHz. LMS_STEP
   // changes only at a commit, where the specification allows either step.
   // E stays below 2^34 and |G|^2 at most 2^35, so 36 bits hold either.
+  // Below the lower floor the length is never used, so it is found from the
+  // bits above that floor alone.
   localparam int ENERGY_BITS = 36;
+  localparam int LENGTH_FLOOR = ROTATE_FLOOR < PILOT_SHIFT ? ROTATE_FLOOR : PILOT_SHIFT;
 
   logic [5:0] lms_offset;
 
@@ -1333,58 +1378,67 @@ module finger_unit
       operand_target = TO_ENERGY;
   end
 
-  // product, and the antenna, weight and last-product flag that go with it
+  // product, and the last-product flag that goes with it
   logic                       product_last;
-  logic [ANTENNA_BITS:0]      product_antenna, summed_antenna, rounded_antenna;
-  logic signed [17:0]         product_weight_i, product_weight_q, summed_weight_i, summed_weight_q;
-  logic signed [17:0]         rounded_weight_q;
   logic                       summed_last, rounded_last;
+
+  // The antenna and weight of an update's last product are held from its
+  // issue until the Q part's rounding. The next antenna's last product comes
+  // four cycles later at the earliest, in the cycle of the I part's rounding,
+  // so the Q part takes its own copy of both then.
+  logic                       final_issue;
+  logic [ANTENNA_BITS:0]      final_antenna, rounded_antenna;
+  logic signed [17:0]         final_weight_i, final_weight_q, rounded_weight_q;
+
+  assign final_issue = issuing && job_state == JOB_UPDATE && product_step == 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (final_issue)
+      {final_antenna, final_weight_i, final_weight_q} <= {latched_antenna, weight_i, weight_q};
+    rounded_antenna <= final_antenna;
+    rounded_weight_q <= final_weight_q;
+  end
 
   // The 20 x 20 product is split at bit 17 into four partial products, which are
   // registered before they are added, so that no multiplier and adder tree
   // share a cycle. Bits 16 to 0 of the low part are final as they come.
-  logic signed [19:0]    issue_a, issue_b;
   target_t               issue_target, part_target;
   logic                  issue_last, part_last;
-  logic [ANTENNA_BITS:0] issue_antenna, part_antenna;
-  logic signed [17:0]    issue_weight_i, issue_weight_q, part_weight_i, part_weight_q;
   logic signed [35:0]    part_low;
   logic signed [20:0]    part_high_low, part_low_high;
   logic signed [5:0]     part_high;
+  logic signed [17:0]    low_a, low_b, high_a, high_b;
+  logic signed [35:0]    part_full [4];
+
+  // the operand registers are the DSP blocks' inputs
+  assign low_a = {1'b0, operand_a[16:0]};
+  assign low_b = {1'b0, operand_b[16:0]};
+  assign high_a = 18'($signed(operand_a[19:17]));
+  assign high_b = 18'($signed(operand_b[19:17]));
+
+  finger_product u_low (.clk, .a(low_a), .b(low_b), .p(part_full[0]));
+  finger_product u_high_low (.clk, .a(high_a), .b(low_b), .p(part_full[1]));
+  finger_product u_low_high (.clk, .a(low_a), .b(high_b), .p(part_full[2]));
+  finger_product u_high (.clk, .a(high_a), .b(high_b), .p(part_full[3]));
+
+  assign part_low = part_full[0];
+  assign part_high_low = 21'(part_full[1]);
+  assign part_low_high = 21'(part_full[2]);
+  assign part_high = 6'(part_full[3]);
 
   always_ff @(posedge clk) begin
-    issue_a <= operand_a;
-    issue_b <= operand_b;
     issue_target <= rst ? TO_NONE : operand_target;
-    issue_last <= issuing && job_state == JOB_UPDATE && product_step == 3'd3 && !rst;
-    issue_antenna <= latched_antenna;
-    issue_weight_i <= weight_i;
-    issue_weight_q <= weight_q;
+    issue_last <= final_issue && !rst;
 
-    part_low <= $signed({1'b0, issue_a[16:0]}) * $signed({1'b0, issue_b[16:0]});
-    part_high_low <= $signed(issue_a[19:17]) * $signed({1'b0, issue_b[16:0]});
-    part_low_high <= $signed({1'b0, issue_a[16:0]}) * $signed(issue_b[19:17]);
-    part_high <= $signed(issue_a[19:17]) * $signed(issue_b[19:17]);
     part_target <= rst ? TO_NONE : issue_target;
     part_last <= issue_last && !rst;
-    part_antenna <= issue_antenna;
-    part_weight_i <= issue_weight_i;
-    part_weight_q <= issue_weight_q;
 
     product <= {21'({4'd0, part_low[33:17]}) + part_high_low + part_low_high + (21'(part_high) <<< 17),
                 part_low[16:0]};
     product_target <= rst ? TO_NONE : part_target;
     product_last <= part_last && !rst;
-    product_antenna <= part_antenna;
-    product_weight_i <= part_weight_i;
-    product_weight_q <= part_weight_q;
     summed_last <= product_last && !rst;
-    summed_antenna <= product_antenna;
-    summed_weight_i <= product_weight_i;
-    summed_weight_q <= product_weight_q;
     rounded_last <= summed_last && !rst;
-    rounded_antenna <= summed_antenna;
-    rounded_weight_q <= summed_weight_q;
   end
 
   // One rounding shifter serves G (by 16) and both parts of every new weight,
@@ -1392,10 +1446,12 @@ module finger_unit
   // which is w + rnd(x, N); t is clamped to 23 bits, which still saturates.
   // The shift by whole bytes is registered, the rest follows in the next
   // cycle, because yosys maps a one-cycle shifter of this width as a full
-  // multiplexer per bit at about twice the size.
+  // multiplexer per bit at about twice the size. N never passes 38 (a 36-bit
+  // length and an LMS offset of at most 2), so the last byte step takes every
+  // N from 32 on.
   logic               shift_take_q, shift_solve;
   logic [5:0]         shift_amount;
-  logic signed [42:0] shift_wide, shift_coarse;
+  logic signed [38:0] shift_wide, shift_coarse;
   logic [2:0]         shift_fine;
   logic [7:0]         shift_fits;
   logic signed [29:0] shift_rest;
@@ -1408,7 +1464,7 @@ module finger_unit
     shift_solve = job_state == JOB_SOLVE;
     shift_take_q = shift_solve ? job_step == 4'd1 : summed_last;
     shift_amount = shift_solve ? 6'(PILOT_SHIFT) : shift;
-    shift_wide = 43'(shift_take_q ? sum_q : sum_i) <<< 1;
+    shift_wide = 39'(shift_take_q ? sum_q : sum_i) <<< 1;
   end
 
   always_ff @(posedge clk) begin
@@ -1417,8 +1473,7 @@ module finger_unit
       3'd1: shift_coarse <= shift_wide >>> 8;
       3'd2: shift_coarse <= shift_wide >>> 16;
       3'd3: shift_coarse <= shift_wide >>> 24;
-      3'd4: shift_coarse <= shift_wide >>> 32;
-      default: shift_coarse <= shift_wide >>> 40;
+      default: shift_coarse <= shift_wide >>> 32;
     endcase
     shift_fine <= shift_amount[2:0];
   end
@@ -1426,16 +1481,16 @@ module finger_unit
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       shift_fits[k] = 1'b1;
-      for (int b = 22; b < 42; b++)
-        if (b >= 22 + k && shift_coarse[b] != shift_coarse[42])
+      for (int b = 22; b < 38; b++)
+        if (b >= 22 + k && shift_coarse[b] != shift_coarse[38])
           shift_fits[k] = 1'b0;
     end
     shift_rest = shift_coarse[29:0] >>> shift_fine;
-    shift_part = shift_fits[shift_fine] ? shift_rest[22:0] : {shift_coarse[42], {22{!shift_coarse[42]}}};
+    shift_part = shift_fits[shift_fine] ? shift_rest[22:0] : {shift_coarse[38], {22{!shift_coarse[38]}}};
   end
 
   always_comb begin
-    out_base = shift_solve || job_first ? 18'sd0 : rounded_last ? rounded_weight_q : summed_weight_i;
+    out_base = shift_solve || job_first ? 18'sd0 : rounded_last ? rounded_weight_q : final_weight_i;
     out_sum = 24'(({24'(out_base), 1'b1} + 25'(shift_part)) >>> 1);
     out_word = out_sum[23:17] == {7{out_sum[23]}} ? out_sum[17:0] : {out_sum[23], {17{!out_sum[23]}}};
   end
@@ -1457,15 +1512,15 @@ module finger_unit
     if (clear_i)
       sum_i <= '0;
     else if (product_target == TO_G_I || product_target == TO_T_I)
-      sum_i <= sum_i + 42'(product);
+      sum_i <= sum_i + product;
     if (clear_q)
       sum_q <= '0;
     else if (product_target == TO_G_Q || product_target == TO_T_Q)
-      sum_q <= sum_q + 42'(product);
+      sum_q <= sum_q + product;
     if (job_take)
       sum_e <= '0;
     else if (product_target == TO_ENERGY)
-      sum_e <= sum_e + 42'(product);
+      sum_e <= sum_e + product;
   end
 
   assign update_write = rounded_last;
@@ -1594,9 +1649,11 @@ module finger_unit
           if (!(read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA) && !head_valid))
             read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
           // a weight just loaded becomes conj(w) for the rotation, and -u_q
-          // follows; u_q is first used a cycle later, -u_q three cycles later
+          // follows; u_q is first used a cycle later, -u_q three cycles later.
+          // The LMS error's -u_q is formed the same way in the update pass's
+          // first cycle.
           if (u_turn) begin
-            if (job_state == JOB_UPDATE) begin
+            if (job_state == JOB_UPDATE && job_first) begin
               u_q <= -u_q;
               u_negative <= u_q;
             end else
@@ -1639,17 +1696,18 @@ module finger_unit
             4'd1: v_i <= 20'(out_word);
             4'd2: v_q <= 20'(out_word);
             4'd7: begin
-              length = bit_length(41'(sum_e[ENERGY_BITS-1:0]));
+              length = 6'(LENGTH_FLOOR) + bit_length(41'(sum_e[ENERGY_BITS-1:LENGTH_FLOOR]));
               if (job_first) begin
                 v_i <= v_i + v_q;
                 v_q <= v_q - v_i;
-                shift <= (sum_e[ENERGY_BITS-1:ROTATE_FLOOR] == '0 ? 6'(ROTATE_FLOOR) : length)
-                         - 6'(REFERENCE_BITS);
+                shift <= (ROTATE_FLOOR > LENGTH_FLOOR && sum_e[ENERGY_BITS-1:ROTATE_FLOOR] == '0
+                          ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
               end else begin
                 u_i <= 20'(1 << REFERENCE_BITS) - v_i;
                 u_q <= 20'(1 << REFERENCE_BITS) - v_q;
-                u_negative <= v_q - 20'(1 << REFERENCE_BITS);
-                shift <= (sum_e[ENERGY_BITS-1:PILOT_SHIFT] == '0 ? 6'(PILOT_SHIFT) : length) + lms_offset;
+                u_turn <= 1'b1;
+                shift <= (PILOT_SHIFT > LENGTH_FLOOR && sum_e[ENERGY_BITS-1:PILOT_SHIFT] == '0
+                          ? 6'(PILOT_SHIFT) : length) + lms_offset;
               end
               job_state <= JOB_UPDATE;
               job_antenna <= '0;
@@ -1772,7 +1830,9 @@ module finger_unit
     end
   end
 
-  // User sums by slot: read, add, write back; a sent slot is cleared. The read
+  // User sums by slot: read, add, write back; a sent slot is cleared. An
+  // entry is cleared to 2^9 rather than zero, so that the soft symbol's
+  // rounding is a plain shift, and no sum comes near the 36-bit limit. The read
   // is registered once more in the fabric, so a write two cycles before the
   // add can be missing from it. Two adds to one entry are at least GAP cycles
   // apart and a send never meets an add on its entry, so that write is
@@ -1787,6 +1847,7 @@ module finger_unit
   localparam int SUM_PARTS = SUM_DEPTH <= 256 ? 2 : 1;
   localparam int SUM_WORD = 2 * SUM_BITS / SUM_PARTS;
   localparam int WORD_ADDRESS = SUM_ADDRESS + SUM_PARTS - 1;
+  localparam logic [SUM_BITS-1:0] SUM_BIAS = SUM_BITS'(1) << (SYMBOL_SHIFT - 1);
 
   function automatic logic [WORD_ADDRESS-1:0] word_address(logic [SUM_ADDRESS-1:0] entry, logic part);
     return WORD_ADDRESS'({entry, part} >> (2 - SUM_PARTS));
@@ -1819,7 +1880,7 @@ module finger_unit
     due_user = USER_BITS'(round_now[3:0] >> (4 - USER_BITS));
     send_due = running && position == 4'd0 && user_valid[due_user]
                && (USERS == 16 || !round_now[0]);
-    due_slot_round = round_now - 31'(chip_offset[due_user][3:0]);
+    due_slot_round = round_now - {27'(LATENCY), chip_offset[due_user][3:0]};
   end
 
   assign sum_read_address = valid3 ? {user3, symbol3[SLOT_BITS-1:0]}
@@ -1859,7 +1920,7 @@ module finger_unit
       if (send_due) begin
         send_pending <= 1'b1;
         send_user <= due_user;
-        send_slot <= 27'(due_slot_round >> 4) - 27'(LATENCY);
+        send_slot <= 27'(due_slot_round >> 4);
       end else if (send_start)
         send_pending <= 1'b0;
       add4 <= second ? add4 : valid3;
@@ -1895,7 +1956,7 @@ module finger_unit
       sum_now = written_data[1];
     sum_write = !sweep_done || add5 || send5;
     sum_write_address = !sweep_done ? sweep_address : word_address(address5, part5);
-    sum_write_data = '0;
+    sum_write_data = {(2 / SUM_PARTS){SUM_BIAS}};
     if (sweep_done && add5)
       for (int k = 0; k < 2 / SUM_PARTS; k++)
         sum_write_data[SUM_BITS * k +: SUM_BITS] = SUM_BITS'($signed(sum_now[SUM_BITS * k +: SUM_BITS])
@@ -1906,15 +1967,13 @@ module finger_unit
     if (sum_write)
       sums[sum_write_address] <= sum_write_data;
 
-  // soft symbol: sat16((sum + 2^12) >>> 13)
+  // soft symbol: sat16((sum + 2^9) >>> 10), the 2^9 already in the entry
   function automatic logic [15:0] soft_round(logic signed [SUM_BITS-1:0] sum);
-    logic signed [SUM_BITS-SYMBOL_SHIFT+1:0] upper;
-    logic signed [SUM_BITS-SYMBOL_SHIFT:0] rounded;
-    upper = (SUM_BITS-SYMBOL_SHIFT+2)'($signed(sum[SUM_BITS-1:SYMBOL_SHIFT-1])) + (SUM_BITS-SYMBOL_SHIFT+2)'(1);
-    rounded = upper[SUM_BITS-SYMBOL_SHIFT+1:1];
-    if (rounded[SUM_BITS-SYMBOL_SHIFT:15] == {(SUM_BITS-SYMBOL_SHIFT-14){rounded[15]}})
+    logic signed [SUM_BITS-SYMBOL_SHIFT-1:0] rounded;
+    rounded = sum[SUM_BITS-1:SYMBOL_SHIFT];
+    if (rounded[SUM_BITS-SYMBOL_SHIFT-1:15] == {(SUM_BITS-SYMBOL_SHIFT-15){rounded[15]}})
       return rounded[15:0];
-    return {rounded[SUM_BITS-SYMBOL_SHIFT], {15{!rounded[SUM_BITS-SYMBOL_SHIFT]}}};
+    return {rounded[SUM_BITS-SYMBOL_SHIFT-1], {15{!rounded[SUM_BITS-SYMBOL_SHIFT-1]}}};
   endfunction
 
   logic                  send6;
@@ -1934,5 +1993,29 @@ module finger_unit
     soft_i <= soft_round($signed(sent_sum[2*SUM_BITS-1:SUM_BITS]));
     soft_q <= soft_round($signed(sent_sum[SUM_BITS-1:0]));
   end
+
+endmodule
+
+// Signed 18 x 18 product through a DSP block's input and output registers.
+// Simulation models the registers here, so that the unit builds without the
+// crossbar's files.
+module finger_product (
+  input  logic               clk,
+  input  logic signed [17:0] a,
+  input  logic signed [17:0] b,
+  output logic signed [35:0] p
+);
+
+`ifdef SYNTHESIS
+  xbar_mult u_mult (.clk, .a, .b, .p);
+`else
+  logic signed [17:0] a_q, b_q;
+
+  always_ff @(posedge clk) begin
+    a_q <= a;
+    b_q <= b;
+    p <= a_q * b_q;
+  end
+`endif
 
 endmodule
