@@ -85,12 +85,15 @@ $(BUILD)/synth/shell/.stamp: FORCE
 # yet (README), so the full-chip netlist is built without them unless
 # FINGER_BANK=1; simulation always has the bank.
 FINGER_BANK ?= 0
+# Fewer FINGER_UNITS leave units out of the bank, only to probe how much of
+# the device routes (runs/2026-12-23-bank-capacity.md).
+FINGER_UNITS ?= 4
 
 $(BUILD)/synth/$(VARIANT)/core.stamp: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) flow/cached.py --stamp $@ --inputs $(RTL_SOURCES) $(RTL_INCLUDES) flow/synth.tcl \
 	  --outputs $(@D)/stps_core.json -- \
-	  "TOP=stps_core VARIANT=$(VARIANT) PARAMS=FINGER_BANK=$(FINGER_BANK) OUT=$(@D)/stps_core yosys -q -l $(@D)/core.log -c flow/synth.tcl"
+	  "TOP=stps_core VARIANT=$(VARIANT) PARAMS=\"FINGER_BANK=$(FINGER_BANK) FINGER_UNITS=$(FINGER_UNITS)\" OUT=$(@D)/stps_core yosys -q -l $(@D)/core.log -c flow/synth.tcl"
 
 # The core's carry chains in the stitched netlist are rewritten so that
 # nextpnr adds no feed-in or feed-out cells to them (flow/carry_chains.py),

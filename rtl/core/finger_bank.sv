@@ -8,6 +8,7 @@ module finger_bank
   import stps_pkg::*;
 #(
   parameter int VARIANT = VARIANT_A,
+  parameter int UNITS_BUILT = 4,
   localparam int USERS = users(VARIANT)
 ) (
   input  logic                   clk_core,
@@ -115,6 +116,19 @@ module finger_bank
   assign word_ready = &unit_sample_ready;
 
   for (genvar k = 0; k < 4; k++) begin : unit
+    // Units past UNITS_BUILT are left out only for the capacity probe of the
+    // full-size flow (FINGER_UNITS), which is never simulated.
+    if (k >= UNITS_BUILT) begin : g_left_out
+      assign unit_sample_ready[k] = 1'b1;
+      assign unit_record_ready[k] = 1'b1;
+      assign unit_soft_valid[k] = 1'b0;
+      assign unit_soft_user[k] = '0;
+      assign unit_soft_slot[k] = '0;
+      assign unit_soft_i[k] = '0;
+      assign unit_soft_q[k] = '0;
+      assign unit_gap[k] = 1'b0;
+      assign unit_lost[k] = 1'b0;
+    end else begin : g_built
     finger_unit #(
       .VARIANT (VARIANT),
       .UNIT    (k)
@@ -141,6 +155,7 @@ module finger_bank
       .sample_gap   (unit_gap[k]),
       .symbol_lost  (unit_lost[k])
     );
+    end
 
     assign unit_soft_value[k] = {unit_soft_i[k], unit_soft_q[k]};
   end

@@ -11,6 +11,7 @@ module stps_core
   // 0 leaves the finger bank out of a full-chip netlist until its units fit
   // the device; simulation always builds it
   parameter bit FINGER_BANK = 1'b1,
+  parameter int FINGER_UNITS = 4,
   localparam int USERS = users(VARIANT),
   localparam int NU = users_per_engine(VARIANT)
 ) (
@@ -345,7 +346,8 @@ module stps_core
     // The eight filters run in step, so the first one's strobe and time stand
     // for all of them.
     finger_bank #(
-      .VARIANT (VARIANT)
+      .VARIANT     (VARIANT),
+      .UNITS_BUILT (FINGER_UNITS)
     ) fingers (
       .clk_core        (clk_core),
       .rst_core        (rst_core[1]),
