@@ -115,20 +115,7 @@ module finger_bank
 
   assign word_ready = &unit_sample_ready;
 
-  for (genvar k = 0; k < 4; k++) begin : unit
-    // Units past UNITS_BUILT are left out only for the capacity probe of the
-    // full-size flow (FINGER_UNITS), which is never simulated.
-    if (k >= UNITS_BUILT) begin : g_left_out
-      assign unit_sample_ready[k] = 1'b1;
-      assign unit_record_ready[k] = 1'b1;
-      assign unit_soft_valid[k] = 1'b0;
-      assign unit_soft_user[k] = '0;
-      assign unit_soft_slot[k] = '0;
-      assign unit_soft_i[k] = '0;
-      assign unit_soft_q[k] = '0;
-      assign unit_gap[k] = 1'b0;
-      assign unit_lost[k] = 1'b0;
-    end else begin : g_built
+  for (genvar k = 0; k < UNITS_BUILT; k++) begin : unit
     finger_unit #(
       .VARIANT (VARIANT),
       .UNIT    (k)
@@ -155,9 +142,23 @@ module finger_bank
       .sample_gap   (unit_gap[k]),
       .symbol_lost  (unit_lost[k])
     );
-    end
 
     assign unit_soft_value[k] = {unit_soft_i[k], unit_soft_q[k]};
+  end
+
+  // Units past UNITS_BUILT are left out only for the capacity probe of the
+  // full-size flow (FINGER_UNITS), which is never simulated.
+  for (genvar k = UNITS_BUILT; k < 4; k++) begin : left_out
+    assign unit_sample_ready[k] = 1'b1;
+    assign unit_record_ready[k] = 1'b1;
+    assign unit_soft_valid[k] = 1'b0;
+    assign unit_soft_user[k] = '0;
+    assign unit_soft_slot[k] = '0;
+    assign unit_soft_i[k] = '0;
+    assign unit_soft_q[k] = '0;
+    assign unit_gap[k] = 1'b0;
+    assign unit_lost[k] = 1'b0;
+    assign unit_soft_value[k] = '0;
   end
 
   // blocks
