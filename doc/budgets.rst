@@ -887,6 +887,7 @@ four 32-bit chip sums of every finger-antenna in 32 kbit of distributed RAM.
 The back (combiner, finger state, pilot sums, adaptation, weight copies and
 user sums) was narrowed to the exact widths of the model's arithmetic, with
 one shared rounding shifter, three 42-bit sums instead of six 48-bit ones
+(38 bits since bc07a8a)
 and both antennas of a group in one pilot-sum word
 (``runs/2026-12-22-finger-front.md``, ``runs/2026-12-22-finger-back.md``).
 The finger samples were then narrowed from 10 to 7 bits, with the despreads,

@@ -1223,7 +1223,7 @@ block RAM straight into ``u`` and is turned into ``conj(w)``, or gets its
 products per antenna, one per cycle, with the next antenna's weight and sum
 read while the products of this one go out. The first job of an assignment
 leaves ``E`` out and puts ``|G|^2`` in its place. The three sums (``G`` or the
-new weight's parts, and ``E``) are 42 bits, which holds every value of the
+new weight's parts, and ``E``) are 38 bits, which holds every value of the
 model, and each is cleared through its flip-flops' reset once it has been
 read. ``G`` and every new weight are rounded on one shifter, which forms
 ``t = 2x >>> N`` and then ``(2w + 1 + t) >>> 1``, that is ``w + rnd(x, N)``,

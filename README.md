@@ -76,25 +76,21 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from run b10 of
-`runs/2026-12-23-full-bank-b10.md`: the builds without the finger bank on
-the flow of 92c5c4d and those with it on the flow of 0f52b9a, both with the
-RTL of c1eefc3 and the shell placement of 0a32c7a, two seeds per build. Run
-b11 in the same record repeats the builds without the bank on 861a19c. The
-unit tables come from `make units` started at 92c5c4d (A) and 6e4a822 (B),
-both on the RTL of c1eefc3. The top-level cases were run by `.ci/run` on a
-clean clone of b1e35c4 (51 of 51 pass, 21 minutes on a machine that was also
-routing), and the full-length runs of A and B on 3c390ac, whose RTL differs
-from 60981d0 only in the memory style of one RAM of B's finger unit, which
-simulation does not see. The later RTL commits d23d6f0, 3f2a989 and 861a19c
-make one lane pick and one rounding function serve two places each and give
-each chip filter its own copy of the filter shift, without a change of
-behaviour. They pass the unit benches and `.ci/run`, and the full-length
-runs were not repeated on them. The same holds for 00dad55, aaee453 and
-df7238f, which keep the engines' and filters' own registers, register the
-steering copy and the allocator's free slot: all 51 top-level case runs pass
-(`tb/top/run_all.sh`), as do `make unit-engine_front`, `unit-engine_back` and
-`unit-detect`, but they have not been routed at full size.
+The full-size figures below come from run b12 of
+`runs/2026-12-23-full-b12.md` (ae4fdb9, without the finger bank, on the
+shell placement made at ac2857d, two seeds per variant) and, for the finger
+bank, from the pack and capacity probe of `runs/2026-12-23-bank-capacity.md`
+(ac2857d and a6fe9a9). The unit tables come from `make units` started at
+92c5c4d (A) and 6e4a822 (B), both on the RTL of c1eefc3. Since then the
+finger unit has been trimmed (bc07a8a, 194 LUT4 and 789 flip-flops fewer a
+unit of A, `runs/2026-12-23-bank-capacity.md`), the allocator has grown by
+36 LUT4 (df7238f) and the shell's units were timed alone again
+(`runs/2026-12-23-shell-paths.md`); the tables were not measured again. The
+top-level cases were run by `.ci/run` on a clean clone of ac2857d (51 of 51
+pass; that run failed only on the bank bench's build, mended in f90e12d),
+and the full-length runs of A and B on 3c390ac. The later RTL changes,
+from d23d6f0 to bc07a8a, keep the behaviour: they pass the unit benches and
+the 51 top-level cases, and the full-length runs were not repeated on them.
 Rows that name another commit or run come from it.
 
 ### Met
@@ -103,11 +99,11 @@ Rows that name another commit or run come from it.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place` (`make full`, runs b9 and b10 on two
-  seeds each, b7 on four). Routed in b10, A takes 48,864 LUT4 cells (58%,
-  carry and distributed RAM included), 33,365 flip-flops (40%), 123 EBR and
-  96 multipliers, and B 48,169 LUT4 cells, 33,298 flip-flops, 124 EBR and 60
-  multipliers. These builds leave out the finger bank (see Open).
+  bound to `constraints/shell.place` (`make full`, runs b9, b10 and b12 on
+  two seeds each, b7 on four). Routed in b12, A takes 49,129 LUT4 cells
+  (59%, carry and distributed RAM included), 33,972 flip-flops (41%), 123 EBR
+  and 96 multipliers, and B 48,957 LUT4 cells, 33,906 flip-flops, 124 EBR
+  and 60 multipliers. These builds leave out the finger bank (see Open).
 - The core's carry chains are rewritten after synthesis so that nextpnr adds
   no feed-in or feed-out cell to them, which had cost four LUT cells on every
   one of about 1,700 chains. The rewrite is proven equivalent by SAT in every
@@ -119,13 +115,13 @@ Rows that name another commit or run come from it.
   (92%), and the builds without the bank from 64% to 58%
   (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7, b8, b9 and b10.
-  `clk_sys` meets 125 MHz on three seeds of four in b9 (123.79 to 132.29 MHz)
-  and two of four in b10 (120.60 to 127.45 MHz).
+  clock meet their goals on every routed seed of b7, b8, b9, b10 and b12.
+  `clk_sys` meets 125 MHz on three seeds of four in b12 (130.48 to
+  135.19 MHz, 118.09 MHz on the fourth).
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
-- The release check passes: the routed seed 1 of A and of B in b9 have all
-  12,722 shell cells (global buffers included) on the same sites
+- The release check passes: the routed seed 1 of A and of B in b12 have all
+  13,042 shell cells (global buffers included) on the same sites
   (`flow/check_shell.py`), and the check fails on its planted fixtures
   (`make shell-check-test`).
 - The search path and the finger bank run end to end at full width in the
@@ -210,21 +206,21 @@ Rows that name another commit or run come from it.
 
 ### Open
 
-- `clk_core` misses 120 MHz on every routed seed: 95.60 to 106.25 MHz in
-  b10, 94.21 to 104.50 MHz in b11 (861a19c) and 98.75 to 110.44 MHz in b9.
-  `clk_sys` misses 125 MHz on two seeds of four in b10 (120.60 and
-  123.40 MHz) and three of four in b11 (98.84 to 124.12 MHz). The causes of
-  each seed's worst path are in the run record.
+- `clk_core` misses 120 MHz on every routed seed: 116.81, 90.23, 106.09
+  and 104.12 MHz in b12, 94.21 to 104.50 MHz in b11. `clk_sys` misses
+  125 MHz on one seed of four in b12 (118.09 MHz). The causes of each seed's
+  worst path are in the run record.
 - The finger bank is in the simulated design and both variants pass the pack
-  check with it, but it is in no routed build. With the carry-chain rewrite
-  the whole design of A packs at 75,454 LUT4 cells (90%) and 185 EBR, and B
-  at 77,559 (92%) and 204 EBR. A and B with the bank placed legally (the
-  static placer did not legalise A in 50 minutes), but router2 stalled on
-  every seed at 74,200 to 100,785 overused wires and rose again, and was
-  stopped at iteration 4 to 6 (run b10, `runs/2026-12-23-full-bank-b10.md`;
-  b9 stalled at 109,137 and more). `make full` therefore still synthesizes
-  the core with `FINGER_BANK=0`. The bank takes 24,279 LUT4 in A against
-  its row of 11,000.
+  check with it, but it is in no routed build. The whole design of A packs
+  at 74,816 LUT4 cells (89%) and 185 EBR with it, and B at 76,945 (91%) and
+  204 EBR (ac2857d). Router2 stalled on every seed of b9 and b10, and a
+  probe with two and three of A's four finger units shows that this design
+  does not route at 75% of the LUT cells and does at 58%
+  (`runs/2026-12-23-bank-capacity.md`), so the whole design with the bank
+  must lose about 16,000 LUT cells, about two thirds of what the bank takes.
+  That needs the plan's rows for the bank (11,000 LUT4) and the correlator,
+  not trims. `make full` therefore still synthesizes the core with
+  `FINGER_BANK=0`.
 - Seven of the nine budget rows are exceeded in A and six in B, each by the
   causes in `doc/budgets.rst`, and every unit meets its goal alone on four
   seeds of four in both variants. The budget rows are not raised. Units of A
@@ -268,11 +264,11 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz at full size | Routed at 95.60 to 106.25 MHz on the four seeds of b10 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 (`runs/2026-12-23-full-routed.md`), 91.74 to 98.90 MHz in b8 and 87.47 to 98.05 MHz in b7. Four rounds of fixes have mended each named path (register stages before the first routed builds, the payload and commit registers of c161572, the resets of 26ad5dc, and in 1e44a60 the snapshot hold, the capture FIFO's full flag, the chip filters' resets and delay line and the sequencer's search start), and the paths are gone. In b8, b9 and b10 every seed ends in a different unit (in b10 the alignment reader behind the receive buffer's unregistered block RAM on two seeds, the filter shift's fanout to the eight chip filters and the finger allocator's slot decision), mostly in routing between units far apart, so the clock is limited by the spread of the design over the die rather than by one structure. 861a19c gives each chip filter its own copy of the filter shift. c7e6f81 registers the receive buffer's read beside its block RAM and 4606ea2 takes the capture FIFO's write enable from registered flags, which mends the alignment reader's paths of b10 and the snapshot's of b11 alone (`runs/2026-12-23-shell-paths.md`), but both change the shell, and a new shell placement and routed build have not been run on them. The three core paths of b10 and b11 that remained are mended but not yet routed at full size: 00dad55 keeps each engine's and chip filter's own copies of the registers that Yosys had merged (155 cells of one unit drove another copy in A, none now, and `make synth` without the finger bank fails on any), aaee453 registers the steering copy between its two block RAMs, and df7238f takes the allocator's slot enables from a registered free slot. |
+| `clk_core` below 120 MHz at full size | Routed at 116.81, 90.23, 106.09 and 104.12 MHz on the four seeds of b12 (`runs/2026-12-23-full-b12.md`), 95.60 to 106.25 MHz in b10, 94.21 to 104.50 MHz in b11 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 and 87.47 to 98.05 MHz in b7. Five rounds of fixes have mended each named path, the last in b12: each engine's and chip filter's own copies of the registers Yosys had merged (00dad55, 155 cells of one unit had driven another copy in A, and `make synth` without the finger bank now fails on any), the registered steering copy (aaee453), the allocator's registered free slot (df7238f), the receive buffer's read stage (c7e6f81) and the capture FIFO's push flags (4606ea2). Every seed of b12 again ends in another place, mostly in routing between cells far apart: the core reset from the shell to the detector (10.33 ns of routing on A seed 2), the detector's report into the report slice, the snapshot's `words_left` into the capture FIFO's data select and a correlator operand copy into its lane accumulators. |
 | Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 69 cells of one unit driving another copy in the core of A: engine 1's steering detector address into engine 0's detector copy, one finger unit's `lms_offset` into another, the units' code loader state, and the sample writer and round state (`writing`, `variant`, `prime_state`, `ahead`) of every unit into the others' sample holding registers. The last group is the bank's shared sample ready, an AND over the four units, and is by design. Keeping the other registers was not finished, so `make synth` runs the check only without the bank. |
-| `clk_sys` below 125 MHz on some seeds | 120.60 and 123.40 MHz on A seed 1 and B seed 1 of b10 (127.03 and 127.45 MHz on the other two), 98.84, 113.03 and 124.12 MHz on three seeds of b11 and 123.79 to 132.29 MHz in b9. The worst `clk_sys` paths run between the Ethernet unit's hand-offs, its FIFOs and the register bridge with 6.3 to 7.5 ns of routing, and on b11 A seed 1 the `clk_sys` reset took 9.44 ns from its synchronizer to the Ethernet unit. 372a9a5 registers the empty flag of every FIFO read on `clk_sys`, and 9c011df gives the Ethernet unit local copies of the `clk_sys` reset and the register bridge a failed-answer flag in place of the reset pins of its answer flops. Alone, `eth_unit` then reaches 176.96 to 189.07 MHz against 168.69 to 190.22 MHz, with none of these paths left (`runs/2026-12-23-shell-paths.md`), but the shell needs a new placement before a routed build shows the effect. |
-| Finger bank not in a routed build | Three attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 A and B placed legally with the heap placer and B with the static one, but router2 stalled at 74,200 to 100,785 overused wires by iteration 4 to 6 and rose again (`runs/2026-12-23-full-bank-b10.md`). Earlier, three reworks of the units (the block-RAM front and narrowed back, the 7-bit samples, the folded memories) had taken A from 145% of the device's LUT cells to 96%. The bank still takes 24,279 LUT4 in A against its row of 11,000, and the correlator 26,450 against 20,000, so the design needs several thousand LUT cells fewer before a route can be expected. The largest parts measured are the finger unit's adaptation with its operand fetch (about 1,400 LUT4 a unit, estimated from a profile of its gates before LUT mapping), the correlator's operand selects (5 LUT4 a lane, 3,840 in both engines) and its store's bank write multiplexers (2,496 LUT4 an engine), none of which the carry cells could absorb. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
-| Finger unit over its budget share | One unit of A takes 5,415 LUT4, 4,925 flip-flops, 15 EBR and 12 multipliers (B 6,083, 5,137, 19, 12) at 836c6a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4), and the whole bank of A 23,352 LUT4, 21,304 flip-flops, 62 EBR and 48 multipliers against 11,000, 8,000, 24 and 16. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes a 384-bit symbol on two multiplier lanes, and the adaptation with its pilot sums took about 1,900 LUT4 and four multipliers before the narrowing (ac68ec3), its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
+| `clk_sys` below 125 MHz on some seeds | Met on three seeds of four in b12 (130.48 to 135.19 MHz), missed at 118.09 MHz on B seed 2, where a local copy of the Ethernet unit's receive reset takes 6.74 ns of routing through the request FIFO's read enable into its registered empty flag (`runs/2026-12-23-full-b12.md`). In b11 one seed of four met. 372a9a5 registered the empty flag of every FIFO read on `clk_sys` and 9c011df gave the Ethernet unit local reset copies and the register bridge a failed-answer flag (`runs/2026-12-23-shell-paths.md`). The response FIFO still has a combinational full flag, which ends the met seeds' worst paths. |
+| Finger bank not in a routed build | Four attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
+| Finger unit over its budget share | One unit of A takes 5,206 LUT4, 4,136 flip-flops, 15 EBR and 12 multipliers (B 5,805, 4,440, 19, 12) at bc07a8a, against a quarter of the bank's row (2,750, 2,000, 6 and 4); the trims of this round took 194 LUT4 and 789 flip-flops off a unit of A (`runs/2026-12-23-bank-capacity.md`). Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums takes about 1,860 LUT4 and four multipliers, its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
