@@ -747,6 +747,18 @@ budget aims at (``runs/2026-12-23-full-routed.md``). The carry-chain rewrite
 without the bank to 58%, and the bank still does not route
 (``runs/2026-12-23-full-bank-b10.md``).
 
+How full the device may be was then measured rather than assumed. Built
+with two of its four finger units, A fills 75% of the LUT cells and 53% of
+the flip-flops, and router2 on the static placement came down to 2,937
+overused wires and then rose again. With three units (83%) it stalled at
+23,783. The design without the bank routes at 58%
+(``runs/2026-12-23-bank-capacity.md``). The congestion is spread over the
+whole die, so the limit lies between 58% and 75%, and the two thirds that
+this budget aims at stands. The whole design with the bank (74,816 LUT
+cells in A at ac2857d) must therefore lose about 16,000 cells, which the
+bank's row of 11,000 LUT4 and the correlator's of 20,000 would roughly
+give.
+
 Timing margins
 --------------
 
