@@ -309,11 +309,23 @@ module stps_core
     .out_data  ({dump_last, dump_data})
   );
 
+  // The detector takes its reset through a register of its own, because the
+  // shared copy from the clock block reached its flip-flops across the die.
+  // It enters and leaves reset a cycle after the units around it. Whatever it
+  // sends in that first cycle meets units already in reset and is dropped (the
+  // grid pages take a cycle-late copy too), and after the release no grid can
+  // reach it before a commit.
+  logic detector_rst = 1'b1;
+
+  (* keep *)
+  always_ff @(posedge clk_core)
+    detector_rst <= rst_core[1];
+
   path_detector #(
     .VARIANT (VARIANT)
   ) detector (
     .clk              (clk_core),
-    .rst              (rst_core[1]),
+    .rst              (detector_rst),
     .grid_ready       (grid_ready),
     .grid_desc        (grid_desc),
     .grid_release     (grid_release),
