@@ -620,6 +620,11 @@ module path_detector
     .record_valid, .record_ready, .record
   );
 
+  // The report's word select is registered here before the stream leaves,
+  // because its source register reached the report slice across the die.
+  logic        source_valid, source_ready, source_last;
+  logic [31:0] source_data;
+
   report_tx #(.VARIANT(VARIANT)) u_report (
     .clk, .rst,
     .start(report_start),
@@ -642,7 +647,20 @@ module path_detector
     .peak_delay(table_entry.delay),
     .peak_beam(table_entry.beam),
     .peak_power(table_entry.value),
-    .report_valid, .report_ready, .report_data, .report_last
+    .report_valid(source_valid),
+    .report_ready(source_ready),
+    .report_data(source_data),
+    .report_last(source_last)
+  );
+
+  stream_slice #(.WIDTH(33)) report_stage (
+    .clk, .rst,
+    .in_valid  (source_valid),
+    .in_ready  (source_ready),
+    .in_data   ({source_last, source_data}),
+    .out_valid (report_valid),
+    .out_ready (report_ready),
+    .out_data  ({report_last, report_data})
   );
 
   dump_tx #(.VARIANT(VARIANT)) u_dump (

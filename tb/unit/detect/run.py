@@ -19,7 +19,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from stps import detect, eth, params  # noqa: E402
 
-RTL = ["rtl/pkg/stps_pkg.sv", "rtl/lib/ebr_sdp.sv", "rtl/core/report_tx.sv", "rtl/core/dump_tx.sv",
+RTL = ["rtl/pkg/stps_pkg.sv", "rtl/lib/ebr_sdp.sv", "rtl/lib/stream_slice.sv", "rtl/core/report_tx.sv", "rtl/core/dump_tx.sv",
        "rtl/core/finger_alloc.sv", "rtl/core/path_detector.sv"]
 CELLS = 8192
 WORD_MAX = (1 << 32) - 1
