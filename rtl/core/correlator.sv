@@ -235,16 +235,19 @@ module correlator
   // u = I + Q and v = Q - I, the two operands of every chip value
   // They are formed straight from the window, which the slot's extra cycle of
   // delay allows. Lanes d and d + 16 share a store bank and are placed by it,
-  // so a slot keeps one copy for the lane pairs of banks 0 to 7 (lanes 0 to 7
-  // and 16 to 23) and one for those of banks 8 to 15.
+  // so a slot keeps one copy for each group of four banks: banks 0 to 3 feed
+  // lanes 0 to 3 and 16 to 19, banks 12 to 15 only lanes 12 to 15. With two
+  // copies a slot, one operand bit fed 16 lane adders spread over eight banks.
+  localparam int COPIES = 4;
+
   function automatic int operand_copy(int q);
-    return (2 * q) % BANKS < BANKS / 2 ? 0 : 1;
+    return (2 * q) % BANKS / (BANKS / COPIES);
   endfunction
 
-  logic [SLOTS-1:0][1:0][1:0][OP_BITS-1:0] sum_uv, diff_uv;
+  logic [SLOTS-1:0][COPIES-1:0][1:0][OP_BITS-1:0] sum_uv, diff_uv;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_operands
-    for (genvar c = 0; c < 2; c++) begin : g_copy
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
       (* keep *)
       always_ff @(posedge clk)
         for (int p = 0; p < 2; p++) begin
