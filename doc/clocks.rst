@@ -64,7 +64,11 @@ across the die at 120 MHz. Its last stage is therefore built five times: one
 copy for the shell (alignment reader and Ethernet bridge side), one for the
 core registers, one for the chip filters, sample buffers and detector, and one
 for each engine. The copies are asserted and released on the same edges, so
-the units leave reset together.
+the units leave reset together. The chip filters and the detector take one
+more register of their own from their copy, and the engines' grid pages
+another, so they enter and leave reset a cycle later. What they send in that
+cycle reaches units that are still in reset, and no grid can reach the
+detector before a commit after the release.
 
 ==============  =========================================================
 reset           sources

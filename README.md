@@ -198,8 +198,10 @@ Rows that name another commit or run come from it.
 - Worst user refresh in the model's schedule with every user active: 16.98 ms
   in A and 33.91 ms in B, inside 20 ms and 40 ms (`doc/budgets.rst`).
 - The power and grid stage and the SDRAM snapshot controller are within
-  their budget rows (`doc/budgets.rst`). The detector meets 160 MHz alone on
-  four seeds in A and three in B (`runs/2026-12-22-detector-timing.md`).
+  their budget rows (`doc/budgets.rst`). The detector met 160 MHz alone on
+  four seeds in A and three in B (`runs/2026-12-22-detector-timing.md`),
+  before e915684 registered its report stream, after which A reached 156.64
+  and 161.50 MHz on two seeds (see Known issues).
 - The transmitter loses no word of a source that is flushed at any offset of
   its frame, and its bench fails on the former transmitter (`tb_mac_tx` of
   `make unit-eth`, `runs/2026-12-22-timing-round4.md`).
