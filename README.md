@@ -284,7 +284,7 @@ Rows that name another commit or run come from it.
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine and the 16 bank write multiplexers 2,496 LUT4, which is the whole row before the sequencer (`doc/budgets.rst`). The row is not raised. |
-| Detector over its row | 2,577 LUT4 and 1,764 flip-flops against 2,000 and 1,500: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), and the crossing registers to the engines (`runs/2026-12-22-detector-timing.md`). Alone it meets 160 MHz on four seeds in A and three of four in B (169.7 MHz worst met, one B seed under). |
+| Detector over its row | 2,577 LUT4 and 1,764 flip-flops against 2,000 and 1,500: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), and the crossing registers to the engines (`runs/2026-12-22-detector-timing.md`). Alone it meets 160 MHz on four seeds in A and three of four in B (169.7 MHz worst met, one B seed under). With the report stream registered at its source (e915684, to shorten the routed path of b12 A seed 1), A alone reached 156.64 and 161.50 MHz on seeds 1 and 2: the peak table read now ends at a register inside the unit, where it used to end at an output port. A second read port on the peak table for the report was not built. |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |
