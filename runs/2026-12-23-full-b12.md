@@ -33,7 +33,7 @@ seed now:
 |---|---|---|---|---|
 | A 1 | `clk_core` | 8.56 ns (7.25) | detector report `source` | report slice `out_data` |
 | A 2 | `clk_core` | 11.08 ns (10.33) | shell `rst_core_unit` | detector `profile_write` |
-| B 1 | `clk_core` | 9.43 ns (8.31) | snapshot `words_left` | capture FIFO block RAM (data) |
+| B 1 | `clk_core` | 9.43 ns (8.31) | snapshot `words_left` | capture FIFO block RAM (data, through the word select) |
 | B 2 | `clk_core` | 9.60 ns (8.01) | correlator `sum_uv` copy | lane accumulator `acc_re` |
 | A 1 | `clk_sys` (met) | 7.40 ns (5.74) | response FIFO `read_gray_sync` | `commit_gray` |
 | B 2 | `clk_sys` | 8.47 ns (6.74) | Ethernet `rst_receive` copy | request FIFO `empty_q` |
@@ -41,6 +41,7 @@ seed now:
 Each is routing between cells placed far apart. The core reset of A seed 2
 reaches the detector straight from the shell, where the detector has no
 local copy. The capture FIFO's push flags took `words_left` out of its write
-enable, but the data select still compares it. The response FIFO has no
+enable, but the snapshot's 6:1 word select still decodes it in one LUT that
+drives all 32 data bits of the FIFO's block RAM. The response FIFO has no
 registered full flag. None of these was changed after this run. The
 placement picture of A seed 1 is `runs/2026-12-23-full-b12-A-placement.png`.
