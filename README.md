@@ -76,9 +76,9 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from run b12 of
-`runs/2026-12-23-full-b12.md` (ae4fdb9, without the finger bank, on the
-shell placement made at ac2857d, two seeds per variant) and, for the finger
+The full-size figures below come from runs b12 and b13 of
+`runs/2026-12-23-full-b12.md` (ae4fdb9 and 3880559, without the finger bank,
+on the shell placement made at ac2857d, two seeds per variant) and, for the finger
 bank, from the pack and capacity probe of `runs/2026-12-23-bank-capacity.md`
 (ac2857d and a6fe9a9). The unit tables come from `make units` started at
 92c5c4d (A) and 6e4a822 (B), both on the RTL of c1eefc3. Since then the
@@ -86,8 +86,9 @@ finger unit has been trimmed (bc07a8a, 194 LUT4 and 789 flip-flops fewer a
 unit of A, `runs/2026-12-23-bank-capacity.md`), the allocator has grown by
 36 LUT4 (df7238f) and the shell's units were timed alone again
 (`runs/2026-12-23-shell-paths.md`); the tables were not measured again. The
-top-level cases were run by `.ci/run` on a clean clone of ac2857d (51 of 51
-pass; that run failed only on the bank bench's build, mended in f90e12d),
+top-level cases were run by `.ci/run` on clean clones of 8215f47 and
+3880559, which passed with 51 of 51 cases and 4 of 4 planted bugs (21 to 24
+minutes on a machine that was also routing),
 and the full-length runs of A and B on 3c390ac. The later RTL changes,
 from d23d6f0 to bc07a8a, keep the behaviour: they pass the unit benches and
 the 51 top-level cases, and the full-length runs were not repeated on them.
@@ -100,10 +101,10 @@ Rows that name another commit or run come from it.
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
   bound to `constraints/shell.place` (`make full`, runs b9, b10 and b12 on
-  two seeds each, b7 on four). Routed in b12, A takes 49,129 LUT4 cells
-  (59%, carry and distributed RAM included), 33,972 flip-flops (41%), 123 EBR
-  and 96 multipliers, and B 48,957 LUT4 cells, 33,906 flip-flops, 124 EBR
-  and 60 multipliers. These builds leave out the finger bank (see Open).
+  two seeds each, b7 on four, and b13). Routed in b13, A takes 49,124 LUT4
+  cells (59%, carry and distributed RAM included), 34,681 flip-flops (41%),
+  123 EBR and 96 multipliers, and B 48,423 LUT4 cells, 34,615 flip-flops,
+  124 EBR and 60 multipliers. These builds leave out the finger bank (see Open).
 - The core's carry chains are rewritten after synthesis so that nextpnr adds
   no feed-in or feed-out cell to them, which had cost four LUT cells on every
   one of about 1,700 chains. The rewrite is proven equivalent by SAT in every
@@ -115,9 +116,10 @@ Rows that name another commit or run come from it.
   (92%), and the builds without the bank from 64% to 58%
   (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7, b8, b9, b10 and b12.
-  `clk_sys` meets 125 MHz on three seeds of four in b12 (130.48 to
-  135.19 MHz, 118.09 MHz on the fourth).
+  clock meet their goals on every routed seed of b7, b8, b9, b10 and b12, and
+  in b13 on every seed but B seed 2, where `clk_sdram` reached 96.54 MHz
+  (see Known issues). `clk_sys` meets 125 MHz on all four seeds of b13
+  (127.16 to 142.21 MHz) and three of four in b12.
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
 - The release check passes: the routed seed 1 of A and of B in b12 have all
@@ -208,10 +210,9 @@ Rows that name another commit or run come from it.
 
 ### Open
 
-- `clk_core` misses 120 MHz on every routed seed: 116.81, 90.23, 106.09
-  and 104.12 MHz in b12, 94.21 to 104.50 MHz in b11. `clk_sys` misses
-  125 MHz on one seed of four in b12 (118.09 MHz). The causes of each seed's
-  worst path are in the run record.
+- `clk_core` misses 120 MHz on every routed seed: 94.69 to 110.28 MHz in
+  b13 and 90.23 to 116.81 MHz in b12. `clk_sdram` missed on one seed of b13
+  (96.54 MHz). The causes of each seed's worst path are in the run record.
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
   at 74,816 LUT4 cells (89%) and 185 EBR with it, and B at 76,945 (91%) and
@@ -266,9 +267,10 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz at full size | Routed at 116.81, 90.23, 106.09 and 104.12 MHz on the four seeds of b12 (`runs/2026-12-23-full-b12.md`), 95.60 to 106.25 MHz in b10, 94.21 to 104.50 MHz in b11 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 and 87.47 to 98.05 MHz in b7. Five rounds of fixes have mended each named path, the last in b12: each engine's and chip filter's own copies of the registers Yosys had merged (00dad55, 155 cells of one unit had driven another copy in A, and `make synth` without the finger bank now fails on any), the registered steering copy (aaee453), the allocator's registered free slot (df7238f), the receive buffer's read stage (c7e6f81) and the capture FIFO's push flags (4606ea2). Every seed of b12 again ends in another place, mostly in routing between cells far apart: the core reset from the shell to the detector (10.33 ns of routing on A seed 2), the detector's report into the report slice, the snapshot's `words_left` into the capture FIFO's data select and a correlator operand copy into its lane accumulators. |
+| `clk_core` below 120 MHz at full size | Routed at 110.28, 108.32, 108.77 and 94.69 MHz on the four seeds of b13 and 116.81, 90.23, 106.09 and 104.12 MHz in b12 (`runs/2026-12-23-full-b12.md`), 95.60 to 106.25 MHz in b10, 94.21 to 104.50 MHz in b11 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 and 87.47 to 98.05 MHz in b7. Five rounds of fixes have mended each named path, the last in b12: each engine's and chip filter's own copies of the registers Yosys had merged (00dad55, 155 cells of one unit had driven another copy in A, and `make synth` without the finger bank now fails on any), the registered steering copy (aaee453), the allocator's registered free slot (df7238f), the receive buffer's read stage (c7e6f81) and the capture FIFO's push flags (4606ea2). Every seed of b12 again ends in another place, mostly in routing between cells far apart: the core reset from the shell to the detector (10.33 ns of routing on A seed 2), the detector's report into the report slice, the snapshot's `words_left` into the capture FIFO's data select and a correlator operand copy into its lane accumulators. b13 then gave the detector its own reset copy (3b5c56f), registered its report stream (e915684) and doubled the correlator's operand copies (b551cb0), and its seeds end in the crossbar's weight and tag registers into its multipliers (8.45 and 8.80 ns of routing), the alignment reader's settle count into a group's samples, and the allocator's state into the new report stage. |
 | Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 69 cells of one unit driving another copy in the core of A: engine 1's steering detector address into engine 0's detector copy, one finger unit's `lms_offset` into another, the units' code loader state, and the sample writer and round state (`writing`, `variant`, `prime_state`, `ahead`) of every unit into the others' sample holding registers. The last group is the bank's shared sample ready, an AND over the four units, and is by design. Keeping the other registers was not finished, so `make synth` runs the check only without the bank. |
-| `clk_sys` below 125 MHz on some seeds | Met on three seeds of four in b12 (130.48 to 135.19 MHz), missed at 118.09 MHz on B seed 2, where a local copy of the Ethernet unit's receive reset takes 6.74 ns of routing through the request FIFO's read enable into its registered empty flag (`runs/2026-12-23-full-b12.md`). In b11 one seed of four met. 372a9a5 registered the empty flag of every FIFO read on `clk_sys` and 9c011df gave the Ethernet unit local reset copies and the register bridge a failed-answer flag (`runs/2026-12-23-shell-paths.md`). The response FIFO still has a combinational full flag, which ends the met seeds' worst paths. |
+| `clk_sys` below 125 MHz on some seeds | Met on all four seeds of b13 (127.16 to 142.21 MHz) and on three of four in b12, where B seed 2 missed at 118.09 MHz on a local copy of the Ethernet unit's receive reset through the request FIFO's read enable into its registered empty flag (`runs/2026-12-23-full-b12.md`). 372a9a5 registered the empty flag of every FIFO read on `clk_sys` and 9c011df gave the Ethernet unit local reset copies and the register bridge a failed-answer flag (`runs/2026-12-23-shell-paths.md`). The response FIFO still has a combinational full flag, which ends the worst paths of the met seeds (7.03 to 7.86 ns). |
+| `clk_sdram` below 100 MHz on one seed | B seed 2 of b13 reached 96.54 MHz: the `clk_sdram` reset synchronizer reaches the `sdram_we_n` output register with 9.68 ns of routing. Both cells are shell cells on bound sites and the net met on every earlier seed, so the detour comes from the congestion around it. A local copy of that reset by the SDRAM pins would change the shell and need a new shell placement. |
 | Finger bank not in a routed build | Four attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 5,206 LUT4, 4,136 flip-flops, 15 EBR and 12 multipliers (B 5,805, 4,440, 19, 12) at bc07a8a, against a quarter of the bank's row (2,750, 2,000, 6 and 4); the trims of this round took 194 LUT4 and 789 flip-flops off a unit of A (`runs/2026-12-23-bank-capacity.md`). Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums takes about 1,860 LUT4 and four multipliers, its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |

@@ -45,3 +45,45 @@ enable, but the snapshot's 6:1 word select still decodes it in one LUT that
 drives all 32 data bits of the FIFO's block RAM. The response FIFO has no
 registered full flag. None of these was changed after this run. The
 placement picture of A seed 1 is `runs/2026-12-23-full-b12-A-placement.png`.
+
+## Run b13: the core path fixes of b12 (3880559)
+
+3b5c56f gives the detector its own registered reset copy, e915684 registers
+the detector's report stream at its source and b551cb0 gives the
+correlator's operands four kept copies per slot instead of two. The shell
+and its placement are those of b12. `make full VARIANT=A SEEDS="1 2"` and
+the same for B. Every seed routed in 245 to 384 s, the shell cells were on
+their sites (13,034 per seed, 13,042 with the global buffers the same in A
+and B) and there was no hold violation. A packs at 49,124 LUT cells and
+34,681 flip-flops, B at 48,423 and 34,615.
+
+| variant | seed | `clk_core` (120) | `clk_sys` (125) | `clk_sdram` (100) | `clk_finger` (80) | `rgmii_rxc` (125) |
+|---|---|---|---|---|---|---|
+| A | 1 | 110.28 | 142.21 | 102.91 | 145.22 | 158.00 |
+| A | 2 | 108.32 | 140.39 | 116.44 | 146.01 | 150.56 |
+| B | 1 | 108.77 | 127.16 | 108.44 | 151.45 | 141.90 |
+| B | 2 | 94.69 | 140.35 | 96.54 | 145.16 | 153.02 |
+
+The LVDS group clocks met on every seed. `clk_sys` met on all four seeds.
+`clk_core` rose on three seeds and fell on A seed 1 (116.81 in b12), and it
+still misses everywhere. `clk_sdram` missed for the first time, on B seed 2,
+where the `clk_sdram` reset synchronizer in the clock block reaches the
+`sdram_we_n` output register with 9.68 ns of routing. Both are shell cells
+on bound sites, and the same net met in b12, so the detour comes from the
+congestion around it. Worst paths:
+
+| seed | clock | delay (routing) | from | to |
+|---|---|---|---|---|
+| A 1 | `clk_core` | 9.07 ns (8.45) | crossbar `tag` | a crossbar multiplier |
+| A 2 | `clk_core` | 9.23 ns (8.80) | crossbar `weight` | a crossbar multiplier |
+| B 1 | `clk_core` | 9.19 ns (8.08) | alignment reader `settle_count` | group 1 `sample_q` |
+| B 2 | `clk_core` | 10.56 ns (8.85) | allocator `state` | detector `report_stage` |
+| B 2 | `clk_sdram` | 10.36 ns (9.68) | `clk_sdram` reset synchronizer | `sdram_we_n` I/O register |
+| B 1 | `clk_sys` (met) | 7.86 ns (6.57) | response FIFO reset handshake | `commit_gray` |
+
+The detector's new report stage moved its path inside the unit, where the
+allocator's table index reaches it, as the detector timed alone showed
+(156.64 MHz on one seed). A second batch of shell fixes (the snapshot's
+word select one-hot, a registered full flag on the response FIFO and a
+reset copy of the endpoint's own) was written but not through its checks in
+time, so it is not in this run or in the repository.
