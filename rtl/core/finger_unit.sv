@@ -1222,7 +1222,7 @@ module finger_unit
     end
 
     for (genvar k = 0; k < 4; k++) begin : product
-      finger_product u_mult (.clk, .a(factor_a[k]), .b(factor_b[k]), .p(factor_p[k]));
+      xbar_mult u_mult (.clk, .a(factor_a[k]), .b(factor_b[k]), .p(factor_p[k]));
     end
   end
 
@@ -1416,10 +1416,10 @@ module finger_unit
   assign high_a = 18'($signed(operand_a[19:17]));
   assign high_b = 18'($signed(operand_b[19:17]));
 
-  finger_product u_low (.clk, .a(low_a), .b(low_b), .p(part_full[0]));
-  finger_product u_high_low (.clk, .a(high_a), .b(low_b), .p(part_full[1]));
-  finger_product u_low_high (.clk, .a(low_a), .b(high_b), .p(part_full[2]));
-  finger_product u_high (.clk, .a(high_a), .b(high_b), .p(part_full[3]));
+  xbar_mult u_low (.clk, .a(low_a), .b(low_b), .p(part_full[0]));
+  xbar_mult u_high_low (.clk, .a(high_a), .b(low_b), .p(part_full[1]));
+  xbar_mult u_low_high (.clk, .a(low_a), .b(high_b), .p(part_full[2]));
+  xbar_mult u_high (.clk, .a(high_a), .b(high_b), .p(part_full[3]));
 
   assign part_low = part_full[0];
   assign part_high_low = 21'(part_full[1]);
@@ -1993,29 +1993,5 @@ module finger_unit
     soft_i <= soft_round($signed(sent_sum[2*SUM_BITS-1:SUM_BITS]));
     soft_q <= soft_round($signed(sent_sum[SUM_BITS-1:0]));
   end
-
-endmodule
-
-// Signed 18 x 18 product through a DSP block's input and output registers.
-// Simulation models the registers here, so that the unit builds without the
-// crossbar's files.
-module finger_product (
-  input  logic               clk,
-  input  logic signed [17:0] a,
-  input  logic signed [17:0] b,
-  output logic signed [35:0] p
-);
-
-`ifdef SYNTHESIS
-  xbar_mult u_mult (.clk, .a, .b, .p);
-`else
-  logic signed [17:0] a_q, b_q;
-
-  always_ff @(posedge clk) begin
-    a_q <= a;
-    b_q <= b;
-    p <= a_q * b_q;
-  end
-`endif
 
 endmodule
