@@ -86,11 +86,11 @@ finger unit has been trimmed (bc07a8a, 194 LUT4 and 789 flip-flops fewer a
 unit of A, `runs/2026-12-23-bank-capacity.md`), the allocator has grown by
 36 LUT4 (df7238f) and the shell's units were timed alone again
 (`runs/2026-12-23-shell-paths.md`); the tables were not measured again. The
-top-level cases were run by `.ci/run` on clean clones of 8215f47 and
-3880559, which passed with 51 of 51 cases and 4 of 4 planted bugs (21 to 24
-minutes on a machine that was also routing),
+top-level cases were run by `.ci/run` on clean clones of 8215f47, 3880559,
+b1675a4 and a984275, which passed with 51 of 51 cases and 4 of 4 planted
+bugs (19 to 24 minutes on a machine that was also routing),
 and the full-length runs of A and B on 3c390ac. The later RTL changes,
-from d23d6f0 to bc07a8a, keep the behaviour: they pass the unit benches and
+from d23d6f0 to a984275, keep the behaviour: they pass the unit benches and
 the 51 top-level cases, and the full-length runs were not repeated on them.
 Rows that name another commit or run come from it.
 
