@@ -65,15 +65,7 @@ def check(cells):
         unit = unit_of(name)
         if cell["type"] not in SEQUENTIAL or not unit:
             continue
-        found = {}
-        for bit in outputs(name):
-            for reader in readers[bit]:
-                if cells[reader]["type"] in SEQUENTIAL:
-                    if unit_of(reader):
-                        found.setdefault(unit_of(reader), reader)
-                else:
-                    for other, example in reach(reader).items():
-                        found.setdefault(other, example)
+        found = reach(name)
         twins = sorted(other for other in found if other != unit and kind_of(other) == kind_of(unit))
         if twins:
             faults.append(f"{name} drives {', '.join(twins)} (for example {found[twins[0]]})")
