@@ -485,8 +485,10 @@ words cover it, so the count of 16 stands, and during a pause, when nothing
 is read, the flag is exact. The unit testbench ``tb_eth`` pushes 20 reports
 into a paused transmitter and receives 16, with four overflows. The dump FIFO
 loses at most the same one word of 512 and still runs a whole payload of 258
-words ahead of the wire. The soft-symbol FIFO keeps its combinational full
-flag and its 2,048 words.
+words ahead of the wire. The response FIFO registers its full flag too, which
+holds the endpoint back for one more cycle when the transmitter frees a word,
+and a four-word response never needs more than 16. The soft-symbol FIFO keeps
+its combinational full flag and its 2,048 words.
 
 Every FIFO that is read on ``clk_sys`` registers its empty flag as well
 (``EMPTY_STAGE``), so that its block RAM's read enable sees flip-flops and the

@@ -986,7 +986,9 @@ pointers as they will be, and so sees space freed by the engine a cycle later
 than a combinational flag would, which is one word of its 512. Its write
 enable comes from two flags registered beside ``words_left`` and the state,
 one for words still to send and one for the end marker, so the marker goes in
-a cycle later than the state alone would allow.
+a cycle later than the state alone would allow. Its data comes from a one-hot
+word select registered beside them, so ``words_left`` is not decoded in front
+of the block RAM either.
 
 The engine decides one command per cycle from timer flags. Each SDRAM timing
 is a down-counter per bank or per device with a flag that is set while the

@@ -90,14 +90,20 @@ module eth_unit #(
   // so does the read side of the snapshot readout FIFO, the unit's only
   // clk_sys partner, so no port on clk_sys sees its peer enter or leave reset
   // a cycle apart. The crossings to other clocks have reset handshakes of
-  // their own and accept either order.
-  logic rst_receive, rst_registers, rst_transmit;
+  // their own and accept either order. The endpoint and the request FIFO's
+  // read side have a copy of their own, because the endpoint's ready carries
+  // its reset into the FIFO's read enable.
+  logic rst_receive, rst_endpoint, rst_registers, rst_transmit;
 
-  initial {rst_receive, rst_registers, rst_transmit} = '1;
+  initial {rst_receive, rst_endpoint, rst_registers, rst_transmit} = '1;
 
   (* keep *)
   always_ff @(posedge clk_sys)
     rst_receive <= rst_sys;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    rst_endpoint <= rst_sys;
 
   (* keep *)
   always_ff @(posedge clk_sys)
@@ -157,7 +163,7 @@ module eth_unit #(
     .wr_discard (rx_fifo_discard),
     .wr_link    (unused[1]),
     .rd_clk     (clk_sys),
-    .rd_rst     (rst_receive),
+    .rd_rst     (rst_endpoint),
     .rd_valid   (request_valid),
     .rd_data    (request_word),
     .rd_ready   (request_ready),
@@ -233,7 +239,7 @@ module eth_unit #(
 
   reg_endpoint endpoint (
     .clk        (clk_sys),
-    .rst        (rst_receive),
+    .rst        (rst_endpoint),
     .req_valid  (request_valid),
     .req_data   (request_word[31:0]),
     .req_last   (request_word[32]),
@@ -378,8 +384,11 @@ module eth_unit #(
 
   assign response_committed = response_fifo_commit;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(RESPONSE_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1))
-    response_fifo (
+  // The response FIFO registers its full flag as well. Space freed by the
+  // transmitter then holds the endpoint back one cycle longer, and its
+  // four-word responses never need the last word of the 16.
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(RESPONSE_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1),
+               .EMPTY_STAGE(1'b1)) response_fifo (
     .wr_clk     (clk_sys),
     .wr_rst     (rst_transmit),
     .wr_valid   (response_fifo_valid),

@@ -101,21 +101,22 @@ module async_fifo #(
   // pointer as it will be and the read pointer as synchronized now. Space
   // freed by a read is then seen a cycle later, and the pointer compare stays
   // out of the memory's write enables (a 36-bit EBR takes its byte enables on
-  // address pins).
+  // address pins). As on the read side, the writer's valid only picks one of
+  // the compares.
   if (FULL_STAGE) begin : g_full_stage
-    logic [PW-1:0] write_gray_next;
-    logic          full_q;
+    logic [PW-1:0] read_gray_full;
+    logic          full_q, full_now, full_after_write, full_after_discard;
 
-    always_comb
-      if (PACKET && wr_discard)
-        write_gray_next = commit_gray;
-      else if (write_enable)
-        write_gray_next = write_next_gray;
-      else
-        write_gray_next = write_gray;
+    assign read_gray_full = {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]};
+    assign full_now = write_gray == read_gray_full;
+    assign full_after_write = write_next_gray == read_gray_full;
+    assign full_after_discard = commit_gray == read_gray_full;
 
     always_ff @(posedge wr_clk)
-      full_q <= wr_link && write_gray_next == {~read_gray_sync[PW-1:PW-2], read_gray_sync[PW-3:0]};
+      if (PACKET && wr_discard)
+        full_q <= wr_link && full_after_discard;
+      else
+        full_q <= wr_link && (write_enable ? full_after_write : full_now);
 
     assign full = full_q;
   end else begin : g_full
@@ -138,12 +139,16 @@ module async_fifo #(
   // committed on the write side is then seen a cycle later, and the memory's
   // read enable depends on flops and rd_ready only. While linked, the
   // synchronized write pointer only moves ahead, so the flag can only err
-  // towards empty.
+  // towards empty. Both pointer compares are made from flops and fetch only
+  // picks one, because fetch carries the reader's ready and its reset.
   if (EMPTY_STAGE) begin : g_empty_stage
-    logic empty_q;
+    logic empty_q, empty_now, empty_after_fetch;
+
+    assign empty_now = read_gray == write_gray_sync;
+    assign empty_after_fetch = read_next_gray == write_gray_sync;
 
     always_ff @(posedge rd_clk)
-      empty_q <= !rd_link || (fetch ? read_next_gray : read_gray) == write_gray_sync;
+      empty_q <= !rd_link || (fetch ? empty_after_fetch : empty_now);
 
     assign empty = empty_q;
   end else begin : g_empty

@@ -237,17 +237,20 @@ module sdram_snapshot #(
   assign push = has_words && fifo_ready;
   assign push_end = end_due && !has_words && fifo_ready;
   assign fifo_valid = has_words || end_due;
-  assign fifo_data = has_words ? {1'b0, sample_word} : {1'b1, 32'd0};
 
-  always_comb
-    case (words_left)
-      3'd6: sample_word = sample_hold[31:0];
-      3'd5: sample_word = sample_hold[63:32];
-      3'd4: sample_word = sample_hold[95:64];
-      3'd3: sample_word = sample_hold[127:96];
-      3'd2: sample_word = sample_hold[159:128];
-      default: sample_word = sample_hold[191:160];
-    endcase
+  // The word to send is picked by a one-hot select registered from
+  // words_next, so words_left is not decoded in front of the block RAM's
+  // data. With no words left the select is zero, and so is the marker's word.
+  logic [5:0] word_select;
+
+  always_comb begin
+    sample_word = '0;
+    for (int w = 0; w < 6; w++)
+      if (word_select[w])
+        sample_word |= sample_hold[32*w +: 32];
+  end
+
+  assign fifo_data = {!has_words, sample_word};
 
   // A sample is lost when the previous one is still being sent, which only a
   // FIFO that has been full can cause. The full flag is kept out of the load
@@ -270,6 +273,8 @@ module sdram_snapshot #(
   always_ff @(posedge clk_core) begin
     words_left <= words_next;
     has_words <= words_next != 3'd0;
+    for (int w = 0; w < 6; w++)
+      word_select[w] <= words_next == 3'(6 - w);
     end_due <= !rst_core && linked && state == CAPTURE && ending && !push_end;
   end
 

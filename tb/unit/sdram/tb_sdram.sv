@@ -397,6 +397,8 @@ module tb_sdram #(
     if (!rst_core) begin
       if (dut.has_words != (dut.words_left != 3'd0))
         fail("word flag differs from words_left");
+      if (dut.word_select != (dut.words_left == 3'd0 ? 6'd0 : 6'd1 << (3'd6 - dut.words_left)))
+        fail("word select differs from words_left");
       if (dut.end_due && !(dut.state == 3'd2 && dut.ending))
         fail("end flag up outside the end of a capture");
     end
