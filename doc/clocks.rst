@@ -70,6 +70,10 @@ another, so they enter and leave reset a cycle later. What they send in that
 cycle reaches units that are still in reset, and no grid can reach the
 detector before a commit after the release.
 
+The SDRAM reset's last stage is built twice in the same way, one copy for the
+snapshot controller and one for the command and data registers at the SDRAM
+pins, which sit at the far edge of the die from the clock block.
+
 ==============  =========================================================
 reset           sources
 ==============  =========================================================

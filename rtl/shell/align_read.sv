@@ -300,6 +300,27 @@ module align_read (
     always_ff @(posedge clk_core)
       output_rst <= rst_core;
 
+    // Each group keeps its own flag of settle_count != 0, set and cleared
+    // with the count, because the count's decode had to reach both groups'
+    // 96 sample flip-flops from one place.
+    logic settle_flag;
+
+    (* keep *)
+    always_ff @(posedge clk_core)
+      if (rst_core)
+        settle_flag <= 1'b0;
+      else if (latency != latency_seen)
+        settle_flag <= 1'b1;
+      else if (phase == 4'd8 && settling)
+        settle_flag <= settle_count != 6'd1;
+
+`ifndef SYNTHESIS
+    always @(posedge clk_core)
+      if (settle_flag != settling)
+        $error("align_read: group %0d settle flag %b, settle count %0d", group, settle_flag,
+               settle_count);
+`endif
+
     always_ff @(posedge clk_core) begin
       if (phase == 4'd7)
         pass_q <= loaded && !retime_pending && check_good
@@ -308,8 +329,8 @@ module align_read (
         blanked_q <= 1'b1;
         sample_q <= '0;
       end else if (phase == 4'd8) begin
-        blanked_q <= !pass_q || settling;
-        sample_q <= pass_q && !settling ? entry_data : '0;
+        blanked_q <= !pass_q || settle_flag;
+        sample_q <= pass_q && !settle_flag ? entry_data : '0;
       end
     end
   end

@@ -25,6 +25,7 @@ module clocks_resets #(
   output logic [3:0] rst_core_unit,
   output logic       rst_finger,
   output logic       rst_sdram,
+  output logic       rst_sdram_pins,
   output logic       rst_sys,
   output logic       rst_eth_rx
 );
@@ -153,10 +154,11 @@ module clocks_resets #(
     .rst       (rst_finger)
   );
 
-  reset_sync sync_sdram (
+  // one copy for the controller and one beside the SDRAM pins
+  reset_sync #(.COPIES(2)) sync_sdram (
     .clk       (clk_sdram),
     .rst_async (board_reset || reset_request[RESET_SDRAM] || !pll_sys_locked),
-    .rst       (rst_sdram)
+    .rst       ({rst_sdram_pins, rst_sdram})
   );
 
   reset_sync sync_sys (

@@ -85,7 +85,7 @@ module stps_shell #(
   logic       clk_sys, clk_sdram, clk_sdram_pin;
   logic       pll_core_locked, pll_sys_locked;
   logic [1:0] rst_rx;
-  logic       rst_core, rst_sdram, rst_sys, rst_eth_rx;
+  logic       rst_core, rst_sdram, rst_sdram_pins, rst_sys, rst_eth_rx;
   logic [1:0] clock_present;
   logic [6:0] reset_request;
 
@@ -108,6 +108,7 @@ module stps_shell #(
     .rst_core_unit    (rst_core_unit),
     .rst_finger       (rst_finger),
     .rst_sdram        (rst_sdram),
+    .rst_sdram_pins   (rst_sdram_pins),
     .rst_sys          (rst_sys),
     .rst_eth_rx       (rst_eth_rx)
   );
@@ -313,7 +314,7 @@ module stps_shell #(
 
   sdram_io sdram (
     .clk_sdram     (clk_sdram),
-    .rst_sdram     (rst_sdram),
+    .rst_sdram     (rst_sdram_pins),
     .clk_sdram_pin (clk_sdram_pin),
     .cke           (sdram_cke_out),
     .cs_n          (sdram_cs_n_out),

@@ -40,6 +40,7 @@ module rx_align_timing (
     .rst_core_unit    (rst_core_unit),
     .rst_finger       (rst_finger),
     .rst_sdram        (rst_sdram),
+    .rst_sdram_pins   (),
     .rst_sys          (rst_sys),
     .rst_eth_rx       (rst_eth_rx)
   );

@@ -55,6 +55,7 @@ module tb_shell;
     .rst_core_unit    (rst_core_unit),
     .rst_finger       (rst_finger),
     .rst_sdram        (rst_sdram),
+    .rst_sdram_pins   (),
     .rst_sys          (rst_sys),
     .rst_eth_rx       (rst_eth_rx)
   );
