@@ -196,6 +196,27 @@ module xbar_beams
     weight <= live_rd_data;
   end
 
+  // Each unit that selects between banks takes its own copy of the step, kept
+  // apart from the others, because one step register reached every select.
+  function automatic logic unit_selects(int u);
+    for (int s = 1; s < STEPS; s++)
+      if (unit_bank(u, s) != unit_bank(u, 0))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  logic [UNITS-1:0][STEP_BITS-1:0] unit_step;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_step
+    if (unit_selects(u)) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk)
+        unit_step[u] <= tag[3].step;
+    end else begin : g_fixed
+      assign unit_step[u] = '0;
+    end
+  end
+
   // operands, straight into the multiplier input registers
   // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
   logic [UNITS-1:0][STORE_WORD_BITS-1:0] operand;
@@ -207,7 +228,7 @@ module xbar_beams
     for (int u = 0; u < UNITS; u++) begin
       operand[u] = store_word[unit_bank(u, 0)];
       for (int s = 1; s < STEPS; s++)
-        if (tag[4].step == STEP_BITS'(s))
+        if (unit_step[u] == STEP_BITS'(s))
           operand[u] = store_word[unit_bank(u, s)];
     end
 
