@@ -80,7 +80,7 @@ module xbar_beams
   logic       waiting, waiting_half;
   pass_desc_t waiting_desc;
   logic       running, start;
-  logic [7:0] count;
+  logic [7:0] count, next_count;
   logic       current_half;
   pass_desc_t current_desc;
   logic       first_symbol;
@@ -88,6 +88,7 @@ module xbar_beams
 
   assign start = waiting && (!running || count == 8'd255)
                  && !bank_busy[waiting_desc.version_parity];
+  assign next_count = start ? 8'd0 : count + 8'd1;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -106,7 +107,7 @@ module xbar_beams
 
       if (start) begin
         running <= 1'b1;
-        count <= '0;
+        count <= next_count;
         current_half <= waiting_half;
         current_desc <= waiting_desc;
         pass_base <= (11'(waiting_desc.pass_index) << (VARIANT == VARIANT_B ? 5 : 4))
@@ -116,15 +117,15 @@ module xbar_beams
         else if (waiting_desc.pass_index == 5'd0)
           first_symbol <= 1'b0;
       end else if (running) begin
-        count <= count + 8'd1;
+        count <= next_count;
         if (count == 8'd255)
           running <= 1'b0;
       end
     end
 
   // loop counters of the current cycle
-  logic [3:0] beam;
-  logic [2:0] antenna;
+  logic [3:0] beam, next_beam;
+  logic [2:0] antenna, next_antenna;
   logic       beam_half;
   logic [STEP_BITS-1:0] step;
 
@@ -134,16 +135,20 @@ module xbar_beams
       beam_half = count[4];
       antenna = {1'b0, count[3:2]};
       step = STEP_BITS'(count[1:0]);
+      next_beam = {1'b0, next_count[7:5]};
+      next_antenna = {1'b0, next_count[3:2]};
     end else begin
       beam = count[7:4];
       beam_half = 1'b0;
       antenna = count[3:1];
       step = STEP_BITS'(count[0]);
+      next_beam = next_count[7:4];
+      next_antenna = next_count[3:1];
     end
 
-  // pipeline tags: stage 1 addresses the store, stage 3 has the data, stage 4
-  // its register, stage 6 the products, stage 7 the terms, stage 8 the
-  // finished sums and stage 9 starts their drain
+  // pipeline tags: stage 0 addresses the weight and stage 1 the store, stage 4
+  // has the store's word and the weight copies, stage 6 the products, stage 7
+  // the terms, stage 8 the finished sums and stage 9 starts their drain
   typedef struct packed {
     logic valid;
     logic [STEP_BITS-1:0] step;
@@ -182,18 +187,36 @@ module xbar_beams
         if (step == STEP_BITS'(s))
           store_rd_addr[k][0] <= bank_upper(k, s);
     end
-    live_rd_addr <= {current_desc.version_parity, beam, antenna};
   end
+
+  // The weight is addressed a cycle ahead of the store, so that it can pass
+  // one register by the bank and one copy per two units by their multipliers.
+  // A single weight register fed all 36 multipliers of A across the die.
+  logic weight_parity;
+
+  assign weight_parity = start ? waiting_desc.version_parity : current_desc.version_parity;
+
+  always_ff @(posedge clk)
+    live_rd_addr <= {weight_parity, next_beam, next_antenna};
 
   // The store's words and the weight are registered on arrival, because the
   // store sits in the correlator and its route, the operand select and the
   // a + b carry chain did not fit one cycle at 160 MHz.
+  localparam int WEIGHT_COPIES = UNITS / 2;
+
   logic [15:0][STORE_WORD_BITS-1:0] store_word;
   logic [TRIPLET_BITS-1:0] weight;
+  logic [WEIGHT_COPIES-1:0][TRIPLET_BITS-1:0] weight_copy;
 
   always_ff @(posedge clk) begin
     store_word <= store_rd_data;
     weight <= live_rd_data;
+  end
+
+  for (genvar c = 0; c < WEIGHT_COPIES; c++) begin : g_weight
+    (* keep *)
+    always_ff @(posedge clk)
+      weight_copy[c] <= weight;
   end
 
   // Each unit that selects between banks takes its own copy of the step, kept
@@ -220,8 +243,7 @@ module xbar_beams
   // operands, straight into the multiplier input registers
   // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
   logic [UNITS-1:0][STORE_WORD_BITS-1:0] operand;
-  logic [UNITS-1:0][2:0][17:0] mult_a;
-  logic [2:0][17:0] mult_b;
+  logic [UNITS-1:0][2:0][17:0] mult_a, mult_b;
   logic [UNITS-1:0][2:0][35:0] product;
 
   always_comb
@@ -240,10 +262,10 @@ module xbar_beams
       mult_a[u][0] = 18'(re) + 18'(im);
       mult_a[u][1] = 18'(re);
       mult_a[u][2] = 18'(im);
+      mult_b[u][0] = 18'(signed'(weight_copy[u / 2][32:23]));
+      mult_b[u][1] = 18'(signed'(weight_copy[u / 2][11:0]));
+      mult_b[u][2] = 18'(signed'(weight_copy[u / 2][22:12]));
     end
-    mult_b[0] = 18'(signed'(weight[32:23]));
-    mult_b[1] = 18'(signed'(weight[11:0]));
-    mult_b[2] = 18'(signed'(weight[22:12]));
   end
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
@@ -251,7 +273,7 @@ module xbar_beams
       xbar_mult mult (
         .clk(clk),
         .a(mult_a[u][k]),
-        .b(mult_b[k]),
+        .b(mult_b[u][k]),
         .p(product[u][k])
       );
     end

@@ -25,7 +25,7 @@ module xbar_pass_check
   int unsigned version_violations;
   int wait_count;
   logic [1:0] grid_parity;
-  logic expected, expected_read;
+  logic expected;
   logic flagged, copy_flagged;
 
   initial begin
@@ -75,11 +75,11 @@ module xbar_pass_check
         end
       end
 
-      if (weight_read && weight_parity != expected_read && !flagged) begin
+      if (weight_read && weight_parity != expected && !flagged) begin
         flagged <= 1'b1;
         violation($sformatf("pass %0d of user %0d combined with parity %0d, its grid has %0d",
                             current_desc.pass_index, current_desc.user, weight_parity,
-                            expected_read), 1'b1);
+                            expected), 1'b1);
       end
 
       if (running && bank_busy[current_desc.version_parity] && !copy_flagged && !start) begin
@@ -90,15 +90,11 @@ module xbar_pass_check
       end
     end
 
-  // the weight address leaves a cycle after its pass counter
-  always @(posedge clk)
-    expected_read <= expected;
-
 endmodule
 
 bind xbar_beams xbar_pass_check pass_check (
   .clk, .rst, .pass_valid, .waiting, .start, .waiting_desc, .running, .current_desc,
-  .weight_read(store_rd_enable),
+  .weight_read(running),
   .weight_parity(live_rd_addr[7]),
   .bank_busy
 );
