@@ -470,11 +470,21 @@ module path_detector
     else if (candidate.valid && !peaks[MAX_PEAKS-1].valid)
       peak_count <= peak_count + 4'd1;
 
-  // accepted peaks in distributed RAM, read by the allocator and then the report
+  // Accepted peaks in distributed RAM for the report, and the delay and beam
+  // of the best four again for the allocator. With one table shared by both,
+  // the allocator's target index reached the report's word select.
   peak_t      peak_table [MAX_PEAKS];
-  logic [2:0] table_index, report_index;
+  logic [2:0] report_index;
   logic [1:0] alloc_index;
   peak_t      table_entry;
+
+  typedef struct packed {
+    logic [9:0] delay;
+    logic [3:0] beam;
+  } target_t;
+
+  target_t target_table [4];
+  target_t target_entry;
 
   assign unload_index = select_addr[2:0];
 
@@ -482,8 +492,12 @@ module path_detector
     if (unload)
       peak_table[~unload_index] <= peaks[MAX_PEAKS-1];
 
-  assign table_index = state == ALLOCATE ? {1'b0, alloc_index} : report_index;
-  assign table_entry = peak_table[table_index];
+  always_ff @(posedge clk)
+    if (unload && unload_index[2])
+      target_table[~unload_index[1:0]] <= {peaks[MAX_PEAKS-1].delay, peaks[MAX_PEAKS-1].beam};
+
+  assign table_entry = peak_table[report_index];
+  assign target_entry = target_table[alloc_index];
 
   // shift and add over the eight bits of THRESHOLD, which keeps multipliers free
   logic [39:0] product;
@@ -609,8 +623,8 @@ module path_detector
     .stored_slots(user_read[43:0]),
     .entry(slot_entry),
     .target_read(alloc_index),
-    .target_read_delay(table_entry.delay),
-    .target_read_beam(table_entry.beam),
+    .target_read_delay(target_entry.delay),
+    .target_read_beam(target_entry.beam),
     .parity(desc.version[0]),
     .effect_time,
     .decided(alloc_decided),
