@@ -107,7 +107,10 @@ more L6MUX21 cells after the change, which was not traced further.
 At 4bfaa5b `make lint` passes in A and B with the same 134 warnings as
 before, `make unit-engine_back` and `make unit-detect` pass in A and B, and
 `tb/unit/engine_back/run.py --selftest --variant A --variant B` catches every
-plant. The top-level cases match the model with no error:
+plant. `make synth VARIANT=A` passes, with no cell of a replicated unit
+driving another copy of it (`flow/check_replicas.py`), and its core without
+the finger bank has 21,020 LUT4, 600 LUT RAMs of 16 x 4, 8,804 carry cells
+and 28,807 flip-flops. The top-level cases match the model with no error:
 
 | case | variant | frames | peak reports |
 |---|---|---|---|
