@@ -604,16 +604,25 @@ B            ``u`` = 2 to 5                   ``u``, ``u + 6``, ``u + 10``,
                                               ``u + 16``
 ===========  ===============================  ==============================
 
-The pipeline runs without a bubble, one pass directly after another.
+The pipeline runs without a bubble, one pass directly after another. The
+weight is read a cycle ahead of the store so that it can pass a kept copy per
+two units on its way to their multipliers, because one weight register had
+to reach all 36 multipliers of an engine across the die. At a pass start the
+address for count 0 takes the waiting pass's table parity, and
+``xbar_pass_check`` compares the parity in the cycle of that address.
 
 =====  =======================================================
 stage  work
 =====  =======================================================
-0      pass counter
-1      store addresses and weight address leave in registers
-3      store and weight data arrive and are registered
-4      operand select and ``a + b`` into the multiplier input
-       registers
+0      pass counter, weight address from the next count leaves in a
+       register
+1      store addresses leave in registers
+2      weight data arrives
+3      weight registered by the bank, store data arrives and is
+       registered, each bank-selecting unit's step copy loaded
+4      weight copies loaded, one per two units beside their
+       multipliers, operand select on the unit's own step copy and
+       ``a + b`` into the multiplier input registers
 6      products in the multiplier output registers, terms formed
 7      ``re`` and ``im`` terms in registers, ring sums updated
 8      finished sums written into the unit's RAM

@@ -4,19 +4,15 @@ Run b13 ended every seed of `clk_core` in a path between cells placed far
 apart (`runs/2026-12-23-full-b12.md`). Three of the four worst paths start
 and end in the core and are mended here. The fourth, on B seed 1, runs from
 the alignment reader's `settle_count` into group 1's `sample_q`, and both
-of its ends are in `rtl/shell/align_read.sv`. It can only be mended in the
-shell, which needs a new shell placement, so it is left as it is. There,
-one `settle_count` for both groups drives the blanking of 97 output
-flip-flops in each group. A kept flag per group, registered in every cycle
-from `latency != latency_seen || settle_count != 0`, equals `settling` in
-phase 8, the only phase in which the outputs load, and would take its place
-for one LUT and one flip-flop a group.
+of its ends are in `rtl/shell/align_read.sv`. It was mended in the shell (02b5d45), with a kept flag per group that is
+set and cleared with the count and checked against it by a simulation
+assertion, and the shell was placed again for it (bbb3bac).
 
 | seed | delay (routing) | from | to | commit |
 |---|---|---|---|---|
 | A 1 | 9.07 ns (8.45) | crossbar `tag` | a crossbar multiplier | e5bce19 |
 | A 2 | 9.23 ns (8.80) | crossbar `weight` | a crossbar multiplier | 0d21e4c |
-| B 1 | 9.19 ns (8.08) | alignment reader `settle_count` | group 1 `sample_q` | not mended |
+| B 1 | 9.19 ns (8.08) | alignment reader `settle_count` | group 1 `sample_q` | 02b5d45 (shell) |
 | B 2 | 10.56 ns (8.85) | allocator `state` | detector `report_stage` | 4bfaa5b |
 
 ## Crossbar step select
