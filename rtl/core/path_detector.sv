@@ -496,7 +496,21 @@ module path_detector
     if (unload && unload_index[2])
       target_table[~unload_index[1:0]] <= {peaks[MAX_PEAKS-1].delay, peaks[MAX_PEAKS-1].beam};
 
-  assign table_entry = peak_table[report_index];
+  // The report takes the entry at its index and the next one from registers,
+  // because the table's read reached the report's word select across the die.
+  peak_t next_entry;
+
+  always_ff @(posedge clk) begin
+    table_entry <= peak_table[report_index];
+    next_entry <= peak_table[report_index + 3'd1];
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && unload && report_busy)
+      $error("path_detector: peak table written while a report reads it");
+`endif
+
   assign target_entry = target_table[alloc_index];
 
   // shift and add over the eight bits of THRESHOLD, which keeps multipliers free
@@ -661,6 +675,8 @@ module path_detector
     .peak_delay(table_entry.delay),
     .peak_beam(table_entry.beam),
     .peak_power(table_entry.value),
+    .next_delay(next_entry.delay),
+    .next_beam(next_entry.beam),
     .report_valid(source_valid),
     .report_ready(source_ready),
     .report_data(source_data),

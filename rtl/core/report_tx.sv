@@ -27,11 +27,14 @@ module report_tx
   input  logic [3:0][3:0]      slot_beam,
   input  logic [31:0]          effect_time,
 
-  // one peak of the list at a time, read without latency
+  // Peak peak_index of the list and the one after it, each registered from
+  // the index of the cycle before. The list must not change while busy.
   output logic [2:0]           peak_index,
   input  logic [9:0]           peak_delay,
   input  logic [3:0]           peak_beam,
   input  logic [31:0]          peak_power,
+  input  logic [9:0]           next_delay,
+  input  logic [3:0]           next_beam,
 
   output logic                 report_valid,
   input  logic                 report_ready,
@@ -53,6 +56,7 @@ module report_tx
   source_t    source, next_source;
   logic [2:0] peak;
   logic [1:0] slot;
+  logic       stepped;
 
   assign next_word = start ? 5'd0 : word + 5'd1;
 
@@ -68,7 +72,9 @@ module report_tx
     if (rst) begin
       busy <= 1'b0;
       word <= '0;
+      stepped <= 1'b0;
     end else if (start || report_valid && report_ready) begin
+      stepped <= !start && source == PEAK_POWER;
       busy <= start || !report_last;
       word <= next_word;
       source <= next_source;
@@ -81,6 +87,8 @@ module report_tx
         if (source == EFFECT)
           slot <= slot + 2'd1;
       end
+    end else begin
+      stepped <= 1'b0;
     end
 
   assign report_valid = busy;
@@ -97,7 +105,8 @@ module report_tx
       FLOOR:      report_data = floor_value;
       THRESHOLD:  report_data = threshold;
       PEAK_COUNT: report_data = {4'd0, peak_count, 24'd0};
-      PEAK_PLACE: report_data = {6'd0, peak_delay, 4'd0, peak_beam, 8'd0};
+      PEAK_PLACE: report_data = stepped ? {6'd0, next_delay, 4'd0, next_beam, 8'd0}
+                                        : {6'd0, peak_delay, 4'd0, peak_beam, 8'd0};
       PEAK_POWER: report_data = peak_power;
       SLOT:       report_data = {6'd0, slot_action[slot], 4'd0, slot_beam[slot], 6'd0, slot_delay[slot]};
       EFFECT:     report_data = slot_action[slot] == FINGER_NONE ? 32'd0 : effect_time;
