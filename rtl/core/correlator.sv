@@ -1,9 +1,9 @@
 // Despreading correlator of one engine: 8 slots of 24 delay lanes, 22 passes per job.
 // Each slot broadcasts two samples per cycle to its lanes while the code chip walks
 // along the lane pairs and on into the next slot, so slot s runs STAGGER x s cycles
-// behind slot 0. A lane pair's sums are written from its accumulators straight into
-// the despread-vector store in the cycle after its last chip, and the stagger keeps
-// the writes of any one cycle in distinct banks.
+// behind slot 0. A lane pair's sums go to the despread-vector store from its own
+// accumulators or, for most slots, from those of an earlier slot at the same delay,
+// which takes them over while it is idle. Each bank then selects from 3 or 6 lanes.
 module correlator
   import stps_pkg::*;
 #(
@@ -266,7 +266,8 @@ module correlator
   // that every stage sits by its lane pair and only one chip crosses between
   // two slots.
   typedef struct packed {
-    logic idle;
+    logic clear;
+    logic summing;
     logic re_negative;
     logic im_negative;
   } chip_t;
@@ -275,7 +276,33 @@ module correlator
   chip_t [SLOTS-1:0][LANE_PAIRS-1:0] stage;
   chip_t [SLOTS-1:0][LANE_PAIRS-1:0] stage_before;
 
-  assign chip_in = '{idle: !chip_valid, re_negative: chip_re_negative, im_negative: chip_im_negative};
+  // hand-over cycles
+  // A lane pair that ended STAGGER cycles ago takes over the final sums of
+  // the same lane pair in the next slot, which end in this cycle, and
+  // STAGGER + 7 cycles later whatever that lane pair took over in turn. The
+  // cycles are counted once, on the chip stream, and travel with the chips.
+  localparam int CHAIN = 3;
+  localparam int TAKE_FIRST = STAGGER;
+  localparam int TAKE_SECOND = 2 * STAGGER + 1;
+
+  logic [4:0] idle_count;
+  logic       taking;
+
+  always_ff @(posedge clk)
+    if (rst)
+      idle_count <= '1;
+    else if (chip_valid)
+      idle_count <= '0;
+    else if (idle_count != '1)
+      idle_count <= idle_count + 5'd1;
+
+  assign taking = !chip_valid && (idle_count == 5'(TAKE_FIRST) || idle_count == 5'(TAKE_SECOND));
+
+  // The signs are cleared outside the chips, so that a lane never has a
+  // carry in while it takes over sums.
+  assign chip_in = '{clear: !chip_valid && !taking, summing: !taking,
+                     re_negative: chip_valid && chip_re_negative,
+                     im_negative: chip_valid && chip_im_negative};
 
   always_comb
     for (int s = 0; s < SLOTS; s++)
@@ -287,62 +314,118 @@ module correlator
         else
           stage_before[s][q] = chip_in;
 
-  // Only idle is reset, and the signs count only while it is clear. The stages
-  // hold idle rather than valid so that it drives the accumulators' reset
-  // directly, without an inverter for each lane pair.
+  // The stages hold clear and summing rather than valid, so that they drive
+  // the accumulators' reset and adder mode directly, without a gate for each
+  // lane pair.
   for (genvar s = 0; s < SLOTS; s++) begin : g_chip
     (* keep *)
     always_ff @(posedge clk)
       for (int q = 0; q < LANE_PAIRS; q++) begin
         stage[s][q] <= stage_before[s][q];
-        if (rst)
-          stage[s][q].idle <= 1'b1;
+        if (rst) begin
+          stage[s][q].clear <= 1'b1;
+          stage[s][q].summing <= 1'b1;
+        end
       end
   end
 
   // accumulators
   // With the chip S, conj(S) * r has the real part +-u or +-v and the imaginary
   // part +-v or +-u. The negation is exact, by inverting the operand and
-  // setting the adder's carry in. A lane pair clears in every cycle in which
-  // its own stage is idle. The first of them is the cycle of its store write,
-  // and the clear only takes effect at its end, so the write sees the final
-  // sums.
-  logic [SLOTS-1:0][LANES-1:0][ACC_BITS-1:0] acc_re, acc_im;
+  // setting the adder's carry in. A lane pair clears in every idle cycle but
+  // the hand-over cycles. The first of them is the cycle in which its final
+  // sums are written or taken over, and the clear only takes effect at its
+  // end. Slots 0, 3 and 6 carry the sums of the next two slots, 1 and 4 those
+  // of the next one, and the others none.
+  function automatic bit has_source(int s);
+    return s % CHAIN != CHAIN - 1 && s < SLOTS - 1;
+  endfunction
 
-  always_ff @(posedge clk)
-    for (int s = 0; s < SLOTS; s++)
-      for (int q = 0; q < LANE_PAIRS; q++)
-        for (int p = 0; p < 2; p++) begin
-          logic select, negate_re, negate_im;
-          logic [OP_BITS-1:0] op_re, op_im;
-          select = stage[s][q].re_negative ^ stage[s][q].im_negative;
-          negate_re = stage[s][q].im_negative;
-          negate_im = stage[s][q].re_negative;
-          op_re = (select ? diff_uv[s][operand_copy(q)][p] : sum_uv[s][operand_copy(q)][p]) ^ {OP_BITS{negate_re}};
-          op_im = (select ? sum_uv[s][operand_copy(q)][p] : diff_uv[s][operand_copy(q)][p]) ^ {OP_BITS{negate_im}};
-          if (stage[s][q].idle) begin
-            acc_re[s][2*q+p] <= '0;
-            acc_im[s][2*q+p] <= '0;
-          end else begin
-            acc_re[s][2*q+p] <= acc_re[s][2*q+p] + ACC_BITS'($signed(op_re)) + ACC_BITS'(negate_re);
-            acc_im[s][2*q+p] <= acc_im[s][2*q+p] + ACC_BITS'($signed(op_im)) + ACC_BITS'(negate_im);
-          end
+  logic [SLOTS-1:0][LANES-1:0][ACC_BITS-1:0] acc_re, acc_im, next_re, next_im;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_lane_slot
+    for (genvar q = 0; q < LANE_PAIRS; q++) begin : g_lane_pair
+      for (genvar p = 0; p < 2; p++) begin : g_lane
+        localparam int D = 2 * q + p;
+        logic select, negate_re, negate_im;
+        logic [OP_BITS-1:0] op_re, op_im;
+        logic [ACC_BITS-1:0] source_re, source_im;
+
+        assign select = stage[s][q].re_negative ^ stage[s][q].im_negative;
+        assign negate_re = stage[s][q].im_negative;
+        assign negate_im = stage[s][q].re_negative;
+        assign op_re = (select ? diff_uv[s][operand_copy(q)][p] : sum_uv[s][operand_copy(q)][p]) ^ {OP_BITS{negate_re}};
+        assign op_im = (select ? sum_uv[s][operand_copy(q)][p] : diff_uv[s][operand_copy(q)][p]) ^ {OP_BITS{negate_im}};
+
+        if (has_source(s)) begin : g_source
+          assign source_re = acc_re[s+1][D];
+          assign source_im = acc_im[s+1][D];
+        end else begin : g_no_source
+          assign source_re = '0;
+          assign source_im = '0;
         end
 
+        lane_adder #(.WIDTH(ACC_BITS), .OP_WIDTH(OP_BITS)) u_re (
+          .acc(acc_re[s][D]), .op(op_re), .carry_in(negate_re),
+          .source(source_re), .summing(stage[s][q].summing), .sum(next_re[s][D])
+        );
+
+        lane_adder #(.WIDTH(ACC_BITS), .OP_WIDTH(OP_BITS)) u_im (
+          .acc(acc_im[s][D]), .op(op_im), .carry_in(negate_im),
+          .source(source_im), .summing(stage[s][q].summing), .sum(next_im[s][D])
+        );
+
+        always_ff @(posedge clk)
+          if (stage[s][q].clear) begin
+            acc_re[s][D] <= '0;
+            acc_im[s][D] <= '0;
+          end else begin
+            acc_re[s][D] <= next_re[s][D];
+            acc_im[s][D] <= next_im[s][D];
+          end
+      end
+    end
+  end
+
   // write schedule
-  // Bank b holds delays b and b + 16 of every slot. Entry i of a bank is slot
-  // i mod 8 at delay b + 16 (i div 8), and it is written write_step(b, i)
-  // cycles after WRITE_CYCLE. The step counter runs two cycles ahead of the
-  // writes, the table is decoded into central flops, and each bank takes its
-  // own copy of them, so that the bank multiplexers see their selects straight
-  // from nearby flops.
-  function automatic int bank_entries(int b);
-    return b < LANES - BANKS ? 2 * SLOTS : SLOTS;
+  // Bank b holds delays b and b + 16 of every slot, at address {half, slot,
+  // b div 16}. Lane pair q of slot s ends in step q + STAGGER s after
+  // WRITE_CYCLE. Its sums are written from slot s - s mod 3 in step q +
+  // STAGGER s + s mod 3, except where that is later than the last step, which
+  // only happens to the last lane pair of slot 7, and that pair is written
+  // from its own lanes. A bank therefore selects from lanes of slots 0, 3, 6
+  // and 7, at one or both of its delays. The step counter runs two cycles
+  // ahead of the writes, the table is decoded into central flops, and each
+  // bank takes its own copy of them, so that the bank multiplexers see their
+  // selects straight from nearby flops.
+  localparam int LAST_STEP = WRITE_STEPS - 1;
+  localparam int WAYS_HIGH = 8;
+  localparam int WAYS_LOW = 4;
+
+  function automatic int end_step(int d, int s);
+    return d / 2 + STAGGER * s;
   endfunction
 
-  function automatic int write_step(int b, int i);
-    return (b + BANKS * (i / SLOTS)) / 2 + STAGGER * (i % SLOTS);
+  function automatic bit carried(int d, int s);
+    return end_step(d, s) + s % CHAIN <= LAST_STEP;
   endfunction
+
+  function automatic int write_step(int d, int s);
+    return carried(d, s) ? end_step(d, s) + s % CHAIN : end_step(d, s);
+  endfunction
+
+  // select index {upper delay, carrier}, carrier 3 being slot 7's own lanes
+  function automatic int way(int d, int s);
+    return (d / BANKS) * WAYS_LOW + (carried(d, s) ? s / CHAIN : WAYS_LOW - 1);
+  endfunction
+
+  for (genvar d = 0; d < LANES; d++) begin : g_schedule_check
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      if (!carried(d, s) && s != SLOTS - 1) begin : g_error
+        $error("correlator: delay %0d of slot %0d has no carrier", d, s);
+      end
+    end
+  end
 
   // The write schedule keeps its own copy of the pass counter as well.
   logic       stepping;
@@ -401,21 +484,26 @@ module correlator
     end
 
   logic [BANKS-1:0]      next_enable;
-  logic [BANKS-1:0][3:0] next_select;
+  logic [BANKS-1:0][2:0] next_select;
+  logic [BANKS-1:0][3:0] next_entry;
 
   always_ff @(posedge clk)
     for (int b = 0; b < BANKS; b++) begin
       next_enable[b] <= 1'b0;
       next_select[b] <= '0;
-      for (int i = 0; i < bank_entries(b); i++)
-        if (stepping && step == 6'(write_step(b, i))) begin
-          next_enable[b] <= !rst;
-          next_select[b] <= 4'(i);
-        end
+      next_entry[b] <= '0;
+      for (int d = b; d < LANES; d += BANKS)
+        for (int s = 0; s < SLOTS; s++)
+          if (stepping && step == 6'(write_step(d, s))) begin
+            next_enable[b] <= !rst;
+            next_select[b] <= 3'(way(d, s));
+            next_entry[b] <= {3'(s), 1'(d / BANKS)};
+          end
     end
 
   logic [BANKS-1:0]      write_enable;
-  logic [BANKS-1:0][1:0][3:0] write_select;
+  logic [BANKS-1:0][1:0][2:0] write_select;
+  logic [BANKS-1:0][3:0] write_entry;
   logic [BANKS-1:0][4:0] write_address;
   logic [BANKS-1:0][STORE_BITS-1:0] write_data;
 
@@ -426,6 +514,7 @@ module correlator
     always_ff @(posedge clk) begin
       write_enable[b] <= next_enable[b] && !rst;
       write_select[b] <= {2{next_select[b]}};
+      write_entry[b] <= next_entry[b];
     end
   end
 
@@ -441,30 +530,32 @@ module correlator
 
   // store banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    localparam int ENTRIES = bank_entries(b);
+    localparam int WAYS = b < LANES - BANKS ? WAYS_HIGH : WAYS_LOW;
 
-    logic [ENTRIES-1:0][STORE_BITS-1:0] entry;
+    logic [WAYS-1:0][STORE_BITS-1:0] entry;
 
-    for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-      assign entry[i] = {acc_re[i % SLOTS][b + BANKS * (i / SLOTS)], acc_im[i % SLOTS][b + BANKS * (i / SLOTS)]};
+    for (genvar i = 0; i < WAYS; i++) begin : g_entry
+      localparam int D = b + BANKS * (i / WAYS_LOW);
+      localparam int S = i % WAYS_LOW == WAYS_LOW - 1 ? SLOTS - 1 : CHAIN * (i % WAYS_LOW);
+      assign entry[i] = {acc_re[S][D], acc_im[S][D]};
     end
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       localparam int LOW = h * ACC_BITS;
-      logic [ENTRIES-1:0][ACC_BITS-1:0] part;
+      logic [WAYS-1:0][ACC_BITS-1:0] part;
 
-      for (genvar i = 0; i < ENTRIES; i++) begin : g_part
+      for (genvar i = 0; i < WAYS; i++) begin : g_part
         assign part[i] = entry[i][LOW +: ACC_BITS];
       end
 
-      word_select #(.WIDTH(ACC_BITS), .WAYS(ENTRIES)) u_mux (
+      word_select #(.WIDTH(ACC_BITS), .WAYS(WAYS)) u_mux (
         .data   (part),
-        .select (write_select[b][h][$clog2(ENTRIES)-1:0]),
+        .select (write_select[b][h][$clog2(WAYS)-1:0]),
         .out    (write_data[b][LOW +: ACC_BITS])
       );
     end
 
-    assign write_address[b] = {write_half, write_select[b][0][2:0], ENTRIES > SLOTS ? write_select[b][0][3] : 1'b0};
+    assign write_address[b] = {write_half, write_entry[b]};
 
     ebr_sdp #(.WIDTH(STORE_BITS)) u_ram (
       .clk,
@@ -477,14 +568,16 @@ module correlator
   end
 
 `ifndef SYNTHESIS
-  // Lanes ending per bank and cycle, counted from the chip chain rather than
-  // the schedule, so a wrong stagger or bank map shows here.
-  logic [SLOTS-1:0][LANE_PAIRS-1:0] was_idle;
+  // A lane pair is idle while it neither accumulates nor takes over sums.
+  logic [SLOTS-1:0][LANE_PAIRS-1:0] idle, was_idle;
 
-  always_ff @(posedge clk)
+  always_comb
     for (int s = 0; s < SLOTS; s++)
       for (int q = 0; q < LANE_PAIRS; q++)
-        was_idle[s][q] <= stage[s][q].idle;
+        idle[s][q] = stage[s][q].clear || !stage[s][q].summing;
+
+  always_ff @(posedge clk)
+    was_idle <= idle;
 
   // The pass counter of the last STAGGER (SLOTS - 1) + 1 cycles, which slot s
   // must repeat 1 + STAGGER s cycles late.
@@ -501,31 +594,146 @@ module correlator
     end
   end
 
+  // Final sums of every lane, from the cycle it ends until they are written.
+  // Ends are counted from the chip chain rather than the schedule, so a wrong
+  // stagger, bank map or hand-over shows here.
+  logic [SLOTS-1:0][LANES-1:0][STORE_BITS-1:0] final_sums;
+  logic [SLOTS-1:0][LANES-1:0]                 unwritten;
+
   always @(posedge clk)
-    if (!rst) begin
+    if (rst) begin
+      unwritten <= '0;
+    end else begin
       int ends [BANKS];
+      logic [SLOTS-1:0][LANES-1:0][STORE_BITS-1:0] sums;
+      logic [SLOTS-1:0][LANES-1:0] pending;
+
+      sums = final_sums;
+      pending = unwritten;
       for (int b = 0; b < BANKS; b++)
         ends[b] = 0;
       for (int s = 0; s < SLOTS; s++)
         for (int q = 0; q < LANE_PAIRS; q++)
-          if (!was_idle[s][q] && stage[s][q].idle)
-            for (int p = 0; p < 2; p++)
+          if (!was_idle[s][q] && idle[s][q])
+            for (int p = 0; p < 2; p++) begin
               ends[(2 * q + p) % BANKS]++;
+              if (pending[s][2*q+p])
+                $error("correlator: slot %0d delay %0d ends again before its sums were written", s, 2 * q + p);
+              pending[s][2*q+p] = 1'b1;
+              sums[s][2*q+p] = {acc_re[s][2*q+p], acc_im[s][2*q+p]};
+            end
       for (int b = 0; b < BANKS; b++)
         if (ends[b] > 1)
           $error("correlator: %0d lanes end in store bank %0d in one cycle", ends[b], b);
-        else if ((ends[b] == 1) != write_enable[b])
-          $error("correlator: store bank %0d write enable %0d with %0d lanes ending", b, write_enable[b], ends[b]);
+
+      for (int b = 0; b < BANKS; b++)
+        if (write_enable[b]) begin
+          int s, d;
+          s = int'(write_entry[b][3:1]);
+          d = b + BANKS * int'(write_entry[b][0]);
+          if (d >= LANES || !pending[s][d])
+            $error("correlator: store bank %0d written for slot %0d delay %0d, whose sums are not due", b, s, d);
+          else if (write_data[b] != sums[s][d])
+            $error("correlator: store bank %0d written with %h for slot %0d delay %0d, whose sums are %h",
+                   b, write_data[b], s, d, sums[s][d]);
+          else
+            pending[s][d] = 1'b0;
+        end
+
+      final_sums <= sums;
+      unwritten <= pending;
+
+      // A lane that takes over sums must hold zero and have no carry in,
+      // because only then does its adder pass the other lane's sums through
+      // unchanged.
+      for (int s = 0; s < SLOTS; s++)
+        for (int q = 0; q < LANE_PAIRS; q++)
+          if (!stage[s][q].summing && !stage[s][q].clear)
+            for (int p = 0; p < 2; p++)
+              if (acc_re[s][2*q+p] != '0 || acc_im[s][2*q+p] != '0 ||
+                  stage[s][q].re_negative || stage[s][q].im_negative)
+                $error("correlator: slot %0d delay %0d takes over sums while it holds %h %h",
+                       s, 2 * q + p, acc_re[s][2*q+p], acc_im[s][2*q+p]);
+
       for (int s = 0; s < SLOTS; s++)
         if (running_seen[STAGGER * s] && slot_cycle[s] != cycle_seen[STAGGER * s])
           $error("correlator: slot %0d pass counter copy out of step", s);
       if (write_cycle != cycle || write_running != running || write_pass != pass)
         $error("correlator: write schedule pass counter copy out of step");
-      if (chip_first != (chip_valid && stage[0][0].idle))
+      if (chip_first != (chip_valid && idle[0][0]))
         $error("correlator: chip_first out of step with the chip stream");
       if (store_rd_enable && writing[1] && store_rd_half == write_half)
         $error("correlator: store half %0d read while it is written", write_half);
     end
+`endif
+
+endmodule
+
+// Lane adder: acc + op + carry_in while summing, and source otherwise, which
+// requires acc and carry_in to be zero then. Synthesis builds it from CCU2C
+// cells by hand, so that the source and the mode enter the carry cells' own
+// LUTs (C and D) instead of a multiplexer in front of the adder. With D low
+// the propagate LUT passes C and the generate LUT gives zero while A is zero.
+`ifdef SYNTHESIS
+
+// Synthesis view of the carry cell. read_slang drops parameter overrides on
+// the yosys library blackboxes, so the cell is declared here.
+(* blackbox *)
+module CCU2C #(
+  parameter [15:0] INIT0 = 16'h0000,
+  parameter [15:0] INIT1 = 16'h0000,
+  parameter INJECT1_0 = "YES",
+  parameter INJECT1_1 = "YES"
+) (
+  input CIN, input A0, input B0, input C0, input D0, input A1, input B1, input C1, input D1,
+  output S0, output S1, output COUT
+);
+endmodule
+
+`endif
+
+module lane_adder #(
+  parameter int WIDTH = 13,
+  parameter int OP_WIDTH = 5
+) (
+  input  logic [WIDTH-1:0]    acc,
+  input  logic [OP_WIDTH-1:0] op,
+  input  logic                carry_in,
+  input  logic [WIDTH-1:0]    source,
+  input  logic                summing,
+  output logic [WIDTH-1:0]    sum
+);
+
+`ifdef SYNTHESIS
+
+  // With D high, A + B (LUT4 = A ^ B, LUT2 = A & B). With D low and A zero,
+  // the LUT4 gives C and the LUT2 zero, so no carry is made and S = C.
+  localparam logic [15:0] HALF = 16'h66F8;
+  localparam int CELLS = (WIDTH + 1) / 2;
+
+  logic [2*CELLS-1:0] a, b, c, s;
+  logic [CELLS:0]     carry;
+
+  assign a = (2 * CELLS)'(acc);
+  assign b = (2 * CELLS)'($signed(op));
+  assign c = (2 * CELLS)'(source);
+  assign carry[0] = carry_in;
+
+  for (genvar k = 0; k < CELLS; k++) begin : g_cell
+    CCU2C #(.INIT0(HALF), .INIT1(HALF), .INJECT1_0("NO"), .INJECT1_1("NO")) u_cell (
+      .CIN(carry[k]),
+      .A0(a[2*k]), .B0(b[2*k]), .C0(c[2*k]), .D0(summing),
+      .A1(a[2*k+1]), .B1(b[2*k+1]), .C1(c[2*k+1]), .D1(summing),
+      .S0(s[2*k]), .S1(s[2*k+1]), .COUT(carry[k+1])
+    );
+  end
+
+  assign sum = s[WIDTH-1:0];
+
+`else
+
+  assign sum = summing ? acc + WIDTH'($signed(op)) + WIDTH'(carry_in) : source;
+
 `endif
 
 endmodule

@@ -281,11 +281,11 @@ module tb_correlator
 
   always @(posedge clk)
     if (job_index >= 0) begin
-      if (!u_correlator.stage[0][0].idle && first_chip_cycle[job_index] < 0)
+      if (!u_correlator.idle[0][0] && first_chip_cycle[job_index] < 0)
         first_chip_cycle[job_index] = cycle;
-      if (!u_correlator.stage[0][LANES_PER_SLOT/2-1].idle)
+      if (!u_correlator.idle[0][LANES_PER_SLOT/2-1])
         last_chip_cycle[job_index] = cycle;
-      if (!u_correlator.stage[SLOTS-1][LANES_PER_SLOT/2-1].idle)
+      if (!u_correlator.idle[SLOTS-1][LANES_PER_SLOT/2-1])
         last_slot_chip_cycle[job_index] = cycle;
     end
 
