@@ -9,7 +9,7 @@ PKG := $(ROOT)/rtl/pkg/stps_pkg.sv
 CORE := $(ROOT)/rtl/core
 VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$(CORE) -I$(ROOT)/rtl/pkg -j 4
 
-TESTS := filter-A filter-default code-A correlator-A correlator-B correlator-badmap correlator-badread seq-A seq-B engine-A engine-B
+TESTS := filter-A filter-default code-A correlator-A correlator-B correlator-badmap correlator-badread lane-adder lane-adder-bad seq-A seq-B engine-A engine-B
 BACK := $(ROOT)/rtl/lib/ebr_sdp.sv $(addprefix $(CORE)/,xbar_mult.sv xbar_steer.sv xbar_beams.sv grid_accum.sv grid_bank_check.sv crossbar_grid.sv)
 FRONT := $(ROOT)/rtl/lib/word_select.sv $(addprefix $(CORE)/,sample_buffer.sv code_gen.sv correlator.sv engine_seq.sv)
 CORRELATOR := $(addprefix $(ROOT)/rtl/lib/,ebr_sdp.sv word_select.sv) $(addprefix $(CORE)/,sample_buffer.sv code_gen.sv correlator.sv) tb_correlator.sv
@@ -67,6 +67,19 @@ correlator-badread:
 	$(PYTHON) vectors.py correlator $(BUILD)/vec-$@ --variant A --seed 13
 	$(call build,$@,tb_correlator,0,$(CORRELATOR))
 	$(call must_fail,$@,+read_delay=260,read while it is written)
+
+# The lane adder's carry cells are proven against its arithmetic, and a wrong
+# carry generate in their INIT must break the proof.
+lane-adder:
+	./lane_adder_equiv.sh
+
+lane-adder-bad:
+	@mkdir -p $(BUILD)/lane-adder-bad
+	sed "s/16'h66F8/16'h66F0/" $(CORE)/correlator.sv > $(BUILD)/lane-adder-bad/correlator.sv
+	if ./lane_adder_equiv.sh $(BUILD)/lane-adder-bad/correlator.sv > $(BUILD)/lane-adder-bad/log.txt 2>&1; then \
+	  echo "lane-adder-bad: the proof passed"; exit 1; fi
+	@grep -q "proof did fail" $(BUILD)/lane-adder-bad/log.txt || (cat $(BUILD)/lane-adder-bad/log.txt; exit 1)
+	@echo "lane-adder-bad: the proof failed as it should"
 
 seq-A seq-B: seq-%:
 	$(PYTHON) vectors.py seq $(BUILD)/vec-$@ --variant $* --seed $(if $(filter B,$*),16,15)
