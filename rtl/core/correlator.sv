@@ -3,7 +3,7 @@
 // along the lane pairs and on into the next slot, so slot s runs STAGGER x s cycles
 // behind slot 0. A lane pair's sums go to the despread-vector store from its own
 // accumulators or, for most slots, from those of an earlier slot at the same delay,
-// which takes them over while it is idle. Each bank then selects from 3 or 6 lanes.
+// which takes them over while it is idle. Each bank then selects from 4 or 8 lanes.
 module correlator
   import stps_pkg::*;
 #(
@@ -279,7 +279,7 @@ module correlator
   // hand-over cycles
   // A lane pair that ended STAGGER cycles ago takes over the final sums of
   // the same lane pair in the next slot, which end in this cycle, and
-  // STAGGER + 7 cycles later whatever that lane pair took over in turn. The
+  // STAGGER + 1 cycles later whatever that lane pair took over in turn. The
   // cycles are counted once, on the chip stream, and travel with the chips.
   localparam int CHAIN = 3;
   localparam int TAKE_FIRST = STAGGER;
@@ -335,8 +335,8 @@ module correlator
   // setting the adder's carry in. A lane pair clears in every idle cycle but
   // the hand-over cycles. The first of them is the cycle in which its final
   // sums are written or taken over, and the clear only takes effect at its
-  // end. Slots 0, 3 and 6 carry the sums of the next two slots, 1 and 4 those
-  // of the next one, and the others none.
+  // end. Slots 0 and 3 carry the sums of the next two slots and slot 6 those
+  // of slot 7. Slots 1 and 4 pass on what they take over from slots 2 and 5.
   function automatic bit has_source(int s);
     return s % CHAIN != CHAIN - 1 && s < SLOTS - 1;
   endfunction
