@@ -85,7 +85,15 @@ registers.
 `make lint` is clean. The engine front bench passes every case, including
 `correlator-A/B`, `correlator-badmap` (still stopped by `lanes end in store
 bank`), `correlator-badread`, `engine-A/B` and the new `lane-adder` pair.
-`make unit-engine_back` passes. The top-level cases `tb_basic` A and B and
-`tb_r8_banks` A and B pass, and `tb_r4_resets` in A. The other top-level
-cases, the full-size builds, `make four-state` and the netlist smoke run were
-not run on this change.
+`make unit-engine_back` passes. The top-level cases `tb_basic`, `tb_r8_banks`
+and `tb_r4_resets` pass in A and B. The planted bug P01 is still caught by
+`correlator-A`.
+
+`make four-state` fails to compile in Icarus at 0eb07d0, because the
+elaborated synthesis view now has CCU2C cells and the script reads only
+Yosys's `common_sim.vh`. With `$share/ecp5/ccu2c_sim.vh` added to its
+`iverilog` line, a copy of the script passes in both variants
+(`PASS four-state variant A`, `PASS four-state variant B`, 10,082 checks
+each). The script itself is left for that change. The other top-level
+cases, the full-size builds and the netlist smoke run were not run on this
+change.
