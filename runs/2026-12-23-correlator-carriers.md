@@ -80,6 +80,16 @@ decode from the step counter into `next_entry` (177.09 MHz on seed 2), a
 central path of two LUT levels that stays within one cycle of its own
 registers.
 
+The whole design of A without the finger bank (`make synth-pack-A`, the
+core with the correlator of 0469473 and of 0eb07d0) packs as follows. The
+stitched netlist's carry chains are proven by the flow as before, and the
+replica check finds no shared register.
+
+| `make synth-pack-A` | LUT4 cells | FF | EBR |
+|---|---|---|---|
+| correlator of 0469473 | 49,124 (58%) | 34,681 | 123 |
+| correlator of 0eb07d0 | 46,812 (55%) | 34,963 | 123 |
+
 ## Tests
 
 `make lint` is clean. The engine front bench passes every case, including
