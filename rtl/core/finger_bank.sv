@@ -86,14 +86,14 @@ module finger_bank
   // wait away from the allocator, whose detector would otherwise stall and
   // hold pages back from the engines.
   logic [3:0]       queue_ready, queue_valid, unit_record_ready;
-  logic [3:0][$bits(assign_record_t)-1:0] queue_record;
+  assign_record_t   queue_record [4];
   logic [1:0]       record_unit;
 
   assign record_unit = 2'(record_out.user / 6'(UNIT_USERS));
   assign record_taken = queue_ready[record_unit];
 
   for (genvar k = 0; k < 4; k++) begin : queue
-    finger_queue #(.WIDTH($bits(assign_record_t)), .DEPTH_LOG2(4)) records (
+    finger_queue #(.VARIANT(VARIANT), .DEPTH_LOG2(4)) records (
       .clk       (clk_finger),
       .rst       (restart),
       .in_valid  (record_arrived && record_unit == 2'(k)),
@@ -132,7 +132,7 @@ module finger_bank
       .user_offset  (user_offset),
       .record_valid (queue_valid[k] && !restart),
       .record_ready (unit_record_ready[k]),
-      .record       (assign_record_t'(queue_record[k])),
+      .record       (queue_record[k]),
       .lms_step     (lms_step[4 * (k / 2) +: 4]),
       .soft_valid   (unit_soft_valid[k]),
       .soft_user    (unit_soft_user[k]),

@@ -46,7 +46,9 @@ module finger_links
   output logic [7:0]             lms_step
 );
 
-  localparam int RECORD_BITS = $bits(assign_record_t);
+  // B's records carry zeros above weight position 3, which are not sent
+  localparam int WEIGHT_BITS = 20 * antennas_per_engine(VARIANT);
+  localparam int RECORD_BITS = $bits(assign_record_t) - 160 + WEIGHT_BITS;
 
   // samples; the write port is closed in the first cycle of a core reset,
   // before the link flops have fallen
@@ -78,7 +80,8 @@ module finger_links
     .src_clk   (clk_core),
     .src_rst   (rst_core),
     .src_valid (record_valid && !rst_core),
-    .src_data  (record),
+    .src_data  ({record.user, record.slot, record.action, record.delay, record.beam,
+                 record.weights[WEIGHT_BITS-1:0], record.effect_time}),
     .src_ready (record_free),
     .src_link  (record_link_core),
     .dst_clk   (clk_finger),
@@ -90,7 +93,13 @@ module finger_links
   );
 
   assign record_ready = record_free && !rst_core;
-  assign record_out = assign_record_t'(record_bits);
+  always_comb begin
+    record_out = '0;
+    {record_out.user, record_out.slot, record_out.action, record_out.delay, record_out.beam}
+      = record_bits[RECORD_BITS-1 -: 24];
+    record_out.weights[WEIGHT_BITS-1:0] = record_bits[32 +: WEIGHT_BITS];
+    record_out.effect_time = record_bits[31:0];
+  end
   assign record_arrived = record_waiting && !restart;
 
   // committed table
