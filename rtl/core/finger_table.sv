@@ -62,6 +62,13 @@ module finger_table
   logic [40:0]           compare_entry, compare_stored, write_entry;
   logic                  write_valid, write_active, write_entry_valid;
 
+  // One read port serves the compare stage and the sender, so the sender
+  // waits while a commit is being read.
+  logic [INDEX_BITS-1:0] scan, found;
+  logic [40:0]           entry_read;
+
+  assign entry_read = held_entry[select_valid ? select_index : found];
+
   assign table_row = read_local[3:0];
   assign quarter_entry = table_entries;
 
@@ -71,7 +78,7 @@ module finger_table
     compare_valid <= select_valid && !rst;
     compare_index <= select_index;
     {compare_active, compare_entry} <= quarter_entry[select_index[INDEX_BITS-1:4]];
-    compare_stored <= held_entry[select_index];
+    compare_stored <= entry_read;
     compare_held <= held[select_index];
   end
 
@@ -117,8 +124,9 @@ module finger_table
   // looks its flag up a cycle ahead, which keeps a priority encoder and a wide
   // select off the path. A word crossing takes about ten cycles, so the
   // pointer costs little.
-  logic [INDEX_BITS-1:0] scan, found;
-  logic                  hit, sending;
+  logic hit, sending, send_start;
+
+  assign send_start = !sending && hit && !select_valid;
 
   always_ff @(posedge clk)
     if (rst || !link) begin
@@ -129,10 +137,12 @@ module finger_table
       if (user_ready)
         sending <= 1'b0;
     end else if (hit) begin
-      hit <= 1'b0;
-      sending <= 1'b1;
-      user_index <= 6'(found);
-      {user_code, user_offset} <= held_entry[found];
+      if (send_start) begin
+        hit <= 1'b0;
+        sending <= 1'b1;
+        user_index <= 6'(found);
+        {user_code, user_offset} <= entry_read;
+      end
     end else begin
       hit <= queued[scan];
       found <= scan;
@@ -150,7 +160,7 @@ module finger_table
       if (!link) begin
         held <= committed_active;
         queued <= committed_active;
-      end else if (!sending && hit)
+      end else if (send_start)
         queued[found] <= 1'b0;
 
       if (write_valid) begin
