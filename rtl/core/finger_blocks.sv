@@ -41,15 +41,9 @@ module finger_blocks
   logic [1:0]       take_unit;
   logic             clearing;
 
-  always_comb begin
-    take = 1'b0;
-    take_unit = '0;
-    for (int k = 3; k >= 0; k--)
-      if (hold_valid[k]) begin
-        take = !clearing;
-        take_unit = 2'(k);
-      end
-  end
+  // lowest unit first; the unit is a don't-care while nothing is taken
+  assign take = |hold_valid && !clearing;
+  assign take_unit = hold_valid[0] ? 2'd0 : hold_valid[1] ? 2'd1 : hold_valid[2] ? 2'd2 : 2'd3;
 
   always_ff @(posedge clk)
     for (int k = 0; k < 4; k++) begin
@@ -73,11 +67,21 @@ module finger_blocks
   logic [31:0] symbol_value;
   logic        symbol_valid;
 
+  // taken as whole words
+  logic [3:0][64:0] hold_word;
+
+  for (genvar k = 0; k < 4; k++) begin : g_word
+    assign hold_word[k] = {hold_user[k], hold_slot[k], hold_value[k]};
+  end
+
   always_ff @(posedge clk) begin
     symbol_valid <= take && !rst && !restart;
-    symbol_user <= hold_user[take_unit];
-    symbol_slot <= hold_slot[take_unit];
-    symbol_value <= hold_value[take_unit];
+    case (take_unit)
+      2'd0:    {symbol_user, symbol_slot, symbol_value} <= hold_word[0];
+      2'd1:    {symbol_user, symbol_slot, symbol_value} <= hold_word[1];
+      2'd2:    {symbol_user, symbol_slot, symbol_value} <= hold_word[2];
+      default: {symbol_user, symbol_slot, symbol_value} <= hold_word[3];
+    endcase
   end
 
   logic        started;
