@@ -50,7 +50,7 @@ module finger_bank
   logic [5:0]     user_index;
   logic [23:0]    user_code;
   logic [16:0]    user_offset;
-  logic [7:0]     lms_step;
+  logic [3:0][3:0] lms_step;
 
   finger_links #(.VARIANT(VARIANT)) links (
     .clk_core        (clk_core),
@@ -133,7 +133,7 @@ module finger_bank
       .record_valid (queue_valid[k] && !restart),
       .record_ready (unit_record_ready[k]),
       .record       (queue_record[k]),
-      .lms_step     (lms_step[4 * (k / 2) +: 4]),
+      .lms_step     (lms_step[k]),
       .soft_valid   (unit_soft_valid[k]),
       .soft_user    (unit_soft_user[k]),
       .soft_slot    (unit_soft_slot[k]),

@@ -43,12 +43,13 @@ module finger_links
   output logic [5:0]             user_index,
   output logic [23:0]            user_code,
   output logic [16:0]            user_offset,
-  output logic [7:0]             lms_step
+  // LMS_STEP of each unit, engine 0's for units 0 and 1
+  output logic [3:0][3:0]        lms_step
 );
 
   // B's records carry zeros above weight position 3, which are not sent
-  localparam int WEIGHT_BITS = 20 * antennas_per_engine(VARIANT);
-  localparam int RECORD_BITS = $bits(assign_record_t) - 160 + WEIGHT_BITS;
+  localparam int RECORD_WEIGHT_BITS = 20 * antennas_per_engine(VARIANT);
+  localparam int RECORD_BITS = $bits(assign_record_t) - 160 + RECORD_WEIGHT_BITS;
 
   // samples; the write port is closed in the first cycle of a core reset,
   // before the link flops have fallen
@@ -81,7 +82,7 @@ module finger_links
     .src_rst   (rst_core),
     .src_valid (record_valid && !rst_core),
     .src_data  ({record.user, record.slot, record.action, record.delay, record.beam,
-                 record.weights[WEIGHT_BITS-1:0], record.effect_time}),
+                 record.weights[RECORD_WEIGHT_BITS-1:0], record.effect_time}),
     .src_ready (record_free),
     .src_link  (record_link_core),
     .dst_clk   (clk_finger),
@@ -97,7 +98,7 @@ module finger_links
     record_out = '0;
     {record_out.user, record_out.slot, record_out.action, record_out.delay, record_out.beam}
       = record_bits[RECORD_BITS-1 -: 24];
-    record_out.weights[WEIGHT_BITS-1:0] = record_bits[32 +: WEIGHT_BITS];
+    record_out.weights[RECORD_WEIGHT_BITS-1:0] = record_bits[32 +: RECORD_WEIGHT_BITS];
     record_out.effect_time = record_bits[31:0];
   end
   assign record_arrived = record_waiting && !restart;
@@ -165,11 +166,21 @@ module finger_links
   always_ff @(posedge clk_finger)
     restart <= rst_finger || !(sample_link && record_link && table_link && step_link);
 
-  always_ff @(posedge clk_finger)
-    if (restart)
-      lms_step <= {2{4'(LMS_STEP_DEFAULT)}};
-    else if (step_arrived)
-      lms_step <= step_word;
+  // Each unit gets its own kept copy. Fed from one register, two units had
+  // their step registers merged by Yosys, and the survivor drove the other
+  // unit across the die.
+  for (genvar k = 0; k < 4; k++) begin : step_copy
+    logic [3:0] step;
+
+    (* keep *)
+    always_ff @(posedge clk_finger)
+      if (restart)
+        step <= 4'(LMS_STEP_DEFAULT);
+      else if (step_arrived)
+        step <= step_word[4 * (k / 2) +: 4];
+
+    assign lms_step[k] = step;
+  end
 
   // After a restart the units clear their sum memories (up to 1,024 cycles in
   // B) before they take samples at the full rate, which the 16-word FIFO

@@ -19,8 +19,8 @@ module finger_queue
 
   // Records of B carry weights for positions 0 to 3 only and zeros above, so
   // only those are stored and the zeros are put back at the output.
-  localparam int WEIGHT_BITS = 20 * antennas_per_engine(VARIANT);
-  localparam int WIDTH = $bits(assign_record_t) - 160 + WEIGHT_BITS;
+  localparam int RECORD_WEIGHT_BITS = 20 * antennas_per_engine(VARIANT);
+  localparam int WIDTH = $bits(assign_record_t) - 160 + RECORD_WEIGHT_BITS;
 
   logic [WIDTH-1:0]    memory [2**DEPTH_LOG2];
   logic [WIDTH-1:0]    stored;
@@ -33,14 +33,14 @@ module finger_queue
   always_comb begin
     out_data = '0;
     {out_data.user, out_data.slot, out_data.action, out_data.delay, out_data.beam} = stored[WIDTH-1 -: 24];
-    out_data.weights[WEIGHT_BITS-1:0] = stored[32 +: WEIGHT_BITS];
+    out_data.weights[RECORD_WEIGHT_BITS-1:0] = stored[32 +: RECORD_WEIGHT_BITS];
     out_data.effect_time = stored[31:0];
   end
 
   always_ff @(posedge clk)
     if (in_valid && in_ready)
       memory[write_pointer[DEPTH_LOG2-1:0]] <= {in_data.user, in_data.slot, in_data.action, in_data.delay,
-                                               in_data.beam, in_data.weights[WEIGHT_BITS-1:0],
+                                               in_data.beam, in_data.weights[RECORD_WEIGHT_BITS-1:0],
                                                in_data.effect_time};
 
   always_ff @(posedge clk)
