@@ -92,17 +92,34 @@ module finger_bank
   assign record_unit = 2'(record_out.user / 6'(UNIT_USERS));
   assign record_taken = queue_ready[record_unit];
 
-  for (genvar k = 0; k < 4; k++) begin : queue
-    finger_queue #(.VARIANT(VARIANT), .DEPTH_LOG2(4)) records (
+  // A's records of 216 bits share six EBRs, which saves about 800 LUT4 of
+  // LUT RAM. B has too few EBRs left on the device, and its 136-bit records
+  // stay in a LUT RAM queue per unit.
+  if (VARIANT == VARIANT_A) begin : queues
+    finger_queues records (
       .clk       (clk_finger),
       .rst       (restart),
-      .in_valid  (record_arrived && record_unit == 2'(k)),
-      .in_ready  (queue_ready[k]),
+      .in_valid  (record_arrived),
+      .in_unit   (record_unit),
+      .in_ready  (queue_ready),
       .in_data   (record_out),
-      .out_valid (queue_valid[k]),
-      .out_ready (unit_record_ready[k]),
-      .out_data  (queue_record[k])
+      .out_valid (queue_valid),
+      .out_ready (unit_record_ready),
+      .out_data  (queue_record)
     );
+  end else begin : queues
+    for (genvar k = 0; k < 4; k++) begin : queue
+      finger_queue #(.VARIANT(VARIANT), .DEPTH_LOG2(4)) records (
+        .clk       (clk_finger),
+        .rst       (restart),
+        .in_valid  (record_arrived && record_unit == 2'(k)),
+        .in_ready  (queue_ready[k]),
+        .in_data   (record_out),
+        .out_valid (queue_valid[k]),
+        .out_ready (unit_record_ready[k]),
+        .out_data  (queue_record[k])
+      );
+    end
   end
 
   // units
