@@ -61,6 +61,7 @@ module finger_table
   logic [INDEX_BITS-1:0] compare_index, write_index;
   logic [40:0]           compare_entry, compare_stored, write_entry;
   logic                  write_valid, write_active, write_entry_valid;
+  logic                  compare_lost, write_lost;
 
   // One read port serves the compare stage and the sender, so the sender
   // waits while a commit is being read.
@@ -80,6 +81,7 @@ module finger_table
     {compare_active, compare_entry} <= quarter_entry[select_index[INDEX_BITS-1:4]];
     compare_stored <= entry_read;
     compare_held <= held[select_index];
+    compare_lost <= !link;
   end
 
   always_ff @(posedge clk) begin
@@ -87,6 +89,7 @@ module finger_table
     write_index <= compare_index;
     write_entry <= compare_entry;
     write_active <= compare_active;
+    write_lost <= compare_lost || !link;
     write_entry_valid <= compare_valid && compare_active
                          && (!compare_held || compare_stored != compare_entry);
   end
@@ -163,14 +166,24 @@ module finger_table
       end else if (send_start)
         queued[found] <= 1'b0;
 
+      // An active user is queued too if the link was down since its compare,
+      // which may have read a flag that the link-down then cleared. Its entry
+      // is the one that the compare found, and without this the restarted
+      // unit never got it.
       if (write_valid) begin
         committed_active[write_index] <= write_active;
-        if (write_entry_valid) begin
+        if (write_entry_valid || write_active && (write_lost || !link)) begin
           held[write_index] <= 1'b1;
           queued[write_index] <= 1'b1;
         end
       end
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (committed_active & ~held) != '0)
+      $error("finger_table: a committed active user is not held by its unit");
+`endif
 
   // LMS_STEP follows every acknowledgement and every restart
   always_ff @(posedge clk)
