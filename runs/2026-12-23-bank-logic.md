@@ -86,5 +86,11 @@ held. The check failed in `tb_bank` with the held flag's write left out.
 and on a head fetched twice) and `make lint` pass at 66a702c. The top-level
 cases `tb_soft_users`, `tb_soft_pause`, `tb_finger_reset` and `tb_r4_resets`
 pass in A and B at 66a702c, and `tb_basic` (A and B), `tb_r13_min_count` (A)
-and `tb_r4_resets` (A) passed at 4b61b14. The whole design was not packed or
-routed with these changes.
+and `tb_r4_resets` (A) passed at 4b61b14.
+
+`make synth pack VARIANT=A FINGER_BANK=1` at 110b4c1 packs the whole design
+of A at 73,620 LUT cells (88%), 53,981 flip-flops (64%), 191 EBR (91%) and
+144 multipliers. The last pack with the bank, at ac2857d, had 74,816 cells
+and 185 EBR, but the rest of the design has changed since, so the pack of
+0469473 that would show this round alone was not made. B was not packed,
+and nothing was routed.
