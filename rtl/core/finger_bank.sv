@@ -50,7 +50,7 @@ module finger_bank
   logic [5:0]     user_index;
   logic [23:0]    user_code;
   logic [16:0]    user_offset;
-  logic [7:0]     lms_step;
+  logic [3:0][3:0] lms_step;
 
   finger_links #(.VARIANT(VARIANT)) links (
     .clk_core        (clk_core),
@@ -86,23 +86,40 @@ module finger_bank
   // wait away from the allocator, whose detector would otherwise stall and
   // hold pages back from the engines.
   logic [3:0]       queue_ready, queue_valid, unit_record_ready;
-  logic [3:0][$bits(assign_record_t)-1:0] queue_record;
+  assign_record_t   queue_record [4];
   logic [1:0]       record_unit;
 
   assign record_unit = 2'(record_out.user / 6'(UNIT_USERS));
   assign record_taken = queue_ready[record_unit];
 
-  for (genvar k = 0; k < 4; k++) begin : queue
-    finger_queue #(.WIDTH($bits(assign_record_t)), .DEPTH_LOG2(4)) records (
+  // A's records of 216 bits share six EBRs, which saves about 800 LUT4 of
+  // LUT RAM. B has too few EBRs left on the device, and its 136-bit records
+  // stay in a LUT RAM queue per unit.
+  if (VARIANT == VARIANT_A) begin : queues
+    finger_queues records (
       .clk       (clk_finger),
       .rst       (restart),
-      .in_valid  (record_arrived && record_unit == 2'(k)),
-      .in_ready  (queue_ready[k]),
+      .in_valid  (record_arrived),
+      .in_unit   (record_unit),
+      .in_ready  (queue_ready),
       .in_data   (record_out),
-      .out_valid (queue_valid[k]),
-      .out_ready (unit_record_ready[k]),
-      .out_data  (queue_record[k])
+      .out_valid (queue_valid),
+      .out_ready (unit_record_ready),
+      .out_data  (queue_record)
     );
+  end else begin : queues
+    for (genvar k = 0; k < 4; k++) begin : queue
+      finger_queue #(.VARIANT(VARIANT), .DEPTH_LOG2(4)) records (
+        .clk       (clk_finger),
+        .rst       (restart),
+        .in_valid  (record_arrived && record_unit == 2'(k)),
+        .in_ready  (queue_ready[k]),
+        .in_data   (record_out),
+        .out_valid (queue_valid[k]),
+        .out_ready (unit_record_ready[k]),
+        .out_data  (queue_record[k])
+      );
+    end
   end
 
   // units
@@ -132,8 +149,8 @@ module finger_bank
       .user_offset  (user_offset),
       .record_valid (queue_valid[k] && !restart),
       .record_ready (unit_record_ready[k]),
-      .record       (assign_record_t'(queue_record[k])),
-      .lms_step     (lms_step[4 * (k / 2) +: 4]),
+      .record       (queue_record[k]),
+      .lms_step     (lms_step[k]),
       .soft_valid   (unit_soft_valid[k]),
       .soft_user    (unit_soft_user[k]),
       .soft_slot    (unit_soft_slot[k]),
