@@ -789,7 +789,8 @@ module finger_unit
   logic [LANES-1:0][7:0]          group_symbol;
   logic [LANES-1:0]               group_bank;
   logic [LANES-1:0][3:0]          group_flags;
-  logic [LANES-1:0][NA-1:0][4*VALUE_BITS-1:0] group_data;
+  logic [LANES-1:0][GAP-1:0]     group_middle, group_last;
+  logic [LANES-1:0][GAP-1:0][MACS-1:0][2*VALUE_BITS-1:0] group_total;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     finger_group #(.VARIANT(VARIANT)) u_group (
@@ -811,7 +812,9 @@ module finger_unit
       .finished_symbol (group_symbol[l]),
       .finished_bank   (group_bank[l]),
       .finished_flags  (group_flags[l]),
-      .finished_data   (group_data[l])
+      .middle_next     (group_middle[l]),
+      .last_next       (group_last[l]),
+      .pair_total      (group_total[l])
     );
   end
 
@@ -836,7 +839,6 @@ module finger_unit
   logic [LANES-1:0][7:0]         lane_captured_symbol;
   logic [LANES-1:0]              lane_captured_bank;
   logic [LANES-1:0][3:0]         lane_captured_flags;
-  logic [LANES-1:0][NA-1:0][4*VALUE_BITS-1:0] lane_captured_data;
 
   assign drop_clear = combiner_busy == '0 && !(|group_finished) && !(|group_soon);
 
@@ -860,7 +862,6 @@ module finger_unit
       lane_captured_symbol[l] = group_finished[l] ? group_symbol[l] : drop_symbol[l];
       lane_captured_bank[l] = group_finished[l] ? group_bank[l] : drop_bank[l];
       lane_captured_flags[l] = group_finished[l] ? group_flags[l] : {2'b10, drop_edges[l]};
-      lane_captured_data[l] = group_data[l];
     end
   end
 
@@ -932,7 +933,6 @@ module finger_unit
   logic                    capture_bank;
   logic [3:0]              capture_flags;
   logic                    finishing;
-  logic [NA-1:0][2*VALUE_BITS-1:0] capture_whole;
 
   // the grant is one-hot, so the lane number alone selects the symbol
   logic [LANE_BITS-1:0] capture_lane, finish_lane;
@@ -952,8 +952,6 @@ module finger_unit
     capture_symbol = lane_captured_symbol[capture_lane];
     capture_bank = lane_captured_bank[capture_lane];
     capture_flags = lane_captured_flags[capture_lane];
-    for (int a = 0; a < NA; a++)
-      capture_whole[a] = lane_captured_data[finish_lane][a][2*VALUE_BITS-1:0];
   end
 
   assign symbol_lost = |lane_lost;
@@ -963,8 +961,6 @@ module finger_unit
   logic [7:0]               held_symbol;
   logic                     held_lane_bank;
   logic [3:0]               held_flags;
-  logic [NA-1:0][2*VALUE_BITS-1:0] held_whole;
-  logic [LANE_BITS-1:0]     held_lane;
   logic [GROUP_BITS:0]      held_group;
   logic                     held_start;
 
@@ -988,12 +984,7 @@ module finger_unit
     end
 
   // The symbol's few control registers load whenever the combiner is free, so
-  // that their enable does not wait for the grant. The data load on a group's
-  // finish alone and leave out the drops, whose data the combiner zeroes, so
-  // that the data enables wait on no drop or count logic. Only the whole-symbol
-  // sums are held. The early sums are read from their group's own register,
-  // which its next turn rewrites 8 cycles after the finish at the earliest,
-  // after the combiner's last read at GAP cycles.
+  // that their enable does not wait for the grant.
   always_ff @(posedge clk)
     if (combiner_free) begin
       held_finger <= capture_finger;
@@ -1002,11 +993,60 @@ module finger_unit
       held_flags <= capture_flags;
     end
 
-  always_ff @(posedge clk)
-    if (finishing) begin
-      held_whole <= capture_whole;
-      held_lane <= finish_lane;
+  // Pair bus. Pair k of lane l adds its last chip l GAP + k cycles after the
+  // lane's turn position and its middle chip 8 cycles before, so no two pairs
+  // of the unit meet in one event. The bus takes the pair at its last chip,
+  // which the combiner uses in the next cycle, and the sums at the middle chip
+  // come out of an 8-cycle delay line in that same cycle. With up to 8 pairs
+  // one bus carries both events, and more pairs give the middle chips a bus
+  // of their own.
+  localparam int PAIRS = LANES * GAP;
+  localparam int PAIR_BITS = $clog2(PAIRS);
+  localparam bit SHARED_BUS = PAIRS <= 8;
+
+  typedef logic [MACS-1:0][2*VALUE_BITS-1:0] pair_word_t;
+
+  pair_word_t [PAIRS-1:0] pair_totals;
+  logic [PAIRS-1:0]       pair_middle, pair_last;
+  logic [PAIR_BITS-1:0]   last_source, middle_source;
+  pair_word_t             last_word, middle_word;
+  pair_word_t             middle_line [8];
+
+  assign pair_totals = group_total;
+  assign pair_middle = group_middle;
+  assign pair_last = group_last;
+
+  logic [PAIRS-1:0] middle_now, last_now;
+
+  always_ff @(posedge clk) begin
+    middle_now <= pair_middle;
+    last_now <= pair_last;
+  end
+
+  always_comb begin
+    last_source = '0;
+    middle_source = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (last_now[p] || (SHARED_BUS && middle_now[p]))
+        last_source = last_source | PAIR_BITS'(p);
+      if (middle_now[p])
+        middle_source = middle_source | PAIR_BITS'(p);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    last_word <= pair_totals[last_source];
+    middle_line[0] <= SHARED_BUS ? last_word : middle_word;
+    for (int d = 1; d < 8; d++)
+      middle_line[d] <= middle_line[d-1];
+  end
+
+  if (SHARED_BUS) begin : shared_bus
+    assign middle_word = '0;
+  end else begin : middle_bus
+    always_ff @(posedge clk)
+      middle_word <= pair_totals[middle_source];
+  end
 
   finger_state_t           seen, kept;
   logic                    start_active, start_bank, start_restart, start_add, start_launch;
@@ -1079,10 +1119,8 @@ module finger_unit
     // z = 2 E - S
     for (int m = 0; m < MACS; m++) begin
       logic [VALUE_BITS-1:0] early_i, early_q, whole_i, whole_q;
-      int antenna;
-      antenna = MACS * int'(held_group[GROUP_BITS-1:0]) + m;
-      {early_i, early_q} = lane_captured_data[held_lane][antenna][4*VALUE_BITS-1:2*VALUE_BITS];
-      {whole_i, whole_q} = held_whole[antenna];
+      {early_i, early_q} = middle_line[7][m];
+      {whole_i, whole_q} = last_word[m];
       if (held_zero)
         {early_i, early_q, whole_i, whole_q} = '0;
       data1[m] <= {(early_i << 1) - whole_i, (early_q << 1) - whole_q};
@@ -1102,21 +1140,30 @@ module finger_unit
   end
 
 `ifndef SYNTHESIS
-  logic [NA-1:0][2*VALUE_BITS-1:0] early_taken;
+  // the pair on the bus and the one in the delay line are the held symbol's
+  logic [LANE_BITS-1:0]  held_lane;
+  logic                  last_seen, last_due;
+  logic [PAIR_BITS-1:0]  last_from;
+  logic [9:0]            middle_seen;
+  logic [PAIR_BITS-1:0]  middle_from [9];
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (finishing)
-      for (int a = 0; a < NA; a++)
-        early_taken[a] <= lane_captured_data[finish_lane][a][4*VALUE_BITS-1:2*VALUE_BITS];
+      held_lane <= finish_lane;
+    last_due <= |pair_last;
+    last_seen <= last_due;
+    last_from <= last_source;
+    middle_seen <= {middle_seen[8:0], |pair_middle};
+    middle_from[0] <= middle_source;
+    for (int d = 1; d < 9; d++)
+      middle_from[d] <= middle_from[d-1];
+  end
 
   always @(posedge clk)
-    for (int m = 0; m < MACS; m++) begin
-      int antenna;
-      antenna = MACS * int'(held_group[GROUP_BITS-1:0]) + m;
-      if (!rst && held && !held_zero
-          && lane_captured_data[held_lane][antenna][4*VALUE_BITS-1:2*VALUE_BITS] != early_taken[antenna])
-        $error("finger_unit: early sums changed in their group before the combiner read them");
-    end
+    if (!rst && held && !held_zero
+        && !(last_seen && int'(last_from) == GAP * int'(held_lane) + int'(held_group)
+             && middle_seen[9] && int'(middle_from[8]) == GAP * int'(held_lane) + int'(held_group)))
+      $error("finger_unit: the pair bus does not carry the held symbol's pair");
 `endif
 
   // pilot sums per finger and antenna, and the finished ones for the adaptation
