@@ -1373,6 +1373,9 @@ module finger_unit
 
   logic [5:0] lms_offset;
 
+  // Two units take the same LMS_STEP, and without keep Yosys leaves one copy
+  // of this register for both.
+  (* keep *)
   always_ff @(posedge clk)
     lms_offset <= 6'(lms_step) - 6'(PILOT_SHIFT);
 
