@@ -287,11 +287,11 @@ def compare(case, result, log, adapt, crowd=False):
     return failures[:20]
 
 
-def verilate(variant, out, adapt):
+def verilate(variant, out, adapt, slots):
     value = 0 if variant == "A" else 1
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-O2",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_finger",
-               f"-GVARIANT={value}", f"-GADAPT={int(adapt)}", "--Mdir", str(out / "obj"), "-o", "tb",
+               f"-GVARIANT={value}", f"-GADAPT={int(adapt)}", f"-GSLOTS_PER_USER={slots}", "--Mdir", str(out / "obj"), "-o", "tb",
                f"-I{ROOT / 'rtl/pkg'}", f"-I{ROOT / 'rtl/core'}"] \
         + [str(ROOT / f) for f in RTL] + [str(HERE / "tb_finger.sv")]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -301,14 +301,15 @@ def verilate(variant, out, adapt):
     return out / "obj" / "tb"
 
 
-def run_variant(variant, seed, build, corrupt, adapt, crowd=False):
-    out = build / ((variant if adapt else variant + "-fixed") + ("-crowd" if crowd else ""))
+def run_variant(variant, seed, build, corrupt, adapt, crowd=False, slots=4):
+    out = build / ((variant if adapt else variant + "-fixed") + ("-crowd" if crowd else "")
+                   + (f"-{slots}" if slots != 4 else ""))
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
     case = (build_crowd_case if crowd else build_case)(variant, seed)
     pairs = write_inputs(case, out, corrupt)
-    binary = verilate(variant, out, adapt)
+    binary = verilate(variant, out, adapt, slots)
     log = out / "events.log"
     result = subprocess.run([str(binary), f"+samples={out / 'samples.hex'}",
                              f"+records={out / 'records.hex'}", f"+users={out / 'users.hex'}",
@@ -331,11 +332,15 @@ def main():
                         help="the build without adaptation against the model's fixed weights")
     parser.add_argument("--crowd", action="store_true",
                         help="every finger of the unit ending its pilot within a few samples")
+    parser.add_argument("--slots", type=int, default=4, choices=[4, 6],
+                        help="finger slots per user; records reach slots 0 to 3 only")
     args = parser.parse_args()
     status = 0
-    name = ("finger fixed" if args.fixed else "finger") + (" crowd" if args.crowd else "")
+    name = ("finger fixed" if args.fixed else "finger") + (" crowd" if args.crowd else "") \
+        + (f" {args.slots} slots" if args.slots != 4 else "")
     for variant in args.variant or ["A", "B"]:
-        failures = run_variant(variant, args.seed, args.build, args.corrupt, not args.fixed, args.crowd)
+        failures = run_variant(variant, args.seed, args.build, args.corrupt, not args.fixed, args.crowd,
+                               args.slots)
         for failure in failures:
             print(f"  {failure}")
         print(f"{'FAIL' if failures else 'PASS'} {name} {variant}")

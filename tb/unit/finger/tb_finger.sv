@@ -6,6 +6,7 @@ module tb_finger;
   parameter int VARIANT = VARIANT_A;
   parameter int UNIT = 0;
   parameter bit ADAPT = 1'b1;
+  parameter int SLOTS_PER_USER = FINGERS_PER_USER;
   localparam int MAX_SAMPLES = 1 << 17;
   localparam int MAX_RECORDS = 256;
 
@@ -29,7 +30,7 @@ module tb_finger;
   logic [15:0]    soft_i, soft_q;
   logic           sample_gap, symbol_lost;
 
-  finger_unit #(.VARIANT(VARIANT), .UNIT(UNIT), .ADAPT(ADAPT)) dut (.*);
+  finger_unit #(.VARIANT(VARIANT), .UNIT(UNIT), .SLOTS_PER_USER(SLOTS_PER_USER), .ADAPT(ADAPT)) dut (.*);
 
   // inputs
   logic [FINGER_WORD_BITS+31:0] samples [MAX_SAMPLES];
