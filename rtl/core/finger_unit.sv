@@ -1115,16 +1115,14 @@ module finger_unit
     weight_read_address <= held ? {1'b0, held_finger, held_bank, held_group[GROUP_BITS-1:0]}
                                 : {1'b1, fetch_finger, fetch_copy, job_pilot_address[GROUP_BITS-1:0]};
 
+  // z = 2 E - S, and zero for a dropped symbol through the registers' reset
   always_ff @(posedge clk) begin
-    // z = 2 E - S
     for (int m = 0; m < MACS; m++) begin
       logic [VALUE_BITS-1:0] early_i, early_q, whole_i, whole_q;
       {early_i, early_q} = middle_line[7][m];
       {whole_i, whole_q} = last_word[m];
-      if (held_zero)
-        {early_i, early_q, whole_i, whole_q} = '0;
-      data1[m] <= {(early_i << 1) - whole_i, (early_q << 1) - whole_q};
-      pilot1[m] <= {whole_i, whole_q};
+      data1[m] <= held_zero ? '0 : {(early_i << 1) - whole_i, (early_q << 1) - whole_q};
+      pilot1[m] <= held_zero ? '0 : {whole_i, whole_q};
     end
     valid1 <= held && !rst;
     first1 <= held_group == '0;
