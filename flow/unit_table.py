@@ -98,11 +98,13 @@ def main():
             item, _, own_goal = item.partition("@")
             module, _, instances = item.partition("*")
             module_goal = float(own_goal or goal)
+            n = pick(instances or "1", args.variant)
+            if n == 0:
+                continue
             run, error = module_run(args.build, module, args.variant)
             if error:
                 problems.append(error)
                 continue
-            n = int(instances or 1)
             measured["lut"] += n * run["synth"]
             measured["cells"] += n * run["util"]["TRELLIS_COMB"]
             measured["ff"] += n * run["util"]["TRELLIS_FF"]
