@@ -22,12 +22,13 @@ yosys -q -l "$out/elaborate.log" -p "read_verilog -lib -specify +/ecp5/cells_bb.
 python3 tb/release/stimulus.py tests/cases/release_four_state.json --variant "$variant" \
   --out "$out" > /dev/null || { echo "FAIL stimulus"; exit 1; }
 
-# common_sim.vh holds Yosys's LUT models that the word select uses. Its
-# cells_sim.v is not read, because its DP16KD has no behaviour and would
+# common_sim.vh holds Yosys's LUT models that the word select uses, and
+# ccu2c_sim.vh the carry cell that the correlator's lane adders instantiate.
+# Its cells_sim.v is not read, because its DP16KD has no behaviour and would
 # clash with the model here.
 iverilog -g2012 -I"$share/ecp5" -s tb_four_state \
   -Ptb_four_state.VARIANT=$([ "$variant" = B ] && echo 1 || echo 0) -o "$out/tb.vvp" \
-  "$out/stps_top.v" "$share/ecp5/common_sim.vh" tb/release/DP16KD.sv tb/release/MULT18X18D.sv \
+  "$out/stps_top.v" "$share/ecp5/common_sim.vh" "$share/ecp5/ccu2c_sim.vh" tb/release/DP16KD.sv tb/release/MULT18X18D.sv \
   rtl/sim/*.sv tb/release/tb_group_plain.sv tb/release/tb_four_state.sv > "$out/compile.log" 2>&1 \
   || { grep -v "sorry: constant selects" "$out/compile.log" | head -20; echo "FAIL Icarus compile"; exit 1; }
 
