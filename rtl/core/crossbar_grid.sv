@@ -53,6 +53,9 @@ module crossbar_grid
   logic [3:0]  pair_beam;
   logic [1:0][31:0] pair_q;
   logic        pair_page, pair_first, pair_grid_end;
+  logic        copy_valid, copy_page;
+  logic [10:0] copy_delay;
+  logic [3:0]  copy_beam;
 
   xbar_steer steer (
     .clk, .rst,
@@ -70,12 +73,14 @@ module crossbar_grid
     .pass_valid, .pass_half, .pass_desc,
     .store_rd_enable, .store_rd_half, .store_rd_addr, .store_rd_data,
     .live_rd_addr, .live_rd_data, .bank_busy,
-    .pair_valid, .pair_delay, .pair_beam, .pair_q, .pair_page, .pair_first, .pair_grid_end
+    .pair_valid, .pair_delay, .pair_beam, .pair_q, .pair_page, .pair_first, .pair_grid_end,
+    .copy_valid, .copy_delay, .copy_beam, .copy_page
   );
 
   grid_accum #(.VARIANT(VARIANT)) grid (
     .clk, .rst,
     .pair_valid, .pair_delay, .pair_beam, .pair_q, .pair_page, .pair_first, .pair_grid_end,
+    .copy_valid, .copy_delay, .copy_beam, .copy_page,
     .grid_done, .grid_done_page,
     .grid_rd_valid, .grid_rd_page, .grid_rd_cell, .grid_rd_clear, .grid_rd_data
   );

@@ -23,6 +23,12 @@ module grid_accum
   input  logic        pair_first,
   input  logic        pair_grid_end,
 
+  // the crossbar's copy of the pair's place, for the read address only
+  input  logic        copy_valid,
+  input  logic [10:0] copy_delay,
+  input  logic [3:0]  copy_beam,
+  input  logic        copy_page,
+
   // grid completion, one cycle after the last write of a grid
   output logic        grid_done,
   output logic        grid_done_page,
@@ -129,7 +135,8 @@ module grid_accum
 
   always_comb
     for (int p = 0; p < 2; p++)
-      read_addr[p] = stage[0].valid && stage[0].page == p[0] ? stage[0].address : request_address;
+      read_addr[p] = copy_valid && copy_page == p[0] ? cell_address(copy_delay, copy_beam)
+                                                     : request_address;
 
   for (genvar p = 0; p < 2; p++) begin : g_page
     for (genvar h = 0; h < 2; h++) begin : g_half

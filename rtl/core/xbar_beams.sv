@@ -39,7 +39,13 @@ module xbar_beams
   output logic [1:0][31:0] pair_q,
   output logic        pair_page,
   output logic        pair_first,
-  output logic        pair_grid_end
+  output logic        pair_grid_end,
+
+  // a kept copy of the pair's place for the grid's read address
+  output logic        copy_valid,
+  output logic [10:0] copy_delay,
+  output logic [3:0]  copy_beam,
+  output logic        copy_page
 );
 
   localparam int NA = antennas_per_engine(VARIANT);
@@ -457,6 +463,30 @@ module xbar_beams
       pair_valid <= draining && drain_count[1:0] != 2'd3 && drain_delay < 11'(ND);
       pair_grid_end <= draining && drain_count == 4'd14 && drain.grid_end;
     end
+
+  // The grid's read address takes its own copy of the pair's place, so that
+  // these registers can sit by the grid's block RAMs. One set had to reach
+  // both the RAM addresses and the grid pipeline across the die.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst)
+      copy_valid <= 1'b0;
+    else
+      copy_valid <= draining && drain_count[1:0] != 2'd3 && drain_delay < 11'(ND);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    copy_delay <= drain_delay;
+    copy_beam <= drain.beam;
+    copy_page <= drain.page;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if ({copy_valid, copy_page} != {pair_valid, pair_page}
+        || copy_valid && {copy_delay, copy_beam} != {pair_delay, pair_beam})
+      $error("xbar_beams: the grid's read copy differs from the pair");
+`endif
 
   always_ff @(posedge clk) begin
     pair_delay <= drain_delay;
