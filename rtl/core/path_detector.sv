@@ -217,8 +217,22 @@ module path_detector
     );
   end
 
+  // The count flag is read at FLOOR, after the whole scan, so its user select
+  // starts from a kept copy of the index here instead of the descriptor.
+  logic [USER_BITS-1:0] count_index;
+
+  (* keep *)
   always_ff @(posedge clk)
-    count_read_seen <= count_seen[user_index];
+    count_index <= user_index;
+
+  always_ff @(posedge clk)
+    count_read_seen <= count_seen[count_index];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && state == FLOOR && count_read_seen != count_seen[user_index])
+      $error("path_detector: count flag read for another user");
+`endif
 
   always_ff @(posedge clk)
     if (rst)
@@ -538,7 +552,18 @@ module path_detector
   logic [31:0]          effect_time;
   logic                 report_start, report_busy;
 
-  assign effect_time = desc.last_start + 32'(EFFECT_DELAY);
+  // The effect time is registered, because its adder sat in the report's word
+  // select. The allocator and the report read it thousands of cycles after
+  // the grid's descriptor is loaded.
+  always_ff @(posedge clk)
+    effect_time <= desc.last_start + 32'(EFFECT_DELAY);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (state == ALLOCATE || state == REPORT)
+        && effect_time != desc.last_start + 32'(EFFECT_DELAY))
+      $error("path_detector: effect time register behind its descriptor");
+`endif
   assign target_count = peak_count > 4'd4 ? 3'd4 : peak_count[2:0];
   assign grid_end = state == REPORT && !report_busy && !alloc_busy;
 
