@@ -46,75 +46,82 @@ slot and lane. Lane ``d`` of slot ``s`` sits in bank ``d mod 16`` at address
 the 512 addresses of each.
 
 Lane pair ``q`` of slot ``s`` takes its last chip in cycle ``264 + q + 6s`` of
-the pass and writes both its lanes in the next cycle. A bank's write port
-therefore serves one lane every cycle at most as long as no two lane pairs
-that end together share a bank. With the 6-cycle stagger the only pairs
+the pass. A bank's write port serves one lane every cycle at most as long as
+no two lane pairs that end together share a bank. With the 6-cycle stagger the only pairs
 ending together are ``(s, q)`` and ``(s + 1, q - 6)``, whose delays differ by
 12, which is not a multiple of 16. A 4-cycle stagger would end ``(s, q)`` and
 ``(s + 2, q - 8)`` together, 16 delays apart in one bank, and the
 ``correlator-badmap`` test runs that stagger to see the assertion stop it.
+The store does not read every lane. A lane pair is zero for 15 cycles after
+its write, and the same lane pair of the next slot ends 6 cycles later, so
+slots 0, 3 and 6 take over the final sums of slots 1 and 2, 4 and 5, and 7
+through their own carry cells and write them one or two cycles after they
+end. The value of slot ``s`` is read from the lanes of slot ``s - s mod 3``,
+except delays 22 and 23 of slot 7, which are written from their own lanes
+because carrying them would put their write in cycle 319. A bank then
+selects from 8 lanes (banks 0 to 7) or 4 (banks 8 to 15) instead of 16 or 8.
 The write ports of a pass, the same in A and B, with ``s/d`` for slot and
 delay (cycles of the pass, 265 to 318 spill into the next pass's cycles 0 to
 46):
 
-=====  ====  ====  ====  ====  ====  ====  ====  ====  ===  ===  ====  ====  ====  ====  ====  ====
-cycle  0     1     2     3     4     5     6     7     8    9    10    11    12    13    14    15
-=====  ====  ====  ====  ====  ====  ====  ====  ====  ===  ===  ====  ====  ====  ====  ====  ====
-265    0/0   0/1   .     .     .     .     .     .     .    .    .     .     .     .     .     .
-266    .     .     0/2   0/3   .     .     .     .     .    .    .     .     .     .     .     .
-267    .     .     .     .     0/4   0/5   .     .     .    .    .     .     .     .     .     .
-268    .     .     .     .     .     .     0/6   0/7   .    .    .     .     .     .     .     .
-269    .     .     .     .     .     .     .     .     0/8  0/9  .     .     .     .     .     .
-270    .     .     .     .     .     .     .     .     .    .    0/10  0/11  .     .     .     .
-271    1/0   1/1   .     .     .     .     .     .     .    .    .     .     0/12  0/13  .     .
-272    .     .     1/2   1/3   .     .     .     .     .    .    .     .     .     .     0/14  0/15
-273    0/16  0/17  .     .     1/4   1/5   .     .     .    .    .     .     .     .     .     .
-274    .     .     0/18  0/19  .     .     1/6   1/7   .    .    .     .     .     .     .     .
-275    .     .     .     .     0/20  0/21  .     .     1/8  1/9  .     .     .     .     .     .
-276    .     .     .     .     .     .     0/22  0/23  .    .    1/10  1/11  .     .     .     .
-277    2/0   2/1   .     .     .     .     .     .     .    .    .     .     1/12  1/13  .     .
-278    .     .     2/2   2/3   .     .     .     .     .    .    .     .     .     .     1/14  1/15
-279    1/16  1/17  .     .     2/4   2/5   .     .     .    .    .     .     .     .     .     .
-280    .     .     1/18  1/19  .     .     2/6   2/7   .    .    .     .     .     .     .     .
-281    .     .     .     .     1/20  1/21  .     .     2/8  2/9  .     .     .     .     .     .
-282    .     .     .     .     .     .     1/22  1/23  .    .    2/10  2/11  .     .     .     .
-283    3/0   3/1   .     .     .     .     .     .     .    .    .     .     2/12  2/13  .     .
-284    .     .     3/2   3/3   .     .     .     .     .    .    .     .     .     .     2/14  2/15
-285    2/16  2/17  .     .     3/4   3/5   .     .     .    .    .     .     .     .     .     .
-286    .     .     2/18  2/19  .     .     3/6   3/7   .    .    .     .     .     .     .     .
-287    .     .     .     .     2/20  2/21  .     .     3/8  3/9  .     .     .     .     .     .
-288    .     .     .     .     .     .     2/22  2/23  .    .    3/10  3/11  .     .     .     .
-289    4/0   4/1   .     .     .     .     .     .     .    .    .     .     3/12  3/13  .     .
-290    .     .     4/2   4/3   .     .     .     .     .    .    .     .     .     .     3/14  3/15
-291    3/16  3/17  .     .     4/4   4/5   .     .     .    .    .     .     .     .     .     .
-292    .     .     3/18  3/19  .     .     4/6   4/7   .    .    .     .     .     .     .     .
-293    .     .     .     .     3/20  3/21  .     .     4/8  4/9  .     .     .     .     .     .
-294    .     .     .     .     .     .     3/22  3/23  .    .    4/10  4/11  .     .     .     .
-295    5/0   5/1   .     .     .     .     .     .     .    .    .     .     4/12  4/13  .     .
-296    .     .     5/2   5/3   .     .     .     .     .    .    .     .     .     .     4/14  4/15
-297    4/16  4/17  .     .     5/4   5/5   .     .     .    .    .     .     .     .     .     .
-298    .     .     4/18  4/19  .     .     5/6   5/7   .    .    .     .     .     .     .     .
-299    .     .     .     .     4/20  4/21  .     .     5/8  5/9  .     .     .     .     .     .
-300    .     .     .     .     .     .     4/22  4/23  .    .    5/10  5/11  .     .     .     .
-301    6/0   6/1   .     .     .     .     .     .     .    .    .     .     5/12  5/13  .     .
-302    .     .     6/2   6/3   .     .     .     .     .    .    .     .     .     .     5/14  5/15
-303    5/16  5/17  .     .     6/4   6/5   .     .     .    .    .     .     .     .     .     .
-304    .     .     5/18  5/19  .     .     6/6   6/7   .    .    .     .     .     .     .     .
-305    .     .     .     .     5/20  5/21  .     .     6/8  6/9  .     .     .     .     .     .
-306    .     .     .     .     .     .     5/22  5/23  .    .    6/10  6/11  .     .     .     .
-307    7/0   7/1   .     .     .     .     .     .     .    .    .     .     6/12  6/13  .     .
-308    .     .     7/2   7/3   .     .     .     .     .    .    .     .     .     .     6/14  6/15
-309    6/16  6/17  .     .     7/4   7/5   .     .     .    .    .     .     .     .     .     .
-310    .     .     6/18  6/19  .     .     7/6   7/7   .    .    .     .     .     .     .     .
-311    .     .     .     .     6/20  6/21  .     .     7/8  7/9  .     .     .     .     .     .
-312    .     .     .     .     .     .     6/22  6/23  .    .    7/10  7/11  .     .     .     .
-313    .     .     .     .     .     .     .     .     .    .    .     .     7/12  7/13  .     .
-314    .     .     .     .     .     .     .     .     .    .    .     .     .     .     7/14  7/15
-315    7/16  7/17  .     .     .     .     .     .     .    .    .     .     .     .     .     .
-316    .     .     7/18  7/19  .     .     .     .     .    .    .     .     .     .     .     .
-317    .     .     .     .     7/20  7/21  .     .     .    .    .     .     .     .     .     .
-318    .     .     .     .     .     .     7/22  7/23  .    .    .     .     .     .     .     .
-=====  ====  ====  ====  ====  ====  ====  ====  ====  ===  ===  ====  ====  ====  ====  ====  ====
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+cycle  0     1     2     3     4     5     6     7     8     9     10    11    12    13    14    15
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+265    0/0   0/1   .     .     .     .     .     .     .     .     .     .     .     .     .     .
+266    .     .     0/2   0/3   .     .     .     .     .     .     .     .     .     .     .     .
+267    .     .     .     .     0/4   0/5   .     .     .     .     .     .     .     .     .     .
+268    .     .     .     .     .     .     0/6   0/7   .     .     .     .     .     .     .     .
+269    .     .     .     .     .     .     .     .     0/8   0/9   .     .     .     .     .     .
+270    .     .     .     .     .     .     .     .     .     .     0/10  0/11  .     .     .     .
+271    .     .     .     .     .     .     .     .     .     .     .     .     0/12  0/13  .     .
+272    1/0   1/1   .     .     .     .     .     .     .     .     .     .     .     .     0/14  0/15
+273    0/16  0/17  1/2   1/3   .     .     .     .     .     .     .     .     .     .     .     .
+274    .     .     0/18  0/19  1/4   1/5   .     .     .     .     .     .     .     .     .     .
+275    .     .     .     .     0/20  0/21  1/6   1/7   .     .     .     .     .     .     .     .
+276    .     .     .     .     .     .     0/22  0/23  1/8   1/9   .     .     .     .     .     .
+277    .     .     .     .     .     .     .     .     .     .     1/10  1/11  .     .     .     .
+278    .     .     .     .     .     .     .     .     .     .     .     .     1/12  1/13  .     .
+279    2/0   2/1   .     .     .     .     .     .     .     .     .     .     .     .     1/14  1/15
+280    1/16  1/17  2/2   2/3   .     .     .     .     .     .     .     .     .     .     .     .
+281    .     .     1/18  1/19  2/4   2/5   .     .     .     .     .     .     .     .     .     .
+282    .     .     .     .     1/20  1/21  2/6   2/7   .     .     .     .     .     .     .     .
+283    3/0   3/1   .     .     .     .     1/22  1/23  2/8   2/9   .     .     .     .     .     .
+284    .     .     3/2   3/3   .     .     .     .     .     .     2/10  2/11  .     .     .     .
+285    .     .     .     .     3/4   3/5   .     .     .     .     .     .     2/12  2/13  .     .
+286    .     .     .     .     .     .     3/6   3/7   .     .     .     .     .     .     2/14  2/15
+287    2/16  2/17  .     .     .     .     .     .     3/8   3/9   .     .     .     .     .     .
+288    .     .     2/18  2/19  .     .     .     .     .     .     3/10  3/11  .     .     .     .
+289    .     .     .     .     2/20  2/21  .     .     .     .     .     .     3/12  3/13  .     .
+290    4/0   4/1   .     .     .     .     2/22  2/23  .     .     .     .     .     .     3/14  3/15
+291    3/16  3/17  4/2   4/3   .     .     .     .     .     .     .     .     .     .     .     .
+292    .     .     3/18  3/19  4/4   4/5   .     .     .     .     .     .     .     .     .     .
+293    .     .     .     .     3/20  3/21  4/6   4/7   .     .     .     .     .     .     .     .
+294    .     .     .     .     .     .     3/22  3/23  4/8   4/9   .     .     .     .     .     .
+295    .     .     .     .     .     .     .     .     .     .     4/10  4/11  .     .     .     .
+296    .     .     .     .     .     .     .     .     .     .     .     .     4/12  4/13  .     .
+297    5/0   5/1   .     .     .     .     .     .     .     .     .     .     .     .     4/14  4/15
+298    4/16  4/17  5/2   5/3   .     .     .     .     .     .     .     .     .     .     .     .
+299    .     .     4/18  4/19  5/4   5/5   .     .     .     .     .     .     .     .     .     .
+300    .     .     .     .     4/20  4/21  5/6   5/7   .     .     .     .     .     .     .     .
+301    6/0   6/1   .     .     .     .     4/22  4/23  5/8   5/9   .     .     .     .     .     .
+302    .     .     6/2   6/3   .     .     .     .     .     .     5/10  5/11  .     .     .     .
+303    .     .     .     .     6/4   6/5   .     .     .     .     .     .     5/12  5/13  .     .
+304    .     .     .     .     .     .     6/6   6/7   .     .     .     .     .     .     5/14  5/15
+305    5/16  5/17  .     .     .     .     .     .     6/8   6/9   .     .     .     .     .     .
+306    .     .     5/18  5/19  .     .     .     .     .     .     6/10  6/11  .     .     .     .
+307    .     .     .     .     5/20  5/21  .     .     .     .     .     .     6/12  6/13  .     .
+308    7/0   7/1   .     .     .     .     5/22  5/23  .     .     .     .     .     .     6/14  6/15
+309    6/16  6/17  7/2   7/3   .     .     .     .     .     .     .     .     .     .     .     .
+310    .     .     6/18  6/19  7/4   7/5   .     .     .     .     .     .     .     .     .     .
+311    .     .     .     .     6/20  6/21  7/6   7/7   .     .     .     .     .     .     .     .
+312    .     .     .     .     .     .     6/22  6/23  7/8   7/9   .     .     .     .     .     .
+313    .     .     .     .     .     .     .     .     .     .     7/10  7/11  .     .     .     .
+314    .     .     .     .     .     .     .     .     .     .     .     .     7/12  7/13  .     .
+315    .     .     .     .     .     .     .     .     .     .     .     .     .     .     7/14  7/15
+316    7/16  7/17  .     .     .     .     .     .     .     .     .     .     .     .     .     .
+317    .     .     7/18  7/19  .     .     .     .     .     .     .     .     .     .     .     .
+318    .     .     .     .     7/20  7/21  7/22  7/23  .     .     .     .     .     .     .     .
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 The crossbar reads the other half in the meantime, one address per bank and
 cycle, and its read ports never meet the writes because they work on the
@@ -706,11 +713,17 @@ flip-flops, most of them the user tables of both engines. At a4ae69c and
 
 * The correlator. Each of the 384 13-bit lane accumulators of an engine takes
   7 carry cells (14 LUT4) and 5 operand LUTs, 7,296 LUT4 in all, and they
-  hold 4,992 flip-flops. The 16 bank write multiplexers of the despread store
-  take 2,496 LUT4. Accumulators and multiplexers alone fill the row of
-  10,000 LUT4 per engine before the sequencer. A two-level form with 10-bit
-  block sums would save about 1,500 LUT4 and 1,150 flip-flops per engine but
-  needs a read-modify-write into the store.
+  hold 4,992 flip-flops. The operand select needs four inputs besides the
+  accumulator bit, one more than a carry cell has free, so it stays outside
+  the carry cells. The take-over of the next slots' sums goes into the carry
+  cells instead (the other lane on C, the mode on D, built by hand in
+  ``lane_adder``), and the bank multiplexers take 1,248 LUT4 instead of
+  2,496. Alone, one engine takes 10,433 LUT4 and 7,332 flip-flops in A
+  (11,620 and 7,191 before) and 10,440 and 7,332 in B (``make ooc
+  UNIT=correlator`` at 5ef1b95 against 0469473,
+  ``runs/2026-12-23-correlator-carriers.md``). Two engines with their code
+  generators and sequencers then come to about 24,080 LUT4 in A, still above
+  the row of 20,000 (the unit table's row less twice the measured saving).
 * The path detector. The sorted list of eight peaks takes about 630 LUT4, the
   report select about 320 and the records' weight select 160 in A. Removing
   the list means eight serial passes over the profile, which raises
@@ -828,6 +841,19 @@ misses were inside the finger allocator and at the sorted list. With the list
 in two stages and the allocator acting on registered decisions it reaches
 183.4 to 197.6 MHz in A and 169.7 to 185.3 MHz in B on seeds 1 to 4.
 
+The crossbar keeps a copy of the step for each unit that selects between
+store banks and a copy of the weight for every two units, because one
+register of each reached all the multipliers of an engine across the die.
+This costs 7 LUT4 and 204 flip-flops per engine in A and 10 LUT4 and 111 in
+B. The detector keeps the delay and beam of its four best peaks in a second
+small table for the allocator, which takes 49 LUT4 off A and adds 48 to B,
+and the report takes the peak at its index and the next one from registers.
+The grid's read address has its own kept copy of the crossbar's pair place.
+Alone, ``xbar_beams`` reaches 193.87 to 215.01 MHz on seeds 1 and 2 of A and
+B (4bfaa5b, ``runs/2026-12-23-core-paths-b13.md``), ``path_detector`` 179.24
+and 176.21 MHz in A and 172.77 and 163.85 MHz in B, and ``grid_accum`` 244.50
+and 250.56 MHz in A (``make ooc`` at 007a88c).
+
 Finger unit
 -----------
 
@@ -940,17 +966,47 @@ A, 4 slots, merged              5,415      4,925     15        12
 B, 4 slots, merged              6,083      5,137     19        12
 A, 4 slots, trimmed             5,206      4,136     15        12
 B, 4 slots, trimmed             5,805      4,440     19        12
+A, 4 slots, pair bus            4,895      4,089     15        12
+B, 4 slots, pair bus            5,491      4,460     19        12
 four units of A, 7-bit          21,464     18,980    76        48
 four units of B, 7-bit          23,472     19,288    88        48
 four units of A, folded         21,104     19,572    60        48
 four units of B, folded         23,232     20,416    76        48
 whole bank of A, merged         23,352     21,304    62        48
 whole bank of B, merged         27,029     22,263    80        48
+whole bank of A, bank logic     21,846     19,003    68        48
+whole bank of B, bank logic     25,215     19,104    80        48
 budget row, whole bank          11,000     8,000     24        16
 ==============================  =========  ========  ========  ==============
 
 The unit is still over its quarter of the row in every column, and the row
-is not raised. At a391452, with 10-bit samples, the despreading took about
+is not raised.
+
+The pair-bus rows (4d611b6, ``runs/2026-12-23-finger-pair-bus.md``) no
+longer hold a finished symbol. Each group runs antenna pair ``k``, in its own
+block RAM, ``k`` cycles behind pair 0, so lane ``l``'s pair ``k`` adds its
+last chip ``l GAP + k`` cycles after the lane's turn position and its middle
+chip 8 cycles before, and no two of the unit's 16 events in a round meet.
+One 8-way multiplexer takes the pair at either chip straight from the
+adders, and the middle-chip sums return from an 8-cycle delay line in the
+cycle the combiner takes the last ones. With six slots the 12 pairs make 24
+events a round, and the middle chips have a bus of their own (6,032 LUT4 in
+A). A dropped symbol's despreads are zeroed by the reset of the combiner's
+operand registers. The combiner's schedule and the adaptation's job are
+unchanged, so the adaptation bound above stands. The unit meets 107 MHz
+alone on four seeds, 112.60 to 118.93 MHz in A and 110.78 to 118.12 MHz in
+B.
+
+The bank-logic rows (66a702c, ``runs/2026-12-23-bank-logic.md``, without the
+pair bus) cut the bank's own logic. B's records cross and queue with weight
+positions 0 to 3 only, because the allocator sends zeros above. The
+committed table reads its held entries through one LUT RAM port, and the
+sender waits while a commit is read, up to 64 cycles in B. The block
+gatherer takes a symbol through one select over whole words. In A the four
+record queues share six EBRs with a head register per unit
+(``finger_queues``), because their 216 LUT RAMs were most of the bank's
+logic, and a record reaches its unit 3 cycles later. The logic around the
+units falls from about 1,870 to 980 LUT4 in A and from 2,710 to 1,840 in B. At a391452, with 10-bit samples, the despreading took about
 880 LUT4 (32 sum registers of 16 bits, the sample writer's ``I + Q`` and
 ``I - Q`` and its four chip variants), the front's control, code generator,
 loader and records about 1,300, the held symbol of 512 bits about 830, the

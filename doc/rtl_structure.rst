@@ -498,9 +498,10 @@ keep each one local to the lanes it serves:
   same chips as stages 0 to 5 of slot ``s + 1``, and Yosys merged each such
   pair into one register that fed lanes in two slots. The stages are kept
   apart with ``(* keep *)``, so a stage drives its own lane pair only, and
-  one chip a cycle crosses to the next slot. The stages hold ``idle`` rather
-  than ``valid``, which then drives the accumulators' synchronous reset
-  without an inverter for each lane pair.
+  one chip a cycle crosses to the next slot. The stages carry ``clear`` and
+  ``summing``, which drive the accumulators' mode without an inverter for
+  each lane pair, and the chip signs are forced to zero outside chips, so a
+  lane that takes over another's sums never sees a carry in.
 * Each slot has two copies of ``u`` and ``v``, one for the lane pairs of
   banks 0 to 7 (lanes 0 to 7 and 16 to 23) and one for those of banks 8 to 15
   (lanes 8 to 15).
@@ -514,30 +515,39 @@ counter differs from the pass counter ``1 + 6s`` cycles earlier.
 
 Pass ``p`` starts 272 ``p`` cycles after the cycle following ``job_start``.
 Each lane pair accumulates for 256 cycles of a pass and is idle for exactly
-16. Its two lanes are written from the accumulators into the despread-vector
-store in the first idle cycle. The accumulators clear at the end of every
-cycle in which their chip stage is idle, so the write still sees the final
-sums. No lane has a copy register and no despread value is held in
-flip-flops.
+16. The same lane pair of the next slot ends 6 cycles later, so while a lane
+pair is idle it can carry that pair's final sums. Slots 0, 3 and 6 are
+carriers: their lanes take over the final sums of slot ``s + 1`` in the
+cycle after it ends, hold them for the cycle in which they are written, and
+seven cycles later take over what slot ``s + 1`` itself took over from slot
+``s + 2``. Only delays 22 and 23 of slot 7 are written from their own lanes,
+because carrying them would put their write in cycle 319. The take-over runs
+through the accumulators' own carry cells, which ``lane_adder`` builds by
+hand from ``CCU2C`` (INIT ``0x66F8``): with D high a half is ``A + B``, and
+with D low and A zero it passes C with no carry. The ``lane-adder`` test of
+the engine front bench proves the cell view equal to the arithmetic by SAT,
+and ``lane-adder-bad`` sees the proof fail on a wrong generate. No despread
+value is held in flip-flops outside the lanes.
 
 The store is 16 EBRs (``ebr_sdp``, 26 bits wide) inside the correlator.
 Lane ``d`` of slot ``s`` goes to bank ``d mod 16`` at address
 ``{half, s, d[4]}``, where ``half`` is the pass number's lowest bit, so banks 0
 to 7 take 16 lanes and banks 8 to 15 take 8. Lane pair ``(s, q)`` writes in
-step ``k = q + 6s`` after cycle 265, and the two lane pairs that can end in
-one step, ``(s, q)`` and ``(s + 1, q - 6)``, write banks ``2q + p`` and
-``2q + p + 4`` (mod 16), which never meet. The write schedule is a table of
-step against bank, registered a cycle ahead of the write, and each bank's
-write data comes through ``word_select``, a 16- or 8-input multiplexer built
+the cycles that ``budgets.rst`` lists, and no bank is written twice in a
+cycle. The write schedule is decoded per delay and slot a cycle ahead of the
+write, with write address registers of each bank's own, and each bank's
+write data comes through ``word_select``, an 8- or 4-input multiplexer built
 from slice LUTs and the ``PFUMX`` and ``L6MUX21`` cells. Yosys maps such a
 multiplexer to generic LUTs at about 21 LUT4 per bit for 16 inputs, against
 8 for the slice form. ``budgets.rst`` lists every port use of a pass.
 
-Two assertions guard the store in simulation. One counts the lanes that end
-in each bank in each cycle from the chip stages, independently of the
-schedule, and stops on two in one bank or on a write enable that disagrees
-with the count. The other stops when the crossbar reads a half between the
-first and the last write of a pass into it.
+Assertions guard the store in simulation. One counts the lanes that end in
+each bank in each cycle from the chip stages, independently of the schedule,
+and stops on two in one bank. One stops unless every lane's final sums are
+written exactly once, with their value, before the lane ends again, and one
+unless a lane that takes over holds zero with no carry in. The last stops
+when the crossbar reads a half between the first and the last write of a
+pass into it.
 
 Correlator to crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -923,7 +933,11 @@ run in step.
 
 A unit holds its record port low from a record for a slot with a pending
 record until that one takes effect, so each unit has a queue of 16 records in
-distributed RAM in front of it. Without the queues the allocator waited
+front of it. In B each queue is distributed RAM (``finger_queue``). In A the
+four queues share six EBRs (``finger_queues``) with a head register per
+unit, and a record reaches its unit 3 cycles later. B's records cross and
+queue with weight positions 0 to 3 only, because the allocator sends zeros
+above, and the queue puts the zeros back at its output. Without the queues the allocator waited
 thousands of cycles at ``ACCUM_COUNT`` 3, its detector kept the engines'
 pages, and an engine skipped the first job of a grid (``tb_basic`` in B).
 
@@ -932,8 +946,11 @@ engine's users from the shadow one per cycle after the engine's
 ``commit_ack``, which is safe because the shadow refuses writes until the
 commit's response, at least 131 cycles after the last acknowledgement. The
 code and offset that each user's unit holds are kept in distributed RAM with
-a flag per user, and an active user whose entry differs is queued and sent,
-lowest user first. While any crossing is down on the ``clk_core`` side, the
+a flag per user, read through one LUT RAM port, and an active user whose
+entry differs is queued and sent, lowest user first. The sender waits while
+a commit is read, up to 64 cycles in B. A user whose held flag was compared
+while a crossing was down is queued again at its write, so a commit that
+reactivates it with an unchanged entry still reaches a restarted unit. While any crossing is down on the ``clk_core`` side, the
 queue is refilled with every committed active user, so the units get the
 table back after each restart. ``LMS_STEP`` is taken per engine at its
 acknowledgement and sent after it and after each restart.
@@ -1112,9 +1129,15 @@ reads the finger's control word (one block RAM for the unit), works out from
 the pending record whether the old or the new delay finishes a symbol there,
 reads that symbol's code word from the code ring and then reads its 16
 chips, sample ``2(r - k - 15) + (o_u mod 2) + (d mod 2) + 2j`` for chip ``j``,
-where ``r - k`` is the round of the symbol's last chip. The early sum is
-copied after chip 7, and the whole-symbol sum leaves the adders after chip
-15 in the cycle in which the combiner takes it. Because every turn of a
+where ``r - k`` is the round of the symbol's last chip. Antenna pair ``k``
+of a group runs in its own block RAM ``k`` cycles behind pair 0, so exactly
+one pair of the unit adds its middle chip (chip 7) or its last chip (chip
+15) in any cycle of a round. One 8-way multiplexer, the pair bus, takes that
+pair's sums straight from the adders, and the middle-chip sums come back
+through an 8-cycle delay line in the cycle in which the combiner takes the
+last ones, so no finished symbol is held. With six slots the 12 pairs make
+24 events a round, and the middle chips have a second bus. A simulation
+check ties the bus and the delay line to the combiner's pair. Because every turn of a
 finger is exactly 16 rounds after the last one, each symbol of each finger
 is despread exactly once, even when a word arrives a cycle early or late.
 A symbol is taken by the combiner at most 18 rounds after its last chip.
