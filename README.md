@@ -76,22 +76,22 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from runs b12 and b13 of
-`runs/2026-12-23-full-b12.md` (ae4fdb9 and 3880559, without the finger bank,
-on the shell placement made at ac2857d, two seeds per variant) and, for the finger
-bank, from the pack and capacity probe of `runs/2026-12-23-bank-capacity.md`
-(ac2857d and a6fe9a9). The unit tables come from `make units` started at
-92c5c4d (A) and 6e4a822 (B), both on the RTL of c1eefc3. Since then the
-finger unit has been trimmed (bc07a8a, 194 LUT4 and 789 flip-flops fewer a
-unit of A, `runs/2026-12-23-bank-capacity.md`), the allocator has grown by
-36 LUT4 (df7238f) and the shell's units were timed alone again
-(`runs/2026-12-23-shell-paths.md`); the tables were not measured again. The
-top-level cases were run by `.ci/run` on clean clones of 8215f47, 3880559,
-b1675a4 and a984275, which passed with 51 of 51 cases and 4 of 4 planted
-bugs (19 to 24 minutes on a machine that was also routing),
-and the full-length runs of A and B on 3c390ac. The later RTL changes,
-from d23d6f0 to a984275, keep the behaviour: they pass the unit benches and
-the 51 top-level cases, and the full-length runs were not repeated on them.
+The full-size figures below come from runs b14, b15 and b16 of
+`runs/2026-12-23-full-b14.md` (bbb3bac, 007a88c and ec2baa7, without the
+finger bank, on the shell placement made at 02b5d45, two seeds per variant)
+and, for the finger bank, from the pack at 007a88c and the probes of
+`runs/2026-12-23-bank-capacity.md` and `runs/2026-12-23-router-weights.md`.
+The unit tables come from `make units` started at 92c5c4d (A) and 6e4a822
+(B), both on the RTL of c1eefc3. Since then the correlator, the finger unit,
+the bank's own modules, the crossbar and the detector have changed (their
+figures alone are in `doc/budgets.rst` and the run records of 2026-12-23),
+and the tables were not measured again. The top-level cases were run by
+`.ci/run` on clean clones of 0469473, 007a88c and ec2baa7, which passed
+with 51 of 51 cases and 4 of 4 planted bugs (22 to 27 minutes on a machine
+that was also routing), and the full-length runs of A and B on 3c390ac. The
+later RTL changes keep the behaviour: they pass the unit benches and the 51
+top-level cases, and the full-length runs were not repeated on them. The
+commits after ec2baa7 change documents and run records only.
 Rows that name another commit or run come from it.
 
 ### Met
@@ -116,14 +116,15 @@ Rows that name another commit or run come from it.
   (92%), and the builds without the bank from 64% to 58%
   (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7, b8, b9, b10 and b12, and
-  in b13 on every seed but B seed 2, where `clk_sdram` reached 96.54 MHz
-  (see Known issues). `clk_sys` meets 125 MHz on all four seeds of b13
-  (127.16 to 142.21 MHz) and three of four in b12.
+  clock meet their goals on every routed seed of b14, b15 and b16, and of
+  b7 to b12. `clk_sys` meets 125 MHz on every seed of b13, b14 and b15 and
+  on three of four in b16 (115.98 MHz on B seed 2, see Known issues).
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
 - The release check passes: the routed seed 1 of A and of B in b12 have all
-  13,042 shell cells (global buffers included) on the same sites
+  13,042 shell cells (global buffers included) on the same sites, and every
+  seed of b14, b15 and b16 has the 13,043 cells of the new shell placement
+  on their sites
   (`flow/check_shell.py`), and the check fails on its planted fixtures
   (`make shell-check-test`).
 - The search path and the finger bank run end to end at full width in the
@@ -157,9 +158,9 @@ Rows that name another commit or run come from it.
   reached the clip (`runs/2026-12-23-finger-narrow-check.md`). Tests written
   from the specification's text check its worked examples and every stated
   width at the extreme inputs (`model/tests/test_finger_spec.py`).
-- Each finger unit meets 107 MHz alone on four seeds of four: A 115.17 to
-  123.55 MHz, B 114.69 to 119.79 MHz and A with six slots per user 113.80 to
-  118.92 MHz (`runs/2026-12-23-finger-timing.md`).
+- Each finger unit meets 107 MHz alone on four seeds of four at 4d611b6: A
+  112.60 to 118.93 MHz, B 110.78 to 118.12 MHz and A with six slots per user
+  114.00 to 114.86 MHz (`runs/2026-12-23-finger-pair-bus.md`).
 - Every unit of A meets its goal alone on four seeds of four (`make units
   VARIANT=A` at 92c5c4d, table in Open), the finger bank's modules at
   109.5 MHz or more against 107.
@@ -172,7 +173,7 @@ Rows that name another commit or run come from it.
   7.50 us and every word read back correct (`make long VARIANT=sdram`, at
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
-  unknown pin or core strobe after reset (`make four-state`, at 60981d0 and again at 42bdbb1),
+  unknown pin or core strobe after reset (`make four-state`, at 60981d0, at 42bdbb1 and again at 52e17a3, whose correlator instantiates carry cells),
   and the check fails on a planted unknown. The synthesized netlist of each
   variant passes the top-level case `tb_link` in Verilator, and fails it
   with one LUT of the transmitter's CRC inverted (`make netlist-smoke`,
@@ -210,18 +211,20 @@ Rows that name another commit or run come from it.
 
 ### Open
 
-- `clk_core` misses 120 MHz on every routed seed: 94.69 to 110.28 MHz in
-  b13 and 90.23 to 116.81 MHz in b12. `clk_sdram` missed on one seed of b13
-  (96.54 MHz). The causes of each seed's worst path are in the run record.
+- `clk_core` misses 120 MHz on every routed seed: 94.59 to 110.95 MHz in
+  b16, 83.40 to 98.31 MHz in b15 and 98.61 to 111.37 MHz in b14. `clk_sys`
+  missed on one seed of b16 (115.98 MHz). The causes of each seed's worst
+  path are in the run record.
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
-  at 74,816 LUT4 cells (89%) and 185 EBR with it, and B at 76,945 (91%) and
-  204 EBR (ac2857d). Router2 stalled on every seed of b9 and b10, and a
+  at 70,031 LUT4 cells (83%) and 191 EBR with it, and B at 73,016 (87%) and
+  204 EBR (007a88c; 74,816 and 76,945 at ac2857d). Router2 stalled on every seed of b9 and b10, and a
   probe with two and three of A's four finger units shows that this design
   does not route at 75% of the LUT cells and does at 58%
-  (`runs/2026-12-23-bank-capacity.md`), so the whole design with the bank
-  must lose about 16,000 LUT cells, about two thirds of what the bank takes.
-  That needs the plan's rows for the bank (11,000 LUT4) and the correlator,
+  (`runs/2026-12-23-bank-capacity.md`, and with router2's alternate weights
+  `runs/2026-12-23-router-weights.md`), so the whole design with the bank
+  must come down to about 59,000 LUT cells in A, some 11,000 below its pack.
+  That needs the budget rows for the bank (11,000 LUT4) and the correlator,
   not trims. `make full` therefore still synthesizes the core with
   `FINGER_BANK=0`.
 - Seven of the nine budget rows are exceeded in A and six in B, each by the
@@ -267,16 +270,16 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz at full size | Routed at 110.28, 108.32, 108.77 and 94.69 MHz on the four seeds of b13 and 116.81, 90.23, 106.09 and 104.12 MHz in b12 (`runs/2026-12-23-full-b12.md`), 95.60 to 106.25 MHz in b10, 94.21 to 104.50 MHz in b11 (`runs/2026-12-23-full-bank-b10.md`), 98.75 to 110.44 MHz in b9 and 87.47 to 98.05 MHz in b7. Five rounds of fixes have mended each named path, the last in b12: each engine's and chip filter's own copies of the registers Yosys had merged (00dad55, 155 cells of one unit had driven another copy in A, and `make synth` without the finger bank now fails on any), the registered steering copy (aaee453), the allocator's registered free slot (df7238f), the receive buffer's read stage (c7e6f81) and the capture FIFO's push flags (4606ea2). Every seed of b12 again ends in another place, mostly in routing between cells far apart: the core reset from the shell to the detector (10.33 ns of routing on A seed 2), the detector's report into the report slice, the snapshot's `words_left` into the capture FIFO's data select and a correlator operand copy into its lane accumulators. b13 then gave the detector its own reset copy (3b5c56f), registered its report stream (e915684) and doubled the correlator's operand copies (b551cb0), and its seeds end in the crossbar's weight and tag registers into its multipliers (8.45 and 8.80 ns of routing), the alignment reader's settle count into a group's samples, and the allocator's state into the new report stage. |
-| Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 69 cells of one unit driving another copy in the core of A: engine 1's steering detector address into engine 0's detector copy, one finger unit's `lms_offset` into another, the units' code loader state, and the sample writer and round state (`writing`, `variant`, `prime_state`, `ahead`) of every unit into the others' sample holding registers. The last group is the bank's shared sample ready, an AND over the four units, and is by design. Keeping the other registers was not finished, so `make synth` runs the check only without the bank. |
-| `clk_sys` below 125 MHz on some seeds | Met on all four seeds of b13 (127.16 to 142.21 MHz) and on three of four in b12, where B seed 2 missed at 118.09 MHz on a local copy of the Ethernet unit's receive reset through the request FIFO's read enable into its registered empty flag (`runs/2026-12-23-full-b12.md`). 372a9a5 registered the empty flag of every FIFO read on `clk_sys` and 9c011df gave the Ethernet unit local reset copies and the register bridge a failed-answer flag (`runs/2026-12-23-shell-paths.md`). The response FIFO still has a combinational full flag, which ends the worst paths of the met seeds (7.03 to 7.86 ns). |
-| `clk_sdram` below 100 MHz on one seed | B seed 2 of b13 reached 96.54 MHz: the `clk_sdram` reset synchronizer reaches the `sdram_we_n` output register with 9.68 ns of routing. Both cells are shell cells on bound sites and the net met on every earlier seed, so the detour comes from the congestion around it. A local copy of that reset by the SDRAM pins would change the shell and need a new shell placement. |
-| Finger bank not in a routed build | Four attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
-| Finger unit over its budget share | One unit of A takes 5,206 LUT4, 4,136 flip-flops, 15 EBR and 12 multipliers (B 5,805, 4,440, 19, 12) at bc07a8a, against a quarter of the bank's row (2,750, 2,000, 6 and 4); the trims of this round took 194 LUT4 and 789 flip-flops off a unit of A (`runs/2026-12-23-bank-capacity.md`). Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums takes about 1,860 LUT4 and four multipliers, its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). |
+| `clk_core` below 120 MHz at full size | Routed at 101.95, 108.08, 94.59 and 110.95 MHz on the four seeds of b16, 83.40 to 98.31 MHz in b15 and 98.61 to 111.37 MHz in b14 (`runs/2026-12-23-full-b14.md`), 94.69 to 110.28 MHz in b13 and 90.23 to 116.81 MHz in b12 (`runs/2026-12-23-full-b12.md`). Six rounds of fixes have mended each named path: each engine's and chip filter's own register copies (00dad55), the registered steering copy (aaee453), the allocator's registered free slot (df7238f), the receive buffer's read stage (c7e6f81), the capture FIFO's push flags (4606ea2), the detector's reset copy and report stage, the correlator's operand copies, the crossbar's step and weight copies (e5bce19, 0d21e4c), the allocator's own peak table (4bfaa5b), the report's registered peak reads (28e5187), the grid's copy of the pair place (007a88c), the detector's effect time and count index (e463766) and, in the shell, each alignment group's settle flag (02b5d45). Every seed still ends elsewhere, in one or two LUTs between registers placed far apart with 8 to 9.5 ns of routing: in b16 the correlator's write select into a store bank, the sequencer's `have_next` into two enables and the alignment reader's phase into a group's samples. Without the correlator's carrier lanes A routed at 111.59 and 96.60 MHz (b16r), so those do not explain the spread. Register copies one path at a time have not closed the gap, and the remaining lever is fewer long wires in the floorplan, which the region constraints could not give (see below). |
+| Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 44 cells of one unit driving another copy in the core of A at 007a88c (69 at ac2857d): the sample writer and round state (`writing`, `variant`, `prime_state`, `ahead`) of every finger unit into the others' sample holding registers, and engine 0's steering detector address into engine 1's detector copy. The first group is the bank's shared sample ready, an AND over the four units, and is by design. Each unit's `lms_offset` and `LMS_STEP` are now kept apart (9027fca, 64d89f9). The steering address was not changed, so `make synth` runs the check only without the bank. |
+| `clk_sys` below 125 MHz on one seed | Met on every seed of b13, b14 and b15 and on three of four in b16, where B seed 2 reached 115.98 MHz on the soft-symbol FIFO's registered ready into its 32 data enables (8.05 ns of routing, `runs/2026-12-23-full-b14.md`), the path with the least room in b15 too. 372a9a5 registered the empty flag of every FIFO read on `clk_sys`, 9c011df gave the Ethernet unit local reset copies and 9472802 registered the response FIFO's full flag and gave the endpoint its own reset copy. The soft-symbol FIFO's read side is a shell change and needs a new shell placement, so it was left. |
+| `clk_sdram` reset at the pins | b13 B seed 2 missed at 96.54 MHz on the `clk_sdram` reset's way from the clock block to the `sdram_we_n` output register. The SDRAM pins now take their own copy of the reset's last stage (02b5d45), and `clk_sdram` met on every seed of b14 and b15 (109.93 to 120.11 MHz). The copy sits where the shell placement put it, which no constraint holds near the pins. |
+| Finger bank not in a routed build | Four attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. A fifth round cut the correlator's write path, the finger unit's held symbol and the bank's own logic (`runs/2026-12-23-correlator-carriers.md`, `-finger-pair-bus.md`, `-bank-logic.md`): the whole design with the bank now packs at 70,031 LUT cells (83%) in A and 73,016 (87%) in B (`make synth pack FINGER_BANK=1` at 007a88c), against 74,816 and 76,945 at ac2857d, still some 11,000 cells above what routes. Router2's alternate weights did not route the two-unit probe at 75% either (fewest 1,959 overused wires, `runs/2026-12-23-router-weights.md`). `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
+| Finger unit over its budget share | One unit of A takes 4,895 LUT4, 4,089 flip-flops, 15 EBR and 12 multipliers (B 5,491, 4,460, 19, 12) at 4d611b6, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The pair bus of this round took the held symbol out (322 LUT4 fewer a unit of A, `runs/2026-12-23-finger-pair-bus.md`). Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums takes about 1,860 LUT4 and four multipliers, its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). The adaptation was not restructured, because B's is 97% busy and each of its parts is near its smallest form at one product a cycle. |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
-| Six finger slots per user not exercised | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4), and a copy of the finger bench ran six slots with four assigned at cc18002, but records carry a 2-bit slot, so fingers 4 and 5 of a user are never assigned and no bench covers them (`runs/2026-12-23-finger-timing.md`). |
+| Six finger slots per user not exercised | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4), and a copy of the finger bench ran six slots with four assigned at cc18002, but records carry a 2-bit slot, so fingers 4 and 5 of a user are never assigned and no bench covers them (`runs/2026-12-23-finger-timing.md`). `tb/unit/finger/run.py --slots 6` now builds the six-slot unit in the finger bench (4 of 6 slots assigned), which runs its second pair bus. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
 | Netlist smoke test covers little of the core | `make netlist-smoke` runs `tb_link`, so the engines, detector and snapshot are idle, and its netlist is `make synth`'s, without the finger bank. `tb_basic`, which runs both engines, was run by hand on the netlists of A and B (`run_case.py --netlist`) and passed. Its shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.14% (at 42bdbb1), and five modules are under 90%: `snapshot_regs` 66.7%, `reg_bridge` 72.7%, `core_regs` 77.0%, `async_fifo` 89.5% and `sys_regs` 89.7%. |
@@ -285,8 +288,8 @@ Rows that name another commit or run come from it.
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
-| Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine and the 16 bank write multiplexers 2,496 LUT4, which is the whole row before the sequencer (`doc/budgets.rst`). The row is not raised. |
-| Detector over its row | 2,577 LUT4 and 1,764 flip-flops against 2,000 and 1,500: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), and the crossing registers to the engines (`runs/2026-12-22-detector-timing.md`). Alone it meets 160 MHz on four seeds in A and three of four in B (169.7 MHz worst met, one B seed under). With the report stream registered at its source (e915684, to shorten the routed path of b12 A seed 1), A alone reached 156.64 and 161.50 MHz on seeds 1 and 2: the peak table read now ends at a register inside the unit, where it used to end at an output port. A second read port on the peak table for the report was not built. |
+| Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), which leaves the two engines near 24,080 LUT4 against the row of 20,000 (`doc/budgets.rst`). The operand select needs one input more than a carry cell has free. The row is not raised. |
+| Detector over its row | 2,818 LUT cells and 1,900 flip-flops in A (2,909 and 2,010 in B) against 2,000 LUT4 and 1,500 flip-flops at 007a88c: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines and this round's register copies. Alone it meets 160 MHz on two seeds of two in both variants at 007a88c (163.85 to 179.24 MHz). |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |
