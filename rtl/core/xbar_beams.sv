@@ -441,6 +441,11 @@ module xbar_beams
   always_ff @(posedge clk)
     drain_pair <= next_pair;
 
+  // a cell pair leaves in this cycle of the drain
+  logic drain_valid;
+
+  assign drain_valid = draining && drain_count[1:0] != 2'd3 && drain_delay < 11'(ND);
+
   always_ff @(posedge clk)
     if (rst) begin
       draining <= 1'b0;
@@ -460,7 +465,7 @@ module xbar_beams
           draining <= 1'b0;
       end
 
-      pair_valid <= draining && drain_count[1:0] != 2'd3 && drain_delay < 11'(ND);
+      pair_valid <= drain_valid;
       pair_grid_end <= draining && drain_count == 4'd14 && drain.grid_end;
     end
 
@@ -472,7 +477,7 @@ module xbar_beams
     if (rst)
       copy_valid <= 1'b0;
     else
-      copy_valid <= draining && drain_count[1:0] != 2'd3 && drain_delay < 11'(ND);
+      copy_valid <= drain_valid;
 
   (* keep *)
   always_ff @(posedge clk) begin
