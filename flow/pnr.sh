@@ -38,6 +38,9 @@ nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --lpf "$lpf" "${place[
 python3 flow/placed_timing.py "$out.placed.json" --log "$out.place.log" > "$out.placed_timing.txt"
 [ "${PLACE_ONLY:-0}" = 1 ] && exit
 
+# Timing-driven ripup reroutes the failing nets once the congestion has
+# cleared. Without it clk_core ended on single nets of 8 to 10 ns, detours
+# across the die (runs/2026-12-24-full-b17.md).
 nextpnr-ecp5 "${device[@]}" --json "$out.placed.json" --lpf "$lpf" --no-pack --no-place \
-  --router router2 --threads 2 --pre-route flow/route_clocks.py --textcfg "$out.config" \
+  --router router2 --tmg-ripup --threads 2 --pre-route flow/route_clocks.py --textcfg "$out.config" \
   --write "$out.routed.json" --report "$out.report.json" --log "$out.log" ${ROUTE_EXTRA:-}
