@@ -68,3 +68,23 @@ select were given to this round's path fixes.
 
 Not checked here: the finger bank's congestion is not a timing matter, and
 no route of the whole design with the bank was tried with the option.
+
+## Full-length runs at 84de940
+
+`make long VARIANT=A` and `VARIANT=B` were run again at 84de940, on the
+RTL of the correlator's carrier lanes, the finger unit's pair bus, the
+bank's shared queues and this round's core path copies, beside the b17
+builds. The figures are those of 3c390ac:
+
+    PASS tb_long_A A (999 s) checked 5325 frames, 80 peak reports, 0 snapshot readouts, 0 errors
+    soft symbols: 1657 blocks equal to the model, 0 blocks or user entries undefined by rule, 0 blocks lost on a full FIFO
+    payload 319.987 Mb/s, line 335.611 Mb/s, framing 4.88% of the symbols, widest block spacing 59.28 us
+    refresh: 32 users measured, worst 16.810 ms (user 19), best 16.758 ms
+
+    PASS tb_long_B B (1602 s) checked 8528 frames, 149 peak reports, 0 snapshot readouts, 0 errors
+    soft symbols: 6163 blocks equal to the model, 0 blocks or user entries undefined by rule, 0 blocks lost on a full FIFO
+    payload 639.957 Mb/s, line 671.204 Mb/s, framing 4.88% of the symbols, widest block spacing 58.34 us
+    refresh: 64 users measured, worst 33.805 ms (user 1), best 33.584 ms
+
+Two frames fewer in A and one in B than at 3c390ac; the block, report and
+rate figures are the same. The whole-SDRAM runs were not repeated.
