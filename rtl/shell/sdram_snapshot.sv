@@ -270,13 +270,27 @@ module sdram_snapshot #(
     else
       words_next = words_left;
 
+  // The select moves on by one word at each push, so only its first bit
+  // depends on the capture decision, which reaches it from the state.
   always_ff @(posedge clk_core) begin
     words_left <= words_next;
     has_words <= words_next != 3'd0;
-    for (int w = 0; w < 6; w++)
-      word_select[w] <= words_next == 3'(6 - w);
+    if (rst_core || !linked)
+      word_select <= '0;
+    else if (push)
+      word_select <= {word_select[4:0], 1'b0};
+    else if (take_sample && !has_words)
+      word_select <= 6'b000001;
     end_due <= !rst_core && linked && state == CAPTURE && ending && !push_end;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_core)
+    if (!rst_core)
+      for (int w = 0; w < 6; w++)
+        if (word_select[w] != (words_left == 3'(6 - w)))
+          $error("sdram_snapshot: word select %b out of step with %0d words left", word_select, words_left);
+`endif
 
   // The hold flops load every strobe while no words are left to send, in any
   // state and in reset too, because only the words of a taken sample are
