@@ -62,7 +62,7 @@ its local result.
 
 `flow/pnr.sh` routes every full-size build with `--tmg-ripup`. The snapshot's
 word select now shifts at each push, so that only its first bit depends on
-the capture decision (c256041 on its own branch until merged). The
+the capture decision (64e1bea). The
 filter-shift net, the soft-symbol FIFO's read side and the detector's report
 select were given to this round's path fixes.
 
