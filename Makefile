@@ -343,8 +343,12 @@ $(SMOKE)/$(VARIANT)/.stamp: $(SMOKE)/shell/.stamp $(BUILD)/synth/$(VARIANT)/core
 	  delete t:\$$scopeinfo; write_verilog -noattr $(SMOKE_NETLIST)' && \
 	  echo PHY_RESET_CYCLES=1250 > $(SMOKE)/$(VARIANT)/stps_netlist.params"
 
+# tb_link alone for the broken-cell plant; tb_basic has both engines search
+SMOKE_CASES ?= $(SMOKE_CASE) tests/cases/tb_basic.json
 netlist-smoke: $(SMOKE)/$(VARIANT)/.stamp
-	$(PYTHON) tb/top/run_case.py $(SMOKE_CASE) --variant $(VARIANT) --netlist $(SMOKE_NETLIST) --jobs $(SMOKE_JOBS)
+	for case in $(SMOKE_CASES); do \
+	  $(PYTHON) tb/top/run_case.py $$case --variant $(VARIANT) --netlist $(SMOKE_NETLIST) --jobs $(SMOKE_JOBS) || exit 1; \
+	done
 
 # The block RAM model against a plain memory in Icarus and Verilator, then
 # six settings outside the model, each of which must stop the run.

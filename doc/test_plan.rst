@@ -980,9 +980,10 @@ lock scenario of the shell alone also runs in Icarus
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``make netlist-smoke VARIANT=A|B`` runs a top-level case on the synthesized
-netlist in Verilator, with the same testbench and checker as the RTL runs
-(``run_case.py --netlist``). The core netlist is the one of ``make synth``,
+``make netlist-smoke VARIANT=A|B`` runs the top-level cases ``tb_link`` and
+``tb_basic`` on the synthesized netlist in Verilator, with the same testbench
+and checker as the RTL runs (``run_case.py --netlist``). In ``tb_basic`` both
+engines search and the detector reports. The core netlist is the one of ``make synth``,
 without the finger bank as in ``make full``. The testbench cuts the PHY reset
 to 1,250 cycles and a netlist takes no parameters, so the shell is
 synthesized a second time with ``PHY_RESET_CYCLES=1250`` and stitched to the

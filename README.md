@@ -68,7 +68,7 @@ planted-bug table. Other targets:
 | `make stats` | detection statistics, 500 grids per variant, records in `runs/` |
 | `make model` | Murphi model of the register replay protocol (outside CI) |
 | `make four-state` | a short four-state run of the whole design in Icarus, from a Yosys elaboration of the RTL, failing on any unknown pin or core strobe after reset (outside CI, about 4.5 minutes a variant) |
-| `make netlist-smoke VARIANT=A` | the stitched netlist of the whole design under the top-level case `tb_link` in Verilator (`netlist-smoke-plant` must fail on a broken LUT) |
+| `make netlist-smoke VARIANT=A` | the stitched netlist of the whole design under the top-level cases `tb_link` and `tb_basic` in Verilator (`netlist-smoke-plant` must fail on a broken LUT in `tb_link`) |
 | `make coverage` | line coverage of the RTL by every CI case of both variants, merged, against the 90% floor (about an hour) |
 
 `build/` holds every generated file. Stages are redone when the content of
