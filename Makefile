@@ -147,6 +147,7 @@ unit-sdram:
 	tb/unit/sdram/run.sh
 unit-finger:
 	$(PYTHON) tb/unit/finger/run.py
+	$(PYTHON) tb/unit/finger/run.py --slots 6
 unit-bank:
 	$(PYTHON) tb/unit/bank/run.py
 # every finger of a unit ending its pilot within two samples, outside CI

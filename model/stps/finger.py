@@ -288,15 +288,19 @@ def slot_range(start_time, sample_count, variant):
 
 
 def run_bank(samples, start_time, users, records, variant, step=params.LMS_STEP_DEFAULT,
-             chips=frame_chips, adapt=True):
+             chips=frame_chips, adapt=True, slots_per_user=params.FINGERS_PER_USER):
     """Soft symbols of every user from finger samples f[a][t] at t = start_time + j.
 
     users maps a user number to (code number, frame offset). records are
     assignment records with user, slot, action, delay, weights and
     effect_time attributes. chips(code number) gives the user's frame code.
+    Records for a finger slot at or above slots_per_user are ignored, as the
+    unit ignores them.
     """
     if not 0 <= step <= LMS_STEP_MAX:
         raise ValueError(f"LMS_STEP {step} is outside 0 to {LMS_STEP_MAX}")
+    if not 1 <= slots_per_user <= params.SLOTS_PER_USER_MAX:
+        raise ValueError(f"{slots_per_user} finger slots per user, not 1 to {params.SLOTS_PER_USER_MAX}")
     samples = as_pairs(samples)
     first, end = slot_range(start_time, samples.shape[1], variant)
     slots = np.arange(first, end, dtype=np.int64)
@@ -306,7 +310,7 @@ def run_bank(samples, start_time, users, records, variant, step=params.LMS_STEP_
     for user, (code_number, offset) in sorted(users.items()):
         code = np.asarray(chips(code_number), dtype=np.int64)
         antennas = antennas_of(variant, user)
-        for finger in range(params.FINGERS_PER_USER):
+        for finger in range(slots_per_user):
             mine = [r for r in records if r.user == user and r.slot == finger]
             if not mine:
                 continue

@@ -39,6 +39,9 @@ THRESHOLD_DEFAULT = 40
 LMS_STEP_DEFAULT = 4
 MAX_PEAKS = 8
 FINGERS_PER_USER = 4
+FINGER_SLOT_BITS = 3
+# finger slots of a unit built with the two soft-handover slots per user
+SLOTS_PER_USER_MAX = 6
 PEAK_MIN_SEPARATION = 2
 EFFECT_DELAY = 3072
 RECORD_LEAD = 1024

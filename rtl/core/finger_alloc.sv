@@ -160,7 +160,7 @@ module finger_alloc
 
   always_comb begin
     record.user = user;
-    record.slot = slot;
+    record.slot = FINGER_SLOT_BITS'(slot);
     record.action = record_action;
     record.delay = delay[slot];
     record.beam = slot_beam[slot];

@@ -9,6 +9,7 @@ module finger_bank
 #(
   parameter int VARIANT = VARIANT_A,
   parameter int UNITS_BUILT = 4,
+  parameter int SLOTS_PER_USER = FINGERS_PER_USER,
   localparam int USERS = users(VARIANT)
 ) (
   input  logic                   clk_core,
@@ -52,7 +53,7 @@ module finger_bank
   logic [16:0]    user_offset;
   logic [3:0][3:0] lms_step;
 
-  finger_links #(.VARIANT(VARIANT)) links (
+  finger_links #(.VARIANT(VARIANT), .SLOTS_PER_USER(SLOTS_PER_USER)) links (
     .clk_core        (clk_core),
     .rst_core        (rst_core),
     .sample_valid    (sample_valid),
@@ -94,9 +95,9 @@ module finger_bank
 
   // A's records of 216 bits share six EBRs, which saves about 800 LUT4 of
   // LUT RAM. B has too few EBRs left on the device, and its 136-bit records
-  // stay in a LUT RAM queue per unit.
+  // stay in a LUT RAM queue per unit. Six slots per user add a bit to both.
   if (VARIANT == VARIANT_A) begin : queues
-    finger_queues records (
+    finger_queues #(.SLOTS_PER_USER(SLOTS_PER_USER)) records (
       .clk       (clk_finger),
       .rst       (restart),
       .in_valid  (record_arrived),
@@ -109,7 +110,7 @@ module finger_bank
     );
   end else begin : queues
     for (genvar k = 0; k < 4; k++) begin : queue
-      finger_queue #(.VARIANT(VARIANT), .DEPTH_LOG2(4)) records (
+      finger_queue #(.VARIANT(VARIANT), .SLOTS_PER_USER(SLOTS_PER_USER), .DEPTH_LOG2(4)) records (
         .clk       (clk_finger),
         .rst       (restart),
         .in_valid  (record_arrived && record_unit == 2'(k)),
@@ -134,8 +135,9 @@ module finger_bank
 
   for (genvar k = 0; k < UNITS_BUILT; k++) begin : unit
     finger_unit #(
-      .VARIANT (VARIANT),
-      .UNIT    (k)
+      .VARIANT        (VARIANT),
+      .UNIT           (k),
+      .SLOTS_PER_USER (SLOTS_PER_USER)
     ) finger (
       .clk          (clk_finger),
       .rst          (restart),

@@ -7,6 +7,7 @@ module finger_links
   import stps_pkg::*;
 #(
   parameter int VARIANT = VARIANT_A,
+  parameter int SLOTS_PER_USER = FINGERS_PER_USER,
   localparam int USERS = users(VARIANT)
 ) (
   input  logic                   clk_core,
@@ -47,9 +48,13 @@ module finger_links
   output logic [3:0][3:0]        lms_step
 );
 
-  // B's records carry zeros above weight position 3, which are not sent
+  // Only the weight positions and slot bits that the bank uses are sent. The
+  // bits above them are zero (weights 4 to 7 in B, slot bit 2 with four slots).
+  localparam int RECORD_SLOT_BITS = $clog2(SLOTS_PER_USER);
   localparam int RECORD_WEIGHT_BITS = 20 * antennas_per_engine(VARIANT);
-  localparam int RECORD_BITS = $bits(assign_record_t) - 160 + RECORD_WEIGHT_BITS;
+  localparam int RECORD_BITS = $bits(assign_record_t) - FINGER_SLOT_BITS + RECORD_SLOT_BITS - 160
+                               + RECORD_WEIGHT_BITS;
+  localparam int RECORD_HEAD_BITS = RECORD_BITS - RECORD_WEIGHT_BITS - 32;
 
   // samples; the write port is closed in the first cycle of a core reset,
   // before the link flops have fallen
@@ -81,8 +86,8 @@ module finger_links
     .src_clk   (clk_core),
     .src_rst   (rst_core),
     .src_valid (record_valid && !rst_core),
-    .src_data  ({record.user, record.slot, record.action, record.delay, record.beam,
-                 record.weights[RECORD_WEIGHT_BITS-1:0], record.effect_time}),
+    .src_data  ({record.user, record.slot[RECORD_SLOT_BITS-1:0], record.action, record.delay,
+                 record.beam, record.weights[RECORD_WEIGHT_BITS-1:0], record.effect_time}),
     .src_ready (record_free),
     .src_link  (record_link_core),
     .dst_clk   (clk_finger),
@@ -96,8 +101,8 @@ module finger_links
   assign record_ready = record_free && !rst_core;
   always_comb begin
     record_out = '0;
-    {record_out.user, record_out.slot, record_out.action, record_out.delay, record_out.beam}
-      = record_bits[RECORD_BITS-1 -: 24];
+    {record_out.user, record_out.slot[RECORD_SLOT_BITS-1:0], record_out.action, record_out.delay,
+     record_out.beam} = record_bits[RECORD_BITS-1 -: RECORD_HEAD_BITS];
     record_out.weights[RECORD_WEIGHT_BITS-1:0] = record_bits[32 +: RECORD_WEIGHT_BITS];
     record_out.effect_time = record_bits[31:0];
   end

@@ -3,6 +3,7 @@ module finger_queue
   import stps_pkg::*;
 #(
   parameter int VARIANT = VARIANT_A,
+  parameter int SLOTS_PER_USER = FINGERS_PER_USER,
   parameter int DEPTH_LOG2 = 4
 ) (
   input  logic           clk,
@@ -17,10 +18,13 @@ module finger_queue
   output assign_record_t out_data
 );
 
-  // Records of B carry weights for positions 0 to 3 only and zeros above, so
-  // only those are stored and the zeros are put back at the output.
+  // Only the weight positions and slot bits that the bank uses are stored, and
+  // the zeros above them (weights 4 to 7 in B, slot bit 2 with four slots) are
+  // put back at the output.
+  localparam int RECORD_SLOT_BITS = $clog2(SLOTS_PER_USER);
   localparam int RECORD_WEIGHT_BITS = 20 * antennas_per_engine(VARIANT);
-  localparam int WIDTH = $bits(assign_record_t) - 160 + RECORD_WEIGHT_BITS;
+  localparam int WIDTH = $bits(assign_record_t) - FINGER_SLOT_BITS + RECORD_SLOT_BITS - 160 + RECORD_WEIGHT_BITS;
+  localparam int RECORD_HEAD_BITS = WIDTH - RECORD_WEIGHT_BITS - 32;
 
   logic [WIDTH-1:0]    memory [2**DEPTH_LOG2];
   logic [WIDTH-1:0]    stored;
@@ -32,16 +36,17 @@ module finger_queue
 
   always_comb begin
     out_data = '0;
-    {out_data.user, out_data.slot, out_data.action, out_data.delay, out_data.beam} = stored[WIDTH-1 -: 24];
+    {out_data.user, out_data.slot[RECORD_SLOT_BITS-1:0], out_data.action, out_data.delay, out_data.beam}
+      = stored[WIDTH-1 -: RECORD_HEAD_BITS];
     out_data.weights[RECORD_WEIGHT_BITS-1:0] = stored[32 +: RECORD_WEIGHT_BITS];
     out_data.effect_time = stored[31:0];
   end
 
   always_ff @(posedge clk)
     if (in_valid && in_ready)
-      memory[write_pointer[DEPTH_LOG2-1:0]] <= {in_data.user, in_data.slot, in_data.action, in_data.delay,
-                                               in_data.beam, in_data.weights[RECORD_WEIGHT_BITS-1:0],
-                                               in_data.effect_time};
+      memory[write_pointer[DEPTH_LOG2-1:0]] <= {in_data.user, in_data.slot[RECORD_SLOT_BITS-1:0], in_data.action,
+                                               in_data.delay, in_data.beam,
+                                               in_data.weights[RECORD_WEIGHT_BITS-1:0], in_data.effect_time};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -57,14 +62,17 @@ module finger_queue
 endmodule
 
 // The four record queues of A in block RAM. Records are written at
-// {unit, slot} of six 512 x 36 EBRs, and each unit reads from a head register
+// {unit, slot} of six 512 x 36 EBRs (seven with six slots per user, whose
+// records take one bit more), and each unit reads from a head register
 // that is filled from there, one fetch per cycle for the lowest unit whose
 // head is empty, two cycles behind its address. A record therefore reaches
 // its unit three cycles later than from a LUT RAM queue, and a queue holds 16
 // records with its head, as that one does.
 module finger_queues
   import stps_pkg::*;
-(
+#(
+  parameter int SLOTS_PER_USER = FINGERS_PER_USER
+) (
   input  logic           clk,
   input  logic           rst,
 
@@ -78,7 +86,9 @@ module finger_queues
   output assign_record_t out_data [4]
 );
 
-  localparam int BANKS = ($bits(assign_record_t) + 35) / 36;
+  localparam int RECORD_SLOT_BITS = $clog2(SLOTS_PER_USER);
+  localparam int WIDTH = $bits(assign_record_t) - FINGER_SLOT_BITS + RECORD_SLOT_BITS;
+  localparam int BANKS = (WIDTH + 35) / 36;
 
   // written, fetched and taken records of each unit
   logic [3:0][4:0] written, fetched, taken;
@@ -106,7 +116,8 @@ module finger_queues
   logic [BANKS*36-1:0] write_word, read_word;
   logic [8:0]          write_address, read_address;
 
-  assign write_word = (BANKS*36)'(in_data);
+  assign write_word = (BANKS*36)'({in_data.user, in_data.slot[RECORD_SLOT_BITS-1:0], in_data.action,
+                                   in_data.delay, in_data.beam, in_data.weights, in_data.effect_time});
   assign write_address = 9'({in_unit, written[in_unit][3:0]});
   assign read_address = 9'({fetch_unit, fetched[fetch_unit][3:0]});
 
@@ -145,10 +156,19 @@ module finger_queues
         end
     end
 
+  // stored word back to a record
+  assign_record_t landed;
+
+  always_comb begin
+    landed = '0;
+    {landed.user, landed.slot[RECORD_SLOT_BITS-1:0], landed.action, landed.delay, landed.beam,
+     landed.weights, landed.effect_time} = read_word[WIDTH-1:0];
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_head
     always_ff @(posedge clk)
       if (landing_valid[1] && landing_unit[1] == 2'(k))
-        out_data[k] <= assign_record_t'(read_word[$bits(assign_record_t)-1:0]);
+        out_data[k] <= landed;
 
     assign out_valid[k] = head_valid[k];
   end

@@ -79,6 +79,7 @@ package stps_pkg;
   localparam int LMS_STEP_DEFAULT = 4;
   localparam int MAX_PEAKS = 8;
   localparam int FINGERS_PER_USER = 4;
+  localparam int FINGER_SLOT_BITS = 3;
   localparam int PEAK_MIN_SEPARATION = 2;
   localparam int EFFECT_DELAY = 3072;
 
@@ -125,7 +126,8 @@ package stps_pkg;
     logic        dump;
   } grid_desc_t;
 
-  // allocator record for the finger bank
+  // allocator record for the finger bank, whose slot field also names the
+  // two soft-handover slots of a six-slot unit
   typedef enum logic [1:0] {
     FINGER_NONE = 2'd0,
     FINGER_KEPT = 2'd1,
@@ -135,7 +137,7 @@ package stps_pkg;
 
   typedef struct packed {
     logic [5:0]     user;
-    logic [1:0]     slot;
+    logic [FINGER_SLOT_BITS-1:0] slot;
     finger_action_t action;
     logic [9:0]     delay;
     logic [3:0]     beam;

@@ -10,7 +10,8 @@ fingers come back from the records after it and that the block count starts
 again from 0. The core reset case does the same through a core reset and a
 new commit. With --corrupt one sample bit is flipped in the RTL input only,
 and the run must then fail. Before the cases of A, A's block RAM record
-queues run alone against a model queue per unit (tb_queues.sv).
+queues run alone against a model queue per unit (tb_queues.sv), with four
+and with six slots per user.
 """
 import argparse
 import importlib.util
@@ -313,15 +314,15 @@ def verilate(variant, out):
     return out / "obj" / "tb"
 
 
-def run_queues(build):
+def run_queues(build, slots):
     """A's block RAM record queues alone against a model queue per unit."""
-    out = build / "queues"
+    out = build / f"queues-{slots}"
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-O2",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_queues",
-               "--Mdir", str(out / "obj"), "-o", "tb", f"-I{ROOT / 'rtl/pkg'}"] \
+               f"-GSLOTS_PER_USER={slots}", "--Mdir", str(out / "obj"), "-o", "tb", f"-I{ROOT / 'rtl/pkg'}"] \
         + [str(ROOT / f) for f in ("rtl/pkg/stps_pkg.sv", "rtl/lib/ebr_sdp.sv", "rtl/core/finger_queue.sv")] \
         + [str(HERE / "tb_queues.sv")]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -332,7 +333,7 @@ def run_queues(build):
                             text=True)
     lines = [line for line in result.stdout.splitlines() if not line.startswith("-")]
     print("\n".join(lines[-12:]))
-    return result.returncode == 0 and "PASS queues" in result.stdout
+    return result.returncode == 0 and f"PASS queues, {slots} slots" in result.stdout
 
 
 def run(variant, kind, seed, build, corrupt, binaries):
@@ -385,7 +386,8 @@ def main():
     status = 0
     binaries = {}
     if "A" in (args.variant or ["A"]) and not args.corrupt:
-        status |= not run_queues(args.build)
+        for slots in (params.FINGERS_PER_USER, params.SLOTS_PER_USER_MAX):
+            status |= not run_queues(args.build, slots)
     for variant in args.variant or ["A", "B"]:
         if (args.build / variant).exists():
             shutil.rmtree(args.build / variant)

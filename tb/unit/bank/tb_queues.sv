@@ -3,6 +3,7 @@
 module tb_queues;
   import stps_pkg::*;
 
+  parameter int SLOTS_PER_USER = FINGERS_PER_USER;
   localparam int CYCLES = 200_000;
 
   logic           clk = 1'b0;
@@ -13,7 +14,7 @@ module tb_queues;
   assign_record_t in_data;
   assign_record_t out_data [4];
 
-  finger_queues queues (
+  finger_queues #(.SLOTS_PER_USER(SLOTS_PER_USER)) queues (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (in_valid),
@@ -27,11 +28,15 @@ module tb_queues;
 
   always #5 clk = !clk;
 
+  // The queues keep only the slot bits that SLOTS_PER_USER needs.
   function automatic assign_record_t random_record();
     logic [$bits(assign_record_t)-1:0] bits;
+    assign_record_t record;
     for (int i = 0; i < $bits(bits); i += 32)
       bits[i +: 32] = $urandom;
-    return assign_record_t'(bits);
+    record = assign_record_t'(bits);
+    record.slot = FINGER_SLOT_BITS'(record.slot % (1 << $clog2(SLOTS_PER_USER)));
+    return record;
   endfunction
 
   // model: the records each unit holds, oldest first
@@ -114,9 +119,9 @@ module tb_queues;
     $display("queues: %0d records taken, %0d unit cycles full, longest wait %0d cycles", taken,
              full_cycles, longest_wait);
     if (errors != 0 || taken == 0 || full_cycles == 0)
-      $display("FAIL queues, %0d errors", errors);
+      $display("FAIL queues, %0d slots, %0d errors", SLOTS_PER_USER, errors);
     else
-      $display("PASS queues");
+      $display("PASS queues, %0d slots", SLOTS_PER_USER);
     $finish;
   end
 

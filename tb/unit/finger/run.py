@@ -3,8 +3,10 @@
 
 Each variant gets a few users of unit 0 with real scrambling codes, noisy
 paths, assignments before and during the run, delay moves up and down, a
-release and a replacement at a much earlier delay. With --corrupt one sample
-bit is flipped in the RTL input only, and the run must then fail.
+release and a replacement at a much earlier delay. With --slots 6 the
+soft-handover slots 4 and 5 are assigned, moved and released too. With
+--corrupt one sample bit is flipped in the RTL input only, and the run must
+then fail.
 """
 import argparse
 import pathlib
@@ -36,6 +38,7 @@ class Case:
         self.rng = np.random.default_rng(seed)
         self.count = count
         self.antennas = params.VARIANTS[variant]["antennas_per_engine"]
+        self.slots = params.FINGERS_PER_USER
         self.users = {}
         self.paths = {}
         self.records = []
@@ -105,10 +108,11 @@ class Case:
         return pairs
 
 
-def build_case(variant, seed):
+def build_case(variant, seed, slots=4):
     b = variant == "B"
     count = 30_000 if not b else 34_000
     case = Case(variant, seed, count)
+    case.slots = slots
     top = params.VARIANTS[variant]["delays"] - 1
 
     # user 0: frame starts just before the run, fingers at both ends of the delays
@@ -152,24 +156,46 @@ def build_case(variant, seed):
     case.record(last, 0, finger.ACTION_ASSIGNED, 76, 13_100)
     case.record(last, 1, finger.ACTION_ASSIGNED, 300, 13_100)
 
+    # With six slots user 0 also holds slots 4 and 5. Slot 4 moves up by one
+    # and is later replaced far earlier, and slot 5 is released and assigned
+    # again. User 1 then gets two fingers only, so that the adaptation never
+    # serves more fingers than with four slots.
+    if slots == 6:
+        case.path(0, 200)
+        case.path(0, 203)
+        case.record(0, 4, finger.ACTION_ASSIGNED, 200, 3_400)
+        case.record(0, 5, finger.ACTION_ASSIGNED, 203, 3_500)
+        case.record(0, 4, finger.ACTION_KEPT, 201, 10_500)
+        case.record(0, 5, finger.ACTION_RELEASED, 203, 12_000)
+        case.record(0, 5, finger.ACTION_ASSIGNED, 41, 16_500)
+        case.record(0, 4, finger.ACTION_ASSIGNED, 150, 20_000)
+
     # every other user of the unit with four fingers, so that each slot is
     # busy and the adaptation runs at its full rate; they start once the code
-    # loader, which steps one chip per cycle, has reached every user
+    # loader, which steps one chip per cycle, has reached every user. With
+    # six slots a user's fingers take four of its six slots at random.
     users = params.VARIANTS[variant]["users"] // 4
     for u in range(users):
         if u in case.users:
             continue
+        fingers = 2 if slots == 6 and u == 1 else 4
         case.user(u, int(case.rng.integers(300, 4_000)))
-        delays = case.rng.choice(np.arange(0, top + 1, 3), size=4, replace=False)
-        for f, d in enumerate(sorted(int(x) for x in delays)):
+        delays = case.rng.choice(np.arange(0, top + 1, 3), size=fingers, replace=False)
+        chosen = sorted(int(s) for s in case.rng.choice(slots, size=fingers, replace=False)) \
+            if slots != 4 else range(4)
+        for f, (s, d) in enumerate(zip(chosen, sorted(int(x) for x in delays))):
             case.path(u, d, power=3.75)
-            case.record(u, f, finger.ACTION_ASSIGNED, d, 11_000 + 37 * u + 11 * f)
+            case.record(u, s, finger.ACTION_ASSIGNED, d, 11_000 + 37 * u + 11 * f)
 
-    # a user of another unit, whose records must be ignored
+    # a user of another unit and a slot beyond the unit's, whose records must
+    # be ignored
     other = 16 if not b else 40
     case.records.append(SimpleNamespace(user=other, slot=0, action=finger.ACTION_ASSIGNED,
                                         delay=5, beam=0, weights=[(1, 1)] * case.antennas,
                                         effect_time=START + 4_000, issue=1_000))
+    case.records.append(SimpleNamespace(user=3, slot=slots, action=finger.ACTION_ASSIGNED,
+                                        delay=5, beam=0, weights=[(1, 1)] * case.antennas,
+                                        effect_time=START + 4_000, issue=1_100))
     case.records.sort(key=lambda r: r.issue)
     return case
 
@@ -198,10 +224,10 @@ def pack_record(r):
     for a, (re, im) in enumerate(words):
         weights |= (((im & 0x3FF) << 10) | (re & 0x3FF)) << (20 * a)
     value = r.user
-    for width, field in ((2, r.slot), (2, r.action), (10, r.delay), (4, r.beam), (160, weights),
-                         (32, r.effect_time & 0xFFFFFFFF)):
+    for width, field in ((params.FINGER_SLOT_BITS, r.slot), (2, r.action), (10, r.delay), (4, r.beam),
+                         (160, weights), (32, r.effect_time & 0xFFFFFFFF)):
         value = (value << width) | field
-    return (r.issue << 216) | value
+    return (r.issue << 224) | value
 
 
 def write_inputs(case, folder, corrupt):
@@ -217,7 +243,7 @@ def write_inputs(case, folder, corrupt):
             out.write(f"{(START + j) & 0xFFFFFFFF:08x}{word:0{4 * BITS}x}\n")
     with open(folder / "records.hex", "w") as out:
         for r in case.records:
-            out.write(f"{pack_record(r):060x}\n")
+            out.write(f"{pack_record(r):064x}\n")
     with open(folder / "users.hex", "w") as out:
         for user, (code, offset) in sorted(case.users.items()):
             out.write(f"{(user << 41) | (code << 17) | offset:016x}\n")
@@ -226,7 +252,8 @@ def write_inputs(case, folder, corrupt):
 
 def expected(case, pairs, adapt):
     mine = [r for r in case.records if r.user in case.users]
-    return finger.run_bank(pairs, START, case.users, mine, case.variant, step=LMS_STEP, adapt=adapt)
+    return finger.run_bank(pairs, START, case.users, mine, case.variant, step=LMS_STEP, adapt=adapt,
+                           slots_per_user=case.slots)
 
 
 def compare(case, result, log, adapt, crowd=False):
@@ -284,6 +311,11 @@ def compare(case, result, log, adapt, crowd=False):
             failures.append("the crowded case no longer joins every finger or steps its pilots")
     elif not dropped or joined < len(result.traces) - 1 or (adapt and pilots < 1000):
         failures.append("the case no longer exercises moves, joins or pilot steps")
+    if case.slots > params.FINGERS_PER_USER:
+        upper = [key for key, t in result.traces.items() if key[1] >= 4 and t.active.any()]
+        print(f"  {len(upper)} fingers in slots 4 and 5 in a sum")
+        if len({key[1] for key in upper}) < 2 or len({key[0] for key in upper}) < 3:
+            failures.append("the case no longer joins fingers of slots 4 and 5 of several users")
     return failures[:20]
 
 
@@ -307,7 +339,7 @@ def run_variant(variant, seed, build, corrupt, adapt, crowd=False, slots=4):
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    case = (build_crowd_case if crowd else build_case)(variant, seed)
+    case = build_crowd_case(variant, seed) if crowd else build_case(variant, seed, slots)
     pairs = write_inputs(case, out, corrupt)
     binary = verilate(variant, out, adapt, slots)
     log = out / "events.log"
@@ -333,7 +365,7 @@ def main():
     parser.add_argument("--crowd", action="store_true",
                         help="every finger of the unit ending its pilot within a few samples")
     parser.add_argument("--slots", type=int, default=4, choices=[4, 6],
-                        help="finger slots per user; records reach slots 0 to 3 only")
+                        help="finger slots per user")
     args = parser.parse_args()
     status = 0
     name = ("finger fixed" if args.fixed else "finger") + (" crowd" if args.crowd else "") \

@@ -34,7 +34,7 @@ module tb_finger;
 
   // inputs
   logic [FINGER_WORD_BITS+31:0] samples [MAX_SAMPLES];
-  logic [239:0] records [MAX_RECORDS];
+  logic [255:0] records [MAX_RECORDS];
   logic [63:0]  users [64];
   int sample_count, record_count, user_count, log_file;
 
@@ -103,8 +103,8 @@ module tb_finger;
       record_valid <= 1'b0;
       next_record <= next_record + 1;
     end else if (!record_valid && next_record < record_count
-                 && sent >= int'(records[next_record][239:216])) begin
-      record <= records[next_record][215:0];
+                 && sent >= int'(records[next_record][255:224])) begin
+      record <= records[next_record][$bits(assign_record_t)-1:0];
       record_valid <= 1'b1;
     end
   end
