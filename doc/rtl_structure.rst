@@ -906,9 +906,9 @@ Finger bank
 
 ``finger_bank`` holds the four finger units on ``clk_finger`` and joins them
 to the core through ``finger_links``. Assignment records (``assign_record_t``:
-user, slot, action, delay, beam, eight weights of 20 bits, effect time) leave
-the allocator as a valid and ready stream in ``clk_core`` and cross one at a
-time through a word handshake. ``finger_reset`` is ``rst_finger`` through a
+user, finger slot of 3 bits, action, delay, beam, eight weights of 20 bits,
+effect time) leave the allocator as a valid and ready stream in ``clk_core``
+and cross one at a time through a word handshake. ``finger_reset`` is ``rst_finger`` through a
 two-flop synchronizer into ``clk_core``, and the allocator drops a record
 that waits while it is asserted.
 
@@ -937,7 +937,11 @@ front of it. In B each queue is distributed RAM (``finger_queue``). In A the
 four queues share six EBRs (``finger_queues``) with a head register per
 unit, and a record reaches its unit 3 cycles later. B's records cross and
 queue with weight positions 0 to 3 only, because the allocator sends zeros
-above, and the queue puts the zeros back at its output. Without the queues the allocator waited
+above, and the queue puts the zeros back at its output. Both variants also
+carry only the slot's two low bits, because the allocator names slots 0 to 3.
+The bank's ``SLOTS_PER_USER`` (4 by default) is passed to the units, the
+crossing and the queues, and with six slots every record takes one bit more,
+so A's queues then need a seventh EBR. Without the queues the allocator waited
 thousands of cycles at ``ACCUM_COUNT`` 3, its detector kept the engines'
 pages, and an engine skipped the first job of a grid (``tb_basic`` in B).
 
@@ -1063,8 +1067,9 @@ port                      dir   width  meaning
 ``user_offset``           in    17     frame offset ``o_u`` modulo 100,000
 ``record_valid``,         in,   1      assignment records, already in ``clk_finger``
 ``record_ready``          out
-``record``                in    216    ``assign_record_t``; other units' users and
-                                       action none are taken and dropped
+``record``                in    217    ``assign_record_t``; other units' users, slots
+                                       from ``SLOTS_PER_USER`` up and action none are
+                                       taken and dropped
 ``lms_step``              in    4      ``LMS_STEP``
 ``soft_valid``            out   1      one-cycle soft symbol, at most one per round, with
                                        no back-pressure
@@ -1103,9 +1108,10 @@ user sums                    8 x 32      16 x 64     8 x 32      16 x 64
 
 The adaptation rows of the six-slot builds are over 100%, so those builds keep
 only their size and timing meaning until a second adaptation multiplier is
-added. Their two extra slots per user cannot be named by ``assign_record_t``,
-whose slot field has two bits, and the six-slot build is synthesized and
-placed but not simulated.
+added. The record's slot field names all six slots, and the unit testbench
+runs the six-slot unit with fingers 4 and 5 of several users assigned, moved
+and released, but with no more fingers active at once than a four-slot unit
+has. The allocator still assigns slots 0 to 3 only.
 
 Groups and turns
 ~~~~~~~~~~~~~~~~

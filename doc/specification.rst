@@ -872,6 +872,13 @@ If the sample could take -64, one chip could give 128 and ``z`` could reach
 Records at the finger bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+A record names its finger by user and finger slot. The slot field has
+``FINGER_SLOT_BITS`` bits, so that a unit built with the two soft-handover
+slots per user (``SLOTS_PER_USER`` 6) can be given its fingers 4 and 5, while
+the allocator names slots 0 to 3 only. A unit ignores a record whose finger
+slot is ``SLOTS_PER_USER`` or more, as it ignores the records of other
+units' users.
+
 A record applies from the first slot whose ``T`` is at or after its effect
 time. Records of one finger with the same effect time apply in the order they
 were issued.
@@ -1032,6 +1039,7 @@ test checks that the two agree.
 name                        value  use
 ==========================  =====  =============================================
 ``FINGER_WEIGHT_BITS``      18     weights
+``FINGER_SLOT_BITS``        3      finger slot of a record
 ``WEIGHT_LOAD_SHIFT``       6      steering weight to finger weight
 ``PILOT_SHIFT``             13     pilot output ``G`` and LMS normalization
 ``PILOT_BITS``              18     pilot output ``G``

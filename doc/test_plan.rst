@@ -759,7 +759,8 @@ pilot steps in A, 2,703 in B). The case covers:
 * a replacement from delay ``ND - 1`` to 100, which drops the old finger's last
   symbols
 * a release followed by a new assignment in the same slot
-* a record of another unit's user, which must change nothing
+* a record of another unit's user, and one of the unit's own users for the
+  first slot beyond ``SLOTS_PER_USER``, both of which must change nothing
 
 Besides the symbols, the run fails if a slot is missing or repeated in a
 user's stream, if the unit flags a sample gap or a lost symbol, if not every
@@ -769,7 +770,20 @@ without adaptation against the model's fixed-weight mode. ``run.py --corrupt``
 flips one bit of one sample of the RTL's input and fails in both variants.
 With one multiplier lane in the combiner instead of two the run fails on the
 lost-symbol flag, and with the sample window moved at position 3 instead of 4
-it fails on the symbols of the back-to-back rounds.
+it fails on the symbols of the back-to-back rounds. Without the unit's slot
+check the four-slot run fails, because the record for slot 4 lands on the
+next user's finger 0.
+
+``run.py --slots 6`` builds the unit with six slots per user, and ``make
+unit-finger`` runs it after the four-slot one. User 0 then also has fingers
+in slots 4 and 5: slot 4 moves up by one half-chip and is later replaced far
+earlier, and slot 5 is released and assigned again. Each of the remaining
+users without a special role puts its four fingers in four of its six slots
+at random, except user 1, which has two, so that no more fingers are active at once than with four
+slots (the adaptation would need 120% in A and 145% in B with every slot
+active). The run fails unless fingers of slots 4 and 5 of at least three
+users join their sums, and it fails with ``--corrupt`` in both variants and
+when the unit drops the records of slots 4 and 5.
 
 ``make unit-finger-crowd`` (``run.py --crowd``, outside CI, about five
 minutes) runs the adaptation's worst case. Every user of the unit has one

@@ -279,7 +279,7 @@ Rows that name another commit or run come from it.
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
-| Six finger slots per user not exercised | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4), and a copy of the finger bench ran six slots with four assigned at cc18002, but records carry a 2-bit slot, so fingers 4 and 5 of a user are never assigned and no bench covers them (`runs/2026-12-23-finger-timing.md`). `tb/unit/finger/run.py --slots 6` now builds the six-slot unit in the finger bench (4 of 6 slots assigned), which runs its second pair bus. |
+| Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
 | Netlist smoke test covers little of the core | `make netlist-smoke` runs `tb_link`, so the engines, detector and snapshot are idle, and its netlist is `make synth`'s, without the finger bank. `tb_basic`, which runs both engines, was run by hand on the netlists of A and B (`run_case.py --netlist`) and passed. Its shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.14% (at 42bdbb1), and five modules are under 90%: `snapshot_regs` 66.7%, `reg_bridge` 72.7%, `core_regs` 77.0%, `async_fifo` 89.5% and `sys_regs` 89.7%. |
