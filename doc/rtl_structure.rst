@@ -410,10 +410,19 @@ active users in ascending order from the one after the current user, one per
 cycle. The scan starts from a register a cycle after the last job's start
 (or an idle commit). Each candidate's active flag is looked up a cycle ahead, from the flags
 as they will be in its scan cycle, and the user after the current one is kept
-in a register, so the scan decides from flip-flops alone. For the user found it computes the phase of ``B - W - 2`` in the user
+in a register, so the scan decides from flip-flops alone. Taking the user
+found and stepping to the next candidate are registered a cycle ahead in the
+same way. For the user found it computes the phase of ``B - W - 2`` in the user
 frame, where ``B`` is the boundary, and rounds up to the next pilot symbol or
 to symbol 0 of the next frame. The correlator sets ``first_pass`` on pass 0
 of a grid's first job.
+
+The launch, the commit at a boundary and the idle commit (all but its
+request) are decided in the first cycle after the strobe, into registers that
+act in the second, with a kept copy of the decision and of the idle flag for
+each group of registers that it enables. This relies on strobes at least two
+cycles apart. In simulation each early decision is checked against the one
+taken in the second cycle.
 
 The sequencer keeps its users' codes and offsets in two banks of distributed
 RAM, a live and a shadow bank, and the active flags in registers. The
@@ -428,12 +437,12 @@ the run if one does. The candidate's code and offset are read from the live
 bank in the scan cycle, and an entry that has not been written since the reset
 reads as zero.
 
-A due job also waits for ``job_ready``, which is high while neither the
-correlator nor the code generator is busy. The flag is registered in the
-engine, and the correlator takes the job through one register too, so it
-starts a cycle after ``job_start`` and the sequencer sees it idle a cycle
-late. The correlator then stays busy for 6,032 cycles (22 passes of 272
-cycles and 48 cycles until the last slot's final store writes), against
+A due job also waits until neither the correlator nor the code generator is
+busy. The sequencer registers their idle flag itself, and the correlator
+takes the job through one register in the engine, so it starts a cycle after
+``job_start`` and the sequencer sees it idle a cycle late. The correlator
+then stays busy for 6,032 cycles (22 passes of 272 cycles and 48 cycles
+until the last slot's final store writes), against
 6,144 cycles between the jobs of a normal schedule, so only the overdue jobs
 after a ``RETIME`` ever wait.
 

@@ -63,7 +63,7 @@ module engine
 );
 
   // sequencer
-  logic        correlator_busy, code_busy, job_ready;
+  logic        correlator_busy, code_busy;
   logic        job_start, job_first, job_last;
   logic [31:0] job_time;
   pass_desc_t  job_desc;
@@ -81,7 +81,7 @@ module engine
     .user_we, .user_index, .user_field, .user_wdata, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack(seq_commit_ack), .commit_time(seq_commit_time), .version(table_version),
     .steer_copy, .steer_copy_parity,
-    .job_ready,
+    .units_idle(!correlator_busy && !code_busy),
     .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
     .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
@@ -96,8 +96,9 @@ module engine
     commit_time <= seq_commit_time;
   end
 
-  // The sequencer sees the units idle a cycle late and the correlator starts a
-  // cycle after the sequencer, which keeps both crossings to one register.
+  // The sequencer registers the units' idle flag, so it sees them idle a cycle
+  // late, and the correlator starts a cycle after the sequencer, which keeps
+  // both crossings to one register.
   // Launches are at least a strobe apart, and a job's samples depend on its
   // time only, so neither changes a result.
   logic        correlator_start, correlator_first, correlator_last;
@@ -105,7 +106,6 @@ module engine
   pass_desc_t  correlator_desc;
 
   always_ff @(posedge clk) begin
-    job_ready <= !correlator_busy && !code_busy;
     correlator_start <= job_start && !rst;
     correlator_time <= job_time[10:0];
     correlator_first <= job_first;

@@ -41,8 +41,8 @@ module engine_seq
   output logic        steer_copy,
   output logic        steer_copy_parity,
 
-  // jobs
-  input  logic        job_ready,
+  // jobs, once the correlator and the code generator are idle
+  input  logic        units_idle,
   output logic        job_start,
   output logic [31:0] job_time,
   output logic        job_first,
@@ -81,14 +81,15 @@ module engine_seq
   logic [7:0]          live_threshold;
 
   // Each strobe is acted on two cycles late. The first cycle registers the
-  // time base and the second the time comparisons, so that no 32-bit compare
-  // sits in front of the decisions. Both engines register the same time base,
-  // and without keep Yosys shares one copy between the two sides of the die.
+  // time base and the second the time comparisons and the decisions taken
+  // from them, so that no 32-bit compare sits in front of an enable. Both
+  // engines register the same time base, and without keep Yosys shares one
+  // copy between the two sides of the die.
   logic        strobe_1, strobe_2;
   logic [31:0] sample_time_1, sample_time_2;
   logic [31:0] aligned_time_1, aligned_time_2;
   logic [16:0] aligned_index_1, aligned_index_2;
-  logic        due_launch, due_boundary;
+  logic        due_boundary;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -177,7 +178,8 @@ module engine_seq
   assign free_page = page_busy[0];
 
   // strobe decisions
-  logic launch, skip, start, end_grid, commit_now, idle_commit, last_of_grid;
+  logic skip, start, start_job, advance_seq, advance_code, end_grid;
+  logic commit_now, commit_step, idle_commit, last_of_grid;
   logic boundary_pending;
   logic [7:0] accum_count;
   logic [15:0] version_now, version_step;
@@ -198,18 +200,71 @@ module engine_seq
   // the overdue jobs are due on every strobe. The correlator ignores a job that
   // comes while it runs, and that grid's page would then stay busy for good.
   // Launches are at least a strobe apart, so busy is up before the next one.
-  assign launch = strobe_2 && have_next && due_launch && job_ready;
-  assign skip = launch && next_first && !page_available;
-  assign start = launch && !skip;
+  //
+  // The launch and the commit are decided on strobe_1, a cycle early, into
+  // kept registers for each group of flip-flops that they enable, because a
+  // single decision drove over 100 enables spread from the code generator's
+  // side to the correlator's. Strobes are at least nine cycles apart, so
+  // nothing that the decision reads changes on strobe_1 but through a page
+  // release or the search's last step. The idle flag is registered here, a
+  // copy per group, and joins each decision in one LUT.
+  localparam int ADVANCE_SEQ = 0, ADVANCE_CODE = 1;
+  localparam int START_JOB = 0, START_GRID = 1;
+
+  logic launch_ahead, skip_ahead;
+
+  assign launch_ahead = strobe_1 && !rst && have_next && search != SEARCH_DONE &&
+                        reached(aligned_time_1, next_start);
+  assign skip_ahead = next_first && page_busy == 2'b11 && !grid_release;
+
+  logic [1:0] advance_due, advance_ready;
+  logic [1:0] start_due, start_ready;
+  logic       end_due, end_ready;
+  logic [1:0] commit_due;
+
+  for (genvar c = 0; c < 2; c++) begin : g_decision
+    (* keep *)
+    always_ff @(posedge clk) begin
+      advance_due[c] <= launch_ahead && (skip_ahead || !next_last);
+      advance_ready[c] <= units_idle;
+      start_due[c] <= launch_ahead && !skip_ahead;
+      start_ready[c] <= units_idle;
+      commit_due[c] <= strobe_1 && !rst && commit_armed && reached(aligned_time_1, boundary);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    end_due <= launch_ahead && !skip_ahead && next_last;
+    end_ready <= units_idle;
+  end
+
+  // An idle commit is decided ahead as well, all but the request itself,
+  // which comes from the register block and is taken on strobe_2.
+  logic search_idle_ahead, idle_due;
+
+  assign search_idle_ahead = search == SEARCH_IDLE && !search_go ||
+                             search == SEARCH_SCAN && !candidate_found && scan_end;
+
+  always_ff @(posedge clk)
+    idle_due <= strobe_1 && !rst && !have_next && search != SEARCH_DONE && search_idle_ahead &&
+                !boundary_pending && !commit_armed && !(commit_req && commit_taken);
+
+  assign advance_seq = advance_due[ADVANCE_SEQ] && advance_ready[ADVANCE_SEQ];
+  assign advance_code = advance_due[ADVANCE_CODE] && advance_ready[ADVANCE_CODE];
+  assign start_job = start_due[START_JOB] && start_ready[START_JOB];
+  assign start = start_due[START_GRID] && start_ready[START_GRID];
+  assign end_grid = end_due && end_ready;
+  assign commit_now = commit_due[0];
+  assign commit_step = commit_due[1];
+
+  assign skip = next_first && !page_available;
   assign last_of_grid = next_last;
-  assign end_grid = start && last_of_grid;
-  assign commit_now = strobe_2 && commit_armed && due_boundary;
-  assign idle_commit = strobe_2 && !have_next && !boundary_pending && search == SEARCH_IDLE &&
-                       commit_req && !commit_taken && !commit_armed;
+  assign idle_commit = idle_due && commit_req;
   assign accum_count = live_accum_count == 8'd0 ? 8'd1 : live_accum_count;
   // The version after the next commit is kept ready, so the commit decision
   // selects it rather than feeding an adder in front of the page descriptors.
-  assign version_now = commit_now ? version_step : version;
+  assign version_now = commit_step ? version_step : version;
 
   // From the start of a grid's last job the detector is told that its page is
   // needed back, which leaves it a symbol period to cut a dump and release the
@@ -229,13 +284,18 @@ module engine_seq
   assign page_wanted = in_last_job && have_next && page_busy == 2'b11;
 
   // The live flags and scalars are loaded from the shadow in one cycle, and
-  // the table RAMs swap banks in the same cycle.
-  logic load_live, load_live_next;
+  // the table RAMs swap banks in the same cycle. The load has a kept copy for
+  // the flags and one for the banks, because in B it enables over 100
+  // flip-flops.
+  logic load_live, load_live_next, swap_banks;
 
   assign load_live_next = !rst && (idle_commit || end_grid && commit_req && !commit_taken && !commit_armed);
 
-  always_ff @(posedge clk)
+  (* keep *)
+  always_ff @(posedge clk) begin
     load_live <= load_live_next;
+    swap_banks <= load_live_next;
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -255,11 +315,23 @@ module engine_seq
   // they will be in the scan cycle, so that the 16 or 32 flag reduction does
   // not sit in front of the search registers. The user after the current one
   // is kept as a register for the same reason.
-  always_ff @(posedge clk)
-    if (search == SEARCH_START)
-      candidate_found <= |(live_active_next & candidate_hot);
-    else
-      candidate_found <= |(live_active_next & {candidate_hot[NU-2:0], candidate_hot[NU-1]});
+  // Taking a found user and stepping to the next candidate are registered
+  // a cycle ahead too, because each enables the code, offset and user
+  // registers or the one-hot candidate, which is 32 bits in B.
+  logic found_ahead, scan_ahead, scan_end_ahead;
+  logic take_candidate, scan_step;
+
+  assign found_ahead = search == SEARCH_START ? |(live_active_next & candidate_hot)
+                                              : |(live_active_next & {candidate_hot[NU-2:0], candidate_hot[NU-1]});
+  assign scan_ahead = !rst && (search == SEARCH_START ||
+                               search == SEARCH_SCAN && !candidate_found && !scan_end && !search_go);
+  assign scan_end_ahead = scan_step ? scanned == (USER_BITS+1)'(NU - 2) : scan_end && !search_go;
+
+  always_ff @(posedge clk) begin
+    candidate_found <= found_ahead;
+    take_candidate <= scan_ahead && found_ahead;
+    scan_step <= scan_ahead && !found_ahead && !scan_end_ahead;
+  end
 
   // User table. The write-through is registered here first, because it
   // comes from the register block across the die. The registers are kept,
@@ -320,7 +392,7 @@ module engine_seq
       copy_user <= '0;
       live_code_set <= '0;
       live_offset_set <= '0;
-    end else if (load_live) begin
+    end else if (swap_banks) begin
       live_bank <= !live_bank;
       copy_running <= 1'b1;
       copy_user <= '0;
@@ -361,7 +433,6 @@ module engine_seq
       have_next <= 1'b0;
       next_code <= '0;
       next_offset <= '0;
-      due_launch <= 1'b0;
       due_boundary <= 1'b0;
       next_start <= '0;
       next_symbol <= '0;
@@ -410,10 +481,8 @@ module engine_seq
       if (!commit_req)
         commit_taken <= 1'b0;
 
-      if (strobe_1) begin
-        due_launch <= reached(aligned_time_1, next_start);
+      if (strobe_1)
         due_boundary <= reached(aligned_time_1, boundary);
-      end
 
       // boundary of the last grid
       if (strobe_2 && boundary_pending && due_boundary)
@@ -424,10 +493,12 @@ module engine_seq
         commit_taken <= 1'b1;
         commit_ack <= 1'b1;
         commit_time <= sample_time_2;
-        version <= version_step;
-        version_step <= version_step + 16'd1;
         steer_copy <= 1'b1;
         steer_copy_parity <= !version[0];
+      end
+      if (commit_step) begin
+        version <= version_step;
+        version_step <= version_step + 16'd1;
       end
 
       // An idle engine has a boundary on every strobe. It takes a commit at a
@@ -442,7 +513,7 @@ module engine_seq
       end
 
       // job launch
-      if (start) begin
+      if (start_job) begin
         job_start <= 1'b1;
         job_time <= next_start - 32'(START_DELAY);
         job_first <= next_first;
@@ -454,6 +525,8 @@ module engine_seq
         job_desc.last_pass <= 1'b0;
         job_desc.version_parity <= grid_next.version[0];
         job_desc.marked <= grid_next.marked;
+      end
+      if (start) begin
         jobs_done <= next_first ? 8'd1 : jobs_done + 8'd1;
         next_last <= (next_first ? 8'd2 : jobs_done + 8'd2) == grid_next.accum_count;
         grid <= grid_next;
@@ -464,10 +537,12 @@ module engine_seq
       end
 
       // the user's next job, also after a skipped one
-      if (launch && !end_grid) begin
+      if (advance_seq) begin
         next_first <= skip;
         next_start <= next_start + 32'(next_symbol == 8'(LAST_SYMBOL) ? SYMBOL + TAIL : SYMBOL);
         next_symbol <= next_symbol == 8'(LAST_SYMBOL) ? 8'd0 : next_symbol + 8'd1;
+      end
+      if (advance_code) begin
         code_load <= 1'b1;
         code_number <= next_first ? next_code : user_code;
         code_symbol <= next_symbol == 8'(LAST_SYMBOL) ? 8'd0 : next_symbol + 8'd1;
@@ -500,25 +575,28 @@ module engine_seq
       end
 
       // search, one user per cycle in ascending order, wrapping round
+      if (take_candidate) begin
+        next_user <= candidate;
+        after_user <= candidate + USER_BITS'(1);
+        after_user_hot <= {candidate_hot[NU-2:0], candidate_hot[NU-1]};
+        next_code <= chosen_code;
+        next_offset <= chosen_offset;
+      end
+      if (scan_step) begin
+        candidate <= candidate + USER_BITS'(1);
+        candidate_hot <= {candidate_hot[NU-2:0], candidate_hot[NU-1]};
+        scanned <= scanned + (USER_BITS+1)'(1);
+        scan_end <= scanned == (USER_BITS+1)'(NU - 2);
+      end
+
       case (search)
         SEARCH_START:
           search <= SEARCH_SCAN;
         SEARCH_SCAN:
-          if (candidate_found) begin
-            next_user <= candidate;
-            after_user <= candidate + USER_BITS'(1);
-            after_user_hot <= {candidate_hot[NU-2:0], candidate_hot[NU-1]};
-            next_code <= chosen_code;
-            next_offset <= chosen_offset;
+          if (candidate_found)
             search <= SEARCH_PHASE;
-          end else if (scan_end) begin
+          else if (scan_end)
             search <= SEARCH_IDLE;
-          end else begin
-            candidate <= candidate + USER_BITS'(1);
-            candidate_hot <= {candidate_hot[NU-2:0], candidate_hot[NU-1]};
-            scanned <= scanned + (USER_BITS+1)'(1);
-            scan_end <= scanned == (USER_BITS+1)'(NU - 2);
-          end
         SEARCH_PHASE: begin
           // phase of the window start at the boundary within the user frame
           phase <= 19'(search_index) - 19'(START_DELAY) - 19'(next_offset);
@@ -548,7 +626,6 @@ module engine_seq
           code_load <= 1'b1;
           code_number <= next_code;
           code_symbol <= first_symbol;
-          due_launch <= 1'b0;
           search <= SEARCH_IDLE;
         end
         default: ;
@@ -582,11 +659,52 @@ module engine_seq
       page_desc[grid_next.page] <= grid_next;
 
 `ifndef SYNTHESIS
+  // The decisions as taken on strobe_2 itself, against which the early
+  // decisions and every copy of them are checked.
+  logic due_launch, job_ready;
+  logic launch_then, start_then, end_then;
+
+  always_ff @(posedge clk) begin
+    job_ready <= units_idle;
+    if (rst || search == SEARCH_DONE)
+      due_launch <= 1'b0;
+    else if (strobe_1)
+      due_launch <= reached(aligned_time_1, next_start);
+  end
+
+  assign launch_then = strobe_2 && have_next && due_launch && job_ready;
+  assign start_then = launch_then && !(next_first && !page_available);
+  assign end_then = start_then && next_last;
+
+  always @(posedge clk)
+    if (!rst) begin
+      if (strobe_1 && strobe_2)
+        $error("engine_seq: strobes in adjacent cycles, where the launch is decided a cycle ahead");
+      if (advance_seq != (launch_then && !end_then) || advance_code != (launch_then && !end_then))
+        $error("engine_seq: next job advanced on %b %b, due %b", advance_seq, advance_code, launch_then && !end_then);
+      if (start_job != start_then || start != start_then)
+        $error("engine_seq: job started on %b %b, due %b", start_job, start, start_then);
+      if (end_grid != end_then)
+        $error("engine_seq: grid ended on %b, due %b", end_grid, end_then);
+      if (idle_commit != (strobe_2 && !have_next && !boundary_pending && search == SEARCH_IDLE &&
+                          commit_req && !commit_taken && !commit_armed))
+        $error("engine_seq: idle commit taken on %b against the flags", idle_commit);
+      if (commit_now != (strobe_2 && commit_armed && due_boundary) || commit_step != commit_now)
+        $error("engine_seq: commit taken on %b %b, due %b", commit_now, commit_step,
+               strobe_2 && commit_armed && due_boundary);
+    end
+
   always @(posedge clk) begin
+    if (swap_banks != load_live)
+      $error("engine_seq: bank swap %b and live load %b out of step", swap_banks, load_live);
     if (!rst && table_write && copy_running)
       $error("engine_seq: user table write during the copy after a commit");
     if (!rst && search == SEARCH_SCAN && candidate_found != |(live_active & candidate_hot))
       $error("engine_seq: scan lookahead out of step for candidate %0d", candidate);
+    if (!rst && take_candidate != (search == SEARCH_SCAN && candidate_found))
+      $error("engine_seq: candidate %0d taken on %b in search state %0d", candidate, take_candidate, search);
+    if (!rst && scan_step != (search == SEARCH_SCAN && !candidate_found && !scan_end))
+      $error("engine_seq: scan stepped on %b past candidate %0d in search state %0d", scan_step, candidate, search);
   end
 `endif
 

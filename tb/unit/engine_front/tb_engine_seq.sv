@@ -70,7 +70,7 @@ module tb_engine_seq
     .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
     .user_we, .user_index, .user_field, .user_wdata, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack, .commit_time, .version, .steer_copy, .steer_copy_parity,
-    .job_ready, .job_start, .job_time, .job_first, .job_last, .job_desc,
+    .units_idle(job_ready), .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
     .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
     .dump_request, .dump_user, .page_wanted
