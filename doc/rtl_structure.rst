@@ -548,15 +548,19 @@ write, with write address registers of each bank's own, and each bank's
 write data comes through ``word_select``, an 8- or 4-input multiplexer built
 from slice LUTs and the ``PFUMX`` and ``L6MUX21`` cells. Yosys maps such a
 multiplexer to generic LUTs at about 21 LUT4 per bit for 16 inputs, against
-8 for the slice form. ``budgets.rst`` lists every port use of a pass.
+8 for the slice form. A bank's multiplexers lie between lanes of four slots
+and the bank, so they spread along the lanes, and the bank keeps a copy of
+its select for every four or five data bits (six copies). ``budgets.rst``
+lists every port use of a pass.
 
 Assertions guard the store in simulation. One counts the lanes that end in
 each bank in each cycle from the chip stages, independently of the schedule,
 and stops on two in one bank. One stops unless every lane's final sums are
 written exactly once, with their value, before the lane ends again, and one
-unless a lane that takes over holds zero with no carry in. The last stops
-when the crossbar reads a half between the first and the last write of a
-pass into it.
+unless a lane that takes over holds zero with no carry in. One stops when
+the crossbar reads a half between the first and the last write of a pass
+into it, and one when a bank's select copy differs from the select that the
+schedule decoded.
 
 Correlator to crossbar
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -502,18 +502,14 @@ module correlator
     end
 
   logic [BANKS-1:0]      write_enable;
-  logic [BANKS-1:0][1:0][2:0] write_select;
   logic [BANKS-1:0][3:0] write_entry;
   logic [BANKS-1:0][4:0] write_address;
   logic [BANKS-1:0][STORE_BITS-1:0] write_data;
 
-  // Two select copies per bank, one for each half of the data bits, because
-  // one select for all of them drove over 200 LUT inputs.
   for (genvar b = 0; b < BANKS; b++) begin : g_schedule
     (* keep *)
     always_ff @(posedge clk) begin
       write_enable[b] <= next_enable[b] && !rst;
-      write_select[b] <= {2{next_select[b]}};
       write_entry[b] <= next_entry[b];
     end
   end
@@ -529,10 +525,18 @@ module correlator
   end
 
   // store banks
+  // Each bank keeps a select copy for every four or five data bits. The
+  // multiplexer of a bit sits between lanes of four slots and the bank, so
+  // those of one bank spread along the lanes, and with a copy for 13 of them
+  // one full-size build had a 9.8 ns path from the copy into the bank.
+  localparam int SELECT_COPIES = 6;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam int WAYS = b < LANES - BANKS ? WAYS_HIGH : WAYS_LOW;
+    localparam int SELECT_BITS = $clog2(WAYS);
 
     logic [WAYS-1:0][STORE_BITS-1:0] entry;
+    logic [SELECT_COPIES-1:0][SELECT_BITS-1:0] select;
 
     for (genvar i = 0; i < WAYS; i++) begin : g_entry
       localparam int D = b + BANKS * (i / WAYS_LOW);
@@ -540,20 +544,37 @@ module correlator
       assign entry[i] = {acc_re[S][D], acc_im[S][D]};
     end
 
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      localparam int LOW = h * ACC_BITS;
-      logic [WAYS-1:0][ACC_BITS-1:0] part;
+    (* keep *)
+    always_ff @(posedge clk)
+      select <= {SELECT_COPIES{next_select[b][SELECT_BITS-1:0]}};
+
+    for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+      localparam int LOW = c * STORE_BITS / SELECT_COPIES;
+      localparam int WIDTH = (c + 1) * STORE_BITS / SELECT_COPIES - LOW;
+      logic [WAYS-1:0][WIDTH-1:0] part;
 
       for (genvar i = 0; i < WAYS; i++) begin : g_part
-        assign part[i] = entry[i][LOW +: ACC_BITS];
+        assign part[i] = entry[i][LOW +: WIDTH];
       end
 
-      word_select #(.WIDTH(ACC_BITS), .WAYS(WAYS)) u_mux (
+      word_select #(.WIDTH(WIDTH), .WAYS(WAYS)) u_mux (
         .data   (part),
-        .select (write_select[b][h][$clog2(WAYS)-1:0]),
-        .out    (write_data[b][LOW +: ACC_BITS])
+        .select (select[c]),
+        .out    (write_data[b][LOW +: WIDTH])
       );
     end
+
+`ifndef SYNTHESIS
+    logic [SELECT_BITS-1:0] select_then;
+
+    always_ff @(posedge clk)
+      select_then <= next_select[b][SELECT_BITS-1:0];
+
+    always @(posedge clk)
+      for (int c = 0; c < SELECT_COPIES; c++)
+        if (select[c] != select_then)
+          $error("correlator: store bank %0d select copy %0d is %0d, not %0d", b, c, select[c], select_then);
+`endif
 
     assign write_address[b] = {write_half, write_entry[b]};
 
