@@ -85,6 +85,7 @@ nextpnr's `TRELLIS_COMB` and `TRELLIS_FF`.
 | unit | before (MHz) | after (MHz) | LUT / FF before | after |
 |---|---|---|---|---|
 | `correlator` A | 194.93, 186.88, 200.60 | 195.47, 168.72, 196.19 | 10,455 / 7,332 | 10,451 / 7,492 |
+| `correlator` A, seeds 4 to 6 | 190.91, 195.20, 200.32 | 193.42, 199.76, 200.36 | | |
 | `engine_seq` A | 202.51, 196.04, 188.47 | 196.81, 196.62, 199.80 | 1,571 / 933 | 1,571 / 965 |
 | `engine_seq` B | 176.34, 188.18, 186.99 | 181.23, 177.59, 185.77 | 2,145 / 1,067 | 2,144 / 1,099 |
 
@@ -99,7 +100,8 @@ the flag reduction that only `candidate_found` took before. The correlator
 still ends in the window into the u and v adders (seed 3) or the schedule
 decode (seed 1). Its seed 2 ended in the job acceptance, `running` into the
 LUT with `job_start` (5.93 ns, 4.80 of routing), which the change did not
-touch.
+touch, and seeds 4 to 6, run to see whether that seed was a trend, end in the
+same paths as before, none of them through a select copy.
 
 The flip-flops grew by 160 in the correlator, all select copies, and by 32
 in the sequencer. Of those 32, 17 are registers that Yosys had shared while
