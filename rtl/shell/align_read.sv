@@ -179,6 +179,24 @@ module align_read (
     logic [95:0] sample_q;
     group_state_t state;
 
+    // Each group counts the sample phase in a copy of its own, because the
+    // one counter had to reach both groups' address, check and sample
+    // registers on opposite sides of the die.
+    logic [3:0] group_phase;
+
+    (* keep *)
+    always_ff @(posedge clk_core)
+      if (rst_core || group_phase == 4'(CYCLES_PER_SAMPLE - 1))
+        group_phase <= '0;
+      else
+        group_phase <= group_phase + 4'd1;
+
+`ifndef SYNTHESIS
+    always @(posedge clk_core)
+      if (group_phase != phase)
+        $error("align_read: group %0d phase copy %0d, phase %0d", group, group_phase, phase);
+`endif
+
     assign read_address[group] = address;
     assign relock[group] = relock_q;
     assign slip[group] = slip_q;
@@ -194,7 +212,7 @@ module align_read (
     // phase 4. The loading group is off until the load ends, so neither its
     // checks nor its samples are used in that period.
     always_ff @(posedge clk_core)
-      case (phase)
+      case (group_phase)
         4'd0:
           address <= {now_time[5:0] - latency, 2'd0};
         4'd1:
@@ -203,12 +221,12 @@ module align_read (
           else
             address <= {read_time[5:0], 2'd1};
         4'd2, 4'd3:
-          address <= {read_time[5:0], 2'(phase)};
+          address <= {read_time[5:0], 2'(group_phase)};
         default: ;
       endcase
 
     always_ff @(posedge clk_core)
-      case (phase)
+      case (group_phase)
         4'd3: entry_stamp <= read_data[group][19:0];
         4'd4: entry_data[31:0] <= read_data[group][31:0];
         4'd5: entry_data[63:32] <= read_data[group][31:0];
@@ -220,14 +238,14 @@ module align_read (
     always_ff @(posedge clk_core)
       if (rst_core || !group_locked[group])
         locked_strobes <= '0;
-      else if (phase == 4'd7 && locked_strobes != 2'd3)
+      else if (group_phase == 4'd7 && locked_strobes != 2'd3)
         locked_strobes <= locked_strobes + 2'd1;
 
     assign qualified[group] = group_locked[group] && locked_strobes >= 2'd2;
 
     // checks, registered in phases 4 to 6
     always_ff @(posedge clk_core)
-      case (phase)
+      case (group_phase)
         4'd4: begin
           stamp_match <= entry_stamp == {read_frame, read_index};
           distance <= write_pointer[group] - read_time[5:0];
@@ -246,7 +264,7 @@ module align_read (
 
       if (rst_core) begin
         state <= OFF;
-      end else if (phase == 4'd7) begin
+      end else if (group_phase == 4'd7) begin
         case (state)
           OFF:
             if (qualified[group] && loaded && !retime_pending) begin
@@ -311,7 +329,7 @@ module align_read (
         settle_flag <= 1'b0;
       else if (latency != latency_seen)
         settle_flag <= 1'b1;
-      else if (phase == 4'd8 && settling)
+      else if (group_phase == 4'd8 && settling)
         settle_flag <= settle_count != 6'd1;
 
 `ifndef SYNTHESIS
@@ -322,13 +340,13 @@ module align_read (
 `endif
 
     always_ff @(posedge clk_core) begin
-      if (phase == 4'd7)
+      if (group_phase == 4'd7)
         pass_q <= loaded && !retime_pending && check_good
                        && (state == RUN || state == JOIN);
       if (output_rst) begin
         blanked_q <= 1'b1;
         sample_q <= '0;
-      end else if (phase == 4'd8) begin
+      end else if (group_phase == 4'd8) begin
         blanked_q <= !pass_q || settle_flag;
         sample_q <= pass_q && !settle_flag ? entry_data : '0;
       end
