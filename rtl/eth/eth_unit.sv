@@ -513,6 +513,28 @@ module eth_unit #(
     .overflow     (soft_overflow)
   );
 
+  // The soft-symbol FIFO takes the transmitter's ready through a register of
+  // its own, so that its 33 output enables see a flip-flop beside them and
+  // not the transmitter's take from across the die. The transmitter takes at
+  // most one word in four cycles and looks at the source again three cycles
+  // after a take, so the next word, now shown two cycles after the take, is
+  // still in time.
+  logic soft_take;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    soft_take <= source_ready[4];
+
+`ifndef SYNTHESIS
+  logic soft_take_before;
+
+  always @(posedge clk_sys) begin
+    soft_take_before <= soft_take;
+    if (source_ready[4] && (soft_take || soft_take_before))
+      $error("eth_unit: soft-symbol word taken within two cycles of the last take");
+  end
+`endif
+
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(SOFT_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1))
     soft_fifo (
     .wr_clk     (clk_finger),
@@ -527,7 +549,7 @@ module eth_unit #(
     .rd_rst     (rst_transmit),
     .rd_valid   (source_valid[4]),
     .rd_data    (source_data[4]),
-    .rd_ready   (source_ready[4]),
+    .rd_ready   (soft_take),
     .rd_link    (unused[15])
   );
 
