@@ -42,6 +42,12 @@ module eth_unit #(
   input  logic [31:0] core_reg_rdata,
   input  logic [31:0] core_reg_aux,
 
+  // the request again for the shell's own registers, from registers of its own
+  output logic        shell_reg_valid,
+  output logic        shell_reg_write,
+  output logic [15:0] shell_reg_addr,
+  output logic [21:0] shell_reg_wdata,
+
   // payload streams, clk_core
   input  logic        report_valid,
   input  logic [31:0] report_data,
@@ -303,7 +309,7 @@ module eth_unit #(
     .soft_enable        (soft_enable)
   );
 
-  reg_bridge core_bridge (
+  reg_bridge #(.COPY_DATA_BITS(22)) core_bridge (
     .clk_sys       (clk_sys),
     .rst_sys       (rst_registers),
     .sys_valid     (forward_valid),
@@ -323,7 +329,11 @@ module eth_unit #(
     .target_done   (core_reg_done),
     .target_status (core_reg_status),
     .target_rdata  (core_reg_rdata),
-    .target_aux    (core_reg_aux)
+    .target_aux    (core_reg_aux),
+    .copy_valid    (shell_reg_valid),
+    .copy_write    (shell_reg_write),
+    .copy_addr     (shell_reg_addr),
+    .copy_wdata    (shell_reg_wdata)
   );
 
   // sticky events from clk_core, gathered while the handshake is busy

@@ -6,7 +6,8 @@
 // If clk_sys is reset while the target is still working, the target's late
 // answer is dropped so it cannot be taken for the answer to a newer request.
 module reg_bridge #(
-  parameter int WAIT_CYCLES = 32
+  parameter int WAIT_CYCLES = 32,
+  parameter int COPY_DATA_BITS = 32
 ) (
   input  logic        clk_sys,
   input  logic        rst_sys,
@@ -28,7 +29,13 @@ module reg_bridge #(
   input  logic        target_done,
   input  logic [2:0]  target_status,
   input  logic [31:0] target_rdata,
-  input  logic [31:0] target_aux
+  input  logic [31:0] target_aux,
+
+  // a kept copy of the request for a second block of target registers
+  output logic        copy_valid,
+  output logic        copy_write,
+  output logic [15:0] copy_addr,
+  output logic [COPY_DATA_BITS-1:0] copy_wdata
 );
 
   localparam logic [2:0] STATUS_IN_RESET = 3'd2;
@@ -164,6 +171,19 @@ module reg_bridge #(
           if (!answer_link_target || answer_ready)
             target_state <= TARGET_IDLE;
       endcase
+    end
+  end
+
+  // The copy is loaded with the request and kept apart from it, so that each
+  // set of registers can sit by the block that decodes it.
+  (* keep *)
+  always_ff @(posedge clk_target) begin
+    copy_valid <= 1'b0;
+    if (!rst_target && request_take && request_arrived) begin
+      copy_valid <= 1'b1;
+      copy_write <= request_out[48];
+      copy_addr <= request_out[47:32];
+      copy_wdata <= request_out[COPY_DATA_BITS-1:0];
     end
   end
 

@@ -20,6 +20,12 @@ module snapshot_regs #(
   output logic [31:0] bus_rdata,
   output logic [31:0] bus_aux,
 
+  // the bridge's kept copy of the request, for this block's own decode
+  input  logic        copy_valid,
+  input  logic        copy_write,
+  input  logic [15:0] copy_addr,
+  input  logic [21:0] copy_wdata,
+
   // to the core
   output logic        core_valid,
   input  logic        core_done,
@@ -56,9 +62,20 @@ module snapshot_regs #(
   localparam logic [2:0] STATUS_NO_REGISTER = 3'd3;
   localparam logic [2:0] STATUS_READ_ONLY = 3'd4;
 
-  logic own;
+  // The core's valid is decoded from the bus, and everything answered here
+  // from the copy, so that neither set of bridge registers has to reach both
+  // the core and this block.
+  logic own, copy_own;
   assign own = bus_addr[15:3] == ADDR_CAPTURE[15:3];
   assign core_valid = bus_valid && !own;
+  assign copy_own = copy_addr[15:3] == ADDR_CAPTURE[15:3];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (copy_valid != bus_valid
+        || bus_valid && {copy_write, copy_addr, copy_wdata} != {bus_write, bus_addr, bus_wdata[21:0]})
+      $error("snapshot_regs: the request copy differs from the bus");
+`endif
 
   // command writes waiting for the controller
   localparam int WAIT_BITS = $clog2(WAIT_CYCLES + 1) + 1;
@@ -92,33 +109,33 @@ module snapshot_regs #(
       end else begin
         wait_count <= wait_count - 1'b1;
       end
-    end else if (bus_valid && own) begin
+    end else if (copy_valid && copy_own) begin
       own_rdata <= '0;
       own_status <= STATUS_OK;
       own_done <= 1'b1;
-      case (bus_addr)
+      case (copy_addr)
         ADDR_CAPTURE, ADDR_STOP, ADDR_READOUT:
-          if (bus_write) begin
-            command <= bus_addr[1:0];
-            if (bus_addr == ADDR_CAPTURE)
-              capture_samples <= bus_wdata[21:0];
+          if (copy_write) begin
+            command <= copy_addr[1:0];
+            if (copy_addr == ADDR_CAPTURE)
+              capture_samples <= copy_wdata;
             wait_count <= WAIT_BITS'(WAIT_CYCLES - 1);
             waiting <= 1'b1;
             own_done <= 1'b0;
           end
         ADDR_STATUS:
-          if (bus_write)
+          if (copy_write)
             own_status <= STATUS_READ_ONLY;
           else
             own_rdata <= {24'd0, command_ready, snapshot_cut, snapshot_overflow, snapshot_stored,
                           snapshot_reading, snapshot_capturing, snapshot_busy, snapshot_ready};
         ADDR_START_TIME:
-          if (bus_write)
+          if (copy_write)
             own_status <= STATUS_READ_ONLY;
           else
             own_rdata <= snapshot_start_time;
         ADDR_SAMPLES:
-          if (bus_write)
+          if (copy_write)
             own_status <= STATUS_READ_ONLY;
           else
             own_rdata <= {10'd0, snapshot_samples};

@@ -161,6 +161,9 @@ module stps_shell #(
   // Ethernet, registers and PHY management
   logic mdio_out, mdio_oe, mdio_in;
   logic        bus_valid, bus_done;
+  logic        shell_reg_valid, shell_reg_write;
+  logic [15:0] shell_reg_addr;
+  logic [21:0] shell_reg_wdata;
   logic [2:0]  bus_status;
   logic [31:0] bus_rdata, bus_aux;
   logic        snapshot_valid, snapshot_last, snapshot_ready;
@@ -196,6 +199,10 @@ module stps_shell #(
     .core_reg_status (bus_status),
     .core_reg_rdata  (bus_rdata),
     .core_reg_aux    (bus_aux),
+    .shell_reg_valid (shell_reg_valid),
+    .shell_reg_write (shell_reg_write),
+    .shell_reg_addr  (shell_reg_addr),
+    .shell_reg_wdata (shell_reg_wdata),
     .report_valid    (report_valid),
     .report_data     (report_data),
     .report_last     (report_last),
@@ -242,6 +249,10 @@ module stps_shell #(
     .bus_status          (bus_status),
     .bus_rdata           (bus_rdata),
     .bus_aux             (bus_aux),
+    .copy_valid          (shell_reg_valid),
+    .copy_write          (shell_reg_write),
+    .copy_addr           (shell_reg_addr),
+    .copy_wdata          (shell_reg_wdata),
     .core_valid          (core_reg_valid),
     .core_done           (core_reg_done),
     .core_status         (core_reg_status),

@@ -19,10 +19,22 @@ module tb_bridge;
   logic [15:0] target_addr;
   logic [31:0] target_wdata, target_rdata = 0, target_aux = 0;
   logic [2:0]  target_status = 0;
+  logic        copy_valid, copy_write;
+  logic [15:0] copy_addr;
+  logic [31:0] copy_wdata;
 
   reg_bridge #(.WAIT_CYCLES(32)) dut (.*);
 
   int errors = 0;
+
+  // the kept copy follows the request in every cycle
+  always @(posedge clk_target)
+    if (copy_valid !== target_valid
+        || target_valid && {copy_write, copy_addr, copy_wdata} !== {target_write, target_addr, target_wdata}) begin
+      $display("FAIL request copy %b %h %h against %b %h %h", copy_valid, copy_addr, copy_wdata,
+               target_valid, target_addr, target_wdata);
+      errors++;
+    end
 
   // target: every request is logged, answered after target_latency cycles
   int unsigned executed [int unsigned];
