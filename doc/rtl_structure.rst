@@ -137,7 +137,10 @@ addresses to ``reg_bridge``, which carries it to ``clk_core`` in a word
 handshake and the answer back in a second one. There ``snapshot_regs`` in the
 shell answers 0x0030 to 0x0037 itself and passes every other request on to
 ``core_regs``, so the snapshot registers need no change of the core and the
-shell none of the variant. ``core_regs`` holds a
+shell none of the variant. The bridge loads each request into two sets of
+registers, and ``snapshot_regs`` decodes its own addresses from the kept copy
+(``shell_reg_*``), so that neither set has to reach both the core and the
+shell's block. ``core_regs`` holds a
 ``COMMIT`` open until both engines have acknowledged and both steering copies
 have ended, and it refuses shadow writes meanwhile. It sees each engine's
 ``steer_copy_busy`` and takes a copy as ended once it has seen the flag high
@@ -173,7 +176,10 @@ and commits a frame at its ``last`` word, so ``mac_tx`` only starts a frame
 whose payload is complete. ``mac_tx`` picks a source round robin, registers
 its pick a cycle behind the valids, and adds the FCS one stage after the byte
 stream. The granted source's valid and word are registered every cycle, and
-a word is taken at lane 0 only when that registered valid is high. A frame
+a word is taken at lane 0 only when that registered valid is high. The
+soft-symbol FIFO gets the take through one more register beside its output
+stage and shows its next word a cycle later, which is still a cycle before
+the transmitter samples it again. A frame
 whose source has no word there is cut with a wrong FCS, and the source keeps
 any word that it shows in that cycle. With ``LAST_FIRST`` its last source, the soft-symbol blocks, is picked
 ahead of the others whenever it has a frame, and the round robin of the
@@ -232,6 +238,9 @@ port                   dir  width  clock           function
 ``phy_reset_n``        out  1      ``clk_sys``     pin
 ``core_reg_*``         io          ``clk_core``    register bus master into ``snapshot_regs``
                                                    and ``core_regs``
+``shell_reg_*``        out         ``clk_core``    kept copy of the request's valid, write,
+                                                   address and write data bits 21:0,
+                                                   for ``snapshot_regs``
 ``report_*``           io          ``clk_core``    peak report stream, ``ready`` low only
                                                    while the crossing is in reset
 ``report_overflow``    out  1      ``clk_core``    one pulse per dropped report
