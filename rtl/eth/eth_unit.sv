@@ -42,6 +42,12 @@ module eth_unit #(
   input  logic [31:0] core_reg_rdata,
   input  logic [31:0] core_reg_aux,
 
+  // the request again for the shell's own registers, from registers of its own
+  output logic        shell_reg_valid,
+  output logic        shell_reg_write,
+  output logic [15:0] shell_reg_addr,
+  output logic [21:0] shell_reg_wdata,
+
   // payload streams, clk_core
   input  logic        report_valid,
   input  logic [31:0] report_data,
@@ -303,7 +309,7 @@ module eth_unit #(
     .soft_enable        (soft_enable)
   );
 
-  reg_bridge core_bridge (
+  reg_bridge #(.COPY_DATA_BITS(22)) core_bridge (
     .clk_sys       (clk_sys),
     .rst_sys       (rst_registers),
     .sys_valid     (forward_valid),
@@ -323,7 +329,11 @@ module eth_unit #(
     .target_done   (core_reg_done),
     .target_status (core_reg_status),
     .target_rdata  (core_reg_rdata),
-    .target_aux    (core_reg_aux)
+    .target_aux    (core_reg_aux),
+    .copy_valid    (shell_reg_valid),
+    .copy_write    (shell_reg_write),
+    .copy_addr     (shell_reg_addr),
+    .copy_wdata    (shell_reg_wdata)
   );
 
   // sticky events from clk_core, gathered while the handshake is busy
@@ -513,6 +523,28 @@ module eth_unit #(
     .overflow     (soft_overflow)
   );
 
+  // The soft-symbol FIFO takes the transmitter's ready through a register of
+  // its own, so that its 33 output enables see a flip-flop beside them and
+  // not the transmitter's take from across the die. The transmitter takes at
+  // most one word in four cycles and looks at the source again three cycles
+  // after a take, so the next word, now shown two cycles after the take, is
+  // still in time.
+  logic soft_take;
+
+  (* keep *)
+  always_ff @(posedge clk_sys)
+    soft_take <= source_ready[4];
+
+`ifndef SYNTHESIS
+  logic soft_take_before;
+
+  always @(posedge clk_sys) begin
+    soft_take_before <= soft_take;
+    if (source_ready[4] && (soft_take || soft_take_before))
+      $error("eth_unit: soft-symbol word taken within two cycles of the last take");
+  end
+`endif
+
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(SOFT_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1))
     soft_fifo (
     .wr_clk     (clk_finger),
@@ -527,7 +559,7 @@ module eth_unit #(
     .rd_rst     (rst_transmit),
     .rd_valid   (source_valid[4]),
     .rd_data    (source_data[4]),
-    .rd_ready   (source_ready[4]),
+    .rd_ready   (soft_take),
     .rd_link    (unused[15])
   );
 
