@@ -890,8 +890,13 @@ The unit uses one EBR for the profile in A and two in B, and two for the user
 table, so 3 in A and 4 in B.
 
 ``report_tx`` sends the report once the allocator has decided the slot
-entries. A registered source code picks each word, so the output is one
-16-way select. A flag per user in flip-flops, cleared by ``rst`` only, tells
+entries. Because the fields sit all over the detector, each word is picked
+in two registered steps. Four group registers (descriptor, floor and
+threshold, peak list, slots) take their own fields or zero, and their OR is
+written to a four-word queue in distributed RAM, which feeds the slice
+``report_stage``. A word is issued only while the queue has room for it, so
+back-pressure never reaches the group registers, and ``busy`` falls when the
+last word is issued. A flag per user in flip-flops, cleared by ``rst`` only, tells
 whether the user's grid count in the table is valid. ``dump_tx`` takes the page after the scan and sends 32 payloads
 of a two-word header and 256 cells. It reads single cells in blocks of 16 into
 a 16-word distributed RAM and fetches a block only when the last word of the

@@ -673,8 +673,8 @@ module path_detector
     .record_valid, .record_ready, .record
   );
 
-  // The report's word select is registered here before the stream leaves,
-  // because its source register reached the report slice across the die.
+  // The report's queue is read through a slice before the stream leaves, so
+  // that its read select stays beside the queue.
   logic        source_valid, source_ready, source_last;
   logic [31:0] source_data;
 

@@ -1,4 +1,7 @@
-// Peak report payload, 31 words with byte 0 in bits 31:24
+// Peak report payload, 31 words with byte 0 in bits 31:24. The fields sit all
+// over the detector, so each group of them is selected into a register of its
+// own, and the OR of the four groups is written to a four-word queue that
+// feeds the stream. A word is issued only while the queue has room for it.
 module report_tx
   import stps_pkg::*;
 #(
@@ -44,20 +47,26 @@ module report_tx
 
   localparam logic [7:0] TYPE_PEAKS = 8'h10;
   localparam int WORDS = 31;
+  localparam int DEPTH = 4;
 
-  // The word index and the source of the next word are kept in registers, so
-  // the output is a flat 16-way select on a registered code.
   typedef enum logic [3:0] {
     HEADER, COUNT, VERSION, FIRST_TIME, FLOOR, THRESHOLD, PEAK_COUNT,
     PEAK_PLACE, PEAK_POWER, SLOT, EFFECT
   } source_t;
 
+  // issue
+  // The queue's three pointers count issued, written and taken words modulo
+  // twice its depth, so a full queue is told apart from an empty one.
   logic [4:0] word, next_word;
   source_t    source, next_source;
   logic [2:0] peak;
   logic [1:0] slot;
   logic       stepped;
+  logic [2:0] issued, written, taken;
+  logic       issue, take;
 
+  assign issue = busy && issued != {~taken[2], taken[1:0]};
+  assign take = report_valid && report_ready;
   assign next_word = start ? 5'd0 : word + 5'd1;
 
   always_comb
@@ -73,11 +82,14 @@ module report_tx
       busy <= 1'b0;
       word <= '0;
       stepped <= 1'b0;
-    end else if (start || report_valid && report_ready) begin
+      issued <= '0;
+    end else if (start || issue) begin
       stepped <= !start && source == PEAK_POWER;
-      busy <= start || !report_last;
+      busy <= start || word != 5'(WORDS - 1);
       word <= next_word;
       source <= next_source;
+      if (issue)
+        issued <= issued + 3'd1;
       if (start) begin
         peak <= '0;
         slot <= '0;
@@ -91,26 +103,98 @@ module report_tx
       stepped <= 1'b0;
     end
 
-  assign report_valid = busy;
-  assign report_last = word == 5'(WORDS - 1);
   assign peak_index = peak;
 
+  // group selects
   // only the effect time of an unused slot is masked
+  logic        stage_valid, stage_last;
+  logic [31:0] header_word, result_word, peak_word, slot_word, stage_word;
+
+  always_ff @(posedge clk) begin
+    stage_valid <= !rst && issue;
+    stage_last <= word == 5'(WORDS - 1);
+
+    case (source)
+      HEADER:     header_word <= {TYPE_PEAKS, 8'(VARIANT), 7'd0, engine, 2'd0, user};
+      COUNT:      header_word <= {grid_count, 14'd0, dump_follows, marked};
+      VERSION:    header_word <= {version, accum_count, first_symbol};
+      FIRST_TIME: header_word <= first_time;
+      default:    header_word <= '0;
+    endcase
+
+    case (source)
+      FLOOR:      result_word <= floor_value;
+      THRESHOLD:  result_word <= threshold;
+      PEAK_COUNT: result_word <= {4'd0, peak_count, 24'd0};
+      default:    result_word <= '0;
+    endcase
+
+    case (source)
+      PEAK_PLACE: peak_word <= stepped ? {6'd0, next_delay, 4'd0, next_beam, 8'd0}
+                                       : {6'd0, peak_delay, 4'd0, peak_beam, 8'd0};
+      PEAK_POWER: peak_word <= peak_power;
+      default:    peak_word <= '0;
+    endcase
+
+    case (source)
+      SLOT:       slot_word <= {6'd0, slot_action[slot], 4'd0, slot_beam[slot], 6'd0, slot_delay[slot]};
+      EFFECT:     slot_word <= slot_action[slot] == FINGER_NONE ? 32'd0 : effect_time;
+      default:    slot_word <= '0;
+    endcase
+  end
+
+  assign stage_word = header_word | result_word | peak_word | slot_word;
+
+  // queue
+  logic [32:0] queue [DEPTH];
+
+  always_ff @(posedge clk)
+    if (stage_valid)
+      queue[written[1:0]] <= {stage_last, stage_word};
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      written <= '0;
+      taken <= '0;
+    end else begin
+      if (stage_valid)
+        written <= written + 3'd1;
+      if (take)
+        taken <= taken + 3'd1;
+    end
+
+  assign report_valid = written != taken;
+  assign {report_last, report_data} = queue[taken[1:0]];
+
+`ifndef SYNTHESIS
+  // The staged word must equal the flat select of the issue cycle, which it
+  // replaces, and no word may land on one not yet taken.
+  logic [31:0] flat_word, flat_held;
+
   always_comb
     case (source)
-      HEADER:     report_data = {TYPE_PEAKS, 8'(VARIANT), 7'd0, engine, 2'd0, user};
-      COUNT:      report_data = {grid_count, 14'd0, dump_follows, marked};
-      VERSION:    report_data = {version, accum_count, first_symbol};
-      FIRST_TIME: report_data = first_time;
-      FLOOR:      report_data = floor_value;
-      THRESHOLD:  report_data = threshold;
-      PEAK_COUNT: report_data = {4'd0, peak_count, 24'd0};
-      PEAK_PLACE: report_data = stepped ? {6'd0, next_delay, 4'd0, next_beam, 8'd0}
-                                        : {6'd0, peak_delay, 4'd0, peak_beam, 8'd0};
-      PEAK_POWER: report_data = peak_power;
-      SLOT:       report_data = {6'd0, slot_action[slot], 4'd0, slot_beam[slot], 6'd0, slot_delay[slot]};
-      EFFECT:     report_data = slot_action[slot] == FINGER_NONE ? 32'd0 : effect_time;
-      default:    report_data = '0;
+      HEADER:     flat_word = {TYPE_PEAKS, 8'(VARIANT), 7'd0, engine, 2'd0, user};
+      COUNT:      flat_word = {grid_count, 14'd0, dump_follows, marked};
+      VERSION:    flat_word = {version, accum_count, first_symbol};
+      FIRST_TIME: flat_word = first_time;
+      FLOOR:      flat_word = floor_value;
+      THRESHOLD:  flat_word = threshold;
+      PEAK_COUNT: flat_word = {4'd0, peak_count, 24'd0};
+      PEAK_PLACE: flat_word = stepped ? {6'd0, next_delay, 4'd0, next_beam, 8'd0}
+                                      : {6'd0, peak_delay, 4'd0, peak_beam, 8'd0};
+      PEAK_POWER: flat_word = peak_power;
+      SLOT:       flat_word = {6'd0, slot_action[slot], 4'd0, slot_beam[slot], 6'd0, slot_delay[slot]};
+      EFFECT:     flat_word = slot_action[slot] == FINGER_NONE ? 32'd0 : effect_time;
+      default:    flat_word = '0;
     endcase
+
+  always @(posedge clk) begin
+    flat_held <= flat_word;
+    if (!rst && stage_valid && stage_word != flat_held)
+      $error("report_tx: staged word %08h differs from the flat select %08h", stage_word, flat_held);
+    if (!rst && stage_valid && written == {~taken[2], taken[1:0]})
+      $error("report_tx: word written over one not yet taken");
+  end
+`endif
 
 endmodule
