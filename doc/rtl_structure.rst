@@ -335,6 +335,10 @@ the finger bank, which takes the first filter's valid and time for all eight.
 Each filter takes the core reset through a register of its own, so it is
 reset and released a cycle after the sample buffers. No strobe comes in that
 cycle, because the reader's first strobe is nine cycles after a release.
+The ``FILTER_SHIFT`` register reaches each filter through two kept registers
+of the filter's own, so the placer can put the first halfway across the die.
+A write then reaches the shifter four cycles after ``core_regs`` takes it,
+long before the sum of the next sample.
 
 ``sample_buffer`` holds ``r_a[t]`` for the last 2,048 values of ``t`` in 512
 words of one EBR, four samples per word at word address ``t[10:2]``. Each

@@ -157,17 +157,37 @@ module chip_filter
 
   assign shift_in = shift_first ? hold_i : hold_q;
 
-  // The shift register crosses the die to every filter, so each filter takes
-  // its own copy straight from the register and works out its shift a cycle
-  // later. Yosys had shared the subtraction, which left one LUT driving the
-  // eight filters across the die.
-  logic [4:0] shift_setting;
+  // The shift register sits in core_regs, up to 50 columns from a filter, so
+  // each filter takes the setting through two kept registers of its own and
+  // the placer can leave the first one halfway. The shift is worked out a
+  // cycle later still, because Yosys had shared the subtraction across the
+  // eight filters. A write reaches the shifter four cycles after core_regs
+  // takes it, well before the next sample's sum.
+  logic [4:0] shift_arrival, shift_setting;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    shift_arrival <= filter_shift;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    shift_setting <= filter_shift;
+    shift_setting <= shift_arrival;
     shift_amount <= shift_setting < 5'(FILTER_SHIFT_MIN) ? 5'd0 : shift_setting - 5'(FILTER_SHIFT_MIN);
   end
+
+`ifndef SYNTHESIS
+  logic [1:0][4:0] shift_history;
+  logic [1:0]      history_valid;
+
+  initial history_valid = '0;
+
+  always @(posedge clk) begin
+    shift_history <= {shift_history[0], filter_shift};
+    history_valid <= {history_valid[0], 1'b1};
+    if (&history_valid && shift_setting != shift_history[1])
+      $error("chip_filter: shift setting is not the register's value of two cycles before");
+  end
+`endif
 
   (* keep *)
   always_ff @(posedge clk) begin
