@@ -344,6 +344,10 @@ the finger bank, which takes the first filter's valid and time for all eight.
 Each filter takes the core reset through a register of its own, so it is
 reset and released a cycle after the sample buffers. No strobe comes in that
 cycle, because the reader's first strobe is nine cycles after a release.
+The ``FILTER_SHIFT`` register reaches each filter through two kept registers
+of the filter's own, so the placer can put the first halfway across the die.
+A write then reaches the shifter four cycles after ``core_regs`` takes it,
+long before the sum of the next sample.
 
 ``sample_buffer`` holds ``r_a[t]`` for the last 2,048 values of ``t`` in 512
 words of one EBR, four samples per word at word address ``t[10:2]``. Each
@@ -912,8 +916,13 @@ The unit uses one EBR for the profile in A and two in B, and two for the user
 table, so 3 in A and 4 in B.
 
 ``report_tx`` sends the report once the allocator has decided the slot
-entries. A registered source code picks each word, so the output is one
-16-way select. A flag per user in flip-flops, cleared by ``rst`` only, tells
+entries. Because the fields sit all over the detector, each word is picked
+in two registered steps. Four group registers (descriptor, floor and
+threshold, peak list, slots) take their own fields or zero, and their OR is
+written to a four-word queue in distributed RAM, which feeds the slice
+``report_stage``. A word is issued only while the queue has room for it, so
+back-pressure never reaches the group registers, and ``busy`` falls when the
+last word is issued. A flag per user in flip-flops, cleared by ``rst`` only, tells
 whether the user's grid count in the table is valid. ``dump_tx`` takes the page after the scan and sends 32 payloads
 of a two-word header and 256 cells. It reads single cells in blocks of 16 into
 a 16-word distributed RAM and fetches a block only when the last word of the
