@@ -31,16 +31,35 @@ elif [ -n "${SHELL_PLACEMENT:-}" ]; then
   place+=(--pre-place flow/shell_bind.py)
 fi
 
-nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --lpf "$lpf" "${place[@]}" \
-  --no-route --write "$out.placed.json" --report "$out.placed.report.json" \
-  --log "$out.place.log" ${PNR_EXTRA:-}
+# ROUTE_ONLY=1 routes the placement that an earlier run left
+if [ "${ROUTE_ONLY:-0}" != 1 ]; then
+  nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --lpf "$lpf" "${place[@]}" \
+    --no-route --write "$out.placed.json" --report "$out.placed.report.json" \
+    --log "$out.place.log" ${PNR_EXTRA:-}
 
-python3 flow/placed_timing.py "$out.placed.json" --log "$out.place.log" > "$out.placed_timing.txt"
-[ "${PLACE_ONLY:-0}" = 1 ] && exit
+  python3 flow/placed_timing.py "$out.placed.json" --log "$out.place.log" > "$out.placed_timing.txt"
+  [ "${PLACE_ONLY:-0}" = 1 ] && exit
+fi
 
 # Timing-driven ripup reroutes the failing nets once the congestion has
 # cleared. Without it clk_core ended on single nets of 8 to 10 ns, detours
-# across the die (runs/2026-12-24-full-b17.md).
-nextpnr-ecp5 "${device[@]}" --json "$out.placed.json" --lpf "$lpf" --no-pack --no-place \
-  --router router2 --tmg-ripup --threads 2 --pre-route flow/route_clocks.py --textcfg "$out.config" \
-  --write "$out.routed.json" --report "$out.report.json" --log "$out.log" ${ROUTE_EXTRA:-}
+# across the die (runs/2026-12-24-full-b17.md). Where the placement cannot
+# meet a clock, router2 keeps ripping up the failing nets and does not stop,
+# so that route is cut after RIPUP_SECONDS and the placement is routed again
+# without the option.
+ripup=(--tmg-ripup)
+route() {
+  "$@" nextpnr-ecp5 "${device[@]}" --json "$out.placed.json" --lpf "$lpf" --no-pack --no-place \
+    --router router2 "${ripup[@]}" --threads 2 --pre-route flow/route_clocks.py --textcfg "$out.config" \
+    --write "$out.routed.json" --report "$out.report.json" --log "$out.log" ${ROUTE_EXTRA:-}
+}
+
+rm -f "$out.fallback.txt" "$out.ripup.log"
+status=0
+route timeout "${RIPUP_SECONDS:-900}" || status=$?
+[ "$status" = 124 ] || exit "$status"
+
+mv "$out.log" "$out.ripup.log"
+echo "timing-driven ripup still running after ${RIPUP_SECONDS:-900} s, routed again without it" > "$out.fallback.txt"
+ripup=()
+route

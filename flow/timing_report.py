@@ -30,7 +30,9 @@ def read_seed(report):
     # keep the last (post-route) line for each clock
     fmax = {m[0]: (float(m[1]), m[2], float(m[3])) for m in FMAX.findall(text)}
     util = {k: data["utilization"][k]["used"] for k in UTIL if k in data["utilization"]}
-    return dict(fmax=fmax, hold=hold, util=util, json=data["fmax"]), None
+    fallback = report.with_name(report.name.replace(".report.json", ".fallback.txt"))
+    note = fallback.read_text().strip() if fallback.is_file() else ""
+    return dict(fmax=fmax, hold=hold, util=util, json=data["fmax"], note=note), None
 
 
 def main():
@@ -51,6 +53,8 @@ def main():
         seed_ok = result["hold"] == 0 and bool(result["fmax"])
         print(f"{pathlib.Path(name).name.split('.')[0]}: hold violations {result['hold']}, "
               + ", ".join(f"{k} {v}" for k, v in result["util"].items()))
+        if result["note"]:
+            print(f"  {result['note']}")
         for clock, (achieved, verdict, constraint) in sorted(result["fmax"].items()):
             if args.target:
                 goal, ok = args.target, achieved >= args.target

@@ -229,38 +229,38 @@ Rows that name another commit or run come from it.
   `FINGER_BANK=0`.
 - Seven of the nine budget rows are exceeded in A and six in B, each by the
   causes in `doc/budgets.rst`, and every unit meets its goal alone on four
-  seeds of four in both variants. The budget rows are not raised. Units of A
-  alone (`make units VARIANT=A` started at 92c5c4d, on the RTL of c1eefc3,
-  four seeds a unit, the worst Fmax over the row's modules, LUT4 as the plan
-  counts it):
+  seeds of four in both variants, but for one seed of B's record links (see
+  Known issues). The budget rows are not raised. Units of A alone (`make
+  units VARIANT=A` on the RTL of ca2445f, four seeds a unit, the worst Fmax
+  over the row's modules, LUT4 as the plan counts it):
 
   | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT | nextpnr LUT cells | worst Fmax of seeds (goal) |
   |---|---|---|---|---|---|
-  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,010 / 1,975 / 2 / 0 (over: LUT4) | 2,078 | 169.1 MHz, 4 of 4 seeds met (160) |
-  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,096 / 3,952 / 8 / 16 (over: FF) | 6,576 | 174.2 MHz, 4 of 4 seeds met (160) |
-  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 26,450 / 15,954 / 32 / 0 (over: LUT4, FF) | 26,858 | 181.0 MHz, 4 of 4 seeds met (160) |
-  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,818 / 4,966 / 4 / 72 (over: LUT4) | 6,742 | 180.9 MHz, 4 of 4 seeds met (160) |
-  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 242.8 MHz, 4 of 4 seeds met (160) |
-  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,620 / 1,766 / 3 / 0 (over: LUT4, FF) | 2,726 | 189.9 MHz, 4 of 4 seeds met (160) |
-  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 24,279 / 21,333 / 62 / 48 (over: LUT4, FF, EBR, MULT) | 26,235 | 109.5 MHz, 4 of 4 seeds met (107) |
-  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,526 / 3,524 / 8 / 0 (over: LUT4, FF) | 3,680 | 182.8 MHz, 4 of 4 seeds met (167) |
-  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,461 / 1,096 / 2 / 0 | 1,541 | 140.9 MHz, 4 of 4 seeds met (133) |
-  | measured units |  | 56,300 / 40,000 | 73,218 / 55,646 / 185 / 144 | 77,406 |  |
+  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,070 / 2,052 / 2 / 0 (over: LUT4, FF) | 2,140 | 172.8 MHz, 4 of 4 seeds met (160) |
+  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,416 / 4,032 / 8 / 16 (over: FF) | 6,896 | 170.2 MHz, 4 of 4 seeds met (160) |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 24,066 / 17,260 / 32 / 0 (over: LUT4, FF) | 24,478 | 168.7 MHz, 4 of 4 seeds met (160) |
+  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,854 / 5,474 / 4 / 72 (over: LUT4, FF) | 6,778 | 202.6 MHz, 4 of 4 seeds met (160) |
+  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 242.6 MHz, 4 of 4 seeds met (160) |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,659 / 2,078 / 3 / 0 (over: LUT4, FF) | 2,799 | 171.5 MHz, 4 of 4 seeds met (160) |
+  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 21,348 / 18,886 / 68 / 48 (over: LUT4, FF, EBR, MULT) | 22,790 | 112.9 MHz, 4 of 4 seeds met (107) |
+  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,411 / 3,665 / 8 / 0 (over: LUT4, FF) | 3,565 | 180.4 MHz, 4 of 4 seeds met (167) |
+  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,487 / 1,144 / 2 / 0 | 1,549 | 147.4 MHz, 4 of 4 seeds met (133) |
+  | measured units |  | 56,300 / 40,000 | 68,269 / 55,671 / 191 / 144 | 71,965 |  |
 
-  Units of B alone (`make units VARIANT=B` started at 6e4a822, the same RTL):
+  Units of B alone (`make units VARIANT=B`, the same RTL):
 
   | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT | nextpnr LUT cells | worst Fmax of seeds (goal) |
   |---|---|---|---|---|---|
-  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,010 / 1,975 / 2 / 0 (over: LUT4) | 2,078 | 169.1 MHz, 4 of 4 seeds met (160) |
-  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,096 / 3,952 / 8 / 16 (over: FF) | 6,576 | 174.2 MHz, 4 of 4 seeds met (160) |
-  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 27,422 / 16,222 / 32 / 0 (over: LUT4, FF) | 27,978 | 169.6 MHz, 4 of 4 seeds met (160) |
-  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 36 | 4,054 / 4,334 / 4 / 36 | 4,642 | 171.6 MHz, 4 of 4 seeds met (160) |
-  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 233.4 MHz, 4 of 4 seeds met (160) |
-  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,736 / 1,876 / 4 / 0 (over: LUT4, FF) | 2,850 | 176.2 MHz, 4 of 4 seeds met (160) |
-  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 27,618 / 22,292 / 80 / 48 (over: LUT4, FF, EBR, MULT) | 29,906 | 110.0 MHz, 4 of 4 seeds met (107) |
-  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 4,087 / 3,794 / 8 / 0 (over: LUT4, FF) | 4,329 | 186.7 MHz, 4 of 4 seeds met (167) |
-  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,461 / 1,096 / 2 / 0 | 1,541 | 140.9 MHz, 4 of 4 seeds met (133) |
-  | measured units |  | 56,300 / 40,000 | 76,442 / 56,621 / 204 / 108 | 80,870 |  |
+  | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,070 / 2,052 / 2 / 0 (over: LUT4, FF) | 2,140 | 172.8 MHz, 4 of 4 seeds met (160) |
+  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,416 / 4,032 / 8 / 16 (over: FF) | 6,896 | 170.2 MHz, 4 of 4 seeds met (160) |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 25,048 / 17,528 / 32 / 0 (over: LUT4, FF) | 25,608 | 177.6 MHz, 4 of 4 seeds met (160) |
+  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 36 | 4,116 / 4,656 / 4 / 36 | 4,704 | 174.0 MHz, 4 of 4 seeds met (160) |
+  | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 234.7 MHz, 4 of 4 seeds met (160) |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,820 / 2,189 / 4 / 0 (over: LUT4, FF) | 2,968 | 172.8 MHz, 4 of 4 seeds met (160) |
+  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 24,514 / 19,523 / 80 / 48 (over: LUT4, FF, EBR, MULT) | 26,520 | 110.7 MHz, 3 of 4 seeds met (107) |
+  | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,972 / 3,935 / 8 / 0 (over: LUT4, FF) | 4,214 | 180.4 MHz, 4 of 4 seeds met (167) |
+  | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,487 / 1,144 / 2 / 0 | 1,549 | 147.4 MHz, 4 of 4 seeds met (133) |
+  | measured units |  | 56,300 / 40,000 | 71,401 / 56,139 / 204 / 108 | 75,569 |  |
 
 - A snapshot of the whole device through the whole design and its Ethernet
   readout was not run at full length (about 2.5 hours of simulation); the
