@@ -76,22 +76,18 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from runs b14, b15 and b16 of
-`runs/2026-12-23-full-b14.md` (bbb3bac, 007a88c and ec2baa7, without the
-finger bank, on the shell placement made at 02b5d45, two seeds per variant)
-and, for the finger bank, from the pack at 007a88c and the probes of
-`runs/2026-12-23-bank-capacity.md` and `runs/2026-12-23-router-weights.md`.
-The unit tables come from `make units` started at 92c5c4d (A) and 6e4a822
-(B), both on the RTL of c1eefc3. Since then the correlator, the finger unit,
-the bank's own modules, the crossbar and the detector have changed (their
-figures alone are in `doc/budgets.rst` and the run records of 2026-12-23),
-and the tables were not measured again. The top-level cases were run by
-`.ci/run` on clean clones of 0469473, 007a88c and ec2baa7, which passed
-with 51 of 51 cases and 4 of 4 planted bugs (22 to 27 minutes on a machine
-that was also routing), and the full-length runs of A and B on 3c390ac. The
-later RTL changes keep the behaviour: they pass the unit benches and the 51
-top-level cases, and the full-length runs were not repeated on them. The
-commits after ec2baa7 change documents and run records only.
+The full-size figures below come from run b18 of
+`runs/2026-12-24-full-b18.md` (ca2445f, without the finger bank, on the
+shell placement made at ca2445f, four seeds per variant, routed with
+timing-driven ripup) and runs b17 and b17t of `runs/2026-12-24-full-b17.md`
+(84de940), and, for the finger bank, from the pack at 007a88c and the probes
+of `runs/2026-12-23-bank-capacity.md` and `runs/2026-12-23-router-weights.md`.
+The unit tables come from `make units` of A and B on the RTL of ca2445f. The
+full-length runs of A and B were made at 84de940, the four-state runs and
+the netlist smoke test at ca2445f. The top-level cases were run by `.ci/run`
+on a clean clone of 84de940 (51 of 51 cases and 4 of 4 planted bugs in 12
+minutes 38 seconds), and the commits of this round's path fixes were each
+run through the unit benches and the top-level cases that reach them.
 Rows that name another commit or run come from it.
 
 ### Met
@@ -100,11 +96,17 @@ Rows that name another commit or run come from it.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place` (`make full`, runs b9, b10 and b12 on
-  two seeds each, b7 on four, and b13). Routed in b13, A takes 49,124 LUT4
-  cells (59%, carry and distributed RAM included), 34,681 flip-flops (41%),
-  123 EBR and 96 multipliers, and B 48,423 LUT4 cells, 34,615 flip-flops,
-  124 EBR and 60 multipliers. These builds leave out the finger bank (see Open).
+  bound to `constraints/shell.place` (`make full`, runs b7 to b18). Routed in
+  b18, A takes 46,751 LUT4 cells (56%, carry and distributed RAM included),
+  36,079 flip-flops (43%), 123 EBR and 96 multipliers, and B 46,412 LUT4
+  cells, 35,828 flip-flops, 124 EBR and 60 multipliers. These builds leave
+  out the finger bank (see Open).
+- Every clock is met, with no hold violation, on seeds 1 and 2 of A and
+  seed 1 of B in b18 (`clk_core` 122.04, 120.54 and 121.21 MHz against 120).
+  The routes use nextpnr's timing-driven ripup, which on the placements of
+  b17 raised `clk_core` from 91.37 to 108.79 MHz to 117.19 to 120.67 MHz
+  (b17t). A seed 3 reached 119.86 MHz and the other four seeds were routed
+  without the ripup, because it did not end (see Known issues).
 - The core's carry chains are rewritten after synthesis so that nextpnr adds
   no feed-in or feed-out cell to them, which had cost four LUT cells on every
   one of about 1,700 chains. The rewrite is proven equivalent by SAT in every
@@ -116,15 +118,13 @@ Rows that name another commit or run come from it.
   (92%), and the builds without the bank from 64% to 58%
   (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b14, b15 and b16, and of
-  b7 to b12. `clk_sys` meets 125 MHz on every seed of b13, b14 and b15 and
-  on three of four in b16 (115.98 MHz on B seed 2, see Known issues).
+  clock meet their goals on every routed seed of b7 to b18. `clk_sys` meets
+  125 MHz on every seed of b17t and b18 (125.60 to 154.99 MHz).
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
-- The release check passes: the routed seed 1 of A and of B in b12 have all
-  13,042 shell cells (global buffers included) on the same sites, and every
-  seed of b14, b15 and b16 has the 13,043 cells of the new shell placement
-  on their sites
+- The release check passes: the routed seed 1 of A and of B in b18 have all
+  13,102 shell cells (global buffers included) on the same sites, and every
+  seed of b18 has the 13,094 cells of the shell placement on their sites
   (`flow/check_shell.py`), and the check fails on its planted fixtures
   (`make shell-check-test`).
 - The search path and the finger bank run end to end at full width in the
@@ -135,14 +135,15 @@ Rows that name another commit or run come from it.
   endpoint, the SDRAM snapshot and Ethernet. Every peak report, finger slot,
   grid dump, soft-symbol block, snapshot frame and register response is
   compared bit for bit with the model. All 51 case runs pass in A and B
-  (`.ci/run` on a clean clone of b1e35c4),
+  (`.ci/run` on a clean clone of 84de940),
   among them the restart at two synchronizer depths, the SDRAM snapshot
   cases, the soft-symbol cases (`tb_soft_users`, `tb_soft_upper`,
   `tb_soft_pause`, `tb_finger_reset`), the commit near both engines'
   boundaries (R14) and both engines finishing grids in the same cycle at
   `ACCUM_COUNT_MIN` (R13).
 - Full-length runs with every user active and holding four fingers, a grid
-  dump running and no PAUSE (`make long` at 3c390ac,
+  dump running and no PAUSE (`make long` at 84de940,
+  `runs/2026-12-24-full-b17.md`, and at 3c390ac,
   `runs/2026-12-22-full-length.md`): A over 43.1 ms carried 319.987 Mb/s of
   soft-symbol payload at 4.88% framing, B over 79.4 ms 639.957 Mb/s at 4.88%,
   measured over windows of 25.3 ms and 44.9 ms in which every user held four
@@ -162,8 +163,9 @@ Rows that name another commit or run come from it.
   112.60 to 118.93 MHz, B 110.78 to 118.12 MHz and A with six slots per user
   114.00 to 114.86 MHz (`runs/2026-12-23-finger-pair-bus.md`).
 - Every unit of A meets its goal alone on four seeds of four (`make units
-  VARIANT=A` at 92c5c4d, table in Open), the finger bank's modules at
-  109.5 MHz or more against 107.
+  VARIANT=A` on the RTL of ca2445f, table in Open), the finger bank's
+  modules at 112.9 MHz or more against 107, and every unit of B but one
+  seed of the bank's record links (see Known issues).
 - The SDRAM snapshot controller meets 133 MHz alone on four seeds (144.36 to
   149.95 MHz) within its row (1,461 LUT4, 1,096 flip-flops, 2 EBR), and the
   core registers 160 MHz (217.58 to 250.44 MHz in A and B)
@@ -173,15 +175,14 @@ Rows that name another commit or run come from it.
   7.50 us and every word read back correct (`make long VARIANT=sdram`, at
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
-  unknown pin or core strobe after reset (`make four-state`, at 60981d0, at 42bdbb1 and again at 52e17a3, whose correlator instantiates carry cells),
-  and the check fails on a planted unknown. The synthesized netlist of each
-  variant passes the top-level case `tb_link` in Verilator, and fails it
-  with one LUT of the transmitter's CRC inverted (`make netlist-smoke`,
-  `make netlist-smoke-plant`, at 2317c5b). With their carry chains
-  rewritten as for nextpnr, the netlists of A and B pass `tb_link` and also
-  `tb_basic`, in which both engines search, and their 14 peak reports, grid
-  dump and 301 (A) or 109 (B) frames equal the model (the RTL of 861a19c
-  with the smoke flow of 5d21b01). Line coverage of the RTL by the
+  unknown pin or core strobe after reset (`make four-state`, last at
+  ca2445f), and the check fails on a planted unknown. The synthesized
+  netlist of each variant, with its carry chains rewritten as for nextpnr,
+  passes the top-level cases `tb_link` and `tb_basic`, in which both engines
+  search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
+  equal the model (`make netlist-smoke` at ca2445f). It fails `tb_link`
+  with one LUT of the transmitter's CRC inverted (`make
+  netlist-smoke-plant` at ca2445f). Line coverage of the RTL by the
   51 CI case runs is 97.14% against the 90% floor (`make coverage` at
   42bdbb1; 96.67% at 5170bdd, `runs/2026-12-23-release-checks.md`).
 - The simulation checks of the rework hold in every run: no despread-store
@@ -201,20 +202,21 @@ Rows that name another commit or run come from it.
 - Worst user refresh in the model's schedule with every user active: 16.98 ms
   in A and 33.91 ms in B, inside 20 ms and 40 ms (`doc/budgets.rst`).
 - The power and grid stage and the SDRAM snapshot controller are within
-  their budget rows (`doc/budgets.rst`). The detector met 160 MHz alone on
-  four seeds in A and three in B (`runs/2026-12-22-detector-timing.md`),
-  before e915684 registered its report stream, after which A reached 156.64
-  and 161.50 MHz on two seeds (see Known issues).
+  their budget rows (`doc/budgets.rst`). The detector with the allocator
+  meets 160 MHz alone on four seeds of four in A and B (`make units` on the
+  RTL of ca2445f).
 - The transmitter loses no word of a source that is flushed at any offset of
   its frame, and its bench fails on the former transmitter (`tb_mac_tx` of
   `make unit-eth`, `runs/2026-12-22-timing-round4.md`).
 
 ### Open
 
-- `clk_core` misses 120 MHz on every routed seed: 94.59 to 110.95 MHz in
-  b16, 83.40 to 98.31 MHz in b15 and 98.61 to 111.37 MHz in b14. `clk_sys`
-  missed on one seed of b16 (115.98 MHz). The causes of each seed's worst
-  path are in the run record.
+- `clk_core` meets 120 MHz on three of the eight seeds of b18 (A seeds 1
+  and 2, B seed 1), which meet every clock. A seed 3 reached 119.86 MHz,
+  and the four seeds whose timing-driven route did not end reached 96.61 to
+  116.67 MHz without it. The release asks for the committed seed and one of
+  three others in each variant, which A meets and B does not. The causes of
+  each seed's worst path are in the run record.
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
   at 70,031 LUT4 cells (83%) and 191 EBR with it, and B at 73,016 (87%) and
@@ -270,26 +272,28 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz at full size | Routed at 101.95, 108.08, 94.59 and 110.95 MHz on the four seeds of b16, 83.40 to 98.31 MHz in b15 and 98.61 to 111.37 MHz in b14 (`runs/2026-12-23-full-b14.md`), 94.69 to 110.28 MHz in b13 and 90.23 to 116.81 MHz in b12 (`runs/2026-12-23-full-b12.md`). Six rounds of fixes have mended each named path: each engine's and chip filter's own register copies (00dad55), the registered steering copy (aaee453), the allocator's registered free slot (df7238f), the receive buffer's read stage (c7e6f81), the capture FIFO's push flags (4606ea2), the detector's reset copy and report stage, the correlator's operand copies, the crossbar's step and weight copies (e5bce19, 0d21e4c), the allocator's own peak table (4bfaa5b), the report's registered peak reads (28e5187), the grid's copy of the pair place (007a88c), the detector's effect time and count index (e463766) and, in the shell, each alignment group's settle flag (02b5d45). Every seed still ends elsewhere, in one or two LUTs between registers placed far apart with 8 to 9.5 ns of routing: in b16 the correlator's write select into a store bank, the sequencer's `have_next` into two enables and the alignment reader's phase into a group's samples. Without the correlator's carrier lanes A routed at 111.59 and 96.60 MHz (b16r), so those do not explain the spread. Register copies one path at a time have not closed the gap, and the remaining lever is fewer long wires in the floorplan, which the region constraints could not give (see below). |
+| `clk_core` below 120 MHz on some seeds | Met on A seeds 1 and 2 and B seed 1 of b18 (122.04, 120.54 and 121.21 MHz) and missed on the other five: A seed 3 at 119.86 MHz, and A seed 4 and B seeds 2 to 4 at 96.61, 113.47, 116.67 and 105.03 MHz after their timing-driven routes were cut (`runs/2026-12-24-full-b18.md`). Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16, with single nets of 8 to 10.5 ns that were detours, and seven rounds of register copies had each mended the named paths without closing the gap. The ripup took the same placements of b17 to 117.19 to 120.67 MHz. The worst paths left in b18 are inside the detector (its running maximum's 32-bit compare into its own enable, the report's word count into its source select), the descriptor into the allocator and the sequencer's scan lookahead, each two to four LUTs or a carry chain between registers with 5 to 7 ns of routing. |
+| Timing-driven routes that do not end | With `--tmg-ripup`, nextpnr 0.11.1's router2 keeps ripping up the arcs that fail their slack until none does, with no limit on iterations. Where the placement cannot meet a clock it never ends: four of the eight seeds of b18 ran 10 to 12 minutes and 470 to 620 iterations with no overuse left. `flow/pnr.sh` cuts such a route after `RIPUP_SECONDS` (900 s) and routes the placement again without the option, so that seed's figures are those of plain router2, and the timing report notes it. The best route reached before the cut is lost. |
 | Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 44 cells of one unit driving another copy in the core of A at 007a88c (69 at ac2857d): the sample writer and round state (`writing`, `variant`, `prime_state`, `ahead`) of every finger unit into the others' sample holding registers, and engine 0's steering detector address into engine 1's detector copy. The first group is the bank's shared sample ready, an AND over the four units, and is by design. Each unit's `lms_offset` and `LMS_STEP` are now kept apart (9027fca, 64d89f9). The steering address was not changed, so `make synth` runs the check only without the bank. |
-| `clk_sys` below 125 MHz on one seed | Met on every seed of b13, b14 and b15 and on three of four in b16, where B seed 2 reached 115.98 MHz on the soft-symbol FIFO's registered ready into its 32 data enables (8.05 ns of routing, `runs/2026-12-23-full-b14.md`), the path with the least room in b15 too. 372a9a5 registered the empty flag of every FIFO read on `clk_sys`, 9c011df gave the Ethernet unit local reset copies and 9472802 registered the response FIFO's full flag and gave the endpoint its own reset copy. The soft-symbol FIFO's read side is a shell change and needs a new shell placement, so it was left. |
-| `clk_sdram` reset at the pins | b13 B seed 2 missed at 96.54 MHz on the `clk_sdram` reset's way from the clock block to the `sdram_we_n` output register. The SDRAM pins now take their own copy of the reset's last stage (02b5d45), and `clk_sdram` met on every seed of b14 and b15 (109.93 to 120.11 MHz). The copy sits where the shell placement put it, which no constraint holds near the pins. |
+| `clk_sys` met with little room on one seed | `clk_sys` met on every seed of b17t and b18, at 125.60 MHz on b18 A seed 4, routed without the ripup. The soft-symbol FIFO's read side now takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2, and the register bridge's address into its local result is the worst `clk_sys` path left. |
+| `clk_sdram` reset at the pins | b13 B seed 2 missed at 96.54 MHz on the `clk_sdram` reset's way from the clock block to the `sdram_we_n` output register. The SDRAM pins now take their own copy of the reset's last stage (02b5d45), and `clk_sdram` met on every seed of b14 to b18 (108.73 to 128.55 MHz in b18). The copy sits where the shell placement put it, which no constraint holds near the pins. |
 | Finger bank not in a routed build | Four attempts have not routed it. In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. A fifth round cut the correlator's write path, the finger unit's held symbol and the bank's own logic (`runs/2026-12-23-correlator-carriers.md`, `-finger-pair-bus.md`, `-bank-logic.md`): the whole design with the bank now packs at 70,031 LUT cells (83%) in A and 73,016 (87%) in B (`make synth pack FINGER_BANK=1` at 007a88c), against 74,816 and 76,945 at ac2857d, still some 11,000 cells above what routes. Router2's alternate weights did not route the two-unit probe at 75% either (fewest 1,959 overused wires, `runs/2026-12-23-router-weights.md`). `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 4,895 LUT4, 4,089 flip-flops, 15 EBR and 12 multipliers (B 5,491, 4,460, 19, 12) at 4d611b6, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The pair bus of this round took the held symbol out (322 LUT4 fewer a unit of A, `runs/2026-12-23-finger-pair-bus.md`). Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums takes about 1,860 LUT4 and four multipliers, its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). The adaptation was not restructured, because B's is 97% busy and each of its parts is near its smallest form at one product a cycle. |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |
 | Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
 | Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
+| Bank record links in B alone | `make units VARIANT=B` timed `finger_links` at 156.81 MHz in `clk_finger` on one seed of four, against the single target of 160 MHz that `make ooc` sets for every clock of a unit. The links' own goal in `clk_finger` is 107 MHz, so the row counts three of four seeds met where the clock's own goal is met on all four. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
-| Netlist smoke test covers little of the core | `make netlist-smoke` runs `tb_link`, so the engines, detector and snapshot are idle, and its netlist is `make synth`'s, without the finger bank. `tb_basic`, which runs both engines, was run by hand on the netlists of A and B (`run_case.py --netlist`) and passed. Its shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
+| Netlist smoke test without the bank or the snapshot | `make netlist-smoke` runs `tb_link` and `tb_basic`, so the engines, detector and Ethernet run on the netlist, but the snapshot is idle and the netlist is `make synth`'s, without the finger bank. Its shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.14% (at 42bdbb1), and five modules are under 90%: `snapshot_regs` 66.7%, `reg_bridge` 72.7%, `core_regs` 77.0%, `async_fifo` 89.5% and `sys_regs` 89.7%. |
-| Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,526 LUT4 and 3,524 flip-flops in A (4,087 and 3,794 in B) against 3,300 and 3,000 (`runs/2026-12-23-sdram-regs-timing.md`). |
+| Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,411 LUT4 and 3,665 flip-flops in A (3,972 and 3,935 in B) against 3,300 and 3,000 (`make units` on the RTL of ca2445f). The flip-flops rose by about 140 with this round's register copies for the bridge request and the soft-symbol take. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), which leaves the two engines near 24,080 LUT4 against the row of 20,000 (`doc/budgets.rst`). The operand select needs one input more than a carry cell has free. The row is not raised. |
-| Detector over its row | 2,818 LUT cells and 1,900 flip-flops in A (2,909 and 2,010 in B) against 2,000 LUT4 and 1,500 flip-flops at 007a88c: the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines and this round's register copies. Alone it meets 160 MHz on two seeds of two in both variants at 007a88c (163.85 to 179.24 MHz). |
+| Detector over its row | 2,659 LUT4 and 2,078 flip-flops in A (2,820 and 2,189 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of ca2445f): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. Alone it meets 160 MHz on four seeds of four in both variants (171.5 MHz in A and 172.8 MHz in B at worst). |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |
