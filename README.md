@@ -57,7 +57,7 @@ planted-bug table. Other targets:
 
 | target | what it does |
 |---|---|
-| `make full VARIANT=A` | full-size placement on four seeds with the LPF and the shell bound to `constraints/shell.place`, a path estimate of each placement, then router2 and every clock with setup and hold, and the shell checked against its placement |
+| `make full VARIANT=A` | full-size placement on four seeds with the LPF and the shell bound to `constraints/shell.place`, a path estimate of each placement, then router2 with timing-driven ripup (a route still running after 900 s is routed again without it), every clock with setup and hold, and the shell checked against its placement |
 | `make release` | `make full` of A and B, then the shell of the two routed builds compared site by site |
 | `make long VARIANT=A` | full-length top-level run of A or B outside CI: every user with four fingers, soft symbols and a grid dump through a fill round and one refresh limit, with block counts, payload rate, framing and refresh checked; `VARIANT=sdram` fills the whole SDRAM twice, at 10 Msps and as fast as the controller writes |
 | `make shell-placement` | places the shell once around the core of A and rewrites `constraints/shell.place` |
