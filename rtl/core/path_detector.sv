@@ -304,9 +304,16 @@ module path_detector
     scan_valid <= !rst && scan_pipe[GRID_RD_LATENCY];
   end
 
-  // profile, best beam of each delay with the lowest beam on ties
+  // Profile, best beam of each delay with the lowest beam on ties. The cell
+  // is judged a cycle after it arrives, and both comparisons that can decide
+  // it are made in the cycle before, against the cell ahead of it and against
+  // the running best, so that no comparison sits in front of the enables of
+  // the running best. Which of the two applies is known when it is used.
   logic [CELL_BITS-1:0]       return_cell;
   logic [BEAM_INDEX_BITS-1:0] return_beam;
+  logic [31:0]                cell_value;
+  logic                       cell_valid;
+  logic                       cell_over_best, cell_over_previous, took_previous;
   logic [31:0]                best_value;
   logic [3:0]                 best_beam;
   logic                       take_cell;
@@ -316,21 +323,35 @@ module path_detector
   logic [3:0]                 profile_beam;
 
   assign return_beam = return_cell[BEAM_INDEX_BITS-1:0];
-  assign take_cell = return_beam == '0 || best_value < scan_value;
+  assign take_cell = return_beam == '0 || (took_previous ? cell_over_previous : cell_over_best);
   assign scan_done = profile_write && profile_delay == 10'(ND - 1);
+
+  always_ff @(posedge clk) begin
+    cell_value <= scan_value;
+    cell_valid <= !rst && scan_valid;
+    cell_over_best <= best_value < scan_value;
+    cell_over_previous <= cell_value < scan_value;
+    took_previous <= cell_valid && take_cell;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && cell_valid && take_cell != (return_beam == '0 || best_value < cell_value))
+      $error("path_detector: early comparison takes cell %0d on %b", return_cell, take_cell);
+`endif
 
   always_ff @(posedge clk) begin
     if (state == TAKE)
       return_cell <= '0;
-    else if (scan_valid)
+    else if (cell_valid)
       return_cell <= return_cell + 1'b1;
-    if (scan_valid && take_cell) begin
-      best_value <= scan_value;
+    if (cell_valid && take_cell) begin
+      best_value <= cell_value;
       best_beam <= 4'(return_beam);
     end
-    profile_write <= !rst && scan_valid && return_beam == BEAM_INDEX_BITS'(NB - 1);
+    profile_write <= !rst && cell_valid && return_beam == BEAM_INDEX_BITS'(NB - 1);
     profile_delay <= 10'(return_cell >> BEAM_INDEX_BITS);
-    profile_value <= take_cell ? scan_value : best_value;
+    profile_value <= take_cell ? cell_value : best_value;
     profile_beam <= take_cell ? 4'(return_beam) : best_beam;
   end
 
