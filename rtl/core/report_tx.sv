@@ -69,13 +69,41 @@ module report_tx
   assign take = report_valid && report_ready;
   assign next_word = start ? 5'd0 : word + 5'd1;
 
+  // The next source follows from the current one and the peak and slot
+  // counts, so that no adder or word comparison sits in front of it.
+  always_comb
+    if (start)
+      next_source = HEADER;
+    else
+      case (source)
+        HEADER:     next_source = COUNT;
+        COUNT:      next_source = VERSION;
+        VERSION:    next_source = FIRST_TIME;
+        FIRST_TIME: next_source = FLOOR;
+        FLOOR:      next_source = THRESHOLD;
+        THRESHOLD:  next_source = PEAK_COUNT;
+        PEAK_COUNT: next_source = PEAK_PLACE;
+        PEAK_PLACE: next_source = PEAK_POWER;
+        PEAK_POWER: next_source = peak == 3'd7 ? SLOT : PEAK_PLACE;
+        SLOT:       next_source = EFFECT;
+        default:    next_source = SLOT;
+      endcase
+
+`ifndef SYNTHESIS
+  source_t word_source;
+
   always_comb
     if (next_word < 5'd7)
-      next_source = source_t'(next_word[2:0]);
+      word_source = source_t'(next_word[2:0]);
     else if (next_word < 5'd23)
-      next_source = next_word[0] ? PEAK_PLACE : PEAK_POWER;
+      word_source = next_word[0] ? PEAK_PLACE : PEAK_POWER;
     else
-      next_source = next_word[0] ? SLOT : EFFECT;
+      word_source = next_word[0] ? SLOT : EFFECT;
+
+  always @(posedge clk)
+    if (!rst && (start || issue) && next_source != word_source)
+      $error("report_tx: word %0d taken from %0d instead of %0d", next_word, next_source, word_source);
+`endif
 
   always_ff @(posedge clk)
     if (rst) begin
