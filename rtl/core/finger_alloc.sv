@@ -71,7 +71,13 @@ module finger_alloc
   logic [3:0]           target_beam;
   logic                 aborted;
 
-  assign index = user[USER_BITS-1:0];
+  // The user index is copied beside the valid bits, because the descriptor
+  // it comes from sits across the die. The descriptor is loaded thousands of
+  // cycles before a start and held until busy falls, so the copy is never
+  // stale when read.
+  (* keep *)
+  always_ff @(posedge clk)
+    index <= user[USER_BITS-1:0];
 
   always_comb
     for (int s = 0; s < 4; s++)
@@ -289,6 +295,10 @@ module finger_alloc
   end
 
 `ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (start || busy) && index != user[USER_BITS-1:0])
+      $error("finger_alloc: user index copy %0d behind user %0d", index, user);
+
   always @(posedge clk)
     if (!rst && state == PLACE && free_slot != lowest(~active))
       $error("finger_alloc: free slot register %b, but the lowest free slot is %b", free_slot,
