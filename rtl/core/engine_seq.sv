@@ -323,8 +323,9 @@ module engine_seq
 
   assign found_ahead = search == SEARCH_START ? |(live_active_next & candidate_hot)
                                               : |(live_active_next & {candidate_hot[NU-2:0], candidate_hot[NU-1]});
-  assign scan_ahead = !rst && (search == SEARCH_START ||
-                               search == SEARCH_SCAN && !candidate_found && !scan_end && !search_go);
+  // A scan cycle with no user found and no end reached is exactly one that
+  // follows a step, so the step register stands for those three terms.
+  assign scan_ahead = !rst && (search == SEARCH_START || scan_step && !search_go);
   assign scan_end_ahead = scan_step ? scanned == (USER_BITS+1)'(NU - 2) : scan_end && !search_go;
 
   always_ff @(posedge clk) begin
@@ -705,6 +706,9 @@ module engine_seq
       $error("engine_seq: candidate %0d taken on %b in search state %0d", candidate, take_candidate, search);
     if (!rst && scan_step != (search == SEARCH_SCAN && !candidate_found && !scan_end))
       $error("engine_seq: scan stepped on %b past candidate %0d in search state %0d", scan_step, candidate, search);
+    if (scan_ahead != (!rst && (search == SEARCH_START ||
+                                search == SEARCH_SCAN && !candidate_found && !scan_end && !search_go)))
+      $error("engine_seq: scan lookahead %b against the search state %0d", scan_ahead, search);
   end
 `endif
 
