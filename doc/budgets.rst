@@ -335,7 +335,7 @@ An allocator record takes effect at ``S_last + 3,072``, where ``S_last`` is the
 start of the grid's last job. The worst case for its departure from the core
 is a grid at ``ACCUM_COUNT_MIN`` that the detector takes second, after the
 other engine's grid announced in the same cycle. Each grid then holds the
-detector for about 8,812 cycles (735 samples). Of these, 8,199 are the scan,
+detector for about 8,812 cycles (735 samples). Of these, 8,200 are the scan,
 518 the selection pass and 41 the allocator, whose 16 slot and target pairs
 take two cycles each.
 

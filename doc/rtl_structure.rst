@@ -425,7 +425,9 @@ cycle. The scan starts from a register a cycle after the last job's start
 as they will be in its scan cycle, and the user after the current one is kept
 in a register, so the scan decides from flip-flops alone. Taking the user
 found and stepping to the next candidate are registered a cycle ahead in the
-same way. For the user found it computes the phase of ``B - W - 2`` in the user
+same way. A scan cycle in which no user has been found and the end is not
+reached is exactly a cycle after a step, so the step register also stands for
+those terms in the lookahead. For the user found it computes the phase of ``B - W - 2`` in the user
 frame, where ``B`` is the boundary, and rounds up to the next pilot symbol or
 to symbol 0 of the next frame. The correlator sets ``first_pass`` on pass 0
 of a grid's first job.
@@ -809,9 +811,12 @@ Path detector
 -------------
 
 ``path_detector`` serves both engines in ``clk_core``. It takes a finished
-grid and reads its page once, one cell per cycle for 8,192 cycles, with a
-single comparator that keeps the best beam of the current delay (the lowest
-beam on ties). At the last beam of each delay it writes the delay's value
+grid and reads its page once, one cell per cycle for 8,192 cycles, and keeps
+the best beam of the current delay (the lowest beam on ties). A cell is judged
+a cycle after it arrives. In the cycle before, it is compared with the cell
+ahead of it and with the running best, and the cell's own decision then picks
+one of the two registered results, so no comparison drives the enables of the
+running best. At the last beam of each delay it writes the delay's value
 and beam to the profile RAM and adds the value to the floor sum. The
 threshold is then formed from the floor by shift and add over the eight bits
 of ``THRESHOLD``, so the unit needs no multiplier, and the page goes back to
@@ -847,7 +852,7 @@ whatever its value and fills the list with free entries for the next grid.
 step       work                                                          cycles
 =========  ============================================================  ======
 take       two crossing registers, grid, descriptor, dump decided            4
-scan       8,192 reads, read latency, profile write                      8,199
+scan       8,192 reads, read latency, profile write                      8,200
 threshold  floor, eight shift-and-add steps, limit                       10
 select     512 profile words, RAM and fabric latency, flush, insertion   518
 unload     list into the peak RAM                                        8
@@ -894,7 +899,9 @@ engine, and a dump on that engine's page is cut as soon as it is raised.
 The detector keeps a 72-bit word per user in two ``ebr_sdp`` blocks, with the
 user's grid count and the allocator's four slots (active flag and delay). It
 reads the word from the take of a grid on and writes it once, at the end of
-the grid. ``finger_alloc`` keeps one valid bit per user in flip-flops.
+the grid. ``finger_alloc`` keeps one valid bit per user in flip-flops and selects it
+with its own kept copy of the user index, which is loaded from the descriptor
+long before the allocator starts.
 ``finger_reset`` clears every valid bit at once, and a user whose bit is
 clear reads as four free slots. The allocator applies the slot rules to the
 first four accepted peaks. Keeping and releasing take two cycles for each of
@@ -920,7 +927,9 @@ entries. Because the fields sit all over the detector, each word is picked
 in two registered steps. Four group registers (descriptor, floor and
 threshold, peak list, slots) take their own fields or zero, and their OR is
 written to a four-word queue in distributed RAM, which feeds the slice
-``report_stage``. A word is issued only while the queue has room for it, so
+``report_stage``. The source of the next word follows from the current source
+and the peak count, so neither the word counter nor a comparison on it sits in
+front of the source register. A word is issued only while the queue has room for it, so
 back-pressure never reaches the group registers, and ``busy`` falls when the
 last word is issued. A flag per user in flip-flops, cleared by ``rst`` only, tells
 whether the user's grid count in the table is valid. ``dump_tx`` takes the page after the scan and sends 32 payloads
