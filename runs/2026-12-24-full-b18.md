@@ -30,8 +30,9 @@ A seeds 1 and 2 and B seed 1 meet every clock, and A seed 3 misses
 cells were on their sites in A and B, and `flow/check_shell.py` found the
 13,102 shell cells of the routed seed 1 of A and of B (global buffers
 included) on the same sites. A packs at 46,751 LUT cells and 36,079
-flip-flops, B at 46,412 and 35,828. The placement of A seed 1 is
-`runs/2026-12-24-full-b18-A-placement.png`.
+flip-flops, B at 46,412 and 35,828. The placement picture kept in `runs/`
+is that of b19 (`runs/2026-12-24-full-b19-A-placement.png`), whose core
+differs only in the detector's and sequencer's path fixes.
 
 ## Routes that did not end
 
@@ -66,5 +67,51 @@ plain router2.
 | B 4 | 9.65 ns (6.41) | detector `best_value` | its own enable, through the compare |
 
 The detector's running maximum and its report issue logic, the descriptor
-into the allocator and the sequencer's lookahead were given to the next
-round of path fixes. None was changed for this run.
+into the allocator and the sequencer's lookahead were mended for b19 below.
+
+# Run b19: the detector's and sequencer's paths (7e01538)
+
+b19 is b18 with the w-tdet4 merge: the detector's running maximum decided
+from comparisons registered a cycle ahead (the scan takes 8,200 cycles
+instead of 8,199), the report's next source stepped from the current source
+and peak count, the allocator's own kept copy of the user index, and the
+sequencer's scan step standing for its found and end terms. Each has an
+assertion that fired on a planted fault. The shell and its placement are
+those of b18.
+
+| variant | seed | `clk_core` (120) | `clk_sys` (125) | `clk_sdram` (100) | `clk_finger` (80) | LVDS 0 / 1 (120) | `rgmii_rxc` (125) | route |
+|---|---|---|---|---|---|---|---|---|
+| A | 1 | 101.31 | 134.21 | 125.85 | 139.82 | 157.08 / 160.08 | 170.71 | ripup cut at 900 s (851 iterations), then plain router2 |
+| A | 2 | 119.66 | 146.80 | 112.78 | 164.15 | 158.70 / 168.24 | 164.45 | ripup, 47 iterations, 182 s |
+| A | 3 | 120.09 | 158.18 | 123.90 | 171.41 | 158.98 / 166.83 | 159.62 | ripup, 45 iterations, 175 s |
+| A | 4 | 119.47 | 134.44 | 124.21 | 163.93 | 159.72 / 171.47 | 161.79 | ripup, 63 iterations, 215 s |
+| B | 1 | 120.21 | 159.16 | 123.29 | 172.74 | 144.13 / 166.28 | 150.85 | ripup, 47 iterations, 156 s |
+| B | 2 | 118.44 | 145.71 | 122.84 | 148.19 | 136.35 / 170.56 | 159.59 | ripup, 48 iterations, 149 s |
+| B | 3 | 119.57 | 151.95 | 118.72 | 168.46 | 160.33 / 157.38 | 162.50 | ripup, 58 iterations, 164 s |
+| B | 4 | 121.89 | 150.47 | 126.42 | 175.10 | 150.22 / 169.92 | 154.30 | ripup, 45 iterations, 137 s |
+
+A seed 3 and B seeds 1 and 4 meet every clock. Seven of the eight
+timing-driven routes ended, against four in b18, and the four near misses
+are within 1.6 MHz of 120. A seed 1 is the seed whose route was cut, this
+time by the flow's own limit. No seed printed a hold violation, the 13,094
+shell cells were on their sites in A and B, and the routed seed 1 of A and
+of B have all 13,102 shell cells on the same sites. A packs at 46,856 LUT
+cells and 36,127 flip-flops, B at 46,581 and 35,877.
+
+The release asks for the committed seed (seed 1, whose configuration
+`make full` packs) and one of the three others. B meets that in b19 and A
+does not, while b18 had it the other way round. The worst `clk_core` paths
+are again in different units on every seed:
+
+| seed | delay (routing) | from | to |
+|---|---|---|---|
+| A 2 | 8.35 ns (7.09) | correlator `shift` | a `diff_uv` copy, through the window select and the u/v adder |
+| A 3 | 8.33 ns (7.57) | `rst_core` | the register bridge's `target_wdata` enables |
+| A 4 | 8.37 ns (7.61) | correlator `shift` | a `diff_uv` copy, the same path as A 2 |
+| B 1 | 8.32 ns (7.01) | allocator `state` | `pair_delay` |
+| B 2 | 8.45 ns (7.51) | sequencer `table_write` | a code RAM's write address |
+| B 3 | 8.36 ns (7.33) | report `slot` | `slot_word`, through the slot select |
+| B 4 | 8.31 ns (5.19) | detector `offer_value` | `above`, the peak list's insertion compare |
+
+The four paths that b19 mended no longer appear. None of the paths above
+was changed after this run.
