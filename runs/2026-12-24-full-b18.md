@@ -1,4 +1,4 @@
-# Run b18: this round's path fixes, routed with timing-driven ripup
+# Runs b18 and b19: this round's path fixes, routed with timing-driven ripup
 
 b18 builds ca2445f, without the finger bank, on the shell placement made at
 ca2445f (4ed60ec, 13,094 cells). Against b17 it has the snapshot's shifted
@@ -69,7 +69,7 @@ plain router2.
 The detector's running maximum and its report issue logic, the descriptor
 into the allocator and the sequencer's lookahead were mended for b19 below.
 
-# Run b19: the detector's and sequencer's paths (7e01538)
+## Run b19: the detector's and sequencer's paths (7e01538)
 
 b19 is b18 with the w-tdet4 merge: the detector's running maximum decided
 from comparisons registered a cycle ahead (the scan takes 8,200 cycles
