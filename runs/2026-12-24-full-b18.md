@@ -115,3 +115,25 @@ are again in different units on every seed:
 
 The four paths that b19 mended no longer appear. None of the paths above
 was changed after this run.
+
+## The whole design with the finger bank (b20)
+
+A with the bank was built on the same commit as b19 (7e01538) and the same
+shell placement, one seed:
+
+    make full VARIANT=A FINGER_BANK=1 SEEDS=1 BUILD=build/bankA
+
+It packs at 70,163 LUT cells (83%), 55,239 flip-flops (66%), 191 EBR and 144
+multipliers. The static placer legalised it in about 20 minutes. Router2
+with the timing-driven ripup came down to 35,923 overused wires at
+iteration 7 and then rose again:
+
+    iter=1 wires=1460910 overused=118731 overuse=142957 tmgfail=637
+    iter=7 wires=1591912 overused=35923 overuse=36831 tmgfail=2731
+    iter=11 wires=1635730 overused=46171 overuse=47479 tmgfail=4855
+
+The route was stopped when the flow's 900 s limit cut it. This is the
+fifth failed route of the bank and the first at 83%. It stalls about where
+the probe with three of the four units stalled at the same fill (23,783
+overused wires, `runs/2026-12-23-bank-capacity.md`), so the cause is still
+the LUT fit, and the ripup does not change it.
