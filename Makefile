@@ -29,7 +29,7 @@ help:
 	@echo "make four-state-plant | netlist-smoke-plant | coverage-floor-test   the same checks on bad inputs"
 	@echo "make netlist-model-test  the block RAM model of the netlist and four-state runs"
 
-ci: lint model-test pins docs shell-check-test carry-chains-test replica-check-test
+ci: lint model-test pins docs shell-check-test timing-report-test carry-chains-test replica-check-test
 	$(MAKE) -j4 synth-pack-A synth-pack-B tb unit
 	$(MAKE) mutants
 
@@ -243,6 +243,11 @@ release:
 	$(PYTHON) flow/check_shell.py $(BUILD)/full/A/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json \
 	  $(BUILD)/full/B/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json
 
+# the timing summary on its fixtures: a met seed passes, and a hold
+# violation, a missed clock and an unfinished run each fail
+timing-report-test:
+	$(PYTHON) flow/test_timing_report.py $(BUILD)/timing-report
+
 # the shell check on its fixtures: equal builds pass, a moved cell, a cell of
 # no known part and a missing file must each fail with their own message
 SHELL_CASES = tests/cases/shell
@@ -293,7 +298,7 @@ replica-check-test:
 
 # Release checks outside CI. The four-state run elaborates the RTL with Yosys
 # and runs it in Icarus, so each variant takes minutes.
-.PHONY: carry-chains-test replica-check-test four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
+.PHONY: timing-report-test carry-chains-test replica-check-test four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
 four-state: four-state-A four-state-B
 four-state-A four-state-B: four-state-%:
 	tb/release/four_state.sh $*

@@ -10,6 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from clock_plan import goal as plan_goal  # noqa: E402
 
 HOLD = re.compile(r"(\d+) Hold/min time violations")
+HOLD_PATH = re.compile(r"Hold/min time violation for (clock|path) ")
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 UTIL = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"]
 
@@ -26,7 +27,9 @@ def read_seed(report):
     if not report.is_file():
         return None, f"{report.name}: no report"
     data = json.loads(report.read_text())
-    hold = sum(int(m) for m in HOLD.findall(text))
+    # nextpnr prints the count and a line per path only when it finds a
+    # violation. A path line without its count still fails the seed.
+    hold = max(sum(int(m) for m in HOLD.findall(text)), len(HOLD_PATH.findall(text)))
     # keep the last (post-route) line for each clock
     fmax = {m[0]: (float(m[1]), m[2], float(m[3])) for m in FMAX.findall(text)}
     util = {k: data["utilization"][k]["used"] for k in UTIL if k in data["utilization"]}

@@ -47,9 +47,9 @@ The test command, which `.ci/run` calls after installing what it needs:
     make ci
 
 It lints both variants, runs the model's unit tests, checks the pins and
-that every document parses, runs the shell comparison on its fixtures and the
-carry-chain rewrite on its test design, runs the replica check on its test
-design, synthesizes the shell once and each variant's core, checks that no
+that every document parses, runs the shell comparison and the timing summary
+on their fixtures and the carry-chain rewrite and the replica check on their
+test designs, synthesizes the shell once and each variant's core, checks that no
 register of an engine or chip filter drives another copy of its unit,
 rewrites and proves the core's carry chains and packs both stitched
 netlists, runs the top-level testbench cases, the unit testbenches and the
@@ -296,7 +296,7 @@ Rows that name another commit or run come from it.
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,411 LUT4 and 3,665 flip-flops in A (3,972 and 3,935 in B) against 3,300 and 3,000 (`make units` on the RTL of ca2445f). The flip-flops rose by about 140 with this round's register copies for the bridge request and the soft-symbol take. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
-| Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. No planted hold violation has shown the section appearing. |
+| Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. `make timing-report-test` (part of `make ci`) fails a seed on the count line, or on a path line alone, and on a missed clock or an unfinished run; before the path lines were counted, a path line alone passed. No real hold violation has been made to appear on this device: a small out-of-context test with a divided clock kept off the global network (`noglobal`) gave 0.24 ns of clock skew and no violation. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), which leaves the two engines near 24,080 LUT4 against the row of 20,000 (`doc/budgets.rst`). The operand select needs one input more than a carry cell has free. The row is not raised. |
 | Detector over its row | 2,659 LUT4 and 2,078 flip-flops in A (2,820 and 2,189 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of ca2445f): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. Alone it meets 160 MHz on four seeds of four in both variants (171.5 MHz in A and 172.8 MHz in B at worst). |
