@@ -130,6 +130,11 @@ module EHXPLLL #(
   end
 
   // output generators
+  // Each edge is due at an absolute time, so that a half period that does not
+  // fit the time precision (4.1667 ns at 120 MHz) rounds per edge and the
+  // rounding never adds up into a frequency error.
+  real edge_clkop, edge_clkos, edge_clkos2, edge_clkos3;
+
   function automatic real output_offset(int divider, int cphase, int fphase);
     real offset;
     offset = ((cphase + fphase / 8.0) - (CLKOP_CPHASE + CLKOP_FPHASE / 8.0)) * vco_period();
@@ -140,44 +145,56 @@ module EHXPLLL #(
 
   initial if (CLKOP_ENABLE == "ENABLED") begin
     wait (input_period > 0.0);
+    edge_clkop = $realtime;
     forever begin
       CLKOP = !RST;
-      #(CLKOP_DIV * vco_period() / 2.0);
+      edge_clkop = edge_clkop + CLKOP_DIV * vco_period() / 2.0;
+      #(edge_clkop - $realtime);
       CLKOP = 1'b0;
-      #(CLKOP_DIV * vco_period() / 2.0);
+      edge_clkop = edge_clkop + CLKOP_DIV * vco_period() / 2.0;
+      #(edge_clkop - $realtime);
     end
   end
 
   initial if (CLKOS_ENABLE == "ENABLED") begin
     wait (input_period > 0.0);
     #(output_offset(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE));
+    edge_clkos = $realtime;
     forever begin
       CLKOS = !RST;
-      #(CLKOS_DIV * vco_period() / 2.0);
+      edge_clkos = edge_clkos + CLKOS_DIV * vco_period() / 2.0;
+      #(edge_clkos - $realtime);
       CLKOS = 1'b0;
-      #(CLKOS_DIV * vco_period() / 2.0);
+      edge_clkos = edge_clkos + CLKOS_DIV * vco_period() / 2.0;
+      #(edge_clkos - $realtime);
     end
   end
 
   initial if (CLKOS2_ENABLE == "ENABLED") begin
     wait (input_period > 0.0);
     #(output_offset(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE));
+    edge_clkos2 = $realtime;
     forever begin
       CLKOS2 = !RST;
-      #(CLKOS2_DIV * vco_period() / 2.0);
+      edge_clkos2 = edge_clkos2 + CLKOS2_DIV * vco_period() / 2.0;
+      #(edge_clkos2 - $realtime);
       CLKOS2 = 1'b0;
-      #(CLKOS2_DIV * vco_period() / 2.0);
+      edge_clkos2 = edge_clkos2 + CLKOS2_DIV * vco_period() / 2.0;
+      #(edge_clkos2 - $realtime);
     end
   end
 
   initial if (CLKOS3_ENABLE == "ENABLED") begin
     wait (input_period > 0.0);
     #(output_offset(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE));
+    edge_clkos3 = $realtime;
     forever begin
       CLKOS3 = !RST;
-      #(CLKOS3_DIV * vco_period() / 2.0);
+      edge_clkos3 = edge_clkos3 + CLKOS3_DIV * vco_period() / 2.0;
+      #(edge_clkos3 - $realtime);
       CLKOS3 = 1'b0;
-      #(CLKOS3_DIV * vco_period() / 2.0);
+      edge_clkos3 = edge_clkos3 + CLKOS3_DIV * vco_period() / 2.0;
+      #(edge_clkos3 - $realtime);
     end
   end
 

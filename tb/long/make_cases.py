@@ -27,13 +27,10 @@ SHAPES = {
 # the dumps are counted to run until a few milliseconds before the end.
 VISIT_NS = 1_107_100
 
-# The behavioral PLL rounds each half period of clk_core to 4.167 ns, so
-# sample_time steps every 100.008 ns, 80 ppm slower than a front end at
-# exactly 120 MHz. The alignment reader then falls behind by one entry every
-# 12,500 samples and slips both groups after about 53 ms. On the board both
-# clocks come from the station reference, so the front end is run at the
-# simulated PLL's own rate.
-FRONTEND_PPM = 80
+# Both front-end groups run at the nominal rate. The behavioral PLL keeps
+# clk_core at exactly 120 MHz on average, so the alignment reader neither
+# gains nor loses entries over the run.
+FRONTEND_PPM = 0
 
 
 def make_paths(rng, delays):
