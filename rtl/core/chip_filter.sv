@@ -108,29 +108,37 @@ module chip_filter
     read_valid <= running && !reset;
   end
 
-  // pre-add and tap
+  // pre-add, tap and multiply
+  // The pre-added pair and the tap go straight into the DSP blocks' input
+  // registers and the products come out of their output registers, so that no
+  // fabric route leads into or out of a multiplier within a cycle.
   logic signed [PRE_BITS-1:0] pre_i, pre_q;
   logic signed [TAP_BITS-1:0] tap;
   logic pre_valid, pre_first, pre_last;
 
+  assign pre_i = PRE_BITS'($signed(recent[23:12])) + PRE_BITS'($signed(oldest[23:12]));
+  assign pre_q = PRE_BITS'($signed(recent[11:0])) + PRE_BITS'($signed(oldest[11:0]));
+  assign tap = CHIP_TAPS[5'(read_pair)];
+
   (* keep *)
   always_ff @(posedge clk) begin
-    pre_i <= PRE_BITS'($signed(recent[23:12])) + PRE_BITS'($signed(oldest[23:12]));
-    pre_q <= PRE_BITS'($signed(recent[11:0])) + PRE_BITS'($signed(oldest[11:0]));
-    tap <= CHIP_TAPS[5'(read_pair)];
     pre_valid <= read_valid && !reset;
     pre_first <= read_pair == 4'd0;
     pre_last <= read_pair == 4'(PAIRS - 1);
   end
 
-  // multiply
+  logic signed [35:0] full_i, full_q;
   logic signed [PRODUCT_BITS-1:0] product_i, product_q;
   logic product_valid, product_first, product_last;
 
+  xbar_mult u_mult_i (.clk, .a(18'(pre_i)), .b(18'(tap)), .p(full_i));
+  xbar_mult u_mult_q (.clk, .a(18'(pre_q)), .b(18'(tap)), .p(full_q));
+
+  assign product_i = full_i[PRODUCT_BITS-1:0];
+  assign product_q = full_q[PRODUCT_BITS-1:0];
+
   (* keep *)
   always_ff @(posedge clk) begin
-    product_i <= pre_i * tap;
-    product_q <= pre_q * tap;
     product_valid <= pre_valid;
     product_first <= pre_first;
     product_last <= pre_last;

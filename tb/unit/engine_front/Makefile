@@ -41,11 +41,11 @@ endef
 
 filter-A:
 	$(PYTHON) vectors.py filter $(BUILD)/vec-$@ --seed 11 --shift 12
-	$(call sim,$@,tb_chip_filter,0,$(CORE)/chip_filter.sv tb_chip_filter.sv)
+	$(call sim,$@,tb_chip_filter,0,$(CORE)/xbar_mult.sv $(CORE)/chip_filter.sv tb_chip_filter.sv)
 
 filter-default:
 	$(PYTHON) vectors.py filter $(BUILD)/vec-$@ --seed 19
-	$(call sim,$@,tb_chip_filter,0,$(CORE)/chip_filter.sv tb_chip_filter.sv)
+	$(call sim,$@,tb_chip_filter,0,$(CORE)/xbar_mult.sv $(CORE)/chip_filter.sv tb_chip_filter.sv)
 
 code-A:
 	$(PYTHON) vectors.py code $(BUILD)/vec-$@ --seed 12
