@@ -44,9 +44,10 @@ fi
 # Timing-driven ripup reroutes the failing nets once the congestion has
 # cleared. Without it clk_core ended on single nets of 8 to 10 ns, detours
 # across the die (runs/2026-12-24-full-b17.md). Where the placement cannot
-# meet a clock, router2 keeps ripping up the failing nets and does not stop,
-# so that route is cut after RIPUP_SECONDS and the placement is routed again
-# without the option.
+# meet a clock, router2 keeps ripping up the failing nets until its 1,500th
+# iteration and then ends with the route it has, which took 22 minutes on A
+# (runs/2026-12-24-full-b21.md). A route still running after RIPUP_SECONDS is
+# cut and the placement routed again without the option.
 ripup=(--tmg-ripup)
 route() {
   "$@" nextpnr-ecp5 "${device[@]}" --json "$out.placed.json" --lpf "$lpf" --no-pack --no-place \
@@ -56,10 +57,10 @@ route() {
 
 rm -f "$out.fallback.txt" "$out.ripup.log"
 status=0
-route timeout "${RIPUP_SECONDS:-900}" || status=$?
+route timeout "${RIPUP_SECONDS:-3600}" || status=$?
 [ "$status" = 124 ] || exit "$status"
 
 mv "$out.log" "$out.ripup.log"
-echo "timing-driven ripup still running after ${RIPUP_SECONDS:-900} s, routed again without it" > "$out.fallback.txt"
+echo "timing-driven ripup still running after ${RIPUP_SECONDS:-3600} s, routed again without it" > "$out.fallback.txt"
 ripup=()
 route
