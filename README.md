@@ -146,16 +146,13 @@ Rows that name another commit or run come from it.
   boundaries (R14) and both engines finishing grids in the same cycle at
   `ACCUM_COUNT_MIN` (R13).
 - Full-length runs with every user active and holding four fingers, a grid
-  dump running and no PAUSE (`make long` at 84de940,
-  `runs/2026-12-24-full-b17.md`, and at 3c390ac,
-  `runs/2026-12-22-full-length.md`): A over 43.1 ms carried 319.987 Mb/s of
-  soft-symbol payload at 4.88% framing, B over 79.4 ms 639.957 Mb/s at 4.88%,
-  measured over windows of 25.3 ms and 44.9 ms in which every user held four
-  fingers.
-  Every block (1,657 in A, 6,163 in B) equals the model, the block
-  counts run without a gap, and the worst user refresh is 16.81 ms in A and
-  33.81 ms in B. The rates read about 80 ppm low because the
-  simulation's PLL model runs the core clock that much slow.
+  dump running and no PAUSE, with both front-end groups at their nominal
+  rate (`make long` at eb61c00, `runs/2026-12-24-pll-long.md`): A over
+  43.1 ms carried 320.011 Mb/s of soft-symbol payload at 4.88% framing, B
+  over 79.4 ms 640.007 Mb/s at 4.88%, measured over windows of 25.3 ms and
+  44.9 ms in which every user held four fingers. Every block (1,657 in A,
+  6,163 in B) equals the model, the block counts run without a gap, and the
+  worst user refresh is 16.81 ms in A and 33.81 ms in B.
 - The finger samples are 7 bits, clipped to +-63, with the pilot and
   soft-symbol shifts moved so that weights and soft symbols keep their scale.
   On the same generated users at -20 dB per path the soft symbols lose
@@ -286,7 +283,6 @@ Rows that name another commit or run come from it.
 | Finger bank not in a routed build | Five attempts have not routed it. The fifth, A with the bank at 7e01538 (70,163 LUT cells, 83%), placed legally and router2 with the timing-driven ripup stalled at 35,923 overused wires at iteration 7 and rose again (b20, `runs/2026-12-24-full-b18.md`). In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. A fifth round cut the correlator's write path, the finger unit's held symbol and the bank's own logic (`runs/2026-12-23-correlator-carriers.md`, `-finger-pair-bus.md`, `-bank-logic.md`): the whole design with the bank now packs at 70,031 LUT cells (83%) in A and 73,016 (87%) in B (`make synth pack FINGER_BANK=1` at 007a88c), against 74,816 and 76,945 at ac2857d, still some 11,000 cells above what routes. Router2's alternate weights did not route the two-unit probe at 75% either (fewest 1,959 overused wires, `runs/2026-12-23-router-weights.md`). `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 4,895 LUT4, 4,089 flip-flops, 15 EBR and 12 multipliers (B 5,491, 4,460, 19, 12) at 4d611b6, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The pair bus of this round took the held symbol out (322 LUT4 fewer a unit of A, `runs/2026-12-23-finger-pair-bus.md`). Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums takes about 1,860 LUT4 and four multipliers, its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). The adaptation was not restructured, because B's is 97% busy and each of its parts is near its smallest form at one product a cycle. |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |
-| Long top-level runs need the front end 80 ppm fast | The simulation model of the PLL (`rtl/sim/EHXPLLL.sv`) rounds the core clock's half period, so `sample_time` runs 80 ppm slow. A top-level run longer than about 52 ms at the nominal front-end rate slips its groups, so the long cases run the front end 80 ppm fast, as the shared station reference would keep them on the board (`runs/2026-12-22-full-length.md`). The model is unchanged. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
 | Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
 | Bank record links in B alone | `make units VARIANT=B` timed `finger_links` at 156.81 MHz in `clk_finger` on one seed of four, against the single target of 160 MHz that `make ooc` sets for every clock of a unit. The links' own goal in `clk_finger` is 107 MHz, so the row counts three of four seeds met where the clock's own goal is met on all four. |
