@@ -357,7 +357,7 @@ netlist-smoke: $(SMOKE)/$(VARIANT)/.stamp
 	done
 
 # The block RAM model against a plain memory in Icarus and Verilator, then
-# six settings outside the model, each of which must stop the run.
+# seven settings outside the model, each of which must stop the run.
 MODEL_TEST = $(BUILD)/release/dp16kd
 netlist-model-test:
 	@mkdir -p $(MODEL_TEST)
@@ -368,7 +368,7 @@ netlist-model-test:
 	  $(CURDIR)/tb/release/DP16KD.sv $(CURDIR)/tb/release/tb_dp16kd.sv > verilator.log 2>&1
 	$(MODEL_TEST)/obj_dir/Vtb_dp16kd | tee $(MODEL_TEST)/good-verilator.txt
 	grep -q "^PASS block RAM model" $(MODEL_TEST)/good-verilator.txt
-	for bad in 1 2 3 4 5 6; do \
+	for bad in 1 2 3 4 5 6 7; do \
 	  iverilog -g2012 -DBAD=$$bad -o $(MODEL_TEST)/bad$$bad tb/release/DP16KD.sv tb/release/tb_dp16kd.sv || exit 1; \
 	  vvp -n $(MODEL_TEST)/bad$$bad > $(MODEL_TEST)/bad$$bad.txt 2>&1; \
 	  grep -q "not modelled" $(MODEL_TEST)/bad$$bad.txt || { cat $(MODEL_TEST)/bad$$bad.txt; \

@@ -139,8 +139,12 @@ module DP16KD #(
     if (RSTA === 1'b1 || {CSA2, CSA1, CSA0} !== 3'b000)
       $fatal(1, "%m: a port A reset or chip select is not modelled");
 
+  // Port B's synchronous reset clears its read word without an output
+  // register, the form Yosys gives a read port with a reset to zero.
+  localparam bit RESET_B = REGMODE_B == "NOREG" && RESETMODE == "SYNC";
+
   always @(posedge CLKB)
-    if (WEB === 1'b1 || RSTB === 1'b1 || {CSB2, CSB1, CSB0} !== 3'b000)
+    if (WEB === 1'b1 || (RSTB === 1'b1 && !RESET_B) || {CSB2, CSB1, CSB0} !== 3'b000)
       $fatal(1, "%m: a port B write, reset or chip select is not modelled");
 
   logic [WIDTH-1:0] memory [DEPTH];
@@ -182,7 +186,9 @@ module DP16KD #(
   logic [WIDTH-1:0] read_b = '0, output_b = '0;
 
   always @(posedge CLKB)
-    if (CEB)
+    if (RESET_B && RSTB)
+      read_b <= '0;
+    else if (CEB)
       read_b <= memory[address_b];
 
   always @(posedge CLKB)

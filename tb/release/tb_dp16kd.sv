@@ -146,10 +146,38 @@ module tb_dp16kd;
     .DOB3(nibble_out[3]), .DOB2(nibble_out[2]), .DOB1(nibble_out[1]), .DOB0(nibble_out[0])
   );
 
+  // x18 without output register, port B cleared by its synchronous reset,
+  // as in the finger unit's pilot sums
+  wire [17:0] cleared_out;
+  wire [9:0]  cleared_write = write_address[9:0], cleared_read = read_address[9:0];
+  logic       clear = 1'b0;
+
+  always @(posedge clk)
+    clear <= $urandom % 8 == 0;
+
+  DP16KD #(
+    .DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .REGMODE_A("NOREG"), .REGMODE_B("NOREG"),
+    .RESETMODE(BAD == 7 ? "ASYNC" : "SYNC"), .ASYNC_RESET_RELEASE("SYNC"), .WRITEMODE_A("NORMAL"),
+    .WRITEMODE_B("NORMAL"), .GSR("DISABLED")
+  ) cleared (
+    .DIA17(data[17]), .DIA16(data[16]), .DIA15(data[15]), .DIA14(data[14]), .DIA13(data[13]), .DIA12(data[12]), .DIA11(data[11]), .DIA10(data[10]), .DIA9(data[9]), .DIA8(data[8]), .DIA7(data[7]), .DIA6(data[6]), .DIA5(data[5]), .DIA4(data[4]), .DIA3(data[3]), .DIA2(data[2]), .DIA1(data[1]), .DIA0(data[0]),
+    .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0), .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+    .ADA13(cleared_write[9]), .ADA12(cleared_write[8]), .ADA11(cleared_write[7]), .ADA10(cleared_write[6]), .ADA9(cleared_write[5]), .ADA8(cleared_write[4]), .ADA7(cleared_write[3]), .ADA6(cleared_write[2]), .ADA5(cleared_write[1]), .ADA4(cleared_write[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(write_enable), .ADA0(write_enable),
+    .ADB13(cleared_read[9]), .ADB12(cleared_read[8]), .ADB11(cleared_read[7]), .ADB10(cleared_read[6]), .ADB9(cleared_read[5]), .ADB8(cleared_read[4]), .ADB7(cleared_read[3]), .ADB6(cleared_read[2]), .ADB5(cleared_read[1]), .ADB4(cleared_read[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+    .CEA(1'b1), .OCEA(1'b1), .CLKA(clk), .WEA(write_enable), .RSTA(1'b0),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .CEB(1'b1), .OCEB(1'b1), .CLKB(clk), .WEB(1'b0), .RSTB(clear),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(), .DOA9(), .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(), .DOA1(), .DOA0(),
+    .DOB17(cleared_out[17]), .DOB16(cleared_out[16]), .DOB15(cleared_out[15]), .DOB14(cleared_out[14]), .DOB13(cleared_out[13]), .DOB12(cleared_out[12]), .DOB11(cleared_out[11]), .DOB10(cleared_out[10]), .DOB9(cleared_out[9]), .DOB8(cleared_out[8]), .DOB7(cleared_out[7]), .DOB6(cleared_out[6]), .DOB5(cleared_out[5]), .DOB4(cleared_out[4]), .DOB3(cleared_out[3]), .DOB2(cleared_out[2]), .DOB1(cleared_out[1]), .DOB0(cleared_out[0])
+  );
+
   // reference memories and read pipelines
   logic [35:0] wide_memory [512];
   logic [8:0]  narrow_memory [2048];
   logic [3:0]  nibble_memory [4096];
+  logic [17:0] cleared_memory [1024];
+  logic [17:0] cleared_q;
   logic [35:0] wide_read_q, wide_out_q;
   logic [8:0]  narrow_a_q, narrow_b_q;
   logic [3:0]  nibble_read_q, nibble_out_q;
@@ -158,6 +186,8 @@ module tb_dp16kd;
     for (int i = 0; i < 512; i++) wide_memory[i] = '0;
     for (int i = 0; i < 2048; i++) narrow_memory[i] = '0;
     for (int i = 0; i < 4096; i++) nibble_memory[i] = '0;
+    for (int i = 0; i < 1024; i++) cleared_memory[i] = '0;
+    cleared_q = '0;
     wide_read_q = '0;
     wide_out_q = '0;
     narrow_a_q = '0;
@@ -182,17 +212,21 @@ module tb_dp16kd;
       nibble_memory[nibble_write] <= data[3:0];
     nibble_read_q <= nibble_memory[nibble_read];
     nibble_out_q <= nibble_read_q;
+
+    if (write_enable)
+      cleared_memory[cleared_write] <= data[17:0];
+    cleared_q <= clear ? '0 : cleared_memory[cleared_read];
   end
 
   // compare on the falling edge
   always @(negedge clk) begin
     checks++;
     if (wide_out !== wide_out_q || narrow_a !== 18'(narrow_a_q) || narrow_b !== 18'(narrow_b_q) ||
-        nibble_out !== 18'(nibble_out_q)) begin
+        nibble_out !== 18'(nibble_out_q) || cleared_out !== cleared_q) begin
       errors++;
       if (errors <= 5)
-        $display("ERROR %0t x36 %h/%h x9 A %h/%h B %h/%h x4 %h/%h", $time, wide_out, wide_out_q,
-                 narrow_a, narrow_a_q, narrow_b, narrow_b_q, nibble_out, nibble_out_q);
+        $display("ERROR %0t x36 %h/%h x9 A %h/%h B %h/%h x4 %h/%h x18 %h/%h", $time, wide_out, wide_out_q,
+                 narrow_a, narrow_a_q, narrow_b, narrow_b_q, nibble_out, nibble_out_q, cleared_out, cleared_q);
     end
   end
 
