@@ -57,7 +57,7 @@ planted-bug table. Other targets:
 
 | target | what it does |
 |---|---|
-| `make full VARIANT=A` | full-size placement on four seeds with the LPF and the shell bound to `constraints/shell.place`, a path estimate of each placement, then router2 with timing-driven ripup (a route still running after 900 s is routed again without it), every clock with setup and hold, and the shell checked against its placement |
+| `make full VARIANT=A` | full-size placement on four seeds with the LPF and the shell bound to `constraints/shell.place`, a path estimate of each placement, then router2 with timing-driven ripup (a route still running after 3,600 s is routed again without it), every clock with setup and hold, and the shell checked against its placement |
 | `make release` | `make full` of A and B, then the shell of the two routed builds compared site by site |
 | `make long VARIANT=A` | full-length top-level run of A or B outside CI: every user with four fingers, soft symbols and a grid dump through a fill round and one refresh limit, with block counts, payload rate, framing and refresh checked; `VARIANT=sdram` fills the whole SDRAM twice, at 10 Msps and as fast as the controller writes |
 | `make shell-placement` | places the shell once around the core of A and rewrites `constraints/shell.place` |
@@ -76,19 +76,18 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from runs b19 and b18 of
-`runs/2026-12-24-full-b18.md` (7e01538 and ca2445f, without the finger bank,
-on the shell placement made at ca2445f, four seeds per variant, routed with
-timing-driven ripup) and runs b17 and b17t of `runs/2026-12-24-full-b17.md`
-(84de940), and, for the finger bank, from the pack at 007a88c and the probes
-of `runs/2026-12-23-bank-capacity.md` and `runs/2026-12-23-router-weights.md`.
+The full-size figures below come from run b21 of
+`runs/2026-12-24-full-b21.md` (9d5a3b0, RTL of 8e157c3, without the finger
+bank, on the shell placement made at ca2445f, four seeds per variant, routed
+with timing-driven ripup) and the earlier runs b17 to b19, and, for the
+finger bank, from the pack at 007a88c and the probes of
+`runs/2026-12-23-bank-capacity.md` and `runs/2026-12-23-router-weights.md`.
 The unit tables come from `make units` of A and B on the RTL of ca2445f,
-before the detector's and sequencer's last path fixes (7e01538). The
-full-length runs of A and B were made at 84de940, the four-state runs and
-the netlist smoke test at ca2445f. The top-level cases were run by `.ci/run`
-on a clean clone of 7e01538 (51 of 51 cases and 4 of 4 planted bugs in 18
-minutes 23 seconds, beside the b19 builds), and the commits after it change
-documents and run records only.
+before the last rounds of path fixes. The full-length runs of A and B were
+made at eb61c00, the four-state runs and the netlist smoke test at ca2445f.
+The top-level cases were run by `.ci/run` on a clean clone of 7e01538 (51 of
+51 cases and 4 of 4 planted bugs in 18 minutes 23 seconds), and all 51 again
+at eb61c00 by `tb/top/run_all.sh`.
 Rows that name another commit or run come from it.
 
 ### Met
@@ -97,19 +96,18 @@ Rows that name another commit or run come from it.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place` (`make full`, runs b7 to b19). Routed in
-  b19, A takes 46,856 LUT4 cells (56%, carry and distributed RAM included),
-  36,127 flip-flops (43%), 123 EBR and 96 multipliers, and B 46,581 LUT4
-  cells, 35,877 flip-flops, 124 EBR and 60 multipliers. These builds leave
+  bound to `constraints/shell.place` (`make full`, runs b7 to b21). Routed in
+  b21, A takes 46,784 LUT4 cells (56%, carry and distributed RAM included),
+  35,471 flip-flops (42%), 123 EBR and 96 multipliers, and B 46,166 LUT4
+  cells, 35,221 flip-flops, 124 EBR and 60 multipliers. These builds leave
   out the finger bank (see Open).
-- Every clock is met, with no hold violation, on seed 3 of A and seeds 1
-  and 4 of B in b19 (`clk_core` 120.09, 120.21 and 121.89 MHz against 120),
-  and on seeds 1 and 2 of A and seed 1 of B in b18 (122.04, 120.54 and
-  121.21 MHz). The routes use nextpnr's timing-driven ripup, which on the
-  placements of b17 raised `clk_core` from 91.37 to 108.79 MHz to 117.19 to
-  120.67 MHz (b17t). In b19 four more seeds came within 1.6 MHz of 120, and
-  A seed 1 was routed without the ripup because it did not end (see Known
-  issues).
+- Every clock is met, with no hold violation, on the committed seed and two
+  of the three others in both variants in the same run (b21): A seeds 1, 3
+  and 4 (`clk_core` 120.34, 122.88 and 120.22 MHz against 120) and B seeds
+  1, 2 and 3 (121.82, 123.70 and 125.38 MHz). The routed seed 1 of A and of
+  B have all 13,102 shell cells on the same sites. The routes use nextpnr's
+  timing-driven ripup, which on the placements of b17 raised `clk_core`
+  from 91.37 to 108.79 MHz to 117.19 to 120.67 MHz (b17t).
 - The core's carry chains are rewritten after synthesis so that nextpnr adds
   no feed-in or feed-out cell to them, which had cost four LUT cells on every
   one of about 1,700 chains. The rewrite is proven equivalent by SAT in every
@@ -121,16 +119,15 @@ Rows that name another commit or run come from it.
   (92%), and the builds without the bank from 64% to 58%
   (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7 to b19. `clk_sys` meets
-  125 MHz on every seed of b17t, b18 and b19 (125.60 to 159.16 MHz).
+  clock meet their goals on every routed seed of b7 to b21. `clk_sys` meets
+  125 MHz on every seed of b17t to b21 (125.60 to 159.16 MHz).
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
-- The release check passes: the routed seed 1 of A and of B in b18 and in
-  b19 have all 13,102 shell cells (global buffers included) on the same
-  sites, and every seed of b18 and b19 has the 13,094 cells of the shell
-  placement on their sites
-  (`flow/check_shell.py`), and the check fails on its planted fixtures
-  (`make shell-check-test`).
+- The release check passes: the routed seed 1 of A and of B in b18, b19
+  and b21 have all 13,102 shell cells (global buffers included) on the same
+  sites, and every seed of those runs has the 13,094 cells of the shell
+  placement on their sites (`flow/check_shell.py`), and the check fails on
+  its planted fixtures (`make shell-check-test`).
 - The search path and the finger bank run end to end at full width in the
   top-level testbench: LVDS pins driven bit by bit, receivers, alignment,
   chip filters, sample buffers, both engines (correlator with its EBR
@@ -212,13 +209,9 @@ Rows that name another commit or run come from it.
 
 ### Open
 
-- `clk_core` meets 120 MHz on three of the eight seeds of b19 (A seed 3, B
-  seeds 1 and 4) and three of b18 (A seeds 1 and 2, B seed 1), which meet
-  every clock. The other seeds of b19 reached 118.44 to 119.66 MHz, and
-  A seed 1, whose timing-driven route did not end, 101.31 MHz without it.
-  The release asks for the committed seed (seed 1, whose configuration
-  `make full` packs) and one of the three others in each variant: b19
-  meets it in B and not in A, b18 in A and not in B. The causes of each
+- `clk_core` misses 120 MHz on two of the eight seeds of b21: B seed 4 at
+  119.23 MHz and A seed 2 at 105.44 MHz, whose timing-driven route ended at
+  nextpnr's 1,500th iteration with 112 arcs still failing. The causes of each
   seed's worst path are in the run record.
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
@@ -275,10 +268,10 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz on some seeds | Met on A seed 3 and B seeds 1 and 4 of b19 (120.09, 120.21 and 121.89 MHz) and missed on the other five: A seeds 2 and 4 and B seeds 2 and 3 at 119.66, 119.47, 118.44 and 119.57 MHz, and A seed 1 at 101.31 MHz after its timing-driven route was cut. b18 met on A seeds 1 and 2 and B seed 1 (`runs/2026-12-24-full-b18.md`). Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16, with single nets of 8 to 10.5 ns that were detours, and seven rounds of register copies had each mended the named paths without closing the gap. The ripup took the same placements of b17 to 117.19 to 120.67 MHz. The worst paths of b19 are again in a different unit on each seed (the correlator's window select into its operand copies on two seeds of A, the core reset into the register bridge's enables, the allocator, the sequencer's code RAM write address, the report's slot select and the detector's peak list), each two or three LUTs or a short carry chain between registers with 5 to 7.6 ns of routing. None was changed after b19. |
-| Timing-driven routes that do not end | With `--tmg-ripup`, nextpnr 0.11.1's router2 keeps ripping up the arcs that fail their slack until none does, with no limit on iterations. Where the placement cannot meet a clock it never ends: four of the eight seeds of b18 ran 10 to 12 minutes and 470 to 620 iterations with no overuse left, and A seed 1 of b19 851 iterations. `flow/pnr.sh` cuts such a route after `RIPUP_SECONDS` (900 s) and routes the placement again without the option, so that seed's figures are those of plain router2, and the timing report notes it. The best route reached before the cut is lost. |
+| `clk_core` below 120 MHz on some seeds | b21 meets on A seeds 1, 3 and 4 and B seeds 1, 2 and 3 and misses on B seed 4 at 119.23 MHz and A seed 2 at 105.44 MHz, whose correlator operand path (window register through the u/v adder into an operand copy) no route could bring under 9.48 ns (`runs/2026-12-24-full-b21.md`). b19 met on three seeds of eight and b18 on three, each time on a different mix, so a seed's result still turns on where the placer puts a handful of two- and three-LUT paths. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16, with single nets of 8 to 10.5 ns that were detours, and seven rounds of register copies had each mended the named paths without closing the gap. The worst paths of b21 are the correlator's operand copies (A seeds 2 and 4), the allocator (A seed 3, B seed 1), the core reset into a sample buffer, the core registers' copy and read flags and the grid's drain, each a few LUTs or a short carry chain between registers with 6.4 to 8.1 ns of routing. |
+| Timing-driven routes that end at the iteration limit | With `--tmg-ripup`, nextpnr 0.11.1's router2 rips up the arcs that fail their slack until none does or until its 1,500th iteration, where it stops and finishes the route. Where the placement cannot meet a clock that takes 20 to 27 minutes: b21 A seed 2 ended at 1,633 s with 112 arcs failing, and the placement of b19 A seed 1 at 1,319 s and 116.80 MHz, where the route without the option had given 101.31 MHz. `flow/pnr.sh` cuts a route only after `RIPUP_SECONDS` (3,600 s) and then routes the placement again without the option, which no seed of b21 needed; b18 and b19 had been cut at 900 s, before the limit was known (`runs/2026-12-24-full-b21.md`). |
 | Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 44 cells of one unit driving another copy in the core of A at 007a88c (69 at ac2857d): the sample writer and round state (`writing`, `variant`, `prime_state`, `ahead`) of every finger unit into the others' sample holding registers, and engine 0's steering detector address into engine 1's detector copy. The first group is the bank's shared sample ready, an AND over the four units, and is by design. Each unit's `lms_offset` and `LMS_STEP` are now kept apart (9027fca, 64d89f9). The steering address was not changed, so `make synth` runs the check only without the bank. |
-| `clk_sys` met with little room on one seed | `clk_sys` met on every seed of b17t, b18 and b19, at 125.60 MHz on b18 A seed 4, routed without the ripup, and at 134.21 MHz or more in b19. The soft-symbol FIFO's read side now takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2, and the register bridge's address into its local result is the worst `clk_sys` path left. |
+| `clk_sys` met with little room on one seed | `clk_sys` met on every seed of b17t to b21, at 125.60 MHz on b18 A seed 4, routed without the ripup, at 134.21 MHz or more in b19 and at 129.65 MHz or more in b21. The soft-symbol FIFO's read side now takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2, and the register bridge's address into its local result is the worst `clk_sys` path left. |
 | `clk_sdram` reset at the pins | b13 B seed 2 missed at 96.54 MHz on the `clk_sdram` reset's way from the clock block to the `sdram_we_n` output register. The SDRAM pins now take their own copy of the reset's last stage (02b5d45), and `clk_sdram` met on every seed of b14 to b18 (108.73 to 128.55 MHz in b18). The copy sits where the shell placement put it, which no constraint holds near the pins. |
 | Finger bank not in a routed build | Five attempts have not routed it. The fifth, A with the bank at 7e01538 (70,163 LUT cells, 83%), placed legally and router2 with the timing-driven ripup stalled at 35,923 overused wires at iteration 7 and rose again (b20, `runs/2026-12-24-full-b18.md`). In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. A fifth round cut the correlator's write path, the finger unit's held symbol and the bank's own logic (`runs/2026-12-23-correlator-carriers.md`, `-finger-pair-bus.md`, `-bank-logic.md`): the whole design with the bank now packs at 70,031 LUT cells (83%) in A and 73,016 (87%) in B (`make synth pack FINGER_BANK=1` at 007a88c), against 74,816 and 76,945 at ac2857d, still some 11,000 cells above what routes. Router2's alternate weights did not route the two-unit probe at 75% either (fewest 1,959 overused wires, `runs/2026-12-23-router-weights.md`). `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 4,895 LUT4, 4,089 flip-flops, 15 EBR and 12 multipliers (B 5,491, 4,460, 19, 12) at 4d611b6, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The pair bus of this round took the held symbol out (322 LUT4 fewer a unit of A, `runs/2026-12-23-finger-pair-bus.md`). Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums takes about 1,860 LUT4 and four multipliers, its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). The adaptation was not restructured, because B's is 97% busy and each of its parts is near its smallest form at one product a cycle. |
