@@ -140,9 +140,7 @@ shell answers 0x0030 to 0x0037 itself and passes every other request on to
 shell none of the variant. The bridge loads each request into two sets of
 registers, and ``snapshot_regs`` decodes its own addresses from the kept copy
 (``shell_reg_*``), so that neither set has to reach both the core and the
-shell's block. Both sets load without the ``clk_core`` reset, which only
-their valid flags take, so the reset does not reach their enables.
-``core_regs`` holds a
+shell's block. ``core_regs`` holds a
 ``COMMIT`` open until both engines have acknowledged and both steering copies
 have ended, and it refuses shadow writes meanwhile. It sees each engine's
 ``steer_copy_busy`` and takes a copy as ended once it has seen the flag high
@@ -534,10 +532,11 @@ keep each one local to the lanes it serves:
   each lane pair, and the chip signs are forced to zero outside chips, so a
   lane that takes over another's sums never sees a carry in.
 * Each slot has four copies of ``u`` and ``v``, one for each group of four
-  banks. Banks 0 to 3, for example, take lanes 0 to 3 and 16 to 19. Every
-  copy selects its pair from the window with a parity register of its own,
-  because with one parity register Yosys merged the four copies' adders into
-  one and the far copies took the sums across the die.
+  banks. Banks 0 to 3, for example, take lanes 0 to 3 and 16 to 19. Each
+  two neighbouring copies select their pair from the window with a parity
+  register of their own, so a slot has two adders, because with one parity
+  register Yosys merged the four copies' adders into one and the far copies
+  took the sums across the die.
 
 The window holds the four samples that the two cycles of a word use, picked
 from the new word and the one before by the job's sample phase as the word is

@@ -237,12 +237,12 @@ module correlator
   // so a slot keeps one copy for each group of four banks: banks 0 to 3 feed
   // lanes 0 to 3 and 16 to 19, banks 12 to 15 only lanes 12 to 15. With two
   // copies a slot, one operand bit fed 16 lane adders spread over eight banks.
-  // The copies select their pair from the window with parity registers of
-  // their own, each kept. With one parity register, synthesis merged the four
-  // copies' adders into one, and the far copies took the sums across the die.
-  // Two parity registers (two adders a slot) cost a third of the LUTs.
+  // Each pair of neighbouring copies selects its pair from the window with a
+  // kept parity register of its own. With one parity register, synthesis
+  // merged the four copies' adders into one, and the far copies took the sums
+  // across the die. Four parity registers cost three times the LUTs.
   localparam int COPIES = 4;
-  localparam int PARITY_COPIES = 4;
+  localparam int PARITY_COPIES = 2;
 
   function automatic int operand_copy(int q);
     return (2 * q) % BANKS / (BANKS / COPIES);

@@ -31,7 +31,10 @@ in one place and carried to bank groups 44 columns apart. Each copy now
 selects its pair on a kept parity register of its own, so it keeps its own
 select and adders, and `shift`, which still enables the window, is kept
 apart from them. This costs about 960 LUT cells per correlator. With
-`PARITY_COPIES = 2` two neighbouring copies share one adder, for about 310.
+`PARITY_COPIES = 2` two neighbouring copies share one adder, for about 310,
+and that is the form kept, because the correlator is already over its row
+and the finger bank needs LUT cells. Alone it reached 195.62, 199.76 and
+187.16 MHz in A (table below, before it was chosen).
 
 ## Sequencer table RAMs (B seed 2)
 
@@ -86,8 +89,12 @@ the handshake alone. Their valid flags still take the reset, and
 `core_regs` and `snapshot_regs` read neither set without its flag. With
 the same enable the two sets were merged in synthesis (39 flip-flops fewer
 in `eth_unit`), so the request process is kept as the copy already was.
-This is a change of the shell, so its placement must be made again
-(`make shell-placement`) before the next full build.
+This is a change of the shell, so its placement would have to be made
+again (`make shell-placement`) before the next full build. The change was
+therefore not kept: run b21 met every clock on the committed shell
+placement in both variants (`runs/2026-12-24-full-b21.md`), and its A seed
+3, which had ended on this path in b19, met at 122.88 MHz. The path stays
+as it was.
 
 ## Assertions and planted faults
 
@@ -102,8 +109,7 @@ by hand, which was then removed:
 | the report's slot copy equals the entries at every slot word | delay copy rotated by one slot | `unit-detect` A | `slot copy out of step with the entries at slot 0` |
 | every offer copy equals `offer_value` at each judge | copy 2 loaded from `offer_value` | `unit-detect` A | `offer copy 2 holds 0, not 1777` |
 
-The bridge change has no check of its own, because no decision moved.
-`tb_bridge` and the top-level register and reset cases cover it.
+The bridge change had no check of its own, because no decision moved.
 
 ## Timing alone
 
@@ -167,7 +173,10 @@ at 48,985 LUT cells and 36,455 flip-flops (b19 46,856 and 36,127), B at
 `make ci` was not run in one go, but each of its targets was run on the
 final RTL, `make mutants` last (4 of 4 planted bugs caught). Full-size place
 and route was not run, so whether `clk_core` now meets is
-not known. The shell placement was not made again after the bridge change.
+not known. The tests above ran with the bridge change and with four parity
+registers. After the bridge change was dropped and two parity registers
+chosen, `correlator-A`, `correlator-B`, lint and the top-level cases were
+run again (see the run record of b22).
 The same shape remains in the allocator (`state` into the `active` and
 `slot_beam` enables, and the target select through the state) and in the
 report's issue logic (`taken` into the `slot` enable), which were left for
