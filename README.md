@@ -68,7 +68,7 @@ planted-bug table. Other targets:
 | `make stats` | detection statistics, 500 grids per variant, records in `runs/` |
 | `make model` | Murphi model of the register replay protocol (outside CI) |
 | `make four-state` | a short four-state run of the whole design in Icarus, from a Yosys elaboration of the RTL, failing on any unknown pin or core strobe after reset (outside CI, about 4.5 minutes a variant) |
-| `make netlist-smoke VARIANT=A` | the stitched netlist of the whole design under the top-level cases `tb_link` and `tb_basic` in Verilator (`netlist-smoke-plant` must fail on a broken LUT in `tb_link`) |
+| `make netlist-smoke VARIANT=A` | the stitched netlist of the whole design under the top-level cases `tb_link` and `tb_basic` in Verilator (`netlist-smoke-plant` must fail on a broken LUT in `tb_link`); with `FINGER_BANK=1 SMOKE_CASES=tests/cases/tb_soft_users.json` the netlist with the finger bank under its soft-symbol case |
 | `make coverage` | line coverage of the RTL by every CI case of both variants, merged, against the 90% floor (about an hour) |
 
 `build/` holds every generated file. Stages are redone when the content of
@@ -180,7 +180,12 @@ Rows that name another commit or run come from it.
   search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
   equal the model (`make netlist-smoke` at ca2445f). It fails `tb_link`
   with one LUT of the transmitter's CRC inverted (`make
-  netlist-smoke-plant` at ca2445f). Line coverage of the RTL by the
+  netlist-smoke-plant` at ca2445f). The netlist of A with the finger bank
+  (RTL of 9d5a3b0) passes `tb_soft_users`, in which fingers are assigned,
+  moved and released, with its 272 soft-symbol blocks, 20 peak reports and
+  594 frames equal to the model (`make netlist-smoke VARIANT=A
+  FINGER_BANK=1 SMOKE_CASES=tests/cases/tb_soft_users.json`, 20 minutes of
+  simulation). Line coverage of the RTL by the
   51 CI case runs is 97.14% against the 90% floor (`make coverage` at
   42bdbb1; 96.67% at 5170bdd, `runs/2026-12-23-release-checks.md`).
 - The simulation checks of the rework hold in every run: no despread-store
@@ -280,7 +285,7 @@ Rows that name another commit or run come from it.
 | Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
 | Bank record links in B alone | `make units VARIANT=B` timed `finger_links` at 156.81 MHz in `clk_finger` on one seed of four, against the single target of 160 MHz that `make ooc` sets for every clock of a unit. The links' own goal in `clk_finger` is 107 MHz, so the row counts three of four seeds met where the clock's own goal is met on all four. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
-| Netlist smoke test without the bank or the snapshot | `make netlist-smoke` runs `tb_link` and `tb_basic`, so the engines, detector and Ethernet run on the netlist, but the snapshot is idle and the netlist is `make synth`'s, without the finger bank. Its shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
+| Netlist smoke test without the snapshot, and the bank's in A only | `make netlist-smoke` runs `tb_link` and `tb_basic` on `make synth`'s netlist, without the finger bank, so the engines, detector and Ethernet run on the netlist, but the snapshot is idle. The bank's netlist was run in A only, under `tb_soft_users`; B's was not run. Its first run stopped on the block RAM model, which did not model the port B output reset that Yosys gives the pilot sums, and then at the 2 ms watchdog that netlist runs take by default, before the case's commit; the model now has that reset, and the case sets its own watchdog. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.14% (at 42bdbb1), and five modules are under 90%: `snapshot_regs` 66.7%, `reg_bridge` 72.7%, `core_regs` 77.0%, `async_fifo` 89.5% and `sys_regs` 89.7%. |
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,411 LUT4 and 3,665 flip-flops in A (3,972 and 3,935 in B) against 3,300 and 3,000 (`make units` on the RTL of ca2445f). The flip-flops rose by about 140 with this round's register copies for the bridge request and the soft-symbol take. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
