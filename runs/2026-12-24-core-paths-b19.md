@@ -181,3 +181,16 @@ The same shape remains in the allocator (`state` into the `active` and
 `slot_beam` enables, and the target select through the state) and in the
 report's issue logic (`taken` into the `slot` enable), which were left for
 the full build to rank.
+
+## Not kept
+
+Run b22 (`runs/2026-12-24-full-b21.md`) built these fixes, without the
+bridge change and with two parity registers. A met every clock on seeds 1, 3
+and 4, but B missed `clk_core` on its committed seed 1 at 118.91 MHz (and
+on seed 3 at 118.99), on the allocator's `state` through five LUTs into the
+`active` enables, the shape left in the allocator above. b21, on the RTL
+before this round, had met the release's rule in both variants, so the
+round was reverted and the release stays on b21's RTL. The fixes are in the
+history, each with its assertion, for the round that also mends the
+allocator's `active` and `slot_beam` enables.
+

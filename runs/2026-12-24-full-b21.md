@@ -1,4 +1,4 @@
-# Run b21: both variants meet every clock on seed 1 and two other seeds
+# Runs b21 and b22: both variants meet every clock on seed 1 and two other seeds
 
 b21 builds 9d5a3b0 (RTL of 8e157c3), without the finger bank, on the shell
 placement of 4ed60ec. Against b19 it has two changes, both made after the
@@ -79,6 +79,39 @@ The correlator's operand path (A 2 and A 4) and the allocator (A 3, B 1)
 were already among the worst paths of b19. A 2 is the one placement of b21
 that no route could mend: its ripup ended at iteration 1,500 with 112
 failing arcs. These paths were not changed before this run.
+
+## Run b22: the b19 path round on top (e7b0d60), not kept
+
+b22 built e7b0d60, which adds the round of `runs/2026-12-24-core-paths-b19.md`
+to b21's RTL: the sequencer's delayed table writes, the allocator's pair
+select without the state decode, the report's slot copy, the detector's
+offer copies and two operand parity registers per correlator slot, without
+the bridge change, which would have moved the shell. A packs at 47,631 LUT
+cells (46,784 in b21), B at 47,296 (46,166).
+
+| variant | seed | `clk_core` (120) | `clk_sys` (125) | `clk_sdram` (100) | `clk_finger` (80) | LVDS 0 / 1 (120) | `rgmii_rxc` (125) |
+|---|---|---|---|---|---|---|---|
+| A | 1 | 121.76 | 153.28 | 124.25 | 175.44 | 137.63 / 166.86 | 161.47 |
+| A | 2 | still in its timing ripup at iteration 816 (5 arcs failing) when the round was reverted | | | | | |
+| A | 3 | 123.06 | 143.66 | 121.70 | 164.18 | 144.61 / 174.79 | 160.44 |
+| A | 4 | 126.65 | 153.87 | 125.27 | 153.19 | 148.17 / 174.19 | 137.46 |
+| B | 1 | 118.91 | 147.25 | 125.99 | 175.50 | 144.09 / 176.58 | 159.41 |
+| B | 2 | 126.21 | 150.81 | 123.84 | 166.50 | 148.50 / 170.65 | 157.80 |
+| B | 3 | 118.99 | 150.69 | 117.61 | 174.19 | 145.41 / 162.73 | 149.99 |
+| B | 4 | 122.19 | 145.54 | 105.65 | 152.70 | 151.58 / 173.79 | 164.12 |
+
+No seed printed a hold violation. A meets the release's rule, but B misses
+`clk_core` on its committed seed, on the allocator's `state` through five
+LUTs (the abort, start and table-valid terms) into the `active` flags,
+8.41 ns with 7.10 ns of routing. B seed 2 and A seed 3 end in the same
+allocator, B seed 3 on the engine's `correlator_start` into the
+correlator's `code_go`, A seed 1 on the detector's reset copy into the peak
+list's enables and B seed 4 on the snapshot's word select into its capture
+FIFO. None of the round's mended paths appears. Because b21 had met the rule
+in both variants on the RTL before the round, the round was reverted, and
+the release figures stay those of b21 (RTL of 8e157c3). The next round has
+to take the allocator's `active`, `slot_beam` and `delay` updates out of the
+state decode before these fixes come back.
 
 Not run on b21: the four-state run, the netlist smoke test and `make units`,
 which were last run on earlier RTL (see the README).
