@@ -84,7 +84,10 @@ finger bank, from the pack at 007a88c and the probes of
 `runs/2026-12-23-bank-capacity.md` and `runs/2026-12-23-router-weights.md`.
 The unit tables come from `make units` of A and B on the RTL of ca2445f,
 before the last rounds of path fixes. The full-length runs of A and B were
-made at eb61c00, the four-state runs and the netlist smoke test at ca2445f.
+made at eb61c00, and the four-state runs and the netlist smoke test (`tb_link`
+and `tb_basic`, A and B) passed on the release RTL (8e157c3). Run b22 of the
+same record built a further round of path fixes, which missed on B's
+committed seed and was reverted, so HEAD's RTL is b21's.
 The top-level cases were run by `.ci/run` on a clean clone of 7e01538 (51 of
 51 cases and 4 of 4 planted bugs in 18 minutes 23 seconds), and all 51 again
 at eb61c00 by `tb/top/run_all.sh`.
@@ -173,12 +176,12 @@ Rows that name another commit or run come from it.
   7.50 us and every word read back correct (`make long VARIANT=sdram`, at
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
-  unknown pin or core strobe after reset (`make four-state`, last at
-  ca2445f), and the check fails on a planted unknown. The synthesized
+  unknown pin or core strobe after reset (`make four-state`, last on the
+  RTL of 8e157c3), and the check fails on a planted unknown. The synthesized
   netlist of each variant, with its carry chains rewritten as for nextpnr,
   passes the top-level cases `tb_link` and `tb_basic`, in which both engines
   search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
-  equal the model (`make netlist-smoke` at ca2445f). It fails `tb_link`
+  equal the model (`make netlist-smoke` on the RTL of 8e157c3). It fails `tb_link`
   with one LUT of the transmitter's CRC inverted (`make
   netlist-smoke-plant` at ca2445f). The netlist of A with the finger bank
   (RTL of 9d5a3b0) passes `tb_soft_users`, in which fingers are assigned,
