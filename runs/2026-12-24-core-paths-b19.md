@@ -193,4 +193,3 @@ before this round, had met the release's rule in both variants, so the
 round was reverted and the release stays on b21's RTL. The fixes are in the
 history, each with its assertion, for the round that also mends the
 allocator's `active` and `slot_beam` enables.
-

@@ -92,7 +92,7 @@ cells (46,784 in b21), B at 47,296 (46,166).
 | variant | seed | `clk_core` (120) | `clk_sys` (125) | `clk_sdram` (100) | `clk_finger` (80) | LVDS 0 / 1 (120) | `rgmii_rxc` (125) |
 |---|---|---|---|---|---|---|---|
 | A | 1 | 121.76 | 153.28 | 124.25 | 175.44 | 137.63 / 166.86 | 161.47 |
-| A | 2 | still in its timing ripup at iteration 816 (5 arcs failing) when the round was reverted | | | | | |
+| A | 2 | 118.19 | 159.34 | 126.15 | 159.95 | 162.18 / 175.93 | 161.71 |
 | A | 3 | 123.06 | 143.66 | 121.70 | 164.18 | 144.61 / 174.79 | 160.44 |
 | A | 4 | 126.65 | 153.87 | 125.27 | 153.19 | 148.17 / 174.19 | 137.46 |
 | B | 1 | 118.91 | 147.25 | 125.99 | 175.50 | 144.09 / 176.58 | 159.41 |
@@ -100,7 +100,9 @@ cells (46,784 in b21), B at 47,296 (46,166).
 | B | 3 | 118.99 | 150.69 | 117.61 | 174.19 | 145.41 / 162.73 | 149.99 |
 | B | 4 | 122.19 | 145.54 | 105.65 | 152.70 | 151.58 / 173.79 | 164.12 |
 
-No seed printed a hold violation. A meets the release's rule, but B misses
+A seed 2's ripup ended at iteration 1,500 after 1,253 s, and it finished
+after the round had been reverted. No seed printed a hold violation. A meets
+the release's rule, but B misses
 `clk_core` on its committed seed, on the allocator's `state` through five
 LUTs (the abort, start and table-valid terms) into the `active` flags,
 8.41 ns with 7.10 ns of routing. B seed 2 and A seed 3 end in the same
@@ -113,5 +115,6 @@ the release figures stay those of b21 (RTL of 8e157c3). The next round has
 to take the allocator's `active`, `slot_beam` and `delay` updates out of the
 state decode before these fixes come back.
 
-Not run on b21: the four-state run, the netlist smoke test and `make units`,
-which were last run on earlier RTL (see the README).
+On b21's RTL (8e157c3) `make four-state` and `make netlist-smoke` (`tb_link`
+and `tb_basic`) passed in A and B after b22 was reverted. `make units` was
+not run on it.
