@@ -281,6 +281,8 @@ def main():
     (folder / "case.json").write_text(json.dumps(case))
 
     wall = case.get("wall_seconds", 1200)
+    if args.netlist:
+        wall = case.get("netlist_wall_seconds", wall)
     try:
         extra = [f"+verilator+coverage+file+{folder / 'coverage.dat'}"] if args.coverage else []
         run = subprocess.run([str(binary), *plusargs(case, folder, stimulus, script), *extra],
