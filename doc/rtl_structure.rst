@@ -442,10 +442,15 @@ taken in the second cycle.
 The sequencer keeps its users' codes and offsets in two banks of distributed
 RAM, a live and a shadow bank, and the active flags in registers. The
 write-through from ``core_regs`` is registered once on arrival and written to
-the shadow bank. When a commit is taken the banks swap in one cycle, together
-with the active flags and the scalars, and the next ``NU`` cycles copy the new
-live bank into the new shadow bank, so that later writes start from the table
-in use. No write-through can arrive during that copy, because ``core_regs``
+the shadow bank a cycle later, from write registers in front of each RAM, so
+that the choice between it and the copy below does not drive the write
+address of every RAM slice. When a commit is taken the banks swap in one
+cycle, together with the active flags and the scalars, and the next ``NU``
+cycles copy the new live bank into the new shadow bank, so that later writes
+start from the table in use. Both writers only write the shadow bank, and a
+swap comes at least two cycles after a write-through, so the delayed write is
+never seen by a read, and a simulation check stops the run if one lands in
+the live bank. No write-through can arrive during that copy, because ``core_regs``
 refuses table writes from the commit request to its answer, and the answer
 comes after the steering copy of at least 128 cycles. A simulation check stops
 the run if one does. The candidate's code and offset are read from the live
@@ -526,10 +531,12 @@ keep each one local to the lanes it serves:
   ``summing``, which drive the accumulators' mode without an inverter for
   each lane pair, and the chip signs are forced to zero outside chips, so a
   lane that takes over another's sums never sees a carry in.
-* Each slot has four registered copies of ``u`` and ``v``, one for each
-  group of four banks. Banks 0 to 3, for example, take lanes 0 to 3 and 16
-  to 19. Yosys merges the copies' pair selects and adders into one, so the
-  sums of a slot are formed in one place.
+* Each slot has four copies of ``u`` and ``v``, one for each group of four
+  banks. Banks 0 to 3, for example, take lanes 0 to 3 and 16 to 19. Each
+  two neighbouring copies select their pair from the window with a parity
+  register of their own, so a slot has two adders, because with one parity
+  register Yosys merged the four copies' adders into one and the far copies
+  took the sums across the die.
 
 The window holds the four samples that the two cycles of a word use, picked
 from the new word and the one before by the job's sample phase as the word is
@@ -844,8 +851,10 @@ happens in B. The registered result then moves the entries in the second
 stage. For example, with entries 9, 7 and 4 and candidates 8 then 5, the 8
 is placed second while the 5 is compared. The 5 is then judged against the
 third entry as it will be (the 7, moved down) and not the 4 that the
-register still holds there, so it goes fourth. After the pass the list shifts down eight times, worst entry
-first, into an eight-entry distributed RAM, from which the allocator takes
+register still holds there, so it goes fourth. The offered value is held in
+three kept copies, one for the candidate with entries 0 and 1, one for entries
+2 to 4 and one for 5 to 7, so that each copy sits by its carry chains. After
+the pass the list shifts down eight times, worst entry first, into an eight-entry distributed RAM, from which the allocator takes
 its four targets and the report its peak words. The shift moves every entry
 whatever its value and fills the list with free entries for the next grid.
 
@@ -930,7 +939,9 @@ threshold, peak list, slots) take their own fields or zero, and their OR is
 written to a four-word queue in distributed RAM, which feeds the slice
 ``report_stage``. The source of the next word follows from the current source
 and the peak count, so neither the word counter nor a comparison on it sits in
-front of the source register. A word is issued only while the queue has room for it, so
+front of the source register. The slot group selects from a copy of the
+allocator's slot entries registered beside it, which is never stale because
+the entries are held from ``start`` and the first slot word is word 23. A word is issued only while the queue has room for it, so
 back-pressure never reaches the group registers, and ``busy`` falls when the
 last word is issued. A flag per user in flip-flops, cleared by ``rst`` only, tells
 whether the user's grid count in the table is valid. ``dump_tx`` takes the page after the scan and sends 32 payloads

@@ -375,15 +375,29 @@ module engine_seq
   // A write-through and the copy never meet, because the register block
   // refuses table writes from the commit request to its answer, and the copy
   // ends NU cycles after the swap, long before the answer.
+  // Each RAM takes its write from registers a cycle later, because the choice
+  // between the write-through and the copy drove the write address of every
+  // RAM slice. Both only write the shadow bank, and a swap comes at least two
+  // cycles after a write-through, so no read sees the delay.
+  logic                 code_write, offset_write;
+  logic [USER_BITS:0]   code_address, offset_address;
+  logic [23:0]          code_data;
+  logic [16:0]          offset_data;
+
   always_ff @(posedge clk) begin
-    if (table_write && table_field == 2'd1)
-      code_ram[{!live_bank, table_user}] <= table_data;
-    else if (copy_running)
-      code_ram[{!live_bank, copy_user}] <= code_ram[{live_bank, copy_user}];
-    if (table_write && table_field == 2'd2)
-      offset_ram[{!live_bank, table_user}] <= table_data[16:0];
-    else if (copy_running)
-      offset_ram[{!live_bank, copy_user}] <= offset_ram[{live_bank, copy_user}];
+    code_write <= table_write && table_field == 2'd1 || copy_running;
+    code_address <= {!live_bank, table_write && table_field == 2'd1 ? table_user : copy_user};
+    code_data <= table_write && table_field == 2'd1 ? table_data : code_ram[{live_bank, copy_user}];
+    offset_write <= table_write && table_field == 2'd2 || copy_running;
+    offset_address <= {!live_bank, table_write && table_field == 2'd2 ? table_user : copy_user};
+    offset_data <= table_write && table_field == 2'd2 ? table_data[16:0] : offset_ram[{live_bank, copy_user}];
+  end
+
+  always_ff @(posedge clk) begin
+    if (code_write)
+      code_ram[code_address] <= code_data;
+    if (offset_write)
+      offset_ram[offset_address] <= offset_data;
   end
 
   always_ff @(posedge clk)
@@ -700,6 +714,9 @@ module engine_seq
       $error("engine_seq: bank swap %b and live load %b out of step", swap_banks, load_live);
     if (!rst && table_write && copy_running)
       $error("engine_seq: user table write during the copy after a commit");
+    if (code_write && code_address[USER_BITS] == live_bank ||
+        offset_write && offset_address[USER_BITS] == live_bank)
+      $error("engine_seq: delayed table RAM write into the live bank %b", live_bank);
     if (!rst && search == SEARCH_SCAN && candidate_found != |(live_active & candidate_hot))
       $error("engine_seq: scan lookahead out of step for candidate %0d", candidate);
     if (!rst && take_candidate != (search == SEARCH_SCAN && candidate_found))

@@ -101,6 +101,9 @@ module finger_alloc
   // never drives the slot enables directly. Only the current target and slot
   // change when a pair acts, and a kept slot takes no further target, so the
   // copies are never stale when used.
+  // The slot of the next pair leaves the state out. Judged is only set in
+  // KEEP, and the one cycle outside KEEP whose pair is used is MATCH, where
+  // the slot is already 0, so the state decode stays off the delay select.
   logic [1:0]  slot_next, target_next;
   logic [9:0]  pair_delay;
   logic [10:0] gap;
@@ -109,8 +112,7 @@ module finger_alloc
   assign target_next = state == PLACE || state == KEEP && judged ? target + 2'd1
                      : state == KEEP ? target : 2'd0;
   assign target_read = target_next;
-  assign slot_next = state == KEEP && judged && target == 2'd3 ? slot + 2'd1
-                   : state == KEEP ? slot : 2'd0;
+  assign slot_next = judged && target == 2'd3 ? slot + 2'd1 : slot;
 
   always_ff @(posedge clk) begin
     target_delay <= target_read_delay;
@@ -295,6 +297,16 @@ module finger_alloc
   end
 
 `ifndef SYNTHESIS
+  logic [1:0] slot_then;
+
+  always_comb
+    slot_then = state == KEEP && judged && target == 2'd3 ? slot + 2'd1
+              : state == KEEP ? slot : 2'd0;
+
+  always @(posedge clk)
+    if (!rst && (state == MATCH || state == KEEP) && slot_next != slot_then)
+      $error("finger_alloc: pair slot %0d, but the state gives slot %0d", slot_next, slot_then);
+
   always @(posedge clk)
     if (!rst && (start || busy) && index != user[USER_BITS-1:0])
       $error("finger_alloc: user index copy %0d behind user %0d", index, user);

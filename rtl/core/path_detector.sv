@@ -448,6 +448,30 @@ module path_detector
     end
   end
 
+  // The offered value has a kept copy for each group of three comparisons
+  // (the candidate and entries 0 and 1, then 2 to 4 and 5 to 7), so that each
+  // copy is placed by its carry chains. One register had reached nine
+  // 32-bit chains spread over the list.
+  localparam int OFFER_COPIES = 3;
+  logic [OFFER_COPIES-1:0][31:0] offer_copy;
+
+  function automatic int offer_group(int i);
+    return (i + 1) / OFFER_COPIES;
+  endfunction
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (state != LIMIT && stream_valid)
+      for (int g = 0; g < OFFER_COPIES; g++)
+        offer_copy[g] <= stream_word[lane_next][31:0];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int g = 0; g < OFFER_COPIES; g++)
+      if (!rst && judge && offer_copy[g] != offer_value)
+        $error("path_detector: offer copy %0d holds %0d, not %0d", g, offer_copy[g], offer_value);
+`endif
+
   // Sorted list of the best candidates, in two stages. A candidate is compared
   // with the list as the insertion before it leaves it, and is inserted a cycle
   // later, so one candidate can follow another in every cycle. Candidates come
@@ -462,9 +486,9 @@ module path_detector
   assign unloading = state == DRAIN || state == UNLOAD;
 
   always_comb begin
-    beats_candidate = candidate.value < offer_value;
+    beats_candidate = candidate.value < offer_copy[0];
     for (int i = 0; i < MAX_PEAKS; i++)
-      beats[i] = peaks[i].value < offer_value;
+      beats[i] = peaks[i].value < offer_copy[offer_group(i)];
     for (int i = 0; i < MAX_PEAKS; i++)
       if (!above[i])
         after[i] = beats[i];

@@ -133,6 +133,20 @@ module report_tx
 
   assign peak_index = peak;
 
+  // The slot entries are copied beside the slot select, because the slot
+  // reached the allocator's registers across the detector and came back. The
+  // entries are held from start, and the first slot word is issued 23 words
+  // after it, so the copy is never stale when read.
+  finger_action_t [3:0] action_copy;
+  logic [3:0][9:0]      delay_copy;
+  logic [3:0][3:0]      beam_copy;
+
+  always_ff @(posedge clk) begin
+    action_copy <= slot_action;
+    delay_copy <= slot_delay;
+    beam_copy <= slot_beam;
+  end
+
   // group selects
   // only the effect time of an unused slot is masked
   logic        stage_valid, stage_last;
@@ -165,8 +179,8 @@ module report_tx
     endcase
 
     case (source)
-      SLOT:       slot_word <= {6'd0, slot_action[slot], 4'd0, slot_beam[slot], 6'd0, slot_delay[slot]};
-      EFFECT:     slot_word <= slot_action[slot] == FINGER_NONE ? 32'd0 : effect_time;
+      SLOT:       slot_word <= {6'd0, action_copy[slot], 4'd0, beam_copy[slot], 6'd0, delay_copy[slot]};
+      EFFECT:     slot_word <= action_copy[slot] == FINGER_NONE ? 32'd0 : effect_time;
       default:    slot_word <= '0;
     endcase
   end
@@ -222,6 +236,9 @@ module report_tx
       $error("report_tx: staged word %08h differs from the flat select %08h", stage_word, flat_held);
     if (!rst && stage_valid && written == {~taken[2], taken[1:0]})
       $error("report_tx: word written over one not yet taken");
+    if (!rst && issue && (source == SLOT || source == EFFECT) &&
+        {action_copy, delay_copy, beam_copy} != {slot_action, slot_delay, slot_beam})
+      $error("report_tx: slot copy out of step with the entries at slot %0d", slot);
   end
 `endif
 
