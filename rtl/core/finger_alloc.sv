@@ -56,7 +56,11 @@ module finger_alloc
 
   typedef enum logic [3:0] {IDLE, LOAD, MATCH, KEEP, VACANT, PLACE, STORE, NEXT, SEND} state_t;
 
-  state_t state;
+  state_t state, state_next;
+
+  // LOAD, KEEP and PLACE are also kept as flags registered from the next
+  // state, so that the slot enables take no decode of the state.
+  logic loading, keeping, placing;
 
   // A finger reset clears every user's valid bit at once, and a user whose
   // bit is clear reads as four free slots.
@@ -109,8 +113,8 @@ module finger_alloc
   logic [10:0] gap;
   logic        target_free, slot_live, slot_kept, judged, keep;
 
-  assign target_next = state == PLACE || state == KEEP && judged ? target + 2'd1
-                     : state == KEEP ? target : 2'd0;
+  assign target_next = placing || keeping && judged ? target + 2'd1
+                     : keeping ? target : 2'd0;
   assign target_read = target_next;
   assign slot_next = judged && target == 2'd3 ? slot + 2'd1 : slot;
 
@@ -131,9 +135,9 @@ module finger_alloc
   assign target_open = target_free;
 
   always_ff @(posedge clk) begin
-    judged <= state == KEEP && !judged;
-    keep <= state == KEEP && !judged && slot_live && !slot_kept && target_open && near;
-    if (state != KEEP)
+    judged <= keeping && !judged;
+    keep <= keeping && !judged && slot_live && !slot_kept && target_open && near;
+    if (!keeping)
       slot_kept <= 1'b0;
     else if (judged)
       slot_kept <= target != 2'd3 && (slot_kept || keep);
@@ -149,6 +153,28 @@ module finger_alloc
   function automatic logic [3:0] lowest(logic [3:0] flags);
     return flags & (~flags + 4'd1);
   endfunction
+
+  // The outcome of a pair is also registered per slot in its first cycle,
+  // with whether a kept target moves the finger, so that the second cycle
+  // loads the slot from flip-flops. The slot, the target and the slot's live
+  // and kept flags do not change between the two cycles. The strobes are
+  // cleared under reset, because the allocator is idle in the cycle after.
+  logic [3:0] kept, released, placed;
+  logic       shifted;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      kept[s] <= !rst && keeping && !judged && slot == 2'(s)
+                 && slot_live && !slot_kept && target_open && near;
+      released[s] <= !rst && keeping && !judged && slot == 2'(s) && target == 2'd3
+                     && slot_live && !slot_kept && !(target_open && near);
+    end
+    shifted <= !same;
+  end
+
+  always_comb
+    for (int s = 0; s < 4; s++)
+      placed[s] = placing && target_open && free_slot[s];
 
   assign slot_delay = delay;
   assign busy = state != IDLE;
@@ -176,15 +202,95 @@ module finger_alloc
     record.effect_time = effect_time;
   end
 
+  // Each active slot, in slot order, tries the targets best first in KEEP and
+  // is released after its last target if none was near. Free slots then take
+  // the remaining targets in PLACE.
+  always_comb begin
+    state_next = state;
+    if (rst)
+      state_next = IDLE;
+    else
+      case (state)
+        IDLE:
+          if (start)
+            state_next = LOAD;
+        LOAD:
+          state_next = MATCH;
+        MATCH:
+          state_next = KEEP;
+        KEEP:
+          if (judged && target == 2'd3 && slot == 2'd3)
+            state_next = VACANT;
+        VACANT:
+          state_next = PLACE;
+        PLACE:
+          if (target == 2'd3)
+            state_next = STORE;
+        STORE:
+          state_next = NEXT;
+        NEXT:
+          if (aborted || finger_reset || !record_sent && slot == 2'd3)
+            state_next = IDLE;
+          else if (record_sent)
+            state_next = SEND;
+        SEND:
+          if (finger_reset || record_ready && slot == 2'd3)
+            state_next = IDLE;
+          else if (record_ready)
+            state_next = NEXT;
+        default:
+          state_next = IDLE;
+      endcase
+  end
+
   always_ff @(posedge clk) begin
-    decided <= 1'b0;
+    state <= state_next;
+    loading <= state_next == LOAD;
+    keeping <= state_next == KEEP;
+    placing <= state_next == PLACE;
+  end
+
+  // slot entries
+  always_ff @(posedge clk)
     if (rst) begin
-      state <= IDLE;
-      record_valid <= 1'b0;
-      aborted <= 1'b0;
       slot_action <= '{default: FINGER_NONE};
       slot_beam <= '0;
       delay <= '0;
+    end else
+      for (int s = 0; s < 4; s++)
+        if (loading) begin
+          delay[s] <= table_read_valid && stored_slots[s][10] ? stored_slots[s][9:0] : 10'd0;
+          slot_action[s] <= FINGER_NONE;
+          slot_beam[s] <= '0;
+        end else if (kept[s] || placed[s]) begin
+          delay[s] <= target_delay;
+          slot_action[s] <= kept[s] ? FINGER_KEPT : FINGER_ASSIGNED;
+          slot_beam[s] <= target_beam;
+        end else if (released[s]) begin
+          slot_action[s] <= FINGER_RELEASED;
+        end
+
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int s = 0; s < 4; s++)
+        if (loading) begin
+          active[s] <= table_read_valid && stored_slots[s][10];
+          moved[s] <= 1'b0;
+        end else begin
+          if (placed[s])
+            active[s] <= 1'b1;
+          else if (released[s])
+            active[s] <= 1'b0;
+          if (kept[s])
+            moved[s] <= shifted;
+        end
+
+  // targets, slot and records
+  always_ff @(posedge clk) begin
+    decided <= 1'b0;
+    if (rst) begin
+      record_valid <= 1'b0;
+      aborted <= 1'b0;
       slot <= '0;
       target <= '0;
     end else begin
@@ -193,93 +299,50 @@ module finger_alloc
 
       case (state)
         IDLE:
-          if (start) begin
+          if (start)
             aborted <= finger_reset;
-            state <= LOAD;
-          end
 
+        // targets beyond the count start out claimed
         LOAD: begin
-          for (int s = 0; s < 4; s++) begin
-            active[s] <= table_read_valid && stored_slots[s][10];
-            delay[s] <= table_read_valid && stored_slots[s][10] ? stored_slots[s][9:0] : 10'd0;
-          end
-          slot_action <= '{default: FINGER_NONE};
-          slot_beam <= '0;
-          // targets beyond the count start out claimed
           for (int t = 0; t < 4; t++)
             claimed[t] <= 3'(t) >= target_count;
-          moved <= '0;
           slot <= 2'd0;
           target <= 2'd0;
-          state <= MATCH;
         end
 
-        MATCH:
-          state <= KEEP;
-
-        // Each active slot, in slot order, tries the targets best first and
-        // is released after its last target if none was near.
         KEEP:
           if (judged) begin
-            if (keep) begin
+            if (keep)
               claimed[target] <= 1'b1;
-              delay[slot] <= target_delay;
-              slot_action[slot] <= FINGER_KEPT;
-              moved[slot] <= !same;
-              slot_beam[slot] <= target_beam;
-            end else if (target == 2'd3 && slot_live && !slot_kept) begin
-              active[slot] <= 1'b0;
-              slot_action[slot] <= FINGER_RELEASED;
-            end
             target <= target + 2'd1;
-            if (target == 2'd3) begin
+            if (target == 2'd3)
               slot <= slot + 2'd1;
-              if (slot == 2'd3)
-                state <= VACANT;
-            end
           end
 
-        VACANT: begin
+        VACANT:
           free_slot <= lowest(~active);
-          state <= PLACE;
-        end
 
-        // new fingers, best target first
         PLACE: begin
           if (target_open && free_slot != 4'd0) begin
             claimed[target] <= 1'b1;
             free_slot <= lowest(~active & ~free_slot);
           end
-          for (int s = 0; s < 4; s++)
-            if (target_open && free_slot[s]) begin
-              active[s] <= 1'b1;
-              delay[s] <= target_delay;
-              slot_action[s] <= FINGER_ASSIGNED;
-              slot_beam[s] <= target_beam;
-            end
           target <= target + 2'd1;
-          if (target == 2'd3)
-            state <= STORE;
         end
 
         STORE: begin
           decided <= 1'b1;
           slot <= 2'd0;
-          state <= NEXT;
         end
 
         // Records go in slot order. The weight read address follows the slot,
         // so a record is offered one cycle after its slot is reached.
         NEXT:
-          if (aborted || finger_reset) begin
-            state <= IDLE;
-          end else if (record_sent) begin
-            record_valid <= 1'b1;
-            state <= SEND;
-          end else begin
-            slot <= slot + 2'd1;
-            if (slot == 2'd3)
-              state <= IDLE;
+          if (!aborted && !finger_reset) begin
+            if (record_sent)
+              record_valid <= 1'b1;
+            else
+              slot <= slot + 2'd1;
           end
 
         // a finger reset drops the record, since the bank behind it is empty
@@ -287,11 +350,9 @@ module finger_alloc
           if (finger_reset || record_ready) begin
             record_valid <= 1'b0;
             slot <= slot + 2'd1;
-            state <= finger_reset || slot == 2'd3 ? IDLE : NEXT;
           end
 
-        default:
-          state <= IDLE;
+        default: ;
       endcase
     end
   end
@@ -306,6 +367,31 @@ module finger_alloc
   always @(posedge clk)
     if (!rst && (state == MATCH || state == KEEP) && slot_next != slot_then)
       $error("finger_alloc: pair slot %0d, but the state gives slot %0d", slot_next, slot_then);
+
+  // The flags and the pair strobes must equal the decode of the state in the
+  // cycle they act, which they replace.
+  logic [3:0] kept_then, released_then;
+
+  always_comb begin
+    kept_then = '0;
+    released_then = '0;
+    if (state == KEEP && judged && keep)
+      kept_then[slot] = 1'b1;
+    if (state == KEEP && judged && !keep && target == 2'd3 && slot_live && !slot_kept)
+      released_then[slot] = 1'b1;
+  end
+
+  always @(posedge clk)
+    if (!rst) begin
+      if ({loading, keeping, placing} != {state == LOAD, state == KEEP, state == PLACE})
+        $error("finger_alloc: flags %b%b%b in state %s", loading, keeping, placing, state.name());
+      if (kept != kept_then || released != released_then)
+        $error("finger_alloc: kept %b released %b, but the state gives %b and %b",
+               kept, released, kept_then, released_then);
+      if (kept != 4'd0 && shifted == same)
+        $error("finger_alloc: moved flag %b registered for delays %0d and %0d",
+               shifted, target_delay, pair_delay);
+    end
 
   always @(posedge clk)
     if (!rst && (start || busy) && index != user[USER_BITS-1:0])

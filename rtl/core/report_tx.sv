@@ -62,11 +62,21 @@ module report_tx
   logic [2:0] peak;
   logic [1:0] slot;
   logic       stepped;
-  logic [2:0] issued, written, taken;
-  logic       issue, take;
+  logic [2:0] issued, written, taken, taken_next;
+  logic       issue, take, room;
 
-  assign issue = busy && issued != {~taken[2], taken[1:0]};
+  assign issue = busy && room;
   assign take = report_valid && report_ready;
+  assign taken_next = taken + 3'(take);
+
+  // Room in the queue is registered from the pointers' next values, because
+  // the compare on the taken pointer reached every issue enable.
+  always_ff @(posedge clk)
+    if (rst)
+      room <= 1'b1;
+    else
+      room <= issued + 3'(issue) != {~taken_next[2], taken_next[1:0]};
+
   assign next_word = start ? 5'd0 : word + 5'd1;
 
   // The next source follows from the current one and the peak and slot
@@ -201,8 +211,7 @@ module report_tx
     end else begin
       if (stage_valid)
         written <= written + 3'd1;
-      if (take)
-        taken <= taken + 3'd1;
+      taken <= taken_next;
     end
 
   assign report_valid = written != taken;
@@ -236,6 +245,8 @@ module report_tx
       $error("report_tx: staged word %08h differs from the flat select %08h", stage_word, flat_held);
     if (!rst && stage_valid && written == {~taken[2], taken[1:0]})
       $error("report_tx: word written over one not yet taken");
+    if (!rst && room != (issued != {~taken[2], taken[1:0]}))
+      $error("report_tx: room flag %b with %0d words issued and %0d taken", room, issued, taken);
     if (!rst && issue && (source == SLOT || source == EFFECT) &&
         {action_copy, delay_copy, beam_copy} != {slot_action, slot_delay, slot_beam})
       $error("report_tx: slot copy out of step with the entries at slot %0d", slot);
