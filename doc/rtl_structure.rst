@@ -925,7 +925,14 @@ and whether the slot is active). In the pair's first cycle the distance
 between target and slot is tested by one subtraction and the decision is
 registered, and in its second the decision updates the slot. Only the
 current target and slot change when a pair acts, so the copies are never
-stale when they are used. Targets beyond the peak count start out claimed. An assigned or kept record
+stale when they are used. The decision is registered once for each slot, as
+a keep and a release strobe, together with whether a kept target moves the
+finger by a half-chip. LOAD, KEEP and PLACE are also held as flags registered
+from the next state. The slot registers (active flag, delay, beam, action and
+moved flag) thus take their enables and data from flip-flops through at most
+two LUTs, and the target read select takes the flags in place of the state,
+which had reached the slot enables through five LUTs and missed ``clk_core``
+in the full build. Targets beyond the peak count start out claimed. An assigned or kept record
 reads its beam's weights through the weight port with the parity of the
 grid's table version.
 
@@ -942,7 +949,9 @@ and the peak count, so neither the word counter nor a comparison on it sits in
 front of the source register. The slot group selects from a copy of the
 allocator's slot entries registered beside it, which is never stale because
 the entries are held from ``start`` and the first slot word is word 23. A word is issued only while the queue has room for it, so
-back-pressure never reaches the group registers, and ``busy`` falls when the
+back-pressure never reaches the group registers. Whether there is room is
+registered from the next values of the issue and take pointers, so that the
+compare on the take pointer does not drive the issue enables, and ``busy`` falls when the
 last word is issued. A flag per user in flip-flops, cleared by ``rst`` only, tells
 whether the user's grid count in the table is valid. ``dump_tx`` takes the page after the scan and sends 32 payloads
 of a two-word header and 256 cells. It reads single cells in blocks of 16 into

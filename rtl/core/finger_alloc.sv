@@ -59,7 +59,8 @@ module finger_alloc
   state_t state, state_next;
 
   // LOAD, KEEP and PLACE are also kept as flags registered from the next
-  // state, so that the slot enables take no decode of the state.
+  // state, so that the slot enables take no decode of the state, and so is
+  // busy, which the detector's sequence reads.
   logic loading, keeping, placing;
 
   // A finger reset clears every user's valid bit at once, and a user whose
@@ -136,7 +137,6 @@ module finger_alloc
 
   always_ff @(posedge clk) begin
     judged <= keeping && !judged;
-    keep <= keeping && !judged && slot_live && !slot_kept && target_open && near;
     if (!keeping)
       slot_kept <= 1'b0;
     else if (judged)
@@ -154,30 +154,30 @@ module finger_alloc
     return flags & (~flags + 4'd1);
   endfunction
 
-  // The outcome of a pair is also registered per slot in its first cycle,
-  // with whether a kept target moves the finger, so that the second cycle
-  // loads the slot from flip-flops. The slot, the target and the slot's live
-  // and kept flags do not change between the two cycles. The strobes are
-  // cleared under reset, because the allocator is idle in the cycle after.
+  // The release of a slot is registered in the pair's first cycle like the
+  // keep, and so is whether a kept target moves the finger, so that the
+  // second cycle loads the slot from flip-flops. The slot, the target and the
+  // slot's live and kept flags do not change between the two cycles. Both
+  // decisions are cleared under reset, because the allocator is idle in the
+  // cycle after.
+  logic       release_slot, shifted;
   logic [3:0] kept, released, placed;
-  logic       shifted;
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      kept[s] <= !rst && keeping && !judged && slot == 2'(s)
-                 && slot_live && !slot_kept && target_open && near;
-      released[s] <= !rst && keeping && !judged && slot == 2'(s) && target == 2'd3
-                     && slot_live && !slot_kept && !(target_open && near);
-    end
+    keep <= !rst && keeping && !judged && slot_live && !slot_kept && target_open && near;
+    release_slot <= !rst && keeping && !judged && target == 2'd3 && slot_live && !slot_kept
+                    && !(target_open && near);
     shifted <= !same;
   end
 
   always_comb
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++) begin
+      kept[s] = keep && slot == 2'(s);
+      released[s] = release_slot && slot == 2'(s);
       placed[s] = placing && target_open && free_slot[s];
+    end
 
   assign slot_delay = delay;
-  assign busy = state != IDLE;
   assign store = state == STORE && !aborted && !finger_reset;
 
   // record of the slot under test, the weights straight from the engine
@@ -245,6 +245,7 @@ module finger_alloc
 
   always_ff @(posedge clk) begin
     state <= state_next;
+    busy <= state_next != IDLE;
     loading <= state_next == LOAD;
     keeping <= state_next == KEEP;
     placing <= state_next == PLACE;
@@ -383,8 +384,10 @@ module finger_alloc
 
   always @(posedge clk)
     if (!rst) begin
-      if ({loading, keeping, placing} != {state == LOAD, state == KEEP, state == PLACE})
-        $error("finger_alloc: flags %b%b%b in state %s", loading, keeping, placing, state.name());
+      if ({busy, loading, keeping, placing}
+          != {state != IDLE, state == LOAD, state == KEEP, state == PLACE})
+        $error("finger_alloc: flags %b%b%b%b in state %s", busy, loading, keeping, placing,
+               state.name());
       if (kept != kept_then || released != released_then)
         $error("finger_alloc: kept %b released %b, but the state gives %b and %b",
                kept, released, kept_then, released_then);
