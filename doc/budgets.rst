@@ -855,7 +855,11 @@ The grid's read address has its own kept copy of the crossbar's pair place.
 Alone, ``xbar_beams`` reaches 193.87 to 215.01 MHz on seeds 1 and 2 of A and
 B (4bfaa5b, ``runs/2026-12-23-core-paths-b13.md``), ``path_detector`` 179.24
 and 176.21 MHz in A and 172.77 and 163.85 MHz in B, and ``grid_accum`` 244.50
-and 250.56 MHz in A (``make ooc`` at 007a88c).
+and 250.56 MHz in A (``make ooc`` at 007a88c). The allocator's slot
+registers now load from flags and decisions registered the cycle before, not
+from the decode of its state, and ``path_detector`` then reaches 181.65 to
+190.73 MHz in A and 169.75 to 175.19 MHz in B on seeds 1 to 3, with no seed
+ending in the allocator (``runs/2026-12-24-allocator-paths.md``).
 
 Finger unit
 -----------

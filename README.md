@@ -87,7 +87,10 @@ before the last rounds of path fixes. The full-length runs of A and B were
 made at eb61c00, and the four-state runs and the netlist smoke test (`tb_link`
 and `tb_basic`, A and B) passed on the release RTL (8e157c3). Run b22 of the
 same record built a further round of path fixes, which missed on B's
-committed seed and was reverted, so HEAD's RTL is b21's.
+committed seed in the finger allocator. That round is back, with the
+allocator's slot registers and the report's issue taken off the state and
+pointer decodes (`runs/2026-12-24-allocator-paths.md`), but it has not been
+built at full size, so the full-size figures are still those of b21's RTL.
 The top-level cases were run by `.ci/run` on a clean clone of 7e01538 (51 of
 51 cases and 4 of 4 planted bugs in 18 minutes 23 seconds), and all 51 again
 at eb61c00 by `tb/top/run_all.sh`.

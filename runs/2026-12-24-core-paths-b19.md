@@ -192,4 +192,6 @@ on seed 3 at 118.99), on the allocator's `state` through five LUTs into the
 before this round, had met the release's rule in both variants, so the
 round was reverted and the release stays on b21's RTL. The fixes are in the
 history, each with its assertion, for the round that also mends the
-allocator's `active` and `slot_beam` enables.
+allocator's `active` and `slot_beam` enables. They were brought back
+together with that round, which `runs/2026-12-24-allocator-paths.md`
+records.
