@@ -63,8 +63,10 @@ new allocator (not kept in the repository) ran 400,000 random cycles in B
 with 69 resets, 473 finger resets during a grid and a random `record_ready`
 (7,818 grids, 752 keeps of which 485 moved, 3,152 releases, 17,261
 placements) and four more seeds and A alike, with no output differing in
-any cycle. Inverting `shifted` in the new allocator gave a difference at
-cycle 876.
+any cycle. A run with a reset about every 150 cycles (2,648 resets) also
+matched. Inverting `shifted` in the new allocator gave a difference at cycle
+876, and leaving the reset out of `keep` gave four in the run with frequent
+resets.
 
 ## Timing alone
 
@@ -106,13 +108,17 @@ then removed:
 
 | check | plant | run | message |
 |---|---|---|---|
-| `busy` and the three flags equal the state decode | `placing` registered from `state` | `unit-detect` A | `flags 000 in state PLACE` (before `busy` joined the check) |
+| `busy` and the three flags equal the state decode | `placing` registered from `state` (28e5c08) | `unit-detect` A | `flags 000 in state PLACE` |
+| | `busy` registered from `state` | `unit-detect` A | `flags 0100 in state LOAD` |
 | the per-slot keep and release equal the decode in `KEEP` | release without `!slot_kept` | `unit-detect` A | `kept 0000 released 0010, but the state gives 0000 and 0000` |
-| `shifted` equals the delay compare when a slot is kept | `shifted` inverted | `unit-detect` A | `moved flag 1 registered for delays 263 and 263` |
+| | `keep` without the reset term | side-by-side bench, frequent resets | `kept 0001 released 0000, but the state gives 0000 and 0000` |
+| `shifted` equals the delay compare when a slot is kept | `shifted` inverted (28e5c08) | `unit-detect` A | `moved flag 1 registered for delays 263 and 263` |
 | `room` equals the pointer compare | `room` without the issue term | `unit-detect` A | `room flag 1 with 5 words issued and 1 taken` |
 
-The plants were made on 28e5c08, where keep and release were registered
-per slot. The check compares the same strobes after abef18e.
+Plants without a commit were made on abef18e. `unit-detect` never resets
+the allocator during a grid, so it passes with the reset left out of
+`keep`. Only the side-by-side bench, which is not in the repository, covers
+that case.
 
 ## Tests
 
