@@ -130,7 +130,7 @@ pass at abef18e (no listed miss), among them `tb_basic`, `tb_r13_min_count`,
 `tb_r14_commit`, `tb_finger_reset`, `tb_soft_users` and `tb_dump_idle`.
 `synth-pack-A` and `synth-pack-B` pass with their replica and carry-chain
 checks. A packs at 47,453 LUT cells and 35,772 flip-flops (b22 47,631), B at
-46,676 and 35,526 (47,296).
+46,676 and 35,526 (47,296). `make mutants` catches 4 of 4 planted bugs.
 
 ## Not run
 
