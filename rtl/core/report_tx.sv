@@ -62,11 +62,21 @@ module report_tx
   logic [2:0] peak;
   logic [1:0] slot;
   logic       stepped;
-  logic [2:0] issued, written, taken;
-  logic       issue, take;
+  logic [2:0] issued, written, taken, taken_next;
+  logic       issue, take, room;
 
-  assign issue = busy && issued != {~taken[2], taken[1:0]};
+  assign issue = busy && room;
   assign take = report_valid && report_ready;
+  assign taken_next = taken + 3'(take);
+
+  // Room in the queue is registered from the pointers' next values, because
+  // the compare on the taken pointer reached every issue enable.
+  always_ff @(posedge clk)
+    if (rst)
+      room <= 1'b1;
+    else
+      room <= issued + 3'(issue) != {~taken_next[2], taken_next[1:0]};
+
   assign next_word = start ? 5'd0 : word + 5'd1;
 
   // The next source follows from the current one and the peak and slot
@@ -133,6 +143,20 @@ module report_tx
 
   assign peak_index = peak;
 
+  // The slot entries are copied beside the slot select, because the slot
+  // reached the allocator's registers across the detector and came back. The
+  // entries are held from start, and the first slot word is issued 23 words
+  // after it, so the copy is never stale when read.
+  finger_action_t [3:0] action_copy;
+  logic [3:0][9:0]      delay_copy;
+  logic [3:0][3:0]      beam_copy;
+
+  always_ff @(posedge clk) begin
+    action_copy <= slot_action;
+    delay_copy <= slot_delay;
+    beam_copy <= slot_beam;
+  end
+
   // group selects
   // only the effect time of an unused slot is masked
   logic        stage_valid, stage_last;
@@ -165,8 +189,8 @@ module report_tx
     endcase
 
     case (source)
-      SLOT:       slot_word <= {6'd0, slot_action[slot], 4'd0, slot_beam[slot], 6'd0, slot_delay[slot]};
-      EFFECT:     slot_word <= slot_action[slot] == FINGER_NONE ? 32'd0 : effect_time;
+      SLOT:       slot_word <= {6'd0, action_copy[slot], 4'd0, beam_copy[slot], 6'd0, delay_copy[slot]};
+      EFFECT:     slot_word <= action_copy[slot] == FINGER_NONE ? 32'd0 : effect_time;
       default:    slot_word <= '0;
     endcase
   end
@@ -187,8 +211,7 @@ module report_tx
     end else begin
       if (stage_valid)
         written <= written + 3'd1;
-      if (take)
-        taken <= taken + 3'd1;
+      taken <= taken_next;
     end
 
   assign report_valid = written != taken;
@@ -222,6 +245,11 @@ module report_tx
       $error("report_tx: staged word %08h differs from the flat select %08h", stage_word, flat_held);
     if (!rst && stage_valid && written == {~taken[2], taken[1:0]})
       $error("report_tx: word written over one not yet taken");
+    if (!rst && room != (issued != {~taken[2], taken[1:0]}))
+      $error("report_tx: room flag %b with %0d words issued and %0d taken", room, issued, taken);
+    if (!rst && issue && (source == SLOT || source == EFFECT) &&
+        {action_copy, delay_copy, beam_copy} != {slot_action, slot_delay, slot_beam})
+      $error("report_tx: slot copy out of step with the entries at slot %0d", slot);
   end
 `endif
 
