@@ -211,13 +211,17 @@ module correlator
   logic [SLOTS-1:0] shift;
   logic [SLOTS-1:0][SEARCH_WORD_BITS-1:0] hold, last_word;
   logic [SLOTS-1:0][3:0][SEARCH_SAMPLE_BITS-1:0] window;
-  logic [SLOTS-1:0][1:0][SEARCH_SAMPLE_BITS-1:0] pair_sample;
+
+  // kept apart from the operands' parity copies below, which share its input
+  (* keep *)
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      shift[s] <= slot_cycle[s][0];
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++) begin
       logic [7:0][SEARCH_SAMPLE_BITS-1:0] samples;
       samples = {hold[s], last_word[s]};
-      shift[s] <= slot_cycle[s][0];
       if (rd_valid[s])
         hold[s] <= rd_data[s];
       if (shift[s]) begin
@@ -227,34 +231,53 @@ module correlator
       end
     end
 
-  always_comb
-    for (int s = 0; s < SLOTS; s++)
-      for (int p = 0; p < 2; p++)
-        pair_sample[s][p] = window[s][{shift[s], 1'(p)}];
-
   // u = I + Q and v = Q - I, the two operands of every chip value
   // They are formed straight from the window, which the slot's extra cycle of
   // delay allows. Lanes d and d + 16 share a store bank and are placed by it,
   // so a slot keeps one copy for each group of four banks: banks 0 to 3 feed
   // lanes 0 to 3 and 16 to 19, banks 12 to 15 only lanes 12 to 15. With two
   // copies a slot, one operand bit fed 16 lane adders spread over eight banks.
+  // Each pair of neighbouring copies selects its pair from the window with a
+  // kept parity register of its own. With one parity register, synthesis
+  // merged the four copies' adders into one, and the far copies took the sums
+  // across the die. Four parity registers cost three times the LUTs.
   localparam int COPIES = 4;
+  localparam int PARITY_COPIES = 2;
 
   function automatic int operand_copy(int q);
     return (2 * q) % BANKS / (BANKS / COPIES);
   endfunction
 
   logic [SLOTS-1:0][COPIES-1:0][1:0][OP_BITS-1:0] sum_uv, diff_uv;
+  logic [SLOTS-1:0][PARITY_COPIES-1:0] copy_shift;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_operands
+    for (genvar k = 0; k < PARITY_COPIES; k++) begin : g_parity
+      (* keep *)
+      always_ff @(posedge clk)
+        copy_shift[s][k] <= slot_cycle[s][0];
+
+`ifndef SYNTHESIS
+      always @(posedge clk)
+        if (copy_shift[s][k] !== shift[s])
+          $error("correlator: slot %0d parity copy %0d is %b, not %b", s, k, copy_shift[s][k], shift[s]);
+`endif
+    end
+
     for (genvar c = 0; c < COPIES; c++) begin : g_copy
+      logic [1:0][SEARCH_SAMPLE_BITS-1:0] pair_sample;
+
+      always_comb
+        for (int p = 0; p < 2; p++)
+          pair_sample[p] = window[s][{copy_shift[s][c / (COPIES / PARITY_COPIES)], 1'(p)}];
+
       (* keep *)
       always_ff @(posedge clk)
         for (int p = 0; p < 2; p++) begin
-          sum_uv[s][c][p] <= OP_BITS'($signed(pair_sample[s][p][SEARCH_SAMPLE_BITS-1:SEARCH_BITS]))
-                           + OP_BITS'($signed(pair_sample[s][p][SEARCH_BITS-1:0]));
-          diff_uv[s][c][p] <= OP_BITS'($signed(pair_sample[s][p][SEARCH_BITS-1:0]))
-                            - OP_BITS'($signed(pair_sample[s][p][SEARCH_SAMPLE_BITS-1:SEARCH_BITS]));
+          sum_uv[s][c][p] <= OP_BITS'($signed(pair_sample[p][SEARCH_SAMPLE_BITS-1:SEARCH_BITS]))
+                           + OP_BITS'($signed(pair_sample[p][SEARCH_BITS-1:0]));
+          diff_uv[s][c][p] <= OP_BITS'($signed(pair_sample[p][SEARCH_BITS-1:0]))
+                            - OP_BITS'($signed(pair_sample[p][SEARCH_SAMPLE_BITS-1:SEARCH_BITS]));
         end
     end
   end
