@@ -218,16 +218,35 @@ module correlator
     for (int s = 0; s < SLOTS; s++)
       shift[s] <= slot_cycle[s][0];
 
+  // The window takes its four samples through a four-way select of whole
+  // words on the phase, two LUT4 a bit. Indexed by phase + i, synthesis gave
+  // each bit an eight-way select of nearly three.
+  logic [SLOTS-1:0][3:0][SEARCH_SAMPLE_BITS-1:0] aligned;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_align
+    logic [7:0][SEARCH_SAMPLE_BITS-1:0] samples;
+    logic [3:0][SEARCH_WORD_BITS-1:0] shifted;
+
+    assign samples = {hold[s], last_word[s]};
+
+    for (genvar k = 0; k < 4; k++) begin : g_phase
+      assign shifted[k] = samples[k +: 4];
+    end
+
+    word_select #(.WIDTH(SEARCH_WORD_BITS), .WAYS(4)) u_align (
+      .data   (shifted),
+      .select (slot_phase[s]),
+      .out    (aligned[s])
+    );
+  end
+
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++) begin
-      logic [7:0][SEARCH_SAMPLE_BITS-1:0] samples;
-      samples = {hold[s], last_word[s]};
       if (rd_valid[s])
         hold[s] <= rd_data[s];
       if (shift[s]) begin
         last_word[s] <= hold[s];
-        for (int i = 0; i < 4; i++)
-          window[s][i] <= samples[{1'b0, slot_phase[s]} + 3'(i)];
+        window[s] <= aligned[s];
       end
     end
 
