@@ -134,15 +134,33 @@ module correlator
   // the words they fetch are never used.
   logic [SLOTS-1:0]      slot_start;
   logic [SLOTS-1:0][8:0] slot_cycle;
-  logic [SLOTS-1:0][8:0] slot_base;
   logic [SLOTS-1:0][1:0] slot_phase;
   logic [SLOTS-1:0][8:0] address;
+  logic [8:0]            job_base;
 
   always_ff @(posedge clk)
     slot_start[0] <= !rst && job_start && !running;
 
+  always_ff @(posedge clk)
+    if (job_start && !running) begin
+      job_base <= job_time[10:2];
+      slot_phase[0] <= job_time[1:0];
+    end
+
+  // read address
+  // A slot steps its address in every odd cycle and, in the last one, moves
+  // it on to the next pass's first word instead. Slot s + 1 starts while
+  // slot s is in its cycle STAGGER - 1, whose address is STAGGER / 2 - 1
+  // words past the first, so it takes that address less the words read.
+  localparam int PASS_STEP = PASS_WORDS - (PERIOD / 2 - 1);
+  localparam int START_BACK = STAGGER / 2 - 1;
+
+  if (PERIOD % 2 != 0) begin : g_period_check
+    $error("correlator: pass of %0d cycles is not a whole number of words", PERIOD);
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_timer
-    logic [8:0] first_base;
+    logic [8:0] first_address;
 
     always_ff @(posedge clk)
       if (rst || slot_start[s] || slot_cycle[s] == 9'(PERIOD - 1))
@@ -150,29 +168,16 @@ module correlator
       else
         slot_cycle[s] <= slot_cycle[s] + 9'd1;
 
-    // Slot 0 takes the job's time with the job, a cycle before its start, and
-    // every later slot copies the base and phase of the slot before it.
     if (s == 0) begin : g_first
-      assign first_base = slot_base[s];
-
-      always_ff @(posedge clk)
-        if (job_start && !running) begin
-          slot_base[s] <= job_time[10:2];
-          slot_phase[s] <= job_time[1:0];
-        end else if (!slot_start[s] && slot_cycle[s] == 9'(PERIOD - 1)) begin
-          slot_base[s] <= slot_base[s] + 9'(PASS_WORDS);
-        end
+      assign first_address = job_base;
     end else begin : g_later
-      assign first_base = VARIANT == VARIANT_B && s == SLOTS / 2 ? slot_base[s-1] + 9'(GROUP_WORDS)
-                                                                : slot_base[s-1];
+      assign first_address = VARIANT == VARIANT_B && s == SLOTS / 2
+                           ? address[s-1] + 9'(GROUP_WORDS - START_BACK)
+                           : address[s-1] - 9'(START_BACK);
 
       always_ff @(posedge clk)
-        if (slot_start[s]) begin
-          slot_base[s] <= first_base;
+        if (slot_start[s])
           slot_phase[s] <= slot_phase[s-1];
-        end else if (slot_cycle[s] == 9'(PERIOD - 1)) begin
-          slot_base[s] <= slot_base[s] + 9'(PASS_WORDS);
-        end
     end
 
     // start of the next slot, sent in the first pass only
@@ -194,11 +199,9 @@ module correlator
 
     always_ff @(posedge clk)
       if (slot_start[s])
-        address[s] <= first_base;
-      else if (slot_cycle[s] == 9'(PERIOD - 1))
-        address[s] <= slot_base[s] + 9'(PASS_WORDS);
+        address[s] <= first_address;
       else if (slot_cycle[s][0])
-        address[s] <= address[s] + 9'd1;
+        address[s] <= address[s] + (slot_cycle[s] == 9'(PERIOD - 1) ? 9'(PASS_STEP) : 9'd1);
   end
 
   assign rd_addr = address;
