@@ -513,8 +513,12 @@ keep each one local to the lanes it serves:
 * The job start reaches slot 0 only. Slot 0 starts a cycle after the job and
   every later slot exactly 6 cycles after the one before, on a pulse from that
   slot's counter. Each slot counts the cycles of its own passes and copies the
-  pass's first word address and the sample phase from the slot before it, so
-  slot ``s`` runs ``1 + 6s`` cycles behind the pass counter. The slot counters
+  sample phase from the slot before it, so slot ``s`` runs ``1 + 6s`` cycles
+  behind the pass counter. A slot's read address steps by one word in every
+  odd cycle and, in the pass's last cycle, by the pass length less the 135
+  words read, so that it needs no base register. A later slot starts at the
+  address of the slot before it less the 2 words that slot has read by then
+  (in B, slot 4 adds the 6 words of a delay group). The slot counters
   run on between jobs, when the words they fetch are never used. The central
   counter drives ``go``, ``busy`` and the write schedule, which keeps a copy
   of it under ``(* keep *)``.
@@ -528,12 +532,16 @@ keep each one local to the lanes it serves:
   lane that takes over another's sums never sees a carry in.
 * Each slot has four registered copies of ``u`` and ``v``, one for each
   group of four banks. Banks 0 to 3, for example, take lanes 0 to 3 and 16
-  to 19. Yosys merges the copies' pair selects and adders into one, so the
-  sums of a slot are formed in one place.
+  to 19. Two neighbouring copies share a pair select and adders on a kept
+  parity register of their own, because with one parity register Yosys
+  merged all four copies' adders into one and the far copies took the sums
+  across the die. A simulation check compares every parity copy with the
+  slot's own.
 
 The window holds the four samples that the two cycles of a word use, picked
 from the new word and the one before by the job's sample phase as the word is
-taken. The pair of a cycle is then a two-way select on the cycle parity, and
+taken. The pick is a four-way select of whole words on the phase
+(``word_select``), two LUT4 a bit. The pair of a cycle is then a two-way select on the cycle parity, and
 ``u`` and ``v`` are formed from it with no register between, which the
 slot's extra cycle of delay allows. A simulation assertion stops when a slot
 counter differs from the pass counter ``1 + 6s`` cycles earlier.
