@@ -440,7 +440,7 @@ module correlator
   // only happens to the last lane pair of slot 7, and that pair is written
   // from its own lanes. A bank therefore selects from lanes of slots 0, 3, 6
   // and 7, at one or both of its delays. The step counter runs two cycles
-  // ahead of the writes, the table is decoded into central flops, and each
+  // ahead of the writes, the schedule is held in central flops, and each
   // bank takes its own copy of them, so that the bank multiplexers see their
   // selects straight from nearby flops.
   localparam int LAST_STEP = WRITE_STEPS - 1;
@@ -528,23 +528,92 @@ module correlator
       write_desc.last_pass <= last_q && write_pass == 5'(PASSES - 1);
     end
 
+  // The writes of lane pair q are those of lane pair q - 1 a step later,
+  // except near the ends of the pass. Banks 2q and 2q + 1 therefore take
+  // their schedule from the registers of bank 2q - 2, and decode the step
+  // only for the writes that they do not inherit (all of banks 0 and 1, and
+  // slot 7's delays 22 and 23). KEEP drops the inherited writes that have no
+  // match, such as those of delays 22 and 23 reaching banks 8 and 9. Both
+  // banks of a lane pair then have the same registers, which synthesis
+  // merges.
+  function automatic int previous_delay(int d);
+    return 2 * (d / 2 - 1);
+  endfunction
+
+  function automatic bit inherited(int d, int s);
+    return d % BANKS >= 2 && write_step(previous_delay(d), s) + 1 == write_step(d, s)
+           && way(previous_delay(d), s) == way(d, s);
+  endfunction
+
+  function automatic logic [2*SLOTS-1:0] keep_mask(int b);
+    logic [2*SLOTS-1:0] mask;
+    mask = '0;
+    for (int d = b; d < LANES; d += BANKS)
+      for (int s = 0; s < SLOTS; s++)
+        if (inherited(d, s))
+          mask[2 * s + d / BANKS] = 1'b1;
+    return mask;
+  endfunction
+
   logic [BANKS-1:0]      next_enable;
   logic [BANKS-1:0][2:0] next_select;
   logic [BANKS-1:0][3:0] next_entry;
 
-  always_ff @(posedge clk)
-    for (int b = 0; b < BANKS; b++) begin
-      next_enable[b] <= 1'b0;
-      next_select[b] <= '0;
-      next_entry[b] <= '0;
+  for (genvar b = 0; b < BANKS; b++) begin : g_step
+    localparam logic [2*SLOTS-1:0] KEEP = keep_mask(b);
+    localparam int FROM = b >= 2 ? previous_delay(b) : b;
+
+    logic taken;
+
+    if (b >= 2) begin : g_inherit
+      assign taken = next_enable[FROM] && KEEP[next_entry[FROM]];
+    end else begin : g_first
+      assign taken = 1'b0;
+    end
+
+    always_ff @(posedge clk)
+      if (taken) begin
+        next_enable[b] <= !rst;
+        next_select[b] <= next_select[FROM];
+        next_entry[b] <= {next_entry[FROM][3:1], b < LANES - BANKS && next_entry[FROM][0]};
+      end else begin
+        next_enable[b] <= 1'b0;
+        next_select[b] <= '0;
+        next_entry[b] <= '0;
+        for (int d = b; d < LANES; d += BANKS)
+          for (int s = 0; s < SLOTS; s++)
+            if (!inherited(d, s) && stepping && step == 6'(write_step(d, s))) begin
+              next_enable[b] <= !rst;
+              next_select[b] <= 3'(way(d, s));
+              next_entry[b] <= {3'(s), 1'(d / BANKS)};
+            end
+      end
+
+`ifndef SYNTHESIS
+    // the schedule as decoded from the step alone
+    logic       table_enable;
+    logic [2:0] table_select;
+    logic [3:0] table_entry;
+
+    always_ff @(posedge clk) begin
+      table_enable <= 1'b0;
+      table_select <= '0;
+      table_entry <= '0;
       for (int d = b; d < LANES; d += BANKS)
         for (int s = 0; s < SLOTS; s++)
           if (stepping && step == 6'(write_step(d, s))) begin
-            next_enable[b] <= !rst;
-            next_select[b] <= 3'(way(d, s));
-            next_entry[b] <= {3'(s), 1'(d / BANKS)};
+            table_enable <= !rst;
+            table_select <= 3'(way(d, s));
+            table_entry <= {3'(s), 1'(d / BANKS)};
           end
     end
+
+    always @(posedge clk)
+      if (!rst && {next_enable[b], next_select[b], next_entry[b]} != {table_enable, table_select, table_entry})
+        $error("correlator: store bank %0d schedule %b %0d %h, the table has %b %0d %h", b,
+               next_enable[b], next_select[b], next_entry[b], table_enable, table_select, table_entry);
+`endif
+  end
 
   logic [BANKS-1:0]      write_enable;
   logic [BANKS-1:0][3:0] write_entry;
