@@ -567,8 +567,14 @@ Lane ``d`` of slot ``s`` goes to bank ``d mod 16`` at address
 ``{half, s, d[4]}``, where ``half`` is the pass number's lowest bit, so banks 0
 to 7 take 16 lanes and banks 8 to 15 take 8. Lane pair ``(s, q)`` writes in
 the cycles that ``budgets.rst`` lists, and no bank is written twice in a
-cycle. The write schedule is decoded per delay and slot a cycle ahead of the
-write, with write address registers of each bank's own, and each bank's
+cycle. The write schedule is held a cycle ahead of the write in registers
+that both banks of a lane pair share. Lane pair ``q`` writes what lane pair
+``q - 1`` wrote a step earlier, so each pair takes its schedule from the
+registers of the pair before it and decodes the step only for the writes
+it does not inherit (every write of lane pair 0 and the own-lane writes of
+slot 7's delays 22 and 23), and a constant mask per pair drops the
+inherited writes that it has no lane for. Each bank has write address
+registers of its own, and each bank's
 write data comes through ``word_select``, an 8- or 4-input multiplexer built
 from slice LUTs and the ``PFUMX`` and ``L6MUX21`` cells. Yosys maps such a
 multiplexer to generic LUTs at about 21 LUT4 per bit for 16 inputs, against
@@ -583,8 +589,9 @@ and stops on two in one bank. One stops unless every lane's final sums are
 written exactly once, with their value, before the lane ends again, and one
 unless a lane that takes over holds zero with no carry in. One stops when
 the crossbar reads a half between the first and the last write of a pass
-into it, and one when a bank's select copy differs from the select that the
-schedule decoded.
+into it, one when a bank's select copy differs from the select that the
+schedule decoded, and one when a bank's inherited schedule differs from the
+schedule decoded from the step alone.
 
 Correlator to crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
