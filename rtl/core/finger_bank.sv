@@ -123,15 +123,41 @@ module finger_bank
     end
   end
 
+  // sample writer and rounds, shared by the units
+  logic             window_write, round_ready, round_start, round_running, sample_gap;
+  logic [8:0]       window_address;
+  logic [16*FINGER_PART_BITS-1:0] window_data;
+  logic [3:0]       round_position;
+  logic [30:0]      round_now;
+  logic [15:0]      frame_chip;
+  logic [3:0]       unit_sums_ready;
+
+  finger_front front (
+    .clk            (clk_finger),
+    .rst            (restart),
+    .sample_valid   (word_valid),
+    .sample_ready   (word_ready),
+    .sample_time    (word[FINGER_WORD_BITS +: 32]),
+    .sample_data    (word[FINGER_WORD_BITS-1:0]),
+    .units_ready    (&unit_sums_ready),
+    .window_write   (window_write),
+    .window_address (window_address),
+    .window_data    (window_data),
+    .round_ready    (round_ready),
+    .round_start    (round_start),
+    .round_running  (round_running),
+    .round_position (round_position),
+    .round_now      (round_now),
+    .frame_chip     (frame_chip),
+    .sample_gap     (sample_gap)
+  );
+
   // units
-  logic [3:0]       unit_sample_ready;
-  logic [3:0]       unit_soft_valid, unit_gap, unit_lost;
+  logic [3:0]       unit_soft_valid, unit_lost;
   logic [3:0][5:0]  unit_soft_user;
   logic [3:0][26:0] unit_soft_slot;
   logic [3:0][15:0] unit_soft_i, unit_soft_q;
   logic [3:0][31:0] unit_soft_value;
-
-  assign word_ready = &unit_sample_ready;
 
   for (genvar k = 0; k < UNITS_BUILT; k++) begin : unit
     finger_unit #(
@@ -141,10 +167,16 @@ module finger_bank
     ) finger (
       .clk          (clk_finger),
       .rst          (restart),
-      .sample_valid (word_valid && word_ready),
-      .sample_ready (unit_sample_ready[k]),
-      .sample_time  (word[FINGER_WORD_BITS +: 32]),
-      .sample_data  (word[FINGER_WORD_BITS-1:0]),
+      .window_write   (window_write),
+      .window_address (window_address),
+      .window_data    (window_data),
+      .round_ready    (round_ready),
+      .round_start    (round_start),
+      .round_running  (round_running),
+      .round_position (round_position),
+      .round_now      (round_now),
+      .frame_chip     (frame_chip),
+      .sums_ready     (unit_sums_ready[k]),
       .user_write   (user_write),
       .user_index   (user_index),
       .user_code    (user_code),
@@ -158,7 +190,6 @@ module finger_bank
       .soft_slot    (unit_soft_slot[k]),
       .soft_i       (unit_soft_i[k]),
       .soft_q       (unit_soft_q[k]),
-      .sample_gap   (unit_gap[k]),
       .symbol_lost  (unit_lost[k])
     );
 
@@ -168,14 +199,13 @@ module finger_bank
   // Units past UNITS_BUILT are left out only for the capacity probe of the
   // full-size flow (FINGER_UNITS), which is never simulated.
   for (genvar k = UNITS_BUILT; k < 4; k++) begin : left_out
-    assign unit_sample_ready[k] = 1'b1;
+    assign unit_sums_ready[k] = 1'b1;
     assign unit_record_ready[k] = 1'b1;
     assign unit_soft_valid[k] = 1'b0;
     assign unit_soft_user[k] = '0;
     assign unit_soft_slot[k] = '0;
     assign unit_soft_i[k] = '0;
     assign unit_soft_q[k] = '0;
-    assign unit_gap[k] = 1'b0;
     assign unit_lost[k] = 1'b0;
     assign unit_soft_value[k] = '0;
   end
@@ -197,12 +227,12 @@ module finger_bank
     .symbol_late (symbol_late)
   );
 
-  // faults as one-cycle pulses, a unit's flags being held until its reset
-  logic [7:0] flags_seen;
+  // faults as one-cycle pulses, a flag being held until its reset
+  logic [4:0] flags_seen;
 
   always_ff @(posedge clk_finger) begin
-    flags_seen <= restart ? 8'd0 : {unit_gap, unit_lost};
-    fault <= !restart && ({unit_gap, unit_lost} & ~flags_seen) != '0 || symbol_late;
+    flags_seen <= restart ? 5'd0 : {sample_gap, unit_lost};
+    fault <= !restart && ({sample_gap, unit_lost} & ~flags_seen) != '0 || symbol_late;
   end
 
 endmodule

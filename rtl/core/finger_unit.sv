@@ -1,7 +1,7 @@
 // Finger unit: 8 users of 8 antennas (A) or 16 users of 4 antennas (B), with
-// SLOTS_PER_USER fingers each. Every sample is written into a block-RAM window
-// of each despreader group, and a round of 16 cycles runs for every two
-// samples. In each round every group takes one of its 16 fingers and
+// SLOTS_PER_USER fingers each. The bank's front writes every sample into a
+// block-RAM window of each despreader group and starts a round of 16 cycles
+// for every two samples. In each round every group takes one of its 16 fingers and
 // despreads that finger's newest finished data symbol over 16 cycles. The
 // combiner takes the finished symbol in the cycle it leaves the group, weights
 // it antenna by antenna and adds the result into the user's sum for that slot.
@@ -18,11 +18,17 @@ module finger_unit
   input  logic         clk,
   input  logic         rst,
 
-  // finger samples, one sampling instant of all eight antennas per word
-  input  logic         sample_valid,
-  output logic         sample_ready,
-  input  logic [31:0]  sample_time,
-  input  logic [FINGER_WORD_BITS-1:0] sample_data,
+  // window writes and rounds from the bank's shared front
+  input  logic         window_write,
+  input  logic [8:0]   window_address,
+  input  logic [16*FINGER_PART_BITS-1:0] window_data,
+  input  logic         round_ready,
+  input  logic         round_start,
+  input  logic         round_running,
+  input  logic [3:0]   round_position,
+  input  logic [30:0]  round_now,
+  input  logic [15:0]  frame_chip,
+  output logic         sums_ready,
 
   // user table
   input  logic         user_write,
@@ -44,7 +50,6 @@ module finger_unit
   output logic [15:0]  soft_i,
   output logic [15:0]  soft_q,
 
-  output logic         sample_gap,
   output logic         symbol_lost
 );
 
@@ -79,136 +84,17 @@ module finger_unit
   localparam logic [1:0] KIND_KEPT = 2'd1;
   localparam logic [1:0] KIND_RELEASE = 2'd2;
 
-  // Sample writer: each sample goes into the windows four times, once per
-  // chip value c as conj(c) f, with a negative part as its one's complement.
-  typedef enum logic [1:0] {PRIME, REDUCE, READY} prime_state_t;
+  // the antennas of this unit's sector, and the rounds under their local names
+  logic [2*PART*NA-1:0] sector_data;
+  logic                 start_round, running;
+  logic [3:0]           position;
+  logic                 sweep_done;
 
-  prime_state_t            prime_state;
-  logic [NA-1:0][2*PART-1:0] sample_pairs, held_pairs;
-  logic [6:0]              held_address;
-  logic                    writing;
-  logic [1:0]              variant;
-  logic [31:0]             last_time;
-  logic [4:0]              ahead;
-  logic                    accept, primed_accept;
-  logic                    window_write;
-  logic [8:0]              window_address;
-  logic [2*PART*NA-1:0]    window_data;
-  logic                    start_round;
-
-  assign sample_ready = (!writing || variant == 2'd3) && (prime_state == PRIME || ahead <= 5'd14);
-  assign accept = sample_valid && sample_ready;
-  assign primed_accept = accept && prime_state != PRIME;
-
-  // each sample as I + Q and I - Q
-  always_comb
-    for (int a = 0; a < NA; a++) begin
-      logic signed [FINGER_BITS-1:0] part_i, part_q;
-      {part_i, part_q} = sample_data[FINGER_SAMPLE_BITS * (FIRST_ANTENNA + a) +: FINGER_SAMPLE_BITS];
-      sample_pairs[a] = {PART'(part_i) + PART'(part_q), PART'(part_i) - PART'(part_q)};
-    end
-
-  always_ff @(posedge clk)
-    if (rst)
-      writing <= 1'b0;
-    else if (accept && (prime_state != PRIME || !sample_time[0])) begin
-      writing <= 1'b1;
-      variant <= '0;
-    end else if (writing) begin
-      variant <= variant + 2'd1;
-      if (variant == 2'd3)
-        writing <= 1'b0;
-    end
-
-  always_ff @(posedge clk)
-    if (accept) begin
-      held_pairs <= sample_pairs;
-      held_address <= sample_time[6:0];
-      last_time <= sample_time;
-    end
-
-  always_comb begin
-    logic match;
-    match = variant[0] == variant[1];
-    for (int a = 0; a < NA; a++) begin
-      logic [PART-1:0] sum, difference;
-      {sum, difference} = held_pairs[a];
-      window_data[2 * PART * a +: 2 * PART] = {(match ? sum : difference) ^ {PART{variant[0]}},
-                                               (match ? difference : sum) ^ {PART{!variant[1]}}};
-    end
-    window_write = writing;
-    window_address = {variant, held_address};
-  end
-
-  // Round engine: prime on an even sample, reduce its round number modulo a
-  // frame of chips, then start a round once its three samples are in. Round r
-  // reads samples up to 2r + 2, and ahead counts the samples beyond 2r.
-  logic [30:0] round_now;
-  logic [15:0] frame_chip;
-  logic [16:0] remainder;
-  logic [4:0]  reduce_bit;
-  logic        running;
-  logic [3:0]  position;
-  logic        sweep_done;
-  logic        end_round;
-
-  assign end_round = running && position == 4'd15;
-  assign start_round = prime_state == READY && sweep_done && ahead >= 5'd2 && (!running || end_round);
-
-  function automatic logic [15:0] chip_step(logic [15:0] chip);
-    return chip == CHIPS_PER_FRAME_16 - 16'd1 ? 16'd0 : chip + 16'd1;
-  endfunction
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      prime_state <= PRIME;
-      running <= 1'b0;
-      position <= '0;
-      sample_gap <= 1'b0;
-      ahead <= '0;
-    end else begin
-      case (prime_state)
-        PRIME:
-          if (accept && !sample_time[0]) begin
-            prime_state <= REDUCE;
-            round_now <= sample_time[31:1];
-            remainder <= '0;
-            reduce_bit <= 5'd30;
-          end
-        REDUCE: begin
-          logic [16:0] doubled, reduced;
-          logic [17:0] difference;
-          doubled = {remainder[15:0], round_now[reduce_bit]};
-          difference = {1'b0, doubled} - 18'(CHIPS_PER_FRAME);
-          reduced = difference[17] ? doubled : difference[16:0];
-          remainder <= reduced;
-          reduce_bit <= reduce_bit - 5'd1;
-          if (reduce_bit == 5'd0) begin
-            prime_state <= READY;
-            frame_chip <= reduced[15:0];
-          end
-        end
-        READY: ;
-        default: prime_state <= PRIME;
-      endcase
-
-      ahead <= ahead + 5'(primed_accept) - (start_round ? 5'd2 : 5'd0);
-      if (primed_accept && sample_time != last_time + 32'd1)
-        sample_gap <= 1'b1;
-
-      if (start_round) begin
-        running <= 1'b1;
-        position <= '0;
-      end else if (running) begin
-        position <= position + 4'd1;
-        if (end_round)
-          running <= 1'b0;
-      end
-      if (end_round) begin
-        round_now <= round_now + 31'd1;
-        frame_chip <= chip_step(frame_chip);
-      end
-    end
+  assign sector_data = window_data[2 * PART * FIRST_ANTENNA +: 2 * PART * NA];
+  assign start_round = round_start;
+  assign running = round_running;
+  assign position = round_position;
+  assign sums_ready = sweep_done;
 
   // user table
   logic [USERS-1:0]       user_valid;
@@ -409,7 +295,7 @@ module finger_unit
       end
 
       if (!loader_busy) begin
-        if (any_load && prime_state == READY) begin
+        if (any_load && round_ready) begin
           loader_busy <= 1'b1;
           loader_fresh <= 2'd2;
           loader_user <= next_load;
@@ -797,7 +683,7 @@ module finger_unit
       .clk, .rst,
       .write_enable    (window_write),
       .write_address   (window_address),
-      .write_data      (window_data),
+      .write_data      (sector_data),
       .start           (turn6.valid && turn6.lane == LANE_BITS'(l)),
       .process         (turn6.process),
       .base            (turn6.base),

@@ -184,7 +184,7 @@ module tb_bank;
     if (block_valid)
       $fwrite(log_file, "W %08x %0d\n", block_data, block_last);
     if (fault)
-      $fwrite(log_file, "F %0d %b %b %b\n", sent, dut.unit_gap, dut.unit_lost, dut.symbol_late);
+      $fwrite(log_file, "F %0d %b %b %b\n", sent, dut.sample_gap, dut.unit_lost, dut.symbol_late);
   end
 
   initial begin

@@ -24,7 +24,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from stps import finger, params  # noqa: E402
 
 RTL = ["rtl/pkg/stps_pkg.sv", "rtl/lib/ebr_sdp.sv", "rtl/core/xbar_mult.sv", "rtl/core/finger_group.sv",
-       "rtl/core/finger_unit.sv"]
+       "rtl/core/finger_front.sv", "rtl/core/finger_unit.sv"]
 START = 3 * params.SAMPLES_PER_FRAME + 1_234
 LMS_STEP = 4
 H16 = np.repeat([1, -1], 8)

@@ -30,6 +30,15 @@ module tb_finger;
   logic [15:0]    soft_i, soft_q;
   logic           sample_gap, symbol_lost;
 
+  logic           window_write, round_ready, round_start, round_running, sums_ready;
+  logic [8:0]     window_address;
+  logic [16*FINGER_PART_BITS-1:0] window_data;
+  logic [3:0]     round_position;
+  logic [30:0]    round_now;
+  logic [15:0]    frame_chip;
+
+  finger_front front (.*, .units_ready(sums_ready));
+
   finger_unit #(.VARIANT(VARIANT), .UNIT(UNIT), .SLOTS_PER_USER(SLOTS_PER_USER), .ADAPT(ADAPT)) dut (.*);
 
   // inputs
