@@ -1016,7 +1016,7 @@ module finger_unit
     finger1 <= held_finger;
     symbol1 <= held_symbol;
     group1 <= held_group[GROUP_BITS-1:0];
-    active1 <= held_active;
+    active1 <= held_active && !held_zero;
     restart1 <= held_restart;
     add1 <= held_add;
     launch1 <= held_launch;
@@ -1768,9 +1768,12 @@ module finger_unit
   // entry is cleared to 2^9 rather than zero, so that the soft symbol's
   // rounding is a plain shift, and no sum comes near the 36-bit limit. The read
   // is registered once more in the fabric, so a write two cycles before the
-  // add can be missing from it. Two adds to one entry are at least GAP cycles
-  // apart and a send never meets an add on its entry, so that write is
-  // forwarded only when GAP is 2.
+  // add can be missing from it. A dropped symbol adds nothing, and a send never
+  // meets an add on its entry. Where a user's fingers share one lane, two adds
+  // to one entry are then at least a round apart, because a lane finishes one
+  // symbol a round. Otherwise they are at least GAP cycles apart, and that
+  // write is forwarded when GAP is 2.
+  localparam bit SUM_FORWARD = GAP < 3 && 16 % FPU != 0;
   localparam int SUM_DEPTH = USERS * SUM_SLOTS;
   localparam int SUM_ADDRESS = USER_BITS + SLOT_BITS;
 
@@ -1830,9 +1833,12 @@ module finger_unit
                       && !(SUM_PARTS == 2 && valid_pair && last_pair && active_pair);
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (!rst && valid3 && second)
       $error("finger_unit: user-sum add issued on the Q word of another access");
+    if (!rst && !SUM_FORWARD && add5 && written[1] && written_address[1] == word_address(address5, part5))
+      $error("finger_unit: user-sum add read an entry written two cycles before");
+  end
 `endif
 
   always_ff @(posedge clk)
@@ -1886,7 +1892,7 @@ module finger_unit
 
   always_comb begin
     sum_now = sum_read;
-    if (GAP < 3 && written[1] && written_address[1] == word_address(address5, part5))
+    if (SUM_FORWARD && written[1] && written_address[1] == word_address(address5, part5))
       sum_now = written_data[1];
     sum_write = !sweep_done || add5 || send5;
     sum_write_address = !sweep_done ? sweep_address : word_address(address5, part5);
