@@ -1231,17 +1231,19 @@ module finger_unit
       job_tail <= job_tail + 1'b1;
     end
 
-  // Operands reach 19 bits (R - G, the rotation factor and -w_q), and no
-  // product or sum of the model reaches 2^37, so the product and the sums are
-  // kept in 38 bits.
+  // The first operand reaches 19 bits (R - G, the rotation factor and -w_q)
+  // and the second 18 (a weight or G), and no product or sum of the model
+  // reaches 2^37, so the product and the sums are kept in 38 bits.
   typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_T_I, TO_T_Q, TO_NONE} target_t;
 
-  logic signed [19:0] operand_a, operand_b;
+  logic signed [18:0] operand_a;
+  logic signed [17:0] operand_b;
   logic signed [37:0] product;
   target_t            product_target, operand_target;
   logic signed [37:0] sum_i, sum_q, sum_e;
   logic signed [17:0] weight_i, weight_q, out_word;
-  logic signed [19:0] u_i, u_q, u_negative, v_i, v_q;
+  logic signed [18:0] u_i, u_q, u_negative;
+  logic signed [17:0] v_i, v_q;
   logic               u_turn;
   logic [5:0]         shift;
 
@@ -1280,27 +1282,28 @@ module finger_unit
   logic [2:0]            read_step;
   logic                  update_write;
 
-  // Every pass forms conj(u) v from u = (u_i, u_q) and v = (v_i, v_q), with
-  // -u_q held apart, and then v_i^2 + v_q^2:
+  // Every pass forms (u_i v_i - u_q' v_q, u_q v_i + u_i v_q) with -u_q' held
+  // as u_negative, and then v_i^2 + v_q^2:
   //
-  //   pilot      u = w        v = p     G and E
-  //   |G|^2                   v = G     E
-  //   rotation   u = conj(w)  v = c     w c
-  //   LMS        u = e        v = p     p conj(e)
+  //   pilot      u = conj(w)    v = p     G and E
+  //   |G|^2                     v = G     E
+  //   rotation   u = c          v = w     w c
+  //   LMS        u = conj(e)    v = p     p conj(e)
   //
-  // so each operand comes from a few registers in a fixed order of steps.
+  // Each weight and G is then the second operand, which keeps that one within
+  // 18 bits, and each operand comes from a few registers in a fixed order.
   logic [2:0] pattern_step;
 
   always_comb begin
     pattern_step = job_state == JOB_SOLVE ? (job_step == 4'd2 ? 3'd4 : 3'd5) : product_step;
     case (pattern_step)
-      3'd0, 3'd2: operand_a = u_i;
-      3'd1: operand_a = u_q;
-      3'd3: operand_a = u_negative;
-      3'd4: operand_a = v_i;
-      default: operand_a = v_q;
+      3'd0, 3'd3: operand_a = u_i;
+      3'd1: operand_a = u_negative;
+      3'd2: operand_a = u_q;
+      3'd4: operand_a = 19'(v_i);
+      default: operand_a = 19'(v_q);
     endcase
-    operand_b = pattern_step == 3'd0 || pattern_step == 3'd3 || pattern_step == 3'd4 ? v_i : v_q;
+    operand_b = pattern_step[0] ? v_q : v_i;
     operand_target = TO_NONE;
     if (issuing && job_state == JOB_PILOT)
       operand_target = product_step < 3'd2 ? TO_G_I : product_step < 3'd4 ? TO_G_Q
@@ -1333,32 +1336,26 @@ module finger_unit
     rounded_weight_q <= final_weight_q;
   end
 
-  // The 20 x 20 product is split at bit 17 into four partial products, which are
-  // registered before they are added, so that no multiplier and adder tree
-  // share a cycle. Bits 16 to 0 of the low part are final as they come.
+  // The 19 x 18 product is split at bit 17 of the first operand into two
+  // partial products, which are registered before they are added, so that no
+  // multiplier and adder share a cycle. Bits 16 to 0 of the low part are final
+  // as they come.
   target_t               issue_target, part_target;
   logic                  issue_last, part_last;
   logic signed [35:0]    part_low;
-  logic signed [20:0]    part_high_low, part_low_high;
-  logic signed [5:0]     part_high;
-  logic signed [17:0]    low_a, low_b, high_a, high_b;
-  logic signed [35:0]    part_full [4];
+  logic signed [20:0]    part_high;
+  logic signed [17:0]    low_a, high_a;
+  logic signed [35:0]    part_full [2];
 
   // the operand registers are the DSP blocks' inputs
   assign low_a = {1'b0, operand_a[16:0]};
-  assign low_b = {1'b0, operand_b[16:0]};
-  assign high_a = 18'($signed(operand_a[19:17]));
-  assign high_b = 18'($signed(operand_b[19:17]));
+  assign high_a = 18'($signed(operand_a[18:17]));
 
-  xbar_mult u_low (.clk, .a(low_a), .b(low_b), .p(part_full[0]));
-  xbar_mult u_high_low (.clk, .a(high_a), .b(low_b), .p(part_full[1]));
-  xbar_mult u_low_high (.clk, .a(low_a), .b(high_b), .p(part_full[2]));
-  xbar_mult u_high (.clk, .a(high_a), .b(high_b), .p(part_full[3]));
+  xbar_mult u_low (.clk, .a(low_a), .b(operand_b), .p(part_full[0]));
+  xbar_mult u_high (.clk, .a(high_a), .b(operand_b), .p(part_full[1]));
 
   assign part_low = part_full[0];
-  assign part_high_low = 21'(part_full[1]);
-  assign part_low_high = 21'(part_full[2]);
-  assign part_high = 6'(part_full[3]);
+  assign part_high = 21'(part_full[1]);
 
   always_ff @(posedge clk) begin
     issue_target <= rst ? TO_NONE : operand_target;
@@ -1367,8 +1364,7 @@ module finger_unit
     part_target <= rst ? TO_NONE : issue_target;
     part_last <= issue_last && !rst;
 
-    product <= {21'({4'd0, part_low[33:17]}) + part_high_low + part_low_high + (21'(part_high) <<< 17),
-                part_low[16:0]};
+    product <= {21'($signed(part_low[35:17])) + part_high, part_low[16:0]};
     product_target <= rst ? TO_NONE : part_target;
     product_last <= part_last && !rst;
     summed_last <= product_last && !rst;
@@ -1582,12 +1578,12 @@ module finger_unit
         JOB_PILOT, JOB_UPDATE: begin
           if (!(read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA) && !head_valid))
             read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
-          // a weight just loaded becomes conj(w) for the rotation, and -u_q
-          // follows; u_q is first used a cycle later, -u_q three cycles later.
-          // The LMS error's -u_q is formed the same way in the update pass's
-          // first cycle.
+          // A weight just loaded becomes conj(w), with w_q kept as
+          // u_negative, a cycle later, which is when u_negative is first
+          // used; u_q is first used two cycles later. The update pass's u is
+          // turned the same way once, after the solve.
           if (u_turn) begin
-            if (job_state == JOB_UPDATE && job_first) begin
+            if (job_state == JOB_PILOT) begin
               u_q <= -u_q;
               u_negative <= u_q;
             end else
@@ -1595,14 +1591,17 @@ module finger_unit
           end
           if (operand_latch) begin
             {weight_q, weight_i} <= adapt_word;
-            if (job_state == JOB_PILOT || job_first) begin
-              u_i <= 20'($signed(adapt_word[17:0]));
-              u_q <= 20'($signed(adapt_word[35:18]));
+            if (job_state == JOB_PILOT) begin
+              u_i <= 19'($signed(adapt_word[17:0]));
+              u_q <= 19'($signed(adapt_word[35:18]));
               u_turn <= 1'b1;
             end
-            if (job_state == JOB_PILOT || !job_first) begin
-              v_i <= 20'($signed(pilot_final_word[int'(job_antenna) % MACS][2*PILOT_SUM_BITS-1:PILOT_SUM_BITS]));
-              v_q <= 20'($signed(pilot_final_word[int'(job_antenna) % MACS][PILOT_SUM_BITS-1:0]));
+            if (job_state == JOB_UPDATE && job_first) begin
+              v_i <= $signed(adapt_word[17:0]);
+              v_q <= $signed(adapt_word[35:18]);
+            end else begin
+              v_i <= 18'($signed(pilot_final_word[int'(job_antenna) % MACS][2*PILOT_SUM_BITS-1:PILOT_SUM_BITS]));
+              v_q <= 18'($signed(pilot_final_word[int'(job_antenna) % MACS][PILOT_SUM_BITS-1:0]));
             end
             latched_antenna <= job_antenna;
             job_antenna <= job_antenna + 1'b1;
@@ -1627,18 +1626,19 @@ module finger_unit
         JOB_SOLVE: begin
           job_step <= job_step + 4'd1;
           case (job_step)
-            4'd1: v_i <= 20'(out_word);
-            4'd2: v_q <= 20'(out_word);
+            4'd1: v_i <= out_word;
+            4'd2: v_q <= out_word;
             4'd7: begin
               length = 6'(LENGTH_FLOOR) + bit_length(41'(sum_e[ENERGY_BITS-1:LENGTH_FLOOR]));
               if (job_first) begin
-                v_i <= v_i + v_q;
-                v_q <= v_q - v_i;
+                u_i <= 19'(v_i) + 19'(v_q);
+                u_q <= 19'(v_q) - 19'(v_i);
+                u_turn <= 1'b1;
                 shift <= (ROTATE_FLOOR > LENGTH_FLOOR && sum_e[ENERGY_BITS-1:ROTATE_FLOOR] == '0
                           ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
               end else begin
-                u_i <= 20'(1 << REFERENCE_BITS) - v_i;
-                u_q <= 20'(1 << REFERENCE_BITS) - v_q;
+                u_i <= 19'(1 << REFERENCE_BITS) - 19'(v_i);
+                u_q <= 19'(v_q) - 19'(1 << REFERENCE_BITS);
                 u_turn <= 1'b1;
                 shift <= (PILOT_SHIFT > LENGTH_FLOOR && sum_e[ENERGY_BITS-1:PILOT_SHIFT] == '0
                           ? 6'(PILOT_SHIFT) : length) + lms_offset;
