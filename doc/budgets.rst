@@ -732,9 +732,9 @@ flip-flops, most of them the user tables of both engines. At a4ae69c and
   the list means eight serial passes over the profile, which raises
   ``ACCUM_COUNT_MIN`` to 5. Its flip-flops exceed the row by the two
   registers each way between the engines and the detector, about 470.
-* The finger unit, by a factor of two. One unit of A with four slots per
-  user takes 5,206 LUT4, 4,136 flip-flops, 15 EBR and 12 multipliers at
-  bc07a8a (5,945, 5,378 and 24 with 10-bit samples) against a
+* The finger unit, by a factor of 1.6. One unit of A with four slots per
+  user takes 4,387 LUT4, 3,835 flip-flops, 15 EBR and 10 multipliers at
+  13982a4 (5,945, 5,378, 24 and 12 with 10-bit samples) against a
   quarter of the bank's row (2,750, 2,000, 6 and 4). Its despreading reads
   block-RAM sample windows, which trades distributed RAM for EBR
   (Finger unit, below).
@@ -971,6 +971,12 @@ A, 4 slots, trimmed             5,206      4,136     15        12
 B, 4 slots, trimmed             5,805      4,440     19        12
 A, 4 slots, pair bus            4,895      4,089     15        12
 B, 4 slots, pair bus            5,491      4,460     19        12
+A, 4 slots, at 7406470          4,955      4,089     15        12
+B, 4 slots, at 7406470          5,471      4,460     19        12
+A, 4 slots, shared front        4,430      3,842     15        12
+B, 4 slots, shared front        5,106      4,276     19        12
+A, 4 slots, two multipliers     4,387      3,835     15        10
+B, 4 slots, two multipliers     5,012      4,257     19        10
 four units of A, 7-bit          21,464     18,980    76        48
 four units of B, 7-bit          23,472     19,288    88        48
 four units of A, folded         21,104     19,572    60        48
@@ -979,6 +985,10 @@ whole bank of A, merged         23,352     21,304    62        48
 whole bank of B, merged         27,029     22,263    80        48
 whole bank of A, bank logic     21,846     19,003    68        48
 whole bank of B, bank logic     25,215     19,104    80        48
+bank synthesized whole, A       20,677     18,815    68        48
+bank synthesized whole, B       23,925     19,184    80        48
+the same, two multipliers, A    19,337     17,803    68        40
+the same, two multipliers, B    22,572     18,329    80        40
 budget row, whole bank          11,000     8,000     24        16
 ==============================  =========  ========  ========  ==============
 
@@ -1018,7 +1028,8 @@ combiner's sums about 370, the user sums about 450 and the adaptation about
 384 bits in A, and they shorten the combiner's products and sums. The
 adaptation keeps its widths, because its operands still reach 19 bits. The
 multipliers are two combiner lanes of four real products and the
-adaptation's 20 x 20-bit product split into four. In EBR the windows take 8
+adaptation's 19 x 18-bit product split into two (20 x 20 split into four
+before 13982a4). In EBR the windows take 8
 in A and in B, the code ring 1 and 2, the control words 1, the weights 2,
 the pilot sums 2 and the user sums 1 and 4, 15 in A and 19 in B. The two
 weight memories hold the combiner's two banks in their lower half and the

@@ -50,7 +50,7 @@ directory           contents
                     ``grid_accum``), ``path_detector`` with ``finger_alloc``,
                     ``report_tx`` and ``dump_tx``, ``finger_bank`` with
                     ``finger_links``, ``finger_table``, ``finger_queue``, ``finger_blocks`` and
-                    ``finger_unit`` (``finger_group``), the simulation checkers
+                    ``finger_front`` and ``finger_unit`` (``finger_group``), the simulation checkers
                     ``grid_bank_check`` and ``xbar_pass_check``, and the
                     generated tables
                     ``chip_taps.svh`` and ``code_jump.svh``
@@ -967,10 +967,17 @@ committed users        all   ``word_handshake`` of 47 bits (user, code, offset)
 of the four crossings is not linked on the finger side, and the units take
 ``restart`` as their reset. While it is high every transfer to the units is
 held. After it falls the sample words of 2,048 cycles are dropped, because a
-unit clears its sum memory (256 cycles in A, 1,024 in B) before it takes
-samples at the full rate, and a 16-word FIFO could not bridge that. A word
-then goes to the units only in a cycle in which all four are ready, so they
-run in step.
+unit clears its sum memory (512 cycles in A, 1,024 in B) before it takes
+samples at the full rate, and a 16-word FIFO could not bridge that.
+
+The four units write the same samples into their windows and run their rounds
+in the same cycles, so one ``finger_front`` does both for all of them. It
+takes the sample words, writes each one as four window words of all eight
+antennas, and gives every unit the round start, position and number and the
+round's chip in the radio frame. A unit of B takes the 64 bits of its sector
+from the 128-bit window word. The front starts the first round only once
+every unit has cleared its sum memory, and it raises ``sample_gap`` when a
+word's time does not follow the last one.
 
 A unit holds its record port low from a record for a slot with a pending
 record until that one takes effect, so each unit has a queue of 16 records in
@@ -1021,8 +1028,8 @@ latency behind the address, while the next block fills the other half.
 ``shadow_*``           in    shadow user table and ``LMS_STEP`` from ``core_regs``
 ``commit_ack``         in    the engines' one-cycle acknowledgements
 ``block_*``            out   block payload words, ``clk_finger``, to ``soft_*``
-``fault``              out   a unit's ``sample_gap`` or ``symbol_lost`` rising, a late
-                             symbol, or a holding register overwritten
+``fault``              out   the front's ``sample_gap`` or a unit's ``symbol_lost``
+                             rising, a late symbol, or a holding register overwritten
 =====================  ====  ===========================================================
 
 SDRAM snapshot
@@ -1073,8 +1080,9 @@ Finger unit
 a quarter of the users in ``clk_finger``: unit ``k`` has users ``8k`` to
 ``8k + 7`` on all eight antennas in A, or users ``16k`` to ``16k + 15`` on the
 four antennas of their sector in B, with ``SLOTS_PER_USER`` finger slots each.
-The bank holds four units. A unit writes every sampling instant into a short
-block-RAM window and runs a round of 16 cycles for every two samples. In each
+The bank holds four units. The bank's front writes every sampling instant into
+a short block-RAM window of each unit and starts a round of 16 cycles for
+every two samples. In each
 round every despreader group takes one of its 16 fingers and despreads that
 finger's newest finished data symbol, all 16 chips on every antenna, in 16
 cycles. The finished symbols are weighted and added into each user's sum, and the sum
@@ -1097,11 +1105,17 @@ parameter                  default  meaning
 ========================  ====  =====  =====================================================
 port                      dir   width  meaning
 ========================  ====  =====  =====================================================
-``sample_valid``,         in,   1      finger sample stream from the ``clk_core`` to
-``sample_ready``          out          ``clk_finger`` FIFO
-``sample_time``           in    32     ``t`` of the samples, the index of ``f[t]``
-``sample_data``           in    112    antenna ``a`` in bits ``14a+13 : 14a``, I above Q,
-                                       7 bits each as ``chip_filter`` gives them
+``window_write``          in    1      the front writes a window word
+``window_address``        in    9      ``{c, t mod 128}``
+``window_data``           in    128    ``conj(c) f`` of antenna ``a`` in bits
+                                       ``16a+15 : 16a``
+``round_ready``           in    1      the front knows its chip in the radio frame
+``round_start``           in    1      a round starts in this cycle
+``round_running``,        in    1, 4   a round runs, and its cycle
+``round_position``
+``round_now``             in    31     the round's number, ``t / 2`` of its samples
+``frame_chip``            in    16     the round's chip in the radio frame
+``sums_ready``            out   1      the sum memory has been cleared after the reset
 ``user_write``            in    1      one-cycle write of a user table entry
 ``user_index``            in    6      user; other units' users are ignored
 ``user_code``             in    24     code number ``n``
@@ -1117,18 +1131,17 @@ port                      dir   width  meaning
 ``soft_user``             out   6      user
 ``soft_slot``             out   27     slot number ``s``
 ``soft_i``, ``soft_q``    out   16     ``q[s]``, two's complement
-``sample_gap``            out   1      sticky: a word's time did not follow the last one
 ``symbol_lost``           out   1      sticky: a finished symbol met a busy combiner, or a
                                        dropped one was not taken in time
 ========================  ====  =====  =====================================================
 
-The unit sees ``sample_time`` only through the words. It starts on the first
+The front sees ``sample_time`` only through the words. It starts on the first
 word with an even time ``t0``, reduces ``t0 / 2`` modulo 50,000 bit by bit to
 get its chip period in the radio frame, and from then on counts. Round ``r``
-starts once sample ``2r + 2`` is in, and the unit takes no word more than 15
+starts once sample ``2r + 2`` is in, and the front takes no word more than 15
 samples beyond sample ``2r`` of the next round, which keeps every sample that
 a turn reads in its window. Words arrive from the FIFO at the sample rate, so rounds follow
-each other with at most a few idle cycles between them. The unit does not
+each other with at most a few idle cycles between them. The bank does not
 recover from a gap in the words without a reset.
 
 The sizes follow from the variant and ``SLOTS_PER_USER``:
@@ -1162,12 +1175,12 @@ A group holds 16 consecutive finger slots of the unit, slot ``k`` being finger
 serves fingers ``16g`` to ``16g + 15``. Each group has its own copy of the
 sample window (``ebr_sdp`` blocks of 512 x 36), because every group reads one
 word in every cycle. A word is one sampling instant of the unit's antennas,
-16 bits per antenna. The unit writes each sample four times, once for each
+16 bits per antenna. The front writes each sample four times, once for each
 chip value ``c`` at address ``{c, t mod 128}``, as ``conj(c) f`` in the
 ``I + Q``, ``I - Q`` form. A negative part is written as its one's
 complement, and the group adds the missing one as the carry into its adder,
 so a chip costs one add per component and no operand logic. The write takes
-four cycles, so the unit takes at most one word in four cycles.
+four cycles, so the front takes at most one word in four cycles.
 
 In round ``r`` group ``g`` takes its finger ``16g + (r mod 16)`` at position
 ``g * NA / 2``. Its turn covers the finger's rounds ``r - 15`` to ``r``, and
@@ -1275,32 +1288,40 @@ of that slot at the largest delay is at least 33 rounds old, which covers the
 16 rounds a symbol can wait for the combiner and the pipeline. The send reads
 the sum, rounds and saturates it, and clears the entry. The sum memory's read
 is registered once more in the fabric, so a write made two cycles before an
-add is missing from the add's read. Two adds to one entry are at least
-``NA / 2`` cycles apart, and a send never meets an add on its entry, so that
-write is forwarded by address in B only, where a symbol takes two cycles.
+add is missing from the add's read. A dropped symbol adds nothing, and a send
+never meets an add on its entry. With four slots a user's fingers sit in one
+group, which finishes one symbol a round, so two adds to one entry are at
+least 16 cycles apart. With six slots a user can have fingers in two groups,
+and its adds are then only ``NA / 2`` cycles apart, so that write is
+forwarded by address where a symbol takes two cycles (B with six slots). A
+simulation check stops on an add that reads an entry written two cycles
+before without the forward.
 
 Adaptation
 ~~~~~~~~~~
 
 When the combiner takes the last symbol of a pilot whose first symbol came
 after the assignment, it stores the finished pilot sums and queues the finger.
-One job at a time runs on one 20 x 20-bit multiplier, built from four
-partial products. Every pass of a job forms ``conj(u) v`` and then
-``v_re^2 + v_im^2`` from two operand pairs held in registers:
+One job at a time runs on one 19 x 18-bit multiplier, built from two partial
+products split at bit 17 of the first operand. Every pass of a job forms
+``u v`` and then ``v_re^2 + v_im^2`` from two operand pairs held in
+registers:
 
 ===========  ===============  ==========  ===================
 pass         u                v           result
 ===========  ===============  ==========  ===================
-pilot        ``w_a``          ``p_a``     ``G`` and ``E``
+pilot        ``conj(w_a)``    ``p_a``     ``G`` and ``E``
 magnitude                     ``G``       ``|G|^2``
-rotation     ``conj(w_a)``    ``c``       ``w_a c``
-LMS          ``e``            ``p_a``     ``p_a conj(e)``
+rotation     ``c``            ``w_a``     ``w_a c``
+LMS          ``conj(e)``      ``p_a``     ``p_a conj(e)``
 ===========  ===============  ==========  ===================
 
-so each multiplier operand selects among five registers in a fixed order of
-steps, with ``-u_im`` kept in a register of its own. A weight goes from the
-block RAM straight into ``u`` and is turned into ``conj(w)``, or gets its
-``-u_im``, in the next cycle. The pilot pass issues six
+The 19-bit values (``-w_im``, ``c`` and ``e``) are all in ``u``, and ``v``
+holds a pilot sum, a weight or ``G``, which fit 18 bits. Each multiplier
+operand selects among five registers in a fixed order of steps, with
+``-u_im`` kept in a register of its own. A weight goes from the block RAM
+straight into ``u`` and is turned into ``conj(w)`` in the next cycle, and the
+update pass's ``u`` gets its ``-u_im`` once after the solve. The pilot pass issues six
 products per antenna, one per cycle, with the next antenna's weight and sum
 read while the products of this one go out. The first job of an assignment
 leaves ``E`` out and puts ``|G|^2`` in its place. The three sums (``G`` or the

@@ -940,8 +940,8 @@ about 10 core cycles a record. Records of one unit reach it in the order the
 allocator sent them.
 
 The samples arrive every 8 ``clk_finger`` cycles and the units take them at
-that rate. A word that finds the FIFO full is lost. A unit that sees a gap in
-the sample times, or loses a finished symbol before it could combine it, sets
+that rate. A word that finds the FIFO full is lost. A gap in the sample times,
+or a unit that loses a finished symbol before it could combine it, sets
 ``STICKY`` bit 10. Neither happens in normal operation.
 
 User table and commits

@@ -772,7 +772,11 @@ With one multiplier lane in the combiner instead of two the run fails on the
 lost-symbol flag, and with the sample window moved at position 3 instead of 4
 it fails on the symbols of the back-to-back rounds. Without the unit's slot
 check the four-slot run fails, because the record for slot 4 lands on the
-next user's finger 0.
+next user's finger 0. A simulation check in the unit stops on a user-sum add
+that reads an entry written two cycles before, which only a six-slot unit of
+B forwards. With the user of each finished symbol taken from the finger's low
+bits, which puts fingers of several groups on one entry, the B run stopped on
+it.
 
 ``run.py --slots 6`` builds the unit with six slots per user, and ``make
 unit-finger`` runs it after the four-slot one. User 0 then also has fingers
