@@ -1010,6 +1010,24 @@ unchanged, so the adaptation bound above stands. The unit meets 107 MHz
 alone on four seeds, 112.60 to 118.93 MHz in A and 110.78 to 118.12 MHz in
 B.
 
+The rows from 7406470 on (``runs/2026-12-24-finger-cut.md``) come from a
+different split of the bank. The four units wrote the same samples into
+their windows and ran their rounds in the same cycles, and Yosys merged only
+about 90 LUT4 of that between them. One ``finger_front`` in the bank now
+writes the window words of all eight antennas and runs the rounds, and each
+unit takes its sector's antennas from the word (547 LUT4 for the front alone
+in A). A dropped symbol adds nothing to its user sum, so with four slots two
+adds to one entry are a round apart and B needs no forward of the sum
+memory's write. The adaptation's product is 19 x 18 bits on two multipliers,
+with every 19-bit operand (``-w_q``, ``c`` and ``e``) on the first input,
+where it took 20 x 20 bits on four. A unit alone loses 568 LUT4 in A and 459
+in B, and the bank synthesized whole 1,340 and 1,353. That is about 335 LUT4
+a unit in the bank, well short of the 2,100 (A) and 2,900 (B) a unit that
+still separate the bank from its row. The unit meets 107 MHz alone on four
+seeds, 114.01 to 118.67 MHz in A and 110.83 to 118.13 MHz in B, and the worst
+path is still the
+adaptation's rounding shifter.
+
 The bank-logic rows (66a702c, ``runs/2026-12-23-bank-logic.md``, without the
 pair bus) cut the bank's own logic. B's records cross and queue with weight
 positions 0 to 3 only, because the allocator sends zeros above. The

@@ -80,7 +80,7 @@ The full-size figures below come from run b21 of
 `runs/2026-12-24-full-b21.md` (9d5a3b0, RTL of 8e157c3, without the finger
 bank, on the shell placement made at ca2445f, four seeds per variant, routed
 with timing-driven ripup) and the earlier runs b17 to b19, and, for the
-finger bank, from the pack at 007a88c and the probes of
+finger bank, from the packs at 007a88c and 13982a4 and the probes of
 `runs/2026-12-23-bank-capacity.md` and `runs/2026-12-23-router-weights.md`.
 The unit tables come from `make units` of A and B on the RTL of ca2445f,
 before the last rounds of path fixes. The full-length runs of A and B were
@@ -160,9 +160,11 @@ Rows that name another commit or run come from it.
   reached the clip (`runs/2026-12-23-finger-narrow-check.md`). Tests written
   from the specification's text check its worked examples and every stated
   width at the extreme inputs (`model/tests/test_finger_spec.py`).
-- Each finger unit meets 107 MHz alone on four seeds of four at 4d611b6: A
-  112.60 to 118.93 MHz, B 110.78 to 118.12 MHz and A with six slots per user
-  114.00 to 114.86 MHz (`runs/2026-12-23-finger-pair-bus.md`).
+- Each finger unit meets 107 MHz alone on four seeds of four at 13982a4: A
+  114.01 to 118.67 MHz and B 110.83 to 118.13 MHz
+  (`runs/2026-12-24-finger-cut.md`). A with six slots per user met at
+  114.00 to 114.86 MHz at 4d611b6 (`runs/2026-12-23-finger-pair-bus.md`) and
+  was only synthesized at 13982a4.
 - Every unit of A meets its goal alone on four seeds of four (`make units
   VARIANT=A` on the RTL of ca2445f, table in Open), the finger bank's
   modules at 112.9 MHz or more against 107, and every unit of B but one
@@ -223,13 +225,14 @@ Rows that name another commit or run come from it.
   seed's worst path are in the run record.
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
-  at 70,031 LUT4 cells (83%) and 191 EBR with it, and B at 73,016 (87%) and
-  204 EBR (007a88c; 74,816 and 76,945 at ac2857d). Router2 stalled on every seed of b9 and b10 and on A at 83% in b20, and a
+  at 68,794 LUT4 cells (82%), 191 EBR and 136 multipliers with it, and B at
+  71,535 (85%), 204 EBR and 100 multipliers (13982a4; A 70,163 at 7406470,
+  B 73,016 at 007a88c, and 74,816 and 76,945 at ac2857d). Router2 stalled on every seed of b9 and b10 and on A at 83% in b20, and a
   probe with two and three of A's four finger units shows that this design
   does not route at 75% of the LUT cells and does at 58%
   (`runs/2026-12-23-bank-capacity.md`, and with router2's alternate weights
   `runs/2026-12-23-router-weights.md`), so the whole design with the bank
-  must come down to about 59,000 LUT cells in A, some 11,000 below its pack.
+  must come down to about 59,000 LUT cells in A, some 10,000 below its pack.
   That needs the budget rows for the bank (11,000 LUT4) and the correlator,
   not trims. `make full` therefore still synthesizes the core with
   `FINGER_BANK=0`.
@@ -278,11 +281,11 @@ Rows that name another commit or run come from it.
 |---|---|
 | `clk_core` below 120 MHz on some seeds | b21 meets on A seeds 1, 3 and 4 and B seeds 1, 2 and 3 and misses on B seed 4 at 119.23 MHz and A seed 2 at 105.44 MHz, whose correlator operand path (window register through the u/v adder into an operand copy) no route could bring under 9.48 ns (`runs/2026-12-24-full-b21.md`). b19 met on three seeds of eight and b18 on three, each time on a different mix, so a seed's result still turns on where the placer puts a handful of two- and three-LUT paths. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16, with single nets of 8 to 10.5 ns that were detours, and seven rounds of register copies had each mended the named paths without closing the gap. The worst paths of b21 are the correlator's operand copies (A seeds 2 and 4), the allocator (A seed 3, B seed 1), the core reset into a sample buffer, the core registers' copy and read flags and the grid's drain, each a few LUTs or a short carry chain between registers with 6.4 to 8.1 ns of routing. |
 | Timing-driven routes that end at the iteration limit | With `--tmg-ripup`, nextpnr 0.11.1's router2 rips up the arcs that fail their slack until none does or until its 1,500th iteration, where it stops and finishes the route. Where the placement cannot meet a clock that takes 20 to 27 minutes: b21 A seed 2 ended at 1,633 s with 112 arcs failing, and the placement of b19 A seed 1 at 1,319 s and 116.80 MHz, where the route without the option had given 101.31 MHz. `flow/pnr.sh` cuts a route only after `RIPUP_SECONDS` (3,600 s) and then routes the placement again without the option, which no seed of b21 needed; b18 and b19 had been cut at 900 s, before the limit was known (`runs/2026-12-24-full-b21.md`). |
-| Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 44 cells of one unit driving another copy in the core of A at 007a88c (69 at ac2857d): the sample writer and round state (`writing`, `variant`, `prime_state`, `ahead`) of every finger unit into the others' sample holding registers, and engine 0's steering detector address into engine 1's detector copy. The first group is the bank's shared sample ready, an AND over the four units, and is by design. Each unit's `lms_offset` and `LMS_STEP` are now kept apart (9027fca, 64d89f9). The steering address was not changed, so `make synth` runs the check only without the bank. |
+| Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 62 cells of one unit driving another copy in the core of A at 13982a4 (44 at 007a88c, 69 at ac2857d). Since the units take their samples and rounds from one `finger_front`, the sample writer is no longer among them. The 58 cells of the finger units are registers fed only by the shared rounds (the round number at the first turn stages, `start_history`, `sweep_done` and a few turn and lane stage bits), which Yosys merges between units, and 4 are engine 0's steering detector address driving engine 1's detector copy. Each unit's `lms_offset` and `LMS_STEP` are kept apart (9027fca, 64d89f9). `make synth` runs the check only without the bank. |
 | `clk_sys` met with little room on one seed | `clk_sys` met on every seed of b17t to b21, at 125.60 MHz on b18 A seed 4, routed without the ripup, at 134.21 MHz or more in b19 and at 129.65 MHz or more in b21. The soft-symbol FIFO's read side now takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2, and the register bridge's address into its local result is the worst `clk_sys` path left. |
 | `clk_sdram` reset at the pins | b13 B seed 2 missed at 96.54 MHz on the `clk_sdram` reset's way from the clock block to the `sdram_we_n` output register. The SDRAM pins now take their own copy of the reset's last stage (02b5d45), and `clk_sdram` met on every seed of b14 to b18 (108.73 to 128.55 MHz in b18). The copy sits where the shell placement put it, which no constraint holds near the pins. |
-| Finger bank not in a routed build | Five attempts have not routed it. The fifth, A with the bank at 7e01538 (70,163 LUT cells, 83%), placed legally and router2 with the timing-driven ripup stalled at 35,923 overused wires at iteration 7 and rose again (b20, `runs/2026-12-24-full-b18.md`). In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. A fifth round cut the correlator's write path, the finger unit's held symbol and the bank's own logic (`runs/2026-12-23-correlator-carriers.md`, `-finger-pair-bus.md`, `-bank-logic.md`): the whole design with the bank now packs at 70,031 LUT cells (83%) in A and 73,016 (87%) in B (`make synth pack FINGER_BANK=1` at 007a88c), against 74,816 and 76,945 at ac2857d, still some 11,000 cells above what routes. Router2's alternate weights did not route the two-unit probe at 75% either (fewest 1,959 overused wires, `runs/2026-12-23-router-weights.md`). `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
-| Finger unit over its budget share | One unit of A takes 4,895 LUT4, 4,089 flip-flops, 15 EBR and 12 multipliers (B 5,491, 4,460, 19, 12) at 4d611b6, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The pair bus of this round took the held symbol out (322 LUT4 fewer a unit of A, `runs/2026-12-23-finger-pair-bus.md`). Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums takes about 1,860 LUT4 and four multipliers, its 20 x 20 products split because `R - G` and the rotation factor need 19 bits (`doc/budgets.rst`). The adaptation was not restructured, because B's is 97% busy and each of its parts is near its smallest form at one product a cycle. |
+| Finger bank not in a routed build | Five attempts have not routed it. The fifth, A with the bank at 7e01538 (70,163 LUT cells, 83%), placed legally and router2 with the timing-driven ripup stalled at 35,923 overused wires at iteration 7 and rose again (b20, `runs/2026-12-24-full-b18.md`). In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. A fifth round cut the correlator's write path, the finger unit's held symbol and the bank's own logic (`runs/2026-12-23-correlator-carriers.md`, `-finger-pair-bus.md`, `-bank-logic.md`): the whole design with the bank now packs at 70,031 LUT cells (83%) in A and 73,016 (87%) in B (`make synth pack FINGER_BANK=1` at 007a88c), against 74,816 and 76,945 at ac2857d, still some 11,000 cells above what routes. A sixth round shared the units' sample writer and round engine in one front and halved the adaptation's multipliers (`runs/2026-12-24-finger-cut.md`): A packs at 68,794 LUT cells (82%) against 70,163 at 7406470, and B at 71,535 (85%), still some 10,000 cells above what routes in A. Router2's alternate weights did not route the two-unit probe at 75% either (fewest 1,959 overused wires, `runs/2026-12-23-router-weights.md`). `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
+| Finger unit over its budget share | One unit of A takes 4,387 LUT4, 3,835 flip-flops, 15 EBR and 10 multipliers (B 5,012, 4,257, 19, 10) at 13982a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The bank's shared front (`finger_front`) took the sample writer and round engine out of the units, B's user sums lost their forward, and the adaptation's product went from four multipliers to two: 568 LUT4 fewer a unit of A and 459 of B alone, and 1,340 and 1,353 fewer in the bank synthesized whole (`runs/2026-12-24-finger-cut.md`), short of the 800 a unit that was aimed at. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums and finger state takes about 1,850 LUT4 in A and 2,000 in B. The adaptation keeps its structure, because B's is 97% busy at one product a cycle and its operand selects, which the walk had put at 600 LUT4, take 165. |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
 | Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
