@@ -37,7 +37,8 @@ spec.loader.exec_module(finger_bench)
 RTL = ["rtl/pkg/stps_pkg.sv", "rtl/lib/sync_bits.sv", "rtl/lib/reset_handshake_side.sv",
        "rtl/lib/reset_handshake.sv", "rtl/lib/async_fifo.sv", "rtl/lib/word_handshake.sv",
        "rtl/lib/ebr_sdp.sv", "rtl/lib/word_select.sv", "rtl/core/xbar_mult.sv", "rtl/core/finger_group.sv",
-       "rtl/core/finger_front.sv", "rtl/core/finger_unit.sv", "rtl/core/finger_table.sv", "rtl/core/finger_queue.sv", "rtl/core/finger_links.sv", "rtl/core/finger_blocks.sv", "rtl/core/finger_bank.sv"]
+       "rtl/core/finger_front.sv", "rtl/core/finger_unit.sv", "rtl/core/finger_table.sv",
+       "rtl/core/finger_queue.sv", "rtl/core/finger_links.sv", "rtl/core/finger_blocks.sv", "rtl/core/finger_bank.sv"]
 START = finger_bench.START
 LMS_STEP = 5
 RESET_AT = 22_000
