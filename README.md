@@ -162,9 +162,9 @@ Rows that name another commit or run come from it.
   width at the extreme inputs (`model/tests/test_finger_spec.py`).
 - Each finger unit meets 107 MHz alone on four seeds of four at 13982a4: A
   114.01 to 118.67 MHz and B 110.83 to 118.13 MHz
-  (`runs/2026-12-24-finger-cut.md`). A with six slots per user met at
-  114.00 to 114.86 MHz at 4d611b6 (`runs/2026-12-23-finger-pair-bus.md`) and
-  was only synthesized at 13982a4.
+  (`runs/2026-12-24-finger-cut.md`). A with six slots per user meets on
+  three seeds of three at 13982a4, 107.75 to 117.45 MHz, where it had 114.00
+  to 114.86 MHz on four seeds at 4d611b6 (`runs/2026-12-23-finger-pair-bus.md`).
 - Every unit of A meets its goal alone on four seeds of four (`make units
   VARIANT=A` on the RTL of ca2445f, table in Open), the finger bank's
   modules at 112.9 MHz or more against 107, and every unit of B but one

@@ -138,6 +138,12 @@ same netlists. No seed had a hold violation.
 |---|---|---|---|---|
 | A, 4 slots | 116.16 | 118.12 | 114.01 | 118.67 |
 | B, 4 slots | 118.13 | 116.97 | 117.66 | 110.83 |
+| A, 6 slots | 116.01 | 107.75 | 117.45 | |
+
+The six-slot unit ran `OOC_PARAMS="SLOTS_PER_USER=6"` on seeds 1 to 3 only.
+Its seed 2 met with 0.7% to spare, on the same shifter path into `v_i` (9.28
+ns, 6.6 ns of it the rounding add and the saturation's multiplexers), which
+the earlier rounds had already named as the unit's limit.
 
 The worst path of A seed 3 is still the adaptation's rounding shifter, from
 `shift_fine` through the rounding add and the saturation into `v_q`:
@@ -161,7 +167,6 @@ product a cycle, so it cannot serve two units, and its parts measured above
 leave about a hundred LUT4 for any rework short of a different arithmetic. The
 combiner's four adders a lane stay in the fabric, because moving them into
 ALU54B would need simulation models of that cell and nextpnr's timing of it,
-which we did not trust unchecked. Seed 4 of the six-slot unit and its Fmax
-were not run, only its synthesis. `make units`, and with it `finger_front`
+which we did not trust unchecked. Seed 4 of the six-slot unit was not run. `make units`, and with it `finger_front`
 timed alone, was not run. The netlist smoke test and the four-state run were
 not repeated.
