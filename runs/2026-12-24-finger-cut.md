@@ -26,13 +26,14 @@ cone among all its sinks. One unit of A, 4,955 LUT4:
 
 Inside the adaptation the operand registers and their selects took only 165
 LUT4 (a build with the select tied off), the rounding shifter with the sums
-behind it about 400, and the two copies of the finger state about 300 in A and
-500 in B. The walk first put 600 LUT4 on the operands, because the shifter's
+behind it about 400, and the finger state with its two copies and their
+logic about 300 in A and 500 in B (walk; a build that read the job's copy in
+place of the combiner's was 73 LUT4 smaller in A). The walk first put 600 LUT4 on the operands, because the shifter's
 output feeds them, and the stub build corrected it.
 
 The four units write the same samples into their windows and run their rounds
 in the same cycles. Yosys merged only about 90 LUT4 of that logic between
-units when the bank was synthesized whole (units 1 to 3 came out 90 to 150
+units when the bank was synthesized whole (units 1 to 3 came out 71 to 92
 LUT4 smaller than unit 0), so most of the 525 LUT4 was there four times.
 
 ## What changed
@@ -142,8 +143,9 @@ same netlists. No seed had a hold violation.
 
 The six-slot unit ran `OOC_PARAMS="SLOTS_PER_USER=6"` on seeds 1 to 3 only.
 Its seed 2 met with 0.7% to spare, on the same shifter path into `v_i` (9.28
-ns, 6.6 ns of it the rounding add and the saturation's multiplexers), which
-the earlier rounds had already named as the unit's limit.
+ns, most of it from the coarse shift through the rounding add and the
+saturation's multiplexers), which the earlier rounds had already named as the
+unit's limit.
 
 The worst path of A seed 3 is still the adaptation's rounding shifter, from
 `shift_fine` through the rounding add and the saturation into `v_q`:
