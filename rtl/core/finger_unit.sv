@@ -1,7 +1,7 @@
 // Finger unit: 8 users of 8 antennas (A) or 16 users of 4 antennas (B), with
-// SLOTS_PER_USER fingers each. Every sample is written into a block-RAM window
-// of each despreader group, and a round of 16 cycles runs for every two
-// samples. In each round every group takes one of its 16 fingers and
+// SLOTS_PER_USER fingers each. The bank's front writes every sample into a
+// block-RAM window of each despreader group and starts a round of 16 cycles
+// for every two samples. In each round every group takes one of its 16 fingers and
 // despreads that finger's newest finished data symbol over 16 cycles. The
 // combiner takes the finished symbol in the cycle it leaves the group, weights
 // it antenna by antenna and adds the result into the user's sum for that slot.
@@ -18,11 +18,17 @@ module finger_unit
   input  logic         clk,
   input  logic         rst,
 
-  // finger samples, one sampling instant of all eight antennas per word
-  input  logic         sample_valid,
-  output logic         sample_ready,
-  input  logic [31:0]  sample_time,
-  input  logic [FINGER_WORD_BITS-1:0] sample_data,
+  // window writes and rounds from the bank's shared front
+  input  logic         window_write,
+  input  logic [8:0]   window_address,
+  input  logic [16*FINGER_PART_BITS-1:0] window_data,
+  input  logic         round_ready,
+  input  logic         round_start,
+  input  logic         round_running,
+  input  logic [3:0]   round_position,
+  input  logic [30:0]  round_now,
+  input  logic [15:0]  frame_chip,
+  output logic         sums_ready,
 
   // user table
   input  logic         user_write,
@@ -44,7 +50,6 @@ module finger_unit
   output logic [15:0]  soft_i,
   output logic [15:0]  soft_q,
 
-  output logic         sample_gap,
   output logic         symbol_lost
 );
 
@@ -79,136 +84,17 @@ module finger_unit
   localparam logic [1:0] KIND_KEPT = 2'd1;
   localparam logic [1:0] KIND_RELEASE = 2'd2;
 
-  // Sample writer: each sample goes into the windows four times, once per
-  // chip value c as conj(c) f, with a negative part as its one's complement.
-  typedef enum logic [1:0] {PRIME, REDUCE, READY} prime_state_t;
+  // the antennas of this unit's sector, and the rounds under their local names
+  logic [2*PART*NA-1:0] sector_data;
+  logic                 start_round, running;
+  logic [3:0]           position;
+  logic                 sweep_done;
 
-  prime_state_t            prime_state;
-  logic [NA-1:0][2*PART-1:0] sample_pairs, held_pairs;
-  logic [6:0]              held_address;
-  logic                    writing;
-  logic [1:0]              variant;
-  logic [31:0]             last_time;
-  logic [4:0]              ahead;
-  logic                    accept, primed_accept;
-  logic                    window_write;
-  logic [8:0]              window_address;
-  logic [2*PART*NA-1:0]    window_data;
-  logic                    start_round;
-
-  assign sample_ready = (!writing || variant == 2'd3) && (prime_state == PRIME || ahead <= 5'd14);
-  assign accept = sample_valid && sample_ready;
-  assign primed_accept = accept && prime_state != PRIME;
-
-  // each sample as I + Q and I - Q
-  always_comb
-    for (int a = 0; a < NA; a++) begin
-      logic signed [FINGER_BITS-1:0] part_i, part_q;
-      {part_i, part_q} = sample_data[FINGER_SAMPLE_BITS * (FIRST_ANTENNA + a) +: FINGER_SAMPLE_BITS];
-      sample_pairs[a] = {PART'(part_i) + PART'(part_q), PART'(part_i) - PART'(part_q)};
-    end
-
-  always_ff @(posedge clk)
-    if (rst)
-      writing <= 1'b0;
-    else if (accept && (prime_state != PRIME || !sample_time[0])) begin
-      writing <= 1'b1;
-      variant <= '0;
-    end else if (writing) begin
-      variant <= variant + 2'd1;
-      if (variant == 2'd3)
-        writing <= 1'b0;
-    end
-
-  always_ff @(posedge clk)
-    if (accept) begin
-      held_pairs <= sample_pairs;
-      held_address <= sample_time[6:0];
-      last_time <= sample_time;
-    end
-
-  always_comb begin
-    logic match;
-    match = variant[0] == variant[1];
-    for (int a = 0; a < NA; a++) begin
-      logic [PART-1:0] sum, difference;
-      {sum, difference} = held_pairs[a];
-      window_data[2 * PART * a +: 2 * PART] = {(match ? sum : difference) ^ {PART{variant[0]}},
-                                               (match ? difference : sum) ^ {PART{!variant[1]}}};
-    end
-    window_write = writing;
-    window_address = {variant, held_address};
-  end
-
-  // Round engine: prime on an even sample, reduce its round number modulo a
-  // frame of chips, then start a round once its three samples are in. Round r
-  // reads samples up to 2r + 2, and ahead counts the samples beyond 2r.
-  logic [30:0] round_now;
-  logic [15:0] frame_chip;
-  logic [16:0] remainder;
-  logic [4:0]  reduce_bit;
-  logic        running;
-  logic [3:0]  position;
-  logic        sweep_done;
-  logic        end_round;
-
-  assign end_round = running && position == 4'd15;
-  assign start_round = prime_state == READY && sweep_done && ahead >= 5'd2 && (!running || end_round);
-
-  function automatic logic [15:0] chip_step(logic [15:0] chip);
-    return chip == CHIPS_PER_FRAME_16 - 16'd1 ? 16'd0 : chip + 16'd1;
-  endfunction
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      prime_state <= PRIME;
-      running <= 1'b0;
-      position <= '0;
-      sample_gap <= 1'b0;
-      ahead <= '0;
-    end else begin
-      case (prime_state)
-        PRIME:
-          if (accept && !sample_time[0]) begin
-            prime_state <= REDUCE;
-            round_now <= sample_time[31:1];
-            remainder <= '0;
-            reduce_bit <= 5'd30;
-          end
-        REDUCE: begin
-          logic [16:0] doubled, reduced;
-          logic [17:0] difference;
-          doubled = {remainder[15:0], round_now[reduce_bit]};
-          difference = {1'b0, doubled} - 18'(CHIPS_PER_FRAME);
-          reduced = difference[17] ? doubled : difference[16:0];
-          remainder <= reduced;
-          reduce_bit <= reduce_bit - 5'd1;
-          if (reduce_bit == 5'd0) begin
-            prime_state <= READY;
-            frame_chip <= reduced[15:0];
-          end
-        end
-        READY: ;
-        default: prime_state <= PRIME;
-      endcase
-
-      ahead <= ahead + 5'(primed_accept) - (start_round ? 5'd2 : 5'd0);
-      if (primed_accept && sample_time != last_time + 32'd1)
-        sample_gap <= 1'b1;
-
-      if (start_round) begin
-        running <= 1'b1;
-        position <= '0;
-      end else if (running) begin
-        position <= position + 4'd1;
-        if (end_round)
-          running <= 1'b0;
-      end
-      if (end_round) begin
-        round_now <= round_now + 31'd1;
-        frame_chip <= chip_step(frame_chip);
-      end
-    end
+  assign sector_data = window_data[2 * PART * FIRST_ANTENNA +: 2 * PART * NA];
+  assign start_round = round_start;
+  assign running = round_running;
+  assign position = round_position;
+  assign sums_ready = sweep_done;
 
   // user table
   logic [USERS-1:0]       user_valid;
@@ -409,7 +295,7 @@ module finger_unit
       end
 
       if (!loader_busy) begin
-        if (any_load && prime_state == READY) begin
+        if (any_load && round_ready) begin
           loader_busy <= 1'b1;
           loader_fresh <= 2'd2;
           loader_user <= next_load;
@@ -797,7 +683,7 @@ module finger_unit
       .clk, .rst,
       .write_enable    (window_write),
       .write_address   (window_address),
-      .write_data      (window_data),
+      .write_data      (sector_data),
       .start           (turn6.valid && turn6.lane == LANE_BITS'(l)),
       .process         (turn6.process),
       .base            (turn6.base),
@@ -1130,7 +1016,7 @@ module finger_unit
     finger1 <= held_finger;
     symbol1 <= held_symbol;
     group1 <= held_group[GROUP_BITS-1:0];
-    active1 <= held_active;
+    active1 <= held_active && !held_zero;
     restart1 <= held_restart;
     add1 <= held_add;
     launch1 <= held_launch;
@@ -1345,17 +1231,19 @@ module finger_unit
       job_tail <= job_tail + 1'b1;
     end
 
-  // Operands reach 19 bits (R - G, the rotation factor and -w_q), and no
-  // product or sum of the model reaches 2^37, so the product and the sums are
-  // kept in 38 bits.
+  // The first operand reaches 19 bits (R - G, the rotation factor and -w_q)
+  // and the second 18 (a weight or G), and no product or sum of the model
+  // reaches 2^37, so the product and the sums are kept in 38 bits.
   typedef enum logic [2:0] {TO_G_I, TO_G_Q, TO_ENERGY, TO_T_I, TO_T_Q, TO_NONE} target_t;
 
-  logic signed [19:0] operand_a, operand_b;
+  logic signed [18:0] operand_a;
+  logic signed [17:0] operand_b;
   logic signed [37:0] product;
   target_t            product_target, operand_target;
   logic signed [37:0] sum_i, sum_q, sum_e;
   logic signed [17:0] weight_i, weight_q, out_word;
-  logic signed [19:0] u_i, u_q, u_negative, v_i, v_q;
+  logic signed [18:0] u_i, u_q, u_negative;
+  logic signed [17:0] v_i, v_q;
   logic               u_turn;
   logic [5:0]         shift;
 
@@ -1394,27 +1282,28 @@ module finger_unit
   logic [2:0]            read_step;
   logic                  update_write;
 
-  // Every pass forms conj(u) v from u = (u_i, u_q) and v = (v_i, v_q), with
-  // -u_q held apart, and then v_i^2 + v_q^2:
+  // Every pass forms (u_i v_i - u_q' v_q, u_q v_i + u_i v_q) with -u_q' held
+  // as u_negative, and then v_i^2 + v_q^2:
   //
-  //   pilot      u = w        v = p     G and E
-  //   |G|^2                   v = G     E
-  //   rotation   u = conj(w)  v = c     w c
-  //   LMS        u = e        v = p     p conj(e)
+  //   pilot      u = conj(w)    v = p     G and E
+  //   |G|^2                     v = G     E
+  //   rotation   u = c          v = w     w c
+  //   LMS        u = conj(e)    v = p     p conj(e)
   //
-  // so each operand comes from a few registers in a fixed order of steps.
+  // Each weight and G is then the second operand, which keeps that one within
+  // 18 bits, and each operand comes from a few registers in a fixed order.
   logic [2:0] pattern_step;
 
   always_comb begin
     pattern_step = job_state == JOB_SOLVE ? (job_step == 4'd2 ? 3'd4 : 3'd5) : product_step;
     case (pattern_step)
-      3'd0, 3'd2: operand_a = u_i;
-      3'd1: operand_a = u_q;
-      3'd3: operand_a = u_negative;
-      3'd4: operand_a = v_i;
-      default: operand_a = v_q;
+      3'd0, 3'd3: operand_a = u_i;
+      3'd1: operand_a = u_negative;
+      3'd2: operand_a = u_q;
+      3'd4: operand_a = 19'(v_i);
+      default: operand_a = 19'(v_q);
     endcase
-    operand_b = pattern_step == 3'd0 || pattern_step == 3'd3 || pattern_step == 3'd4 ? v_i : v_q;
+    operand_b = pattern_step[0] ? v_q : v_i;
     operand_target = TO_NONE;
     if (issuing && job_state == JOB_PILOT)
       operand_target = product_step < 3'd2 ? TO_G_I : product_step < 3'd4 ? TO_G_Q
@@ -1447,32 +1336,26 @@ module finger_unit
     rounded_weight_q <= final_weight_q;
   end
 
-  // The 20 x 20 product is split at bit 17 into four partial products, which are
-  // registered before they are added, so that no multiplier and adder tree
-  // share a cycle. Bits 16 to 0 of the low part are final as they come.
+  // The 19 x 18 product is split at bit 17 of the first operand into two
+  // partial products, which are registered before they are added, so that no
+  // multiplier and adder share a cycle. Bits 16 to 0 of the low part are final
+  // as they come.
   target_t               issue_target, part_target;
   logic                  issue_last, part_last;
   logic signed [35:0]    part_low;
-  logic signed [20:0]    part_high_low, part_low_high;
-  logic signed [5:0]     part_high;
-  logic signed [17:0]    low_a, low_b, high_a, high_b;
-  logic signed [35:0]    part_full [4];
+  logic signed [20:0]    part_high;
+  logic signed [17:0]    low_a, high_a;
+  logic signed [35:0]    part_full [2];
 
   // the operand registers are the DSP blocks' inputs
   assign low_a = {1'b0, operand_a[16:0]};
-  assign low_b = {1'b0, operand_b[16:0]};
-  assign high_a = 18'($signed(operand_a[19:17]));
-  assign high_b = 18'($signed(operand_b[19:17]));
+  assign high_a = 18'($signed(operand_a[18:17]));
 
-  xbar_mult u_low (.clk, .a(low_a), .b(low_b), .p(part_full[0]));
-  xbar_mult u_high_low (.clk, .a(high_a), .b(low_b), .p(part_full[1]));
-  xbar_mult u_low_high (.clk, .a(low_a), .b(high_b), .p(part_full[2]));
-  xbar_mult u_high (.clk, .a(high_a), .b(high_b), .p(part_full[3]));
+  xbar_mult u_low (.clk, .a(low_a), .b(operand_b), .p(part_full[0]));
+  xbar_mult u_high (.clk, .a(high_a), .b(operand_b), .p(part_full[1]));
 
   assign part_low = part_full[0];
-  assign part_high_low = 21'(part_full[1]);
-  assign part_low_high = 21'(part_full[2]);
-  assign part_high = 6'(part_full[3]);
+  assign part_high = 21'(part_full[1]);
 
   always_ff @(posedge clk) begin
     issue_target <= rst ? TO_NONE : operand_target;
@@ -1481,8 +1364,7 @@ module finger_unit
     part_target <= rst ? TO_NONE : issue_target;
     part_last <= issue_last && !rst;
 
-    product <= {21'({4'd0, part_low[33:17]}) + part_high_low + part_low_high + (21'(part_high) <<< 17),
-                part_low[16:0]};
+    product <= {21'($signed(part_low[35:17])) + part_high, part_low[16:0]};
     product_target <= rst ? TO_NONE : part_target;
     product_last <= part_last && !rst;
     summed_last <= product_last && !rst;
@@ -1696,12 +1578,12 @@ module finger_unit
         JOB_PILOT, JOB_UPDATE: begin
           if (!(read_step == 3'd1 && job_antenna != (ANTENNA_BITS+1)'(NA) && !head_valid))
             read_step <= read_step == period - 3'd1 ? 3'd0 : read_step + 3'd1;
-          // a weight just loaded becomes conj(w) for the rotation, and -u_q
-          // follows; u_q is first used a cycle later, -u_q three cycles later.
-          // The LMS error's -u_q is formed the same way in the update pass's
-          // first cycle.
+          // A weight just loaded becomes conj(w), with w_q kept as
+          // u_negative, a cycle later, which is when u_negative is first
+          // used; u_q is first used two cycles later. The update pass's u is
+          // turned the same way once, after the solve.
           if (u_turn) begin
-            if (job_state == JOB_UPDATE && job_first) begin
+            if (job_state == JOB_PILOT) begin
               u_q <= -u_q;
               u_negative <= u_q;
             end else
@@ -1709,14 +1591,17 @@ module finger_unit
           end
           if (operand_latch) begin
             {weight_q, weight_i} <= adapt_word;
-            if (job_state == JOB_PILOT || job_first) begin
-              u_i <= 20'($signed(adapt_word[17:0]));
-              u_q <= 20'($signed(adapt_word[35:18]));
+            if (job_state == JOB_PILOT) begin
+              u_i <= 19'($signed(adapt_word[17:0]));
+              u_q <= 19'($signed(adapt_word[35:18]));
               u_turn <= 1'b1;
             end
-            if (job_state == JOB_PILOT || !job_first) begin
-              v_i <= 20'($signed(pilot_final_word[int'(job_antenna) % MACS][2*PILOT_SUM_BITS-1:PILOT_SUM_BITS]));
-              v_q <= 20'($signed(pilot_final_word[int'(job_antenna) % MACS][PILOT_SUM_BITS-1:0]));
+            if (job_state == JOB_UPDATE && job_first) begin
+              v_i <= $signed(adapt_word[17:0]);
+              v_q <= $signed(adapt_word[35:18]);
+            end else begin
+              v_i <= 18'($signed(pilot_final_word[int'(job_antenna) % MACS][2*PILOT_SUM_BITS-1:PILOT_SUM_BITS]));
+              v_q <= 18'($signed(pilot_final_word[int'(job_antenna) % MACS][PILOT_SUM_BITS-1:0]));
             end
             latched_antenna <= job_antenna;
             job_antenna <= job_antenna + 1'b1;
@@ -1741,18 +1626,19 @@ module finger_unit
         JOB_SOLVE: begin
           job_step <= job_step + 4'd1;
           case (job_step)
-            4'd1: v_i <= 20'(out_word);
-            4'd2: v_q <= 20'(out_word);
+            4'd1: v_i <= out_word;
+            4'd2: v_q <= out_word;
             4'd7: begin
               length = 6'(LENGTH_FLOOR) + bit_length(41'(sum_e[ENERGY_BITS-1:LENGTH_FLOOR]));
               if (job_first) begin
-                v_i <= v_i + v_q;
-                v_q <= v_q - v_i;
+                u_i <= 19'(v_i) + 19'(v_q);
+                u_q <= 19'(v_q) - 19'(v_i);
+                u_turn <= 1'b1;
                 shift <= (ROTATE_FLOOR > LENGTH_FLOOR && sum_e[ENERGY_BITS-1:ROTATE_FLOOR] == '0
                           ? 6'(ROTATE_FLOOR) : length) - 6'(REFERENCE_BITS);
               end else begin
-                u_i <= 20'(1 << REFERENCE_BITS) - v_i;
-                u_q <= 20'(1 << REFERENCE_BITS) - v_q;
+                u_i <= 19'(1 << REFERENCE_BITS) - 19'(v_i);
+                u_q <= 19'(v_q) - 19'(1 << REFERENCE_BITS);
                 u_turn <= 1'b1;
                 shift <= (PILOT_SHIFT > LENGTH_FLOOR && sum_e[ENERGY_BITS-1:PILOT_SHIFT] == '0
                           ? 6'(PILOT_SHIFT) : length) + lms_offset;
@@ -1882,9 +1768,12 @@ module finger_unit
   // entry is cleared to 2^9 rather than zero, so that the soft symbol's
   // rounding is a plain shift, and no sum comes near the 36-bit limit. The read
   // is registered once more in the fabric, so a write two cycles before the
-  // add can be missing from it. Two adds to one entry are at least GAP cycles
-  // apart and a send never meets an add on its entry, so that write is
-  // forwarded only when GAP is 2.
+  // add can be missing from it. A dropped symbol adds nothing, and a send never
+  // meets an add on its entry. Where a user's fingers share one lane, two adds
+  // to one entry are then at least a round apart, because a lane finishes one
+  // symbol a round. Otherwise they are at least GAP cycles apart, and that
+  // write is forwarded when GAP is 2.
+  localparam bit SUM_FORWARD = GAP < 3 && 16 % FPU != 0;
   localparam int SUM_DEPTH = USERS * SUM_SLOTS;
   localparam int SUM_ADDRESS = USER_BITS + SLOT_BITS;
 
@@ -1944,9 +1833,12 @@ module finger_unit
                       && !(SUM_PARTS == 2 && valid_pair && last_pair && active_pair);
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (!rst && valid3 && second)
       $error("finger_unit: user-sum add issued on the Q word of another access");
+    if (!rst && !SUM_FORWARD && add5 && written[1] && written_address[1] == word_address(address5, part5))
+      $error("finger_unit: user-sum add read an entry written two cycles before");
+  end
 `endif
 
   always_ff @(posedge clk)
@@ -2000,7 +1892,7 @@ module finger_unit
 
   always_comb begin
     sum_now = sum_read;
-    if (GAP < 3 && written[1] && written_address[1] == word_address(address5, part5))
+    if (SUM_FORWARD && written[1] && written_address[1] == word_address(address5, part5))
       sum_now = written_data[1];
     sum_write = !sweep_done || add5 || send5;
     sum_write_address = !sweep_done ? sweep_address : word_address(address5, part5);
