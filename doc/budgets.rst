@@ -721,22 +721,12 @@ flip-flops, most of them the user tables of both engines. At a4ae69c and
   the carry cells. The take-over of the next slots' sums goes into the carry
   cells instead (the other lane on C, the mode on D, built by hand in
   ``lane_adder``), and the bank multiplexers take 1,248 LUT4 instead of
-  2,496. The sample windows take 512 LUT4, two a bit for a four-way select
-  of whole words on the job's sample phase, the slots' read addresses step
-  from themselves without base registers, and each lane pair takes its write
-  schedule from the lane pair before it. Each slot keeps two parity
-  registers, each with its own u and v adders, for its four operand copies,
-  which costs about 320 LUT cells an engine and keeps the operand path
-  local. Alone, one engine with them takes 10,299 LUT4 (10,319 LUT cells)
-  and 7,447 flip-flops in A and 10,290 LUT4 and 7,447 flip-flops in B, with
-  16 EBR, and meets 160 MHz on three seeds of three at 198.5 MHz or more
-  (``make ooc UNIT=correlator`` at 544adf4,
-  ``runs/2026-12-24-correlator-cut.md``). Of those LUT4, 5,376 are the
-  accumulators' carry cells, 1,920 the operand selects and 1,248 the bank
-  multiplexers, which are at the floor of this structure. Without the
-  parity registers (b21's RTL) one engine of A took 10,429 LUT4 and 7,492
-  flip-flops, so two engines with their code generators and sequencers still
-  come to about 23,800 LUT4 in A against the row of 20,000.
+  2,496. Alone, one engine takes 10,433 LUT4 and 7,332 flip-flops in A
+  (11,620 and 7,191 before) and 10,440 and 7,332 in B (``make ooc
+  UNIT=correlator`` at 5ef1b95 against 0469473,
+  ``runs/2026-12-23-correlator-carriers.md``). Two engines with their code
+  generators and sequencers then come to about 24,080 LUT4 in A, still above
+  the row of 20,000 (the unit table's row less twice the measured saving).
 * The path detector. The sorted list of eight peaks takes about 630 LUT4, the
   report select about 320 and the records' weight select 160 in A. Removing
   the list means eight serial passes over the profile, which raises

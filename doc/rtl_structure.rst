@@ -518,12 +518,8 @@ keep each one local to the lanes it serves:
 * The job start reaches slot 0 only. Slot 0 starts a cycle after the job and
   every later slot exactly 6 cycles after the one before, on a pulse from that
   slot's counter. Each slot counts the cycles of its own passes and copies the
-  sample phase from the slot before it, so slot ``s`` runs ``1 + 6s`` cycles
-  behind the pass counter. A slot's read address steps by one word in every
-  odd cycle and, in the pass's last cycle, by the pass length less the 135
-  words read, so that it needs no base register. A later slot starts at the
-  address of the slot before it less the 2 words that slot has read by then
-  (in B, slot 4 adds the 6 words of a delay group). The slot counters
+  pass's first word address and the sample phase from the slot before it, so
+  slot ``s`` runs ``1 + 6s`` cycles behind the pass counter. The slot counters
   run on between jobs, when the words they fetch are never used. The central
   counter drives ``go``, ``busy`` and the write schedule, which keeps a copy
   of it under ``(* keep *)``.
@@ -535,18 +531,16 @@ keep each one local to the lanes it serves:
   ``summing``, which drive the accumulators' mode without an inverter for
   each lane pair, and the chip signs are forced to zero outside chips, so a
   lane that takes over another's sums never sees a carry in.
-* Each slot has four registered copies of ``u`` and ``v``, one for each
-  group of four banks. Banks 0 to 3, for example, take lanes 0 to 3 and 16
-  to 19. Two neighbouring copies share a pair select and adders on a kept
-  parity register of their own, because with one parity register Yosys
-  merged all four copies' adders into one and the far copies took the sums
-  across the die. A simulation check compares every parity copy with the
-  slot's own.
+* Each slot has four copies of ``u`` and ``v``, one for each group of four
+  banks. Banks 0 to 3, for example, take lanes 0 to 3 and 16 to 19. Each
+  two neighbouring copies select their pair from the window with a parity
+  register of their own, so a slot has two adders, because with one parity
+  register Yosys merged the four copies' adders into one and the far copies
+  took the sums across the die.
 
 The window holds the four samples that the two cycles of a word use, picked
 from the new word and the one before by the job's sample phase as the word is
-taken. The pick is a four-way select of whole words on the phase
-(``word_select``), two LUT4 a bit. The pair of a cycle is then a two-way select on the cycle parity, and
+taken. The pair of a cycle is then a two-way select on the cycle parity, and
 ``u`` and ``v`` are formed from it with no register between, which the
 slot's extra cycle of delay allows. A simulation assertion stops when a slot
 counter differs from the pass counter ``1 + 6s`` cycles earlier.
@@ -572,14 +566,8 @@ Lane ``d`` of slot ``s`` goes to bank ``d mod 16`` at address
 ``{half, s, d[4]}``, where ``half`` is the pass number's lowest bit, so banks 0
 to 7 take 16 lanes and banks 8 to 15 take 8. Lane pair ``(s, q)`` writes in
 the cycles that ``budgets.rst`` lists, and no bank is written twice in a
-cycle. The write schedule is held a cycle ahead of the write in registers
-that both banks of a lane pair share. Lane pair ``q`` writes what lane pair
-``q - 1`` wrote a step earlier, so each pair takes its schedule from the
-registers of the pair before it and decodes the step only for the writes
-it does not inherit (every write of lane pair 0 and the own-lane writes of
-slot 7's delays 22 and 23), and a constant mask per pair drops the
-inherited writes that it has no lane for. Each bank has write address
-registers of its own, and each bank's
+cycle. The write schedule is decoded per delay and slot a cycle ahead of the
+write, with write address registers of each bank's own, and each bank's
 write data comes through ``word_select``, an 8- or 4-input multiplexer built
 from slice LUTs and the ``PFUMX`` and ``L6MUX21`` cells. Yosys maps such a
 multiplexer to generic LUTs at about 21 LUT4 per bit for 16 inputs, against
@@ -594,9 +582,8 @@ and stops on two in one bank. One stops unless every lane's final sums are
 written exactly once, with their value, before the lane ends again, and one
 unless a lane that takes over holds zero with no carry in. One stops when
 the crossbar reads a half between the first and the last write of a pass
-into it, one when a bank's select copy differs from the select that the
-schedule decoded, and one when a bank's inherited schedule differs from the
-schedule decoded from the step alone.
+into it, and one when a bank's select copy differs from the select that the
+schedule decoded.
 
 Correlator to crossbar
 ~~~~~~~~~~~~~~~~~~~~~~

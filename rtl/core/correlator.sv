@@ -134,33 +134,15 @@ module correlator
   // the words they fetch are never used.
   logic [SLOTS-1:0]      slot_start;
   logic [SLOTS-1:0][8:0] slot_cycle;
+  logic [SLOTS-1:0][8:0] slot_base;
   logic [SLOTS-1:0][1:0] slot_phase;
   logic [SLOTS-1:0][8:0] address;
-  logic [8:0]            job_base;
 
   always_ff @(posedge clk)
     slot_start[0] <= !rst && job_start && !running;
 
-  always_ff @(posedge clk)
-    if (job_start && !running) begin
-      job_base <= job_time[10:2];
-      slot_phase[0] <= job_time[1:0];
-    end
-
-  // read address
-  // A slot steps its address in every odd cycle and, in the last one, moves
-  // it on to the next pass's first word instead. Slot s + 1 starts while
-  // slot s is in its cycle STAGGER - 1, whose address is STAGGER / 2 - 1
-  // words past the first, so it takes that address less the words read.
-  localparam int PASS_STEP = PASS_WORDS - (PERIOD / 2 - 1);
-  localparam int START_BACK = STAGGER / 2 - 1;
-
-  if (PERIOD % 2 != 0) begin : g_period_check
-    $error("correlator: pass of %0d cycles is not a whole number of words", PERIOD);
-  end
-
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_timer
-    logic [8:0] first_address;
+    logic [8:0] first_base;
 
     always_ff @(posedge clk)
       if (rst || slot_start[s] || slot_cycle[s] == 9'(PERIOD - 1))
@@ -168,16 +150,29 @@ module correlator
       else
         slot_cycle[s] <= slot_cycle[s] + 9'd1;
 
+    // Slot 0 takes the job's time with the job, a cycle before its start, and
+    // every later slot copies the base and phase of the slot before it.
     if (s == 0) begin : g_first
-      assign first_address = job_base;
-    end else begin : g_later
-      assign first_address = VARIANT == VARIANT_B && s == SLOTS / 2
-                           ? address[s-1] + 9'(GROUP_WORDS - START_BACK)
-                           : address[s-1] - 9'(START_BACK);
+      assign first_base = slot_base[s];
 
       always_ff @(posedge clk)
-        if (slot_start[s])
+        if (job_start && !running) begin
+          slot_base[s] <= job_time[10:2];
+          slot_phase[s] <= job_time[1:0];
+        end else if (!slot_start[s] && slot_cycle[s] == 9'(PERIOD - 1)) begin
+          slot_base[s] <= slot_base[s] + 9'(PASS_WORDS);
+        end
+    end else begin : g_later
+      assign first_base = VARIANT == VARIANT_B && s == SLOTS / 2 ? slot_base[s-1] + 9'(GROUP_WORDS)
+                                                                : slot_base[s-1];
+
+      always_ff @(posedge clk)
+        if (slot_start[s]) begin
+          slot_base[s] <= first_base;
           slot_phase[s] <= slot_phase[s-1];
+        end else if (slot_cycle[s] == 9'(PERIOD - 1)) begin
+          slot_base[s] <= slot_base[s] + 9'(PASS_WORDS);
+        end
     end
 
     // start of the next slot, sent in the first pass only
@@ -199,9 +194,11 @@ module correlator
 
     always_ff @(posedge clk)
       if (slot_start[s])
-        address[s] <= first_address;
+        address[s] <= first_base;
+      else if (slot_cycle[s] == 9'(PERIOD - 1))
+        address[s] <= slot_base[s] + 9'(PASS_WORDS);
       else if (slot_cycle[s][0])
-        address[s] <= address[s] + (slot_cycle[s] == 9'(PERIOD - 1) ? 9'(PASS_STEP) : 9'd1);
+        address[s] <= address[s] + 9'd1;
   end
 
   assign rd_addr = address;
@@ -221,35 +218,16 @@ module correlator
     for (int s = 0; s < SLOTS; s++)
       shift[s] <= slot_cycle[s][0];
 
-  // The window takes its four samples through a four-way select of whole
-  // words on the phase, two LUT4 a bit. Indexed by phase + i, synthesis gave
-  // each bit an eight-way select of nearly three.
-  logic [SLOTS-1:0][3:0][SEARCH_SAMPLE_BITS-1:0] aligned;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_align
-    logic [7:0][SEARCH_SAMPLE_BITS-1:0] samples;
-    logic [3:0][SEARCH_WORD_BITS-1:0] shifted;
-
-    assign samples = {hold[s], last_word[s]};
-
-    for (genvar k = 0; k < 4; k++) begin : g_phase
-      assign shifted[k] = samples[k +: 4];
-    end
-
-    word_select #(.WIDTH(SEARCH_WORD_BITS), .WAYS(4)) u_align (
-      .data   (shifted),
-      .select (slot_phase[s]),
-      .out    (aligned[s])
-    );
-  end
-
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++) begin
+      logic [7:0][SEARCH_SAMPLE_BITS-1:0] samples;
+      samples = {hold[s], last_word[s]};
       if (rd_valid[s])
         hold[s] <= rd_data[s];
       if (shift[s]) begin
         last_word[s] <= hold[s];
-        window[s] <= aligned[s];
+        for (int i = 0; i < 4; i++)
+          window[s][i] <= samples[{1'b0, slot_phase[s]} + 3'(i)];
       end
     end
 
@@ -440,7 +418,7 @@ module correlator
   // only happens to the last lane pair of slot 7, and that pair is written
   // from its own lanes. A bank therefore selects from lanes of slots 0, 3, 6
   // and 7, at one or both of its delays. The step counter runs two cycles
-  // ahead of the writes, the schedule is held in central flops, and each
+  // ahead of the writes, the table is decoded into central flops, and each
   // bank takes its own copy of them, so that the bank multiplexers see their
   // selects straight from nearby flops.
   localparam int LAST_STEP = WRITE_STEPS - 1;
@@ -528,92 +506,23 @@ module correlator
       write_desc.last_pass <= last_q && write_pass == 5'(PASSES - 1);
     end
 
-  // The writes of lane pair q are those of lane pair q - 1 a step later,
-  // except near the ends of the pass. Banks 2q and 2q + 1 therefore take
-  // their schedule from the registers of bank 2q - 2, and decode the step
-  // only for the writes that they do not inherit (all of banks 0 and 1, and
-  // slot 7's delays 22 and 23). KEEP drops the inherited writes that have no
-  // match, such as those of delays 22 and 23 reaching banks 8 and 9. Both
-  // banks of a lane pair then have the same registers, which synthesis
-  // merges.
-  function automatic int previous_delay(int d);
-    return 2 * (d / 2 - 1);
-  endfunction
-
-  function automatic bit inherited(int d, int s);
-    return d % BANKS >= 2 && write_step(previous_delay(d), s) + 1 == write_step(d, s)
-           && way(previous_delay(d), s) == way(d, s);
-  endfunction
-
-  function automatic logic [2*SLOTS-1:0] keep_mask(int b);
-    logic [2*SLOTS-1:0] mask;
-    mask = '0;
-    for (int d = b; d < LANES; d += BANKS)
-      for (int s = 0; s < SLOTS; s++)
-        if (inherited(d, s))
-          mask[2 * s + d / BANKS] = 1'b1;
-    return mask;
-  endfunction
-
   logic [BANKS-1:0]      next_enable;
   logic [BANKS-1:0][2:0] next_select;
   logic [BANKS-1:0][3:0] next_entry;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_step
-    localparam logic [2*SLOTS-1:0] KEEP = keep_mask(b);
-    localparam int FROM = b >= 2 ? previous_delay(b) : b;
-
-    logic taken;
-
-    if (b >= 2) begin : g_inherit
-      assign taken = next_enable[FROM] && KEEP[next_entry[FROM]];
-    end else begin : g_first
-      assign taken = 1'b0;
-    end
-
-    always_ff @(posedge clk)
-      if (taken) begin
-        next_enable[b] <= !rst;
-        next_select[b] <= next_select[FROM];
-        next_entry[b] <= {next_entry[FROM][3:1], b < LANES - BANKS && next_entry[FROM][0]};
-      end else begin
-        next_enable[b] <= 1'b0;
-        next_select[b] <= '0;
-        next_entry[b] <= '0;
-        for (int d = b; d < LANES; d += BANKS)
-          for (int s = 0; s < SLOTS; s++)
-            if (!inherited(d, s) && stepping && step == 6'(write_step(d, s))) begin
-              next_enable[b] <= !rst;
-              next_select[b] <= 3'(way(d, s));
-              next_entry[b] <= {3'(s), 1'(d / BANKS)};
-            end
-      end
-
-`ifndef SYNTHESIS
-    // the schedule as decoded from the step alone
-    logic       table_enable;
-    logic [2:0] table_select;
-    logic [3:0] table_entry;
-
-    always_ff @(posedge clk) begin
-      table_enable <= 1'b0;
-      table_select <= '0;
-      table_entry <= '0;
+  always_ff @(posedge clk)
+    for (int b = 0; b < BANKS; b++) begin
+      next_enable[b] <= 1'b0;
+      next_select[b] <= '0;
+      next_entry[b] <= '0;
       for (int d = b; d < LANES; d += BANKS)
         for (int s = 0; s < SLOTS; s++)
           if (stepping && step == 6'(write_step(d, s))) begin
-            table_enable <= !rst;
-            table_select <= 3'(way(d, s));
-            table_entry <= {3'(s), 1'(d / BANKS)};
+            next_enable[b] <= !rst;
+            next_select[b] <= 3'(way(d, s));
+            next_entry[b] <= {3'(s), 1'(d / BANKS)};
           end
     end
-
-    always @(posedge clk)
-      if (!rst && {next_enable[b], next_select[b], next_entry[b]} != {table_enable, table_select, table_entry})
-        $error("correlator: store bank %0d schedule %b %0d %h, the table has %b %0d %h", b,
-               next_enable[b], next_select[b], next_entry[b], table_enable, table_select, table_entry);
-`endif
-  end
 
   logic [BANKS-1:0]      write_enable;
   logic [BANKS-1:0][3:0] write_entry;

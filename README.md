@@ -301,7 +301,7 @@ Rows that name another commit or run come from it.
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. `make timing-report-test` (part of `make ci`) fails a seed on the count line, or on a path line alone, and on a missed clock or an unfinished run; before the path lines were counted, a path line alone passed. No real hold violation has been made to appear on this device: a small out-of-context test with a divided clock kept off the global network (`noglobal`) gave 0.24 ns of clock skew and no violation. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
-| Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), which leaves the two engines near 24,080 LUT4 against the row of 20,000 (`doc/budgets.rst`). The operand select needs one input more than a carry cell has free. The windows' phase select, the slots' address registers and the write schedule decode were cut by 453 LUT4 an engine, which pays for the operand parity copies and 130 more (544adf4, one engine of A 10,319 LUT cells with them, 10,451 on b21's RTL without, `runs/2026-12-24-correlator-cut.md`). The row is not raised. |
+| Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), which leaves the two engines near 24,080 LUT4 against the row of 20,000 (`doc/budgets.rst`). The operand select needs one input more than a carry cell has free. The row is not raised. |
 | Detector over its row | 2,659 LUT4 and 2,078 flip-flops in A (2,820 and 2,189 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of ca2445f): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. Alone it meets 160 MHz on four seeds of four in both variants (171.5 MHz in A and 172.8 MHz in B at worst). |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
