@@ -543,7 +543,7 @@ instances. LUT4 is counted as the plan counts it, with two per carry cell
 and four per 16 x 4 distributed RAM, and the nextpnr column adds the
 packer's pass-through LUTs. The tables were printed by
 ``flow/unit_table.py`` from ``make units VARIANT=A`` and ``VARIANT=B``, both
-on the RTL of ca2445f,
+on the RTL of ed72003,
 with ``PLACER=heap`` for the grid stage, the sample buffer and the finger
 bank's block buffer. The out-of-context netlists have their carry chains
 rewritten as in the full builds, which changes the nextpnr column only.
@@ -572,15 +572,15 @@ Variant A:
    * - chip filter and sample buffer (8)
      - 7,200
      - 7,000 / 3,500 / 16 / 16
-     - 6,416 / 4,032 / 8 / 16 (over: FF)
-     - 6,896
-     - 170.2 MHz, 4 of 4 seeds met (160)
+     - 6,304 / 3,376 / 8 / 16
+     - 6,784
+     - 173.7 MHz, 4 of 4 seeds met (160)
    * - correlator, code generator and sequencer (2)
      - 14,000
      - 20,000 / 12,000 / 64 / 0
-     - 24,066 / 17,260 / 32 / 0 (over: LUT4, FF)
-     - 24,478
-     - 168.7 MHz, 4 of 4 seeds met (160)
+     - 24,708 / 17,396 / 32 / 0 (over: LUT4, FF)
+     - 25,120
+     - 175.5 MHz, 4 of 4 seeds met (160)
    * - crossbar with steering store (2)
      - 5,000
      - 5,500 / 5,000 / 4 / 72
@@ -596,15 +596,15 @@ Variant A:
    * - path detector and allocator (1)
      - 2,500
      - 2,000 / 1,500 / 4 / 0
-     - 2,659 / 2,078 / 3 / 0 (over: LUT4, FF)
-     - 2,799
-     - 171.5 MHz, 4 of 4 seeds met (160)
+     - 2,642 / 2,291 / 3 / 0 (over: LUT4, FF)
+     - 2,780
+     - 181.7 MHz, 4 of 4 seeds met (160)
    * - finger bank (4)
      - 10,000
      - 11,000 / 8,000 / 24 / 16
-     - 21,348 / 18,886 / 68 / 48 (over: LUT4, FF, EBR, MULT)
-     - 22,790
-     - 112.9 MHz, 4 of 4 seeds met (107)
+     - 19,623 / 18,114 / 68 / 40 (over: LUT4, FF, EBR, MULT)
+     - 20,921
+     - 114.0 MHz, 4 of 4 seeds met (107)
    * - Ethernet, register bus and framing (1)
      - 3,000
      - 3,300 / 3,000 / 8 / 0
@@ -620,8 +620,8 @@ Variant A:
    * - measured units
      - ..
      - 56,300 / 40,000
-     - 68,269 / 55,671 / 191 / 144
-     - 71,965
+     - 67,057 / 54,592 / 191 / 136
+     - 70,607
      - ..
 
 Variant B:
@@ -644,15 +644,15 @@ Variant B:
    * - chip filter and sample buffer (8)
      - 7,200
      - 7,000 / 3,500 / 16 / 16
-     - 6,416 / 4,032 / 8 / 16 (over: FF)
-     - 6,896
-     - 170.2 MHz, 4 of 4 seeds met (160)
+     - 6,304 / 3,376 / 8 / 16
+     - 6,784
+     - 173.7 MHz, 4 of 4 seeds met (160)
    * - correlator, code generator and sequencer (2)
      - 14,000
      - 20,000 / 12,000 / 64 / 0
-     - 25,048 / 17,528 / 32 / 0 (over: LUT4, FF)
-     - 25,608
-     - 177.6 MHz, 4 of 4 seeds met (160)
+     - 25,634 / 17,668 / 32 / 0 (over: LUT4, FF)
+     - 26,194
+     - 180.4 MHz, 4 of 4 seeds met (160)
    * - crossbar with steering store (2)
      - 5,000
      - 5,500 / 5,000 / 4 / 36
@@ -668,15 +668,15 @@ Variant B:
    * - path detector and allocator (1)
      - 2,500
      - 2,000 / 1,500 / 4 / 0
-     - 2,820 / 2,189 / 4 / 0 (over: LUT4, FF)
-     - 2,968
-     - 172.8 MHz, 4 of 4 seeds met (160)
+     - 2,816 / 2,403 / 4 / 0 (over: LUT4, FF)
+     - 2,964
+     - 169.8 MHz, 4 of 4 seeds met (160)
    * - finger bank (4)
      - 10,000
      - 11,000 / 8,000 / 24 / 16
-     - 24,514 / 19,523 / 80 / 48 (over: LUT4, FF, EBR, MULT)
-     - 26,520
-     - 110.7 MHz, 3 of 4 seeds met (107)
+     - 23,225 / 18,955 / 80 / 40 (over: LUT4, FF, EBR, MULT)
+     - 25,143
+     - 110.8 MHz, 3 of 4 seeds met (107)
    * - Ethernet, register bus and framing (1)
      - 3,000
      - 3,300 / 3,000 / 8 / 0
@@ -692,8 +692,8 @@ Variant B:
    * - measured units
      - ..
      - 56,300 / 40,000
-     - 71,401 / 56,139 / 204 / 108
-     - 75,569
+     - 70,582 / 55,269 / 204 / 100
+     - 74,662
      - ..
 
 The shell's units, the chip filters, the sample buffers and the grid are the

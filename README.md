@@ -76,21 +76,17 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from run b21 of
-`runs/2026-12-24-full-b21.md` (9d5a3b0, RTL of 8e157c3, without the finger
-bank, on the shell placement made at ca2445f, four seeds per variant, routed
-with timing-driven ripup) and the earlier runs b17 to b19, and, for the
-finger bank, from the packs at 007a88c and 13982a4 and the probes of
-`runs/2026-12-23-bank-capacity.md` and `runs/2026-12-23-router-weights.md`.
-The unit tables come from `make units` of A and B on the RTL of ca2445f,
-before the last rounds of path fixes. The full-length runs of A and B were
-made at eb61c00, and the four-state runs and the netlist smoke test (`tb_link`
-and `tb_basic`, A and B) passed on the release RTL (8e157c3). Run b22 of the
-same record built a further round of path fixes, which missed on B's
-committed seed in the finger allocator. That round is back, with the
-allocator's slot registers and the report's issue taken off the state and
-pointer decodes (`runs/2026-12-24-allocator-paths.md`), but it has not been
-built at full size, so the full-size figures are still those of b21's RTL.
+The full-size figures below come from run b23 of
+`runs/2026-12-24-full-b23.md` (51dd4ec, without the finger bank, on the
+shell placement made at ca2445f, four seeds per variant, routed with
+timing-driven ripup) and the earlier runs b17 to b22. Later commits change
+only the finger bank, which `make full` leaves out, so b23's netlists are
+those of HEAD. The finger bank's figures come from the packs at 007a88c and
+13982a4 and the probes of `runs/2026-12-23-bank-capacity.md` and
+`runs/2026-12-23-router-weights.md`. The unit tables come from `make units`
+of A and B on the RTL of ed72003. The full-length runs of A and B were made
+at eb61c00. The four-state runs and the netlist smoke test (`tb_link` and
+`tb_basic`, A and B) passed on the RTL of ed72003.
 The top-level cases were run by `.ci/run` on a clean clone of 7e01538 (51 of
 51 cases and 4 of 4 planted bugs in 18 minutes 23 seconds), and all 51 again
 at eb61c00 by `tb/top/run_all.sh`.
@@ -102,18 +98,19 @@ Rows that name another commit or run come from it.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place` (`make full`, runs b7 to b21). Routed in
-  b21, A takes 46,784 LUT4 cells (56%, carry and distributed RAM included),
-  35,471 flip-flops (42%), 123 EBR and 96 multipliers, and B 46,166 LUT4
-  cells, 35,221 flip-flops, 124 EBR and 60 multipliers. These builds leave
+  bound to `constraints/shell.place` (`make full`, runs b7 to b24). Routed in
+  b23, A takes 47,453 LUT4 cells (56%, carry and distributed RAM included),
+  35,772 flip-flops (43%), 123 EBR and 96 multipliers, and B 46,676 LUT4
+  cells, 35,526 flip-flops, 124 EBR and 60 multipliers. These builds leave
   out the finger bank (see Open).
-- Every clock is met, with no hold violation, on the committed seed and two
-  of the three others in both variants in the same run (b21): A seeds 1, 3
-  and 4 (`clk_core` 120.34, 122.88 and 120.22 MHz against 120) and B seeds
-  1, 2 and 3 (121.82, 123.70 and 125.38 MHz). The routed seed 1 of A and of
-  B have all 13,102 shell cells on the same sites. The routes use nextpnr's
-  timing-driven ripup, which on the placements of b17 raised `clk_core`
-  from 91.37 to 108.79 MHz to 117.19 to 120.67 MHz (b17t).
+- Every clock is met, with no hold violation, on all four seeds of A and on
+  the committed seed and two of the three others of B in the same run
+  (b23): A seeds 1 to 4 (`clk_core` 123.56, 121.95, 121.33 and 122.14 MHz
+  against 120) and B seeds 1, 3 and 4 (123.70, 120.38 and 121.55 MHz). The
+  routed seed 1 of A and of B have all 13,102 shell cells on the same sites.
+  The routes use nextpnr's timing-driven ripup, which on the placements of
+  b17 raised `clk_core` from 91.37 to 108.79 MHz to 117.19 to 120.67 MHz
+  (b17t).
 - The core's carry chains are rewritten after synthesis so that nextpnr adds
   no feed-in or feed-out cell to them, which had cost four LUT cells on every
   one of about 1,700 chains. The rewrite is proven equivalent by SAT in every
@@ -125,12 +122,13 @@ Rows that name another commit or run come from it.
   (92%), and the builds without the bank from 64% to 58%
   (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7 to b21. `clk_sys` meets
-  125 MHz on every seed of b17t to b21 (125.60 to 159.16 MHz).
+  clock meet their goals on every routed seed of b7 to b24, but LVDS group 0
+  on b23 B seed 2 (119.89 MHz, see Open). `clk_sys` meets 125 MHz on every
+  seed of b17t to b24 (125.60 to 159.16 MHz).
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
-- The release check passes: the routed seed 1 of A and of B in b18, b19
-  and b21 have all 13,102 shell cells (global buffers included) on the same
+- The release check passes: the routed seed 1 of A and of B in b18, b19,
+  b21 and b23 have all 13,102 shell cells (global buffers included) on the same
   sites, and every seed of those runs has the 13,094 cells of the shell
   placement on their sites (`flow/check_shell.py`), and the check fails on
   its planted fixtures (`make shell-check-test`).
@@ -169,8 +167,8 @@ Rows that name another commit or run come from it.
   three seeds of three at 13982a4, 107.75 to 117.45 MHz, where it had 114.00
   to 114.86 MHz on four seeds at 4d611b6 (`runs/2026-12-23-finger-pair-bus.md`).
 - Every unit of A meets its goal alone on four seeds of four (`make units
-  VARIANT=A` on the RTL of ca2445f, table in Open), the finger bank's
-  modules at 112.9 MHz or more against 107, and every unit of B but one
+  VARIANT=A` on the RTL of ed72003, table in Open), the finger bank's
+  modules at 114.0 MHz or more against 107, and every unit of B but one
   seed of the bank's record links (see Known issues).
 - The SDRAM snapshot controller meets 133 MHz alone on four seeds (144.36 to
   149.95 MHz) within its row (1,461 LUT4, 1,096 flip-flops, 2 EBR), and the
@@ -182,18 +180,20 @@ Rows that name another commit or run come from it.
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
   unknown pin or core strobe after reset (`make four-state`, last on the
-  RTL of 8e157c3), and the check fails on a planted unknown. The synthesized
+  RTL of ed72003), and the check fails on a planted unknown. The synthesized
   netlist of each variant, with its carry chains rewritten as for nextpnr,
   passes the top-level cases `tb_link` and `tb_basic`, in which both engines
   search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
-  equal the model (`make netlist-smoke` on the RTL of 8e157c3). It fails `tb_link`
+  equal the model (`make netlist-smoke` on the RTL of ed72003). It fails `tb_link`
   with one LUT of the transmitter's CRC inverted (`make
   netlist-smoke-plant` at ca2445f). The netlist of A with the finger bank
   (RTL of 9d5a3b0) passes `tb_soft_users`, in which fingers are assigned,
   moved and released, with its 272 soft-symbol blocks, 20 peak reports and
   594 frames equal to the model (`make netlist-smoke VARIANT=A
   FINGER_BANK=1 SMOKE_CASES=tests/cases/tb_soft_users.json`, 20 minutes of
-  simulation). Line coverage of the RTL by the
+  simulation), and the netlist of B with the bank (RTL of 7406470) with its
+  543 blocks, 20 peak reports and 673 frames. Neither has the bank's shared
+  front of 13982a4. Line coverage of the RTL by the
   51 CI case runs is 97.14% against the 90% floor (`make coverage` at
   42bdbb1; 96.67% at 5170bdd, `runs/2026-12-23-release-checks.md`).
 - The simulation checks of the rework hold in every run: no despread-store
@@ -212,20 +212,24 @@ Rows that name another commit or run come from it.
   caught by their check.
 - Worst user refresh in the model's schedule with every user active: 16.98 ms
   in A and 33.91 ms in B, inside 20 ms and 40 ms (`doc/budgets.rst`).
-- The power and grid stage and the SDRAM snapshot controller are within
-  their budget rows (`doc/budgets.rst`). The detector with the allocator
-  meets 160 MHz alone on four seeds of four in A and B (`make units` on the
-  RTL of ca2445f).
+- The power and grid stage, the chip filters with their sample buffers and
+  the SDRAM snapshot controller are within their budget rows, and so is B's
+  crossbar (`doc/budgets.rst`). The detector with the allocator meets
+  160 MHz alone on four seeds of four in A and B (`make units` on the RTL of
+  ed72003).
 - The transmitter loses no word of a source that is flushed at any offset of
   its frame, and its bench fails on the former transmitter (`tb_mac_tx` of
   `make unit-eth`, `runs/2026-12-22-timing-round4.md`).
 
 ### Open
 
-- `clk_core` misses 120 MHz on two of the eight seeds of b21: B seed 4 at
-  119.23 MHz and A seed 2 at 105.44 MHz, whose timing-driven route ended at
-  nextpnr's 1,500th iteration with 112 arcs still failing. The causes of each
-  seed's worst path are in the run record.
+- B seed 2 of b23 misses `clk_core` at 117.11 MHz, in engine 0's
+  sequencer (`load_live` through the live-job search into
+  `candidate_found`), and the LVDS group 0 clock at 119.89 MHz, in the tap
+  search's compare. The other seven seeds meet every clock. Run b24 built a
+  cut of the correlator (453 LUT4 fewer an engine,
+  `runs/2026-12-24-correlator-cut.md`) on top and met on only one seed of A,
+  so that cut was reverted.
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
   at 68,794 LUT4 cells (82%), 191 EBR and 136 multipliers with it, and B at
@@ -239,40 +243,40 @@ Rows that name another commit or run come from it.
   That needs the budget rows for the bank (11,000 LUT4) and the correlator,
   not trims. `make full` therefore still synthesizes the core with
   `FINGER_BANK=0`.
-- Seven of the nine budget rows are exceeded in A and six in B, each by the
+- Six of the nine budget rows are exceeded in A and five in B, each by the
   causes in `doc/budgets.rst`, and every unit meets its goal alone on four
   seeds of four in both variants, but for one seed of B's record links (see
   Known issues). The budget rows are not raised. Units of A alone (`make
-  units VARIANT=A` on the RTL of ca2445f, four seeds a unit, the worst Fmax
+  units VARIANT=A` on the RTL of ed72003, four seeds a unit, the worst Fmax
   over the row's modules, LUT4 as the plan counts it):
 
   | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT | nextpnr LUT cells | worst Fmax of seeds (goal) |
   |---|---|---|---|---|---|
   | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,070 / 2,052 / 2 / 0 (over: LUT4, FF) | 2,140 | 172.8 MHz, 4 of 4 seeds met (160) |
-  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,416 / 4,032 / 8 / 16 (over: FF) | 6,896 | 170.2 MHz, 4 of 4 seeds met (160) |
-  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 24,066 / 17,260 / 32 / 0 (over: LUT4, FF) | 24,478 | 168.7 MHz, 4 of 4 seeds met (160) |
+  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,304 / 3,376 / 8 / 16 | 6,784 | 173.7 MHz, 4 of 4 seeds met (160) |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 24,708 / 17,396 / 32 / 0 (over: LUT4, FF) | 25,120 | 175.5 MHz, 4 of 4 seeds met (160) |
   | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,854 / 5,474 / 4 / 72 (over: LUT4, FF) | 6,778 | 202.6 MHz, 4 of 4 seeds met (160) |
   | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 242.6 MHz, 4 of 4 seeds met (160) |
-  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,659 / 2,078 / 3 / 0 (over: LUT4, FF) | 2,799 | 171.5 MHz, 4 of 4 seeds met (160) |
-  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 21,348 / 18,886 / 68 / 48 (over: LUT4, FF, EBR, MULT) | 22,790 | 112.9 MHz, 4 of 4 seeds met (107) |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,642 / 2,291 / 3 / 0 (over: LUT4, FF) | 2,780 | 181.7 MHz, 4 of 4 seeds met (160) |
+  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 19,623 / 18,114 / 68 / 40 (over: LUT4, FF, EBR, MULT) | 20,921 | 114.0 MHz, 4 of 4 seeds met (107) |
   | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,411 / 3,665 / 8 / 0 (over: LUT4, FF) | 3,565 | 180.4 MHz, 4 of 4 seeds met (167) |
   | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,487 / 1,144 / 2 / 0 | 1,549 | 147.4 MHz, 4 of 4 seeds met (133) |
-  | measured units |  | 56,300 / 40,000 | 68,269 / 55,671 / 191 / 144 | 71,965 |  |
+  | measured units |  | 56,300 / 40,000 | 67,057 / 54,592 / 191 / 136 | 70,607 |  |
 
   Units of B alone (`make units VARIANT=B`, the same RTL):
 
   | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT | nextpnr LUT cells | worst Fmax of seeds (goal) |
   |---|---|---|---|---|---|
   | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,070 / 2,052 / 2 / 0 (over: LUT4, FF) | 2,140 | 172.8 MHz, 4 of 4 seeds met (160) |
-  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,416 / 4,032 / 8 / 16 (over: FF) | 6,896 | 170.2 MHz, 4 of 4 seeds met (160) |
-  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 25,048 / 17,528 / 32 / 0 (over: LUT4, FF) | 25,608 | 177.6 MHz, 4 of 4 seeds met (160) |
+  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,304 / 3,376 / 8 / 16 | 6,784 | 173.7 MHz, 4 of 4 seeds met (160) |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 25,634 / 17,668 / 32 / 0 (over: LUT4, FF) | 26,194 | 180.4 MHz, 4 of 4 seeds met (160) |
   | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 36 | 4,116 / 4,656 / 4 / 36 | 4,704 | 174.0 MHz, 4 of 4 seeds met (160) |
   | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 234.7 MHz, 4 of 4 seeds met (160) |
-  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,820 / 2,189 / 4 / 0 (over: LUT4, FF) | 2,968 | 172.8 MHz, 4 of 4 seeds met (160) |
-  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 24,514 / 19,523 / 80 / 48 (over: LUT4, FF, EBR, MULT) | 26,520 | 110.7 MHz, 3 of 4 seeds met (107) |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,816 / 2,403 / 4 / 0 (over: LUT4, FF) | 2,964 | 169.8 MHz, 4 of 4 seeds met (160) |
+  | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 23,225 / 18,955 / 80 / 40 (over: LUT4, FF, EBR, MULT) | 25,143 | 110.8 MHz, 3 of 4 seeds met (107) |
   | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,972 / 3,935 / 8 / 0 (over: LUT4, FF) | 4,214 | 180.4 MHz, 4 of 4 seeds met (167) |
   | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,487 / 1,144 / 2 / 0 | 1,549 | 147.4 MHz, 4 of 4 seeds met (133) |
-  | measured units |  | 56,300 / 40,000 | 71,401 / 56,139 / 204 / 108 | 75,569 |  |
+  | measured units |  | 56,300 / 40,000 | 70,582 / 55,269 / 204 / 100 | 74,662 |  |
 
 - A snapshot of the whole device through the whole design and its Ethernet
   readout was not run at full length (about 2.5 hours of simulation); the
@@ -282,7 +286,8 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz on some seeds | b21 meets on A seeds 1, 3 and 4 and B seeds 1, 2 and 3 and misses on B seed 4 at 119.23 MHz and A seed 2 at 105.44 MHz, whose correlator operand path (window register through the u/v adder into an operand copy) no route could bring under 9.48 ns (`runs/2026-12-24-full-b21.md`). b19 met on three seeds of eight and b18 on three, each time on a different mix, so a seed's result still turns on where the placer puts a handful of two- and three-LUT paths. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16, with single nets of 8 to 10.5 ns that were detours, and seven rounds of register copies had each mended the named paths without closing the gap. The worst paths of b21 are the correlator's operand copies (A seeds 2 and 4), the allocator (A seed 3, B seed 1), the core reset into a sample buffer, the core registers' copy and read flags and the grid's drain, each a few LUTs or a short carry chain between registers with 6.4 to 8.1 ns of routing. |
+| `clk_core` below 120 MHz on some seeds | b23 meets on every seed of A and on B seeds 1, 3 and 4, and misses on B seed 2 at 117.11 MHz in engine 0's sequencer, `load_live` through five LUT levels of the live-job search into `candidate_found` with 7.03 ns of routing (`runs/2026-12-24-full-b23.md`). The worst paths of the other seeds are a few LUTs or a short carry chain between registers with 5.3 to 7.6 ns of routing, each in a different unit (the detector's offer copies, the grid beams, the core reset into a sample buffer, the snapshot's capture FIFO). b21 met on three seeds of each variant and b22 on three of A and two of B, and each run has missed on a different mix, so a seed's result still turns on where the placer puts a handful of short paths. b24, with a correlator cut on top of b23, met on one seed of A (112.98 MHz on seed 1, the correlator's `cycle` into `code_go`) and three of B, so the cut was reverted. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16. |
+| LVDS group clock missed on one seed | b23 B seed 2 reached 119.89 MHz on the group 0 clock, in the tap search: `tap_index` through five LUTs of the `best_length` compare into `best_first`, 8.34 ns with 2.83 ns on the first net. The shell's cells were on their committed sites, so the routing alone made the difference. Every other seed of b7 to b24 met both group clocks. The compare was not changed, because a change to the shell needs a new shell placement. |
 | Timing-driven routes that end at the iteration limit | With `--tmg-ripup`, nextpnr 0.11.1's router2 rips up the arcs that fail their slack until none does or until its 1,500th iteration, where it stops and finishes the route. Where the placement cannot meet a clock that takes 20 to 27 minutes: b21 A seed 2 ended at 1,633 s with 112 arcs failing, and the placement of b19 A seed 1 at 1,319 s and 116.80 MHz, where the route without the option had given 101.31 MHz. `flow/pnr.sh` cuts a route only after `RIPUP_SECONDS` (3,600 s) and then routes the placement again without the option, which no seed of b21 needed; b18 and b19 had been cut at 900 s, before the limit was known (`runs/2026-12-24-full-b21.md`). |
 | Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 62 cells of one unit driving another copy in the core of A at 13982a4 (44 at 007a88c, 69 at ac2857d). Since the units take their samples and rounds from one `finger_front`, the sample writer is no longer among them. The 58 cells of the finger units are registers fed only by the shared rounds (the round number at the first turn stages, `start_history`, `sweep_done` and a few turn and lane stage bits), which Yosys merges between units, and 4 are engine 0's steering detector address driving engine 1's detector copy. Each unit's `lms_offset` and `LMS_STEP` are kept apart (9027fca, 64d89f9). `make synth` runs the check only without the bank. |
 | `clk_sys` met with little room on one seed | `clk_sys` met on every seed of b17t to b21, at 125.60 MHz on b18 A seed 4, routed without the ripup, at 134.21 MHz or more in b19 and at 129.65 MHz or more in b21. The soft-symbol FIFO's read side now takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2, and the register bridge's address into its local result is the worst `clk_sys` path left. |
@@ -294,15 +299,15 @@ Rows that name another commit or run come from it.
 | Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
 | Bank record links in B alone | `make units VARIANT=B` timed `finger_links` at 156.81 MHz in `clk_finger` on one seed of four, against the single target of 160 MHz that `make ooc` sets for every clock of a unit. The links' own goal in `clk_finger` is 107 MHz, so the row counts three of four seeds met where the clock's own goal is met on all four. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
-| Netlist smoke test without the snapshot, and the bank's in A only | `make netlist-smoke` runs `tb_link` and `tb_basic` on `make synth`'s netlist, without the finger bank, so the engines, detector and Ethernet run on the netlist, but the snapshot is idle. The bank's netlist was run in A only, under `tb_soft_users`; B's was not run. Its first run stopped on the block RAM model, which did not model the port B output reset that Yosys gives the pilot sums, and then at the 2 ms watchdog that netlist runs take by default, before the case's commit; the model now has that reset, and the case sets its own watchdog. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
+| Netlist smoke test without the snapshot, and the bank's on older RTL | `make netlist-smoke` runs `tb_link` and `tb_basic` on `make synth`'s netlist, without the finger bank, so the engines, detector and Ethernet run on the netlist, but the snapshot is idle. The bank's netlist was run under `tb_soft_users` in A on the RTL of 9d5a3b0 and in B on that of 7406470, before the bank's shared front and two-multiplier adaptation (13982a4), which no netlist run has. B's took 20 minutes to simulate, past the 1,200 s limit of a case, so the case now gives netlist runs 7,200 s. A's first run stopped on the block RAM model, which did not model the port B output reset that Yosys gives the pilot sums, and then at the 2 ms watchdog that netlist runs take by default, before the case's commit; the model now has that reset, and the case sets its own watchdog. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.14% (at 42bdbb1), and five modules are under 90%: `snapshot_regs` 66.7%, `reg_bridge` 72.7%, `core_regs` 77.0%, `async_fifo` 89.5% and `sys_regs` 89.7%. |
-| Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,411 LUT4 and 3,665 flip-flops in A (3,972 and 3,935 in B) against 3,300 and 3,000 (`make units` on the RTL of ca2445f). The flip-flops rose by about 140 with this round's register copies for the bridge request and the soft-symbol take. |
+| Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,411 LUT4 and 3,665 flip-flops in A (3,972 and 3,935 in B) against 3,300 and 3,000 (`make units` on the RTL of ed72003). The flip-flops rose by about 140 with the register copies for the bridge request and the soft-symbol take. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. `make timing-report-test` (part of `make ci`) fails a seed on the count line, or on a path line alone, and on a missed clock or an unfinished run; before the path lines were counted, a path line alone passed. No real hold violation has been made to appear on this device: a small out-of-context test with a divided clock kept off the global network (`noglobal`) gave 0.24 ns of clock skew and no violation. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
-| Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), which leaves the two engines near 24,080 LUT4 against the row of 20,000 (`doc/budgets.rst`). The operand select needs one input more than a carry cell has free. The row is not raised. |
-| Detector over its row | 2,659 LUT4 and 2,078 flip-flops in A (2,820 and 2,189 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of ca2445f): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. Alone it meets 160 MHz on four seeds of four in both variants (171.5 MHz in A and 172.8 MHz in B at worst). |
+| Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), and the two operand parity registers of each slot added about 320 LUT4 an engine for timing, which leaves the row at 24,708 LUT4 in A and 25,634 in B against 20,000 (`make units` at ed72003, `doc/budgets.rst`). The operand select needs one input more than a carry cell has free. A cut of the sample window, slot addresses and write schedule took 453 LUT4 off an engine but missed `clk_core` on three seeds of A in b24 and was reverted (`runs/2026-12-24-correlator-cut.md`). The row is not raised. |
+| Detector over its row | 2,642 LUT4 and 2,291 flip-flops in A (2,816 and 2,403 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of ed72003): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. The offer copies and slot copies of the path rounds added about 210 flip-flops. Alone it meets 160 MHz on four seeds of four in both variants (181.7 MHz in A and 169.8 MHz in B at worst). |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |

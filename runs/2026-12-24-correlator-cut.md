@@ -136,3 +136,12 @@ without the parity copies.
 Not run: `make full` and routed builds of the whole design, `make
 four-state`, `make netlist-smoke` and `make units`. The code generator and
 sequencer were not changed.
+
+## Not kept
+
+Run b24 (`runs/2026-12-24-full-b23.md`) built this cut on top of b23's RTL.
+A met `clk_core` on seed 2 only, and its committed seed 1 ended at
+112.98 MHz on engine 0's `cycle` into `code_go`, where b23 had met on all
+four seeds of A. The cut was reverted (ed72003). The profile above still
+holds for the correlator at HEAD, which has the operand parity copies and
+none of the three cuts.

@@ -59,3 +59,26 @@ variant is now 117.11 MHz.
 
 Not changed: the sequencer's live-job search and the LVDS tap search, which
 are the two misses of B seed 2.
+
+## Run b24: the correlator cut on top, not kept
+
+b24 built 410147e, which adds the correlator cut of
+`runs/2026-12-24-correlator-cut.md` (453 LUT4 fewer an engine) to b23's
+RTL, in its own build folder:
+
+    make full VARIANT=A SEEDS="1 2 3 4" JOBS=4 BUILD=build/b24
+    make full VARIANT=B SEEDS="1 2 3 4" JOBS=4 BUILD=build/b24
+
+| variant | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| A `clk_core` | 112.98 | 127.84 | 119.23 | 119.42 |
+| B `clk_core` | 123.18 | 124.22 | 120.89 | 119.63 |
+
+A packs at 46,460 LUT cells (993 fewer than b23). Every other clock met on
+every seed and no seed printed a hold violation. A seed 1's timing-driven
+route ran to nextpnr's 1,500th iteration with 26 arcs failing and ended on
+engine 0's correlator, `cycle` into `code_go`, 8.85 ns with 6.64 ns of
+routing. A seed 3 ended on the detector's offer copies and A seed 4 on the
+dump slice into the dump's data register. A meets on one seed only, so the
+cut was reverted (ed72003) and the release stays on b23's RTL. B met on
+seeds 1, 2 and 3.
