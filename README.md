@@ -87,9 +87,8 @@ those of HEAD. The finger bank's figures come from the packs at 007a88c and
 of A and B on the RTL of ed72003. The full-length runs of A and B were made
 at eb61c00. The four-state runs and the netlist smoke test (`tb_link` and
 `tb_basic`, A and B) passed on the RTL of ed72003.
-The top-level cases were run by `.ci/run` on a clean clone of 7e01538 (51 of
-51 cases and 4 of 4 planted bugs in 18 minutes 23 seconds), and all 51 again
-at eb61c00 by `tb/top/run_all.sh`.
+The top-level cases were run by `.ci/run` on a clean clone of 5207d70 (51 of
+51 cases and 4 of 4 planted bugs in 15 minutes 31 seconds).
 Rows that name another commit or run come from it.
 
 ### Met
@@ -140,7 +139,7 @@ Rows that name another commit or run come from it.
   endpoint, the SDRAM snapshot and Ethernet. Every peak report, finger slot,
   grid dump, soft-symbol block, snapshot frame and register response is
   compared bit for bit with the model. All 51 case runs pass in A and B
-  (`.ci/run` on a clean clone of 84de940),
+  (`.ci/run` on a clean clone of 5207d70),
   among them the restart at two synchronizer depths, the SDRAM snapshot
   cases, the soft-symbol cases (`tb_soft_users`, `tb_soft_upper`,
   `tb_soft_pause`, `tb_finger_reset`), the commit near both engines'
@@ -194,8 +193,9 @@ Rows that name another commit or run come from it.
   simulation), and the netlist of B with the bank (RTL of 7406470) with its
   543 blocks, 20 peak reports and 673 frames. Neither has the bank's shared
   front of 13982a4. Line coverage of the RTL by the
-  51 CI case runs is 97.14% against the 90% floor (`make coverage` at
-  42bdbb1; 96.67% at 5170bdd, `runs/2026-12-23-release-checks.md`).
+  51 CI case runs is 97.44% against the 90% floor (`make coverage` on the
+  RTL of ed72003; 97.14% at 42bdbb1 and 96.67% at 5170bdd,
+  `runs/2026-12-23-release-checks.md`).
 - The simulation checks of the rework hold in every run: no despread-store
   bank written twice in a cycle or read while written, no grid bank updated
   twice in a cycle, every pass of a grid combined with the grid's table
@@ -300,7 +300,7 @@ Rows that name another commit or run come from it.
 | Bank record links in B alone | `make units VARIANT=B` timed `finger_links` at 156.81 MHz in `clk_finger` on one seed of four, against the single target of 160 MHz that `make ooc` sets for every clock of a unit. The links' own goal in `clk_finger` is 107 MHz, so the row counts three of four seeds met where the clock's own goal is met on all four. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
 | Netlist smoke test without the snapshot, and the bank's on older RTL | `make netlist-smoke` runs `tb_link` and `tb_basic` on `make synth`'s netlist, without the finger bank, so the engines, detector and Ethernet run on the netlist, but the snapshot is idle. The bank's netlist was run under `tb_soft_users` in A on the RTL of 9d5a3b0 and in B on that of 7406470, before the bank's shared front and two-multiplier adaptation (13982a4), which no netlist run has. B's took 20 minutes to simulate, past the 1,200 s limit of a case, so the case now gives netlist runs 7,200 s. A's first run stopped on the block RAM model, which did not model the port B output reset that Yosys gives the pilot sums, and then at the 2 ms watchdog that netlist runs take by default, before the case's commit; the model now has that reset, and the case sets its own watchdog. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
-| Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.14% (at 42bdbb1), and five modules are under 90%: `snapshot_regs` 66.7%, `reg_bridge` 72.7%, `core_regs` 77.0%, `async_fifo` 89.5% and `sys_regs` 89.7%. |
+| Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.44% (on the RTL of ed72003), and four modules are under 90%: `snapshot_regs` 69.0%, `reg_bridge` 76.0%, `core_regs` 77.0% and `sys_regs` 89.7%. |
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,411 LUT4 and 3,665 flip-flops in A (3,972 and 3,935 in B) against 3,300 and 3,000 (`make units` on the RTL of ed72003). The flip-flops rose by about 140 with the register copies for the bridge request and the soft-symbol take. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
