@@ -190,9 +190,10 @@ Rows that name another commit or run come from it.
   moved and released, with its 272 soft-symbol blocks, 20 peak reports and
   594 frames equal to the model (`make netlist-smoke VARIANT=A
   FINGER_BANK=1 SMOKE_CASES=tests/cases/tb_soft_users.json`, 20 minutes of
-  simulation), and the netlist of B with the bank (RTL of 7406470) with its
-  543 blocks, 20 peak reports and 673 frames. Neither has the bank's shared
-  front of 13982a4. Line coverage of the RTL by the
+  simulation), and so does it on the RTL of ed72003, which has the bank's
+  shared front and two-multiplier adaptation. The netlist of B with the bank
+  (RTL of 7406470, before those changes) passes it with its 543 blocks, 20
+  peak reports and 673 frames. Line coverage of the RTL by the
   51 CI case runs is 97.44% against the 90% floor (`make coverage` on the
   RTL of ed72003; 97.14% at 42bdbb1 and 96.67% at 5170bdd,
   `runs/2026-12-23-release-checks.md`).
@@ -299,7 +300,7 @@ Rows that name another commit or run come from it.
 | Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
 | Bank record links in B alone | `make units VARIANT=B` timed `finger_links` at 156.81 MHz in `clk_finger` on one seed of four, against the single target of 160 MHz that `make ooc` sets for every clock of a unit. The links' own goal in `clk_finger` is 107 MHz, so the row counts three of four seeds met where the clock's own goal is met on all four. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
-| Netlist smoke test without the snapshot, and the bank's on older RTL | `make netlist-smoke` runs `tb_link` and `tb_basic` on `make synth`'s netlist, without the finger bank, so the engines, detector and Ethernet run on the netlist, but the snapshot is idle. The bank's netlist was run under `tb_soft_users` in A on the RTL of 9d5a3b0 and in B on that of 7406470, before the bank's shared front and two-multiplier adaptation (13982a4), which no netlist run has. B's took 20 minutes to simulate, past the 1,200 s limit of a case, so the case now gives netlist runs 7,200 s. A's first run stopped on the block RAM model, which did not model the port B output reset that Yosys gives the pilot sums, and then at the 2 ms watchdog that netlist runs take by default, before the case's commit; the model now has that reset, and the case sets its own watchdog. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
+| Netlist smoke test without the snapshot, and the bank's on older RTL | `make netlist-smoke` runs `tb_link` and `tb_basic` on `make synth`'s netlist, without the finger bank, so the engines, detector and Ethernet run on the netlist, but the snapshot is idle. The bank's netlist was run under `tb_soft_users` in A on the RTL of 9d5a3b0 and again on ed72003, and in B on that of 7406470, before the bank's shared front and two-multiplier adaptation (13982a4), so B's netlist of the present bank was not run. B's took 20 minutes to simulate, past the 1,200 s limit of a case, so the case now gives netlist runs 7,200 s. A's first run stopped on the block RAM model, which did not model the port B output reset that Yosys gives the pilot sums, and then at the 2 ms watchdog that netlist runs take by default, before the case's commit; the model now has that reset, and the case sets its own watchdog. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.44% (on the RTL of ed72003), and four modules are under 90%: `snapshot_regs` 69.0%, `reg_bridge` 76.0%, `core_regs` 77.0% and `sys_regs` 89.7%. |
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,411 LUT4 and 3,665 flip-flops in A (3,972 and 3,935 in B) against 3,300 and 3,000 (`make units` on the RTL of ed72003). The flip-flops rose by about 140 with the register copies for the bridge request and the soft-symbol take. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
