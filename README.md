@@ -80,8 +80,8 @@ The full-size figures below come from run b23 of
 `runs/2026-12-24-full-b23.md` (51dd4ec, without the finger bank, on the
 shell placement made at ca2445f, four seeds per variant, routed with
 timing-driven ripup) and the earlier runs b17 to b22. Later commits change
-only the finger bank, which `make full` leaves out, so b23's netlists are
-those of HEAD. The finger bank's figures come from the packs at 007a88c and
+only the finger bank, which `make full` leaves out, and HEAD packs to b23's
+cell counts in both variants (`make pack` at 9391482). The finger bank's figures come from the packs at 007a88c and
 13982a4 and the probes of `runs/2026-12-23-bank-capacity.md` and
 `runs/2026-12-23-router-weights.md`. The unit tables come from `make units`
 of A and B on the RTL of ed72003. The full-length runs of A and B were made
