@@ -349,8 +349,9 @@ $(SMOKE)/$(VARIANT)/.stamp: $(SMOKE)/shell/.stamp $(BUILD)/synth/$(VARIANT)/core
 	  delete t:\$$scopeinfo; write_verilog -noattr $(SMOKE_NETLIST)' && \
 	  echo PHY_RESET_CYCLES=1250 > $(SMOKE)/$(VARIANT)/stps_netlist.params"
 
-# tb_link alone for the broken-cell plant; tb_basic has both engines search
-SMOKE_CASES ?= $(SMOKE_CASE) tests/cases/tb_basic.json
+# tb_link alone for the broken-cell plant; tb_basic has both engines search,
+# tb_snapshot captures and reads out the SDRAM
+SMOKE_CASES ?= $(SMOKE_CASE) tests/cases/tb_basic.json tests/cases/tb_snapshot.json
 netlist-smoke: $(SMOKE)/$(VARIANT)/.stamp
 	for case in $(SMOKE_CASES); do \
 	  $(PYTHON) tb/top/run_case.py $$case --variant $(VARIANT) --netlist $(SMOKE_NETLIST) --jobs $(SMOKE_JOBS) || exit 1; \

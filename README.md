@@ -68,7 +68,7 @@ planted-bug table. Other targets:
 | `make stats` | detection statistics, 500 grids per variant, records in `runs/` |
 | `make model` | Murphi model of the register replay protocol (outside CI) |
 | `make four-state` | a short four-state run of the whole design in Icarus, from a Yosys elaboration of the RTL, failing on any unknown pin or core strobe after reset (outside CI, about 4.5 minutes a variant) |
-| `make netlist-smoke VARIANT=A` | the stitched netlist of the whole design under the top-level cases `tb_link` and `tb_basic` in Verilator (`netlist-smoke-plant` must fail on a broken LUT in `tb_link`); with `FINGER_BANK=1 SMOKE_CASES=tests/cases/tb_soft_users.json` the netlist with the finger bank under its soft-symbol case |
+| `make netlist-smoke VARIANT=A` | the stitched netlist of the whole design under the top-level cases `tb_link`, `tb_basic` and `tb_snapshot` in Verilator (`netlist-smoke-plant` must fail on a broken LUT in `tb_link`); with `FINGER_BANK=1 SMOKE_CASES=tests/cases/tb_soft_users.json` the netlist with the finger bank under its soft-symbol case |
 | `make coverage` | line coverage of the RTL by every CI case of both variants, merged, against the 90% floor (about an hour) |
 
 `build/` holds every generated file. Stages are redone when the content of
@@ -85,8 +85,8 @@ cell counts in both variants (`make pack` at 9391482). The finger bank's figures
 13982a4 and the probes of `runs/2026-12-23-bank-capacity.md` and
 `runs/2026-12-23-router-weights.md`. The unit tables come from `make units`
 of A and B on the RTL of ed72003. The full-length runs of A and B were made
-at eb61c00. The four-state runs and the netlist smoke test (`tb_link` and
-`tb_basic`, A and B) passed on the RTL of ed72003.
+at eb61c00. The four-state runs and the netlist smoke test (`tb_link`,
+`tb_basic` and `tb_snapshot`, A and B) passed on the RTL of ed72003.
 The top-level cases were run by `.ci/run` on a clean clone of 5207d70 (51 of
 51 cases and 4 of 4 planted bugs in 15 minutes 31 seconds).
 Rows that name another commit or run come from it.
@@ -192,8 +192,11 @@ Rows that name another commit or run come from it.
   FINGER_BANK=1 SMOKE_CASES=tests/cases/tb_soft_users.json`, 20 minutes of
   simulation), and so does it on the RTL of ed72003, which has the bank's
   shared front and two-multiplier adaptation. The netlist of B with the bank
-  (RTL of 7406470, before those changes) passes it with its 543 blocks, 20
-  peak reports and 673 frames. Line coverage of the RTL by the
+  passes it on the RTL of ed72003 with its 543 blocks, 20 peak reports and
+  673 frames (37 minutes of simulation). Both netlists without the bank also
+  pass `tb_snapshot`, a capture of 300 samples while both engines search,
+  read back over Ethernet four times word for word (`make netlist-smoke` at
+  46e0fb4, whose RTL is ed72003's, 389 frames in A and 197 in B). Line coverage of the RTL by the
   51 CI case runs is 97.44% against the 90% floor (`make coverage` on the
   RTL of ed72003; 97.14% at 42bdbb1 and 96.67% at 5170bdd,
   `runs/2026-12-23-release-checks.md`).
@@ -233,8 +236,10 @@ Rows that name another commit or run come from it.
   so that cut was reverted.
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
-  at 68,794 LUT4 cells (82%), 191 EBR and 136 multipliers with it, and B at
-  71,535 (85%), 204 EBR and 100 multipliers (13982a4; A 70,163 at 7406470,
+  at 69,363 LUT4 cells (82%), 191 EBR and 136 multipliers with it, and B at
+  72,267 (86%), 204 EBR and 100 multipliers (`make synth pack FINGER_BANK=1`
+  at 46e0fb4, with the path round's register copies; 68,794 and 71,535 at
+  13982a4, A 70,163 at 7406470,
   B 73,016 at 007a88c, and 74,816 and 76,945 at ac2857d). Router2 stalled on every seed of b9 and b10 and on A at 83% in b20, and a
   probe with two and three of A's four finger units shows that this design
   does not route at 75% of the LUT cells and does at 58%
@@ -300,7 +305,7 @@ Rows that name another commit or run come from it.
 | Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
 | Bank record links in B alone | `make units VARIANT=B` timed `finger_links` at 156.81 MHz in `clk_finger` on one seed of four, against the single target of 160 MHz that `make ooc` sets for every clock of a unit. The links' own goal in `clk_finger` is 107 MHz, so the row counts three of four seeds met where the clock's own goal is met on all four. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
-| Netlist smoke test without the snapshot, and the bank's on older RTL | `make netlist-smoke` runs `tb_link` and `tb_basic` on `make synth`'s netlist, without the finger bank, so the engines, detector and Ethernet run on the netlist, but the snapshot is idle. The bank's netlist was run under `tb_soft_users` in A on the RTL of 9d5a3b0 and again on ed72003, and in B on that of 7406470, before the bank's shared front and two-multiplier adaptation (13982a4), so B's netlist of the present bank was not run. B's took 20 minutes to simulate, past the 1,200 s limit of a case, so the case now gives netlist runs 7,200 s. A's first run stopped on the block RAM model, which did not model the port B output reset that Yosys gives the pilot sums, and then at the 2 ms watchdog that netlist runs take by default, before the case's commit; the model now has that reset, and the case sets its own watchdog. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
+| Netlist runs with the release shell not made | `make netlist-smoke` runs `tb_link`, `tb_basic` and `tb_snapshot` on `make synth`'s netlist, without the finger bank. The bank's netlist passes `tb_soft_users` in A and B on the RTL of ed72003, outside the make target's default cases. B's took 37 minutes to simulate, past the 1,200 s limit of a case, so the case gives netlist runs 7,200 s. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.44% (on the RTL of ed72003), and four modules are under 90%: `snapshot_regs` 69.0%, `reg_bridge` 76.0%, `core_regs` 77.0% and `sys_regs` 89.7%. |
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,411 LUT4 and 3,665 flip-flops in A (3,972 and 3,935 in B) against 3,300 and 3,000 (`make units` on the RTL of ed72003). The flip-flops rose by about 140 with the register copies for the bridge request and the soft-symbol take. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
