@@ -141,7 +141,7 @@ in order.
 script line                  action
 ===========================  ===================================================
 ``read A``, ``write A D``    register access with the replay protocol
-``bread A``                  read sent to the broadcast address
+``bread A``, ``bwrite A D``  read or write sent to the broadcast address
 ``poll A M V T``             read A every 2 us until ``(data & M) == V``, at
                              most T ns
 ``commit``                   write ``COMMIT`` with a longer response timeout
@@ -177,12 +177,16 @@ unparsed log line, on an error logged by the testbench, and on a log without
 its end record, which is how a crash or a wall-clock timeout shows.
 
 * Each device frame must carry a good FCS, ``HOST_MAC``, ``DEV_MAC`` and
-  EtherType 0x88B5, with zero padding.
+  EtherType 0x88B5, with zero padding. The addresses follow the writes of
+  their registers: a frame that starts between such a write's request and its
+  response may carry the old or the new value, and the response and every
+  later frame the new one. A ``clk_sys`` or board reset returns both to their
+  defaults.
 * Register responses are compared byte for byte with a replay model. The
   epoch steps on every endpoint or board reset, and the next expected number
   and the stored response survive both. Reads of ``ID``, the variant byte,
   ``TABLE_VERSION`` and every RW or shadowed register are compared with a
-  register model, and the status of every access with the refusal rules of
+  register model (a steering word with zeros outside its two 10-bit parts), and the status of every access with the refusal rules of
   ``model/stps/registers.py``. A refused write changes nothing in the model. A request may go unanswered, or be answered with status 2,
   only where the interface document allows it around resets.
 * Each engine's schedule is driven from the boundary times that the
@@ -293,6 +297,13 @@ case                    what it shows                                           
 ======================  ===========================================================  ========
 tb_link                 register reads and writes, broadcast, unknown address,       R5
                         five kinds of bad frame dropped, PAUSE, a dropped response
+tb_reg_map              ``HOST_MAC`` and ``DEV_MAC`` written, read back and
+                        followed by the frame addresses, read-back of core, shadow,
+                        user and steering registers, write-only registers read as
+                        0, user word 3, users past the variant's count and the
+                        unused snapshot addresses with status 3, snapshot status
+                        registers with status 4, ``HOST_MAC`` back at its default
+                        after a ``clk_sys`` reset
 tb_basic                grids, peaks, finger slots and one grid dump against the
                         model, table version after a commit
 tb_stall_errors         PAUSE stalls while reports and a dump are queued, bad        R4

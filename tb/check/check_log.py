@@ -82,6 +82,7 @@ RESET_SYS = 0x20
 LOST_REPORTS_MAX = 2
 RESET_FINGER = 0x08
 SOFT_ENABLE = 0x000D
+STEER_BITS = 0x03FF03FF
 
 # Soft-symbol blocks: a block of 16 users by 16 slots is 259 words of 32 bits,
 # the transmitter's FIFO of 2,048 words holds seven, and a block or any other
@@ -229,6 +230,7 @@ class Checker:
         # one short or bad frame may start within the settling time of each
         # such RESET write, and its payload is not read.
         cuts = {t: False for t in self.cutting_resets()}
+        self.track_macs()
         for time, frame, note in self.frames_tx:
             bad = note not in ("ok", "dropped")
             if not bad:
@@ -253,15 +255,77 @@ class Checker:
                 self.fail(f"TX frame at {time} ps: bad FCS")
             if parsed.ethertype != params.ETHERTYPE:
                 self.fail(f"TX frame at {time} ps: EtherType {parsed.ethertype:04x}")
-            if parsed.dst != self.host_mac_at(time) or parsed.src != self.dev_mac_at(time):
+            if parsed.dst not in self.host_mac_at(time) or parsed.src not in self.dev_mac_at(time):
                 self.fail(f"TX frame at {time} ps: addresses {parsed.dst:012x} {parsed.src:012x}")
             self.payloads.append((time, parsed.payload))
 
+    # HOST_MAC and DEV_MAC over time
+    def track_macs(self):
+        """Steps of the address pair, each as (from, until, host, dev).
+
+        A frame takes both addresses when it starts, so one that starts between
+        a write's request and its response may carry the old or the new value,
+        and the response and every later frame carry the new one. A clk_sys
+        reset or board reset returns both to their defaults.
+        """
+        defaults = (params.HOST_MAC_DEFAULT, params.DEV_MAC_DEFAULT)
+        responses = []
+        for time, frame, note in self.frames_tx:
+            try:
+                parsed = eth.parse_frame(frame)
+            except ValueError:
+                continue
+            if note == "ok" and parsed.payload[:1] == bytes([eth.TYPE_RESPONSE]):
+                responses.append((time, eth.RegisterResponse.unpack(parsed.payload)))
+        events = [(time, None) for time in self.board_resets()]
+        for time, frame, note in self.frames_rx:
+            if note != "request":
+                continue
+            try:
+                events.append((time, eth.RegisterRequest.unpack(eth.parse_frame(frame).payload)))
+            except (ValueError, struct.error):
+                continue
+        self.mac_steps = []
+        host, dev = defaults
+        for time, request in sorted(events, key=lambda event: event[0]):
+            if request is None:
+                self.mac_steps.append((time, time, *defaults))
+                host, dev = defaults
+                continue
+            if request.op != 1:
+                continue
+            if request.address == 0x0004 and request.data & RESET_SYS:
+                self.mac_steps.append((time, time + SETTLE_PS, *defaults))
+                host, dev = defaults
+                continue
+            if not 0x0008 <= request.address <= 0x000B:
+                continue
+            value = request.data & (0xFFFF if request.address in (0x0008, 0x000A) else 0xFFFFFFFF)
+            if request.address == 0x0008:
+                host = value << 32 | host & 0xFFFFFFFF
+            elif request.address == 0x0009:
+                host = host & ~0xFFFFFFFF | value
+            elif request.address == 0x000A:
+                dev = value << 32 | dev & 0xFFFFFFFF
+            else:
+                dev = dev & ~0xFFFFFFFF | value
+            until = next((t for t, r in responses if t > time and r.sequence == request.sequence
+                          and r.address == request.address), float("inf"))
+            self.mac_steps.append((time, until, host, dev))
+
+    def mac_at(self, time, which):
+        allowed = {(params.HOST_MAC_DEFAULT, params.DEV_MAC_DEFAULT)[which]}
+        for start, until, *pair in getattr(self, "mac_steps", []):
+            if start > time:
+                break
+            allowed = allowed | {pair[which]} if time < until else {pair[which]}
+        return allowed
+
     def host_mac_at(self, time):
-        return params.HOST_MAC_DEFAULT
+        return self.mac_at(time, 0)
 
     def dev_mac_at(self, time):
-        return params.DEV_MAC_DEFAULT
+        return self.mac_at(time, 1)
 
     def board_resets(self):
         return [time for time, fields in self.events if fields[0] == "board_reset_release"]
@@ -297,7 +361,7 @@ class Checker:
                 continue
             parsed = eth.parse_frame(frame)
             accepted = (parsed.fcs_ok and parsed.ethertype == params.ETHERTYPE
-                        and parsed.dst in (self.dev_mac_at(time), BROADCAST)
+                        and parsed.dst in self.dev_mac_at(time) | {BROADCAST}
                         and parsed.payload[0] == eth.TYPE_REQUEST)
             if not accepted:
                 self.fail(f"testbench sent a malformed request at {time} ps")
@@ -406,7 +470,10 @@ class Checker:
             return 0, 0 if self.variant == "A" else 1, 0xFF
         for table in (system, core, shadow):
             if address in table:
-                return 0, table[address], 0xFFFFFFFF
+                value = table[address]
+                if registers.is_steer(address):
+                    value &= STEER_BITS
+                return 0, value, 0xFFFFFFFF
         if 0x0100 <= address < 0x0500:
             return 0, 0, 0xFFFFFFFF
         if address == 0x0011:
@@ -438,10 +505,9 @@ class Checker:
                 self.finger_resets.append(time)
             if value & RESET_SYS:
                 system.pop(SOFT_ENABLE, None)
+                system.update(SYS_RW)
         elif address == 0x0007:
             self.retimes.append(time)
-            if value & 0x20:
-                system.update(SYS_RW)
         elif address == 0x0010:
             version = (version + 1) & 0xFFFF
             self.commits.append((time, reply.data, reply.aux, dict(shadow), dict(core), version))

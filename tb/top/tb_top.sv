@@ -525,9 +525,9 @@ module tb_top;
           count = $sscanf(line, "%s %d", op, a);
           if (a * 1000 > $time) #(a * 1000 - $time);
         end
-        "read", "write", "bread": begin
-          transaction(op == "write", a[15:0], b[31:0], response_timeout,
-                      op == "bread" ? 48'hFFFFFFFFFFFF : DEV_MAC, r, ok);
+        "read", "write", "bread", "bwrite": begin
+          transaction(op == "write" || op == "bwrite", a[15:0], b[31:0], response_timeout,
+                      op[0] == "b" ? 48'hFFFFFFFFFFFF : DEV_MAC, r, ok);
           if (!ok) $fwrite(log_fd, "ERROR %0d no response for line %0d\n", $time, line_number);
           else
             $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data,
