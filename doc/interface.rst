@@ -472,7 +472,7 @@ address        name                   mode  domain  default      function
 0x0005         ``SAMPLE_TIME``        RO    core                 ``sample_time`` when the read ran
 0x0006         ``LATENCY``            RW    core    16           ``L`` in bits 5:0, legal range 4 to 40
 0x0007         ``RETIME``             WO    core                 any write loads ``sample_time`` again
-0x0008         ``HOST_MAC`` high      RW    sys     0x0002       bits 47:32 of ``HOST_MAC`` in bits 15:0
+0x0008         ``HOST_MAC`` high      RW    sys     0x0200       bits 47:32 of ``HOST_MAC`` in bits 15:0
 0x0009         ``HOST_MAC`` low       RW    sys     0x00000001   bits 31:0 of ``HOST_MAC``
 0x000A         ``DEV_MAC`` high       RW    sys     0x0200       bits 47:32 of ``DEV_MAC`` in bits 15:0
 0x000B         ``DEV_MAC`` low        RW    sys     0x00535053   bits 31:0 of ``DEV_MAC``
