@@ -198,7 +198,7 @@ Rows that name another commit or run come from it.
   read back over Ethernet four times word for word (`make netlist-smoke` at
   46e0fb4, whose RTL is ed72003's, 389 frames in A and 197 in B). Line
   coverage of the RTL by the 53 CI case runs is 97.93% against the 90% floor
-  (`make coverage` at 3d26c13, whose RTL is ed72003's, with the register map
+  (`make coverage` at 3e6ff69, whose RTL is ed72003's, with the register map
   case `tb_reg_map`; 97.44% before it, 97.14% at 42bdbb1 and 96.67% at
   5170bdd, `runs/2026-12-23-release-checks.md`).
 - The simulation checks of the rework hold in every run: no despread-store
@@ -307,7 +307,7 @@ Rows that name another commit or run come from it.
 | Bank record links in B alone | `make units VARIANT=B` timed `finger_links` at 156.81 MHz in `clk_finger` on one seed of four, against the single target of 160 MHz that `make ooc` sets for every clock of a unit. The links' own goal in `clk_finger` is 107 MHz, so the row counts three of four seeds met where the clock's own goal is met on all four. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
 | Netlist runs with the release shell not made | `make netlist-smoke` runs `tb_link`, `tb_basic` and `tb_snapshot` on `make synth`'s netlist, without the finger bank. The bank's netlist passes `tb_soft_users` in A and B on the RTL of ed72003, outside the make target's default cases. B's took 37 minutes to simulate, past the 1,200 s limit of a case, so the case gives netlist runs 7,200 s. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
-| Coverage counts procedural lines, and three register modules under 90% | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.93% (`make coverage` at 3d26c13, 53 case runs). Three modules stay under 90%, each on lines that no host request can reach: `core_regs` 86.9% (the status 5 refusals while a commit is pending, which the endpoint never lets through, exercised by the unit bench `tb_core_regs`), `reg_bridge` 76.0% and `snapshot_regs` 79.3% (the waits of up to 32 cycles for the core link or the snapshot controller after a reset, and the status 2 that follows a timeout; a request right behind a `RESET` write arrives about 0.77 us later, after both have come back). The bridge's timeout is exercised by the unit bench `tb_bridge`, and the snapshot registers' wait by no bench. |
+| Coverage counts procedural lines, and three register modules under 90% | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.93% (`make coverage` at 3e6ff69, 53 case runs). Three modules stay under 90%, each on lines that no host request can reach: `core_regs` 86.9% (the status 5 refusals while a commit is pending, which the endpoint never lets through, exercised by the unit bench `tb_core_regs`), `reg_bridge` 76.0% and `snapshot_regs` 79.3% (the waits of up to 32 cycles for the core link or the snapshot controller after a reset, and the status 2 that follows a timeout; a request right behind a `RESET` write arrives about 0.77 us later, after both have come back). The bridge's timeout is exercised by the unit bench `tb_bridge`, and the snapshot registers' wait by no bench. |
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,411 LUT4 and 3,665 flip-flops in A (3,972 and 3,935 in B) against 3,300 and 3,000 (`make units` on the RTL of ed72003). The flip-flops rose by about 140 with the register copies for the bridge request and the soft-symbol take. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
