@@ -157,7 +157,6 @@ module engine_seq
   logic                 candidate_found;
   logic [USER_BITS-1:0] after_user;
   logic [NU-1:0]        after_user_hot;
-  logic [NU-1:0]        live_active_next;
   logic [23:0]          chosen_code;
   logic [16:0]          chosen_offset;
   logic [USER_BITS:0]   scanned;
@@ -308,9 +307,6 @@ module engine_seq
       live_threshold <= shadow_threshold;
     end
 
-  // the lookahead is unused in reset, which sends the search to idle
-  assign live_active_next = load_live ? shadow_active : live_active;
-
   // The scan tests a candidate a cycle ahead, against the active flags as
   // they will be in the scan cycle, so that the 16 or 32 flag reduction does
   // not sit in front of the search registers. The user after the current one
@@ -318,11 +314,16 @@ module engine_seq
   // Taking a found user and stepping to the next candidate are registered
   // a cycle ahead too, because each enables the code, offset and user
   // registers or the one-hot candidate, which is 32 bits in B.
-  logic found_ahead, scan_ahead, scan_end_ahead;
+  // Both tables are reduced and the live load picks between the results,
+  // which keeps load_live, with its fanout of every flag, off the reduction.
+  logic [NU-1:0] hot_ahead;
+  logic found_ahead, found_live, found_shadow, scan_ahead, scan_end_ahead;
   logic take_candidate, scan_step;
 
-  assign found_ahead = search == SEARCH_START ? |(live_active_next & candidate_hot)
-                                              : |(live_active_next & {candidate_hot[NU-2:0], candidate_hot[NU-1]});
+  assign hot_ahead = search == SEARCH_START ? candidate_hot : {candidate_hot[NU-2:0], candidate_hot[NU-1]};
+  assign found_live = |(live_active & hot_ahead);
+  assign found_shadow = |(shadow_active & hot_ahead);
+  assign found_ahead = load_live ? found_shadow : found_live;
   // A scan cycle with no user found and no end reached is exactly one that
   // follows a step, so the step register stands for those three terms.
   assign scan_ahead = !rst && (search == SEARCH_START || scan_step && !search_go);
