@@ -390,6 +390,7 @@ module path_detector
   logic                   stream_valid, stream_last;
   logic [8:0]             stream_addr;
   logic [LANES-1:0][35:0] stream_word;
+  logic                   stream_lane;
 
   assign select_read = state == SELECT && !select_addr[9];
   assign unload = state == UNLOAD;
@@ -404,6 +405,7 @@ module path_detector
       select_addr <= select_addr + 10'd1;
     stream_pipe <= rst ? 3'b000 : {stream_pipe[1:0], select_read};
     stream_word <= profile_read;
+    stream_lane <= LANES == 2 && profile_read[0][31:0] < profile_read[LANES-1][31:0];
   end
 
   // Each word is judged when the next one arrives, or at the flush after the
@@ -422,7 +424,7 @@ module path_detector
 
   assign held_addr = stream_addr - 9'd1;
   assign judge = (stream_valid && held_valid) || flush;
-  assign lane_next = LANES == 2 && stream_word[0][31:0] < stream_word[LANES-1][31:0];
+  assign lane_next = stream_lane;
   assign offer_delay = LANES == 1 ? 10'(held_addr) : {held_addr, held_lane};
   assign found = held_over && (LANES == 1 ? held_rises && (flush || held_right)
                              : held_lane ? flush || held_right : held_rises);
@@ -459,17 +461,25 @@ module path_detector
     return (i + 1) / OFFER_COPIES;
   endfunction
 
+  // The stream is empty in LIMIT, because the last selection pass ended
+  // with its flush, so the copies load on stream_valid alone and the state
+  // decode stays off their enables.
   (* keep *)
   always_ff @(posedge clk)
-    if (state != LIMIT && stream_valid)
+    if (stream_valid)
       for (int g = 0; g < OFFER_COPIES; g++)
         offer_copy[g] <= stream_word[lane_next][31:0];
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
     for (int g = 0; g < OFFER_COPIES; g++)
       if (!rst && judge && offer_copy[g] != offer_value)
         $error("path_detector: offer copy %0d holds %0d, not %0d", g, offer_copy[g], offer_value);
+    if (!rst && state == LIMIT && stream_valid)
+      $error("path_detector: selection word in LIMIT");
+    if (!rst && stream_valid && stream_lane != (LANES == 2 && stream_word[0][31:0] < stream_word[LANES-1][31:0]))
+      $error("path_detector: lane choice %b out of step with its word", stream_lane);
+  end
 `endif
 
   // Sorted list of the best candidates, in two stages. A candidate is compared
@@ -480,13 +490,14 @@ module path_detector
   // Comparisons here are written with < and >=, which map onto the carry chain
   // alone, while > and <= also build an equality tree in LUTs.
   peak_t                candidate;
+  logic [31:0]          candidate_value;
   logic [MAX_PEAKS-1:0] beats, above, after;
   logic                 beats_candidate, unloading;
 
   assign unloading = state == DRAIN || state == UNLOAD;
 
   always_comb begin
-    beats_candidate = candidate.value < offer_copy[0];
+    beats_candidate = candidate_value < offer_copy[0];
     for (int i = 0; i < MAX_PEAKS; i++)
       beats[i] = peaks[i].value < offer_copy[offer_group(i)];
     for (int i = 0; i < MAX_PEAKS; i++)
@@ -511,6 +522,18 @@ module path_detector
       candidate.delay <= offer_delay;
       above <= judge && found ? after : '0;
     end
+
+  // The candidate's comparison takes its own copy of the value, placed by its
+  // carry chain, since the list's eight entries load from the candidate too.
+  (* keep *)
+  always_ff @(posedge clk)
+    candidate_value <= rst || unloading ? 32'd0 : offer_value;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (candidate_value != candidate.value)
+      $error("path_detector: candidate copy %0d, not %0d", candidate_value, candidate.value);
+`endif
 
   always_ff @(posedge clk)
     if (rst) begin
