@@ -130,8 +130,8 @@ module xbar_beams
     end
 
   // loop counters of the current cycle
-  logic [3:0] beam, next_beam;
-  logic [2:0] antenna, next_antenna;
+  logic [3:0] beam;
+  logic [2:0] antenna;
   logic       beam_half;
   logic [STEP_BITS-1:0] step;
 
@@ -141,20 +141,16 @@ module xbar_beams
       beam_half = count[4];
       antenna = {1'b0, count[3:2]};
       step = STEP_BITS'(count[1:0]);
-      next_beam = {1'b0, next_count[7:5]};
-      next_antenna = {1'b0, next_count[3:2]};
     end else begin
       beam = count[7:4];
       beam_half = 1'b0;
       antenna = count[3:1];
       step = STEP_BITS'(count[0]);
-      next_beam = next_count[7:4];
-      next_antenna = next_count[3:1];
     end
 
-  // pipeline tags: stage 0 addresses the weight and stage 1 the store, stage 4
-  // has the store's word and the weight copies, stage 6 the products, stage 7
-  // the terms, stage 8 the finished sums and stage 9 starts their drain
+  // pipeline tags: stage 1 addresses the store and the weight, stage 4 has
+  // the units' store words and the weight copies, stage 6 the products, stage
+  // 7 the terms, stage 8 the finished sums and stage 9 starts their drain
   typedef struct packed {
     logic valid;
     logic [STEP_BITS-1:0] step;
@@ -179,7 +175,7 @@ module xbar_beams
         tag[i].valid <= 1'b0;
   end
 
-  // store and weight addresses
+  // store address
   logic [2:0] slot;
 
   assign slot = VARIANT == VARIANT_B ? {beam_half, antenna[1:0]} : antenna;
@@ -195,34 +191,20 @@ module xbar_beams
     end
   end
 
-  // The weight is addressed a cycle ahead of the store, so that it can pass
-  // one register by the bank and one copy per two units by their multipliers.
-  // A single weight register fed all 36 multipliers of A across the die.
-  logic weight_parity;
-
-  assign weight_parity = start ? waiting_desc.version_parity : current_desc.version_parity;
-
+  // The weight is read two cycles after the store, straight into one copy
+  // per four units by their multipliers. The bank's own output register
+  // stands in for a register by the bank.
   always_ff @(posedge clk)
-    live_rd_addr <= {weight_parity, next_beam, next_antenna};
+    live_rd_addr <= {current_desc.version_parity, beam, antenna};
 
-  // The store's words and the weight are registered on arrival, because the
-  // store sits in the correlator and its route, the operand select and the
-  // a + b carry chain did not fit one cycle at 160 MHz.
-  localparam int WEIGHT_COPIES = UNITS / 2;
+  localparam int WEIGHT_COPIES = (UNITS + 3) / 4;
 
-  logic [15:0][STORE_WORD_BITS-1:0] store_word;
-  logic [TRIPLET_BITS-1:0] weight;
   logic [WEIGHT_COPIES-1:0][TRIPLET_BITS-1:0] weight_copy;
-
-  always_ff @(posedge clk) begin
-    store_word <= store_rd_data;
-    weight <= live_rd_data;
-  end
 
   for (genvar c = 0; c < WEIGHT_COPIES; c++) begin : g_weight
     (* keep *)
     always_ff @(posedge clk)
-      weight_copy[c] <= weight;
+      weight_copy[c] <= live_rd_data;
   end
 
   // Each unit that selects between banks takes its own copy of the step, kept
@@ -240,26 +222,30 @@ module xbar_beams
     if (unit_selects(u)) begin : g_copy
       (* keep *)
       always_ff @(posedge clk)
-        unit_step[u] <= tag[3].step;
+        unit_step[u] <= tag[2].step;
     end else begin : g_fixed
       assign unit_step[u] = '0;
     end
   end
 
-  // operands, straight into the multiplier input registers
-  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
+  // Each unit registers its own store word on arrival, after the bank select,
+  // so that only the route from the store and one LUT come before the
+  // register, and the a + b carry chain after it. Registering all 16 banks
+  // first took 104 more flip-flops in A and 260 in B.
   logic [UNITS-1:0][STORE_WORD_BITS-1:0] operand;
   logic [UNITS-1:0][2:0][17:0] mult_a, mult_b;
   logic [UNITS-1:0][2:0][35:0] product;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int u = 0; u < UNITS; u++) begin
-      operand[u] = store_word[unit_bank(u, 0)];
+      operand[u] <= store_rd_data[unit_bank(u, 0)];
       for (int s = 1; s < STEPS; s++)
         if (unit_step[u] == STEP_BITS'(s))
-          operand[u] = store_word[unit_bank(u, s)];
+          operand[u] <= store_rd_data[unit_bank(u, s)];
     end
 
+  // operands, straight into the multiplier input registers
+  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       logic signed [DESPREAD_BITS-1:0] re, im;
@@ -268,9 +254,9 @@ module xbar_beams
       mult_a[u][0] = 18'(re) + 18'(im);
       mult_a[u][1] = 18'(re);
       mult_a[u][2] = 18'(im);
-      mult_b[u][0] = 18'(signed'(weight_copy[u / 2][32:23]));
-      mult_b[u][1] = 18'(signed'(weight_copy[u / 2][11:0]));
-      mult_b[u][2] = 18'(signed'(weight_copy[u / 2][22:12]));
+      mult_b[u][0] = 18'(signed'(weight_copy[u / 4][32:23]));
+      mult_b[u][1] = 18'(signed'(weight_copy[u / 4][11:0]));
+      mult_b[u][2] = 18'(signed'(weight_copy[u / 4][22:12]));
     end
   end
 
@@ -352,35 +338,46 @@ module xbar_beams
     return 0;
   endfunction
 
-  // Each unit writes its finished sums, one step per cycle, into a RAM of its
-  // own, and every delay of a unit has the same parity, so each unit feeds one
-  // lane. Flip-flops here would have taken 816 of them and a 12:1 select.
+  // The finished sums of a lane's units go, one step per cycle, into one wide
+  // distributed RAM per lane, and every delay of a unit has the same parity, so
+  // unit 2k + l is member k of lane l. All members of a lane are read at the
+  // step of the pair's delay in that lane, and the select below picks the
+  // member. One RAM per unit took 6 more RAMs of 16 x 4 in A and 2 in B.
+  // Flip-flops here would have taken 816 of them.
+  localparam int MEMBERS = UNITS / 2;
+
   logic [3:0] drain_pair, next_pair;
   logic       drain_start;
-  logic [UNITS-1:0][3:0] read_step;
-  logic [UNITS-1:0][2*HELD_BITS-1:0] unit_word;
+  logic [1:0][STEP_BITS-1:0] lane_step;
+  logic [1:0][MEMBERS-1:0][2*HELD_BITS-1:0] lane_row;
   logic [1:0][2*HELD_BITS-1:0] drain_word;
 
-  for (genvar u = 0; u < UNITS; u++) begin : g_finished
+  for (genvar l = 0; l < 2; l++) begin : g_finished
+    logic [MEMBERS-1:0][2*HELD_BITS-1:0] row;
+
+    for (genvar k = 0; k < MEMBERS; k++) begin : g_member
+      assign row[k] = {held(ring_re[2 * k + l][0]), held(ring_im[2 * k + l][0])};
+    end
+
     (* ram_style = "distributed" *)
-    logic [2*HELD_BITS-1:0] finished [16];
+    logic [MEMBERS*2*HELD_BITS-1:0] finished [16];
 
     always_ff @(posedge clk)
       if (tag[8].valid && tag[8].last)
-        finished[4'(tag[8].step)] <= {held(ring_re[u][0]), held(ring_im[u][0])};
+        finished[4'(tag[8].step)] <= row;
 
     always_ff @(posedge clk) begin
-      read_step[u] <= '0;
+      lane_step[l] <= '0;
       for (int i = 0; i < 12; i++)
-        if (next_pair == 4'(i) && delay_unit(2 * i + unit_delay(u, 0) % 2) == u)
-          read_step[u] <= 4'(delay_step(2 * i + unit_delay(u, 0) % 2));
+        if (next_pair == 4'(i))
+          lane_step[l] <= STEP_BITS'(delay_step(2 * i + l));
     end
 
-    assign unit_word[u] = finished[read_step[u]];
+    assign lane_row[l] = finished[4'(lane_step[l])];
   end
 
-  // Unit 2k + l is member k of lane l. The select has a power of two of ways,
-  // the spare ones repeating the first members.
+  // The select has a power of two of ways, the spare ones repeating the first
+  // members.
   localparam int WAYS = VARIANT == VARIANT_B ? 4 : 8;
 
   logic [1:0][$clog2(WAYS)-1:0] lane_pick;
@@ -393,7 +390,7 @@ module xbar_beams
         if (drain_pair == 4'(i))
           lane_pick[l] = $clog2(WAYS)'(delay_unit(2 * i + l) / 2);
       for (int k = 0; k < WAYS; k++)
-        lane_words[l][k] = unit_word[2 * (k % (UNITS / 2)) + l];
+        lane_words[l][k] = lane_row[l][k % MEMBERS];
     end
 
   for (genvar l = 0; l < 2; l++) begin : g_lane

@@ -27,6 +27,7 @@ module xbar_pass_check
   logic [1:0] grid_parity;
   logic expected;
   logic flagged, copy_flagged;
+  logic read_valid, read_expected;
 
   initial begin
     violations = 0;
@@ -39,6 +40,12 @@ module xbar_pass_check
       version_violations++;
     $error("crossbar rule: %s", text);
   endfunction
+
+  // the weight address trails the pass count by a cycle
+  always @(posedge clk) begin
+    read_valid <= weight_read && !rst;
+    read_expected <= expected;
+  end
 
   always @(posedge clk)
     if (rst) begin
@@ -75,7 +82,7 @@ module xbar_pass_check
         end
       end
 
-      if (weight_read && weight_parity != expected && !flagged) begin
+      if (read_valid && weight_parity != read_expected && !flagged) begin
         flagged <= 1'b1;
         violation($sformatf("pass %0d of user %0d combined with parity %0d, its grid has %0d",
                             current_desc.pass_index, current_desc.user, weight_parity,

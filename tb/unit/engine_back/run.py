@@ -290,9 +290,9 @@ PLANTS = [
      "drain_delay <= drain_delay + 11'd2;", "drain_delay <= drain_delay;",
      [], "rate", PASS_PERIOD, "grid"),
     ("other parity on one pass", "rtl/core/xbar_beams.sv",
-     "live_rd_addr <= {weight_parity, next_beam, next_antenna};",
-     "live_rd_addr <= {weight_parity ^ (current_desc.user == 6'd2 && first_symbol"
-     " && current_desc.pass_index == 5'd3 && !start), next_beam, next_antenna};",
+     "live_rd_addr <= {current_desc.version_parity, beam, antenna};",
+     "live_rd_addr <= {current_desc.version_parity ^ (current_desc.user == 6'd2"
+     " && first_symbol && current_desc.pass_index == 5'd3), beam, antenna};",
      [], "rate", PASS_PERIOD, "version"),
     ("no rounding constant", "rtl/core/xbar_beams.sv",
      "ring_re[u][STEPS-1] <= ROUNDING;", "ring_re[u][STEPS-1] <= '0;",
