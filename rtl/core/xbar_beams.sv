@@ -377,21 +377,25 @@ module xbar_beams
   end
 
   // The select has a power of two of ways, the spare ones repeating the first
-  // members.
+  // members. Its member is decoded a cycle ahead like the step, because the
+  // decode in front of the 34 select bits ended the worst path of A.
   localparam int WAYS = VARIANT == VARIANT_B ? 4 : 8;
 
   logic [1:0][$clog2(WAYS)-1:0] lane_pick;
   logic [1:0][WAYS-1:0][2*HELD_BITS-1:0] lane_words;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int l = 0; l < 2; l++) begin
-      lane_pick[l] = '0;
+      lane_pick[l] <= '0;
       for (int i = 0; i < 12; i++)
-        if (drain_pair == 4'(i))
-          lane_pick[l] = $clog2(WAYS)'(delay_unit(2 * i + l) / 2);
+        if (next_pair == 4'(i))
+          lane_pick[l] <= $clog2(WAYS)'(delay_unit(2 * i + l) / 2);
+    end
+
+  always_comb
+    for (int l = 0; l < 2; l++)
       for (int k = 0; k < WAYS; k++)
         lane_words[l][k] = lane_row[l][k % MEMBERS];
-    end
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     word_select #(.WIDTH(2 * HELD_BITS), .WAYS(WAYS)) pick (
