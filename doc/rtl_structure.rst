@@ -651,27 +651,26 @@ B            ``u`` = 2 to 5                   ``u``, ``u + 6``, ``u + 10``,
 ===========  ===============================  ==============================
 
 The pipeline runs without a bubble, one pass directly after another. The
-weight is read a cycle ahead of the store so that it can pass a kept copy per
-two units on its way to their multipliers, because one weight register had
-to reach all 36 multipliers of an engine across the die. At a pass start the
-address for count 0 takes the waiting pass's table parity, and
-``xbar_pass_check`` compares the parity in the cycle of that address.
+weight and the store are addressed in the same cycle. The live bank's output
+register feeds a kept copy of the weight per four units beside their
+multipliers, because one weight register had to reach all 36 multipliers of an
+engine across the die. The weight address leaves a cycle after the pass count,
+with the table parity of the pass that the count belongs to, and
+``xbar_pass_check`` compares that parity a cycle after the count.
 
 =====  =======================================================
 stage  work
 =====  =======================================================
-0      pass counter, weight address from the next count leaves in a
-       register
-1      store addresses leave in registers
-2      weight data arrives
-3      weight registered by the bank, store data arrives and is
-       registered, each bank-selecting unit's step copy loaded
-4      weight copies loaded, one per two units beside their
-       multipliers, operand select on the unit's own step copy and
-       ``a + b`` into the multiplier input registers
+0      pass counter
+1      store and weight addresses leave in registers
+2      each bank-selecting unit's step copy loaded
+3      store data arrives, selected on the unit's step copy into the
+       unit's own store register, weight data arrives
+4      weight copies loaded, one per four units beside their
+       multipliers, ``a + b`` into the multiplier input registers
 6      products in the multiplier output registers, terms formed
 7      ``re`` and ``im`` terms in registers, ring sums updated
-8      finished sums written into the unit's RAM
+8      finished sums written into the lane's RAM
 9      drain of the beam (or half) starts
 =====  =======================================================
 
@@ -683,14 +682,17 @@ synchronous set and reset. The terms are registered because a term added
 straight into its sum was synthesized as a three-input adder with a carry-save
 layer of two LUTs per bit.
 
-A sum is finished in the cycle after its last antenna. The unit writes it into
-a distributed RAM of its own as sign, overflow flag and the low 15 bits of the
-shifted sum, which is all that saturation to 16 bits needs. The 24 finished
-sums of a beam (or half) drain while the next one accumulates, as 12 pairs of
-cells ``(d, b)`` and ``(d + 1, b)`` with ``d`` even, in steps 0, 1 and 2 of
-every four cycles, which is 1.5 outputs per cycle. All delays of a unit have
-the same parity, so each unit feeds one output lane, and the lane selects over
-6 units in A and 3 in B. Delays of ``ND`` or more are not sent.
+A sum is finished in the cycle after its last antenna. It is held as sign,
+overflow flag and the low 15 bits of the shifted sum, which is all that
+saturation to 16 bits needs. The 24 finished sums of a beam (or half) drain
+while the next one accumulates, as 12 pairs of cells ``(d, b)`` and
+``(d + 1, b)`` with ``d`` even, in steps 0, 1 and 2 of every four cycles, which
+is 1.5 outputs per cycle. All delays of a unit have the same parity, so each
+unit feeds one output lane. The units of a lane write their sums side by side
+into one distributed RAM per lane at the step's address (204 bits wide in A and
+102 in B), the lane reads it at the step of its next delay, and the lane
+selects over 6 units in A and 3 in B. Step and unit are both decoded a cycle
+ahead of the read. Delays of ``ND`` or more are not sent.
 
 The lane selects and the grid's word selects use ``word_select``. Synthesis
 mapped these wide selects of RAM outputs at up to 16 LUT4 per bit of a 16:1

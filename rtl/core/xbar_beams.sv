@@ -150,9 +150,9 @@ module xbar_beams
 
   // pipeline tags: stage 1 addresses the store and the weight, stage 4 has
   // the units' store words and the weight copies, stage 6 the products, stage
-  // 7 the terms, stage 8 the finished sums and stage 9 starts their drain
+  // 7 the terms, stage 8 the finished sums and stage 9 starts their drain.
+  // Only the last antenna needs a valid flag, so it carries the pass's.
   typedef struct packed {
-    logic valid;
     logic [STEP_BITS-1:0] step;
     logic first;
     logic last;
@@ -161,10 +161,9 @@ module xbar_beams
   tag_t [9:0] tag;
 
   always_comb begin
-    tag[0].valid = running;
     tag[0].step = step;
     tag[0].first = antenna == 3'd0;
-    tag[0].last = antenna == 3'(NA - 1);
+    tag[0].last = running && antenna == 3'(NA - 1);
   end
 
   always_ff @(posedge clk) begin
@@ -172,7 +171,7 @@ module xbar_beams
       tag[i] <= tag[i-1];
     if (rst)
       for (int i = 1; i < 10; i++)
-        tag[i].valid <= 1'b0;
+        tag[i].last <= 1'b0;
   end
 
   // store address
@@ -315,12 +314,6 @@ module xbar_beams
     return {sum[SUM_BITS-1], top != '0 && top != '1, sum[BEAM_SHIFT +: 15]};
   endfunction
 
-  function automatic logic [15:0] saturate(logic [HELD_BITS-1:0] value);
-    if (value[15])
-      return value[16] ? 16'h8000 : 16'h7FFF;
-    return {value[16], value[14:0]};
-  endfunction
-
   // unit and step of delay d
   function automatic int delay_unit(int d);
     for (int u = 0; u < UNITS; u++)
@@ -338,69 +331,92 @@ module xbar_beams
     return 0;
   endfunction
 
-  // The finished sums of a lane's units go, one step per cycle, into one wide
-  // distributed RAM per lane, and every delay of a unit has the same parity, so
-  // unit 2k + l is member k of lane l. All members of a lane are read at the
-  // step of the pair's delay in that lane, and the select below picks the
-  // member. One RAM per unit took 6 more RAMs of 16 x 4 in A and 2 in B.
-  // Flip-flops here would have taken 816 of them.
+  // Units 2k and 2k + 1 hold the delays of one pair in both variants, so they
+  // write their finished sums side by side, one step per cycle, into a
+  // distributed RAM of their own, 68 bits wide with no spare bit. The RAM whose
+  // units hold the next pair is read at the pair's step, and every other RAM
+  // at a row that is never written, so the lanes are the OR of all RAMs. That
+  // OR takes half the LUTs of a select over the RAMs, but it relies on rows 8
+  // to 15 keeping their initial zeros. Flip-flops here would have taken 816.
   localparam int MEMBERS = UNITS / 2;
 
-  logic [3:0] drain_pair, next_pair;
-  logic       drain_start;
-  logic [1:0][STEP_BITS-1:0] lane_step;
-  logic [1:0][MEMBERS-1:0][2*HELD_BITS-1:0] lane_row;
-  logic [1:0][2*HELD_BITS-1:0] drain_word;
+  logic       drain_start, draining;
+  logic [3:0] drain_count;
+  logic [STEP_BITS-1:0] read_step;
+  logic [MEMBERS-1:0]   read_idle;
+  logic [MEMBERS-1:0][1:0][2*HELD_BITS-1:0] member_words;
+  logic [1:0][1:0][1:0]  drain_flags;
+  logic [1:0][1:0][14:0] drain_low;
+  logic [1:0][1:0]       saturate_high, saturate_low;
 
-  for (genvar l = 0; l < 2; l++) begin : g_finished
-    logic [MEMBERS-1:0][2*HELD_BITS-1:0] row;
+  for (genvar i = 0; i < 12; i++) begin : g_pair_check
+    if (delay_unit(2 * i + 1) != delay_unit(2 * i) + 1 || delay_unit(2 * i) % 2 != 0
+        || delay_step(2 * i + 1) != delay_step(2 * i))
+      $error("xbar_beams: delays %0d and %0d are not on units 2k and 2k + 1 in one step",
+             2 * i, 2 * i + 1);
+  end
 
-    for (genvar k = 0; k < MEMBERS; k++) begin : g_member
-      assign row[k] = {held(ring_re[2 * k + l][0]), held(ring_im[2 * k + l][0])};
+  // Pair 3c + s leaves in cycle 4c + s of the drain (s < 3), and its read
+  // place is decoded from the drain count a cycle ahead.
+  always_ff @(posedge clk)
+    if (drain_start) begin
+      read_step <= STEP_BITS'(delay_step(0));
+      read_idle <= ~(MEMBERS'(1) << (delay_unit(0) / 2));
+    end else if (draining) begin
+      read_step <= '0;
+      read_idle <= '1;
+      for (int c = 1; c < 16; c++)
+        if (drain_count == 4'(c - 1) && c % 4 != 3) begin
+          read_step <= STEP_BITS'(delay_step(2 * (3 * (c / 4) + c % 4)));
+          read_idle[delay_unit(2 * (3 * (c / 4) + c % 4)) / 2] <= 1'b0;
+        end
+    end
+
+  for (genvar k = 0; k < MEMBERS; k++) begin : g_finished
+    logic [1:0][2*HELD_BITS-1:0] row;
+
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      assign row[l] = {held(ring_re[2 * k + l][0]), held(ring_im[2 * k + l][0])};
     end
 
     (* ram_style = "distributed" *)
-    logic [MEMBERS*2*HELD_BITS-1:0] finished [16];
+    logic [2*2*HELD_BITS-1:0] finished [16];
+
+    initial
+      for (int r = 0; r < 16; r++)
+        finished[r] = '0;
 
     always_ff @(posedge clk)
-      if (tag[8].valid && tag[8].last)
-        finished[4'(tag[8].step)] <= row;
+      if (tag[8].last)
+        finished[{2'b00, 2'(tag[8].step)}] <= row;
 
-    always_ff @(posedge clk) begin
-      lane_step[l] <= '0;
-      for (int i = 0; i < 12; i++)
-        if (next_pair == 4'(i))
-          lane_step[l] <= STEP_BITS'(delay_step(2 * i + l));
-    end
-
-    assign lane_row[l] = finished[4'(lane_step[l])];
+    assign member_words[k] = finished[{read_idle[k], 1'b0, 2'(read_step)}];
   end
 
-  // The select has a power of two of ways, the spare ones repeating the first
-  // members. Its member is decoded a cycle ahead like the step, because the
-  // decode in front of the 34 select bits ended the worst path of A.
-  localparam int WAYS = VARIANT == VARIANT_B ? 4 : 8;
-
-  logic [1:0][$clog2(WAYS)-1:0] lane_pick;
-  logic [1:0][WAYS-1:0][2*HELD_BITS-1:0] lane_words;
-
-  always_ff @(posedge clk)
-    for (int l = 0; l < 2; l++) begin
-      lane_pick[l] <= '0;
-      for (int i = 0; i < 12; i++)
-        if (next_pair == 4'(i))
-          lane_pick[l] <= $clog2(WAYS)'(delay_unit(2 * i + l) / 2);
-    end
-
-  always_comb
-    for (int l = 0; l < 2; l++)
-      for (int k = 0; k < WAYS; k++)
-        lane_words[l][k] = lane_row[l][k % MEMBERS];
-
+  // Saturation. Sign and overflow are merged first, a negative overflow
+  // clears the low bits in their merge and a positive one sets them through
+  // the output flip-flops' synchronous set.
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    word_select #(.WIDTH(2 * HELD_BITS), .WAYS(WAYS)) pick (
-      .data(lane_words[l]), .select(lane_pick[l]), .out(drain_word[l])
-    );
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [MEMBERS-1:0][1:0]  flags;
+      logic [MEMBERS-1:0][14:0] low;
+
+      for (genvar k = 0; k < MEMBERS; k++) begin : g_member
+        assign flags[k] = member_words[k][l][HELD_BITS*h + 15 +: 2];
+        assign low[k] = member_words[k][l][HELD_BITS*h +: 15];
+      end
+
+      word_or #(.WIDTH(2), .WAYS(MEMBERS)) merge_flags (
+        .data(flags), .clear(2'b00), .out(drain_flags[l][h])
+      );
+
+      assign saturate_high[l][h] = drain_flags[l][h] == 2'b01;
+      assign saturate_low[l][h] = drain_flags[l][h] == 2'b11;
+
+      word_or #(.WIDTH(15), .WAYS(MEMBERS)) merge_low (
+        .data(low), .clear({15{saturate_low[l][h]}}), .out(drain_low[l][h])
+      );
+    end
   end
 
   // context of each drain, taken when its beam's last antenna enters and used
@@ -414,8 +430,6 @@ module xbar_beams
   } drain_t;
 
   drain_t pending, drain;
-  logic   draining;
-  logic [3:0] drain_count;
   logic [10:0] drain_delay;
 
   always_ff @(posedge clk)
@@ -427,20 +441,8 @@ module xbar_beams
       pending.grid_end <= current_desc.last_pass && count[7:4] == 4'hF;
     end
 
-  // pairs leave in steps 0 to 2 of every four, 12 pairs in 16 cycles; the pair
-  // number is decoded a cycle ahead into the RAM addresses
-  assign drain_start = tag[9].valid && tag[9].last && tag[9].step == '0;
-
-  always_comb
-    if (drain_start)
-      next_pair = '0;
-    else if (draining && drain_count[1:0] != 2'd3)
-      next_pair = drain_pair + 4'd1;
-    else
-      next_pair = drain_pair;
-
-  always_ff @(posedge clk)
-    drain_pair <= next_pair;
+  // pairs leave in steps 0 to 2 of every four, 12 pairs in 16 cycles
+  assign drain_start = tag[9].last && tag[9].step == '0;
 
   // a cell pair leaves in this cycle of the drain
   logic drain_valid;
@@ -500,8 +502,13 @@ module xbar_beams
     pair_page <= drain.page;
     pair_first <= drain.first;
     for (int l = 0; l < 2; l++)
-      pair_q[l] <= {saturate(drain_word[l][2*HELD_BITS-1:HELD_BITS]),
-                    saturate(drain_word[l][HELD_BITS-1:0])};
+      for (int h = 0; h < 2; h++) begin
+        pair_q[l][16*h + 15] <= drain_flags[l][h][1];
+        if (saturate_high[l][h])
+          pair_q[l][16*h +: 15] <= '1;
+        else
+          pair_q[l][16*h +: 15] <= drain_low[l][h];
+      end
   end
 
 endmodule

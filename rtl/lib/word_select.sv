@@ -72,3 +72,62 @@ module word_select #(
 `endif
 
 endmodule
+
+// OR of two to six words in one or two LUT4 per bit, for sources that are
+// zero when not chosen, with a clear per bit in the last LUT. Synthesis merged
+// the OR of RAM outputs with the logic behind it and took three to four LUT4
+// per bit of a six-way OR.
+module word_or #(
+  parameter int WIDTH = 32,
+  parameter int WAYS = 6
+) (
+  input  logic [WAYS-1:0][WIDTH-1:0] data,
+  input  logic [WIDTH-1:0]           clear,
+  output logic [WIDTH-1:0]           out
+);
+
+  if (WAYS < 2 || WAYS > 6)
+    $error("word_or: %0d ways, two to six are built", WAYS);
+
+`ifdef SYNTHESIS
+
+  // Z = (A | B | C) & !D
+  localparam logic [15:0] OR3_CLEAR = 16'h00FE;
+  // Z = A | B | C | D
+  localparam logic [15:0] OR4 = 16'hFFFE;
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    logic [5:0] source;
+
+    for (genvar k = 0; k < 6; k++) begin : g_source
+      assign source[k] = k < WAYS ? data[k][i] : 1'b0;
+    end
+
+    if (WAYS <= 3) begin : g_one
+      LUT4 #(.INIT(OR3_CLEAR)) lut (
+        .A(source[0]), .B(source[1]), .C(source[2]), .D(clear[i]), .Z(out[i])
+      );
+    end else begin : g_two
+      logic first;
+
+      LUT4 #(.INIT(OR4)) lut_first (
+        .A(source[0]), .B(source[1]), .C(source[2]), .D(source[3]), .Z(first)
+      );
+      LUT4 #(.INIT(OR3_CLEAR)) lut_second (
+        .A(first), .B(source[4]), .C(source[5]), .D(clear[i]), .Z(out[i])
+      );
+    end
+  end
+
+`else
+
+  always_comb begin
+    out = '0;
+    for (int k = 0; k < WAYS; k++)
+      out |= data[k];
+    out &= ~clear;
+  end
+
+`endif
+
+endmodule
