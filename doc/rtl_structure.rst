@@ -670,7 +670,7 @@ stage  work
        multipliers, ``a + b`` into the multiplier input registers
 6      products in the multiplier output registers, terms formed
 7      ``re`` and ``im`` terms in registers, ring sums updated
-8      finished sums written into the lane's RAM
+8      finished sums written into the unit pair's RAM
 9      drain of the beam (or half) starts
 =====  =======================================================
 
@@ -687,19 +687,37 @@ overflow flag and the low 15 bits of the shifted sum, which is all that
 saturation to 16 bits needs. The 24 finished sums of a beam (or half) drain
 while the next one accumulates, as 12 pairs of cells ``(d, b)`` and
 ``(d + 1, b)`` with ``d`` even, in steps 0, 1 and 2 of every four cycles, which
-is 1.5 outputs per cycle. All delays of a unit have the same parity, so each
-unit feeds one output lane. The units of a lane write their sums side by side
-into one distributed RAM per lane at the step's address (204 bits wide in A and
-102 in B), the lane reads it at the step of its next delay, and the lane
-selects over 6 units in A and 3 in B. Step and unit are both decoded a cycle
-ahead of the read. Delays of ``ND`` or more are not sent.
+is 1.5 outputs per cycle. All delays of a unit have the same parity, so unit
+``2k`` feeds the even lane and unit ``2k + 1`` the odd one, and in both
+variants the two cells of a pair come from such a pair of units in the same
+step (an elaboration check in ``xbar_beams`` holds this). Each pair of units
+writes its two sums side by side into a distributed RAM of its own, 68 bits
+wide (17 RAMs of 16 x 4), at the step's address in rows 0 to 3. For each pair
+of cells the RAM of the right units is read at the step, and every other RAM
+at a row from 8 to 15. Those rows are never written and keep the zeros they
+are configured with, so each lane is the OR of all RAM outputs. A negative
+overflow clears the low 15 bits in that OR, and a positive one sets them
+through the synchronous set of the output flip-flops. The read rows are
+decoded from the drain count a cycle ahead. Delays of ``ND`` or more are not
+sent.
 
-The lane selects and the grid's word selects use ``word_select``. Synthesis
-mapped these wide selects of RAM outputs at up to 16 LUT4 per bit of a 16:1
-select, while ``word_select`` places each bit of a 16:1 select in one PFU as
-eight two-way LUT4, four PFUMX and three L6MUX21. Simulation runs its
-behavioural view, and ``tb/unit/engine_back/word_select_equiv.sh`` proves the
-primitive view equal to it with ``yosys sat`` at 4, 8 and 16 ways.
+=========  ============  ====================  =========================
+variant    unit pairs    RAMs of 16 x 4        LUT4 per bit of the OR
+=========  ============  ====================  =========================
+A          6             102                   2
+B          3             51                    1
+=========  ============  ====================  =========================
+
+The grid's word selects use ``word_select``, and the drain's OR uses
+``word_or``. Synthesis mapped wide selects of RAM outputs at up to 16 LUT4 per
+bit of a 16:1 select, while ``word_select`` places each bit of a 16:1 select in
+one PFU as eight two-way LUT4, four PFUMX and three L6MUX21. Synthesis also
+merged a six-way OR of RAM outputs with the saturation behind it at three to
+four LUT4 per bit, and ``word_or`` takes one LUT4 per bit up to three ways and
+two up to six. Simulation runs their behavioural views, and
+``tb/unit/engine_back/word_select_equiv.sh`` proves each primitive view equal
+to its behavioural view with ``yosys sat``, ``word_select`` at 4, 8 and 16
+ways and ``word_or`` at 2 to 6.
 
 ``xbar_steer`` holds the steering weights of one engine.
 

@@ -702,8 +702,9 @@ rounding constant, an ignored clear, a first symbol that adds, hand-offs every
 and a model with the wrong beam shift.
 
 ``tb/unit/engine_back/word_select_equiv.sh`` proves the primitive view of
-``word_select`` equal to its behavioural view at 4, 8 and 16 ways, and fails
-on a copy whose two-way LUT4 has its data inputs swapped.
+``word_select`` equal to its behavioural view at 4, 8 and 16 ways and that of
+``word_or`` at 2 to 6 ways. It fails on a copy whose two-way LUT4 has its data
+inputs swapped, and on a copy whose OR with clear drops its first input.
 
 Path detector and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

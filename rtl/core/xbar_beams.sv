@@ -347,7 +347,7 @@ module xbar_beams
   logic [MEMBERS-1:0][1:0][2*HELD_BITS-1:0] member_words;
   logic [1:0][1:0][1:0]  drain_flags;
   logic [1:0][1:0][14:0] drain_low;
-  logic [1:0][1:0]       saturate_high, saturate_low;
+  logic [1:0][1:0]       saturate_high;
 
   for (genvar i = 0; i < 12; i++) begin : g_pair_check
     if (delay_unit(2 * i + 1) != delay_unit(2 * i) + 1 || delay_unit(2 * i) % 2 != 0
@@ -393,9 +393,10 @@ module xbar_beams
     assign member_words[k] = finished[{read_idle[k], 1'b0, 2'(read_step)}];
   end
 
-  // Saturation. Sign and overflow are merged first, a negative overflow
-  // clears the low bits in their merge and a positive one sets them through
-  // the output flip-flops' synchronous set.
+  // Saturation. An overflow clears the low bits in their merge, and a positive
+  // one sets them through the output flip-flops' synchronous set. The set is
+  // taken from the RAM outputs directly, with only one RAM not at its zero
+  // row, so that it is no deeper than the merge.
   for (genvar l = 0; l < 2; l++) begin : g_lane
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic [MEMBERS-1:0][1:0]  flags;
@@ -410,11 +411,14 @@ module xbar_beams
         .data(flags), .clear(2'b00), .out(drain_flags[l][h])
       );
 
-      assign saturate_high[l][h] = drain_flags[l][h] == 2'b01;
-      assign saturate_low[l][h] = drain_flags[l][h] == 2'b11;
+      always_comb begin
+        saturate_high[l][h] = 1'b0;
+        for (int k = 0; k < MEMBERS; k++)
+          saturate_high[l][h] |= flags[k] == 2'b01;
+      end
 
       word_or #(.WIDTH(15), .WAYS(MEMBERS)) merge_low (
-        .data(low), .clear({15{saturate_low[l][h]}}), .out(drain_low[l][h])
+        .data(low), .clear({15{drain_flags[l][h][0]}}), .out(drain_low[l][h])
       );
     end
   end
