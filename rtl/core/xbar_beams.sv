@@ -362,7 +362,7 @@ module xbar_beams
     if (drain_start) begin
       read_step <= STEP_BITS'(delay_step(0));
       read_idle <= ~(MEMBERS'(1) << (delay_unit(0) / 2));
-    end else if (draining) begin
+    end else begin
       read_step <= '0;
       read_idle <= '1;
       for (int c = 1; c < 16; c++)
