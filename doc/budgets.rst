@@ -543,7 +543,8 @@ instances. LUT4 is counted as the plan counts it, with two per carry cell
 and four per 16 x 4 distributed RAM, and the nextpnr column adds the
 packer's pass-through LUTs. The tables were printed by
 ``flow/unit_table.py`` from ``make units VARIANT=A`` and ``VARIANT=B``, both
-on the RTL of ed72003,
+on the RTL of ed72003 but for the crossbar, whose row comes from ``make ooc``
+of ``xbar_beams`` at 905d357 and of ``xbar_steer``, which is unchanged,
 with ``PLACER=heap`` for the grid stage, the sample buffer and the finger
 bank's block buffer. The out-of-context netlists have their carry chains
 rewritten as in the full builds, which changes the nextpnr column only.
@@ -584,9 +585,9 @@ Variant A:
    * - crossbar with steering store (2)
      - 5,000
      - 5,500 / 5,000 / 4 / 72
-     - 5,854 / 5,474 / 4 / 72 (over: LUT4, FF)
-     - 6,778
-     - 202.6 MHz, 4 of 4 seeds met (160)
+     - 5,428 / 4,972 / 4 / 72
+     - 6,328
+     - 201.9 MHz, 4 of 4 seeds met (160)
    * - power and grid (2)
      - 3,000
      - 4,000 / 3,400 / 64 / 8
@@ -620,8 +621,8 @@ Variant A:
    * - measured units
      - ..
      - 56,300 / 40,000
-     - 67,057 / 54,592 / 191 / 136
-     - 70,607
+     - 66,631 / 54,090 / 191 / 136
+     - 70,157
      - ..
 
 Variant B:
@@ -656,9 +657,9 @@ Variant B:
    * - crossbar with steering store (2)
      - 5,000
      - 5,500 / 5,000 / 4 / 36
-     - 4,116 / 4,656 / 4 / 36
-     - 4,704
-     - 174.0 MHz, 4 of 4 seeds met (160)
+     - 3,808 / 3,972 / 4 / 36
+     - 4,384
+     - 230.0 MHz, 4 of 4 seeds met (160)
    * - power and grid (2)
      - 3,000
      - 4,000 / 3,400 / 64 / 8
@@ -692,8 +693,8 @@ Variant B:
    * - measured units
      - ..
      - 56,300 / 40,000
-     - 70,582 / 55,269 / 204 / 100
-     - 74,662
+     - 70,274 / 54,585 / 204 / 100
+     - 74,342
      - ..
 
 The shell's units, the chip filters, the sample buffers and the grid are the
@@ -702,10 +703,8 @@ times, ``finger_links``, ``finger_blocks`` and ``finger_queue`` four times,
 each synthesized alone, so it is about 900 LUT4 above the synthesis of
 ``finger_bank`` as a whole (23,352 in A and 27,029 in B at 836c6a4).
 
-Seven rows are exceeded in A and six in B, and each row stays as the plan set it. The
-correlator, the detector and the finger unit miss by the causes below. The
-crossbar misses its LUT row by 6%. Its 108 RAMs of 16 x 4 per engine, which
-hold the finished beam sums while they drain, count 432 LUT4 per engine. The receivers miss
+Five rows are exceeded in each variant, and each row stays as the plan set it. The
+correlator, the detector and the finger unit miss by the causes below. The receivers miss
 their LUT row by 18% and the chip filters and sample buffers their
 flip-flop row by 13% (4% at 894902e). Neither miss, nor the growth of the
 filters' flip-flops since 894902e, was traced further. The Ethernet unit with the
@@ -845,10 +844,25 @@ in two stages and the allocator acting on registered decisions it reaches
 183.4 to 197.6 MHz in A and 169.7 to 185.3 MHz in B on seeds 1 to 4.
 
 The crossbar keeps a copy of the step for each unit that selects between
-store banks and a copy of the weight for every two units, because one
+store banks and a copy of the weight for every four units, because one
 register of each reached all the multipliers of an engine across the die.
-This costs 7 LUT4 and 204 flip-flops per engine in A and 10 LUT4 and 111 in
-B. The detector keeps the delay and beam of its four best peaks in a second
+The copies take 103 flip-flops per engine in A and 78 in B.
+
+In A one engine's crossbar takes 2,714 LUT4 and 2,486 flip-flops as the plan
+counts them. The twelve units' term and ring adders are 600 carry cells
+(1,200 LUT4), and their rings and terms hold 1,248 and 552 flip-flops. Each
+unit registers its own store word after the bank select (312 flip-flops), the
+``a + b`` adders take 84 carry cells and the bank selects of units 8 to 11 take
+104 LUT4. The finished sums wait in 102 RAMs of 16 x 4 (408 LUT4), and their OR
+and saturation take 152 LUT4. The steering store's detector copy takes 80 RAMs
+of 16 x 4 (320 LUT4) and 160 LUT4 of read select, which makes it the largest
+share left outside the arithmetic. Alone,
+``xbar_beams`` reaches 201.90 to 218.44 MHz in A and 229.99 to 242.90 MHz in B
+on seeds 1 to 4 at 905d357, against 202.55 to 213.04 and 174.03 to 222.57 MHz
+at ed72003, and its worst paths now run from the drain's read rows through
+the RAMs and the OR into the output flip-flops.
+
+The detector keeps the delay and beam of its four best peaks in a second
 small table for the allocator, which takes 49 LUT4 off A and adds 48 to B,
 and the report takes the peak at its index and the next one from registers.
 The grid's read address has its own kept copy of the crossbar's pair place.

@@ -244,11 +244,12 @@ Rows that name another commit or run come from it.
   That needs the budget rows for the bank (11,000 LUT4) and the correlator,
   not trims. `make full` therefore still synthesizes the core with
   `FINGER_BANK=0`.
-- Six of the nine budget rows are exceeded in A and five in B, each by the
+- Five of the nine budget rows are exceeded in each variant, each by the
   causes in `doc/budgets.rst`, and every unit meets its goal alone on four
   seeds of four in both variants, but for one seed of B's record links (see
   Known issues). The budget rows are not raised. Units of A alone (`make
-  units VARIANT=A` on the RTL of ed72003, four seeds a unit, the worst Fmax
+  units VARIANT=A` on the RTL of ed72003 but for the crossbar row, which is
+  `make ooc` of `xbar_beams` at 905d357, four seeds a unit, the worst Fmax
   over the row's modules, LUT4 as the plan counts it):
 
   | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT | nextpnr LUT cells | worst Fmax of seeds (goal) |
@@ -256,13 +257,13 @@ Rows that name another commit or run come from it.
   | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,070 / 2,052 / 2 / 0 (over: LUT4, FF) | 2,140 | 172.8 MHz, 4 of 4 seeds met (160) |
   | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,304 / 3,376 / 8 / 16 | 6,784 | 173.7 MHz, 4 of 4 seeds met (160) |
   | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 24,708 / 17,396 / 32 / 0 (over: LUT4, FF) | 25,120 | 175.5 MHz, 4 of 4 seeds met (160) |
-  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,854 / 5,474 / 4 / 72 (over: LUT4, FF) | 6,778 | 202.6 MHz, 4 of 4 seeds met (160) |
+  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,428 / 4,972 / 4 / 72 | 6,328 | 201.9 MHz, 4 of 4 seeds met (160) |
   | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 242.6 MHz, 4 of 4 seeds met (160) |
   | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,642 / 2,291 / 3 / 0 (over: LUT4, FF) | 2,780 | 181.7 MHz, 4 of 4 seeds met (160) |
   | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 19,623 / 18,114 / 68 / 40 (over: LUT4, FF, EBR, MULT) | 20,921 | 114.0 MHz, 4 of 4 seeds met (107) |
   | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,411 / 3,665 / 8 / 0 (over: LUT4, FF) | 3,565 | 180.4 MHz, 4 of 4 seeds met (167) |
   | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,487 / 1,144 / 2 / 0 | 1,549 | 147.4 MHz, 4 of 4 seeds met (133) |
-  | measured units |  | 56,300 / 40,000 | 67,057 / 54,592 / 191 / 136 | 70,607 |  |
+  | measured units |  | 56,300 / 40,000 | 66,631 / 54,090 / 191 / 136 | 70,157 |  |
 
   Units of B alone (`make units VARIANT=B`, the same RTL):
 
@@ -271,13 +272,13 @@ Rows that name another commit or run come from it.
   | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,070 / 2,052 / 2 / 0 (over: LUT4, FF) | 2,140 | 172.8 MHz, 4 of 4 seeds met (160) |
   | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,304 / 3,376 / 8 / 16 | 6,784 | 173.7 MHz, 4 of 4 seeds met (160) |
   | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 25,634 / 17,668 / 32 / 0 (over: LUT4, FF) | 26,194 | 180.4 MHz, 4 of 4 seeds met (160) |
-  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 36 | 4,116 / 4,656 / 4 / 36 | 4,704 | 174.0 MHz, 4 of 4 seeds met (160) |
+  | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 36 | 3,808 / 3,972 / 4 / 36 | 4,384 | 230.0 MHz, 4 of 4 seeds met (160) |
   | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 234.7 MHz, 4 of 4 seeds met (160) |
   | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,816 / 2,403 / 4 / 0 (over: LUT4, FF) | 2,964 | 169.8 MHz, 4 of 4 seeds met (160) |
   | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 23,225 / 18,955 / 80 / 40 (over: LUT4, FF, EBR, MULT) | 25,143 | 110.8 MHz, 3 of 4 seeds met (107) |
   | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,972 / 3,935 / 8 / 0 (over: LUT4, FF) | 4,214 | 180.4 MHz, 4 of 4 seeds met (167) |
   | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,487 / 1,144 / 2 / 0 | 1,549 | 147.4 MHz, 4 of 4 seeds met (133) |
-  | measured units |  | 56,300 / 40,000 | 70,582 / 55,269 / 204 / 100 | 74,662 |  |
+  | measured units |  | 56,300 / 40,000 | 70,274 / 54,585 / 204 / 100 | 74,342 |  |
 
 - A snapshot of the whole device through the whole design and its Ethernet
   readout was not run at full length (about 2.5 hours of simulation); the
