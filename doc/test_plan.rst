@@ -697,7 +697,8 @@ saturate    34 symbols at the rails of the search samples (despread values of
 one is caught, on the named rule where there is one: a pair at an odd delay
 (grid rule), a pair repeating its cells (grid rule), one pass combined with
 the other table (version rule, which fires once), a sum started without the
-rounding constant, an ignored clear, a first symbol that adds, hand-offs every
+rounding constant, a drain that leaves positive or negative overflows
+unsaturated (saturation case), an ignored clear, a first symbol that adds, hand-offs every
 200 cycles (pass rule), a detector read of the page being filled (grid rule),
 and a model with the wrong beam shift.
 

@@ -230,7 +230,7 @@ module xbar_beams
   // Each unit registers its own store word on arrival, after the bank select,
   // so that only the route from the store and one LUT come before the
   // register, and the a + b carry chain after it. Registering all 16 banks
-  // first took 104 more flip-flops in A and 260 in B.
+  // would take 104 more flip-flops in A and 260 in B.
   logic [UNITS-1:0][STORE_WORD_BITS-1:0] operand;
   logic [UNITS-1:0][2:0][17:0] mult_a, mult_b;
   logic [UNITS-1:0][2:0][35:0] product;
@@ -351,9 +351,10 @@ module xbar_beams
 
   for (genvar i = 0; i < 12; i++) begin : g_pair_check
     if (delay_unit(2 * i + 1) != delay_unit(2 * i) + 1 || delay_unit(2 * i) % 2 != 0
-        || delay_step(2 * i + 1) != delay_step(2 * i))
+        || delay_step(2 * i + 1) != delay_step(2 * i)) begin : g_split
       $error("xbar_beams: delays %0d and %0d are not on units 2k and 2k + 1 in one step",
              2 * i, 2 * i + 1);
+    end
   end
 
   // Pair 3c + s leaves in cycle 4c + s of the drain (s < 3), and its read

@@ -86,8 +86,9 @@ module word_or #(
   output logic [WIDTH-1:0]           out
 );
 
-  if (WAYS < 2 || WAYS > 6)
+  if (WAYS < 2 || WAYS > 6) begin : g_unbuilt
     $error("word_or: %0d ways, two to six are built", WAYS);
+  end
 
 `ifdef SYNTHESIS
 
