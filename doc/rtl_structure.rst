@@ -651,27 +651,26 @@ B            ``u`` = 2 to 5                   ``u``, ``u + 6``, ``u + 10``,
 ===========  ===============================  ==============================
 
 The pipeline runs without a bubble, one pass directly after another. The
-weight is read a cycle ahead of the store so that it can pass a kept copy per
-two units on its way to their multipliers, because one weight register had
-to reach all 36 multipliers of an engine across the die. At a pass start the
-address for count 0 takes the waiting pass's table parity, and
-``xbar_pass_check`` compares the parity in the cycle of that address.
+weight and the store are addressed in the same cycle. The live bank's output
+register feeds a kept copy of the weight per four units beside their
+multipliers, because one weight register had to reach all 36 multipliers of an
+engine across the die. The weight address leaves a cycle after the pass count,
+with the table parity of the pass that the count belongs to, and
+``xbar_pass_check`` compares that parity a cycle after the count.
 
 =====  =======================================================
 stage  work
 =====  =======================================================
-0      pass counter, weight address from the next count leaves in a
-       register
-1      store addresses leave in registers
-2      weight data arrives
-3      weight registered by the bank, store data arrives and is
-       registered, each bank-selecting unit's step copy loaded
-4      weight copies loaded, one per two units beside their
-       multipliers, operand select on the unit's own step copy and
-       ``a + b`` into the multiplier input registers
+0      pass counter
+1      store and weight addresses leave in registers
+2      each bank-selecting unit's step copy loaded
+3      store data arrives, selected on the unit's step copy into the
+       unit's own store register, weight data arrives
+4      weight copies loaded, one per four units beside their
+       multipliers, ``a + b`` into the multiplier input registers
 6      products in the multiplier output registers, terms formed
 7      ``re`` and ``im`` terms in registers, ring sums updated
-8      finished sums written into the unit's RAM
+8      finished sums written into the unit pair's RAM
 9      drain of the beam (or half) starts
 =====  =======================================================
 
@@ -683,21 +682,42 @@ synchronous set and reset. The terms are registered because a term added
 straight into its sum was synthesized as a three-input adder with a carry-save
 layer of two LUTs per bit.
 
-A sum is finished in the cycle after its last antenna. The unit writes it into
-a distributed RAM of its own as sign, overflow flag and the low 15 bits of the
-shifted sum, which is all that saturation to 16 bits needs. The 24 finished
-sums of a beam (or half) drain while the next one accumulates, as 12 pairs of
-cells ``(d, b)`` and ``(d + 1, b)`` with ``d`` even, in steps 0, 1 and 2 of
-every four cycles, which is 1.5 outputs per cycle. All delays of a unit have
-the same parity, so each unit feeds one output lane, and the lane selects over
-6 units in A and 3 in B. Delays of ``ND`` or more are not sent.
+A sum is finished in the cycle after its last antenna. It is held as sign,
+overflow flag and the low 15 bits of the shifted sum, which is all that
+saturation to 16 bits needs. The 24 finished sums of a beam (or half) drain
+while the next one accumulates, as 12 pairs of cells ``(d, b)`` and
+``(d + 1, b)`` with ``d`` even, in steps 0, 1 and 2 of every four cycles, which
+is 1.5 outputs per cycle. All delays of a unit have the same parity, so unit
+``2k`` feeds the even lane and unit ``2k + 1`` the odd one, and in both
+variants the two cells of a pair come from such a pair of units in the same
+step (an elaboration check in ``xbar_beams`` holds this). Each pair of units
+writes its two sums side by side into a distributed RAM of its own, 68 bits
+wide (17 RAMs of 16 x 4), at the step's address in rows 0 to 3. For each pair
+of cells the RAM of the right units is read at the step, and every other RAM
+at a row from 8 to 15. Those rows are never written and keep the zeros they
+are configured with, so each lane is the OR of all RAM outputs. A negative
+overflow clears the low 15 bits in that OR, and a positive one sets them
+through the synchronous set of the output flip-flops. The read rows are
+decoded from the drain count a cycle ahead. Delays of ``ND`` or more are not
+sent.
 
-The lane selects and the grid's word selects use ``word_select``. Synthesis
-mapped these wide selects of RAM outputs at up to 16 LUT4 per bit of a 16:1
-select, while ``word_select`` places each bit of a 16:1 select in one PFU as
-eight two-way LUT4, four PFUMX and three L6MUX21. Simulation runs its
-behavioural view, and ``tb/unit/engine_back/word_select_equiv.sh`` proves the
-primitive view equal to it with ``yosys sat`` at 4, 8 and 16 ways.
+=========  ============  ====================  =========================
+variant    unit pairs    RAMs of 16 x 4        LUT4 per bit of the OR
+=========  ============  ====================  =========================
+A          6             102                   2
+B          3             51                    1
+=========  ============  ====================  =========================
+
+The grid's word selects use ``word_select``, and the drain's OR uses
+``word_or``. Synthesis mapped wide selects of RAM outputs at up to 16 LUT4 per
+bit of a 16:1 select, while ``word_select`` places each bit of a 16:1 select in
+one PFU as eight two-way LUT4, four PFUMX and three L6MUX21. Synthesis also
+merged a six-way OR of RAM outputs with the saturation behind it at three to
+four LUT4 per bit, and ``word_or`` takes one LUT4 per bit up to three ways and
+two up to six. Simulation runs their behavioural views, and
+``tb/unit/engine_back/word_select_equiv.sh`` proves each primitive view equal
+to its behavioural view with ``yosys sat``, ``word_select`` at 4, 8 and 16
+ways and ``word_or`` at 2 to 6.
 
 ``xbar_steer`` holds the steering weights of one engine.
 
