@@ -130,8 +130,8 @@ module xbar_beams
     end
 
   // loop counters of the current cycle
-  logic [3:0] beam, next_beam;
-  logic [2:0] antenna, next_antenna;
+  logic [3:0] beam;
+  logic [2:0] antenna;
   logic       beam_half;
   logic [STEP_BITS-1:0] step;
 
@@ -141,22 +141,18 @@ module xbar_beams
       beam_half = count[4];
       antenna = {1'b0, count[3:2]};
       step = STEP_BITS'(count[1:0]);
-      next_beam = {1'b0, next_count[7:5]};
-      next_antenna = {1'b0, next_count[3:2]};
     end else begin
       beam = count[7:4];
       beam_half = 1'b0;
       antenna = count[3:1];
       step = STEP_BITS'(count[0]);
-      next_beam = next_count[7:4];
-      next_antenna = next_count[3:1];
     end
 
-  // pipeline tags: stage 0 addresses the weight and stage 1 the store, stage 4
-  // has the store's word and the weight copies, stage 6 the products, stage 7
-  // the terms, stage 8 the finished sums and stage 9 starts their drain
+  // pipeline tags: stage 1 addresses the store and the weight, stage 4 has
+  // the units' store words and the weight copies, stage 6 the products, stage
+  // 7 the terms, stage 8 the finished sums and stage 9 starts their drain.
+  // Only the last antenna needs a valid flag, so it carries the pass's.
   typedef struct packed {
-    logic valid;
     logic [STEP_BITS-1:0] step;
     logic first;
     logic last;
@@ -165,10 +161,9 @@ module xbar_beams
   tag_t [9:0] tag;
 
   always_comb begin
-    tag[0].valid = running;
     tag[0].step = step;
     tag[0].first = antenna == 3'd0;
-    tag[0].last = antenna == 3'(NA - 1);
+    tag[0].last = running && antenna == 3'(NA - 1);
   end
 
   always_ff @(posedge clk) begin
@@ -176,10 +171,10 @@ module xbar_beams
       tag[i] <= tag[i-1];
     if (rst)
       for (int i = 1; i < 10; i++)
-        tag[i].valid <= 1'b0;
+        tag[i].last <= 1'b0;
   end
 
-  // store and weight addresses
+  // store address
   logic [2:0] slot;
 
   assign slot = VARIANT == VARIANT_B ? {beam_half, antenna[1:0]} : antenna;
@@ -195,34 +190,20 @@ module xbar_beams
     end
   end
 
-  // The weight is addressed a cycle ahead of the store, so that it can pass
-  // one register by the bank and one copy per two units by their multipliers.
-  // A single weight register fed all 36 multipliers of A across the die.
-  logic weight_parity;
-
-  assign weight_parity = start ? waiting_desc.version_parity : current_desc.version_parity;
-
+  // The weight is read two cycles after the store, straight into one copy
+  // per four units by their multipliers. The bank's own output register
+  // stands in for a register by the bank.
   always_ff @(posedge clk)
-    live_rd_addr <= {weight_parity, next_beam, next_antenna};
+    live_rd_addr <= {current_desc.version_parity, beam, antenna};
 
-  // The store's words and the weight are registered on arrival, because the
-  // store sits in the correlator and its route, the operand select and the
-  // a + b carry chain did not fit one cycle at 160 MHz.
-  localparam int WEIGHT_COPIES = UNITS / 2;
+  localparam int WEIGHT_COPIES = (UNITS + 3) / 4;
 
-  logic [15:0][STORE_WORD_BITS-1:0] store_word;
-  logic [TRIPLET_BITS-1:0] weight;
   logic [WEIGHT_COPIES-1:0][TRIPLET_BITS-1:0] weight_copy;
-
-  always_ff @(posedge clk) begin
-    store_word <= store_rd_data;
-    weight <= live_rd_data;
-  end
 
   for (genvar c = 0; c < WEIGHT_COPIES; c++) begin : g_weight
     (* keep *)
     always_ff @(posedge clk)
-      weight_copy[c] <= weight;
+      weight_copy[c] <= live_rd_data;
   end
 
   // Each unit that selects between banks takes its own copy of the step, kept
@@ -240,26 +221,30 @@ module xbar_beams
     if (unit_selects(u)) begin : g_copy
       (* keep *)
       always_ff @(posedge clk)
-        unit_step[u] <= tag[3].step;
+        unit_step[u] <= tag[2].step;
     end else begin : g_fixed
       assign unit_step[u] = '0;
     end
   end
 
-  // operands, straight into the multiplier input registers
-  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
+  // Each unit registers its own store word on arrival, after the bank select,
+  // so that only the route from the store and one LUT come before the
+  // register, and the a + b carry chain after it. Registering all 16 banks
+  // would take 104 more flip-flops in A and 260 in B.
   logic [UNITS-1:0][STORE_WORD_BITS-1:0] operand;
   logic [UNITS-1:0][2:0][17:0] mult_a, mult_b;
   logic [UNITS-1:0][2:0][35:0] product;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int u = 0; u < UNITS; u++) begin
-      operand[u] = store_word[unit_bank(u, 0)];
+      operand[u] <= store_rd_data[unit_bank(u, 0)];
       for (int s = 1; s < STEPS; s++)
         if (unit_step[u] == STEP_BITS'(s))
-          operand[u] = store_word[unit_bank(u, s)];
+          operand[u] <= store_rd_data[unit_bank(u, s)];
     end
 
+  // operands, straight into the multiplier input registers
+  // k1 = c (a + b), k2 = a (d - c), k3 = b (c + d)
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       logic signed [DESPREAD_BITS-1:0] re, im;
@@ -268,9 +253,9 @@ module xbar_beams
       mult_a[u][0] = 18'(re) + 18'(im);
       mult_a[u][1] = 18'(re);
       mult_a[u][2] = 18'(im);
-      mult_b[u][0] = 18'(signed'(weight_copy[u / 2][32:23]));
-      mult_b[u][1] = 18'(signed'(weight_copy[u / 2][11:0]));
-      mult_b[u][2] = 18'(signed'(weight_copy[u / 2][22:12]));
+      mult_b[u][0] = 18'(signed'(weight_copy[u / 4][32:23]));
+      mult_b[u][1] = 18'(signed'(weight_copy[u / 4][11:0]));
+      mult_b[u][2] = 18'(signed'(weight_copy[u / 4][22:12]));
     end
   end
 
@@ -329,12 +314,6 @@ module xbar_beams
     return {sum[SUM_BITS-1], top != '0 && top != '1, sum[BEAM_SHIFT +: 15]};
   endfunction
 
-  function automatic logic [15:0] saturate(logic [HELD_BITS-1:0] value);
-    if (value[15])
-      return value[16] ? 16'h8000 : 16'h7FFF;
-    return {value[16], value[14:0]};
-  endfunction
-
   // unit and step of delay d
   function automatic int delay_unit(int d);
     for (int u = 0; u < UNITS; u++)
@@ -352,54 +331,97 @@ module xbar_beams
     return 0;
   endfunction
 
-  // Each unit writes its finished sums, one step per cycle, into a RAM of its
-  // own, and every delay of a unit has the same parity, so each unit feeds one
-  // lane. Flip-flops here would have taken 816 of them and a 12:1 select.
-  logic [3:0] drain_pair, next_pair;
-  logic       drain_start;
-  logic [UNITS-1:0][3:0] read_step;
-  logic [UNITS-1:0][2*HELD_BITS-1:0] unit_word;
-  logic [1:0][2*HELD_BITS-1:0] drain_word;
+  // Units 2k and 2k + 1 hold the delays of one pair in both variants, so they
+  // write their finished sums side by side, one step per cycle, into a
+  // distributed RAM of their own, 68 bits wide with no spare bit. The RAM whose
+  // units hold the next pair is read at the pair's step, and every other RAM
+  // at a row that is never written, so the lanes are the OR of all RAMs. That
+  // OR takes half the LUTs of a select over the RAMs, but it relies on rows 8
+  // to 15 keeping their initial zeros. Flip-flops here would have taken 816.
+  localparam int MEMBERS = UNITS / 2;
 
-  for (genvar u = 0; u < UNITS; u++) begin : g_finished
-    (* ram_style = "distributed" *)
-    logic [2*HELD_BITS-1:0] finished [16];
+  logic       drain_start, draining;
+  logic [3:0] drain_count;
+  logic [STEP_BITS-1:0] read_step;
+  logic [MEMBERS-1:0]   read_idle;
+  logic [MEMBERS-1:0][1:0][2*HELD_BITS-1:0] member_words;
+  logic [1:0][1:0][1:0]  drain_flags;
+  logic [1:0][1:0][14:0] drain_low;
+  logic [1:0][1:0]       saturate_high;
 
-    always_ff @(posedge clk)
-      if (tag[8].valid && tag[8].last)
-        finished[4'(tag[8].step)] <= {held(ring_re[u][0]), held(ring_im[u][0])};
-
-    always_ff @(posedge clk) begin
-      read_step[u] <= '0;
-      for (int i = 0; i < 12; i++)
-        if (next_pair == 4'(i) && delay_unit(2 * i + unit_delay(u, 0) % 2) == u)
-          read_step[u] <= 4'(delay_step(2 * i + unit_delay(u, 0) % 2));
+  for (genvar i = 0; i < 12; i++) begin : g_pair_check
+    if (delay_unit(2 * i + 1) != delay_unit(2 * i) + 1 || delay_unit(2 * i) % 2 != 0
+        || delay_step(2 * i + 1) != delay_step(2 * i)) begin : g_split
+      $error("xbar_beams: delays %0d and %0d are not on units 2k and 2k + 1 in one step",
+             2 * i, 2 * i + 1);
     end
-
-    assign unit_word[u] = finished[read_step[u]];
   end
 
-  // Unit 2k + l is member k of lane l. The select has a power of two of ways,
-  // the spare ones repeating the first members.
-  localparam int WAYS = VARIANT == VARIANT_B ? 4 : 8;
-
-  logic [1:0][$clog2(WAYS)-1:0] lane_pick;
-  logic [1:0][WAYS-1:0][2*HELD_BITS-1:0] lane_words;
-
-  always_comb
-    for (int l = 0; l < 2; l++) begin
-      lane_pick[l] = '0;
-      for (int i = 0; i < 12; i++)
-        if (drain_pair == 4'(i))
-          lane_pick[l] = $clog2(WAYS)'(delay_unit(2 * i + l) / 2);
-      for (int k = 0; k < WAYS; k++)
-        lane_words[l][k] = unit_word[2 * (k % (UNITS / 2)) + l];
+  // Pair 3c + s leaves in cycle 4c + s of the drain (s < 3), and its read
+  // place is decoded from the drain count a cycle ahead.
+  always_ff @(posedge clk)
+    if (drain_start) begin
+      read_step <= STEP_BITS'(delay_step(0));
+      read_idle <= ~(MEMBERS'(1) << (delay_unit(0) / 2));
+    end else begin
+      read_step <= '0;
+      read_idle <= '1;
+      for (int c = 1; c < 16; c++)
+        if (drain_count == 4'(c - 1) && c % 4 != 3) begin
+          read_step <= STEP_BITS'(delay_step(2 * (3 * (c / 4) + c % 4)));
+          read_idle[delay_unit(2 * (3 * (c / 4) + c % 4)) / 2] <= 1'b0;
+        end
     end
 
+  for (genvar k = 0; k < MEMBERS; k++) begin : g_finished
+    logic [1:0][2*HELD_BITS-1:0] row;
+
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      assign row[l] = {held(ring_re[2 * k + l][0]), held(ring_im[2 * k + l][0])};
+    end
+
+    (* ram_style = "distributed" *)
+    logic [2*2*HELD_BITS-1:0] finished [16];
+
+    initial
+      for (int r = 0; r < 16; r++)
+        finished[r] = '0;
+
+    always_ff @(posedge clk)
+      if (tag[8].last)
+        finished[{2'b00, 2'(tag[8].step)}] <= row;
+
+    assign member_words[k] = finished[{read_idle[k], 1'b0, 2'(read_step)}];
+  end
+
+  // Saturation. An overflow clears the low bits in their merge, and a positive
+  // one sets them through the output flip-flops' synchronous set. The set is
+  // taken from the RAM outputs directly, with only one RAM not at its zero
+  // row, so that it is no deeper than the merge.
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    word_select #(.WIDTH(2 * HELD_BITS), .WAYS(WAYS)) pick (
-      .data(lane_words[l]), .select(lane_pick[l]), .out(drain_word[l])
-    );
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [MEMBERS-1:0][1:0]  flags;
+      logic [MEMBERS-1:0][14:0] low;
+
+      for (genvar k = 0; k < MEMBERS; k++) begin : g_member
+        assign flags[k] = member_words[k][l][HELD_BITS*h + 15 +: 2];
+        assign low[k] = member_words[k][l][HELD_BITS*h +: 15];
+      end
+
+      word_or #(.WIDTH(2), .WAYS(MEMBERS)) merge_flags (
+        .data(flags), .clear(2'b00), .out(drain_flags[l][h])
+      );
+
+      always_comb begin
+        saturate_high[l][h] = 1'b0;
+        for (int k = 0; k < MEMBERS; k++)
+          saturate_high[l][h] |= flags[k] == 2'b01;
+      end
+
+      word_or #(.WIDTH(15), .WAYS(MEMBERS)) merge_low (
+        .data(low), .clear({15{drain_flags[l][h][0]}}), .out(drain_low[l][h])
+      );
+    end
   end
 
   // context of each drain, taken when its beam's last antenna enters and used
@@ -413,8 +435,6 @@ module xbar_beams
   } drain_t;
 
   drain_t pending, drain;
-  logic   draining;
-  logic [3:0] drain_count;
   logic [10:0] drain_delay;
 
   always_ff @(posedge clk)
@@ -426,20 +446,8 @@ module xbar_beams
       pending.grid_end <= current_desc.last_pass && count[7:4] == 4'hF;
     end
 
-  // pairs leave in steps 0 to 2 of every four, 12 pairs in 16 cycles; the pair
-  // number is decoded a cycle ahead into the RAM addresses
-  assign drain_start = tag[9].valid && tag[9].last && tag[9].step == '0;
-
-  always_comb
-    if (drain_start)
-      next_pair = '0;
-    else if (draining && drain_count[1:0] != 2'd3)
-      next_pair = drain_pair + 4'd1;
-    else
-      next_pair = drain_pair;
-
-  always_ff @(posedge clk)
-    drain_pair <= next_pair;
+  // pairs leave in steps 0 to 2 of every four, 12 pairs in 16 cycles
+  assign drain_start = tag[9].last && tag[9].step == '0;
 
   // a cell pair leaves in this cycle of the drain
   logic drain_valid;
@@ -499,8 +507,13 @@ module xbar_beams
     pair_page <= drain.page;
     pair_first <= drain.first;
     for (int l = 0; l < 2; l++)
-      pair_q[l] <= {saturate(drain_word[l][2*HELD_BITS-1:HELD_BITS]),
-                    saturate(drain_word[l][HELD_BITS-1:0])};
+      for (int h = 0; h < 2; h++) begin
+        pair_q[l][16*h + 15] <= drain_flags[l][h][1];
+        if (saturate_high[l][h])
+          pair_q[l][16*h +: 15] <= '1;
+        else
+          pair_q[l][16*h +: 15] <= drain_low[l][h];
+      end
   end
 
 endmodule
