@@ -76,15 +76,14 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from run b23 of
-`runs/2026-12-24-full-b23.md` (51dd4ec, without the finger bank, on the
-shell placement made at ca2445f, four seeds per variant, routed with
-timing-driven ripup) and the earlier runs b17 to b22. Later commits change
-only the finger bank, which `make full` leaves out, and HEAD packs to b23's
-cell counts in both variants (`make pack` at 9391482). The finger bank's figures come from the packs at 007a88c and
-13982a4 and the probes of `runs/2026-12-23-bank-capacity.md` and
+The full-size figures below come from run b27 of
+`runs/2026-12-24-full-b27.md` (f866392, whose RTL HEAD has, without the
+finger bank, on the shell placement made at ca2445f, four seeds per variant,
+routed with timing-driven ripup) and the earlier runs b17 to b26. The finger
+bank's figures come from the packs at 46e0fb4, 007a88c and 13982a4 and the
+probes of `runs/2026-12-23-bank-capacity.md` and
 `runs/2026-12-23-router-weights.md`. The unit tables come from `make units`
-of A and B on the RTL of ed72003. The full-length runs of A and B were made
+of A and B on the RTL of ed72003, but for the crossbar rows. The full-length runs of A and B were made
 at eb61c00. The four-state runs and the netlist smoke test (`tb_link`,
 `tb_basic` and `tb_snapshot`, A and B) passed on the RTL of ed72003.
 The top-level cases were run by `.ci/run` on a clean clone of 5207d70 (51 of
@@ -97,16 +96,18 @@ Rows that name another commit or run come from it.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place` (`make full`, runs b7 to b24). Routed in
-  b23, A takes 47,453 LUT4 cells (56%, carry and distributed RAM included),
-  35,772 flip-flops (43%), 123 EBR and 96 multipliers, and B 46,676 LUT4
-  cells, 35,526 flip-flops, 124 EBR and 60 multipliers. These builds leave
+  bound to `constraints/shell.place` (`make full`, runs b7 to b27). Routed in
+  b27, A takes 47,099 LUT4 cells (56%, carry and distributed RAM included),
+  35,270 flip-flops (42%), 123 EBR and 96 multipliers, and B 46,776 LUT4
+  cells, 34,843 flip-flops, 124 EBR and 60 multipliers. These builds leave
   out the finger bank (see Open).
-- Every clock is met, with no hold violation, on all four seeds of A and on
-  the committed seed and two of the three others of B in the same run
-  (b23): A seeds 1 to 4 (`clk_core` 123.56, 121.95, 121.33 and 122.14 MHz
-  against 120) and B seeds 1, 3 and 4 (123.70, 120.38 and 121.55 MHz). The
-  routed seed 1 of A and of B have all 13,102 shell cells on the same sites.
+- Every clock is met, with no hold violation, on the committed seed and two
+  of the three others of A and on all four seeds of B in the same run (b27):
+  A seeds 1 to 3 (`clk_core` 120.16, 121.20 and 125.28 MHz against 120) and
+  B seeds 1 to 4 (121.58, 120.41, 121.77 and 122.65 MHz). The routed seed 1
+  of A and of B have all 13,102 shell cells on the same sites. b23, on the
+  RTL before the sequencer, detector and crossbar changes, met on all four
+  seeds of A and three of B.
   The routes use nextpnr's timing-driven ripup, which on the placements of
   b17 raised `clk_core` from 91.37 to 108.79 MHz to 117.19 to 120.67 MHz
   (b17t).
@@ -121,13 +122,13 @@ Rows that name another commit or run come from it.
   (92%), and the builds without the bank from 64% to 58%
   (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7 to b24, but LVDS group 0
-  on b23 B seed 2 (119.89 MHz, see Open). `clk_sys` meets 125 MHz on every
-  seed of b17t to b24 (125.60 to 159.16 MHz).
+  clock meet their goals on every routed seed of b7 to b27, but LVDS group 0
+  on b23 B seed 2 (119.89 MHz, see Known issues). `clk_sys` meets 125 MHz on
+  every seed of b17t to b27 (125.60 to 159.16 MHz).
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
 - The release check passes: the routed seed 1 of A and of B in b18, b19,
-  b21 and b23 have all 13,102 shell cells (global buffers included) on the same
+  b21, b23 and b27 have all 13,102 shell cells (global buffers included) on the same
   sites, and every seed of those runs has the 13,094 cells of the shell
   placement on their sites (`flow/check_shell.py`), and the check fails on
   its planted fixtures (`make shell-check-test`).
@@ -228,13 +229,11 @@ Rows that name another commit or run come from it.
 
 ### Open
 
-- B seed 2 of b23 misses `clk_core` at 117.11 MHz, in engine 0's
-  sequencer (`load_live` through the live-job search into
-  `candidate_found`), and the LVDS group 0 clock at 119.89 MHz, in the tap
-  search's compare. The other seven seeds meet every clock. Run b24 built a
-  cut of the correlator (453 LUT4 fewer an engine,
-  `runs/2026-12-24-correlator-cut.md`) on top and met on only one seed of A,
-  so that cut was reverted.
+- A seed 4 of b27 misses `clk_core` at 118.67 MHz, on the crossbar's drain
+  path (a drain RAM's read row through the lane OR into `pair_q`, 8.43 ns
+  with 7.31 ns of routing). The other seven seeds meet every clock. b25 and
+  b26, on the way to b27, met on three and six seeds of eight
+  (`runs/2026-12-24-full-b27.md`).
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
   at 69,363 LUT4 cells (82%), 191 EBR and 136 multipliers with it, and B at
@@ -294,8 +293,8 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz on some seeds | b23 meets on every seed of A and on B seeds 1, 3 and 4, and misses on B seed 2 at 117.11 MHz in engine 0's sequencer, `load_live` through five LUT levels of the live-job search into `candidate_found` with 7.03 ns of routing (`runs/2026-12-24-full-b23.md`). The worst paths of the other seeds are a few LUTs or a short carry chain between registers with 5.3 to 7.6 ns of routing, each in a different unit (the detector's offer copies, the grid beams, the core reset into a sample buffer, the snapshot's capture FIFO). b21 met on three seeds of each variant and b22 on three of A and two of B, and each run has missed on a different mix, so a seed's result still turns on where the placer puts a handful of short paths. b24, with a correlator cut on top of b23, met on one seed of A (112.98 MHz on seed 1, the correlator's `cycle` into `code_go`) and three of B, so the cut was reverted. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16. |
-| LVDS group clock missed on one seed | b23 B seed 2 reached 119.89 MHz on the group 0 clock, in the tap search: `tap_index` through five LUTs of the `best_length` compare into `best_first`, 8.34 ns with 2.83 ns on the first net. The shell's cells were on their committed sites, so the routing alone made the difference. Every other seed of b7 to b24 met both group clocks. The compare was not changed, because a change to the shell needs a new shell placement. |
+| `clk_core` below 120 MHz on some seeds | b27 meets on A seeds 1 to 3 and on every seed of B, and misses on A seed 4 at 118.67 MHz on the crossbar's drain path, a drain RAM's read row through the lane OR into `pair_q`, 8.43 ns with 7.31 ns of routing (`runs/2026-12-24-full-b27.md`). That path is the worst of `xbar_beams` alone too (4.58 to 4.95 ns). The worst paths of the other seeds are a few LUTs or a 32-bit compare between registers with 5.0 to 7.4 ns of routing: the snapshot's word select into its capture FIFO, the detector's list compare into `above`, the core reset into a sequencer. Run to run the count of met seeds has moved between three and seven of eight with changes that each made their unit faster alone (b21 6, b22 5, b23 7, b24 4, b25 3, b26 6, b27 7), so a seed's result still turns on where the placer puts a handful of short paths. b23 missed on B seed 2 in engine 0's sequencer (`load_live` through the live-job search), which the sequencer change of b845ec7 took off that path. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16. |
+| LVDS group clock missed on one seed | b23 B seed 2 reached 119.89 MHz on the group 0 clock, in the tap search: `tap_index` through five LUTs of the `best_length` compare into `best_first`, 8.34 ns with 2.83 ns on the first net. The shell's cells were on their committed sites, so the routing alone made the difference. Every other seed of b7 to b27 met both group clocks. The compare was not changed, because a change to the shell needs a new shell placement. |
 | Timing-driven routes that end at the iteration limit | With `--tmg-ripup`, nextpnr 0.11.1's router2 rips up the arcs that fail their slack until none does or until its 1,500th iteration, where it stops and finishes the route. Where the placement cannot meet a clock that takes 20 to 27 minutes: b21 A seed 2 ended at 1,633 s with 112 arcs failing, and the placement of b19 A seed 1 at 1,319 s and 116.80 MHz, where the route without the option had given 101.31 MHz. `flow/pnr.sh` cuts a route only after `RIPUP_SECONDS` (3,600 s) and then routes the placement again without the option, which no seed of b21 needed; b18 and b19 had been cut at 900 s, before the limit was known (`runs/2026-12-24-full-b21.md`). |
 | Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 62 cells of one unit driving another copy in the core of A at 13982a4 (44 at 007a88c, 69 at ac2857d). Since the units take their samples and rounds from one `finger_front`, the sample writer is no longer among them. The 58 cells of the finger units are registers fed only by the shared rounds (the round number at the first turn stages, `start_history`, `sweep_done` and a few turn and lane stage bits), which Yosys merges between units, and 4 are engine 0's steering detector address driving engine 1's detector copy. Each unit's `lms_offset` and `LMS_STEP` are kept apart (9027fca, 64d89f9). `make synth` runs the check only without the bank. |
 | `clk_sys` met with little room on one seed | `clk_sys` met on every seed of b17t to b21, at 125.60 MHz on b18 A seed 4, routed without the ripup, at 134.21 MHz or more in b19 and at 129.65 MHz or more in b21. The soft-symbol FIFO's read side now takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2, and the register bridge's address into its local result is the worst `clk_sys` path left. |
