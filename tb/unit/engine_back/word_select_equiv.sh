@@ -7,36 +7,27 @@ cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
 source=${1:-rtl/lib/word_select.sv}
 
-for ways in 4 8 16; do
+prove() {
   yosys -q -p "
-    read_slang -D SYNTHESIS $source --top word_select -G WIDTH=3 -G WAYS=$ways
-    rename word_select gate
+    read_slang -D SYNTHESIS $source --top $1 -G WIDTH=3 -G WAYS=$2
+    rename $1 gate
     read_verilog +/ecp5/common_sim.vh
     hierarchy -top gate
     flatten
     design -stash mapped
-    read_slang -U SYNTHESIS $source --top word_select -G WIDTH=3 -G WAYS=$ways
-    rename word_select gold
+    read_slang -U SYNTHESIS $source --top $1 -G WIDTH=3 -G WAYS=$2
+    rename $1 gold
     design -copy-from mapped -as gate gate
     miter -equiv -flatten -make_assert gold gate miter
     hierarchy -top miter
     sat -verify -prove-asserts miter" 2>&1 | { grep -v "tri-state" || true; }
-  echo "word_select, $ways ways: primitive view equals behavioural view"
+  echo "$1, $2 ways: primitive view equals behavioural view"
+}
+
+for ways in 4 8 16; do
+  prove word_select $ways
 done
 
 for ways in 2 3 4 5 6; do
-  yosys -q -p "
-    read_slang -D SYNTHESIS $source --top word_or -G WIDTH=3 -G WAYS=$ways
-    rename word_or gate
-    read_verilog +/ecp5/common_sim.vh
-    hierarchy -top gate
-    flatten
-    design -stash mapped
-    read_slang -U SYNTHESIS $source --top word_or -G WIDTH=3 -G WAYS=$ways
-    rename word_or gold
-    design -copy-from mapped -as gate gate
-    miter -equiv -flatten -make_assert gold gate miter
-    hierarchy -top miter
-    sat -verify -prove-asserts miter" 2>&1 | { grep -v "tri-state" || true; }
-  echo "word_or, $ways ways: primitive view equals behavioural view"
+  prove word_or $ways
 done
