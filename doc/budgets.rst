@@ -543,9 +543,7 @@ instances. LUT4 is counted as the plan counts it, with two per carry cell
 and four per 16 x 4 distributed RAM, and the nextpnr column adds the
 packer's pass-through LUTs. The tables were printed by
 ``flow/unit_table.py`` from ``make units VARIANT=A`` and ``VARIANT=B``, both
-on the RTL of ed72003 but for the crossbar, whose row comes from ``make ooc``
-of ``xbar_beams`` at 905d357 and of ``xbar_steer``, which is unchanged,
-with ``PLACER=heap`` for the grid stage, the sample buffer and the finger
+on the RTL of f866392, with ``PLACER=heap`` for the grid stage, the sample buffer and the finger
 bank's block buffer. The out-of-context netlists have their carry chains
 rewritten as in the full builds, which changes the nextpnr column only.
 Every unit meets its goal on four seeds of four in both variants but one.
@@ -575,12 +573,12 @@ Variant A:
      - 7,000 / 3,500 / 16 / 16
      - 6,304 / 3,376 / 8 / 16
      - 6,784
-     - 173.7 MHz, 4 of 4 seeds met (160)
+     - 175.0 MHz, 4 of 4 seeds met (160)
    * - correlator, code generator and sequencer (2)
      - 14,000
      - 20,000 / 12,000 / 64 / 0
-     - 24,708 / 17,396 / 32 / 0 (over: LUT4, FF)
-     - 25,120
+     - 24,692 / 17,396 / 32 / 0 (over: LUT4, FF)
+     - 25,104
      - 175.5 MHz, 4 of 4 seeds met (160)
    * - crossbar with steering store (2)
      - 5,000
@@ -597,9 +595,9 @@ Variant A:
    * - path detector and allocator (1)
      - 2,500
      - 2,000 / 1,500 / 4 / 0
-     - 2,642 / 2,291 / 3 / 0 (over: LUT4, FF)
-     - 2,780
-     - 181.7 MHz, 4 of 4 seeds met (160)
+     - 2,639 / 2,291 / 3 / 0 (over: LUT4, FF)
+     - 2,779
+     - 180.4 MHz, 4 of 4 seeds met (160)
    * - finger bank (4)
      - 10,000
      - 11,000 / 8,000 / 24 / 16
@@ -621,8 +619,8 @@ Variant A:
    * - measured units
      - ..
      - 56,300 / 40,000
-     - 66,631 / 54,090 / 191 / 136
-     - 70,157
+     - 66,612 / 54,090 / 191 / 136
+     - 70,140
      - ..
 
 Variant B:
@@ -651,8 +649,8 @@ Variant B:
    * - correlator, code generator and sequencer (2)
      - 14,000
      - 20,000 / 12,000 / 64 / 0
-     - 25,634 / 17,668 / 32 / 0 (over: LUT4, FF)
-     - 26,194
+     - 25,574 / 17,668 / 32 / 0 (over: LUT4, FF)
+     - 26,134
      - 180.4 MHz, 4 of 4 seeds met (160)
    * - crossbar with steering store (2)
      - 5,000
@@ -669,9 +667,9 @@ Variant B:
    * - path detector and allocator (1)
      - 2,500
      - 2,000 / 1,500 / 4 / 0
-     - 2,816 / 2,403 / 4 / 0 (over: LUT4, FF)
-     - 2,964
-     - 169.8 MHz, 4 of 4 seeds met (160)
+     - 2,795 / 2,404 / 4 / 0 (over: LUT4, FF)
+     - 2,945
+     - 178.8 MHz, 4 of 4 seeds met (160)
    * - finger bank (4)
      - 10,000
      - 11,000 / 8,000 / 24 / 16
@@ -693,8 +691,8 @@ Variant B:
    * - measured units
      - ..
      - 56,300 / 40,000
-     - 70,274 / 54,585 / 204 / 100
-     - 74,342
+     - 70,193 / 54,586 / 204 / 100
+     - 74,263
      - ..
 
 The shell's units, the chip filters, the sample buffers and the grid are the

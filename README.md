@@ -83,9 +83,10 @@ routed with timing-driven ripup) and the earlier runs b17 to b26. The finger
 bank's figures come from the packs at 46e0fb4, 007a88c and 13982a4 and the
 probes of `runs/2026-12-23-bank-capacity.md` and
 `runs/2026-12-23-router-weights.md`. The unit tables come from `make units`
-of A and B on the RTL of ed72003, but for the crossbar rows. The full-length runs of A and B were made
-at eb61c00. The four-state runs and the netlist smoke test (`tb_link`,
-`tb_basic` and `tb_snapshot`, A and B) passed on the RTL of ed72003.
+of A and B on the RTL of f866392. The full-length runs of A and B were made
+at eb61c00. The four-state runs passed on the RTL of f866392, and the
+netlist smoke test (`tb_link`, `tb_basic` and `tb_snapshot`, A and B) on the
+RTL of ed72003, with `tb_basic` of A again on f866392.
 The top-level cases were run by `.ci/run` on a clean clone of 5207d70 (51 of
 51 cases and 4 of 4 planted bugs in 15 minutes 31 seconds).
 Rows that name another commit or run come from it.
@@ -167,7 +168,7 @@ Rows that name another commit or run come from it.
   three seeds of three at 13982a4, 107.75 to 117.45 MHz, where it had 114.00
   to 114.86 MHz on four seeds at 4d611b6 (`runs/2026-12-23-finger-pair-bus.md`).
 - Every unit of A meets its goal alone on four seeds of four (`make units
-  VARIANT=A` on the RTL of ed72003, table in Open), the finger bank's
+  VARIANT=A` on the RTL of f866392, table in Open), the finger bank's
   modules at 114.0 MHz or more against 107, and every unit of B but one
   seed of the bank's record links (see Known issues).
 - The SDRAM snapshot controller meets 133 MHz alone on four seeds (144.36 to
@@ -180,11 +181,12 @@ Rows that name another commit or run come from it.
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
   unknown pin or core strobe after reset (`make four-state`, last on the
-  RTL of ed72003), and the check fails on a planted unknown. The synthesized
+  RTL of f866392), and the check fails on a planted unknown. The synthesized
   netlist of each variant, with its carry chains rewritten as for nextpnr,
   passes the top-level cases `tb_link` and `tb_basic`, in which both engines
   search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
-  equal the model (`make netlist-smoke` on the RTL of ed72003). It fails `tb_link`
+  equal the model (`make netlist-smoke` on the RTL of ed72003, and `tb_basic`
+  of A on f866392, whose crossbar drain relies on its RAMs' initial zeros). It fails `tb_link`
   with one LUT of the transmitter's CRC inverted (`make
   netlist-smoke-plant` at ca2445f). The netlist of A with the finger bank
   (RTL of 9d5a3b0) passes `tb_soft_users`, in which fingers are assigned,
@@ -219,10 +221,10 @@ Rows that name another commit or run come from it.
 - Worst user refresh in the model's schedule with every user active: 16.98 ms
   in A and 33.91 ms in B, inside 20 ms and 40 ms (`doc/budgets.rst`).
 - The power and grid stage, the chip filters with their sample buffers and
-  the SDRAM snapshot controller are within their budget rows, and so is B's
-  crossbar (`doc/budgets.rst`). The detector with the allocator meets
-  160 MHz alone on four seeds of four in A and B (`make units` on the RTL of
-  ed72003).
+  the SDRAM snapshot controller are within their budget rows, and so is the
+  crossbar in both variants (`doc/budgets.rst`). The detector with the
+  allocator meets 160 MHz alone on four seeds of four in A and B (`make
+  units` on the RTL of f866392).
 - The transmitter loses no word of a source that is flushed at any offset of
   its frame, and its bench fails on the former transmitter (`tb_mac_tx` of
   `make unit-eth`, `runs/2026-12-22-timing-round4.md`).
@@ -253,22 +255,21 @@ Rows that name another commit or run come from it.
   causes in `doc/budgets.rst`, and every unit meets its goal alone on four
   seeds of four in both variants, but for one seed of B's record links (see
   Known issues). The budget rows are not raised. Units of A alone (`make
-  units VARIANT=A` on the RTL of ed72003 but for the crossbar row, which is
-  `make ooc` of `xbar_beams` at 905d357, four seeds a unit, the worst Fmax
+  units VARIANT=A` on the RTL of f866392, four seeds a unit, the worst Fmax
   over the row's modules, LUT4 as the plan counts it):
 
   | unit (instances) | estimate LUT | budget LUT4 / FF / EBR / MULT | measured LUT4 / FF / EBR / MULT | nextpnr LUT cells | worst Fmax of seeds (goal) |
   |---|---|---|---|---|---|
   | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,070 / 2,052 / 2 / 0 (over: LUT4, FF) | 2,140 | 172.8 MHz, 4 of 4 seeds met (160) |
-  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,304 / 3,376 / 8 / 16 | 6,784 | 173.7 MHz, 4 of 4 seeds met (160) |
-  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 24,708 / 17,396 / 32 / 0 (over: LUT4, FF) | 25,120 | 175.5 MHz, 4 of 4 seeds met (160) |
+  | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,304 / 3,376 / 8 / 16 | 6,784 | 175.0 MHz, 4 of 4 seeds met (160) |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 24,692 / 17,396 / 32 / 0 (over: LUT4, FF) | 25,104 | 175.5 MHz, 4 of 4 seeds met (160) |
   | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 72 | 5,428 / 4,972 / 4 / 72 | 6,328 | 201.9 MHz, 4 of 4 seeds met (160) |
   | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 242.6 MHz, 4 of 4 seeds met (160) |
-  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,642 / 2,291 / 3 / 0 (over: LUT4, FF) | 2,780 | 181.7 MHz, 4 of 4 seeds met (160) |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,639 / 2,291 / 3 / 0 (over: LUT4, FF) | 2,779 | 180.4 MHz, 4 of 4 seeds met (160) |
   | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 19,623 / 18,114 / 68 / 40 (over: LUT4, FF, EBR, MULT) | 20,921 | 114.0 MHz, 4 of 4 seeds met (107) |
   | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,411 / 3,665 / 8 / 0 (over: LUT4, FF) | 3,565 | 180.4 MHz, 4 of 4 seeds met (167) |
   | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,487 / 1,144 / 2 / 0 | 1,549 | 147.4 MHz, 4 of 4 seeds met (133) |
-  | measured units |  | 56,300 / 40,000 | 66,631 / 54,090 / 191 / 136 | 70,157 |  |
+  | measured units |  | 56,300 / 40,000 | 66,612 / 54,090 / 191 / 136 | 70,140 |  |
 
   Units of B alone (`make units VARIANT=B`, the same RTL):
 
@@ -276,14 +277,14 @@ Rows that name another commit or run come from it.
   |---|---|---|---|---|---|
   | LVDS receive and alignment (2) | 1,200 | 1,700 / 2,000 / 2 / 0 | 2,070 / 2,052 / 2 / 0 (over: LUT4, FF) | 2,140 | 172.8 MHz, 4 of 4 seeds met (160) |
   | chip filter and sample buffer (8) | 7,200 | 7,000 / 3,500 / 16 / 16 | 6,304 / 3,376 / 8 / 16 | 6,784 | 173.7 MHz, 4 of 4 seeds met (160) |
-  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 25,634 / 17,668 / 32 / 0 (over: LUT4, FF) | 26,194 | 180.4 MHz, 4 of 4 seeds met (160) |
+  | correlator, code generator and sequencer (2) | 14,000 | 20,000 / 12,000 / 64 / 0 | 25,574 / 17,668 / 32 / 0 (over: LUT4, FF) | 26,134 | 180.4 MHz, 4 of 4 seeds met (160) |
   | crossbar with steering store (2) | 5,000 | 5,500 / 5,000 / 4 / 36 | 3,808 / 3,972 / 4 / 36 | 4,384 | 230.0 MHz, 4 of 4 seeds met (160) |
   | power and grid (2) | 3,000 | 4,000 / 3,400 / 64 / 8 | 958 / 1,080 / 64 / 8 | 970 | 234.7 MHz, 4 of 4 seeds met (160) |
-  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,816 / 2,403 / 4 / 0 (over: LUT4, FF) | 2,964 | 169.8 MHz, 4 of 4 seeds met (160) |
+  | path detector and allocator (1) | 2,500 | 2,000 / 1,500 / 4 / 0 | 2,795 / 2,404 / 4 / 0 (over: LUT4, FF) | 2,945 | 178.8 MHz, 4 of 4 seeds met (160) |
   | finger bank (4) | 10,000 | 11,000 / 8,000 / 24 / 16 | 23,225 / 18,955 / 80 / 40 (over: LUT4, FF, EBR, MULT) | 25,143 | 110.8 MHz, 3 of 4 seeds met (107) |
   | Ethernet, register bus and framing (1) | 3,000 | 3,300 / 3,000 / 8 / 0 | 3,972 / 3,935 / 8 / 0 (over: LUT4, FF) | 4,214 | 180.4 MHz, 4 of 4 seeds met (167) |
   | SDRAM snapshot controller (1) | 1,800 | 1,800 / 1,600 / 4 / 0 | 1,487 / 1,144 / 2 / 0 | 1,549 | 147.4 MHz, 4 of 4 seeds met (133) |
-  | measured units |  | 56,300 / 40,000 | 70,274 / 54,585 / 204 / 100 | 74,342 |  |
+  | measured units |  | 56,300 / 40,000 | 70,193 / 54,586 / 204 / 100 | 74,263 |  |
 
 - A snapshot of the whole device through the whole design and its Ethernet
   readout was not run at full length (about 2.5 hours of simulation); the
@@ -313,8 +314,8 @@ Rows that name another commit or run come from it.
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. `make timing-report-test` (part of `make ci`) fails a seed on the count line, or on a path line alone, and on a missed clock or an unfinished run; before the path lines were counted, a path line alone passed. No real hold violation has been made to appear on this device: a small out-of-context test with a divided clock kept off the global network (`noglobal`) gave 0.24 ns of clock skew and no violation. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
-| Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), and the two operand parity registers of each slot added about 320 LUT4 an engine for timing, which leaves the row at 24,708 LUT4 in A and 25,634 in B against 20,000 (`make units` at ed72003, `doc/budgets.rst`). The operand select needs one input more than a carry cell has free. A cut of the sample window, slot addresses and write schedule took 453 LUT4 off an engine but missed `clk_core` on three seeds of A in b24 and was reverted (`runs/2026-12-24-correlator-cut.md`). The row is not raised. |
-| Detector over its row | 2,642 LUT4 and 2,291 flip-flops in A (2,816 and 2,403 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of ed72003): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. The offer copies and slot copies of the path rounds added about 210 flip-flops. Alone it meets 160 MHz on four seeds of four in both variants (181.7 MHz in A and 169.8 MHz in B at worst). |
+| Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), and the two operand parity registers of each slot added about 320 LUT4 an engine for timing, which leaves the row at 24,692 LUT4 in A and 25,574 in B against 20,000 (`make units` at f866392, `doc/budgets.rst`). The operand select needs one input more than a carry cell has free. A cut of the sample window, slot addresses and write schedule took 453 LUT4 off an engine but missed `clk_core` on three seeds of A in b24 and was reverted (`runs/2026-12-24-correlator-cut.md`). The row is not raised. |
+| Detector over its row | 2,639 LUT4 and 2,291 flip-flops in A (2,795 and 2,404 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of f866392): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. The offer copies and slot copies of the path rounds added about 210 flip-flops. Alone it meets 160 MHz on four seeds of four in both variants (180.4 MHz in A and 178.8 MHz in B at worst). |
 | Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes. `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |
