@@ -86,9 +86,9 @@ probes of `runs/2026-12-23-bank-capacity.md` and
 of A and B on the RTL of f866392. The full-length runs of A and B were made
 at eb61c00. The four-state runs passed on the RTL of f866392, and the
 netlist smoke test (`tb_link`, `tb_basic` and `tb_snapshot`, A and B) on the
-RTL of ed72003, with `tb_basic` of A again on f866392.
-The top-level cases were run by `.ci/run` on a clean clone of 5207d70 (51 of
-51 cases and 4 of 4 planted bugs in 15 minutes 31 seconds).
+RTL of ed72003, with `tb_basic` of A and B again on f866392.
+The top-level cases were run by `.ci/run` on a clean clone of b8e3470 (53 of
+53 cases and 4 of 4 planted bugs in 10 minutes 38 seconds).
 Rows that name another commit or run come from it.
 
 ### Met
@@ -140,8 +140,8 @@ Rows that name another commit or run come from it.
   detector, the finger allocator, the four finger units, the register
   endpoint, the SDRAM snapshot and Ethernet. Every peak report, finger slot,
   grid dump, soft-symbol block, snapshot frame and register response is
-  compared bit for bit with the model. All 51 case runs pass in A and B
-  (`.ci/run` on a clean clone of 5207d70),
+  compared bit for bit with the model. All 53 case runs pass in A and B
+  (`.ci/run` on a clean clone of b8e3470),
   among them the restart at two synchronizer depths, the SDRAM snapshot
   cases, the soft-symbol cases (`tb_soft_users`, `tb_soft_upper`,
   `tb_soft_pause`, `tb_finger_reset`), the commit near both engines'
@@ -186,7 +186,8 @@ Rows that name another commit or run come from it.
   passes the top-level cases `tb_link` and `tb_basic`, in which both engines
   search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
   equal the model (`make netlist-smoke` on the RTL of ed72003, and `tb_basic`
-  of A on f866392, whose crossbar drain relies on its RAMs' initial zeros). It fails `tb_link`
+  of A and B on f866392, whose crossbar drain relies on its RAMs' initial
+  zeros). It fails `tb_link`
   with one LUT of the transmitter's CRC inverted (`make
   netlist-smoke-plant` at ca2445f). The netlist of A with the finger bank
   (RTL of 9d5a3b0) passes `tb_soft_users`, in which fingers are assigned,
