@@ -209,19 +209,20 @@ class Checker:
         if self.ended is None:
             self.fail("log has no END record: simulation crashed or was killed")
 
-    def cutting_resets(self, bits=0x2C):
-        """Times of RESET writes to the core (bit 2), the finger domain (bit 3) or clk_sys (bit 5)."""
-        times = []
+    def sent_requests(self):
+        """Every register request the testbench sent, as (time, request), unreadable ones left out."""
         for time, frame, note in self.frames_rx:
             if note != "request":
                 continue
             try:
-                request = eth.RegisterRequest.unpack(eth.parse_frame(frame).payload)
+                yield time, eth.RegisterRequest.unpack(eth.parse_frame(frame).payload)
             except (ValueError, struct.error):
                 continue
-            if request.op == 1 and request.address == 0x0004 and request.data & bits:
-                times.append(time)
-        return times
+
+    def cutting_resets(self, bits=0x2C):
+        """Times of RESET writes to the core (bit 2), the finger domain (bit 3) or clk_sys (bit 5)."""
+        return [time for time, request in self.sent_requests()
+                if request.op == 1 and request.address == 0x0004 and request.data & bits]
 
     # frames sent by the device
     def check_tx_frames(self):
@@ -277,14 +278,7 @@ class Checker:
                 continue
             if note == "ok" and parsed.payload[:1] == bytes([eth.TYPE_RESPONSE]):
                 responses.append((time, eth.RegisterResponse.unpack(parsed.payload)))
-        events = [(time, None) for time in self.board_resets()]
-        for time, frame, note in self.frames_rx:
-            if note != "request":
-                continue
-            try:
-                events.append((time, eth.RegisterRequest.unpack(eth.parse_frame(frame).payload)))
-            except (ValueError, struct.error):
-                continue
+        events = [(time, None) for time in self.board_resets()] + list(self.sent_requests())
         self.mac_steps = []
         host, dev = defaults
         for time, request in sorted(events, key=lambda event: event[0]):
@@ -315,7 +309,7 @@ class Checker:
 
     def mac_at(self, time, which):
         allowed = {(params.HOST_MAC_DEFAULT, params.DEV_MAC_DEFAULT)[which]}
-        for start, until, *pair in getattr(self, "mac_steps", []):
+        for start, until, *pair in self.mac_steps:
             if start > time:
                 break
             allowed = allowed | {pair[which]} if time < until else {pair[which]}
