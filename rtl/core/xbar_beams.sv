@@ -342,8 +342,8 @@ module xbar_beams
 
   logic       drain_start, draining;
   logic [3:0] drain_count;
-  logic [STEP_BITS-1:0] read_step;
-  logic [MEMBERS-1:0]   read_idle;
+  logic [MEMBERS-1:0][STEP_BITS-1:0] read_step;
+  logic [MEMBERS-1:0]                 read_idle;
   logic [MEMBERS-1:0][1:0][2*HELD_BITS-1:0] member_words;
   logic [1:0][1:0][1:0]  drain_flags;
   logic [1:0][1:0][14:0] drain_low;
@@ -358,17 +358,23 @@ module xbar_beams
   end
 
   // Pair 3c + s leaves in cycle 4c + s of the drain (s < 3), and its read
-  // place is decoded from the drain count a cycle ahead.
+  // place is decoded from the drain count a cycle ahead. Each RAM takes its
+  // own address register, holding the step only while it is read, so that
+  // the register can sit by its RAM. At full size one step register for all
+  // six RAMs started the drain's longest route.
+  (* keep *)
   always_ff @(posedge clk)
     if (drain_start) begin
-      read_step <= STEP_BITS'(delay_step(0));
+      read_step <= '0;
+      read_step[delay_unit(0) / 2] <= STEP_BITS'(delay_step(0));
       read_idle <= ~(MEMBERS'(1) << (delay_unit(0) / 2));
     end else begin
       read_step <= '0;
       read_idle <= '1;
       for (int c = 1; c < 16; c++)
         if (drain_count == 4'(c - 1) && c % 4 != 3) begin
-          read_step <= STEP_BITS'(delay_step(2 * (3 * (c / 4) + c % 4)));
+          read_step[delay_unit(2 * (3 * (c / 4) + c % 4)) / 2]
+            <= STEP_BITS'(delay_step(2 * (3 * (c / 4) + c % 4)));
           read_idle[delay_unit(2 * (3 * (c / 4) + c % 4)) / 2] <= 1'b0;
         end
     end
@@ -391,7 +397,7 @@ module xbar_beams
       if (tag[8].last)
         finished[{2'b00, 2'(tag[8].step)}] <= row;
 
-    assign member_words[k] = finished[{read_idle[k], 1'b0, 2'(read_step)}];
+    assign member_words[k] = finished[{read_idle[k], 1'b0, 2'(read_step[k])}];
   end
 
   // Saturation. An overflow clears the low bits in their merge, and a positive
