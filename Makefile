@@ -5,7 +5,7 @@ BUILD ?= build
 PYTHON ?= python3
 JOBS ?= $(shell nproc)
 SEEDS ?= 1 2 3 4
-UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram finger bank carry_chains
+UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram snapshot_regs finger bank carry_chains
 export TMPDIR = /tmp
 export PYTHONPATH = $(CURDIR)/model
 
@@ -145,6 +145,8 @@ unit-reg_endpoint:
 	tb/unit/reg_endpoint/run.sh
 unit-sdram:
 	tb/unit/sdram/run.sh
+unit-snapshot_regs:
+	tb/unit/snapshot_regs/run.sh
 unit-finger:
 	$(PYTHON) tb/unit/finger/run.py
 	$(PYTHON) tb/unit/finger/run.py --slots 6

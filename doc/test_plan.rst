@@ -568,6 +568,47 @@ activate to activate passes through tRAS and tRP, and no command follows the
 mode register within two cycles. The flag check was seen to fail with the
 write-recovery term of one flag removed.
 
+Snapshot registers
+~~~~~~~~~~~~~~~~~~
+
+``tb/unit/snapshot_regs/run.sh`` builds ``tb_snapshot_regs``, which drives
+``snapshot_regs`` as the register bridge does, with the request and its kept
+copy in the same cycle, and stands in for the core and the snapshot
+controller. The expected answers come from the register map. A command write
+answered 0 must have given exactly one pulse of its own command, in a cycle
+with ``command_ready`` high and no later than the answer, with
+``capture_samples`` equal to bits 21:0 of the write. A command write answered
+2 must never give its pulse, then or later. Every request outside 0x0030 to
+0x0037 must reach the core once and come back with the core's status, data and
+aux, and no request inside it may reach the core. The build takes about 15 s
+and the run under a second.
+
+======================  ==============================================================
+part                    checks
+======================  ==============================================================
+registers               20 rounds of every address of the block with the status inputs
+                        at random: the three command registers read as 0, status, start
+                        time and samples read back, status 4 on writes of the read-only
+                        ones, status 3 at 0x0036 and 0x0037; 62 commands with
+                        ``command_ready`` high; ten addresses around the block passed on
+not ready               reads answered at once with status bit 7 low, each command
+                        answered 2 after its wait, none given when ``command_ready``
+                        rises afterwards
+ready after k           ``command_ready`` rising 1 to 40 cycles after a command write:
+                        run for every k up to 32, answered 2 from 34 on
+core reset in a wait    the block reset 1 to 33 cycles into a wait: no answer and no
+                        command then or after ``command_ready`` returns, and the next
+                        write answered for itself
+first cycle             each command, a status read and a core read in the first cycle
+                        after the block's reset ends, with the controller relinking 8
+                        cycles behind it
+controller reset        ``command_ready`` falling 2 cycles after a controller reset at
+                        nine offsets around a command and rising 8 cycles after its
+                        release, each command given once with ``command_ready`` high;
+                        a command answered 2 while the controller is held, and one in
+                        the first cycle after its release run
+======================  ==============================================================
+
 Register endpoint
 ~~~~~~~~~~~~~~~~~
 
