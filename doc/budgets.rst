@@ -1009,7 +1009,9 @@ budget row, whole bank          11,000     8,000     24        16
 ==============================  =========  ========  ========  ==============
 
 The unit is still over its quarter of the row in every column, and the row
-is not raised.
+is not raised. ``finger_rework.rst`` plans the bank again as one control
+plane, four antenna-pair slices and one adaptation engine, with its budget
+derived from these figures.
 
 The pair-bus rows (4d611b6, ``runs/2026-12-23-finger-pair-bus.md``) no
 longer hold a finished symbol. Each group runs antenna pair ``k``, in its own
