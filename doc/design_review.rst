@@ -306,3 +306,106 @@ from the text alone.
        an opposite phase.
      - ``test_rotation_saturates_after_a_weak_first_pilot``
      - closed, passes
+
+Review of the finger bank rework
+--------------------------------
+
+The plan to rebuild the finger bank as one control plane, four antenna-pair
+slices and one adaptation engine (``finger_rework.rst``) was read against the
+requirements alone, by working its rates, queues, memories and budgets
+through concrete cases. A round is 16 cycles and a slot 16 rounds. Each fault
+was fixed in the plan and the case worked again there. Nothing of the bank
+is built yet, so most rows wait for the bank bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R17
+     - The sketched engine left an idle cycle between jobs, so a job took 17
+       cycles in A and 9 in B, and a pass that started late was still
+       reading slice 3 when the next round's fetch overwrote it. Only every
+       second fetch was usable, and with six slots per user job 191 of a
+       crowded round was written about 114 rounds late. Even waiting for the
+       engine, 192 jobs took 204 rounds, not 192.
+     - serious
+     - The engine takes the next job in the last cycle of a pass, a job's
+       first product loads the accumulators, and the job, shift and weights
+       travel with the data. Jobs start 16 cycles apart in A and 8 in B, and
+       the worst case leaves 61 rounds.
+     - ``doc/sketch/adapt_engine_tb.sv`` in A and B (old sketch fails at 17
+       and 9 cycles); bank bench crowd case when built
+     - closed in the plan, sketch bench passes
+   * - R18
+     - B had one job queue with one write port for both lanes. With lane
+       0's 192 pilots ending in round ``r`` and lane 1's in ``r + 17``, lane
+       1's jobs waited behind lane 0's and jobs 84 to 191 missed their switch
+       slot, the last by 99 rounds. At 12 groups both lanes push 24 jobs a
+       round against 16 write cycles.
+     - serious
+     - One job queue per lane in B (+1 EBR). Both lanes fetch in the same
+       cycles and the engine takes one job of each a round. Lane 1's last
+       weight is written in ``r + 228``, 61 rounds before ``r + 289``.
+     - worked case in ``finger_rework.rst``; to be covered by the bank
+       bench's crowd case in B with the lanes 17 rounds apart
+     - closed in the plan
+   * - R19
+     - The EBR count missed the weights of later builds. Four words a finger
+       and antenna fill 512 words at 128 fingers, so the handover build's
+       136 (A) or 132 (B) fingers double the weight EBRs. B's handover build
+       needed 217 EBRs and six slots per user 227, against 208.
+     - serious
+     - EBRs counted for all three builds. B's handover fingers keep their
+       weights in LUT RAM (about 600 LUT4), and B's code rings and user sums
+       are addressed by 36 slots (-6). With the reserve the handover build
+       takes 201 in A and 204 in B. Six slots per user fit neither and are
+       not planned.
+     - EBR table in ``finger_rework.rst``; to be covered by ``make synth
+       pack FINGER_BANK=1`` of the handover build in A and B
+     - closed in the plan
+   * - R20
+     - A's single record queue mixed both engines' records. A head waiting
+       up to 3,600 samples for its slot's previous record held an engine-1
+       first-grid record behind it, which could then apply up to 528
+       samples late, so the soft symbols differed from the model.
+     - moderate
+     - One record queue per engine in A, in the six shared EBRs with a head
+       register each, as B has per lane. No budget change.
+     - to be covered by a bank bench case that holds engine 0's head for
+       3,600 samples while engine 1's first-grid records arrive
+     - closed in the plan
+   * - R21
+     - The single loader at 4 chips a step took 32 x 3,125 = 100,000 samples
+       to reload A after a finger restart, against 53,600 today, so a user
+       whose grid applied at 60,000 became undefined. Its rule counted one
+       engine's users only, so a user committed by engine 1 at ``t0 + 500``
+       behind four of engine 0 was loaded after its first grid. The rule had
+       no allowance for writing the user.
+     - moderate
+     - The 8-chip step in A as well (+150 LUT4). The rule is 1,675 samples
+       per user queued in the loader from either engine, counted from the
+       table's arrival, 7.2% over the bare 1,563. The reload takes 53,600
+       samples and the engine-1 user is loaded by ``t0 + 8,875``, before
+       ``t0 + 13,812``.
+     - worked cases in ``finger_rework.rst``; to be covered by a bank bench
+       reload of 32 users after a finger restart
+     - closed in the plan
+   * - R22
+     - A new finger's shift needs the bit length of ``G_re^2 + G_im^2``, two
+       more products a job that the ten busy multipliers could not take, and
+       the sketch's update lanes multiplied the pilot sum where the rotation
+       needs the weight.
+     - minor
+     - The solve forms ``|G|^2`` on two more multipliers (A 140, B 104 of
+       156), and the update lanes select the weight for a new finger. The
+       sketch now measures 1,746 LUT4 and 12 multipliers in A.
+     - ``doc/sketch/adapt_engine_tb.sv`` runs new fingers, compared with
+       the same job alone but not with the model; the finger benches, bit
+       for bit, when the engine is built
+     - closed in the plan
