@@ -149,9 +149,16 @@ and then low, so the copy may start with the acknowledgement or after it.
 The user table is written through, as the steering weights are. ``core_regs``
 sends every accepted user table write one cycle later as ``user_we`` with the
 user, the field and the data, and each engine's sequencer keeps its own users.
-``core_regs`` keeps a mirror for read-back in distributed RAM banks of 16
-entries, read in two registered steps, with a written flag per entry and field
-so that an entry reads as zero after a reset until it is written. The first
+The register read-back of both tables comes from one block RAM in
+``core_regs``, with the steering weights in its lower half and each user word
+at its register offset in the upper half. The finger bank reads its users from
+a second copy in distributed RAM banks of 16 entries, one row of every bank at
+a time. Neither RAM is cleared by the reset, so after each core reset
+``core_regs`` writes zeros to every user word of both, which takes 128 cycles
+in A and 256 in B. A request that arrives meanwhile is held in the entry
+registers and runs when the sweep ends. An earlier build kept a written flag
+per entry and field in flip-flops instead, and the flags with their decoders
+and read multiplexers took about 620 LUT4 in B. The first
 build held the whole table in ``core_regs`` flip-flops and sent all 64 entries
 to both engines, and those 2,600 wires across the die, with the sequencers'
 live copies, were the most congested nets of the routing trials

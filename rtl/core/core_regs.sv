@@ -1,10 +1,14 @@
 // Core register block: direct registers, the shadow tables and the commit handshake.
 // Writes to shadowed registers only change the shadow. The user table and the
 // steering weights are written through to the engines, which keep their own
-// shadow copies, and are read back from mirrors here. A COMMIT write is held open
-// until each engine has switched at its own user boundary and has finished copying
-// the steering shadow into its new bank, and then completes with both boundary
-// times. Shadow writes that reach the block while a commit is open are refused.
+// shadow copies, and are read back from one block RAM mirror here. The finger
+// bank reads the user table from a distributed RAM copy of its own. Neither
+// RAM can be cleared by the reset, so both are swept with zeros after it, and
+// a request that arrives during the sweep waits for its end. A COMMIT write is
+// held open until each engine has switched at its own user boundary and has
+// finished copying the steering shadow into its new bank, and then completes
+// with both boundary times. Shadow writes that reach the block while a commit
+// is open are refused.
 module core_regs
   import stps_pkg::*;
 #(
@@ -82,16 +86,19 @@ module core_regs
   localparam logic [2:0] STATUS_COMMIT_PENDING = 3'd5;
   localparam logic [2:0] STATUS_OUT_OF_RANGE = 3'd6;
 
-  // steering mirror for read-back, engine x beam x antenna
-  logic [19:0] steer_read;
+  // read-back mirror, steering weights below and user words above
+  logic [23:0] mirror_read;
   logic        steer_we_reg;
   logic        read_pending;
   logic        read_steer;
 
   // address decode
   // Requests are registered on entry, because the address and data fan out to
-  // every user table entry and to the steering mirror. The address is decoded
-  // on the way in, so the answer multiplexer reads one flag per register.
+  // every user table entry and to the mirrors. The address is decoded on the
+  // way in, so the answer multiplexer reads one flag per register. The entry
+  // registers hold the request until the next one and drive the write-through
+  // ports, whose strobes are the only times the engines look at them.
+  localparam int SWEEP_BITS = USER_BITS + 2;
   localparam int DIRECT = 10;
   localparam logic [DIRECT-1:0][15:0] DIRECT_ADDR = {
     ADDR_LMS_STEP, ADDR_THRESHOLD, ADDR_ACCUM_COUNT, ADDR_DUMP_REQUEST, ADDR_TABLE_VERSION,
@@ -108,7 +115,9 @@ module core_regs
   localparam int HIT_THRESHOLD = 8;
   localparam int HIT_LMS_STEP = 9;
 
-  logic        request_valid, request_write, request_blocked;
+  logic        request_valid, request_write, request_blocked, request_waiting;
+  logic        sweeping;
+  logic [SWEEP_BITS-1:0] sweep_address;
   logic [7:0]  request_addr;
   logic [31:0] request_wdata;
   logic [DIRECT-1:0] direct_hit;
@@ -120,17 +129,30 @@ module core_regs
   endfunction
 
   always_ff @(posedge clk) begin
-    request_valid <= !rst && reg_valid;
-    request_write <= reg_write;
+    request_valid <= !rst && !sweeping && (reg_valid || request_waiting);
+    request_waiting <= !rst && sweeping && (reg_valid || request_waiting);
     request_blocked <= commit_req;
-    request_addr <= reg_addr[7:0];
-    request_wdata <= reg_wdata;
-    direct_hit <= direct_match(reg_addr);
-    user_hit <= reg_addr[15:8] == 8'h01;
-    steer_hit <= reg_addr[15:8] == 8'h04;
-    user_field_ok <= reg_addr[1:0] != 2'd3 && 32'(reg_addr[7:2]) < USERS;
-    no_register <= direct_match(reg_addr) == '0 && reg_addr[15:8] != 8'h01 && reg_addr[15:8] != 8'h04;
+    if (reg_valid) begin
+      request_write <= reg_write;
+      request_addr <= reg_addr[7:0];
+      request_wdata <= reg_wdata;
+      direct_hit <= direct_match(reg_addr);
+      user_hit <= reg_addr[15:8] == 8'h01;
+      steer_hit <= reg_addr[15:8] == 8'h04;
+      user_field_ok <= reg_addr[1:0] != 2'd3 && 32'(reg_addr[7:2]) < USERS;
+      no_register <= direct_match(reg_addr) == '0 && reg_addr[15:8] != 8'h01 && reg_addr[15:8] != 8'h04;
+    end
   end
+
+  // zero sweep of both RAMs, every user word of the mirror
+  always_ff @(posedge clk)
+    if (rst) begin
+      sweeping <= 1'b1;
+      sweep_address <= '0;
+    end else if (sweeping) begin
+      sweep_address <= sweep_address + 1'b1;
+      sweeping <= sweep_address != '1;
+    end
 
   logic shadow_refused, shadow_hit;
   logic [5:0] request_user;
@@ -156,24 +178,15 @@ module core_regs
     if (direct_hit[HIT_LMS_STEP]) direct_rdata |= 32'(lms_step);
   end
 
-  // User table mirror. The RAMs cannot be cleared by the reset, so each entry
-  // reads as zero until its field is written.
   localparam int MIRROR_BANKS = USERS / 16;
 
-  logic                 user_store;
-  logic [USERS-1:0]     active_mirror, code_written, offset_written;
-  logic                 user_read, user_answer;
-  logic [USER_BITS-1:0] read_slot;
-  logic [1:0]           read_field;
-  logic [MIRROR_BANKS-1:0][23:0] code_bank_q;
-  logic [MIRROR_BANKS-1:0][16:0] offset_bank_q;
-  logic [MIRROR_BANKS-1:0][2:0]  flags_bank_q;
-  logic [USER_BITS-5:0]          answer_bank;
-  logic [31:0]                   user_word;
+  logic        user_store;
+  logic [23:0] store_data;
 
-  // commit bookkeeping, the engines' answers registered on entry
+  // Commit bookkeeping, the engines' answers registered on entry. An engine's
+  // time changes only with its acknowledgement, so the registered copy is
+  // still its boundary when the commit completes.
   logic [1:0] switched, copy_seen;
-  logic [1:0][31:0] boundary;
   logic [1:0] ack_q, copy_busy_q;
   logic [1:0][31:0] ack_time_q;
   logic       commit_done;
@@ -189,17 +202,22 @@ module core_regs
   // acknowledgement or after it. The answer waits for a free cycle of the
   // response registers.
   assign commit_done = commit_req && &switched && &copy_seen && copy_busy_q == 2'b00
-                       && !request_valid && !read_pending && !user_read && !user_answer;
+                       && !request_valid && !read_pending;
 
   // The mirror is read from the address as it arrives, so its output register
   // is there for the answer a cycle after the request, as a plain read would be.
-  ebr_sdp #(.WIDTH(20)) steer_mirror (
+  // Address bit 8 parts the user words (0x01xx) from the steering weights
+  // (0x04xx), and a user word sits at its own register offset. A steering and
+  // a user write never share a cycle, because each follows its own request,
+  // and no request runs during the sweep. A request that waited is read from
+  // its entry registers.
+  ebr_sdp #(.WIDTH(24)) mirror (
     .clk       (clk),
-    .wr_enable (steer_we_reg),
-    .wr_addr   ({1'b0, steer_engine, steer_beam, steer_antenna}),
-    .wr_data   (steer_weight),
-    .rd_addr   ({1'b0, reg_addr[7:0]}),
-    .rd_data   (steer_read)
+    .wr_enable (steer_we_reg || user_we || sweeping),
+    .wr_addr   (sweeping ? {1'b1, 8'(sweep_address)} : {!steer_we_reg, request_addr}),
+    .wr_data   (steer_we_reg ? 24'(steer_weight) : store_data),
+    .rd_addr   (request_waiting ? {user_hit, request_addr} : reg_addr[8:0]),
+    .rd_data   (mirror_read)
   );
 
 
@@ -217,7 +235,6 @@ module core_regs
       commit_req <= 1'b0;
       switched <= '0;
       copy_seen <= '0;
-      boundary <= '0;
       reg_done <= 1'b0;
       reg_status <= STATUS_OK;
       reg_rdata <= '0;
@@ -233,26 +250,24 @@ module core_regs
       if (dump_started)
         dump_request <= 1'b0;
 
-      // user table reads return two cycles late
-      if (user_answer) begin
-        reg_done <= 1'b1;
-        reg_status <= STATUS_OK;
-        reg_rdata <= user_word;
-      end
-
-      // steering reads return one cycle late from the mirror
+      // steering and user table reads return one cycle late from the mirror
       if (read_pending) begin
         reg_done <= 1'b1;
         reg_status <= STATUS_OK;
-        reg_rdata <= read_steer ? {6'd0, steer_read[19:10], 6'd0, steer_read[9:0]} : reg_rdata;
+        if (read_steer)
+          reg_rdata <= {6'd0, mirror_read[19:10], 6'd0, mirror_read[9:0]};
+        else if (request_field == 2'd0)
+          reg_rdata <= {31'd0, mirror_read[0]};
+        else if (request_field == 2'd1)
+          reg_rdata <= {8'd0, mirror_read};
+        else
+          reg_rdata <= {15'd0, mirror_read[16:0]};
       end
 
       // commit completes when both engines have switched and copied
       for (int e = 0; e < 2; e++) begin
-        if (commit_req && ack_q[e]) begin
+        if (commit_req && ack_q[e])
           switched[e] <= 1'b1;
-          boundary[e] <= ack_time_q[e];
-        end
         if (commit_req && copy_busy_q[e])
           copy_seen[e] <= 1'b1;
       end
@@ -262,8 +277,8 @@ module core_regs
         copy_seen <= '0;
         reg_done <= 1'b1;
         reg_status <= STATUS_OK;
-        reg_rdata <= boundary[0];
-        reg_aux <= boundary[1];
+        reg_rdata <= ack_time_q[0];
+        reg_aux <= ack_time_q[1];
       end
 
       if (request_valid) begin
@@ -290,8 +305,10 @@ module core_regs
             reg_status <= STATUS_NO_REGISTER;
           else if (shadow_refused)
             reg_status <= STATUS_COMMIT_PENDING;
-          else if (!request_write)
+          else if (!request_write) begin
             reg_done <= 1'b0;
+            read_pending <= 1'b1;
+          end
         end
 
         if (no_register)
@@ -338,90 +355,50 @@ module core_regs
     end
   end
 
-  // User table mirror and write-through. The mirror is split into banks of
-  // 16 entries, and a read registers every bank's entry first and selects the
-  // bank and field a cycle later, so that no 64-way multiplexer follows the
-  // RAM read. The entry is addressed from the request as it arrives, which
-  // leaves a cycle for the selection without making the read any later.
+  // User table copy for the finger bank and write-through. The copy is split
+  // into banks of 16 entries, and a row read answers every bank's entry a
+  // cycle later.
   assign user_store = request_valid && user_hit && request_write && user_field_ok && !request_blocked;
 
-  // The mirror is written from the registered write-through, a cycle after
-  // the request, so that no address decode sits in front of its enables.
+  // The copy is written from the write-through, a cycle after the request, so
+  // that no address decode sits in front of its enables.
   logic [USER_BITS-1:0] store_slot;
+  logic [3:0]           copy_row;
 
+  assign user_index = request_addr[7:2];
+  assign user_field = request_addr[1:0];
+  assign user_wdata = request_wdata[23:0];
   assign store_slot = user_index[USER_BITS-1:0];
+  assign store_data = sweeping ? 24'd0 : user_wdata;
+  assign copy_row = sweeping ? sweep_address[3:0] : store_slot[3:0];
 
   for (genvar k = 0; k < MIRROR_BANKS; k++) begin : g_mirror
     logic        bank_store;
-    logic [23:0] code_mirror [16];
-    logic [16:0] offset_mirror [16];
+    logic        active_copy [16];
+    logic [23:0] code_copy [16];
+    logic [16:0] offset_copy [16];
 
     assign bank_store = user_we && store_slot[USER_BITS-1:4] == (USER_BITS-4)'(k);
 
     always_ff @(posedge clk) begin
-      if (bank_store && user_field == 2'd1)
-        code_mirror[store_slot[3:0]] <= user_wdata;
-      if (bank_store && user_field == 2'd2)
-        offset_mirror[store_slot[3:0]] <= user_wdata[16:0];
-      code_bank_q[k] <= code_mirror[read_slot[3:0]];
-      offset_bank_q[k] <= offset_mirror[read_slot[3:0]];
-      flags_bank_q[k] <= {offset_written[16 * k + int'(read_slot[3:0])],
-                          code_written[16 * k + int'(read_slot[3:0])],
-                          active_mirror[16 * k + int'(read_slot[3:0])]};
-      table_entries[k] <= {active_mirror[16 * k + int'(table_row)],
-                           code_written[16 * k + int'(table_row)] ? code_mirror[table_row] : 24'd0,
-                           offset_written[16 * k + int'(table_row)] ? offset_mirror[table_row] : 17'd0};
+      if (sweeping || bank_store && user_field == 2'd0)
+        active_copy[copy_row] <= store_data[0];
+      if (sweeping || bank_store && user_field == 2'd1)
+        code_copy[copy_row] <= store_data;
+      if (sweeping || bank_store && user_field == 2'd2)
+        offset_copy[copy_row] <= store_data[16:0];
+      table_entries[k] <= {active_copy[table_row], code_copy[table_row], offset_copy[table_row]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    user_read <= !rst && request_valid && user_hit && !request_write && user_field_ok;
-    user_answer <= !rst && user_read;
-    answer_bank <= read_slot[USER_BITS-1:4];
-    if (reg_valid) begin
-      read_slot <= reg_addr[2 +: USER_BITS];
-      read_field <= reg_addr[1:0];
-    end
-    if (user_read)
-      case (read_field)
-        2'd0: user_word <= {31'd0, flags_bank_q[answer_bank][0]};
-        2'd1: user_word <= {8'd0, flags_bank_q[answer_bank][1] ? code_bank_q[answer_bank] : 24'd0};
-        default: user_word <= {15'd0, flags_bank_q[answer_bank][2] ? offset_bank_q[answer_bank] : 17'd0};
-      endcase
-  end
-
   always_ff @(posedge clk)
-    if (rst) begin
-      active_mirror <= '0;
-      code_written <= '0;
-      offset_written <= '0;
-      user_we <= 1'b0;
-    end else begin
-      user_we <= user_store;
-      if (user_we)
-        case (user_field)
-          2'd0: active_mirror[store_slot] <= user_wdata[0];
-          2'd1: code_written[store_slot] <= 1'b1;
-          default: offset_written[store_slot] <= 1'b1;
-        endcase
-    end
-
-  always_ff @(posedge clk)
-    if (user_store) begin
-      user_index <= request_user;
-      user_field <= request_field;
-      user_wdata <= request_wdata[23:0];
-    end
+    user_we <= !rst && user_store;
 
   // steering write-through
   assign steer_we = steer_we_reg;
-
-  always_ff @(posedge clk)
-    if (request_valid && steer_hit && request_write && !request_blocked) begin
-      steer_engine <= request_addr[7];
-      steer_beam <= request_addr[6:3];
-      steer_antenna <= request_addr[2:0];
-      steer_weight <= {request_wdata[25:16], request_wdata[9:0]};
-    end
+  assign steer_engine = request_addr[7];
+  assign steer_beam = request_addr[6:3];
+  assign steer_antenna = request_addr[2:0];
+  assign steer_weight = {request_wdata[25:16], request_wdata[9:0]};
 
 endmodule

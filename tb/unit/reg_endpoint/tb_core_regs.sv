@@ -131,7 +131,7 @@ module tb_core_regs;
   // tolerates, but it must be made on purpose.
   localparam int DIRECT_LATENCY = 2;
   localparam int STEER_LATENCY = 3;
-  localparam int USER_LATENCY = 4;
+  localparam int USER_LATENCY = 3;
 
   task automatic timed_read(logic [15:0] address, logic [31:0] value, logic [2:0] status, int latency);
     answer_t answer;
@@ -300,6 +300,29 @@ module tb_core_regs;
       fail("steering write after the commit did not reach the engines");
     if (user_active[0] != 1'b1)
       fail("user write after the commit was lost");
+    expect_read(STEER_LAST, 32'h0000_0003, 32'h03FF_03FF);
+
+    // the finger bank's row read, then a reset clears both copies, and a read
+    // sent in the first cycle after the release waits for the sweep
+    access(1, 16'h015D, 32'h00C3_5A17, 0, data);
+    access(1, 16'h015E, 32'h0001_86A0, 0, data);
+    access(1, 16'h015C, 32'h1, 0, data);
+    table_row = 4'd7;
+    repeat (2) @(negedge clk);
+    if (table_entries[1] != {1'b1, 24'hC3_5A17, 17'h1_86A0} || table_entries[0] != '0)
+      fail($sformatf("table row 7: %h %h", table_entries[1], table_entries[0]));
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    writes_before = cycle;
+    for (int word = 0; word < 3; word++)
+      expect_read(16'h015C + 16'(word), 32'h0, 32'hFFFF_FFFF);
+    if (cycle - writes_before < 4 * 32)
+      fail($sformatf("reads after the reset answered %0d cycles after the release, before the sweep ended",
+                     cycle - writes_before));
+    if (table_entries != '0)
+      fail($sformatf("table row 7 after the reset: %h", table_entries));
     expect_read(STEER_LAST, 32'h0000_0003, 32'h03FF_03FF);
 
     repeat (10) @(posedge clk);
