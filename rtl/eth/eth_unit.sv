@@ -195,11 +195,12 @@ module eth_unit #(
     mac_changed <= dev_mac != mac_sent && !mac_send;
   end
 
-  word_handshake #(.WIDTH(48)) mac_channel (
+  // the sent copy is the channel's steady word
+  word_handshake #(.WIDTH(48), .HOLD(1'b0)) mac_channel (
     .src_clk   (clk_sys),
     .src_rst   (rst_receive),
     .src_valid (mac_send),
-    .src_data  (dev_mac),
+    .src_data  (mac_sent),
     .src_ready (mac_ready),
     .src_link  (mac_link),
     .dst_clk   (clk_eth_rx),
