@@ -198,3 +198,115 @@ module ebr_sdp_4k #(
 `endif
 
 endmodule
+
+// Dual-clock block RAM of a FIFO, 512 words in the x36 mode or 2,048 words in
+// x9 blocks, with a clock enable on each of its two read registers
+module ebr_fifo_ram #(
+  parameter int WIDTH = 33,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_enable,
+  input  logic [DEPTH_LOG2-1:0] wr_addr,
+  input  logic [WIDTH-1:0]      wr_data,
+  input  logic                  rd_clk,
+  input  logic                  rd_enable,
+  input  logic [DEPTH_LOG2-1:0] rd_addr,
+  input  logic                  rd_move,
+  output logic [WIDTH-1:0]      rd_data
+);
+
+`ifdef SYNTHESIS
+
+  localparam int BLOCK_WIDTH = DEPTH_LOG2 == 9 ? 36 : 9;
+  localparam int BLOCKS = (WIDTH + BLOCK_WIDTH - 1) / BLOCK_WIDTH;
+  localparam int LOW = DEPTH_LOG2 == 9 ? 5 : 3;
+
+  logic [BLOCKS*BLOCK_WIDTH-1:0] data_in, data_out;
+  logic [13:0] address_a, address_b;
+
+  assign data_in = (BLOCKS * BLOCK_WIDTH)'(wr_data);
+  assign rd_data = data_out[WIDTH-1:0];
+
+  // In the x36 mode the byte enables on AD3 to AD0 carry the write enable.
+  assign address_a = {wr_addr, LOW'(DEPTH_LOG2 == 9 ? {4{wr_enable}} : 0)};
+  assign address_b = {rd_addr, LOW'(0)};
+
+  for (genvar k = 0; k < BLOCKS; k++) begin : g_block
+    logic [35:0] block_in, block_out;
+
+    // Below x36 port B reads on its own data pins, DOB0 up.
+    assign block_in = 36'(data_in[BLOCK_WIDTH*k +: BLOCK_WIDTH]);
+    assign data_out[BLOCK_WIDTH*k +: BLOCK_WIDTH] =
+      BLOCK_WIDTH == 36 ? block_out[BLOCK_WIDTH-1:0] : block_out[18 +: BLOCK_WIDTH];
+
+    // In the x36 mode DOA carries half of port B's word, on port B's clock,
+    // and nextpnr times those pins by REGMODE_A, so that mode and its enable
+    // are set as for port B.
+    DP16KD #(
+      .DATA_WIDTH_A(BLOCK_WIDTH),
+      .DATA_WIDTH_B(BLOCK_WIDTH),
+      .REGMODE_A(BLOCK_WIDTH == 36 ? "OUTREG" : "NOREG"),
+      .REGMODE_B("OUTREG"),
+      .RESETMODE("SYNC"),
+      .ASYNC_RESET_RELEASE("SYNC"),
+      .GSR("DISABLED")
+    ) ram (
+      .DIA0(block_in[0]), .DIA1(block_in[1]), .DIA2(block_in[2]), .DIA3(block_in[3]),
+      .DIA4(block_in[4]), .DIA5(block_in[5]), .DIA6(block_in[6]), .DIA7(block_in[7]),
+      .DIA8(block_in[8]), .DIA9(block_in[9]), .DIA10(block_in[10]), .DIA11(block_in[11]),
+      .DIA12(block_in[12]), .DIA13(block_in[13]), .DIA14(block_in[14]),
+      .DIA15(block_in[15]), .DIA16(block_in[16]), .DIA17(block_in[17]),
+      .DIB0(block_in[18]), .DIB1(block_in[19]), .DIB2(block_in[20]), .DIB3(block_in[21]),
+      .DIB4(block_in[22]), .DIB5(block_in[23]), .DIB6(block_in[24]), .DIB7(block_in[25]),
+      .DIB8(block_in[26]), .DIB9(block_in[27]), .DIB10(block_in[28]),
+      .DIB11(block_in[29]), .DIB12(block_in[30]), .DIB13(block_in[31]),
+      .DIB14(block_in[32]), .DIB15(block_in[33]), .DIB16(block_in[34]),
+      .DIB17(block_in[35]),
+      .ADA0(address_a[0]), .ADA1(address_a[1]), .ADA2(address_a[2]), .ADA3(address_a[3]),
+      .ADA4(address_a[4]), .ADA5(address_a[5]), .ADA6(address_a[6]), .ADA7(address_a[7]),
+      .ADA8(address_a[8]), .ADA9(address_a[9]), .ADA10(address_a[10]), .ADA11(address_a[11]),
+      .ADA12(address_a[12]), .ADA13(address_a[13]),
+      .ADB0(address_b[0]), .ADB1(address_b[1]), .ADB2(address_b[2]), .ADB3(address_b[3]),
+      .ADB4(address_b[4]), .ADB5(address_b[5]), .ADB6(address_b[6]), .ADB7(address_b[7]),
+      .ADB8(address_b[8]), .ADB9(address_b[9]), .ADB10(address_b[10]), .ADB11(address_b[11]),
+      .ADB12(address_b[12]), .ADB13(address_b[13]),
+      .CEA(1'b1), .OCEA(BLOCK_WIDTH == 36 ? rd_move : 1'b1), .CLKA(wr_clk),
+      .WEA(DEPTH_LOG2 == 9 ? 1'b1 : wr_enable),
+      .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0), .RSTA(1'b0),
+      .CEB(rd_enable), .OCEB(rd_move), .CLKB(rd_clk), .WEB(1'b0),
+      .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0), .RSTB(1'b0),
+      .DOA0(block_out[0]), .DOA1(block_out[1]), .DOA2(block_out[2]), .DOA3(block_out[3]),
+      .DOA4(block_out[4]), .DOA5(block_out[5]), .DOA6(block_out[6]), .DOA7(block_out[7]),
+      .DOA8(block_out[8]), .DOA9(block_out[9]), .DOA10(block_out[10]),
+      .DOA11(block_out[11]), .DOA12(block_out[12]), .DOA13(block_out[13]),
+      .DOA14(block_out[14]), .DOA15(block_out[15]), .DOA16(block_out[16]),
+      .DOA17(block_out[17]), .DOB0(block_out[18]), .DOB1(block_out[19]),
+      .DOB2(block_out[20]), .DOB3(block_out[21]), .DOB4(block_out[22]),
+      .DOB5(block_out[23]), .DOB6(block_out[24]), .DOB7(block_out[25]),
+      .DOB8(block_out[26]), .DOB9(block_out[27]), .DOB10(block_out[28]),
+      .DOB11(block_out[29]), .DOB12(block_out[30]), .DOB13(block_out[31]),
+      .DOB14(block_out[32]), .DOB15(block_out[33]), .DOB16(block_out[34]),
+      .DOB17(block_out[35])
+    );
+  end
+
+`else
+
+  logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+  logic [WIDTH-1:0] latch;
+
+  always_ff @(posedge wr_clk)
+    if (wr_enable)
+      memory[wr_addr] <= wr_data;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_enable)
+      latch <= memory[rd_addr];
+    if (rd_move)
+      rd_data <= latch;
+  end
+
+`endif
+
+endmodule
