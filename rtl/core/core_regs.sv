@@ -155,10 +155,8 @@ module core_regs
     end
 
   logic shadow_refused, shadow_hit;
-  logic [5:0] request_user;
   logic [1:0] request_field;
 
-  assign request_user = request_addr[7:2];
   assign request_field = request_addr[1:0];
   assign shadow_refused = request_write && request_blocked;
   assign shadow_hit = direct_hit[HIT_ACCUM_COUNT] || direct_hit[HIT_THRESHOLD] || direct_hit[HIT_LMS_STEP];
