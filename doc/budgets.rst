@@ -745,20 +745,20 @@ the packet FIFOs derive their gray pointers and keep the read data in the
 block RAMs' output registers. The figures below are LUT4 / flip-flops as the
 unit table counts them, from ``make ooc UNIT=core_regs OOC_TARGET=160`` in
 each variant and ``make ooc UNIT=eth_unit OOC_TARGET=167``, each with
-``PLACER=static`` as ``make units`` runs them, at 3f8917c. The figures at
+``PLACER=static`` as ``make units`` runs them, at 1e0d5fa. The figures at
 c734835 come from the same synthesis alone and sum to the rows of the tables
 at f866392. The row keeps its 8 EBRs.
 
 ==================  ================  ================  ================  ================
-unit                A at c734835      A at 3f8917c      B at c734835      B at 3f8917c
+unit                A at c734835      A at 1e0d5fa      B at c734835      B at 1e0d5fa
 ==================  ================  ================  ================  ================
-``core_regs``       752 / 661         444 / 328         1,313 / 931       530 / 413
+``core_regs``       752 / 661         419 / 328         1,313 / 931       539 / 413
 ``eth_unit``        2,659 / 3,004     2,493 / 2,574     2,659 / 3,004     2,493 / 2,574
-row                 3,411 / 3,665     2,937 / 2,902     3,972 / 3,935     3,023 / 2,987
+row                 3,411 / 3,665     2,912 / 2,902     3,972 / 3,935     3,032 / 2,987
 ==================  ================  ================  ================  ================
 
-Every seed of four meets its goal. ``core_regs`` reaches 236.0 MHz or more in
-A and 205.6 MHz or more in B against 160 MHz, and ``eth_unit`` 201.9 MHz in
+Every seed of four meets its goal. ``core_regs`` reaches 246.3 MHz or more in
+A and 241.6 MHz or more in B against 160 MHz, and ``eth_unit`` 201.9 MHz in
 ``clk_core``, 202.8 MHz in ``clk_eth_rx``, 198.4 MHz in ``clk_sys`` and
 187.5 MHz in ``clk_finger`` at worst against 167 MHz. The B row keeps only 13
 flip-flops in hand.
@@ -824,7 +824,7 @@ Ethernet unit                core        160 MHz      201.9 MHz (1)
 Ethernet unit                eth_rx      167 MHz      202.8 MHz (2)
 Ethernet unit                sys         167 MHz      198.4 MHz (3)
 Ethernet unit                finger      107 MHz      187.5 MHz (4)
-core registers A / B         core        160 MHz      236.0 / 205.6 MHz (1 / 4)
+core registers A / B         core        160 MHz      246.3 / 241.6 MHz (1 / 3)
 SDRAM snapshot controller    sdram       133 MHz      144.4 MHz (4)
 SDRAM snapshot controller    core        160 MHz      172.4 MHz (1)
 SDRAM snapshot controller    sys         167 MHz      192.1 MHz (3)
@@ -842,8 +842,8 @@ each at 9a65b75 (``runs/2026-12-22-detector-timing.md``), the crossbar and grid 
 four seeds of ``crossbar_grid`` at dc45226 (``runs/2026-12-22-crossbar-grid.md``),
 the SDRAM
 controller's (at 08de2ff) from four seeds in
-``runs/2026-12-23-sdram-regs-timing.md``, the core registers' and the Ethernet
-unit's from four seeds each of ``make ooc`` at 3f8917c, the finger
+``runs/2026-12-23-sdram-regs-timing.md``, the core registers' from four seeds
+each of ``make ooc`` at 1e0d5fa and the Ethernet unit's at 3f8917c, the finger
 unit's from four seeds each of ``make ooc`` at bc07a8a, the finger
 bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
 runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
