@@ -149,9 +149,16 @@ and then low, so the copy may start with the acknowledgement or after it.
 The user table is written through, as the steering weights are. ``core_regs``
 sends every accepted user table write one cycle later as ``user_we`` with the
 user, the field and the data, and each engine's sequencer keeps its own users.
-``core_regs`` keeps a mirror for read-back in distributed RAM banks of 16
-entries, read in two registered steps, with a written flag per entry and field
-so that an entry reads as zero after a reset until it is written. The first
+The register read-back of both tables comes from one block RAM in
+``core_regs``, with the steering weights in its lower half and each user word
+at its register offset in the upper half. The finger bank reads its users from
+a second copy in distributed RAM banks of 16 entries, one row of every bank at
+a time. Neither RAM is cleared by the reset, so after each core reset
+``core_regs`` writes zeros to every user word of both, which takes 128 cycles
+in A and 256 in B. A request that arrives meanwhile is held in the entry
+registers and runs when the sweep ends. An earlier build kept a written flag
+per entry and field in flip-flops instead, and the flags with their decoders
+and read multiplexers took about 620 LUT4 in B. The first
 build held the whole table in ``core_regs`` flip-flops and sent all 64 entries
 to both engines, and those 2,600 wires across the die, with the sequencers'
 live copies, were the most congested nets of the routing trials
@@ -321,6 +328,17 @@ The data of a word handshake and the FIFO memory read are multi-bit paths
 between clocks. They are safe while their routed delay stays below one period
 of the destination clock, which the clock plan must bound. A PAUSE quanta word
 that arrives while the previous one is still crossing is dropped.
+
+The register requests and answers and ``DEV_MAC`` cross without a copy in the
+handshake (``word_handshake`` with ``HOLD`` = 0). Their sources keep the word
+steady until the handshake ends anyway, because the bridge loads its request
+word only when idle and its answer word only when the target finishes, and
+``DEV_MAC`` goes from the copy that tells the unit when it changed. The
+unit's packet FIFOs are built with ``LEAN``. The gray copies of the write
+pointer and of the incremented pointers are then worked out from the binary
+pointers, and the 512- and 2,048-word FIFOs keep their read register and
+output register inside the block RAM (``ebr_fifo_ram``). These two changes
+took 430 flip-flops out of the unit.
 
 Chip filter and sample buffer
 -----------------------------
