@@ -199,8 +199,14 @@ module core_regs
   // high and then low again, which holds whether the copy starts with the
   // acknowledgement or after it. The answer waits for a free cycle of the
   // response registers.
-  assign commit_done = commit_req && &switched && &copy_seen && copy_busy_q == 2'b00
-                       && !request_valid && !read_pending;
+  // The answer's data load whenever the commit is ready and no read answer
+  // is due, because a request in the same cycle writes them again anyway.
+  // That keeps request_valid out of the 64 data enables.
+  logic commit_ready, commit_answer;
+
+  assign commit_ready = commit_req && &switched && &copy_seen && copy_busy_q == 2'b00;
+  assign commit_answer = commit_ready && !read_pending;
+  assign commit_done = commit_answer && !request_valid;
 
   // The mirror is read from the address as it arrives, so its output register
   // is there for the answer a cycle after the request, as a plain read would be.
@@ -269,14 +275,16 @@ module core_regs
         if (commit_req && copy_busy_q[e])
           copy_seen[e] <= 1'b1;
       end
+      if (commit_answer) begin
+        reg_rdata <= ack_time_q[0];
+        reg_aux <= ack_time_q[1];
+      end
       if (commit_done) begin
         commit_req <= 1'b0;
         switched <= '0;
         copy_seen <= '0;
         reg_done <= 1'b1;
         reg_status <= STATUS_OK;
-        reg_rdata <= ack_time_q[0];
-        reg_aux <= ack_time_q[1];
       end
 
       if (request_valid) begin

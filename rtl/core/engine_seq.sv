@@ -316,14 +316,20 @@ module engine_seq
   // registers or the one-hot candidate, which is 32 bits in B.
   // Both tables are reduced and the live load picks between the results,
   // which keeps load_live, with its fanout of every flag, off the reduction.
-  logic [NU-1:0] hot_ahead;
-  logic found_ahead, found_live, found_shadow, scan_ahead, scan_end_ahead;
+  logic found_ahead, scan_ahead, scan_end_ahead;
   logic take_candidate, scan_step;
 
-  assign hot_ahead = search == SEARCH_START ? candidate_hot : {candidate_hot[NU-2:0], candidate_hot[NU-1]};
-  assign found_live = |(live_active & hot_ahead);
-  assign found_shadow = |(shadow_active & hot_ahead);
-  assign found_ahead = load_live ? found_shadow : found_live;
+  // The reductions are made for the present and the rotated candidate alike,
+  // and the search state picks between them after, since its compare had
+  // reached all 32 bits of the candidate select in B.
+  logic [NU-1:0] hot_next;
+  logic          found_here, found_next;
+
+  assign hot_next = {candidate_hot[NU-2:0], candidate_hot[NU-1]};
+  assign found_here = load_live ? |(shadow_active & candidate_hot) : |(live_active & candidate_hot);
+  assign found_next = load_live ? |(shadow_active & hot_next) : |(live_active & hot_next);
+  assign found_ahead = search == SEARCH_START ? found_here : found_next;
+
   // A scan cycle with no user found and no end reached is exactly one that
   // follows a step, so the step register stands for those three terms.
   assign scan_ahead = !rst && (search == SEARCH_START || scan_step && !search_go);
