@@ -158,8 +158,8 @@ module eth_unit #(
   logic        request_valid, request_ready;
   logic [32:0] request_word;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(REQUEST_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1),
-               .LEAN(1'b1)) request_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(REQUEST_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1))
+    request_fifo (
     .wr_clk     (clk_eth_rx),
     .wr_rst     (rst_eth_rx),
     .wr_valid   (rx_fifo_valid),
@@ -195,12 +195,11 @@ module eth_unit #(
     mac_changed <= dev_mac != mac_sent && !mac_send;
   end
 
-  // the sent copy is the channel's steady word
-  word_handshake #(.WIDTH(48), .HOLD(1'b0)) mac_channel (
+  word_handshake #(.WIDTH(48)) mac_channel (
     .src_clk   (clk_sys),
     .src_rst   (rst_receive),
     .src_valid (mac_send),
-    .src_data  (mac_sent),
+    .src_data  (dev_mac),
     .src_ready (mac_ready),
     .src_link  (mac_link),
     .dst_clk   (clk_eth_rx),
@@ -399,7 +398,7 @@ module eth_unit #(
   // transmitter then holds the endpoint back one cycle longer, and its
   // four-word responses never need the last word of the 16.
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(RESPONSE_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1),
-               .EMPTY_STAGE(1'b1), .LEAN(1'b1)) response_fifo (
+               .EMPTY_STAGE(1'b1)) response_fifo (
     .wr_clk     (clk_sys),
     .wr_rst     (rst_transmit),
     .wr_valid   (response_fifo_valid),
@@ -440,7 +439,7 @@ module eth_unit #(
   );
 
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(REPORT_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1),
-               .EMPTY_STAGE(1'b1), .LEAN(1'b1)) report_fifo (
+               .EMPTY_STAGE(1'b1)) report_fifo (
     .wr_clk     (clk_core),
     .wr_rst     (rst_core),
     .wr_valid   (report_fifo_valid),
@@ -478,7 +477,7 @@ module eth_unit #(
   );
 
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(DUMP_FIFO_LOG2), .PACKET(1'b1), .FULL_STAGE(1'b1),
-               .EMPTY_STAGE(1'b1), .LEAN(1'b1)) dump_fifo (
+               .EMPTY_STAGE(1'b1)) dump_fifo (
     .wr_clk     (clk_core),
     .wr_rst     (rst_core),
     .wr_valid   (dump_fifo_valid),
@@ -546,8 +545,8 @@ module eth_unit #(
   end
 `endif
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(SOFT_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1),
-               .LEAN(1'b1)) soft_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(SOFT_FIFO_LOG2), .PACKET(1'b1), .EMPTY_STAGE(1'b1))
+    soft_fifo (
     .wr_clk     (clk_finger),
     .wr_rst     (rst_finger),
     .wr_valid   (soft_fifo_valid),

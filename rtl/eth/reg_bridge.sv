@@ -47,11 +47,7 @@ module reg_bridge #(
   logic        answer_arrived, answer_link;
   logic [66:0] answer_word, answer_out;
 
-  // Neither channel copies its word. The request word changes only in
-  // SYS_IDLE and the answer word only when the target finishes, and neither
-  // can come before the other side has taken the last word or both have
-  // been reset.
-  word_handshake #(.WIDTH(49), .HOLD(1'b0)) request_channel (
+  word_handshake #(.WIDTH(49)) request_channel (
     .src_clk   (clk_sys),
     .src_rst   (rst_sys),
     .src_valid (request_send),
@@ -66,7 +62,7 @@ module reg_bridge #(
     .dst_link  (request_link_target)
   );
 
-  word_handshake #(.WIDTH(67), .HOLD(1'b0)) answer_channel (
+  word_handshake #(.WIDTH(67)) answer_channel (
     .src_clk   (clk_target),
     .src_rst   (rst_target),
     .src_valid (answer_send),

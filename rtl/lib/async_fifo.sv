@@ -3,17 +3,13 @@
 // words become visible at wr_commit and wr_discard drops everything written
 // since the last commit, so a reader never sees part of a frame. A reset on
 // either side empties the FIFO, and both ports stay not-ready until both
-// sides have been released. With LEAN the gray copies of the write pointer
-// and of both incremented pointers are worked out from the binary pointers
-// instead of being registered, and a FIFO of 512 or 2,048 words keeps both of
-// its read registers inside the block RAM.
+// sides have been released.
 module async_fifo #(
   parameter int WIDTH = 33,
   parameter int DEPTH_LOG2 = 9,
   parameter bit PACKET = 1'b0,
   parameter bit FULL_STAGE = 1'b0,
-  parameter bit EMPTY_STAGE = 1'b0,
-  parameter bit LEAN = 1'b0
+  parameter bit EMPTY_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -47,8 +43,6 @@ module async_fifo #(
     .ready_b (rd_link)
   );
 
-  localparam bit RAM_OUTPUT = LEAN && (DEPTH_LOG2 == 9 || DEPTH_LOG2 == 11) && WIDTH <= 36;
-
   logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
 
   // write side
@@ -63,75 +57,41 @@ module async_fifo #(
   logic write_enable;
   assign write_enable = wr_valid && wr_ready;
 
-  if (!RAM_OUTPUT) begin : g_write_memory
-    always_ff @(posedge wr_clk)
-      if (write_enable)
-        memory[write_pointer[DEPTH_LOG2-1:0]] <= wr_data;
-  end
+  always_ff @(posedge wr_clk)
+    if (write_enable)
+      memory[write_pointer[DEPTH_LOG2-1:0]] <= wr_data;
 
   // the incremented pointer is kept ready, so a write is a select, not an add
   logic [PW-1:0] write_next, write_next_gray;
 
-  if (LEAN) begin : g_write_lean
-    assign write_gray = to_gray(write_pointer);
-    assign write_next_gray = to_gray(write_next);
-
-    always_ff @(posedge wr_clk) begin
-      if (!wr_link) begin
-        write_pointer <= '0;
-        write_next <= PW'(1);
-        commit_pointer <= '0;
-        commit_gray <= '0;
-        read_gray_meta <= '0;
-        read_gray_sync <= '0;
+  always_ff @(posedge wr_clk) begin
+    if (!wr_link) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+      write_next <= PW'(1);
+      write_next_gray <= to_gray(PW'(1));
+      commit_pointer <= '0;
+      commit_gray <= '0;
+      read_gray_meta <= '0;
+      read_gray_sync <= '0;
+    end else begin
+      read_gray_meta <= read_gray;
+      read_gray_sync <= read_gray_meta;
+      if (PACKET && wr_discard) begin
+        write_pointer <= commit_pointer;
+        write_gray <= commit_gray;
+        write_next <= commit_pointer + 1'b1;
+        write_next_gray <= to_gray(commit_pointer + 1'b1);
       end else begin
-        read_gray_meta <= read_gray;
-        read_gray_sync <= read_gray_meta;
-        if (PACKET && wr_discard) begin
-          write_pointer <= commit_pointer;
-          write_next <= commit_pointer + 1'b1;
-        end else begin
-          if (write_enable) begin
-            write_pointer <= write_next;
-            write_next <= write_next + 1'b1;
-          end
-          if (!PACKET || wr_commit) begin
-            commit_pointer <= write_enable ? write_next : write_pointer;
-            commit_gray <= write_enable ? write_next_gray : write_gray;
-          end
+        if (write_enable) begin
+          write_pointer <= write_next;
+          write_gray <= write_next_gray;
+          write_next <= write_next + 1'b1;
+          write_next_gray <= to_gray(write_next + 1'b1);
         end
-      end
-    end
-  end else begin : g_write
-    always_ff @(posedge wr_clk) begin
-      if (!wr_link) begin
-        write_pointer <= '0;
-        write_gray <= '0;
-        write_next <= PW'(1);
-        write_next_gray <= to_gray(PW'(1));
-        commit_pointer <= '0;
-        commit_gray <= '0;
-        read_gray_meta <= '0;
-        read_gray_sync <= '0;
-      end else begin
-        read_gray_meta <= read_gray;
-        read_gray_sync <= read_gray_meta;
-        if (PACKET && wr_discard) begin
-          write_pointer <= commit_pointer;
-          write_gray <= commit_gray;
-          write_next <= commit_pointer + 1'b1;
-          write_next_gray <= to_gray(commit_pointer + 1'b1);
-        end else begin
-          if (write_enable) begin
-            write_pointer <= write_next;
-            write_gray <= write_next_gray;
-            write_next <= write_next + 1'b1;
-            write_next_gray <= to_gray(write_next + 1'b1);
-          end
-          if (!PACKET || wr_commit) begin
-            commit_pointer <= write_enable ? write_next : write_pointer;
-            commit_gray <= write_enable ? write_next_gray : write_gray;
-          end
+        if (!PACKET || wr_commit) begin
+          commit_pointer <= write_enable ? write_next : write_pointer;
+          commit_gray <= write_enable ? write_next_gray : write_gray;
         end
       end
     end
@@ -195,88 +155,41 @@ module async_fifo #(
     assign empty = read_gray == write_gray_sync;
   end
 
-  // memory, its read register taken on fetch and the output register on move
-  if (RAM_OUTPUT) begin : g_ram_output
-    ebr_fifo_ram #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) ram (
-      .wr_clk    (wr_clk),
-      .wr_enable (write_enable),
-      .wr_addr   (write_pointer[DEPTH_LOG2-1:0]),
-      .wr_data   (wr_data),
-      .rd_clk    (rd_clk),
-      .rd_enable (fetch),
-      .rd_addr   (read_pointer[DEPTH_LOG2-1:0]),
-      .rd_move   (move),
-      .rd_data   (rd_data)
-    );
-  end else begin : g_read_memory
-    always_ff @(posedge rd_clk)
+  always_ff @(posedge rd_clk)
+    if (fetch)
+      memory_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk)
+    if (move)
+      rd_data <= memory_data;
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_link) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      read_next <= PW'(1);
+      read_next_gray <= to_gray(PW'(1));
+      write_gray_meta <= '0;
+      write_gray_sync <= '0;
+      memory_valid <= 1'b0;
+      output_valid <= 1'b0;
+    end else begin
+      write_gray_meta <= commit_gray;
+      write_gray_sync <= write_gray_meta;
+      if (fetch) begin
+        read_pointer <= read_next;
+        read_gray <= read_next_gray;
+        read_next <= read_next + 1'b1;
+        read_next_gray <= to_gray(read_next + 1'b1);
+      end
       if (fetch)
-        memory_data <= memory[read_pointer[DEPTH_LOG2-1:0]];
-
-    always_ff @(posedge rd_clk)
+        memory_valid <= 1'b1;
+      else if (move)
+        memory_valid <= 1'b0;
       if (move)
-        rd_data <= memory_data;
-  end
-
-  if (LEAN) begin : g_read_lean
-    assign read_next_gray = to_gray(read_next);
-
-    always_ff @(posedge rd_clk) begin
-      if (!rd_link) begin
-        read_pointer <= '0;
-        read_gray <= '0;
-        read_next <= PW'(1);
-        write_gray_meta <= '0;
-        write_gray_sync <= '0;
-        memory_valid <= 1'b0;
+        output_valid <= 1'b1;
+      else if (rd_ready)
         output_valid <= 1'b0;
-      end else begin
-        write_gray_meta <= commit_gray;
-        write_gray_sync <= write_gray_meta;
-        if (fetch) begin
-          read_pointer <= read_next;
-          read_gray <= read_next_gray;
-          read_next <= read_next + 1'b1;
-        end
-        if (fetch)
-          memory_valid <= 1'b1;
-        else if (move)
-          memory_valid <= 1'b0;
-        if (move)
-          output_valid <= 1'b1;
-        else if (rd_ready)
-          output_valid <= 1'b0;
-      end
-    end
-  end else begin : g_read
-    always_ff @(posedge rd_clk) begin
-      if (!rd_link) begin
-        read_pointer <= '0;
-        read_gray <= '0;
-        read_next <= PW'(1);
-        read_next_gray <= to_gray(PW'(1));
-        write_gray_meta <= '0;
-        write_gray_sync <= '0;
-        memory_valid <= 1'b0;
-        output_valid <= 1'b0;
-      end else begin
-        write_gray_meta <= commit_gray;
-        write_gray_sync <= write_gray_meta;
-        if (fetch) begin
-          read_pointer <= read_next;
-          read_gray <= read_next_gray;
-          read_next <= read_next + 1'b1;
-          read_next_gray <= to_gray(read_next + 1'b1);
-        end
-        if (fetch)
-          memory_valid <= 1'b1;
-        else if (move)
-          memory_valid <= 1'b0;
-        if (move)
-          output_valid <= 1'b1;
-        else if (rd_ready)
-          output_valid <= 1'b0;
-      end
     end
   end
 

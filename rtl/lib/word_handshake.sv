@@ -4,11 +4,8 @@
 // copy, which doubles as the acknowledge. While either side is in reset or
 // handshaking, the destination loads its last-seen flop from the synchronized
 // toggle, so a word sent into a reset is never delivered after the release.
-// Without HOLD the word is not copied, and the source must keep src_data
-// steady from its send until src_ready is high again.
 module word_handshake #(
-  parameter int WIDTH = 32,
-  parameter bit HOLD = 1'b1
+  parameter int WIDTH = 32
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -44,19 +41,11 @@ module word_handshake #(
 
   assign src_ready = src_link && toggle == seen_sync;
 
-  if (HOLD) begin : g_hold
-    always_ff @(posedge src_clk)
-      if (src_valid && src_ready) begin
-        held <= src_data;
-        toggle <= !toggle;
-      end
-  end else begin : g_steady
-    assign held = src_data;
-
-    always_ff @(posedge src_clk)
-      if (src_valid && src_ready)
-        toggle <= !toggle;
-  end
+  always_ff @(posedge src_clk)
+    if (src_valid && src_ready) begin
+      held <= src_data;
+      toggle <= !toggle;
+    end
 
   // destination
   logic toggle_sync;

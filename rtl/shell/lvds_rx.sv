@@ -272,12 +272,9 @@ module lvds_rx (
           end
         end
 
-        // Longest run of good taps, one tap per cycle. The flags shift down
-        // rather than being indexed, so no tap select sits in front of the
-        // run compare.
+        // longest run of good taps, one tap per cycle
         SCAN_EVALUATE: begin
-          good_taps <= good_taps >> 1;
-          if (good_taps[0]) begin
+          if (good_taps[tap_index]) begin
             run_length <= run_length + 5'd1;
             if (run_length == 0)
               run_first <= tap_index;
@@ -328,36 +325,6 @@ module lvds_rx (
         expected_stamp <= next_stamp(local_stamp);
     end
   end
-
-`ifndef SYNTHESIS
-  // the run found by the shifting scan against one found from the whole flags
-  logic [15:0] scanned_taps;
-
-  always_ff @(posedge clk_rx)
-    if (!rst_rx && !relock_request) begin
-      if (state == SCAN_NEXT && tap_index == 4'(SCAN_TAPS - 1)) begin
-        scanned_taps <= good_taps;
-        scanned_taps[tap_index] <= tap_good;
-      end
-      if (state == SCAN_CHOOSE) begin
-        automatic int length = 0, longest = 0, first = 0, last = 0;
-        for (int t = 0; t < SCAN_TAPS; t++)
-          if (scanned_taps[t]) begin
-            length++;
-            if (length > longest) begin
-              longest = length;
-              first = t - length + 1;
-              last = t;
-            end
-          end else begin
-            length = 0;
-          end
-        if (best_length != 5'(longest) || longest != 0 && (best_first != 4'(first) || best_last != 4'(last)))
-          $error("lvds_rx: tap scan chose %0d to %0d (%0d taps), the flags %b give %0d to %0d (%0d)",
-                 best_first, best_last, best_length, scanned_taps, first, last, longest);
-      end
-    end
-`endif
 
   // alignment buffer, four 36-bit words per entry
   logic [35:0] buffer [ALIGN_DEPTH * 4];

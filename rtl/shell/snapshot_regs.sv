@@ -87,21 +87,18 @@ module snapshot_regs #(
   logic [2:0]           own_status;
   logic [31:0]          own_rdata;
 
-  // The command leaves in the cycle in which command_ready is seen, because
-  // the controller ignores a command in a cycle without it, and a registered
-  // pulse would be lost when command_ready falls right behind it.
-  logic give;
-  assign give = waiting && command_ready && !rst;
-  assign capture_start = give && command == 2'd0;
-  assign capture_stop = give && command == 2'd1;
-  assign readout_start = give && command == 2'd2;
-
   always_ff @(posedge clk) begin
     own_done <= 1'b0;
+    capture_start <= 1'b0;
+    capture_stop <= 1'b0;
+    readout_start <= 1'b0;
     if (rst) begin
       waiting <= 1'b0;
     end else if (waiting) begin
       if (command_ready) begin
+        capture_start <= command == 2'd0;
+        capture_stop <= command == 2'd1;
+        readout_start <= command == 2'd2;
         own_done <= 1'b1;
         own_status <= STATUS_OK;
         waiting <= 1'b0;

@@ -13,7 +13,7 @@ models="rtl/sim/IDDRX1F.sv rtl/sim/ODDRX1F.sv"
 # a bench may carry parameters after an @, separated by commas, as in
 # tb_fifo@FULL_STAGE=1,EMPTY_STAGE=1
 failed=0
-for entry in ${BENCHES:-tb_crc tb_fifo tb_fifo@FULL_STAGE=1 tb_fifo@EMPTY_STAGE=1 tb_fifo@FULL_STAGE=1,EMPTY_STAGE=1 tb_fifo@LEAN=1 tb_fifo@LEAN=1,FULL_STAGE=1,EMPTY_STAGE=1 tb_bridge tb_eth tb_mac_tx}; do
+for entry in ${BENCHES:-tb_crc tb_fifo tb_fifo@FULL_STAGE=1 tb_fifo@EMPTY_STAGE=1 tb_fifo@FULL_STAGE=1,EMPTY_STAGE=1 tb_bridge tb_eth tb_mac_tx}; do
   bench=${entry%%@*}
   name=$bench
   parameter=()
@@ -33,33 +33,6 @@ for entry in ${BENCHES:-tb_crc tb_fifo tb_fifo@FULL_STAGE=1 tb_fifo@EMPTY_STAGE=
     continue
   fi
   if "$out/$name/V$bench" >> "$log" 2>&1 && grep -q "^PASS $bench" "$log"; then
-    echo "PASS $name"
-  else
-    echo "FAIL $name, see $log"
-    grep -m5 FAIL "$log"
-    failed=1
-  fi
-done
-
-# The FIFOs of 512 and 2,048 words instantiate their block RAMs, so their
-# synthesized netlists are run against the RTL on the block RAM model.
-share=$(yosys-config --datdir)
-for depth in ${NETLIST_DEPTHS:-9 11}; do
-  name=tb_fifo_netlist-$depth
-  log=$out/$name.log
-  if ! TMPDIR=/tmp yosys -q -l "$log" -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
-       read_slang --top fifo_under_test -G DEPTH_LOG2=$depth -Irtl/pkg $sources tb/unit/eth/fifo_under_test.sv; \
-       synth_ecp5 -top fifo_under_test; rename fifo_under_test fifo_netlist; \
-       write_verilog -noattr $out/$name.v" > /dev/null 2>&1 ||
-     ! verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style -Irtl/pkg \
-       -I"$share/ecp5" -GDEPTH_LOG2=$depth --top-module tb_fifo_netlist --Mdir "$out/$name" \
-       tb/release/DP16KD.sv "$share/ecp5/cells_sim.v" "$share/simcells.v" $sources \
-       tb/unit/eth/fifo_under_test.sv "$out/$name.v" tb/unit/eth/tb_fifo_netlist.sv >> "$log" 2>&1; then
-    echo "FAIL $name: build, see $log"
-    failed=1
-    continue
-  fi
-  if "$out/$name/Vtb_fifo_netlist" >> "$log" 2>&1 && grep -q "^PASS tb_fifo_netlist" "$log"; then
     echo "PASS $name"
   else
     echo "FAIL $name, see $log"

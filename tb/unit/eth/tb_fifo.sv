@@ -2,8 +2,7 @@
 `timescale 1ns / 1ps
 module tb_fifo #(
   parameter bit FULL_STAGE = 1'b0,
-  parameter bit EMPTY_STAGE = 1'b0,
-  parameter bit LEAN = 1'b0
+  parameter bit EMPTY_STAGE = 1'b0
 );
 
   logic wr_clk = 0, rd_clk = 0;
@@ -22,13 +21,12 @@ module tb_fifo #(
   logic        pk_rd_valid, pk_rd_ready, pk_rd_link;
   logic [32:0] pk_data, pk_rd_data;
 
-  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4), .FULL_STAGE(FULL_STAGE), .EMPTY_STAGE(EMPTY_STAGE),
-               .LEAN(LEAN)) stream_fifo (
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(4), .FULL_STAGE(FULL_STAGE), .EMPTY_STAGE(EMPTY_STAGE)) stream_fifo (
     .wr_clk, .wr_rst, .wr_valid, .wr_data, .wr_ready, .wr_commit(1'b0), .wr_discard(1'b0),
     .wr_link, .rd_clk, .rd_rst, .rd_valid, .rd_data, .rd_ready, .rd_link);
 
   async_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .PACKET(1'b1), .FULL_STAGE(FULL_STAGE),
-                .EMPTY_STAGE(EMPTY_STAGE), .LEAN(LEAN)) packet_fifo (
+                .EMPTY_STAGE(EMPTY_STAGE)) packet_fifo (
     .wr_clk, .wr_rst, .wr_valid(pk_valid), .wr_data(pk_data), .wr_ready(pk_ready),
     .wr_commit(pk_commit), .wr_discard(pk_discard), .wr_link(pk_link),
     .rd_clk, .rd_rst, .rd_valid(pk_rd_valid), .rd_data(pk_rd_data), .rd_ready(pk_rd_ready),
