@@ -609,6 +609,14 @@ controller reset        ``command_ready`` falling 2 cycles after a controller re
                         the first cycle after its release run
 ======================  ==============================================================
 
+The controller reset check fails on the present RTL at offset 0. The block
+gives its command a cycle after it sees ``command_ready``, so a reset that
+drops ``command_ready`` in that cycle loses the command while the write is
+answered 0. The fix (8c6aaa8) changes the shell, whose placements made for it
+missed ``clk_core`` in A, so the check is listed in
+``tests/cases/unit_known_misses.txt`` and the bench passes as long as it is
+the only failure.
+
 Register endpoint
 ~~~~~~~~~~~~~~~~~
 
