@@ -706,7 +706,8 @@ correlator, the detector and the finger unit miss by the causes below. The recei
 their LUT row by 18% and the chip filters and sample buffers their
 flip-flop row by 13% (4% at 894902e). Neither miss, nor the growth of the
 filters' flip-flops since 894902e, was traced further. The Ethernet unit with the
-core registers misses both rows in the tables and meets them since 3f8917c.
+core registers misses both rows in the tables and still misses its flip-flop
+row after the core registers' cut below.
 
 * The correlator. Each of the 384 13-bit lane accumulators of an engine takes
   7 carry cells (14 LUT4) and 5 operand LUTs, 7,296 LUT4 in all, and they
@@ -733,35 +734,39 @@ core registers misses both rows in the tables and meets them since 3f8917c.
   block-RAM sample windows, which trades distributed RAM for EBR
   (Finger unit, below).
 
-The Ethernet row lost most of its weight in three places. ``core_regs`` kept
-a written flag per user table entry and field in flip-flops, so that an entry
-read as zero after a reset, and those 96 flags in A and 192 in B took about
-620 LUT4 in B with their decoders and read multiplexers. It now writes zeros
-to its RAMs after each core reset, reads both tables back from its one block
-RAM, and drives the write-through ports from its entry registers. In the
-Ethernet unit the register bridge and the ``DEV_MAC`` crossing no longer copy
-their words into the handshake, because their sources hold them steady, and
-the packet FIFOs derive their gray pointers and keep the read data in the
-block RAMs' output registers. The figures below are LUT4 / flip-flops as the
-unit table counts them, from ``make ooc UNIT=core_regs OOC_TARGET=160`` in
-each variant and ``make ooc UNIT=eth_unit OOC_TARGET=167``, each with
-``PLACER=static`` as ``make units`` runs them, at 1e0d5fa. The figures at
-c734835 come from the same synthesis alone and sum to the rows of the tables
-at f866392. The row keeps its 8 EBRs.
+The core registers kept a written flag per user table entry and field in
+flip-flops, so that an entry read as zero after a reset, and those 96 flags in
+A and 192 in B took about 620 LUT4 in B with their decoders and read
+multiplexers. ``core_regs`` now writes zeros to its RAMs after each core
+reset, reads both tables back from its one block RAM, and drives the
+write-through ports from its entry registers (05aa635). Two shell changes
+then brought the row within budget: the register bridge and the ``DEV_MAC``
+crossing stopped copying their words into the handshake, because their
+sources hold them steady (ebc8e04), and the packet FIFOs derived their gray
+pointers and kept the read data in the block RAMs' output registers
+(3f8917c). Both changes are out of the shell again, because the shell
+placements made for them missed ``clk_core`` in A (``runs/2026-12-25-full-b31.md``),
+so the landed row has the core registers' cut only. The figures are LUT4 /
+flip-flops as the unit table counts them, from ``make ooc UNIT=core_regs
+OOC_TARGET=160`` in each variant and ``make ooc UNIT=eth_unit
+OOC_TARGET=167``, each with ``PLACER=static`` as ``make units`` runs them.
+The row keeps its 8 EBRs.
 
 ==================  ================  ================  ================  ================
 unit                A at c734835      A at 1e0d5fa      B at c734835      B at 1e0d5fa
 ==================  ================  ================  ================  ================
 ``core_regs``       752 / 661         419 / 328         1,313 / 931       539 / 413
-``eth_unit``        2,659 / 3,004     2,493 / 2,574     2,659 / 3,004     2,493 / 2,574
-row                 3,411 / 3,665     2,912 / 2,902     3,972 / 3,935     3,032 / 2,987
+``eth_unit``        2,659 / 3,004     2,659 / 3,004     2,659 / 3,004     2,659 / 3,004
+row                 3,411 / 3,665     3,078 / 3,332     3,972 / 3,935     3,198 / 3,417
+row with 3f8917c                      2,912 / 2,902                       3,032 / 2,987
 ==================  ================  ================  ================  ================
 
-Every seed of four meets its goal. ``core_regs`` reaches 246.3 MHz or more in
-A and 241.6 MHz or more in B against 160 MHz, and ``eth_unit`` 201.9 MHz in
-``clk_core``, 202.8 MHz in ``clk_eth_rx``, 198.4 MHz in ``clk_sys`` and
-187.5 MHz in ``clk_finger`` at worst against 167 MHz. The B row keeps only 13
-flip-flops in hand.
+``core_regs`` meets 160 MHz on every seed of four at 1e0d5fa, at 246.3 MHz or
+more in A and 241.6 MHz or more in B. The row stays over its 3,000
+flip-flops by 332 in A and 417 in B, because ``eth_unit`` alone takes 3,004.
+With the shell changes it was within its row in both variants, and
+``eth_unit`` met 167 MHz on four seeds at 3f8917c (``clk_sys`` at 198.4 MHz or
+more).
 
 The whole design packs as follows (``make synth pack``, and the place logs of
 ``runs/2026-12-22-full-size.md``):
@@ -820,10 +825,10 @@ correlator A / B             core        160 MHz      175.3 / 191.0 MHz (2 / 1)
 sequencer A / B              core        160 MHz      173.1 / 162.7 MHz (1)
 crossbar and grid A / B      core        160 MHz      170.6 / 172.9 MHz (3 / 2)
 path detector A / B          core        160 MHz      183.4 / 169.7 MHz (4 / 3)
-Ethernet unit                core        160 MHz      201.9 MHz (1)
-Ethernet unit                eth_rx      167 MHz      202.8 MHz (2)
-Ethernet unit                sys         167 MHz      198.4 MHz (3)
-Ethernet unit                finger      107 MHz      187.5 MHz (4)
+Ethernet unit                core        160 MHz      191.2 MHz (3)
+Ethernet unit                eth_rx      167 MHz      193.2 MHz (4)
+Ethernet unit                sys         167 MHz      167.8 MHz (2)
+Ethernet unit                finger      107 MHz      190.5 MHz (3)
 core registers A / B         core        160 MHz      246.3 / 241.6 MHz (1 / 3)
 SDRAM snapshot controller    sdram       133 MHz      144.4 MHz (4)
 SDRAM snapshot controller    core        160 MHz      172.4 MHz (1)
@@ -843,7 +848,8 @@ four seeds of ``crossbar_grid`` at dc45226 (``runs/2026-12-22-crossbar-grid.md``
 the SDRAM
 controller's (at 08de2ff) from four seeds in
 ``runs/2026-12-23-sdram-regs-timing.md``, the core registers' from four seeds
-each of ``make ooc`` at 1e0d5fa and the Ethernet unit's at 3f8917c, the finger
+each of ``make ooc`` at 1e0d5fa and the Ethernet unit's (at 183603a) from four
+seeds in ``runs/2026-12-23-sdram-regs-timing.md``, the finger
 unit's from four seeds each of ``make ooc`` at bc07a8a, the finger
 bank's from ``runs/2026-12-22-finger-bank.md`` and the others from the earlier
 runs of ``runs/2026-12-21-unit-timing.md``. Every EBR of the engines reads through
@@ -854,9 +860,9 @@ enters ``crossbar_grid`` at its ports, so its path is timed with a store of
 and 185.0 MHz on seeds 1 and 2 of A).
 
 The Ethernet unit, the core registers and the SDRAM controller meet their
-goals on every seed. The Ethernet unit's ``clk_sys`` had the least room, 0.5%
-on one seed at 183603a, on the bridge's answer into ``sys_rdata``, and has 19%
-at 3f8917c. The
+goals on every seed. The Ethernet unit's ``clk_sys`` has the least room, 0.5%
+on one seed at 183603a, on the bridge's answer into ``sys_rdata`` (19% with
+the shell changes of 3f8917c, which are out again). The
 finger unit meets 107 MHz on every seed in both variants and with six slots
 per user in A. The full-size design still misses ``clk_core`` and one seed of
 ``clk_sys`` (``runs/2026-12-23-full-routed.md``).
@@ -1251,8 +1257,8 @@ with blocks          2,820   2,815  7    180.5, 175.3, 165.6, 175.1
 The blocks add 517 LUT4, 247 flip-flops and the four EBRs of the 2,048-word
 FIFO. The unit alone stays inside its row of 3,300 LUT4, 3,000 flip-flops and
 8 EBRs. With the core registers in the same row, which took 1,760
-flip-flops when the row was last measured, the row stayed exceeded until
-3f8917c (see the unit tables above).
+flip-flops when the row was last measured, the row stays exceeded (see the
+unit tables above).
 ``clk_sys`` misses its goal on seed 3 by 1%, on a path that starts at the
 response FIFO's full flag, as in the earlier runs, and ends in the system
 registers' count of committed responses. The block logic is not on it.

@@ -329,17 +329,6 @@ between clocks. They are safe while their routed delay stays below one period
 of the destination clock, which the clock plan must bound. A PAUSE quanta word
 that arrives while the previous one is still crossing is dropped.
 
-The register requests and answers and ``DEV_MAC`` cross without a copy in the
-handshake (``word_handshake`` with ``HOLD`` = 0). Their sources keep the word
-steady until the handshake ends anyway, because the bridge loads its request
-word only when idle and its answer word only when the target finishes, and
-``DEV_MAC`` goes from the copy that tells the unit when it changed. The
-unit's packet FIFOs are built with ``LEAN``. The gray copies of the write
-pointer and of the incremented pointers are then worked out from the binary
-pointers, and the 512- and 2,048-word FIFOs keep their read register and
-output register inside the block RAM (``ebr_fifo_ram``). These two changes
-took 430 flip-flops out of the unit.
-
 Chip filter and sample buffer
 -----------------------------
 
