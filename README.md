@@ -87,11 +87,11 @@ figures come from the packs at 46e0fb4, 007a88c and 13982a4, the probes of
 and `runs/2026-12-23-router-weights.md`, and the plan of
 `doc/finger_rework.rst`. The unit tables come from `make units` of A and B on
 the RTL of f866392, with the Ethernet row from `make ooc` at 1e0d5fa. The
-full-length runs of A and B were made at 1aeb77a, whose RTL is HEAD's. The four-state runs
-passed on the RTL of 7a0e46f, and the netlist smoke test (`tb_link`,
-`tb_basic` and `tb_snapshot`, A and B) on the RTL of ed72003, with `tb_basic`
-of A and B again on f866392. The top-level cases passed 53 of 53 under `tb/top/run_all.sh` on the RTL of
-HEAD.
+full-length runs of A and B were made at 1aeb77a, and the four-state runs
+and the netlist smoke test (`tb_link`, `tb_basic` and `tb_snapshot`, A and
+B) passed at 5ab3ded, all on the RTL of HEAD. The top-level cases were run
+by `.ci/run` on a clean clone of 5ab3ded (53 of 53 cases, 4 of 4 planted
+bugs and the one listed unit miss, in 10 minutes 36 seconds).
 Rows that name another commit or run come from it.
 
 ### Met
@@ -186,14 +186,13 @@ Rows that name another commit or run come from it.
   7.50 us and every word read back correct (`make long VARIANT=sdram`, at
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
-  unknown pin or core strobe after reset (`make four-state`, last on the
-  RTL of f866392), and the check fails on a planted unknown. The synthesized
+  unknown pin or core strobe after reset (`make four-state` at 5ab3ded),
+  and the check fails on a planted unknown. The synthesized
   netlist of each variant, with its carry chains rewritten as for nextpnr,
   passes the top-level cases `tb_link` and `tb_basic`, in which both engines
   search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
-  equal the model (`make netlist-smoke` on the RTL of ed72003, and `tb_basic`
-  of A and B on f866392, whose crossbar drain relies on its RAMs' initial
-  zeros). It fails `tb_link`
+  equal the model (`make netlist-smoke` at 5ab3ded, whose crossbar drain
+  relies on its RAMs' initial zeros). It fails `tb_link`
   with one LUT of the transmitter's CRC inverted (`make
   netlist-smoke-plant` at ca2445f). The netlist of A with the finger bank
   (RTL of 9d5a3b0) passes `tb_soft_users`, in which fingers are assigned,
@@ -206,7 +205,7 @@ Rows that name another commit or run come from it.
   673 frames (37 minutes of simulation). Both netlists without the bank also
   pass `tb_snapshot`, a capture of 300 samples while both engines search,
   read back over Ethernet four times word for word (`make netlist-smoke` at
-  46e0fb4, whose RTL is ed72003's, 389 frames in A and 197 in B). Line
+  5ab3ded, 389 frames in A and 197 in B). Line
   coverage of the RTL by the 53 CI case runs is 97.93% against the 90% floor
   (`make coverage` at 3e6ff69, whose RTL is ed72003's, with the register map
   case `tb_reg_map`; 97.44% before it, 97.14% at 42bdbb1 and 96.67% at
