@@ -99,6 +99,7 @@ eb61c00 again: 320.011 Mb/s over 1,657 blocks in A and 640.007 Mb/s over
 6,163 blocks in B, every block equal to the model, worst refresh 16.81 and
 33.81 ms. The 53 top-level cases and `make unit` pass on it too.
 
-Not run on this round's RTL: `make units`. `make
-four-state` passed in A and B on 7a0e46f's RTL, whose core is b31's but for
-bcfdc72 and whose shell has the changes that were taken out.
+`make four-state` and `make netlist-smoke` (`tb_link`, `tb_basic` and
+`tb_snapshot` on the synthesized netlists) pass in A and B at 5ab3ded, whose
+RTL is b31's. Not run on this round's RTL: `make units` and `make
+coverage`.
