@@ -216,7 +216,7 @@ offset  bytes  field
 8       2      table version of the grid
 10      1      accumulated symbols ``N``
 11      1      pilot symbol index ``k`` of the first job
-12      4      delay-0 sample ``T`` of the first job, in ``sample_time``
+12      4      delay-0 sample ``T`` of the first job, in aligned time
 16      4      floor ``F``
 20      4      threshold ``TH``
 24      1      number of accepted peaks
@@ -446,7 +446,8 @@ the board and has not been checked against routed delays.
 Register map
 ------------
 
-Addresses are 32-bit word addresses. The endpoint forwards all addresses to
+Addresses are 32-bit word addresses. Bits outside a register's field are
+ignored on write and read as zero. The endpoint forwards all addresses to
 the register bus. The system registers on ``clk_sys`` answer 0x0000 to 0x0004,
 0x0008 to 0x000B and 0x000D. All other addresses cross to ``clk_core``, where the
 shell's snapshot registers answer 0x0030 to 0x0037 and the core registers the
@@ -483,7 +484,7 @@ address        name                   mode  domain  default      function
 0x0011         ``TABLE_VERSION``      RO    core    0            bits 15:0 engine 0, bits 31:16 engine 1
 0x0012         ``DUMP_REQUEST``       RW    core    0            bit 8 request, bits 5:0 user, bit 8 clears
                                                                  when the dump starts
-0x0020         ``ACCUM_COUNT``        SH    core    20           ``N`` in bits 7:0, 4 to 255
+0x0020         ``ACCUM_COUNT``        SH    core    20           ``N`` in bits 7:0, 3 to 255
 0x0021         ``THRESHOLD``          SH    core    40           bits 7:0, in sixteenths of the floor
 0x0022         ``LMS_STEP``           SH    core    4            bits 3:0, finger LMS step
 0x0030         ``SNAPSHOT_CAPTURE``   WO    core                 start a capture of bits 21:0 samples, 0 for
@@ -511,14 +512,14 @@ user count, is answered with status 3.
 
 ``STEER[e][b][a]`` sits at ``0x400 + 128e + 8b + a``. It holds the weight's
 real part in bits 9:0 and its imaginary part in bits 25:16, each 10-bit two's
-complement, and reads back with zeros in the other bits. B uses beams 0 to 7
-and antennas 0 to 3 of each engine's table, antenna ``a`` of engine ``e``
-being array antenna ``4e + a``. In A the two engines' tables are written
+complement. B uses beams 0 to 7 and antennas 0 to 3 of each engine's table,
+antenna ``a`` of engine ``e`` being array antenna ``4e + a``, and the other
+steering words of B are stored and read back, and no beam uses them. In A the two engines' tables are written
 separately, even when they hold the same weights.
 
-A write to ``ACCUM_COUNT`` whose bits 7:0 are below 4 (``ACCUM_COUNT_MIN``)
+A write to ``ACCUM_COUNT`` whose bits 7:0 are below 3 (``ACCUM_COUNT_MIN``)
 is answered with status 6 and leaves the shadow unchanged. For example a write
-of 3 or of 0x100 is refused, and a later read still returns the previous count.
+of 2 or of 0x100 is refused, and a later read still returns the previous count.
 
 The ``SNAPSHOT_*`` registers map one to one onto the controller's ports in
 the SDRAM controller section. A write to one of the three command registers

@@ -238,7 +238,7 @@ states are ``x = 25'h04abad7`` and ``y = 25'h17dc38f``.
 Transmitted chips and pilot symbols
 -----------------------------------
 
-A user frame starts at ``sample_time`` ``U(f) = R(f) + o_u``, where ``R(f)``
+A user frame starts at aligned time ``U(f) = R(f) + o_u``, where ``R(f)``
 is the start of radio frame ``f`` and ``o_u`` is the user's frame offset in
 samples (0 to 99,999). Chip ``c`` (0 to 49,999) of the user frame has its
 delay-0 sample at ``U(f) + 2c``. The chip value is
@@ -880,6 +880,7 @@ slot is ``SLOTS_PER_USER`` or more, as it ignores the records of other
 units' users.
 
 A record applies from the first slot whose ``T`` is at or after its effect
+time, the two compared as they stand, without taking ``L`` off the effect
 time. Records of one finger with the same effect time apply in the order they
 were issued.
 
