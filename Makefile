@@ -14,7 +14,7 @@ SIM_SOURCES = $(shell $(PYTHON) flow/filelist.py --relative --sim)
 RTL_INCLUDES = $(wildcard rtl/*/*.svh)
 LPF = constraints/stps.lpf
 
-.PHONY: unit-finger-crowd docs help ci lint lint-A lint-B synth-pack-A synth-pack-B unit $(addprefix unit-,$(UNIT_RUNS)) model-test pins synth synth-shell synth-core synth-core-A synth-core-B pack tb mutants stats model ooc units full release long shell-placement shell-check-test clean
+.PHONY: unit-finger-crowd docs help ci lint lint-A lint-B synth-pack-A synth-pack-B unit $(addprefix unit-,$(UNIT_RUNS)) model-test pins synth synth-shell synth-core synth-core-A synth-core-B pack tb mutants stats model ooc units full release long shell-placement shell-check-test shell-eco-test clean
 
 help:
 	@echo "make ci                 what CI runs"
@@ -31,6 +31,7 @@ help:
 
 ci: lint model-test pins docs shell-check-test timing-report-test carry-chains-test replica-check-test
 	$(MAKE) -j4 synth-pack-A synth-pack-B tb unit
+	$(MAKE) shell-eco-test
 	$(MAKE) mutants
 
 # lint
@@ -74,12 +75,34 @@ synth-core-A synth-core-B: synth-core-%:
 synth-pack-A synth-pack-B: synth-pack-%: synth-shell synth-core-%
 	$(MAKE) synth pack VARIANT=$*
 
+# The shell placement binds cells by name, and ABC renames much of the shell
+# at any change of its RTL. So the shell is synthesized from the RTL that the
+# placement was made from, which the ECO's diff gives back, and the change is
+# patched into the netlist and checked there (flow/shell_eco.py).
+SHELL_ECO = flow/eco/lvds_rx_lock.diff
 $(BUILD)/synth/shell/.stamp: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) flow/cached.py --stamp $@ --inputs $(SHELL_SOURCES) flow/synth.tcl flow/tie_constants.py \
-	  --outputs $(SHELL_NETLIST) -- \
-	  "TOP=stps_shell OUT=$(@D)/stps_shell.synth yosys -q -l $(@D)/synth.log -c flow/synth.tcl && \
-	  $(PYTHON) flow/tie_constants.py $(@D)/stps_shell.synth.json stps_shell $(SHELL_NETLIST)"
+	  flow/shell_eco.py $(SHELL_ECO) --outputs $(SHELL_NETLIST) -- \
+	  "$(PYTHON) flow/shell_eco.py placed-rtl $(SHELL_ECO) rtl/shell/lvds_rx.sv $(@D)/placed/lvds_rx.sv && \
+	  TOP=stps_shell OUT=$(@D)/stps_shell.synth PLACED_SOURCES=rtl/shell/lvds_rx.sv=$(abspath $(@D))/placed/lvds_rx.sv \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl && \
+	  $(PYTHON) flow/tie_constants.py $(@D)/stps_shell.synth.json stps_shell $(@D)/stps_shell.base.json && \
+	  $(PYTHON) flow/shell_eco.py patch $(@D)/stps_shell.base.json $(SHELL_NETLIST)"
+
+# the ECO's check on a planted wrong LUT
+shell-eco-test: synth-shell
+	@mkdir -p $(BUILD)/shell-eco
+	$(PYTHON) flow/shell_eco.py check $(BUILD)/synth/shell/stps_shell.base.json $(SHELL_NETLIST)
+	$(PYTHON) flow/shell_eco.py patch --plant $(BUILD)/synth/shell/stps_shell.base.json $(BUILD)/shell-eco/planted.json
+	if $(PYTHON) flow/shell_eco.py check $(BUILD)/synth/shell/stps_shell.base.json \
+	  $(BUILD)/shell-eco/planted.json > $(BUILD)/shell-eco/planted.txt 2>&1; then \
+	  echo "the ECO check passed a planted LUT"; exit 1; fi
+	grep "wrong function" $(BUILD)/shell-eco/planted.txt
+	if $(PYTHON) flow/shell_eco.py placed-rtl $(SHELL_ECO) $(BUILD)/synth/shell/placed/lvds_rx.sv \
+	  $(BUILD)/shell-eco/twice.sv > $(BUILD)/shell-eco/twice.txt 2>&1; then \
+	  echo "the ECO diff undid itself twice"; exit 1; fi
+	grep "placed again" $(BUILD)/shell-eco/twice.txt
 
 # The finger bank's four units do not fit the device beside the search path
 # yet (README), so the full-chip netlist is built without them unless
@@ -216,14 +239,15 @@ units:
 # and the timing summary decide the result
 FULL = $(BUILD)/full/$(VARIANT)
 SHELL_PLACEMENT = constraints/shell.place
+SHELL_SITES = $(SHELL_PLACEMENT) constraints/shell_eco.place
 full: synth
 	@mkdir -p $(FULL)
 	rm -f $(FULL)/seed*
 	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c \
-	  'SHELL_PLACEMENT=$(SHELL_PLACEMENT) flow/pnr.sh $(BUILD)/synth/$(VARIANT)/stps.json $(FULL)/seed{} {} $(LPF) || true'
+	  'SHELL_PLACEMENT="$(SHELL_SITES)" flow/pnr.sh $(BUILD)/synth/$(VARIANT)/stps.json $(FULL)/seed{} {} $(LPF) || true'
 	-$(PYTHON) flow/placement_png.py $(FULL)/seed$(firstword $(SEEDS)).placed.json $(FULL)/placement.png
 	-ecppack --compress $(FULL)/seed$(firstword $(SEEDS)).config $(FULL)/stps.bit
-	$(PYTHON) flow/check_shell.py $(FULL)/seed$(firstword $(SEEDS)).placed.json --placement $(SHELL_PLACEMENT)
+	$(PYTHON) flow/check_shell.py $(FULL)/seed$(firstword $(SEEDS)).placed.json --placement $(SHELL_SITES)
 	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(foreach s,$(SEEDS),$(FULL)/seed$(s).report.json)
 
 # shell placement, made once and committed: the shell placed with the core of
@@ -329,9 +353,13 @@ SMOKE_JOBS ?= 4
 $(SMOKE)/shell/.stamp: FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) flow/cached.py --stamp $@ --inputs $(SHELL_SOURCES) flow/synth.tcl flow/tie_constants.py \
-	  --outputs $(@D)/stps_shell.json -- \
-	  "TOP=stps_shell PARAMS=PHY_RESET_CYCLES=1250 OUT=$(@D)/stps_shell.synth yosys -q -l $(@D)/synth.log -c flow/synth.tcl && \
-	  $(PYTHON) flow/tie_constants.py $(@D)/stps_shell.synth.json stps_shell $(@D)/stps_shell.json"
+	  flow/shell_eco.py $(SHELL_ECO) --outputs $(@D)/stps_shell.json -- \
+	  "$(PYTHON) flow/shell_eco.py placed-rtl $(SHELL_ECO) rtl/shell/lvds_rx.sv $(@D)/placed/lvds_rx.sv && \
+	  TOP=stps_shell PARAMS=PHY_RESET_CYCLES=1250 OUT=$(@D)/stps_shell.synth \
+	  PLACED_SOURCES=rtl/shell/lvds_rx.sv=$(abspath $(@D))/placed/lvds_rx.sv \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl && \
+	  $(PYTHON) flow/tie_constants.py $(@D)/stps_shell.synth.json stps_shell $(@D)/stps_shell.base.json && \
+	  $(PYTHON) flow/shell_eco.py patch $(@D)/stps_shell.base.json $(@D)/stps_shell.json"
 
 $(SMOKE)/$(VARIANT)/.stamp: $(SMOKE)/shell/.stamp $(BUILD)/synth/$(VARIANT)/core.stamp
 	@mkdir -p $(@D)

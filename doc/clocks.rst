@@ -93,7 +93,9 @@ so the monitor still sees the clock while the group is held in reset. It
 declares the clock lost after 24 core cycles (200 ns) without a toggle, and
 the group reset is asserted at once. A core reset puts the monitors in the
 present state, and a clock that is really missing is declared lost again
-200 ns later.
+200 ns later. Until then a group counts as locked only after the monitor has
+seen a divider edge since the core reset, so a group whose clock is missing
+never loads ``sample_time``.
 
 Clock crossings
 ---------------
@@ -160,7 +162,7 @@ reset           effect on the rest of the design
 ``rst_rx1``     The same for group 1.
 ``rst_core``    The alignment reader reloads ``sample_time`` from the first group that has
                 been locked for two strobes, and both groups rejoin with the same latency in
-                whole samples. The receivers keep running. The Ethernet unit flushes its core
+                whole samples. A group whose clock is missing never counts as locked. The receivers keep running. The Ethernet unit flushes its core
                 crossings and answers core registers with status 2 meanwhile. The finger
                 bank's crossings from ``clk_core`` flush, so the bank restarts.
 ``rst_finger``  The core clears its finger slots. The finger bank's crossings from

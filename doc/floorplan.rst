@@ -108,6 +108,37 @@ same names, packed the same way. Four steps in the flow make that so:
   named ``shell``, 24 shell flip-flops were paired with different LUTs in A
   and B, and with ``base`` none were.
 
+Changes to the placed shell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A small change of the shell RTL renames far more cells than it touches.
+Adding one flip-flop to ``lvds_rx`` gave 2,829 new names out of 12,388,
+mostly LUTs of the Ethernet unit and the snapshot engine, because ABC maps the
+flattened shell as a whole (``runs/2026-12-25-full-b32.md``). Shell placements made again for earlier changes
+lost ``clk_core`` in A on most seeds (``runs/2026-12-25-full-b31.md``). So
+we apply a small shell change as an ECO on the placed netlist:
+
+* ``flow/eco/`` holds the change as a diff of the RTL file against the RTL
+  the placement was made from. ``make synth-shell`` undoes the diff on a copy,
+  synthesizes the shell from that copy, which gives the placed netlist under
+  the placed names, and ``flow/shell_eco.py`` patches the change into it.
+  The script fails if the diff no longer matches the RTL, so any other shell
+  change still needs ``make shell-placement``.
+* The patch for the lock qualification of ``lvds_rx`` adds a flip-flop and
+  a LUT per group for ``edge_seen`` and gives the LUT in front of ``locked``
+  one more input. ``flow/shell_eco.py`` checks, in every synthesis, that the
+  patched netlist differs from the placed one in exactly those cells and that
+  their next-state functions are those of the RTL over every input.
+  ``make shell-eco-test`` (in ``make ci``) shows the check failing on a wrong
+  LUT and the diff refusing an RTL file that it has already been undone on.
+* ``constraints/shell_eco.place`` binds the added cells in the free half of
+  the slice that holds their group's ``locked`` flip-flop, which has the same
+  clock and no set or reset, so A and B place them alike.
+
+A new shell placement is made from the present RTL, so it takes the ECO
+out of the build. Its files then stay in the tree for the commits that used
+them.
+
 Release check
 ~~~~~~~~~~~~~
 

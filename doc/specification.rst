@@ -1122,8 +1122,10 @@ reset           effect
                 is cut with a bad FCS. Register requests to the core, an open ``COMMIT``
                 included, are answered with status 2. ``sample_time`` is loaded again from
                 the first group locked for two strobes, and both groups rejoin with their
-                old latency. A snapshot capture or readout ends and the snapshot status
-                returns to its defaults, and the SDRAM side closes the capture or readout
+                old latency. A group counts as locked only once its clock has toggled
+                since the reset, so a group whose clock is missing never loads it. A
+                snapshot capture or readout ends and the snapshot status returns to its
+                defaults, and the SDRAM side closes the capture or readout
                 and waits for the next command. The stored capture can no longer be read,
                 and a capture written right after the release starts once the crossings
                 have linked, without a new power-up. The finger bank restarts as under
@@ -1193,6 +1195,9 @@ and the group passes samples again about 180 us after its clock returned,
 within the 1 ms that the requirement allows. A frame loss with a running clock
 (four bad frame words in a row) sets ``STICKY`` bit 2 or 3 and goes straight
 to the tap scan.
+
+A core reset during a group loss loads ``sample_time`` from the group that
+still has its clock, and the lost group rejoins later with that latency.
 
 A group that rejoins has exactly its old latency. If its stamps no longer
 agree with ``sample_time`` (for example after the front end restarted its

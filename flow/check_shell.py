@@ -17,19 +17,20 @@ def shell_sites(path, kinds):
     return {key: bel for key, (kind, bel) in cells.items() if kind in kinds}
 
 
-def placement_sites(path):
+def placement_sites(paths):
     sites = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as err:
-        sys.exit(f"check_shell: {err}")
-    for number, line in enumerate(lines, 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split("\t")
-        if len(fields) != 2:
-            sys.exit(f"check_shell: {path}:{number}: expected a cell and a site")
-        sites[fields[0]] = fields[1]
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as err:
+            sys.exit(f"check_shell: {err}")
+        for number, line in enumerate(lines, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 2 or fields[0] in sites:
+                sys.exit(f"check_shell: {path}:{number}: expected a cell and a site, once")
+            sites[fields[0]] = fields[1]
     return sites
 
 
@@ -37,7 +38,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("first", help="placed or routed netlist, for example of A")
     parser.add_argument("second", nargs="?", help="the same of the other variant")
-    parser.add_argument("--placement", help="compare the first netlist with this shell placement instead")
+    parser.add_argument("--placement", nargs="+",
+                        help="compare the first netlist with these shell placement files instead")
     args = parser.parse_args()
     if (args.second is None) == (args.placement is None):
         sys.exit("check_shell: give a second netlist or a placement file")
@@ -46,7 +48,7 @@ def main():
     # places, so they are compared between two builds only.
     if args.placement:
         first = shell_sites(args.first, {"shell"})
-        args.second, second = args.placement, placement_sites(args.placement)
+        args.second, second = " and ".join(args.placement), placement_sites(args.placement)
     else:
         first = shell_sites(args.first, {"shell", "global"})
         second = shell_sites(args.second, {"shell", "global"})

@@ -6,16 +6,19 @@ import sys
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
 from shell_cells import feed_key, kind  # noqa: E402
 
-path = os.environ["SHELL_PLACEMENT"]
+# the placement and the sites of cells added by an ECO
+paths = os.environ["SHELL_PLACEMENT"].split()
+path = " and ".join(paths)
 sites = {}
-with open(path) as placement:
-    for number, line in enumerate(placement, 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.rstrip("\n").split("\t")
-        if len(fields) != 2:
-            raise SystemExit(f"{path}:{number}: expected a cell and a site")
-        sites[fields[0]] = fields[1]
+for name in paths:
+    with open(name) as placement:
+        for number, line in enumerate(placement, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or fields[0] in sites:
+                raise SystemExit(f"{name}:{number}: expected a cell and a site, once")
+            sites[fields[0]] = fields[1]
 
 cells = {}
 for item in ctx.cells:

@@ -5,6 +5,17 @@ set top $::env(TOP)
 set out $::env(OUT)
 set sources [split [string trim [exec python3 [file dirname [info script]]/filelist.py]] "\n"]
 
+# the shell netlist is built from the RTL that its placement was made from
+# (flow/shell_eco.py), given as source=copy words
+if {[info exists ::env(PLACED_SOURCES)]} {
+  foreach word [split [string trim $::env(PLACED_SOURCES)]] {
+    lassign [split $word =] source copy
+    set index [lsearch -glob $sources "*/$source"]
+    if {$index < 0} { error "PLACED_SOURCES: $source is not a source" }
+    lset sources $index $copy
+  }
+}
+
 # the shell has no variant parameter, and a unit run may add further top
 # parameters as NAME=value words
 set parameters {}
