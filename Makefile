@@ -4,6 +4,7 @@ VARIANT_NUM = $(if $(filter B,$(VARIANT)),1,0)
 BUILD ?= build
 PYTHON ?= python3
 JOBS ?= $(shell nproc)
+# committed seed first, then three others
 SEEDS ?= 1 2 3 4
 UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram snapshot_regs finger bank carry_chains
 export TMPDIR = /tmp
@@ -190,7 +191,7 @@ ooc:
 	else cp $(OOC)/$(UNIT).synth.json $(OOC)/$(UNIT).json; fi
 	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c 'PNR_EXTRA="--freq $(OOC_TARGET)" flow/pnr.sh \
 	  $(OOC)/$(UNIT).json $(OOC)/seed{} {} || true'
-	$(PYTHON) flow/timing_report.py --target $(OOC_TARGET) $(foreach s,$(SEEDS),$(OOC)/seed$(s).report.json)
+	$(PYTHON) flow/timing_report.py --target $(OOC_TARGET) --any-seed $(foreach s,$(SEEDS),$(OOC)/seed$(s).report.json)
 
 # every unit of flow/units.tsv alone, out of context, and the table beside
 # the budget rows; units not built yet are listed as not measured
@@ -245,8 +246,9 @@ release:
 	$(PYTHON) flow/check_shell.py $(BUILD)/full/A/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json \
 	  $(BUILD)/full/B/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json
 
-# the timing summary on its fixtures: a met seed passes, and a hold
-# violation, a missed clock and an unfinished run each fail
+# the timing sign-off on sets of seed fixtures: a committed seed that misses
+# while the others meet, a committed seed met alone and an unfinished seed
+# must each fail, and a good set must pass
 timing-report-test:
 	$(PYTHON) flow/test_timing_report.py $(BUILD)/timing-report
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize nextpnr reports: Fmax per clock and seed, hold violations, utilization."""
+"""Timing sign-off from nextpnr reports: Fmax per clock and seed, hold violations, utilization."""
 import argparse
 import json
 import pathlib
@@ -40,21 +40,25 @@ def read_seed(report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reports", nargs="+")
+    parser.add_argument("reports", nargs="+", help="one report per seed, the committed seed first")
     parser.add_argument("--target", type=float, help="out-of-context goal in MHz for every clock")
     parser.add_argument("--lpf", help="constrained run: every clock must pass its own FREQUENCY")
+    parser.add_argument("--any-seed", action="store_true",
+                        help="pass when any seed meets (out-of-context units have no committed seed)")
     args = parser.parse_args()
 
-    failed = False
-    met_seeds = 0
-    for name in args.reports:
+    seeds = [pathlib.Path(name).name.split(".")[0] for name in args.reports]
+    unread = False
+    met = []
+    for index, name in enumerate(args.reports):
+        label = seeds[index] if index or args.any_seed else f"{seeds[index]} (committed)"
         result, error = read_seed(pathlib.Path(name))
         if error:
             print(f"FAIL {error}")
-            failed = True
+            unread = True
             continue
         seed_ok = result["hold"] == 0 and bool(result["fmax"])
-        print(f"{pathlib.Path(name).name.split('.')[0]}: hold violations {result['hold']}, "
+        print(f"{label}: hold violations {result['hold']}, "
               + ", ".join(f"{k} {v}" for k, v in result["util"].items()))
         if result["note"]:
             print(f"  {result['note']}")
@@ -75,11 +79,35 @@ def main():
                     ok, note = achieved >= goal and verdict == "PASS", ""
             seed_ok &= ok
             print(f"  {clock:40s} {achieved:8.2f} MHz  goal {goal:7.2f}  {'met' if ok else 'MISSED'}{note}")
-        met_seeds += seed_ok
-    print(f"{met_seeds} of {len(args.reports)} seeds meet every clock")
-    if failed:
+        if seed_ok:
+            met.append(index)
+
+    if args.any_seed:
+        print(f"{len(met)} of {len(args.reports)} seeds meet every clock")
+        if unread:
+            return 2
+        return 0 if met else 1
+
+    # The committed seed and at least one of three others must meet every
+    # clock with no hold violation, and all four must be reported.
+    others = sum(1 for index in met if index > 0)
+    print(f"committed {seeds[0]} {'met' if 0 in met else 'MISSED'}, {others} of {len(seeds) - 1} other seeds met")
+    failures = []
+    if len(seeds) < 4:
+        failures.append(f"sign-off needs four seeds, {len(seeds)} given")
+    if 0 not in met:
+        failures.append(f"the committed seed ({seeds[0]}) misses")
+    if not others:
+        failures.append("no seed besides the committed one meets")
+    if unread:
+        failures.append("every seed must be reported")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if not failures:
+        print("timing sign-off met")
+    if unread:
         return 2
-    return 0 if met_seeds else 1
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
