@@ -212,20 +212,20 @@ units:
 	$(PYTHON) flow/unit_table.py --variant $(VARIANT) --build $(BUILD) | tee $(BUILD)/units-$(VARIANT).md
 
 # full-size run: four seeds side by side, each placed with the shell bound to
-# its committed placement, estimated from its placement and then routed, then
-# the placement picture and bitstream pack of the first seed; the shell check
-# and the timing summary decide the result
+# its committed placement, estimated from its placement and then routed. The
+# timing sign-off and the shell check decide the result, and only a committed
+# seed that passes them is drawn and packed.
 FULL = $(BUILD)/full/$(VARIANT)
 SHELL_PLACEMENT = constraints/shell.place
 full: synth
 	@mkdir -p $(FULL)
-	rm -f $(FULL)/seed*
+	rm -f $(FULL)/seed* $(FULL)/stps.bit $(FULL)/placement.png
 	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c \
 	  'SHELL_PLACEMENT=$(SHELL_PLACEMENT) flow/pnr.sh $(BUILD)/synth/$(VARIANT)/stps.json $(FULL)/seed{} {} $(LPF) || true'
-	-$(PYTHON) flow/placement_png.py $(FULL)/seed$(firstword $(SEEDS)).placed.json $(FULL)/placement.png
-	-ecppack --compress $(FULL)/seed$(firstword $(SEEDS)).config $(FULL)/stps.bit
-	$(PYTHON) flow/check_shell.py $(FULL)/seed$(firstword $(SEEDS)).placed.json --placement $(SHELL_PLACEMENT)
 	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(foreach s,$(SEEDS),$(FULL)/seed$(s).report.json)
+	$(PYTHON) flow/check_shell.py $(FULL)/seed$(firstword $(SEEDS)).placed.json --placement $(SHELL_PLACEMENT)
+	$(PYTHON) flow/placement_png.py $(FULL)/seed$(firstword $(SEEDS)).placed.json $(FULL)/placement.png
+	ecppack --compress $(FULL)/seed$(firstword $(SEEDS)).config $(FULL)/stps.bit
 
 # shell placement, made once and committed: the shell placed with the core of
 # A around it, each group's reset synchronizer and alignment buffer fixed next
@@ -241,10 +241,12 @@ shell-placement:
 # release check: the shell of the routed A and B builds on the same sites
 RELEASE_STAGE ?= routed
 release:
-	-$(MAKE) full VARIANT=A
-	-$(MAKE) full VARIANT=B
+	failed=; \
+	$(MAKE) full VARIANT=A || failed="$$failed full-A"; \
+	$(MAKE) full VARIANT=B || failed="$$failed full-B"; \
 	$(PYTHON) flow/check_shell.py $(BUILD)/full/A/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json \
-	  $(BUILD)/full/B/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json
+	  $(BUILD)/full/B/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json || failed="$$failed shell"; \
+	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi
 
 # the timing sign-off on sets of seed fixtures: a committed seed that misses
 # while the others meet, a committed seed met alone and an unfinished seed
