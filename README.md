@@ -49,7 +49,7 @@ The test command, which `.ci/run` calls after installing what it needs:
     make ci
 
 It lints both variants, runs the model's unit tests, checks the pins and
-that every document parses, runs the shell comparison and the timing summary
+that every document parses, runs the shell comparison and the timing sign-off
 on their fixtures and the carry-chain rewrite and the replica check on their
 test designs, synthesizes the shell once and each variant's core, checks that no
 register of an engine or chip filter drives another copy of its unit,
@@ -59,7 +59,7 @@ planted-bug table. Other targets:
 
 | target | what it does |
 |---|---|
-| `make full VARIANT=A` | full-size placement on four seeds with the LPF and the shell bound to `constraints/shell.place`, a path estimate of each placement, then router2 with timing-driven ripup (a route still running after 3,600 s is routed again without it), every clock with setup and hold, and the shell checked against its placement |
+| `make full VARIANT=A` | full-size placement on four seeds with the LPF and the shell bound to `constraints/shell.place`, a path estimate of each placement, then router2 with timing-driven ripup (a route still running after 3,600 s is routed again without it), the timing sign-off, the shell checked against its placement, and the placement picture and bitstream of the committed seed |
 | `make release` | `make full` of A and B, then the shell of the two routed builds compared site by site |
 | `make long VARIANT=A` | full-length top-level run of A or B outside CI: every user with four fingers, soft symbols and a grid dump through a fill round and one refresh limit, with block counts, payload rate, framing and refresh checked; `VARIANT=sdram` fills the whole SDRAM twice, at 10 Msps and as fast as the controller writes |
 | `make shell-placement` | places the shell once around the core of A and rewrites `constraints/shell.place` |
@@ -72,6 +72,16 @@ planted-bug table. Other targets:
 | `make four-state` | a short four-state run of the whole design in Icarus, from a Yosys elaboration of the RTL, failing on any unknown pin or core strobe after reset (outside CI, about 4.5 minutes a variant) |
 | `make netlist-smoke VARIANT=A` | the stitched netlist of the whole design under the top-level cases `tb_link`, `tb_basic` and `tb_snapshot` in Verilator (`netlist-smoke-plant` must fail on a broken LUT in `tb_link`); with `FINGER_BANK=1 SMOKE_CASES=tests/cases/tb_soft_users.json` the netlist with the finger bank under its soft-symbol case |
 | `make coverage` | line coverage of the RTL by every CI case of both variants, merged, against the 90% floor (about an hour) |
+
+Seed 1, the first of `SEEDS`, is the committed seed, and seeds 2 to 4 are
+the others that `make full` routes beside it. The timing sign-off passes when
+the committed seed and at least one of the others meet every clock of the
+clock plan with no hold violation, and all four seeds are reported, so a seed
+that nextpnr did not finish fails the build. `make full` deletes the old
+`stps.bit` and `placement.png` of its variant first and makes them again from
+the committed seed only after the sign-off and the shell check have passed.
+`make release` still builds the second variant and compares the shells when
+the first fails, and fails if any of the three steps failed.
 
 `build/` holds every generated file. Stages are redone when the content of
 their inputs changes.
@@ -240,7 +250,9 @@ Rows that name another commit or run come from it.
 - `clk_core` has 1% to 5% of margin on the seeds of b31 and the count of met
   seeds has moved between none and all from run to run (see Known issues),
   so the margin rests on the shell placement of ca2445f, and b31 ran three
-  seeds a variant, not four (`runs/2026-12-25-full-b31.md`).
+  seeds a variant, not four (`runs/2026-12-25-full-b31.md`). The timing
+  sign-off of `make full` needs all four, so it has not yet been run on this
+  RTL.
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
   at 69,363 LUT4 cells (82%), 191 EBR and 136 multipliers with it, and B at
@@ -327,7 +339,7 @@ Rows that name another commit or run come from it.
 | Snapshot command lost at a controller reset | `snapshot_regs` gives a command a cycle after it sees `command_ready`, so a controller reset that drops `command_ready` in that cycle loses the command while the host is answered 0. The bench `tb_snapshot_regs` fails on it, and the check is listed in `tests/cases/unit_known_misses.txt`, so the bench passes only while that is its one failure. The fix (8c6aaa8) gives the command in the cycle in which `command_ready` is seen, and passes the bench, but it changes the shell and was taken out with the shell placements made for it. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
-| Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. `make timing-report-test` (part of `make ci`) fails a seed on the count line, or on a path line alone, and on a missed clock or an unfinished run; before the path lines were counted, a path line alone passed. No real hold violation has been made to appear on this device: a small out-of-context test with a divided clock kept off the global network (`noglobal`) gave 0.24 ns of clock skew and no violation. |
+| Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. `make timing-report-test` (part of `make ci`) runs the sign-off on sets of seed fixtures (`tests/cases/timing`), in which a seed fails on the count line, on a path line alone, on a missed clock and on a clock timed at another frequency, and a set fails when its committed seed misses while the others meet, when only its committed seed meets, when a seed is unfinished and when it has three seeds. No real hold violation has been made to appear on this device: a small out-of-context test with a divided clock kept off the global network (`noglobal`) gave 0.24 ns of clock skew and no violation. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), and the two operand parity registers of each slot added about 320 LUT4 an engine for timing, which leaves the row at 24,692 LUT4 in A and 25,574 in B against 20,000 (`make units` at f866392, `doc/budgets.rst`). The operand select needs one input more than a carry cell has free. A cut of the sample window, slot addresses and write schedule took 453 LUT4 off an engine but missed `clk_core` on three seeds of A in b24 and was reverted (`runs/2026-12-24-correlator-cut.md`). The row is not raised. |
 | Detector over its row | 2,639 LUT4 and 2,291 flip-flops in A (2,795 and 2,404 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of f866392): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. The offer copies and slot copies of the path rounds added about 210 flip-flops. Alone it meets 160 MHz on four seeds of four in both variants (180.4 MHz in A and 178.8 MHz in B at worst). |
