@@ -4,6 +4,7 @@ VARIANT_NUM = $(if $(filter B,$(VARIANT)),1,0)
 BUILD ?= build
 PYTHON ?= python3
 JOBS ?= $(shell nproc)
+# committed seed first, then three others
 SEEDS ?= 1 2 3 4
 UNIT_RUNS = shell engine_front engine_back detect eth reg_endpoint sdram snapshot_regs finger bank carry_chains
 export TMPDIR = /tmp
@@ -213,7 +214,7 @@ ooc:
 	else cp $(OOC)/$(UNIT).synth.json $(OOC)/$(UNIT).json; fi
 	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c 'PNR_EXTRA="--freq $(OOC_TARGET)" flow/pnr.sh \
 	  $(OOC)/$(UNIT).json $(OOC)/seed{} {} || true'
-	$(PYTHON) flow/timing_report.py --target $(OOC_TARGET) $(foreach s,$(SEEDS),$(OOC)/seed$(s).report.json)
+	$(PYTHON) flow/timing_report.py --target $(OOC_TARGET) --any-seed $(foreach s,$(SEEDS),$(OOC)/seed$(s).report.json)
 
 # every unit of flow/units.tsv alone, out of context, and the table beside
 # the budget rows; units not built yet are listed as not measured
@@ -234,21 +235,21 @@ units:
 	$(PYTHON) flow/unit_table.py --variant $(VARIANT) --build $(BUILD) | tee $(BUILD)/units-$(VARIANT).md
 
 # full-size run: four seeds side by side, each placed with the shell bound to
-# its committed placement, estimated from its placement and then routed, then
-# the placement picture and bitstream pack of the first seed; the shell check
-# and the timing summary decide the result
+# its committed placement, estimated from its placement and then routed. The
+# timing sign-off and the shell check decide the result, and only a committed
+# seed that passes them is drawn and packed.
 FULL = $(BUILD)/full/$(VARIANT)
 SHELL_PLACEMENT = constraints/shell.place
 SHELL_SITES = $(SHELL_PLACEMENT) constraints/shell_eco.place
 full: synth
 	@mkdir -p $(FULL)
-	rm -f $(FULL)/seed*
+	rm -f $(FULL)/seed* $(FULL)/stps.bit $(FULL)/placement.png
 	printf '%s\n' $(SEEDS) | xargs -P $(JOBS) -I{} sh -c \
 	  'SHELL_PLACEMENT="$(SHELL_SITES)" flow/pnr.sh $(BUILD)/synth/$(VARIANT)/stps.json $(FULL)/seed{} {} $(LPF) || true'
-	-$(PYTHON) flow/placement_png.py $(FULL)/seed$(firstword $(SEEDS)).placed.json $(FULL)/placement.png
-	-ecppack --compress $(FULL)/seed$(firstword $(SEEDS)).config $(FULL)/stps.bit
-	$(PYTHON) flow/check_shell.py $(FULL)/seed$(firstword $(SEEDS)).placed.json --placement $(SHELL_SITES)
 	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(foreach s,$(SEEDS),$(FULL)/seed$(s).report.json)
+	$(PYTHON) flow/check_shell.py $(FULL)/seed$(firstword $(SEEDS)).placed.json --placement $(SHELL_SITES)
+	$(PYTHON) flow/placement_png.py $(FULL)/seed$(firstword $(SEEDS)).placed.json $(FULL)/placement.png
+	ecppack --compress $(FULL)/seed$(firstword $(SEEDS)).config $(FULL)/stps.bit
 
 # shell placement, made once and committed: the shell placed with the core of
 # A around it, each group's reset synchronizer and alignment buffer fixed next
@@ -264,13 +265,16 @@ shell-placement:
 # release check: the shell of the routed A and B builds on the same sites
 RELEASE_STAGE ?= routed
 release:
-	-$(MAKE) full VARIANT=A
-	-$(MAKE) full VARIANT=B
+	failed=; \
+	$(MAKE) full VARIANT=A || failed="$$failed full-A"; \
+	$(MAKE) full VARIANT=B || failed="$$failed full-B"; \
 	$(PYTHON) flow/check_shell.py $(BUILD)/full/A/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json \
-	  $(BUILD)/full/B/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json
+	  $(BUILD)/full/B/seed$(firstword $(SEEDS)).$(RELEASE_STAGE).json || failed="$$failed shell"; \
+	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi
 
-# the timing summary on its fixtures: a met seed passes, and a hold
-# violation, a missed clock and an unfinished run each fail
+# the timing sign-off on sets of seed fixtures: a committed seed that misses
+# while the others meet, a committed seed met alone and an unfinished seed
+# must each fail, and a good set must pass
 timing-report-test:
 	$(PYTHON) flow/test_timing_report.py $(BUILD)/timing-report
 
