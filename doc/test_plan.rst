@@ -16,6 +16,9 @@ pin plan against the device data           ``make pins``                CI
 synthesis and pack of both variants        ``make synth-pack-A/B``      CI
 carry-chain rewrite on its test design     ``make carry-chains-test``   CI
 replica check on its test design           ``make replica-check-test``  CI
+shell check on its fixtures                ``make shell-check-test``    CI
+timing sign-off on its fixtures            ``make timing-report-test``  CI
+shell netlist ECO on a planted LUT         ``make shell-eco-test``      CI
 top-level cases in both variants           ``make tb``                  CI
 planted faults                             ``make mutants``             CI
 unit testbenches                           ``make unit``                CI
@@ -27,12 +30,13 @@ netlist smoke test                         ``make netlist-smoke``       release
 line coverage of the top-level testbench   ``make coverage``            release
 =========================================  ===========================  ==============
 
-``make ci`` runs the first nine, which is what ``.ci/run`` calls, and
+``make ci`` runs the first twelve, which is what ``.ci/run`` calls, and
 ``make unit-<name>`` runs one unit's testbench (``shell``, ``engine_front``,
 ``engine_back``, ``detect``, ``eth``, ``reg_endpoint``, ``sdram``, ``finger``,
 ``bank`` or ``carry_chains``). Every synthesis of the whole design also
 proves its carry-chain rewrite equivalent before the netlist reaches nextpnr
-(``doc/budgets.rst``).
+(``doc/budgets.rst``), and every synthesis of the shell checks its ECO
+(``doc/floorplan.rst``).
 
 Top-level testbench
 -------------------
