@@ -47,6 +47,14 @@ DUMP_MIN_ACCUM = 9
 SAMPLE_PS = 100_000
 SYMBOL_PS = params.SAMPLES_PER_SYMBOL * SAMPLE_PS
 
+# The front end starts row 0 at 10 ns and sends one row per 12 group clocks.
+# sample_time is loaded from the newest entry in the alignment buffer and
+# steps with every strobe, so a SAMPLE_TIME read lies at most this many
+# samples behind the stamp on the lanes when its request was sent, and never
+# ahead of the stamp on the lanes when its response starts.
+ROW_START_PS = 10_000
+SAMPLE_TIME_BEHIND = 4
+
 # A finger reset that lands between the allocator's step for a grid and that
 # grid's report leaving the transmitter may come before or after the step.
 FINGER_RACE_PS = 20_000_000
@@ -137,6 +145,7 @@ class Checker:
     # stimulus: which row holds each stamp, and the samples
     def load_stimulus(self, paths):
         self.rows = []
+        self.row_stamp = []
         self.stamp_row = []
         self.data = []
         self.stops = []
@@ -149,6 +158,7 @@ class Checker:
             rows = np.flatnonzero(valid)
             lookup[stamp[rows]] = rows
             self.stamp_row.append(lookup)
+            self.row_stamp.append(np.where(valid, stamp, -1))
             i, q = frontend.split_data_word(stream.data)
             self.data.append(np.stack([i, q], axis=-1))
             self.rows.append(len(stream))
@@ -339,6 +349,7 @@ class Checker:
         self.retimes = []
         self.latency_writes = []
         self.snapshot_events = []
+        self.sample_time_reads = []
         shadow = dict(SHADOW_DEFAULTS)
         core = dict(CORE_RW)
         system = dict(SYS_RW)
@@ -431,6 +442,8 @@ class Checker:
                             self.snapshot_events.append((time, got[0], request.address, request.data))
                     elif request.address == registers.SNAPSHOT_STATUS:
                         self.snapshot_events.append((time, got[0], request.address, reply.data))
+                    elif request.address == registers.SAMPLE_TIME:
+                        self.sample_time_reads.append((time, got[0], reply.data))
                 expected = (expected + 1) & 0xFFFF
                 stored = answer
             if got[1][:16] != answer.pack():
@@ -506,6 +519,37 @@ class Checker:
             version = (version + 1) & 0xFFFF
             self.commits.append((time, reply.data, reply.aux, dict(shadow), dict(core), version))
         return version
+
+    def stamps_sent(self, time):
+        """Stamp on the lanes of each group at time, None where the group sends none."""
+        stamps = []
+        for group in range(2):
+            ppm = float(self.case.get("frontend", {}).get(str(group), {}).get("ppm", 0.0))
+            row = int((time - ROW_START_PS) // (SAMPLE_PS * (1.0 + ppm * 1e-6)))
+            valid = 0 <= row < self.rows[group] and self.row_stamp[group][row] >= 0
+            stamps.append(int(self.row_stamp[group][row]) if valid else None)
+        return stamps
+
+    def check_sample_time(self):
+        """Every SAMPLE_TIME read against the stamps that a running group sent meanwhile."""
+        self.sample_time_offsets = []
+        for request_time, response_time, value in self.sample_time_reads:
+            first, last = self.stamps_sent(request_time), self.stamps_sent(response_time)
+            groups = [g for g in range(2) if first[g] is not None and last[g] is not None]
+            if not groups:
+                self.fail(f"SAMPLE_TIME read at {request_time} ps: no group sent stamps, so it"
+                          f" cannot be checked")
+                continue
+            group = groups[0]
+            behind = (first[group] - value) % STAMPS
+            ahead = (value - last[group]) % STAMPS
+            behind = behind - STAMPS if behind >= STAMPS // 2 else behind
+            ahead = ahead - STAMPS if ahead >= STAMPS // 2 else ahead
+            self.sample_time_offsets.append(-behind)
+            if behind > SAMPLE_TIME_BEHIND or ahead > 0:
+                self.fail(f"SAMPLE_TIME read at {request_time} ps: {value} (stamp time"
+                          f" {value % STAMPS}), group {group} sent stamps {first[group]} to"
+                          f" {last[group]} meanwhile")
 
     # expected grids
     def table_of(self, shadow, engine):
@@ -1777,6 +1821,7 @@ def main():
         checker.parse_log(args.log)
         checker.check_tx_frames()
         checker.check_registers()
+        checker.check_sample_time()
         checker.check_reports()
         checker.check_missing_grids(checker.ended)
         checker.check_records()
@@ -1802,6 +1847,10 @@ def main():
               f" {checker.soft_fifo_drops} blocks lost on a full FIFO")
     for line in getattr(checker, "stream_summary", []):
         print(line)
+    offsets = getattr(checker, "sample_time_offsets", [])
+    if offsets:
+        print(f"SAMPLE_TIME: {len(offsets)} reads, {min(offsets)} to {max(offsets)} samples from"
+              f" the stamp sent with the request")
     snapshots = getattr(checker, "snapshot_readouts", 0)
     for time, engine, user, first in checker.lost_reports:
         print(f"report dropped by a clk_sys reset before {time} ps: engine {engine} user {user}"

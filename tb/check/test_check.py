@@ -14,8 +14,8 @@ sys.path.insert(0, str(ROOT / "tb/check"))
 
 import numpy as np  # noqa: E402
 import run_case  # noqa: E402
-from check_log import CLOSE_SLOTS, FIFO_BLOCKS, SOFT_ENABLE, STRAND_PS, Checker  # noqa: E402
-from stps import chain, detect, eth, finger, params, schedule  # noqa: E402
+from check_log import CLOSE_SLOTS, FIFO_BLOCKS, ROW_START_PS, SOFT_ENABLE, STRAND_PS, Checker  # noqa: E402
+from stps import chain, detect, eth, finger, params, registers, schedule  # noqa: E402
 
 VARIANT = "A"
 BOUNDARY = 9000
@@ -60,6 +60,15 @@ def model_log(folder):
     lines.append(frame_line("RX", time, commit.pack(), "request"))
     lines.append(frame_line("TX", time + 600_000,
                             eth.RegisterResponse(0, sequence, 0, 0x0010, BOUNDARY, BOUNDARY).pack(), "ok"))
+    time += 1_200_000
+    sequence += 1
+
+    # SAMPLE_TIME one sample ahead of the stamp on the lanes at the request
+    read = eth.RegisterRequest(0, sequence, 0, registers.SAMPLE_TIME, 0)
+    stamp = case["start_time"] + (time - ROW_START_PS) // 100_000 + 1
+    lines.append(frame_line("RX", time, read.pack(), "request"))
+    lines.append(frame_line("TX", time + 600_000, eth.RegisterResponse(
+        0, sequence, 0, registers.SAMPLE_TIME, stamp).pack(), "ok"))
     time += 1_200_000
     sequence += 1
 
@@ -210,6 +219,19 @@ def damage_snapshot(lines, offset, which=0):
     return out
 
 
+def shift_sample_time(lines, step):
+    out = list(lines)
+    for n, line in enumerate(out):
+        fields = line.split()
+        if fields[0] != "TX" or fields[2][28:30] != "81":
+            continue
+        response = eth.RegisterResponse.unpack(eth.parse_frame(bytes.fromhex(fields[2])).payload)
+        if response.address == registers.SAMPLE_TIME:
+            response.data += step
+            out[n] = frame_line("TX", int(fields[1]), response.pack(), "ok")
+    return out
+
+
 def case_of(folder):
     return json.loads((folder / "case.json").read_text())
 
@@ -257,6 +279,11 @@ def test_checker():
         assert code == 0, f"marked report failed: {text}"
         code, text = run(folder, damage_report(lines, 7, 94, which=-1), stimulus, script)
         assert code != 0 and "finger slots" in text, f"marked report with a bad finger passed: {text}"
+
+        # SAMPLE_TIME behind the stamps, or ahead of them
+        for step in (-50, 20):
+            code, text = run(folder, shift_sample_time(lines, step), stimulus, script)
+            assert code != 0 and "SAMPLE_TIME read" in text, f"SAMPLE_TIME moved by {step} passed: {text}"
 
         reports = [n for n, line in enumerate(lines) if line.startswith("TX") and line.split()[2][28:30] == "10"]
         code, text = run(folder, lines[:reports[1]] + lines[reports[1] + 1:], stimulus, script)

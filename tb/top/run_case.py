@@ -171,7 +171,10 @@ def compile_script(case, variant, users, path):
     for line in case["script"]:
         words = line.split()
         if words[0] == "setup":
-            lines.append(f"poll 0002 43 43 {case.get('lock_timeout_ns', 1500000)}")
+            # setup [bits]: wait for these STATUS bits (default both groups locked
+            # and sample_time valid)
+            bits = words[1] if len(words) > 1 else "43"
+            lines.append(f"poll 0002 {bits} {bits} {case.get('lock_timeout_ns', 1500000)}")
             lines.append(f"write 0020 {case.get('accum_count', params.ACCUM_COUNT_MIN):x}")
             if "threshold" in case:
                 lines.append(f"write 0021 {case['threshold']:x}")

@@ -555,6 +555,16 @@ module tb_top;
           else $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data,
                        r.aux);
         end
+        "led": begin
+          // led mask value timeout_ns, looked at every 100 ns
+          count = $sscanf(line, "%s %h %h %d", op, a, b, c);
+          c = $time + c * 1000;
+          while ((status_led & a[3:0]) !== b[3:0] && $time < c) #100_000;
+          if ((status_led & a[3:0]) !== b[3:0])
+            $fwrite(log_fd, "ERROR %0d LEDs %b on line %0d, expected %b under mask %b\n", $time,
+                    status_led, line_number, b[3:0], a[3:0]);
+          else $fwrite(log_fd, "DONE %0d %0d 0 %h 0\n", $time, line_number, status_led);
+        end
         "probe": begin
           // probe reset_mask address gap_ns [data]: reset write, then a pipelined
           // read, or a write of data when it is given
