@@ -316,5 +316,25 @@ def test_checker():
     print("checker self-test passed")
 
 
+def test_path_windows():
+    """A path with windows is in the samples inside them and nowhere else."""
+    case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
+    case["samples"] = 3000
+    hopping = dict(case["users"][0]["paths"][0], active=[1500, 1800], period=1000)
+    case["users"][0]["paths"] = [hopping]
+    windowed = run_case.case_samples(case, VARIANT)
+    case["users"][0]["paths"] = [{k: v for k, v in hopping.items() if k not in run_case.PRESENCE_KEYS}]
+    always = run_case.case_samples(case, VARIANT)
+    case["users"][0]["paths"] = []
+    never = run_case.case_samples(case, VARIANT)
+    times = np.arange(case["start_time"], case["start_time"] + case["samples"])
+    inside = ((times >= 1500) & ((times - 1500) % 1000 < 300))
+    assert inside.sum() == 900
+    assert (windowed[:, inside] == always[:, inside]).all()
+    assert (windowed[:, ~inside] == never[:, ~inside]).all()
+    assert (always[:, inside] != never[:, inside]).any()
+
+
 if __name__ == "__main__":
     test_checker()
+    test_path_windows()

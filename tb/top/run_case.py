@@ -10,6 +10,8 @@ import subprocess
 import sys
 import time
 
+import numpy as np
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
@@ -132,22 +134,63 @@ def load_case(path):
     return case
 
 
-def make_users(case, variant):
+PRESENCE_KEYS = ("active", "period")
+
+
+def make_users(case, variant, at=None):
+    """The case's users, with only the paths that are on at sample_time at when it is given."""
     per_engine = params.VARIANTS[variant]["users_per_engine"]
     users = []
     for entry in case["users"]:
         user = entry["engine"] * per_engine + entry["index"]
-        paths = [channel.Path(**p) for p in entry["paths"]]
+        paths = [channel.Path(**{k: v for k, v in p.items() if k not in PRESENCE_KEYS})
+                 for p in entry["paths"] if at is None or present(p, at)]
         users.append(channel.User(user, entry["code"], entry["offset"], paths, entry.get("snr_db")))
     return users
 
 
+def present(path, at):
+    """Whether a path is on at sample_time at. A path with "active": [first, last] is on from
+    first up to last, and with "period" also in every later span shifted by whole periods."""
+    if "active" not in path:
+        return True
+    first, last = path["active"]
+    if "period" in path and at >= first:
+        at = first + (at - first) % path["period"]
+    return first <= at < last
+
+
+def presence_changes(case, start, count):
+    """Sample times inside the stimulus at which some path comes on or goes off."""
+    changes = set()
+    for entry in case["users"]:
+        for path in entry["paths"]:
+            if "active" not in path:
+                continue
+            first, last = path["active"]
+            period = path.get("period", start + count)
+            while first < start + count:
+                changes.update(t for t in (first, last) if start < t < start + count)
+                first, last = first + period, last + period
+    return sorted(changes)
+
+
+def case_samples(case, variant):
+    """Antenna samples of the case, each stretch between path changes with the paths on in it."""
+    start, count = case["start_time"], case["samples"]
+    bounds = [start, *presence_changes(case, start, count), start + count]
+    pieces = []
+    for first, last in zip(bounds, bounds[1:]):
+        model = channel.Channel(variant, make_users(case, variant, first), case.get("snr_db", -10.0),
+                                case.get("noise_rms", 200.0), case.get("seed", 1))
+        pieces.append(model.samples(first, last - first))
+    return np.concatenate(pieces, axis=1)
+
+
 def write_stimulus(case, variant, folder):
     users = make_users(case, variant)
-    model = channel.Channel(variant, users, case.get("snr_db", -10.0), case.get("noise_rms", 200.0),
-                            case.get("seed", 1))
-    start, count = case["start_time"], case["samples"]
-    x = model.samples(start, count)
+    start = case["start_time"]
+    x = case_samples(case, variant)
     front = case.get("frontend", {})
     paths = []
     for group in range(2):
