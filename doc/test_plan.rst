@@ -128,6 +128,13 @@ Ec/N0 is the case's ``snr_db`` plus ``10 log10(power)``. Data symbols and noise
 are drawn from seeds by user frame and by 4,096-sample block, so the samples
 of any stretch of ``sample_time`` can be generated alone.
 
+A path with ``active`` set to ``[first, last]`` is present only from
+``sample_time`` ``first`` up to ``last``, and with ``period`` also in each
+later span shifted by whole periods. The stimulus is then built stretch by
+stretch with the paths present in each. For example, a path at delay ``d`` with
+``active`` ``[T + d, T + d + 512]`` and ``period`` 3,072 reaches the engines in
+the pilot symbol that starts at ``T`` and in every sixth symbol after it.
+
 PHY and host
 ~~~~~~~~~~~~
 
@@ -375,6 +382,17 @@ tb_finger_reset         ``rst_finger`` alone in mid-traffic with a ``SOFT_ENABLE
 tb_soft_pause           a 30 us PAUSE that loses no block, then a 358 us PAUSE
                         that fills the soft-symbol FIFO, so the newest blocks are
                         dropped with a gap in slot and count and ``STICKY`` bit 9
+tb_soft_latency         ``LATENCY`` raised from 16 to 31 while no user is active,
+                        with no finger reset after it, every block against the
+                        model once the fingers join the sum
+tb_soft_reassign        a commit from ``ACCUM_COUNT`` 8 to 3 while a path hops to
+                        a new delay and angle at every pilot symbol, so each grid
+                        assigns three finger slots again one grid after their last
+                        assignment, every block against the model
+tb_soft_first_block     the first commit and 32 finger resets 36.8 us apart, whose
+                        phases step through the 51.2 us block period, with users
+                        whose first symbols can come one slot out of order, and
+                        ``STICKY`` bit 10 clear at the end
 ======================  ===========================================================  ========
 
 Planted faults
