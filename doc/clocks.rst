@@ -122,9 +122,14 @@ PLL A lock                   PLL A, ``clk_sys``    two flops, falling edge sets 
 status LEDs                  several, ``clk_sys``  two flops
 STATUS bits                  several, ``clk_sys``  two flops (Ethernet unit)
 STICKY events                core, ``clk_sys``     word handshake (Ethernet unit)
-register bus                 ``clk_sys``, core     word handshake with reset handshake (Ethernet unit)
+register bus                 ``clk_sys``, core     word handshake with reset handshake each way
+                                                   (Ethernet unit)
 report and dump streams      core, ``clk_sys``     packet FIFO with gray pointers (Ethernet unit)
 receive frames               ``clk_eth_rx``, sys   packet FIFO with gray pointers (Ethernet unit)
+``DEV_MAC``                  sys, ``clk_eth_rx``   word handshake, sent again after a reset of either
+                                                   side (Ethernet unit)
+PAUSE quanta                 ``clk_eth_rx``, sys   word handshake, a word arriving while one is in
+                                                   flight is dropped (Ethernet unit)
 snapshot samples             core, ``clk_sdram``   FIFO with gray pointers and reset handshake
                                                    (``sdram_snapshot``, 512 x 33)
 snapshot readout request     core, ``clk_sdram``   word handshake (``sdram_snapshot``)
@@ -141,11 +146,48 @@ soft-symbol blocks           ``clk_finger``, sys   packet FIFO with gray pointer
 soft-symbol events           ``clk_finger``, sys   word handshake (Ethernet unit)
 ``SOFT_ENABLE``              sys, ``clk_finger``   two flops, taken at the first word of a block
 finger reset                 ``clk_finger``, core  two flops, frees the allocator's slots
+word acknowledge             back to the source    toggle through two flops, in every word handshake
+reset handshake flags        both ways             two flops each, in every FIFO and word handshake
 ===========================  ====================  ====================================================
 
-The gray write pointer must arrive with less than one ``clk_core`` period
-(8.3 ns) of skew between its bits. This bound is not yet checked on the
-routed design.
+Routed delays
+~~~~~~~~~~~~~
+
+None of these paths is timed by nextpnr, because the clocks are unrelated, so
+we bound them on the routed design instead. ``flow/crossings.tsv`` names the
+cells of every crossing in the table above, and ``flow/check_crossings.py``
+reads their delays from the SDF file that each routed seed writes. A delay is
+taken from the launching clock edge, through the source flop and any logic,
+to the data input of the first synchronizer flop. The check fails on a
+broken bound, on a crossing whose cells it cannot find, and on a table row
+that ``flow/crossings.tsv`` leaves out. ``make full`` runs it on the
+committed seed.
+
+==================  ==================================================================
+synchronizer        bound
+==================  ==================================================================
+gray pointer        the spread of the bits' arrivals is less than one source period
+word handshake      the word settles at every destination flop, setup included, less
+                    than one destination period after the earliest arrival of the
+                    toggle at its first synchronizer flop
+two flops           the latest arrival is less than one destination period
+==================  ==================================================================
+
+A gray pointer steps at most once per source cycle. While its bits arrive
+within one source period of each other, the destination samples either the
+old or the new value and never a mix of two steps, so the bound is 8.3 ns
+from ``clk_core`` and the group clocks, 8.0 ns from ``clk_sys`` and
+``clk_eth_rx``, 10 ns from ``clk_sdram`` and 12.5 ns from ``clk_finger``. The
+destination of a word handshake uses the word on the second edge after it
+captures the toggle, so the bound leaves a whole destination period of margin.
+A single bit has nothing to race, and its bound only keeps the latency of the
+crossing within a cycle.
+
+The finger bank's crossings are checked only on a netlist built with the
+bank. The reset sources are asynchronous and have no data path to time. The
+memories of the alignment buffer and of the FIFOs are not timed either,
+because a word is read at least two destination cycles after the pointer
+that covers it has been synchronized.
 
 Reset of one domain alone
 -------------------------

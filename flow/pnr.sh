@@ -9,7 +9,8 @@ device=(--85k --package CABGA381 --speed 8)
 # alone (32 and 1 EBR with little logic), so those take PLACER=heap.
 if [ -z "$lpf" ]; then
   nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --placer "${PLACER:-static}" --out-of-context \
-    --report "$out.report.json" --log "$out.log" ${ROUTE_EXTRA:-} ${PNR_EXTRA:-}
+    --write "$out.routed.json" --report "$out.report.json" --sdf "$out.sdf" --log "$out.log" \
+    ${ROUTE_EXTRA:-} ${PNR_EXTRA:-}
   exit
 fi
 
@@ -52,7 +53,7 @@ ripup=(--tmg-ripup)
 route() {
   "$@" nextpnr-ecp5 "${device[@]}" --json "$out.placed.json" --lpf "$lpf" --no-pack --no-place \
     --router router2 "${ripup[@]}" --threads 2 --pre-route flow/route_clocks.py --textcfg "$out.config" \
-    --write "$out.routed.json" --report "$out.report.json" --log "$out.log" ${ROUTE_EXTRA:-}
+    --write "$out.routed.json" --report "$out.report.json" --sdf "$out.sdf" --log "$out.log" ${ROUTE_EXTRA:-}
 }
 
 rm -f "$out.fallback.txt" "$out.ripup.log"
