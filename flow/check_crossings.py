@@ -72,13 +72,16 @@ def first_flop_arrivals(timing, instance, source, first):
         if not pins:
             return None, f"{cell} has no timed data input"
         for pin in pins:
-            launch = scoped(instance, source) if source else ""
+            launch = tuple(scoped(instance, s) for s in source) if isinstance(source, tuple) else \
+                scoped(instance, source) if source else ""
             late = timing.arrival((cell, pin), True, launch)
             early = timing.arrival((cell, pin), False, launch)
             if late is not None:
                 arrivals.append((early[0], late[0], cell))
     if not arrivals:
-        return None, f"{scoped(instance, first)} is not fed by {scoped(instance, source) if source else 'any flop'}"
+        names = " or ".join(scoped(instance, s) for s in source) if isinstance(source, tuple) else \
+            scoped(instance, source) if source else "any flop"
+        return None, f"{scoped(instance, first)} is not fed by {names}"
     return arrivals, None
 
 
@@ -88,7 +91,8 @@ def check_gray(timing, instance, source, first, start, end):
         return None, error
     skew = max(a[1] for a in arrivals) - min(a[0] for a in arrivals)
     bound = PERIOD[start]
-    return (skew < bound, f"gray {source} > {first}, {len(arrivals)} bits, skew {skew:.2f} ns, "
+    name = source[0].split("_TRELLIS")[0] if isinstance(source, tuple) else source
+    return (skew < bound, f"gray {name} > {first}, {len(arrivals)} bits, skew {skew:.2f} ns, "
             f"bound {bound:.2f} ns ({start})"), None
 
 
@@ -127,8 +131,11 @@ def run_checks(timing, row):
     kind, instance, start, end = row["kind"], row["instance"], row["start"], row["end"]
     checks = []
     if kind == "fifo":
-        checks.append(check_gray(timing, instance, "commit_gray", "write_gray_meta", start, end))
-        checks.append(check_gray(timing, instance, "read_gray", "read_gray_meta", end, start))
+        # Without packets the committed pointer equals the write pointer, and
+        # synthesis keeps only the latter.
+        written = ("commit_gray_TRELLIS_FF_Q", "write_gray_TRELLIS_FF_Q")
+        checks.append(check_gray(timing, instance, written, "write_gray_meta", start, end))
+        checks.append(check_gray(timing, instance, ("read_gray_TRELLIS_FF_Q",), "read_gray_meta", end, start))
     elif kind == "handshake":
         checks.append(check_word(timing, instance, start, end))
         checks.append(check_bits(timing, instance, "sync_seen.meta", start, "seen"))

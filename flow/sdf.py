@@ -79,7 +79,8 @@ class Timing:
     def arrival(self, pin, late=True, source=""):
         """Latest (or earliest) arrival at a pin after the launching clock edge,
         as (time, launching cell), or None where nothing drives the pin. With a
-        source, only paths launched by cells whose names begin with it count."""
+        source (a prefix or a tuple of prefixes), only paths launched by cells
+        whose names begin with it count."""
         memo = self._arrivals.setdefault((late, source), {})
         if pin in memo:
             return memo[pin]
