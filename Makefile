@@ -30,7 +30,7 @@ help:
 	@echo "make netlist-model-test  the block RAM model of the netlist and four-state runs"
 
 ci: lint model-test pins docs shell-check-test timing-report-test carry-chains-test replica-check-test \
-  crossing-check-test
+  crossing-check-test rgmii-check-test
 	$(MAKE) -j4 synth-pack-A synth-pack-B tb unit
 	$(MAKE) mutants
 
@@ -214,7 +214,8 @@ units:
 # full-size run: four seeds side by side, each placed with the shell bound to
 # its committed placement, estimated from its placement and then routed, then
 # the placement picture and bitstream pack of the first seed; the shell check,
-# the timing summary and the first seed's crossing delays decide the result
+# the timing summary, and the first seed's crossing delays and RGMII budget
+# decide the result
 FULL = $(BUILD)/full/$(VARIANT)
 SHELL_PLACEMENT = constraints/shell.place
 full: synth
@@ -227,6 +228,7 @@ full: synth
 	$(PYTHON) flow/check_shell.py $(FULL)/seed$(firstword $(SEEDS)).placed.json --placement $(SHELL_PLACEMENT)
 	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(foreach s,$(SEEDS),$(FULL)/seed$(s).report.json)
 	$(PYTHON) flow/check_crossings.py $(FULL)/seed$(firstword $(SEEDS)).sdf --finger-bank $(FINGER_BANK)
+	$(PYTHON) flow/check_rgmii.py $(FULL)/seed$(firstword $(SEEDS)).sdf
 
 # shell placement, made once and committed: the shell placed with the core of
 # A around it, each group's reset synchronizer and alignment buffer fixed next
@@ -257,6 +259,12 @@ timing-report-test:
 # table row without cells and a missing file
 crossing-check-test:
 	$(PYTHON) flow/test_check_crossings.py $(BUILD)/crossing-check
+
+# the RGMII budget on the routed I/O cells: it passes as routed and fails on a
+# late data input, a late transmit clock, a DDR register outside its I/O cell
+# and a missing SDF file or timing database
+rgmii-check-test:
+	$(PYTHON) flow/test_check_rgmii.py $(BUILD)/rgmii-check
 
 # the shell check on its fixtures: equal builds pass, a moved cell, a cell of
 # no known part and a missing file must each fail with their own message
@@ -308,7 +316,7 @@ replica-check-test:
 
 # Release checks outside CI. The four-state run elaborates the RTL with Yosys
 # and runs it in Icarus, so each variant takes minutes.
-.PHONY: timing-report-test crossing-check-test carry-chains-test replica-check-test four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
+.PHONY: timing-report-test crossing-check-test rgmii-check-test carry-chains-test replica-check-test four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
 four-state: four-state-A four-state-B
 four-state-A four-state-B: four-state-%:
 	tb/release/four_state.sh $*
