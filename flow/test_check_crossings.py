@@ -36,19 +36,19 @@ def main():
 
     variants = {
         "good": (sdf, table, doc),
-        "gray_skew": (slow_wire(sdf, "request_fifo.write_gray_meta_TRELLIS_FF_Q_3/M", 8500), table, doc),
-        "word_late": (slow_wire(sdf, held_sink(sdf, "pause_channel"), 9200), table, doc),
-        "bit_late": (slow_wire(sdf, "sync_soft_enable.meta_TRELLIS_FF_Q/M", 12600), table, doc),
-        "unmatched": (sdf, table.replace("\tpause_channel\t", "\tpause_link\t"), doc),
+        "gray_skew": (slow_wire(sdf, "base.ethernet.request_fifo.write_gray_meta_TRELLIS_FF_Q_3/M", 8500), table, doc),
+        "word_late": (slow_wire(sdf, held_sink(sdf, "base.ethernet.pause_channel"), 9200), table, doc),
+        "bit_late": (slow_wire(sdf, "base.ethernet.sync_soft_enable.meta_TRELLIS_FF_Q/M", 12600), table, doc),
+        "unmatched": (sdf, table.replace("\tbase.ethernet.pause_channel\t", "\tbase.ethernet.pause_link\t"), doc),
         "unlisted": (sdf, "\n".join(l for l in table.splitlines() if "PAUSE" not in l) + "\n", doc),
         "missing": (None, table, doc),
     }
     expected = {
         "good": (0, "0 faults"),
-        "gray_skew": (1, "BROKEN     request_fifo (clk_eth_rx to clk_sys): gray commit_gray > write_gray_meta"),
-        "word_late": (1, "BROKEN     pause_channel (clk_eth_rx to clk_sys): word of 16 bits"),
-        "bit_late": (1, "BROKEN     - (clk_sys to clk_finger): bits sync_soft_enable.meta"),
-        "unmatched": (1, "no flop pause_link.held"),
+        "gray_skew": (1, "BROKEN     base.ethernet.request_fifo (clk_eth_rx to clk_sys): gray commit_gray > write_gray_meta"),
+        "word_late": (1, "BROKEN     base.ethernet.pause_channel (clk_eth_rx to clk_sys): word of 16 bits"),
+        "bit_late": (1, "BROKEN     base.ethernet (clk_sys to clk_finger): bits sync_soft_enable.meta"),
+        "unmatched": (1, "no flop base.ethernet.pause_link.held"),
         "unlisted": (1, "crossing 'PAUSE quanta' has no line"),
         "missing": (1, "no such file"),
     }

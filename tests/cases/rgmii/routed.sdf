@@ -10,100 +10,33 @@
     (INSTANCE )
     (DELAY
       (ABSOLUTE
-        (INTERCONNECT \$gbuf\$clk_sys/CLKO rgmii_txc\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_sys/CLKO rgmii_tx_ctl\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_sys/CLKO rgmii_txd\[0\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_sys/CLKO rgmii_txd\[1\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_sys/CLKO rgmii_txd\[2\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT \$gbuf\$clk_sys/CLKO rgmii_txd\[3\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT rgmii_txd\[3\]\$tr_io\$IOL/IOLDO rgmii_txd\[3\]\$tr_io/IOLDO (100:100:100) (100:100:100))
+        (INTERCONNECT rgmii_txd\[2\]\$tr_io\$IOL/IOLDO rgmii_txd\[2\]\$tr_io/IOLDO (100:100:100) (100:100:100))
+        (INTERCONNECT rgmii_txd\[1\]\$tr_io\$IOL/IOLDO rgmii_txd\[1\]\$tr_io/IOLDO (100:100:100) (100:100:100))
+        (INTERCONNECT rgmii_txd\[0\]\$tr_io\$IOL/IOLDO rgmii_txd\[0\]\$tr_io/IOLDO (100:100:100) (100:100:100))
+        (INTERCONNECT rgmii_txc\$tr_io\$IOL/IOLDO rgmii_txc\$tr_io/IOLDO (100:100:100) (100:100:100))
+        (INTERCONNECT rgmii_tx_ctl\$tr_io\$IOL/IOLDO rgmii_tx_ctl\$tr_io/IOLDO (100:100:100) (100:100:100))
+        (INTERCONNECT rgmii_rxd\[3\]\$tr_io/O rgmii_rxd\[3\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
+        (INTERCONNECT rgmii_rxd\[2\]\$tr_io/O rgmii_rxd\[2\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
+        (INTERCONNECT rgmii_rxd\[1\]\$tr_io/O rgmii_rxd\[1\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
+        (INTERCONNECT rgmii_rxd\[0\]\$tr_io/O rgmii_rxd\[0\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
+        (INTERCONNECT rgmii_rx_ctl\$tr_io/O rgmii_rx_ctl\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
         (INTERCONNECT \$gbuf\$rgmii_rxc\$TRELLIS_IO_IN/CLKO rgmii_rx_ctl\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$rgmii_rxc\$TRELLIS_IO_IN/CLKO rgmii_rxd\[0\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$rgmii_rxc\$TRELLIS_IO_IN/CLKO rgmii_rxd\[1\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$rgmii_rxc\$TRELLIS_IO_IN/CLKO rgmii_rxd\[2\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
         (INTERCONNECT \$gbuf\$rgmii_rxc\$TRELLIS_IO_IN/CLKO rgmii_rxd\[3\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT rgmii_rx_ctl\$tr_io/O rgmii_rx_ctl\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
-        (INTERCONNECT rgmii_tx_ctl\$tr_io\$IOL/IOLDO rgmii_tx_ctl\$tr_io/IOLDO (100:100:100) (100:100:100))
-        (INTERCONNECT rgmii_txc\$tr_io\$IOL/IOLDO rgmii_txc\$tr_io/IOLDO (100:100:100) (100:100:100))
-        (INTERCONNECT ref_clk_10m\$tr_io/O pll/CLKI (250:250:250) (250:250:250))
-        (INTERCONNECT pll/CLKOP pll/CLKFB (586:641:696) (586:641:696))
-        (INTERCONNECT pll/CLKOP \$gbuf\$clk_sys/CLKI (150:150:150) (150:150:150))
-        (INTERCONNECT rgmii_txd\[3\]\$tr_io\$IOL/IOLDO rgmii_txd\[3\]\$tr_io/IOLDO (100:100:100) (100:100:100))
-        (INTERCONNECT rgmii_txd\[2\]\$tr_io\$IOL/IOLDO rgmii_txd\[2\]\$tr_io/IOLDO (100:100:100) (100:100:100))
-        (INTERCONNECT rgmii_rxd\[3\]\$tr_io/O rgmii_rxd\[3\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
-        (INTERCONNECT rgmii_rxd\[2\]\$tr_io/O rgmii_rxd\[2\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
-        (INTERCONNECT rgmii_txd\[1\]\$tr_io\$IOL/IOLDO rgmii_txd\[1\]\$tr_io/IOLDO (100:100:100) (100:100:100))
-        (INTERCONNECT rgmii_rxd\[1\]\$tr_io/O rgmii_rxd\[1\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
-        (INTERCONNECT rgmii_rxd\[0\]\$tr_io/O rgmii_rxd\[0\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
-        (INTERCONNECT rgmii_txd\[0\]\$tr_io\$IOL/IOLDO rgmii_txd\[0\]\$tr_io/IOLDO (100:100:100) (100:100:100))
         (INTERCONNECT rgmii_rxc\$tr_io/O \$gbuf\$rgmii_rxc\$TRELLIS_IO_IN/CLKI (250:250:250) (250:250:250))
+        (INTERCONNECT \$gbuf\$base.clk_sys/CLKO rgmii_tx_ctl\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$base.clk_sys/CLKO rgmii_txc\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$base.clk_sys/CLKO rgmii_txd\[0\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$base.clk_sys/CLKO rgmii_txd\[1\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$base.clk_sys/CLKO rgmii_txd\[2\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \$gbuf\$base.clk_sys/CLKO rgmii_txd\[3\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT base.clocks.pll_sys/CLKOP \$gbuf\$base.clk_sys/CLKI (150:150:150) (150:150:150))
+        (INTERCONNECT base.clocks.pll_sys/CLKOP base.clocks.pll_sys/CLKFB (586:641:696) (586:641:696))
       )
     )
-    )
-  (CELL
-    (CELLTYPE "DCCA")
-    (INSTANCE \$gbuf\$clk_sys)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
-      )
-    )
-    )
-  (CELL
-    (CELLTYPE "DCCA")
-    (INSTANCE \$gbuf\$rgmii_rxc\$TRELLIS_IO_IN)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
-      )
-    )
-    )
-  (CELL
-    (CELLTYPE "TRELLIS_IO")
-    (INSTANCE rgmii_rxd\[3\]\$tr_io)
-    )
-  (CELL
-    (CELLTYPE "TRELLIS_IO")
-    (INSTANCE ref_clk_10m\$tr_io)
-    )
-  (CELL
-    (CELLTYPE "IOLOGIC")
-    (INSTANCE rgmii_txd\[0\]\$tr_io\$IOL)
-    (TIMINGCHECK
-      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-    )
-    )
-  (CELL
-    (CELLTYPE "IOLOGIC")
-    (INSTANCE rgmii_txd\[1\]\$tr_io\$IOL)
-    (TIMINGCHECK
-      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-    )
-    )
-  (CELL
-    (CELLTYPE "IOLOGIC")
-    (INSTANCE rgmii_txd\[2\]\$tr_io\$IOL)
-    (TIMINGCHECK
-      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-    )
-    )
-  (CELL
-    (CELLTYPE "TRELLIS_IO")
-    (INSTANCE rgmii_rxd\[2\]\$tr_io)
     )
   (CELL
     (CELLTYPE "IOLOGIC")
@@ -119,50 +52,32 @@
     )
   (CELL
     (CELLTYPE "TRELLIS_IO")
-    (INSTANCE rgmii_txd\[2\]\$tr_io)
-    )
-  (CELL
-    (CELLTYPE "TRELLIS_IO")
     (INSTANCE rgmii_txd\[3\]\$tr_io)
     )
   (CELL
     (CELLTYPE "IOLOGIC")
-    (INSTANCE rgmii_rx_ctl\$tr_io\$IOL)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
-        (IOPATH CLK RXDATA0 (500:500:500) (500:500:500))
-      )
-    )
+    (INSTANCE rgmii_txd\[2\]\$tr_io\$IOL)
     (TIMINGCHECK
+      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
     )
     )
   (CELL
-    (CELLTYPE "IOLOGIC")
-    (INSTANCE rgmii_rxd\[0\]\$tr_io\$IOL)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
-        (IOPATH CLK RXDATA0 (500:500:500) (500:500:500))
-      )
-    )
-    (TIMINGCHECK
-      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-    )
+    (CELLTYPE "TRELLIS_IO")
+    (INSTANCE rgmii_txd\[2\]\$tr_io)
     )
   (CELL
     (CELLTYPE "IOLOGIC")
-    (INSTANCE rgmii_rxd\[1\]\$tr_io\$IOL)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
-        (IOPATH CLK RXDATA0 (500:500:500) (500:500:500))
-      )
-    )
+    (INSTANCE rgmii_txd\[1\]\$tr_io\$IOL)
     (TIMINGCHECK
+      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
     )
@@ -172,19 +87,13 @@
     (INSTANCE rgmii_txd\[1\]\$tr_io)
     )
   (CELL
-    (CELLTYPE "EHXPLLL")
-    (INSTANCE pll)
-    )
-  (CELL
     (CELLTYPE "IOLOGIC")
-    (INSTANCE rgmii_rxd\[2\]\$tr_io\$IOL)
-    (DELAY
-      (ABSOLUTE
-        (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
-        (IOPATH CLK RXDATA0 (500:500:500) (500:500:500))
-      )
-    )
+    (INSTANCE rgmii_txd\[0\]\$tr_io\$IOL)
     (TIMINGCHECK
+      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
     )
@@ -192,6 +101,38 @@
   (CELL
     (CELLTYPE "TRELLIS_IO")
     (INSTANCE rgmii_txd\[0\]\$tr_io)
+    )
+  (CELL
+    (CELLTYPE "IOLOGIC")
+    (INSTANCE rgmii_txc\$tr_io\$IOL)
+    (TIMINGCHECK
+      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_IO")
+    (INSTANCE rgmii_txc\$tr_io)
+    )
+  (CELL
+    (CELLTYPE "IOLOGIC")
+    (INSTANCE rgmii_tx_ctl\$tr_io\$IOL)
+    (TIMINGCHECK
+      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_IO")
+    (INSTANCE rgmii_tx_ctl\$tr_io)
     )
   (CELL
     (CELLTYPE "IOLOGIC")
@@ -209,50 +150,104 @@
     )
   (CELL
     (CELLTYPE "TRELLIS_IO")
-    (INSTANCE rgmii_rxd\[1\]\$tr_io)
+    (INSTANCE rgmii_rxd\[3\]\$tr_io)
+    )
+  (CELL
+    (CELLTYPE "IOLOGIC")
+    (INSTANCE rgmii_rxd\[2\]\$tr_io\$IOL)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
+        (IOPATH CLK RXDATA0 (500:500:500) (500:500:500))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+    )
     )
   (CELL
     (CELLTYPE "TRELLIS_IO")
-    (INSTANCE rgmii_txc\$tr_io)
+    (INSTANCE rgmii_rxd\[2\]\$tr_io)
+    )
+  (CELL
+    (CELLTYPE "IOLOGIC")
+    (INSTANCE rgmii_rxd\[1\]\$tr_io\$IOL)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
+        (IOPATH CLK RXDATA0 (500:500:500) (500:500:500))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_IO")
+    (INSTANCE rgmii_rxd\[1\]\$tr_io)
+    )
+  (CELL
+    (CELLTYPE "IOLOGIC")
+    (INSTANCE rgmii_rxd\[0\]\$tr_io\$IOL)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
+        (IOPATH CLK RXDATA0 (500:500:500) (500:500:500))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+    )
     )
   (CELL
     (CELLTYPE "TRELLIS_IO")
     (INSTANCE rgmii_rxd\[0\]\$tr_io)
     )
   (CELL
-    (CELLTYPE "IOLOGIC")
-    (INSTANCE rgmii_txc\$tr_io\$IOL)
-    (TIMINGCHECK
-      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-    )
-    )
-  (CELL
     (CELLTYPE "TRELLIS_IO")
     (INSTANCE rgmii_rxc\$tr_io)
     )
   (CELL
-    (CELLTYPE "TRELLIS_IO")
-    (INSTANCE rgmii_tx_ctl\$tr_io)
+    (CELLTYPE "IOLOGIC")
+    (INSTANCE rgmii_rx_ctl\$tr_io\$IOL)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK RXDATA1 (500:500:500) (500:500:500))
+        (IOPATH CLK RXDATA0 (500:500:500) (500:500:500))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+    )
     )
   (CELL
     (CELLTYPE "TRELLIS_IO")
     (INSTANCE rgmii_rx_ctl\$tr_io)
     )
   (CELL
-    (CELLTYPE "IOLOGIC")
-    (INSTANCE rgmii_tx_ctl\$tr_io\$IOL)
-    (TIMINGCHECK
-      (SETUPHOLD (posedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA1) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+    (CELLTYPE "EHXPLLL")
+    (INSTANCE base.clocks.pll_sys)
+    )
+  (CELL
+    (CELLTYPE "DCCA")
+    (INSTANCE \$gbuf\$rgmii_rxc\$TRELLIS_IO_IN)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
+      )
+    )
+    )
+  (CELL
+    (CELLTYPE "DCCA")
+    (INSTANCE \$gbuf\$base.clk_sys)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLKI CLKO (0:0:0) (0:0:0))
+      )
     )
     )
 )
