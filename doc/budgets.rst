@@ -504,6 +504,87 @@ transmitter one ``clk_sys`` cycle (8 ns) later, which changes no depth or rate
 above. The finger bank's sample FIFO, read on ``clk_finger``, keeps the
 combinational flag.
 
+RGMII timing
+------------
+
+The PHY is strapped to add its own clock delay in both directions (RGMII-ID).
+On receive it launches ``rgmii_rxd`` and ``rgmii_rx_ctl`` with the delay
+already between data and ``rgmii_rxc``, and each pin is captured on both
+edges by an ``IDDRX1F`` in its own I/O cell. ``rgmii_rxc`` enters on the PCLK
+pin G2 and reaches those cells through a DCC and the primary clock network,
+with no delay element on either path. On transmit every pin, ``rgmii_txc``
+included, leaves an ``ODDRX1F`` clocked by ``clk_sys``, so the clock leaves
+in phase with its data and the PHY delays it.
+
+=========================================  ==================  =========================================
+figure                                     value               source
+=========================================  ==================  =========================================
+PHY clock delay                            on RXC and TXC      assumed, the PHY's strapping
+PHY data valid before RXC (TsetupT)        1.2 ns minimum      assumed, Reduced Gigabit Media Independent
+                                                               Interface (RGMII) version 2.0, timing
+                                                               specifics, with integrated delay
+PHY data valid after RXC (TholdT)          1.2 ns minimum      assumed, as above
+data to TXC skew at our pins (TskewT)      within 0.5 ns       RGMII version 2.0, timing specifics
+board mismatch of a clock and its data     within 0.1 ns       assumed, a layout rule for the board
+LVCMOS25 input buffer, pad to I/O logic    0.826 to 0.876 ns   assumed, Project Trellis timing database,
+                                                               speed grade 8
+LVCMOS25 output buffer                     1.736 to 1.766 ns   assumed, as above
+``IDDRX1F`` setup and hold                 0.305, 0.197 ns     assumed, as above
+``ODDRX1F`` clock to output                0.739 to 0.743 ns   assumed, as above
+RXC pad to each ``IDDRX1F`` clock          routed              SDF of the routed seed
+each data pad to its ``IDDRX1F``           routed              SDF of the routed seed
+``clk_sys`` to each ``ODDRX1F``, and on    routed              SDF of the routed seed
+to its pad
+primary clock network                      not modeled         none, see below
+=========================================  ==================  =========================================
+
+The Trellis figures are the vendor's timing model as Project Trellis
+extracted it, and ``flow/check_rgmii.py`` reads them from the installed
+database rather than from this table. The same input buffer is counted on
+the clock and on the data path, at its slow end on one and its fast end on
+the other.
+
+On receive, the data of one edge is stable at the pins from TsetupT before
+to TholdT after that edge of RXC. The receive margins are then
+
+* setup: TsetupT - board + (earliest clock at the ``IDDRX1F``) - (latest data
+  at the ``IDDRX1F``) - ``IDDRX1F`` setup
+* hold: TholdT - board - (latest clock) + (earliest data) - ``IDDRX1F`` hold
+
+and the falling edge has the same margins, because the PHY gives the same
+figures for both edges. On transmit, every pin's arrival at its pad is the
+clock's routed arrival at its ``ODDRX1F``, the register's clock to output,
+the routed wire to the pad and the output buffer. The worst difference
+between ``rgmii_txc`` and a data pin, plus the board mismatch, must stay
+within TskewT.
+
+===============  =========  ==============================================================
+margin           value      figures of the routed A, seed 1
+===============  =========  ==============================================================
+receive setup    0.945 ns   clock at 1.076 ns at the earliest (0.826 ns buffer, 0.250 ns
+                            pad to DCC), data at 0.926 ns at the latest (0.876 ns buffer,
+                            0.050 ns pad to I/O logic), the same on all five pins
+receive hold     0.653 ns   clock at 1.126 ns at the latest, data at 0.876 ns at the
+                            earliest
+transmit skew    0.366 ns   0.034 ns between the pins, all of it the spread of the
+                            buffer and register figures, since every routed path is equal
+===============  =========  ==============================================================
+
+The primary clock network's delay from the DCC to the I/O cells is in
+neither source. nextpnr gives it as zero, so it is missing from the routed
+clock arrival, and it moves the receive clock later by its whole value. The
+receive hold margin is therefore the most that this delay may be, and the
+budget holds only if the network is faster than that. The pin-referenced
+setup and hold of a generic DDRX1 input clocked from a PCLK pin, in the
+External Switching Characteristics section of the ECP5 and ECP5-5G Family
+Data Sheet, would settle it and are not entered here. On transmit the
+network's delay is common to every pin, and only its spread between the six
+I/O cells, which nextpnr also gives as zero, adds to the skew.
+
+``make full`` runs ``flow/check_rgmii.py`` on the SDF file of the committed
+seed. It fails on a negative margin, on a pin whose DDR register is not in
+its I/O cell, and on a clock or data path that does not start at its pad.
+
 Multipliers
 -----------
 
