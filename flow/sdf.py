@@ -40,17 +40,23 @@ class Timing:
                 line = line.strip()
                 if line.startswith("(INTERCONNECT"):
                     m = INTERCONNECT.match(line)
+                    if not m:
+                        sys.exit(f"{path}: cannot read {line}")
                     source, sink = split_pin(m[1]), split_pin(m[2])
                     low, high = min(float(m[3]), float(m[5])) / 1000, max(float(m[4]), float(m[6])) / 1000
                     self.wires.setdefault(source, []).append((sink, low, high))
                     self.drivers.setdefault(sink, []).append((source, low, high))
                 elif line.startswith("(IOPATH"):
                     m = IOPATH.match(line)
+                    if not m:
+                        sys.exit(f"{path}: cannot read {line}")
                     low, high = min(float(m[3]), float(m[5])) / 1000, max(float(m[4]), float(m[6])) / 1000
                     self.arcs.setdefault((cell, m[1]), []).append((m[2], low, high))
                     self.arcs_to.setdefault((cell, m[2]), []).append((m[1], low, high))
                 elif line.startswith("(SETUPHOLD"):
                     m = SETUPHOLD.match(line)
+                    if not m:
+                        sys.exit(f"{path}: cannot read {line}")
                     self.checks[(cell, m[1])] = (m[2], float(m[4]) / 1000, float(m[6]) / 1000)
                     self.clock_pins.add((cell, m[2]))
                 elif line.startswith("(CELLTYPE"):
@@ -65,7 +71,7 @@ class Timing:
         self._onward = {}
         # a clock-to-output arc is one whose input is the clock of a check,
         # or a clock pin by name where the cell has no check on record
-        for (cell, pin), arcs in self.arcs.items():
+        for cell, pin in self.arcs:
             if pin in ("CLK", "CLKA", "CLKB", "WCK", "SCLK", "ECLK"):
                 self.clock_pins.add((cell, pin))
 
