@@ -185,9 +185,9 @@ crossing within a cycle.
 
 The finger bank's crossings are checked only on a netlist built with the
 bank. The reset sources are asynchronous and have no data path to time. The
-memories of the alignment buffer and of the FIFOs are not timed either,
-because a word is read at least two destination cycles after the pointer
-that covers it has been synchronized.
+memories of the alignment buffer and of the FIFOs are not timed either. A
+word is written no later than the edge that moves the pointer covering it,
+and is read only after that pointer has passed both synchronizer flops.
 
 Reset of one domain alone
 -------------------------
