@@ -256,7 +256,7 @@ timing-report-test:
 
 # the crossing check on an excerpt of a routed SDF: it passes as routed and
 # fails on a slow gray bit, word or single bit, a crossing it cannot find, a
-# table row without cells and a missing file
+# table row without cells, a crossing left out of the table and a missing file
 crossing-check-test:
 	$(PYTHON) flow/test_check_crossings.py $(BUILD)/crossing-check
 

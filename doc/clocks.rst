@@ -160,8 +160,12 @@ reads their delays from the SDF file that each routed seed writes. A delay is
 taken from the launching clock edge, through the source flop and any logic,
 to the data input of the first synchronizer flop. The check fails on a
 broken bound, on a crossing whose cells it cannot find, and on a table row
-that ``flow/crossings.tsv`` leaves out. ``make full`` runs it on the
-committed seed.
+that ``flow/crossings.tsv`` leaves out. It also traces every register input
+back to the registers that launch its paths, and fails where one of them is
+on another clock (or is a PLL's lock output) unless the input is a listed
+first synchronizer flop or is fed by the word of a listed handshake. Input
+pads, constant logic and reset inputs are not counted. ``make full`` runs
+the check on the committed seed.
 
 ==================  ==================================================================
 synchronizer        bound

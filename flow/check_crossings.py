@@ -127,6 +127,71 @@ def check_word(timing, instance, start, end):
             f"flag at {earliest_flag:.2f} ns, bound {bound:.2f} ns ({end})"), None
 
 
+FIRST_FLOPS = {
+    "fifo": ["write_gray_meta", "read_gray_meta"],
+    "handshake": ["sync_toggle.meta", "sync_seen.meta"],
+}
+RESET_FLOPS = ["handshake.side_a.sync_peer.meta", "handshake.side_b.sync_peer.meta"]
+
+
+def listed_cells(timing, rows):
+    """First synchronizer flops of the listed crossings, and the held words of their handshakes."""
+    first, words = set(), set()
+    for row in rows:
+        kind, instance = row["kind"], row["instance"]
+        registers = FIRST_FLOPS.get(kind, []) + (RESET_FLOPS if kind in FIRST_FLOPS else [])
+        if kind in ("gray", "bits"):
+            registers = [row["first"]]
+        for register in registers:
+            first.update(flops(timing, scoped(instance, register)))
+        if kind == "handshake":
+            words.update(flops(timing, scoped(instance, "held")))
+    return first, words
+
+
+def clock_source(timing, pin):
+    drivers = timing.drivers.get(pin)
+    return drivers[0][0][0] if drivers else None
+
+
+def launching(timing, pin, memo):
+    """(domain, cell) of every register or asynchronous source whose paths reach a pin."""
+    if pin in memo:
+        return memo[pin]
+    memo[pin] = frozenset()
+    found = set()
+    if pin in timing.arcs_to:
+        cell = pin[0]
+        for source, _, _ in timing.arcs_to[pin]:
+            if timing.is_launch(cell, source):
+                found.add((clock_source(timing, (cell, source)), cell))
+            else:
+                found |= launching(timing, (cell, source), memo)
+    elif pin in timing.drivers:
+        for driver, _, _ in timing.drivers[pin]:
+            found |= launching(timing, driver, memo)
+    elif pin in timing.wires and timing.types.get(pin[0]) not in ("TRELLIS_COMB", "TRELLIS_RAMW", "TRELLIS_IO"):
+        # a PLL's lock output and the like; constant logic and input pads are not crossings
+        found.add(("asynchronous", pin[0]))
+    memo[pin] = frozenset(found)
+    return memo[pin]
+
+
+def unlisted(timing, first, words):
+    """Register inputs reached from another clock domain that no listed crossing explains."""
+    memo = {}
+    found = {}
+    for (cell, pin), (clock, _, _) in timing.checks.items():
+        if pin == "LSR" or cell in first:
+            continue
+        own = clock_source(timing, (cell, clock))
+        foreign = {(domain, source) for domain, source in launching(timing, (cell, pin), memo) if domain != own}
+        strays = sorted(source for domain, source in foreign if source not in words)
+        if strays:
+            found.setdefault(cell, (own, strays))
+    return found
+
+
 def run_checks(timing, row):
     kind, instance, start, end = row["kind"], row["instance"], row["start"], row["end"]
     checks = []
@@ -185,6 +250,15 @@ def main():
             print(f"{'met' if met else 'BROKEN':9}  {label}: {text}")
             if not met:
                 faults.append(f"{label}: {text}")
+
+    built = [row for row in table if row["build"] != "bank" or args.finger_bank]
+    first, words = listed_cells(timing, built)
+    strays = unlisted(timing, first, words)
+    for cell, (own, sources) in sorted(strays.items()):
+        faults.append(f"unlisted crossing into {cell} ({own}) from {', '.join(sources[:3])}"
+                      f"{f' and {len(sources) - 3} more' if len(sources) > 3 else ''}")
+    print(f"{len(first)} first synchronizer flops and {len(words)} handshake word flops listed, "
+          f"{len(strays)} registers reached across clocks otherwise")
 
     for fault in faults:
         print(f"FAIL {fault}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fixtures for check_crossings.py: the routed excerpt passes, each broken bound or missing part fails."""
+"""Fixtures for check_crossings.py: the routed excerpt passes, each broken bound, missing part or unlisted crossing fails."""
 import pathlib
 import re
 import subprocess
@@ -27,6 +27,10 @@ def held_sink(text, channel):
     return match[1]
 
 
+def without_pause(text):
+    return "\n".join(line for line in text.splitlines() if "PAUSE" not in line) + "\n"
+
+
 def main():
     folder = pathlib.Path(sys.argv[1])
     folder.mkdir(parents=True, exist_ok=True)
@@ -40,7 +44,8 @@ def main():
         "word_late": (slow_wire(sdf, held_sink(sdf, "base.ethernet.pause_channel"), 9200), table, doc),
         "bit_late": (slow_wire(sdf, "base.ethernet.sync_soft_enable.meta_TRELLIS_FF_Q/M", 12600), table, doc),
         "unmatched": (sdf, table.replace("\tbase.ethernet.pause_channel\t", "\tbase.ethernet.pause_link\t"), doc),
-        "unlisted": (sdf, "\n".join(l for l in table.splitlines() if "PAUSE" not in l) + "\n", doc),
+        "row_without_cells": (sdf, without_pause(table), doc),
+        "unlisted": (sdf, without_pause(table), without_pause(doc)),
         "missing": (None, table, doc),
     }
     expected = {
@@ -49,7 +54,8 @@ def main():
         "word_late": (1, "BROKEN     base.ethernet.pause_channel (clk_eth_rx to clk_sys): word of 16 bits"),
         "bit_late": (1, "BROKEN     base.ethernet (clk_sys to clk_finger): bits sync_soft_enable.meta"),
         "unmatched": (1, "no flop base.ethernet.pause_link.held"),
-        "unlisted": (1, "crossing 'PAUSE quanta' has no line"),
+        "row_without_cells": (1, "crossing 'PAUSE quanta' has no line"),
+        "unlisted": (1, "unlisted crossing into base.ethernet.pause_channel.sync_toggle.meta"),
         "missing": (1, "no such file"),
     }
 

@@ -37,6 +37,14 @@ four rows were reported as not built.
 | word settled after its toggle | 8 | 7.46 ns against a toggle at 0.94 ns (snapshot request) | 10.94 ns |
 | two-flop bit | 49 | 5.44 ns (status LEDs) | 8.00 ns |
 
+The check also traces every register input back to its launching
+registers. In this seed no register is reached across clocks except through
+a listed crossing (257 first synchronizer flops and 247 handshake word
+flops). Given the table as it was before this change, without the `DEV_MAC`
+and PAUSE rows, it reports 81 unlisted inputs, all of them those two
+crossings: their synchronizer and reset-handshake flops, the 48 flops of
+`dev_mac_rx` and the 17 of the transmitter's pause counter.
+
 Before the run, a look at the placed netlist found no `commit_gray` flops
 in the snapshot capture FIFO. It has no packets, so its committed pointer equals
 the write pointer and Yosys keeps only `write_gray`. The check now takes
