@@ -9,8 +9,7 @@ device=(--85k --package CABGA381 --speed 8)
 # alone (32 and 1 EBR with little logic), so those take PLACER=heap.
 if [ -z "$lpf" ]; then
   nextpnr-ecp5 "${device[@]}" --json "$json" --seed "$seed" --placer "${PLACER:-static}" --out-of-context \
-    --write "$out.routed.json" --report "$out.report.json" --sdf "$out.sdf" --log "$out.log" \
-    ${ROUTE_EXTRA:-} ${PNR_EXTRA:-}
+    --report "$out.report.json" --sdf "$out.sdf" --log "$out.log" ${ROUTE_EXTRA:-} ${PNR_EXTRA:-}
   exit
 fi
 
