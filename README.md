@@ -51,7 +51,8 @@ The test command, which `.ci/run` calls after installing what it needs:
 It lints both variants, runs the model's unit tests, checks the pins and
 that every document parses, runs the shell comparison, the timing summary,
 the crossing check and the RGMII budget on their fixtures and the
-carry-chain rewrite and the replica check on their test designs, synthesizes the shell once and each variant's core, checks that no
+carry-chain rewrite and the replica check on their test designs,
+synthesizes the shell once and each variant's core, checks that no
 register of an engine or chip filter drives another copy of its unit,
 rewrites and proves the core's carry chains and packs both stitched
 netlists, runs the top-level testbench cases, the unit testbenches and the
