@@ -559,7 +559,7 @@ between ``rgmii_txc`` and a data pin, plus the board mismatch, must stay
 within TskewT.
 
 ===============  =========  ==============================================================
-margin           value      figures of the routed A, seed 1
+margin           value      figures of the routed A and B, seed 1
 ===============  =========  ==============================================================
 receive setup    0.945 ns   clock at 1.076 ns at the earliest (0.826 ns buffer, 0.250 ns
                             pad to DCC), data at 0.926 ns at the latest (0.876 ns buffer,

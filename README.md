@@ -337,7 +337,7 @@ Rows that name another commit or run come from it.
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |
 | Steering tables survive a core reset | The specification asks the host to rewrite them after a core reset. |
 | Region floorplan unusable | Region constraints hung the static placer and left the heap placer without a legal site (`runs/2026-12-21-floorplan-regions.md`), so `make full` runs without them. |
-| RGMII receive clock network not timed | nextpnr gives the primary clock network from the DCC to the I/O cells no delay, and the Trellis timing database has no figure for it, so the receive hold margin of 0.653 ns (`flow/check_rgmii.py` on A seed 1, `runs/2026-12-25-crossings-rgmii.md`) is the most that delay may take, and nothing shows that it does not take more. The data sheet's pin-referenced figures for a generic DDRX1 input on a PCLK pin would settle it and are not entered (`doc/budgets.rst`). |
+| RGMII receive clock network not timed | nextpnr gives the primary clock network from the DCC to the I/O cells no delay, and the Trellis timing database has no figure for it, so the receive hold margin of 0.653 ns (`flow/check_rgmii.py` on seed 1 of A and of B, `runs/2026-12-25-crossings-rgmii.md`) is the most that delay may take, and nothing shows that it does not take more. The data sheet's pin-referenced figures for a generic DDRX1 input on a PCLK pin would settle it and are not entered (`doc/budgets.rst`). |
 | Placement estimate is rough | `flow/placed_timing.py` uses nextpnr's distance model and typical cell delays; it ranks paths but its figures are not timing results. |
 | SDRAM data registers in the fabric | The pack report has 46 I/O logic cells, which the LVDS, RGMII and SDRAM command DDR cells account for, so the 32 DQ output, input and enable registers of `sdram_io` sit in the fabric rather than in the I/O cells (`runs/2026-12-22-snapshot-shell.md`). The read capture window assumed below does not include that routing. |
 | A flushed source's last word | The transmitter takes a source's word only when its registered valid is up, but a flush in the cycle of a take is noticed a word late, so the cut frame can end in one stale word with a wrong FCS, which the host drops (`tb_mac_tx` allows exactly that). |
