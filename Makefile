@@ -30,7 +30,8 @@ help:
 	@echo "make four-state-plant | netlist-smoke-plant | coverage-floor-test   the same checks on bad inputs"
 	@echo "make netlist-model-test  the block RAM model of the netlist and four-state runs"
 
-ci: lint model-test pins docs shell-check-test timing-report-test carry-chains-test replica-check-test
+ci: lint model-test pins docs shell-check-test timing-report-test carry-chains-test replica-check-test \
+  crossing-check-test rgmii-check-test
 	$(MAKE) -j4 synth-pack-A synth-pack-B tb unit
 	$(MAKE) shell-eco-test
 	$(MAKE) mutants
@@ -236,8 +237,9 @@ units:
 
 # full-size run: four seeds side by side, each placed with the shell bound to
 # its committed placement, estimated from its placement and then routed. The
-# timing sign-off and the shell check decide the result, and only a committed
-# seed that passes them is drawn and packed.
+# timing sign-off, the shell check and the committed seed's crossing delays
+# and RGMII budget decide the result, and only a committed seed that passes
+# them is drawn and packed.
 FULL = $(BUILD)/full/$(VARIANT)
 SHELL_PLACEMENT = constraints/shell.place
 SHELL_SITES = $(SHELL_PLACEMENT) constraints/shell_eco.place
@@ -248,6 +250,8 @@ full: synth
 	  'SHELL_PLACEMENT="$(SHELL_SITES)" flow/pnr.sh $(BUILD)/synth/$(VARIANT)/stps.json $(FULL)/seed{} {} $(LPF) || true'
 	$(PYTHON) flow/timing_report.py --lpf $(LPF) $(foreach s,$(SEEDS),$(FULL)/seed$(s).report.json)
 	$(PYTHON) flow/check_shell.py $(FULL)/seed$(firstword $(SEEDS)).placed.json --placement $(SHELL_SITES)
+	$(PYTHON) flow/check_crossings.py $(FULL)/seed$(firstword $(SEEDS)).sdf --finger-bank $(FINGER_BANK)
+	$(PYTHON) flow/check_rgmii.py $(FULL)/seed$(firstword $(SEEDS)).sdf
 	$(PYTHON) flow/placement_png.py $(FULL)/seed$(firstword $(SEEDS)).placed.json $(FULL)/placement.png
 	ecppack --compress $(FULL)/seed$(firstword $(SEEDS)).config $(FULL)/stps.bit
 
@@ -277,6 +281,18 @@ release:
 # must each fail, and a good set must pass
 timing-report-test:
 	$(PYTHON) flow/test_timing_report.py $(BUILD)/timing-report
+
+# the crossing check on an excerpt of a routed SDF: it passes as routed and
+# fails on a slow gray bit, word or single bit, a crossing it cannot find, a
+# table row without cells, a crossing left out of the table and a missing file
+crossing-check-test:
+	$(PYTHON) flow/test_check_crossings.py $(BUILD)/crossing-check
+
+# the RGMII budget on the routed I/O cells: it passes as routed and fails on a
+# late data input, a late transmit clock, a DDR register outside its I/O cell
+# and a missing SDF file or timing database
+rgmii-check-test:
+	$(PYTHON) flow/test_check_rgmii.py $(BUILD)/rgmii-check
 
 # the shell check on its fixtures: equal builds pass, a moved cell, a cell of
 # no known part and a missing file must each fail with their own message
@@ -328,7 +344,7 @@ replica-check-test:
 
 # Release checks outside CI. The four-state run elaborates the RTL with Yosys
 # and runs it in Icarus, so each variant takes minutes.
-.PHONY: timing-report-test carry-chains-test replica-check-test four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
+.PHONY: timing-report-test crossing-check-test rgmii-check-test carry-chains-test replica-check-test four-state four-state-A four-state-B four-state-plant netlist-smoke netlist-smoke-plant netlist-model-test coverage coverage-floor-test
 four-state: four-state-A four-state-B
 four-state-A four-state-B: four-state-%:
 	tb/release/four_state.sh $*
