@@ -7,30 +7,32 @@ testbench that compares it with the model, and the top-level testbench drives
 ``stps_top`` at its pins and compares every Ethernet frame that comes out. The
 replay protocol is also model-checked in Murphi.
 
-=========================================  ===========================  ==============
-check                                      command                      where it runs
-=========================================  ===========================  ==============
-lint of both variants                      ``make lint``                CI
-model unit tests                           ``make model-test``          CI
-pin plan against the device data           ``make pins``                CI
-synthesis and pack of both variants        ``make synth-pack-A/B``      CI
-carry-chain rewrite on its test design     ``make carry-chains-test``   CI
-replica check on its test design           ``make replica-check-test``  CI
-shell check on its fixtures                ``make shell-check-test``    CI
-timing sign-off on its fixtures            ``make timing-report-test``  CI
-shell netlist ECO on a planted LUT         ``make shell-eco-test``      CI
-top-level cases in both variants           ``make tb``                  CI
-planted faults                             ``make mutants``             CI
-unit testbenches                           ``make unit``                CI
-Murphi model of the replay rules           ``make model``               by hand
-detection statistics                       ``make stats``               by hand
-full-size place and route, four seeds      ``make full VARIANT=A|B``    release
-four-state run of the whole design         ``make four-state``          release
-netlist smoke test                         ``make netlist-smoke``       release
-line coverage of the top-level testbench   ``make coverage``            release
-=========================================  ===========================  ==============
+========================================  ============================  =============
+check                                     command                       where it runs
+========================================  ============================  =============
+lint of both variants                     ``make lint``                 CI
+model unit tests                          ``make model-test``           CI
+pin plan against the device data          ``make pins``                 CI
+synthesis and pack of both variants       ``make synth-pack-A/B``       CI
+carry-chain rewrite on its test design    ``make carry-chains-test``    CI
+replica check on its test design          ``make replica-check-test``   CI
+shell check on its fixtures               ``make shell-check-test``     CI
+timing sign-off on its fixtures           ``make timing-report-test``   CI
+shell netlist ECO on a planted LUT        ``make shell-eco-test``       CI
+crossing check on its fixtures            ``make crossing-check-test``  CI
+RGMII budget check on its fixtures        ``make rgmii-check-test``     CI
+top-level cases in both variants          ``make tb``                   CI
+planted faults                            ``make mutants``              CI
+unit testbenches                          ``make unit``                 CI
+Murphi model of the replay rules          ``make model``                by hand
+detection statistics                      ``make stats``                by hand
+full-size place and route, four seeds     ``make full VARIANT=A|B``     release
+four-state run of the whole design        ``make four-state``           release
+netlist smoke test                        ``make netlist-smoke``        release
+line coverage of the top-level testbench  ``make coverage``             release
+========================================  ============================  =============
 
-``make ci`` runs the first twelve, which is what ``.ci/run`` calls, and
+``make ci`` runs the first fourteen, which is what ``.ci/run`` calls, and
 ``make unit-<name>`` runs one unit's testbench (``shell``, ``engine_front``,
 ``engine_back``, ``detect``, ``eth``, ``reg_endpoint``, ``sdram``, ``finger``,
 ``bank`` or ``carry_chains``). Every synthesis of the whole design also
