@@ -113,7 +113,7 @@ module code_gen
     if (!chip_count[0])
       c2_even <= z2;
     chip_valid <= stepping && !rst;
-    chip_first <= stepping && chip_count == 9'd0;
+    chip_first <= stepping && chip_count == 9'd0 && !rst;
     chip_re_negative <= z1;
     chip_im_negative <= z1 ^ chip_count[0] ^ z2;
   end
