@@ -377,6 +377,7 @@ back half ``crossbar_grid``.
 =====================  ====  ===============================================
 engine port            dir   meaning
 =====================  ====  ===============================================
+``time_loaded``        in    ``sample_time`` valid, low while it is reloaded
 ``rd_addr[s]``         out   9-bit word address of slot ``s``, held 2 cycles
 ``rd_valid[s]``        in    word of slot ``s`` valid
 ``rd_data[s]``         in    48-bit word of slot ``s``
@@ -438,6 +439,16 @@ those terms in the lookahead. For the user found it computes the phase of ``B - 
 frame, where ``B`` is the boundary, and rounds up to the next pilot symbol or
 to symbol 0 of the next frame. The correlator sets ``first_pass`` on pass 0
 of a grid's first job.
+
+Times are compared by the sign of their 32-bit difference, which holds only
+within one time base. A reload of ``sample_time`` (``time_loaded`` low) can
+move it back by any amount, so the sequencer then marks its planned times as
+stale, and a stale time counts as reached. The boundary and the search's
+boundary share one flag, which clears when a grid's last job or an idle commit
+plans them again from a strobe of the new time base. The next job's start has
+its own flag, which takes the boundary's flag when the search hands over the
+next user's first job. A reload thus costs one flip-flop input at each
+comparison and no wider compare.
 
 The launch, the commit at a boundary and the idle commit (all but its
 request) are decided in the first cycle after the strobe, into registers that

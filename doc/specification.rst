@@ -146,9 +146,14 @@ strobes are marked. ``LATENCY`` is meant to be written before users are made
 active.
 
 ``RETIME`` reloads ``sample_time`` but leaves the engines running. The jobs
-that an engine had planned in the old time base are then overdue. Each of
-them waits until the correlator and the code generator of its engine are
-idle, so they run one after another and none is lost. Their grids read
+that an engine had planned in the old time base are then overdue, whether
+``sample_time`` moved forward or back, and so is a user boundary planned
+before the reload, so a commit that waits for it is taken at the next strobe.
+Each overdue job waits until the correlator and the code generator of its
+engine are idle, so they run one after another and none is lost. The next
+grid's boundary and jobs are planned in the new time base. After a reload to
+a small ``sample_time`` the first of them can have a ``T`` just below 0, which
+the 32-bit field carries modulo 2^32. Their grids read
 samples of the new time base at old addresses and are not defined, and
 neither is any other grid that an engine builds with a table version from
 before the ``RETIME``. The first defined grid of an engine is its first one

@@ -10,6 +10,7 @@ module engine
   input  logic        rst,
 
   // time base
+  input  logic        time_loaded,
   input  logic        sample_strobe,
   input  logic [31:0] sample_time,
   input  logic [31:0] aligned_time,
@@ -77,7 +78,7 @@ module engine
 
   engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
     .clk, .rst,
-    .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
+    .time_loaded, .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
     .user_we, .user_index, .user_field, .user_wdata, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack(seq_commit_ack), .commit_time(seq_commit_time), .version(table_version),
     .steer_copy, .steer_copy_parity,

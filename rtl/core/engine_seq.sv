@@ -19,6 +19,7 @@ module engine_seq
   input  logic        rst,
 
   // time base
+  input  logic        time_loaded,
   input  logic        sample_strobe,
   input  logic [31:0] sample_time,
   input  logic [31:0] aligned_time,
@@ -185,14 +186,39 @@ module engine_seq
   grid_desc_t grid_next;
 
 
-  // Times are compared by the sign of their difference, so that a jump of
-  // sample_time delays or hurries a job but never leaves the engine waiting
-  // for a strobe that will not come.
+  // Times are compared by the sign of their difference, which is right only
+  // within one time base.
   function automatic logic reached(logic [31:0] now, logic [31:0] target);
     logic signed [31:0] difference;
     difference = now - target;
     return difference >= 0;
   endfunction
+
+  // A reload of sample_time can move it back by any amount, and a job or
+  // boundary planned before it would then wait for the old time to come round
+  // again. Such times are flagged stale and count as reached until they are
+  // planned again from a strobe of the new time base. The boundary and the
+  // search's boundary are planned together, and the next start takes the
+  // search's flag when the search hands it over.
+  logic time_lost, boundary_stale, start_stale;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    time_lost <= !time_loaded;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      boundary_stale <= 1'b0;
+      start_stale <= 1'b0;
+    end else if (time_lost) begin
+      boundary_stale <= 1'b1;
+      start_stale <= 1'b1;
+    end else begin
+      if (end_grid || idle_commit)
+        boundary_stale <= 1'b0;
+      if (search == SEARCH_DONE)
+        start_stale <= boundary_stale;
+    end
 
   // A job waits while the correlator or the code generator is busy. Normal
   // schedules keep jobs a symbol apart and never wait here, but after a RETIME
@@ -213,7 +239,7 @@ module engine_seq
   logic launch_ahead, skip_ahead;
 
   assign launch_ahead = strobe_1 && !rst && have_next && search != SEARCH_DONE &&
-                        reached(aligned_time_1, next_start);
+                        (start_stale || reached(aligned_time_1, next_start));
   assign skip_ahead = next_first && page_busy == 2'b11 && !grid_release;
 
   logic [1:0] advance_due, advance_ready;
@@ -228,7 +254,8 @@ module engine_seq
       advance_ready[c] <= units_idle;
       start_due[c] <= launch_ahead && !skip_ahead;
       start_ready[c] <= units_idle;
-      commit_due[c] <= strobe_1 && !rst && commit_armed && reached(aligned_time_1, boundary);
+      commit_due[c] <= strobe_1 && !rst && commit_armed &&
+                       (boundary_stale || reached(aligned_time_1, boundary));
     end
   end
 
@@ -504,7 +531,7 @@ module engine_seq
         commit_taken <= 1'b0;
 
       if (strobe_1)
-        due_boundary <= reached(aligned_time_1, boundary);
+        due_boundary <= boundary_stale || reached(aligned_time_1, boundary);
 
       // boundary of the last grid
       if (strobe_2 && boundary_pending && due_boundary)
@@ -691,7 +718,7 @@ module engine_seq
     if (rst || search == SEARCH_DONE)
       due_launch <= 1'b0;
     else if (strobe_1)
-      due_launch <= reached(aligned_time_1, next_start);
+      due_launch <= start_stale || reached(aligned_time_1, next_start);
   end
 
   assign launch_then = strobe_2 && have_next && due_launch && job_ready;

@@ -226,6 +226,7 @@ module stps_core
     ) engine (
       .clk                (clk_core),
       .rst                (rst_core[2 + e]),
+      .time_loaded        (time_loaded),
       .sample_strobe      (strobe[e]),
       .sample_time        (sample_time),
       .aligned_time       (aligned_time),

@@ -107,7 +107,7 @@ module tb_engine
 
   engine #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_engine (
     .clk, .rst,
-    .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked(2'b00),
+    .time_loaded(1'b1), .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked(2'b00),
     .rd_addr, .rd_valid, .rd_data,
     .user_we, .user_index, .user_field, .user_wdata,
     .shadow_accum_count(8'(header[5])), .shadow_threshold(8'd40),

@@ -67,7 +67,7 @@ module tb_engine_seq
 
   engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
     .clk, .rst,
-    .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
+    .time_loaded(1'b1), .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
     .user_we, .user_index, .user_field, .user_wdata, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack, .commit_time, .version, .steer_copy, .steer_copy_parity,
     .units_idle(job_ready), .job_start, .job_time, .job_first, .job_last, .job_desc,
