@@ -640,7 +640,9 @@ An engine fills one of its two pages while the detector reads the other, and a
 page is either being filled or waiting for the detector, never both. The
 detector takes announced grids one at a time, in announcement order, engine 0
 first on a tie. A page is released only after the detector's second read and
-any dump have finished with it. From the start of a grid's last job, once it
+any dump have finished with it. A grid is taken as soon as the detector is
+free, also while a dump still holds the other page of its engine, so a dump
+never delays a report. From the start of a grid's last job, once it
 has found its next user and while both of its pages are held, an engine asks
 for the other page back, and the detector cuts a dump on that page as the
 specification describes and sets ``STICKY`` bit 8. An engine that goes idle

@@ -393,7 +393,10 @@ engine port            dir   meaning
                              ``steer_engine``
 ``grid_ready``         out   finished grid announced, held until release
 ``grid_desc``          out   ``grid_desc_t``, frozen while announced
-``grid_release``       in    one-cycle release of the announced page
+``grid_release``       in    one-cycle release of the announced grid and,
+                             unless ``grid_keep``, its page
+``grid_keep``          in    with ``grid_release``, a dump keeps the page
+``page_return``        in    one-cycle pulse, the dump gives the kept page back
 ``dump_request``,      in    ``DUMP_REQUEST``, copied into the descriptor when
 ``dump_user``                the grid is announced
 ``grid_rd_*``          in    detector grid read, one cell per request
@@ -806,13 +809,16 @@ the die with the detector between them, so the detector passes ``grid_ready``,
 ``grid_desc`` and ``page_wanted`` through two registers on the way in and
 ``grid_release`` through two on the way out. A release therefore reaches the
 engine two cycles after the detector decides it, and the engine's answer comes
-back four cycles after that. The detector makes up for this in two ways. It
+back four cycles after that. A grid that a dump follows is released at the
+same point with ``grid_keep``, so the engine announces its next grid while
+the dump holds the page, and ``page_return`` frees the page when the dump
+ends. Both travel through the same two registers as the release. The detector makes up for this in two ways. It
 releases a scanned page four cycles ahead of its old place at the end of the
 threshold multiply, so the release reaches the engine as many cycles after
 its announcement as before whenever the detector is free to take the grid at
 once, and it ignores an engine's ``grid_ready``
 for the four cycles after a release, in which the old announcement is still
-on its way in. A dump's release and the dump cut by ``page_wanted`` move by
+on its way in. A dump's page return and the dump cut by ``page_wanted`` move by
 those cycles, which is within the pace of the link that already decides them.
 
 The detector reads one cell per
@@ -865,8 +871,9 @@ one of the two registered results, so no comparison drives the enables of the
 running best. At the last beam of each delay it writes the delay's value
 and beam to the profile RAM and adds the value to the floor sum. The
 threshold is then formed from the floor by shift and add over the eight bits
-of ``THRESHOLD``, so the unit needs no multiplier, and the page goes back to
-its engine (or to the dump unit) because every cell has been read.
+of ``THRESHOLD``, so the unit needs no multiplier, and the grid is released
+because every cell has been read. Its page goes back to the engine with it,
+or stays with the dump unit.
 
 A second pass reads the profile at one RAM word per cycle and judges each
 delay when its right neighbour arrives. The profile RAM is one ``ebr_sdp`` in
@@ -922,7 +929,9 @@ port                     dir  width                 meaning
 =======================  ===  ====================  ==========================================
 ``grid_ready``           in   2                     per engine, a finished grid is announced
 ``grid_desc``            in   2 x ``grid_desc_t``   its descriptor, held while announced
-``grid_release``         out  2                     one-cycle pulse, the page goes back
+``grid_release``         out  2                     one-cycle pulse, the grid is done and its page goes back
+``grid_keep``            out  2                     with ``grid_release``, the dump keeps the page
+``page_return``          out  2                     one-cycle pulse, the dump gives its page back
 ``page_wanted``          in   2                     the engine needs the page back from a dump
 ``grid_rd_valid``        out  2                     read request to that engine
 ``grid_rd_page``         out  2                     page to read
@@ -995,10 +1004,11 @@ whether the user's grid count in the table is valid. ``dump_tx`` takes the page 
 of a two-word header and 256 cells. It reads single cells in blocks of 16 into
 a 16-word distributed RAM and fetches a block only when the last word of the
 previous one leaves, so the page is read at the pace of ``dump_ready``. The
-scan and the dump never read one engine in the same cycle, because the
-detector keeps the dump's engine taken until the dump releases the page, and
-a simulation check in ``path_detector`` flags any such cycle. The dump's
-reads are therefore never held back.
+detector can scan the next grid of the dump's engine from its other page
+while the dump runs. Both share the engine's read port, and the scan must
+never wait, so the dump's grant is withdrawn from the take of such a grid to
+the end of its scan, from a flag registered a cycle ahead. A simulation check
+in ``path_detector`` flags a cycle in which both read one engine.
 
 Finger bank
 -----------

@@ -483,7 +483,8 @@ clears ``DUMP_REQUEST``. If it is still busy with an earlier dump, the grid is
 reported without one and the request stays for the user's next grid. A dump is
 32 payloads of 256 cells in linear cell order, sent at the pace of the link,
 and it holds the page until its last cell has been read. The detector goes on
-with other grids meanwhile.
+with other grids meanwhile, including the next grid of the same engine, whose
+page it scans while the dump waits.
 
 A dump is cut when its engine asks for the page back before every cell has
 been read. The dump reads cells in blocks of 16, and a block whose first cell

@@ -775,9 +775,12 @@ for both) and compares every report, dump payload and record with
 ``model/stps/detect.py`` and ``model/stps/eth.py``. Two behavioral engines
 answer single-cell reads after ``GRID_RD_LATENCY`` cycles, put noise on the
 read bus in idle cycles and check every page for zero cells at its release
-(except the unread cells of a cut dump). They also flag a read of a page other
-than the announced one and a clearing read that does not follow the previous
-one in cell order, which the row adapter in ``engine`` needs. Reading the
+(except the unread cells of a cut dump). Each has two pages, and a grid
+released with ``grid_keep`` keeps its page until ``page_return`` while the
+next grid is announced on the other page. They also flag a read of a page
+other than the announced or the kept one and a clearing read that does not
+follow the previous one of its page in cell order, which the row adapter in
+``engine`` needs. Reading the
 wrong page and a dump that swaps two rows were both seen to fail this way. The
 three streams get random readiness, and the testbench checks that a waiting
 word never changes. The grids cover:
@@ -788,7 +791,8 @@ word never changes. The grids cover:
   candidates, an all-zero grid, an all-saturated grid, cells near 2^30 with
   and without a saturated threshold, and peaks at exactly ``TH`` and ``TH + 1``
 * a finger reset between grids and one while a record waits
-* a full dump on a slow stream with a second request refused meanwhile, a dump
+* a full dump on a slow stream with a second request refused meanwhile and the
+  dumping engine's next grid reported before the dump ends, a dump
   cut after a few payloads, a dump cut before it starts, and a full-rate dump
   while the other engine goes on
 

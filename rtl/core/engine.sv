@@ -46,6 +46,8 @@ module engine
   output logic             grid_ready,
   output grid_desc_t       grid_desc,
   input  logic             grid_release,
+  input  logic             grid_keep,
+  input  logic             page_return,
   input  logic             dump_request,
   input  logic [5:0]       dump_user,
   input  logic             grid_rd_valid,
@@ -85,7 +87,7 @@ module engine
     .units_idle(!correlator_busy && !code_busy),
     .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
-    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
+    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release, .grid_keep, .page_return,
     .dump_request, .dump_user, .page_wanted
   );
 

@@ -61,6 +61,8 @@ module engine_seq
   output logic        grid_ready,
   output grid_desc_t  grid_desc,
   input  logic        grid_release,
+  input  logic        grid_keep,
+  input  logic        page_return,
   input  logic        dump_request,
   input  logic [5:0]  dump_user,
   output logic        page_wanted
@@ -171,7 +173,7 @@ module engine_seq
   // pages
   logic [1:0] page_busy, page_ready;
   grid_desc_t page_desc [2];
-  logic       free_page, ready_page;
+  logic       free_page, ready_page, kept_page;
   logic       page_available;
 
   assign page_available = page_busy != 2'b11;
@@ -240,7 +242,7 @@ module engine_seq
 
   assign launch_ahead = strobe_1 && !rst && have_next && search != SEARCH_DONE &&
                         (start_stale || reached(aligned_time_1, next_start));
-  assign skip_ahead = next_first && page_busy == 2'b11 && !grid_release;
+  assign skip_ahead = next_first && page_busy == 2'b11 && !(grid_release && !grid_keep) && !page_return;
 
   logic [1:0] advance_due, advance_ready;
   logic [1:0] start_due, start_ready;
@@ -680,17 +682,24 @@ module engine_seq
         default: ;
       endcase
 
-      if (grid_release)
+      // A dumped grid is released with its page kept, which the dump gives
+      // back later.
+      if (grid_release && !grid_keep)
         page_busy[ready_page] <= 1'b0;
+      if (page_return)
+        page_busy[kept_page] <= 1'b0;
     end
 
   // Finished grids are announced in completion order, each until the
-  // detector releases its page.
+  // detector releases it.
   always_ff @(posedge clk)
     if (rst) begin
       page_ready <= '0;
       ready_page <= 1'b0;
+      kept_page <= 1'b0;
     end else begin
+      if (grid_release && grid_keep)
+        kept_page <= ready_page;
       if (grid_done) begin
         page_ready[grid_done_page] <= 1'b1;
         if (page_ready == 2'b00 || (grid_release && page_ready == (2'b01 << ready_page)))

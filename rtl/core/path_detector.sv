@@ -3,7 +3,8 @@
 // the floor sum builds up. One serial pass over the profile then judges the
 // candidates against the threshold and keeps the eight best in a sorted list,
 // which is then shifted out into a small RAM for the allocator and the report.
-// The page goes back to its engine, or to the dump unit, before that pass.
+// The page goes back to its engine before that pass, or stays with the dump
+// unit while the detector goes on with further grids of both engines.
 module path_detector
   import stps_pkg::*;
 #(
@@ -19,6 +20,8 @@ module path_detector
   input  logic [1:0]              grid_ready,
   input  grid_desc_t [1:0]        grid_desc,
   output logic [1:0]              grid_release,
+  output logic [1:0]              grid_keep,
+  output logic [1:0]              page_return,
   input  logic [1:0]              page_wanted,
   output logic [1:0]              grid_rd_valid,
   output logic [1:0]              grid_rd_page,
@@ -107,6 +110,7 @@ module path_detector
   logic [1:0]       ready_sent, ready_seen, wanted_sent, wanted_seen;
   grid_desc_t [1:0] desc_sent, desc_seen;
   logic [1:0]       release_now, release_sent;
+  logic [1:0]       keep_now, keep_sent, return_now, return_sent;
 
   (* keep *)
   always_ff @(posedge clk)
@@ -138,17 +142,27 @@ module path_detector
 
   (* keep *)
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       release_sent <= '0;
-    else
+      keep_sent <= '0;
+      return_sent <= '0;
+    end else begin
       release_sent <= release_now;
+      keep_sent <= keep_now;
+      return_sent <= return_now;
+    end
 
   (* keep *)
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       grid_release <= '0;
-    else
+      grid_keep <= '0;
+      page_return <= '0;
+    end else begin
       grid_release <= release_sent;
+      grid_keep <= keep_sent;
+      page_return <= return_sent;
+    end
 
   // engine queue
   logic [1:0] taken, pending, pending_q, rise;
@@ -250,14 +264,21 @@ module path_detector
   logic [GRID_RD_LATENCY:0] scan_pipe, dump_pipe;
 
   assign scan_issue = state == SCAN && !scan_cell[CELL_BITS];
-  // The scan never reads the engine whose page the dump holds, because that
-  // engine stays taken until the dump releases its page, so the dump is always
-  // granted. The testbench assertion below guards this.
-  assign dump_grant = 1'b1;
+
+  // The scan can read the other page of the engine whose page the dump holds,
+  // and it must never wait, so the dump is held off that engine for the whole
+  // scan. The flag is registered from the state before, since the dump's
+  // request logic sits behind the grant.
+  logic dump_paused;
+
+  always_ff @(posedge clk)
+    dump_paused <= !rst && (state == TAKE || state == SCAN) && engine == dump_engine;
+
+  assign dump_grant = !dump_paused;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && scan_issue && dump_request && engine == dump_engine)
+    if (!rst && scan_issue && dump_request && dump_grant && engine == dump_engine)
       $error("path_detector: scan and dump read engine %0d in the same cycle", engine);
 `endif
 
@@ -642,6 +663,8 @@ module path_detector
     alloc_start <= 1'b0;
     report_start <= 1'b0;
     release_now <= '0;
+    keep_now <= '0;
+    return_now <= '0;
     if (rst) begin
       state <= IDLE;
       taken <= '0;
@@ -651,10 +674,8 @@ module path_detector
       threshold <= '0;
       scan_cell <= '0;
     end else begin
-      if (dump_release) begin
-        release_now[dump_engine] <= 1'b1;
-        taken[dump_engine] <= 1'b0;
-      end
+      if (dump_release)
+        return_now[dump_engine] <= 1'b1;
       if (scan_issue)
         scan_cell <= scan_cell + 1'b1;
 
@@ -678,12 +699,14 @@ module path_detector
           grid_count <= count_read_seen ? user_read[59:44] : 16'd0;
           state <= MULTIPLY;
         end
-        // Every cell has been read, so the page leaves before the selection.
+        // Every cell has been read, so the grid is released before the
+        // selection, and its page with it unless the dump keeps the page.
         // The release is sent ROUND_TRIP cycles ahead of the limit's, to make
         // up for the crossing registers.
         MULTIPLY: begin
-          if (bit_index == 3'(ROUND_TRIP - 1) && !dump_follows) begin
+          if (bit_index == 3'(ROUND_TRIP - 1)) begin
             release_now[engine] <= 1'b1;
+            keep_now[engine] <= dump_follows;
             taken[engine] <= 1'b0;
           end
           if (bit_index == 3'd0)

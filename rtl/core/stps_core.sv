@@ -185,6 +185,7 @@ module stps_core
   logic [1:0][SLOTS-1:0]       slot_rd_valid;
   logic [1:0][SLOTS-1:0][SEARCH_WORD_BITS-1:0] slot_rd_data;
   logic [1:0]                  grid_ready, grid_release, grid_rd_valid, grid_rd_clear;
+  logic [1:0]                  grid_keep, page_return;
   grid_desc_t [1:0]            grid_desc;
   logic [1:0]                  grid_rd_page;
   logic [1:0][12:0]            grid_rd_cell;
@@ -254,6 +255,8 @@ module stps_core
       .grid_ready         (grid_ready[e]),
       .grid_desc          (grid_desc[e]),
       .grid_release       (grid_release[e]),
+      .grid_keep          (grid_keep[e]),
+      .page_return        (page_return[e]),
       .dump_request       (dump_request),
       .dump_user          (dump_user),
       .grid_rd_valid      (grid_rd_valid[e]),
@@ -330,6 +333,8 @@ module stps_core
     .grid_ready       (grid_ready),
     .grid_desc        (grid_desc),
     .grid_release     (grid_release),
+    .grid_keep        (grid_keep),
+    .page_return      (page_return),
     .page_wanted      (page_wanted),
     .grid_rd_valid    (grid_rd_valid),
     .grid_rd_page     (grid_rd_page),

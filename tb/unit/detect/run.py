@@ -44,6 +44,7 @@ class Grid:
         self.marked = bool(rng.integers(2)) if marked is None else marked
         self.expect_dump = None
         self.truncate = False
+        self.during_dump = False
 
 
 class Case:
@@ -270,7 +271,8 @@ def build_case(variant, seed):
     g.expect_dump = True
     g = case.add(1, case.user(1, 9), case.peaks_grid([50]), dump=True)
     g.expect_dump = False
-    case.add(0, case.user(0, 4), case.peaks_grid([60, 70]))
+    g = case.add(0, case.user(0, 4), case.peaks_grid([60, 70]))
+    g.during_dump = True
     script.append(("idle",))
 
     # a dump cut by the engine after a few payloads (the scan takes about 8,800
@@ -341,6 +343,8 @@ def compare(case, events):
     truncations = starts = 0
     releases = []
     finished = None
+    # the dump that was running as each report ended, by its start count
+    report_dump, dump_ends = [], {}
     for parts in events:
         kind = parts[0]
         if kind == "R":
@@ -348,11 +352,13 @@ def compare(case, events):
             if parts[2] == "1":
                 reports.append(b"".join(w.to_bytes(4, "big") for w in report_words))
                 report_words = []
+                report_dump.append((starts, len(dumps)))
         elif kind == "D":
             dump_words.append(int(parts[1], 16))
             if parts[2] == "1":
                 dumps.append(b"".join(w.to_bytes(4, "big") for w in dump_words))
                 dump_words = []
+                dump_ends[starts] = len(dumps)
         elif kind == "A":
             records.append(record_fields(parts))
         elif kind == "F":
@@ -398,6 +404,12 @@ def compare(case, events):
             failures.append(f"report {index}: engine {report.engine} has no grid left")
             continue
         grid = queues[report.engine].pop(0)
+        # a grid of the dumping engine is reported while the dump still runs
+        if grid.during_dump:
+            started, sent = report_dump[index]
+            if not started or dump_ends.get(started, 0) <= sent:
+                failures.append(f"report {index} (engine {grid.engine} user {grid.user}) waited"
+                                f" for the dump before it")
 
         # a reset between grids counts from the report after it
         while reset_index < len(resets) and not resets[reset_index][0] \

@@ -11,7 +11,7 @@ module tb_detect;
   always #5 clk = !clk;
 
   // device under test
-  logic [1:0]             grid_ready, grid_release, page_wanted;
+  logic [1:0]             grid_ready, grid_release, grid_keep, page_return, page_wanted;
   grid_desc_t [1:0]       grid_desc;
   logic [1:0]             grid_rd_valid, grid_rd_clear, grid_rd_page;
   logic [1:0][12:0]       grid_rd_cell;
@@ -33,7 +33,7 @@ module tb_detect;
   // stored grids and weights
   logic [31:0]  grid_store [MAX_GRIDS * CELLS];
   logic [159:0] weight_store [64];
-  logic [31:0]  page [2][CELLS];
+  logic [31:0]  page [2][2][CELLS];
 
   initial begin
     string path;
@@ -46,14 +46,14 @@ module tb_detect;
   // read ports, one cell GRID_RD_LATENCY cycles after the request, with noise
   // on idle cycles so that a stray capture shows
   logic [GRID_RD_LATENCY-1:0][1:0][31:0] read_pipe;
-  int next_clear [2] = '{0, 0};
+  int next_clear [2][2] = '{'{0, 0}, '{0, 0}};
   int port_errors = 0;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      read_pipe[0][e] <= grid_rd_valid[e] ? page[e][grid_rd_cell[e]] : $urandom;
+      read_pipe[0][e] <= grid_rd_valid[e] ? page[e][grid_rd_page[e]][grid_rd_cell[e]] : $urandom;
       if (grid_rd_valid[e] && grid_rd_clear[e])
-        page[e][grid_rd_cell[e]] <= '0;
+        page[e][grid_rd_page[e]][grid_rd_cell[e]] <= '0;
       weight_rd_data[e] <= weight_store[32 * e + 16 * weight_rd_parity + weight_rd_beam];
     end
     for (int k = 1; k < GRID_RD_LATENCY; k++)
@@ -63,26 +63,33 @@ module tb_detect;
   assign grid_rd_data = read_pipe[GRID_RD_LATENCY-1];
 
   // The old grid clears a row of 16 cells with the read of its last cell, so a
-  // clearing read must follow the previous one in cell order.
+  // clearing read must follow the previous one of its page in cell order. A
+  // read goes to the announced page or to the page that a dump keeps.
+  logic [1:0] kept = 2'b00;
+  logic [1:0] kept_page;
+  int         kept_index [2];
+
   always_ff @(posedge clk)
     for (int e = 0; e < 2; e++)
       if (!rst && grid_rd_valid[e]) begin
-        if (grid_rd_page[e] != grid_desc[e].page) begin
-          $display("ERROR engine %0d read page %0d, announced page %0d", e, grid_rd_page[e],
-                   grid_desc[e].page);
+        if (!(grid_ready[e] && grid_rd_page[e] == grid_desc[e].page) &&
+            !(kept[e] && grid_rd_page[e] == kept_page[e])) begin
+          $display("ERROR engine %0d read page %0d, announced page %0d, kept %b page %0d", e,
+                   grid_rd_page[e], grid_desc[e].page, kept[e], kept_page[e]);
           port_errors++;
         end
         if (grid_rd_clear[e]) begin
-          if (grid_rd_cell[e] != 13'(next_clear[e]) && grid_rd_cell[e] != 13'd0) begin
+          if (grid_rd_cell[e] != 13'(next_clear[e][grid_rd_page[e]]) && grid_rd_cell[e] != 13'd0) begin
             $display("ERROR engine %0d cleared cell %0d after cell %0d", e, grid_rd_cell[e],
-                     next_clear[e] - 1);
+                     next_clear[e][grid_rd_page[e]] - 1);
             port_errors++;
           end
-          next_clear[e] <= int'(grid_rd_cell[e]) + 1;
+          next_clear[e][grid_rd_page[e]] <= int'(grid_rd_cell[e]) + 1;
         end
       end
 
-  // engines: announce queued grids one at a time, until released
+  // engines: announce queued grids one at a time, until released, each on the
+  // page that a dump does not keep
   typedef struct {
     grid_desc_t desc;
     int         index;
@@ -105,19 +112,54 @@ module tb_detect;
         if (queue[e].size() == 0)
           continue;
         next = queue[e].pop_front();
+        if (kept[e])
+          next.desc.page = !kept_page[e];
         for (int c = 0; c < CELLS; c++)
-          page[e][c] = grid_store[next.index * CELLS + c];
+          page[e][next.desc.page][c] = grid_store[next.index * CELLS + c];
         grid_ready[e] <= 1'b1;
         grid_desc[e] <= next.desc;
         do @(posedge clk); while (!grid_release[e]);
         grid_ready[e] <= 1'b0;
+        if (grid_keep[e]) begin
+          if (kept[e]) begin
+            $display("ERROR engine %0d second page kept", e);
+            errors++;
+          end
+          kept[e] <= 1'b1;
+          kept_page[e] <= next.desc.page;
+          kept_index[e] = next.index;
+          @(posedge clk);
+        end else begin
+          page_wanted[e] <= 1'b0;
+          @(posedge clk);
+          nonzero = 0;
+          for (int c = 0; c < CELLS; c++)
+            nonzero += int'(page[e][next.desc.page][c] != '0);
+          $fdisplay(log_file, "L %0d %0d %0d", e, nonzero, next.index);
+        end
+        repeat ($urandom_range(0, 3)) @(posedge clk);
+      end
+    end
+
+    // the page that a dump kept comes back
+    initial begin
+      @(negedge rst);
+      forever begin
+        int nonzero;
+        @(posedge clk);
+        if (!page_return[e])
+          continue;
+        if (!kept[e]) begin
+          $display("ERROR engine %0d page returned with none kept", e);
+          errors++;
+        end
+        kept[e] <= 1'b0;
         page_wanted[e] <= 1'b0;
         @(posedge clk);
         nonzero = 0;
         for (int c = 0; c < CELLS; c++)
-          nonzero += int'(page[e][c] != '0);
-        $fdisplay(log_file, "L %0d %0d %0d", e, nonzero, next.index);
-        repeat ($urandom_range(0, 3)) @(posedge clk);
+          nonzero += int'(page[e][kept_page[e]][c] != '0);
+        $fdisplay(log_file, "L %0d %0d %0d", e, nonzero, kept_index[e]);
       end
     end
   end

@@ -113,7 +113,8 @@ module tb_engine
     .shadow_accum_count(8'(header[5])), .shadow_threshold(8'd40),
     .commit_req, .commit_ack, .commit_time, .table_version,
     .steer_we, .steer_engine(1'(ENGINE)), .steer_beam, .steer_antenna, .steer_weight,
-    .grid_ready, .grid_desc, .grid_release, .dump_request(1'b0), .dump_user(6'd0),
+    .grid_ready, .grid_desc, .grid_release, .grid_keep(1'b0), .page_return(1'b0),
+    .dump_request(1'b0), .dump_user(6'd0),
     .grid_rd_valid, .grid_rd_page(grid_desc.page), .grid_rd_cell, .grid_rd_clear, .grid_rd_data,
     .weight_rd_beam, .weight_rd_parity, .weight_rd_data,
     .schedule_fault

@@ -72,7 +72,7 @@ module tb_engine_seq
     .commit_req, .commit_ack, .commit_time, .version, .steer_copy, .steer_copy_parity,
     .units_idle(job_ready), .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
-    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
+    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release, .grid_keep(1'b0), .page_return(1'b0),
     .dump_request, .dump_user, .page_wanted
   );
 
