@@ -10,6 +10,7 @@ module engine
   input  logic        rst,
 
   // time base
+  input  logic        time_loaded,
   input  logic        sample_strobe,
   input  logic [31:0] sample_time,
   input  logic [31:0] aligned_time,
@@ -45,6 +46,8 @@ module engine
   output logic             grid_ready,
   output grid_desc_t       grid_desc,
   input  logic             grid_release,
+  input  logic             grid_keep,
+  input  logic             page_return,
   input  logic             dump_request,
   input  logic [5:0]       dump_user,
   input  logic             grid_rd_valid,
@@ -77,14 +80,14 @@ module engine
 
   engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
     .clk, .rst,
-    .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
+    .time_loaded, .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
     .user_we, .user_index, .user_field, .user_wdata, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack(seq_commit_ack), .commit_time(seq_commit_time), .version(table_version),
     .steer_copy, .steer_copy_parity,
     .units_idle(!correlator_busy && !code_busy),
     .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
-    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
+    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release, .grid_keep, .page_return,
     .dump_request, .dump_user, .page_wanted
   );
 

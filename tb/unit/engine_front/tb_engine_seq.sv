@@ -67,12 +67,12 @@ module tb_engine_seq
 
   engine_seq #(.VARIANT(VARIANT), .ENGINE(ENGINE)) u_seq (
     .clk, .rst,
-    .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
+    .time_loaded(1'b1), .sample_strobe, .sample_time, .aligned_time, .aligned_index, .aligned_blanked,
     .user_we, .user_index, .user_field, .user_wdata, .shadow_accum_count, .shadow_threshold,
     .commit_req, .commit_ack, .commit_time, .version, .steer_copy, .steer_copy_parity,
     .units_idle(job_ready), .job_start, .job_time, .job_first, .job_last, .job_desc,
     .code_load, .code_number, .code_symbol,
-    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release,
+    .grid_done, .grid_done_page, .grid_ready, .grid_desc, .grid_release, .grid_keep(1'b0), .page_return(1'b0),
     .dump_request, .dump_user, .page_wanted
   );
 
