@@ -213,6 +213,16 @@ its end record, which is how a crash or a wall-clock timeout shows.
   group timing.
 * Each grid whose last job starts 2,048 samples or more before the end of the
   run must have been reported.
+* The testbench logs each report as the detector starts it, with
+  ``sample_time``. The report of every defined grid must start within 2,048
+  samples of its ``S_last``, and the reports must leave in the order in which
+  their grids finished (the engine's ``grid_done``), engine 0 first when both
+  finished in the same cycle.
+* The testbench logs the ``COMMIT`` request inside the core from its arrival
+  to its answer. It must close within ``(N + 1) x 512 + 831`` samples, with
+  ``N`` the larger of the counts of the old and the new table, plus 16 samples
+  for the steering copy. A request still open at the end of the run fails once
+  that time has passed.
 * A case with ``check_records`` logs every allocator record inside the core
   with ``sample_time``. Each record is compared with the model's records of
   its grid and must leave ``RECORD_LEAD`` (1,024) samples or more before its

@@ -56,6 +56,13 @@ FINGER_RACE_PS = 20_000_000
 # commit and record latency).
 REPORT_SAMPLES = 2_048
 
+# A COMMIT request stays open in the core for at most (N + 1) x 512 + 831
+# samples (budgets document, commit and record latency). Both engines then copy
+# their steering tables for 131 cycles before the answer, which the bound
+# leaves out, so the check allows COMMIT_COPY_SAMPLES more.
+COMMIT_MARGIN_SAMPLES = 831
+COMMIT_COPY_SAMPLES = 16
+
 
 # A snapshot starts at the first strobe after its command, which reaches the
 # core between the request and its response, and its samples are read L
@@ -564,6 +571,7 @@ class Checker:
 
         engines, pending, versions = restart()
         self.table_versions = versions
+        self.report_starts = []
         race = None
         self.expected_records = {}
         self.finger_steps = []
@@ -683,6 +691,8 @@ class Checker:
                 self.fail(f"report at {time} ps: grid count {report.grid_count}, model {count}")
 
             if report.marked:
+                self.report_starts.append((time, engine, report.user, report.grid_count,
+                                           (effect - params.EFFECT_DELAY) & 0xFFFFFFFF))
                 if not missing and not self.near_loss(engine, jobs):
                     self.fail(f"report at {time} ps: user {report.user} marked, but no sample"
                               f" of its window was lost")
@@ -692,6 +702,8 @@ class Checker:
                 self.fail(f"report at {time} ps: user {report.user} not marked, but its window"
                           f" holds lost samples")
 
+            self.report_starts.append((time, engine, report.user, report.grid_count,
+                                       (effect - params.EFFECT_DELAY) & 0xFFFFFFFF))
             found = self.peaks_of(grid_values, shadow)
             slots = self.allocator_step(time, report, allocator, self.racing(race, time), found.peaks,
                                         effect, weights)
@@ -883,6 +895,96 @@ class Checker:
             finished = self.pending[e] + schedule_e.grids_until(limit - REPORT_SAMPLES)
             for grid in finished:
                 self.fail(f"engine {e}: no report for user {grid.user} T {grid.first_time}")
+
+    def accum_count_at(self, time):
+        """ACCUM_COUNT in the shadow at a time, from the writes since the last core reset."""
+        resets = [t for t in self.core_resets + self.board_resets() if t <= time]
+        since = max(resets) if resets else 0
+        count = params.ACCUM_COUNT_DEFAULT
+        for request, _, address, data in self.system_writes:
+            if address == 0x0020 and since <= request <= time:
+                count = data & 0xFF
+        return max(count, 1)
+
+    def check_commit_latency(self):
+        """Every COMMIT request inside the core against its bound.
+
+        The engines run the table of the commit before, so the bound takes the
+        larger of its count and the new one. A request that is still open at
+        the end of the run fails once the bound has passed.
+        """
+        edges = [(time, int(fields[1])) for time, fields in self.events if fields[0] == "commit_req"]
+        if self.commits and not edges:
+            self.fail("the COMMIT request inside the core was not logged, so its latency cannot be checked")
+            return
+        opened, previous = None, None
+        spans = []
+        for time, level in edges:
+            if level and opened is None:
+                opened = time
+            elif not level and opened is not None:
+                spans.append((opened, time))
+                opened = None
+        if opened is not None and self.ended is not None:
+            spans.append((opened, None))
+        for opened, closed in spans:
+            count = self.accum_count_at(opened)
+            resets = [t for t in self.core_resets + self.board_resets() if t <= opened]
+            if previous is not None and not any(previous < t for t in resets):
+                count = max(count, self.accum_count_at(previous))
+            previous = opened
+            bound = (count + 1) * 512 + COMMIT_MARGIN_SAMPLES
+            limit = (bound + COMMIT_COPY_SAMPLES) * SAMPLE_PS
+            if closed is None:
+                if self.ended - opened > limit:
+                    self.fail(f"COMMIT request reached the core at {opened} ps and was still open"
+                              f" {(self.ended - opened) // SAMPLE_PS} samples later at the end of the"
+                              f" run, bound {bound} samples at ACCUM_COUNT {count}")
+            elif closed - opened > limit:
+                self.fail(f"COMMIT request reached the core at {opened} ps and was answered"
+                          f" {(closed - opened) // SAMPLE_PS} samples later, bound {bound} samples"
+                          f" at ACCUM_COUNT {count}")
+
+    def check_report_latency(self):
+        """Report hand-offs against S_last, and the order of the two engines' reports.
+
+        Every report of a defined grid must leave the detector within
+        REPORT_SAMPLES of its last job's start, and the reports must go out in
+        the order in which their grids finished, engine 0 first when both
+        finished in the same cycle.
+        """
+        starts = [(time, int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4], 16))
+                  for time, fields in self.events if fields[0] == "report_start"]
+        finished = {0: [], 1: []}
+        for time, fields in self.events:
+            if fields[0] == "grid_done":
+                finished[int(fields[1])].append((time, int(fields[2], 16)))
+        checked = getattr(self, "report_starts", [])
+        if checked and not starts:
+            self.fail("report hand-offs were not logged, so their latency cannot be checked")
+            return
+        order = []
+        for sent, engine, user, count, last_start in checked:
+            handoff = next((item for item in reversed(starts)
+                            if item[0] < sent and item[1:4] == (engine, user, count)), None)
+            if handoff is None:
+                self.fail(f"report at {sent} ps: engine {engine} user {user} grid {count} has no"
+                          f" hand-off from the detector in the log")
+                continue
+            after = (handoff[4] - last_start) & 0xFFFFFFFF
+            if after > REPORT_SAMPLES:
+                self.fail(f"report at {sent} ps: engine {engine} user {user} grid {count} left the"
+                          f" detector {after} samples after its S_last {last_start}, more than"
+                          f" {REPORT_SAMPLES}")
+            done = [time for time, stamp in finished[engine]
+                    if time < handoff[0] and 0 <= (stamp - last_start) & 0xFFFFFFFF < REPORT_SAMPLES]
+            if done:
+                order.append((done[0], engine, sent, user))
+        for (done_a, engine_a, sent_a, user_a), (done_b, engine_b, sent_b, user_b) in zip(order, order[1:]):
+            if (done_b, engine_b) < (done_a, engine_a):
+                self.fail(f"report at {sent_b} ps: engine {engine_b} user {user_b}, whose grid finished"
+                          f" at {done_b} ps, left after the report at {sent_a} ps of engine"
+                          f" {engine_a} user {user_a}, whose grid finished at {done_a} ps")
 
     def check_records(self):
         """Allocator records against the model and against their effect times.
@@ -1779,6 +1881,8 @@ def main():
         checker.check_registers()
         checker.check_reports()
         checker.check_missing_grids(checker.ended)
+        checker.check_commit_latency()
+        checker.check_report_latency()
         checker.check_records()
         checker.check_finger_steps()
         checker.check_soft_symbols()

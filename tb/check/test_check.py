@@ -58,6 +58,8 @@ def model_log(folder):
     time += 1_200_000
     commit = eth.RegisterRequest(1, sequence, 0, 0x0010, 1)
     lines.append(frame_line("RX", time, commit.pack(), "request"))
+    lines.append(f"EV {time + 100_000} commit_req 1 {BOUNDARY - 40:08x}\n")
+    lines.append(f"EV {time + 500_000} commit_req 0 {BOUNDARY:08x}\n")
     lines.append(frame_line("TX", time + 600_000,
                             eth.RegisterResponse(0, sequence, 0, 0x0010, BOUNDARY, BOUNDARY).pack(), "ok"))
     time += 1_200_000
@@ -86,6 +88,9 @@ def model_log(folder):
             records += [slot for slot in slots if slot.sent]
             users[grid.user] = table[grid.user]
             report = eth.peak_report(VARIANT, grid, found, slots, count, version=1)
+            lines.append(f"EV {time - 800_000} grid_done {engine} {grid.last_start + 526:08x}\n")
+            lines.append(f"EV {time - 400_000} report_start {engine} {grid.user} {count}"
+                         f" {grid.last_start + 1300:08x}\n")
             lines.append(frame_line("TX", time, report.pack(), "ok"))
             time += 2_000_000
             end_stamp = max(end_stamp or 0, grid.last_start + 2400)
@@ -261,6 +266,31 @@ def test_checker():
         reports = [n for n, line in enumerate(lines) if line.startswith("TX") and line.split()[2][28:30] == "10"]
         code, text = run(folder, lines[:reports[1]] + lines[reports[1] + 1:], stimulus, script)
         assert code != 0, "missing report passed"
+
+        # a report that leaves the detector late, reports out of finishing order
+        late = list(lines)
+        n = next(n for n, line in enumerate(late) if " report_start " in line)
+        fields = late[n].split()
+        late[n] = " ".join(fields[:-1] + [f"{int(fields[-1], 16) + 800:08x}"]) + "\n"
+        code, text = run(folder, late, stimulus, script)
+        assert code != 0 and "left the detector" in text, f"late report hand-off passed: {text}"
+        swapped = list(lines)
+        done = [n for n, line in enumerate(swapped) if " grid_done " in line]
+        earlier = int(swapped[done[1]].split()[1]) - 1_000_000
+        fields = swapped[done[2]].split()
+        swapped[done[2]] = " ".join([fields[0], str(earlier)] + fields[2:]) + "\n"
+        code, text = run(folder, swapped, stimulus, script)
+        assert code != 0 and "whose grid finished" in text, f"reports out of order passed: {text}"
+
+        # a COMMIT that is answered late, or not at all
+        slow = list(lines)
+        n = next(n for n, line in enumerate(slow) if " commit_req 0 " in line)
+        fields = slow[n].split()
+        slow[n] = " ".join([fields[0], str(int(fields[1]) + 1_000_000_000)] + fields[2:]) + "\n"
+        code, text = run(folder, slow, stimulus, script)
+        assert code != 0 and "was answered" in text, f"late COMMIT passed: {text}"
+        code, text = run(folder, lines[:n] + lines[n + 1:], stimulus, script)
+        assert code != 0 and "still open" in text, f"unanswered COMMIT passed: {text}"
 
         # a frame cut short fails unless a core or clk_sys RESET write came just before it
         cut = list(lines)

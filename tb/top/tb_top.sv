@@ -154,10 +154,11 @@ module tb_top;
   always @(status_led) $fwrite(log_fd, "EV %0d status_led %h\n", $time, status_led);
   always @(phy_reset_n) $fwrite(log_fd, "EV %0d phy_reset_n %b\n", $time, phy_reset_n);
 
-  // Allocator records and grid announcements inside the core, stamped with
-  // sample_time, because the records do not reach a pin until the finger bank
-  // exists.
+  // Allocator records, finished and announced grids, report hand-offs and the
+  // commit request inside the core, stamped with sample_time, because the
+  // records do not reach a pin until the finger bank exists.
   logic [1:0] announced = '0;
+  logic       commit_open = 1'b0;
 
   always @(posedge dut.core.clk_core) begin
     if (dut.core.detector.record_valid && dut.core.detector.record_ready)
@@ -170,6 +171,17 @@ module tb_top;
       if (dut.core.grid_ready[e] && !announced[e])
         $fwrite(log_fd, "EV %0d grid_ready %0d %08h\n", $time, e, dut.core.sample_time);
     announced <= dut.core.grid_ready;
+    if (dut.core.search[0].engine.grid_done)
+      $fwrite(log_fd, "EV %0d grid_done 0 %08h\n", $time, dut.core.sample_time);
+    if (dut.core.search[1].engine.grid_done)
+      $fwrite(log_fd, "EV %0d grid_done 1 %08h\n", $time, dut.core.sample_time);
+    if (dut.core.detector.report_start)
+      $fwrite(log_fd, "EV %0d report_start %0d %0d %0d %08h\n", $time, dut.core.detector.engine,
+              dut.core.detector.desc.user, dut.core.detector.grid_count, dut.core.sample_time);
+    if (dut.core.commit_req != commit_open)
+      $fwrite(log_fd, "EV %0d commit_req %0d %08h\n", $time, dut.core.commit_req,
+              dut.core.sample_time);
+    commit_open <= dut.core.commit_req;
   end
 
   // frame helpers
