@@ -155,6 +155,11 @@ script line                  action
 ``drop N``                   the PHY withholds the next N register responses
 ``stop G``, ``start G``      stop or restart a group clock
 ``board_reset T``            board reset held for T ns
+``calibrate_reset E``        write core reset to ``RESET`` and measure the time
+                             from the frame's start on the wire to engine E's
+                             reset
+``aim_reset E``              write core reset to ``RESET`` so that it reaches
+                             engine E in the cycle of a pass's first chip
 ``wait T``, ``at T``         wait T ns, or until T ns
 ``end T``                    drain for T ns and finish
 ===========================  ===================================================
@@ -260,6 +265,8 @@ its end record, which is how a crash or a wall-clock timeout shows.
   users. Every block from a ``RETIME`` to the next restart is not defined
   either. A change of ``LMS_STEP`` or ``FILTER_SHIFT`` while fingers are
   placed is not modelled, and the case fails.
+* A case with ``aimed_resets`` fails unless that many ``aim_reset`` lines
+  reached their engine in the cycle of a pass's first chip.
 * A case can ask for the kinds of finger record it must reach
   (``finger_events``), for at least one block dropped on a full FIFO
   (``soft_drops``), for every user with fingers to be defined
@@ -355,6 +362,10 @@ tb_r14_commit           the engines' boundaries three samples apart, a ``COMMIT`
 tb_dump_idle            engine 0 goes idle after the grid that follows a dumped
                         grid while the dump is still sent, the dump whole and equal
                         to the model, ``STICKY`` bit 8 clear
+tb_reset_first_chip     core resets written so that each reaches an engine in the
+                        cycle in which its code generator gives a pass's first
+                        chip, on engine 1 and then on engine 0, with no assertion
+                        and the grids after each new commit bit for bit
 tb_r13_min_count        one user per engine at the same offset, so both engines      R13
                         announce every grid in the same cycle, every allocator
                         record against the model and its effect time

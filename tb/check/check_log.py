@@ -986,6 +986,15 @@ class Checker:
                           f" at {done_b} ps, left after the report at {sent_a} ps of engine"
                           f" {engine_a} user {user_a}, whose grid finished at {done_a} ps")
 
+    def check_aimed_resets(self):
+        """Each core reset that a case aims at a pass's first chip must have landed there."""
+        wanted = self.case.get("aimed_resets", 0)
+        results = [fields[2] for time, fields in self.events if fields[0] == "aimed_reset"]
+        hits = results.count("hit")
+        if hits < wanted:
+            self.fail(f"{hits} of {wanted} aimed core resets landed on a pass's first chip"
+                      f" ({len(results)} logged), so the case does not reach what it is for")
+
     def check_records(self):
         """Allocator records against the model and against their effect times.
 
@@ -1883,6 +1892,7 @@ def main():
         checker.check_missing_grids(checker.ended)
         checker.check_commit_latency()
         checker.check_report_latency()
+        checker.check_aimed_resets()
         checker.check_records()
         checker.check_finger_steps()
         checker.check_soft_symbols()

@@ -227,6 +227,7 @@ module tb_top;
 
   host_frame_t rx_queue[$];
   logic        rx_base;
+  longint      last_rx_start = 0;
 
   // The PHY adds its own receive clock delay, so RXC trails the data by a
   // quarter period as a center-aligned source.
@@ -249,6 +250,7 @@ module tb_top;
     forever begin
       wait (rx_queue.size() > 0 && phy_reset_n === 1'b1);
       @(posedge rx_base);
+      last_rx_start = $time;
       item = rx_queue.pop_front();
       wire_bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
       foreach (item.frame[i]) wire_bytes.push_back(item.frame[i]);
@@ -614,6 +616,14 @@ module tb_top;
           board_reset_n = 1'b1;
           $fwrite(log_fd, "EV %0d board_reset_release\n", $time);
         end
+        "calibrate_reset": begin
+          count = $sscanf(line, "%s %d", op, a);
+          calibrate_reset(int'(a), line_number);
+        end
+        "aim_reset": begin
+          count = $sscanf(line, "%s %d", op, a);
+          aim_reset(int'(a), line_number);
+        end
         "mark": begin
           log_group("mark", 0);
           log_group("mark", 1);
@@ -687,6 +697,104 @@ module tb_top;
       end
       $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data, r.aux);
     end
+  endtask
+
+  // Aimed core resets. A RESET write reaches the engines a fixed time after
+  // its frame starts on the wire, because every clock on its way is a fixed
+  // multiple of the reference or of the PHY clock. That time is measured once,
+  // and a later write is then started so that the reset lands between the edge
+  // at which the code generator takes a pass's go and the next edge, where it
+  // is about to give that pass's first chip.
+  localparam longint PASS_CYCLES = stps_pkg::PASS_CYCLES_MAX;
+  localparam longint PASSES = stps_pkg::PASSES_PER_SYMBOL;
+  localparam longint CORE_PS = 8333;
+  localparam longint LANDING_MARGIN_PS = 500;
+
+  longint reset_latency = -1;
+  longint engine_reset_rise[2] = '{-1, -1};
+  longint pass_go_edge[2] = '{-1, -1};
+
+  always @(posedge dut.core.rst_core[2]) engine_reset_rise[0] = $time;
+  always @(posedge dut.core.rst_core[3]) engine_reset_rise[1] = $time;
+  always @(posedge dut.core.search[0].engine.u_code.stepping) pass_go_edge[0] = $time;
+  always @(posedge dut.core.search[1].engine.u_code.stepping) pass_go_edge[1] = $time;
+
+  function automatic logic code_go(int engine);
+    return engine == 0 ? dut.core.search[0].engine.code_go : dut.core.search[1].engine.code_go;
+  endfunction
+
+  function automatic int pass_index(int engine);
+    return engine == 0 ? int'(dut.core.search[0].engine.u_correlator.pass)
+                       : int'(dut.core.search[1].engine.u_correlator.pass);
+  endfunction
+
+  task automatic reset_write(output longint start, output bit ok, output response_t r);
+    int outcome;
+    send_request(1'b1, 16'h0004, 32'h4, DEV_MAC, "request");
+    wait (rx_queue.size() == 0);
+    start = last_rx_start;
+    await_response(response_timeout, outcome, r);
+    ok = outcome == 0;
+  endtask
+
+  task automatic calibrate_reset(int engine, int line_number);
+    longint start;
+    response_t r;
+    bit ok;
+    wait (rx_queue.size() == 0);
+    reset_write(start, ok, r);
+    #2_000_000;
+    if (!ok || engine_reset_rise[engine] < start) begin
+      $fwrite(log_fd, "ERROR %0d no core reset seen for line %0d\n", $time, line_number);
+      return;
+    end
+    reset_latency = engine_reset_rise[engine] - start;
+    $fwrite(log_fd, "EV %0d reset_latency %0d %0d\n", $time, engine, reset_latency);
+    $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data, r.aux);
+  endtask
+
+  task automatic aim_reset(int engine, int line_number);
+    longint go_edge, target, send, started, ahead;
+    int pass_now;
+    response_t r;
+    bit ok, hit;
+    string verdict;
+    if (reset_latency < 0) begin
+      $fwrite(log_fd, "ERROR %0d aim_reset on line %0d without calibrate_reset\n", $time,
+              line_number);
+      return;
+    end
+    ahead = (reset_latency + 50_000) / (PASS_CYCLES * CORE_PS) + 1;
+
+    // a go early enough in its job that the target pass still follows
+    forever begin
+      @(negedge dut.core.clk_core);
+      if (!code_go(engine) || rx_queue.size() != 0) continue;
+      pass_now = pass_index(engine);
+      @(posedge dut.core.clk_core);
+      go_edge = $time;
+      if (pass_now + ahead >= PASSES - 1) continue;
+      target = go_edge + ahead * PASS_CYCLES * 100_000 / 12;
+
+      // frames start on a posedge of rx_base, at 4 ns + 8 ns x n
+      send = target + LANDING_MARGIN_PS - reset_latency - 4000;
+      send = 4000 + ((send + 7999) / 8000) * 8000;
+      if (send + reset_latency > target + CORE_PS - LANDING_MARGIN_PS || send < $time + 8000)
+        continue;
+      break;
+    end
+
+    #(send - 4000 - $time);
+    reset_write(started, ok, r);
+    #2_000_000;
+    hit = pass_go_edge[engine] > target - 1000 && pass_go_edge[engine] < target + 1000 &&
+          engine_reset_rise[engine] > pass_go_edge[engine] &&
+          engine_reset_rise[engine] < pass_go_edge[engine] + CORE_PS;
+    verdict = hit ? "hit" : "miss";
+    $fwrite(log_fd, "EV %0d aimed_reset %0d %s %0d %0d %0d\n", $time, engine, verdict, target,
+            pass_go_edge[engine], engine_reset_rise[engine]);
+    if (!ok) $fwrite(log_fd, "ERROR %0d no response for line %0d\n", $time, line_number);
+    else $fwrite(log_fd, "DONE %0d %0d %0d %h %h\n", $time, line_number, r.status, r.data, r.aux);
   endtask
 
 endmodule
