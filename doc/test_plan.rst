@@ -366,6 +366,10 @@ tb_dump_idle_order      the same with engine 1's grids finishing a few hundred
                         samples after engine 0's, the report of the grid after the
                         dumped one within 2,048 samples of its ``S_last`` and in
                         the order the grids finished
+tb_retime_backward      ``RETIME`` once ``sample_time`` has passed 800,000, which
+                        moves it back by 800,000 with the front end unchanged, the
+                        next ``COMMIT`` answered within its bound and the grids of
+                        the new table bit for bit
 tb_reset_first_chip     core resets written so that each reaches an engine in the
                         cycle in which its code generator gives a pass's first
                         chip, on engine 1 and then on engine 0, with no assertion
