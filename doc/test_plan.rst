@@ -362,10 +362,10 @@ tb_r14_commit           the engines' boundaries three samples apart, a ``COMMIT`
 tb_dump_idle            engine 0 goes idle after the grid that follows a dumped
                         grid while the dump is still sent, the dump whole and equal
                         to the model, ``STICKY`` bit 8 clear
-tb_dump_idle_order      the same with engine 1's grids finishing a few hundred
-                        samples after engine 0's, the report of the grid after the
-                        dumped one within 2,048 samples of its ``S_last`` and in
-                        the order the grids finished
+tb_dump_idle_order      the same with engine 1's grids finishing 100 samples after
+                        engine 0's, the report of the grid after the dumped one
+                        within 2,048 samples of its ``S_last`` and in the order
+                        the grids finished
 tb_retime_backward      ``RETIME`` once ``sample_time`` has passed 800,000, which
                         moves it back by 800,000 with the front end unchanged, the
                         next ``COMMIT`` answered within its bound and the grids of

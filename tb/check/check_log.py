@@ -977,9 +977,9 @@ class Checker:
                           f" detector {after} samples after its S_last {last_start}, more than"
                           f" {REPORT_SAMPLES}")
             done = [time for time, stamp in finished[engine]
-                    if time < handoff[0] and 0 <= (stamp - last_start) & 0xFFFFFFFF < REPORT_SAMPLES]
+                    if time < handoff[0] and (stamp - last_start) & 0xFFFFFFFF < REPORT_SAMPLES]
             if done:
-                order.append((done[0], engine, sent, user))
+                order.append((done[-1], engine, sent, user))
         for (done_a, engine_a, sent_a, user_a), (done_b, engine_b, sent_b, user_b) in zip(order, order[1:]):
             if (done_b, engine_b) < (done_a, engine_a):
                 self.fail(f"report at {sent_b} ps: engine {engine_b} user {user_b}, whose grid finished"
