@@ -169,6 +169,11 @@ script line                  action
 ``stop G``, ``start G``      stop or restart a group clock
 ``board_reset T``            board reset held for T ns
 ``led M V T``                wait until ``(status_led & M) == V``, at most T ns
+``calibrate_reset E``        write core reset to ``RESET`` and measure the time
+                             from the frame's start on the wire to engine E's
+                             reset
+``aim_reset E``              write core reset to ``RESET`` so that it reaches
+                             engine E in the cycle of a pass's first chip
 ``wait T``, ``at T``         wait T ns, or until T ns
 ``end T``                    drain for T ns and finish
 ===========================  ===================================================
@@ -232,6 +237,16 @@ its end record, which is how a crash or a wall-clock timeout shows.
   running group sent when the request started, and not ahead of the stamp
   sent when the response started. Row ``j`` of a stimulus file is on the lanes
   from ``10 ns + j x 100 ns``.
+* The testbench logs each report as the detector starts it, with
+  ``sample_time``. The report of every defined grid must start within 2,048
+  samples of its ``S_last``, and the reports must leave in the order in which
+  their grids finished (the engine's ``grid_done``), engine 0 first when both
+  finished in the same cycle.
+* The testbench logs the ``COMMIT`` request inside the core from its arrival
+  to its answer. It must close within ``(N + 1) x 512 + 831`` samples, with
+  ``N`` the larger of the counts of the old and the new table, plus 16 samples
+  for the steering copy. A request still open at the end of the run fails once
+  that time has passed.
 * A case with ``check_records`` logs every allocator record inside the core
   with ``sample_time``. Each record is compared with the model's records of
   its grid and must leave ``RECORD_LEAD`` (1,024) samples or more before its
@@ -269,6 +284,8 @@ its end record, which is how a crash or a wall-clock timeout shows.
   users. Every block from a ``RETIME`` to the next restart is not defined
   either. A change of ``LMS_STEP`` or ``FILTER_SHIFT`` while fingers are
   placed is not modelled, and the case fails.
+* A case with ``aimed_resets`` fails unless that many ``aim_reset`` lines
+  reached their engine in the cycle of a pass's first chip.
 * A case can ask for the kinds of finger record it must reach
   (``finger_events``), for at least one block dropped on a full FIFO
   (``soft_drops``), for every user with fingers to be defined
@@ -370,6 +387,18 @@ tb_r14_commit             the engines' boundaries three samples apart, a ``COMMI
 tb_dump_idle              engine 0 goes idle after the grid that follows a dumped
                           grid while the dump is still sent, the dump whole and equal
                           to the model, ``STICKY`` bit 8 clear
+tb_dump_idle_order        the same with engine 1's grids finishing 100 samples after
+                          engine 0's, the report of the grid after the dumped one
+                          within 2,048 samples of its ``S_last`` and in the order
+                          the grids finished
+tb_retime_backward        ``RETIME`` once ``sample_time`` has passed 800,000, which
+                          moves it back by 800,000 with the front end unchanged, the
+                          next ``COMMIT`` answered within its bound and the grids of
+                          the new table bit for bit
+tb_reset_first_chip       core resets written so that each reaches an engine in the
+                          cycle in which its code generator gives a pass's first
+                          chip, on engine 1 and then on engine 0, with no assertion
+                          and the grids after each new commit bit for bit
 tb_r13_min_count          one user per engine at the same offset, so both engines      R13
                           announce every grid in the same cycle, every allocator
                           record against the model and its effect time
