@@ -40,7 +40,8 @@ First review
      - serious
      - The divider has only a power-on reset. The monitor qualifies
        returning edges for 100 us before releasing the group.
-     - ``tb_r2_clock_stop``; shell unit test ``clock_stop``
+     - ``tb_r2_clock_stop``, ``tb_r2_core_reset_group0`` and
+       ``tb_r2_core_reset_group1``; shell unit test ``clock_stop``
      - closed, passes in A and B
    * - R3
      - Frame number and index bit 16 are constant for up to 65,536 words, so
