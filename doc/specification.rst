@@ -1020,8 +1020,11 @@ whose slot lies neither in the open block, the next one or the one before
 starts the bank over at its own block without sending the open one.
 
 After a restart the first soft symbol opens its block, and every entry that
-no symbol reached is zero. The block count is a 16-bit count of the closed
-blocks since the last finger reset, shared by all groups. A core reset
+no symbol reached is zero. A symbol for the block before that one belongs to
+no block that is sent, so it is dropped without setting bit 10, and the same
+holds for the block before the one at which the bank starts over. The block
+count is a 16-bit count of the closed blocks since the last finger reset,
+shared by all groups. A core reset
 restarts the bank but not the count. The transmitter's FIFO, ``SOFT_ENABLE``
 and the rules for lost blocks are in the interface document.
 

@@ -84,15 +84,18 @@ module finger_blocks
     endcase
   end
 
-  logic        started;
+  logic        started, first_open;
   logic [22:0] open_block, step;
-  logic        write_enable, close, late;
+  logic        write_enable, close, behind, late;
   logic [22:0] symbol_block;
 
+  // The block before the first one opened after a restart or a start-over is
+  // never sent, so its symbols are dropped without being counted as late.
   assign symbol_block = symbol_slot[26:4];
   assign step = symbol_block - open_block;
-  assign late = symbol_valid && started && step == '1;
-  assign write_enable = symbol_valid && !late;
+  assign behind = started && step == '1;
+  assign late = symbol_valid && behind && !first_open;
+  assign write_enable = symbol_valid && !behind;
   assign close = symbol_valid && started && step == 23'd1
                  && symbol_slot[3:0] >= 4'(CLOSE_SLOT);
 
@@ -105,10 +108,12 @@ module finger_blocks
     if (rst || restart) begin
       started <= 1'b0;
     end else if (symbol_valid) begin
-      if (!started || (step != '0 && step != 23'd1 && !late)) begin
+      if (!started || (step != '0 && step != 23'd1 && !behind)) begin
         started <= 1'b1;
+        first_open <= 1'b1;
         open_block <= symbol_block;
       end else if (close && !reading) begin
+        first_open <= 1'b0;
         open_block <= open_block + 1'b1;
       end
     end
