@@ -1028,8 +1028,13 @@ word's time does not follow the last one.
 
 A unit holds its record port low from a record for a slot with a pending
 record until that one takes effect, so each unit has a queue of 16 records in
-front of it. In B each queue is distributed RAM (``finger_queue``). In A the
-four queues share six EBRs (``finger_queues``) with a head register per
+front of it. It also holds the port after taking an assignment while the
+slot's previous assignment has its record's weights in force, until that
+rotation has run or the new assignment takes effect, because both records'
+weights go into the one copy that the rotation reads. A bit per finger in
+distributed RAM mirrors whether the state word has the record's weights in
+force, and the check is made at the finger's turn. In B each queue is
+distributed RAM (``finger_queue``). In A the four queues share six EBRs (``finger_queues``) with a head register per
 unit, and a record reaches its unit 3 cycles later. B's records cross and
 queue with weight positions 0 to 3 only, because the allocator sends zeros
 above, and the queue puts the zeros back at its output. Both variants also

@@ -937,7 +937,16 @@ taken effect. At ``ACCUM_COUNT`` 3 the next grid's record for the same slot
 can arrive up to 3,600 samples before that, and the queue holds it and the
 records behind it meanwhile, so the allocator waits only for the crossing,
 about 10 core cycles a record. Records of one unit reach it in the order the
-allocator sent them.
+allocator sent them. A unit that takes an assignment stores its weights only
+once the slot's previous assignment has turned its own weights to the pilot
+phase, or once the new assignment takes effect if that comes first, and it
+takes no other record meanwhile. The new assignment still takes effect at its
+own time and turns its own record's weights. The wait matters only when a
+user's grids follow each other closely, for example for a user alone on its
+engine at ``ACCUM_COUNT`` 5 or less. The previous rotation then comes at most
+about two pilot periods after its assignment took effect, which at
+``ACCUM_COUNT`` 3 still leaves about 400 samples before the new assignment and
+the records behind it take effect.
 
 The samples arrive every 8 ``clk_finger`` cycles and the units take them at
 that rate. A word that finds the FIFO full is lost. A gap in the sample times,

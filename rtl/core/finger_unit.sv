@@ -334,7 +334,12 @@ module finger_unit
 
   // records: find the finger and the round of the slot's delay-0 chip 0, wait
   // for the finger's turn, then write an assignment's weights
-  typedef enum logic [1:0] {RECORD_IDLE, RECORD_INJECT, RECORD_WEIGHTS} record_state_t;
+  // An assignment's weights go into copy 1 only once the finger's previous
+  // assignment has turned its own weights there, or once the new one takes
+  // effect, because the previous rotation may come up to two pilot periods
+  // after the new record was taken. The later record meanwhile waits in its
+  // finger's control word and still takes effect at its own time.
+  typedef enum logic [1:0] {RECORD_IDLE, RECORD_INJECT, RECORD_WAIT, RECORD_WEIGHTS} record_state_t;
 
   record_state_t        record_state;
   logic [FINGER_BITS_-1:0] record_finger;
@@ -348,6 +353,7 @@ module finger_unit
   logic                 record_mine;
   logic [USER_BITS-1:0] record_user;
   logic [LANES-1:0]     inject_done, inject_bank;
+  logic                 weights_free;
   logic [31:0]          record_ahead;
 
   assign record_ready = record_state == RECORD_IDLE;
@@ -386,8 +392,12 @@ module finger_unit
           if (|inject_done) begin
             record_bank <= |(inject_done & inject_bank);
             record_antenna <= '0;
-            record_state <= record_kind == 2'd0 ? RECORD_WEIGHTS : RECORD_IDLE;
+            record_state <= record_kind != KIND_ASSIGN ? RECORD_IDLE
+                            : !ADAPT || weights_free ? RECORD_WEIGHTS : RECORD_WAIT;
           end
+        RECORD_WAIT:
+          if (weights_free)
+            record_state <= RECORD_WEIGHTS;
         RECORD_WEIGHTS:
           if (record_write) begin
             record_antenna <= record_antenna + 1'b1;
@@ -536,10 +546,18 @@ module finger_unit
   logic [13:0]             old_since, new_since;
   logic [11:0]             old_count, new_count;
   logic [5:0]              round3;
+  logic                    waiting3, due3;
+
+  // which fingers still have the record's weights in force, written with the
+  // state word and cleared by the sweep after a reset
+  (* ram_style = "distributed" *)
+  logic                    rotation_due [2 ** FINGER_BITS_];
 
   always_ff @(posedge clk) begin
     turn_valid3 <= turn_valid2 && !rst;
     {lane3, turn_finger3, ready3, odd3, inject3, round3} <= {lane2, turn_finger2, ready2, odd2, inject2, round2};
+    waiting3 <= record_state == RECORD_WAIT && record_finger == turn_finger2;
+    due3 <= rotation_due[turn_finger2];
     control3 <= control2;
     old_since <= since2 - 14'(control2.delay[9:1]);
     new_since <= since2 - 14'(control2.next_delay[9:1]);
@@ -597,6 +615,16 @@ module finger_unit
     control_next.fresh = commit && now.kind == KIND_ASSIGN ? !new_finish : now.fresh && !finish;
 
     injected = turn_valid3 && inject3 && (!now.pending || commit);
+
+    // Copy 1 is free once the finger is released, once its assignment has
+    // turned its weights, or when the waiting assignment takes effect. At the
+    // injection a pending assignment taking effect now has not turned yet.
+    weights_free = turn_valid3
+                   && ((injected && (!control_next.valid
+                                     || (!now.fresh && !(commit && now.kind == KIND_ASSIGN) && !due3)))
+                       || (waiting3 && (commit || !now.pending || !control_next.valid
+                                        || (!now.fresh && !due3))));
+
     for (int l = 0; l < LANES; l++) begin
       inject_done[l] = injected && lane3 == LANE_BITS'(l);
       inject_bank[l] = !control_next.bank;
@@ -1693,6 +1721,11 @@ module finger_unit
   always_ff @(posedge clk)
     if (state_write)
       finger_state[state_write_address] <= state_write_data;
+
+  always_ff @(posedge clk)
+    if (reset_sweep || state_write)
+      rotation_due[reset_sweep ? sweep_finger : state_write_address]
+        <= !reset_sweep && state_write_data.latest == 2'd2;
 
   // The combiner's copy is read a cycle before its own write. Captures are GAP
   // cycles apart, so only a job can write in the capture cycle, and a job's
