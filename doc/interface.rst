@@ -302,9 +302,9 @@ again, after the first commit with an active user. The first block after the
 restart is the one that holds that symbol, and every entry that no soft
 symbol reached carries zeros. After a finger reset its block count is 0.
 After a core reset the count goes on, and ``s0`` jumps with the new
-``sample_time``. A ``RETIME`` does not move the slot numbers, because the
-finger units count slots on their own from their first sample, and the
-specification gives what it does to the symbols.
+``sample_time``. The slot numbers also follow the jump of the sample times at
+a ``RETIME`` or a ``LATENCY`` write, and the specification gives what each
+does to the symbols.
 
 Snapshot data
 ~~~~~~~~~~~~~

@@ -1193,8 +1193,11 @@ get its chip period in the radio frame, and from then on counts. Round ``r``
 starts once sample ``2r + 2`` is in, and the front takes no word more than 15
 samples beyond sample ``2r`` of the next round, which keeps every sample that
 a turn reads in its window. Words arrive from the FIFO at the sample rate, so rounds follow
-each other with at most a few idle cycles between them. The bank does not
-recover from a gap in the words without a reset.
+each other with at most a few idle cycles between them. After a gap in the
+word times the front starts no round until it has taken its count again, in
+the same way, from the next even word that comes between rounds. A unit's
+code loader hands a user over only three cycles after the new count is
+ready, since its target is formed from the count over two cycles.
 
 The sizes follow from the variant and ``SLOTS_PER_USER``:
 

@@ -1007,11 +1007,17 @@ closes in the first cycle of a core reset, but it learns of a finger reset
 only through the crossing, three core cycles later. A record taken in those
 cycles is dropped with the others and never reaches a unit.
 
-The units count slots from their first sample after the restart and do not
-follow a later jump of ``sample_time``. From a ``RETIME`` until the next
-restart of the bank the soft symbols are therefore not defined, and
-``STICKY`` bit 10 is set. The host resets the finger domain after the commit
-that follows a ``RETIME``.
+The units count slots from the time of their first sample after the
+restart. A jump of the sample times, after a ``LATENCY`` write or a
+``RETIME``, sets ``STICKY`` bit 10, and the units then take their count again
+from the next sample with an even time, so the slots follow the new times.
+The users that the units hold at the jump keep their code positions, fingers
+and open sums from the old times, however, and their soft symbols are not
+defined until the next restart of the bank. A ``LATENCY`` write before any
+user is made active therefore needs no finger reset. After a ``RETIME`` the
+soft symbols stay undefined until the next restart, because the grids and
+records in between are not defined either, and the host resets the finger
+domain after the commit that follows a ``RETIME``.
 
 Soft-symbol blocks
 ^^^^^^^^^^^^^^^^^^

@@ -97,10 +97,16 @@ module finger_front
   // Round engine: prime on an even sample, reduce its round number modulo a
   // frame of chips, then start a round once its three samples are in. Round r
   // reads samples up to 2r + 2, and ahead counts the samples beyond 2r.
+  // A gap in the sample times primes again, so that the rounds follow the
+  // samples' own times after a jump of the aligned time. The new count is
+  // taken only between rounds, because a running round still counts on.
   logic [16:0] remainder;
   logic [4:0]  reduce_bit;
-  logic        end_round;
+  logic        end_round, gap, prime;
 
+  assign gap = primed_accept && sample_time != last_time + 32'd1;
+  assign prime = accept && !sample_time[0] && !round_running && !round_start
+                 && (prime_state == PRIME || gap);
   assign round_ready = prime_state == READY;
   assign end_round = round_running && round_position == 4'd15;
   assign round_start = prime_state == READY && units_ready && ahead >= 5'd2 && (!round_running || end_round);
@@ -118,13 +124,7 @@ module finger_front
       ahead <= '0;
     end else begin
       case (prime_state)
-        PRIME:
-          if (accept && !sample_time[0]) begin
-            prime_state <= REDUCE;
-            round_now <= sample_time[31:1];
-            remainder <= '0;
-            reduce_bit <= 5'd30;
-          end
+        PRIME: ;
         REDUCE: begin
           logic [16:0] doubled, reduced;
           logic [17:0] difference;
@@ -142,8 +142,16 @@ module finger_front
         default: prime_state <= PRIME;
       endcase
 
-      ahead <= ahead + 5'(primed_accept) - (round_start ? 5'd2 : 5'd0);
-      if (primed_accept && sample_time != last_time + 32'd1)
+      if (prime) begin
+        prime_state <= REDUCE;
+        round_now <= sample_time[31:1];
+        remainder <= '0;
+        reduce_bit <= 5'd30;
+      end else if (gap)
+        prime_state <= PRIME;
+
+      ahead <= prime ? 5'd0 : ahead + 5'(primed_accept) - (round_start ? 5'd2 : 5'd0);
+      if (gap)
         sample_gap <= 1'b1;
 
       if (round_start) begin

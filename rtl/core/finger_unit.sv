@@ -209,7 +209,7 @@ module finger_unit
     load_init = !burst && loader_busy && loader_fresh == 2'd2;
     load_step = !burst && loader_busy && loader_fresh == 2'd0 && loader_chip != loader_target;
     handover = !burst && loader_busy && loader_fresh == 2'd0 && loader_chip == loader_target
-               && start_history == '0 && !(user_mine && user_here == loader_user);
+               && round_ready && start_history == '0 && !(user_mine && user_here == loader_user);
 
     state_now = code_state[engine_user];
     symbol_now = code_symbol[engine_user];
@@ -251,7 +251,8 @@ module finger_unit
   // that the round which marks the user for its next symbol comes after the
   // hand-over.
   // The target is formed over two cycles, so the hand-over waits three
-  // cycles after each round start and two after the loader takes a user.
+  // cycles after each round start or a new round count and two after the
+  // loader takes a user.
   always_ff @(posedge clk) begin
     logic [15:0] boundary;
     loader_distance <= frame_distance(frame_chip, chip_offset[loader_user]);
@@ -259,7 +260,7 @@ module finger_unit
     boundary = {loader_distance[15:4], 4'd0} + 16'd16;
     loader_target <= boundary == CHIPS_PER_FRAME_16 ? 16'd0 : boundary;
     loader_slot <= loader_slot_early;
-    start_history <= rst ? '0 : {start_history[1:0], start_round};
+    start_history <= rst ? '0 : {start_history[1:0], start_round || !round_ready};
   end
 
   always_ff @(posedge clk)
