@@ -335,11 +335,12 @@ module finger_unit
 
   // records: find the finger and the round of the slot's delay-0 chip 0, wait
   // for the finger's turn, then write an assignment's weights
-  // An assignment's weights go into copy 1 only once the finger's previous
-  // assignment has turned its own weights there, or once the new one takes
-  // effect, because the previous rotation may come up to two pilot periods
-  // after the new record was taken. The later record meanwhile waits in its
-  // finger's control word and still takes effect at its own time.
+  //
+  // The weights wait until the finger's previous assignment has read its own
+  // from copy 1 for its rotation, or until the new assignment takes effect,
+  // because that rotation can come up to two pilot periods after the new
+  // record was taken. The record itself waits in the control word meanwhile
+  // and still takes effect at its own time.
   typedef enum logic [1:0] {RECORD_IDLE, RECORD_INJECT, RECORD_WAIT, RECORD_WEIGHTS} record_state_t;
 
   record_state_t        record_state;
