@@ -1049,8 +1049,13 @@ word's time does not follow the last one.
 
 A unit holds its record port low from a record for a slot with a pending
 record until that one takes effect, so each unit has a queue of 16 records in
-front of it. In B each queue is distributed RAM (``finger_queue``). In A the
-four queues share six EBRs (``finger_queues``) with a head register per
+front of it. It also holds the port after taking an assignment while the
+slot's previous assignment has its record's weights in force, until that
+rotation has run or the new assignment takes effect, because both records'
+weights go into the one copy that the rotation reads. A bit per finger in
+distributed RAM mirrors whether the state word has the record's weights in
+force, and the check is made at the finger's turn. In B each queue is
+distributed RAM (``finger_queue``). In A the four queues share six EBRs (``finger_queues``) with a head register per
 unit, and a record reaches its unit 3 cycles later. B's records cross and
 queue with weight positions 0 to 3 only, because the allocator sends zeros
 above, and the queue puts the zeros back at its output. Both variants also
@@ -1209,8 +1214,11 @@ get its chip period in the radio frame, and from then on counts. Round ``r``
 starts once sample ``2r + 2`` is in, and the front takes no word more than 15
 samples beyond sample ``2r`` of the next round, which keeps every sample that
 a turn reads in its window. Words arrive from the FIFO at the sample rate, so rounds follow
-each other with at most a few idle cycles between them. The bank does not
-recover from a gap in the words without a reset.
+each other with at most a few idle cycles between them. After a gap in the
+word times the front starts no round until it has taken its count again, in
+the same way, from the next even word that comes between rounds. A unit's
+code loader hands a user over only three cycles after the new count is
+ready, since its target is formed from the count over two cycles.
 
 The sizes follow from the variant and ``SLOTS_PER_USER``:
 

@@ -944,7 +944,16 @@ taken effect. At ``ACCUM_COUNT`` 3 the next grid's record for the same slot
 can arrive up to 3,600 samples before that, and the queue holds it and the
 records behind it meanwhile, so the allocator waits only for the crossing,
 about 10 core cycles a record. Records of one unit reach it in the order the
-allocator sent them.
+allocator sent them. A unit that takes an assignment stores its weights only
+once the slot's previous assignment has turned its own weights to the pilot
+phase, or once the new assignment takes effect if that comes first, and it
+takes no other record meanwhile. The new assignment still takes effect at its
+own time and turns its own record's weights. The wait matters only when a
+user's grids follow each other closely, for example for a user alone on its
+engine at ``ACCUM_COUNT`` 5 or less. The previous rotation then comes at most
+about two pilot periods after its assignment took effect, which at
+``ACCUM_COUNT`` 3 still leaves about 400 samples before the new assignment and
+the records behind it take effect.
 
 The samples arrive every 8 ``clk_finger`` cycles and the units take them at
 that rate. A word that finds the FIFO full is lost. A gap in the sample times,
@@ -1005,11 +1014,17 @@ closes in the first cycle of a core reset, but it learns of a finger reset
 only through the crossing, three core cycles later. A record taken in those
 cycles is dropped with the others and never reaches a unit.
 
-The units count slots from their first sample after the restart and do not
-follow a later jump of ``sample_time``. From a ``RETIME`` until the next
-restart of the bank the soft symbols are therefore not defined, and
-``STICKY`` bit 10 is set. The host resets the finger domain after the commit
-that follows a ``RETIME``.
+The units count slots from the time of their first sample after the
+restart. A jump of the sample times, after a ``LATENCY`` write or a
+``RETIME``, sets ``STICKY`` bit 10, and the units then take their count again
+from the next sample with an even time, so the slots follow the new times.
+The users that the units hold at the jump keep their code positions, fingers
+and open sums from the old times, however, and their soft symbols are not
+defined until the next restart of the bank. A ``LATENCY`` write before any
+user is made active therefore needs no finger reset. After a ``RETIME`` the
+soft symbols stay undefined until the next restart, because the grids and
+records in between are not defined either, and the host resets the finger
+domain after the commit that follows a ``RETIME``.
 
 Soft-symbol blocks
 ^^^^^^^^^^^^^^^^^^
@@ -1027,8 +1042,11 @@ whose slot lies neither in the open block, the next one or the one before
 starts the bank over at its own block without sending the open one.
 
 After a restart the first soft symbol opens its block, and every entry that
-no symbol reached is zero. The block count is a 16-bit count of the closed
-blocks since the last finger reset, shared by all groups. A core reset
+no symbol reached is zero. A symbol for the block before that one belongs to
+no block that is sent, so it is dropped without setting bit 10, and the same
+holds for the block before the one at which the bank starts over. The block
+count is a 16-bit count of the closed blocks since the last finger reset,
+shared by all groups. A core reset
 restarts the bank but not the count. The transmitter's FIFO, ``SOFT_ENABLE``
 and the rules for lost blocks are in the interface document.
 
