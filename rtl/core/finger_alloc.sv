@@ -76,13 +76,18 @@ module finger_alloc
   logic [3:0]           target_beam;
   logic                 aborted;
 
-  // The user index is copied beside the valid bits, because the descriptor
-  // it comes from sits across the die. The descriptor is loaded thousands of
-  // cycles before a start and held until busy falls, so the copy is never
-  // stale when read.
+  // The user index is copied beside the valid bits in two steps, because the
+  // descriptor it comes from sits across the die and a single copy was placed
+  // halfway, too far from the valid bits' select. The descriptor is loaded
+  // thousands of cycles before a start and held until busy falls, so the copy
+  // is never stale when read.
+  logic [USER_BITS-1:0] index_far;
+
   (* keep *)
-  always_ff @(posedge clk)
-    index <= user[USER_BITS-1:0];
+  always_ff @(posedge clk) begin
+    index_far <= user[USER_BITS-1:0];
+    index <= index_far;
+  end
 
   always_comb
     for (int s = 0; s < 4; s++)
