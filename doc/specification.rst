@@ -1020,7 +1020,10 @@ restart. A jump of the sample times, after a ``LATENCY`` write or a
 from the next sample with an even time, so the slots follow the new times.
 The users that the units hold at the jump keep their code positions, fingers
 and open sums from the old times, however, and their soft symbols are not
-defined until the next restart of the bank. A ``LATENCY`` write before any
+defined until the next restart of the bank. A record taken before the jump,
+or one whose effect time lies more than 16,384 samples ahead of the new
+count, takes effect at its finger's next turn, so the records keep flowing
+and the allocator never waits for the old times to come round. A ``LATENCY`` write before any
 user is made active therefore needs no finger reset. After a ``RETIME`` the
 soft symbols stay undefined until the next restart, because the grids and
 records in between are not defined either, and the host resets the finger

@@ -357,6 +357,7 @@ module finger_unit
   logic [LANES-1:0]     inject_done, inject_bank;
   logic                 weights_free;
   logic [31:0]          record_ahead;
+  logic [1:0]           record_epoch;
 
   assign record_ready = record_state == RECORD_IDLE;
   assign record_mine = record.user >= 6'(FIRST_USER) && 7'(record.user) < 7'(FIRST_USER + USERS)
@@ -375,6 +376,17 @@ module finger_unit
   assign record_ahead = record.effect_time - 32'({chip_offset[record_user][3:0], user_odd[record_user]})
                         + 32'd31;
 
+  // A record is never more than about 4,000 samples ahead of the rounds. One
+  // that is further ahead was made before a jump of the sample times moved
+  // them back, and it takes effect in the present slot instead, because its
+  // slot would come round only up to 16,384 samples later and hold the queue
+  // meanwhile.
+  logic [31:0] record_lead;
+  logic        record_stale;
+
+  assign record_lead = record.effect_time - {round_now, 1'b0};
+  assign record_stale = !record_lead[31] && record_lead[30:14] != '0;
+
   always_ff @(posedge clk)
     if (rst)
       record_state <= RECORD_IDLE;
@@ -387,7 +399,9 @@ module finger_unit
             record_kind <= record.action == FINGER_ASSIGNED ? 2'd0
                            : record.action == FINGER_KEPT ? 2'd1 : 2'd2;
             record_delay <= record.delay;
-            record_start <= {record_ahead[20:5], chip_offset[record_user][3:0]};
+            record_start <= {record_stale ? round_now[19:4] : record_ahead[20:5],
+                             chip_offset[record_user][3:0]};
+            record_epoch <= epoch;
             record_weights <= record.weights;
           end
         RECORD_INJECT:
@@ -555,11 +569,29 @@ module finger_unit
   (* ram_style = "distributed" *)
   logic                    rotation_due [2 ** FINGER_BITS_];
 
+  // A jump of the sample times primes the rounds again, and a record waiting
+  // in a control word from before it can then lie up to a whole slot window
+  // ahead. Every injection notes the epoch in which its record was taken, and
+  // a record of an earlier epoch takes effect at its finger's next turn.
+  (* ram_style = "distributed" *)
+  logic [1:0]              inject_epoch [2 ** FINGER_BITS_];
+  logic [1:0]              epoch;
+  logic                    round_ready_seen, stale3;
+
+  always_ff @(posedge clk) begin
+    round_ready_seen <= round_ready;
+    if (rst)
+      epoch <= '0;
+    else if (round_ready_seen && !round_ready)
+      epoch <= epoch + 2'd1;
+  end
+
   always_ff @(posedge clk) begin
     turn_valid3 <= turn_valid2 && !rst;
     {lane3, turn_finger3, ready3, odd3, inject3, round3} <= {lane2, turn_finger2, ready2, odd2, inject2, round2};
     waiting3 <= record_state == RECORD_WAIT && record_finger == turn_finger2;
     due3 <= rotation_due[turn_finger2];
+    stale3 <= inject_epoch[turn_finger2] != epoch;
     control3 <= control2;
     old_since <= since2 - 14'(control2.delay[9:1]);
     new_since <= since2 - 14'(control2.next_delay[9:1]);
@@ -588,7 +620,7 @@ module finger_unit
     new_near = new_since[13:4] == '0;
     old_back = old_count[3:0];
 
-    commit = now.pending && (now.kind == KIND_RELEASE ? !old_negative : !new_negative);
+    commit = now.pending && (stale3 || (now.kind == KIND_RELEASE ? !old_negative : !new_negative));
     old_before = old_negative || (old_near && old_back > old_since[3:0]);
     new_before = now.kind == KIND_RELEASE || new_negative || (new_near && old_back > new_since[3:0]);
     old_finish = now.valid && ready3 && (!now.pending || (old_before && new_before));
@@ -638,6 +670,10 @@ module finger_unit
       control_next.slot = record_start[13:4];
     end
   end
+
+  always_ff @(posedge clk)
+    if (injected)
+      inject_epoch[turn_finger3] <= record_epoch;
 
   // The control words sit in one block RAM. The sweep after a reset clears
   // only the flags, because the other fields are unused then.
