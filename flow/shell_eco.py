@@ -113,11 +113,13 @@ def patch(data, plant=False):
                             "C": [signals["divider_sync"]], "D": [signals["reset"]], "Z": [edge_next]},
         }
 
-        # the locked LUT keeps B present, C locked_sync, D rst_core and takes edge_seen on A
+        # the locked LUT keeps present and locked_sync on B and C in either
+        # order and rst_core on D, and takes edge_seen on A
         connections = lut["connections"]
-        if (connections["B"], connections["C"], connections["D"]) != (
-                [signals["present"]], [signals["locked_sync"]], [signals["reset"]]):
-            raise EcoError(f"{prefix}locked: its LUT inputs are not the ones the ECO was written for")
+        if sorted(connections["B"] + connections["C"]) != sorted([signals["present"], signals["locked_sync"]]) \
+                or connections["D"] != [signals["reset"]] \
+                or lut["parameters"]["INIT"] != lut_init(lambda a, b, c, d: b and c and not d):
+            raise EcoError(f"{prefix}locked: its LUT is not the one the ECO was written for")
         connections["A"] = [edge_seen]
         lut["parameters"]["INIT"] = lut_init(lambda a, b, c, d: (a or plant) and b and c and not d)
 
