@@ -246,7 +246,8 @@ its end record, which is how a crash or a wall-clock timeout shows.
   to its answer. It must close within ``(N + 1) x 512 + 831`` samples, with
   ``N`` the larger of the counts of the old and the new table, plus 16 samples
   for the steering copy. A request still open at the end of the run fails once
-  that time has passed.
+  that time has passed. A netlist keeps none of the signals that these two
+  checks read, so a netlist run leaves them out and its check output says so.
 * A case with ``check_records`` logs every allocator record inside the core
   with ``sample_time``. Each record is compared with the model's records of
   its grid and must leave ``RECORD_LEAD`` (1,024) samples or more before its

@@ -1923,6 +1923,8 @@ def main():
     parser.add_argument("--case", required=True)
     parser.add_argument("--script", required=True)
     parser.add_argument("--stimulus", nargs=2, required=True)
+    parser.add_argument("--netlist", action="store_true",
+                        help="the log is of a netlist, which keeps no core-internal events")
     args = parser.parse_args()
 
     with open(args.case) as handle:
@@ -1935,8 +1937,13 @@ def main():
         checker.check_sample_time()
         checker.check_reports()
         checker.check_missing_grids(checker.ended)
-        checker.check_commit_latency()
-        checker.check_report_latency()
+        # A netlist keeps none of the core's signals that these two checks
+        # read, so they run on the RTL only and the run says so.
+        if args.netlist:
+            print("not checked on a netlist: COMMIT latency and report hand-offs inside the core")
+        else:
+            checker.check_commit_latency()
+            checker.check_report_latency()
         checker.check_aimed_resets()
         checker.check_records()
         checker.check_finger_steps()

@@ -58,9 +58,11 @@ module stps_top #(
     .status_led
   );
 
-  // The testbench logs allocator records and grid announcements from inside
-  // the core. Synthesis keeps neither, so they read as idle here and a case
-  // that needs them fails in the checker.
+  // The testbench logs allocator records, grid announcements, report
+  // hand-offs and the COMMIT request from inside the core. Synthesis keeps
+  // none of them, so they read as idle here. A case that needs the records
+  // fails in the checker, and the checker leaves out the hand-off and COMMIT
+  // latency checks on a netlist and says so.
   netlist_core core (
     .clk_core   (netlist.clk_core),
     .sample_time(netlist.sample_time)
@@ -73,7 +75,15 @@ module netlist_core (
   input logic [31:0] sample_time
 );
   logic [1:0] grid_ready = '0;
+  logic       commit_req = 1'b0;
   netlist_detector detector ();
+  for (genvar e = 0; e < 2; e++) begin : search
+    netlist_engine engine ();
+  end
+endmodule
+
+module netlist_engine;
+  logic grid_done = 1'b0;
 endmodule
 
 module netlist_detector;
@@ -81,4 +91,8 @@ module netlist_detector;
   logic           record_valid = 1'b0;
   logic           record_ready = 1'b0;
   assign_record_t record = '0;
+  logic           report_start = 1'b0;
+  logic           engine = 1'b0;
+  grid_desc_t     desc = '0;
+  logic [15:0]    grid_count = '0;
 endmodule

@@ -342,7 +342,7 @@ def main():
     check = subprocess.run([sys.executable, str(ROOT / "tb/check/check_log.py"),
                             "--log", str(folder / "tb.log"), "--variant", args.variant,
                             "--case", str(folder / "case.json"), "--script", str(script),
-                            "--stimulus", *map(str, stimulus)],
+                            "--stimulus", *map(str, stimulus)] + (["--netlist"] if args.netlist else []),
                            capture_output=True, text=True)
     (folder / "check.out").write_text(check.stdout + check.stderr)
     lines = (check.stdout + check.stderr).strip().splitlines()
