@@ -89,20 +89,22 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from run b31 of
-`runs/2026-12-25-full-b31.md` (RTL of HEAD, without the finger bank, on the
-shell placement made at ca2445f, three seeds per variant, routed with
-timing-driven ripup) and the earlier runs b17 to b30. The finger bank's
+The full-size figures below come from run b34 of
+`runs/2026-12-25-full-b34.md` (RTL of c2900ed, without the finger bank, on
+the shell placement made at ca2445f with the lock fix of `lvds_rx` patched
+in as an ECO, four seeds per variant, routed with timing-driven ripup) and
+the earlier runs b17 to b33. HEAD differs from c2900ed only in the finger
+bank, which these builds leave out, in the ECO script, whose patched shell
+is the same netlist, and in the testbench. The finger bank's
 figures come from the packs at 46e0fb4, 007a88c and 13982a4, the probes of
 `runs/2026-12-23-bank-capacity.md`, `runs/2026-12-25-bank-capacity-probe.md`
 and `runs/2026-12-23-router-weights.md`, and the plan of
 `doc/finger_rework.rst`. The unit tables come from `make units` of A and B on
 the RTL of f866392, with the Ethernet row from `make ooc` at 1e0d5fa. The
-full-length runs of A and B were made at 1aeb77a, and the four-state runs
-and the netlist smoke test (`tb_link`, `tb_basic` and `tb_snapshot`, A and
-B) passed at 5ab3ded, all on the RTL of HEAD. The top-level cases were run
-by `.ci/run` on a clean clone of 5ab3ded (53 of 53 cases, 4 of 4 planted
-bugs and the one listed unit miss, in 10 minutes 36 seconds).
+full-length runs of A and B were made at 1aeb77a, before this round's
+repairs. The 69 top-level case runs passed on the RTL of HEAD
+(`tb/top/run_all.sh` at 3916a14), and `.ci/run` on a clean clone of HEAD
+gives the CI figures (see the last commit's message).
 Rows that name another commit or run come from it.
 
 ### Met
@@ -111,19 +113,20 @@ Rows that name another commit or run come from it.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place` (`make full`, runs b7 to b31). Routed in
-  b31, A takes 46,716 LUT4 cells (56%, carry and distributed RAM included),
-  34,947 flip-flops (42%), 123 EBR and 96 multipliers, and B 46,161 LUT4
-  cells, 34,333 flip-flops, 124 EBR and 60 multipliers. These builds leave
+  bound to `constraints/shell.place` (`make full`, runs b7 to b34). Routed in
+  b34, A takes 46,764 LUT4 cells (56%, carry and distributed RAM included),
+  34,975 flip-flops (42%), 123 EBR and 96 multipliers, and B 46,088 LUT4
+  cells, 34,362 flip-flops, 124 EBR and 60 multipliers. These builds leave
   out the finger bank (see Open).
-- Every clock is met, with no hold violation, on every seed of A and B in
-  b31, on the RTL of HEAD with three seeds a variant: A seeds 1 to 3
-  (`clk_core` 125.64, 124.46 and 121.07 MHz against 120) and B seeds 1 to 3
-  (122.09, 120.90 and 122.76 MHz). The routed seed 1 of A and of B have all
-  13,094 cells of the shell placement on their sites. b30, the same core
-  before two path fixes, met on all six seeds too, and b27 on seven seeds of
-  eight. Two new shell placements made in this round lost `clk_core` in A
-  (b28 and b29, `runs/2026-12-25-full-b31.md`) and were not kept.
+- The timing sign-off passes in both variants in b34: the committed seed 1
+  and at least one of seeds 2 to 4 meet every clock with no hold violation.
+  A meets on seeds 1 to 3 (`clk_core` 123.79, 121.08 and 121.83 MHz against
+  120) and misses on seed 4 (118.88 MHz). B meets on seeds 1 and 3 (122.58
+  and 126.36 MHz) and misses on seeds 2 (119.36 MHz, and `clk_sys` 122.73
+  MHz) and 4 (118.95 MHz). No seed printed a hold violation. The routed
+  seed 1 of A and of B have all 13,098 cells of the shell placement and its
+  ECO sites on their sites. b32, the same shell with the core of b31, met
+  every clock on all four seeds of A and three of B.
   The routes use nextpnr's timing-driven ripup, which on the placements of
   b17 raised `clk_core` from 91.37 to 108.79 MHz to 117.19 to 120.67 MHz
   (b17t).
@@ -138,17 +141,31 @@ Rows that name another commit or run come from it.
   (92%), and the builds without the bank from 64% to 58%
   (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7 to b31, but LVDS group 0
+  clock meet their goals on every routed seed of b7 to b34, but LVDS group 0
   on b23 B seed 2 (119.89 MHz, see Known issues). `clk_sys` meets 125 MHz on
-  every seed of b17t to b31 (125.60 to 159.16 MHz up to b27, 131.35 to
-  155.76 MHz in b31).
+  every seed of b17t to b34 but b34 B seed 2 (122.73 MHz, see Known issues;
+  133.19 to 151.38 MHz on the other seeds of b34).
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
 - The release check passes: the routed seed 1 of A and of B in b18, b19,
-  b21, b23, b27 and b31 have all the shell cells (global buffers included) on the same
-  sites, and every seed of those runs has the 13,094 cells of the shell
-  placement on their sites (`flow/check_shell.py`), and the check fails on
-  its planted fixtures (`make shell-check-test`).
+  b21, b23, b27, b31 and b34 have all the shell cells (global buffers included) on the same
+  sites, and every seed of those runs has the cells of the shell placement
+  on their sites (13,094 up to b31, 13,098 with the ECO's four in b32 to
+  b34, `flow/check_shell.py`), and the check fails on its planted fixtures
+  (`make shell-check-test`).
+- A small shell change goes in as a netlist ECO on the placed shell
+  (`doc/floorplan.rst`), so the shell keeps its placement. The lock fix of
+  `lvds_rx` is the first: `flow/shell_eco.py` proves in every synthesis that
+  the patched netlist differs from the placed one in exactly its six cells
+  and that their functions are the RTL's, and fails on a planted LUT (`make
+  shell-eco-test`).
+- On seed 1 of b34 every listed clock crossing meets its routed bound in A
+  and B (71 checks, and no register reached across clocks otherwise,
+  `flow/check_crossings.py`), and the RGMII budget leaves a receive setup
+  margin of 0.945 ns, a hold margin of 0.653 ns and a transmit skew margin
+  of 0.366 ns (`flow/check_rgmii.py`, `doc/budgets.rst`). Both checks fail
+  on their planted fixtures (`make crossing-check-test`, `make
+  rgmii-check-test`).
 - The search path and the finger bank run end to end at full width in the
   top-level testbench: LVDS pins driven bit by bit, receivers, alignment,
   chip filters, sample buffers, both engines (correlator with its EBR
@@ -156,8 +173,8 @@ Rows that name another commit or run come from it.
   detector, the finger allocator, the four finger units, the register
   endpoint, the SDRAM snapshot and Ethernet. Every peak report, finger slot,
   grid dump, soft-symbol block, snapshot frame and register response is
-  compared bit for bit with the model. All 53 case runs pass in A and B
-  (`.ci/run` on a clean clone of b8e3470),
+  compared bit for bit with the model. All 69 case runs pass in A and B
+  (`tb/top/run_all.sh` at 3916a14),
   among them the restart at two synchronizer depths, the SDRAM snapshot
   cases, the soft-symbol cases (`tb_soft_users`, `tb_soft_upper`,
   `tb_soft_pause`, `tb_finger_reset`), the commit near both engines'
@@ -248,12 +265,11 @@ Rows that name another commit or run come from it.
 
 ### Open
 
-- `clk_core` has 1% to 5% of margin on the seeds of b31 and the count of met
-  seeds has moved between none and all from run to run (see Known issues),
-  so the margin rests on the shell placement of ca2445f, and b31 ran three
-  seeds a variant, not four (`runs/2026-12-25-full-b31.md`). The timing
-  sign-off of `make full` needs all four, so it has not yet been run on this
-  RTL.
+- `clk_core` has at most 3% of margin on the met seeds of b34, and three
+  of its eight seeds miss by up to 1%, each on another path with about 7 ns
+  of routing (see Known issues, `runs/2026-12-25-full-b34.md`). The sign-off
+  passes, but a change anywhere in the core can move the committed seed
+  either way.
 - The finger bank is in the simulated design and both variants pass the pack
   check with it, but it is in no routed build. The whole design of A packs
   at 69,363 LUT4 cells (82%), 191 EBR and 136 multipliers with it, and B at
@@ -321,11 +337,11 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz on some seeds | b31 meets on all three seeds of A and of B (121.07 to 125.64 and 120.90 to 122.76 MHz), with the shell placement of ca2445f. On the two shell placements made this round A met on none and one seed of four (b28, b29) and on one of three with b31's core (b30), each miss within 9% and most within 2%, on paths of the shell's `clk_core` logic, the crossbar drain and the chip filters' shifter (`runs/2026-12-25-full-b31.md`). b27 met on A seeds 1 to 3 and on every seed of B, and missed on A seed 4 at 118.67 MHz on the crossbar's drain path, a drain RAM's read row through the lane OR into `pair_q`, 8.43 ns with 7.31 ns of routing (`runs/2026-12-24-full-b27.md`). That path is the worst of `xbar_beams` alone too (4.58 to 4.95 ns). The worst paths of the other seeds are a few LUTs or a 32-bit compare between registers with 5.0 to 7.4 ns of routing: the snapshot's word select into its capture FIFO, the detector's list compare into `above`, the core reset into a sequencer. Run to run the count of met seeds has moved between three and seven of eight with changes that each made their unit faster alone (b21 6, b22 5, b23 7, b24 4, b25 3, b26 6, b27 7 of eight; b28 3 and b29 4 of eight on new shell placements; b30 6 of six on the old placement and 4 of six on the new one; b31 6 of six), so a seed's result still turns on where the placer puts a handful of short paths. b23 missed on B seed 2 in engine 0's sequencer (`load_live` through the live-job search), which the sequencer change of b845ec7 took off that path. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16. |
+| `clk_core` below 120 MHz on some seeds | b34, the release run, meets on A seeds 1 to 3 and B seeds 1 and 3 and misses on A seed 4 at 118.88 MHz (the correlator's `diff_uv` into a lane accumulator), B seed 2 at 119.36 MHz (a sequencer's `candidate` into `next_code`) and B seed 4 at 118.95 MHz (the dump FIFO's handshake `ready_q` into the dump slice's enable), each with 6.9 to 7.3 ns of routing (`runs/2026-12-25-full-b34.md`). b33 missed A's committed seed at 119.01 MHz on the allocator's index into `table_read_valid`, which the two-step index copy of c2900ed took off that path. The earlier history: b31 meets on all three seeds of A and of B (121.07 to 125.64 and 120.90 to 122.76 MHz), with the shell placement of ca2445f. On the two shell placements made this round A met on none and one seed of four (b28, b29) and on one of three with b31's core (b30), each miss within 9% and most within 2%, on paths of the shell's `clk_core` logic, the crossbar drain and the chip filters' shifter (`runs/2026-12-25-full-b31.md`). b27 met on A seeds 1 to 3 and on every seed of B, and missed on A seed 4 at 118.67 MHz on the crossbar's drain path, a drain RAM's read row through the lane OR into `pair_q`, 8.43 ns with 7.31 ns of routing (`runs/2026-12-24-full-b27.md`). That path is the worst of `xbar_beams` alone too (4.58 to 4.95 ns). The worst paths of the other seeds are a few LUTs or a 32-bit compare between registers with 5.0 to 7.4 ns of routing: the snapshot's word select into its capture FIFO, the detector's list compare into `above`, the core reset into a sequencer. Run to run the count of met seeds has moved between three and seven of eight with changes that each made their unit faster alone (b21 6, b22 5, b23 7, b24 4, b25 3, b26 6, b27 7 of eight; b28 3 and b29 4 of eight on new shell placements; b30 6 of six on the old placement and 4 of six on the new one; b31 6 of six), so a seed's result still turns on where the placer puts a handful of short paths. b23 missed on B seed 2 in engine 0's sequencer (`load_live` through the live-job search), which the sequencer change of b845ec7 took off that path. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16. |
 | LVDS group clock missed on one seed | b23 B seed 2 reached 119.89 MHz on the group 0 clock, in the tap search: `tap_index` through five LUTs of the `best_length` compare into `best_first`, 8.34 ns with 2.83 ns on the first net. The shell's cells were on their committed sites, so the routing alone made the difference. Every other seed of b7 to b31 met both group clocks. A scan that shifts its flags instead of indexing them (aa4f58a, with a simulation check that fires on a planted shift) was taken out again with the shell placements made for it (see the next rows). |
 | Timing-driven routes that end at the iteration limit | With `--tmg-ripup`, nextpnr 0.11.1's router2 rips up the arcs that fail their slack until none does or until its 1,500th iteration, where it stops and finishes the route. Where the placement cannot meet a clock that takes 20 to 27 minutes: b21 A seed 2 ended at 1,633 s with 112 arcs failing, and the placement of b19 A seed 1 at 1,319 s and 116.80 MHz, where the route without the option had given 101.31 MHz. `flow/pnr.sh` cuts a route only after `RIPUP_SECONDS` (3,600 s) and then routes the placement again without the option, which no seed of b21 needed; b18 and b19 had been cut at 900 s, before the limit was known (`runs/2026-12-24-full-b21.md`). |
 | Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 62 cells of one unit driving another copy in the core of A at 13982a4 (44 at 007a88c, 69 at ac2857d). Since the units take their samples and rounds from one `finger_front`, the sample writer is no longer among them. The 58 cells of the finger units are registers fed only by the shared rounds (the round number at the first turn stages, `start_history`, `sweep_done` and a few turn and lane stage bits), which Yosys merges between units, and 4 are engine 0's steering detector address driving engine 1's detector copy. Each unit's `lms_offset` and `LMS_STEP` are kept apart (9027fca, 64d89f9). `make synth` runs the check only without the bank. |
-| `clk_sys` met with little room on one seed | `clk_sys` met on every seed of b17t to b21, at 125.60 MHz on b18 A seed 4, routed without the ripup, at 134.21 MHz or more in b19 and at 129.65 MHz or more in b21. The soft-symbol FIFO's read side now takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2, and the register bridge's address into its local result is the worst `clk_sys` path left. |
+| `clk_sys` missed on one seed | b34 B seed 2 reached 122.73 MHz on `clk_sys`, on the Ethernet registers' `reg_addr` into `request_bits`, 6.85 ns of routing; every other seed of b17t to b34 met. Earlier, `clk_sys` met at 125.60 MHz on b18 A seed 4, routed without the ripup. The soft-symbol FIFO's read side takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2. |
 | `clk_sdram` reset at the pins | b13 B seed 2 missed at 96.54 MHz on the `clk_sdram` reset's way from the clock block to the `sdram_we_n` output register. The SDRAM pins now take their own copy of the reset's last stage (02b5d45), and `clk_sdram` met on every seed of b14 to b18 (108.73 to 128.55 MHz in b18). The copy sits where the shell placement put it, which no constraint holds near the pins. |
 | Finger bank not in a routed build | Five attempts have not routed it. The fifth, A with the bank at 7e01538 (70,163 LUT cells, 83%), placed legally and router2 with the timing-driven ripup stalled at 35,923 overused wires at iteration 7 and rose again (b20, `runs/2026-12-24-full-b18.md`). In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. A fifth round cut the correlator's write path, the finger unit's held symbol and the bank's own logic (`runs/2026-12-23-correlator-carriers.md`, `-finger-pair-bus.md`, `-bank-logic.md`): the whole design with the bank now packs at 70,031 LUT cells (83%) in A and 73,016 (87%) in B (`make synth pack FINGER_BANK=1` at 007a88c), against 74,816 and 76,945 at ac2857d, still some 11,000 cells above what routes. A sixth round shared the units' sample writer and round engine in one front and halved the adaptation's multipliers (`runs/2026-12-24-finger-cut.md`): A packs at 68,794 LUT cells (82%) against 70,163 at 7406470, and B at 71,535 (85%), still some 10,000 cells above what routes in A. Router2's alternate weights did not route the two-unit probe at 75% either (fewest 1,959 overused wires, `runs/2026-12-23-router-weights.md`). Probed again on the RTL of f866392, A with two units (59,551 LUT cells, 71%) came within 15 overused wires and lost them, and three units (64,212, 76%) stalled at 14,537 (`runs/2026-12-25-bank-capacity-probe.md`). `doc/finger_rework.rst` plans the bank again as one control plane, four antenna-pair slices and one adaptation engine, at about 11,950 LUT4 in A and 13,960 in B, and about 60,200 and 61,000 LUT cells for the whole design, still some 1,200 and 2,000 above the 59,000 that routes. Its six faults found in review (R17 to R22 of `doc/design_review.rst`) are fixed in the plan. None of it is built. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 4,387 LUT4, 3,835 flip-flops, 15 EBR and 10 multipliers (B 5,012, 4,257, 19, 10) at 13982a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The bank's shared front (`finger_front`) took the sample writer and round engine out of the units, B's user sums lost their forward, and the adaptation's product went from four multipliers to two: 568 LUT4 fewer a unit of A and 459 of B alone, and 1,340 and 1,353 fewer in the bank synthesized whole (`runs/2026-12-24-finger-cut.md`), short of the 800 a unit that was aimed at. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums and finger state takes about 1,850 LUT4 in A and 2,000 in B. The adaptation keeps its structure, because B's is 97% busy at one product a cycle and its operand selects, which the walk had put at 600 LUT4, take 165. |
@@ -337,14 +353,14 @@ Rows that name another commit or run come from it.
 | Netlist runs with the release shell not made | `make netlist-smoke` runs `tb_link`, `tb_basic` and `tb_snapshot` on `make synth`'s netlist, without the finger bank. The bank's netlist passes `tb_soft_users` in A and B on the RTL of ed72003, outside the make target's default cases. B's took 37 minutes to simulate, past the 1,200 s limit of a case, so the case gives netlist runs 7,200 s. The shell is synthesized again with a 1,250-cycle PHY reset, and the release shell with its 10 ms reset was not simulated as a netlist. The block RAM model is the project's (`tb/release/DP16KD.sv`), because Yosys's cell model of DP16KD has no behaviour (`runs/2026-12-23-release-checks.md`). |
 | Coverage counts procedural lines, and three register modules under 90% | Verilator's line coverage counts lines of procedural blocks only, so continuous assignments are not in the 97.93% (`make coverage` at 3e6ff69, 53 case runs). Three modules stay under 90%, each on lines that no host request can reach: `core_regs` 86.9% (the status 5 refusals while a commit is pending, which the endpoint never lets through, exercised by the unit bench `tb_core_regs`), `reg_bridge` 76.0% and `snapshot_regs` 79.3% (the waits of up to 32 cycles for the core link or the snapshot controller after a reset, and the status 2 that follows a timeout; a request right behind a `RESET` write arrives about 0.77 us later, after both have come back). The bridge's timeout is exercised by the unit bench `tb_bridge`, and the snapshot registers' wait, its status 2 and a request in the first cycle after each release by the unit bench `tb_snapshot_regs` (`make unit-snapshot_regs`), under which `snapshot_regs` reaches all 29 of its lines. |
 | Ethernet row over its budget | `eth_unit` with `core_regs` takes 3,078 LUT4 and 3,332 flip-flops in A (3,198 and 3,417 in B) against 3,300 and 3,000 (`make ooc` at 1e0d5fa, `doc/budgets.rst`). The core registers' zero sweep took 333 LUT4 and 333 flip-flops out of A and 774 and 518 out of B, but `eth_unit` alone holds 3,004 flip-flops. Its lean crossings and FIFOs (ebc8e04, 3f8917c) brought the row to 2,912 and 2,902 in A and 3,032 and 2,987 in B, and were taken out again with the shell placements made for them. |
-| Snapshot command lost at a controller reset | `snapshot_regs` gives a command a cycle after it sees `command_ready`, so a controller reset that drops `command_ready` in that cycle loses the command while the host is answered 0. The bench `tb_snapshot_regs` fails on it, and the check is listed in `tests/cases/unit_known_misses.txt`, so the bench passes only while that is its one failure. The fix (8c6aaa8) gives the command in the cycle in which `command_ready` is seen, and passes the bench, but it changes the shell and was taken out with the shell placements made for it. |
+| Snapshot command lost at a controller reset | `snapshot_regs` gives a command a cycle after it sees `command_ready`, so a controller reset that drops `command_ready` in that cycle loses the command while the host is answered 0. The bench `tb_snapshot_regs` fails on it, and the check is listed in `tests/cases/unit_known_misses.txt`, so the bench passes only while that is its one failure. The fix (8c6aaa8) gives the command in the cycle in which `command_ready` is seen, and passes the bench, but it changes the shell and was taken out with the shell placements made for it. It could go in as an ECO like the lock fix, which has not been written. |
 | Carry-chain rewrite checked in simulation models only | The rewrite is proven equivalent by SAT over Yosys's CCU2C model in every synthesis, simulated on a test design (`make unit-carry_chains`) and simulated in the whole netlists of A and B (`tb_link` and `tb_basic`). A generator half reads no carry in, like nextpnr's own feed-in cell, and the chain's first carry input is left open, so the rewrite relies on that model of the CCU2C. Like every build of this project, the rewritten netlists were routed (b10) but never run on a device. |
 | Shell carry chains keep their feed cells | The shell's placement is bound by cell name, and nextpnr numbers the feed cells it adds, so the shell's chains are left as synthesized. |
 | Hold figures read from the absence of a violation list | nextpnr 0.11.1 prints its hold/min-time section only when it finds violations, so `flow/timing_report.py` counts the lines it prints and reads none as zero. `make timing-report-test` (part of `make ci`) runs the sign-off on sets of seed fixtures (`tests/cases/timing`), in which a seed fails on the count line, on a path line alone, on a missed clock and on a clock timed at another frequency, and a set fails when its committed seed misses while the others meet, when only its committed seed meets, when a seed is unfinished and when it has three seeds. No real hold violation has been made to appear on this device: a small out-of-context test with a divided clock kept off the global network (`noglobal`) gave 0.24 ns of clock skew and no violation. |
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), and the two operand parity registers of each slot added about 320 LUT4 an engine for timing, which leaves the row at 24,692 LUT4 in A and 25,574 in B against 20,000 (`make units` at f866392, `doc/budgets.rst`). The operand select needs one input more than a carry cell has free. A cut of the sample window, slot addresses and write schedule took 453 LUT4 off an engine but missed `clk_core` on three seeds of A in b24 and was reverted (`runs/2026-12-24-correlator-cut.md`). The row is not raised. |
 | Detector over its row | 2,639 LUT4 and 2,291 flip-flops in A (2,795 and 2,404 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of f866392): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. The offer copies and slot copies of the path rounds added about 210 flip-flops. Alone it meets 160 MHz on four seeds of four in both variants (180.4 MHz in A and 178.8 MHz in B at worst). |
-| Shell RTL or Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes (a quarter of them for a change in one module, because ABC maps the whole shell again). `flow/shell_bind.py` then stops the build, and `make shell-placement` must be run again. The two placements made this way for the shell changes of b28 and b29 met `clk_core` on none and one of four seeds of A, against all seeds on the placement of ca2445f (b30), so the shell changes were taken out. A partial binding that kept the surviving names crashed nextpnr's placer three times (`runs/2026-12-25-full-b31.md`). A shell change therefore waits until a new placement is found that holds `clk_core` in A. |
+| A larger shell change or a Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes (2,829 new names of 12,388 for one flip-flop added to `lvds_rx`, because ABC maps the whole shell again). A small change goes in as a netlist ECO (`flow/shell_eco.py`, `doc/floorplan.rst`), as the lock fix of `lvds_rx` did in b32 to b34, but each ECO is written and proven by hand for its cells. The two placements made for the shell changes of b28 and b29 met `clk_core` on none and one of four seeds of A, against all seeds on the placement of ca2445f (b30), and a partial binding that kept the surviving names crashed nextpnr's placer three times (`runs/2026-12-25-full-b31.md`). The snapshot command fix, the tap scan shift and the Ethernet unit's lean crossings therefore stay out. |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |
 | Steering tables survive a core reset | The specification asks the host to rewrite them after a core reset. |
