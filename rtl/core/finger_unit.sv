@@ -343,6 +343,23 @@ module finger_unit
   // and still takes effect at its own time.
   typedef enum logic [1:0] {RECORD_IDLE, RECORD_INJECT, RECORD_WAIT, RECORD_WEIGHTS} record_state_t;
 
+  // A jump of the sample times primes the rounds again, and a record waiting
+  // in a control word from before it can then lie up to a whole slot window
+  // ahead. Every injection notes the epoch in which its record was taken, and
+  // a record of an earlier epoch takes effect at its finger's next turn.
+  (* ram_style = "distributed" *)
+  logic [1:0]              inject_epoch [2 ** FINGER_BITS_];
+  logic [1:0]              epoch;
+  logic                    round_ready_seen, stale3;
+
+  always_ff @(posedge clk) begin
+    round_ready_seen <= round_ready;
+    if (rst)
+      epoch <= '0;
+    else if (round_ready_seen && !round_ready)
+      epoch <= epoch + 2'd1;
+  end
+
   record_state_t        record_state;
   logic [FINGER_BITS_-1:0] record_finger;
   logic [1:0]           record_kind;
@@ -569,22 +586,6 @@ module finger_unit
   (* ram_style = "distributed" *)
   logic                    rotation_due [2 ** FINGER_BITS_];
 
-  // A jump of the sample times primes the rounds again, and a record waiting
-  // in a control word from before it can then lie up to a whole slot window
-  // ahead. Every injection notes the epoch in which its record was taken, and
-  // a record of an earlier epoch takes effect at its finger's next turn.
-  (* ram_style = "distributed" *)
-  logic [1:0]              inject_epoch [2 ** FINGER_BITS_];
-  logic [1:0]              epoch;
-  logic                    round_ready_seen, stale3;
-
-  always_ff @(posedge clk) begin
-    round_ready_seen <= round_ready;
-    if (rst)
-      epoch <= '0;
-    else if (round_ready_seen && !round_ready)
-      epoch <= epoch + 2'd1;
-  end
 
   always_ff @(posedge clk) begin
     turn_valid3 <= turn_valid2 && !rst;

@@ -59,7 +59,8 @@ module stps_top #(
   );
 
   // The testbench logs allocator records, grid announcements, report
-  // hand-offs and the COMMIT request from inside the core. Synthesis keeps
+  // hand-offs and the COMMIT request from inside the core, and aims core
+  // resets by the engines' pass signals. Synthesis keeps
   // none of them, so they read as idle here. A case that needs the records
   // fails in the checker, and the checker leaves out the hand-off and COMMIT
   // latency checks on a netlist and says so.
@@ -76,6 +77,7 @@ module netlist_core (
 );
   logic [1:0] grid_ready = '0;
   logic       commit_req = 1'b0;
+  logic [3:0] rst_core = '0;
   netlist_detector detector ();
   for (genvar e = 0; e < 2; e++) begin : search
     netlist_engine engine ();
@@ -84,6 +86,17 @@ endmodule
 
 module netlist_engine;
   logic grid_done = 1'b0;
+  logic code_go = 1'b0;
+  netlist_code u_code ();
+  netlist_correlator u_correlator ();
+endmodule
+
+module netlist_code;
+  logic stepping = 1'b0;
+endmodule
+
+module netlist_correlator;
+  logic [4:0] pass = '0;
 endmodule
 
 module netlist_detector;
