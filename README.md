@@ -182,7 +182,8 @@ Rows that name another commit or run come from it.
   `ACCUM_COUNT_MIN` (R13).
 - Full-length runs with every user active and holding four fingers, a grid
   dump running and no PAUSE, with both front-end groups at their nominal
-  rate (`make long` at 1aeb77a, with the same figures as at eb61c00 in
+  rate (`make long` of A at f2ac10c, and of B at 1aeb77a, with the same
+  figures as at eb61c00 in
   `runs/2026-12-24-pll-long.md`): A over
   43.1 ms carried 320.011 Mb/s of soft-symbol payload at 4.88% framing, B
   over 79.4 ms 640.007 Mb/s at 4.88%, measured over windows of 25.3 ms and
@@ -214,13 +215,17 @@ Rows that name another commit or run come from it.
   7.50 us and every word read back correct (`make long VARIANT=sdram`, at
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
-  unknown pin or core strobe after reset (`make four-state` at 5ab3ded),
+  unknown pin or core strobe after reset (`make four-state` at f2ac10c),
   and the check fails on a planted unknown. The synthesized
   netlist of each variant, with its carry chains rewritten as for nextpnr,
   passes the top-level cases `tb_link` and `tb_basic`, in which both engines
   search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
-  equal the model (`make netlist-smoke` at 5ab3ded, whose crossbar drain
-  relies on its RAMs' initial zeros). It fails `tb_link`
+  equal the model (`make netlist-smoke` on the netlists of c2900ed, with the
+  ECO'd shell, whose crossbar drain relies on its RAMs' initial zeros). The
+  same netlists pass `tb_r2_core_reset_group0`, the core reset while group
+  0's clock is lost, with 35 (A) and 43 (B) peak reports equal to the model,
+  so the patched shell behaves as the RTL does; the checker leaves out its
+  COMMIT and hand-off latency checks on a netlist. It fails `tb_link`
   with one LUT of the transmitter's CRC inverted (`make
   netlist-smoke-plant` at ca2445f). The netlist of A with the finger bank
   (RTL of 9d5a3b0) passes `tb_soft_users`, in which fingers are assigned,
@@ -233,11 +238,12 @@ Rows that name another commit or run come from it.
   673 frames (37 minutes of simulation). Both netlists without the bank also
   pass `tb_snapshot`, a capture of 300 samples while both engines search,
   read back over Ethernet four times word for word (`make netlist-smoke` at
-  5ab3ded, 389 frames in A and 197 in B). Line
+  c2900ed, 389 frames in A and 197 in B). Line
   coverage of the RTL by the 53 CI case runs is 97.93% against the 90% floor
   (`make coverage` at 3e6ff69, whose RTL is ed72003's, with the register map
   case `tb_reg_map`; 97.44% before it, 97.14% at 42bdbb1 and 96.67% at
-  5170bdd, `runs/2026-12-23-release-checks.md`).
+  5170bdd, `runs/2026-12-23-release-checks.md`). Coverage was not run on
+  this round's RTL and its 69 case runs.
 - The simulation checks of the rework hold in every run: no despread-store
   bank written twice in a cycle or read while written, no grid bank updated
   twice in a cycle, every pass of a grid combined with the grid's table

@@ -84,6 +84,22 @@ sequencer (A 2, B 3).
 
 ![placement of b34 A seed 1](2026-12-25-full-b34-A-placement.png)
 
+## Release checks on the same RTL
+
+`make netlist-smoke` on the netlists of c2900ed, whose shell is the patched
+one (synthesized again with the 1,250-cycle PHY reset, and patched by the
+same script): `tb_link`, `tb_basic` and `tb_snapshot` pass in A and B, and
+so does `tb_r2_core_reset_group0` (35 peak reports and 643 frames in A, 43
+and 267 in B, 565 s and 543 s of simulation), the case that failed on the
+RTL before the lock fix. Its first netlist runs stopped at the netlist
+watchdog of 2 ms, shorter than the case's 4.1 ms, and the case now sets 6 ms.
+The netlist runs leave out the COMMIT and hand-off latency checks, whose
+signals a netlist does not keep. `make four-state` passes in A and B at
+f2ac10c. `make long VARIANT=A` at f2ac10c repeats its figures: 1,657 blocks
+equal to the model, 320.011 Mb/s at 4.88% framing, worst refresh 16.81 ms.
+All 69 top-level case runs pass at 3916a14 and on a clean clone of f2ac10c
+(`.ci/run`, 16 minutes 11 seconds, 4 of 4 planted bugs).
+
 ## Not run
 
 `make release` as one target, which would route both variants again one
