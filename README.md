@@ -102,9 +102,10 @@ and `runs/2026-12-23-router-weights.md`, and the plan of
 `doc/finger_rework.rst`. The unit tables come from `make units` of A and B on
 the RTL of f866392, with the Ethernet row from `make ooc` at 1e0d5fa. The
 full-length runs of A and B were made at 1aeb77a, before this round's
-repairs. The 69 top-level case runs passed on the RTL of HEAD
-(`tb/top/run_all.sh` at 3916a14), and `.ci/run` on a clean clone of HEAD
-gives the CI figures (see the last commit's message).
+repairs, except `make long` of A at f2ac10c. The 69 top-level case runs
+passed at 3916a14 (`tb/top/run_all.sh`) and in `.ci/run` on a clean clone
+of f2ac10c (69 of 69 cases, 4 of 4 planted bugs and the one listed unit
+miss, in 16 minutes 11 seconds), whose RTL is HEAD's.
 Rows that name another commit or run come from it.
 
 ### Met
