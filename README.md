@@ -101,8 +101,9 @@ figures come from the packs at 46e0fb4, 007a88c and 13982a4, the probes of
 and `runs/2026-12-23-router-weights.md`, and the plan of
 `doc/finger_rework.rst`. The unit tables come from `make units` of A and B on
 the RTL of f866392, with the Ethernet row from `make ooc` at 1e0d5fa. The
-full-length runs of A and B were made at 1aeb77a, before this round's
-repairs, except `make long` of A at f2ac10c. The 69 top-level case runs
+full-length runs of A and B, `make four-state` and the netlist smoke runs
+were made on this round's RTL (f2ac10c, and c2900ed for the netlists). The
+snapshot's whole-device run and `make coverage` were not. The 69 top-level case runs
 passed at 3916a14 (`tb/top/run_all.sh`) and in `.ci/run` on a clean clone
 of f2ac10c (69 of 69 cases, 4 of 4 planted bugs and the one listed unit
 miss, in 16 minutes 11 seconds), whose RTL is HEAD's.
@@ -183,8 +184,7 @@ Rows that name another commit or run come from it.
   `ACCUM_COUNT_MIN` (R13).
 - Full-length runs with every user active and holding four fingers, a grid
   dump running and no PAUSE, with both front-end groups at their nominal
-  rate (`make long` of A at f2ac10c, and of B at 1aeb77a, with the same
-  figures as at eb61c00 in
+  rate (`make long` at f2ac10c, with the same figures as at eb61c00 in
   `runs/2026-12-24-pll-long.md`): A over
   43.1 ms carried 320.011 Mb/s of soft-symbol payload at 4.88% framing, B
   over 79.4 ms 640.007 Mb/s at 4.88%, measured over windows of 25.3 ms and

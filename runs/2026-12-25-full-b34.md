@@ -95,8 +95,13 @@ RTL before the lock fix. Its first netlist runs stopped at the netlist
 watchdog of 2 ms, shorter than the case's 4.1 ms, and the case now sets 6 ms.
 The netlist runs leave out the COMMIT and hand-off latency checks, whose
 signals a netlist does not keep. `make four-state` passes in A and B at
-f2ac10c. `make long VARIANT=A` at f2ac10c repeats its figures: 1,657 blocks
-equal to the model, 320.011 Mb/s at 4.88% framing, worst refresh 16.81 ms.
+f2ac10c. `make long` at f2ac10c repeats its figures: in A 1,657 blocks
+equal to the model, 320.011 Mb/s at 4.88% framing, worst refresh 16.81 ms,
+and in B 6,163 blocks, 640.007 Mb/s at 4.88%, worst refresh 33.81 ms. The
+finger unit of B with this round's three mends and the record epoch meets
+its 107 MHz alone on three seeds of three (114.67, 120.16 and 121.51 MHz,
+5,475 LUT cells, `make ooc UNIT=finger_unit VARIANT=B` at d0b731c); A's was
+not timed.
 All 69 top-level case runs pass at 3916a14 and on a clean clone of f2ac10c
 (`.ci/run`, 16 minutes 11 seconds, 4 of 4 planted bugs).
 
