@@ -82,15 +82,23 @@ synth-pack-A synth-pack-B: synth-pack-%: synth-shell synth-core-%
 # placement was made from, which the ECO's diff gives back, and the change is
 # patched into the netlist and checked there (flow/shell_eco.py).
 SHELL_ECO = flow/eco/lvds_rx_lock.diff
-$(BUILD)/synth/shell/.stamp: FORCE
+
+# shell synthesis from the placed RTL, then the ECO; $(1) names further top
+# parameters
+define synth_shell
 	@mkdir -p $(@D)
 	$(PYTHON) flow/cached.py --stamp $@ --inputs $(SHELL_SOURCES) flow/synth.tcl flow/tie_constants.py \
-	  flow/shell_eco.py $(SHELL_ECO) --outputs $(SHELL_NETLIST) -- \
+	  flow/shell_eco.py $(SHELL_ECO) --outputs $(@D)/stps_shell.json -- \
 	  "$(PYTHON) flow/shell_eco.py placed-rtl $(SHELL_ECO) rtl/shell/lvds_rx.sv $(@D)/placed/lvds_rx.sv && \
-	  TOP=stps_shell OUT=$(@D)/stps_shell.synth PLACED_SOURCES=rtl/shell/lvds_rx.sv=$(abspath $(@D))/placed/lvds_rx.sv \
+	  TOP=stps_shell PARAMS='$(1)' OUT=$(@D)/stps_shell.synth \
+	  PLACED_SOURCES=rtl/shell/lvds_rx.sv=$(abspath $(@D))/placed/lvds_rx.sv \
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl && \
 	  $(PYTHON) flow/tie_constants.py $(@D)/stps_shell.synth.json stps_shell $(@D)/stps_shell.base.json && \
-	  $(PYTHON) flow/shell_eco.py patch $(@D)/stps_shell.base.json $(SHELL_NETLIST)"
+	  $(PYTHON) flow/shell_eco.py patch $(@D)/stps_shell.base.json $(@D)/stps_shell.json"
+endef
+
+$(BUILD)/synth/shell/.stamp: FORCE
+	$(call synth_shell,)
 
 # the ECO's check on a planted wrong LUT
 shell-eco-test: synth-shell
@@ -371,15 +379,7 @@ SMOKE_NETLIST = $(SMOKE)/$(VARIANT)/stps_netlist.v
 SMOKE_JOBS ?= 4
 
 $(SMOKE)/shell/.stamp: FORCE
-	@mkdir -p $(@D)
-	$(PYTHON) flow/cached.py --stamp $@ --inputs $(SHELL_SOURCES) flow/synth.tcl flow/tie_constants.py \
-	  flow/shell_eco.py $(SHELL_ECO) --outputs $(@D)/stps_shell.json -- \
-	  "$(PYTHON) flow/shell_eco.py placed-rtl $(SHELL_ECO) rtl/shell/lvds_rx.sv $(@D)/placed/lvds_rx.sv && \
-	  TOP=stps_shell PARAMS=PHY_RESET_CYCLES=1250 OUT=$(@D)/stps_shell.synth \
-	  PLACED_SOURCES=rtl/shell/lvds_rx.sv=$(abspath $(@D))/placed/lvds_rx.sv \
-	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl && \
-	  $(PYTHON) flow/tie_constants.py $(@D)/stps_shell.synth.json stps_shell $(@D)/stps_shell.base.json && \
-	  $(PYTHON) flow/shell_eco.py patch $(@D)/stps_shell.base.json $(@D)/stps_shell.json"
+	$(call synth_shell,PHY_RESET_CYCLES=1250)
 
 $(SMOKE)/$(VARIANT)/.stamp: $(SMOKE)/shell/.stamp $(BUILD)/synth/$(VARIANT)/core.stamp
 	@mkdir -p $(@D)
