@@ -586,7 +586,6 @@ module finger_unit
   (* ram_style = "distributed" *)
   logic                    rotation_due [2 ** FINGER_BITS_];
 
-
   always_ff @(posedge clk) begin
     turn_valid3 <= turn_valid2 && !rst;
     {lane3, turn_finger3, ready3, odd3, inject3, round3} <= {lane2, turn_finger2, ready2, odd2, inject2, round2};
