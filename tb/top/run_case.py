@@ -262,9 +262,15 @@ def compile_script(case, variant, users, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def plusargs(case, folder, stimulus, script):
+def plusargs(case, folder, stimulus, script, netlist=None):
     args = [f"+log={folder / 'tb.log'}", f"+script={script}",
             f"+watchdog_ns={case.get('watchdog_ns', 12_000_000)}"]
+    if not netlist:
+        # Every variable of the RTL without a reset or an initial value, memories
+        # among them, starts with random content drawn from the case's seed, as a
+        # device's power-on content is not known to the RTL. The netlist's own
+        # cell models give the device's configured values instead.
+        args += ["+verilator+rand+reset+2", f"+verilator+seed+{case.get('seed', 0) + 1}"]
     for group in range(2):
         args.append(f"+g{group}_stim={stimulus[group]}")
         settings = case.get("frontend", {}).get(str(group), {})
@@ -331,7 +337,7 @@ def main():
         wall = case.get("netlist_wall_seconds", wall)
     try:
         extra = [f"+verilator+coverage+file+{folder / 'coverage.dat'}"] if args.coverage else []
-        run = subprocess.run([str(binary), *plusargs(case, folder, stimulus, script), *extra],
+        run = subprocess.run([str(binary), *plusargs(case, folder, stimulus, script, args.netlist), *extra],
                              cwd=folder, capture_output=True, text=True, timeout=wall)
         (folder / "sim.out").write_text(run.stdout + run.stderr)
         if run.returncode != 0:
