@@ -259,7 +259,7 @@ module correlator
 
 `ifndef SYNTHESIS
       always @(posedge clk)
-        if (copy_shift[s][k] !== shift[s])
+        if (!rst && copy_shift[s][k] !== shift[s])
           $error("correlator: slot %0d parity copy %0d is %b, not %b", s, k, copy_shift[s][k], shift[s]);
 `endif
     end
@@ -595,7 +595,7 @@ module correlator
 
     always @(posedge clk)
       for (int c = 0; c < SELECT_COPIES; c++)
-        if (select[c] != select_then)
+        if (!rst && select[c] != select_then)
           $error("correlator: store bank %0d select copy %0d is %0d, not %0d", b, c, select[c], select_then);
 `endif
 

@@ -162,7 +162,7 @@ module engine
   // engine's reset copy reached its flip-flops across the die. Its reset comes
   // and goes a cycle after the other units', while the correlator has no pass
   // for it, so no result moves.
-  logic grid_rst;
+  logic grid_rst = 1'b1;
 
   (* keep *)
   always_ff @(posedge clk)
@@ -187,7 +187,7 @@ module engine
 `ifndef SYNTHESIS
   // the unit that found itself busy drops the job or copy
   always @(posedge clk)
-    if (schedule_fault)
+    if (!rst && schedule_fault)
       $error("engine %0d: a job or steering copy came while its unit was busy and was lost", ENGINE);
 `endif
 

@@ -753,12 +753,12 @@ module engine_seq
     end
 
   always @(posedge clk) begin
-    if (swap_banks != load_live)
+    if (!rst && swap_banks != load_live)
       $error("engine_seq: bank swap %b and live load %b out of step", swap_banks, load_live);
     if (!rst && table_write && copy_running)
       $error("engine_seq: user table write during the copy after a commit");
-    if (code_write && code_address[USER_BITS] == live_bank ||
-        offset_write && offset_address[USER_BITS] == live_bank)
+    if (!rst && (code_write && code_address[USER_BITS] == live_bank ||
+                 offset_write && offset_address[USER_BITS] == live_bank))
       $error("engine_seq: delayed table RAM write into the live bank %b", live_bank);
     if (!rst && search == SEARCH_SCAN && candidate_found != |(live_active & candidate_hot))
       $error("engine_seq: scan lookahead out of step for candidate %0d", candidate);

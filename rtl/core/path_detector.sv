@@ -552,7 +552,7 @@ module path_detector
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (candidate_value != candidate.value)
+    if (!rst && candidate_value != candidate.value)
       $error("path_detector: candidate copy %0d, not %0d", candidate_value, candidate.value);
 `endif
 

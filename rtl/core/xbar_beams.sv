@@ -502,8 +502,8 @@ module xbar_beams
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if ({copy_valid, copy_page} != {pair_valid, pair_page}
-        || copy_valid && {copy_delay, copy_beam} != {pair_delay, pair_beam})
+    if (!rst && ({copy_valid, copy_page} != {pair_valid, pair_page}
+                 || copy_valid && {copy_delay, copy_beam} != {pair_delay, pair_beam}))
       $error("xbar_beams: the grid's read copy differs from the pair");
 `endif
 

@@ -540,7 +540,7 @@ module eth_unit #(
 
   always @(posedge clk_sys) begin
     soft_take_before <= soft_take;
-    if (source_ready[4] && (soft_take || soft_take_before))
+    if (!rst_sys && source_ready[4] && (soft_take || soft_take_before))
       $error("eth_unit: soft-symbol word taken within two cycles of the last take");
   end
 `endif

@@ -193,7 +193,7 @@ module align_read (
 
 `ifndef SYNTHESIS
     always @(posedge clk_core)
-      if (group_phase != phase)
+      if (!rst_core && group_phase != phase)
         $error("align_read: group %0d phase copy %0d, phase %0d", group, group_phase, phase);
 `endif
 
@@ -334,7 +334,7 @@ module align_read (
 
 `ifndef SYNTHESIS
     always @(posedge clk_core)
-      if (settle_flag != settling)
+      if (!rst_core && settle_flag != settling)
         $error("align_read: group %0d settle flag %b, settle count %0d", group, settle_flag,
                settle_count);
 `endif

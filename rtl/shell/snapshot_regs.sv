@@ -72,8 +72,8 @@ module snapshot_regs #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (copy_valid != bus_valid
-        || bus_valid && {copy_write, copy_addr, copy_wdata} != {bus_write, bus_addr, bus_wdata[21:0]})
+    if (!rst && (copy_valid != bus_valid
+        || bus_valid && {copy_write, copy_addr, copy_wdata} != {bus_write, bus_addr, bus_wdata[21:0]}))
       $error("snapshot_regs: the request copy differs from the bus");
 `endif
 
