@@ -539,7 +539,9 @@ the user table and the steering weights at zero, and sets both table versions
 to 0. The engines are then idle until the first commit. The steering shadow,
 its two banks and its read-back copy are block and distributed RAM, which this
 build does not clear on a core reset, so until it does the host must write
-every steering weight again before the first commit after a core reset.
+every steering weight again before the first commit after a core reset. At
+power-on the shadow and its read-back copy hold the zeros that configuration
+loads.
 
 Register replay
 ---------------

@@ -214,8 +214,9 @@ module core_regs
   // (0x04xx), and a user word sits at its own register offset. A steering and
   // a user write never share a cycle, because each follows its own request,
   // and no request runs during the sweep. A request that waited is read from
-  // its entry registers.
-  ebr_sdp #(.WIDTH(24)) mirror (
+  // its entry registers. The sweep covers the user words only, so a steering
+  // word reads the configured zero until it is written.
+  ebr_sdp #(.WIDTH(24), .ZEROED(1'b1)) mirror (
     .clk       (clk),
     .wr_enable (steer_we_reg || user_we || sweeping),
     .wr_addr   (sweeping ? {1'b1, 8'(sweep_address)} : {!steer_we_reg, request_addr}),

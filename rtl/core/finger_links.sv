@@ -167,7 +167,9 @@ module finger_links
     .dst_link  (step_link)
   );
 
-  // restart while any crossing is down
+  // restart while any crossing is down, and from power-on
+  initial restart = 1'b1;
+
   always_ff @(posedge clk_finger)
     restart <= rst_finger || !(sample_link && record_link && table_link && step_link);
 

@@ -40,7 +40,7 @@ module xbar_steer
   logic [7:0]  live_wr_addr;
   logic [TRIPLET_BITS-1:0] live_wr_data;
 
-  ebr_sdp #(.WIDTH(20)) shadow (
+  ebr_sdp #(.WIDTH(20), .ZEROED(1'b1)) shadow (
     .clk       (clk),
     .wr_enable (steer_we && !rst),
     .wr_addr   (9'({steer_beam, steer_antenna})),

@@ -42,8 +42,11 @@ endmodule
 
 `endif
 
+// ZEROED marks an instance that relies on the zeros that configuration loads
+// into every block RAM, which the simulation model then starts from.
 module ebr_sdp #(
-  parameter int WIDTH = 36
+  parameter int WIDTH = 36,
+  parameter bit ZEROED = 1'b0
 ) (
   input  logic             clk,
   input  logic             wr_enable,
@@ -110,6 +113,11 @@ module ebr_sdp #(
 
   logic [WIDTH-1:0] memory [512];
   logic [WIDTH-1:0] latch;
+
+  initial
+    if (ZEROED)
+      for (int i = 0; i < 512; i++)
+        memory[i] = '0;
 
   always_ff @(posedge clk) begin
     if (wr_enable)
