@@ -326,11 +326,37 @@ module finger_unit
   logic [USER_BITS+RING_BITS-1:0] ring_read_address;
   logic [35:0] ring_raw, ring_word;
 
+  // A finger can read entries that its user's generator has not written
+  // since the hand-over: those behind the first slot, which a finger at a
+  // long delay reads first, and any slot once a jump of the sample times
+  // has put the finger out of step with the ring. We keep the written
+  // stretch of each user's ring and read anything outside it as zero, so
+  // that no pilot edge comes from an unwritten word.
+  logic [USERS-1:0][RING_BITS-1:0] ring_first;
+  logic [USERS-1:0][RING_BITS:0]   ring_filled;
+  logic [RING_BITS-1:0]            ring_distance;
+  logic [RING_BITS:0]              ring_extent;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      ring_first <= '0;
+      ring_filled <= '0;
+    end else begin
+      if (ring_write && user_loaded[engine_user] && ring_filled[engine_user] != (RING_BITS+1)'(RING))
+        ring_filled[engine_user] <= ring_filled[engine_user] + 1'b1;
+      if (handover) begin
+        ring_first[loader_user] <= loader_slot[RING_BITS-1:0];
+        ring_filled[loader_user] <= '0;
+      end
+    end
+
   always_ff @(posedge clk) begin
     if (ring_write)
       ring[ring_write_address] <= ring_write_data;
     ring_raw <= ring[ring_read_address];
-    ring_word <= ring_raw;
+    ring_distance <= ring_read_address[RING_BITS-1:0] - ring_first[ring_read_address[USER_BITS+RING_BITS-1:RING_BITS]];
+    ring_extent <= ring_filled[ring_read_address[USER_BITS+RING_BITS-1:RING_BITS]];
+    ring_word <= (RING_BITS+1)'(ring_distance) < ring_extent ? ring_raw : '0;
   end
 
   // records: find the finger and the round of the slot's delay-0 chip 0, wait
