@@ -971,6 +971,23 @@ module finger_unit
       held_flags <= capture_flags;
     end
 
+`ifndef SYNTHESIS
+  // only a finger's first symbol after its assignment may start from a state
+  // word that has not been written since the reset
+  logic state_written [2 ** FINGER_BITS_];
+
+  always @(posedge clk)
+    if (rst) begin
+      for (int f = 0; f < 2 ** FINGER_BITS_; f++)
+        state_written[f] <= 1'b0;
+    end else if (held_start) begin
+      if (!held_flags[2] && !state_written[held_finger])
+        $error("finger_unit: finger %0d took a symbol on a state word not written since the reset",
+               held_finger);
+      state_written[held_finger] <= 1'b1;
+    end
+`endif
+
   // Pair bus. Pair k of lane l adds its last chip l GAP + k cycles after the
   // lane's turn position and its middle chip 8 cycles before, so no two pairs
   // of the unit meet in one event. The bus takes the pair at its last chip,
