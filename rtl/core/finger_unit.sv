@@ -656,8 +656,9 @@ module finger_unit
 
     // A kept move one half-chip down, from an even delay, drops the old symbol
     // of slot n - 1; it still goes to the combiner, flagged, so that its pilot
-    // edges count.
-    drop = ADAPT && commit && now.kind == KIND_KEPT && now.valid
+    // edges count. A finger still waiting for its first symbol drops nothing,
+    // because that symbol writes its state word first.
+    drop = ADAPT && commit && now.kind == KIND_KEPT && now.valid && !now.fresh
            && now.next_delay[9:1] + 9'd1 == now.delay[9:1];
 
     symbol_count = new_finish ? new_count : old_count;
