@@ -981,9 +981,12 @@ A unit loads the code of each user written into it by stepping from chip 0,
 two chips at a time in the cycles that its code generation leaves free, until
 it stands at the user's next data-symbol boundary. It loads one
 user at a time, lowest user first, in up to 53,000 cycles (6,700 samples)
-each. A finger whose assignment takes effect before its user's code is
-loaded despreads with a wrong code, adapts on it, and is not defined until
-the bank restarts. With ``m`` users of one unit written together, by one
+each. A unit reads a user's code word only where the user's code generation
+has written it since the load, and any other word as zero, which carries no
+pilot edge. A finger whose assignment takes effect before its user's code is
+loaded takes no symbol until the load ends, then despreads the slots before
+the load's first one with that zero word, and is not defined until the bank
+restarts. With ``m`` users of one unit written together, by one
 commit or after a restart, a finger is defined when its assignment takes
 effect at least ``6,700 m`` samples after the table reached the bank. The
 first grid of a new user takes effect ``N x 512 + 3,072`` samples after the
@@ -1022,7 +1025,9 @@ restart. A jump of the sample times, after a ``LATENCY`` write or a
 from the next sample with an even time, so the slots follow the new times.
 The users that the units hold at the jump keep their code positions, fingers
 and open sums from the old times, however, and their soft symbols are not
-defined until the next restart of the bank. A record taken before the jump,
+defined until the next restart of the bank. Their fingers then read code
+words out of step with the slots, and those that lie outside what the code
+generation has written since the load read as zero, as above. A record taken before the jump,
 or one whose effect time lies more than 16,384 samples ahead of the new
 count, takes effect at its finger's next turn, so the records keep flowing
 and the allocator never waits for the old times to come round. A ``LATENCY`` write before any

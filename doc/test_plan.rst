@@ -46,7 +46,12 @@ Top-level testbench
 ``tb/top/tb_top.sv`` runs ``stps_top`` in Verilator with the behavioral
 primitives of ``rtl/sim``. It shortens the PHY's power-on reset from 10 ms to
 10 us through the ``PHY_RESET_CYCLES`` parameter of ``stps_top``, so that
-short cases can reach the registers, and shortens nothing else. It drives all input pins, watches all outputs,
+short cases can reach the registers, and shortens nothing else. Every
+variable of the RTL without a reset or an initial value, memories among
+them, starts from random content drawn from the case's seed
+(``+verilator+rand+reset+2``), because the RTL does not know a device's
+power-on content, so a case fails where such content acts on control. A
+netlist run keeps its cell models' configured values instead. It drives all input pins, watches all outputs,
 holds the SDRAM model of the snapshot unit bench on the SDRAM pins with the
 same flight times (2 ns for the clock out, 1.5 ns for the data back), logs
 every timing violation that the model counts as an error,
