@@ -321,7 +321,7 @@ def compare(case, result, log, adapt, crowd=False):
 
 def verilate(variant, out, adapt, slots):
     value = 0 if variant == "A" else 1
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-O2",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "3", "-O2",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_finger",
                f"-GVARIANT={value}", f"-GADAPT={int(adapt)}", f"-GSLOTS_PER_USER={slots}", "--Mdir", str(out / "obj"), "-o", "tb",
                f"-I{ROOT / 'rtl/pkg'}", f"-I{ROOT / 'rtl/core'}"] \
@@ -343,7 +343,10 @@ def run_variant(variant, seed, build, corrupt, adapt, crowd=False, slots=4):
     pairs = write_inputs(case, out, corrupt)
     binary = verilate(variant, out, adapt, slots)
     log = out / "events.log"
-    result = subprocess.run([str(binary), f"+samples={out / 'samples.hex'}",
+    # Every variable without a reset or an initial value, memories among them,
+    # starts from random content drawn from the seed, as at a device's power-on.
+    result = subprocess.run([str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{seed + 1}",
+                             f"+samples={out / 'samples.hex'}",
                              f"+records={out / 'records.hex'}", f"+users={out / 'users.hex'}",
                              f"+sample_count={case.count}", f"+record_count={len(case.records)}",
                              f"+user_count={len(case.users)}", f"+log={log}"],

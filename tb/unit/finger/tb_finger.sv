@@ -118,8 +118,10 @@ module tb_finger;
     end
   end
 
+  // The unit's outputs hold their power-on content until the first edge of
+  // its reset, so a symbol is taken only outside the reset, as the bank does.
   always @(posedge clk)
-    if (soft_valid)
+    if (soft_valid && !rst)
       $fwrite(log_file, "S %0d %0d %0d %0d\n", soft_user, soft_slot, $signed(soft_i), $signed(soft_q));
 
   initial begin
