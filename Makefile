@@ -183,6 +183,7 @@ unit-snapshot_regs:
 unit-finger:
 	$(PYTHON) tb/unit/finger/run.py
 	$(PYTHON) tb/unit/finger/run.py --slots 6
+	$(PYTHON) tb/unit/finger/run.py --loading
 unit-bank:
 	$(PYTHON) tb/unit/bank/run.py
 # every finger of a unit ending its pilot within two samples, outside CI

@@ -873,7 +873,7 @@ Finger unit
 ~~~~~~~~~~~
 
 ``tb/unit/finger/run.py`` builds ``tb_finger.sv`` around unit 0 of each
-variant (about 30 s for both) and compares every soft symbol with
+variant (about 20 s for both) and compares every soft symbol with
 ``finger.run_bank`` bit for bit. The samples are noisy paths on the real
 scrambling codes, with one sample in about a thousand on each rail. The
 words come 7, 9 and 8 cycles apart, in pairs, or faster than the unit takes
@@ -920,6 +920,25 @@ slots (the adaptation would need 120% in A and 145% in B with every slot
 active). The run fails unless fingers of slots 4 and 5 of at least three
 users join their sums, and it fails with ``--corrupt`` in both variants and
 when the unit drops the records of slots 4 and 5.
+
+``run.py --loading``, the third run of ``make unit-finger``, has a finger
+kept while its user's code is still loading. Every user of the unit stands at
+``(99,000 - 3,250 u) mod 100,000`` samples of its frame at the start, so each
+load takes about 2,300 samples, and the last user (7 in A, 15 in B) is loaded
+at sample 21,007 in A and not within the run in B. Its finger 0 is assigned
+at delay 40 from sample 2,000 and kept at delay 39 from sample 6,000, which
+drops a symbol of a finger that has not finished one. The specification
+leaves that finger undefined, so the last user's symbols from the
+assignment's slot on are left out of the comparison (856 in A, 965 in B).
+Users 0 to 2 in A and 0 to 3 in B get two fingers each, on delays of
+opposite parity, from sample ``6,700 (u + 1)``, by which the specification's
+load time has loaded their codes, and the other users have no fingers. The
+run fails if a code is loaded later than that, if the last user's code is
+loaded before the kept move, or if the model no longer drops a symbol. The
+testbench logs each load from the unit's ``user_loaded`` for these checks.
+With the unit's simulation checks made non-fatal
+(``+verilator+error+limit+1000000``), the compared symbols equal the model,
+and the run fails with ``--corrupt`` in both variants.
 
 ``make unit-finger-crowd`` (``run.py --crowd``, outside CI, about five
 minutes) runs the adaptation's worst case. Every user of the unit has one

@@ -5,8 +5,9 @@ Each variant gets a few users of unit 0 with real scrambling codes, noisy
 paths, assignments before and during the run, delay moves up and down, a
 release and a replacement at a much earlier delay. With --slots 6 the
 soft-handover slots 4 and 5 are assigned, moved and released too. With
---corrupt one sample bit is flipped in the RTL input only, and the run must
-then fail.
+--loading a finger is assigned and kept one half-chip down while the unit
+still loads its user's code. With --corrupt one sample bit is flipped in the
+RTL input only, and the run must then fail.
 """
 import argparse
 import pathlib
@@ -43,6 +44,8 @@ class Case:
         self.paths = {}
         self.records = []
         self.rails = []
+        self.undefined = {}
+        self.kept = None
 
     def user(self, number, frame_position):
         """A user whose frame stands at frame_position samples at START."""
@@ -218,6 +221,44 @@ def build_crowd_case(variant, seed):
     return case
 
 
+def build_loading_case(variant, seed):
+    """Every user of the unit far into its frame, so that each code load takes
+    thousands of samples, and the last user's finger assigned and then kept
+    one half-chip down from an even delay while its code still loads. The
+    kept move drops a symbol of a finger that has not yet finished one."""
+    b = variant == "B"
+    case = Case(variant, seed, 34_000 if b else 30_000)
+    users = params.VARIANTS[variant]["users"] // 4
+    top = params.VARIANTS[variant]["delays"] - 1
+    for u in range(users):
+        case.user(u, (99_000 - 3_250 * u) % params.SAMPLES_PER_FRAME)
+
+    # the last user, loaded last
+    last = users - 1
+    case.path(last, 40)
+    case.record(last, 0, finger.ACTION_ASSIGNED, 40, 2_000)
+    case.record(last, 0, finger.ACTION_KEPT, 39, 6_000)
+    case.kept = (last, 6_000)
+
+    # A finger that takes effect before its user's code is loaded is not
+    # defined until the bank restarts, so the last user's soft symbols are
+    # left out of the comparison from the assignment's slot on.
+    phase = case.users[last][1] % 32
+    case.undefined[last] = -(-(START + 2_000 - phase) // 32)
+
+    # The unit loads one user at a time, lowest first, in up to 6,700 samples
+    # each, so user u is loaded 6,700 (u + 1) samples after the table was
+    # written and its fingers are defined from then on. Their two delays
+    # differ in parity, so that every sample reaches one of them.
+    for u in range(4 if b else 3):
+        first = int(case.rng.integers(0, top // 2))
+        for f, d in enumerate((first, first + 2 * int(case.rng.integers(1, top // 4)) + 1)):
+            case.path(u, d)
+            case.record(u, f, finger.ACTION_ASSIGNED, d, 6_700 * (u + 1) + 11 * f)
+    case.records.sort(key=lambda r: r.issue)
+    return case
+
+
 def pack_record(r):
     words = list(r.weights) + [(0, 0)] * (8 - len(r.weights))
     weights = 0
@@ -272,7 +313,7 @@ def compare(case, result, log, adapt, crowd=False):
         failures.append(f"{ends[0][2]} of {len(case.records)} records taken")
     first, total = result.first_slot, result.soft.shape[1]
     seen = {}
-    checked = nonzero = 0
+    checked = nonzero = undefined = 0
     for p in lines:
         if p[0] != "S":
             continue
@@ -281,6 +322,9 @@ def compare(case, result, log, adapt, crowd=False):
             failures.append(f"symbol of user {user}, which has no table entry")
             continue
         seen.setdefault(user, []).append(slot)
+        if slot >= case.undefined.get(user, slot + 1):
+            undefined += 1
+            continue
         n = slot - first
         if 0 <= n < total:
             want = result.soft[user, n].tolist()
@@ -296,7 +340,7 @@ def compare(case, result, log, adapt, crowd=False):
         covered = [s for s in slots if first <= s < first + total]
         if len(covered) < total - 60:
             failures.append(f"user {user}: only {len(covered)} of {total} model slots sent")
-    print(f"  {checked} symbols compared, {nonzero} of them nonzero")
+    print(f"  {checked} symbols compared, {nonzero} of them nonzero, {undefined} undefined left out")
     if nonzero < 1000:
         failures.append("too few nonzero symbols to mean anything")
 
@@ -309,6 +353,16 @@ def compare(case, result, log, adapt, crowd=False):
     if crowd:
         if joined < len(result.traces) or (adapt and pilots < 1000):
             failures.append("the crowded case no longer joins every finger or steps its pilots")
+    elif case.kept:
+        user, effect = case.kept
+        loaded = {int(p[1]): int(p[2]) for p in lines if p[0] == "L"}
+        print(f"  user {user} loaded at sample {loaded.get(user, 'none')}, kept move at {effect}")
+        if not dropped or joined < len(result.traces) or loaded.get(user, case.count) <= effect:
+            failures.append("the loading case no longer drops a symbol of a finger whose code still loads")
+        for u in case.users:
+            limit = 6_700 * (u - min(case.users) + 1)
+            if limit < case.count and loaded.get(u, case.count) > limit:
+                failures.append(f"user {u} loaded at sample {loaded.get(u, 'none')}, after {limit}")
     elif not dropped or joined < len(result.traces) - 1 or (adapt and pilots < 1000):
         failures.append("the case no longer exercises moves, joins or pilot steps")
     if case.slots > params.FINGERS_PER_USER:
@@ -333,13 +387,18 @@ def verilate(variant, out, adapt, slots):
     return out / "obj" / "tb"
 
 
-def run_variant(variant, seed, build, corrupt, adapt, crowd=False, slots=4):
+def run_variant(variant, seed, build, corrupt, adapt, crowd=False, slots=4, loading=False):
     out = build / ((variant if adapt else variant + "-fixed") + ("-crowd" if crowd else "")
-                   + (f"-{slots}" if slots != 4 else ""))
+                   + ("-loading" if loading else "") + (f"-{slots}" if slots != 4 else ""))
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    case = build_crowd_case(variant, seed) if crowd else build_case(variant, seed, slots)
+    if crowd:
+        case = build_crowd_case(variant, seed)
+    elif loading:
+        case = build_loading_case(variant, seed)
+    else:
+        case = build_case(variant, seed, slots)
     pairs = write_inputs(case, out, corrupt)
     binary = verilate(variant, out, adapt, slots)
     log = out / "events.log"
@@ -369,13 +428,15 @@ def main():
                         help="every finger of the unit ending its pilot within a few samples")
     parser.add_argument("--slots", type=int, default=4, choices=[4, 6],
                         help="finger slots per user")
+    parser.add_argument("--loading", action="store_true",
+                        help="a finger kept one half-chip down while its user's code loads")
     args = parser.parse_args()
     status = 0
     name = ("finger fixed" if args.fixed else "finger") + (" crowd" if args.crowd else "") \
-        + (f" {args.slots} slots" if args.slots != 4 else "")
+        + (" loading" if args.loading else "") + (f" {args.slots} slots" if args.slots != 4 else "")
     for variant in args.variant or ["A", "B"]:
         failures = run_variant(variant, args.seed, args.build, args.corrupt, not args.fixed, args.crowd,
-                               args.slots)
+                               args.slots, args.loading)
         for failure in failures:
             print(f"  {failure}")
         print(f"{'FAIL' if failures else 'PASS'} {name} {variant}")

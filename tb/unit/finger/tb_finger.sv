@@ -124,6 +124,18 @@ module tb_finger;
     if (soft_valid && !rst)
       $fwrite(log_file, "S %0d %0d %0d %0d\n", soft_user, soft_slot, $signed(soft_i), $signed(soft_q));
 
+  // the sample count at which each user's code load ends
+  localparam int UNIT_USERS = stps_pkg::users(VARIANT) / 4;
+  logic [UNIT_USERS-1:0] loaded_seen = '0;
+
+  always @(posedge clk)
+    if (!rst)
+      for (int u = 0; u < UNIT_USERS; u++)
+        if (dut.user_loaded[u] && !loaded_seen[u]) begin
+          loaded_seen[u] <= 1'b1;
+          $fwrite(log_file, "L %0d %0d\n", UNIT * UNIT_USERS + u, sent);
+        end
+
   initial begin
     #(64'd50_000_000_000);
     $fwrite(log_file, "X watchdog\n");
