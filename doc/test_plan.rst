@@ -940,6 +940,14 @@ With the unit's simulation checks made non-fatal
 (``+verilator+error+limit+1000000``), the compared symbols equal the model,
 and the run fails with ``--corrupt`` in both variants.
 
+Every Verilator run of the bench starts each variable that has neither a
+reset nor an initial value, memories among them, from random content drawn
+from the case's seed (``+verilator+rand+reset+2`` and
+``+verilator+seed+`` the seed plus one, with Verilator's default
+``--x-initial unique``). The unit's ``soft_valid`` then shows its power-on
+content at the first clock edge, so the testbench takes a soft symbol only
+outside the unit's reset, as the bank does.
+
 ``make unit-finger-crowd`` (``run.py --crowd``, outside CI, about five
 minutes) runs the adaptation's worst case. Every user of the unit has one
 frame offset and its four fingers on delays 100 and 101, all assigned at one
