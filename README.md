@@ -354,7 +354,6 @@ Rows that name another commit or run come from it.
 | Finger unit over its budget share | One unit of A takes 4,387 LUT4, 3,835 flip-flops, 15 EBR and 10 multipliers (B 5,012, 4,257, 19, 10) at 13982a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The bank's shared front (`finger_front`) took the sample writer and round engine out of the units, B's user sums lost their forward, and the adaptation's product went from four multipliers to two: 568 LUT4 fewer a unit of A and 459 of B alone, and 1,340 and 1,353 fewer in the bank synthesized whole (`runs/2026-12-24-finger-cut.md`), short of the 800 a unit that was aimed at. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums and finger state takes about 1,850 LUT4 in A and 2,000 in B. The adaptation keeps its structure, because B's is 97% busy at one product a cycle and its operand selects, which the walk had put at 600 LUT4, take 165. |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
-| Finger kept one half-chip down while its code loads | `make unit-finger` fails. `tb/unit/finger/run.py --loading` stops in both variants on `finger_unit: finger 28 took a symbol on a state word not written since the reset` (finger 60 in B). A kept move from delay 40 to 39 sends the dropped symbol of slot n - 1 to the combiner without the fresh flag, while the finger has finished no symbol since its assignment because its user's code is still loading, so the combiner starts from a state word that nothing has written since the reset. With the check made non-fatal every compared symbol equals the model. |
 | Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
 | Bank record links in B alone | `make units VARIANT=B` timed `finger_links` at 156.81 MHz in `clk_finger` on one seed of four, against the single target of 160 MHz that `make ooc` sets for every clock of a unit. The links' own goal in `clk_finger` is 107 MHz, so the row counts three of four seeds met where the clock's own goal is met on all four. |
 | Four-state run covers reset and idle only | The Icarus run lasts 40 us, in which the front end does not lock, so the search path and the fingers only idle. Icarus cannot parse the core, so the run simulates Yosys's elaboration of the RTL, in which an `if` becomes a multiplexer (`runs/2026-12-23-release-checks.md`). |
