@@ -182,7 +182,9 @@ A line may end with ``expect V [mask M]`` or ``status S`` for the checker.
 ``run_case.py`` expands ``setup`` (wait for lock, then ``ACCUM_COUNT``, the
 default steering table of each used engine and the user table), ``setup S``
 (the same, waiting only for the ``STATUS`` bits S), ``dump U``,
-``user_off U``, ``steer_rotate E`` (engine E's beams in reverse order) and
+``user_off U``, ``user_on U``, ``user_offset U D`` (user U's frame offset moved
+by D samples, as a host does after the front end restarts its count),
+``steer_rotate E`` (engine E's beams in reverse order) and
 ``commit_steer_last G`` (``commit_write`` with the last used steering entry of
 engine 1 and then engine 0, both set to 511 - 512j).
 The host keeps a sequence number and retries after 40 us without an

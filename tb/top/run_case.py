@@ -234,9 +234,15 @@ def compile_script(case, variant, users, path):
                 lines.append(f"write {base + 1:04x} {user.code:x}")
                 lines.append(f"write {base + 2:04x} {user.offset:x}")
                 lines.append(f"write {base:04x} 1")
-        elif words[0] == "user_off":
+        elif words[0] in ("user_off", "user_on"):
             user = users[int(words[1])]
-            lines.append(f"write {USER_BASE + 4 * user.user:04x} 0")
+            lines.append(f"write {USER_BASE + 4 * user.user:04x} {int(words[0] == 'user_on')}")
+        elif words[0] == "user_offset":
+            # user_offset U D: user U's frame offset moved by D samples, as after a
+            # count restart of the front end
+            user = users[int(words[1])]
+            offset = (user.offset + int(words[2])) % params.SAMPLES_PER_FRAME
+            lines.append(f"write {USER_BASE + 4 * user.user + 2:04x} {offset:x}")
         elif words[0] == "dump":
             user = users[int(words[1])]
             lines.append(f"write 0012 {0x100 | user.user:x}")
