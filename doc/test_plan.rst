@@ -215,6 +215,10 @@ its end record, which is how a crash or a wall-clock timeout shows.
   ``COMMIT`` responses return. Every peak report must be the next grid of its
   engine in that schedule, and its grid is recomputed from the stimulus rows
   that the report's times select, with the table version the report names.
+  A front end that restarts its count lower sends some stamps twice, and
+  each is then taken from the row that went out nearest the time at which
+  the core read it, found from the ``sample_time`` of the logged grid and
+  record events.
   The whole 124-byte report is compared. A report that asks for a dump must be
   followed by its dump frames in cell order, equal to the model's grid in every
   cell sent, and whole from ``ACCUM_COUNT`` 9 upward. Below that it must also
@@ -315,7 +319,10 @@ missing report, a cut frame, snapshot words, a flipped soft-symbol bit, a lost
 block, two blocks swapped, a block sent twice and blocks sent while
 ``SOFT_ENABLE`` is clear. A copy with a long PAUSE, in which the blocks that
 find seven ahead of them are dropped, must pass, and copies that keep an
-eighth block or drop one with room to spare must fail. ``tb/check/recheck.py``
+eighth block or drop one with room to spare must fail. On a stimulus whose
+count restarts 1,500 stamps lower, a stamp sent twice must come from the
+earlier row in the stretch of ``sample_time`` before the ``RETIME`` and from
+the later one after it. ``tb/check/recheck.py``
 runs the checker again over the logs that earlier runs left in
 ``build/tb/runs``, so a change of the checker can be tried without
 simulating.

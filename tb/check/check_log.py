@@ -156,6 +156,7 @@ class Checker:
         self.stamp_row = []
         self.data = []
         self.stops = []
+        self.repeated = []
         for path in paths:
             stream = frontend.read_stimulus(path)
             sync, frame, index = frontend.split_frame_word(stream.frame)
@@ -165,25 +166,48 @@ class Checker:
             rows = np.flatnonzero(valid)
             lookup[stamp[rows]] = rows
             self.stamp_row.append(lookup)
+            # A count restart to a lower stamp sends some stamps twice, and the
+            # lookup keeps only the later row of each.
+            sent, copies = np.unique(stamp[rows], return_counts=True)
+            self.repeated.append({int(value): rows[stamp[rows] == value] for value in sent[copies > 1]})
             self.row_stamp.append(np.where(valid, stamp, -1))
             i, q = frontend.split_data_word(stream.data)
             self.data.append(np.stack([i, q], axis=-1))
             self.rows.append(len(stream))
             self.stops.append(frontend.stop_periods(stream.clock))
 
-    def aligned(self, first, count, antennas):
-        """x[t] for sample_time first .. first + count - 1, and whether any was missing."""
+    def aligned(self, first, count, antennas, near=None, latency=params.LATENCY_DEFAULT):
+        """x[t] for sample_time first .. first + count - 1, and whether any was missing.
+
+        With near, a time in the same stretch of sample_time, a stamp that the
+        front end sent twice is taken from the copy that the core read.
+        """
         out = np.zeros((len(antennas), count, 2), dtype=np.int64)
         missing = False
         times = (np.arange(first, first + count, dtype=np.int64)) % STAMPS
         for n, antenna in enumerate(antennas):
             group = antenna // 4
             rows = self.stamp_row[group][times]
+            if near is not None and self.repeated[group]:
+                rows = self.read_rows(group, times, first, near, latency)
             present = rows >= 0
             if not present.all():
                 missing = True
             out[n, present] = self.data[group][antenna % 4, rows[present]]
         return out, missing
+
+    def read_rows(self, group, times, first, near, latency):
+        """Rows of the stamps times, each repeated one from the copy sent nearest its read.
+
+        The core reads x[t] at sample_time t + L, a few samples after it
+        arrived, and row r left the front end at about r samples.
+        """
+        rows = self.stamp_row[group][times].copy()
+        for n in np.flatnonzero(np.isin(times, list(self.repeated[group]))):
+            copies = self.repeated[group][int(times[n])]
+            read = (self.ps_of(first + n + latency, near) - ROW_START_PS) / SAMPLE_PS
+            rows[n] = copies[np.argmin(np.abs(copies - read))]
+        return rows
 
     # log
     def parse_log(self, path):
@@ -578,18 +602,20 @@ class Checker:
                                shadow.get(0x102 + 4 * user, 0) % params.SAMPLES_PER_FRAME)
         return users
 
-    def expected_grid(self, engine, code_number, jobs, weights, shift):
+    def expected_grid(self, engine, code_number, jobs, weights, shift, near=None,
+                      latency=params.LATENCY_DEFAULT):
         antennas = chain.engine_antennas(self.variant, engine)
         delays = self.shape["delays"]
         first = jobs[0][1] - params.FILTER_TAPS - 8
         last = jobs[-1][1] + delays + 2 * params.CHIPS_PER_SYMBOL + 8
-        x, missing = self.aligned(first, last - first, antennas)
+        x, missing = self.aligned(first, last - first, antennas, near, latency)
         r = chain.search_samples(chain.chip_filter(x), shift)
         return chain.search_grid(self.variant, r, first, code_number, jobs, weights), missing
 
     def check_reports(self):
         reports = []
         dumps = {}
+        self.clock = self.sample_clock()
         for time, payload in self.payloads:
             if payload[0] == eth.TYPE_PEAKS:
                 reports.append((time, payload, eth.PeakReport.unpack(payload)))
@@ -728,7 +754,7 @@ class Checker:
                           f" user {report.user}")
                 continue
 
-            grid_values, missing, effect = self.model_grid(engine, code_number, jobs, shadow, core)
+            grid_values, missing, effect = self.model_grid(engine, code_number, jobs, shadow, core, time)
             count = counts.get(report.user, 0)
             counts[report.user] = count + 1
             if report.grid_count != count & 0xFFFF:
@@ -806,10 +832,10 @@ class Checker:
             frame, symbol = schedule.next_symbol(frame, symbol)
         return jobs
 
-    def model_grid(self, engine, code_number, jobs, shadow, core):
+    def model_grid(self, engine, code_number, jobs, shadow, core, near=None):
         """Model grid of the jobs, whether a sample of it was lost, and its records' effect time."""
         values, missing = self.expected_grid(engine, code_number, jobs, self.table_of(shadow, engine),
-                                             core[0x000C])
+                                             core[0x000C], near, core[0x0006])
         effect = schedule.job_start(self.variant, jobs[-1][1], core[0x0006]) + params.EFFECT_DELAY
         return values, missing, effect
 
@@ -830,7 +856,7 @@ class Checker:
             return
         code_number, offset = users[grid.user]
         jobs = self.grid_jobs(grid.first_time, grid.first_symbol, grid.accum_count, offset)
-        values, missing, effect = self.model_grid(engine, code_number, jobs, shadow, core)
+        values, missing, effect = self.model_grid(engine, code_number, jobs, shadow, core, time)
         counts[grid.user] = counts.get(grid.user, 0) + 1
         if missing:
             # its peaks are not known, so the allocator cannot be followed

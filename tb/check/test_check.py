@@ -373,6 +373,32 @@ def test_checker():
     print("checker self-test passed")
 
 
+def test_repeated_stamps():
+    """A stamp that a count restart sends twice is read from the copy of its own stretch."""
+    case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
+    case["samples"] = 6000
+    start, restart = case["start_time"], 4000
+    stamp = start + restart - 1500
+    case["frontend"] = {str(group): {"restart": [restart, stamp]} for group in range(2)}
+    with tempfile.TemporaryDirectory() as name:
+        _, stimulus = run_case.write_stimulus(case, VARIANT, pathlib.Path(name))
+        checker = Checker(VARIANT, case, stimulus)
+    retime = ROW_START_PS + 4200 * 100_000
+    checker.clock = [(0, ROW_START_PS - start * 100_000),
+                     (retime, ROW_START_PS - (stamp - restart) * 100_000)]
+
+    # stamps stamp + 200 onwards went out at rows 2,700 and 4,200
+    first, count = stamp + 200, 100
+    early, _ = checker.aligned(first, count, range(8), near=0)
+    late, _ = checker.aligned(first, count, range(8), near=retime)
+    later, _ = checker.aligned(first, count, range(8))
+    for antenna in range(8):
+        group = checker.data[antenna // 4][antenna % 4]
+        assert (early[antenna] == group[2700:2700 + count]).all()
+        assert (late[antenna] == group[4200:4200 + count]).all()
+    assert (later == late).all() and (early != late).any()
+
+
 def test_path_windows():
     """A path with windows is in the samples inside them and nowhere else."""
     case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
@@ -394,4 +420,5 @@ def test_path_windows():
 
 if __name__ == "__main__":
     test_checker()
+    test_repeated_stamps()
     test_path_windows()
