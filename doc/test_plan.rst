@@ -263,7 +263,9 @@ its end record, which is how a crash or a wall-clock timeout shows.
   keeps free.
 * Soft-symbol blocks are checked per run of the finger bank, which starts at
   power-on, at a finger reset and at a core reset. The expected symbols come
-  from ``finger.run_bank``, fed with the finger samples of the stimulus, the
+  from ``finger.run_bank``, fed with the finger samples of the stimulus (over
+  the run's own sample times when a ``RETIME`` has moved them outside the
+  stimulus), the
   committed code and offset of each user and the records of every allocator
   step of the run, including those of marked and undefined grids. Each block
   must equal them bit for bit. Within a run every block gives the same

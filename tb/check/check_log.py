@@ -131,6 +131,10 @@ RUN_SETTLE_PS = {"finger": 5_000_000, "core": 100_000_000, "power": 0}
 CROSSING_PS = 1_000_000
 STRAND_PS = 500_000
 
+# The finger model's window reaches this far on either side of a bank run that
+# a RETIME moved outside the stimulus' own times.
+RUN_MARGIN_SAMPLES = 2_048
+
 
 class Failure(Exception):
     pass
@@ -1539,6 +1543,12 @@ class Checker:
         step = min(steps_of) if steps_of else params.LMS_STEP_DEFAULT
         shift = min(shifts) if shifts else params.FILTER_SHIFT_DEFAULT
         start, count = self.case["start_time"], self.case["samples"]
+        first = self.sample_of(run["request"])
+        if not start - RUN_MARGIN_SAMPLES <= first < start + count:
+            # A RETIME to stamps outside the stimulus' own times moved sample_time,
+            # and the run counts in the new times.
+            start = first - RUN_MARGIN_SAMPLES
+            count = self.sample_of(run["end"]) + RUN_MARGIN_SAMPLES - start
         x, _ = self.aligned(start, count, list(range(8)))
         samples = chain.finger_samples(chain.chip_filter(x), shift)
         return finger.run_bank(samples, start, {u: e for u, e in users.items() if e}, records,
