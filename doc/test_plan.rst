@@ -340,119 +340,126 @@ first fingers take effect, and ``tb_soft_users`` runs three users per engine
 for 7.5 ms. The last column names the design review finding that
 the case covers.
 
-========================  ===========================================================  ========
-case                      what it shows                                                finding
-========================  ===========================================================  ========
-tb_link                   register reads and writes, broadcast, unknown address,       R5
-                          five kinds of bad frame dropped, PAUSE, a dropped response
-tb_reg_map                ``HOST_MAC`` and ``DEV_MAC`` written, read back and
-                          followed by the frame addresses, read-back of core, shadow,
-                          user and steering registers, write-only registers read as
-                          0, user word 3, users past the variant's count and the
-                          unused snapshot addresses with status 3, snapshot status
-                          registers with status 4, ``HOST_MAC`` back at its default
-                          after a ``clk_sys`` reset
-tb_basic                  grids, peaks, finger slots and one grid dump against the
-                          model, table version after a commit
-tb_stall_errors           PAUSE stalls while reports and a dump are queued, bad        R4
-                          frames between requests, no report overflow
-tb_r1_wrap                radio-frame and frame-number wrap (7 to 0) in mid-search     R1
-                          with ``LATENCY`` 40, grids bit for bit
-tb_r2_clock_stop          group 1 stopped for 50 us: clock-loss flag, group 0 still    R2
-                          locked, rejoin within 1 ms, later grids bit for bit
-tb_r2_core_reset_group0   group 0 stopped for 1.05 ms and a core reset 19 us into      R2, R4
-                          the stop: LED 1 lit within 1 ms, ``SAMPLE_TIME`` on group
-                          1's stamps, no slip, engine 1's grids in B bit for bit
-                          while group 0 is lost, every grid 1.1 ms after its return
-                          unmarked and bit for bit
-tb_r2_core_reset_group1   the same with group 1 stopped and LED 0                      R2, R4
-tb_r3_mimic               frame words that show the sync pattern at a four-bit slip    R3
-                          for the whole run, one index bit error after lock, no
-                          frame-loss or slip flag
-tb_r3_restart             front-end count restart: frame-loss flags, ``RETIME``, a     R3
-                          new commit that matches the model
-tb_r3_restart_shallow     the same with three-stage group reset synchronizers and      R3
-                          one RGMII receive stage, which move the lock times, the
-                          commit boundaries and the grids left undefined
-tb_r3_restart_rgmii       A only, the same with three group reset stages and two       R3
-                          RGMII receive stages, where the first grid after the new
-                          commit is unmarked and follows fingers of undefined grids
-tb_r3_restart_groups      B only, the same with five group reset stages and one        R3
-                          RGMII receive stage, with the same kind of grid
-tb_r3_restart_users       the restart with two users per engine, so that the first     R3
-                          user after the new commit follows the undefined grids
-tb_r4_resets              every reset domain alone in mid-traffic with a pipelined     R4
-                          access right behind the reset write, then a new commit
-tb_r5_replay              lost read response replayed, lost endpoint-reset response    R5
-                          retried across the reset without a second reset
-tb_r6_steer               engine 0's steering table rewritten across several user      R6
-                          boundaries, then one commit, matched bit for bit
-tb_drift                  group clocks at +100 and -100 ppm, 30 ps jitter, lane skew   R2, R3
-tb_r8_banks               two users per engine with the grid-bank assertion bound      R8
-tb_r13_refusal            ``ACCUM_COUNT`` writes of 2 and 0 answered with status 6,    R13
-                          writes of four read-only registers with status 4, and the
-                          grids after a later commit still at the old count
-tb_r14_commit             the engines' boundaries three samples apart, a ``COMMIT``    R14
-                          with writes of both engines' last steering entries sent
-                          behind it, which must miss the new tables and enter with
-                          the next commit, grids bit for bit
-tb_dump_idle              engine 0 goes idle after the grid that follows a dumped
-                          grid while the dump is still sent, the dump whole and equal
-                          to the model, ``STICKY`` bit 8 clear
-tb_dump_idle_order        the same with engine 1's grids finishing 100 samples after
-                          engine 0's, the report of the grid after the dumped one
-                          within 2,048 samples of its ``S_last`` and in the order
-                          the grids finished
-tb_retime_backward        ``RETIME`` once ``sample_time`` has passed 800,000, which
-                          moves it back by 800,000 with the front end unchanged, the
-                          next ``COMMIT`` answered within its bound and the grids of
-                          the new table bit for bit
-tb_reset_first_chip       core resets written so that each reaches an engine in the
-                          cycle in which its code generator gives a pass's first
-                          chip, on engine 1 and then on engine 0, with no assertion
-                          and the grids after each new commit bit for bit
-tb_r13_min_count          one user per engine at the same offset, so both engines      R13
-                          announce every grid in the same cycle, every allocator
-                          record against the model and its effect time
-tb_snapshot               a 300-sample snapshot taken while both engines search and
-                          read back word for word, a readout requested during a
-                          400-sample capture that waits for it, and a capture
-                          requested during a readout that waits for the readout
-tb_snapshot_resets        ``rst_sdram`` and then a core reset, each alone 50 us        R4
-                          into a 2,000-sample capture with a new capture written
-                          right behind the reset write, the cut capture never read,
-                          the new one read back word for word after the power-up
-tb_snapshot_sys           ``clk_sys`` reset alone after three frames of a readout:     R4
-                          the readout stops with the cut flag, the capture stays
-                          stored and a second readout sends it whole; a peak
-                          report queued at the reset is dropped, and the checker
-                          steps the allocator with the model's grid and expects
-                          the gap in the grid count
-tb_soft_users             three users per engine with fingers assigned and moved by
-                          one half-chip, then a commit that raises ``THRESHOLD`` so
-                          that weak paths lose their fingers, every soft-symbol block
-                          against the model for 6.6 ms
-tb_soft_upper             B only, users 20, 52 and 61, which finger units 1 and 3
-                          serve, every block against the model
-tb_finger_reset           ``rst_finger`` alone in mid-traffic with a ``SOFT_ENABLE``   R4
-                          write right behind it: the first block after the release
-                          has count 0, and every user's next grid assigns its
-                          fingers afresh
-tb_soft_latency           ``LATENCY`` raised from 16 to 31 while no user is active,
-                          with no finger reset after it, every block against the
-                          model once the fingers join the sum
-tb_soft_reassign          a commit from ``ACCUM_COUNT`` 8 to 3 while a path hops to
-                          a new delay and angle at every pilot symbol, so each grid
-                          assigns three finger slots again one grid after their last
-                          assignment, every block against the model
-tb_soft_first_block       the first commit and 32 finger resets 36.8 us apart, whose
-                          phases step through the 51.2 us block period, with users
-                          whose first symbols can come one slot out of order, and
-                          ``STICKY`` bit 10 clear at the end
-tb_soft_pause             a 30 us PAUSE that loses no block, then a 358 us PAUSE
-                          that fills the soft-symbol FIFO, so the newest blocks are
-                          dropped with a gap in slot and count and ``STICKY`` bit 9
-========================  ===========================================================  ========
+============================  ===========================================================  ========
+case                          what it shows                                                finding
+============================  ===========================================================  ========
+tb_link                       register reads and writes, broadcast, unknown address,       R5
+                              five kinds of bad frame dropped, PAUSE, a dropped response
+tb_reg_map                    ``HOST_MAC`` and ``DEV_MAC`` written, read back and
+                              followed by the frame addresses, read-back of core, shadow,
+                              user and steering registers, write-only registers read as
+                              0, user word 3, users past the variant's count and the
+                              unused snapshot addresses with status 3, snapshot status
+                              registers with status 4, ``HOST_MAC`` back at its default
+                              after a ``clk_sys`` reset
+tb_basic                      grids, peaks, finger slots and one grid dump against the
+                              model, table version after a commit
+tb_stall_errors               PAUSE stalls while reports and a dump are queued, bad        R4
+                              frames between requests, no report overflow
+tb_r1_wrap                    radio-frame and frame-number wrap (7 to 0) in mid-search     R1
+                              with ``LATENCY`` 40, grids bit for bit
+tb_r2_clock_stop              group 1 stopped for 50 us: clock-loss flag, group 0 still    R2
+                              locked, rejoin within 1 ms, later grids bit for bit
+tb_r2_core_reset_group0       group 0 stopped for 1.05 ms and a core reset 19 us into      R2, R4
+                              the stop: LED 1 lit within 1 ms, ``SAMPLE_TIME`` on group
+                              1's stamps, no slip, engine 1's grids in B bit for bit
+                              while group 0 is lost, every grid 1.1 ms after its return
+                              unmarked and bit for bit
+tb_r2_core_reset_group1       the same with group 1 stopped and LED 0                      R2, R4
+tb_r3_mimic                   frame words that show the sync pattern at a four-bit slip    R3
+                              for the whole run, one index bit error after lock, no
+                              frame-loss or slip flag
+tb_r3_restart                 front-end count restart: frame-loss flags, ``RETIME``, a     R3
+                              new commit that matches the model
+tb_r3_restart_shallow         the same with three-stage group reset synchronizers and      R3
+                              one RGMII receive stage, which move the lock times, the
+                              commit boundaries and the grids left undefined
+tb_r3_restart_rgmii           A only, the same with three group reset stages and two       R3
+                              RGMII receive stages, where the first grid after the new
+                              commit is unmarked and follows fingers of undefined grids
+tb_r3_restart_groups          B only, the same with five group reset stages and one        R3
+                              RGMII receive stage, with the same kind of grid
+tb_r3_restart_users           the restart with two users per engine, so that the first     R3
+                              user after the new commit follows the undefined grids
+tb_r4_resets                  every reset domain alone in mid-traffic with a pipelined     R4
+                              access right behind the reset write, then a new commit
+tb_r5_replay                  lost read response replayed, lost endpoint-reset response    R5
+                              retried across the reset without a second reset
+tb_r6_steer                   engine 0's steering table rewritten across several user      R6
+                              boundaries, then one commit, matched bit for bit
+tb_drift                      group clocks at +100 and -100 ppm, 30 ps jitter, lane skew   R2, R3
+tb_r8_banks                   two users per engine with the grid-bank assertion bound      R8
+tb_r13_refusal                ``ACCUM_COUNT`` writes of 2 and 0 answered with status 6,    R13
+                              writes of four read-only registers with status 4, and the
+                              grids after a later commit still at the old count
+tb_r14_commit                 the engines' boundaries three samples apart, a ``COMMIT``    R14
+                              with writes of both engines' last steering entries sent
+                              behind it, which must miss the new tables and enter with
+                              the next commit, grids bit for bit
+tb_dump_idle                  engine 0 goes idle after the grid that follows a dumped
+                              grid while the dump is still sent, the dump whole and equal
+                              to the model, ``STICKY`` bit 8 clear
+tb_dump_idle_order            the same with engine 1's grids finishing 100 samples after
+                              engine 0's, the report of the grid after the dumped one
+                              within 2,048 samples of its ``S_last`` and in the order
+                              the grids finished
+tb_retime_backward            ``RETIME`` once ``sample_time`` has passed 800,000, which
+                              moves it back by 800,000 with the front end unchanged, the
+                              next ``COMMIT`` answered within its bound and the grids of
+                              the new table bit for bit
+tb_retime_code_load           front-end count restart 2,370 stamps lower and ``RETIME``    R3
+                              while a finger unit still loads the code of a user whose
+                              records wait across the jump, beside a user of the same
+                              unit with four fingers: no assertion, and after the new
+                              offsets, a commit and a finger reset every grid and block
+                              against the model
+tb_retime_code_load_forward   the same with the count restarted 206,340 stamps higher      R3
+tb_reset_first_chip           core resets written so that each reaches an engine in the
+                              cycle in which its code generator gives a pass's first
+                              chip, on engine 1 and then on engine 0, with no assertion
+                              and the grids after each new commit bit for bit
+tb_r13_min_count              one user per engine at the same offset, so both engines      R13
+                              announce every grid in the same cycle, every allocator
+                              record against the model and its effect time
+tb_snapshot                   a 300-sample snapshot taken while both engines search and
+                              read back word for word, a readout requested during a
+                              400-sample capture that waits for it, and a capture
+                              requested during a readout that waits for the readout
+tb_snapshot_resets            ``rst_sdram`` and then a core reset, each alone 50 us        R4
+                              into a 2,000-sample capture with a new capture written
+                              right behind the reset write, the cut capture never read,
+                              the new one read back word for word after the power-up
+tb_snapshot_sys               ``clk_sys`` reset alone after three frames of a readout:     R4
+                              the readout stops with the cut flag, the capture stays
+                              stored and a second readout sends it whole; a peak
+                              report queued at the reset is dropped, and the checker
+                              steps the allocator with the model's grid and expects
+                              the gap in the grid count
+tb_soft_users                 three users per engine with fingers assigned and moved by
+                              one half-chip, then a commit that raises ``THRESHOLD`` so
+                              that weak paths lose their fingers, every soft-symbol block
+                              against the model for 6.6 ms
+tb_soft_upper                 B only, users 20, 52 and 61, which finger units 1 and 3
+                              serve, every block against the model
+tb_finger_reset               ``rst_finger`` alone in mid-traffic with a ``SOFT_ENABLE``   R4
+                              write right behind it: the first block after the release
+                              has count 0, and every user's next grid assigns its
+                              fingers afresh
+tb_soft_latency               ``LATENCY`` raised from 16 to 31 while no user is active,
+                              with no finger reset after it, every block against the
+                              model once the fingers join the sum
+tb_soft_reassign              a commit from ``ACCUM_COUNT`` 8 to 3 while a path hops to
+                              a new delay and angle at every pilot symbol, so each grid
+                              assigns three finger slots again one grid after their last
+                              assignment, every block against the model
+tb_soft_first_block           the first commit and 32 finger resets 36.8 us apart, whose
+                              phases step through the 51.2 us block period, with users
+                              whose first symbols can come one slot out of order, and
+                              ``STICKY`` bit 10 clear at the end
+tb_soft_pause                 a 30 us PAUSE that loses no block, then a 358 us PAUSE
+                              that fills the soft-symbol FIFO, so the newest blocks are
+                              dropped with a gap in slot and count and ``STICKY`` bit 9
+============================  ===========================================================  ========
 
 Planted faults
 --------------
