@@ -100,7 +100,7 @@ and `runs/2026-12-23-router-weights.md`, and the plan of
 `doc/finger_rework.rst`. The unit tables come from `make units` of A and B on
 the RTL of f866392, with the Ethernet row from `make ooc` at 1e0d5fa. The
 full-length runs of A and B, `make four-state` and the netlist smoke runs
-were made on this round's RTL (f2ac10c, and c2900ed for the netlists). The
+were made on this round's RTL (3a8a193). The
 snapshot's whole-device run and `make coverage` were not. The 69 top-level case runs
 passed at 3916a14 (`tb/top/run_all.sh`) and in `.ci/run` on a clean clone
 of f2ac10c (69 of 69 cases, 4 of 4 planted bugs and the one listed unit
@@ -215,12 +215,13 @@ Rows that name another commit or run come from it.
   7.50 us and every word read back correct (`make long VARIANT=sdram`, at
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
-  unknown pin or core strobe after reset (`make four-state` at f2ac10c),
+  unknown pin or core strobe after reset (`make four-state` on the RTL of
+  3a8a193),
   and the check fails on a planted unknown. The synthesized
   netlist of each variant, with its carry chains rewritten as for nextpnr,
   passes the top-level cases `tb_link` and `tb_basic`, in which both engines
   search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
-  equal the model (`make netlist-smoke` on the netlists of c2900ed, with the
+  equal the model (`make netlist-smoke` on the netlists of 3a8a193, with the
   ECO'd shell, whose crossbar drain relies on its RAMs' initial zeros). The
   same netlists pass `tb_r2_core_reset_group0`, the core reset while group
   0's clock is lost, with 35 (A) and 43 (B) peak reports equal to the model,
@@ -238,12 +239,23 @@ Rows that name another commit or run come from it.
   673 frames (37 minutes of simulation). Both netlists without the bank also
   pass `tb_snapshot`, a capture of 300 samples while both engines search,
   read back over Ethernet four times word for word (`make netlist-smoke` at
-  c2900ed, 389 frames in A and 197 in B). Line
+  3a8a193, 389 frames in A and 197 in B). Line
   coverage of the RTL by the 53 CI case runs is 97.93% against the 90% floor
   (`make coverage` at 3e6ff69, whose RTL is ed72003's, with the register map
   case `tb_reg_map`; 97.44% before it, 97.14% at 42bdbb1 and 96.67% at
   5170bdd, `runs/2026-12-23-release-checks.md`). Coverage was not run on
   this round's RTL and its 69 case runs.
+- Every top-level RTL run and every finger-bench run starts each variable
+  without a reset or an initial value, memories among them, from random
+  content drawn from its seed, so a case fails where content that the RTL
+  does not give acts on control. `tb_retime_code_load` and
+  `tb_retime_code_load_forward` (a `RETIME` in either direction while a
+  finger unit still loads the code of a user whose records wait across the
+  jump) stopped on the finger unit's pilot-sum check in both variants until
+  the code ring read its unwritten words as zero (9909fd1), and the finger
+  bench's `run.py --loading` (a kept move while the user's code loads)
+  stopped on the unwritten-state check until the move dropped no symbol
+  before the finger's first (3a8a193). Both pass in A and B now.
 - The simulation checks of the rework hold in every run: no despread-store
   bank written twice in a cycle or read while written, no grid bank updated
   twice in a cycle, every pass of a grid combined with the grid's table

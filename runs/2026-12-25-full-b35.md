@@ -51,7 +51,15 @@ on too:
 `clk_core` keeps 0.1% to 4.6% of margin on the met seeds. The placement
 picture of A seed 1 is `runs/2026-12-25-full-b35-A-placement.png`.
 
+## Netlists and four-state
+
+`make netlist-smoke` on this RTL's netlists (the smoke shell, patched by the
+same ECO) passed `tb_link`, `tb_basic`, `tb_snapshot` and
+`tb_r2_core_reset_group0` in both variants, with 14 peak reports in
+`tb_basic`, four snapshot readouts in `tb_snapshot` and 35 (A) and 43 (B)
+peak reports in the reset case, each equal to the model. `make four-state`
+passed in A and B.
+
 ## Not run
 
-The netlist smoke test and the whole-device snapshot were not run on these
-netlists, and neither was `make coverage`.
+The whole-device snapshot and `make coverage` were not run on this RTL.
