@@ -337,18 +337,24 @@ module finger_unit
   logic [RING_BITS-1:0]            ring_distance;
   logic [RING_BITS:0]              ring_extent;
 
+  // Each user counts its own writes, decoded from the burst's user, because
+  // an indexed count read through engine_user had been the unit's worst path.
+  // The count stops at its top bit, a whole ring.
+  if (RING != 2 ** RING_BITS) begin : g_ring_size
+    $error("finger_unit: the code ring of %0d words is not a power of two", RING);
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       ring_first <= '0;
       ring_filled <= '0;
-    end else begin
-      if (ring_write && user_loaded[engine_user] && ring_filled[engine_user] != (RING_BITS+1)'(RING))
-        ring_filled[engine_user] <= ring_filled[engine_user] + 1'b1;
-      if (handover) begin
-        ring_first[loader_user] <= loader_slot[RING_BITS-1:0];
-        ring_filled[loader_user] <= '0;
-      end
-    end
+    end else
+      for (int u = 0; u < USERS; u++)
+        if (handover && loader_user == USER_BITS'(u)) begin
+          ring_first[u] <= loader_slot[RING_BITS-1:0];
+          ring_filled[u] <= '0;
+        end else if (ring_write && burst_user == USER_BITS'(u) && user_loaded[u] && !ring_filled[u][RING_BITS])
+          ring_filled[u] <= ring_filled[u] + 1'b1;
 
   always_ff @(posedge clk) begin
     if (ring_write)
