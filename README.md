@@ -174,8 +174,8 @@ Rows that name another commit or run come from it.
   detector, the finger allocator, the four finger units, the register
   endpoint, the SDRAM snapshot and Ethernet. Every peak report, finger slot,
   grid dump, soft-symbol block, snapshot frame and register response is
-  compared bit for bit with the model. All 69 case runs pass in A and B
-  (`tb/top/run_all.sh` at 3916a14),
+  compared bit for bit with the model. All 73 case runs pass in A and B
+  (`.ci/run` on a clean clone of dcf7eda), each from random power-on content,
   among them the restart at two synchronizer depths, the SDRAM snapshot
   cases, the soft-symbol cases (`tb_soft_users`, `tb_soft_upper`,
   `tb_soft_pause`, `tb_finger_reset`), the commit near both engines'
@@ -197,9 +197,11 @@ Rows that name another commit or run come from it.
   reached the clip (`runs/2026-12-23-finger-narrow-check.md`). Tests written
   from the specification's text check its worked examples and every stated
   width at the extreme inputs (`model/tests/test_finger_spec.py`).
-- Each finger unit meets 107 MHz alone on four seeds of four at 13982a4: A
-  114.01 to 118.67 MHz and B 110.83 to 118.13 MHz
-  (`runs/2026-12-24-finger-cut.md`). A with six slots per user meets on
+- Each finger unit meets 107 MHz alone on four seeds of four at 71b45db,
+  with the code ring's bookkeeping: A 117.88 to 124.47 MHz (5,014 LUT
+  cells) and B 110.75 to 116.17 MHz (5,923)
+  (`runs/2026-12-25-power-on-content.md`), and at 13982a4 A 114.01 to
+  118.67 MHz and B 110.83 to 118.13 MHz (`runs/2026-12-24-finger-cut.md`). A with six slots per user meets on
   three seeds of three at 13982a4, 107.75 to 117.45 MHz, where it had 114.00
   to 114.86 MHz on four seeds at 4d611b6 (`runs/2026-12-23-finger-pair-bus.md`).
 - Every unit of A meets its goal alone on four seeds of four (`make units
@@ -244,7 +246,7 @@ Rows that name another commit or run come from it.
   (`make coverage` at 3e6ff69, whose RTL is ed72003's, with the register map
   case `tb_reg_map`; 97.44% before it, 97.14% at 42bdbb1 and 96.67% at
   5170bdd, `runs/2026-12-23-release-checks.md`). Coverage was not run on
-  this round's RTL and its 69 case runs.
+  this round's RTL and its 73 case runs.
 - Every top-level RTL run and every finger-bench run starts each variable
   without a reset or an initial value, memories among them, from random
   content drawn from its seed, so a case fails where content that the RTL
@@ -363,7 +365,7 @@ Rows that name another commit or run come from it.
 | `clk_sys` missed on one seed | b34 B seed 2 reached 122.73 MHz on `clk_sys`, on the Ethernet registers' `reg_addr` into `request_bits`, 6.85 ns of routing; every other seed of b17t to b35 met. Earlier, `clk_sys` met at 125.60 MHz on b18 A seed 4, routed without the ripup. The soft-symbol FIFO's read side takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2. |
 | `clk_sdram` reset at the pins | b13 B seed 2 missed at 96.54 MHz on the `clk_sdram` reset's way from the clock block to the `sdram_we_n` output register. The SDRAM pins now take their own copy of the reset's last stage (02b5d45), and `clk_sdram` met on every seed of b14 to b18 (108.73 to 128.55 MHz in b18). The copy sits where the shell placement put it, which no constraint holds near the pins. |
 | Finger bank not in a routed build | Five attempts have not routed it. The fifth, A with the bank at 7e01538 (70,163 LUT cells, 83%), placed legally and router2 with the timing-driven ripup stalled at 35,923 overused wires at iteration 7 and rose again (b20, `runs/2026-12-24-full-b18.md`). In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. A fifth round cut the correlator's write path, the finger unit's held symbol and the bank's own logic (`runs/2026-12-23-correlator-carriers.md`, `-finger-pair-bus.md`, `-bank-logic.md`): the whole design with the bank now packs at 70,031 LUT cells (83%) in A and 73,016 (87%) in B (`make synth pack FINGER_BANK=1` at 007a88c), against 74,816 and 76,945 at ac2857d, still some 11,000 cells above what routes. A sixth round shared the units' sample writer and round engine in one front and halved the adaptation's multipliers (`runs/2026-12-24-finger-cut.md`): A packs at 68,794 LUT cells (82%) against 70,163 at 7406470, and B at 71,535 (85%), still some 10,000 cells above what routes in A. Router2's alternate weights did not route the two-unit probe at 75% either (fewest 1,959 overused wires, `runs/2026-12-23-router-weights.md`). Probed again on the RTL of f866392, A with two units (59,551 LUT cells, 71%) came within 15 overused wires and lost them, and three units (64,212, 76%) stalled at 14,537 (`runs/2026-12-25-bank-capacity-probe.md`). `doc/finger_rework.rst` plans the bank again as one control plane, four antenna-pair slices and one adaptation engine, at about 11,950 LUT4 in A and 13,960 in B, and about 60,200 and 61,000 LUT cells for the whole design, still some 1,200 and 2,000 above the 59,000 that routes. Its six faults found in review (R17 to R22 of `doc/design_review.rst`) are fixed in the plan. None of it is built. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
-| Finger unit over its budget share | One unit of A takes 4,387 LUT4, 3,835 flip-flops, 15 EBR and 10 multipliers (B 5,012, 4,257, 19, 10) at 13982a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The bank's shared front (`finger_front`) took the sample writer and round engine out of the units, B's user sums lost their forward, and the adaptation's product went from four multipliers to two: 568 LUT4 fewer a unit of A and 459 of B alone, and 1,340 and 1,353 fewer in the bank synthesized whole (`runs/2026-12-24-finger-cut.md`), short of the 800 a unit that was aimed at. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums and finger state takes about 1,850 LUT4 in A and 2,000 in B. The adaptation keeps its structure, because B's is 97% busy at one product a cycle and its operand selects, which the walk had put at 600 LUT4, take 165. |
+| Finger unit over its budget share | One unit of A takes 4,387 LUT4, 3,835 flip-flops, 15 EBR and 10 multipliers (B 5,012, 4,257, 19, 10) at 13982a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The bank's shared front (`finger_front`) took the sample writer and round engine out of the units, B's user sums lost their forward, and the adaptation's product went from four multipliers to two: 568 LUT4 fewer a unit of A and 459 of B alone, and 1,340 and 1,353 fewer in the bank synthesized whole (`runs/2026-12-24-finger-cut.md`), short of the 800 a unit that was aimed at. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums and finger state takes about 1,850 LUT4 in A and 2,000 in B. The adaptation keeps its structure, because B's is 97% busy at one product a cycle and its operand selects, which the walk had put at 600 LUT4, take 165. The code ring's bookkeeping of 71b45db, which reads unwritten ring words as zero, took B's unit alone from 5,475 to 5,923 packed LUT cells (`make ooc`, `runs/2026-12-25-power-on-content.md`). |
 | Adaptation deadline in B | With every slot active the adaptation is 97% busy in B. The budget's bound, in which every job waits at both ends, has the last weight switch a round late if all 64 fingers of a unit end their pilots within the same two samples, and 45 rounds late if every one of those jobs is its finger's first after an assignment (`doc/budgets.rst`). A bench case that makes the second case, every finger of unit 0 on delays 100 and 101 and assigned at one sample, passes bit for bit in A and B (`make unit-finger-crowd` at 5f7f14a's RTL, 2,688 pilot steps in B), so the bound was not reached there. The allocator never puts a user's fingers closer than two half-chips, and no top-level case makes it. |
 | B's long run uses `THRESHOLD` 28 | With 128 paths per sector the model puts a user's paths at 2.2 to 3.9 times the noise floor, and at the default of 40 some users lost one or two of their four paths. |
 | Six finger slots per user not assigned by the allocator | The six-slot unit meets 107 MHz alone (113.80 to 118.92 MHz, 6,334 LUT4, 21 EBR at 836c6a4, `runs/2026-12-23-finger-timing.md`). Records carry a 3-bit slot, and `tb/unit/finger/run.py --slots 6` (part of `make unit-finger`) assigns, moves and releases fingers 4 and 5 of several users of the six-slot unit, 9 fingers of those slots in A and 18 in B, and every soft symbol equals the model in both variants. The allocator still assigns slots 0 to 3 only. The bank and the top-level cases run four-slot units, whose record crossing and queues carry two slot bits. The six-slot bench keeps no more fingers active at once than four slots give, because with every slot active the adaptation would be 120% busy in A and 145% in B. A bank built with `SLOTS_PER_USER=6` lints in both variants and A's record queues pass their bench with six slots (`make unit-bank`), but that bank was neither synthesized nor simulated whole. |
