@@ -93,18 +93,20 @@ The full-size figures below come from run b35 of
 `runs/2026-12-25-full-b35.md` (RTL of 3a8a193, without the finger bank, on
 the shell placement made at ca2445f with the lock fix of `lvds_rx` patched
 in as an ECO, four seeds per variant, routed with timing-driven ripup) and
-the earlier runs b17 to b34. HEAD's RTL is 3a8a193's. The finger bank's
+the earlier runs b17 to b34. HEAD's RTL differs from 3a8a193 only in the
+finger unit's code-ring count (71b45db), which these builds leave out. The finger bank's
 figures come from the packs at 46e0fb4, 007a88c and 13982a4, the probes of
 `runs/2026-12-23-bank-capacity.md`, `runs/2026-12-25-bank-capacity-probe.md`
 and `runs/2026-12-23-router-weights.md`, and the plan of
 `doc/finger_rework.rst`. The unit tables come from `make units` of A and B on
 the RTL of f866392, with the Ethernet row from `make ooc` at 1e0d5fa. The
-full-length runs of A and B, `make four-state` and the netlist smoke runs
-were made on this round's RTL (3a8a193). The
-snapshot's whole-device run and `make coverage` were not. The 69 top-level case runs
-passed at 3916a14 (`tb/top/run_all.sh`) and in `.ci/run` on a clean clone
-of f2ac10c (69 of 69 cases, 4 of 4 planted bugs and the one listed unit
-miss, in 16 minutes 11 seconds), whose RTL is HEAD's.
+full-length runs of A and B and `make four-state` were made on HEAD's RTL
+(71b45db) and the netlist smoke runs on the netlists of 3a8a193, which
+leave out the finger bank. The snapshot's whole-device run and `make
+coverage` were not. The 73 top-level case runs, each from random power-on
+content, passed in `.ci/run` on a clean clone of dcf7eda (73 of 73 cases,
+4 of 4 planted bugs and the one listed unit miss, in 14 minutes 48
+seconds), whose RTL differs from HEAD's only in that count.
 Rows that name another commit or run come from it.
 
 ### Met
@@ -183,7 +185,8 @@ Rows that name another commit or run come from it.
   `ACCUM_COUNT_MIN` (R13).
 - Full-length runs with every user active and holding four fingers, a grid
   dump running and no PAUSE, with both front-end groups at their nominal
-  rate (`make long` at f2ac10c, with the same figures as at eb61c00 in
+  rate (`make long` at 71b45db, with the same figures as at 3a8a193,
+  f2ac10c and eb61c00 in
   `runs/2026-12-24-pll-long.md`): A over
   43.1 ms carried 320.011 Mb/s of soft-symbol payload at 4.88% framing, B
   over 79.4 ms 640.007 Mb/s at 4.88%, measured over windows of 25.3 ms and
