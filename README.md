@@ -106,7 +106,9 @@ leave out the finger bank. The snapshot's whole-device run and `make
 coverage` were not. The 73 top-level case runs, each from random power-on
 content, passed in `.ci/run` on a clean clone of dcf7eda (73 of 73 cases,
 4 of 4 planted bugs and the one listed unit miss, in 14 minutes 48
-seconds), whose RTL differs from HEAD's only in that count.
+seconds), whose RTL differs from HEAD's only in that count, and again on
+a clean clone of 0243167, HEAD's RTL (73 of 73 cases, 17 minutes 40
+seconds).
 Rows that name another commit or run come from it.
 
 ### Met
