@@ -100,15 +100,18 @@ endef
 $(BUILD)/synth/shell/.stamp: FORCE
 	$(call synth_shell,)
 
-# the ECO's check on a planted wrong LUT
+# the ECO's check on a planted wrong LUT in front of locked and in the count
 shell-eco-test: synth-shell
 	@mkdir -p $(BUILD)/shell-eco
 	$(PYTHON) flow/shell_eco.py check $(BUILD)/synth/shell/stps_shell.base.json $(SHELL_NETLIST)
-	$(PYTHON) flow/shell_eco.py patch --plant $(BUILD)/synth/shell/stps_shell.base.json $(BUILD)/shell-eco/planted.json
-	if $(PYTHON) flow/shell_eco.py check $(BUILD)/synth/shell/stps_shell.base.json \
-	  $(BUILD)/shell-eco/planted.json > $(BUILD)/shell-eco/planted.txt 2>&1; then \
-	  echo "the ECO check passed a planted LUT"; exit 1; fi
-	grep "wrong function" $(BUILD)/shell-eco/planted.txt
+	for plant in locked count; do \
+	  $(PYTHON) flow/shell_eco.py patch --plant $$plant $(BUILD)/synth/shell/stps_shell.base.json \
+	    $(BUILD)/shell-eco/planted-$$plant.json || exit 1; \
+	  if $(PYTHON) flow/shell_eco.py check $(BUILD)/synth/shell/stps_shell.base.json \
+	    $(BUILD)/shell-eco/planted-$$plant.json > $(BUILD)/shell-eco/planted-$$plant.txt 2>&1; then \
+	    echo "the ECO check passed a planted $$plant LUT"; exit 1; fi; \
+	  grep "wrong function" $(BUILD)/shell-eco/planted-$$plant.txt || exit 1; \
+	done
 	if $(PYTHON) flow/shell_eco.py placed-rtl $(SHELL_ECO) $(BUILD)/synth/shell/placed/lvds_rx.sv \
 	  $(BUILD)/shell-eco/twice.sv > $(BUILD)/shell-eco/twice.txt 2>&1; then \
 	  echo "the ECO diff undid itself twice"; exit 1; fi
