@@ -419,14 +419,15 @@ clock qualified after its return             100 us
 tap scan, 16 taps                            about 80 us, at most about
                                              100 us
 final word lock at the chosen tap            at most 6 us
+buffer filled since the lock, 64 entries     6.4 us
 join, at most 64 strobes                     at most 6.4 us
 ===========================================  ===============================
 
 One tap of the scan costs up to 24 one-word trials of the bit positions and 36
 words of lock and check, which is at most 6 us, and 16 taps are at most about
-100 us. The total after the clock's return is therefore about 180 us and at
-most about 215 us, a fifth of the limit. The shell unit test ``clock_stop``
-shows a rejoin about 180 us after a 50 us stop.
+100 us. The total after the clock's return is therefore about 185 us and at
+most about 220 us, a fifth of the limit. The shell unit test ``clock_stop``
+shows a rejoin 184.0 us after a 50 us stop.
 
 Ethernet link
 -------------

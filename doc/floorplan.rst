@@ -124,16 +124,25 @@ we apply a small shell change as an ECO on the placed netlist:
   the placed names, and ``flow/shell_eco.py`` patches the change into it.
   The script fails if the diff no longer matches the RTL, so any other shell
   change still needs ``make shell-placement``.
-* The patch for the lock qualification of ``lvds_rx`` adds a flip-flop and
-  a LUT per group for ``edge_seen`` and gives the LUT in front of ``locked``
-  one more input. ``flow/shell_eco.py`` checks, in every synthesis, that the
-  patched netlist differs from the placed one in exactly those cells and that
-  their next-state functions are those of the RTL over every input.
-  ``make shell-eco-test`` (in ``make ci``) shows the check failing on a wrong
-  LUT and the diff refusing an RTL file that it has already been undone on.
-* ``constraints/shell_eco.place`` binds the added cells in the free half of
-  the slice that holds their group's ``locked`` flip-flop, which has the same
-  clock and no set or reset, so A and B place them alike.
+* The patch for ``lvds_rx`` has two parts per group. The lock qualification
+  adds a flip-flop and a LUT for ``edge_seen`` and gives the LUT in front of
+  ``locked`` one more input. The buffer fill adds the seven-bit count
+  ``filled_entries`` on the group clock (seven flip-flops, seven LUTs for
+  their next values, two carry LUTs and one LUT for the clear), which takes
+  the write pointer's clock and enable, and whose top bit feeds the lock
+  synchronizer in place of ``rx_locked``. ``flow/shell_eco.py`` checks, in
+  every synthesis, that the patched netlist differs from the placed one in
+  exactly those cells and that their next-state functions are those of the
+  RTL over every input and every count. ``make shell-eco-test`` (in ``make
+  ci``) shows the check failing on a wrong LUT in front of ``locked`` and on
+  a count that does not stop, and the diff refusing an RTL file that it has
+  already been undone on.
+* ``constraints/shell_eco.place`` binds the ``edge_seen`` pair in the free half
+  of the slice that holds its group's ``locked`` flip-flop, which has the same
+  clock and no set or reset. Each count fills a tile that the shell leaves
+  empty beside its group's lock synchronizer (X10/Y37 for group 0, X116/Y33
+  for group 1) and one slice of the next tile, each flip-flop after its own
+  LUT. A and B place them alike.
 
 A new shell placement is made from the present RTL, so it takes the ECO
 out of the build. Its files then stay in the tree for the commits that used

@@ -91,6 +91,11 @@ whose sync or stamp differs is counted, and four such words in a row are a
 frame loss, which clears the lock and starts the scan again. Fewer than four
 leave the lock alone, so a single bit error in a frame word changes nothing.
 
+A reset of the group, a frame loss or a relock leaves the alignment buffer's
+old entries in place. So the receiver reports its lock to ``clk_core`` only
+once it has written all 64 entries since the lock, 6.4 us after it. Every
+entry that the reader can then read was written since the current lock.
+
 Alignment
 ---------
 
@@ -126,8 +131,7 @@ A group that becomes locked while ``sample_time`` is valid waits two strobes
 and then joins. It stays blanked until the first strobe at which its stamp and
 distance both pass, and passes samples from that strobe on. If 64 strobes go
 by without a pass, the group raises its slip flag and is sent back to lock.
-This wait lets the buffer fill with entries from the new lock before any stamp
-is judged. Once joined, a failed check on any strobe blanks that sample,
+Once joined, a failed check on any strobe blanks that sample,
 raises the slip flag and sends the group back to lock. A group whose lock
 drops, through clock loss, frame loss or a reset of the group, is blanked at once
 without a slip flag.
@@ -1224,8 +1228,9 @@ lost after 24 core cycles (200 ns) without a toggle of that divider. The
 group's capture and lock logic is then held in reset, its antennas read as
 zero from the next strobe, and ``STICKY`` bit 0 or 1 is set. When edges
 return, the monitor declares the clock present after 100 us of toggles with no
-gap and releases the group's reset. The tap scan, word lock and join follow,
-and the group passes samples again about 180 us after its clock returned,
+gap and releases the group's reset. The tap scan, word lock, buffer fill and
+join follow, and the group passes samples again about 185 us after its clock
+returned,
 within the 1 ms that the requirement allows. A frame loss with a running clock
 (four bad frame words in a row) sets ``STICKY`` bit 2 or 3 and goes straight
 to the tap scan.
