@@ -285,8 +285,8 @@ def plusargs(case, folder, stimulus, script, netlist=None):
                 args.append(f"+g{group}_{key}={settings[key]}")
         for lane, skew in enumerate(settings.get("skew", [])):
             args.append(f"+g{group}_skew{lane}={skew}")
-        for first, count in settings.get("stops", [])[:1]:
-            args += [f"+g{group}_stop_first={first}", f"+g{group}_stop_count={count}"]
+        if settings.get("stops"):
+            args.append(f"+g{group}_stops=" + ",".join(f"{first}:{count}" for first, count in settings["stops"]))
     return args
 
 

@@ -22,8 +22,8 @@ module tb_lvds_group #(
   real launch;
   real skew[5];
   int  seed;
-  int  stop_first;
-  int  stop_count;
+  int  stop_first[$];
+  int  stop_count[$];
 
   // settings
   initial begin
@@ -39,8 +39,6 @@ module tb_lvds_group #(
     launch = NOMINAL_PERIOD / 4.0;
     seed = 17 + GROUP;
     foreach (skew[i]) skew[i] = 0.0;
-    stop_first = -1;
-    stop_count = 0;
 
     name = $sformatf("g%0d_ppm=%%f", GROUP);
     void'($value$plusargs(name, ppm));
@@ -54,10 +52,8 @@ module tb_lvds_group #(
       name = $sformatf("g%0d_skew%0d=%%f", GROUP, lane);
       void'($value$plusargs(name, skew[lane]));
     end
-    name = $sformatf("g%0d_stop_first=%%d", GROUP);
-    void'($value$plusargs(name, stop_first));
-    name = $sformatf("g%0d_stop_count=%%d", GROUP);
-    void'($value$plusargs(name, stop_count));
+    name = $sformatf("g%0d_stops=%%s", GROUP);
+    if ($value$plusargs(name, line)) parse_stops(line);
     period = NOMINAL_PERIOD * (1.0 + ppm * 1.0e-6);
 
     name = $sformatf("g%0d_stim=%%s", GROUP);
@@ -74,6 +70,35 @@ module tb_lvds_group #(
     $fclose(fd);
     if (frame_words.size() == 0) $fatal(1, "group %0d: empty stimulus %s", GROUP, path);
   end
+
+  // stops as first:count,first:count in rows
+  function automatic void parse_stops(string text);
+    int value, first;
+    bit have_first;
+    value = 0;
+    have_first = 1'b0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text[i] >= "0" && text[i] <= "9") begin
+        value = 10 * value + int'(text[i] - "0");
+      end else if (i < text.len() && text[i] == ":") begin
+        first = value;
+        have_first = 1'b1;
+        value = 0;
+      end else begin
+        if (!have_first) $fatal(1, "group %0d: bad stop list %s", GROUP, text);
+        stop_first.push_back(first);
+        stop_count.push_back(value);
+        have_first = 1'b0;
+        value = 0;
+      end
+    end
+  endfunction
+
+  function automatic bit stopped(longint row);
+    foreach (stop_first[i])
+      if (row >= stop_first[i] && row < stop_first[i] + stop_count[i]) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Jitter is a hash of the edge number, so the clock and every lane see the
   // same edge time without sharing state between processes.
@@ -118,7 +143,7 @@ module tb_lvds_group #(
     for (k = 0;; k++) begin
       wait_until(edge_time(k));
       if (k % 2 == 0) begin
-        running[(k/2) % 8] = enable && !(k / 24 >= stop_first && k / 24 < stop_first + stop_count);
+        running[(k/2) % 8] = enable && !stopped(k / 24);
       end
       if (running[(k/2) % 8]) lvds_clk = (k % 2 == 0);
       if (k % 24 == 0) begin
