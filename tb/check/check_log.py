@@ -55,6 +55,11 @@ SYMBOL_PS = params.SAMPLES_PER_SYMBOL * SAMPLE_PS
 ROW_START_PS = 10_000
 SAMPLE_TIME_BEHIND = 4
 
+# A stamp that the front end sent twice is judged against the copy that left
+# last before the strobe that read it, with this much slack for clock drift.
+# Two copies of a stamp lie thousands of rows apart.
+CURRENT_SLACK_PS = 2_000_000
+
 # A finger reset that lands between the allocator's step for a grid and that
 # grid's report leaving the transmitter may come before or after the step.
 FINGER_RACE_PS = 20_000_000
@@ -161,6 +166,8 @@ class Checker:
         self.data = []
         self.stops = []
         self.repeated = []
+        self.frame_words = []
+        self.group_clock = []
         for path in paths:
             stream = frontend.read_stimulus(path)
             sync, frame, index = frontend.split_frame_word(stream.frame)
@@ -179,6 +186,8 @@ class Checker:
             self.data.append(np.stack([i, q], axis=-1))
             self.rows.append(len(stream))
             self.stops.append(frontend.stop_periods(stream.clock))
+            self.frame_words.append(stream.frame)
+            self.group_clock.append(stream.clock)
 
     def aligned(self, first, count, antennas, near=None, latency=params.LATENCY_DEFAULT):
         """x[t] for sample_time first .. first + count - 1, and whether any was missing.
@@ -220,6 +229,7 @@ class Checker:
         self.events = []
         self.done = {}
         self.ended = None
+        self.strobe_fields = []
         with open(path) as log:
             for number, line in enumerate(log, 1):
                 fields = line.split()
@@ -243,6 +253,8 @@ class Checker:
                     line_number = int(fields[2])
                     self.done.setdefault(line_number, []).append(
                         (int(fields[3]), int(fields[4], 16), int(fields[5], 16)))
+                elif tag == "AS":
+                    self.strobe_fields.append(fields[1:5])
                 elif tag == "HOST":
                     self.notes.append(line.strip())
                 elif tag == "ERROR":
@@ -253,6 +265,23 @@ class Checker:
                     self.fail(f"log line {number}: unknown record {tag}")
         if self.ended is None:
             self.fail("log has no END record: simulation crashed or was killed")
+        self.parse_strobes()
+
+    def parse_strobes(self):
+        """The AS records: time, aligned_time, blanked bits and (strobe, antenna, I/Q) samples."""
+        fields = [f for f in self.strobe_fields if len(f) == 4 and len(f[3]) == 48]
+        if len(fields) != len(self.strobe_fields):
+            self.fail(f"{len(self.strobe_fields) - len(fields)} AS records cannot be parsed")
+        self.strobe_ps = np.array([int(f[0]) for f in fields], dtype=np.int64)
+        self.strobe_time = np.array([int(f[1], 16) for f in fields], dtype=np.int64)
+        self.strobe_blanked = np.array([int(f[2]) for f in fields], dtype=np.int64)
+        raw = np.frombuffer(bytes.fromhex("".join(f[3] for f in fields)), dtype=np.uint8)
+        raw = raw.reshape(len(fields), 8, 3).astype(np.int64)[:, ::-1]
+        i, q = frontend.split_data_word(raw[..., 0] << 16 | raw[..., 1] << 8 | raw[..., 2])
+        self.strobe_samples = np.stack([i, q], axis=-1)
+        order = np.argsort(self.strobe_ps, kind="stable")
+        for name in ("strobe_ps", "strobe_time", "strobe_blanked", "strobe_samples"):
+            setattr(self, name, getattr(self, name)[order])
 
     def sent_requests(self):
         """Every register request the testbench sent, as (time, request), unreadable ones left out."""
@@ -1114,6 +1143,93 @@ class Checker:
                 self.fail(f"records of user {key[0]} with effect time {key[1]}: {got.get(key, [])},"
                           f" model {expected}")
 
+    # aligned samples at the chip filters
+    def sent_copies(self, group):
+        """Every row that carried each stamp, with frame-word bit errors undone."""
+        frame = self.frame_words[group].copy()
+        settings = self.case.get("frontend", {}).get(str(group), {})
+        for row, bit in settings.get("bit_errors", []):
+            frame[row] ^= 1 << bit
+        sync, number, index = frontend.split_frame_word(frame)
+        stamp = frontend.stamp_time(number, index)
+        rows = np.flatnonzero(self.group_clock[group] & (sync == params.SYNC_PATTERN))
+        latest = np.full(STAMPS, -1, dtype=np.int64)
+        latest[stamp[rows]] = rows
+        sent, copies = np.unique(stamp[rows], return_counts=True)
+        repeated = {int(value): rows[stamp[rows] == value] for value in sent[copies > 1]}
+        return latest, repeated
+
+    def row_ps(self, group, rows):
+        ppm = float(self.case.get("frontend", {}).get(str(group), {}).get("ppm", 0.0))
+        return ROW_START_PS + np.asarray(rows) * SAMPLE_PS * (1.0 + ppm * 1e-6)
+
+    def check_aligned(self):
+        """Every strobe the core took: a group's samples are zero while it is blanked and
+        otherwise exactly the front end's current sample of their stamp.
+
+        The current sample is the last copy of the stamp that left the front end
+        before the strobe. A sample that equals an older copy of its stamp came
+        from an alignment-buffer entry written before the group's present lock.
+        """
+        count = len(self.strobe_ps)
+        self.aligned_checked = count
+        if count == 0:
+            self.fail("the log holds no AS records, so the aligned samples cannot be checked")
+            return
+        signed = np.where(self.strobe_time >= 1 << 31, self.strobe_time - (1 << 32), self.strobe_time)
+        stamps = signed % STAMPS
+        self.stale_samples = []
+        for group in range(2):
+            samples = self.strobe_samples[:, 4 * group:4 * group + 4]
+            blanked = (self.strobe_blanked >> group & 1).astype(bool)
+            loud = blanked & samples.any(axis=(1, 2))
+            for n in np.flatnonzero(loud)[:5]:
+                self.fail(f"group {group} blanked at aligned time {self.strobe_time[n]}"
+                          f" ({self.strobe_ps[n]} ps) with samples that are not zero")
+            latest, repeated = self.sent_copies(group)
+            rows = latest[stamps]
+            late = np.flatnonzero(~blanked & (rows >= 0)
+                                  & (self.row_ps(group, rows) > self.strobe_ps + CURRENT_SLACK_PS))
+            for n in late:
+                copies = repeated.get(int(stamps[n]), np.array([], dtype=np.int64))
+                copies = copies[self.row_ps(group, copies) <= self.strobe_ps[n] + CURRENT_SLACK_PS]
+                rows[n] = copies[-1] if len(copies) else -1
+            passed = ~blanked
+            absent = np.flatnonzero(passed & (rows < 0))
+            for n in absent[:5]:
+                self.fail(f"group {group} passed aligned time {self.strobe_time[n]}"
+                          f" ({self.strobe_ps[n]} ps), whose stamp the front end had not sent")
+            judged = np.flatnonzero(passed & (rows >= 0))
+            want = np.moveaxis(self.data[group][:, rows[judged]], 0, 1)
+            wrong = judged[(samples[judged] != want).any(axis=(1, 2))]
+            stale, other = [], []
+            for n in wrong:
+                older = [r for r in repeated.get(int(stamps[n]), []) if r < rows[n]
+                         and (self.data[group][:, r] == samples[n]).all()]
+                if older:
+                    stale.append((n, older[-1], rows[n]))
+                else:
+                    other.append(n)
+            for n in other[:5]:
+                self.fail(f"group {group} at aligned time {self.strobe_time[n]}"
+                          f" ({self.strobe_ps[n]} ps): samples {samples[n].tolist()}, front end"
+                          f" {self.data[group][:, rows[n]].tolist()} (row {rows[n]})")
+            if len(other) > 5:
+                self.fail(f"group {group}: {len(other)} strobes in all differ from the front end")
+            runs = [run for run in np.split(np.arange(len(stale)),
+                                            np.flatnonzero(np.diff([n for n, _, _ in stale]) != 1) + 1)
+                    if len(run)]
+            for run in runs:
+                first, last = stale[run[0]], stale[run[-1]]
+                self.stale_samples.append((group, len(run), int(self.strobe_time[first[0]]),
+                                           int(self.strobe_time[last[0]])))
+                self.fail(f"group {group} passed {len(run)} samples from before its lock at aligned"
+                          f" times {self.strobe_time[first[0]]} to {self.strobe_time[last[0]]}"
+                          f" ({self.strobe_ps[first[0]]} to {self.strobe_ps[last[0]]} ps): the front"
+                          f" end sent them at rows {first[1]} to {last[1]}, and the current copies"
+                          f" are rows {first[2]} to {last[2]},"
+                          f" {(first[2] - first[1]) * SAMPLE_PS / 1e6:.1f} us later")
+
     # snapshot readouts
     def snapshot_groups(self):
         """Snapshot frames in the order sent, split into readouts at each frame 0."""
@@ -1256,8 +1372,13 @@ class Checker:
             self.fail(f"snapshot readout at {time} ps: start time {head.start_time} is at stimulus"
                       f" row {row}, outside rows {first} to {last} of its capture command")
 
-        # words, bit for bit
-        iq, _ = self.aligned(head.start_time, head.samples, list(range(8)))
+        # words, bit for bit, against the samples that the core took at the same strobes
+        if len(self.strobe_ps):
+            iq = self.delivered(head, capture, time)
+            if iq is None:
+                return
+        else:
+            iq, _ = self.aligned(head.start_time, head.samples, list(range(8)))
         words = eth.snapshot_words(eth.antenna_words(iq).T)
         total = len(words)
         frames = -(-total // eth.SNAPSHOT_FRAME_WORDS)
@@ -1278,6 +1399,16 @@ class Checker:
                           f" {describe_difference(payload[:len(packed)], packed)}")
             if any(payload[len(packed):]):
                 self.fail(f"snapshot frame {number} at {at} ps: padding not zero")
+
+    def delivered(self, head, capture, time):
+        """Samples of the strobes that a capture stored, from its first strobe on."""
+        first = np.flatnonzero((self.strobe_ps >= capture["lo"] - SNAPSHOT_CLOSE_PS)
+                               & (self.strobe_time == head.start_time))
+        if len(first) == 0 or first[0] + head.samples > len(self.strobe_ps):
+            self.fail(f"snapshot readout at {time} ps: the log has no run of {head.samples} strobes"
+                      f" from aligned time {head.start_time}")
+            return None
+        return np.moveaxis(self.strobe_samples[first[0]:first[0] + head.samples], 0, 1)
 
     def check_finger_steps(self):
         """What a case asks of the allocator's records: kinds reached, fingers back after a reset."""
@@ -1985,6 +2116,10 @@ def main():
         checker.check_finger_steps()
         checker.check_soft_symbols()
         checker.check_snapshots()
+        if args.netlist:
+            print("not checked on a netlist: aligned samples at the chip filters")
+        else:
+            checker.check_aligned()
         checker.check_pause()
         checker.check_expectations(args.script)
         checker.check_stream_rates()
@@ -2008,6 +2143,8 @@ def main():
     if offsets:
         print(f"SAMPLE_TIME: {len(offsets)} reads, {min(offsets)} to {max(offsets)} samples from"
               f" the stamp sent with the request")
+    if getattr(checker, "aligned_checked", 0):
+        print(f"aligned samples: {checker.aligned_checked} strobes checked")
     snapshots = getattr(checker, "snapshot_readouts", 0)
     for time, engine, user, first in checker.lost_reports:
         print(f"report dropped by a clk_sys reset before {time} ps: engine {engine} user {user}"

@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT / "tb/check"))
 import numpy as np  # noqa: E402
 import run_case  # noqa: E402
 from check_log import CLOSE_SLOTS, FIFO_BLOCKS, ROW_START_PS, SOFT_ENABLE, STRAND_PS, Checker  # noqa: E402
-from stps import chain, detect, eth, finger, params, registers, schedule  # noqa: E402
+from stps import chain, detect, eth, finger, frontend, params, registers, schedule  # noqa: E402
 
 VARIANT = "A"
 BOUNDARY = 9000
@@ -107,6 +107,7 @@ def model_log(folder):
     word = 0xA << 20 | frame << 17 | index
     lines.append(f"EV {time} mark 0 row 0 frame {word:06x}\n")
     time = soft_lines(lines, checker, case, records, users, time)
+    lines += strobe_lines(checker, case)
     lines.append(f"END {time}\n")
     case["marks_allowed"] = True
     (folder / "case.json").write_text(json.dumps(case))
@@ -131,6 +132,22 @@ def snapshot_lines(lines, checker, time, sequence, samples=50):
         lines.append(frame_line("TX", time, frame.pack(), "ok"))
         time += 10_000_000
     return time
+
+
+def strobe_line(time, aligned, blanked, samples):
+    """One AS record, samples as (antenna, I/Q)."""
+    words = [frontend.data_word(i, q) for i, q in samples]
+    return f"AS {time} {aligned & 0xFFFFFFFF:08x} {blanked} " + "".join(f"{int(w):06x}" for w in words[::-1]) + "\n"
+
+
+def strobe_lines(checker, case, latency=params.LATENCY_DEFAULT):
+    """Every row read L + 2 samples after it left the front end, both groups passing."""
+    lines = []
+    for row in range(case["samples"]):
+        samples = [checker.data[a // 4][a % 4, row] for a in range(8)]
+        lines.append(strobe_line(ROW_START_PS + (row + latency + 2) * 100_000,
+                                 case["start_time"] + row, 0, samples))
+    return lines
 
 
 def soft_lines(lines, checker, case, records, users, time):
@@ -334,6 +351,23 @@ def test_checker():
         snapshots = [n for n, line in enumerate(lines) if line.startswith("TX") and line.split()[2][28:30] == "30"]
         code, text = run(folder, lines[:snapshots[1]] + lines[snapshots[1] + 1:], stimulus, script)
         assert code != 0 and "frames" in text, f"missing snapshot frame passed: {text}"
+        # aligned samples: none logged, a blanked group with samples, another row's samples
+        strobes = [n for n, line in enumerate(lines) if line.startswith("AS")]
+        code, text = run(folder, [line for line in lines if not line.startswith("AS")], stimulus, script)
+        assert code != 0 and "no AS records" in text, f"a log without AS records passed: {text}"
+        loud = list(lines)
+        fields = loud[strobes[500]].split()
+        loud[strobes[500]] = " ".join(fields[:3] + ["1", fields[4]]) + "\n"
+        code, text = run(folder, loud, stimulus, script)
+        assert code != 0 and "group 0 blanked" in text, f"a blanked group with samples passed: {text}"
+        moved = list(lines)
+        for n in strobes[600:620]:
+            fields, older = moved[n].split(), moved[n - 64].split()
+            moved[n] = " ".join(fields[:4] + [fields[4][:24] + older[4][24:]]) + "\n"
+        code, text = run(folder, moved, stimulus, script)
+        assert code != 0 and "group 0 at aligned time" in text and "group 1" not in text, \
+            f"samples of another stamp passed: {text}"
+
         # soft symbols: one symbol bit, a lost block, two blocks swapped, a repeated block
         blocks = soft_indices(lines)
         code, text = run(folder, damage_soft(lines, -3, 12 + 64 * 5 + 4 * 0 + 1), stimulus, script)
@@ -399,6 +433,47 @@ def test_repeated_stamps():
     assert (later == late).all() and (early != late).any()
 
 
+def test_stale_samples():
+    """A group that passes the copy of a stamp sent before a count restart fails, and is
+    named with the rows of both copies. Zero with the group blanked, and the later copy,
+    both pass."""
+    case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
+    case["samples"] = 6000
+    start, restart = case["start_time"], 4000
+    stamp = start + restart - 1500
+    case["frontend"] = {str(group): {"restart": [restart, stamp]} for group in range(2)}
+    with tempfile.TemporaryDirectory() as name:
+        _, stimulus = run_case.write_stimulus(case, VARIANT, pathlib.Path(name))
+        checker = Checker(VARIANT, case, stimulus)
+
+    # stamps stamp + 200 onwards went out at rows 2,700 and 4,200, read at rows 4,200 on
+    def strobes(stale, blanked):
+        lines = []
+        for n in range(100):
+            current = 4200 + n
+            samples = [checker.data[a // 4][a % 4, current] for a in range(8)]
+            if n < stale:
+                samples[:4] = [checker.data[0][a, 2700 + n] for a in range(4)]
+            if n >= 100 - blanked:
+                samples[:4] = [(0, 0)] * 4
+            lines.append(strobe_line(ROW_START_PS + (current + 33) * 100_000, stamp + 200 + n,
+                                     1 if n >= 100 - blanked else 0, samples))
+        return lines
+
+    def judge(lines):
+        checker.errors = []
+        checker.strobe_fields = [line.split()[1:] for line in lines]
+        checker.parse_strobes()
+        checker.check_aligned()
+        return checker.errors
+
+    assert judge(strobes(0, 10)) == []
+    errors = judge(strobes(31, 0))
+    assert len(errors) == 1 and "group 0 passed 31 samples from before its lock" in errors[0] \
+        and "rows 2700 to 2730" in errors[0] and "rows 4200 to 4230" in errors[0], errors
+    assert checker.stale_samples == [(0, 31, stamp + 200, stamp + 230)]
+
+
 def test_path_windows():
     """A path with windows is in the samples inside them and nowhere else."""
     case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
@@ -421,4 +496,5 @@ def test_path_windows():
 if __name__ == "__main__":
     test_checker()
     test_repeated_stamps()
+    test_stale_samples()
     test_path_windows()

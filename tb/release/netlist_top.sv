@@ -59,11 +59,11 @@ module stps_top #(
   );
 
   // The testbench logs allocator records, grid announcements, report
-  // hand-offs and the COMMIT request from inside the core, and aims core
-  // resets by the engines' pass signals. Synthesis keeps
+  // hand-offs, the COMMIT request and the aligned samples from inside the
+  // core, and aims core resets by the engines' pass signals. Synthesis keeps
   // none of them, so they read as idle here. A case that needs the records
-  // fails in the checker, and the checker leaves out the hand-off and COMMIT
-  // latency checks on a netlist and says so.
+  // fails in the checker, and the checker leaves out the hand-off, COMMIT
+  // latency and aligned-sample checks on a netlist and says so.
   netlist_core core (
     .clk_core   (netlist.clk_core),
     .sample_time(netlist.sample_time)
@@ -78,6 +78,11 @@ module netlist_core (
   logic [1:0] grid_ready = '0;
   logic       commit_req = 1'b0;
   logic [3:0] rst_core = '0;
+  logic         sample_strobe = 1'b0;
+  logic         time_loaded = 1'b0;
+  logic [31:0]  aligned_time = '0;
+  logic [1:0]   aligned_blanked = '0;
+  logic [191:0] aligned_sample = '0;
   netlist_detector detector ();
   for (genvar e = 0; e < 2; e++) begin : search
     netlist_engine engine ();

@@ -184,6 +184,16 @@ module tb_top;
     commit_open <= dut.core.commit_req;
   end
 
+  // Every strobe that the core takes, with both groups' blanking and the
+  // samples that go to the chip filters, so the checker can tell each sample
+  // from the front end's current one and from an older copy of its stamp.
+  // The board reset gates it, because the strobe flops hold random content
+  // until the first reset reaches them.
+  always @(posedge dut.core.clk_core)
+    if (board_reset_n && dut.core.sample_strobe && dut.core.time_loaded)
+      $fwrite(log_fd, "AS %0d %08h %0d %048h\n", $time, dut.core.aligned_time,
+              dut.core.aligned_blanked, dut.core.aligned_sample);
+
   // frame helpers
   typedef byte unsigned bytes_t[$];
 
