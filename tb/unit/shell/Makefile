@@ -1,7 +1,9 @@
-# Shell unit tests: make -C tb/unit/shell [pins] [four-state] [timing]
+# Shell unit tests: make -C tb/unit/shell [pins] [four-state] [timing] [outage]
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/shell/unit
 TESTS ?= lock mimic index_error restart clock_stop wrap drift resets reference
+# 80 ms of simulated time, a few minutes, so outside CI
+LONG_TESTS = outage
 SEEDS ?= 1 2 3
 export TMPDIR = /tmp
 
@@ -10,7 +12,7 @@ SHELL_RTL = $(ROOT)/rtl/pkg/stps_pkg.sv $(ROOT)/rtl/lib/sync_bits.sv $(ROOT)/rtl
   $(ROOT)/rtl/shell/clocks_resets.sv
 SOURCES = $(SHELL_RTL) $(wildcard $(ROOT)/rtl/sim/*.sv) frontend.sv tb_shell.sv
 
-.PHONY: all build pins timing four-state $(TESTS)
+.PHONY: all build pins timing four-state $(TESTS) $(LONG_TESTS)
 
 all: $(TESTS) pins
 
@@ -22,7 +24,7 @@ $(BUILD)/Vtb_shell: $(SOURCES)
 	  --top-module tb_shell -I$(ROOT)/rtl/pkg --Mdir $(BUILD)/obj $(SOURCES) -o $@ > $(BUILD)/build.log 2>&1 \
 	  || (tail -40 $(BUILD)/build.log; exit 1)
 
-$(TESTS): $(BUILD)/Vtb_shell
+$(TESTS) $(LONG_TESTS): $(BUILD)/Vtb_shell
 	$(BUILD)/Vtb_shell +test=$@ > $(BUILD)/$@.log 2>&1 || (tail -30 $(BUILD)/$@.log; exit 1)
 	@grep -q "^PASS $@" $(BUILD)/$@.log || (tail -30 $(BUILD)/$@.log; exit 1)
 	@grep "^PASS\|rejoined\|joined at" $(BUILD)/$@.log

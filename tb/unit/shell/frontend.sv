@@ -14,7 +14,7 @@ module frontend #(
   // launch_delay plus its own skew. A slip drops the first bits of one word,
   // which moves the word boundary against the clock for good.
 
-  localparam real HALF_PERIOD = 4.16667;
+  localparam real HALF_PERIOD = 1000.0 / 240.0;
 
   real         ppm = 0.0;
   real         launch_delay = 0.0;
@@ -25,6 +25,7 @@ module frontend #(
   int          word_count = 0;
   int          error_word = -1;
   int          slip_bits = 0;
+  int          epoch = 0;
 
   logic        internal_clock = 1'b0;
   int          bit_index = 23;
@@ -38,10 +39,16 @@ module frontend #(
     return {3'(time_of / 100000), 17'(time_of % 100000)};
   endfunction
 
-  function automatic logic [23:0] sample_value(int antenna, logic [19:0] at);
+  // A test steps the epoch to change the signal, so a sample sent before the
+  // step differs from the one sent for the same stamp after it.
+  function automatic logic [23:0] value_in(int antenna, logic [19:0] at, int era);
     logic [31:0] mixed;
-    mixed = 32'(at) * 32'h9E3779B1 + 32'(antenna) * 32'h85EBCA77;
+    mixed = 32'(at) * 32'h9E3779B1 + 32'(antenna) * 32'h85EBCA77 + 32'(era) * 32'hC2B2AE3D;
     return mixed[31:8];
+  endfunction
+
+  function automatic logic [23:0] sample_value(int antenna, logic [19:0] at);
+    return value_in(antenna, at, epoch);
   endfunction
 
   task automatic load_words();
@@ -76,14 +83,21 @@ module frontend #(
   endtask
 `endif
 
+  // Each edge is due at an absolute time. A relative delay rounds to the
+  // picosecond at every edge, which made the front end run 80 ppm slow, and
+  // over tens of milliseconds that drift moves the read out of the buffer.
+  real next_edge;
+
   initial begin
     clk_pin = 1'b0;
     frame_pin = 1'b0;
     data_pins = '0;
     #1;
+    next_edge = $realtime;
     load_words();
     forever begin
-      #(HALF_PERIOD * (1.0 + ppm * 1.0e-6));
+      next_edge = next_edge + HALF_PERIOD * (1.0 + ppm * 1.0e-6);
+      #(next_edge - $realtime);
       internal_clock = !internal_clock;
       if (!clock_stopped) begin
         clk_pin = internal_clock;

@@ -102,6 +102,10 @@ module tb_shell;
   int  frame_lost_count [2] = '{0, 0};
   int  slip_count [2] = '{0, 0};
   int  baseline [2] = '{-1, -1};
+  int  stale [2] = '{0, 0};
+  int  time_limit_ms = 5;
+  logic [19:0] stale_first [2];
+  logic [19:0] stale_last [2];
   bit  check_latency = 1'b1;
   bit  groups_agree = 1'b1;
   bit  have_previous = 1'b0;
@@ -166,10 +170,32 @@ module tb_shell;
             fail($sformatf("group %0d blanked but not zero", group));
         end else begin
           int lag;
+          bit wrong, older;
           checked[group]++;
-          for (int antenna = 0; antenna < 4; antenna++)
-            if (aligned_sample[24*(4*group + antenna) +: 24] != fe0.sample_value(4*group + antenna, stamp))
-              fail($sformatf("antenna %0d at stamp %05x", 4*group + antenna, stamp));
+
+          // samples of the current epoch, or of the one before it
+          wrong = 1'b0;
+          older = (group == 0 ? fe0.epoch : fe1.epoch) > 0;
+          for (int antenna = 0; antenna < 4; antenna++) begin
+            logic [23:0] value;
+            value = aligned_sample[24*(4*group + antenna) +: 24];
+            if (group == 0) begin
+              wrong |= value != fe0.sample_value(antenna, stamp);
+              older &= value == fe0.value_in(antenna, stamp, fe0.epoch - 1);
+            end else begin
+              wrong |= value != fe1.sample_value(4 + antenna, stamp);
+              older &= value == fe1.value_in(4 + antenna, stamp, fe1.epoch - 1);
+            end
+          end
+          if (wrong && older) begin
+            if (stale[group] == 0)
+              stale_first[group] = stamp;
+            stale_last[group] = stamp;
+            stale[group]++;
+          end else if (wrong) begin
+            fail($sformatf("group %0d at stamp %05x", group, stamp));
+          end
+
           lag = stamp_time(group == 0 ? fe0.stamp : fe1.stamp) - stamp_time(stamp);
           if (lag < 0)
             lag += 800000;
@@ -402,6 +428,38 @@ module tb_shell;
         expect_count("slip", slip_count[0], slip_count[1], 0, 0);
       end
 
+      // Group 0 stops for about one stamp period, so the entries that its
+      // buffer keeps from before the stop carry the stamps the reader expects
+      // when the group locks again. The front end's signal changes once the
+      // group is blanked, which tells those entries from the current samples.
+      "outage": begin
+        real outage_us, restart_time;
+        if (!$value$plusargs("outage_us=%f", outage_us))
+          outage_us = 79818.0;
+        time_limit_ms = 90;
+        start_up();
+
+        // The front end's clock runs a little off clk_core, so over 80 ms the
+        // sample being read can move by one against the front end's count.
+        check_latency = 1'b0;
+        fe0.clock_stopped = 1'b1;
+        run_us(1.0);
+        fe0.epoch = 1;
+        run_us(outage_us - 1.0);
+        fe0.clock_stopped = 1'b0;
+        restart_time = $realtime;
+        joined_at[0] = -1.0;
+        #100;
+        wait_joined(0, 1000.0);
+        $display("%0t group 0 rejoined %0.1f us after a stop of %0.1f us", $time,
+                 (joined_at[0] - restart_time) / 1000.0, outage_us);
+        run_us(50.0);
+        expect_count("clock loss", clock_lost_count[0], clock_lost_count[1], 1, 0);
+        expect_count("slip", slip_count[0], slip_count[1], 0, 0);
+        if (blanked_strobes[1] != 0)
+          fail("group 1 blanked while group 0 was lost");
+      end
+
       // the reference stops, PLL A drops lock and the core reloads its time
       "reference": begin
         start_up();
@@ -425,6 +483,10 @@ module tb_shell;
 
     if (strobes == 0)
       fail("no strobes checked");
+    for (int group = 0; group < 2; group++)
+      if (stale[group] != 0)
+        fail($sformatf("group %0d passed %0d entries written before its lock, stamps %05x to %05x",
+                       group, stale[group], stale_first[group], stale_last[group]));
     if (baseline[0] != baseline[1] && groups_agree)
       fail($sformatf("groups end with latencies %0d and %0d", baseline[0], baseline[1]));
     $display("%0t %0s: %0d strobes, %0d/%0d group samples checked, %0d errors",
@@ -437,7 +499,8 @@ module tb_shell;
 
   // a scenario that hangs fails
   initial begin
-    #5ms;
+    for (int elapsed = 0; elapsed < time_limit_ms; elapsed++)
+      #1ms;
     $fatal(1, "FAIL %0s: time limit", test_name);
   end
 
