@@ -55,7 +55,9 @@ netlist run keeps its cell models' configured values instead. It drives all inpu
 holds the SDRAM model of the snapshot unit bench on the SDRAM pins with the
 same flight times (2 ns for the clock out, 1.5 ns for the data back), logs
 every timing violation that the model counts as an error,
-logs each Ethernet frame in both directions with its time, and leaves the
+logs each Ethernet frame in both directions with its time, logs every
+sample strobe that the core takes with both groups' blanking and the eight
+samples that go to the chip filters, and leaves the
 judgement to ``tb/check/check_log.py``, which recomputes each output with the
 model. A case is a JSON file ``tests/cases/tb_*.json`` and runs end to end
 with
@@ -313,23 +315,39 @@ its end record, which is how a crash or a wall-clock timeout shows.
   carry that capture's sample count, a start time whose stimulus row lies
   between the capture command's request (less 40 samples of latency and 100 of
   margin) and its response (plus 100), every frame, and words equal bit for
-  bit to the driven samples from that start time. A readout may end early
+  bit to the samples of the logged strobes from that start time on, which
+  the rule below holds to the front end. A netlist logs no strobes, and its
+  readouts are compared with the driven samples instead. A readout may end early
   only around a reset of the snapshot, core or ``clk_sys`` domain. Where a
   command arrives while what it meets may be ending, the outcome is not
   decided and the case fails. A status read that shows nothing running bounds
   that end.
+* At every logged strobe, a group's four samples must be zero while the
+  group is blanked and otherwise exactly the front end's current sample of
+  their stamp (``aligned_time`` mod 800,000). The current sample is the last
+  copy of that stamp that left the front end before the strobe, with 2 us of
+  slack for clock drift, and frame-word bit errors count for the stamp that
+  the front end meant. A sample that equals an older copy of its stamp comes
+  from an alignment-buffer entry written before the group's present lock,
+  and the checker names those samples with their aligned times and the rows
+  of both copies. A log without strobes fails, and a netlist run leaves the
+  rule out and says so.
 
 ``tb/check/test_check.py``, which ``make model-test`` runs, writes a log from
 the model alone (reports, a snapshot and 80 soft-symbol blocks of variant A)
 and checks that it passes and that damaged copies fail: report fields, a
 missing report, a cut frame, snapshot words, a flipped soft-symbol bit, a lost
-block, two blocks swapped, a block sent twice and blocks sent while
-``SOFT_ENABLE`` is clear. A copy with a long PAUSE, in which the blocks that
-find seven ahead of them are dropped, must pass, and copies that keep an
-eighth block or drop one with room to spare must fail. On a stimulus whose
+block, two blocks swapped, a block sent twice, blocks sent while
+``SOFT_ENABLE`` is clear, a log without strobes, a blanked group with samples
+and 20 strobes whose group 0 samples belong to the stamp 64 earlier. A copy
+with a long PAUSE, in which the blocks that find seven ahead of them are
+dropped, must pass, and copies that keep an eighth block or drop one with
+room to spare must fail. On a stimulus whose
 count restarts 1,500 stamps lower, a stamp sent twice must come from the
 earlier row in the stretch of ``sample_time`` before the ``RETIME`` and from
-the later one after it. ``tb/check/recheck.py``
+the later one after it, and a group that passes 31 samples of the earlier
+copy where the later one is current must fail and be named with the rows of
+both, while zeros with the group blanked pass. ``tb/check/recheck.py``
 runs the checker again over the logs that earlier runs left in
 ``build/tb/runs``, so a change of the checker can be tried without
 simulating.
@@ -371,6 +389,14 @@ tb_r2_core_reset_group0       group 0 stopped for 1.05 ms and a core reset 19 us
                               while group 0 is lost, every grid 1.1 ms after its return
                               unmarked and bit for bit
 tb_r2_core_reset_group1       the same with group 1 stopped and LED 0                      R2, R4
+tb_rejoin_stale               no user, ``LATENCY`` 31, group 0 stopped for 10 us and
+                              rejoined, then stopped for 700 us from stamp 791,718 while
+                              the front end restarts its count 8,819 stamps lower 20 us
+                              later, so group 1 slips, and ``RETIME`` 35 us after the
+                              restart; a whole-device capture from then until group 0 has
+                              rejoined, stopped and read back. The new count meets the
+                              stamps that group 0's buffer keeps from before the stop,
+                              and no sample of those entries may pass
 tb_r3_mimic                   frame words that show the sync pattern at a four-bit slip    R3
                               for the whole run, one index bit error after lock, no
                               frame-loss or slip flag
@@ -521,7 +547,19 @@ test             checks
                  ``RETIME`` in the first cycle after the core reset
 ``reference``    the reference stops, PLL A drops lock and the core reloads
                  ``sample_time``
+``outage``       by hand only (``make -C tb/unit/shell outage``, 80 ms of
+                 simulated time in about 3 minutes): group 0 stopped for
+                 79,818 us, so the entries that its buffer keeps from before
+                 the stop carry the stamps that the reader expects at the
+                 rejoin, with the front end's signal changed during the stop.
+                 No entry written before the new lock may pass
 ===============  ===============================================================
+
+The front ends time every clock edge from an absolute schedule, so that they
+keep their rate with ``clk_core`` over the 80 ms of ``outage``. Each sample
+value is drawn from the antenna, the stamp and an epoch that a test can
+step, and the scoreboard names a group that passes a sample of the epoch
+before the current one.
 
 ``make -C tb/unit/shell four-state`` runs ``lock`` in Icarus, which sees
 unknown values that Verilator cannot, and ``make -C tb/unit/shell pins``
@@ -1301,6 +1339,10 @@ Open items
   of the reset write, which is close to the release but not provably in its
   first cycle. The unit testbenches of the shell, the bridge and the engine
   back half do make an access in the first cycle after a reset.
+* ``tb_rejoin_stale`` fails in both variants on the present ``align_read``,
+  which passes 30 entries written before group 0's stop (aligned times
+  791,670 to 791,699 at seed 7), and the shell test ``outage`` fails with 15
+  such entries. The case is listed in ``tests/cases/tb_known_misses.txt``.
 * ``tb_r4_resets`` and the five ``tb_r3_restart`` cases accept a mark on any
   grid, because the checker does not know when a reset receiver relocks.
 * The detector's grid count was not seen to fail on a planted fault, because
