@@ -1339,10 +1339,6 @@ Open items
   of the reset write, which is close to the release but not provably in its
   first cycle. The unit testbenches of the shell, the bridge and the engine
   back half do make an access in the first cycle after a reset.
-* ``tb_rejoin_stale`` fails in both variants on the present ``align_read``,
-  which passes 30 entries written before group 0's stop (aligned times
-  791,670 to 791,699 at seed 7), and the shell test ``outage`` fails with 15
-  such entries. The case is listed in ``tests/cases/tb_known_misses.txt``.
 * ``tb_r4_resets`` and the five ``tb_r3_restart`` cases accept a mark on any
   grid, because the checker does not know when a reset receiver relocks.
 * The detector's grid count was not seen to fail on a planted fault, because
