@@ -111,7 +111,8 @@ alignment buffer entries     ``clk_rxN``, core     dual-clock EBR, read only 2 t
                                                    write pointer and checked against its stamp
 write pointer (6 bits)       ``clk_rxN``, core     gray code, two flops, moves only after the whole
                                                    entry is written
-group locked                 ``clk_rxN``, core     two flops, gated with clock present
+group locked                 ``clk_rxN``, core     two flops, raised once 64 entries are written since
+                                                   the lock, gated with clock present
 frame loss                   ``clk_rxN``, core     toggle through two flops, never reset
 divided group clock          ``clk_rxN``, core     two flops, edge count in the clock monitor
 relock request               core, ``clk_rxN``     toggle through two flops, last-seen copy follows

@@ -407,8 +407,8 @@ def test_checker():
     print("checker self-test passed")
 
 
-def test_repeated_stamps():
-    """A stamp that a count restart sends twice is read from the copy of its own stretch."""
+def restarted_checker():
+    """A checker over tb_basic with both groups' count restarted 1,500 stamps back at row 4,000."""
     case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
     case["samples"] = 6000
     start, restart = case["start_time"], 4000
@@ -416,7 +416,12 @@ def test_repeated_stamps():
     case["frontend"] = {str(group): {"restart": [restart, stamp]} for group in range(2)}
     with tempfile.TemporaryDirectory() as name:
         _, stimulus = run_case.write_stimulus(case, VARIANT, pathlib.Path(name))
-        checker = Checker(VARIANT, case, stimulus)
+        return Checker(VARIANT, case, stimulus), start, restart, stamp
+
+
+def test_repeated_stamps():
+    """A stamp that a count restart sends twice is read from the copy of its own stretch."""
+    checker, start, restart, stamp = restarted_checker()
     retime = ROW_START_PS + 4200 * 100_000
     checker.clock = [(0, ROW_START_PS - start * 100_000),
                      (retime, ROW_START_PS - (stamp - restart) * 100_000)]
@@ -437,14 +442,7 @@ def test_stale_samples():
     """A group that passes the copy of a stamp sent before a count restart fails, and is
     named with the rows of both copies. Zero with the group blanked, and the later copy,
     both pass."""
-    case = json.loads((ROOT / "tests/cases/tb_basic.json").read_text())
-    case["samples"] = 6000
-    start, restart = case["start_time"], 4000
-    stamp = start + restart - 1500
-    case["frontend"] = {str(group): {"restart": [restart, stamp]} for group in range(2)}
-    with tempfile.TemporaryDirectory() as name:
-        _, stimulus = run_case.write_stimulus(case, VARIANT, pathlib.Path(name))
-        checker = Checker(VARIANT, case, stimulus)
+    checker, _, _, stamp = restarted_checker()
 
     # stamps stamp + 200 onwards went out at rows 2,700 and 4,200, read at rows 4,200 on
     def strobes(stale, blanked):
