@@ -89,26 +89,20 @@ their inputs changes.
 
 ## Status
 
-The full-size figures below come from run b35 of
-`runs/2026-12-25-full-b35.md` (RTL of 3a8a193, without the finger bank, on
-the shell placement made at ca2445f with the lock fix of `lvds_rx` patched
-in as an ECO, four seeds per variant, routed with timing-driven ripup) and
-the earlier runs b17 to b34. HEAD's RTL differs from 3a8a193 only in the
-finger unit's code-ring count (71b45db), which these builds leave out. The finger bank's
+The full-size figures below come from run b36 of
+`runs/2026-12-26-full-b36.md` (RTL of 2f1d785, without the finger bank, on
+the shell placement made at ca2445f with the two lock changes of `lvds_rx`
+patched in as an ECO, four seeds per variant, routed with timing-driven
+ripup) and the earlier runs b17 to b35. HEAD's RTL is that of 2f1d785. The
+finger bank's
 figures come from the packs at 46e0fb4, 007a88c and 13982a4, the probes of
 `runs/2026-12-23-bank-capacity.md`, `runs/2026-12-25-bank-capacity-probe.md`
 and `runs/2026-12-23-router-weights.md`, and the plan of
 `doc/finger_rework.rst`. The unit tables come from `make units` of A and B on
-the RTL of f866392, with the Ethernet row from `make ooc` at 1e0d5fa. The
-full-length runs of A and B and `make four-state` were made on HEAD's RTL
-(71b45db) and the netlist smoke runs on the netlists of 3a8a193, which
-leave out the finger bank. The snapshot's whole-device run and `make
-coverage` were not. The 73 top-level case runs, each from random power-on
-content, passed in `.ci/run` on a clean clone of dcf7eda (73 of 73 cases,
-4 of 4 planted bugs and the one listed unit miss, in 14 minutes 48
-seconds), whose RTL differs from HEAD's only in that count, and again on
-a clean clone of 0243167, HEAD's RTL (73 of 73 cases, 17 minutes 40
-seconds).
+the RTL of f866392, with the Ethernet row from `make ooc` at 1e0d5fa.
+`make four-state` and the full-length runs of A and B were made on HEAD's
+RTL, and the netlist smoke runs on the netlists of 2f1d785. The snapshot's
+whole-device run and `make coverage` were not.
 Rows that name another commit or run come from it.
 
 ### Met
@@ -117,21 +111,21 @@ Rows that name another commit or run come from it.
   source (`make ci`). The shell is synthesized once and stitched to each
   variant's core.
 - Both variants place and route to the end at full size with every shell cell
-  bound to `constraints/shell.place` (`make full`, runs b7 to b35). Routed in
-  b35, A takes 46,670 LUT4 cells (56%, carry and distributed RAM included),
-  34,973 flip-flops (42%), 123 EBR and 96 multipliers, and B 45,671 LUT4
-  cells, 34,360 flip-flops, 124 EBR and 60 multipliers. These builds leave
+  bound to `constraints/shell.place` (`make full`, runs b7 to b36). Routed in
+  b36, A takes 46,690 LUT4 cells (56%, carry and distributed RAM included),
+  34,987 flip-flops (42%), 123 EBR and 96 multipliers, and B 45,691 LUT4
+  cells, 34,374 flip-flops, 124 EBR and 60 multipliers. These builds leave
   out the finger bank (see Open).
-- The timing sign-off passes in both variants in b35: the committed seed 1
+- The timing sign-off passes in both variants in b36: the committed seed 1
   and at least one of seeds 2 to 4 meet every clock with no hold violation.
-  A meets on seeds 1, 3 and 4 (`clk_core` 125.58, 120.61 and 120.13 MHz
-  against 120) and misses on seed 2 (118.57 MHz). B meets on all four seeds
-  (121.71, 121.04, 128.29 and 121.07 MHz). No seed printed a hold
-  violation. The routed seed 1 of A and of B have all 13,098 cells of the
-  shell placement and its ECO sites on their sites. b34, on the core before
-  the crossbar's reset register got its power-on value, met on A seeds 1
-  to 3 and B seeds 1 and 3. b32, the same shell with the core of b31, met
-  every clock on all four seeds of A and three of B.
+  A meets on seeds 1, 3 and 4 (`clk_core` 122.53, 124.77 and 122.76 MHz
+  against 120) and misses on seed 2 (117.76 MHz). B meets on seeds 1, 2
+  and 4 (123.18, 122.64 and 122.32 MHz) and misses on seed 3 (119.27 MHz).
+  No seed printed a hold violation. The routed seed 1 of A and of B have
+  all 13,132 cells of the shell placement and its ECO sites on their sites.
+  b35, the same core with the shell before the buffer fill, met on A seeds
+  1, 3 and 4 and on every seed of B, and b34 on A seeds 1 to 3 and B seeds
+  1 and 3.
   The routes use nextpnr's timing-driven ripup, which on the placements of
   b17 raised `clk_core` from 91.37 to 108.79 MHz to 117.19 to 120.67 MHz
   (b17t).
@@ -146,25 +140,29 @@ Rows that name another commit or run come from it.
   (92%), and the builds without the bank from 64% to 58%
   (`doc/budgets.rst`, run b10).
 - `clk_sdram`, `clk_finger`, both LVDS group clocks and the RGMII receive
-  clock meet their goals on every routed seed of b7 to b35, but LVDS group 0
+  clock meet their goals on every routed seed of b7 to b36, but LVDS group 0
   on b23 B seed 2 (119.89 MHz, see Known issues). `clk_sys` meets 125 MHz on
-  every seed of b17t to b35 but b34 B seed 2 (122.73 MHz, see Known issues;
-  127.06 to 151.47 MHz on the seeds of b35).
+  every seed of b17t to b36 but b34 B seed 2 (122.73 MHz, see Known issues;
+  134.43 to 153.63 MHz on the seeds of b36).
   nextpnr printed no hold/min-time violation on any seed. It prints that
   section only when it finds a violation.
 - The release check passes: the routed seed 1 of A and of B in b18, b19,
-  b21, b23, b27, b31, b34 and b35 have all the shell cells (global buffers
-  included) on the same sites, and every seed of those runs has the cells of
-  the shell placement on their sites (13,094 up to b31, 13,098 with the
-  ECO's four in b32 to b35, `flow/check_shell.py`), and the check fails on its planted fixtures
+  b21, b23, b27, b31, b34, b35 and b36 have all the shell cells (global
+  buffers included) on the same sites, and every seed of those runs has the
+  cells of the shell placement on their sites (13,094 up to b31, 13,098 with
+  the ECO's first four in b32 to b35, 13,132 with the buffer fill's 34 in
+  b36, `flow/check_shell.py`), and the check fails on its planted fixtures
   (`make shell-check-test`).
 - A small shell change goes in as a netlist ECO on the placed shell
-  (`doc/floorplan.rst`), so the shell keeps its placement. The lock fix of
-  `lvds_rx` is the first: `flow/shell_eco.py` proves in every synthesis that
-  the patched netlist differs from the placed one in exactly its six cells
-  and that their functions are the RTL's, and fails on a planted LUT (`make
-  shell-eco-test`).
-- On seed 1 of b34 and of b35 every listed clock crossing meets its routed bound in A
+  (`doc/floorplan.rst`), so the shell keeps its placement. The two lock
+  changes of `lvds_rx` go in this way, the wait for a clock edge since the
+  core reset and the buffer fill (a group reports its lock only once all 64
+  alignment-buffer entries have been written since it). `flow/shell_eco.py`
+  proves in every synthesis that the patched netlist differs from the placed
+  one in exactly their 38 added and 4 changed cells and that their functions
+  are the RTL's over every input and count, and fails on a planted LUT of
+  either change (`make shell-eco-test`).
+- On seed 1 of b34, b35 and b36 every listed clock crossing meets its routed bound in A
   and B (71 checks, and no register reached across clocks otherwise,
   `flow/check_crossings.py`), and the RGMII budget leaves a receive setup
   margin of 0.945 ns, a hold margin of 0.653 ns and a transmit skew margin
@@ -187,10 +185,11 @@ Rows that name another commit or run come from it.
   `ACCUM_COUNT_MIN` (R13).
 - Full-length runs with every user active and holding four fingers, a grid
   dump running and no PAUSE, with both front-end groups at their nominal
-  rate (`make long` at 71b45db, with the same figures as at 3a8a193,
-  f2ac10c and eb61c00 in
+  rate (`make long` on HEAD's RTL for A, and at 71b45db, 3a8a193,
+  f2ac10c and eb61c00 with the figures of
   `runs/2026-12-24-pll-long.md`): A over
-  43.1 ms carried 320.011 Mb/s of soft-symbol payload at 4.88% framing, B
+  43.1 ms carried 320.005 Mb/s of soft-symbol payload at 4.88% framing
+  (320.011 Mb/s before the buffer fill), B
   over 79.4 ms 640.007 Mb/s at 4.88%, measured over windows of 25.3 ms and
   44.9 ms in which every user held four fingers. Every block (1,657 in A,
   6,163 in B) equals the model, the block counts run without a gap, and the
@@ -223,12 +222,12 @@ Rows that name another commit or run come from it.
   915f0b3), against the 2.2 Gb/s floor.
 - The whole design runs four-state in Icarus in both variants with no
   unknown pin or core strobe after reset (`make four-state` on the RTL of
-  3a8a193),
+  2f1d785),
   and the check fails on a planted unknown. The synthesized
   netlist of each variant, with its carry chains rewritten as for nextpnr,
   passes the top-level cases `tb_link` and `tb_basic`, in which both engines
-  search, and its 14 peak reports, grid dump and 301 (A) or 109 (B) frames
-  equal the model (`make netlist-smoke` on the netlists of 3a8a193, with the
+  search, and its 14 peak reports, grid dump and 303 (A) or 111 (B) frames
+  equal the model (`make netlist-smoke` on the netlists of 2f1d785, with the
   ECO'd shell, whose crossbar drain relies on its RAMs' initial zeros). The
   same netlists pass `tb_r2_core_reset_group0`, the core reset while group
   0's clock is lost, with 35 (A) and 43 (B) peak reports equal to the model,
@@ -246,12 +245,12 @@ Rows that name another commit or run come from it.
   673 frames (37 minutes of simulation). Both netlists without the bank also
   pass `tb_snapshot`, a capture of 300 samples while both engines search,
   read back over Ethernet four times word for word (`make netlist-smoke` at
-  3a8a193, 389 frames in A and 197 in B). Line
+  2f1d785, 391 frames in A and 199 in B). Line
   coverage of the RTL by the 53 CI case runs is 97.93% against the 90% floor
   (`make coverage` at 3e6ff69, whose RTL is ed72003's, with the register map
   case `tb_reg_map`; 97.44% before it, 97.14% at 42bdbb1 and 96.67% at
   5170bdd, `runs/2026-12-23-release-checks.md`). Coverage was not run on
-  this round's RTL and its 73 case runs.
+  this round's RTL and its 75 case runs.
 - Every top-level RTL run and every finger-bench run starts each variable
   without a reset or an initial value, memories among them, from random
   content drawn from its seed, so a case fails where content that the RTL
@@ -259,10 +258,21 @@ Rows that name another commit or run come from it.
   `tb_retime_code_load_forward` (a `RETIME` in either direction while a
   finger unit still loads the code of a user whose records wait across the
   jump) stopped on the finger unit's pilot-sum check in both variants until
-  the code ring read its unwritten words as zero (9909fd1), and the finger
+  the code ring read its unwritten words as zero (9909fd1), and still stop
+  on the finger unit before it, but for the backward case in A (see Known
+  issues), and the finger
   bench's `run.py --loading` (a kept move while the user's code loads)
   stopped on the unwritten-state check until the move dropped no symbol
   before the finger's first (3a8a193). Both pass in A and B now.
+- A group that locks again passes no alignment-buffer entry written before
+  its lock. The checker holds every strobe of every case to the front end's
+  current sample of its stamp, or zero while the group is blanked.
+  `tb_rejoin_stale` (group 0 back after a 700 us stop across a front-end
+  count restart, `RETIME` and a whole-device capture) passed 30 entries from
+  before the stop in A and B, and the shell test `outage` (a 79,818 us stop)
+  15, until the receiver reported its lock only after all 64 entries had
+  been written since it (2f1d785). Both pass now, and group 0 rejoins
+  185.7 us after the long stop.
 - The simulation checks of the rework hold in every run: no despread-store
   bank written twice in a cycle or read while written, no grid bank updated
   twice in a cycle, every pass of a grid combined with the grid's table
@@ -290,10 +300,10 @@ Rows that name another commit or run come from it.
 
 ### Open
 
-- `clk_core` has at most 4.6% of margin on the met seeds of b35, and 0.1%
-  on two of them. One of its eight seeds misses by 1.2% and three of b34's
+- `clk_core` has 1.9% to 4.0% of margin on the met seeds of b36. Two of its
+  eight seeds miss by 1.9% and 0.6%, one of b35's by 1.2% and three of b34's
   by up to 1%, each on another path with about 7 ns of routing (see Known
-  issues, `runs/2026-12-25-full-b35.md`). The sign-off
+  issues, `runs/2026-12-26-full-b36.md`). The sign-off
   passes, but a change anywhere in the core can move the committed seed
   either way.
 - The finger bank is in the simulated design and both variants pass the pack
@@ -363,11 +373,11 @@ Rows that name another commit or run come from it.
 
 | issue | reason |
 |---|---|
-| `clk_core` below 120 MHz on some seeds | b35, the release run, meets on A seeds 1, 3 and 4 and on every seed of B, and misses on A seed 2 at 118.57 MHz on the crossbar's drain (`read_idle` through a drain RAM and `saturate_high` into `pair_q`, 8.43 ns with 7.21 ns of routing, `runs/2026-12-25-full-b35.md`), the path of b27's A seed 4 below. b34 meets on A seeds 1 to 3 and B seeds 1 and 3 and misses on A seed 4 at 118.88 MHz (the correlator's `diff_uv` into a lane accumulator), B seed 2 at 119.36 MHz (a sequencer's `candidate` into `next_code`) and B seed 4 at 118.95 MHz (the dump FIFO's handshake `ready_q` into the dump slice's enable), each with 6.9 to 7.3 ns of routing (`runs/2026-12-25-full-b34.md`). b33 missed A's committed seed at 119.01 MHz on the allocator's index into `table_read_valid`, which the two-step index copy of c2900ed took off that path. The earlier history: b31 meets on all three seeds of A and of B (121.07 to 125.64 and 120.90 to 122.76 MHz), with the shell placement of ca2445f. On the two shell placements made this round A met on none and one seed of four (b28, b29) and on one of three with b31's core (b30), each miss within 9% and most within 2%, on paths of the shell's `clk_core` logic, the crossbar drain and the chip filters' shifter (`runs/2026-12-25-full-b31.md`). b27 met on A seeds 1 to 3 and on every seed of B, and missed on A seed 4 at 118.67 MHz on the crossbar's drain path, a drain RAM's read row through the lane OR into `pair_q`, 8.43 ns with 7.31 ns of routing (`runs/2026-12-24-full-b27.md`). That path is the worst of `xbar_beams` alone too (4.58 to 4.95 ns). The worst paths of the other seeds are a few LUTs or a 32-bit compare between registers with 5.0 to 7.4 ns of routing: the snapshot's word select into its capture FIFO, the detector's list compare into `above`, the core reset into a sequencer. Run to run the count of met seeds has moved between three and seven of eight with changes that each made their unit faster alone (b21 6, b22 5, b23 7, b24 4, b25 3, b26 6, b27 7 of eight; b28 3 and b29 4 of eight on new shell placements; b30 6 of six on the old placement and 4 of six on the new one; b31 6 of six), so a seed's result still turns on where the placer puts a handful of short paths. b23 missed on B seed 2 in engine 0's sequencer (`load_live` through the live-job search), which the sequencer change of b845ec7 took off that path. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16. |
+| `clk_core` below 120 MHz on some seeds | b36, the release run, meets on A seeds 1, 3 and 4 and on B seeds 1, 2 and 4, and misses on A seed 2 at 117.76 MHz in the chip filter of antenna 1 (`shift_first` into the shifter's LUTs, 8.49 ns with 7.06 ns of routing) and on B seed 3 at 119.27 MHz in the core registers (`copy_busy_q` into `read_pending`, 8.38 ns with 7.08 ns of routing, `runs/2026-12-26-full-b36.md`). b35 met on A seeds 1, 3 and 4 and on every seed of B, and missed on A seed 2 at 118.57 MHz on the crossbar's drain (`read_idle` through a drain RAM and `saturate_high` into `pair_q`, 8.43 ns with 7.21 ns of routing, `runs/2026-12-25-full-b35.md`), the path of b27's A seed 4 below. b34 meets on A seeds 1 to 3 and B seeds 1 and 3 and misses on A seed 4 at 118.88 MHz (the correlator's `diff_uv` into a lane accumulator), B seed 2 at 119.36 MHz (a sequencer's `candidate` into `next_code`) and B seed 4 at 118.95 MHz (the dump FIFO's handshake `ready_q` into the dump slice's enable), each with 6.9 to 7.3 ns of routing (`runs/2026-12-25-full-b34.md`). b33 missed A's committed seed at 119.01 MHz on the allocator's index into `table_read_valid`, which the two-step index copy of c2900ed took off that path. The earlier history: b31 meets on all three seeds of A and of B (121.07 to 125.64 and 120.90 to 122.76 MHz), with the shell placement of ca2445f. On the two shell placements made this round A met on none and one seed of four (b28, b29) and on one of three with b31's core (b30), each miss within 9% and most within 2%, on paths of the shell's `clk_core` logic, the crossbar drain and the chip filters' shifter (`runs/2026-12-25-full-b31.md`). b27 met on A seeds 1 to 3 and on every seed of B, and missed on A seed 4 at 118.67 MHz on the crossbar's drain path, a drain RAM's read row through the lane OR into `pair_q`, 8.43 ns with 7.31 ns of routing (`runs/2026-12-24-full-b27.md`). That path is the worst of `xbar_beams` alone too (4.58 to 4.95 ns). The worst paths of the other seeds are a few LUTs or a 32-bit compare between registers with 5.0 to 7.4 ns of routing: the snapshot's word select into its capture FIFO, the detector's list compare into `above`, the core reset into a sequencer. Run to run the count of met seeds has moved between three and seven of eight with changes that each made their unit faster alone (b21 6, b22 5, b23 7, b24 4, b25 3, b26 6, b27 7 of eight; b28 3 and b29 4 of eight on new shell placements; b30 6 of six on the old placement and 4 of six on the new one; b31 6 of six), so a seed's result still turns on where the placer puts a handful of short paths. b23 missed on B seed 2 in engine 0's sequencer (`load_live` through the live-job search), which the sequencer change of b845ec7 took off that path. Before the timing-driven ripup every seed missed, at 91.37 to 108.79 MHz in b17 and 83.40 to 111.37 MHz in b14 to b16. |
 | LVDS group clock missed on one seed | b23 B seed 2 reached 119.89 MHz on the group 0 clock, in the tap search: `tap_index` through five LUTs of the `best_length` compare into `best_first`, 8.34 ns with 2.83 ns on the first net. The shell's cells were on their committed sites, so the routing alone made the difference. Every other seed of b7 to b31 met both group clocks. A scan that shifts its flags instead of indexing them (aa4f58a, with a simulation check that fires on a planted shift) was taken out again with the shell placements made for it (see the next rows). |
 | Timing-driven routes that end at the iteration limit | With `--tmg-ripup`, nextpnr 0.11.1's router2 rips up the arcs that fail their slack until none does or until its 1,500th iteration, where it stops and finishes the route. Where the placement cannot meet a clock that takes 20 to 27 minutes: b21 A seed 2 ended at 1,633 s with 112 arcs failing, and the placement of b19 A seed 1 at 1,319 s and 116.80 MHz, where the route without the option had given 101.31 MHz. `flow/pnr.sh` cuts a route only after `RIPUP_SECONDS` (3,600 s) and then routes the placement again without the option, which no seed of b21 needed; b18 and b19 had been cut at 900 s, before the limit was known (`runs/2026-12-24-full-b21.md`). |
 | Finger bank shares registers across units | With `FINGER_BANK=1`, `flow/check_replicas.py` finds 62 cells of one unit driving another copy in the core of A at 13982a4 (44 at 007a88c, 69 at ac2857d). Since the units take their samples and rounds from one `finger_front`, the sample writer is no longer among them. The 58 cells of the finger units are registers fed only by the shared rounds (the round number at the first turn stages, `start_history`, `sweep_done` and a few turn and lane stage bits), which Yosys merges between units, and 4 are engine 0's steering detector address driving engine 1's detector copy. Each unit's `lms_offset` and `LMS_STEP` are kept apart (9027fca, 64d89f9). `make synth` runs the check only without the bank. |
-| `clk_sys` missed on one seed | b34 B seed 2 reached 122.73 MHz on `clk_sys`, on the Ethernet registers' `reg_addr` into `request_bits`, 6.85 ns of routing; every other seed of b17t to b35 met. Earlier, `clk_sys` met at 125.60 MHz on b18 A seed 4, routed without the ripup. The soft-symbol FIFO's read side takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2. |
+| `clk_sys` missed on one seed | b34 B seed 2 reached 122.73 MHz on `clk_sys`, on the Ethernet registers' `reg_addr` into `request_bits`, 6.85 ns of routing; every other seed of b17t to b36 met. Earlier, `clk_sys` met at 125.60 MHz on b18 A seed 4, routed without the ripup. The soft-symbol FIFO's read side takes the transmitter's take through a register of its own (03fb2d1), which mended the 8.05 ns path of b16 B seed 2. |
 | `clk_sdram` reset at the pins | b13 B seed 2 missed at 96.54 MHz on the `clk_sdram` reset's way from the clock block to the `sdram_we_n` output register. The SDRAM pins now take their own copy of the reset's last stage (02b5d45), and `clk_sdram` met on every seed of b14 to b18 (108.73 to 128.55 MHz in b18). The copy sits where the shell placement put it, which no constraint holds near the pins. |
 | Finger bank not in a routed build | Five attempts have not routed it. The fifth, A with the bank at 7e01538 (70,163 LUT cells, 83%), placed legally and router2 with the timing-driven ripup stalled at 35,923 overused wires at iteration 7 and rose again (b20, `runs/2026-12-24-full-b18.md`). In b9 the whole design of A packed at 80,827 LUT4 cells (96%) and router2 stalled at 109,137 and 134,266 overused wires. The carry-chain rewrite then took A to 75,454 cells (90%) and B to 77,559 (92%), and in b10 router2 stalled at 74,200 to 100,785 overused wires (`runs/2026-12-23-full-bank-b10.md`). The fourth attempt measured the limit instead (`runs/2026-12-23-bank-capacity.md`): the congestion of b10 covers 93% of the tiles, with no unit a hot spot, and A built with two of its four finger units (75% of the LUT cells) got down to 2,937 overused wires on the static placer and then rose again, while three units (83%) stalled at 23,783. The design without the bank routes at 58%. So the whole design with the bank must come down to about 70% of the LUT cells, some 16,000 cells below its pack at ac2857d (74,816 in A, 89%; 76,945 in B, 91%). The bank took 24,279 LUT4 in A at c1eefc3 (each unit 194 fewer since bc07a8a) against its row of 11,000, and the correlator 26,450 against 20,000, so the plan's rows, not trims, are what a route needs. The finger unit's adaptation takes about 1,860 LUT4 of each unit, its group adders 384 and the held symbol's multiplexers about 480; the correlator's operand selects 5 LUT4 a lane (3,840 in both engines) and its store's write multiplexers 2,496 LUT4 an engine, none of which the carry cells can absorb. A fifth round cut the correlator's write path, the finger unit's held symbol and the bank's own logic (`runs/2026-12-23-correlator-carriers.md`, `-finger-pair-bus.md`, `-bank-logic.md`): the whole design with the bank now packs at 70,031 LUT cells (83%) in A and 73,016 (87%) in B (`make synth pack FINGER_BANK=1` at 007a88c), against 74,816 and 76,945 at ac2857d, still some 11,000 cells above what routes. A sixth round shared the units' sample writer and round engine in one front and halved the adaptation's multipliers (`runs/2026-12-24-finger-cut.md`): A packs at 68,794 LUT cells (82%) against 70,163 at 7406470, and B at 71,535 (85%), still some 10,000 cells above what routes in A. Router2's alternate weights did not route the two-unit probe at 75% either (fewest 1,959 overused wires, `runs/2026-12-23-router-weights.md`). Probed again on the RTL of f866392, A with two units (59,551 LUT cells, 71%) came within 15 overused wires and lost them, and three units (64,212, 76%) stalled at 14,537 (`runs/2026-12-25-bank-capacity-probe.md`). `doc/finger_rework.rst` plans the bank again as one control plane, four antenna-pair slices and one adaptation engine, at about 11,950 LUT4 in A and 13,960 in B, and about 60,200 and 61,000 LUT cells for the whole design, still some 1,200 and 2,000 above the 59,000 that routes. Its six faults found in review (R17 to R22 of `doc/design_review.rst`) are fixed in the plan. None of it is built. `make full` builds the core with `FINGER_BANK=0`; simulation always has the bank. |
 | Finger unit over its budget share | One unit of A takes 4,387 LUT4, 3,835 flip-flops, 15 EBR and 10 multipliers (B 5,012, 4,257, 19, 10) at 13982a4, against a quarter of the bank's row (2,750, 2,000, 6 and 4). The bank's shared front (`finger_front`) took the sample writer and round engine out of the units, B's user sums lost their forward, and the adaptation's product went from four multipliers to two: 568 LUT4 fewer a unit of A and 459 of B alone, and 1,340 and 1,353 fewer in the bank synthesized whole (`runs/2026-12-24-finger-cut.md`), short of the 800 a unit that was aimed at. Its despreading reads block-RAM sample windows (four EBRs per group of 16 fingers in A, two in B), the combiner takes each symbol on two multiplier lanes, and the adaptation with its pilot sums and finger state takes about 1,850 LUT4 in A and 2,000 in B. The adaptation keeps its structure, because B's is 97% busy at one product a cycle and its operand selects, which the walk had put at 600 LUT4, take 165. The code ring's bookkeeping of 71b45db, which reads unwritten ring words as zero, took B's unit alone from 5,475 to 5,923 packed LUT cells (`make ooc`, `runs/2026-12-25-power-on-content.md`). |
@@ -386,15 +396,14 @@ Rows that name another commit or run come from it.
 | Reports dropped by a `clk_sys` reset | A sys reset empties the report and dump FIFOs, so a report waiting whole in its FIFO is lost. The specification states it and that the host sees a gap in the grid count; the checker models the dropped grid (`tb_snapshot_sys` A drops one). |
 | Correlator over its row | The 384 13-bit lane accumulators take 7,296 LUT4 and 4,992 flip-flops per engine. The store's write multiplexers fell from 2,496 to 1,248 LUT4 an engine once slots 0, 3 and 6 carry the final sums of the others through their own carry cells (5ef1b95, one engine 11,620 to 10,433 LUT4 in A, `runs/2026-12-23-correlator-carriers.md`), and the two operand parity registers of each slot added about 320 LUT4 an engine for timing, which leaves the row at 24,692 LUT4 in A and 25,574 in B against 20,000 (`make units` at f866392, `doc/budgets.rst`). The operand select needs one input more than a carry cell has free. A cut of the sample window, slot addresses and write schedule took 453 LUT4 off an engine but missed `clk_core` on three seeds of A in b24 and was reverted (`runs/2026-12-24-correlator-cut.md`). The row is not raised. |
 | Detector over its row | 2,639 LUT4 and 2,291 flip-flops in A (2,795 and 2,404 in B) with the allocator, against 2,000 LUT4 and 1,500 flip-flops (`make units` on the RTL of f866392): the sorted list of eight peaks (about 630 LUT4), the report select (320) and the weight select (160 in A), the crossing registers to the engines, the register copies of the last rounds and the report's four group registers and word queue. The offer copies and slot copies of the path rounds added about 210 flip-flops. Alone it meets 160 MHz on four seeds of four in both variants (180.4 MHz in A and 178.8 MHz in B at worst). |
-| A larger shell change or a Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes (2,829 new names of 12,388 for one flip-flop added to `lvds_rx`, because ABC maps the whole shell again). A small change goes in as a netlist ECO (`flow/shell_eco.py`, `doc/floorplan.rst`), as the lock fix of `lvds_rx` did in b32 to b35, but each ECO is written and proven by hand for its cells. The two placements made for the shell changes of b28 and b29 met `clk_core` on none and one of four seeds of A, against all seeds on the placement of ca2445f (b30), and a partial binding that kept the surviving names crashed nextpnr's placer three times (`runs/2026-12-25-full-b31.md`). The snapshot command fix, the tap scan shift and the Ethernet unit's lean crossings therefore stay out. |
+| A larger shell change or a Yosys change needs a new shell placement | The binding goes by cell name, and Yosys renames cells when the shell's RTL or the tool changes (2,829 new names of 12,388 for one flip-flop added to `lvds_rx`, because ABC maps the whole shell again). A small change goes in as a netlist ECO (`flow/shell_eco.py`, `doc/floorplan.rst`), as the lock changes of `lvds_rx` did in b32 to b36, but each ECO is written and proven by hand for its cells. The two placements made for the shell changes of b28 and b29 met `clk_core` on none and one of four seeds of A, against all seeds on the placement of ca2445f (b30), and a partial binding that kept the surviving names crashed nextpnr's placer three times (`runs/2026-12-25-full-b31.md`). The snapshot command fix, the tap scan shift and the Ethernet unit's lean crossings therefore stay out. |
 | Undefined grids after `RETIME` assign fingers | The detector and allocator do not know about `RETIME`, so every grid of the old table version still assigns and releases fingers until the user's first grid after the next commit. The specification states it and the checker follows it (`runs/2026-12-22-restart-depths.md`). |
 | Dumps whole only from `ACCUM_COUNT` 9 | The serial detector holds a grid for about 8,800 cycles, so a dump at a smaller count can be cut when the engine's next grid follows at once (`doc/specification.rst`). |
 | Steering tables survive a core reset | The specification asks the host to rewrite them after a core reset. |
 | Region floorplan unusable | Region constraints hung the static placer and left the heap placer without a legal site (`runs/2026-12-21-floorplan-regions.md`), so `make full` runs without them. |
 | RGMII receive clock network not timed | nextpnr gives the primary clock network from the DCC to the I/O cells no delay, and the Trellis timing database has no figure for it, so the receive hold margin of 0.653 ns (`flow/check_rgmii.py` on seed 1 of A and of B, `runs/2026-12-25-crossings-rgmii.md`) is the most that delay may take, and nothing shows that it does not take more. The data sheet's pin-referenced figures for a generic DDRX1 input on a PCLK pin would settle it and are not entered (`doc/budgets.rst`). |
-| Alignment buffer entries from before a receiver reset | The join check of `align_read` looks at an entry's stamp and the pointer distance only. A stopped group clock resets the receiver, whose write pointer starts again while the buffer keeps its old entries, and stamps repeat every 800,000 samples. So after an outage of about 79.8 ms, within a window of about 7 us, entries not written since the receiver's reset pass the check and the group joins on samples 80 ms old. A shell bench run of 80 ms, not kept in the repository, showed it at outages of 79.8183 and 79.8203 ms (15 passes of such entries from the join strobe on). The mend, holding the lock until every entry has been written since the receiver's reset, changes the shell, so it waits for an ECO or a new shell placement. At power-on the buffer holds the zeros that configuration loads, which its RTL states. |
+| `tb_retime_code_load` in A no longer reaches the code-ring fault | The case shows the fault of the finger unit before 9909fd1 only where the unit's code ring comes up from random content with both pilot edges set in the words it reads. With the receivers' buffer fill (2f1d785) every relock comes 6.4 us later, and on the finger unit before 9909fd1 the backward case in A passed at seeds 1 to 13 and at six `RETIME` times from 6.4 us earlier to 12.8 us later, where it had stopped at seed 6 before. The same case in B and the forward case in A and B still stop on the pilot-sum check there, and all four pass on the present RTL. |
 | Finger record epoch wraps at four jumps | A finger unit notes a two-bit epoch with each record it takes, and a record of an earlier epoch takes effect at its finger's next turn. Four jumps of the sample times within one finger's turn of 16 rounds (32 samples) would make a stale record look current. Read from the RTL, not simulated. |
-| `align_read` load at a group's first lock | When `sample_time` is loaded right after a group first locks, the newest entry's pointer is read one core cycle after the first new entry's pointer becomes visible at the earliest, counted by hand from the RTL. Were the pointer update missed, the load would read an entry that holds the configured zero at power-on or a stale stamp after a relock. Not seen in any run. Making the load wait for the pointer to move since the lock would take the dependence away, and changes the shell. |
 | Placement estimate is rough | `flow/placed_timing.py` uses nextpnr's distance model and typical cell delays; it ranks paths but its figures are not timing results. |
 | SDRAM data registers in the fabric | The pack report has 46 I/O logic cells, which the LVDS, RGMII and SDRAM command DDR cells account for, so the 32 DQ output, input and enable registers of `sdram_io` sit in the fabric rather than in the I/O cells (`runs/2026-12-22-snapshot-shell.md`). The read capture window assumed below does not include that routing. |
 | A flushed source's last word | The transmitter takes a source's word only when its registered valid is up, but a flush in the cycle of a take is noticed a word late, so the cut frame can end in one stale word with a wrong FCS, which the host drops (`tb_mac_tx` allows exactly that). |

@@ -59,3 +59,34 @@ b35:
 
 `clk_core` keeps 1.9% to 4.0% of margin on the met seeds. The placement
 picture of A seed 1 is `runs/2026-12-26-full-b36-A-placement.png`.
+
+## Netlists, four-state and cases
+
+`make netlist-smoke` on this RTL's netlists (the smoke shell, patched by the
+same ECO) passed `tb_link`, `tb_basic`, `tb_snapshot` and
+`tb_r2_core_reset_group0` in both variants, with 14 peak reports in
+`tb_basic`, four snapshot readouts in `tb_snapshot` and 35 (A) and 43 (B)
+peak reports in the reset case, each equal to the model. `make four-state`
+passed in A and B.
+
+`tb_rejoin_stale` was run on the same netlists too, with its watchdog
+raised to 5 ms for the run. The checker failed it on snapshot frames 87
+onwards, where the netlist sends zeros for group 0 and the checker's netlist
+comparison, which takes the driven samples because a netlist logs no
+strobes, expects samples: that comparison does not model a group that is
+blanked until it rejoins. Every frame that the netlist sent was compared with
+the RTL run of the same case instead, whose strobes and capture the checker
+passed. The 469 frames of each variant left at the same times with the same
+bytes, but for the last, the `STICKY` read, in which the RTL has bit 10 set
+from its finger bank, which the netlist leaves out.
+
+The 6.4 us fill moved the relock after the count restart in
+`tb_retime_code_load`, and with it the commit after `RETIME` to a later
+boundary, so the case ran out of stimulus 0.12 ms before its script ended
+(`.ci/run` on a clean clone of f46240c: 71 of 75 cases, the four
+`tb_retime_code_load` runs failing with `stimulus exhausted`). It now has
+43,500 samples. Run on the finger unit from before 9909fd1, the backward case
+in B and the forward case in A and B still stop on the pilot-sum check, but
+the backward case in A passes at seed 6, at seeds 1 to 13 and at six
+`RETIME` times from 6.4 us earlier to 12.8 us later. That gap is listed in
+the README.
