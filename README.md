@@ -102,7 +102,10 @@ and `runs/2026-12-23-router-weights.md`, and the plan of
 the RTL of f866392, with the Ethernet row from `make ooc` at 1e0d5fa.
 `make four-state` and the full-length runs of A and B were made on HEAD's
 RTL, and the netlist smoke runs on the netlists of 2f1d785. The snapshot's
-whole-device run and `make coverage` were not.
+whole-device run and `make coverage` were not. The 75 top-level case runs,
+each from random power-on content, passed in `.ci/run` on a clean clone of
+e7cfda7, HEAD's RTL and testbench (75 of 75 cases, 4 of 4 planted bugs and
+the one listed unit miss, in 17 minutes 43 seconds).
 Rows that name another commit or run come from it.
 
 ### Met
@@ -176,8 +179,8 @@ Rows that name another commit or run come from it.
   detector, the finger allocator, the four finger units, the register
   endpoint, the SDRAM snapshot and Ethernet. Every peak report, finger slot,
   grid dump, soft-symbol block, snapshot frame and register response is
-  compared bit for bit with the model. All 73 case runs pass in A and B
-  (`.ci/run` on a clean clone of dcf7eda), each from random power-on content,
+  compared bit for bit with the model. All 75 case runs pass in A and B
+  (`.ci/run` on a clean clone of e7cfda7), each from random power-on content,
   among them the restart at two synchronizer depths, the SDRAM snapshot
   cases, the soft-symbol cases (`tb_soft_users`, `tb_soft_upper`,
   `tb_soft_pause`, `tb_finger_reset`), the commit near both engines'
@@ -185,11 +188,10 @@ Rows that name another commit or run come from it.
   `ACCUM_COUNT_MIN` (R13).
 - Full-length runs with every user active and holding four fingers, a grid
   dump running and no PAUSE, with both front-end groups at their nominal
-  rate (`make long` on HEAD's RTL for A, and at 71b45db, 3a8a193,
-  f2ac10c and eb61c00 with the figures of
-  `runs/2026-12-24-pll-long.md`): A over
-  43.1 ms carried 320.005 Mb/s of soft-symbol payload at 4.88% framing
-  (320.011 Mb/s before the buffer fill), B
+  rate (`make long` on HEAD's RTL, and with the figures of
+  `runs/2026-12-24-pll-long.md` at 71b45db, 3a8a193, f2ac10c and eb61c00
+  but 320.011 Mb/s in A): A over
+  43.1 ms carried 320.005 Mb/s of soft-symbol payload at 4.88% framing, B
   over 79.4 ms 640.007 Mb/s at 4.88%, measured over windows of 25.3 ms and
   44.9 ms in which every user held four fingers. Every block (1,657 in A,
   6,163 in B) equals the model, the block counts run without a gap, and the

@@ -90,3 +90,14 @@ in B and the forward case in A and B still stop on the pilot-sum check, but
 the backward case in A passes at seed 6, at seeds 1 to 13 and at six
 `RETIME` times from 6.4 us earlier to 12.8 us later. That gap is listed in
 the README.
+
+`make long` on the RTL of 2f1d785 (testbench of e7cfda7): A 320.005 Mb/s
+over its 25.342 ms window (1,657 blocks equal to the model, worst refresh
+16.81 ms), B 640.007 Mb/s (6,163 blocks, 33.81 ms). `.ci/run` on a clean
+clone of e7cfda7 passed 75 of 75 case runs and 4 of 4 planted bugs in
+17 minutes 43 seconds.
+
+## Not run
+
+The whole-device snapshot through the design, `make coverage` and
+`make units` were not run on this RTL.
