@@ -120,6 +120,14 @@ def lut_cell(init, inputs, output):
     }
 
 
+def reads_only(cell, name, nets, constants=("0", "1")):
+    """Fail unless every input of a LUT is one of nets or a constant."""
+    for pin in "ABCD":
+        net = cell["connections"][pin][0]
+        if net not in nets and net not in constants:
+            raise EcoError(f"{name}: reads a net outside its function")
+
+
 def lut_eval(cell, values):
     bits = []
     for pin in "ABCD":
@@ -243,12 +251,10 @@ def check_edge_seen(new, prefix, signals):
         lut = new[lut_name]
         if lut["type"] != "LUT4" or lut["connections"]["Z"] != [target]:
             raise EcoError(f"{lut_name}: does not drive its flip-flop")
+        reads_only(lut, lut_name, set(by_bit.values()))
         for index in range(1 << len(names)):
             state = {n: bool(index >> k & 1) for k, n in enumerate(names)}
             values = {by_bit[n]: state[n] for n in names}
-            if any(lut["connections"][p][0] not in values and lut["connections"][p][0] not in ("0", "1")
-                   for p in "ABCD"):
-                raise EcoError(f"{lut_name}: reads a net outside its function")
             if lut_eval(lut, values) != bool(rule(state)):
                 raise EcoError(f"{lut_name}: wrong function at {state}")
 
@@ -271,31 +277,29 @@ def check_fill(new, prefix, signals):
 
     # the clear over the group reset and rx_locked
     reset = pointer["connections"]["LSR"][0]
+    reads_only(clear_lut, names["clear"], {reset, signals["rx_locked"]}, constants=("0",))
     for rst in (False, True):
         for locked in (False, True):
             values = {reset: rst, signals["rx_locked"]: locked}
-            if any(clear_lut["connections"][p][0] not in values and clear_lut["connections"][p][0] != "0"
-                   for p in "ABCD"):
-                raise EcoError(f"{names['clear']}: reads a net outside its function")
             if lut_eval(clear_lut, values) != (rst or not locked):
                 raise EcoError(f"{names['clear']}: wrong function at reset {rst}, rx_locked {locked}")
 
     # the next count over every count, through the carry LUTs
     carries = [new[name] for name in names["carry"]]
+    carry_nets = [carry["connections"]["Z"][0] for carry in carries]
+    reads_only(carries[0], names["carry"][0], set(count))
+    reads_only(carries[1], names["carry"][1], set(count) | {carry_nets[0]})
+    for bit, flop in enumerate(flops):
+        if new[names["next"][bit]]["connections"]["Z"] != flop["connections"]["DI"]:
+            raise EcoError(f"{names['next'][bit]}: does not drive its flip-flop")
+        reads_only(new[names["next"][bit]], names["next"][bit], set(count) | set(carry_nets))
     for value in range(1 << FILL_BITS):
         values = {net: bool(value >> bit & 1) for bit, net in enumerate(count)}
         for carry in carries:
             values[carry["connections"]["Z"][0]] = lut_eval(carry, values)
         following = value if value >> FILL_TOP & 1 else value + 1
-        for bit, flop in enumerate(flops):
-            driver = new[names["next"][bit]]
-            if driver["connections"]["Z"] != flop["connections"]["DI"]:
-                raise EcoError(f"{names['next'][bit]}: does not drive its flip-flop")
-            try:
-                result = lut_eval(driver, values)
-            except KeyError:
-                raise EcoError(f"{names['next'][bit]}: reads a net outside the count") from None
-            if result != bool(following >> bit & 1):
+        for bit in range(FILL_BITS):
+            if lut_eval(new[names["next"][bit]], values) != bool(following >> bit & 1):
                 raise EcoError(f"{names['next'][bit]}: wrong function at count {value}")
 
     meta = new[prefix + "sync_locked.meta_TRELLIS_FF_Q"]
